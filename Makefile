@@ -1,0 +1,46 @@
+BUILD ?= build
+CXX ?= g++
+CXXFLAGS ?= -std=c++17 -O2 -g -Wall -Wextra
+export TMPDIR ?= /tmp
+
+MODEL_SRC := $(wildcard model/src/*.cpp)
+MODEL_OBJ := $(MODEL_SRC:model/src/%.cpp=$(BUILD)/model/obj/%.o)
+MODEL_LIB := $(BUILD)/model/libtmc.a
+MODEL_TEST_SRC := $(wildcard model/tests/test_*.cpp)
+MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
+MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
+MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
+
+.PHONY: all refmodel model-test model test ci clean
+.DELETE_ON_ERROR:
+
+all: refmodel
+
+# reference model
+refmodel: $(MODEL_LIB) $(MODEL_TOOLS) $(MODEL_TESTS)
+
+$(BUILD)/model/obj/%.o: model/src/%.cpp $(wildcard model/src/*.hpp)
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS) -Imodel/src -c $< -o $@
+
+$(MODEL_LIB): $(MODEL_OBJ)
+	@mkdir -p $(dir $@)
+	rm -f $@ && ar rcs $@ $^
+
+$(BUILD)/model/tests/%: model/tests/%.cpp $(MODEL_LIB) model/tests/check.hpp
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS) -Imodel/src -Imodel/tests $< $(MODEL_LIB) -o $@
+
+$(BUILD)/model/bin/%: model/tools/%.cpp $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS) -Imodel/src $< $(MODEL_LIB) -o $@
+
+model-test: $(MODEL_TESTS)
+	@status=0; for t in $(MODEL_TESTS); do echo "== $$t"; $$t || status=1; done; exit $$status
+
+test: model-test
+
+ci: test
+
+clean:
+	rm -rf $(BUILD)/model
