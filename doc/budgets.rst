@@ -1,0 +1,242 @@
+Budgets
+=======
+
+This chapter derives the bandwidth, latency, buffer and resource budgets of the shell and the
+device totals of both variants. Figures marked *assumed* are typical datasheet-like values and are
+not derived here. Every other figure follows from the arithmetic shown.
+
+Link bandwidth
+--------------
+
+Each link carries two lanes of 400 Mb/s with 8b/10b coding, so its payload capacity is
+2 x 400 Mb/s x 8/10 = 640 Mb/s, or 10 M words/s. A quadrant needs 7.5 M clusters/s x 64 bits =
+480 Mb/s, which is 75 % of the capacity. The header, the trailer and the start and end characters
+add 2.5 word times per event. At the nominal 375 clusters per event and 20 kHz this is
+7.55 M words/s, 75.5 % of the link.
+
+SDRAM bandwidth
+---------------
+
+The ring is written with every record and read once for transmission. Both directions stay below
+the 800 Mb/s output limit, so the SDRAM must carry at most 1.6 Gb/s, or 50 M words/s of 32 bits.
+The bus runs at 125 MHz and moves at most 4 Gb/s.
+
+================================  ====================================  =========
+Figure                            Value                                 Source
+================================  ====================================  =========
+organization                      4 banks x 8,192 rows x 256 columns    assumed
+                                  x 32 bits (32 MB)
+row to column delay tRCD          20 ns, 3 cycles                       assumed
+precharge tRP                     20 ns, 3 cycles                       assumed
+write recovery tWR                2 cycles                              assumed
+CAS latency                       3 cycles                              assumed
+refresh cycle tRFC                66 ns, 9 cycles                       assumed
+refresh                           8,192 rows per 64 ms                  assumed
+================================  ====================================  =========
+
+The controller moves data in blocks of one row (256 words, 1 KB) with full-page bursts, and closes
+the row after each block. A write block takes ACTIVE, tRCD, 256 data cycles, tWR and tRP, which is
+3 + 256 + 2 + 3 = 264 cycles. A read block takes ACTIVE, tRCD, the CAS latency, 256 data cycles,
+tRP and one idle cycle to turn the data bus around, which is 3 + 3 + 256 + 3 + 1 = 266 cycles. A
+write block and a read block together take 530 cycles for 512 words, an efficiency of 96.6 %.
+
+One AUTO REFRESH is issued every 960 cycles (7.68 us, below the 7.81 us that 8,192 rows in 64 ms
+allow). It waits for the current block to end, finds every row closed and costs tRFC, 9 cycles, so
+refresh takes 0.94 % of the bus.
+
+The sustained capacity is 125 MHz x 32 bits x 0.966 x (1 - 0.0094) = 3.83 Gb/s. 1.6 Gb/s occupies
+1.6 / 3.83 = 41.8 % of the bus, below the specification's 70 %.
+
+=========================================  ==========  =============
+Access pattern                             Efficiency  Bus occupancy
+=========================================  ==========  =============
+bursts of 8 words, one row per burst       47.1 %      85.8 %
+blocks of one row, full-page bursts        96.6 %      41.8 %
+=========================================  ==========  =============
+
+Bursts of eight words with a row change for each burst would miss the target, because the 8 to 10
+cycles of row overhead per burst then cost more than the 8 cycles of data. The ring writer
+therefore collects a full row before it writes. It writes a shorter block only after the merge has
+been idle for 4,096 ``clk_mem`` cycles (32.8 us), which happens only at low rates. The reader
+likewise reads a short block only when no full one is waiting and the transmitter is idle.
+
+Ring and busy
+-------------
+
+The ring takes the whole SDRAM, 32 MB. Ring busy is asserted above three quarters (24 MB). At that
+point every front end finishes its event, so at most 4 x 1,026 words of 8 bytes (32.8 KB) arrive,
+and the link FIFOs and hit lists hold at most 4 x (512 + 2,048) words (80 KB). The 8 MB left
+above the threshold covers this many times over.
+
+Quadrant-space busy is asserted while the free space of the quadrant's link FIFO (in words) plus
+its hit list (in clusters) is below the threshold register, 1,088 at reset. Together they hold
+2,560 words when empty.
+
+=====================================================  ====================
+Busy path                                              Time
+=====================================================  ====================
+threshold comparator register on ``clk_core``          11.1 ns
+phase to the next ``clk_ctrl`` edge, at most           20.0 ns
+two-stage synchronizer on ``clk_ctrl``                 40.0 ns
+OR of the busy terms and I/O output register           20.0 ns
+LVDS output buffer                                     5 ns, assumed
+total from the comparator                              96.1 ns
+link FIFO write pointer synchronization, 3 cycles      33.3 ns
+total from the last word written                       129.4 ns
+=====================================================  ====================
+
+Busy reaches the front end in under 100 ns from the comparator and in under 130 ns from the word
+that crossed the threshold, against the 1 us allowed. Ring busy starts on ``clk_mem`` and is
+faster by 3.1 ns.
+
+After the threshold is crossed, the quadrant must still absorb the words below. The figures assume
+a front end that reacts to busy within 1 us and a link latency of 200 ns (both assumed). With the
+130 ns busy path, at most 14 words arrive in that time at 10 M words/s.
+
+==================================================================  =======
+Words arriving after the threshold is crossed                       Words
+==================================================================  =======
+rest of the event in progress, during busy latency and reaction     14
+a complete event started just before busy was seen                  1,026
+link-down marker                                                    1
+free space read from a pointer 3 cycles old                         1
+total                                                               1,042
+==================================================================  =======
+
+The 1,088-word threshold leaves 46 words to spare. The pipeline keeps draining the FIFO while busy
+is asserted, which adds to the margin.
+
+Ethernet
+--------
+
+Event datagrams use the full MTU of 1,500 bytes. The IP header (20 bytes), the UDP header (8 bytes)
+and the datagram header (16 bytes, as defined for the event builder) leave 1,456 bytes of record
+per datagram. On the line each frame also carries the preamble and start delimiter (8), the
+Ethernet header (14), the FCS (4) and the inter-frame gap (12), so a datagram takes 1,538 byte
+times. The payload efficiency is 1,456 / 1,538 = 94.7 %. The port carries at most 946.7 Mb/s of
+records, and the 800 Mb/s limit at the port equals 757.3 Mb/s of records. RGMII transmits 8 bits
+per ``clk_mem`` cycle, exactly the 1 Gb/s line rate.
+
+Interface timing
+----------------
+
+Every external interface has a budget below. The device figures for I/O registers are assumed,
+because the open timing model does not report pad-to-register times, and the routed values will
+replace them once the shell is placed.
+
+================================================  ==========================  ========
+Figure                                            Value                       Source
+================================================  ==========================  ========
+SDRAM access time from clock tAC, CL 3            5.4 ns max                  assumed
+SDRAM output hold tOH                             2.7 ns min                  assumed
+SDRAM input setup tIS and hold tIH                1.5 ns, 0.8 ns              assumed
+output register clock to pad, LVCMOS33            4.0 to 5.5 ns               assumed
+mismatch between SDRAM clock and other outputs    0.4 ns                      assumed
+board trace, each way, matched to 0.1 ns          0.5 to 0.7 ns               assumed
+input register setup and hold at the pad          0.5 ns, 1.0 ns              assumed
+================================================  ==========================  ========
+
+SDRAM writes and commands
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commands, addresses and write data leave through output registers on ``clk_mem``. The SDRAM clock
+leaves through an ODDRX1F on ``clk_mem`` with D0 = 0 and D1 = 1, so it rises half a period (4 ns)
+after the data were launched. Setup at the SDRAM is 4.0 - 0.6 - 1.5 = 1.9 ns of margin and hold is
+8.0 - 4.0 - 0.6 - 0.8 = 2.6 ns of margin.
+
+SDRAM reads
+^^^^^^^^^^^
+
+Read data are valid at the device pins from 4 + 5.5 + 0.7 + 5.4 + 0.7 = 16.3 ns to
+4 + 4.0 + 0.5 + 8 + 2.7 + 0.5 = 19.7 ns after the launching ``clk_mem`` edge, counted in the
+cycle that holds the data. Setup and hold of the input register shrink this to 16.8 to 18.7 ns.
+No ``clk_mem`` edge falls inside, so the data are captured on ``clk_mem_shift`` with a phase of
+1.75 ns (78.75 degrees), the center of the window, which leaves 0.95 ns on either side. The PLL
+provides it as 0.875 VCO periods (FPHASE 7) of the 500 MHz VCO. The captured data are taken into
+``clk_mem`` 6.25 ns later.
+
+RGMII
+^^^^^
+
+The PHY's configuration straps on the board select its internal delay on both clocks, because the
+receive path must work before the host can send any command. The transmit clock and data leave
+through ODDRX1F registers on ``clk_mem``, edge aligned, and the PHY's delay centers the clock at
+its inputs. On receive, the PHY delays ``rgmii_rxc`` by about 2 ns so it arrives centered in the 4
+ns data cell. The receive clock reaches the input registers through the primary clock network, and
+each receive data and control input passes a DELAYG whose value matches that insertion delay. The
+value is taken from the routed clock delay, so it is open until the shell is placed.
+
+Links
+^^^^^
+
+A bit lasts 2.5 ns at 400 Mb/s. The front end's clock to data skew (0.3 ns either way, assumed),
+the cable and board skew (0.15 ns, assumed) and the IDDRX2F setup and hold window (0.6 ns, assumed)
+leave 1.0 ns, or 0.5 ns either side of the center. Each data lane passes a DELAYG set to the edge
+clock's insertion delay, and the residual error of that match (0.3 ns, assumed) leaves 0.2 ns.
+This margin is thin. If the routed delays do not hold it, the lanes move to DELAYF with an eye
+search on the commas during lock.
+
+Resources
+---------
+
+The device offers 83,640 LUTs, 208 EBRs in four rows and 156 MULT18X18D in three rows of 52, as
+reported by nextpnr for ``--85k`` in the pin plan's smoke run. The estimates below are the
+specification's figures where no column is derived. The RAM and multiplier counts are derived from
+the widths and depths stated in the other chapters.
+
+==============================  =====  ======  ==========  ======  ==========================================================
+Unit                            Count  LUTs    RAMs        Mults   Derivation
+==============================  =====  ======  ==========  ======  ==========================================================
+Link receiver                   4      900     2           0       FIFO of 512 x 72 bits in two 512 x 36 EBRs
+Hough vote engine               4      4,200   16          12      2 pages x 8 banks of 1,024 x 18, multipliers 1 + 2 + 1 + 8
+Peak finder, hit list           4      1,800   10          0       hit list of 2,048 x 72 bits in eight 2,048 x 9 EBRs, plus 2
+Helix fit, residuals (A)        4      2,200   **8**       12      2 of the table, plus a prediction RAM 208 bits wide (six)
+Huffman coder (A)               4      1,500   3           0       specification's figures
+Region builder, check (B)       4      3,300   4           0       specification's figures
+Event builder, SDRAM            1      2,600   8           0       specification's figures
+MAC, UDP, registers             1      3,200   6           0       specification's figures
+Clocks, link monitor, busy      1      900     0           0       specification's figures
+==============================  =====  ======  ==========  ======  ==========================================================
+
+The variant A assignment compares eight tracks per cycle. Each cycle it reads the predicted pad
+(12 bits) and time (14 bits) of eight tracks on one row, so its prediction RAM is 8 x (12 + 14) =
+208 bits wide. That takes six EBRs of 36 bits (216 bits). Two passes of 38 rows for two events
+need 152 words, well inside their depth of 512. The specification's table gives the fit unit two
+RAMs, so variant A needs six more per quadrant.
+
+For a pad inside its row every multiplier operand fits 18 x 18 bits. Step 2 multiplies a 13-bit
+signed pad offset by a 13-bit row gain, step 3 squares and cubes a 15-bit signed tangent (tan 10
+degrees is 11,556 in Q16), step 6 multiplies a 16-bit row constant by the 17-bit cosine, and step 8
+a 16-bit scale by a 16-bit sine. A raw pad value beyond the row's edge gives a tangent of up to 18
+bits, which no longer fits the cube, so the vote engine must reject or clamp such a cluster before
+step 3.
+
+==================  ======  =======  ======
+Totals              LUTs    EBRs     Mults
+==================  ======  =======  ======
+core A              38,800  148      96
+core B              37,200  120      48
+shell               10,300  22       0
+variant A           49,100  170      96
+variant B           47,500  142      48
+device              83,640  208      156
+==================  ======  =======  ======
+
+Variant A's core is the larger. The core region must hold it plus a tenth, which is
+38,800 x 1.1 = 42,680 LUTs, 148 x 1.1 = 162.8, so 163 EBRs, and 96 x 1.1 = 105.6, so 106
+multipliers. With the shell's 10,300 LUTs and 22 EBRs this is 52,980 LUTs (63 % of the device) and
+185 EBRs (89 %), with 23 EBRs to spare on the device.
+
+The region cannot be the band between the top and bottom shells alone. Rows 22, 46 and 70 hold
+156 EBRs before the side strips of the link receivers are cut away, fewer than the 163 needed, so
+the region must also take at least 7 EBRs of row 82, which the event builder (8) and the MAC (6)
+share. If the link receivers and the side strips take 8 to 16 EBRs of the three rows (assumed,
+the floorplan counts them), 140 to 148 remain, so the region needs 15 to 23 EBRs of row 82, which
+has 38 left after the event builder and the MAC. This extension of the region changes the
+floorplan and needs its own review.
+
+The track-window stage has no row in the specification's table. Its row tables for the angle and
+curvature bins and its store of 16 windows per row are counted here inside the peak finder's two
+RAMs beyond the hit list and in distributed RAM. If the tables need block RAM of their own, they
+add up to five EBRs per quadrant (assumed 13-bit entries with the symmetric halves stored), which
+the region and the device could not both absorb.

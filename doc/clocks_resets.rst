@@ -1,0 +1,196 @@
+Clocks and resets
+=================
+
+Clock plan
+----------
+
+The link clocks come from the front ends and the receive clock from the PHY. Every other clock is
+made by one of two PLLs from the 25 MHz oscillator.
+
+====================  ===========  ===============================================  ==========================================================
+Clock                 Frequency    Source                                           Contents
+====================  ===========  ===============================================  ==========================================================
+``eclk_link[3:0]``    200 MHz      forwarded clock pin, ECLKSYNCB                   IDDRX2F only
+``clk_link[3:0]``     100 MHz      CLKDIVF, edge clock divided by 2                 gearbox, 8b/10b, framing, link FIFO write side, counters
+``clk_core``          90 MHz       ``pll_core`` CLKOP                               quadrant pipelines, fragment merge, link FIFO read side
+``clk_mem``           125 MHz      ``pll_mem`` CLKOP                                SDRAM controller, ring, UDP and RGMII transmit
+``clk_mem_shift``     125 MHz      ``pll_mem`` CLKOS, +78.75 degrees                SDRAM read capture registers only
+``clk_rx``            125 MHz      PHY receive clock ``rgmii_rxc``                  RGMII receive, frame check, packet filter
+``clk_ctrl``          50 MHz       ``pll_mem`` CLKOS2                               register master, configuration, link monitors, busy, reset sequencer
+====================  ===========  ===============================================  ==========================================================
+
+The 90 MHz and 125 MHz clocks need separate VCOs, because no frequency in the 400 to 800 MHz VCO
+range is a common multiple of both. The control clock shares the memory PLL, whose 500 MHz VCO
+divides to both 125 MHz and 50 MHz.
+
+The link receiver's fabric logic runs on ``clk_link[q]`` exactly as the CLKDIVF delivers it, so
+the IDDRX2F outputs are taken on the clock that shifted them out. The SDRAM clock and the RGMII
+transmit clock leave the device through ODDRX1F registers on ``clk_mem``, so each interface gets
+its clock and its data from one clock net.
+
+PLL settings
+------------
+
+The settings follow the EHXPLLL relations used by ``ecppll``: the phase detector runs at
+f_in / CLKI_DIV, the output at f_in / CLKI_DIV * CLKFB_DIV with CLKOP as feedback, and the VCO at
+the output frequency times CLKOP_DIV. Phase offsets are counted in VCO periods (CPHASE) and eighths
+of a VCO period (FPHASE), on top of the primary output's CPHASE of half its divider.
+
+==========  ==========  ========  =========  ======  =======  =======  ===  ======  ======  =========  ===========
+PLL         Site        CLKI_DIV  CLKFB_DIV  PFD     VCO      Output   DIV  CPHASE  FPHASE  Frequency  Phase
+==========  ==========  ========  =========  ======  =======  =======  ===  ======  ======  =========  ===========
+pll_core    EHXPLL_UL   5         18         5 MHz   630 MHz  CLKOP    7    3       0       90 MHz     0
+pll_mem     EHXPLL_LL   1         5          25 MHz  500 MHz  CLKOP    4    2       0       125 MHz    0
+pll_mem                                                       CLKOS    4    2       7       125 MHz    +78.75 deg
+pll_mem                                                       CLKOS2   10   2       0       50 MHz     0
+==========  ==========  ========  =========  ======  =======  =======  ===  ======  ======  =========  ===========
+
+The oscillator enters on pin W2 (LLC_GPLL0T_IN), the dedicated input of the lower left PLL, so
+``pll_mem`` sits at EHXPLL_LL (bel X2/Y94/EHXPLL_LL) next to the SDRAM banks. ``pll_core`` sits at
+EHXPLL_UL (bel X1/Y4/EHXPLL_UL) and receives the oscillator over fabric routing, not over a
+dedicated input. Both sites are fixed with a ``BEL`` attribute on the PLL instances, so they are
+the same in both builds.
+
+``ecppll -i 25 -o 90`` returns the ``pll_core`` settings above (CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV
+7, VCO 630 MHz). For ``pll_mem`` it prefers a 625 MHz VCO and offers 52.08 MHz as the nearest to 50
+MHz (``ecppll -i 25 -o 125 --clkout1 125 --phase1 90 --clkout2 50``), so the 500 MHz settings were
+computed by hand with the same relations. The placement smoke run of the pin plan builds both PLLs
+with these settings, and nextpnr derives 90.0, 125.0, 125.0 and 50.0 MHz from them. No tool checks
+the CLKOS phase. The phase comes from the SDRAM read budget in the budgets chapter.
+
+Clock-domain crossings
+----------------------
+
+Every signal that crosses between domains uses one of three methods: an asynchronous FIFO with
+Gray-coded pointers, a four-phase request and acknowledge handshake, or a two-stage synchronizer
+for a level. The bound in the last column is the largest routed delay allowed from the source
+register to the first destination register, and must be checked on the routed design. For Gray
+pointers it keeps the skew across the pointer bits below one period of either clock, so at most
+one bit is ever in transition. For a handshake bus it keeps the bus settled before the
+synchronized request can be seen.
+
+==================  ==================  =============================================  ====================================  ==================
+From                To                  Signal                                         Method                                Routed-delay bound
+==================  ==================  =============================================  ====================================  ==================
+``clk_link[q]``     ``clk_core``        link FIFO write pointer, 10 bits               async FIFO, Gray pointer              10.0 ns
+``clk_core``        ``clk_link[q]``     link FIFO read pointer, 10 bits                async FIFO, Gray pointer              10.0 ns
+``clk_core``        ``clk_link[q]``     link FIFO reset (core reset)                   reset synchronizer                    10.0 ns
+``clk_link[q]``     ``clk_ctrl``        link up                                        two-stage synchronizer                20.0 ns
+``clk_link[q]``     ``clk_ctrl``        clock monitor toggle, ``clk_link`` / 16        two-stage synchronizer                20.0 ns
+``clk_rx``          ``clk_ctrl``        clock monitor toggle, ``clk_rx`` / 16          two-stage synchronizer                20.0 ns
+``clk_ctrl``        ``clk_core``        forwarded clock absent, per link               two-stage synchronizer                11.1 ns
+``clk_ctrl``        ``clk_link[q]``     link reset from the clock monitor              reset synchronizer                    10.0 ns
+``clk_ctrl``        ECLKSYNCB, CLKDIVF  edge clock STOP and divider RST                clock stopped while they change       none
+``clk_core``        ``clk_link[q]``     core ready, pages cleared                      two-stage synchronizer                10.0 ns
+``clk_core``        ``clk_ctrl``        space busy per quadrant, core in reset         two-stage synchronizer                20.0 ns
+``clk_ctrl``        ``clk_core``        busy per link, holds the fragment timeout      two-stage synchronizer                11.1 ns
+``clk_mem``         ``clk_ctrl``        ring busy, memory in reset, SDRAM ready        two-stage synchronizer                20.0 ns
+``clk_core``        ``clk_mem``         record words with start and end tags           async FIFO, Gray pointer              8.0 ns
+``clk_mem``         ``clk_core``        record FIFO read pointer                       async FIFO, Gray pointer              8.0 ns
+``clk_core``        ``clk_mem``         core in reset (ring writer abort)              two-stage synchronizer                8.0 ns
+``clk_rx``          ``clk_ctrl``        command datagrams after the FCS check          async FIFO, Gray pointer              8.0 ns
+``clk_ctrl``        ``clk_rx``          command FIFO read pointer                      async FIFO, Gray pointer              8.0 ns
+``clk_ctrl``        ``clk_mem``         reply datagrams                                async FIFO, Gray pointer              8.0 ns
+``clk_mem``         ``clk_ctrl``        reply FIFO read pointer                        async FIFO, Gray pointer              8.0 ns
+``clk_rx``          ``clk_mem``         ARP request (sender MAC and IP)                handshake                             8.0 ns
+``clk_ctrl``        every other domain  register request, address, write data          handshake                             one destination period
+every other domain  ``clk_ctrl``        register acknowledge, read data, status        handshake                             20.0 ns
+``clk_ctrl``        core, mem, rx       configuration snapshot                         handshake                             one destination period
+``clk_mem_shift``   ``clk_mem``         SDRAM read data, 32 bits                       same PLL, fixed phase, timed path     5.5 ns
+==================  ==================  =============================================  ====================================  ==================
+
+The last row is not asynchronous. The capture registers on ``clk_mem_shift`` are re-registered on
+the next ``clk_mem`` edge 6.25 ns later, and the 5.5 ns bound leaves room for setup. The EBR of an
+asynchronous FIFO carries the data words, which are read only after the write pointer that covers
+them has been synchronized, so the data needs no bound of its own.
+
+Resets
+------
+
+Every domain has its own reset. It is asserted asynchronously and released synchronously through
+two flip-flops on the domain's own clock. A reset is held while the domain's PLL is unlocked or
+its clock is absent, and while the reset sequencer holds it.
+
+==================  ========================================================  ======================================
+Domain              Asserted by                                               Released
+==================  ========================================================  ======================================
+``clk_ctrl``        configuration, ``pll_mem`` unlocked                       16 cycles after ``pll_mem`` locks
+``clk_mem``         ``pll_mem`` unlocked, sequencer, memory reset register    after the control domain
+``clk_rx``          receive clock absent, sequencer, rx reset register        when the receive clock is present
+``clk_core``        ``pll_core`` unlocked, sequencer, core reset register     after the SDRAM is ready
+link FIFO write     core reset (writes blocked, FIFO reports full)            with the core, on ``clk_link[q]``
+``clk_link[q]``     forwarded clock absent, link loss, link reset register    when the forwarded clock is present
+==================  ========================================================  ======================================
+
+The reset sequencer runs on ``clk_ctrl``. Its hold flip-flops, the boot counter and the edge
+detector that advances it are excluded from the control reset and are set only at configuration,
+so a control reset alone leaves every other domain running. After configuration the sequencer
+releases the domains in this order, consumers before producers:
+
+#. control, 16 cycles after ``pll_mem`` locks,
+#. memory, which then initializes the SDRAM,
+#. receive, as soon as the receive clock is present,
+#. core, once ``pll_core`` is locked and the SDRAM is ready, followed by the page clear,
+#. link FIFO write sides with the core, and each link's lane logic when its clock is present.
+
+Busy stays asserted until every step is done. A reset requested later through the reset
+register is applied to that domain alone and released by the same rules. The sequencer stretches
+every domain reset to at least 16 ``clk_ctrl`` cycles, so the register master always sees it.
+
+Register handshake under reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register access is a four-phase handshake. The register master raises the request with the
+address and write data held stable, the target performs the access on the rising request and
+raises the acknowledge, the master drops the request and the target drops the acknowledge. A
+reset of either side returns both sides to idle.
+
+* A control reset drops the request. The target sees it low and drops its acknowledge without a
+  new access, so no access is invented.
+* A reset of the target clears its acknowledge. The master sees the domain in reset through its
+  synchronizer, completes the access with the error code for a domain in reset, and keeps the
+  request low.
+* After its reset, the target ignores the request until it has seen it low once, so a request
+  still high from before the reset is never performed a second time.
+* An access to a domain that the master sees in reset completes at once with that error code,
+  and one without an acknowledge within 1,024 ``clk_ctrl`` cycles (20.48 us) completes with the
+  timeout code.
+
+The master sees a domain leave reset two to three ``clk_ctrl`` cycles after the release. An access
+that starts within those cycles, including one in the first cycle after the reset ends, completes
+with the in-reset code, and every later access is performed. The codes are listed in the host interface chapter.
+
+A reset of one domain alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========  ====================================================================================================
+Domain    Effect of its reset alone
+========  ====================================================================================================
+link q    The lane logic restarts and searches for commas. An open frame is closed with a trailer carrying
+          flag 18 and a link-down marker (bit 0 set). The link FIFO and the link's
+          counters are not touched. Link q's busy stays asserted until the link is up again.
+core      Events inside the pipelines are dropped. The link FIFOs are flushed and report full to the receivers
+          and empty to the core until both sides leave reset, and the receivers discard and count whole
+          frames until the FIFO accepts again. Both accumulator pages are cleared (1,024 cycles, both pages
+          in parallel) before the first cluster, with busy asserted. The record FIFO to the memory domain is
+          flushed, and the ring writer closes an open record with the abort flag at its written length. The
+          merge restarts at the next event header. Variant A returns to its initial code tables and repeats
+          the active code lengths. The core's configuration copies are reloaded from the control domain
+          before the first event.
+mem       The SDRAM is initialized again and the ring is emptied, so records not yet sent are lost. The
+          record FIFO from the core is flushed and reports full to the core until both sides leave reset.
+          After the reset the ring writer discards words until the next start tag. Replies and ARP answers
+          waiting to be sent are lost. Ring busy is asserted on every link during the reset.
+rx        Frames being received are lost. Commands are written into the command FIFO only after their FCS
+          has been checked, so no partial command reaches the control domain. A pending ARP handshake
+          returns to idle.
+ctrl      The register master and every handshake return to idle, and an access in progress gets no reply.
+          The stored reply is marked invalid and the boot counter advances when the reset is released. The
+          configuration registers return to their reset values and are sent to every domain again, which
+          apply them at their next event boundary. The command and reply FIFOs are flushed. Busy is asserted
+          on every link during the reset, because the busy output registers are preset by it. Other domains
+          keep running.
+========  ====================================================================================================
+
+Counters are excluded from every reset. They start at zero at configuration and keep counting
+through domain resets.

@@ -1,0 +1,223 @@
+Interface
+=========
+
+This chapter lists what can be seen at the device's ports and through its registers. The link
+protocol, the host protocol and the event record are specified in their own chapters.
+
+Ports
+-----
+
+Differential ports exist only as their P side. Lane l of link q is bit 2q + l of ``link_data_p``.
+The pins are listed in the pin plan.
+
+==========================================  =====  ========  =====  ==============================================
+Port                                        Dir    Standard  Bank   Clock domain
+==========================================  =====  ========  =====  ==============================================
+``link_clk_p[1:0]``                         in     LVDS      7      forwarded clock, drives ``eclk_link[1:0]``
+``link_clk_p[3:2]``                         in     LVDS      2      forwarded clock, drives ``eclk_link[3:2]``
+``link_data_p[3:0]``                        in     LVDS      7      ``eclk_link[q]``, IDDRX2F
+``link_data_p[7:4]``                        in     LVDS      2      ``eclk_link[q]``, IDDRX2F
+``link_busy_p[1:0]``                        out    LVDS      7      ``clk_ctrl``, I/O register
+``link_busy_p[3:2]``                        out    LVDS      2      ``clk_ctrl``, I/O register
+``osc_25m``                                 in     LVCMOS33  6      reference of both PLLs
+``sdram_clk``                               out    LVCMOS33  6      ``clk_mem``, ODDRX1F, inverted
+``sdram_cs_n``, ``sdram_ba[1:0]``           out    LVCMOS33  6      ``clk_mem``, I/O register
+``sdram_dqm[1:0]``                          out    LVCMOS33  6      ``clk_mem``, I/O register
+``sdram_dq[15:0]``                          inout  LVCMOS33  6      out ``clk_mem``, in ``clk_mem_shift``
+``sdram_a[12:0]``, ``sdram_cke``            out    LVCMOS33  4      ``clk_mem``, I/O register
+``sdram_ras_n``, ``sdram_cas_n``,           out    LVCMOS33  3      ``clk_mem``, I/O register
+``sdram_we_n``, ``sdram_dqm[3:2]``
+``sdram_dq[31:16]``                         inout  LVCMOS33  3      out ``clk_mem``, in ``clk_mem_shift``
+``rgmii_rxc``                               in     LVCMOS25  0      drives ``clk_rx``
+``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``        in     LVCMOS25  0      ``clk_rx``, DELAYG and IDDRX1F
+``rgmii_txc``                               out    LVCMOS25  1      ``clk_mem``, ODDRX1F
+``rgmii_tx_ctl``, ``rgmii_txd[3:0]``        out    LVCMOS25  1      ``clk_mem``, ODDRX1F
+``phy_mdc``                                 out    LVCMOS25  1      ``clk_ctrl``, 2.5 MHz
+``phy_mdio``                                inout  LVCMOS25  1      ``clk_ctrl``
+``phy_reset_n``                             out    LVCMOS25  1      ``clk_ctrl``
+``phy_int_n``                               in     LVCMOS25  1      ``clk_ctrl``, two-stage synchronizer
+==========================================  =====  ========  =====  ==============================================
+
+``phy_reset_n`` is low from configuration until 10 ms after the first release of the control
+reset, and afterwards follows the PHY control register. A later control reset does not reset the
+PHY. Every busy output is high while the control domain is in reset.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by a 16-bit word address. The upper bits of the address
+name the domain that holds the register, and an access to it is a handshake with that domain.
+Unused bits read as zero and must be written as zero. An address not listed, or listed for the
+other variant only, completes with status 3.
+
+Configuration registers live in the control domain, and every domain that uses one holds a copy,
+which the control domain sends again after every write and after every reset of either side.
+Counters and status live in the domain that produces them.
+
+====================  ========  =======  ==============================================
+Addresses             Domain    Clock    Reset of the domain
+====================  ========  =======  ==============================================
+0x0000 to 0x00FF      control   50 MHz   returns configuration to its reset values
+0x1000 + 0x100 q      link q    100 MHz  no effect, counters and status only
+0x2000 to 0x2FFF      core      90 MHz   resets the variant B shadow and commit state
+0x3000 to 0x30FF      memory    125 MHz  no effect on counters
+0x4000 to 0x40FF      receive   125 MHz  no effect, counters only
+====================  ========  =======  ==============================================
+
+Control domain
+^^^^^^^^^^^^^^
+
+=======  ====================  ======  ===========  =============================================================
+Address  Name                  Access  Reset        Meaning
+=======  ====================  ======  ===========  =============================================================
+0x0000   ID                    RO      see meaning  [31:16] 0x544D, [15:8] variant (0x0A or 0x0B), [7:0] 1
+0x0001   STATUS                RO      --           [0] ``pll_core`` locked, [1] ``pll_mem`` locked, [5:2] link
+                                                    up, [9:6] busy outputs, [10] ring busy, [14:11] space busy,
+                                                    [15] core in reset or clearing pages, [16] memory in reset,
+                                                    [17] receive in reset, [21:18] forwarded clock absent,
+                                                    [22] PHY interrupt, [23] SDRAM ready
+0x0002   BOOT_COUNT            RO      0            [15:0] boot counter, outside every reset
+0x0003   RESET_CONTROL         WO      0            [0] core, [1] memory, [2] receive, [6:3] link q. A 1 resets
+                                                    that domain once the access has completed. Reads return 0
+0x0004   STREAM_CONTROL        RW      0            [0] send event datagrams
+0x0005   PHY_CONTROL           RW      0            [0] drive ``phy_reset_n`` low
+0x0006   MDIO_ACCESS           RW      0            write: [27:26] 01 write or 10 read, [25:21] PHY address,
+                                                    [20:16] register, [15:0] data. Read: [31] busy, [15:0]
+                                                    last data read
+0x0007   BAD_COMMANDS          RO      0            counter, outside every reset
+0x0010   PEAK_THRESHOLD        RW      24           [10:0] accumulator count for a peak
+0x0011   WINDOW_MARGIN         RW      2            [7:0] track window margin, Q4 pads
+0x0012   A_PAD_WINDOW          RW      40           [5:0] pad residual window, Q4 pads, 0 to 62
+0x0013   A_TIME_WINDOW         RW      96           [6:0] time residual window, Q4 bins, 0 to 125
+0x0014   A_PICK_WINDOW         RW      20           [5:0] pad residual that feeds the time fit, 0 to 62
+0x0015   A_TIME_TRIM           RW      512          [13:0] second round of the time fit, Q4 bins
+0x0016   A_TIME_TRIM_FINE      RW      64           [13:0] third round of the time fit, Q4 bins
+0x0017   A_MARGIN              RW      2            [7:0] margin of the fit selection windows, Q4 pads
+0x0018   A_CONTROL             RW      0            [0] forward unassigned clusters raw
+0x0019   FRAGMENT_TIMEOUT      RW      45,000       [19:0] fragment timeout in core cycles (500 us)
+0x001A   BUSY_SPACE            RW      1,088        [11:0] free-space threshold per quadrant, words
+0x001B   BUSY_RING             RW      12           [3:0] ring threshold in sixteenths of the ring
+0x001C   MTU                   RW      1,500        [10:0] bytes, 576 to 1,500
+0x0020   DEST_MAC_HIGH         RW      0            [15:0] destination MAC bits 47:32
+0x0021   DEST_MAC_LOW          RW      0            destination MAC bits 31:0
+0x0022   DEST_IP               RW      0            destination IPv4 address
+0x0023   DEST_PORT             RW      7,200        [15:0] destination UDP port
+0x0024   OWN_MAC_HIGH          RW      0x0200       [15:0] own MAC bits 47:32
+0x0025   OWN_MAC_LOW           RW      0x00000001   own MAC bits 31:0
+0x0026   OWN_IP                RW      0xC0A8010A   own IPv4 address (192.168.1.10)
+=======  ====================  ======  ===========  =============================================================
+
+The reset values of 0x0010 to 0x001C are the nominal configuration of the model. Registers 0x0012
+to 0x0018 exist in variant A only, and their meaning is given in the variant A chapter. A write
+outside a stated range completes with status 5. Writes to registers 0x0020 to 0x0023 complete with
+status 6 while bit 0 of STREAM_CONTROL is set.
+
+Link domains
+^^^^^^^^^^^^
+
+Link q's registers sit at 0x1000 + 0x100 q plus the offset below. All are read only.
+
+======  ================  ======  ==========================================================
+Offset  Name              Reset   Meaning
+======  ================  ======  ==========================================================
+0x00    CODE_ERRORS_0     0       counter, code errors of lane 0 while locked
+0x01    CODE_ERRORS_1     0       counter, code errors of lane 1 while locked
+0x02    CRC_ERRORS        0       counter, trailers with a CRC error
+0x03    RELOCKS           0       counter, transitions to link up
+0x04    DROPPED_CLUSTERS  0       counter, clusters not written into the link FIFO
+0x05    FRAMES            0       counter, frames written into the link FIFO
+0x06    LINK_STATE        --      [0] lane 0 locked, [1] lane 1 locked, [5:2] lane 0 bit
+                                  offset, [9:6] lane 1 bit offset, [10] inside a frame
+======  ================  ======  ==========================================================
+
+Core domain
+^^^^^^^^^^^
+
+==================  ==================  ======  ===========  ==================================================
+Address             Name                Access  Reset        Meaning
+==================  ==================  ======  ===========  ==================================================
+0x2000 + 0x40 q     HOST_RECT           RW      empty        variant B shadow table, quadrant q, rectangle r,
++ 4 r + f                                                    field f: 0 row_lo [7:0], 1 row_hi [7:0], 2 pad_lo
+                                                             [11:0], 3 pad_hi [11:0], pads in the cluster's
+                                                             8.4 format
+0x2100              COMMIT              RW      0            variant B, writing an event number starts a commit.
+                                                             Reads return the last number written
+0x2101              COMMIT_STATUS       RW      0            variant B, [0] pending, [1] refused as late, [2]
+                                                             refused while pending, [7:4] quadrants swapped,
+                                                             [31:16] active generation. Writing 1 clears
+                                                             bits 1 and 2
+0x2200              LATE_FRAGMENTS      RO      0            counter, fragments dropped after their event closed
+0x2201              MISSING_FRAGMENTS   RO      0            counter, fragments marked missing
+0x2204 + q          PEAK_OVERFLOWS      RO      0            counter, events of quadrant q with overflow
+0x2208 + q          EVENT_NUMBER        RO      0            event number of quadrant q's vote stage
+==================  ==================  ======  ===========  ==================================================
+
+An empty rectangle has row_lo 0xFF, row_hi 0x00, pad_lo 0xFFF and pad_hi 0x000, so it contains no
+cluster. The swap rule, the generation number and the state of the shadow table after a swap or a
+core reset are given in the variant B chapter. The core's counters are outside the core reset.
+
+Memory and receive domains
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=======  ====================  ======  ======  ====================================================
+Address  Name                  Access  Reset   Meaning
+=======  ====================  ======  ======  ====================================================
+0x3000   ABORTED_RECORDS       RO      0       counter, records closed with the abort flag
+0x3001   ARP_ANSWERS           RO      0       counter, ARP answers sent
+0x3002   RING_FILL             RO      0       [15:0] ring fill in 1 KB rows
+0x3003   DATAGRAMS_SENT        RO      0       counter, event datagrams sent
+0x3004   REPLIES_SENT          RO      0       counter, reply datagrams sent
+0x4000   FCS_ERRORS            RO      0       counter, frames with a bad FCS or RX_ER
+0x4001   UNKNOWN_DESTINATION   RO      0       counter, good frames not accepted
+0x4002   FRAMES_ACCEPTED       RO      0       counter, ARP requests and commands accepted
+0x4003   COMMANDS_DROPPED      RO      0       counter, commands that found the FIFO full
+=======  ====================  ======  ======  ====================================================
+
+Every counter is 32 bits, starts at zero at configuration, wraps at 2^32 and is outside every
+reset. Reading a counter never clears it.
+
+When requests meet
+------------------
+
+===============================================  ==========================================================================
+Requests                                         Outcome
+===============================================  ==========================================================================
+host write to a register from PEAK_THRESHOLD     The stage that uses the register takes the new value at its next event
+to FRAGMENT_TIMEOUT (0x0010 to 0x0019) while     boundary. Each quadrant switches at its own boundary, so two quadrants can
+events flow                                      switch at different events. A host that needs a known event changes these
+                                                 while busy is asserted or no events flow.
+host write to BUSY_SPACE or BUSY_RING            Applied as soon as the copy arrives, within a few cycles of the reply. Busy
+                                                 is re-evaluated on the next cycle.
+host write to MTU, OWN_MAC or OWN_IP while a     The datagram in progress is finished with the old value. The new value
+datagram is being sent                           applies from the next frame. A reply to the command that changed OWN_IP
+                                                 is sent from the new address.
+host write to the destination while streaming    Refused with status 6. The destination changes only while streaming is
+                                                 off.
+two commits                                      The second one, written while the first is pending, is refused with status
+                                                 6 and sets bit 2 of COMMIT_STATUS. The first continues.
+commit naming an event that has started in any   Refused and flagged in bit 1. Nothing swaps.
+quadrant
+shadow write while a commit is pending           Refused with status 6 and flagged in bit 2. The shadow table is unchanged.
+counter read while it increments                 The read captures the counter on one clock edge of its domain, so it
+                                                 returns the value before or after the increment, never a mix.
+register command while an event datagram is      The reply waits for the end of that frame and is sent before the next
+being sent                                       event datagram.
+ARP request and command reply pending together   The ARP answer is sent first.
+a command and its retry                          The retry is answered from the stored reply, even if it arrives while
+                                                 the command still executes.
+commands from two host programs                  Executed in arrival order, each answered to its own source. A retry of
+                                                 one program after a command of the other is executed again. The order
+                                                 between the programs is free.
+write and read of one register in one command    Performed in list order, so the read returns the written value.
+access to a domain that enters reset             Completes with status 1. A write may or may not have taken effect, and the
+                                                 reset returns the register to its reset value in any case.
+access in the first cycle after a reset ends     Completes with status 1, because the register master sees the release two
+                                                 to three ``clk_ctrl`` cycles late. The next access is performed.
+RESET_CONTROL write and other accesses in the    The reset starts after the access completes. Later accesses of the command
+same command                                     to that domain complete with status 1.
+MDIO_ACCESS write while busy                     Refused with status 6. The access in progress continues.
+link loss while a frame is open                  The frame is closed with a trailer carrying flag 18, and the link-down
+                                                 marker follows it through the pipeline in order.
+core reset while a record is being written       The ring writer closes the record with the abort flag at its written
+                                                 length. The merge restarts at the next event header.
+===============================================  ==========================================================================
