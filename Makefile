@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test model test ci clean
+.PHONY: all refmodel model-test pinplan-test test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -36,9 +36,23 @@ $(BUILD)/model/bin/%: model/tools/%.cpp $(MODEL_LIB)
 	$(CXX) $(CXXFLAGS) -Imodel/src $< $(MODEL_LIB) -o $@
 
 model-test: $(MODEL_TESTS)
-	@status=0; for t in $(MODEL_TESTS); do echo "== $$t"; $$t || status=1; done; exit $$status
+	@passed=0; failed=0; \
+	for t in $(MODEL_TESTS); do \
+	  if $$t; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "model-test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-test: model-test
+pinplan-test:
+	python3 flow/tests/test_pinplan.py
+
+include model/murphi/murphi.mk
+
+TEST_SUITES := \
+	model="$(MAKE) --no-print-directory model-test" \
+	pinplan="$(MAKE) --no-print-directory pinplan-test"
+
+test: refmodel
+	python3 flow/run_suites.py $(BUILD)/test $(TEST_SUITES)
 
 ci: test
 

@@ -1,0 +1,144 @@
+Output rate
+===========
+
+The output rate is measured at the Ethernet port and counts every byte that the datagrams occupy
+on the line. The specification's limit is 800 Mb/s on the nominal mix at the 20 kHz trigger rate,
+and the design margin is 720 Mb/s, overflowed quadrants included.
+
+Line accounting
+---------------
+
+One datagram with U bytes of UDP payload (the 16-byte datagram header and up to 1,456 record
+bytes) occupies the line for
+
+    8 + max(14 + 20 + 8 + U + 4, 64) + 12 bytes
+
+(preamble and start delimiter, Ethernet header, IPv4 header, UDP header, payload, FCS with padding
+to the minimum frame, inter-frame gap). A full datagram of 1,456 record bytes takes 1,538 bytes on
+the line, so 94.7 % of the line carries record bytes. Padding never occurs, because a datagram
+holds at least the 12 bytes of a record header. The rate is the line bytes of all datagrams of a
+run times 8, divided by the run's events over 20 kHz.
+
+At 720 Mb/s and 20 kHz an event may take 36,000 bits on the line. With 7.5 M clusters/s per
+quadrant (1,500 clusters per event) that is 24 bits per input cluster, all headers included, and
+26.7 bits at 800 Mb/s.
+
+Two figures that contradict each other
+--------------------------------------
+
+Let f be the fraction of clusters on tracks that the vote engine finds and c the fraction of the
+quadrant's pad area that the windows cover. Variant B keeps f + (1 − f)c of its input, as 64-bit
+words. Its fragment, record and datagram headers and the line overhead add about 8.5 % on the
+nominal mix (measured below: 26.97 bits per input cluster on the line for 0.388 × 64 = 24.86 bits
+of kept clusters). B therefore stays at or below 24 bits per input cluster only if
+
+    64 × 1.085 × (f + (1 − f)c) ≤ 24, that is f + (1 − f)c ≤ 0.346.
+
+With c = 0.1 this gives f ≤ 0.27.
+
+Variant A codes an assigned cluster in about 18 bits. If the unassigned clusters left raw, A would
+need
+
+    18 f + 64 (1 − f) ≤ 24 / 1.085 = 22.1, that is f ≥ 0.91,
+
+and still f ≥ 0.87 with no overhead at all, well above 0.8. With a compact code of about 33 bits
+for an unassigned cluster A would need f ≥ 0.73 at the margin (f ≥ 0.42 at 800 Mb/s with no
+overhead), near 0.5 at best. B needs f ≤ 0.27 and A needs f above 0.4 to 0.9, so no mix satisfies
+both figures. The external figure (800 Mb/s, with 720 Mb/s as the design margin) is kept, the
+nominal mix is background dominated with about a quarter of its clusters on findable tracks, and
+variant A drops the unassigned clusters in its nominal configuration. A register bit (A_CONTROL
+bit 0) forwards them raw, for tests and low-rate runs only.
+
+Model results
+-------------
+
+The figures below come from ``build/model/bin/rates`` (``make refmodel`` first), which runs the
+nominal mix (seed 1, 1,000 events, 1,527.8 clusters per event) through both variants, the event
+builder and the packetizer at the default MTU of 1,500. The vote engine's defaults at the time of
+the run were a peak threshold of 30, a neighbourhood of a ± 6 by n ± 4 and a window margin of 2.
+No host rectangles were set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clusters out per event
+     - Overflowed quadrant events
+     - Record bytes per event
+     - Datagrams per event
+     - Line bits per input cluster
+     - Rate
+     - Verdict
+   * - B nominal
+     - 593.5
+     - 0.00 %
+     - 4,837.6
+     - 3.823
+     - 26.97
+     - 824.2 Mb/s
+     - above 800, not met
+   * - A nominal (unassigned dropped)
+     - 413.4
+     - 0.00 %
+     - 1,573.4
+     - 1.583
+     - 8.92
+     - 272.5 Mb/s
+     - met
+   * - A with unassigned clusters forwarded raw
+     - 1,527.8
+     - 5.00 %
+     - 10,495.8
+     - 7.733
+     - 58.28
+     - 1,780.8 Mb/s
+     - above 800 (not a nominal configuration)
+
+The peak overflow rate on this run is 0 of 4,000 quadrant events. A keeps 25.2 bits per assigned
+cluster over the whole run, table warm-up included. The raw fragments of the forwarding run are
+quadrant events whose coded fragment would not be smaller than the raw one.
+
+On the same run the vote engine chapter's tool (``build/model/bin/mix_stats --events 1000``)
+gives f = 0.231 and c = 0.139. A uniform background would then make B keep 0.338 of its input,
+but B keeps 0.388. The curlers and the primaries that are not findable lie close to the found
+tracks and to the extra peaks, so the windows hold more of them than their share of the area.
+
+Variant B misses the specification's 800 Mb/s and the 720 Mb/s margin on the nominal mix. This is
+listed as a known issue. To meet 720 Mb/s, B must keep at most 0.346 × 1,527.8 = 529 clusters per
+event against the 593.5 it keeps, 11 % fewer. Runs of ``build/model/bin/tmc_model --variant b``
+with other settings give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Clusters out per event
+     - Rate
+   * - nominal (margin 2, MTU 1,500)
+     - 593.5
+     - 824.2 Mb/s
+   * - ``--margin 0``
+     - 584.5
+     - 812.1 Mb/s
+   * - ``--mtu 576``
+     - 593.5
+     - 899.9 Mb/s
+
+The margin hardly matters, because H sets most of the window width. The peak threshold and
+neighbourhood belong to the vote engine chapter, and a change there moves both variants and
+A's efficiency. Every host rectangle adds the clusters inside it, about 64 bits times the
+background density times its area.
+
+Selection check
+---------------
+
+``build/model/tests/test_variant_b_selection`` (part of ``make test``) checks the selection rule
+of the variant B chapter over the nominal mix, with a synthetic host set per generation number:
+
+    events 653, quadrant events 2612, overflowed 0 (0.00 %)
+    clusters 1000874, checked outside overflow 1000874, kept 397692 (39.73 %), by host rectangles only 14671
+    wrongly kept 0, wrongly dropped 0, order errors 0, format errors 0, 3.3 s
+    test_variant_b_selection: 7 passed, 0 failed
+
+No quadrant event overflowed on this run, so the whole-quadrant region was checked only by the
+unit test.

@@ -1,0 +1,343 @@
+Variant A: track-model compression
+==================================
+
+The variant A stage replaces the clusters of every found track by the track's parameters and the
+coded residuals of its clusters. It reads the stored event from the hit list three times. The
+first pass selects the clusters inside each peak's track windows and fits a line in conformal
+space. The second pass compares every cluster with the fitted pads and collects the clusters that
+feed a straight line of time against arc length. The third pass assigns clusters to tracks,
+quantizes their residuals and codes them with canonical Huffman tables that adapt to the data.
+The packer writes one fragment per quadrant and event. Every figure below is integer arithmetic,
+and ``>>`` is an arithmetic shift (floor). Divisions truncate toward zero.
+
+The reference model holds the arithmetic in ``model/src/fit.cpp``, the stage in
+``model/src/variant_a.cpp``, the codes in ``model/src/huffman.cpp`` and the host decoder in
+``model/src/decoder_a.cpp``. The RTL must match it bit for bit.
+
+Stage sequence and cycles
+-------------------------
+
+A track is a peak of the vote engine, in peak order, so track k is the k-th peak (T tracks, at
+most 16). N is the number of clusters in the event and C the number of clusters with at least one
+track inside the pad window.
+
+================================  ===================  ==========================================
+Step                              Cycles               Resources
+================================  ===================  ==========================================
+Fit selection (pass 1)            2N + 8               8 windows compared per cycle, 4 multipliers
+Conformal solve, pad prediction   32T + 30             12 multipliers, divider
+Candidates and picks (pass 2)     2N + 8               8 tracks compared per cycle
+Time fit, three rounds            3 (10T + 24) + 4T    4 picks read per cycle, 8 multipliers
+Assignment and coding (pass 3)    C + 8                one cluster per cycle
+================================  ===================  ==========================================
+
+At T = 16 the fixed part is 1,182 cycles, so the stage takes at most 1,400 + (4 + f)N cycles
+with f = C/N. The divider produces four quotient bits per cycle and needs five cycles for each of
+the 18-bit quotients below. A cluster that lies inside more than two windows in pass 1 stalls the
+pass one cycle for every further window, because one accumulator set takes one update per cycle.
+Over a million clusters of the nominal mix the stage takes 2,333 cycles per quadrant event on
+average and 4,757 at most (run below).
+
+Conformal fit
+-------------
+
+Each cluster in a window is mapped with the vote engine's tables G and A (vote engine chapter).
+With P the 12-bit pad field and npads the pads of the row:
+
+1. yp = P - 8 npads
+2. t = (yp G[row]) >> 8, t2 = (t t) >> 16, t4 = (t2 t2) >> 16
+3. w = 65536 - t2 + t4 (cos² of the pad angle, Q16)
+4. u = (A[row] w) >> 16, v = (u t) >> 16
+5. du = u - A[38q + 19]
+
+The unit of u and v is 1/40960 m⁻¹, and u is centered on the quadrant's middle row to keep the
+sums well conditioned. For every track whose window on that row contains the pad (bounds
+inclusive) the stage adds 1, du, v, du² and du v to the track's sums n, Su, Sv, Suu and Suv
+(40-bit accumulators). The solve is
+
+* D = n Suu - Su², the fit falls back when n < 3 or D <= 0
+* C1 = ((n Suv - Su Sv) 2^16) / D, clamped to 18 bits signed
+* center = (4 Sv - ((C1 Su) >> 14)) / n
+* K = center - ((C1 A[38q + 19]) >> 14), clamped to 18 bits signed
+
+C1 is the slope of v against u in Q16 (close to tan φ0) and K is the line's offset in Q2 of the
+unit of v (close to 81,920 κ). The fallback takes C1 = round(2^16 tan φ0_a) and
+K = round(81,920 κ_n) from the peak's bin centers. No fallback occurred on the nominal mix.
+
+Fine prediction
+---------------
+
+For every track and local row (global row g) the stage solves t = C1 + e (1 + t²), which puts the
+row's crossing on the fitted line:
+
+1. e = (K IA[g]) >> 16 with IA[g] = round(2^30 / A[g]), clamped to 18 bits
+2. t = C1 + e, clamped to 17 bits
+3. three times: s = (t t) >> 16, t = C1 + e + ((e s) >> 16), clamped to 17 bits
+4. pad = 8 npads + ((t KP[g]) >> 16) with KP[g] = round(16 R / 6 mm), clamped to 0..4095
+5. e2 = (e e) >> 16, f = 65536 + (s >> 1) + (e2 >> 3) + (e2 >> 5) + (e2 >> 7) + (e2 >> 9)
+6. L = ((16 R[g] f) >> 16) - 16 R[38q + 19], the arc length from the middle row in Q4 mm
+
+Step 5 uses s from the last iteration. It approximates R (1 + t²/2) (1 + e²/6), which is the arc
+length of a circle through the beam line to within the sector's angles. Three iterations leave an
+error below 0.02 pad for every track that stays inside the sector. Each table entry takes ten
+multiplications. The predicted time is Z + ((B L) >> 16), clamped to 0..16383, with the time
+line below.
+
+Picks and time fit
+------------------
+
+Pass 2 finds for every cluster the two nearest tracks by absolute pad residual whose residual is
+within the pad window register (ties go to the lower track index). Each of the two candidates
+whose residual is also within the pick window register updates that track's pick on the
+cluster's row. The pick keeps the time of the nearest such cluster (ties go to the earlier
+cluster) and counts the candidates, saturating at two.
+
+The time line of a track is fitted three times over its picks, with sums m, Sl, Sll, St and Slt of
+L and the picked time:
+
+1. over the picks with a count of one, or over all picks when fewer than three have a count of one
+2. over all picks within the first trim register (512, 32 bins) of the first line
+3. over all picks within the second trim register (64, 4 bins) of the second line
+
+A round with fewer than two picks keeps the previous line. The solve is
+B = ((m Slt - Sl St) 2^16) / (m Sll - Sl²), clamped to 18 bits signed, and
+Z = (St - ((B Sl) >> 16)) / m, clamped to 16 bits signed. One pick gives B = 0 and Z equal to its
+time. A track without picks keeps B = Z = 0. The first round avoids rows that two tracks share,
+and the trims remove clusters of crossing tracks, which an ordinary least-squares fit would follow.
+
+Assignment
+----------
+
+Pass 3 assigns a cluster to the first of its two candidates whose time residual is within the
+time window register. A cluster without a candidate, or whose candidates both fail the time
+window, is unassigned. Unassigned clusters are dropped unless the forward register bit is set.
+
+Registers
+---------
+
+==================  =======  ========  =====================================================
+Register            Default  Range     Meaning
+==================  =======  ========  =====================================================
+pad window          40       0..62     largest absolute pad residual, Q4 pads
+time window         96       0..125    largest absolute time residual, Q4 bins
+pick window         20       0..62     largest pad residual that feeds the time fit, Q4 pads
+time trim           512      0..16383  second round of the time fit, Q4 bins
+time trim fine      64       0..16383  third round of the time fit, Q4 bins
+forward unassigned  0        0..1      send unassigned clusters raw behind the coded part
+==================  =======  ========  =====================================================
+
+The selection uses the track windows of the vote engine with its own margin register.
+The window ranges keep every quantized residual inside its 64-symbol alphabet, so no escape code
+exists. The defaults were chosen on the nominal mix (run record of variant A).
+
+Quantization
+------------
+
+Residuals are quantized with fixed steps, q = (r + step/2) >> log2(step). The decoder restores
+prediction + q step, clamped to the field, so pad and time are restored within half a step.
+
+=============  ================  ====================  ==========================================
+Field          Step (Q4)         Restored within       Reason
+=============  ================  ====================  ==========================================
+pad            2 (0.75 mm)       1 (0.375 mm)          adds 3.6 % to the 0.8 mm pad resolution
+time           4 (0.625 mm)      2 (0.31 mm)           adds 1.6 % to the 1.0 mm drift resolution
+total charge   3-bit mantissa    1/16 of the value     exact below 16
+max charge     3-bit mantissa    1/16 of the value     exact below 16
+widths         lossless          exact                 3 bits each
+=============  ================  ====================  ==========================================
+
+A charge c below 16 is its own symbol. Above, with x = floor(log2 c), the symbol is
+16 + 8 (x - 4) + ((c >> (x - 3)) & 7), and the restored value is the middle of its step,
+((8 + m) << (x - 3)) + (1 << (x - 4)).
+
+Symbol classes
+--------------
+
+Each assigned cluster is coded as seven symbols, in this order, each with the class's own code.
+
+==========  =======  ========================================================================
+Class       Symbols  Symbol
+==========  =======  ========================================================================
+track       17       0 when the track equals the previous coded cluster's, else track + 1
+row step    38       (row - last row of this track - 1) mod 38, last row starts at -1
+pad         64       quantized pad residual + 32
+time        64       quantized time residual + 32
+charge      96       total charge as above
+max charge  64       maximum charge as above
+width       64       8 pad width + time width
+==========  =======  ========================================================================
+
+The 407 symbols are numbered in class order. Clusters are coded in arrival order, so with the
+front end's row order most row steps are zero.
+
+Code construction
+-----------------
+
+A code is rebuilt per class from a histogram in which every count is first raised to at least one.
+
+1. Huffman merge. Leaves are nodes 0..n-1, merged nodes are numbered n, n+1, ... in creation order.
+   Each step merges the two live nodes of smallest weight, ties going to the lower node number.
+   A leaf's length is its depth.
+2. Length limit to 15 bits. With bits[l] the number of codes of length l, for l from the deepest
+   down to 16 and while bits[l] > 0: find the largest j <= l - 2 with bits[j] > 0, then
+   bits[l] -= 2, bits[l - 1] += 1, bits[j + 1] += 2, bits[j] -= 1.
+3. Lengths are handed out from bits[1..15] in order, to the symbols sorted by their step 1 length
+   and then by symbol number.
+4. Canonical codes. Shorter codes come first and codes of one length follow the symbol order,
+   as in DEFLATE.
+
+A sequential rebuild that scans all live nodes for every merge takes (n - 1)(2n - 1) cycles for
+step 1, and about 100 n cycles for the rest. The seven classes take 73,815 cycles together. A
+table period of 256 events lasts at least 256 x 1,024 cycles, because the peak scan alone takes
+1,024 cycles per event, so a rebuild always finishes before its table is due.
+
+Table adaptation
+----------------
+
+Each quadrant keeps its own histogram and tables. Windows are counted in event numbers, with
+W = 256, so all quadrants and the model switch at the same event.
+
+* The histogram of window k (events kW to (k+1)W - 1) holds the symbols of the coded fragments of
+  that window. Raw fragments add nothing. Counters are 19 bits, which holds W x 1,024.
+* At the first event of a later window the histogram builds the pending table, which becomes
+  active at the first event with number >= (k+2)W. A pending table that is due is activated
+  before a new one is built, so consecutive windows never overwrite each other.
+* Every activation increments the generation, which runs 0 (the reset tables), 1, 2, ..., 255,
+  then 1 again. Generation 0 is used only after a core reset.
+* The code lengths are sent in the first coded fragment after a core reset, after every
+  activation, and then in the first coded fragment that is at least 16 events after the last
+  one that carried them. A raw fragment never carries them and leaves them due.
+
+Event numbers are compared as serial numbers. If event numbers jump forward by two windows or
+more, the pending table is activated at once, and the RTL holds the stage until its rebuild is
+done.
+
+The reset tables are the rebuild of a fixed histogram. Every count is 1, except the track class
+(4096 >> d with d = 1 for symbol 0 and d = s otherwise), the row step (4096 >> 3s) and the pad
+and time classes (4096 >> abs(s - 32)), where a shift of 12 or more gives 1. The lengths that follow
+are listed below (``a_decode_check --initial-lengths``).
+
+==========  ========================================================================================
+Class       Reset code lengths by symbol
+==========  ========================================================================================
+track       2 2 2 3 4 5 6 7 8 9 11 12 12 12 12 12 12
+row step    1 2 3 6, then 9 for symbols 4..15 and 8 for 16..37
+pad, time   13 for symbols 0..21, then 11 11 9 8 8 6 5 4 3 3 2 3 3 4 5 6 7 8 9 10 11 12 for 22..43,
+            then 13 for 44..63
+charge      7 for symbols 0..63, 6 for 64..95
+max charge  6 for every symbol
+width       6 for every symbol
+==========  ========================================================================================
+
+Fragment format
+---------------
+
+Both fragment types start with W0 and W1 as defined in the event builder chapter. W0 carries the
+receiver flags. The overflow flag is set for raw reasons 1 and 2.
+
+A coded fragment (type 0) has this payload:
+
+==========  ===========  =====================================================================
+Word        Bits         Field
+==========  ===========  =====================================================================
+P0          31:24        table generation
+P0          23           code lengths present
+P0          22           unassigned clusters forwarded
+P0          20:16        tracks T (0..16)
+P0          10:0         coded clusters
+P1          26:16        unassigned clusters forwarded (0 unless P0 bit 22)
+P1          15:0         bit count of the stream
+stream      msb first    T track records, the code-length block if present, the coded clusters
+raw         64 each      unassigned clusters as cluster words, high word first
+==========  ===========  =====================================================================
+
+The stream is packed from bit 31 of its first word, and its last word is padded with zeros. A
+track record is 83 bits: peak word (13), C1 (18), K (18), B (18) and Z (16), signed fields in
+two's complement. The code-length block holds 4 bits for each of the 407 symbols in symbol order
+(1,628 bits). A coded cluster is its seven codes in class order. The payload length is
+2 + ceil(bits / 32) + 2 times the forwarded clusters.
+
+A raw fragment (type 1) has P0 = generation (31:24), reason (23:22), peaks found saturating at
+31 (20:16) and the cluster count (10:0), followed by every cluster of the event as two words in
+arrival order.
+
+Overflow to raw
+---------------
+
+A fragment is sent raw, with the reason in P0, when:
+
+1. the vote engine found more than 16 peaks (reason 1, no fit is made)
+2. P0, P1 and the stream exceed the fragment buffer of 512 words (reason 2, one EBR as 512 x 36)
+3. the coded payload is not shorter than the raw payload of 1 + 2N words (reason 3)
+
+The forwarded unassigned clusters are read from the hit list behind the buffer, so they count
+toward reason 3 only. An event without clusters always goes raw with reason 3.
+
+Decoder
+-------
+
+The host decoder keeps, per quadrant, the generation and lengths of the last block it received.
+A coded fragment is decoded with the block it carries, with the stored lengths when the generation
+matches, or with the reset tables when the generation is 0. Otherwise the decoder reports that it
+cannot decode the fragment, and it decodes again from the next fragment that carries the lengths,
+at most 16 events later unless fragments keep going raw. The decoder rebuilds the prediction
+table from the track records with the arithmetic above and rejects a block that is not a complete
+code in every class, a stream that ends early or leaves bits over, and a length that does not
+match P0 and P1. A host that loses every fragment of a quadrant for 255 table switches could
+match a stale generation, which the datagram sequence numbers expose long before.
+
+Memories and multipliers
+------------------------
+
+=====================  =====  ==================================================================
+Memory                 EBRs   Contents
+=====================  =====  ==================================================================
+prediction table       2      16 x 38 entries of pad (12) and time (14)
+picks                  2      16 x 38 entries of time (14), distance (6), count (2), L (14)
+histogram              1      407 counters of 19 bits
+code table             1      407 codes of 15 bits and lengths of 4, active and pending lengths
+fragment buffer        1      512 words
+=====================  =====  ==================================================================
+
+The stage needs 7 EBRs per quadrant, two more than the resource table allots to the fit and the
+coder together. The rebuild's scratch (191 nodes of weight, parent and depth) is
+placed in distributed RAM. Every product fits an 18 x 18 multiplier except the solves, whose
+40-bit and wider products take cascaded multipliers over several cycles. No step needs more than
+12 multipliers.
+
+Results on the nominal mix
+--------------------------
+
+The run ``build/model/bin/a_decode_check`` (after ``make refmodel``) reduces and decodes
+1,000,874 clusters (653 events, seed 1) with the default registers and the vote engine's default
+peak rule.
+
+=============================================================  ===========
+Figure                                                         Value
+=============================================================  ===========
+assigned clusters restored within half a step                  301,522 of 301,522
+clusters assigned, of all clusters                             0.301
+clusters of primaries and loopers assigned                     0.503
+noise and secondary clusters assigned                          0.026
+bits per assigned cluster, whole run                           30.2
+bits per assigned cluster, from event 512 on                   22.2
+fragment bits per quadrant event, whole run                    4,862
+fragment bits per quadrant event, from event 512 on            4,037
+raw fragments (more than 16 peaks, buffer, size)               41, 0, 0
+table switches, fragments with code lengths                    4, 164
+run time                                                       2.6 s
+=============================================================  ===========
+
+The first 512 events use the reset tables, which do not model the charges, so the whole-run
+figures include that start. From event 512 on, the track symbol takes about 4 bits, the residuals
+about 7 and charges and widths about 10.
+
+Limitations
+-----------
+
+Half of the clusters of primaries and loopers are assigned. Most of the rest belong to tracks
+without a peak, or to tracks whose windows overlap a neighbour's, where the pad fit takes
+clusters of both tracks and the time residuals then fall outside the window. A refit of the
+pads from the time-consistent picks would recover part of them at the cost of a further pass
+over the event, which the cycle budget does not hold. Unassigned clusters are dropped in the
+nominal configuration, so this fraction is lost to the host.

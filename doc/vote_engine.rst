@@ -1,0 +1,315 @@
+Vote engine, peak finder and track windows
+==========================================
+
+Vote arithmetic
+---------------
+
+Every cluster from the beam line lies on a circle through the origin, and from the emission angle
+φ0 it implies the curvature κ = 2 sin(φ − φ0) / r. The accumulator has 64 angle bins
+(φ0_a = (a − 31.5) / 128 rad, a = 0 to 63) and 128 curvature bins of 0.0125 1/m over
+[−0.8, +0.8) 1/m (κ_n = −0.8 + (n + 0.5) × 0.0125). All arithmetic is in two's complement, and
+``>>`` is an arithmetic shift (floor).
+
+The per-cluster steps run once per cluster and can share their multipliers, because a cluster
+occupies the engine for eight cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 30 18
+
+   * - Step
+     - Operation
+     - Meaning
+     - Range (bits)
+   * - 1
+     - yp = P − 8 × npads(row)
+     - pad from the row centre, Q4
+     - ±1,104 (12 signed)
+   * - 2
+     - t = (yp × G[row]) >> 8
+     - tan φ, Q16
+     - ±11,556 (15 signed), product ±2,958,144 (23 signed)
+   * - 3
+     - t2 = (t × t) >> 16, t3 = (t2 × t) >> 16
+     - tan² φ, tan³ φ
+     - 0 to 2,037 (11), ±360 (10 signed)
+   * - 4
+     - phi = t − ((t3 >> 2) + (t3 >> 4) + (t3 >> 6) + (t3 >> 8))
+     - atan t ≈ t − t³/3, Q16
+     - ±11,438 (15 signed)
+   * - 5
+     - J = phi >> 8, c = 65,536 − (t2 >> 1)
+     - φ in 1/256 rad, cos φ in Q16
+     - J ±45 (7 signed), c 64,518 to 65,536 (17)
+   * - 6
+     - s = (A[row] × c) >> 16
+     - 2 / (r × 0.0125), Q8
+     - 17,089 to 48,188 (16)
+
+Each of the 64 votes then takes one table read and one multiplication.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 30 18
+
+   * - Step
+     - Operation
+     - Meaning
+     - Range (bits)
+   * - 7
+     - m = J + 63 − 2a, no vote unless −128 ≤ m ≤ 127
+     - (φ − φ0_a) in 1/256 rad
+     - −108 to 108 for a legal cluster (9 signed)
+   * - 8
+     - p = s × S[m], n = (p >> 23) + 64, vote only if 0 ≤ n < 128
+     - curvature bin
+     - ±629,398,126 (31 signed)
+
+The tables are G[row] = round(2^20 × 6 / R), A[row] = round(2^8 × 160 / R[m]) and
+S[m] = round(2^15 × sin(m / 256)) for m = −128 to 127 (256 entries, odd symmetric). Their corner
+values are G = 7,402 and 2,666, A = 48,188 and 17,356 (rows 0 and 151), and S[−128] = −15,710,
+S[127] = 15,597. Every multiplier fits an 18 × 18 block: four per cluster (steps 2, 3 twice, 6)
+and eight per cycle for step 8, twelve in all.
+
+A cluster casts no vote when its row does not belong to the quadrant or its pad field exceeds
+16 × npads(row). This keeps every intermediate within the ranges above for any cluster word. The
+cluster still goes into the hit list.
+
+A worked example (row 0, P = 464, five pads right of the centre): yp = 80, t = 80 × 7,402 >> 8
+= 2,313, t2 = 81, t3 = 2, phi = 2,313, J = 9, c = 65,496, s = 48,158. For a = 0, m = 72,
+S[72] = 9,095, p = 437,997,010, p >> 23 = 52 and n = 116. The unit test ``test_core`` checks this
+and three further clusters.
+
+Banks and schedule
+------------------
+
+Each accumulator page holds eight banks, one EBR of 1,024 × 18 each. Bank b holds the angle
+bins with a mod 8 = b at address (a div 8) × 128 + n. A cell holds an 11-bit count in bits 10:0
+and a 6-bit row tag in bits 16:11. Counts cannot overflow, because a page is clean when its event
+starts and an event holds at most 1,024 clusters.
+
+A cell counts rows, not clusters. The row tag holds the local row plus one of the last cluster
+that voted for the cell, and 0 after a clear. A vote whose cluster has the same local row as the
+tag is dropped. Otherwise the count is incremented and the tag set. Front ends send the clusters of
+an event in row order, so every row adds at most one to a cell. A track crosses each row once and
+is not affected, but a curling secondary or a low-momentum looper puts many clusters on a few rows
+and no longer builds a peak. On the nominal mix this rule cut the peaks per quadrant from 7.2 to
+4.2 at the same threshold, and peaks on no findable track from 4.4 to 1.5
+(``build/model/bin/mix_stats --events 400 --threshold 24``). With clusters out of row order the
+rule still never removes a vote of a track, and a blob of clusters then adds more than one vote
+per row only where its rows interleave.
+
+A cluster votes over exactly eight consecutive cycles. In cycle k (0 to 7) bank b votes angle
+bin a = 8k + b, and nothing stalls inside a cluster. A cell can be hit again only by a later
+cluster in the same slot, at least eight cycles later, so the read-modify-write loop (read, add,
+write) must complete within seven cycles. No bypass is then needed. The testbench asserts this
+bound at every bank.
+
+Two pages alternate per event. The peak stage reads all eight banks at one address per cycle,
+scanning addresses 0 to 1,023 in order, and writes zero behind itself, so a scanned page is clean
+for the event after next. After a core reset both pages are cleared in parallel (1,024 cycles)
+before the first cluster is read, and busy stays asserted until then.
+
+Peak rule
+---------
+
+A cell (a, n) with count C is a peak when C is at least the threshold register and, within its
+neighbourhood of a ± 6 and n ± 4 (13 × 9 cells), C is strictly greater than every neighbour with
+a smaller key and at least every neighbour with a larger key, where key = a × 128 + n. Cells
+outside the array count as zero. On a plateau or a ridge of equal counts the cell with the
+smallest key is therefore the only peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset value
+   * - Peak threshold
+     - 11 bits
+     - 30
+   * - Window margin
+     - 8 bits, Q4 pads
+     - 2
+
+Because a count is a number of rows, the threshold is the number of rows a track must cross in
+the quadrant to be found. A findable track crosses all 38 and leaves 36 ± 1.3 rows at 95 % row
+efficiency. The threshold of 30 lies 4.5 standard deviations below that, so it costs findable
+tracks almost nothing, and it rejects tracks that leave the sector within the quadrant's band.
+On the nominal mix the track efficiency was 0.904 at threshold 24 and 0.897 at 30, while the
+peaks on no findable track fell from 1.49 to 0.72 per quadrant
+(``build/model/bin/mix_stats --events 400 --threshold T``).
+
+Peaks are listed in scan order: a div 8, then n, then a mod 8 (the order of address, then bank).
+At most 16 are kept per quadrant and event. A 17th sets the overflow flag, and the list then
+holds the first 16. A peak word has 13 bits, the angle bin in bits 12:7 and the curvature bin in
+bits 6:0.
+
+The neighbourhood reaches at most one bank group to either side. A cell of group g can be
+decided only when group g + 1 has been read, so the peak stage must keep the cells of the previous and
+the current group (2 × 8 × 128 counts) and decides each group one group behind the scan. The last
+group is decided in a tail after address 1,023. Two adjacent cells along n or a can never both be
+peaks.
+
+The neighbourhood was chosen on the nominal mix before any RTL. Within one quadrant the band of
+radii is narrow (Δr / r = 0.17 in quadrant 3), so a track leaves a ridge of nearly equal counts
+along a diagonal of the accumulator, and a 3 × 3 neighbourhood finds a peak at each fluctuation
+along it (finding R12). The comparison below was made with
+``build/model/bin/mix_stats --events 400 --angle-reach A --curvature-reach N``
+(threshold 24, margin 2, 1,600 quadrant events).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbourhood
+     - Peaks per quadrant
+     - Overflow rate
+     - Peaks per found track
+     - Track efficiency
+   * - a ± 1, n ± 1
+     - 47.3
+     - 0.789
+     - 3.71
+     - 0.639
+   * - a ± 2, n ± 2
+     - 24.1
+     - 0.659
+     - 3.05
+     - 0.784
+   * - a ± 4, n ± 4
+     - 9.7
+     - 0.088
+     - 1.74
+     - 0.888
+   * - a ± 6, n ± 3
+     - 9.0
+     - 0.067
+     - 1.52
+     - 0.880
+   * - a ± 6, n ± 4
+     - 7.2
+     - 0.014
+     - 1.30
+     - 0.857
+   * - a ± 8, n ± 4
+     - 6.4
+     - 0.007
+     - 1.22
+     - 0.835
+
+These figures were made with threshold 24 and cells that counted clusters, before the row rule.
+A larger neighbourhood removes duplicate peaks on a ridge but starts to merge neighbouring tracks,
+so the efficiency falls. The choice of a ± 6, n ± 4 is the smallest one with an overflow rate
+near 1 %. A track counts as found when the windows of one of the 16 kept peaks contain at least
+half of its clusters.
+
+Track windows
+-------------
+
+For a peak (a, n) and local row r the window is centred on center = TA[r][a] + TK[r][n] and
+spans lo = center − H[r] − margin to hi = center + H[r] + margin, in Q4 pads. A cluster of row r
+is inside when lo ≤ P ≤ hi. The windows are stored by row, so a cluster compares its pad with the
+at most 16 windows of its own row.
+
+The row position of a track is y = R tan φ with φ = φ0 + asin(κ r / 2). The sum of one table in
+a and one in n cannot represent the tangent exactly, so the tables use k × φ, with the slope
+k = 1.0077 that minimises the largest error of k φ against tan φ over the sector (0.00045 rad).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Table
+     - Definition
+     - Entries
+     - Width
+   * - TA[r][a]
+     - round(16 × (npads/2 + (R/6 mm) × k × (φ0_a + 1/512)))
+     - 38 × 64
+     - 13 bits signed (−447 to 2,677)
+   * - TK[r][n]
+     - round(16 × (R/6 mm) × k × asin(clamp(R × κ_n / 2, −1, 1)))
+     - 38 × 128
+     - 14 bits signed (±7,692)
+   * - H[r]
+     - ceil(16 × (R/6 mm) × (1/512 + 1.1 × R × 0.0125/4 + 0.00045))
+     - 38
+     - 8 bits (13 to 67)
+
+The term 1/512 in TA moves the centre by half a J step, because J = phi >> 8 puts every cluster
+up to one step (1/256 rad) above the value that it votes with. H covers that half step, half a
+curvature bin at the row's radius (with 1.1 = 1 / cos 0.42 for the largest turn φ − φ0 in the
+sector), and the tangent error. It does not add half an angle bin, because every vote is made at
+the bin's own φ0_a, so a cluster that voted into a cell lies inside that cell's band. The margin
+register (reset value 2, one Q4 step for each rounded table) covers the rounding of TA and TK.
+Each quadrant has its own tables, 38 × (64 + 128) = 7,296 entries of TA and TK and 38 entries
+of H.
+
+On the nominal mix (``build/model/bin/mix_stats``, 1,000 events) the windows give
+the figures below. f is the fraction of all clusters that lie on findable tracks inside the best
+window of their track, and c is the fraction of the quadrant's pad area inside any window. An
+overflowed quadrant counts as c = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - q0
+     - q1
+     - q2
+     - q3
+     - Mean
+   * - Peaks per event
+     - 7.48
+     - 7.89
+     - 6.47
+     - 6.87
+     - 7.17
+   * - Peak overflow rate
+     - 0.041
+     - 0.015
+     - 0.000
+     - 0.000
+     - 0.014
+   * - Track efficiency
+     - 0.907
+     - 0.877
+     - 0.826
+     - 0.804
+     - 0.853
+   * - Peaks per found track
+     - 1.16
+     - 1.27
+     - 1.19
+     - 1.61
+     - 1.31
+   * - Peaks on no findable track
+     - 3.56
+     - 4.74
+     - 4.38
+     - 4.82
+     - 4.38
+   * - Clusters of found tracks in window
+     - 0.995
+     - 0.990
+     - 0.990
+     - 0.988
+     - 0.991
+   * - f
+     - 0.329
+     - 0.254
+     - 0.183
+     - 0.134
+     - 0.225
+   * - c
+     - 0.241
+     - 0.254
+     - 0.242
+     - 0.242
+     - 0.244
+
+The coverage is more than twice the 0.1 that the architecture assumed, because the mix gives
+about seven peaks per quadrant (findable tracks, other primaries, curlers) and the outer rows need
+windows of up to ±4.3 pads for half a curvature bin. With f = 0.225 and c = 0.244, variant B keeps
+about f + (1 − f) × c = 0.41 of its input before headers. The output rates of both variants are
+derived in the rate chapter.
