@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test pinplan-test test ci clean
+.PHONY: all refmodel model-test tables-check pinplan-test test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -42,14 +42,23 @@ model-test: $(MODEL_TESTS)
 	done; \
 	echo "model-test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# generated tables against their generators
+tables-check: refmodel
+	@passed=0; failed=0; \
+	if python3 rtl/core/vote_tables.py --check rtl/core/vote_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(BUILD)/model/bin/gen_window_tables --check rtl/core/tables; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "tables-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 pinplan-test:
 	python3 flow/tests/test_pinplan.py
 
 include model/murphi/murphi.mk
+include tb/models/models.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
-	pinplan="$(MAKE) --no-print-directory pinplan-test"
+	pinplan="$(MAKE) --no-print-directory pinplan-test" \
+	tb-models="$(MAKE) --no-print-directory models-test"
 
 test: refmodel
 	python3 flow/run_suites.py $(BUILD)/test $(TEST_SUITES)
