@@ -1,0 +1,123 @@
+module async_fifo #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  write_clk,
+  input  logic                  write_reset,
+  input  logic                  write_enable,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic                  write_full,
+  output logic                  write_blocked,
+  output logic [DEPTH_LOG2:0]   write_level,
+
+  input  logic                  read_clk,
+  input  logic                  read_reset,
+  input  logic                  read_ready,
+  output logic                  read_valid,
+  output logic [WIDTH-1:0]      read_data,
+  output logic [DEPTH_LOG2:0]   read_level
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // cross resets
+  // A reset on either side empties the whole FIFO. The other side sees it
+  // asynchronously and leaves it two of its own cycles after release, so a
+  // pointer never jumps while the far side samples it.
+  logic read_reset_seen;
+  logic write_reset_seen;
+  logic write_side_reset;
+  logic read_side_reset;
+
+  sync_bit #(.RESET_VALUE(1'b1)) read_reset_sync (
+    .clk(write_clk), .reset(read_reset), .d(1'b0), .q(read_reset_seen)
+  );
+
+  sync_bit #(.RESET_VALUE(1'b1)) write_reset_sync (
+    .clk(read_clk), .reset(write_reset), .d(1'b0), .q(write_reset_seen)
+  );
+
+  assign write_side_reset = write_reset | read_reset_seen;
+  assign read_side_reset = read_reset | write_reset_seen;
+  assign write_blocked = write_side_reset;
+
+  // write side
+  logic [DEPTH_LOG2:0] write_pointer;
+  logic [DEPTH_LOG2:0] write_pointer_gray;
+  logic [DEPTH_LOG2:0] read_pointer_gray;
+  logic [DEPTH_LOG2:0] read_pointer_gray_seen;
+  logic [DEPTH_LOG2:0] write_pointer_next;
+  logic                write_accept;
+
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (
+    .clk(write_clk), .reset(write_side_reset), .d(read_pointer_gray), .q(read_pointer_gray_seen)
+  );
+
+  assign write_full = write_side_reset ||
+                      write_pointer_gray == {~read_pointer_gray_seen[DEPTH_LOG2 -: 2],
+                                             read_pointer_gray_seen[DEPTH_LOG2-2:0]};
+  assign write_accept = write_enable && !write_full;
+  assign write_pointer_next = write_pointer + 1'b1;
+  assign write_level = write_pointer - from_gray(read_pointer_gray_seen);
+
+  always_ff @(posedge write_clk or posedge write_side_reset)
+    if (write_side_reset) begin
+      write_pointer <= '0;
+      write_pointer_gray <= '0;
+    end else if (write_accept) begin
+      write_pointer <= write_pointer_next;
+      write_pointer_gray <= to_gray(write_pointer_next);
+    end
+
+  always_ff @(posedge write_clk)
+    if (write_accept)
+      memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+
+  // read side, first word shown without a request
+  logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2:0] write_pointer_gray_seen;
+  logic [DEPTH_LOG2:0] read_pointer_next;
+  logic                empty;
+  logic                fetch;
+
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
+    .clk(read_clk), .reset(read_side_reset), .d(write_pointer_gray), .q(write_pointer_gray_seen)
+  );
+
+  assign empty = read_pointer_gray == write_pointer_gray_seen;
+  assign fetch = !empty && (!read_valid || read_ready);
+  assign read_pointer_next = read_pointer + 1'b1;
+  assign read_level = from_gray(write_pointer_gray_seen) - read_pointer + {{DEPTH_LOG2{1'b0}}, read_valid};
+
+  always_ff @(posedge read_clk or posedge read_side_reset)
+    if (read_side_reset) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+      read_valid <= 1'b0;
+    end else if (fetch) begin
+      read_pointer <= read_pointer_next;
+      read_pointer_gray <= to_gray(read_pointer_next);
+      read_valid <= 1'b1;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+
+  always_ff @(posedge read_clk)
+    if (fetch)
+      read_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+endmodule

@@ -1,0 +1,113 @@
+# Link receiver, out-of-context timing
+
+The fabric part of one link receiver (`link_rx_fabric`: lanes, deskew, framer, link FIFO and
+status crossing) is synthesized with `synth_ecp5` and placed and routed alone on the
+LFE5U-85F-8BG554 with nextpnr-ecp5 in out-of-context mode. The clocks are constrained a third
+above their running frequencies: `clk_link` 133 MHz, `clk_core` 120 MHz and `clk_ctrl` 66.7 MHz
+(`clocks.py`). The run is
+
+    SEED=1 runs/ooc_link_rx/run.sh
+
+which lints the whole receiver with `verilator --lint-only -Wall`, synthesizes the fabric part
+and runs nextpnr-ecp5 with `--85k --package CABGA554 --speed 8 --out-of-context --threads 2`.
+The clocks are given through a pre-pack script because an LPF would demand pins for every port of
+the block. Neither `--timing-allow-fail` nor `--lpf-allow-unconstrained` is used.
+
+`link_rx_io` (ECLKSYNCB, CLKDIVF, two DELAYG and two IDDRX2F) is not part of this run. Its IDDRX2F must be placed
+in the I/O logic next to a pin, which out-of-context placement cannot do, and the edge clock
+paths lie inside the IDDRX2F. The I/O wrapper was linted against the Yosys ECP5 black-box cells
+(`lint.vlt` switches warnings off in that library only) but has not been placed.
+
+## First run
+
+The first run failed on `clk_link`:
+
+    ERROR: Max frequency for clock 'clk_link': 131.37 MHz (FAIL at 133.01 MHz)
+
+The critical path ran from the deskew output register through the framer's pair decode, the
+FIFO level comparison and the priority of six write cases into the clock enables of the 72-bit
+FIFO data register (1.96 ns logic, 5.65 ns routing). The same build used 1,351 LUT4, more than
+the 900 planned per link.
+
+## Fix
+
+The pair decode (idle, start, end, data) moved into the deskew output register, and the room
+check became a register fed by the write-side fill level. The reservation grew from three to four
+places to cover the level being one cycle old. The framer now selects one of four write kinds and
+drives the FIFO data from a single case, with the header leaving through the same held register
+as the clusters one cycle after its word. The lane deskew buffers moved into distributed RAM.
+The status counters cross as a snapshot under a toggle handshake instead of one Gray counter
+each. The lane error window follows the link chapter (it opens at the first error and clears when
+it closes) in place of a sliding window over the last three errors.
+
+| Figure (seed 1) | First run | After the fix |
+|---|---|---|
+| `clk_link` Fmax | 131.37 MHz, fail | 158.83 MHz, pass |
+| `clk_core` Fmax | 233.54 MHz | 215.98 MHz |
+| `clk_ctrl` Fmax | 173.37 MHz | 398.88 MHz |
+| LUT4 after synthesis | 1,351 | 952 |
+| CCU2C | 111 | 94 |
+| TRELLIS_COMB after packing | not recorded | 1,238 |
+| TRELLIS_FF | 1,091 | 769 |
+| DP16KD | 2 | 2 |
+| TRELLIS_DPR16X4 | 0 | 6 |
+
+## Read-side close and 32-bit counters
+
+The link chapter asks for changes that the fix above did not contain. When the forwarded clock
+stops, the read side must close the open frame and insert the link-down marker (bit 5) on
+`clk_core`, without waiting for the clock. The dropped-cluster counter must count every cluster
+not written, the counters must be 32 bits wide and outside every reset, and the frame counter and
+the link state must reach the control domain. The budgets chapter puts a DELAYG on every lane.
+
+`link_rx_reader` now sits between the link FIFO and the core. It takes the monitor's
+`clock_absent` (set only after the 1.0 us timeout) through a two-stage synchronizer, copies the
+framer's frame summary, which is static because `clk_link` has stopped, and inserts the trailer
+with flag 18 and the marker once the FIFO is empty and the core is ready. While it is closing, the
+framer writes neither trailer nor marker and starts no frame. The framer has no reset any more. It
+follows link down and a core reset on its own, so it counts the clusters of frames discarded
+during a core reset as well as those cut at 1,024 or refused for want of room. The counters,
+snapshot and control-side copies start from their configuration values, and the link state
+(locks, bit offsets, inside a frame) crosses with the counter snapshot. `link_rx_io` places a
+DELAYG (`USER_DEFINED`, `DEL_VALUE` from the `DELAY_TAPS` parameter, 0 by default) in front of
+each IDDRX2F.
+
+    SEED=1 runs/ooc_link_rx/run.sh
+    SEED=2 runs/ooc_link_rx/run.sh
+
+    Info: Max frequency for clock 'clk_ctrl': 328.08 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock 'clk_core': 155.11 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk_link': 165.45 MHz (PASS at 133.01 MHz)
+
+The `clk_core` path now runs from the EBR output (4.26 ns clock to output) through the word
+multiplexer of the reader into its last-word register, 6.45 ns in all.
+
+| Figure | Before (seed 1) | After (seed 1) | After (seed 2) |
+|---|---|---|---|
+| `clk_link` Fmax | 158.83 MHz | 165.45 MHz | 163.59 MHz |
+| `clk_core` Fmax | 215.98 MHz | 155.11 MHz | 151.95 MHz |
+| `clk_ctrl` Fmax | 398.88 MHz | 328.08 MHz | 349.16 MHz |
+| LUT4 after synthesis | 952 | 1,024 | 1,024 |
+| CCU2C | 94 | 154 | 154 |
+| TRELLIS_COMB after packing | 1,238 | 1,438 | 1,438 |
+| TRELLIS_FF | 769 | 1,189 | 1,189 |
+| DP16KD | 2 | 2 | 2 |
+
+The before column is the figure recorded above for the previous RTL, not a new run. Of the 200
+added TRELLIS_COMB, 60 CCU2C (120 cells) come from six counters of 32 bits in place of five of 16,
+and most of the 72 added LUT4 from the reader's 72-bit word multiplexer.
+
+## Open
+
+The receiver misses its resource target of about 900 LUTs per link by a wider margin than
+before (1,024 LUT4 and 154 CCU2C, 1,438 TRELLIS_COMB). Moving the counters into the control domain
+with narrow increments from the link would remove the 192-bit snapshot but keep six 32-bit adders
+as long as every counter has its own output port. A single shared adder pays only behind a
+register read port, which the receiver does not have, so this was not done. Synthesized alone
+before this change, each lane took 250 LUT4 (gearbox 82, decoder 94), the deskew 74, the framer
+380 and the link FIFO 120.
+
+`DELAY_TAPS` stays 0 until the placed shell gives the edge clock's insertion delay. `link_rx_io`
+is still not placed here. Hold and the cross-domain routed-delay bounds were not checked, because
+they belong to the full build, and this includes the quasi-static summary from the framer to the
+reader, which must be excluded from timing there.
