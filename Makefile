@@ -55,12 +55,14 @@ pinplan-test:
 include model/murphi/murphi.mk
 include tb/models/models.mk
 include tb/unit/link_rx/link_rx.mk
+include tb/unit/vote_engine/vote.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
-	link-rx="$(MAKE) --no-print-directory link-rx-test"
+	link-rx="$(MAKE) --no-print-directory link-rx-test" \
+	vote-engine="$(MAKE) --no-print-directory vote-test"
 
 test: refmodel
 	python3 flow/run_suites.py $(BUILD)/test $(TEST_SUITES)
