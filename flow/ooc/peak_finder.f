@@ -1,0 +1,3 @@
+rtl/core/peak_column.sv
+rtl/core/peak_store.sv
+rtl/core/peak_finder.sv

@@ -1,0 +1,259 @@
+module hit_list (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        fifo_valid,
+  input  logic [71:0] fifo_word,
+  output logic        fifo_read,
+  output logic [11:0] free_space,
+
+  output logic        vote_valid,
+  input  logic        vote_ready,
+  output logic        vote_end,
+  output logic [63:0] vote_word,
+
+  output logic        event_valid,
+  output logic        event_marker,
+  output logic [63:0] event_header,
+  output logic [69:0] event_trailer,
+  output logic [10:0] event_first,
+  output logic [10:0] event_count,
+  input  logic        event_done,
+
+  input  logic        read_valid,
+  output logic        read_ready,
+  input  logic [10:0] read_address,
+  output logic        data_valid,
+  output logic [63:0] data_word
+);
+
+  localparam int DEPTH = 2048;
+  localparam int ENTRIES = 16;
+
+  localparam logic [1:0] TAG_CLUSTER = 2'b00;
+  localparam logic [1:0] TAG_HEADER = 2'b01;
+  localparam logic [1:0] TAG_TRAILER = 2'b10;
+
+  // pointers carry one wrap bit
+  logic [11:0] write_pointer;
+  logic [11:0] tail_pointer;
+  logic [11:0] vote_pointer;
+  logic [4:0]  queue_head;
+  logic [4:0]  vote_entry;
+  logic [4:0]  variant_entry;
+  logic [11:0] used;
+  logic        queue_full;
+
+  assign used = write_pointer - tail_pointer;
+  assign queue_full = queue_head - variant_entry == 5'(ENTRIES);
+
+  // link FIFO words, boundaries go to the queue at the trailer or marker
+  logic [1:0]  tag;
+  logic        event_open;
+  logic [37:0] header;
+  logic        write_cluster;
+  logic        push;
+
+  assign tag = fifo_word[71:70];
+  assign write_cluster = fifo_valid && tag == TAG_CLUSTER && event_open && used != 12'(DEPTH);
+  assign push = fifo_valid && tag[1] && !queue_full;
+
+  always_comb begin
+    case (tag)
+      TAG_CLUSTER: fifo_read = fifo_valid && (!event_open || used != 12'(DEPTH));
+      TAG_HEADER:  fifo_read = fifo_valid;
+      default:     fifo_read = push;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      event_open <= 1'b0;
+      write_pointer <= '0;
+      queue_head <= '0;
+    end else begin
+      if (fifo_valid && tag == TAG_HEADER)
+        event_open <= 1'b1;
+      else if (push && tag == TAG_TRAILER)
+        event_open <= 1'b0;
+      if (write_cluster)
+        write_pointer <= write_pointer + 12'd1;
+      if (push)
+        queue_head <= queue_head + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_valid && tag == TAG_HEADER)
+      header <= {fifo_word[63:58], fifo_word[31:0]};
+  end
+
+  // boundary queue, a narrow copy for the vote side and a full one for the variant side
+  logic [50:0]  vote_queue [ENTRIES];
+  logic [120:0] variant_queue [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      vote_queue[queue_head[3:0]] <= {tag[0], header, write_pointer};
+      variant_queue[queue_head[3:0]] <= {tag[0], header, fifo_word[69:0], write_pointer};
+    end
+  end
+
+  // cluster store, eight block RAMs
+  logic        ram_read;
+  logic [10:0] ram_address;
+  logic [63:0] ram_data;
+  logic [63:0] unused_write_data;
+
+  ram_dp #(
+    .WIDTH(64),
+    .DEPTH(DEPTH)
+  ) clusters (
+    .clk          (clk),
+    .enable_a     (write_cluster),
+    .write_a      (1'b1),
+    .address_a    (write_pointer[10:0]),
+    .write_data_a (fifo_word[63:0]),
+    .read_data_a  (unused_write_data),
+    .enable_b     (ram_read),
+    .write_b      (1'b0),
+    .address_b    (ram_address),
+    .write_data_b ('0),
+    .read_data_b  (ram_data)
+  );
+
+  // vote side, clusters then one end word per event, markers skipped
+  logic        vote_present;
+  logic        vote_is_marker;
+  logic [37:0] vote_header;
+  logic [11:0] vote_end_pointer;
+  logic        vote_at_end;
+  logic        vote_fetch;
+  logic        vote_close;
+  logic        vote_in_flight;
+  logic [1:0]  buffer_count;
+  logic        buffer_end [2];
+  logic [63:0] buffer_word [2];
+  logic        buffer_pop;
+
+  assign vote_present = vote_entry != queue_head;
+  assign {vote_is_marker, vote_header, vote_end_pointer} = vote_queue[vote_entry[3:0]];
+  assign vote_at_end = vote_present && vote_pointer == vote_end_pointer;
+
+  assign vote_fetch = !(vote_present && (vote_is_marker || vote_at_end)) &&
+                      vote_pointer != write_pointer && 2'(buffer_count + 2'(vote_in_flight)) < 2'd2;
+  assign vote_close = vote_present && !vote_is_marker && vote_at_end && !vote_in_flight &&
+                      buffer_count < 2'd2;
+
+  // the vote stage has the read port first, it takes at most one cluster in eight cycles
+  assign ram_read = vote_fetch || read_valid;
+  assign ram_address = vote_fetch ? vote_pointer[10:0] : read_address;
+  assign read_ready = !vote_fetch;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      vote_pointer <= '0;
+      vote_entry <= '0;
+      vote_in_flight <= 1'b0;
+    end else begin
+      vote_in_flight <= vote_fetch;
+      if (vote_fetch)
+        vote_pointer <= vote_pointer + 12'd1;
+      if ((vote_present && vote_is_marker) || vote_close)
+        vote_entry <= vote_entry + 5'd1;
+    end
+  end
+
+  assign buffer_pop = vote_valid && vote_ready;
+  assign vote_valid = buffer_count != 2'd0;
+  assign vote_end = buffer_end[0];
+  assign vote_word = buffer_word[0];
+
+  logic        buffer_push;
+  logic        push_end;
+  logic [63:0] push_word;
+
+  assign buffer_push = vote_in_flight || vote_close;
+  assign push_end = !vote_in_flight;
+  assign push_word = vote_in_flight ? ram_data : {vote_header[37:32], 26'd0, vote_header[31:0]};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      buffer_count <= '0;
+    else
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      buffer_end[0] <= buffer_end[1];
+      buffer_word[0] <= buffer_word[1];
+    end
+    if (buffer_push) begin
+      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && buffer_pop)) begin
+        buffer_end[0] <= push_end;
+        buffer_word[0] <= push_word;
+      end else begin
+        buffer_end[1] <= push_end;
+        buffer_word[1] <= push_word;
+      end
+    end
+  end
+
+  // variant side, one entry per event or marker, space freed when it is done
+  logic [120:0] variant_current;
+  logic [11:0]  variant_end_pointer;
+
+  assign variant_current = variant_queue[variant_entry[3:0]];
+  assign event_valid = variant_entry != queue_head;
+  assign event_marker = variant_current[120];
+  assign event_header = {variant_current[119:114], 26'd0, variant_current[113:82]};
+  assign event_trailer = variant_current[81:12];
+  assign variant_end_pointer = variant_current[11:0];
+  assign event_first = tail_pointer[10:0];
+  assign event_count = 11'(variant_end_pointer - tail_pointer);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tail_pointer <= '0;
+      variant_entry <= '0;
+    end else if (event_done && event_valid) begin
+      tail_pointer <= variant_end_pointer;
+      variant_entry <= variant_entry + 5'd1;
+    end
+  end
+
+  logic variant_in_flight;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      variant_in_flight <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      variant_in_flight <= read_valid && read_ready;
+      data_valid <= variant_in_flight;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_word <= ram_data;
+  end
+
+  // only space that can take a cluster counts toward busy
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      free_space <= '0;
+    else
+      free_space <= queue_full ? 12'd0 : 12'(DEPTH) - used;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (event_done && !event_valid)
+      $error("hit_list: event done with no event");
+    if (event_done && event_valid && vote_entry == variant_entry)
+      $error("hit_list: event freed before the vote stage has read it");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,86 @@
+# Peak finder, hit list and track windows out of context
+
+The three units of the quadrant pipeline between the link FIFO and the variant stage were
+synthesized and placed alone with the flow of `flow/ooc/`, at 120 MHz (a third above `clk_core`)
+with the static placer. Each unit has its own source list (`flow/ooc/peak_finder.f`,
+`hit_list.f`, `track_windows.f`). The commands were
+
+```
+make -f flow/ooc/ooc.mk ooc UNIT=peak_finder BUILD=build/peak_rtl OOC_SEEDS="1 2 3"
+make -f flow/ooc/ooc.mk ooc UNIT=hit_list BUILD=build/peak_rtl OOC_SEEDS="1 2 3"
+make -f flow/ooc/ooc.mk ooc UNIT=track_windows BUILD=build/peak_rtl OOC_SEEDS="1 2 3"
+```
+
+with yosys 0.69 and nextpnr-ecp5 (`--85k --package CABGA554 --speed 8 --out-of-context`).
+Seeds 2 and 3 of the peak finder and the hit list were placed in a second call with
+`OOC_SEEDS="2 3"` after seed 1 had passed.
+
+## Results
+
+| Unit | LUTs | FFs | EBRs | Distributed RAM | Fmax seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| Peak finder | 2,061 | 4,457 | 2 | none | 166.6 MHz | 170.8 MHz | 164.9 MHz |
+| Hit list | 686 | 301 | 8 | 44 x 16 x 4 | 151.4 MHz | 155.9 MHz | 142.7 MHz |
+| Track windows | 2,410 | 970 | 1 | 192 x 16 x 4 | 134.4 MHz | 124.6 MHz | 136.9 MHz |
+| Sum | 5,157 | 5,728 | 11 | | | | |
+
+LUTs are the `TRELLIS_COMB` cells of the nextpnr report, which include six cells for every
+16 x 4 distributed RAM. The specification's budget for the peak finder and hit list is 1,800 LUTs
+and 10 EBRs per quadrant, and the track windows have no line of their own.
+
+Worst paths of seed 1:
+
+```
+peak_finder    clk-to-q 0.40 feed_position ... setup bank[7].maxima.pair        6.00 ns
+hit_list       clk-to-q 4.26 clusters.memory DOB1 ... setup buffer_word[0]     6.61 ns
+track_windows  clk-to-q 0.40 row ... setup rom.walk_table ADB8                  7.44 ns
+```
+
+## Timing fixes
+
+The first placement missed the target twice. In the peak finder the block RAM of the group store
+(4.26 ns clock to output without its output register) fed a comparator directly, so the unit
+reached 115.8 MHz. The store is now read one stage early and its word registered before the
+comparisons. In the track windows a `%` and a `/` on the row counter became dividers in front of
+the second-difference adders (68.1 MHz). With the row decode turned into comparisons with
+constants the unit reached 101.3 MHz, limited by the table RAM output going straight into the
+adders. The table word is now registered, with the reads moved two rows ahead of use and a
+preamble of four cycles per event.
+
+| Unit | Before | After, seed 1 |
+|---|---|---|
+| Peak finder | 115.8 MHz | 166.6 MHz |
+| Track windows | 68.1 MHz | 134.4 MHz |
+
+## Budget
+
+The units together take 5,157 LUTs and 11 EBRs against 1,800 LUTs and 10 EBRs, so the budget is
+not met. Most of the excess is the window store. Sixteen windows of a row must be read in one
+cycle, which takes 16 x 14 bits per row. In distributed RAM this costs about 1,800 LUTs (192 RAM
+blocks of 16 x 4 plus the three-way read multiplexer, from a yosys run of `window_store` alone),
+and in block RAM it would take seven EBRs because of the width, for 76 words used. The peak finder
+itself needs about 2,000 LUTs for the separable maxima over 13 x 9 cells: four comparators per bank
+for the column window, twelve for the prefix and suffix chains of a bank group and twenty for the
+threshold and the comparisons with the stored group. The window tables fit one EBR because only
+the start, the first step and 3-bit second differences along the rows are stored. That EBR is the
+eleventh.
+
+## Checks
+
+Verilator 5.046 `--lint-only -Wall` is clean for each unit with its source list. The only waivers
+are the unused done pulse of the scan port in the peak finder and the unused fields of the shared
+row word in `window_rom`.
+
+`gen_window_tables --check rtl/core/tables` decodes the committed tables with the walk of the
+window stage and compares every TA, TK and H entry of the four quadrants with the model. It passes
+on the committed files and fails on a copy with one word changed (`q2: FAIL`,
+`gen_window_tables: 3 passed, 1 failed`, exit status 1).
+
+A smoke simulation in Verilator, not committed, compared the RTL with the model. The peak finder
+matched `find_peaks` on 1,200 synthetic pages (plateaus, ridges, blobs on the edges and on bank
+group borders, thresholds of 0 to 300), 408 of them without overflow, with the list, the count of
+found peaks and the overflow flag equal in every case. The peak stage took 1,176 cycles from scan
+start to a valid list. The track windows matched `peak_window` for 300 peak lists in each quadrant
+with margins of 0 to 255, and took at most 616 cycles for 16 peaks. The hit list passed 361 events
+and 39 link-down markers with the vote and variant read-backs checked word by word while the
+buffer ran full. These runs are not a testbench, and no coverage was measured.
