@@ -59,6 +59,7 @@ include tb/unit/vote_engine/vote.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
+	tables="$(MAKE) --no-print-directory tables-check" \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \

@@ -1,0 +1,79 @@
+module core_to_mem (
+  input  logic        clk_core,
+  // the core reset is also sampled as data on clk_mem, on purpose
+  // verilator lint_off SYNCASYNCNET
+  input  logic        core_reset,
+  // verilator lint_on SYNCASYNCNET
+  input  logic        core_valid,
+  output logic        core_ready,
+  input  logic [31:0] core_data,
+  input  logic [1:0]  core_tag,
+  input  logic        core_late,
+
+  input  logic        clk_mem,
+  input  logic        mem_reset,
+  output logic        mem_valid,
+  input  logic        mem_ready,
+  output logic [31:0] mem_data,
+  output logic [1:0]  mem_tag,
+  output logic        mem_late,
+  output logic        core_in_reset
+);
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic       write_full;
+  logic       write_blocked;
+  logic [9:0] write_level;
+  logic [9:0] read_level;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic        fifo_valid;
+  logic        fifo_ready;
+  logic [34:0] fifo_word;
+  logic        advance;
+
+  // A reset on either side flushes the FIFO, and the full flag stays up on the
+  // core side until both sides have left reset.
+  async_fifo #(.WIDTH(35), .DEPTH_LOG2(9)) record_fifo (
+    .write_clk(clk_core), .write_reset(core_reset), .write_enable(core_valid),
+    .write_data({core_late, core_tag, core_data}), .write_full(write_full),
+    .write_blocked(write_blocked), .write_level(write_level),
+    .read_clk(clk_mem), .read_reset(mem_reset), .read_ready(fifo_ready), .read_valid(fifo_valid),
+    .read_data(fifo_word), .read_level(read_level)
+  );
+
+  assign core_ready = !write_full;
+
+  // output register
+  // The FIFO's word is the block RAM output. It only moves into this register,
+  // so the ring writer decides on a register and its ready reaches the RAM
+  // enable alone. The register is flushed with the FIFO on a core reset, and
+  // takes no word while it is held, so no word from before the reset survives
+  // and none is lost when the two synchronizers release a cycle apart.
+  logic core_flush;
+  logic output_reset;
+
+  sync_bit #(.RESET_VALUE(1'b1)) core_flush_sync (
+    .clk(clk_mem), .reset(core_reset), .d(1'b0), .q(core_flush)
+  );
+
+  assign output_reset = mem_reset | core_flush;
+  assign advance = !mem_valid || mem_ready;
+  assign fifo_ready = advance && !output_reset;
+
+  always_ff @(posedge clk_mem or posedge output_reset)
+    if (output_reset)
+      mem_valid <= 1'b0;
+    else if (advance)
+      mem_valid <= fifo_valid;
+
+  always_ff @(posedge clk_mem)
+    if (advance)
+      {mem_late, mem_tag, mem_data} <= fifo_word;
+
+  // core reset as a level on clk_mem, for the ring writer's abort
+  sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(clk_mem), .reset(mem_reset), .d(core_reset), .q(core_in_reset)
+  );
+
+endmodule

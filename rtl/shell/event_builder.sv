@@ -1,0 +1,468 @@
+module event_builder (
+  input  logic             clk_core,
+  input  logic             reset,
+  input  logic [19:0]      fragment_timeout,
+
+  // quadrant pipelines, fragment words from W0 on, or a link-down marker
+  input  logic [3:0]       fragment_valid,
+  output logic [3:0]       fragment_ready,
+  input  logic [3:0][31:0] fragment_data,
+  input  logic [3:0]       fragment_marker,
+  input  logic [3:0]       header_taken,
+  input  logic [3:0]       marker_taken,
+  input  logic [3:0]       link_busy,
+
+  // record words to the memory domain
+  output logic             record_valid,
+  input  logic             record_ready,
+  output logic [31:0]      record_data,
+  output logic [1:0]       record_tag,
+  output logic             record_late,
+
+  output logic [31:0]      late_fragments,
+  output logic [31:0]      missing_fragments
+);
+
+  localparam logic [1:0] TAG_BODY = 2'd0;
+  localparam logic [1:0] TAG_START = 2'd1;
+  localparam logic [1:0] TAG_END = 2'd2;
+
+  typedef enum logic [1:0] {HEAD_EMPTY, HEAD_W0, HEAD_READY, HEAD_DISCARD} head_t;
+  typedef enum logic [2:0] {SLOT_WAITING, SLOT_PRESENT, SLOT_DOWN, SLOT_TIMEOUT, SLOT_SKIPPED} slot_t;
+  typedef enum logic [2:0] {STREAM_IDLE, STREAM_START, STREAM_QUADRANT, STREAM_W0, STREAM_W1,
+                            STREAM_PAYLOAD, STREAM_END} stream_t;
+
+  // serial number order, so the count may wrap
+  function automatic logic at_or_after(input logic [31:0] event_number, input logic [31:0] reference);
+    return $signed(event_number - reference) >= 0;
+  endfunction
+
+  // link busy from the control domain holds the timeout
+  logic [3:0] held;
+
+  sync_bit #(.WIDTH(4)) busy_sync (.clk(clk_core), .reset(reset), .d(link_busy), .q(held));
+
+  // merge state
+  logic        open;
+  logic [31:0] event_number;
+  logic        have_last;
+  logic        late_since_record;
+  stream_t     stream;
+  logic [1:0]  quadrant;
+  logic [15:0] payload_left;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] stream_w0;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] stream_length;
+
+  // per quadrant
+  logic [3:0]        queue_valid;
+  logic [3:0]        queue_marker;
+  logic [3:0][31:0]  queue_word;
+  logic [3:0]        queue_pop;
+  logic [3:0]        stream_pop;
+  head_t             head [4];
+  logic [3:0][31:0]  head_w0;
+  logic [3:0][31:0]  head_w1;
+  logic [3:0][15:0]  discard_left;
+  slot_t             slot [4];
+  logic [3:0][3:0]   markers_in_flight;
+  logic [3:0]        header_since_marker;
+  logic [3:0]        down;
+  logic [3:0]        candidate;
+  logic [3:0][31:0]  distance;
+  logic [3:0]        same_event;
+  logic [3:0]        behind;
+  logic [3:0][20:0]  remaining;
+
+  // decisions of this cycle
+  logic [3:0] take_w0;
+  logic [3:0] take_w1;
+  logic [3:0] marker_reached;
+  logic [3:0] drop_late;
+  logic [3:0] discard_pop;
+  logic [3:0] resolve_present;
+  logic [3:0] resolve_skipped;
+  logic [3:0] resolve_down;
+  logic [3:0] resolve_timeout;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    // fragment queue, 512 words
+    logic [9:0]  write_pointer;
+    logic [9:0]  write_pointer_next;
+    logic [9:0]  write_seen;
+    logic [9:0]  fetch_pointer;
+    logic        fetched;
+    logic        fetch;
+    logic        advance;
+    logic [32:0] ram_word;
+    logic [32:0] head_word;
+    logic        head_valid;
+
+    // level below 511, with the level at most 512
+    assign write_pointer_next = write_pointer + 1'b1;
+    assign fragment_ready[q] = write_pointer_next != {~fetch_pointer[9], fetch_pointer[8:0]} &&
+                               write_pointer != {~fetch_pointer[9], fetch_pointer[8:0]};
+
+    // The decisions see only the head register. The RAM output holds the next
+    // word, and a read is issued only when that word moves into the head, so no
+    // path runs from the RAM output into the read address.
+    assign advance = !head_valid || queue_pop[q];
+    assign fetch = fetch_pointer != write_seen && (!fetched || advance);
+    assign queue_valid[q] = head_valid;
+    assign {queue_marker[q], queue_word[q]} = head_word;
+
+    // verilator lint_off UNUSEDSIGNAL
+    logic [32:0] port_a_unused;
+    // verilator lint_on UNUSEDSIGNAL
+
+    ram_dp #(.WIDTH(33), .DEPTH(512)) queue (
+      .clk(clk_core),
+      .enable_a(fragment_valid[q] && fragment_ready[q]), .write_a(1'b1), .address_a(write_pointer[8:0]),
+      .write_data_a({fragment_marker[q], fragment_data[q]}), .read_data_a(port_a_unused),
+      .enable_b(fetch), .write_b(1'b0), .address_b(fetch_pointer[8:0]),
+      .write_data_b('0), .read_data_b(ram_word)
+    );
+
+    // a word can be fetched one cycle after it was written
+    always_ff @(posedge clk_core or posedge reset)
+      if (reset) begin
+        write_pointer <= '0;
+        write_seen <= '0;
+        fetch_pointer <= '0;
+        fetched <= 1'b0;
+        head_valid <= 1'b0;
+      end else begin
+        if (fragment_valid[q] && fragment_ready[q])
+          write_pointer <= write_pointer_next;
+        write_seen <= write_pointer;
+        if (fetch)
+          fetch_pointer <= fetch_pointer + 1'b1;
+        if (fetch)
+          fetched <= 1'b1;
+        else if (advance)
+          fetched <= 1'b0;
+        if (advance)
+          head_valid <= fetched;
+      end
+
+    always_ff @(posedge clk_core)
+      if (advance)
+        head_word <= ram_word;
+
+    assign down[q] = markers_in_flight[q] == '0 && !header_since_marker[q];
+
+    // One subtraction serves both tests. While no record is open the event
+    // number still holds the last closed one, so a head is late when it is at
+    // or before it in serial order, which excludes a distance of exactly 2^31.
+    assign distance[q] = head_w1[q] - event_number;
+    assign same_event[q] = distance[q] == '0;
+    assign behind[q] = distance[q][31] && distance[q][30:0] != '0;
+
+    // head of the queue
+    always_comb begin
+      take_w0[q] = head[q] == HEAD_EMPTY && queue_valid[q] && !queue_marker[q];
+      take_w1[q] = head[q] == HEAD_W0 && queue_valid[q];
+      marker_reached[q] = head[q] == HEAD_EMPTY && queue_valid[q] && queue_marker[q] &&
+                          (!open || slot[q] == SLOT_WAITING);
+      discard_pop[q] = head[q] == HEAD_DISCARD && discard_left[q] != '0 && queue_valid[q];
+
+      drop_late[q] = 1'b0;
+      resolve_present[q] = 1'b0;
+      resolve_skipped[q] = 1'b0;
+      resolve_down[q] = 1'b0;
+      resolve_timeout[q] = 1'b0;
+      if (head[q] == HEAD_READY && !open)
+        drop_late[q] = have_last && (same_event[q] || behind[q]);
+      if (open && slot[q] == SLOT_WAITING) begin
+        if (head[q] == HEAD_READY) begin
+          if (same_event[q])
+            resolve_present[q] = 1'b1;
+          else if (!distance[q][31])
+            resolve_skipped[q] = 1'b1;
+          else
+            drop_late[q] = 1'b1;
+        end else if (head[q] == HEAD_EMPTY && !queue_valid[q] && down[q]) begin
+          resolve_down[q] = 1'b1;
+        end else if (remaining[q][20]) begin
+          resolve_timeout[q] = 1'b1;
+        end
+      end
+
+      candidate[q] = head[q] == HEAD_READY && !drop_late[q];
+      queue_pop[q] = take_w0[q] || take_w1[q] || marker_reached[q] || discard_pop[q] || stream_pop[q];
+    end
+
+    always_ff @(posedge clk_core or posedge reset)
+      if (reset) begin
+        head[q] <= HEAD_EMPTY;
+        head_w0[q] <= '0;
+        head_w1[q] <= '0;
+        discard_left[q] <= '0;
+        markers_in_flight[q] <= '0;
+        header_since_marker[q] <= 1'b1;
+      end else begin
+        case (head[q])
+          HEAD_EMPTY:
+            if (take_w0[q]) begin
+              head_w0[q] <= queue_word[q];
+              head[q] <= HEAD_W0;
+            end
+          HEAD_W0:
+            if (take_w1[q]) begin
+              head_w1[q] <= queue_word[q];
+              head[q] <= HEAD_READY;
+            end
+          HEAD_READY:
+            if (drop_late[q]) begin
+              discard_left[q] <= head_w0[q][15:0];
+              head[q] <= HEAD_DISCARD;
+            end else if (stream == STREAM_PAYLOAD && quadrant == 2'(q) && stream_pop[q] &&
+                         payload_left == 16'd1 ||
+                         stream == STREAM_W1 && quadrant == 2'(q) && record_ready && head_w0[q][15:0] == '0) begin
+              head[q] <= HEAD_EMPTY;
+            end
+          HEAD_DISCARD:
+            if (discard_left[q] == '0)
+              head[q] <= HEAD_EMPTY;
+            else if (discard_pop[q])
+              discard_left[q] <= discard_left[q] - 1'b1;
+          default:
+            head[q] <= HEAD_EMPTY;
+        endcase
+
+        // markers in flight between the link FIFO and here
+        markers_in_flight[q] <= markers_in_flight[q] + {3'b000, marker_taken[q]} -
+                                {3'b000, marker_reached[q] && markers_in_flight[q] != '0};
+        if (header_taken[q])
+          header_since_marker[q] <= 1'b1;
+        else if (marker_taken[q])
+          header_since_marker[q] <= 1'b0;
+        else if (marker_reached[q] && markers_in_flight[q] == '0)
+          header_since_marker[q] <= 1'b0;
+        else if (head[q] != HEAD_EMPTY && markers_in_flight[q] == '0)
+          header_since_marker[q] <= 1'b1;
+      end
+  end
+
+  // lowest event number among the queue heads, two cycles late
+  // The choice is used only if it was made while no record was open. A head
+  // that is a candidate then stays one until a record opens, because the late
+  // test depends only on the last closed event.
+  logic [31:0] lowest_low;
+  logic [31:0] lowest_high;
+  logic        found_low;
+  logic        found_high;
+  logic        pair_seen;
+
+  always_ff @(posedge clk_core or posedge reset)
+    if (reset) begin
+      lowest_low <= '0;
+      lowest_high <= '0;
+      found_low <= 1'b0;
+      found_high <= 1'b0;
+      pair_seen <= 1'b0;
+    end else begin
+      lowest_low <= candidate[0] && (!candidate[1] || at_or_after(head_w1[1], head_w1[0])) ? head_w1[0] : head_w1[1];
+      lowest_high <= candidate[2] && (!candidate[3] || at_or_after(head_w1[3], head_w1[2])) ? head_w1[2] : head_w1[3];
+      found_low <= candidate[0] || candidate[1];
+      found_high <= candidate[2] || candidate[3];
+      pair_seen <= stream == STREAM_IDLE && |candidate;
+    end
+
+  logic [31:0] lowest_seen;
+  logic        candidate_seen;
+
+  always_ff @(posedge clk_core or posedge reset)
+    if (reset) begin
+      lowest_seen <= '0;
+      candidate_seen <= 1'b0;
+    end else begin
+      lowest_seen <= found_low && (!found_high || at_or_after(lowest_high, lowest_low)) ? lowest_low : lowest_high;
+      candidate_seen <= pair_seen && stream == STREAM_IDLE;
+    end
+
+  // record stream
+  logic [3:0]  present;
+  logic [15:0] flags;
+  logic        closing;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      present[q] = slot[q] == SLOT_PRESENT;
+      flags[4 + q] = slot[q] == SLOT_DOWN;
+      flags[8 + q] = slot[q] == SLOT_TIMEOUT;
+      flags[12 + q] = slot[q] == SLOT_SKIPPED;
+    end
+    flags[0] = 1'b0;
+    flags[1] = late_since_record;
+    flags[3:2] = 2'b00;
+  end
+
+  always_comb begin
+    record_valid = 1'b0;
+    record_data = queue_word[quadrant];
+    record_tag = TAG_BODY;
+    stream_pop = '0;
+    case (stream)
+      STREAM_START: begin
+        record_valid = 1'b1;
+        record_data = event_number;
+        record_tag = TAG_START;
+      end
+      STREAM_W0: begin
+        record_valid = 1'b1;
+        record_data = head_w0[quadrant];
+      end
+      // a fragment is streamed only if its W1 equals the record's event number
+      STREAM_W1: begin
+        record_valid = 1'b1;
+        record_data = event_number;
+      end
+      STREAM_PAYLOAD: begin
+        record_valid = queue_valid[quadrant];
+        stream_pop[quadrant] = queue_valid[quadrant] && record_ready;
+      end
+      STREAM_END: begin
+        record_valid = 1'b1;
+        record_data = {12'h000, present, flags};
+        record_tag = TAG_END;
+      end
+      default: ;
+    endcase
+  end
+
+  assign record_late = late_since_record;
+  assign stream_w0 = head_w0[quadrant];
+  assign stream_length = stream_w0[15:0];
+  assign closing = stream == STREAM_END && record_ready;
+
+  always_ff @(posedge clk_core or posedge reset)
+    if (reset) begin
+      open <= 1'b0;
+      event_number <= '0;
+      have_last <= 1'b0;
+      late_since_record <= 1'b0;
+      stream <= STREAM_IDLE;
+      quadrant <= '0;
+      payload_left <= '0;
+      for (int q = 0; q < 4; q++) begin
+        slot[q] <= SLOT_WAITING;
+        remaining[q] <= '0;
+      end
+    end else begin
+      if (|drop_late)
+        late_since_record <= 1'b1;
+
+      // slots
+      for (int q = 0; q < 4; q++) begin
+        if (resolve_present[q])
+          slot[q] <= SLOT_PRESENT;
+        else if (resolve_skipped[q])
+          slot[q] <= SLOT_SKIPPED;
+        else if (resolve_down[q])
+          slot[q] <= SLOT_DOWN;
+        else if (resolve_timeout[q])
+          slot[q] <= SLOT_TIMEOUT;
+        if (open && slot[q] == SLOT_WAITING && !held[q])
+          remaining[q] <= remaining[q] - 1'b1;
+      end
+
+      case (stream)
+        STREAM_IDLE:
+          if (candidate_seen) begin
+            open <= 1'b1;
+            event_number <= lowest_seen;
+            // the timeout is loaded here, so a new value applies from the next record
+            for (int q = 0; q < 4; q++) begin
+              slot[q] <= SLOT_WAITING;
+              remaining[q] <= {1'b0, fragment_timeout};
+            end
+            stream <= STREAM_START;
+          end
+
+        STREAM_START:
+          if (record_ready) begin
+            quadrant <= '0;
+            stream <= STREAM_QUADRANT;
+          end
+
+        STREAM_QUADRANT:
+          if (slot[quadrant] == SLOT_PRESENT)
+            stream <= STREAM_W0;
+          else if (slot[quadrant] != SLOT_WAITING) begin
+            quadrant <= quadrant + 1'b1;
+            if (quadrant == 2'd3)
+              stream <= STREAM_END;
+          end
+
+        STREAM_W0:
+          if (record_ready)
+            stream <= STREAM_W1;
+
+        STREAM_W1:
+          if (record_ready) begin
+            payload_left <= stream_length;
+            if (stream_length == '0) begin
+              quadrant <= quadrant + 1'b1;
+              if (quadrant == 2'd3)
+                stream <= STREAM_END;
+              else
+                stream <= STREAM_QUADRANT;
+            end else begin
+              stream <= STREAM_PAYLOAD;
+            end
+          end
+
+        STREAM_PAYLOAD:
+          if (stream_pop[quadrant]) begin
+            payload_left <= payload_left - 1'b1;
+            if (payload_left == 16'd1) begin
+              quadrant <= quadrant + 1'b1;
+              if (quadrant == 2'd3)
+                stream <= STREAM_END;
+              else
+                stream <= STREAM_QUADRANT;
+            end
+          end
+
+        STREAM_END:
+          if (closing) begin
+            open <= 1'b0;
+            have_last <= 1'b1;
+            late_since_record <= 1'b0;
+            stream <= STREAM_IDLE;
+          end
+
+        default:
+          stream <= STREAM_IDLE;
+      endcase
+    end
+
+  // counters outside every reset, one cycle behind the events they count
+  logic [31:0] late_count;
+  logic [31:0] missing_count;
+  logic [2:0]  late_now;
+  logic [2:0]  missing_now;
+
+  initial begin
+    late_count = '0;
+    missing_count = '0;
+    late_now = '0;
+    missing_now = '0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    late_now <= 3'(drop_late[0]) + 3'(drop_late[1]) + 3'(drop_late[2]) + 3'(drop_late[3]);
+    missing_now <= 3'(resolve_skipped[0] || resolve_down[0] || resolve_timeout[0]) +
+                   3'(resolve_skipped[1] || resolve_down[1] || resolve_timeout[1]) +
+                   3'(resolve_skipped[2] || resolve_down[2] || resolve_timeout[2]) +
+                   3'(resolve_skipped[3] || resolve_down[3] || resolve_timeout[3]);
+    late_count <= late_count + {29'h0, late_now};
+    missing_count <= missing_count + {29'h0, missing_now};
+  end
+
+  assign late_fragments = late_count;
+  assign missing_fragments = missing_count;
+
+endmodule

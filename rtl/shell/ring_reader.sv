@@ -1,0 +1,247 @@
+module ring_reader #(
+  parameter int RING_LOG2 = 23
+) (
+  input  logic                 clk_mem,
+  input  logic                 reset,
+
+  // ring state
+  input  logic [RING_LOG2:0]   visible_pointer,
+  output logic [RING_LOG2:0]   read_pointer,
+
+  // SDRAM read port
+  output logic                 read_request,
+  output logic [22:0]          read_address,
+  output logic [8:0]           read_count,
+  input  logic                 read_accept,
+  input  logic                 read_valid,
+  input  logic [31:0]          read_data,
+  input  logic                 read_done,
+
+  // UDP transmitter, fields valid with the start word
+  output logic                 record_valid,
+  input  logic                 record_ready,
+  output logic [31:0]          record_data,
+  output logic                 record_start,
+  output logic [31:0]          record_event,
+  output logic [3:0]           record_variant,
+  output logic                 record_abort,
+  output logic [15:0]          record_length,
+
+  output logic [31:0]          bad_headers
+);
+
+  localparam logic [15:0] RECORD_SYNC = 16'heb90;
+
+  typedef logic [RING_LOG2:0] pointer_t;
+  typedef enum logic [1:0] {HEADER, SEND, SKIP} state_t;
+  state_t state;
+
+  // block requests
+  // The pointer arithmetic runs over three registered steps. Data only
+  // grows at the visible end and the FIFO only drains between requests, so
+  // late figures ask for less than there is room and data for. A request
+  // waits three cycles after the request pointer has moved.
+  pointer_t   request_pointer;
+  pointer_t   available;
+  logic [8:0] row_room;
+  logic [8:0] block;
+  logic       block_full;
+  logic       have_data;
+  logic       outstanding;
+  logic [8:0] outstanding_count;
+  logic [9:0] fifo_level;
+  logic [9:0] space;
+  logic [8:0] request_block;
+  logic       request_full;
+  logic       request_data;
+  logic       room;
+  logic [1:0] settle;
+  logic       fifo_idle;
+  logic       skip_done;
+
+  assign row_room = 9'd256 - {1'b0, request_pointer[7:0]};
+
+  logic request_now;
+
+  assign request_now = state != SKIP && settle == '0 && !outstanding && !read_request && request_data &&
+                       room && (request_full || fifo_idle);
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset) begin
+      available <= '0;
+      have_data <= 1'b0;
+      block_full <= 1'b0;
+      block <= '0;
+      space <= '0;
+      request_block <= '0;
+      request_full <= 1'b0;
+      request_data <= 1'b0;
+      room <= 1'b0;
+      settle <= '1;
+    end else begin
+      available <= visible_pointer - request_pointer;
+      have_data <= $signed(available) > 0;
+      block_full <= available >= pointer_t'(row_room);
+      block <= available >= pointer_t'(row_room) ? row_room : 9'(available);
+      space <= 10'd512 - fifo_level - (outstanding ? {1'b0, outstanding_count} : 10'd0);
+      request_block <= block;
+      request_full <= block_full;
+      request_data <= have_data;
+      room <= space >= {1'b0, block};
+      if (read_accept || skip_done)
+        settle <= '1;
+      else if (settle != '0)
+        settle <= settle - 1'b1;
+    end
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset) begin
+      request_pointer <= '0;
+      read_pointer <= '0;
+      outstanding <= 1'b0;
+      outstanding_count <= '0;
+      read_request <= 1'b0;
+      read_address <= '0;
+      read_count <= '0;
+    end else begin
+      if (request_now) begin
+        read_request <= 1'b1;
+        read_address <= 23'(request_pointer[RING_LOG2-1:0]);
+        read_count <= request_block;
+      end
+      if (read_accept) begin
+        read_request <= 1'b0;
+        outstanding <= 1'b1;
+        outstanding_count <= read_count;
+        request_pointer <= request_pointer + pointer_t'(read_count);
+      end
+      if (read_done) begin
+        outstanding <= 1'b0;
+        read_pointer <= request_pointer;
+      end
+      if (skip_done) begin
+        request_pointer <= visible_pointer;
+        read_pointer <= visible_pointer;
+      end
+    end
+
+  // word FIFO, first word shown without a request
+  logic [9:0]  fifo_write;
+  logic [9:0]  fifo_write_seen;
+  logic [9:0]  fifo_read;
+  logic        fifo_valid;
+  logic        fifo_pop;
+  logic        fifo_flush;
+  logic [31:0] fifo_word;
+
+  assign fifo_valid = fifo_read != fifo_write_seen;
+  assign fifo_level = fifo_write - fifo_read;
+  assign fifo_idle = fifo_write == fifo_read && !outstanding;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] port_a_unused;
+  // verilator lint_on UNUSEDSIGNAL
+
+  ram_dp #(.WIDTH(32), .DEPTH(512)) words (
+    .clk(clk_mem),
+    .enable_a(read_valid), .write_a(1'b1), .address_a(fifo_write[8:0]),
+    .write_data_a(read_data), .read_data_a(port_a_unused),
+    .enable_b(1'b1), .write_b(1'b0), .address_b(fifo_read[8:0] + {8'h00, fifo_pop}),
+    .write_data_b('0), .read_data_b(fifo_word)
+  );
+
+  // the read side sees a word one cycle after it was written, when the RAM returns it
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset) begin
+      fifo_write <= '0;
+      fifo_write_seen <= '0;
+      fifo_read <= '0;
+    end else if (fifo_flush) begin
+      fifo_write <= '0;
+      fifo_write_seen <= '0;
+      fifo_read <= '0;
+    end else begin
+      if (read_valid)
+        fifo_write <= fifo_write + 1'b1;
+      fifo_write_seen <= fifo_write;
+      if (fifo_pop)
+        fifo_read <= fifo_read + 1'b1;
+    end
+
+  // record parse
+  logic [1:0]  header_count;
+  logic [31:0] header [3];
+  logic [15:0] position;
+  logic        header_good;
+
+  assign header_good = header[0][31:16] == RECORD_SYNC && header[2][31:16] >= 16'd3;
+  assign skip_done = state == SKIP && !outstanding && !read_request;
+  assign fifo_flush = skip_done;
+
+  assign record_valid = state == SEND && (position < 16'd3 || fifo_valid);
+  assign record_data = position < 16'd3 ? header[position[1:0]] : fifo_word;
+  assign record_start = position == '0;
+  assign record_event = header[1];
+  assign record_variant = header[0][11:8];
+  assign record_abort = header[2][0];
+  assign record_length = header[2][31:16];
+
+  always_comb begin
+    fifo_pop = 1'b0;
+    if (state == HEADER && header_count != 2'd3)
+      fifo_pop = fifo_valid;
+    else if (state == SEND && position >= 16'd3)
+      fifo_pop = fifo_valid && record_ready;
+  end
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset) begin
+      state <= HEADER;
+      header_count <= '0;
+      header[0] <= '0;
+      header[1] <= '0;
+      header[2] <= '0;
+      position <= '0;
+    end else
+      case (state)
+        HEADER:
+          if (header_count == 2'd3) begin
+            header_count <= '0;
+            position <= '0;
+            if (header_good)
+              state <= SEND;
+            else
+              state <= SKIP;
+          end else if (fifo_valid) begin
+            header[header_count] <= fifo_word;
+            header_count <= header_count + 1'b1;
+          end
+
+        SEND:
+          if (record_valid && record_ready) begin
+            position <= position + 1'b1;
+            if (position == record_length - 1'b1)
+              state <= HEADER;
+          end
+
+        // a bad header drops everything read so far and restarts at the visible end of the ring
+        SKIP:
+          if (skip_done)
+            state <= HEADER;
+
+        default:
+          state <= HEADER;
+      endcase
+
+  // counter outside every reset
+  logic [31:0] bad_count;
+
+  initial bad_count = '0;
+
+  always_ff @(posedge clk_mem)
+    if (state == HEADER && header_count == 2'd3 && !header_good)
+      bad_count <= bad_count + 1'b1;
+
+  assign bad_headers = bad_count;
+
+endmodule
