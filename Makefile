@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check pinplan-test test ci clean
+.PHONY: all refmodel model-test tables-check pinplan-test planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -52,6 +52,10 @@ tables-check: refmodel
 pinplan-test:
 	python3 flow/tests/test_pinplan.py
 
+# every planted fault must be caught by its check, in a copy of the tree
+planted:
+	python3 flow/mutate.py run --table tests/cases/planted_faults.tsv --work $(BUILD)/planted
+
 include model/murphi/murphi.mk
 include tb/models/models.mk
 include tb/unit/link_rx/link_rx.mk
@@ -63,7 +67,8 @@ TEST_SUITES := \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \
-	vote-engine="$(MAKE) --no-print-directory vote-test"
+	vote-engine="$(MAKE) --no-print-directory vote-test" \
+	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel
 	python3 flow/run_suites.py $(BUILD)/test $(TEST_SUITES)
