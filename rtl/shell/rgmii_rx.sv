@@ -1,0 +1,49 @@
+module rgmii_rx #(
+  parameter int DELAY_TAPS = 0
+) (
+  input  logic       clk_rx,
+  input  logic       reset,
+  input  logic [3:0] rxd_pad,
+  input  logic       rx_ctl_pad,
+  output logic [7:0] rx_data,
+  output logic       rx_valid,
+  output logic       rx_error
+);
+
+  logic [4:0] pad;
+  logic [4:0] delayed;
+  logic [4:0] rise;
+  logic [4:0] fall;
+
+  assign pad = {rx_ctl_pad, rxd_pad};
+
+  // DELAY_TAPS matches the routed insertion delay of the receive clock, so
+  // it can only be set once the shell placement is fixed
+  for (genvar i = 0; i < 5; i++) begin : inputs
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_TAPS)) delay (
+      .A(pad[i]),
+      .Z(delayed[i])
+    );
+
+    IDDRX1F #(.GSR("DISABLED")) capture (
+      .D(delayed[i]),
+      .SCLK(clk_rx),
+      .RST(reset),
+      .Q0(rise[i]),
+      .Q1(fall[i])
+    );
+  end
+
+  // low nibble and RX_DV on the rising edge, high nibble and RX_DV xor RX_ER on the falling edge
+  always_ff @(posedge clk_rx or posedge reset)
+    if (reset) begin
+      rx_data <= '0;
+      rx_valid <= 1'b0;
+      rx_error <= 1'b0;
+    end else begin
+      rx_data <= {fall[3:0], rise[3:0]};
+      rx_valid <= rise[4];
+      rx_error <= rise[4] ^ fall[4];
+    end
+
+endmodule

@@ -1,0 +1,149 @@
+# MAC, UDP transmit and register bus, out-of-context timing
+
+The fabric part of the Ethernet shell (`mac_fabric`: receive filter, command staging and FIFO,
+ARP handshake, register command decoder, register master, receive-domain target, reply FIFO, UDP
+transmitter and frame generator) is synthesized with `synth_ecp5` and placed and routed alone on
+the LFE5U-85F-8BG554 with nextpnr-ecp5 in out-of-context mode. The clocks are constrained a third
+above their running frequencies: `clk_rx` and `clk_mem` at 166 MHz, `clk_ctrl` at 66.7 MHz
+(`clocks.py`). The run is
+
+    SEEDS="1 2" runs/ooc_mac/run.sh
+
+which lints `mac_top` (fabric plus the RGMII I/O wrappers) with `verilator --lint-only -Wall`
+against the Yosys ECP5 black-box cells, synthesizes `mac_fabric` once and runs one nextpnr-ecp5
+per seed side by side with `--85k --package CABGA554 --speed 8 --out-of-context --placer static
+--threads 1`. `SEEDS` defaults to 1. Neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`
+is used, so the script fails while any clock of any seed misses its target or a log is missing.
+The thread count does not change the result: the first-round design gives the same figures with
+one and with two threads.
+
+`rgmii_rx` and `rgmii_tx` (DELAYG, IDDRX1F, ODDRX1F) are linted but not placed, because their
+primitives belong in the I/O logic next to a pin.
+
+`lint.vlt` waives five messages. The boot counter samples the control reset as data, on purpose,
+to count its releases (SYNCASYNCNET). Two FIFO status outputs are left open because the room
+checks use the levels (PINCONNECTEMPTY). The receive domain has no writable register, so the
+target's write data is unused, and bits 30:16 of an access word are reserved and ignored
+(UNUSEDSIGNAL).
+
+## First round
+
+The first run failed on both 125 MHz clocks (103.34 MHz for `clk_rx`, 117.37 MHz for `clk_mem`).
+Five further runs moved the command room check onto registered operands, ended the block RAM
+outputs of the record buffer at a register, turned the header end, payload presence and last word
+into flags, made the receiver's payload counter a down-counter, set `no_rw_check` on the memories
+and let the buffer fill follow a pop one cycle late. The round ended at 153.07 MHz for `clk_rx`
+and 129.07 MHz for `clk_mem` on seed 1.
+
+## Second round
+
+The paths named below were read from the nextpnr critical path reports, with each cell traced
+back to its source line through the `src` attributes of the synthesized netlist.
+
+The receiver compared every byte with a field chosen by an 11-bit position, so the next state of
+`arp_match`, `ip_match` and the destination flags went through the position decode, a byte
+multiplexer of the own address, the comparison and a priority chain of up to ten cases
+(ten LUT levels). The receiver now keeps the last four bytes in a shift register and compares
+whole fields with registered comparators (own MAC and broadcast after byte 5, own IP, the ARP and
+IPv4 constants, the command port). Each check takes its comparator two positions after the last
+byte it covers. The header checksum is folded in the frame, the lengths are prepared one byte
+after they arrive, and the FCS check is registered in `CHECK`, so `DECIDE` reads flags only. The
+checksum test reduces to `folded == 0x0FFFF` because a fold above 0xFFFF is at most 0x1000E.
+
+On `clk_mem` each fix exposed the next path. The figures are seed 1 after routing:
+
+| Run | `clk_mem` | Critical path |
+|---|---|---|
+| first round | 129.07 MHz | reply FIFO level (Gray decode, subtraction) into the reply room check |
+| 1 | 133.12 MHz | frame generator ready through the reply FIFO pop into its block RAM |
+| 2 | 135.30 MHz | header byte multiplexer (64 positions, two frame kinds) into the frame generator |
+| 3 | 155.91 MHz | reply FIFO block RAM (4.10 ns clock to output) through the word count adder |
+| 4 | 156.45 MHz | reply FIFO block RAM through one LUT into the descriptor and payload registers |
+| 5 | 170.59 MHz | pass (seed 2 159.64 MHz, header word lookup into the header register) |
+
+The reply FIFO's level, data word, first-word mark and valid flag are now registered before any
+logic, and the room check takes two further cycles, which the four settling cycles after every
+frame cover. The descriptor words of a reply are taken from that register, one cycle
+behind the pops, so the descriptor state takes five cycles instead of four. The record buffer
+output gets a second register, which the four cycles between payload loads allow. The frame
+generator's ready is registered from its next state. The header is built from 32-bit words, each
+looked up a word ahead and loaded with the last byte of the word before, so a byte comes from a
+four-way multiplexer. The record offset adds the datagram's word count instead of the payload
+length less four.
+
+On `clk_rx` the staging RAM of the command path fed the FIFO word multiplexer directly (4.10 ns
+clock to output). The staging RAM is now read two cycles ahead into a plain register. The
+command room check compares the registered FIFO level with a limit prepared from the word count,
+instead of adding both and comparing.
+
+The record buffer's ready towards the ring reader is now a register. It keeps room for one word
+and one descriptor, so the buffer takes at most 511 words and 15 records where it took 512 and 16.
+
+## Results
+
+All columns come from `SEEDS="1 2" runs/ooc_mac/run.sh`, on the first-round sources (the script
+exits with status 1) and on the final sources (status 0). The final run reports
+
+    seed 2
+    Info: Max frequency for clock 'clk_ctrl': 110.38 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 167.70 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 184.50 MHz (PASS at 166.00 MHz)
+
+| Figure | Seed 1, first round | Seed 2, first round | Seed 1, final | Seed 2, final |
+|---|---|---|---|---|
+| `clk_rx` Fmax | 153.07 MHz, fail | 156.25 MHz, fail | 168.95 MHz, pass | 167.70 MHz, pass |
+| `clk_mem` Fmax | 129.07 MHz, fail | 128.12 MHz, fail | 178.16 MHz, pass | 184.50 MHz, pass |
+| `clk_ctrl` Fmax | 113.15 MHz, pass | 114.51 MHz, pass | 111.63 MHz, pass | 110.38 MHz, pass |
+
+| Resource | First round | Final |
+|---|---|---|
+| LUT4 | 2,676 | 2,699 |
+| CCU2C | 574 | 566 |
+| TRELLIS_COMB after packing | 4,268 | 4,263 |
+| TRELLIS_FF | 2,463 | 2,720 |
+| DP16KD | 5 | 5 |
+| TRELLIS_DPR16X4 | 14 | 14 |
+
+The intermediate runs 1 to 5 gave 162.02, 179.89, 174.19, 161.03 and 169.43 MHz for `clk_rx` on
+seed 1, and 160.54, 169.66, 174.43, 148.92 and 161.79 MHz on seed 2.
+
+## Behaviour
+
+The transmitted frames and the command words written into the command FIFO were compared byte
+for byte with the first-round design in the Verilator smoke simulation of `mac_top` (one ARP
+answer, four replies, three event datagrams) and found equal. The receiver was compared cycle by
+cycle with the first-round receiver on 20,005 frames (ARP requests and commands, with single
+bytes changed, frames cut short and RX_ER), with no difference in any output pulse or accepted
+field. A receiver with its ARP target check moved by one position was caught by that comparison
+on 3,983 frames. Neither comparison is committed, because it needs the first-round sources.
+
+Three differences are intended:
+
+* A frame shorter than 46 bytes including the FCS is never accepted as a command. The first-round
+  receiver accepted a 40-byte IPv4 frame with a total length of 22, a good header checksum and
+  FCS bytes that matched the command port, and passed on a command length that was never received
+  in that frame. Such a frame was built and is now counted as an unknown destination.
+* The UDP and IPv4 length checks no longer wrap at 16 bits, so a UDP length of 65,516 or more
+  cannot pass them.
+* The sender fields of a dropped frame can hold other values, because the destination address now
+  passes through the same shift register. They are read only when a frame is accepted.
+
+## Open
+
+The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command
+FIFO and runs through the Gray decode (seven LUT levels, a serial exclusive-or chain) and the
+level subtraction of the library FIFO into the room check's level register. It leaves 1.0 to
+1.8 % of margin at 166 MHz in the final runs, but the same path failed at 148.92 and 161.79 MHz on
+seed 2 in runs 4 and 5, so the pass depends on placement. Registering the decoded pointer inside
+the library FIFO would remove it, and the level would stay conservative with one more cycle of
+delay. The reply FIFO level on `clk_mem` runs through the same decode and is exposed in the same way.
+
+The block needs 4,263 packed logic cells against the 3,200 LUTs planned for the MAC, UDP and
+registers, and this is still a missed resource target. The eight 32-bit counters that sit outside
+every reset take 128 carry cells (256 logic cells). A shared incrementer for the three transmit
+counters would save its carry cells but add a 32-bit three-way multiplexer of about the same
+size, so it was not made. The second round added 257 flip-flops for the pipeline registers.
+
+Hold, the cross-domain routed-delay bounds and the EBR placement on row 82 were not checked here,
+because they belong to the full build. The smoke simulation and the comparisons ran on RTL only,
+not on the netlist.
