@@ -85,7 +85,8 @@ Address  Name                  Access  Reset        Meaning
                                                     [20:16] register, [15:0] data. Read: [31] busy, [15:0]
                                                     last data read
 0x0007   BAD_COMMANDS          RO      0            counter, outside every reset
-0x0010   PEAK_THRESHOLD        RW      24           [10:0] accumulator count for a peak
+0x0010   PEAK_THRESHOLD        RW      0x86181E     [5:0], [11:6], [17:12], [23:18] rows a peak needs in
+                                                    quadrants 0 to 3 (30, 32, 33, 33 at reset)
 0x0011   WINDOW_MARGIN         RW      2            [7:0] track window margin, Q4 pads
 0x0012   A_PAD_WINDOW          RW      40           [5:0] pad residual window, Q4 pads, 0 to 62
 0x0013   A_TIME_WINDOW         RW      96           [6:0] time residual window, Q4 bins, 0 to 125

@@ -70,64 +70,104 @@ No host rectangles were set.
      - Rate
      - Verdict
    * - B nominal
-     - 593.5
+     - 564.6
      - 0.00 %
-     - 4,837.6
-     - 3.823
-     - 26.97
-     - 824.2 Mb/s
-     - above 800, not met
+     - 4,604.5
+     - 3.681
+     - 25.69
+     - 785.0 Mb/s
+     - below 800, above the 720 margin
    * - A nominal (unassigned dropped)
-     - 413.4
+     - 398.9
      - 0.00 %
-     - 1,573.4
-     - 1.583
-     - 8.92
-     - 272.5 Mb/s
+     - 1,511.6
+     - 1.528
+     - 8.57
+     - 261.9 Mb/s
      - met
    * - A with unassigned clusters forwarded raw
      - 1,527.8
-     - 5.00 %
-     - 10,495.8
-     - 7.733
-     - 58.28
-     - 1,780.8 Mb/s
+     - 6.30 %
+     - 10,551.8
+     - 7.765
+     - 58.59
+     - 1,790.2 Mb/s
      - above 800 (not a nominal configuration)
 
-The peak overflow rate on this run is 0 of 4,000 quadrant events. A keeps 25.2 bits per assigned
-cluster over the whole run, table warm-up included. The raw fragments of the forwarding run are
-quadrant events whose coded fragment would not be smaller than the raw one.
+The run uses the peak thresholds by quadrant (30, 32, 33 and 33), which are the reset values of the
+threshold register. The peak overflow rate on this run is 0 of 4,000 quadrant events. A keeps
+25.1 bits per assigned cluster over the whole run, table warm-up included. The raw fragments of
+the forwarding run are quadrant events whose coded fragment would not be smaller than the raw one.
 
-On the same run the vote engine chapter's tool (``build/model/bin/mix_stats --events 1000``)
-gives f = 0.231 and c = 0.139. A uniform background would then make B keep 0.338 of its input,
-but B keeps 0.388. The curlers and the primaries that are not findable lie close to the found
-tracks and to the extra peaks, so the windows hold more of them than their share of the area.
+With a single threshold of 30 the vote engine chapter's tool (``build/model/bin/mix_stats
+--events 1000``, which runs one threshold for every quadrant) gives f = 0.231 and c = 0.139. A
+uniform background would then make B keep 0.338 of its input, but B keeps 0.388. The tool's split of the kept clusters by peak class gives the reason. Per
+quadrant event the windows keep 148.4 clusters: 88.4 on findable tracks, 34.6 on primaries that
+are not findable, and 25.3 of noise, curlers and loopers. The windows of 0.65 peaks per quadrant
+event belong to primaries that are not findable, 0.52 of them with an emission angle outside the
+accumulator's range. These tracks cross the whole quadrant, and in a band of 38 rows their
+segments cannot be told from findable ones, so every peak rule that keeps the findable tracks
+keeps them as well. Together with the background in the found tracks' windows (29.4 per quadrant
+event) they make up the excess over the uniform estimate.
 
-Variant B misses the specification's 800 Mb/s and the 720 Mb/s margin on the nominal mix. This is
-listed as a known issue. To meet 720 Mb/s, B must keep at most 0.346 × 1,527.8 = 529 clusters per
-event against the 593.5 it keeps, 11 % fewer. Runs of ``build/model/bin/tmc_model --variant b``
-with other settings give:
+Variant B meets the specification's 800 Mb/s but misses the 720 Mb/s design margin on the nominal
+mix. This is listed as a known issue. To meet 720 Mb/s, B must keep at most 0.346 × 1,527.8 = 529
+clusters per event against the 564.6 it keeps, 6 % fewer. The vote engine
+chapter evaluates the window and threshold options. Their effect on B:
 
 .. list-table::
    :header-rows: 1
 
    * - Setting
-     - Clusters out per event
+     - Kept fraction
+     - Track efficiency
+     - Found tracks' clusters in window
      - Rate
-   * - nominal (margin 2, MTU 1,500)
-     - 593.5
+   * - single threshold 30, margin 2
+     - 0.388
+     - 0.894
+     - 0.990
      - 824.2 Mb/s
    * - ``--margin 0``
-     - 584.5
+     - 0.383
+     - not run
+     - not run
      - 812.1 Mb/s
-   * - ``--mtu 576``
-     - 593.5
-     - 899.9 Mb/s
+   * - thresholds 30, 32, 33, 33 by quadrant (nominal)
+     - 0.370
+     - 0.889
+     - 0.991
+     - 785.0 Mb/s
+   * - sub-bin refinement of the curvature
+     - 0.343
+     - 0.861
+     - 0.933
+     - not run
+   * - thresholds 31, 32, 33, 33 and curvature term × 0.6
+     - 0.343
+     - 0.875
+     - 0.986 (q3 0.974)
+     - not run
+   * - uniform threshold 34
+     - 0.329
+     - 0.817
+     - 0.991
+     - 700.4 Mb/s
 
-The margin hardly matters, because H sets most of the window width. The peak threshold and
-neighbourhood belong to the vote engine chapter, and a change there moves both variants and
-A's efficiency. Every host rectangle adds the clusters inside it, about 64 bits times the
-background density times its area.
+The kept fractions, efficiencies and window figures come from ``build/model/bin/mix_stats
+--events 1000`` with the options named in the vote engine chapter. The 824.2 and 812.1 Mb/s are from
+``build/model/bin/rates`` and ``tmc_model --variant b --margin 0``, and 700.4 Mb/s from
+``tmc_model --variant b --threshold 34``. The 785.0 Mb/s is the nominal run above. An MTU of 576
+raises B's rate to 899.9 Mb/s.
+
+With thresholds by quadrant B meets the specification's 800 Mb/s at an efficiency 0.005 below a
+single threshold of 30, and A falls from 413.4 to 398.9 assigned clusters per event (272.5 to
+261.9 Mb/s). No setting
+that keeps 0.98 of the found tracks' clusters in every quadrant and the present efficiency brings B
+to 720 Mb/s. The 720 Mb/s margin is reached only at a track efficiency near 0.82 (threshold 34),
+because the clusters that B must keep on tracks it finds, findable or not, are already about 0.29 of
+its input. Every host rectangle adds the clusters inside it, about 64 bits times the background
+density times its area.
 
 Selection check
 ---------------

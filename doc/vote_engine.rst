@@ -125,16 +125,16 @@ smallest key is therefore the only peak.
    * - Register
      - Width
      - Reset value
-   * - Peak threshold
-     - 11 bits
-     - 30
+   * - Peak threshold, quadrants 0 to 3
+     - 6 bits each
+     - 30, 32, 33, 33
    * - Window margin
      - 8 bits, Q4 pads
      - 2
 
 Because a count is a number of rows, the threshold is the number of rows a track must cross in
 the quadrant to be found. A findable track crosses all 38 and leaves 36 ± 1.3 rows at 95 % row
-efficiency. The threshold of 30 lies 4.5 standard deviations below that, so it costs findable
+efficiency. A threshold of 30 lies 4.5 standard deviations below that, so it costs findable
 tracks almost nothing, and it rejects tracks that leave the sector within the quadrant's band.
 On the nominal mix the track efficiency was 0.904 at threshold 24 and 0.897 at 30, while the
 peaks on no findable track fell from 1.49 to 0.72 per quadrant
@@ -245,10 +245,11 @@ register (reset value 2, one Q4 step for each rounded table) covers the rounding
 Each quadrant has its own tables, 38 × (64 + 128) = 7,296 entries of TA and TK and 38 entries
 of H.
 
-On the nominal mix (``build/model/bin/mix_stats``, 1,000 events) the windows give
-the figures below. f is the fraction of all clusters that lie on findable tracks inside the best
-window of their track, and c is the fraction of the quadrant's pad area inside any window. An
-overflowed quadrant counts as c = 1.
+On the nominal mix the windows give the figures below (``build/model/bin/mix_stats --events 1000``,
+threshold 30, margin 2). f is the fraction of all clusters that lie on findable tracks inside the
+best window of their track, and c is the fraction of the quadrant's pad area inside any window. An
+overflowed quadrant counts as c = 1. The kept fraction is what the peak windows keep in variant B
+without host rectangles.
 
 .. list-table::
    :header-rows: 1
@@ -260,56 +261,272 @@ overflowed quadrant counts as c = 1.
      - q3
      - Mean
    * - Peaks per event
-     - 7.48
-     - 7.89
-     - 6.47
-     - 6.87
-     - 7.17
+     - 3.85
+     - 3.45
+     - 2.91
+     - 2.95
+     - 3.29
    * - Peak overflow rate
-     - 0.041
-     - 0.015
      - 0.000
      - 0.000
-     - 0.014
+     - 0.000
+     - 0.000
+     - 0.000
    * - Track efficiency
-     - 0.907
-     - 0.877
-     - 0.826
-     - 0.804
-     - 0.853
+     - 0.914
+     - 0.912
+     - 0.882
+     - 0.867
+     - 0.894
    * - Peaks per found track
-     - 1.16
+     - 1.07
+     - 1.14
+     - 1.09
      - 1.27
-     - 1.19
-     - 1.61
-     - 1.31
+     - 1.14
    * - Peaks on no findable track
-     - 3.56
-     - 4.74
-     - 4.38
-     - 4.82
-     - 4.38
+     - 0.30
+     - 0.50
+     - 0.83
+     - 1.19
+     - 0.70
    * - Clusters of found tracks in window
-     - 0.995
+     - 0.996
+     - 0.994
+     - 0.987
+     - 0.981
      - 0.990
-     - 0.990
-     - 0.988
-     - 0.991
    * - f
-     - 0.329
-     - 0.254
-     - 0.183
-     - 0.134
-     - 0.225
+     - 0.330
+     - 0.261
+     - 0.191
+     - 0.141
+     - 0.231
    * - c
-     - 0.241
-     - 0.254
-     - 0.242
-     - 0.242
-     - 0.244
+     - 0.142
+     - 0.138
+     - 0.137
+     - 0.141
+     - 0.139
+   * - Mean window width (pads)
+     - 2.45
+     - 3.81
+     - 5.51
+     - 7.54
+     - 4.83
+   * - Kept fraction
+     - 0.442
+     - 0.397
+     - 0.367
+     - 0.348
+     - 0.388
 
-The coverage is more than twice the 0.1 that the architecture assumed, because the mix gives
-about seven peaks per quadrant (findable tracks, other primaries, curlers) and the outer rows need
-windows of up to ±4.3 pads for half a curvature bin. With f = 0.225 and c = 0.244, variant B keeps
-about f + (1 − f) × c = 0.41 of its input before headers. The output rates of both variants are
-derived in the rate chapter.
+Where the kept clusters come from
+---------------------------------
+
+The same run splits the kept clusters by the kind of particle that left them and by the class of
+the peak whose window keeps them. A cluster inside windows of several classes is counted once,
+under the first class of the table. A peak belongs to a found track when its windows hold half of
+that findable track's clusters, and to another track when they hold half of the clusters of a
+primary that is not findable in the quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of peak
+     - Peaks per quadrant event
+     - Kept per quadrant event
+     - Findable
+     - Other primary
+     - Curler
+     - Noise
+     - Looper
+   * - Found track
+     - 2.32
+     - 116.2
+     - 86.8
+     - 11.1
+     - 10.4
+     - 7.0
+     - 0.9
+   * - Second peak of a track
+     - 0.26
+     - 2.9
+     - 1.4
+     - 0.7
+     - 0.5
+     - 0.3
+     - 0.0
+   * - Other track
+     - 0.65
+     - 28.2
+     - 0.2
+     - 22.3
+     - 3.3
+     - 2.4
+     - 0.1
+   * - No track
+     - 0.05
+     - 1.2
+     - 0.1
+     - 0.5
+     - 0.4
+     - 0.1
+     - 0.0
+
+Of the 148.4 clusters kept per quadrant event, 88.4 lie on findable tracks. Noise, curlers and
+loopers are kept at about the coverage (0.140, 0.159 and 0.078 of their clusters), as a uniform
+background would be. Primaries that are not findable are kept at 0.292, twice the coverage,
+because 0.65 peaks per quadrant event are their own. Of these, 0.52 belong to primaries whose
+emission angle lies outside the accumulator's ±0.25 rad. Such a track still crosses all 38 rows
+of the quadrant and cannot be told from a findable one in a band this narrow. A cell collects
+every row of a track whose emission angle differs from φ0_a by δ only while 2δ (1/r1 − 1/r2)
+stays below one curvature bin, where r1 and r2 are the inner and outer radius of the band. This
+allows δ up to 0.017 rad (2.2 angle bins) in quadrant 0 and 0.079 rad (10.2 angle bins) in
+quadrant 3, so a ridge of equal counts reaches into the array from tracks well outside its angle
+range. The peak of such a track is a correct peak, and its windows hold the track.
+
+The offset of a found track's cluster from its window centre, in units of the curvature term of
+H (16 (R/6 mm) 1.1 R 0.0125/4), shows where the window width is spent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local rows
+     - Mean window width (pads)
+     - Mean offset
+     - RMS offset
+     - Mean offset, lower neighbour larger
+     - Mean offset, upper neighbour larger
+   * - 0 to 9
+     - 4.02
+     - +0.144
+     - 0.546
+     - +0.104
+     - +0.187
+   * - 10 to 19
+     - 4.44
+     - +0.007
+     - 0.378
+     - −0.034
+     - +0.048
+   * - 20 to 29
+     - 4.87
+     - −0.112
+     - 0.413
+     - −0.156
+     - −0.071
+   * - 30 to 37
+     - 5.30
+     - −0.211
+     - 0.553
+     - −0.258
+     - −0.169
+
+The mean offset falls from the inner to the outer rows, because the tie rule takes the cell with
+the smallest key on a ridge of equal counts. That cell lies at one end of the ridge, where the track
+crosses the cell's band from one side at the inner rows to the other at the outer rows. The full
+band is therefore needed, and H cannot lose its curvature term for a peak chosen this way.
+
+Sub-bin refinement (not adopted)
+--------------------------------
+
+A refinement of the curvature per peak was evaluated and rejected. The peak finder knows
+C(a, n − 1) and C(a, n + 1), and the candidate moved the window centre a quarter bin towards the
+larger of the two, with a per-row table D[r], and kept half of the curvature term of H. This
+assumes that the larger neighbour tells in which half of bin n the track lies. It does not. The
+larger neighbour moves the mean offset by only 0.05 to 0.09 of the curvature term (last two
+columns above) against the 0.5 that the refinement applies. With the refinement
+(``build/model/bin/mix_stats --events 1000 --refine-quarter``) B would keep 0.343 of its input, but
+only 0.933 of the found tracks' clusters stay inside their windows (0.868 in quadrant 3) and the
+track efficiency falls from 0.894 to 0.861. Both miss their limits of 0.98 and the present
+efficiency, so the peak word stays at 13 bits and the windows stay as defined above.
+
+A plain reduction of the curvature term (``--curvature-scale x``, the term of H multiplied by x)
+trades the same quantities more gently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Curvature term
+     - Kept fraction
+     - Found tracks' clusters in window
+     - Track efficiency
+   * - 1.0 (as defined)
+     - 0.388
+     - 0.990
+     - 0.894
+   * - 0.7
+     - 0.370
+     - 0.987 (q3 0.976)
+     - 0.886
+   * - 0.5
+     - 0.354
+     - 0.982 (q3 0.965)
+     - 0.879
+   * - refinement
+     - 0.343
+     - 0.933 (q3 0.868)
+     - 0.861
+
+No scale reaches the kept fraction of 0.346 that the rate chapter needs while quadrant 3 keeps
+0.98 of its found tracks' clusters. The half width H is therefore left as defined.
+
+Threshold by quadrant
+---------------------
+
+The count that a findable track leaves in its peak cell depends on the quadrant. The floor in
+J = phi >> 8 scatters a cluster's curvature by up to 2 / (256 r), about 0.74 of a bin at row 0 and
+0.27 at row 151, so in quadrant 0 the votes of a track spread over neighbouring curvature bins and
+its peak cell holds fewer rows. The peaks on no findable track, on the other hand, are most
+frequent in the outer quadrants (0.30 per event in q0, 1.19 in q3). A single threshold is
+therefore too high for quadrant 0 or too low for quadrant 3
+(``build/model/bin/mix_stats --events 1000 --threshold T``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Efficiency q0
+     - q1
+     - q2
+     - q3
+     - Kept fraction
+   * - 30
+     - 0.914
+     - 0.912
+     - 0.882
+     - 0.867
+     - 0.388
+   * - 31
+     - 0.897
+     - 0.910
+     - 0.880
+     - 0.864
+     - 0.378
+   * - 32
+     - 0.855
+     - 0.905
+     - 0.879
+     - 0.861
+     - 0.366
+   * - 33
+     - 0.784
+     - 0.890
+     - 0.876
+     - 0.859
+     - 0.350
+   * - 34
+     - 0.688
+     - 0.858
+     - 0.869
+     - 0.854
+     - 0.329
+
+Taking in each quadrant the highest threshold that costs at most 0.01 of its efficiency gives 30,
+32, 33 and 33 (``--thresholds 30,32,33,33``). B then keeps 0.369 of its input, the efficiency is
+0.914, 0.905, 0.876 and 0.859, and 0.991 of the found tracks' clusters stay in their windows.
+These are the reset values of the four threshold fields, one 6-bit field per quadrant because a
+count never exceeds 38. The peak finder already takes its threshold as an input, so nothing else
+changes. The thresholds were chosen on the nominal mix itself, so the rates measured on that mix
+are not an independent test of the choice. The rate that follows is given in the rate chapter.

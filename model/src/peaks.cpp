@@ -2,6 +2,19 @@
 
 namespace tmc {
 
+std::string threshold_text(const PeakParams &params) {
+    if (!params.quadrant_registers) return std::to_string(params.threshold);
+    std::string text;
+    for (int q = 0; q < kQuadrants; ++q) text += (q ? "," : "") + std::to_string(kQuadrantThresholds[q]);
+    return text;
+}
+
+PeakParams quadrant_peak_params(const PeakParams &params, int quadrant) {
+    PeakParams out = params;
+    if (params.quadrant_registers) out.threshold = kQuadrantThresholds[quadrant];
+    return out;
+}
+
 int scan_key(int a, int n) { return cell_address(a, n) * kBanks + cell_bank(a); }
 
 bool is_peak(const Accumulator &page, int a, int n, const PeakParams &params) {

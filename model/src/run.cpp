@@ -44,7 +44,7 @@ RunTally run_mix(const RunConfig &config, const RunSink &sink) {
             tally.clusters_in += input.clusters.size();
 
             fill_accumulator(input, page);
-            PeakList peaks = find_peaks(page, config.peaks);
+            PeakList peaks = find_peaks(page, quadrant_peak_params(config.peaks, q));
             tally.peaks_found += peaks.found;
 
             std::vector<uint32_t> words;

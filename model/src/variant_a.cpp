@@ -317,7 +317,7 @@ AFragment a_fragment(AState &state, const QuadrantEvent &event, const PeakList &
 AFragment a_fragment(AState &state, const QuadrantEvent &event, const AConfig &config,
                      const PeakParams &peak_params, uint32_t receiver_flags) {
     Accumulator page = fill_accumulator(event);
-    PeakList peaks = find_peaks(page, peak_params);
+    PeakList peaks = find_peaks(page, quadrant_peak_params(peak_params, event.quadrant));
     RowWindows windows = row_windows(event.quadrant, peaks.peaks, config.margin);
     return a_fragment(state, event, peaks, windows, config, receiver_flags);
 }

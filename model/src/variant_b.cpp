@@ -117,7 +117,7 @@ VariantBResult variant_b_fragment(const QuadrantEvent &event, const PeakList &pe
 VariantBResult variant_b(const QuadrantEvent &event, const HostTable &host, uint16_t generation,
                          const VariantBConfig &config, uint32_t receiver_flags) {
     Accumulator page = fill_accumulator(event);
-    PeakList peaks = find_peaks(page, config.peaks);
+    PeakList peaks = find_peaks(page, quadrant_peak_params(config.peaks, event.quadrant));
     return variant_b_fragment(event, peaks, host, generation, receiver_flags, config.margin);
 }
 

@@ -131,6 +131,15 @@ void test_peaks() {
     list = find_peaks(page, p);
     check(list.found == 1 && list.peaks[0].angle == 40, "threshold");
 
+    // threshold registers per quadrant, or one threshold for all
+    check(quadrant_peak_params(PeakParams(), 0).threshold == 30 &&
+              quadrant_peak_params(PeakParams(), 3).threshold == 33,
+          "quadrant threshold registers");
+    PeakParams single;
+    single.threshold = 27;
+    single.quadrant_registers = false;
+    check(quadrant_peak_params(single, 2).threshold == 27, "single threshold overrides the registers");
+
     // corner cell, outside counts as zero
     page = empty_page();
     page[cell_index(0, 0)] = uint16_t(kDefaultThreshold + 1);

@@ -89,7 +89,10 @@ int main(int argc, char **argv) {
         else if (arg == "--time-trim-fine") config.time_trim_fine = std::atoi(value_of(i, argc, argv));
         else if (arg == "--pick-window") config.pick_window = std::atoi(value_of(i, argc, argv));
         else if (arg == "--margin") config.margin = std::atoi(value_of(i, argc, argv));
-        else if (arg == "--threshold") peak_params.threshold = std::atoi(value_of(i, argc, argv));
+        else if (arg == "--threshold") {
+            peak_params.threshold = std::atoi(value_of(i, argc, argv));
+            peak_params.quadrant_registers = false;
+        }
         else if (arg == "--angle-reach") peak_params.angle_reach = std::atoi(value_of(i, argc, argv));
         else if (arg == "--curvature-reach") peak_params.curvature_reach = std::atoi(value_of(i, argc, argv));
         else if (arg == "--forward") config.forward_unassigned = true;
@@ -229,8 +232,8 @@ int main(int argc, char **argv) {
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 
     const char *names[kClassCount] = {"track", "row step", "pad", "time", "charge", "max charge", "width"};
-    std::printf("mix %s, seed %llu, threshold %d, reach %d/%d, pad window %d, time window %d, pick window %d, trim %d/%d, margin %d%s\n",
-                mix_path.c_str(), (unsigned long long)params.seed, peak_params.threshold, peak_params.angle_reach,
+    std::printf("mix %s, seed %llu, threshold %s, reach %d/%d, pad window %d, time window %d, pick window %d, trim %d/%d, margin %d%s\n",
+                mix_path.c_str(), (unsigned long long)params.seed, threshold_text(peak_params).c_str(), peak_params.angle_reach,
                 peak_params.curvature_reach, config.pad_window, config.time_window, config.pick_window,
                 config.time_trim, config.time_trim_fine,
                 config.margin, config.forward_unassigned ? ", unassigned forwarded" : "");

@@ -55,8 +55,8 @@ int main(int argc, char **argv) {
     base.seed = base.mix.seed;
     base.mtu = mtu;
 
-    std::printf("mix %s seed %llu events %d mtu %d threshold %d reach %dx%d margin %d\n", mix_path.c_str(),
-                (unsigned long long)base.seed, base.events, mtu, base.peaks.threshold,
+    std::printf("mix %s seed %llu events %d mtu %d threshold %s reach %dx%d margin %d\n", mix_path.c_str(),
+                (unsigned long long)base.seed, base.events, mtu, threshold_text(base.peaks).c_str(),
                 base.peaks.angle_reach, base.peaks.curvature_reach, base.b.margin);
     std::printf("%-26s %9s %9s %9s %9s %10s %9s %9s %9s\n", "run", "in/ev", "out/ev", "overflow",
                 "rec B/ev", "dgram/ev", "bit/clus", "Mb/s", "verdict");

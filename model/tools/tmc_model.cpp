@@ -48,7 +48,10 @@ int main(int argc, char **argv) {
         else if (arg == "--mtu") config.mtu = std::atoi(value_of(i, argc, argv));
         else if (arg == "--host") host_path = value_of(i, argc, argv);
         else if (arg == "--margin") config.a.margin = config.b.margin = std::atoi(value_of(i, argc, argv));
-        else if (arg == "--threshold") config.peaks.threshold = std::atoi(value_of(i, argc, argv));
+        else if (arg == "--threshold") {
+            config.peaks.threshold = std::atoi(value_of(i, argc, argv));
+            config.peaks.quadrant_registers = false;
+        }
         else if (arg == "--forward-unassigned") config.a.forward_unassigned = true;
         else if (arg == "--clusters") clusters_path = value_of(i, argc, argv);
         else if (arg == "--records") records_path = value_of(i, argc, argv);
@@ -130,10 +133,10 @@ int main(int argc, char **argv) {
     }
 
     double events_d = double(tally.events);
-    std::printf("variant %s mix %s seed %llu events %llu mtu %d margin %d threshold %d%s\n",
+    std::printf("variant %s mix %s seed %llu events %llu mtu %d margin %d threshold %s%s\n",
                 config.variant == Variant::A ? "A" : "B", mix_path.c_str(),
                 (unsigned long long)config.seed, (unsigned long long)tally.events, config.mtu,
-                config.b.margin, config.peaks.threshold,
+                config.b.margin, threshold_text(config.peaks).c_str(),
                 config.a.forward_unassigned ? " forward-unassigned" : "");
     std::printf("clusters in per event            %10.1f\n", tally.clusters_in / events_d);
     std::printf("clusters out per event           %10.1f\n", tally.clusters_out / events_d);

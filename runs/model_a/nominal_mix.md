@@ -62,3 +62,20 @@ as it must:
 
     restored within half a step: 225903 of 294700, misses 68797
     a_decode_check: FAIL
+
+## Rerun with the row rule and the thresholds by quadrant
+
+    build/model/bin/a_decode_check
+
+    assigned 260872 (0.2606 of all clusters)
+    bits per assigned cluster 27.60: track 2.80 row step 1.15 pad 3.52 time 3.02 charge 6.29 max charge 5.56 width 5.25
+    from event 512 on: bits per assigned cluster 20.23, fragment bits per quadrant event 2515.5
+    largest error restored: pad 1, time 2 (Q4)
+    stage cycles per quadrant event: mean 2010, largest 5077
+    restored within half a step: 260872 of 260872, misses 0
+    a_decode_check: pass
+
+The vote engine now counts rows and the peak thresholds are 30, 32, 33 and 33 by quadrant, so the
+fragments carry fewer tracks (3.05 per coded fragment) and fewer clusters are assigned. Every
+assigned cluster of the 1,000,874 is still restored within half a step. The figures earlier in
+this record were made before those changes.
