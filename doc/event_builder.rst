@@ -36,10 +36,11 @@ Each quadrant of the open record E is then resolved by the first of these that a
    * - empty otherwise
      - wait
 
-The record closes when all four quadrants are resolved. Fragments are streamed to the ring in
-quadrant order as soon as every lower quadrant is resolved, and the header is written last, at the
-record's first address, when the record closes. A fragment that reaches the merge when no record
-is open and whose event number is at or before that of the last closed record is late as well.
+The record closes when all four quadrants are resolved. The merge visits the quadrants in order 0 to
+3, so fragments are streamed to the ring in quadrant order as soon as every lower quadrant is
+resolved, and the header is written last, at the record's first address, when the record closes. A
+fragment that reaches the merge when no record is open and whose event number is at or before that
+of the last closed record is late as well.
 
 A quadrant that skipped an event is the only one to lose it. Where a quadrant delivers a later
 event before the others deliver an earlier one, the earlier event's fragments become late. This
@@ -50,34 +51,66 @@ Timeout
 -------
 
 FRAGMENT_TIMEOUT (reset value 45,000 core cycles, 500 µs) sets the timeout. A quadrant's timer
-starts at 0 when the record opens and counts core cycles only while that quadrant's busy output
-is deasserted, so a quadrant whose link is held busy (by its own space or by the ring) is never
-declared missing for it. The quadrant is missing when its count exceeds the register value. A
-fragment that arrives when the count equals the value is in time.
+starts at 0 when the record opens and counts core cycles only while the quadrant's path is silent
+and its link is not held. The path is silent when no frame is in progress on the link and no word
+of the quadrant is in its link FIFO, its pipeline or its fragment FIFO. The link is held while the
+quadrant's busy output is asserted, by its own space or by the ring. The timer therefore measures
+link silence, and a quadrant whose link is held busy, or whose event is still in its pipeline, is
+never declared missing for it. The quadrant is missing when its count exceeds the register value.
+A fragment that arrives when the count equals the value is in time.
+
+The silent-path condition is not yet implemented. The merge of the model
+(``model/src/builder.cpp``) and of the RTL (``rtl/shell/event_builder.sv``) stops the timer only
+while the quadrant's busy output is asserted.
 
 Link down
 ---------
 
 A link loss is carried by the link-down marker, which the receiver writes into the link FIFO
 behind the last received or cut frame and which travels through the quadrant pipeline in order.
-The pipeline entry counts the markers it has taken and the merge counts those that have reached
-it. A quadrant is down when every marker that the entry has taken has reached the merge and the
-entry has taken no event header since the last one. So the fragments ahead of the marker are
-always merged normally, and after a relock the merge waits for the quadrant again from the moment
-its first header enters the pipeline, not from the moment its first fragment arrives.
+When the link relocks, the receiver writes a relock marker (tag 11 with a marker bit for link up)
+before it accepts the first frame, and waits for room in the FIFO to do so. The merge notes the
+link as down when a link-down marker reaches it and as up when a relock marker reaches it. A
+quadrant noted as down is missing (link down) when its fragment FIFO is empty. The fragments ahead
+of a marker are therefore always merged normally, and a fragment sent right after a relock is
+never declared missing.
 
-After a core reset both counts are 0 and no quadrant is down. The receiver of a link that is
-still down must therefore write a new marker when the core accepts words again, or every record
-would wait for that quadrant's timeout.
+The relock marker is not yet implemented. The link receiver writes none, and the link chapter
+defines no marker bit for it. The model and the RTL of the merge use a substitute instead. The
+pipeline entry counts the markers it has taken and the merge counts those that have reached it,
+and a quadrant is down when every marker that the entry has taken has reached the merge and the
+entry has taken no event header since the last one. After a relock the merge thus waits for the
+quadrant again from the moment its first header enters the pipeline. The substitute was not
+model-checked.
+
+After a core reset no quadrant is noted as down. A link that is still down when the core leaves
+reset writes a new link-down marker (link chapter), or every record would wait for that quadrant's
+timeout.
 
 Core reset
 ----------
 
-A core reset empties the fragment FIFOs and the merge. If a record is open, the ring writer closes
-it at its written length with the abort flag set. The present mask of an aborted record names the
-fragments already written, the last of which may be cut short, and its missing-reason masks are 0.
-The merge then starts again at the next fragment, as after configuration. The ring writer and
-reader are not reset by the core reset.
+A core reset empties the fragment FIFOs and the merge, and resets the core-to-memory crossing on
+both sides. The ring writer and reader are not reset by it. The ring writer sees the reset, and if
+a record is open it closes it at its written length with the abort flag set. The crossing passes
+no word until the writer has done so. The present mask of an aborted record names the fragments
+already written, the last of which may be cut short, and its missing-reason masks are 0.
+
+After the reset the merge restarts at the ring writer's next event number, one above the last
+record that the writer opened. Fragments of earlier events are late, and a quadrant whose FIFO
+holds a later event is missing (skipped). Every event number then has exactly one record,
+complete, with missing quadrants, or aborted. The record of an event that every quadrant lost in
+the reset has all four quadrants missing. After configuration, when no record has been opened
+yet, the merge opens the record of the lowest event number among the heads.
+
+A head word while a record is open, or a body or end word while none is, cannot occur at the ring
+writer and is counted as an error if it does.
+
+The restart and the error count are not yet implemented. The merge of the model and of the RTL
+starts again at the next fragment after a core reset, as after configuration, which is the earlier
+rule that the protocol model rejected (an event can then get two records, aborted and complete, or
+none). The RTL ring writer closes an open record as aborted when a head word arrives, and drops a
+body or end word outside a record, without counting either as an error.
 
 Record
 ------
@@ -133,7 +166,8 @@ quadrant order, each with its own W0 and W1.
      - abort
 
 In a record that is not aborted, every quadrant is either present or has exactly one missing
-reason, and at least one quadrant is present. A record holds at most 3 + 4 × 2,058 = 8,235 words
+reason. At least one quadrant is present, except in the record of an event that every quadrant
+lost in a core reset. A record holds at most 3 + 4 × 2,058 = 8,235 words
 (four B fragments of 1,024 clusters and 16 peaks).
 
 The fragment words are defined by the variant chapters. W0 and W1 are common:
@@ -165,11 +199,17 @@ Ring
 ----
 
 The ring holds whole records in SDRAM. The writer publishes its write pointer to the reader only
-after a record's header has been written, so the reader never reads an open record. When the ring
-cannot take the next word, the writer stalls the merge, and the quadrant pipelines fill behind it
-until space busy stops their links. Ring busy is asserted to every link while the ring fill is
-above BUSY_RING sixteenths of the ring (reset value 12, three quarters), and the fragment timers
-stop while it is asserted.
+after a record's header has been written, so the reader never reads an open record. The writer
+writes only into free ring space. When the ring cannot take the next word, the writer stalls the
+merge, and the quadrant pipelines fill behind it until space busy stops their links. The writer
+never relies on busy to keep space free.
+
+Ring busy is asserted to every link while the ring fill is above BUSY_RING sixteenths of the ring
+(reset value 12, three quarters), and the fragment timers stop while it is asserted. The record
+being written must never assert ring busy alone, or the merge would wait on links that busy holds.
+The threshold must therefore be at least one maximum record (8,235 words). In the ring of 8 M words
+(32 MB) every BUSY_RING value from 1 to 15 meets this, and 0 must not be used. The register does not
+refuse 0.
 
 Datagrams
 ---------

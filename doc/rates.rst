@@ -28,18 +28,18 @@ Two figures that contradict each other
 
 Let f be the fraction of clusters on tracks that the vote engine finds and c the fraction of the
 quadrant's pad area that the windows cover. Variant B keeps f + (1 − f)c of its input, as 64-bit
-words. Its fragment, record and datagram headers and the line overhead add about 8.5 % on the
-nominal mix (measured below: 26.97 bits per input cluster on the line for 0.388 × 64 = 24.86 bits
+words. Its fragment, record and datagram headers and the line overhead add about 8.6 % on the
+nominal mix (measured below: 25.69 bits per input cluster on the line for 0.370 × 64 = 23.65 bits
 of kept clusters). B therefore stays at or below 24 bits per input cluster only if
 
-    64 × 1.085 × (f + (1 − f)c) ≤ 24, that is f + (1 − f)c ≤ 0.346.
+    64 × 1.086 × (f + (1 − f)c) ≤ 24, that is f + (1 − f)c ≤ 0.345.
 
 With c = 0.1 this gives f ≤ 0.27.
 
 Variant A codes an assigned cluster in about 18 bits. If the unassigned clusters left raw, A would
 need
 
-    18 f + 64 (1 − f) ≤ 24 / 1.085 = 22.1, that is f ≥ 0.91,
+    18 f + 64 (1 − f) ≤ 24 / 1.086 = 22.1, that is f ≥ 0.91,
 
 and still f ≥ 0.87 with no overhead at all, well above 0.8. With a compact code of about 33 bits
 for an unassigned cluster A would need f ≥ 0.73 at the margin (f ≥ 0.42 at 800 Mb/s with no
@@ -54,9 +54,9 @@ Model results
 
 The figures below come from ``build/model/bin/rates`` (``make refmodel`` first), which runs the
 nominal mix (seed 1, 1,000 events, 1,527.8 clusters per event) through both variants, the event
-builder and the packetizer at the default MTU of 1,500. The vote engine's defaults at the time of
-the run were a peak threshold of 30, a neighbourhood of a ± 6 by n ± 4 and a window margin of 2.
-No host rectangles were set.
+builder and the packetizer at the default MTU of 1,500. The vote engine runs with its reset
+settings: cells that count rows, the peak thresholds of 30, 32, 33 and 33 by quadrant, a
+neighbourhood of a ± 6 by n ± 4 and a window margin of 2. No host rectangles were set.
 
 .. list-table::
    :header-rows: 1
@@ -94,25 +94,24 @@ No host rectangles were set.
      - 1,790.2 Mb/s
      - above 800 (not a nominal configuration)
 
-The run uses the peak thresholds by quadrant (30, 32, 33 and 33), which are the reset values of the
-threshold register. The peak overflow rate on this run is 0 of 4,000 quadrant events. A keeps
+The peak overflow rate on this run is 0 of 4,000 quadrant events. A keeps
 25.1 bits per assigned cluster over the whole run, table warm-up included. The raw fragments of
 the forwarding run are quadrant events whose coded fragment would not be smaller than the raw one.
 
-With a single threshold of 30 the vote engine chapter's tool (``build/model/bin/mix_stats
---events 1000``, which runs one threshold for every quadrant) gives f = 0.231 and c = 0.139. A
-uniform background would then make B keep 0.338 of its input, but B keeps 0.388. The tool's split of the kept clusters by peak class gives the reason. Per
-quadrant event the windows keep 148.4 clusters: 88.4 on findable tracks, 34.6 on primaries that
-are not findable, and 25.3 of noise, curlers and loopers. The windows of 0.65 peaks per quadrant
-event belong to primaries that are not findable, 0.52 of them with an emission angle outside the
-accumulator's range. These tracks cross the whole quadrant, and in a band of 38 rows their
-segments cannot be told from findable ones, so every peak rule that keeps the findable tracks
-keeps them as well. Together with the background in the found tracks' windows (29.4 per quadrant
-event) they make up the excess over the uniform estimate.
+With the same thresholds the vote engine chapter's tool (``build/model/bin/mix_stats --events 1000
+--thresholds 30,32,33,33``) gives f = 0.230 and c = 0.131. A uniform background would then make B
+keep 0.331 of its input, but B keeps 0.369. The tool's split of the kept clusters by peak class
+gives the reason. Per quadrant event the windows keep 141.1 clusters: 88.0 on findable tracks,
+30.0 on primaries that are not findable, and 23.2 of noise, curlers and loopers. The windows of
+0.51 peaks per quadrant event belong to primaries that are not findable, 0.41 of them with an
+emission angle outside the accumulator's range. These tracks cross the whole quadrant, and in a
+band of 38 rows their segments cannot be told from findable ones, so every peak rule that keeps
+the findable tracks keeps them as well. Together with the background in the found tracks' windows
+(29.1 per quadrant event) they make up the excess over the uniform estimate.
 
 Variant B meets the specification's 800 Mb/s but misses the 720 Mb/s design margin on the nominal
-mix. This is listed as a known issue. To meet 720 Mb/s, B must keep at most 0.346 × 1,527.8 = 529
-clusters per event against the 564.6 it keeps, 6 % fewer. The vote engine
+mix. This is listed as a known issue. To meet 720 Mb/s, B must keep at most 0.345 × 1,527.8 = 527
+clusters per event against the 564.6 it keeps, 7 % fewer. The vote engine
 chapter evaluates the window and threshold options. Their effect on B:
 
 .. list-table::
@@ -128,17 +127,17 @@ chapter evaluates the window and threshold options. Their effect on B:
      - 0.894
      - 0.990
      - 824.2 Mb/s
-   * - ``--margin 0``
-     - 0.383
-     - not run
-     - not run
-     - 812.1 Mb/s
    * - thresholds 30, 32, 33, 33 by quadrant (nominal)
-     - 0.370
+     - 0.369
      - 0.889
      - 0.991
      - 785.0 Mb/s
-   * - sub-bin refinement of the curvature
+   * - thresholds by quadrant, ``--margin 0``
+     - 0.364
+     - 0.887
+     - 0.990
+     - 773.2 Mb/s
+   * - sub-bin refinement of the curvature, threshold 30
      - 0.343
      - 0.861
      - 0.933
@@ -155,17 +154,17 @@ chapter evaluates the window and threshold options. Their effect on B:
      - 700.4 Mb/s
 
 The kept fractions, efficiencies and window figures come from ``build/model/bin/mix_stats
---events 1000`` with the options named in the vote engine chapter. The 824.2 and 812.1 Mb/s are from
-``build/model/bin/rates`` and ``tmc_model --variant b --margin 0``, and 700.4 Mb/s from
-``tmc_model --variant b --threshold 34``. The 785.0 Mb/s is the nominal run above. An MTU of 576
-raises B's rate to 899.9 Mb/s.
+--events 1000`` with the options named in the vote engine chapter, and with ``--thresholds
+30,32,33,33 --margin 0`` for the third row. The rates are from ``build/model/bin/tmc_model
+--variant b`` with ``--threshold 30``, ``--margin 0`` and ``--threshold 34``, and the 785.0 Mb/s is
+the nominal run above. An MTU of 576 (``--mtu 576``) raises B's rate to 856.7 Mb/s.
 
 With thresholds by quadrant B meets the specification's 800 Mb/s at an efficiency 0.005 below a
 single threshold of 30, and A falls from 413.4 to 398.9 assigned clusters per event (272.5 to
-261.9 Mb/s). No setting
-that keeps 0.98 of the found tracks' clusters in every quadrant and the present efficiency brings B
+261.9 Mb/s, ``tmc_model --variant a --threshold 30`` against the nominal run). No setting that
+keeps 0.98 of the found tracks' clusters in every quadrant and the present efficiency brings B
 to 720 Mb/s. The 720 Mb/s margin is reached only at a track efficiency near 0.82 (threshold 34),
-because the clusters that B must keep on tracks it finds, findable or not, are already about 0.29 of
+because the clusters that B must keep on tracks it finds, findable or not, are already about 0.28 of
 its input. Every host rectangle adds the clusters inside it, about 64 bits times the background
 density times its area.
 
@@ -177,6 +176,7 @@ of the variant B chapter over the nominal mix, with a synthetic host set per gen
 
     events 653, quadrant events 2612, overflowed 0 (0.00 %)
     clusters 1000874, checked outside overflow 1000874, kept 397692 (39.73 %), by host rectangles only 14671
+    clusters in overflowed quadrant events 0
     wrongly kept 0, wrongly dropped 0, order errors 0, format errors 0, 3.3 s
     test_variant_b_selection: 7 passed, 0 failed
 

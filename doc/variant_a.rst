@@ -31,12 +31,13 @@ Time fit, three rounds            3 (10T + 24) + 4T    4 picks read per cycle, 8
 Assignment and coding (pass 3)    C + 8                one cluster per cycle
 ================================  ===================  ==========================================
 
-At T = 16 the fixed part is 1,182 cycles, so the stage takes at most 1,400 + (4 + f)N cycles
-with f = C/N. The divider produces four quotient bits per cycle and needs five cycles for each of
-the 18-bit quotients below. A cluster that lies inside more than two windows in pass 1 stalls the
-pass one cycle for every further window, because one accumulator set takes one update per cycle.
-Over a million clusters of the nominal mix the stage takes 2,333 cycles per quadrant event on
-average and 4,757 at most (run below).
+At T = 16 the fixed part is 1,182 cycles, so the stage takes at most 1,182 + (4 + f)N cycles
+with f = C/N, apart from the stalls of pass 1. The divider produces four quotient bits per cycle
+and needs five cycles for each of the 18-bit quotients below. A cluster that lies inside more than
+two windows in pass 1 stalls the pass one cycle for every further window, because one accumulator
+set takes one update per cycle. The stage model counts no such stall. Over a million clusters of
+the nominal mix it gives 2,010 cycles per quadrant event on average and 5,077 at most (run below),
+which puts f near 0.39.
 
 Conformal fit
 -------------
@@ -309,35 +310,38 @@ Results on the nominal mix
 --------------------------
 
 The run ``build/model/bin/a_decode_check`` (after ``make refmodel``) reduces and decodes
-1,000,874 clusters (653 events, seed 1) with the default registers and the vote engine's default
-peak rule.
+1,000,874 clusters (653 events, seed 1) with the default registers, cells that count rows and the
+reset peak thresholds of 30, 32, 33 and 33.
 
 =============================================================  ===========
 Figure                                                         Value
 =============================================================  ===========
-assigned clusters restored within half a step                  301,522 of 301,522
-clusters assigned, of all clusters                             0.301
-clusters of primaries and loopers assigned                     0.503
-noise and secondary clusters assigned                          0.026
-bits per assigned cluster, whole run                           30.2
-bits per assigned cluster, from event 512 on                   22.2
-fragment bits per quadrant event, whole run                    4,862
-fragment bits per quadrant event, from event 512 on            4,037
-raw fragments (more than 16 peaks, buffer, size)               41, 0, 0
+assigned clusters restored within half a step                  260,872 of 260,872
+clusters assigned, of all clusters                             0.261
+clusters of primaries and loopers assigned                     0.450
+noise and secondary clusters assigned                          0.003
+bits per assigned cluster, whole run                           27.6
+bits per assigned cluster, from event 512 on                   20.2
+fragment bits per quadrant event, whole run                    3,255
+fragment bits per quadrant event, from event 512 on            2,516
+tracks per coded fragment                                      3.05
+raw fragments (more than 16 peaks, buffer, size)               0, 0, 0
 table switches, fragments with code lengths                    4, 164
 run time                                                       2.6 s
 =============================================================  ===========
 
 The first 512 events use the reset tables, which do not model the charges, so the whole-run
-figures include that start. From event 512 on, the track symbol takes about 4 bits, the residuals
-about 7 and charges and widths about 10.
+figures include that start. Over the whole run the track and row-step symbols take 4.0 bits of an
+assigned cluster, the pad and time residuals 6.5 and the charges and widths 17.1. With
+``--forward`` the 693,080 unassigned clusters also travel raw and are restored word for word, and
+163 quadrant events then go raw because the coded fragment is no longer smaller.
 
 Limitations
 -----------
 
-Half of the clusters of primaries and loopers are assigned. Most of the rest belong to tracks
-without a peak, or to tracks whose windows overlap a neighbour's, where the pad fit takes
-clusters of both tracks and the time residuals then fall outside the window. A refit of the
-pads from the time-consistent picks would recover part of them at the cost of a further pass
-over the event, which the cycle budget does not hold. Unassigned clusters are dropped in the
-nominal configuration, so this fraction is lost to the host.
+Less than half (0.450) of the clusters of primaries and loopers are assigned. Most of the rest
+belong to tracks without a peak, or to tracks whose windows overlap a neighbour's, where the pad fit
+takes clusters of both tracks and the time residuals then fall outside the window. A refit of the
+pads from the time-consistent picks would recover part of them at the cost of a further pass over
+the event, which the cycle budget does not hold. Unassigned clusters are dropped in the nominal
+configuration, so this fraction is lost to the host.

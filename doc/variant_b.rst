@@ -121,8 +121,9 @@ buffer. The pipeline has five stages (hit-list read, window-table read, 96 compa
 reduction, buffer write), so the pass over N clusters ends N + 5 cycles after it starts. W0 and
 P0 are written in the two cycles after the pass, because they hold the length and the count. The
 load of the active host set into the comparator registers takes 16 cycles ahead of the pass, so
-the stage takes N + 23 cycles, within the 40 + N of the stages chapter. The pass stalls only
-when the fragment buffer is full.
+the check takes N + 23 cycles. Together with the 616 cycles of the window stage, whose single
+window store it reads, this gives the 639 + N of the stages chapter. The pass stalls only when the
+fragment buffer is full.
 
 Fragment
 --------

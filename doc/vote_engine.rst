@@ -88,27 +88,37 @@ bins with a mod 8 = b at address (a div 8) × 128 + n. A cell holds an 11-bit co
 and a 6-bit row tag in bits 16:11. Counts cannot overflow, because a page is clean when its event
 starts and an event holds at most 1,024 clusters.
 
-A cell counts rows, not clusters. The row tag holds the local row plus one of the last cluster
-that voted for the cell, and 0 after a clear. A vote whose cluster has the same local row as the
-tag is dropped. Otherwise the count is incremented and the tag set. Front ends send the clusters of
-an event in row order, so every row adds at most one to a cell. A track crosses each row once and
-is not affected, but a curling secondary or a low-momentum looper puts many clusters on a few rows
-and no longer builds a peak. On the nominal mix this rule cut the peaks per quadrant from 7.2 to
-4.2 at the same threshold, and peaks on no findable track from 4.4 to 1.5
-(``build/model/bin/mix_stats --events 400 --threshold 24``). With clusters out of row order the
-rule still never removes a vote of a track, and a blob of clusters then adds more than one vote
-per row only where its rows interleave.
+A cell counts rows, not clusters. The row tag holds the local row plus one of the last cluster that
+voted for the cell, and 0 after a clear. A vote whose cluster has the same local row as the tag is
+dropped. Otherwise the count is incremented and the tag set. Front ends send the clusters of an
+event in row order, so every row adds at most one to a cell. A track crosses each row once and is
+not affected, but a curling secondary or a low-momentum looper puts many clusters on a few rows and
+no longer builds a peak. On the nominal mix at a threshold of 24 this rule cut the peaks per
+quadrant from 7.2 to 4.2, and the peaks on no findable track from 4.4 to 1.5. The figures after the
+rule come from ``build/model/bin/mix_stats --events 400 --threshold 24``. Those before it come from
+the same command run on the model before the rule, which can no longer be rebuilt. With clusters out
+of row order the rule still never removes a vote of a track, and a blob of clusters then adds more
+than one vote per row only where its rows interleave.
 
 A cluster votes over exactly eight consecutive cycles. In cycle k (0 to 7) bank b votes angle
 bin a = 8k + b, and nothing stalls inside a cluster. A cell can be hit again only by a later
 cluster in the same slot, at least eight cycles later, so the read-modify-write loop (read, add,
-write) must complete within seven cycles. No bypass is then needed. The testbench asserts this
-bound at every bank.
+write) must complete within seven cycles. No bypass is then needed.
+
+The loop depth D is counted from the cycle in which a vote presents its read address to the cycle
+in which it presents its write, and the write lands at the end of that cycle. D must be at most 7.
+A read presented in the cycle of a write to the same cell must return the old count, or D counts
+one more. The vote engine's loop has D = 4, and its testbench asserts at every bank that no cell
+is read while a write to it is pending.
 
 Two pages alternate per event. The peak stage reads all eight banks at one address per cycle,
 scanning addresses 0 to 1,023 in order, and writes zero behind itself, so a scanned page is clean
-for the event after next. After a core reset both pages are cleared in parallel (1,024 cycles)
-before the first cluster is read, and busy stays asserted until then.
+for the event after next. A page is handed to the peak stage only after every vote write of its
+event has landed, and a page is handed back to voting only after its scan has finished. A core
+reset clears the valid bits of the vote pipeline and of the scan and sets the page select to 0.
+Both pages are then cleared in parallel (1,024 cycles) before the first cluster is read, and busy
+stays asserted until then. The vote engine follows these rules with a drain counter after the last
+vote, a page select that resets to 0 and a clear that starts at reset.
 
 Peak rule
 ---------
@@ -145,11 +155,10 @@ At most 16 are kept per quadrant and event. A 17th sets the overflow flag, and t
 holds the first 16. A peak word has 13 bits, the angle bin in bits 12:7 and the curvature bin in
 bits 6:0.
 
-The neighbourhood reaches at most one bank group to either side. A cell of group g can be
-decided only when group g + 1 has been read, so the peak stage must keep the cells of the previous and
-the current group (2 × 8 × 128 counts) and decides each group one group behind the scan. The last
-group is decided in a tail after address 1,023. Two adjacent cells along n or a can never both be
-peaks.
+The neighbourhood reaches at most one bank group to either side. A cell of group g can be decided
+only when group g + 1 has been read, so the peak stage must keep the cells of the previous and the
+current group (2 × 8 × 128 counts) and decides each group one group behind the scan. The last group
+is decided in a tail after address 1,023. Two adjacent cells along n or a can never both be peaks.
 
 The neighbourhood was chosen on the nominal mix before any RTL. Within one quadrant the band of
 radii is narrow (Δr / r = 0.17 in quadrant 3), so a track leaves a ridge of nearly equal counts
@@ -197,11 +206,19 @@ along it (finding R12). The comparison below was made with
      - 1.22
      - 0.835
 
-These figures were made with threshold 24 and cells that counted clusters, before the row rule.
-A larger neighbourhood removes duplicate peaks on a ridge but starts to merge neighbouring tracks,
-so the efficiency falls. The choice of a ± 6, n ± 4 is the smallest one with an overflow rate
-near 1 %. A track counts as found when the windows of one of the 16 kept peaks contain at least
-half of its clusters.
+These figures were made with threshold 24 and cells that counted clusters, before the row rule, and
+the table is kept as the record of the choice. A larger neighbourhood removes duplicate peaks on a
+ridge but starts to merge neighbouring tracks, so the efficiency falls. The choice of a ± 6, n ± 4
+is the smallest one with an overflow rate near 1 %. A track counts as found when the windows of one
+of the 16 kept peaks contain at least half of its clusters.
+
+Rerun under the row rule and the reset thresholds
+(``build/model/bin/mix_stats --events 1000 --thresholds 30,32,33,33 --angle-reach A
+--curvature-reach N``), the 3 × 3 neighbourhood still overflows in 0.165 of the quadrant events.
+Every reach from a ± 4, n ± 4 upwards gives no overflow. The a ± 4, n ± 4 neighbourhood then finds
+0.919 of the findable tracks against 0.889, but keeps 0.383 of the input against 0.369, which
+would raise the rate of variant B. The neighbourhood is fixed in the peak finder and stays at
+a ± 6, n ± 4.
 
 Track windows
 -------------
@@ -245,11 +262,11 @@ register (reset value 2, one Q4 step for each rounded table) covers the rounding
 Each quadrant has its own tables, 38 × (64 + 128) = 7,296 entries of TA and TK and 38 entries
 of H.
 
-On the nominal mix the windows give the figures below (``build/model/bin/mix_stats --events 1000``,
-threshold 30, margin 2). f is the fraction of all clusters that lie on findable tracks inside the
-best window of their track, and c is the fraction of the quadrant's pad area inside any window. An
-overflowed quadrant counts as c = 1. The kept fraction is what the peak windows keep in variant B
-without host rectangles.
+On the nominal mix the windows give the figures below, with the reset thresholds and margin
+(``build/model/bin/mix_stats --events 1000 --thresholds 30,32,33,33``). f is the fraction of all
+clusters that lie on findable tracks inside the best window of their track, and c is the fraction of
+the quadrant's pad area inside any window. An overflowed quadrant counts as c = 1. The kept fraction
+is what the peak windows keep in variant B without host rectangles.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +279,10 @@ without host rectangles.
      - Mean
    * - Peaks per event
      - 3.85
-     - 3.45
-     - 2.91
-     - 2.95
-     - 3.29
+     - 3.24
+     - 2.61
+     - 2.51
+     - 3.05
    * - Peak overflow rate
      - 0.000
      - 0.000
@@ -274,40 +291,40 @@ without host rectangles.
      - 0.000
    * - Track efficiency
      - 0.914
-     - 0.912
-     - 0.882
-     - 0.867
-     - 0.894
+     - 0.905
+     - 0.876
+     - 0.859
+     - 0.889
    * - Peaks per found track
      - 1.07
-     - 1.14
-     - 1.09
-     - 1.27
-     - 1.14
+     - 1.13
+     - 1.07
+     - 1.21
+     - 1.12
    * - Peaks on no findable track
      - 0.30
-     - 0.50
-     - 0.83
-     - 1.19
-     - 0.70
+     - 0.36
+     - 0.59
+     - 0.84
+     - 0.52
    * - Clusters of found tracks in window
      - 0.996
-     - 0.994
-     - 0.987
-     - 0.981
-     - 0.990
+     - 0.995
+     - 0.989
+     - 0.984
+     - 0.991
    * - f
      - 0.330
-     - 0.261
-     - 0.191
-     - 0.141
-     - 0.231
+     - 0.259
+     - 0.190
+     - 0.140
+     - 0.230
    * - c
      - 0.142
-     - 0.138
-     - 0.137
-     - 0.141
-     - 0.139
+     - 0.132
+     - 0.126
+     - 0.125
+     - 0.131
    * - Mean window width (pads)
      - 2.45
      - 3.81
@@ -316,10 +333,10 @@ without host rectangles.
      - 4.83
    * - Kept fraction
      - 0.442
-     - 0.397
-     - 0.367
-     - 0.348
-     - 0.388
+     - 0.382
+     - 0.341
+     - 0.313
+     - 0.369
 
 Where the kept clusters come from
 ---------------------------------
@@ -342,42 +359,42 @@ primary that is not findable in the quadrant.
      - Noise
      - Looper
    * - Found track
-     - 2.32
-     - 116.2
-     - 86.8
-     - 11.1
-     - 10.4
-     - 7.0
+     - 2.31
+     - 115.8
+     - 86.7
+     - 11.0
+     - 10.3
+     - 6.9
      - 0.9
    * - Second peak of a track
-     - 0.26
-     - 2.9
-     - 1.4
-     - 0.7
-     - 0.5
-     - 0.3
+     - 0.22
+     - 2.3
+     - 1.1
+     - 0.6
+     - 0.4
+     - 0.2
      - 0.0
    * - Other track
-     - 0.65
-     - 28.2
+     - 0.51
+     - 22.7
      - 0.2
-     - 22.3
-     - 3.3
+     - 18.2
      - 2.4
+     - 1.8
      - 0.1
    * - No track
-     - 0.05
-     - 1.2
-     - 0.1
-     - 0.5
+     - 0.02
      - 0.4
      - 0.1
+     - 0.2
+     - 0.1
+     - 0.0
      - 0.0
 
-Of the 148.4 clusters kept per quadrant event, 88.4 lie on findable tracks. Noise, curlers and
-loopers are kept at about the coverage (0.140, 0.159 and 0.078 of their clusters), as a uniform
-background would be. Primaries that are not findable are kept at 0.292, twice the coverage,
-because 0.65 peaks per quadrant event are their own. Of these, 0.52 belong to primaries whose
+Of the 141.1 clusters kept per quadrant event, 88.0 lie on findable tracks. Noise, curlers and
+loopers are kept at about the coverage (0.131, 0.143 and 0.076 of their clusters), as a uniform
+background would be. Primaries that are not findable are kept at 0.255, twice the coverage,
+because 0.51 peaks per quadrant event are their own. Of these, 0.41 belong to primaries whose
 emission angle lies outside the accumulator's ±0.25 rad. Such a track still crosses all 38 rows
 of the quadrant and cannot be told from a findable one in a band this narrow. A cell collects
 every row of a track whose emission angle differs from φ0_a by δ only while 2δ (1/r1 − 1/r2)
@@ -399,28 +416,28 @@ H (16 (R/6 mm) 1.1 R 0.0125/4), shows where the window width is spent:
      - Mean offset, lower neighbour larger
      - Mean offset, upper neighbour larger
    * - 0 to 9
-     - 4.02
-     - +0.144
-     - 0.546
-     - +0.104
-     - +0.187
+     - 3.92
+     - +0.143
+     - 0.537
+     - +0.105
+     - +0.185
    * - 10 to 19
-     - 4.44
-     - +0.007
-     - 0.378
-     - −0.034
-     - +0.048
+     - 4.33
+     - +0.006
+     - 0.375
+     - −0.033
+     - +0.047
    * - 20 to 29
-     - 4.87
+     - 4.75
      - −0.112
-     - 0.413
+     - 0.410
      - −0.156
      - −0.071
    * - 30 to 37
-     - 5.30
+     - 5.17
      - −0.211
-     - 0.553
-     - −0.258
+     - 0.547
+     - −0.257
      - −0.169
 
 The mean offset falls from the inner to the outer rows, because the tie rule takes the cell with
@@ -431,7 +448,9 @@ band is therefore needed, and H cannot lose its curvature term for a peak chosen
 Sub-bin refinement (not adopted)
 --------------------------------
 
-A refinement of the curvature per peak was evaluated and rejected. The peak finder knows
+A refinement of the curvature per peak was evaluated and rejected. The runs of this section use
+one threshold of 30 in every quadrant, which was the default when the study was made, and were
+repeated with the present model. The peak finder knows
 C(a, n − 1) and C(a, n + 1), and the candidate moved the window centre a quarter bin towards the
 larger of the two, with a per-row table D[r], and kept half of the curvature term of H. This
 assumes that the larger neighbour tells in which half of bin n the track lies. It does not. The
@@ -452,7 +471,7 @@ trades the same quantities more gently:
      - Kept fraction
      - Found tracks' clusters in window
      - Track efficiency
-   * - 1.0 (as defined)
+   * - 1.0 (as defined, threshold 30)
      - 0.388
      - 0.990
      - 0.894
@@ -469,7 +488,7 @@ trades the same quantities more gently:
      - 0.933 (q3 0.868)
      - 0.861
 
-No scale reaches the kept fraction of 0.346 that the rate chapter needs while quadrant 3 keeps
+No scale reaches the kept fraction of 0.345 that the rate chapter needs while quadrant 3 keeps
 0.98 of its found tracks' clusters. The half width H is therefore left as defined.
 
 Threshold by quadrant
@@ -479,7 +498,8 @@ The count that a findable track leaves in its peak cell depends on the quadrant.
 J = phi >> 8 scatters a cluster's curvature by up to 2 / (256 r), about 0.74 of a bin at row 0 and
 0.27 at row 151, so in quadrant 0 the votes of a track spread over neighbouring curvature bins and
 its peak cell holds fewer rows. The peaks on no findable track, on the other hand, are most
-frequent in the outer quadrants (0.30 per event in q0, 1.19 in q3). A single threshold is
+frequent in the outer quadrants (0.30 per event in q0, 1.19 in q3 at a threshold of 30). A single
+threshold is
 therefore too high for quadrant 0 or too low for quadrant 3
 (``build/model/bin/mix_stats --events 1000 --threshold T``):
 
@@ -524,9 +544,8 @@ therefore too high for quadrant 0 or too low for quadrant 3
      - 0.329
 
 Taking in each quadrant the highest threshold that costs at most 0.01 of its efficiency gives 30,
-32, 33 and 33 (``--thresholds 30,32,33,33``). B then keeps 0.369 of its input, the efficiency is
-0.914, 0.905, 0.876 and 0.859, and 0.991 of the found tracks' clusters stay in their windows.
-These are the reset values of the four threshold fields, one 6-bit field per quadrant because a
-count never exceeds 38. The peak finder already takes its threshold as an input, so nothing else
-changes. The thresholds were chosen on the nominal mix itself, so the rates measured on that mix
-are not an independent test of the choice. The rate that follows is given in the rate chapter.
+32, 33 and 33 (``--thresholds 30,32,33,33``), with the window figures given above. These are the
+reset values of the four threshold fields, one 6-bit field per quadrant because a count never
+exceeds 38. The peak finder already takes its threshold as an input, so nothing else changes. The
+thresholds were chosen on the nominal mix itself, so the rates measured on that mix are not an
+independent test of the choice. The rate that follows is given in the rate chapter.

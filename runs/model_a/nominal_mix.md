@@ -79,3 +79,23 @@ The vote engine now counts rows and the peak thresholds are 30, 32, 33 and 33 by
 fragments carry fewer tracks (3.05 per coded fragment) and fewer clusters are assigned. Every
 assigned cluster of the 1,000,874 is still restored within half a step. The figures earlier in
 this record were made before those changes.
+
+No fragment goes raw for more than 16 peaks any more (41 before). With `--forward` the 693,080
+unassigned clusters travel raw and are compared word for word with no miss, and 163 quadrant
+events go raw by size. With `--corrupt` the check still fails as it must:
+
+    restored within half a step: 194801 of 254759, misses 59958
+    a_decode_check: FAIL
+
+| Figure | Threshold 24, cells counting clusters | Row rule, thresholds by quadrant |
+|---|---|---|
+| assigned clusters | 301,522 (0.301) | 260,872 (0.261) |
+| track clusters assigned | 0.503 | 0.450 |
+| bits per assigned cluster, from event 512 | 22.17 | 20.23 |
+| fragment bits per quadrant event, from event 512 | 4,037 | 2,516 |
+| raw fragments by peaks | 41 | 0 |
+| stage cycles, mean and largest | 2,333, 4,757 | 2,010, 5,077 |
+
+The time-fit table above was not rerun, so the register defaults rest on the earlier peak rule.
+The stage cycles count no stall of the first pass. The test `test_variant_a` still bounds the
+stage by 1,400 + (4 + f)N, looser than the 1,182 + (4 + f)N that the stages chapter uses.

@@ -27,3 +27,12 @@ lost.
 
 Not modelled: the crossing latency of the link FIFO itself, the fragment path after the variant
 stage (only as a hold window), link errors and resets.
+
+## Rerun with the RTL stage figures
+
+The stage figures are now the RTL's (vote 8N + 26, peak 1,176, windows 616, A 1,182 + (4 + f)N,
+B 639 + N) and the busy threshold is 1,088 words (margin 64, of which 18 are derived). The figures
+above were made before that change. The rerun, `build/model/bin/occupancy`, is in the record of
+the model figures, and the stages chapter holds its table. In short, the held output now leaves
+50 words free at the worst point (13 clusters lost with no margin), and the worst legal sequence
+raises busy for A from f = 0.30 on, 5.3 % of the time at f = 1, with no loss.

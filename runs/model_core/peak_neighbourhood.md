@@ -38,3 +38,10 @@ Final nominal run (`build/model_core/full/model/bin/mix_stats`, 1,000 events): o
 Open: the 13 x 9 neighbourhood needs a two-group line buffer and about 8 x 2 x (6 + 4)
 comparisons per cycle in the peak stage, which was not estimated against the 1,800-LUT budget of
 the peak finder and hit list. c = 0.244 is above the 0.1 that the rate arithmetic assumed.
+
+## Later changes
+
+The threshold later became 30 and then 30, 32, 33 and 33 by quadrant, and cells now count rows.
+The table above is kept as the record of the neighbourhood choice. A rerun of the reaches with the
+row rule and the reset thresholds is in the record of the model figures: a ± 4 by n ± 4 then gives
+no overflow and efficiency 0.919 against 0.889, at a kept fraction of 0.383 against 0.369.

@@ -30,3 +30,10 @@ Surviving mutations, listed as weak spots:
   because the windows stage (608 cycles) never blocks the peak stage (1,024).
 - dropping the 8-cycle pacing of the earlier policy's reader: the FIFO still blocks at the next
   header, so the loss case does not change. The pacing itself is not checked.
+
+## Rerun
+
+`make model-test` now gives `test_core: 70 passed, 0 failed` and `test_core_occupancy: 24 passed,
+0 failed`. The mutations above were not repeated. The reason given for the first surviving
+mutation still applies to the RTL stage figures (windows 616 cycles against a peak stage of
+1,176), but that mutation was not run again.

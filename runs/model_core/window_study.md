@@ -77,3 +77,9 @@ B misses 720 Mb/s with every option that keeps 0.98 of the found tracks' cluster
 quadrant and the present efficiency. The thresholds by quadrant meet 800 Mb/s and need a register
 per quadrant and a change of the run configuration. Windows built from a fitted track, as variant A
 makes them, were not evaluated for B.
+
+## Later change
+
+The thresholds by quadrant were adopted afterwards as the reset value of the threshold register,
+one 6-bit field per quadrant, and `rates` now runs with them (785.0 Mb/s for B). The statement
+above that the defaults were not changed describes the state at the time of this study.

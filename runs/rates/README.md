@@ -27,10 +27,10 @@ unassigned clusters dropped. The earlier runs with one threshold of 30 gave B 82
 
 ## Cause
 
-B keeps 0.388 of its input. The windows cover c = 0.139 of the pad area and f = 0.231 of the
-clusters lie on found tracks (`build/model/bin/mix_stats --events 1000`), which would give 0.338
-for a uniform background. The split of the kept clusters in the same run shows where the rest
-comes from:
+With one threshold of 30 B kept 0.388 of its input. The windows cover c = 0.139 of the pad area
+and f = 0.231 of the clusters lie on found tracks (`build/model/bin/mix_stats --events 1000`),
+which would give 0.338 for a uniform background. The split of the kept clusters in the same run
+shows where the rest comes from:
 
     class                        peaks      kept     noise    curler    looper     other  findable
     found track                  2.322    116.16      6.95     10.40      0.93     11.13     86.75
@@ -45,16 +45,24 @@ band of 38 rows their segments look like findable tracks. The rest of the excess
 inside the found tracks' windows (29.4 clusters), which are up to 9 pads wide in quadrant 3. The
 headers and the line add 8.5 %.
 
+With the thresholds by quadrant (`mix_stats --events 1000 --thresholds 30,32,33,33`) the same
+causes remain at a smaller size. B keeps 0.369 against 0.331 for a uniform background (f = 0.230,
+c = 0.131). Other tracks hold 0.51 peaks and 22.7 clusters per quadrant event, 0.41 of those peaks
+with an emission angle outside the range, and the background in the found tracks' windows is 29.1
+clusters. The headers and the line add 8.6 % (25.69 bits per input cluster for 0.370 × 64 = 23.65
+bits of kept clusters).
+
 ## Window and threshold options
 
 The vote engine chapter records the study. In short:
 
 | Option (`mix_stats --events 1000 ...`) | Kept fraction | Efficiency | Found clusters in window | B rate |
 |---|---|---|---|---|
-| nominal | 0.388 | 0.894 | 0.990 | 824.2 Mb/s (`rates`) |
+| one threshold of 30 | 0.388 | 0.894 | 0.990 | 824.2 Mb/s (`tmc_model --variant b --threshold 30`) |
 | `--refine-quarter` | 0.343 | 0.861 | 0.933 | not run |
 | `--curvature-scale 0.5` | 0.354 | 0.879 | 0.982 (q3 0.965) | not run |
-| `--thresholds 30,32,33,33` | 0.369 | 0.889 | 0.991 | 785.0 Mb/s (patched copy, below) |
+| `--thresholds 30,32,33,33` | 0.369 | 0.889 | 0.991 | 785.0 Mb/s (`rates`, first made with a patched copy, below) |
+| `--thresholds 30,32,33,33 --margin 0` | 0.364 | 0.887 | 0.990 | 773.2 Mb/s (`tmc_model --variant b --margin 0`) |
 | `--thresholds 31,32,33,33 --curvature-scale 0.6` | 0.343 | 0.875 | 0.986 (q3 0.974) | not run |
 | `--threshold 34` | 0.329 | 0.817 | 0.991 | 700.4 Mb/s (`tmc_model --variant b --threshold 34`) |
 
@@ -92,7 +100,7 @@ made after that change from the committed model. B is at 785.0 Mb/s, under 800 M
 ## Open
 
 B misses the 720 Mb/s design margin (785.0 Mb/s). The margin is reached only at a track efficiency
-near 0.82 (uniform threshold 34), because the clusters on tracks that B finds are already about 0.29
+near 0.82 (uniform threshold 34), because the clusters on tracks that B finds are already about 0.28
 of its input. The thresholds were chosen on the nominal mix, so this rate is not an independent
 test of that choice. No host rectangles were set in these runs, and no RTL has been run against
 these figures.
