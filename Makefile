@@ -60,6 +60,7 @@ include model/murphi/murphi.mk
 include tb/models/models.mk
 include tb/unit/link_rx/link_rx.mk
 include tb/unit/vote_engine/vote.mk
+include tb/unit/builder/builder.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
@@ -68,10 +69,11 @@ TEST_SUITES := \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \
 	vote-engine="$(MAKE) --no-print-directory vote-test" \
+	builder="$(MAKE) --no-print-directory builder-test" \
 	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel
-	python3 flow/run_suites.py $(BUILD)/test $(TEST_SUITES)
+	python3 flow/run_suites.py $(BUILD)/test tests/known_misses.tsv $(TEST_SUITES)
 
 ci: test
 

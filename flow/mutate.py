@@ -182,7 +182,7 @@ def run(args):
             shutil.rmtree(copy, ignore_errors=True)
         else:
             missed += 1
-    print(f"planted faults: {caught} passed, {missed} failed")
+    print(f"planted: {caught} passed, {missed} failed")
     return 0 if missed == 0 and caught > 0 else 1
 
 

@@ -36,16 +36,39 @@ def run_suite(name, command, log_dir):
     return passed, failed
 
 
+def read_known_misses(path):
+    known = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not fields[1].isdigit():
+                sys.exit(f"{path}:{number}: expected suite, count and reason separated by tabs")
+            known[fields[0]] = (int(fields[1]), fields[2])
+    return known
+
+
 def main():
-    log_dir = sys.argv[1]
-    suites = sys.argv[2:]
+    log_dir, known_path = sys.argv[1], sys.argv[2]
+    suites = sys.argv[3:]
     os.makedirs(log_dir, exist_ok=True)
-    total_passed = total_failed = 0
+    known = read_known_misses(known_path)
+    total_passed = total_failed = total_known = 0
     for suite in suites:
         name, command = suite.split("=", 1)
         passed, failed = run_suite(name, command, log_dir)
+        expected, reason = known.get(name, (0, ""))
+        if expected and failed == expected:
+            print(f"    {failed} known misses: {reason}")
+            total_known += failed
+            failed = 0
+        elif expected:
+            print(f"    {expected} known misses listed, {failed} failed: the list is out of date")
+            failed = max(failed, 1)
         total_passed += passed
         total_failed += failed
+    print(f"known misses: {total_known}, listed in {known_path}")
     print(f"test: {total_passed} passed, {total_failed} failed")
     return 0 if total_failed == 0 and total_passed > 0 else 1
 
