@@ -1,0 +1,2 @@
+rtl/lib/ram_dp.sv
+rtl/core/b_host_regions.sv

@@ -1,0 +1,2 @@
+rtl/lib/ram_dp.sv
+rtl/core/variant_b.sv
