@@ -61,6 +61,7 @@ include tb/models/models.mk
 include tb/unit/link_rx/link_rx.mk
 include tb/unit/vote_engine/vote.mk
 include tb/unit/builder/builder.mk
+include tb/unit/core_units/core_units.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
@@ -70,6 +71,7 @@ TEST_SUITES := \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \
 	vote-engine="$(MAKE) --no-print-directory vote-test" \
 	builder="$(MAKE) --no-print-directory builder-test" \
+	core-units="$(MAKE) --no-print-directory core-units-test" \
 	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel

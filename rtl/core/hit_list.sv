@@ -55,13 +55,14 @@ module hit_list (
   logic        push;
 
   assign tag = fifo_word[71:70];
-  assign write_cluster = fifo_valid && tag == TAG_CLUSTER && event_open && used != 12'(DEPTH);
-  assign push = fifo_valid && tag[1] && !queue_full;
+  assign write_cluster = !rst && fifo_valid && tag == TAG_CLUSTER && event_open && used != 12'(DEPTH);
+  assign push = !rst && fifo_valid && tag[1] && !queue_full;
 
+  // no word leaves the link FIFO while the list is in reset
   always_comb begin
     case (tag)
-      TAG_CLUSTER: fifo_read = fifo_valid && (!event_open || used != 12'(DEPTH));
-      TAG_HEADER:  fifo_read = fifo_valid;
+      TAG_CLUSTER: fifo_read = !rst && fifo_valid && (!event_open || used != 12'(DEPTH));
+      TAG_HEADER:  fifo_read = !rst && fifo_valid;
       default:     fifo_read = push;
     endcase
   end
@@ -148,7 +149,7 @@ module hit_list (
   // the vote stage has the read port first, it takes at most one cluster in eight cycles
   assign ram_read = vote_fetch || read_valid;
   assign ram_address = vote_fetch ? vote_pointer[10:0] : read_address;
-  assign read_ready = !vote_fetch;
+  assign read_ready = !vote_fetch && !rst;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

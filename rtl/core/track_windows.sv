@@ -53,7 +53,7 @@ module track_windows #(
   logic       last_row;
   logic       last_peak;
 
-  assign in_ready = !pending_valid;
+  assign in_ready = !pending_valid && !rst;
   assign take = state == IDLE && pending_valid;
   assign last_row = row == 6'(ROWS - 1);
   assign last_peak = 5'(peak) == out_count - 5'd1;
