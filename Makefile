@@ -47,6 +47,8 @@ tables-check: refmodel
 	@passed=0; failed=0; \
 	if python3 rtl/core/vote_tables.py --check rtl/core/vote_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(BUILD)/model/bin/gen_window_tables --check rtl/core/tables; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(BUILD)/model/bin/gen_a_tables --check rtl/core/a_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(BUILD)/model/bin/gen_a_coder_tables --check rtl/core/a_coder_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "tables-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 pinplan-test:

@@ -106,11 +106,9 @@ yet, the merge opens the record of the lowest event number among the heads.
 A head word while a record is open, or a body or end word while none is, cannot occur at the ring
 writer and is counted as an error if it does.
 
-The restart and the error count are not yet implemented. The merge of the model and of the RTL
-starts again at the next fragment after a core reset, as after configuration, which is the earlier
-rule that the protocol model rejected (an event can then get two records, aborted and complete, or
-none). The RTL ring writer closes an open record as aborted when a head word arrives, and drops a
-body or end word outside a record, without counting either as an error.
+The error count is not yet implemented. The RTL ring writer closes an open record as aborted when
+a head word arrives, and drops a body or end word outside a record, without counting either as an
+error.
 
 Record
 ------

@@ -63,7 +63,6 @@ bool parse_record(const uint32_t *words, size_t available, RecordView &view, std
     if (abort) {
         if (reasons) return fail(error, "aborted record with missing reasons");
     } else {
-        if (view.present == 0) return fail(error, "record without fragments");
         if ((reasons | view.present) != 0xf) return fail(error, "missing quadrant without a reason");
         if (reasons & view.present) return fail(error, "quadrant both present and missing");
         if ((view.link_down() & view.timed_out()) || (view.link_down() & view.skipped()) ||
@@ -195,7 +194,7 @@ void EventBuilder::settle() {
                     }
                     fragment_reached(q);
                     uint32_t number = queue.front().words[1];
-                    if (have_last_ && event_at_or_after(last_closed_, number)) {
+                    if (have_opened_ && event_at_or_after(last_opened_, number)) {
                         queue.pop_front();
                         ++counters_.late;
                         late_since_record_ = true;
@@ -207,8 +206,13 @@ void EventBuilder::settle() {
                 }
             }
             if (!found) return;
+
+            // after a core reset every event number gets a record until the heads are reached
             open_ = true;
-            event_ = lowest;
+            event_ = restart_ ? last_opened_ + 1 : lowest;
+            restart_ = restart_ && event_ != lowest;
+            have_opened_ = true;
+            last_opened_ = event_;
             for (int q = 0; q < kQuadrants; ++q) {
                 slot_[q] = Slot::waiting;
                 elapsed_[q] = 0;
@@ -259,8 +263,6 @@ void EventBuilder::close(bool abort) {
     ++counters_.records;
     if (abort) ++counters_.aborted;
     late_since_record_ = false;
-    have_last_ = true;
-    last_closed_ = event_;
     open_ = false;
 }
 
@@ -270,7 +272,7 @@ void EventBuilder::core_reset(uint64_t time) {
         close(true);
     }
 
-    // the merge restarts empty, the ring writer keeps only the closed records
+    // the merge restarts empty, one above the last record that the ring writer opened
     for (int q = 0; q < kQuadrants; ++q) {
         queue_[q].clear();
         markers_in_flight_[q] = 0;
@@ -280,7 +282,7 @@ void EventBuilder::core_reset(uint64_t time) {
         taken_[q].clear();
     }
     open_ = false;
-    have_last_ = false;
+    restart_ = have_opened_;
     late_since_record_ = false;
 }
 

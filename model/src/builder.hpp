@@ -108,8 +108,9 @@ private:
     uint64_t now_ = 0;
     bool open_ = false;
     uint32_t event_ = 0;
-    bool have_last_ = false;
-    uint32_t last_closed_ = 0;
+    bool have_opened_ = false;
+    uint32_t last_opened_ = 0;
+    bool restart_ = false;
     bool late_since_record_ = false;
     std::vector<std::vector<uint32_t>> records_;
 };

@@ -212,13 +212,54 @@ static void test_core_reset() {
         check(view.present == 0x3 && view.length == 3 + 8, "aborted record holds what was streamed");
     }
 
-    // the merge restarts at the next event header, event 104 is a record of its own
-    for (int q = 0; q < 4; ++q) builder.fragment(30, q, fragment_of(q, 104, 1));
+    // quadrants 2 and 3 send the aborted event after the reset
+    builder.fragment(30, 2, fragment_of(2, 100, 1));
+    builder.fragment(30, 3, fragment_of(3, 100, 1));
+    check(builder.take_records().empty() && !builder.open(), "fragments of the aborted event open no record");
+    check(builder.counters().late == 2, "fragments of the aborted event are late");
+    for (int q = 0; q < 4; ++q) builder.fragment(40, q, fragment_of(q, 101, 1));
     records = builder.take_records();
-    check(records.size() == 1 && records[0][1] == 104 && !(records[0][2] & kRecordAbort),
-          "next record clean after the reset");
-    if (records.size() == 1) parses(records[0], view, "record after the reset");
+    check(records.size() == 1 && records[0][1] == 101 && (records[0][0] & 0xf) == 0xf,
+          "merge restarts at the event after the aborted one");
+    if (records.size() == 1 && parses(records[0], view, "record after the reset"))
+        check(!(view.flags & kRecordAbort) && (view.flags & kRecordLateDropped), "late flag after the reset");
     check(builder.counters().aborted == 1, "abort counted");
+}
+
+static void test_restart_lost_events() {
+    EventBuilder builder;
+    for (int q = 0; q < 4; ++q) builder.fragment(10, q, fragment_of(q, 200, 1));
+    check(builder.take_records().size() == 1, "event 200 closed before the reset");
+
+    // every quadrant lost events 201 to 203 in an idle reset
+    builder.core_reset(20);
+    check(builder.take_records().empty(), "idle reset writes no record");
+    builder.fragment(30, 1, fragment_of(1, 204, 1));
+    builder.fragment(30, 2, fragment_of(2, 204, 1));
+    auto records = builder.take_records();
+    check(records.empty() && builder.open() && builder.open_event() == 201,
+          "merge opens event 201 and waits on quadrants 0 and 3");
+    builder.fragment(40, 0, fragment_of(0, 204, 1));
+    builder.fragment(40, 3, fragment_of(3, 204, 1));
+    records = builder.take_records();
+    check(records.size() == 4, "one record for each of events 201 to 204");
+    for (size_t i = 0; i < records.size(); ++i) {
+        RecordView view;
+        if (!parses(records[i], view, "record after the idle reset")) continue;
+        check(view.event_number == 201 + i, "records in event order without a gap");
+        if (i < 3)
+            check(view.present == 0 && view.skipped() == 0xf, "lost event has all four quadrants skipped");
+        else
+            check(view.present == 0xf, "event 204 complete");
+    }
+    check(builder.counters().skipped == 12, "twelve quadrants skipped");
+
+    // a reset before any record keeps the lowest-head rule
+    EventBuilder fresh;
+    fresh.core_reset(5);
+    for (int q = 0; q < 4; ++q) fresh.fragment(10, q, fragment_of(q, 7, 1));
+    records = fresh.take_records();
+    check(records.size() == 1 && records[0][1] == 7, "first record after configuration at the lowest head");
 }
 
 static void test_ring() {
@@ -308,6 +349,7 @@ int main() {
     test_link_down();
     test_skipped();
     test_core_reset();
+    test_restart_lost_events();
     test_ring();
     test_datagrams();
     test_resync();

@@ -45,7 +45,10 @@ module event_builder (
   // merge state
   logic        open;
   logic [31:0] event_number;
+  logic [31:0] next_event;
   logic        have_last;
+  logic        reload;
+  logic        restart;
   logic        late_since_record;
   stream_t     stream;
   logic [1:0]  quadrant;
@@ -100,8 +103,10 @@ module event_builder (
     logic        head_valid;
 
     // level below 511, with the level at most 512
+    // The pointers read as empty while the reset holds them, so ready is
+    // gated by the reset itself to refuse words in that time.
     assign write_pointer_next = write_pointer + 1'b1;
-    assign fragment_ready[q] = write_pointer_next != {~fetch_pointer[9], fetch_pointer[8:0]} &&
+    assign fragment_ready[q] = !reset && write_pointer_next != {~fetch_pointer[9], fetch_pointer[8:0]} &&
                                write_pointer != {~fetch_pointer[9], fetch_pointer[8:0]};
 
     // The decisions see only the head register. The RAM output holds the next
@@ -153,8 +158,9 @@ module event_builder (
     assign down[q] = markers_in_flight[q] == '0 && !header_since_marker[q];
 
     // One subtraction serves both tests. While no record is open the event
-    // number still holds the last closed one, so a head is late when it is at
-    // or before it in serial order, which excludes a distance of exactly 2^31.
+    // number still holds the last one opened, also across a core reset, so a
+    // head is late when it is at or before it in serial order, which excludes
+    // a distance of exactly 2^31.
     assign distance[q] = head_w1[q] - event_number;
     assign same_event[q] = distance[q] == '0;
     assign behind[q] = distance[q][31] && distance[q][30:0] != '0;
@@ -248,7 +254,7 @@ module event_builder (
   // lowest event number among the queue heads, two cycles late
   // The choice is used only if it was made while no record was open. A head
   // that is a candidate then stays one until a record opens, because the late
-  // test depends only on the last closed event.
+  // test depends only on the last record opened.
   logic [31:0] lowest_low;
   logic [31:0] lowest_high;
   logic        found_low;
@@ -332,6 +338,24 @@ module event_builder (
     endcase
   end
 
+  // last record whose start word the crossing took, kept through a core reset
+  logic [31:0] last_opened;
+  logic        opened_any;
+
+  initial begin
+    last_opened = '0;
+    opened_any = 1'b0;
+  end
+
+  always_ff @(posedge clk_core)
+    if (stream == STREAM_START && record_ready) begin
+      last_opened <= event_number;
+      opened_any <= 1'b1;
+    end
+
+  always_ff @(posedge clk_core)
+    next_event <= event_number + 1'b1;
+
   assign record_late = late_since_record;
   assign stream_w0 = head_w0[quadrant];
   assign stream_length = stream_w0[15:0];
@@ -342,6 +366,8 @@ module event_builder (
       open <= 1'b0;
       event_number <= '0;
       have_last <= 1'b0;
+      reload <= 1'b1;
+      restart <= 1'b0;
       late_since_record <= 1'b0;
       stream <= STREAM_IDLE;
       quadrant <= '0;
@@ -353,6 +379,14 @@ module event_builder (
     end else begin
       if (|drop_late)
         late_since_record <= 1'b1;
+
+      // restart one above the last record opened before the reset
+      if (reload) begin
+        event_number <= last_opened;
+        have_last <= opened_any;
+        restart <= opened_any;
+        reload <= 1'b0;
+      end
 
       // slots
       for (int q = 0; q < 4; q++) begin
@@ -369,10 +403,13 @@ module event_builder (
       end
 
       case (stream)
+        // after a core reset every event number gets a record until the heads are reached
         STREAM_IDLE:
           if (candidate_seen) begin
             open <= 1'b1;
-            event_number <= lowest_seen;
+            have_last <= 1'b1;
+            event_number <= restart ? next_event : lowest_seen;
+            restart <= restart && next_event != lowest_seen;
             // the timeout is loaded here, so a new value applies from the next record
             for (int q = 0; q < 4; q++) begin
               slot[q] <= SLOT_WAITING;
@@ -429,7 +466,6 @@ module event_builder (
         STREAM_END:
           if (closing) begin
             open <= 1'b0;
-            have_last <= 1'b1;
             late_since_record <= 1'b0;
             stream <= STREAM_IDLE;
           end

@@ -38,9 +38,10 @@ module ring_reader #(
 
   // block requests
   // The pointer arithmetic runs over three registered steps. Data only
-  // grows at the visible end and the FIFO only drains between requests, so
-  // late figures ask for less than there is room and data for. A request
-  // waits three cycles after the request pointer has moved.
+  // grows at the visible end, and the claimed words of the FIFO grow only at
+  // an accepted request, so late figures ask for less than there is room and
+  // data for. A request waits three cycles after the request pointer and the
+  // claim have moved.
   pointer_t   request_pointer;
   pointer_t   available;
   logic [8:0] row_room;
@@ -48,8 +49,7 @@ module ring_reader #(
   logic       block_full;
   logic       have_data;
   logic       outstanding;
-  logic [8:0] outstanding_count;
-  logic [9:0] fifo_level;
+  logic [9:0] claimed;
   logic [9:0] space;
   logic [8:0] request_block;
   logic       request_full;
@@ -83,7 +83,7 @@ module ring_reader #(
       have_data <= $signed(available) > 0;
       block_full <= available >= pointer_t'(row_room);
       block <= available >= pointer_t'(row_room) ? row_room : 9'(available);
-      space <= 10'd512 - fifo_level - (outstanding ? {1'b0, outstanding_count} : 10'd0);
+      space <= 10'd512 - claimed;
       request_block <= block;
       request_full <= block_full;
       request_data <= have_data;
@@ -99,7 +99,6 @@ module ring_reader #(
       request_pointer <= '0;
       read_pointer <= '0;
       outstanding <= 1'b0;
-      outstanding_count <= '0;
       read_request <= 1'b0;
       read_address <= '0;
       read_count <= '0;
@@ -112,7 +111,6 @@ module ring_reader #(
       if (read_accept) begin
         read_request <= 1'b0;
         outstanding <= 1'b1;
-        outstanding_count <= read_count;
         request_pointer <= request_pointer + pointer_t'(read_count);
       end
       if (read_done) begin
@@ -129,13 +127,13 @@ module ring_reader #(
   logic [9:0]  fifo_write;
   logic [9:0]  fifo_write_seen;
   logic [9:0]  fifo_read;
+  logic [8:0]  fifo_read_next;
   logic        fifo_valid;
   logic        fifo_pop;
   logic        fifo_flush;
   logic [31:0] fifo_word;
 
   assign fifo_valid = fifo_read != fifo_write_seen;
-  assign fifo_level = fifo_write - fifo_read;
   assign fifo_idle = fifo_write == fifo_read && !outstanding;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -146,9 +144,29 @@ module ring_reader #(
     .clk(clk_mem),
     .enable_a(read_valid), .write_a(1'b1), .address_a(fifo_write[8:0]),
     .write_data_a(read_data), .read_data_a(port_a_unused),
-    .enable_b(1'b1), .write_b(1'b0), .address_b(fifo_read[8:0] + {8'h00, fifo_pop}),
+    .enable_b(1'b1), .write_b(1'b0), .address_b(fifo_pop ? fifo_read_next : fifo_read[8:0]),
     .write_data_b('0), .read_data_b(fifo_word)
   );
+
+  // words in the FIFO or on their way from the SDRAM, at most 512
+  // A block's words move from the request into the level while it is read,
+  // so the two are counted together and the figure never wraps. A pop is
+  // counted a cycle late, which only keeps the figure on the safe side.
+  logic popped;
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset)
+      popped <= 1'b0;
+    else
+      popped <= fifo_pop && !fifo_flush;
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset)
+      claimed <= '0;
+    else if (fifo_flush)
+      claimed <= '0;
+    else
+      claimed <= claimed + (read_accept ? {1'b0, read_count} : 10'd0) - {9'h000, popped};
 
   // the read side sees a word one cycle after it was written, when the RAM returns it
   always_ff @(posedge clk_mem or posedge reset)
@@ -156,31 +174,36 @@ module ring_reader #(
       fifo_write <= '0;
       fifo_write_seen <= '0;
       fifo_read <= '0;
+      fifo_read_next <= 9'd1;
     end else if (fifo_flush) begin
       fifo_write <= '0;
       fifo_write_seen <= '0;
       fifo_read <= '0;
+      fifo_read_next <= 9'd1;
     end else begin
       if (read_valid)
         fifo_write <= fifo_write + 1'b1;
       fifo_write_seen <= fifo_write;
-      if (fifo_pop)
+      if (fifo_pop) begin
         fifo_read <= fifo_read + 1'b1;
+        fifo_read_next <= fifo_read_next + 1'b1;
+      end
     end
 
   // record parse
   logic [1:0]  header_count;
   logic [31:0] header [3];
   logic [15:0] position;
+  logic        in_header;
   logic        header_good;
 
   assign header_good = header[0][31:16] == RECORD_SYNC && header[2][31:16] >= 16'd3;
   assign skip_done = state == SKIP && !outstanding && !read_request;
   assign fifo_flush = skip_done;
 
-  assign record_valid = state == SEND && (position < 16'd3 || fifo_valid);
-  assign record_data = position < 16'd3 ? header[position[1:0]] : fifo_word;
-  assign record_start = position == '0;
+  assign record_valid = state == SEND && (in_header || fifo_valid);
+  assign record_data = in_header ? header[position[1:0]] : fifo_word;
+  assign record_start = in_header && position[1:0] == 2'd0;
   assign record_event = header[1];
   assign record_variant = header[0][11:8];
   assign record_abort = header[2][0];
@@ -190,7 +213,7 @@ module ring_reader #(
     fifo_pop = 1'b0;
     if (state == HEADER && header_count != 2'd3)
       fifo_pop = fifo_valid;
-    else if (state == SEND && position >= 16'd3)
+    else if (state == SEND && !in_header)
       fifo_pop = fifo_valid && record_ready;
   end
 
@@ -202,12 +225,14 @@ module ring_reader #(
       header[1] <= '0;
       header[2] <= '0;
       position <= '0;
+      in_header <= 1'b0;
     end else
       case (state)
         HEADER:
           if (header_count == 2'd3) begin
             header_count <= '0;
             position <= '0;
+            in_header <= 1'b1;
             if (header_good)
               state <= SEND;
             else
@@ -220,6 +245,8 @@ module ring_reader #(
         SEND:
           if (record_valid && record_ready) begin
             position <= position + 1'b1;
+            if (position[1:0] == 2'd2)
+              in_header <= 1'b0;
             if (position == record_length - 1'b1)
               state <= HEADER;
           end

@@ -143,6 +143,14 @@ module ring_writer #(
 
   assign word_ready = take;
 
+  // no close can start in this cycle
+  // The idle flush waits on the input registers instead of on the close
+  // decision, to keep the decode off the job registers' enables. A body word
+  // that waits for room does not hold it off.
+  logic idle_quiet;
+
+  assign idle_quiet = !core_in_reset && !(word_valid && word_tag != TAG_BODY);
+
   // row buffer, two rows
   // Writes reach the RAM one cycle after the decision, to keep the input
   // decode off the RAM pins. A flush job is accepted two cycles after its
@@ -354,7 +362,7 @@ module ring_writer #(
         job_patch <= 1'b0;
         job_pointer <= pending_base;
         job_count <= 9'd256;
-      end else if (!job_busy && close_state == CLOSE_IDLE && !close_start &&
+      end else if (!job_busy && close_state == CLOSE_IDLE && idle_quiet &&
                    idle_count == 13'(IDLE_FLUSH_CYCLES) && fill_pointer[7:0] != 8'h00 && commit_ahead) begin
         job_busy <= 1'b1;
         job_requested <= 1'b1;

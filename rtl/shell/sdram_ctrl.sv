@@ -63,6 +63,7 @@ module sdram_ctrl #(
 
   state_t      state;
   logic [13:0] timer;
+  logic        timer_zero;
   logic [1:0]  init_refreshes;
   logic [3:0]  command;
   logic [4:0]  ras_timer;
@@ -98,13 +99,15 @@ module sdram_ctrl #(
     end
 
   // arbitration, alternating when both wait
+  // timer_zero is the timer's zero test one cycle ahead, so the arbitration
+  // starts from registers. A load of 0 would only cost one idle cycle.
   logic take_write;
   logic take_read;
 
-  assign take_write = state == IDLE && timer == '0 && refresh_owed == '0 && write_request &&
+  assign take_write = state == IDLE && timer_zero && refresh_owed == '0 && write_request &&
                       !(read_request && prefer_read);
-  assign take_read = state == IDLE && timer == '0 && refresh_owed == '0 && read_request && !take_write;
-  assign refresh_issue = state == IDLE && timer == '0 && refresh_owed != '0;
+  assign take_read = state == IDLE && timer_zero && refresh_owed == '0 && read_request && !take_write;
+  assign refresh_issue = state == IDLE && timer_zero && refresh_owed != '0;
   assign write_accept = take_write;
   assign read_accept = take_read;
 
@@ -113,6 +116,7 @@ module sdram_ctrl #(
     if (reset) begin
       state <= INIT_WAIT;
       timer <= 14'(INIT_CYCLES);
+      timer_zero <= 1'b0;
       init_refreshes <= '0;
       ready <= 1'b0;
       command <= NOP;
@@ -139,6 +143,7 @@ module sdram_ctrl #(
       write_done <= 1'b0;
       if (timer != '0)
         timer <= timer - 1'b1;
+      timer_zero <= timer[13:1] == '0;
       if (ras_timer != '0)
         ras_timer <= ras_timer - 1'b1;
       if (recovery_timer != '0)
@@ -152,6 +157,7 @@ module sdram_ctrl #(
             command <= PRECHARGE;
             command_a <= 13'h0400;
             timer <= 14'(T_RP - 1);
+            timer_zero <= 1'b0;
             state <= INIT_PRECHARGE;
           end
 
@@ -162,11 +168,13 @@ module sdram_ctrl #(
               command_ba <= '0;
               command_a <= MODE;
               timer <= 14'(T_MRD - 1);
+              timer_zero <= 1'b0;
               state <= INIT_MODE;
             end else begin
               command <= REFRESH;
               init_refreshes <= init_refreshes + 1'b1;
               timer <= 14'(T_RFC - 1);
+              timer_zero <= 1'b0;
               state <= INIT_REFRESH;
             end
           end
@@ -181,6 +189,7 @@ module sdram_ctrl #(
           if (refresh_issue) begin
             command <= REFRESH;
             timer <= 14'(T_RFC - 1);
+            timer_zero <= 1'b0;
           end else if (take_write || take_read) begin
             command <= ACTIVE;
             command_ba <= take_write ? write_address[9:8] : read_address[9:8];
@@ -192,6 +201,7 @@ module sdram_ctrl #(
             prefer_read <= take_write;
             ras_timer <= 5'(T_RAS - 1);
             timer <= 14'(T_RCD - 1);
+            timer_zero <= 1'b0;
             state <= ACTIVATE;
           end
 
@@ -226,6 +236,7 @@ module sdram_ctrl #(
             command <= PRECHARGE;
             command_a <= 13'h0400;
             timer <= 14'(T_RP - 1);
+            timer_zero <= 1'b0;
             state <= IDLE;
           end
 

@@ -123,3 +123,11 @@ counters of missing fragments and aborted records were not shown failing on a pl
   its synchronizer and I/O path.
 * The ring size, the busy threshold register (12, or 8 in the ring case) and `READ_LATENCY` 7 with
   the pad delays above are the only settings run. Zero pad delay with `READ_LATENCY` 6 was not run.
+
+## After the fixes
+
+The three misses were fixed in the RTL (ring reader space count, `fragment_ready` gated by the core
+reset, merge restart one above the last start word the crossing accepted) and in the model's
+restart rule. The same command then gave `builder-test: 17 passed, 0 failed`, with all eight planted
+faults still caught. The restart over events lost in every quadrant was checked only with a one-off
+stimulus, which is not committed; it is not yet a case of this testbench.

@@ -137,20 +137,96 @@ from the crossing's output word through the ring writer's input decode (take, cl
 on core reset) into the clock enables of the patch job registers, and on seed 2 from the SDRAM
 controller's state and timers through the arbitration into the ring reader's request pointer.
 
+## Unit testbench misses
+
+The unit testbench of the event builder (`make -f tb/unit/builder/builder.mk builder-test
+BUILD=build`) ended with `builder-test: 14 passed, 3 failed` on the RTL above:
+
+    FAIL: fragment_ready asserted in 384 quadrant cycles of core reset
+    FAIL: event numbers not increasing at record 2 (event 00000401 after 00000401)
+    transmit_stall: builder_tb: 7 passed, 22 failed
+
+The ring reader computed its FIFO space as 512 minus the level minus the block in flight, over 10
+bits and two registers late. A block's words enter the level while the block is still counted as
+in flight, so the figure wrapped (773 free at a level of 508) and the next block was requested
+into 3 free words. The reader now keeps one count of claimed words, raised by the block size when
+the controller accepts a request and lowered one cycle after every pop. It covers the level and
+the words still on their way, stays within 0 to 512 and cannot wrap, and the request waits the
+same three cycles after an accept, so the space it sees is never larger than the real one.
+
+`fragment_ready` was decoded from the queue pointers, which read as empty while the core reset
+holds them. It is now gated by the reset.
+
+After a core reset the merge restarted at the first fragment to arrive, so the event of the
+aborted record got a second record. The merge now keeps the number of the last record whose start
+word the crossing took, through the reset, and restarts one above it. Fragments at or before that
+number are late. While the merge is restarting it opens consecutive event numbers, marking every
+quadrant whose head is later as skipped, until the number it opens is the lowest head, so an event
+that every quadrant lost in the reset gets a record with all four quadrants skipped. The
+reference model (`model/src/builder.cpp`) follows the same rule, and its record parser accepts a
+record without fragments when every quadrant has a missing reason. The new model unit tests failed
+on the old rule with `test_builder: 75 passed, 8 failed` and pass now.
+
+With the three fixes the clk_mem paths moved into the ring reader's output (the 16-bit position
+compare into the FIFO pop and the RAM address) and then into the ring writer's idle flush, and
+`clk_mem` fell to 138.33 and 129.45 MHz. The reader now keeps a header flag and a registered next
+read address, the idle flush waits on the input registers instead of on the close decision, and
+the SDRAM controller tests a registered zero flag of its timer in the arbitration. The flag
+follows the timer exactly, so the controller issues the same commands in the same cycles. This
+follows from the code and was not checked by an equivalence run. The worst paths are now bound by
+routing, for example on seed 1
+
+    clk-to-q  0.40  0.40 Source command_ba_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q.Q
+    ...
+    setup     0.00  6.25 Source writer.patch_in_sdram_ready_..._TRELLIS_FF_Q.DI
+    2.26 ns logic, 3.99 ns routing
+
+| Figure | Register stages | Testbench fixes |
+|---|---|---|
+| `builder-test` | 14 passed, 3 failed | 17 passed, 0 failed |
+| `make model-test` | 7 passed, 0 failed (`test_builder` 73 checks) | 7 passed, 0 failed (`test_builder` 94 checks) |
+| `clk_core` Fmax, seed 1 | 127.39 MHz, pass | 127.89 MHz, pass |
+| `clk_core` Fmax, seed 2 | 128.35 MHz, pass | 130.36 MHz, pass |
+| `clk_mem` Fmax, seed 1 | 158.28 MHz, fail | 159.95 MHz, fail |
+| `clk_mem` Fmax, seed 2 | 151.65 MHz, fail | 155.91 MHz, fail |
+| LUT4 after synthesis (logic + 2 x CCU2C) | 3,630 (2,500 + 1,130) | 3,703 (2,547 + 1,156) |
+| TRELLIS_COMB after packing | 3,884 | 3,961 |
+| TRELLIS_FF | 2,067 | 2,147 |
+| DP16KD | 7 | 7 |
+
+The first column was rerun from the committed RTL with `runs/ooc_builder/run.sh` and the unit
+testbench, and gave the figures above again. The second column is `runs/ooc_builder/run.sh` and
+the unit testbench on the fixed RTL. A one-off stimulus in the testbench's format (two events lost
+in every quadrant at an idle reset, and a reset with one quadrant ahead and two late) ran with
+`builder_tb: 27 passed, 0 failed` on the fixed RTL and failed 16 checks on the previous RTL,
+every record after the first reset among them. It is not committed, and the testbench has no case
+of its own for a restart over lost events.
+
 ## Open
 
-`clk_core` meets 120 MHz on seeds 1 and 2. `clk_mem` misses 166 MHz on both (158.28 and
-151.65 MHz), so the run still fails. Its next steps are a registered decode of the crossing's
-output word (tag, abort and room decided one cycle ahead) and a registered arbitration in the SDRAM
-controller. The running frequency of 125 MHz is passed with margin on both seeds.
+`clk_core` meets 120 MHz on seeds 1 and 2. `clk_mem` misses 166 MHz on both (159.95 and
+155.91 MHz), so the run still fails. Its next step is a registered decode of the crossing's output
+word in the ring writer (tag, abort and room decided one cycle ahead). The running frequency of
+125 MHz is passed with margin on both seeds.
 
-The design uses 3,630 LUT4 against the 2,600 planned, a missed resource target. The register
+The design uses 3,703 LUT4 against the 2,600 planned, a missed resource target. The register
 stages cost about as many logic LUTs (input muxes of the head, patch and buffer registers) as the
 shared subtraction, the count-down timeout and the equality tests saved in carry LUTs. The event
 number comparisons stay 32 bits wide, because the event builder chapter compares event numbers
 as serial numbers over the whole 32 bits, and the counters stay 32 bits, as the interface chapter
-requires. The four 32-bit counters alone take 64 CCU2C. The seven DP16KD are four fragment
-queues, the record FIFO, the row buffer and the reader FIFO, within the eight planned.
+requires. The four 32-bit counters alone take 64 CCU2C. The restart adds two 32-bit registers
+(last record opened, next event number). The seven DP16KD are four fragment queues, the record
+FIFO, the row buffer and the reader FIFO, within the eight planned.
+
+The merge restarts one above the last start word that the crossing took, not one above the last
+record that the ring writer opened. The two differ when a core reset flushes a start word that is
+still in the crossing, which happens while the writer closes the previous record or waits for ring
+space. That event then gets no record. The exact rule needs the writer's last event number carried
+back into `clk_core`, which is a new crossing and new ports on the merge and the crossing.
+
+A restart opens one record for every number between the last record and the lowest head, so a
+front end whose event number jumps far ahead right after a core reset would make the merge write
+as many records of three words.
 
 The timeout is now taken when a record opens, where it was compared with the live register value
 before. This is the register rule of the interface chapter (a new value applies at the next event
@@ -159,4 +235,5 @@ boundary).
 Hold, the routed delay bounds of the crossings and the `clk_mem_shift` to `clk_mem` transfer were
 not checked, because they belong to the full build. `io_check.sh` was not rerun, because
 `sdram_phy.sv` is unchanged. The smoke test is a block test with fragment words made up for it,
-and no comparison with the reference model was run on this RTL.
+and it was not rerun on the fixed RTL, whose comparison with the reference model is the unit
+testbench above.
