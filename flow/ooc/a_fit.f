@@ -1,0 +1,8 @@
+rtl/core/vote_tables.sv
+rtl/core/a_tables.sv
+rtl/lib/ram_dp.sv
+rtl/core/a_fit_reader.sv
+rtl/core/a_fit_divider.sv
+rtl/core/a_fit_product.sv
+rtl/core/a_fit_solve.sv
+rtl/core/a_fit.sv

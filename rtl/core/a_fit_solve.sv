@@ -1,0 +1,296 @@
+module a_fit_solve #(
+  parameter logic [16:0] U_CENTER = 17'd0
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               start,
+  input  logic               time_line,
+  input  logic [10:0]        count,
+  input  logic signed [25:0] sum_x,
+  input  logic signed [25:0] sum_y,
+  input  logic [39:0]        sum_xx,
+  input  logic signed [39:0] sum_xy,
+  input  logic signed [17:0] fallback_slope,
+  input  logic signed [17:0] fallback_offset,
+  output logic               busy,
+  output logic               done,
+  output logic               update,
+  output logic signed [17:0] slope,
+  output logic signed [17:0] offset
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    COUNT_XX,
+    SQUARE_X,
+    COUNT_XY,
+    CROSS,
+    CHECK,
+    SLOPE,
+    SLOPE_X,
+    PREPARE,
+    CENTER,
+    OFFSET,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic   step_start;
+
+  logic                line;
+  logic [10:0]         n;
+  logic signed [25:0]  x;
+  logic signed [25:0]  y;
+  logic [39:0]         xx;
+  logic signed [39:0]  xy;
+  logic signed [17:0]  backup_slope;
+  logic signed [17:0]  backup_offset;
+
+  // one long product at a time
+  logic               product_start;
+  logic signed [51:0] product_a;
+  logic signed [34:0] product_b;
+  logic [1:0]         product_chunks;
+  logic               product_done;
+  logic signed [86:0] product;
+
+  a_fit_product multiply (
+    .clk     (clk),
+    .rst     (rst),
+    .start   (product_start),
+    .a       (product_a),
+    .b       (product_b),
+    .chunks  (product_chunks),
+    .done    (product_done),
+    .product (product)
+  );
+
+  logic               divide_start;
+  logic [63:0]        dividend;
+  logic [47:0]        divisor;
+  logic               negative;
+  logic               divide_done;
+  logic signed [21:0] quotient;
+
+  a_fit_divider divide (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (divide_start),
+    .dividend (dividend),
+    .divisor  (divisor),
+    .negative (negative),
+    .done     (divide_done),
+    .quotient (quotient)
+  );
+
+  logic signed [63:0] count_xx;
+  logic signed [63:0] determinant;
+  logic signed [63:0] count_xy;
+  logic signed [63:0] numerator;
+  logic signed [31:0] center_numerator;
+  logic signed [31:0] center_difference;
+  logic signed [21:0] center;
+  logic signed [17:0] slope_value;
+
+  function automatic logic signed [17:0] clamp18(input logic signed [63:0] value);
+    if (value > 64'sd131071)
+      return 18'sd131071;
+    if (value < -64'sd131072)
+      return -18'sd131072;
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [17:0] clamp16(input logic signed [63:0] value);
+    if (value > 64'sd32767)
+      return 18'sd32767;
+    if (value < -64'sd32768)
+      return -18'sd32768;
+    return 18'(value[15:0]);
+  endfunction
+
+  always_comb begin
+    product_a = '0;
+    product_b = '0;
+    product_chunks = 2'd3;
+    case (state)
+      COUNT_XX: begin
+        product_a = 52'(signed'({1'b0, xx}));
+        product_b = 35'(signed'({1'b0, n}));
+      end
+      SQUARE_X: begin
+        product_a = 52'(x);
+        product_b = 35'(x);
+        product_chunks = 2'd2;
+      end
+      COUNT_XY: begin
+        product_a = 52'(xy);
+        product_b = 35'(signed'({1'b0, n}));
+      end
+      CROSS: begin
+        product_a = 52'(x);
+        product_b = 35'(y);
+        product_chunks = 2'd2;
+      end
+      SLOPE_X: begin
+        product_a = 52'(x);
+        product_b = 35'(slope_value);
+        product_chunks = 2'd2;
+      end
+      default: begin
+        product_a = 52'(slope_value);
+        product_b = 35'(signed'(U_CENTER));
+        product_chunks = 2'd2;
+      end
+    endcase
+  end
+
+  assign product_start = step_start && (state == COUNT_XX || state == SQUARE_X || state == COUNT_XY ||
+                                        state == CROSS || state == SLOPE_X || state == OFFSET);
+  assign busy = state != IDLE;
+
+  // dividends by magnitude, the divider truncates toward zero
+  always_comb begin
+    logic [63:0] magnitude;
+    logic [31:0] center_magnitude;
+    magnitude = numerator < 0 ? -numerator : numerator;
+    center_magnitude = center_numerator < 0 ? -center_numerator : center_numerator;
+    if (state == SLOPE) begin
+      dividend = magnitude << 16;
+      divisor = determinant[47:0];
+      negative = numerator < 0;
+    end else begin
+      dividend = 64'(center_magnitude);
+      divisor = 48'(n);
+      negative = center_numerator < 0;
+    end
+  end
+
+  assign divide_start = step_start && (state == SLOPE || state == CENTER);
+
+  always_comb begin
+    if (line)
+      center_difference = 32'(y) - 32'(product >>> 16);
+    else
+      center_difference = 32'(y) * 4 - 32'(product >>> 14);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= IDLE;
+      step_start <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      step_start <= 1'b0;
+      done <= 1'b0;
+      case (state)
+        IDLE:
+          if (start) begin
+            state <= COUNT_XX;
+            step_start <= 1'b1;
+          end
+        COUNT_XX, SQUARE_X, COUNT_XY:
+          if (product_done) begin
+            state <= state_t'(state + 4'd1);
+            step_start <= 1'b1;
+          end
+        CROSS:
+          if (product_done)
+            state <= CHECK;
+        CHECK:
+          if ((!line && (n < 11'd3 || determinant <= 0)) || (line && (n < 11'd2 || determinant <= 0))) begin
+            state <= FINISH;
+          end else begin
+            state <= SLOPE;
+            step_start <= 1'b1;
+          end
+        SLOPE:
+          if (divide_done) begin
+            state <= SLOPE_X;
+            step_start <= 1'b1;
+          end
+        SLOPE_X:
+          if (product_done)
+            state <= PREPARE;
+        PREPARE: begin
+          state <= CENTER;
+          step_start <= 1'b1;
+        end
+        CENTER:
+          if (divide_done) begin
+            state <= line ? FINISH : OFFSET;
+            step_start <= !line;
+          end
+        OFFSET:
+          if (product_done)
+            state <= FINISH;
+        default: begin
+          state <= IDLE;
+          done <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      line <= time_line;
+      n <= count;
+      x <= sum_x;
+      y <= sum_y;
+      xx <= sum_xx;
+      xy <= sum_xy;
+      backup_slope <= fallback_slope;
+      backup_offset <= fallback_offset;
+    end
+
+    case (state)
+      COUNT_XX:
+        if (product_done)
+          count_xx <= 64'(product);
+      SQUARE_X:
+        if (product_done)
+          determinant <= count_xx - 64'(product);
+      COUNT_XY:
+        if (product_done)
+          count_xy <= 64'(product);
+      CROSS:
+        if (product_done)
+          numerator <= count_xy - 64'(product);
+      SLOPE:
+        if (divide_done)
+          slope_value <= clamp18(64'(quotient));
+      PREPARE:
+        center_numerator <= center_difference;
+      CENTER:
+        if (divide_done)
+          center <= quotient;
+      default: ;
+    endcase
+
+    // a time line of one pick is flat through it, a failed time solve keeps the old line
+    if (state == CHECK) begin
+      if (!line) begin
+        update <= 1'b1;
+        slope <= backup_slope;
+        offset <= backup_offset;
+      end else if (n == 11'd1) begin
+        update <= 1'b1;
+        slope <= '0;
+        offset <= clamp16(64'(y));
+      end else begin
+        update <= 1'b0;
+      end
+    end
+    if (state == CENTER && divide_done && line) begin
+      update <= 1'b1;
+      slope <= slope_value;
+      offset <= clamp16(64'(quotient));
+    end
+    if (state == OFFSET && product_done) begin
+      update <= 1'b1;
+      slope <= slope_value;
+      offset <= clamp18(64'(center) - 64'(product >>> 14));
+    end
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+module a_packer (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        clear,
+  input  logic        in_valid,
+  input  logic [15:0] in_value,
+  input  logic [4:0]  in_length,
+  input  logic        flush,
+  output logic [16:0] bit_count,
+  output logic        busy,
+
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  // stage 1: code to the top of 16 bits, position in the word
+  logic        align_valid;
+  logic        align_flush;
+  logic        align_carry;
+  logic        align_tail;
+  logic [15:0] align_value;
+  logic [4:0]  align_fill;
+  logic [4:0]  fill;
+  logic [5:0]  joined;
+
+  assign joined = 6'(fill) + 6'(in_length);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      align_valid <= 1'b0;
+      align_flush <= 1'b0;
+      fill <= '0;
+      bit_count <= '0;
+    end else if (clear) begin
+      align_valid <= 1'b0;
+      align_flush <= 1'b0;
+      fill <= '0;
+      bit_count <= '0;
+    end else begin
+      align_valid <= in_valid;
+      align_flush <= flush && !in_valid;
+      if (in_valid) begin
+        bit_count <= bit_count + 17'(in_length);
+        fill <= joined[4:0];
+      end else if (flush) begin
+        fill <= '0;
+      end
+    end
+  end
+
+  // the leading one of a code word drops off the top
+  always_ff @(posedge clk) begin
+    align_value <= 16'(in_value << (5'd16 - in_length));
+    align_fill <= fill;
+    align_carry <= joined[5];
+    align_tail <= fill != '0;
+  end
+
+  // stage 2: msb first, the code lands right below the bits already held
+  logic        place_valid;
+  logic        place_flush;
+  logic        place_carry;
+  logic        place_tail;
+  logic [47:0] placed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      place_valid <= 1'b0;
+      place_flush <= 1'b0;
+    end else begin
+      place_valid <= align_valid;
+      place_flush <= align_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed <= {align_value, 32'd0} >> align_fill;
+    place_carry <= align_carry;
+    place_tail <= align_tail;
+  end
+
+  // stage 3: join with the partial word, full words to the buffer
+  logic [31:0] partial;
+  logic [8:0]  word_address;
+  logic [47:0] window;
+  logic        write;
+  logic [31:0] write_data;
+
+  assign window = {partial, 16'd0} | placed;
+  assign busy = align_valid || align_flush || place_valid || place_flush;
+
+  always_comb begin
+    write = 1'b0;
+    write_data = window[47:16];
+    if (place_valid && place_carry)
+      write = 1'b1;
+    else if (place_flush && place_tail) begin
+      write = 1'b1;
+      write_data = partial;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      partial <= '0;
+      word_address <= '0;
+    end else if (clear) begin
+      partial <= '0;
+      word_address <= '0;
+    end else begin
+      if (place_valid)
+        partial <= place_carry ? {window[15:0], 16'd0} : window[47:16];
+      else if (place_flush)
+        partial <= '0;
+      if (write)
+        word_address <= word_address + 9'd1;
+    end
+  end
+
+  // an overflowing stream wraps here, but its fragment is then sent raw
+  logic [31:0] unused_read;
+
+  ram_dp #(
+    .WIDTH(32),
+    .DEPTH(512)
+  ) buffer (
+    .clk          (clk),
+    .enable_a     (write),
+    .write_a      (1'b1),
+    .address_a    (word_address),
+    .write_data_a (write_data),
+    .read_data_a  (unused_read),
+    .enable_b     (read_enable),
+    .write_b      (1'b0),
+    .address_b    (read_address),
+    .write_data_b ('0),
+    .read_data_b  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,154 @@
+# Variant A fit out of context
+
+The fit half of the variant A stage (`a_fit` with its reader, solver, product unit and divider)
+was synthesized and placed alone at 120 MHz with the flow of `flow/ooc/` and the source list
+`flow/ooc/a_fit.f`. Seeds 1 and 2 ran side by side. The commands are in `run.sh` in this
+directory:
+
+```
+runs/ooc_variant_a/run.sh
+make -f flow/ooc/ooc.mk ooc UNIT=a_fit BUILD=build/a_fit_rtl OOC_SEEDS="1 2"
+```
+
+with yosys 0.69, nextpnr-ecp5 (`--85k --package CABGA554 --speed 8 --out-of-context
+--placer static`) and Verilator 5.046. `run.sh` lints, checks the generated tables and places
+both seeds. It ends with an error because neither seed reaches 120 MHz, and it reproduced the
+figures of run 5 below exactly.
+
+## Design
+
+`a_fit` runs one event at a time. Pass 1 reads the event from the hit list, maps every cluster
+conformally, compares its pad with eight windows per cycle and adds the point to the sums of
+every track whose window holds it. The sums (count 11 bits, u and v 26, uu and uv 40) sit in
+distributed RAM. The solver then fits each track with a product unit of two multipliers, which
+takes 17-bit chunks of the wide operands, and a radix-4 divider that gives two quotient bits
+per cycle. The fine prediction runs row by row over the tracks through ten shared multipliers,
+one entry per cycle, and writes eight tracks as one table word. Pass 2 reads the event again, finds the two nearest tracks of every
+cluster from the table (eight per cycle) and updates the picks in block RAM. The three rounds
+of the time fit sweep the picks of one track while the solver works on the previous one. A last
+sweep writes the predicted times into the table. The twelve multipliers are shared by phase.
+
+| Memory | Blocks | Contents |
+|---|---|---|
+| prediction table | 6 EBRs, 256 x 216 | words 0..75 pad and time of tracks 8h..8h+7 on a row, words 128..203 arc length |
+| picks | 2 EBRs, 1,024 x 22 | count 21:20, distance 19:14, time 13:0, address track x 64 + row |
+| sums | 45 distributed RAMs of 16 x 4 | one 143-bit entry per track |
+
+## Coder interface
+
+The table is read eight tracks at a time, so the coder's port has a half select. A table with
+all sixteen tracks in one word would take twelve EBRs.
+
+| Signal | Direction | Meaning |
+|---|---|---|
+| `tracks_valid` | fit to coder | fit, prediction and time fit done for the current event |
+| `tracks_release` | coder to fit | the coder no longer needs the records or the table |
+| `track_count[4:0]` | fit to coder | T, the peaks kept |
+| `track_records[15:0][82:0]` | fit to coder | peak 82:70, C1 69:52, K 51:34, B 33:16, Z 15:0 |
+| `predict_row[5:0]`, `predict_half` | coder to fit | local row and tracks 8 x half .. 8 x half + 7 |
+| `predict_pad[7:0][11:0]`, `predict_time[7:0][13:0]` | fit to coder | block RAM output, one cycle after the address |
+
+Lanes of tracks at or above T hold stale values and must be ignored. For an event with more
+than 16 peaks or without peaks the fit sets `tracks_valid` at once and leaves the records and
+the table untouched. The table output comes straight from the block RAM (4.26 ns clock to
+output), so the coder must register it before any logic. The table's read port belongs to the
+fit until `tracks_valid`.
+
+`variant_a` starts the fit once per event, when the event, its windows and an idle fit meet. It
+passes the coder a copy of the peak count and the overflow bit taken at that start, because the
+window store can take the next peak list as soon as pass 1 releases it. The hit-list port
+belongs to the fit from its start until `tracks_valid` and to the coder otherwise.
+
+## Results
+
+| Run | Change | LUTs | FFs | EBRs | Multipliers | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 1 | first placement | 12,099 | 7,354 | 8 | 13 | 74.63 MHz | 72.71 MHz |
+| 2 | product and table read pipelined, clamps narrowed | 11,346 | 7,540 | 8 | 12 | 88.00 MHz | 85.85 MHz |
+| 3 | divider at two bits a cycle, sums add one cycle later | 10,973 | 7,799 | 8 | 12 | 95.66 MHz | 97.41 MHz |
+| 4 | nearest-track tree split over two cycles | 10,927 | 7,860 | 8 | 12 | 96.44 MHz | 89.81 MHz |
+| 5 | reader head and picks word registered | 11,056 | 7,965 | 8 | 12 | 99.89 MHz | 99.19 MHz |
+
+LUTs are the `TRELLIS_COMB` cells of the nextpnr report, which include the distributed RAM.
+The 120 MHz target is met by neither seed of any run. Both seeds of run 5 close the 90 MHz of
+`clk_core` with about 10 % to spare, which is less than the third that the out-of-context target
+asks for.
+
+## Timing fixes
+
+In run 1 the product unit added each partial product with a shift chosen by the chunk index, so
+a barrel shifter stood in front of an 87-bit adder (13.40 ns). The chunks are now taken from the
+top down, the running sum shifts by a fixed 17 bits, and the partial products are summed in a
+stage of their own. Seed 2 of run 1 failed on the table RAM, whose output went straight into the
+distance subtractors of pass 2 (13.75 ns including 4.26 ns clock to output). Pass 2 now registers
+the word first.
+
+Run 2 was limited by the divider and by the sums. Two chained radix-4 digits with their
+subtractors and selects took more than 11 ns, and the start cycle also compared the dividend with
+the divisor. The divider now produces one digit (two quotient bits) per cycle after a cycle that
+prepares the multiples and the overflow check. The sums were read at an address that came from
+the priority encoder over the window mask, with 8.97 ns of routing to the 45 RAMs. The add now
+runs one cycle behind the choice of track.
+
+Run 3 failed on the best-two tree over eight keys (10.45 ns, 6.69 ns of it routing). The tree is
+split after the groups of four. Run 4 then failed on two other paths. The picks word went from the
+block RAM output through the forwarding multiplexer and the distance compare back into the RAM's
+write data (10.37 ns). The word is now registered first, and the forwarding covers the last two
+writes. The reader's four-word buffer fed the row table and the pad compare of pass 1 through its
+read multiplexer (11.13 ns, 8.20 ns routing). The oldest word now waits in a register of its own.
+Run 5 is limited by the sums of pass 1. Both its worst paths are mostly routing, one through the
+read and add of the distributed RAM, the other through the mask that picks the next track. Both
+can take one more register stage, which has not been tried.
+
+```
+run 3 seed 1  clk-to-q 0.40 r_keys[0] ... setup t_second                3.76 ns logic, 6.69 ns routing
+run 4 seed 1  clk-to-q 4.26 picks.memory DOB15 ... setup picks.memory DIA0  5.96 ns logic, 4.41 ns routing
+run 4 seed 2  clk-to-q 0.40 reader.read_slot ... setup s_point           2.93 ns logic, 8.20 ns routing
+run 5 seed 1  clk-to-q 0.40 fresh ... setup sums DPRAM WD             3.58 ns logic, 6.44 ns routing
+run 5 seed 2  clk-to-q 0.40 update_mask ... setup update_mask           2.74 ns logic, 7.34 ns routing
+```
+
+## Budget
+
+The specification's budget for the fit and residuals is 2,200 LUTs, 2 EBRs plus the six of the
+prediction table, and 12 multipliers per quadrant. The EBRs and multipliers are met. The LUTs are
+not, by a factor of about five. A yosys run of the solver alone (`a_fit_solve` with its product
+unit and divider) gave 1,816 LUT4 and 504 carry cells before the pipelining, mostly the 64-bit
+determinant, numerator and magnitude paths and the operand multiplexers of the product unit. The
+rest is spread over the two passes (eight window comparisons, eight distance comparisons and the
+tree), the multiplexers that route the shared multipliers and the 16 x 83 track registers, the
+time-fit sums and the eight-lane time sweep.
+
+## Comparison with the model
+
+A Verilator harness, not committed, drove `a_fit` with events of the nominal mix (seed 1), their
+peaks and windows from the model, and a hit list that refused one read in five. It compared the
+track records and the whole prediction table with `a_fragment` of the model. The figures below
+are from the RTL of run 5, one Verilator model per quadrant (`-GQUADRANT`), 150 events each from
+event 0 with the default registers, and two runs with the peak threshold lowered to 11 to reach
+events with more than eight tracks.
+
+| Quadrant | Events | Tracks | Events with more than 8 tracks | Mismatches | Mean cycles | Model steps 1 to 4 | Max cycles |
+|---|---|---|---|---|---|---|---|
+| 0 | 150 | 601 | 5 | 0 | 2,672 | 1,910 | 5,849 |
+| 1 | 150 | 505 | 2 | 0 | 2,487 | 1,927 | 5,358 |
+| 2 | 150 | 409 | 0 | 0 | 2,267 | 1,849 | 6,058 |
+| 3 | 150 | 383 | 0 | 0 | 2,164 | 1,829 | 4,548 |
+| 0, peak threshold 11 | 36 of 40, 4 overflowed | 384 | 25 | 0 | 4,716 | 2,253 | 6,925 |
+| 3, peak threshold 11, events 300 to 339 | 40 | 298 | 14 | 0 | 3,690 | 2,090 | 5,515 |
+
+Cycles run from the start to `tracks_valid` and include the refused reads. The model's figure
+is the sum of the first four rows of its cycle table. A planted fault (every window one Q4 pad
+wider in the harness's window model) gave 491 mismatches in 10 events of quadrant 1, and the run
+failed. `gen_a_tables --check` failed on a copy of `rtl/core/a_tables.sv` with one entry changed.
+
+## Not checked
+
+The overflow path was seen only through events with more than 16 peaks at a lowered threshold.
+Reset in mid-event, back-to-back events in `variant_a`, and the coder side of the interface were
+not simulated. Lint covers `variant_a` with the coder's files as they stood. The fit takes about
+40 % more cycles than the first four rows of the specification's cycle table on the nominal mix
+(2,672 against 1,910 in quadrant 0), mainly because the divider gives two bits a cycle and the
+time fit reads one pick per cycle where the table assumes four. The stage occupancy figures of
+the specification were not rerun with these cycles. The top-level `tables-check` target does not
+yet run `gen_a_tables --check`.
