@@ -64,6 +64,7 @@ include tb/unit/link_rx/link_rx.mk
 include tb/unit/vote_engine/vote.mk
 include tb/unit/builder/builder.mk
 include tb/unit/core_units/core_units.mk
+include tb/unit/variant_b/variant_b.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
@@ -74,6 +75,7 @@ TEST_SUITES := \
 	vote-engine="$(MAKE) --no-print-directory vote-test" \
 	builder="$(MAKE) --no-print-directory builder-test" \
 	core-units="$(MAKE) --no-print-directory core-units-test" \
+	variant-b="$(MAKE) --no-print-directory variant-b-test" \
 	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel
