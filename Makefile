@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check pinplan-test planted test ci clean
+.PHONY: all refmodel model-test tables-check b-selection-check pinplan-test planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -54,6 +54,14 @@ tables-check: refmodel
 pinplan-test:
 	python3 flow/tests/test_pinplan.py
 
+# variant B's selection, rechecked from the chapters by an independent program
+b-selection-check: refmodel
+	@mkdir -p $(BUILD)/b_selection
+	$(BUILD)/model/bin/tmc_model --variant b --events 1000 --host tests/cases/nominal_mix.hosts \
+	  --clusters $(BUILD)/b_selection/clusters.txt --records $(BUILD)/b_selection/records.bin > $(BUILD)/b_selection/model.txt
+	$(BUILD)/model/bin/b_selection_check --clusters $(BUILD)/b_selection/clusters.txt \
+	  --records $(BUILD)/b_selection/records.bin --hosts tests/cases/nominal_mix.hosts
+
 # every planted fault must be caught by its check, in a copy of the tree
 planted:
 	python3 flow/mutate.py run --table tests/cases/planted_faults.tsv --work $(BUILD)/planted
@@ -69,6 +77,7 @@ include tb/unit/variant_b/variant_b.mk
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
 	tables="$(MAKE) --no-print-directory tables-check" \
+	b-selection="$(MAKE) --no-print-directory b-selection-check" \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \

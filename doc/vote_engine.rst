@@ -229,8 +229,11 @@ is inside when lo ≤ P ≤ hi. The windows are stored by row, so a cluster comp
 at most 16 windows of its own row.
 
 The row position of a track is y = R tan φ with φ = φ0 + asin(κ r / 2). The sum of one table in
-a and one in n cannot represent the tangent exactly, so the tables use k × φ, with the slope
-k = 1.0077 that minimises the largest error of k φ against tan φ over the sector (0.00045 rad).
+a and one in n cannot represent the tangent exactly, so the tables use k × φ, with the slope k
+that minimises the largest error e of k φ against tan φ over the sector (−10° ≤ φ ≤ 10°). The slope is
+found by bisection in double precision to k = 1.00770151 and e = 0.00044989 rad. The tables are
+computed in double precision with these exact values, and the RTL's tables are generated from the
+model, so the figures printed here are rounded and not to be used to rebuild the tables.
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +252,14 @@ k = 1.0077 that minimises the largest error of k φ against tan φ over the sect
      - 38 × 128
      - 14 bits signed (±7,692)
    * - H[r]
-     - ceil(16 × (R/6 mm) × (1/512 + 1.1 × R × 0.0125/4 + 0.00045))
+     - ceil(16 × (R/6 mm) × (1/512 + R × 0.0125 / (4 cos T) + e)), T = 0.25 rad + 10°
      - 38
      - 8 bits (13 to 67)
 
 The term 1/512 in TA moves the centre by half a J step, because J = phi >> 8 puts every cluster
 up to one step (1/256 rad) above the value that it votes with. H covers that half step, half a
-curvature bin at the row's radius (with 1.1 = 1 / cos 0.42 for the largest turn φ − φ0 in the
-sector), and the tangent error. It does not add half an angle bin, because every vote is made at
+curvature bin at the row's radius (1 / cos T = 1.0974 for the largest turn φ − φ0 in the sector,
+with R in metres), and the tangent error. It does not add half an angle bin, because every vote is made at
 the bin's own φ0_a, so a cluster that voted into a cell lies inside that cell's band. The margin
 register (reset value 2, one Q4 step for each rounded table) covers the rounding of TA and TK.
 Each quadrant has its own tables, 38 × (64 + 128) = 7,296 entries of TA and TK and 38 entries

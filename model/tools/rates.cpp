@@ -31,6 +31,7 @@ struct Row {
 
 int main(int argc, char **argv) {
     std::string mix_path = case_path("nominal_mix.txt");
+    std::string host_path = case_path("nominal_mix.hosts");
     int events = -1;
     int mtu = kDefaultMtu;
     for (int i = 1; i < argc; ++i) {
@@ -38,8 +39,10 @@ int main(int argc, char **argv) {
         if (arg == "--mix") mix_path = value_of(i, argc, argv);
         else if (arg == "--events") events = std::atoi(value_of(i, argc, argv));
         else if (arg == "--mtu") mtu = std::atoi(value_of(i, argc, argv));
+        else if (arg == "--host") host_path = value_of(i, argc, argv);
+        else if (arg == "--no-host") host_path.clear();
         else {
-            std::fprintf(stderr, "usage: rates [--mix file] [--events n] [--mtu bytes]\n");
+            std::fprintf(stderr, "usage: rates [--mix file] [--events n] [--mtu bytes] [--host file | --no-host]\n");
             return 2;
         }
     }
@@ -47,6 +50,7 @@ int main(int argc, char **argv) {
     RunConfig base;
     try {
         base.mix = load_mix(mix_path);
+        if (!host_path.empty()) base.host = load_host_rects(host_path);
     } catch (const std::exception &error) {
         std::fprintf(stderr, "rates: %s\n", error.what());
         return 1;
@@ -55,6 +59,7 @@ int main(int argc, char **argv) {
     base.seed = base.mix.seed;
     base.mtu = mtu;
 
+    std::printf("host rectangles %s\n", host_path.empty() ? "none" : host_path.c_str());
     std::printf("mix %s seed %llu events %d mtu %d threshold %s reach %dx%d margin %d\n", mix_path.c_str(),
                 (unsigned long long)base.seed, base.events, mtu, threshold_text(base.peaks).c_str(),
                 base.peaks.angle_reach, base.peaks.curvature_reach, base.b.margin);

@@ -9,19 +9,21 @@ The tool runs the nominal mix (tests/cases/nominal_mix.txt, seed 1, 1,000 events
 variants, the event builder and the packetizer at MTU 1,500, and counts every byte on the line. It
 exits with status 1 when a nominal run is above 720 Mb/s.
 
+    host rectangles ./tests/cases/nominal_mix.hosts
     mix ./tests/cases/nominal_mix.txt seed 1 events 1000 mtu 1500 threshold 30,32,33,33 reach 6x4 margin 2
     run                            in/ev    out/ev  overflow  rec B/ev   dgram/ev  bit/clus      Mb/s   verdict
-    B nominal                     1527.8     564.6     0.00%    4604.5      3.681     25.69     785.0   over720  (3.8 s)
-                               kept fraction 0.370, peaks found 3.05 per quadrant event
-    A nominal (drop)              1527.8     398.9     0.00%    1511.6      1.528      8.57     261.9    margin  (4.2 s)
+    B nominal                     1527.8     581.8     0.00%    4742.5      3.757     26.45     808.1   over800  (3.4 s)
+                               kept fraction 0.381, peaks found 3.05 per quadrant event
+    A nominal (drop)              1527.8     398.9     0.00%    1511.6      1.528      8.57     261.9    margin  (3.7 s)
                                assigned 398.9/ev, 25.08 bits per assigned cluster, 12.2 tracks/ev, 1013 track bits/ev
-    A forwarding unassigned       1527.8    1527.8     6.30%   10551.8      7.765     58.59    1790.2   over800  (4.5 s)
+    A forwarding unassigned       1527.8    1527.8     6.30%   10551.8      7.765     58.59    1790.2   over800  (3.4 s)
                                assigned 396.4/ev, 25.23 bits per assigned cluster, 12.2 tracks/ev, 1013 track bits/ev
     rates: nominal runs do not meet the 720 Mb/s design margin
 
 This run uses the peak thresholds by quadrant (30, 32, 33, 33), the reset values of the threshold
-register since this record's last section. Variant B is below the specification's 800 Mb/s and above
-the 720 Mb/s design margin, so the tool exits with status 1. Variant A meets the margin with its
+register since this record's last section, and the nominal host rectangles, which the tool now
+loads by default (`--no-host` leaves them out: B then gives 785.0 Mb/s). Variant B is above the
+specification's 800 Mb/s, so the tool exits with status 1. Variant A meets the margin with its
 unassigned clusters dropped. The earlier runs with one threshold of 30 gave B 824.2 Mb/s and A
 272.5 Mb/s.
 
@@ -99,8 +101,9 @@ made after that change from the committed model. B is at 785.0 Mb/s, under 800 M
 
 ## Open
 
-B misses the 720 Mb/s design margin (785.0 Mb/s). The margin is reached only at a track efficiency
-near 0.82 (uniform threshold 34), because the clusters on tracks that B finds are already about 0.28
-of its input. The thresholds were chosen on the nominal mix, so this rate is not an independent
-test of that choice. No host rectangles were set in these runs, and no RTL has been run against
-these figures.
+B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s, 802.6 Mb/s with
+a window margin of 1) and the 720 Mb/s design margin in every configuration (785.0 Mb/s without host
+rectangles). The margin is reached only at a track efficiency near 0.82 (uniform threshold 34),
+because the clusters on tracks that B finds are already about 0.28 of its input. The thresholds
+were chosen on the nominal mix, so this rate is not an independent test of that choice. No RTL has
+been run against these figures.
