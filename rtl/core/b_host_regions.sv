@@ -52,6 +52,7 @@ module b_host_regions (
   logic [8:0]  clear_count;
   logic        clearing;
   logic        perform;
+  logic        decide;
 
   // commit state
   logic             pending;
@@ -64,30 +65,45 @@ module b_host_regions (
   logic             flag_pending;
   logic [31:0]      commit_written;
 
-  // starts of this cycle are taken before a register access of the same cycle
+  // starts and swaps as seen by an access decided in this cycle
   logic [3:0]       swap;
   logic             pending_left;
   logic [3:0]       late;
+  logic [3:0]       late_before;
+  logic [3:0]       late_earlier;
   logic [3:0][31:0] last_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       swap[q] = start_seen[q] && pending && !swapped[q] && at_or_after(number_seen[q], pending_event);
       last_next[q] = start_seen[q] ? number_seen[q] : last_event[q];
-      late[q] = (started[q] || start_seen[q]) && at_or_after(last_next[q], access_data);
+      late_earlier[q] = (started[q] || start_seen[q]) && at_or_after(last_next[q], access_data);
+      late[q] = start_seen[q] ? at_or_after(number_seen[q], access_data) : late_before[q];
     end
     pending_left = pending && (swapped | swap) != 4'hf;
+  end
+
+  // The late test of a commit is split over the two cycles of the access to keep the start
+  // multiplexer off the commit path. The last start before the access is tested when the access
+  // is performed, and a start in its own cycle replaces that result when it is decided.
+  always_ff @(posedge clk) begin
+    late_before <= late_earlier;
   end
 
   // register access, held while the readback table is cleared after reset
   assign clearing = !clear_count[8];
   assign perform = access_valid && !clearing;
 
+  // An access is decided in the cycle after it is performed, when start_seen holds the starts of
+  // the cycle of the access. A start and an access that meet are then taken in the order start
+  // first, without a path from the stages' unregistered starts into the commit logic.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access_valid <= 1'b0;
+      decide <= 1'b0;
       clear_count <= '0;
     end else begin
+      decide <= perform;
       if (reg_request)
         access_valid <= 1'b1;
       else if (perform)
@@ -117,8 +133,8 @@ module b_host_regions (
   assign commit_access = access_address == 12'h100;
   assign status_access = access_address == 12'h101;
   assign field_in_range = access_address[1] ? access_data[31:12] == '0 : access_data[31:8] == '0;
-  assign rect_write = perform && access_write && rect_access && !pending_left && field_in_range;
-  assign commit_accept = perform && access_write && commit_access && !pending_left && late == 4'h0;
+  assign rect_write = decide && access_write && rect_access && !pending_left && field_in_range;
+  assign commit_accept = decide && access_write && commit_access && !pending_left && late == 4'h0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -137,14 +153,14 @@ module b_host_regions (
       swapped <= swapped | swap;
       pending <= pending_left;
 
-      if (perform && access_write && commit_access) begin
+      if (decide && access_write && commit_access) begin
         commit_written <= access_data;
         if (pending_left)
           flag_pending <= 1'b1;
         else if (late != 4'h0)
           flag_late <= 1'b1;
       end
-      if (perform && access_write && rect_access && pending_left)
+      if (decide && access_write && rect_access && pending_left)
         flag_pending <= 1'b1;
 
       // generation 0 stays with the empty set after reset
@@ -155,7 +171,7 @@ module b_host_regions (
         generation <= generation == 16'hffff ? 16'd1 : generation + 16'd1;
       end
 
-      if (perform && access_write && status_access) begin
+      if (decide && access_write && status_access) begin
         if (access_data[1])
           flag_late <= 1'b0;
         if (access_data[2])
@@ -165,8 +181,9 @@ module b_host_regions (
   end
 
   // The shadow write and the swap copy are applied one cycle late, to keep the comparisons
-  // away from the enables of 5,120 flip-flops. Neither can meet the other in that cycle, because
-  // a write is accepted only when no commit is pending and accesses are at least two cycles apart.
+  // away from the enables of 5,120 flip-flops. They land on one edge only when a write is decided
+  // in the cycle in which the last quadrant swaps, and the copy then takes the table without the
+  // write, as the start-first order requires.
   logic        write_valid;
   logic [7:0]  write_address;
   logic [11:0] write_data;
@@ -249,7 +266,7 @@ module b_host_regions (
     .DEPTH(256)
   ) mirror (
     .clk          (clk),
-    .enable_a     (clearing || perform),
+    .enable_a     (clearing || decide),
     .write_a      (mirror_write),
     .address_a    (mirror_address),
     .write_data_a (mirror_data),
@@ -272,8 +289,8 @@ module b_host_regions (
       done_rect_read <= 1'b0;
       done_data <= '0;
     end else begin
-      reg_done <= perform;
-      if (perform) begin
+      reg_done <= decide;
+      if (decide) begin
         done_rect_read <= rect_access && !access_write;
         done_data <= '0;
         reg_status <= STATUS_DONE;
@@ -288,8 +305,8 @@ module b_host_regions (
           done_data <= access_write ? '0 : commit_written;
         end else if (status_access) begin
           if (!access_write)
-            done_data <= {generation, 8'd0, ~{4{pending}} | swapped, 1'b0, flag_pending, flag_late,
-                          pending};
+            done_data <= {generation, 8'd0, ~{4{pending_left}} | swapped | swap, 1'b0, flag_pending,
+                          flag_late, pending_left};
         end else begin
           reg_status <= STATUS_NO_REGISTER;
         end
@@ -298,5 +315,12 @@ module b_host_regions (
   end
 
   assign reg_read_data = done_rect_read ? {20'd0, mirror_read} : done_data;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (reg_request && (access_valid || decide))
+      $error("b_host_regions: register request while an access is outstanding");
+  end
+`endif
 
 endmodule

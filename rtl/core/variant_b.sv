@@ -59,9 +59,12 @@ module variant_b #(
   logic   take_event;
   logic   take_marker;
   logic   slot_valid;
+  logic   load_slot;
 
-  assign take_marker = state == IDLE && event_valid && event_marker && !slot_valid;
-  assign take_event = state == IDLE && event_valid && !event_marker && win_valid;
+  // The state reads IDLE while rst is high and the offers can stay up, so both takes are gated
+  // with the reset to keep host_start low.
+  assign take_marker = !rst && state == IDLE && event_valid && event_marker && !slot_valid;
+  assign take_event = !rst && state == IDLE && event_valid && !event_marker && win_valid;
 
   // event taken for the pass
   logic [31:0]  event_number;
@@ -157,7 +160,7 @@ module variant_b #(
           if (pass_end)
             state <= CLOSE;
         CLOSE:
-          if (!slot_valid)
+          if (load_slot)
             state <= IDLE;
       endcase
     end
@@ -208,7 +211,7 @@ module variant_b #(
   end
 
   // The host set of a new event settles three cycles after host_start, and the first cluster
-  // reaches this stage four cycles after it at the earliest, so no wait is needed.
+  // reaches this stage four cycles after it at the earliest, so the pass needs no wait.
   logic [7:0]  row_1;
   logic [11:0] pad_1;
 
@@ -318,7 +321,6 @@ module variant_b #(
   assign payload0 = {host_generation, peak_count, kept_count};
 
   // output slot, one fragment or marker at a time
-  logic             load_slot;
   logic             slot_marker;
   logic [9:0][31:0] slot_words;
   logic [3:0]       slot_last;
@@ -334,7 +336,21 @@ module variant_b #(
   logic             transfer;
   logic             last_transfer;
 
-  assign load_slot = state == CLOSE && !slot_valid;
+  // An empty event reaches CLOSE two cycles after host_start, before its host set and generation
+  // have settled. The slot load waits for them. No later swap can reach this quadrant before the
+  // load, because the next event is taken only after it.
+  localparam int HOST_LATENCY = 3;
+
+  logic [HOST_LATENCY-2:0] host_settling;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      host_settling <= '0;
+    else
+      host_settling <= {host_settling[HOST_LATENCY-3:0], take_event};
+  end
+
+  assign load_slot = state == CLOSE && !slot_valid && host_settling == '0;
   assign transfer = fragment_valid && fragment_ready;
   assign last_transfer = transfer && (slot_marker ||
                          (!in_body && head_index == slot_last && slot_clusters == 11'd0) ||

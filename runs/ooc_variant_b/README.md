@@ -2,29 +2,30 @@
 
 The check stage `variant_b` (one per quadrant) and the host region block `b_host_regions` (one for
 the four quadrants) were synthesized and placed alone with the flow of `flow/ooc/`, at 120 MHz (a
-third above `clk_core`) with the static placer, seeds 1 and 2. The commands were
+third above `clk_core`) with the static placer, seeds 1 and 2. The current figures come from
 
 ```
-make -f flow/ooc/ooc.mk ooc UNIT=variant_b BUILD=build/b_rtl OOC_SEEDS="1 2"
-make -f flow/ooc/ooc.mk ooc UNIT=b_host_regions BUILD=build/b_rtl OOC_SEEDS="1 2"
+make -f flow/ooc/ooc.mk ooc UNIT=variant_b OOC_SEEDS="1 2" BUILD=build/b_fix
+make -f flow/ooc/ooc.mk ooc UNIT=b_host_regions OOC_SEEDS="1 2" BUILD=build/b_fix
 ```
 
 with yosys 0.69 and nextpnr-ecp5 (`--85k --package CABGA554 --speed 8 --out-of-context`). The
-stage was placed with `QUADRANT = 0`, the only parameter, which changes a row constant.
+stage was placed with `QUADRANT = 0`, the only parameter, which changes a row constant. The first
+figures, before the fixes below, came from the same commands with `BUILD=build/b_rtl`.
 
 ## Results
 
 | Unit | LUTs | FFs | EBRs | Fmax seed 1 | seed 2 |
 |---|---|---|---|---|---|
-| `variant_b`, one quadrant | 2,975 | 1,403 | 4 | 176.99 MHz | 168.04 MHz |
-| `b_host_regions`, four quadrants | 976 | 5,668 | 1 | 134.46 MHz | 136.84 MHz |
-| Per quadrant, with a quarter of the host block | 3,219 | 2,820 | 4.25 | | |
+| `variant_b`, one quadrant | 2,957 | 1,405 | 4 | 166.33 MHz | 181.85 MHz |
+| `b_host_regions`, four quadrants | 1,117 | 5,673 | 1 | 146.69 MHz | 151.35 MHz |
+| Per quadrant, with a quarter of the host block | 3,236 | 2,823 | 4.25 | | |
 
 LUTs are the `TRELLIS_COMB` cells of the nextpnr report. The specification's budget for the region
-builder and check is 3,300 LUTs and 4 EBRs per quadrant. The LUTs fit. The EBRs exceed the budget by
-one for the whole variant (17 against 16), because the read-back copy of the shadow table in the
-host block takes one EBR of its own. Moving that copy to distributed RAM would cost about 300 LUTs
-and use up the LUT margin instead.
+builder and check is 3,300 LUTs and 4 EBRs per quadrant. The LUTs fit, with 64 to spare. The EBRs
+exceed the budget by one for the whole variant (17 against 16), because the read-back copy of the
+shadow table in the host block takes one EBR of its own. Moving that copy to distributed RAM would
+cost about 300 LUTs, which the LUT margin no longer holds.
 
 The four EBRs of the stage hold the kept clusters (1,024 x 64 bits). Kept clusters wait there
 while the fragment header is completed, and the fragment of one event drains while the next event
@@ -35,8 +36,8 @@ stage directly.
 Worst paths of seed 1:
 
 ```
-variant_b       clk-to-q half_3 ... window_hit_4 DI                            5.65 ns
-b_host_regions  clk-to-q start_seen ... swap compare ... generation CE         7.44 ns
+variant_b       clk-to-q state ... host_start ... peak_words LSR               6.01 ns
+b_host_regions  clk-to-q access_data ... late compare ... generation CE        6.82 ns
 ```
 
 ## Timing fixes
@@ -49,8 +50,8 @@ were indexed by the register address inside one process. One select per entry in
 brought it to 578 LUT4. That version placed at 104.25 and 102.70 MHz. Its worst path ran from the
 event-number comparison through the pending test to the enables of the 2,560 shadow flip-flops,
 with 6.79 ns of its 9.59 ns in routing. The shadow write and the swap copy are now applied one
-cycle after the decision. They cannot meet in that cycle, because a write is accepted only when no
-commit is pending, and register accesses are at least two cycles apart.
+cycle after the decision. They land on one edge only when a write is decided in the cycle in
+which the last quadrant swaps, and the copy then takes the table without the write.
 
 | Unit | Before | After, seed 1 |
 |---|---|---|
@@ -60,16 +61,92 @@ commit is pending, and register accesses are at least two cycles apart.
 The failing run of the host block also showed that `check_report.py` fails a missed clock
 (`check_report: FAIL: ... below 120.00 MHz: clk`, exit status 1).
 
+## Fixes from the unit testbench
+
+The unit testbench of variant B (`make -f tb/unit/variant_b/variant_b.mk variant-b-test
+BUILD=build`) ended with `variant-b-test: 14 passed, 3 failed` on the first RTL. The three misses
+and their fixes are below.
+
+An empty event at which a quadrant swaps carried the old generation number in P0. The stage
+loaded its output slot two cycles after `host_start`, and the host block updates
+`active_generation` three cycles after it. The stage now holds the slot load until three cycles
+after `host_start` (`host_settling`). It still takes the generation at the slot load, and the next
+event is taken only after that load, so no later swap can come between the rectangles that the
+clusters were checked against and the generation that goes out with them. Only empty events
+are slowed, by one cycle.
+
+```
+FAIL: fragment: cycle 12189: q2 event 00000010 word 2 is 000e1800, model 000f1800
+```
+
+A commit performed in the same cycle as an event start was accepted, although the start is taken
+first and the commit is then late. The host block registers `event_start` before it compares, so
+it saw the start one cycle after the access. Every access is now decided one cycle after it is
+performed (`decide`), when `start_seen` holds the starts of the access cycle. Shadow writes and
+COMMIT_STATUS reads see those starts too, and a status read shows the swap of a start of its own
+cycle. `reg_done` now comes two cycles after the access is performed in place of one. Comparing the
+stages' unregistered `event_start` and `event_number` in the access cycle was not done, because it
+would put a 32-bit comparison behind the take logic of four stages on the commit path, and an
+out-of-context run does not time that path.
+
+```
+meet: q1 start in cycle 816, access performed in cycle 816
+FAIL: register: cycle 817: write of 100: status 0 data 00000000, model status 6 data 00000000
+```
+
+`host_start` was asserted while `rst` was high, because the stage's state reads IDLE in reset and
+the testbench keeps events and windows offered through it. Both takes (`take_event`,
+`take_marker`) are now gated with the reset.
+
+```
+FAIL: reset: cycle 1536: read_valid 0000 event_done 0000 win_release 0000 fragment_valid 0000 host_start 1111 reg_done 0
+```
+
+The first placement of the delayed decision missed the earlier margin of the host block (129.84
+and 120.34 MHz). Its worst path ran from `start_seen` through the start multiplexer (`last_next`)
+and the late comparison to the enables of `generation`, 8.31 ns on seed 2. The late test is now
+split over the two cycles of the access. The last start before the access is compared when the
+access is performed and registered (`late_before`), and a start of the access cycle is compared
+directly from `number_seen` when it is decided. Four more 32-bit comparisons cost 141 LUTs.
+
+| Unit | Figure | Before | Delayed decision | After |
+|---|---|---|---|---|
+| `variant_b` | Fmax seed 1 / seed 2 | 176.99 / 168.04 MHz | | 166.33 / 181.85 MHz |
+| `variant_b` | LUTs / FFs | 2,975 / 1,403 | | 2,957 / 1,405 |
+| `b_host_regions` | Fmax seed 1 / seed 2 | 134.46 / 136.84 MHz | 129.84 / 120.34 MHz | 146.69 / 151.35 MHz |
+| `b_host_regions` | LUTs / FFs | 976 / 5,668 | 958 / 5,669 | 1,117 / 5,673 |
+| unit testbench | runs passed / failed | 14 / 3 | 17 / 0 | 17 / 0 |
+
+The before figures were placed again from the unchanged RTL (`BUILD=build/b_fix_before`) and
+matched the first record exactly. The unit testbench took 1 min 12 s with two jobs. In the meet
+case the commit with the start one cycle before the access and in the same cycle is refused, and
+with the start one cycle after it is accepted:
+
+```
+meet: q1 start in cycle 310, access performed in cycle 311
+meet: q1 start in cycle 832, access performed in cycle 832
+meet: q1 start in cycle 1229, access performed in cycle 1228
+variant-b-test: 17 passed, 0 failed
+```
+
+A copy of the host block whose decision ignored the start of the access cycle
+(`late[q] = late_before[q]`) failed the meet case (`FAIL: register: cycle 834: write of 100:
+status 0 data 00000000, model status 6 data 00000000`). The host block now stops a simulation with
+`b_host_regions: register request while an access is outstanding` when a request arrives before
+the previous access is decided, because the decision reads the access registers one cycle after
+the access. A small harness, not committed, that held `reg_request` for two cycles triggered it.
+
 ## Checks
 
-Verilator 5.046 `--lint-only -Wall` is clean for each unit with its source list, with no waiver
-beyond the unused port bits marked in `variant_b` (header bits 63:32, trailer bits other than the
-receiver flags, `win_found`, and `win_tag`, which is compared only in simulation). Icarus 13
+Verilator 5.046 `--lint-only -Wall` is clean for each unit with its source list after the fixes,
+with no waiver beyond the unused port bits marked in `variant_b` (header bits 63:32, trailer bits
+other than the receiver flags, `win_found`, and `win_tag`, which is compared only in simulation).
+`make -f flow/flow.mk lint` (both variants of the whole design) is clean as well. Icarus 13
 compiles both files, with notes on the sensitivity of two `always_comb` blocks.
 
-A smoke simulation in Verilator, not committed, compared the RTL with the model. Four stages and
-the host block ran 155 events per quadrant (150 of the nominal mix and five synthetic ones), with
-nine link-down markers per quadrant. The host set of `tests/cases/nominal_mix.hosts` was written
+The checks below were run on the first RTL. A smoke simulation in Verilator, not committed,
+compared the RTL with the model. Four stages and the host block ran 155 events per quadrant (150
+of the nominal mix and five synthetic ones), with nine link-down markers per quadrant. The host set of `tests/cases/nominal_mix.hosts` was written
 field by field, read back and committed for event 0. Among the events were 15 or 16 overflowed
 ones per quadrant, full peak lists, random margins, random receiver flags, an empty event, words
 with rows outside the quadrant and a 1,024-cluster event. The hit-list and window ports were
@@ -83,14 +160,19 @@ The commit sequences of the model's unit tests (quadrants at different events, l
 shadow write and commit while pending, the serial comparison across the wrap, 65,536 commits for
 the generation wrap) and 4,000 random accesses and event starts ran against `HostRegionControl`
 with 158,267 comparisons of status, read data, active sets and generations, all equal. Five cases
-put an event start and a register access in the same cycle, where the start is taken first.
+were meant to put an event start and a register access in the same cycle. They did not show the
+late commit that the unit testbench found, and the reason was not looked into.
 
 Each check was seen to fail: one model word changed in the vectors (`q2: word 693 is 0 c18a2255,
 model 0 c18a2254`), a window bound and a host bound made exclusive in copies of the stage, one
 expected commit status changed, and two faults in copies of the host block (a late test that
 ignored a start of the same cycle, and a generation that wrapped to 0). A short Icarus run showed
 no unknown control output of either unit in the 300 cycles after reset, and failed on a copy whose
-state register had no reset.
+state register had no reset. The same short run, repeated on the fixed RTL with a harness that is
+not committed, again gave no unknown control output in 300 cycles, and 895 cycles with one on the
+copy without a state reset.
 
-Not checked: the units against the real hit list, window stage and register target, a core reset
-in mid-traffic, and the full design. No coverage was measured. These runs are not a testbench.
+Not checked: the units against the real hit list, window stage and register target, and the full
+design. A core reset in mid-traffic is now covered by the unit testbench. No coverage was measured.
+The three cycles after `host_start` that the stage waits for are the host block's own latency, and
+nothing checks the two against each other except the unit testbench.

@@ -110,3 +110,10 @@ takes 65,535 commits. The window store is the testbench's own copy of the model'
 track windows unit is not in the loop. Events are offered one at a time by the hit-list stand-in,
 so the hit list's own timing of `event_valid` is not reproduced. The four-state run in Icarus was
 not made.
+
+## After the fixes
+
+The three misses were fixed in the RTL (the generation taken when the host set has settled, every
+register access decided one cycle after it is performed so that a start in its own cycle is seen,
+and the take of an event gated with the reset). The same command then gave
+`variant-b-test: 17 passed, 0 failed`, with every planted fault still caught.
