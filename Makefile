@@ -73,6 +73,7 @@ include tb/unit/vote_engine/vote.mk
 include tb/unit/builder/builder.mk
 include tb/unit/core_units/core_units.mk
 include tb/unit/variant_b/variant_b.mk
+include tb/unit/variant_a/variant_a.mk
 
 TEST_SUITES := \
 	model="$(MAKE) --no-print-directory model-test" \
@@ -85,10 +86,11 @@ TEST_SUITES := \
 	builder="$(MAKE) --no-print-directory builder-test" \
 	core-units="$(MAKE) --no-print-directory core-units-test" \
 	variant-b="$(MAKE) --no-print-directory variant-b-test" \
+	variant-a="$(MAKE) --no-print-directory variant-a-test" \
 	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel
-	python3 flow/run_suites.py $(BUILD)/test tests/known_misses.tsv $(TEST_SUITES)
+	python3 flow/run_suites.py --jobs=4 $(BUILD)/test tests/known_misses.tsv $(TEST_SUITES)
 
 ci: test
 

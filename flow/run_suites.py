@@ -5,16 +5,21 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 CLOSING = re.compile(r"^(?:[\w.-]+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
 
 
-def run_suite(name, command, log_dir):
+def execute(name, command, log_dir):
     log_path = os.path.join(log_dir, name + ".log")
     start = time.time()
     with open(log_path, "w") as log:
         result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-    seconds = time.time() - start
+    return returncode, time.time() - start
+
+
+def report_suite(name, log_dir, returncode, seconds):
+    log_path = os.path.join(log_dir, name + ".log")
     passed = failed = None
     with open(log_path) as log:
         for line in log:
@@ -22,10 +27,10 @@ def run_suite(name, command, log_dir):
             if match:
                 passed, failed = int(match.group(1)), int(match.group(2))
     if passed is None:
-        print(f"{name}: no closing line, exit {result.returncode} ({seconds:.0f} s, log {log_path})")
+        print(f"{name}: no closing line, exit {returncode} ({seconds:.0f} s, log {log_path})")
         return 0, 1
-    if result.returncode != 0 and failed == 0:
-        print(f"{name}: exit {result.returncode} with no failed check ({seconds:.0f} s, log {log_path})")
+    if returncode != 0 and failed == 0:
+        print(f"{name}: exit {returncode} with no failed check ({seconds:.0f} s, log {log_path})")
         return passed, 1
     print(f"{name}: {passed} passed, {failed} failed ({seconds:.0f} s)")
     if failed:
@@ -50,14 +55,23 @@ def read_known_misses(path):
 
 
 def main():
-    log_dir, known_path = sys.argv[1], sys.argv[2]
-    suites = sys.argv[3:]
+    args = sys.argv[1:]
+    jobs = 1
+    if args and args[0].startswith("--jobs="):
+        jobs = int(args.pop(0).split("=", 1)[1])
+    log_dir, known_path = args[0], args[1]
+    suites = [suite.split("=", 1) for suite in args[2:]]
     os.makedirs(log_dir, exist_ok=True)
     known = read_known_misses(known_path)
+
+    # suites run side by side, their results are reported in the order given
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(execute, name, command, log_dir) for name, command in suites]
+        outcomes = [future.result() for future in futures]
+
     total_passed = total_failed = total_known = 0
-    for suite in suites:
-        name, command = suite.split("=", 1)
-        passed, failed = run_suite(name, command, log_dir)
+    for (name, command), (returncode, seconds) in zip(suites, outcomes):
+        passed, failed = report_suite(name, log_dir, returncode, seconds)
         expected, reason = known.get(name, (0, ""))
         if expected and failed == expected:
             print(f"    {failed} known misses: {reason}")
