@@ -1,0 +1,238 @@
+module core_top #(
+  parameter string VARIANT = "A"
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             config_loaded,
+  output logic [3:0]       core_ready,
+  output logic             core_busy,
+
+  // link FIFO read ports
+  input  logic [3:0]       word_valid,
+  output logic [3:0]       word_ready,
+  input  logic [3:0][71:0] word_data,
+  input  logic [3:0][9:0]  fifo_level,
+
+  // configuration copies
+  input  logic [3:0][5:0]  peak_threshold,
+  input  logic [7:0]       window_margin,
+  input  logic [5:0]       pad_window,
+  input  logic [6:0]       time_window,
+  input  logic [5:0]       pick_window,
+  input  logic [13:0]      time_trim,
+  input  logic [13:0]      time_trim_fine,
+  input  logic             forward_unassigned,
+  input  logic [11:0]      busy_space,
+  output logic [3:0]       space_busy,
+
+  // fragments to the merge
+  output logic [3:0]       fragment_valid,
+  input  logic [3:0]       fragment_ready,
+  output logic [3:0][31:0] fragment_data,
+  output logic [3:0]       fragment_marker,
+  output logic [3:0]       header_taken,
+  output logic [3:0]       marker_taken,
+
+  // core register target
+  input  logic [31:0]      late_fragments,
+  input  logic [31:0]      missing_fragments,
+  input  logic             reg_request,
+  input  logic             reg_write,
+  input  logic [11:0]      reg_address,
+  input  logic [31:0]      reg_write_data,
+  output logic             reg_acknowledge,
+  output logic [31:0]      reg_read_data,
+  output logic [2:0]       reg_status
+);
+
+  localparam logic [2:0] STATUS_DONE = 3'd0;
+  localparam logic [2:0] STATUS_NO_REGISTER = 3'd3;
+  localparam logic [2:0] STATUS_READ_ONLY = 3'd4;
+
+  // quadrant pipelines
+  logic [3:0]              clearing;
+  logic [3:0][12:0]        free_space;
+  // verilator lint_off UNUSEDSIGNAL
+  // variant B only
+  logic [3:0]              host_start;
+  logic [3:0][31:0]        host_event;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0][15:0][39:0]  host_rects;
+  logic [3:0][15:0]        host_generation;
+  logic [3:0]              vote_event_valid;
+  logic [3:0][31:0]        vote_event;
+  logic [3:0]              overflow_event;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    quadrant_pipeline #(.VARIANT(VARIANT), .QUADRANT(q)) pipeline (
+      .clk,
+      .rst,
+      .clearing(clearing[q]),
+      .word_valid(word_valid[q]),
+      .word_ready(word_ready[q]),
+      .word_data(word_data[q]),
+      .fifo_level(fifo_level[q]),
+      .free_space(free_space[q]),
+      .header_taken(header_taken[q]),
+      .marker_taken(marker_taken[q]),
+      .peak_threshold(11'(peak_threshold[q])),
+      .window_margin,
+      .pad_window,
+      .time_window,
+      .pick_window,
+      .time_trim,
+      .time_trim_fine,
+      .forward_unassigned,
+      .host_start(host_start[q]),
+      .host_event(host_event[q]),
+      .host_rects(host_rects[q]),
+      .host_generation(host_generation[q]),
+      .vote_event_valid(vote_event_valid[q]),
+      .vote_event(vote_event[q]),
+      .overflow_event(overflow_event[q]),
+      .fragment_valid(fragment_valid[q]),
+      .fragment_ready(fragment_ready[q]),
+      .fragment_data(fragment_data[q]),
+      .fragment_marker(fragment_marker[q])
+    );
+
+    // space busy, asserted in reset, while pages clear and until the configuration has arrived
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        space_busy[q] <= 1'b1;
+      else
+        space_busy[q] <= free_space[q] < 13'(busy_space) || clearing[q] || !config_loaded;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        core_ready[q] <= 1'b0;
+      else
+        core_ready[q] <= !clearing[q] && config_loaded;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      core_busy <= 1'b1;
+    else
+      core_busy <= clearing != 4'h0 || !config_loaded;
+
+  // counters, outside the core reset
+  logic [3:0][31:0] peak_overflows;
+  logic [3:0][31:0] event_numbers;
+
+  initial begin
+    peak_overflows = '0;
+    event_numbers = '0;
+  end
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < 4; q++) begin
+      if (overflow_event[q])
+        peak_overflows[q] <= peak_overflows[q] + 32'd1;
+      if (vote_event_valid[q])
+        event_numbers[q] <= vote_event[q];
+    end
+
+  // register target
+  logic        local_request;
+  logic        local_write;
+  logic [11:0] local_address;
+  // verilator lint_off UNUSEDSIGNAL
+  // variant B only
+  logic [31:0] local_write_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        local_done;
+  logic [31:0] local_read_data;
+  logic [2:0]  local_status;
+
+  reg_target #(.ADDRESS_WIDTH(12)) target (
+    .clk,
+    .reset(rst),
+    .request(reg_request),
+    .write(reg_write),
+    .address(reg_address),
+    .write_data(reg_write_data),
+    .acknowledge(reg_acknowledge),
+    .read_data(reg_read_data),
+    .status(reg_status),
+    .local_request,
+    .local_write,
+    .local_address,
+    .local_write_data,
+    .local_done,
+    .local_read_data,
+    .local_status
+  );
+
+  // counters and event numbers, answered in the cycle after the request
+  logic        counter_done;
+  logic [31:0] counter_data;
+  logic [2:0]  counter_status;
+  logic        host_access;
+
+  assign host_access = local_address[11:9] == 3'b000;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      counter_done <= 1'b0;
+      counter_data <= '0;
+      counter_status <= STATUS_DONE;
+    end else begin
+      counter_done <= local_request && !host_access;
+      if (local_request) begin
+        counter_data <= '0;
+        counter_status <= local_write ? STATUS_READ_ONLY : STATUS_DONE;
+        case (local_address)
+          12'h200: counter_data <= late_fragments;
+          12'h201: counter_data <= missing_fragments;
+          12'h204, 12'h205, 12'h206, 12'h207: counter_data <= peak_overflows[local_address[1:0]];
+          12'h208, 12'h209, 12'h20A, 12'h20B: counter_data <= event_numbers[local_address[1:0]];
+          default: counter_status <= STATUS_NO_REGISTER;
+        endcase
+        if (local_write)
+          counter_data <= '0;
+      end
+    end
+
+  // host rectangles and commit, variant B only
+  if (VARIANT == "B") begin : g_host
+    logic        host_done;
+    logic [31:0] host_read_data;
+    logic [2:0]  host_status;
+
+    b_host_regions regions (
+      .clk,
+      .rst,
+      .reg_request(local_request && host_access),
+      .reg_write(local_write),
+      .reg_address(local_address),
+      .reg_write_data(local_write_data),
+      .reg_done(host_done),
+      .reg_read_data(host_read_data),
+      .reg_status(host_status),
+      .event_start(host_start),
+      .event_number(host_event),
+      .active_rects(host_rects),
+      .active_generation(host_generation)
+    );
+
+    assign local_done = counter_done || host_done;
+    assign local_read_data = host_done ? host_read_data : counter_data;
+    assign local_status = host_done ? host_status : counter_status;
+  end else begin : g_no_host
+    logic host_done;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        host_done <= 1'b0;
+      else
+        host_done <= local_request && host_access;
+
+    assign host_rects = '0;
+    assign host_generation = '0;
+    assign local_done = counter_done || host_done;
+    assign local_read_data = host_done ? '0 : counter_data;
+    assign local_status = host_done ? STATUS_NO_REGISTER : counter_status;
+  end
+
+endmodule

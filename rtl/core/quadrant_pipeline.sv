@@ -1,0 +1,308 @@
+module quadrant_pipeline #(
+  parameter string VARIANT = "A",
+  parameter int    QUADRANT = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+  output logic              clearing,
+
+  // link FIFO read port
+  input  logic              word_valid,
+  output logic              word_ready,
+  input  logic [71:0]       word_data,
+  input  logic [9:0]        fifo_level,
+  output logic [12:0]       free_space,
+  output logic              header_taken,
+  output logic              marker_taken,
+
+  // configuration copies
+  input  logic [10:0]       peak_threshold,
+  input  logic [7:0]        window_margin,
+  // verilator lint_off UNUSEDSIGNAL
+  // variant A only
+  input  logic [5:0]        pad_window,
+  input  logic [6:0]        time_window,
+  input  logic [5:0]        pick_window,
+  input  logic [13:0]       time_trim,
+  input  logic [13:0]       time_trim_fine,
+  input  logic              forward_unassigned,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // variant B host rectangles
+  output logic              host_start,
+  output logic [31:0]       host_event,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0][39:0] host_rects,
+  input  logic [15:0]       host_generation,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // status for the core registers
+  output logic              vote_event_valid,
+  output logic [31:0]       vote_event,
+  output logic              overflow_event,
+
+  // fragment out
+  output logic              fragment_valid,
+  input  logic              fragment_ready,
+  output logic [31:0]       fragment_data,
+  output logic              fragment_marker
+);
+
+  localparam int LINK_FIFO_WORDS = 512;
+
+  // hit list
+  logic        vote_valid;
+  logic        vote_ready;
+  logic        vote_end;
+  logic [63:0] vote_word;
+  logic        event_valid;
+  logic        event_marker;
+  logic [63:0] event_header;
+  logic [69:0] event_trailer;
+  logic [10:0] event_first;
+  logic [10:0] event_count;
+  logic        event_done;
+  logic        read_valid;
+  logic        read_ready;
+  logic [10:0] read_address;
+  logic        data_valid;
+  logic [63:0] data_word;
+  logic [11:0] list_free;
+
+  hit_list hits (
+    .clk,
+    .rst,
+    .fifo_valid(word_valid),
+    .fifo_word(word_data),
+    .fifo_read(word_ready),
+    .free_space(list_free),
+    .vote_valid,
+    .vote_ready,
+    .vote_end,
+    .vote_word,
+    .event_valid,
+    .event_marker,
+    .event_header,
+    .event_trailer,
+    .event_first,
+    .event_count,
+    .event_done,
+    .read_valid,
+    .read_ready,
+    .read_address,
+    .data_valid,
+    .data_word
+  );
+
+  // entry pulses for the merge
+  always_comb begin
+    header_taken = word_valid && word_ready && word_data[71:70] == 2'b01;
+    marker_taken = word_valid && word_ready && word_data[71:70] == 2'b11;
+  end
+
+  // free space toward busy
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      free_space <= '0;
+    else
+      free_space <= 13'(list_free) + 13'(LINK_FIFO_WORDS) - 13'(fifo_level);
+
+  // vote stage
+  logic        scan_ready;
+  logic [31:0] scan_tag;
+  logic        scan_start;
+  logic        scan_valid;
+  logic [9:0]  scan_address;
+  logic [87:0] scan_cells;
+  logic        scan_done;
+
+  vote_engine #(.QUADRANT(QUADRANT)) votes (
+    .clk,
+    .rst,
+    .clearing,
+    .in_valid(vote_valid),
+    .in_ready(vote_ready),
+    .in_end(vote_end),
+    .in_word(vote_word),
+    .scan_ready,
+    .scan_tag,
+    .scan_start,
+    .scan_valid,
+    .scan_address,
+    .scan_cells,
+    .scan_done
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      vote_event_valid <= 1'b0;
+      vote_event <= '0;
+    end else begin
+      vote_event_valid <= vote_valid && vote_ready && vote_end;
+      if (vote_valid && vote_ready && vote_end)
+        vote_event <= vote_word[31:0];
+    end
+
+  // peak stage, threshold held for the whole scan
+  logic [10:0]       threshold_held;
+  logic              list_valid;
+  logic              list_ready;
+  logic [31:0]       list_tag;
+  logic [4:0]        list_count;
+  logic [4:0]        list_found;
+  logic              list_overflow;
+  logic [15:0][12:0] list_peaks;
+
+  always_ff @(posedge clk)
+    if (clearing || scan_start)
+      threshold_held <= peak_threshold;
+
+  peak_finder peaks (
+    .clk,
+    .rst,
+    .threshold(threshold_held),
+    .scan_ready,
+    .scan_tag,
+    .scan_start,
+    .scan_valid,
+    .scan_address,
+    .scan_cells,
+    .scan_done,
+    .list_valid,
+    .list_ready,
+    .list_tag,
+    .list_count,
+    .list_found,
+    .list_overflow,
+    .list_peaks
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      overflow_event <= 1'b0;
+    else
+      overflow_event <= list_valid && list_ready && list_overflow;
+
+  // track windows, margin frozen while the store is in use
+  logic [7:0]        margin_held;
+  logic              win_valid;
+  logic              win_release;
+  logic [31:0]       win_tag;
+  logic [4:0]        win_count;
+  logic [4:0]        win_found;
+  logic              win_overflow;
+  logic [15:0][12:0] win_peaks;
+  logic [5:0]        window_row;
+  logic [15:0][13:0] window_centers;
+  logic [8:0]        window_half;
+  logic [15:0]       window_mask;
+
+  always_ff @(posedge clk)
+    if (!win_valid)
+      margin_held <= window_margin;
+
+  track_windows #(.QUADRANT(QUADRANT)) windows (
+    .clk,
+    .rst,
+    .margin(margin_held),
+    .in_valid(list_valid),
+    .in_ready(list_ready),
+    .in_tag(list_tag),
+    .in_count(list_count),
+    .in_found(list_found),
+    .in_overflow(list_overflow),
+    .in_peaks(list_peaks),
+    .out_valid(win_valid),
+    .out_release(win_release),
+    .out_tag(win_tag),
+    .out_count(win_count),
+    .out_found(win_found),
+    .out_overflow(win_overflow),
+    .out_peaks(win_peaks),
+    .window_row,
+    .window_centers,
+    .window_half,
+    .window_mask
+  );
+
+  // variant stage
+  if (VARIANT == "A") begin : g_variant_a
+    assign host_start = 1'b0;
+    assign host_event = '0;
+
+    variant_a #(.QUADRANT(QUADRANT)) stage (
+      .clk,
+      .rst,
+      .event_valid,
+      .event_marker,
+      .event_header,
+      .event_trailer,
+      .event_first,
+      .event_count,
+      .event_done,
+      .read_valid,
+      .read_ready,
+      .read_address,
+      .data_valid,
+      .data_word,
+      .win_valid,
+      .win_release,
+      .win_tag,
+      .win_count,
+      .win_found,
+      .win_overflow,
+      .win_peaks,
+      .window_row,
+      .window_centers,
+      .window_half,
+      .window_mask,
+      .pad_window,
+      .time_window,
+      .pick_window,
+      .time_trim,
+      .time_trim_fine,
+      .forward_unassigned,
+      .fragment_valid,
+      .fragment_ready,
+      .fragment_data,
+      .fragment_marker
+    );
+  end else begin : g_variant_b
+    variant_b #(.QUADRANT(QUADRANT)) stage (
+      .clk,
+      .rst,
+      .event_valid,
+      .event_marker,
+      .event_header,
+      .event_trailer,
+      .event_first,
+      .event_count,
+      .event_done,
+      .read_valid,
+      .read_ready,
+      .read_address,
+      .data_valid,
+      .data_word,
+      .win_valid,
+      .win_release,
+      .win_tag,
+      .win_count,
+      .win_found,
+      .win_overflow,
+      .win_peaks,
+      .window_row,
+      .window_centers,
+      .window_half,
+      .window_mask,
+      .host_start,
+      .host_event,
+      .host_rects,
+      .host_generation,
+      .fragment_valid,
+      .fragment_ready,
+      .fragment_data,
+      .fragment_marker
+    );
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+# Whole design, synthesis, packing and place and route
+
+The whole image (`tmc_top` with the shell, the four quadrant pipelines and the variant stage) was
+synthesized for both variants and packed for the LFE5U-85F-8BG554 with the flow in `flow/flow.mk`:
+
+    make -f flow/flow.mk lint
+    make -f flow/flow.mk synth VARIANT=A
+    make -f flow/flow.mk pack VARIANT=A
+    make -f flow/flow.mk pnr VARIANT=A SEED=1 THREADS=2
+    make -f flow/flow.mk synth VARIANT=B
+    make -f flow/flow.mk pack VARIANT=B -o build/top/B/tmc_top.json
+    make -f flow/flow.mk pnr VARIANT=B SEED=1 THREADS=1 -o build/top/B/tmc_top.json
+    make -f flow/flow.mk pnr VARIANT=B SEED=2 THREADS=1 -o build/top/B/tmc_top.json
+
+with yosys 0.69 (`read_slang`, `synth_ecp5`), nextpnr-ecp5 (`--85k --package CABGA554 --speed 8
+--lpf constraints/tmc.lpf`, static placer) and Verilator 5.046. The `-o` option kept the B
+netlist of the synthesis run while other units' sources changed. Both variants lint clean with
+the waivers of `flow/lint.vlt`.
+
+## Variant A does not fit the device
+
+Variant A synthesizes and packs, but it needs more logic cells and flip-flops than the device
+has. The pack log of the netlist that the place and route run used reads
+
+    Info:           TRELLIS_FF:   87167/  83640   104%
+    Info:         TRELLIS_COMB:  115640/  83640   138%
+    Info:               DP16KD:     172/    208    82%
+    Info:           MULT18X18D:      96/    156    61%
+
+`flow/check_pack.py` now fails `pack` on any resource above the device, so CI reports this:
+
+    check_pack: FAIL: build/top/A/pack.log: over the device: TRELLIS_FF 83937 of 83640, TRELLIS_COMB 116721 of 83640
+
+(that line is from the first A netlist, synthesized 30 minutes earlier, whose figures differ
+slightly because the variant A sources changed in between). The place and route run of seed 1 was
+stopped after 17 minutes in the static placer, still spreading at 28.7 % logic overlap. No Fmax,
+worst path or placement exists for variant A.
+
+The cause is the variant A stage. Counting the synthesized cells of quadrant 0 by hierarchy
+(LUT4 plus two per CCU2C) gives:
+
+| Unit, one quadrant | LUTs | FFs | EBRs | Mults | Budget LUTs |
+|---|---|---|---|---|---|
+| variant A stage (`a_fit` about 9,900, `a_coder` about 5,300) | 14,645 | 10,126 | 11 | 12 | 3,700 |
+| vote engine | 3,194 | 3,019 | 16 | 12 | 4,200 |
+| peak finder | 1,737 | 4,424 | 2 | 0 | 1,800 with the hit list |
+| track windows | 1,092 | 901 | 1 | 0 | none |
+| hit list | 405 | 326 | 8 | 0 | |
+
+The variant A stage is four times its budget per quadrant, which adds about 44,000 LUTs to the
+device. The biggest single items are the fit solver (2,200 LUTs), the assignment pass (1,800), the
+bit packer's value multiplexer (820) and the window test of the fit selection (500). The shell
+(links 5,000, MAC 4,300, event builder and memory side 2,900, registers and resets about 1,200)
+is near its budget of 10,300.
+
+## Variant B
+
+Variant B fits. Its pack log reads
+
+    Info:           TRELLIS_FF:   57471/  83640    68%
+    Info:         TRELLIS_COMB:   65648/  83640    78%
+    Info:               DP16KD:     145/    208    69%
+    Info:           MULT18X18D:      52/    156    33%
+    Info:              IOLOGIC:      51/    224    22%
+    Info:             SIOLOGIC:      25/    141    17%
+
+The 76 I/O logic cells are the 53 of the SDRAM (clock, 20 command and address registers, 32 read
+capture registers), the four busy output registers, eight IDDRX2F, five IDDRX1F and six ODDRX1F
+of the RGMII.
+
+Place and route of seeds 1 and 2 ran side by side with one thread each. The static placer and the
+annealing refinement took about 30 minutes. The estimates that nextpnr prints after placement,
+before routing, are below. They are not routed figures, and the check of `flow/check_timing.py`
+runs only on the routed report.
+
+| Clock | Plan | Seed 1 after placement | Seed 2 after placement |
+|---|---|---|---|
+| `clk_core` | 90 MHz | 72.32 MHz | 56.59 MHz |
+| `clk_mem` | 125 MHz | 77.60 MHz | 74.62 MHz |
+| `clk_ctrl` | 50 MHz | 77.59 MHz | 89.17 MHz |
+| `rgmii_rxc` (`clk_rx`) | 125 MHz | 122.03 MHz | 124.83 MHz |
+| `clk_link[0]` | 100 MHz | 88.66 MHz | 99.74 MHz |
+| `clk_link[1]` | 100 MHz | 128.17 MHz | 104.84 MHz |
+| `clk_link[2]` | 100 MHz | 126.10 MHz | 109.18 MHz |
+| `clk_link[3]` | 100 MHz | 113.06 MHz | 123.12 MHz |
+
+Four clocks miss their targets already in the estimate, `clk_core` and `clk_mem` by a wide margin.
+nextpnr names the clocks after their global buffers (`$glbnet$clk_core`), and `clk_mem_shift`
+does not appear, because it clocks only the capture registers in the I/O cells. The router
+started with 289,109 arcs and still had 280,818 (seed 1) and 272,383 (seed 2) left after about
+nine minutes and 39,000 and 36,000 iterations, so both runs were stopped. No routed Fmax, worst
+path or placement picture exists yet. `flow/placement_png.py` draws the picture from the JSON that
+`pnr` writes (`--write`), and has only been run on an unplaced netlist, which it refuses. The worst paths and
+their causes are therefore open. The out-of-context runs of the units met their targets on the
+same clocks, which points at the full device rather than at the units. Two suspects are the
+memory domain, whose SDRAM and PHY pins sit on opposite edges while both interfaces run on
+`clk_mem`, and the core, which fills the band between them at 78 % of the logic cells. Neither is
+shown by this run.
+
+## I/O registers
+
+The first pack of the whole design failed:
+
+    ERROR: Failed to pack flipflop 'sdram_cs_n_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+
+nextpnr moves a flip-flop into the I/O cell only when it drives its pad alone. After reset the
+SDRAM controller holds CS# low and sets its DQM register to zero, so the controller's DQM
+register and the I/O register of CS# are the same flip-flop (preset by the memory reset, D = 0).
+Yosys merged them, and the merged register drove the pad and the DQM register. The four busy
+output registers are merged in the same way with the copies that feed the event builder and the
+status register. `flow/io_registers.py` now runs after synthesis and gives every marked register
+that also has fabric loads a copy for those loads, so the marked one drives its pad alone.
+
+| Figure, variant B | Before | After |
+|---|---|---|
+| `pack` | failed, CS# register | passed |
+| registers copied | 0 | 5 (CS# and four busy outputs) |
+| IOLOGIC + SIOLOGIC | not reached | 51 + 25 |
+
+The cleaner fix is in the SDRAM I/O wrapper (a register for CS# that does not equal the
+controller's DQM register), which the flow step only works around.
+
+## Not checked
+
+nextpnr prints the largest delay between every pair of clocks without constraining it. After
+placement of seed 1 the largest were 5.15 ns from `clk_mem` to `clk_core`, 5.08 ns back, 5.52 ns
+from `clk_rx` to `clk_ctrl`, 5.14 ns from `clk_ctrl` to a link clock and 1.49 ns from
+`clk_mem_shift` to `clk_mem`, all below the bounds of the clock chapter (8.0, 8.0, 8.0, 10.0 and
+5.5 ns). These are estimates before routing. The routed check of every crossing, hold, and the
+SDRAM and RGMII interface budgets were not done.
+
+A full routed run needs more than the 40 minutes spent here per seed, and `nextpnr-ecp5
+--no-route` with `--write` would give the placement picture without routing. The shell placement is not locked, so the
+rule that the shell's cells sit on the same sites in both builds is not met yet. Only seeds 1 and
+2 of variant B were run.
