@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check b-selection-check pinplan-test planted test ci clean
+.PHONY: all refmodel model-test tables-check b-selection-check design-check pinplan-test planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -62,6 +62,20 @@ b-selection-check: refmodel
 	$(BUILD)/model/bin/b_selection_check --clusters $(BUILD)/b_selection/clusters.txt \
 	  --records $(BUILD)/b_selection/records.bin --hosts tests/cases/nominal_mix.hosts
 
+# whole design: lint of both variants and the constraint file against its generator
+design-check:
+	@passed=0; failed=0; \
+	if $(MAKE) --no-print-directory -f flow/flow.mk lint BUILD=$(BUILD) > $(BUILD)/design-lint.log 2>&1; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); cat $(BUILD)/design-lint.log; fi; \
+	if $(MAKE) --no-print-directory -f flow/flow.mk lpf-check BUILD=$(BUILD); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "design-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# synthesis of one variant and packing for the device, which fails on any resource over the device
+pack-%:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory -f flow/flow.mk pack VARIANT=$* BUILD=$(BUILD); \
+	  then echo "pack-$*: 1 passed, 0 failed"; else echo "pack-$*: 0 passed, 1 failed"; exit 1; fi
+
 # every planted fault must be caught by its check, in a copy of the tree
 planted:
 	python3 flow/mutate.py run --table tests/cases/planted_faults.tsv --work $(BUILD)/planted
@@ -74,8 +88,13 @@ include tb/unit/builder/builder.mk
 include tb/unit/core_units/core_units.mk
 include tb/unit/variant_b/variant_b.mk
 include tb/unit/variant_a/variant_a.mk
+include tb/top/top.mk
 
 TEST_SUITES := \
+	pack-A="$(MAKE) --no-print-directory pack-A" \
+	pack-B="$(MAKE) --no-print-directory pack-B" \
+	top-smoke="$(MAKE) --no-print-directory top-smoke" \
+	design="$(MAKE) --no-print-directory design-check" \
 	model="$(MAKE) --no-print-directory model-test" \
 	tables="$(MAKE) --no-print-directory tables-check" \
 	b-selection="$(MAKE) --no-print-directory b-selection-check" \
