@@ -437,7 +437,8 @@ module a_coder #(
   end
 
   // track records, code lengths and codes into the packer
-  logic [3:0]  record_index;
+  // one bit wider than a track number, so the end of 16 records can be reached
+  logic [4:0]  record_index;
   logic [2:0]  record_chunk;
   logic [82:0] record_bits;
   logic [8:0]  length_symbol;
@@ -449,7 +450,7 @@ module a_coder #(
   logic        buffer_read;
   logic [31:0] buffer_data;
 
-  assign record_bits = track_records[record_index];
+  assign record_bits = track_records[record_index[3:0]];
 
   always_comb begin
     code_enable_a = 1'b0;
@@ -467,7 +468,7 @@ module a_coder #(
   logic [15:0] literal_value;
   logic [4:0]  literal_length;
 
-  assign literal_valid = state == TRACKS && 5'(record_index) != tracks;
+  assign literal_valid = state == TRACKS && record_index != tracks;
   assign literal_value = record_chunk == 3'd5 ? 16'(record_bits[2:0]) : record_bits[82 - 16 * record_chunk -: 16];
   assign literal_length = record_chunk == 3'd5 ? 5'd3 : 5'd16;
   assign pack_valid = literal_valid || length_pending || (count_valid && !count_down);
@@ -655,7 +656,7 @@ module a_coder #(
   end
 
   // event sequence
-  assign pass_start = (state == TRACKS && 5'(record_index) == tracks) ||
+  assign pass_start = (state == TRACKS && record_index == tracks) ||
                       (state == DECIDE && raw_reason == '0 && (size_over || buffer_over)) ||
                       (state == STREAM && 12'(stream_read) == stream_words && !buffer_pending && forward) ||
                       (state == HEADER && raw_reason != '0 && header_word == 3'd2 && queue_free != '0);
@@ -753,11 +754,11 @@ module a_coder #(
         end
 
         TRACKS:
-          if (5'(record_index) == tracks) begin
+          if (record_index == tracks) begin
             state <= send_lengths ? LENGTHS : CODE;
           end else if (record_chunk == 3'd5) begin
             record_chunk <= '0;
-            record_index <= record_index + 4'd1;
+            record_index <= record_index + 5'd1;
           end else begin
             record_chunk <= record_chunk + 3'd1;
           end

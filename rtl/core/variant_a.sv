@@ -49,7 +49,8 @@ module variant_a #(
   logic fit_started;
   logic coder_done;
 
-  assign fit_start = event_valid && !event_marker && win_valid && fit_idle && !fit_started;
+  // gated by rst because the hit list and the window store can still offer during a core reset
+  assign fit_start = !rst && event_valid && !event_marker && win_valid && fit_idle && !fit_started;
   assign event_done = coder_done;
 
   always_ff @(posedge clk or posedge rst) begin

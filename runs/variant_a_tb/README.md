@@ -137,3 +137,9 @@ order, each on its own, and does not prove that together they split the event. T
 per event were not compared with the variant A chapter, and the order of `win_release` against
 `event_done` is not checked. The generation wrap from 255 to 1 and the serial wrap of the event
 number were not reached. The four-state run in Icarus was not made.
+
+## After the fixes
+
+Both misses were closed. Miss 1: the coder's track-record index was 4 bits wide, so it wrapped from
+15 to 0 and never reached a count of 16; it is now 5 bits. Miss 2: `fit_start` is now gated by the
+reset. The same command then gave `variant-a-test: 25 passed, 0 failed`.
