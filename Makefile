@@ -89,6 +89,7 @@ include tb/unit/core_units/core_units.mk
 include tb/unit/variant_b/variant_b.mk
 include tb/unit/variant_a/variant_a.mk
 include tb/top/top.mk
+include tb/unit/mac/mac.mk
 
 TEST_SUITES := \
 	pack-A="$(MAKE) --no-print-directory pack-A" \
@@ -106,6 +107,7 @@ TEST_SUITES := \
 	core-units="$(MAKE) --no-print-directory core-units-test" \
 	variant-b="$(MAKE) --no-print-directory variant-b-test" \
 	variant-a="$(MAKE) --no-print-directory variant-a-test" \
+	mac="$(MAKE) --no-print-directory mac-test" \
 	planted="$(MAKE) --no-print-directory planted"
 
 test: refmodel

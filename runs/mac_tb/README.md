@@ -1,0 +1,99 @@
+# Ethernet shell unit testbench
+
+The testbench drives `mac_top` through the RGMII PHY model and the ECP5 I/O models, with a
+`reg_target` and a plain register file on each far side (links 0 to 3, core, memory) and a
+register file behind the control port. Expectations come from the host interface, interface,
+clocks and resets and event builder chapters. The event datagrams are compared with the reference
+model's packetizer through `mac_vectors`, which writes 26 records in three segments (MTU 1,500, 576
+and 1,001, each after a memory reset) and the 81 datagrams that the model makes of them. The run is
+
+    make -f tb/unit/mac/mac.mk mac-test BUILD=build
+
+with Verilator 5.046 (`--binary --timing --timescale 1ns/1ps`, generated code at -O0), two tests
+at a time. From a clean build directory it took 3 min 8 s, of which about one minute is the
+Verilator build. Icarus was not run.
+
+## Results
+
+| Test | Checks | Result |
+|---|---|---|
+| arp, filter, command, refused, repeat, control_retry | 449 | pass |
+| reset_access_link, reset_access_core, reset_access_mem | 2,841 | pass |
+| release_link, release_core, release_mem, release_ctrl | 1,089 | pass |
+| errors | 105 | 3 failed (receive reset) |
+| reset_access_rx | 44 | 41 failed (receive reset) |
+| release_rx | 76 | 33 failed (receive reset) |
+| reset_access_ctrl | 724 | 6 failed (invented access) |
+| stream | 1,371 | 1 failed (restart flag) |
+
+    13 passed, 5 failed
+
+The five failing tests stay in as misses. The RTL was not changed.
+
+## Misses
+
+**A receive reset loses the rest of a command.** A command that is already in the command FIFO
+stalls when `rx_reset` is asserted while it executes. In a trace run the remaining four accesses
+of the command came back with address 0x0000 and status 1 (`00010000` in every access word), and
+the reply was sent only after the next command frame had arrived. Without a further frame the
+command never completes, so every later command waits too. The clocks and resets chapter loses only
+the frames being received on a receive reset, and the command FIFO is flushed only by a control
+reset. Every step of the two receive sweeps stalled, and the testbench recovers each time with a
+control reset.
+
+    FAIL: command stalled after a reset of domain 6
+    FAIL: step 0: command stalled after a receive reset
+
+**A control reset invents an access.** With the control reset asserted 7 to 21 ns after the request
+to link 2 rises, the link target performs a read of offset 0x000 that no command holds, and the
+write of the command is not performed. At 245 to 259 ns the same happens to the read that follows
+the write. The chapter says that the target sees the request low and drops its acknowledge without
+a new access. The pattern fits a request already taken by the target's synchronizer while the
+reset clears the address and write bits behind it, but only the ports were read.
+
+    FAIL: step 1: before the retry 0 writes, 0 reads, 1 others
+        performed in domain 2 at 38025000: write 0 address 000 data 00000000
+
+**No restart flag after streaming is switched on again.** The first datagram after bit 0 of
+STREAM_CONTROL is set again must carry D0 bit 18. The sequence number runs on, as it should.
+
+    datagram 77 word 0 is 110300c8, the model has 110700c8
+
+The model's packetizer has no stream switch, so `mac_vectors` sets that bit on the first datagram
+of the record that follows the switch, by the event builder chapter's rule.
+
+## Sweeps
+
+A domain reset was asserted 0 to 282 ns after the master raised its request, in 6 ns steps. For
+link 2 and the core, the write was performed from 36 ns on and reported done from 42 ns (link) and
+48 ns (core). Below those points it was reported with status 1, never performed twice and never in
+reset. A memory reset can take the reply with it, and the retry was then answered from the stored
+reply with command status 1.
+
+For the access after a reset, the master raised its request 11 control cycles after the control
+register file answered. A release at control edges 1 to 6 gave status 0 with one access performed,
+and a release at edges 7 to 13 gave status 1 with none (link 1, core and memory alike). Edges 10 to
+13 put the release at most one cycle before the request, which covers an access in the first cycle after the reset ends.
+
+Commands whose frames ended about 160 to 50 ns before the control reset was released got no reply and were
+counted as dropped (12). From 40 ns before the release on, each was executed once and answered
+with the new boot counter.
+
+## Planted faults
+
+`make -f tb/unit/mac/mac.mk mac-plant BUILD=build` corrupts one expectation per checker and counts
+the failures against the same test without the fault. All eight checkers added failures
+(`8 passed, 0 failed`): the datagram comparison, the frame header check, the reply format, the
+performed-access log, the receive counters, the ARP answer, the timeout and reply latency, and the
+frame order. The in-reset and invented-access checks were seen failing on the RTL itself.
+
+## Not covered
+
+- RX_ER during a frame, because the PHY model has no hook for it.
+- Whether an access to the receive domain is performed more than once, because its registers are
+  read-only counters behind a target inside `mac_fabric`.
+- The record port fields are held for the whole record, so sampling them after the start word is
+  not caught.
+- MTU, own address and destination changes while a datagram is being sent.
+- The memory reset is asserted on a `clk_mem` edge. The PHY model checks TXD setup on an idle line
+  too, and an asynchronous reset of the output registers between edges trips that check.
