@@ -14,8 +14,8 @@ def execute(name, command, log_dir):
     log_path = os.path.join(log_dir, name + ".log")
     start = time.time()
     with open(log_path, "w") as log:
-        result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-    return returncode, time.time() - start
+        completed = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+    return completed.returncode, time.time() - start
 
 
 def report_suite(name, log_dir, returncode, seconds):
