@@ -49,6 +49,7 @@ tables-check: refmodel
 	if $(BUILD)/model/bin/gen_window_tables --check rtl/core/tables; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(BUILD)/model/bin/gen_a_tables --check rtl/core/a_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(BUILD)/model/bin/gen_a_coder_tables --check rtl/core/a_coder_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if python3 runs/ooc_variant_a/check_init.py; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "tables-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 pinplan-test:

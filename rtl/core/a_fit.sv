@@ -73,6 +73,11 @@ module a_fit #(
   logic signed [17:0] offset_uv [16];
   logic signed [17:0] slope_time [16];
   logic signed [15:0] time_center [16];
+  logic [35:0]        line_memory [16];
+  logic [33:0]        time_memory [16];
+  logic [15:0]        time_written;
+  logic [35:0]        line_read;
+  logic [33:0]        time_read;
 
   assign idle = phase == IDLE;
   assign tracks_valid = phase == READY;
@@ -245,13 +250,17 @@ module a_fit #(
   assign window_row = select_advance ? s_local[8] : s_local[9];
   assign compare_done = !s_valid[9] || compare_half || !two_halves;
 
+  // the half width is below 512, so only a distance within -512..511 needs its magnitude
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic signed [14:0] distance;
-      logic [14:0]        magnitude;
+      logic signed [9:0]  near;
+      logic [9:0]         magnitude;
       distance = 15'(signed'({1'b0, s_pad[9]})) - 15'(signed'(window_centers[{compare_half, 3'(j)}]));
-      magnitude = distance < 0 ? -distance : distance;
-      in_window[j] = s_point[9] && window_mask[{compare_half, 3'(j)}] && magnitude <= 15'(window_half);
+      near = distance[9:0];
+      magnitude = near < 0 ? 10'(-near) : 10'(near);
+      in_window[j] = s_point[9] && window_mask[{compare_half, 3'(j)}] && distance[14:9] == {6{distance[9]}} &&
+                     magnitude <= 10'(window_half);
     end
   end
 
@@ -403,18 +412,43 @@ module a_fit #(
 
   // prediction table and its read port
 
-  logic         table_write;
+  logic [23:0]  table_write;
   logic [7:0]   table_write_address;
   logic [215:0] table_write_data;
   logic [7:0]   table_read_address;
   logic [215:0] table_read_data;
 
-  (* ram_style = "block" *)
+  // a lane holds three 9-bit bytes (pad 8:0, then pad 11:9 with time 5:0, then time 13:6), so the
+  // final times rewrite the last two bytes and need only pad 11:9
+  // no read meets a write of the same word, so the read-first bypass is left out
+  (* ram_style = "block", no_rw_check *)
   logic [215:0] table_memory [256];
 
+  // the prediction's row constants sit in words whose row field (48..63) no row of the quadrant uses
+  typedef logic [52:0] row_constants_t [ROWS];
+
+  function automatic row_constants_t row_constants();
+    for (int row = 0; row < ROWS; row++)
+      row_constants[row] = {vote_tables::pad_count(FIRST_ROW + row), a_tables::radius_q4(FIRST_ROW + row),
+                            a_tables::pad_scale(FIRST_ROW + row), a_tables::inverse_a(FIRST_ROW + row)};
+  endfunction
+
+  function automatic logic [7:0] constants_address(input logic [5:0] row);
+    return {row[5], 2'b11, row[3:0], row[4]};
+  endfunction
+
+  // the table functions go through a parameter because yosys evaluates them to zero in an initial block
+  localparam row_constants_t ROW_CONSTANTS = row_constants();
+
+  initial begin
+    for (int row = 0; row < ROWS; row++)
+      table_memory[constants_address(6'(row))] = 216'(ROW_CONSTANTS[row]);
+  end
+
   always_ff @(posedge clk) begin
-    if (table_write)
-      table_memory[table_write_address] <= table_write_data;
+    for (int b = 0; b < 24; b++)
+      if (table_write[b])
+        table_memory[table_write_address][9 * b +: 9] <= table_write_data[9 * b +: 9];
     table_read_data <= table_memory[table_read_address];
   end
 
@@ -493,12 +527,12 @@ module a_fit #(
   always_ff @(posedge clk) begin
     q_row[1] <= predict_issue_row;
     q_track[1] <= predict_issue_track[3:0];
-    q_slope[1] <= slope_uv[predict_issue_track[3:0]];
-    q_offset <= offset_uv[predict_issue_track[3:0]];
-    q_inverse <= a_tables::inverse_a(FIRST_ROW + int'(predict_issue_row));
-    q_scale[1] <= a_tables::pad_scale(FIRST_ROW + int'(predict_issue_row));
-    q_radius[1] <= a_tables::radius_q4(FIRST_ROW + int'(predict_issue_row));
-    q_pads[1] <= vote_tables::pad_count(FIRST_ROW + int'(predict_issue_row));
+    q_slope[1] <= line_read[35:18];
+    q_offset <= line_read[17:0];
+    q_inverse <= table_read_data[15:0];
+    q_scale[1] <= table_read_data[28:16];
+    q_radius[1] <= table_read_data[44:29];
+    q_pads[1] <= table_read_data[52:45];
     for (int i = 2; i <= 15; i++) begin
       q_row[i] <= q_row[i - 1];
       q_track[i] <= q_track[i - 1];
@@ -541,43 +575,40 @@ module a_fit #(
   end
 
   // eight tracks make one word, pad and time in one, arc length in the other
-  logic [7:0][26:0] pad_lanes;
-  logic [7:0][26:0] length_lanes;
-  logic [7:0][26:0] pad_word;
-  logic [7:0][26:0] length_word;
+  logic [7:0][11:0] pad_lanes;
+  logic [7:0][17:0] length_lanes;
   logic             group_end;
   logic [1:0]       group_write;
   logic [6:0]       group_address;
+  logic             length_valid;
+  logic [2:0]       length_lane;
+  logic [17:0]      length_value;
 
   assign group_end = q_valid[15] && (q_track[15][2:0] == 3'd7 || 5'(q_track[15]) == predict_tracks - 5'd1);
 
-  always_comb begin
-    pad_word = pad_lanes;
-    length_word = length_lanes;
-    pad_word[q_track[15][2:0]] = {15'd0, q_pad};
-    length_word[q_track[15][2:0]] = {9'd0, q_length};
-  end
-
-  logic [215:0] pad_snapshot;
-  logic [215:0] length_snapshot;
-
+  // group ends are at least two cycles apart, so the pad word goes out one cycle after the end
+  // and the arc lengths, one cycle later in their lanes, the cycle after that
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       group_write <= '0;
-    else
+      length_valid <= 1'b0;
+    end else begin
       group_write <= {group_write[0], phase == PREDICT && group_end};
+      length_valid <= q_valid[15];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (q_valid[15]) begin
-      pad_lanes <= pad_word;
-      length_lanes <= length_word;
+    length_lane <= q_track[15][2:0];
+    length_value <= q_length;
+    for (int j = 0; j < 8; j++) begin
+      if (q_valid[15] && q_track[15][2:0] == 3'(j))
+        pad_lanes[j] <= q_pad;
+      if (length_valid && length_lane == 3'(j))
+        length_lanes[j] <= length_value;
     end
-    if (group_end) begin
-      pad_snapshot <= pad_word;
-      length_snapshot <= length_word;
+    if (group_end)
       group_address <= {q_row[15], q_track[15][3]};
-    end
   end
 
   // pass 2, nearest tracks and picks
@@ -707,15 +738,18 @@ module a_fit #(
     r_half <= d_half;
     r_local <= d_local;
     r_time <= d_time;
+    // the pad window is below 64, so a key outside it keeps only its first bit exact
     for (int j = 0; j < 8; j++) begin
       logic signed [12:0] distance;
-      logic [12:0]        magnitude;
+      logic signed [6:0]  short_distance;
+      logic [6:0]         magnitude;
       logic [3:0]         track;
       logic               near;
       track = {d_half, 3'(j)};
       distance = 13'(signed'({1'b0, d_pad})) - 13'(signed'({1'b0, table_data[27 * j +: 12]}));
-      magnitude = distance < 0 ? -distance : distance;
-      near = d_point && 5'(track) < tracks && magnitude <= 13'(pad_limit);
+      short_distance = distance[6:0];
+      magnitude = short_distance < 0 ? 7'(-short_distance) : 7'(short_distance);
+      near = d_point && 5'(track) < tracks && distance[12:6] == {7{distance[6]}} && magnitude <= 7'(pad_limit);
       r_keys[j] <= {!near, magnitude[5:0], track};
     end
   end
@@ -925,6 +959,8 @@ module a_fit #(
   logic               w_single;
   logic signed [35:0] w5_square;
   logic signed [35:0] w5_product;
+  logic [7:0][17:0]   v_length;
+  logic [17:0]        lane_length;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -944,15 +980,15 @@ module a_fit #(
     end
     w_count[2] <= picks_read_data[21:20];
     w_time[2] <= picks_read_data[13:0];
-    w_length[2] <= 18'(table_read_data[27 * int'(w_track[1][2:0]) +: 18]);
+    w_length[2] <= lane_length;
     for (int i = 3; i <= 4; i++) begin
       w_count[i] <= w_count[i - 1];
       w_time[i] <= w_time[i - 1];
       w_length[i] <= w_length[i - 1];
     end
-    w_expected <= clamp_time(21'(sweep_center) + 21'(mul_p[0] >>> 16));
-    w_square <= mul_p[1];
-    w_product <= mul_p[2];
+    w_expected <= clamp_time(21'(sweep_center) + 21'(mul_p[7] >>> 16));
+    w_square <= mul_p[8];
+    w_product <= mul_p[9];
     w5_square <= w_square;
     w5_product <= w_product;
 
@@ -986,52 +1022,51 @@ module a_fit #(
 
   time_sums_t all_sums;
   time_sums_t single_sums;
-  time_sums_t all_next;
-  time_sums_t single_next;
+  time_sums_t pick_sums;
   time_sums_t pending_sums;
+  logic       all_two;
+  logic       single_three;
   logic       pending_valid;
   logic [3:0] pending_track;
   logic [1:0] pending_round;
 
-  function automatic time_sums_t add_pick(input time_sums_t totals, input logic take, input logic restart,
-                                          input logic signed [17:0] length, input logic [13:0] pick_time,
-                                          input logic signed [35:0] square, input logic signed [35:0] product);
+  function automatic time_sums_t add_sums(input time_sums_t totals, input time_sums_t pick);
     time_sums_t result;
-    result = restart ? '0 : totals;
-    if (take) begin
-      result.count = result.count + 6'd1;
-      result.length = result.length + 26'(length);
-      result.square = result.square + 40'(square);
-      result.time_sum = result.time_sum + 26'(pick_time);
-      result.product = result.product + 40'(product);
-    end
+    result.count = totals.count + pick.count;
+    result.length = totals.length + pick.length;
+    result.square = totals.square + pick.square;
+    result.time_sum = totals.time_sum + pick.time_sum;
+    result.product = totals.product + pick.product;
     return result;
   endfunction
 
-  logic w5_first;
-
   always_comb begin
-    all_next = add_pick(all_sums, w_all, w5_first, w5_length, w5_time, w5_square, w5_product);
-    single_next = add_pick(single_sums, w_single && w_all, w5_first, w5_length, w5_time, w5_square, w5_product);
+    pick_sums.count = 6'd1;
+    pick_sums.length = 26'(w5_length);
+    pick_sums.square = 40'(w5_square);
+    pick_sums.time_sum = 26'(w5_time);
+    pick_sums.product = 40'(w5_product);
   end
 
+  // a sweep clears its sums as it begins, after the solver has taken the previous ones,
+  // so the clear and the pick choice need no gates in front of the adders
   always_ff @(posedge clk) begin
-    if (w_valid[5]) begin
-      all_sums <= all_next;
-      single_sums <= single_next;
+    if (sweep_begin) begin
+      all_sums <= '0;
+      single_sums <= '0;
+      all_two <= 1'b0;
+      single_three <= 1'b0;
+    end else if (w_valid[5]) begin
+      if (w_all) begin
+        all_sums <= add_sums(all_sums, pick_sums);
+        all_two <= all_two || all_sums.count != 6'd0;
+      end
+      if (w_all && w_single) begin
+        single_sums <= add_sums(single_sums, pick_sums);
+        single_three <= single_three || single_sums.count >= 6'd2;
+      end
     end
   end
-
-  logic w_restart;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      w_restart <= 1'b1;
-    else if (w_valid[5])
-      w_restart <= w_last[5];
-  end
-
-  assign w5_first = w_restart;
 
   logic solve_pending;
   logic pending_take;
@@ -1049,95 +1084,136 @@ module a_fit #(
 
   always_ff @(posedge clk) begin
     if (w_valid[5] && w_last[5]) begin
-      pending_sums <= w_round[5] == 2'd0 && single_next.count < 6'd3 ? all_next :
-                      w_round[5] == 2'd0 ? single_next : all_next;
       pending_track <= w_track[5];
       pending_round <= w_round[5];
     end
   end
 
+  // the next sweep starts only after the solver has taken these, so they need no copy
+  assign pending_sums = pending_round == 2'd0 && single_three ? single_sums : all_sums;
+
   // later rounds need two picks, a round without them keeps the line
-  assign solve_pending = pending_take && (pending_round == 2'd0 || pending_sums.count >= 6'd2);
+  assign solve_pending = pending_take && (pending_round == 2'd0 || all_two);
 
-  // final times, two reads per word
+  // final times, one track a cycle
 
-  logic [5:0] times_row;
-  logic       times_half;
-  logic       times_kind;
   logic       times_active;
+  logic [1:0] times_lead;
+  logic [5:0] times_row;
+  logic [4:0] times_track;
   logic       times_issue;
+  logic       times_group_last;
+  logic       times_group_next;
+  logic [6:0] times_next;
 
-  assign times_issue = phase == TIMES && times_active;
+  assign times_issue = phase == TIMES && times_active && times_lead == 2'd0;
+  assign times_group_last = times_track == predict_tracks - 5'd1 || (two_halves && times_track == 5'd7);
+  assign times_group_next = times_track == predict_tracks - 5'd2 || (two_halves && times_track == 5'd6);
+  assign times_next = !times_track[3] && two_halves ? {times_row, 1'b1} : {times_row + 6'd1, 1'b0};
 
-  logic       v_valid;
-  logic       v_kind;
-  logic [5:0] v_row;
-  logic       v_half;
-  logic [7:0][17:0] v_length;
-  logic [7:0][11:0] v_pads;
-  logic       x_valid;
-  logic [6:0] x_address;
-  logic       z_valid;
-  logic [6:0] z_address;
-  logic [7:0][11:0] z_pads;
-  logic [7:0][13:0] z_times;
+  // the next group's words are read during the last two tracks of a group (the prediction pads
+  // one-track groups, so every group has two), and its pads are used one cycle after its lengths
+  logic             length_loaded;
+  logic             pads_loaded;
+  logic [7:0][2:0]  v_pad_high;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      v_valid <= 1'b0;
-      x_valid <= 1'b0;
-      z_valid <= 1'b0;
+      length_loaded <= 1'b0;
+      pads_loaded <= 1'b0;
     end else begin
-      v_valid <= times_issue;
-      x_valid <= v_valid && v_kind;
-      z_valid <= x_valid;
+      length_loaded <= phase == TIMES && (times_lead == 2'd2 || (times_issue && times_group_next));
+      pads_loaded <= phase == TIMES && (times_lead == 2'd1 || (times_issue && times_group_last));
+    end
+  end
+
+  // the time fit reads its arc lengths one row ahead, so they wait here a cycle as well
+  always_ff @(posedge clk) begin
+    if (length_loaded || phase == TIME_FIT)
+      for (int j = 0; j < 8; j++)
+        v_length[j] <= table_read_data[27 * j +: 18];
+    if (pads_loaded)
+      for (int j = 0; j < 8; j++)
+        v_pad_high[j] <= table_read_data[27 * j + 9 +: 3];
+  end
+
+  assign lane_length = v_length[phase == TIMES ? times_track[2:0] : w_track[1][2:0]];
+
+  logic               e_valid;
+  logic [2:0]         e_lane;
+  logic [6:0]         e_address;
+  logic signed [17:0] e_length;
+  logic signed [17:0] e_slope;
+  logic signed [15:0] e_center;
+  logic               f_valid;
+  logic [2:0]         f_lane;
+  logic [6:0]         f_address;
+  logic [2:0]         f_pad_high;
+  logic signed [15:0] f_center;
+  logic               g_valid;
+  logic [2:0]         g_lane;
+  logic [6:0]         g_address;
+  logic [2:0]         g_pad_high;
+  logic [13:0]        g_time;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+      f_valid <= 1'b0;
+      g_valid <= 1'b0;
+    end else begin
+      e_valid <= times_issue;
+      f_valid <= e_valid;
+      g_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    v_kind <= times_kind;
-    v_row <= times_row;
-    v_half <= times_half;
-    if (v_valid && !v_kind)
-      for (int j = 0; j < 8; j++)
-        v_length[j] <= table_read_data[27 * j +: 18];
-    if (v_valid && v_kind)
-      for (int j = 0; j < 8; j++)
-        v_pads[j] <= table_read_data[27 * j +: 12];
-    x_address <= {v_row, v_half};
-    z_address <= x_address;
-    z_pads <= v_pads;
-    for (int j = 0; j < 8; j++)
-      z_times[j] <= clamp_time(21'(time_center[{x_address[0], 3'(j)}]) + 21'(mul_p[j] >>> 16));
+    e_lane <= times_track[2:0];
+    e_address <= {times_row, times_track[3]};
+    e_length <= lane_length;
+    e_slope <= time_written[times_track[3:0]] ? time_read[33:16] : '0;
+    e_center <= time_written[times_track[3:0]] ? time_read[15:0] : '0;
+    f_lane <= e_lane;
+    f_address <= e_address;
+    f_pad_high <= v_pad_high[e_lane];
+    f_center <= e_center;
+    g_lane <= f_lane;
+    g_address <= f_address;
+    g_pad_high <= f_pad_high;
+    g_time <= clamp_time(21'(f_center) + 21'(mul_p[7] >>> 16));
   end
 
   // table ports and multipliers by phase
 
   always_comb begin
-    table_write = 1'b0;
-    table_write_address = '0;
-    table_write_data = '0;
-    if (phase == PREDICT && group_write[0]) begin
-      table_write = 1'b1;
-      table_write_address = {1'b0, group_address};
-      table_write_data = pad_snapshot;
-    end else if (phase == PREDICT && group_write[1]) begin
-      table_write = 1'b1;
-      table_write_address = {1'b1, group_address};
-      table_write_data = length_snapshot;
-    end else if (phase == TIMES && z_valid) begin
-      table_write = 1'b1;
-      table_write_address = {1'b0, z_address};
-      for (int j = 0; j < 8; j++)
-        table_write_data[27 * j +: 27] = {1'b0, z_times[j], z_pads[j]};
+    for (int j = 0; j < 8; j++) begin
+      table_write_data[27 * j +: 9] = group_write[1] ? length_lanes[j][8:0] : pad_lanes[j][8:0];
+      table_write_data[27 * j + 9 +: 3] = phase == TIMES ? g_pad_high :
+                                          group_write[1] ? length_lanes[j][11:9] : pad_lanes[j][11:9];
+      table_write_data[27 * j + 12 +: 6] = group_write[1] ? length_lanes[j][17:12] : g_time[5:0];
+      table_write_data[27 * j + 18 +: 9] = {1'b0, g_time[13:6]};
+    end
+
+    // the prediction writes the first two bytes of every lane, the final times the last two of one
+    table_write = '0;
+    table_write_address = {1'b0, g_address};
+    if (phase == PREDICT && (group_write[0] || group_write[1])) begin
+      table_write = {8{3'b011}};
+      table_write_address = {group_write[1], group_address};
+    end else if (phase == TIMES && g_valid) begin
+      table_write[3 * g_lane +: 3] = 3'b110;
     end
   end
 
   always_comb begin
     case (phase)
       PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, y_local, 1'b1};
-      TIME_FIT: table_read_address = {1'b1, sweep_row, sweep_track[3]};
-      TIMES:    table_read_address = {!times_kind, times_row, times_half};
+      TIME_FIT: table_read_address = {1'b1, sweep_begin ? 6'd0 : sweep_row + 6'd1, sweep_track[3]};
+      SOLVE:    table_read_address = constants_address(6'd0);
+      PREDICT:  table_read_address = constants_address(predict_issue_track == predict_tracks - 5'd1 ?
+                                                       predict_issue_row + 6'd1 : predict_issue_row);
+      TIMES:    table_read_address = times_lead != 2'd0 ? {times_lead[1], 7'd0} : {times_group_next, times_next};
       default:  table_read_address = {1'b0, predict_row, predict_half};
     endcase
   end
@@ -1168,67 +1244,64 @@ module a_fit #(
     endcase
   end
 
+  // a product is used only in the phases that drive it, so no operand is forced to zero
   always_comb begin
-    for (int i = 0; i < 10; i++) begin
-      mul_a[i] = '0;
-      mul_b[i] = '0;
+    mul_enable = phase != SELECT || select_advance;
+
+    if (phase == SELECT) begin
+      mul_a[0] = 18'(s1_offset);
+      mul_b[0] = 18'(signed'({1'b0, s1_gain}));
+      mul_a[1] = 18'(mul_p[0] >>> 8);
+      mul_b[1] = 18'(mul_p[0] >>> 8);
+      mul_a[2] = 18'(mul_p[1] >>> 16);
+      mul_b[2] = 18'(mul_p[1] >>> 16);
+      mul_a[3] = 18'(signed'({1'b0, s_scale[5]}));
+      mul_b[3] = 18'(signed'({1'b0, s5_cosine}));
+      mul_a[4] = 18'(mul_p[3] >>> 16);
+      mul_b[4] = 18'(s_tangent[6]);
+      mul_a[5] = s_du[8];
+      mul_b[5] = s_du[8];
+      mul_a[6] = s_du[8];
+      mul_b[6] = s_v[8];
+    end else begin
+      mul_a[0] = q_offset;
+      mul_b[0] = 18'(signed'({1'b0, q_inverse}));
+      mul_a[1] = 18'(q_t0);
+      mul_b[1] = 18'(q_t0);
+      mul_a[2] = q_e[5];
+      mul_b[2] = 18'(mul_p[1] >>> 16);
+      mul_a[3] = 18'(q_t1);
+      mul_b[3] = 18'(q_t1);
+      mul_a[4] = q_e[8];
+      mul_b[4] = 18'(mul_p[3] >>> 16);
+      mul_a[5] = 18'(q_t2);
+      mul_b[5] = 18'(q_t2);
+      mul_a[6] = q_e[11];
+      mul_b[6] = 18'(mul_p[5] >>> 16);
     end
-    mul_enable = 1'b1;
-    case (phase)
-      SELECT: begin
-        mul_enable = select_advance;
-        mul_a[0] = 18'(s1_offset);
-        mul_b[0] = 18'(signed'({1'b0, s1_gain}));
-        mul_a[1] = 18'(mul_p[0] >>> 8);
-        mul_b[1] = 18'(mul_p[0] >>> 8);
-        mul_a[2] = 18'(mul_p[1] >>> 16);
-        mul_b[2] = 18'(mul_p[1] >>> 16);
-        mul_a[3] = 18'(signed'({1'b0, s_scale[5]}));
-        mul_b[3] = 18'(signed'({1'b0, s5_cosine}));
-        mul_a[4] = 18'(mul_p[3] >>> 16);
-        mul_b[4] = 18'(s_tangent[6]);
-        mul_a[5] = s_du[8];
-        mul_b[5] = s_du[8];
-        mul_a[6] = s_du[8];
-        mul_b[6] = s_v[8];
-      end
-      PREDICT: begin
-        mul_a[0] = q_offset;
-        mul_b[0] = 18'(signed'({1'b0, q_inverse}));
-        mul_a[8] = q_e[3];
-        mul_b[8] = q_e[3];
-        mul_a[1] = 18'(q_t0);
-        mul_b[1] = 18'(q_t0);
-        mul_a[2] = q_e[5];
-        mul_b[2] = 18'(mul_p[1] >>> 16);
-        mul_a[3] = 18'(q_t1);
-        mul_b[3] = 18'(q_t1);
-        mul_a[4] = q_e[8];
-        mul_b[4] = 18'(mul_p[3] >>> 16);
-        mul_a[5] = 18'(q_t2);
-        mul_b[5] = 18'(q_t2);
-        mul_a[6] = q_e[11];
-        mul_b[6] = 18'(mul_p[5] >>> 16);
-        mul_a[7] = 18'(q_t3);
-        mul_b[7] = 18'(signed'({1'b0, q_scale[13]}));
-        mul_a[9] = 18'(signed'({1'b0, q_radius[13]}));
-        mul_b[9] = 18'(q_factor);
-      end
-      TIME_FIT: begin
-        mul_a[0] = sweep_slope;
-        mul_b[0] = w_length[2];
-        mul_a[1] = w_length[2];
-        mul_b[1] = w_length[2];
-        mul_a[2] = w_length[2];
-        mul_b[2] = 18'(signed'({1'b0, w_time[2]}));
-      end
-      TIMES:
-        for (int j = 0; j < 8; j++) begin
-          mul_a[j] = slope_time[{v_half, 3'(j)}];
-          mul_b[j] = 18'(v_length[j]);
-        end
-      default: ;
-    endcase
+
+    if (phase == TIMES) begin
+      mul_a[7] = e_slope;
+      mul_b[7] = e_length;
+    end else if (phase == TIME_FIT) begin
+      mul_a[7] = sweep_slope;
+      mul_b[7] = w_length[2];
+    end else begin
+      mul_a[7] = 18'(q_t3);
+      mul_b[7] = 18'(signed'({1'b0, q_scale[13]}));
+    end
+
+    if (phase == TIME_FIT) begin
+      mul_a[8] = w_length[2];
+      mul_b[8] = w_length[2];
+      mul_a[9] = w_length[2];
+      mul_b[9] = 18'(signed'({1'b0, w_time[2]}));
+    end else begin
+      mul_a[8] = q_e[3];
+      mul_b[8] = q_e[3];
+      mul_a[9] = 18'(signed'({1'b0, q_radius[13]}));
+      mul_b[9] = 18'(q_factor);
+    end
   end
 
   // solver inputs by phase
@@ -1287,10 +1360,10 @@ module a_fit #(
       sweep_row <= '0;
       sweep_active <= 1'b0;
       sweeps_left <= 1'b0;
-      times_row <= '0;
-      times_half <= 1'b0;
-      times_kind <= 1'b0;
       times_active <= 1'b0;
+      times_lead <= '0;
+      times_row <= '0;
+      times_track <= '0;
     end else begin
       win_release <= 1'b0;
       if (drain != 5'd0)
@@ -1371,29 +1444,26 @@ module a_fit #(
           if (!sweeps_left && !sweep_active && w_valid == '0 && !pending_valid && !solve_busy &&
               !solve_start) begin
             phase <= TIMES;
-            times_row <= '0;
-            times_half <= 1'b0;
-            times_kind <= 1'b0;
             times_active <= 1'b1;
+            times_lead <= 2'd2;
+            times_row <= '0;
+            times_track <= '0;
           end
         end
 
         TIMES:
-          if (times_active) begin
-            times_kind <= !times_kind;
-            if (times_kind) begin
-              if (times_half || !two_halves) begin
-                times_half <= 1'b0;
-                times_row <= times_row + 6'd1;
-                if (times_row == 6'(ROWS - 1)) begin
-                  times_active <= 1'b0;
-                  drain <= 5'd4;
-                end
-              end else begin
-                times_half <= 1'b1;
-              end
+          if (times_lead != 2'd0) begin
+            times_lead <= times_lead - 2'd1;
+          end else if (times_active) begin
+            if (times_track == predict_tracks - 5'd1) begin
+              times_track <= '0;
+              times_row <= times_row + 6'd1;
+              if (times_row == 6'(ROWS - 1))
+                times_active <= 1'b0;
+            end else begin
+              times_track <= times_track + 5'd1;
             end
-          end else if (drain == 5'd0 && !v_valid && !x_valid && !z_valid) begin
+          end else if (!e_valid && !f_valid && !g_valid) begin
             phase <= READY;
           end
 
@@ -1411,14 +1481,34 @@ module a_fit #(
 
   always_ff @(posedge clk) begin
     if (sweep_begin) begin
-      sweep_slope <= slope_time[sweep_track[3:0]];
-      sweep_center <= time_center[sweep_track[3:0]];
+      sweep_slope <= time_written[sweep_track[3:0]] ? time_read[33:16] : '0;
+      sweep_center <= time_written[sweep_track[3:0]] ? time_read[15:0] : '0;
     end
     if (solve_start)
       solve_track <= phase == TIME_FIT ? pending_track : conformal_track[3:0];
   end
 
   // track parameters
+
+  // distributed RAM copies serve the reads by track, the registers feed the records
+  assign line_read = line_memory[predict_issue_track[3:0]];
+  assign time_read = time_memory[phase == TIMES ? times_track[3:0] : sweep_track[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (solve_done && solve_update && phase == SOLVE)
+      line_memory[solve_track] <= {solve_slope, solve_offset};
+    if (solve_done && solve_update && phase != SOLVE)
+      time_memory[solve_track] <= {solve_slope, solve_offset[15:0]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      time_written <= '0;
+    else if (phase == PICKS && picks_done)
+      time_written <= '0;
+    else if (solve_done && solve_update && phase != SOLVE)
+      time_written[solve_track] <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin

@@ -6,7 +6,7 @@ module a_fit_product (
   input  logic signed [34:0] b,
   input  logic [1:0]         chunks,
   output logic               done,
-  output logic signed [86:0] product
+  output logic signed [53:0] product
 );
 
   // a is cut into 17-bit chunks, the top one signed, and the chunks are taken from the top down
@@ -78,8 +78,9 @@ module a_fit_product (
     term_first <= partial_first;
     term_last <= partial_last;
 
+    // the result is kept modulo 2^54, which holds every product the solver asks for
     if (term_valid)
-      product <= (term_first ? 87'sd0 : product <<< 17) + 87'(term);
+      product <= (term_first ? 54'sd0 : product <<< 17) + 54'(term);
   end
 
 endmodule

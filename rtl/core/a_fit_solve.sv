@@ -52,7 +52,7 @@ module a_fit_solve #(
   logic signed [34:0] product_b;
   logic [1:0]         product_chunks;
   logic               product_done;
-  logic signed [86:0] product;
+  logic signed [53:0] product;
 
   a_fit_product multiply (
     .clk     (clk),
@@ -83,10 +83,11 @@ module a_fit_solve #(
     .quotient (quotient)
   );
 
-  logic signed [63:0] count_xx;
-  logic signed [63:0] determinant;
-  logic signed [63:0] count_xy;
-  logic signed [63:0] numerator;
+  // every product and difference below is under 2^52 in magnitude
+  logic signed [53:0] count_xx;
+  logic signed [53:0] determinant;
+  logic signed [53:0] count_xy;
+  logic signed [53:0] numerator;
   logic signed [31:0] center_numerator;
   logic signed [31:0] center_difference;
   logic signed [21:0] center;
@@ -150,12 +151,12 @@ module a_fit_solve #(
 
   // dividends by magnitude, the divider truncates toward zero
   always_comb begin
-    logic [63:0] magnitude;
+    logic [53:0] magnitude;
     logic [31:0] center_magnitude;
-    magnitude = numerator < 0 ? -numerator : numerator;
+    magnitude = numerator < 0 ? 54'(-numerator) : 54'(numerator);
     center_magnitude = center_numerator < 0 ? -center_numerator : center_numerator;
     if (state == SLOPE) begin
-      dividend = magnitude << 16;
+      dividend = 64'(magnitude) << 16;
       divisor = determinant[47:0];
       negative = numerator < 0;
     end else begin
@@ -173,6 +174,11 @@ module a_fit_solve #(
     else
       center_difference = 32'(y) * 4 - 32'(product >>> 14);
   end
+
+  // the offset product is an 18-bit slope times the 17-bit center row, so 36 bits hold it
+  logic signed [23:0] offset_difference;
+
+  assign offset_difference = 24'(center) - 24'(signed'(product[35:14]));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -246,16 +252,16 @@ module a_fit_solve #(
     case (state)
       COUNT_XX:
         if (product_done)
-          count_xx <= 64'(product);
+          count_xx <= product;
       SQUARE_X:
         if (product_done)
-          determinant <= count_xx - 64'(product);
+          determinant <= count_xx - product;
       COUNT_XY:
         if (product_done)
-          count_xy <= 64'(product);
+          count_xy <= product;
       CROSS:
         if (product_done)
-          numerator <= count_xy - 64'(product);
+          numerator <= count_xy - product;
       SLOPE:
         if (divide_done)
           slope_value <= clamp18(64'(quotient));
@@ -289,7 +295,7 @@ module a_fit_solve #(
     if (state == OFFSET && product_done) begin
       update <= 1'b1;
       slope <= slope_value;
-      offset <= clamp18(64'(center) - 64'(product >>> 14));
+      offset <= clamp18(64'(offset_difference));
     end
   end
 

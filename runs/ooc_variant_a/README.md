@@ -13,7 +13,8 @@ make -f flow/ooc/ooc.mk ooc UNIT=a_fit BUILD=build/a_fit_rtl OOC_SEEDS="1 2"
 with yosys 0.69, nextpnr-ecp5 (`--85k --package CABGA554 --speed 8 --out-of-context
 --placer static`) and Verilator 5.046. `run.sh` lints, checks the generated tables and places
 both seeds. It ends with an error because neither seed reaches 120 MHz, and it reproduced the
-figures of run 5 below exactly.
+figures of run 5 below exactly. The area work that followed run 5 has its own record in
+`area.md`, with the breakdown of the fit by submodule and structure.
 
 ## Design
 
@@ -23,16 +24,37 @@ every track whose window holds it. The sums (count 11 bits, u and v 26, uu and u
 distributed RAM. The solver then fits each track with a product unit of two multipliers, which
 takes 17-bit chunks of the wide operands, and a radix-4 divider that gives two quotient bits
 per cycle. The fine prediction runs row by row over the tracks through ten shared multipliers,
-one entry per cycle, and writes eight tracks as one table word. Pass 2 reads the event again, finds the two nearest tracks of every
-cluster from the table (eight per cycle) and updates the picks in block RAM. The three rounds
-of the time fit sweep the picks of one track while the solver works on the previous one. A last
-sweep writes the predicted times into the table. The twelve multipliers are shared by phase.
+one entry per cycle. It collects eight tracks in lane registers and writes them as one table
+word, the pads first and the arc lengths in the next word one cycle later. Pass 2 reads the
+event again, finds the two nearest tracks of every cluster from the table (eight per cycle) and
+updates the picks in block RAM. The three rounds of the time fit sweep the picks of one track
+while the solver works on the previous one. A sweep clears its sums as it starts, after the
+solver has taken the previous ones. A last sweep computes the predicted times one track a cycle
+through one multiplier and writes each into its own lane. Multipliers 0 to 6 serve pass 1 and
+the prediction, 7 to 9 the prediction, the time fit and the final times, and the product unit
+has two of its own.
+
+The registers of the track lines feed the coder's record port. Distributed RAM copies of the
+conformal line and of the time line serve the reads by track in the prediction, the sweeps and
+the final times.
+
+A table lane is 27 bits in three bytes of 9, and the block RAM writes each byte on its own
+enable. The prediction writes the first two bytes of every lane of a word. The final times
+write the last two bytes of one lane, so they carry pad bits 11:9 but no other pad bits. The
+row constants of the prediction are initial contents of words whose row field (48 to 63) the
+quadrant never writes, and the prediction reads the next row's word one cycle ahead. The initial
+block copies a parameter, because yosys evaluates the table functions to zero when an initial
+block calls them. `check_init.py` compares the synthesized contents of the four quadrants with
+the tables (`runs/ooc_variant_a/check_init.py`, from the top of the checkout).
 
 | Memory | Blocks | Contents |
 |---|---|---|
-| prediction table | 6 EBRs, 256 x 216 | words 0..75 pad and time of tracks 8h..8h+7 on a row, words 128..203 arc length |
+| prediction table | 6 EBRs, 256 x 216 | word {0, row, h}: pad (11:0) and time (25:12) of tracks 8h..8h+7 on a row, word {1, row, h}: arc length (17:0) |
+| row constants | in the prediction table | word {r5, 11, r3..r0, r4} for row r: `inverse_a` 15:0, `pad_scale` 28:16, `radius_q4` 44:29, `pad_count` 52:45 |
 | picks | 2 EBRs, 1,024 x 22 | count 21:20, distance 19:14, time 13:0, address track x 64 + row |
-| sums | 45 distributed RAMs of 16 x 4 | one 143-bit entry per track |
+| sums | 36 distributed RAMs of 16 x 4 | one 143-bit entry per track |
+| line copies | 18 distributed RAMs of 16 x 4 | C1 and K (36 bits), B and Z (34 bits) per track |
+| reader buffer | 9 distributed RAMs of 16 x 4 | four cluster words |
 
 ## Coder interface
 
@@ -68,11 +90,12 @@ belongs to the fit from its start until `tracks_valid` and to the coder otherwis
 | 3 | divider at two bits a cycle, sums add one cycle later | 10,973 | 7,799 | 8 | 12 | 95.66 MHz | 97.41 MHz |
 | 4 | nearest-track tree split over two cycles | 10,927 | 7,860 | 8 | 12 | 96.44 MHz | 89.81 MHz |
 | 5 | reader head and picks word registered | 11,056 | 7,965 | 8 | 12 | 99.89 MHz | 99.19 MHz |
+| 13 | area cuts of `area.md` (runs 6 to 12 there) | 7,496 | 6,655 | 8 | 12 | 103.49 MHz | 107.31 MHz |
 
 LUTs are the `TRELLIS_COMB` cells of the nextpnr report, which include the distributed RAM.
 The 120 MHz target is met by neither seed of any run. Both seeds of run 5 close the 90 MHz of
-`clk_core` with about 10 % to spare, which is less than the third that the out-of-context target
-asks for.
+`clk_core` with about 10 % to spare, and those of run 13 with 15.0 % and 19.2 %, which is less
+than the third that the out-of-context target asks for.
 
 ## Timing fixes
 
@@ -98,7 +121,8 @@ writes. The reader's four-word buffer fed the row table and the pad compare of p
 read multiplexer (11.13 ns, 8.20 ns routing). The oldest word now waits in a register of its own.
 Run 5 is limited by the sums of pass 1. Both its worst paths are mostly routing, one through the
 read and add of the distributed RAM, the other through the mask that picks the next track. Both
-can take one more register stage, which has not been tried.
+can take one more register stage, which has not been tried. Run 13 is limited by the same two
+paths.
 
 ```
 run 3 seed 1  clk-to-q 0.40 r_keys[0] ... setup t_second                3.76 ns logic, 6.69 ns routing
@@ -112,43 +136,46 @@ run 5 seed 2  clk-to-q 0.40 update_mask ... setup update_mask           2.74 ns 
 
 The specification's budget for the fit and residuals is 2,200 LUTs, 2 EBRs plus the six of the
 prediction table, and 12 multipliers per quadrant. The EBRs and multipliers are met. The LUTs are
-not, by a factor of about five. A yosys run of the solver alone (`a_fit_solve` with its product
-unit and divider) gave 1,816 LUT4 and 504 carry cells before the pipelining, mostly the 64-bit
-determinant, numerator and magnitude paths and the operand multiplexers of the product unit. The
-rest is spread over the two passes (eight window comparisons, eight distance comparisons and the
-tree), the multiplexers that route the shared multipliers and the 16 x 83 track registers, the
-time-fit sums and the eight-lane time sweep.
+not, by a factor of 3.4 after run 13 (7,496). The largest remaining parts are the solver with
+its divider and product unit, the eight window comparisons and sum updates of pass 1, and the
+eight distance comparisons and best-two tree of pass 2. `area.md` gives the breakdown and the
+next reductions.
 
 ## Comparison with the model
 
 A Verilator harness, not committed, drove `a_fit` with events of the nominal mix (seed 1), their
 peaks and windows from the model, and a hit list that refused one read in five. It compared the
 track records and the whole prediction table with `a_fragment` of the model. The figures below
-are from the RTL of run 5, one Verilator model per quadrant (`-GQUADRANT`), 150 events each from
+are from the RTL of run 13, one Verilator model per quadrant (`-GQUADRANT`), 150 events each from
 event 0 with the default registers, and two runs with the peak threshold lowered to 11 to reach
 events with more than eight tracks.
 
 | Quadrant | Events | Tracks | Events with more than 8 tracks | Mismatches | Mean cycles | Model steps 1 to 4 | Max cycles |
 |---|---|---|---|---|---|---|---|
-| 0 | 150 | 601 | 5 | 0 | 2,672 | 1,910 | 5,849 |
-| 1 | 150 | 505 | 2 | 0 | 2,487 | 1,927 | 5,358 |
-| 2 | 150 | 409 | 0 | 0 | 2,267 | 1,849 | 6,058 |
-| 3 | 150 | 383 | 0 | 0 | 2,164 | 1,829 | 4,548 |
-| 0, peak threshold 11 | 36 of 40, 4 overflowed | 384 | 25 | 0 | 4,716 | 2,253 | 6,925 |
-| 3, peak threshold 11, events 300 to 339 | 40 | 298 | 14 | 0 | 3,690 | 2,090 | 5,515 |
+| 0 | 150 | 601 | 5 | 0 | 2,750 | 1,910 | 6,115 |
+| 1 | 150 | 505 | 2 | 0 | 2,546 | 1,927 | 5,587 |
+| 2 | 150 | 409 | 0 | 0 | 2,305 | 1,849 | 6,331 |
+| 3 | 150 | 383 | 0 | 0 | 2,199 | 1,829 | 4,709 |
+| 0, peak threshold 11 | 36 of 40, 4 overflowed | 384 | 25 | 0 | 4,995 | 2,253 | 7,382 |
+| 3, peak threshold 11, events 300 to 339 | 40 | 298 | 14 | 0 | 3,879 | 2,090 | 5,821 |
 
 Cycles run from the start to `tracks_valid` and include the refused reads. The model's figure
 is the sum of the first four rows of its cycle table. A planted fault (every window one Q4 pad
 wider in the harness's window model) gave 491 mismatches in 10 events of quadrant 1, and the run
-failed. `gen_a_tables --check` failed on a copy of `rtl/core/a_tables.sv` with one entry changed.
+failed. Two faults planted in copies of the run 12 RTL failed as well (`area.md`).
+`gen_a_tables --check` failed on a copy of `rtl/core/a_tables.sv` with one entry changed.
 
 ## Not checked
 
 The overflow path was seen only through events with more than 16 peaks at a lowered threshold.
 Reset in mid-event, back-to-back events in `variant_a`, and the coder side of the interface were
 not simulated. Lint covers `variant_a` with the coder's files as they stood. The fit takes about
-40 % more cycles than the first four rows of the specification's cycle table on the nominal mix
-(2,672 against 1,910 in quadrant 0), mainly because the divider gives two bits a cycle and the
-time fit reads one pick per cycle where the table assumes four. The stage occupancy figures of
+44 % more cycles than the first four rows of the specification's cycle table on the nominal mix
+(2,750 against 1,910 in quadrant 0), mainly because the divider gives two bits a cycle, the
+time fit reads one pick per cycle where the table assumes four, and the final times take one
+track a cycle. The solver's fallback path is not reached on the nominal mix, so the harness does
+not cover it. The row constants in the prediction table rely on the block RAM's initial contents,
+which were checked in Verilator and in the yosys memory before mapping only. Neither `run.sh` nor
+a make target runs `check_init.py` yet. The stage occupancy figures of
 the specification were not rerun with these cycles. The top-level `tables-check` target does not
 yet run `gen_a_tables --check`.
