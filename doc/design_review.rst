@@ -26,8 +26,8 @@ test or run exists and what it showed at the commit the README names.
        record with an abort flag, and the merge restarts one above the last record it opened.
      - Fragment protocol model (core reset in mid-record). Top-level test: core reset in mid-record,
        then every later record matches the model.
-     - Protocol model passes, and the untagged crossing fails it. Builder testbench: core reset
-       in mid-record passes. Top-level test not built.
+     - Protocol model passes, and the untagged crossing fails it. Builder testbench and top-level
+       core reset in mid-record case pass.
    * - R2
      - serious
      - A datagram that carries a Huffman table switch is lost, or the host joins late. Later events
@@ -65,7 +65,9 @@ test or run exists and what it showed at the commit the README names.
        boot counter.
      - Top-level tests: each domain reset alone during a register access, an access in the first
        cycle after each reset, and a retry after a control reset.
-     - Not run. The register master and the handshakes are built.
+     - Ethernet shell testbench: each domain reset swept across a register access, an access
+       after each reset ends, and a retry after a control reset with the new boot counter pass.
+       Top-level test not built.
    * - R6
      - serious
      - Events of 1,024, 1 and 100 clusters repeated at 7.5 M/s outgrow two hit-list pages.
@@ -96,8 +98,8 @@ test or run exists and what it showed at the commit the README names.
      - Bare 64-bit clusters in the link FIFO hide event boundaries, event numbers and link loss.
      - 72-bit FIFO words with a tag for cluster, header, trailer and link-down marker.
      - Every top-level test, and a case with mismatched event numbers across links.
-     - Link receiver testbench checks every tag. Mismatched event numbers: top-level case not
-       built.
+     - Link receiver testbench checks every tag. The top-level mismatched event numbers case
+       passes.
    * - R10
      - minor
      - With all multiplier rows in the core, the EBR rows left after the shell and side strips fall
@@ -111,7 +113,7 @@ test or run exists and what it showed at the commit the README names.
        is unlocked.
      - Busy is asserted while its own logic is in reset or any PLL is unlocked.
      - Top-level test: control reset alone in mid-traffic keeps busy asserted until the domain is back.
-     - Not run. Busy logic is in the top level.
+     - Top-level control reset case: busy stays high in every sample until the domain is back.
    * - R12
      - open
      - A ridge of near-equal counts along the angle axis may give many local maxima and peak overflow
@@ -180,4 +182,5 @@ test or run exists and what it showed at the commit the README names.
      - Every command carries a session number chosen when the host program starts. A command is a
        repeat only when session and sequence both match. The stored reply is invalid after reset.
      - Top-level test: two sessions that both start at sequence 1.
-     - Not run. The command parser implements the session number.
+     - Ethernet shell and top-level testbenches: two sessions both starting at sequence 1 are
+       both executed.
