@@ -1,16 +1,6 @@
 #!/usr/bin/env python3
-"""Give every I/O register of a synthesized netlist its pad alone.
-
-nextpnr-ecp5 moves a flip-flop marked syn_useioff into the I/O cell only when
-it drives nothing but its pad. Yosys merges equal flip-flops across the whole
-design, so such a register can pick up fabric loads from an identical register
-elsewhere. Each of those is given a copy of the register that drives the
-fabric loads, and the marked register keeps the pad.
-"""
 import json
 import sys
-
-INPUT_PORTS = {"TRELLIS_FF": {"CLK", "DI", "LSR", "CE", "M"}}
 
 
 def main(argv):
@@ -44,6 +34,9 @@ def main(argv):
                 for index, bit in enumerate(bits):
                     loads.setdefault(bit, []).append((name, port, index))
 
+    # Yosys merges equal flip-flops across the design, so a register marked
+    # syn_useioff can pick up fabric loads, and nextpnr then keeps it out of the
+    # I/O cell. Each such register gets a copy for the fabric loads.
     copies = {}
     for name, cell in list(cells.items()):
         if cell["type"] != "TRELLIS_FF" or "syn_useioff" not in cell.get("attributes", {}):

@@ -1,6 +1,7 @@
 rtl/lib/sync_bit.sv
 rtl/lib/ram_dp.sv
 rtl/lib/async_fifo.sv
+rtl/lib/skid.sv
 rtl/shell/link_rx_io.sv
 rtl/shell/link_rx_gearbox.sv
 rtl/shell/link_rx_decode8b10b.sv

@@ -63,26 +63,114 @@ module core_top #(
   logic [3:0][31:0]        vote_event;
   logic [3:0]              overflow_event;
 
+  // port registers
+  // The request register resets high like the target's synchronizer, so a
+  // request still high from before a core reset is not performed again.
+  logic             port_config_loaded;
+  logic [3:0][5:0]  port_peak_threshold;
+  logic [7:0]       port_window_margin;
+  logic [5:0]       port_pad_window;
+  logic [6:0]       port_time_window;
+  logic [5:0]       port_pick_window;
+  logic [13:0]      port_time_trim;
+  logic [13:0]      port_time_trim_fine;
+  logic             port_forward_unassigned;
+  logic [11:0]      port_busy_space;
+  logic [3:0][9:0]  port_fifo_level;
+  logic [31:0]      port_late_fragments;
+  logic [31:0]      port_missing_fragments;
+  logic             port_request;
+  logic             port_write;
+  logic [11:0]      port_address;
+  logic [31:0]      port_write_data;
+  logic [3:0]       header_entered;
+  logic [3:0]       marker_entered;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      port_config_loaded <= 1'b0;
+      port_fifo_level <= '0;
+      port_request <= 1'b1;
+      header_taken <= '0;
+      marker_taken <= '0;
+    end else begin
+      port_config_loaded <= config_loaded;
+      port_fifo_level <= fifo_level;
+      port_request <= reg_request;
+      header_taken <= header_entered;
+      marker_taken <= marker_entered;
+    end
+
+  always_ff @(posedge clk) begin
+    port_peak_threshold <= peak_threshold;
+    port_window_margin <= window_margin;
+    port_pad_window <= pad_window;
+    port_time_window <= time_window;
+    port_pick_window <= pick_window;
+    port_time_trim <= time_trim;
+    port_time_trim_fine <= time_trim_fine;
+    port_forward_unassigned <= forward_unassigned;
+    port_busy_space <= busy_space;
+    port_late_fragments <= late_fragments;
+    port_missing_fragments <= missing_fragments;
+    port_write <= reg_write;
+    port_address <= reg_address;
+    port_write_data <= reg_write_data;
+  end
+
+  // link words and fragments
+  logic [3:0]       entry_valid;
+  logic [3:0]       entry_ready;
+  logic [3:0][71:0] entry_data;
+  logic [3:0]       exit_valid;
+  logic [3:0]       exit_ready;
+  logic [3:0][31:0] exit_data;
+  logic [3:0]       exit_marker;
+
+  for (genvar q = 0; q < 4; q++) begin : g_port
+    skid #(.WIDTH(72)) word_skid (
+      .clk,
+      .reset(rst),
+      .in_valid(word_valid[q]),
+      .in_ready(word_ready[q]),
+      .in_data(word_data[q]),
+      .out_valid(entry_valid[q]),
+      .out_ready(entry_ready[q]),
+      .out_data(entry_data[q])
+    );
+
+    skid #(.WIDTH(33)) fragment_skid (
+      .clk,
+      .reset(rst),
+      .in_valid(exit_valid[q]),
+      .in_ready(exit_ready[q]),
+      .in_data({exit_marker[q], exit_data[q]}),
+      .out_valid(fragment_valid[q]),
+      .out_ready(fragment_ready[q]),
+      .out_data({fragment_marker[q], fragment_data[q]})
+    );
+  end
+
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     quadrant_pipeline #(.VARIANT(VARIANT), .QUADRANT(q)) pipeline (
       .clk,
       .rst,
       .clearing(clearing[q]),
-      .word_valid(word_valid[q]),
-      .word_ready(word_ready[q]),
-      .word_data(word_data[q]),
-      .fifo_level(fifo_level[q]),
+      .word_valid(entry_valid[q]),
+      .word_ready(entry_ready[q]),
+      .word_data(entry_data[q]),
+      .fifo_level(port_fifo_level[q]),
       .free_space(free_space[q]),
-      .header_taken(header_taken[q]),
-      .marker_taken(marker_taken[q]),
-      .peak_threshold(11'(peak_threshold[q])),
-      .window_margin,
-      .pad_window,
-      .time_window,
-      .pick_window,
-      .time_trim,
-      .time_trim_fine,
-      .forward_unassigned,
+      .header_taken(header_entered[q]),
+      .marker_taken(marker_entered[q]),
+      .peak_threshold(11'(port_peak_threshold[q])),
+      .window_margin(port_window_margin),
+      .pad_window(port_pad_window),
+      .time_window(port_time_window),
+      .pick_window(port_pick_window),
+      .time_trim(port_time_trim),
+      .time_trim_fine(port_time_trim_fine),
+      .forward_unassigned(port_forward_unassigned),
       .host_start(host_start[q]),
       .host_event(host_event[q]),
       .host_rects(host_rects[q]),
@@ -90,10 +178,10 @@ module core_top #(
       .vote_event_valid(vote_event_valid[q]),
       .vote_event(vote_event[q]),
       .overflow_event(overflow_event[q]),
-      .fragment_valid(fragment_valid[q]),
-      .fragment_ready(fragment_ready[q]),
-      .fragment_data(fragment_data[q]),
-      .fragment_marker(fragment_marker[q])
+      .fragment_valid(exit_valid[q]),
+      .fragment_ready(exit_ready[q]),
+      .fragment_data(exit_data[q]),
+      .fragment_marker(exit_marker[q])
     );
 
     // space busy, asserted in reset, while pages clear and until the configuration has arrived
@@ -101,20 +189,20 @@ module core_top #(
       if (rst)
         space_busy[q] <= 1'b1;
       else
-        space_busy[q] <= free_space[q] < 13'(busy_space) || clearing[q] || !config_loaded;
+        space_busy[q] <= free_space[q] < 13'(port_busy_space) || clearing[q] || !port_config_loaded;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         core_ready[q] <= 1'b0;
       else
-        core_ready[q] <= !clearing[q] && config_loaded;
+        core_ready[q] <= !clearing[q] && port_config_loaded;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       core_busy <= 1'b1;
     else
-      core_busy <= clearing != 4'h0 || !config_loaded;
+      core_busy <= clearing != 4'h0 || !port_config_loaded;
 
   // counters, outside the core reset
   logic [3:0][31:0] peak_overflows;
@@ -148,10 +236,10 @@ module core_top #(
   reg_target #(.ADDRESS_WIDTH(12)) target (
     .clk,
     .reset(rst),
-    .request(reg_request),
-    .write(reg_write),
-    .address(reg_address),
-    .write_data(reg_write_data),
+    .request(port_request),
+    .write(port_write),
+    .address(port_address),
+    .write_data(port_write_data),
     .acknowledge(reg_acknowledge),
     .read_data(reg_read_data),
     .status(reg_status),
@@ -183,8 +271,8 @@ module core_top #(
         counter_data <= '0;
         counter_status <= local_write ? STATUS_READ_ONLY : STATUS_DONE;
         case (local_address)
-          12'h200: counter_data <= late_fragments;
-          12'h201: counter_data <= missing_fragments;
+          12'h200: counter_data <= port_late_fragments;
+          12'h201: counter_data <= port_missing_fragments;
           12'h204, 12'h205, 12'h206, 12'h207: counter_data <= peak_overflows[local_address[1:0]];
           12'h208, 12'h209, 12'h20A, 12'h20B: counter_data <= event_numbers[local_address[1:0]];
           default: counter_status <= STATUS_NO_REGISTER;

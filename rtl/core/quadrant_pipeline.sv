@@ -49,6 +49,7 @@ module quadrant_pipeline #(
 );
 
   localparam int LINK_FIFO_WORDS = 512;
+  localparam int BOUNDARY_WORDS = 4;
 
   // hit list
   logic        vote_valid;
@@ -101,11 +102,18 @@ module quadrant_pipeline #(
   end
 
   // free space toward busy
+  // The skid registers on both sides of the core boundary hold up to four
+  // words that left the link FIFO but are not yet in the hit list, so they
+  // are taken off the free space.
+  logic [12:0] space_total;
+
+  assign space_total = 13'(list_free) + 13'(LINK_FIFO_WORDS) - 13'(fifo_level);
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       free_space <= '0;
     else
-      free_space <= 13'(list_free) + 13'(LINK_FIFO_WORDS) - 13'(fifo_level);
+      free_space <= space_total > 13'(BOUNDARY_WORDS) ? space_total - 13'(BOUNDARY_WORDS) : '0;
 
   // vote stage
   logic        scan_ready;

@@ -50,7 +50,6 @@ module sdram_phy (
   always_ff @(posedge clk_mem or posedge reset)
     if (reset) begin
       cke_register <= 1'b0;
-      cs_n_register <= 1'b1;
       ras_n_register <= 1'b1;
       cas_n_register <= 1'b1;
       we_n_register <= 1'b1;
@@ -59,7 +58,6 @@ module sdram_phy (
       dqm_register <= 1'b1;
     end else begin
       cke_register <= command_cke;
-      cs_n_register <= command_cs_n;
       ras_n_register <= command_ras_n;
       cas_n_register <= command_cas_n;
       we_n_register <= command_we_n;
@@ -67,6 +65,18 @@ module sdram_phy (
       a_register <= command_a;
       dqm_register <= |command_dqm;
     end
+
+  // CS# register
+  // The controller holds CS# and DQM low after reset, so a plain CS# register
+  // equals the controller's DQM register, Yosys merges the two and the merged
+  // register cannot enter the I/O cell. The clock enable from the controller's
+  // CKE keeps CS# a register of its own. CS# leaves reset in the same cycle as
+  // the CKE pad.
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset)
+      cs_n_register <= 1'b1;
+    else if (command_cke)
+      cs_n_register <= command_cs_n;
 
   assign sdram_cke = cke_register;
   assign sdram_cs_n = cs_n_register;

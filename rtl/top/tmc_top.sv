@@ -327,41 +327,153 @@ module tmc_top #(
   logic [5:0][31:0] target_read_data;
   logic [5:0][2:0]  target_status;
 
+  // core boundary, shell side
+  // Every core port has a register here and one inside the core. The request
+  // register resets high, as on the core side, so a request from before a core
+  // reset is not performed again.
+  logic [3:0]       to_core_word_valid;
+  logic [3:0]       from_core_word_ready;
+  logic [3:0][71:0] to_core_word_data;
+  logic [3:0][9:0]  to_core_fifo_level;
+  logic [3:0]       from_core_ready;
+  logic             from_core_busy;
+  logic [3:0]       from_core_space_busy;
+  logic [3:0]       from_core_fragment_valid;
+  logic [3:0]       to_core_fragment_ready;
+  logic [3:0][31:0] from_core_fragment_data;
+  logic [3:0]       from_core_fragment_marker;
+  logic [3:0]       from_core_header_taken;
+  logic [3:0]       from_core_marker_taken;
+  logic             to_core_config_loaded;
+  logic [3:0][5:0]  to_core_peak_threshold;
+  logic [7:0]       to_core_window_margin;
+  logic [5:0]       to_core_pad_window;
+  logic [6:0]       to_core_time_window;
+  logic [5:0]       to_core_pick_window;
+  logic [13:0]      to_core_time_trim;
+  logic [13:0]      to_core_time_trim_fine;
+  logic             to_core_forward_unassigned;
+  logic [11:0]      to_core_busy_space;
+  logic [31:0]      to_core_late_fragments;
+  logic [31:0]      to_core_missing_fragments;
+  logic             to_core_request;
+  logic             to_core_write;
+  logic [11:0]      to_core_address;
+  logic [31:0]      to_core_write_data;
+  logic             from_core_acknowledge;
+  logic [31:0]      from_core_read_data;
+  logic [2:0]       from_core_status;
+  logic             core_acknowledge;
+  logic [31:0]      core_read_data;
+  logic [2:0]       core_status;
+
+  for (genvar q = 0; q < 4; q++) begin : g_boundary
+    skid #(.WIDTH(72)) word_skid (
+      .clk(clk_core),
+      .reset(reset_core),
+      .in_valid(word_valid[q]),
+      .in_ready(word_ready[q]),
+      .in_data(word_data[q]),
+      .out_valid(to_core_word_valid[q]),
+      .out_ready(from_core_word_ready[q]),
+      .out_data(to_core_word_data[q])
+    );
+
+    skid #(.WIDTH(33)) fragment_skid (
+      .clk(clk_core),
+      .reset(reset_core),
+      .in_valid(from_core_fragment_valid[q]),
+      .in_ready(to_core_fragment_ready[q]),
+      .in_data({from_core_fragment_marker[q], from_core_fragment_data[q]}),
+      .out_valid(fragment_valid[q]),
+      .out_ready(fragment_ready[q]),
+      .out_data({fragment_marker[q], fragment_data[q]})
+    );
+  end
+
+  always_ff @(posedge clk_core or posedge reset_core)
+    if (reset_core) begin
+      to_core_fifo_level <= '0;
+      core_ready <= '0;
+      core_busy <= 1'b1;
+      space_busy <= '1;
+      header_taken <= '0;
+      marker_taken <= '0;
+      to_core_config_loaded <= 1'b0;
+      to_core_request <= 1'b1;
+      core_acknowledge <= 1'b0;
+      core_read_data <= '0;
+      core_status <= '0;
+    end else begin
+      to_core_fifo_level <= fifo_level;
+      core_ready <= from_core_ready;
+      core_busy <= from_core_busy;
+      space_busy <= from_core_space_busy;
+      header_taken <= from_core_header_taken;
+      marker_taken <= from_core_marker_taken;
+      to_core_config_loaded <= core_config_loaded;
+      to_core_request <= target_request[4];
+      core_acknowledge <= from_core_acknowledge;
+      core_read_data <= from_core_read_data;
+      core_status <= from_core_status;
+    end
+
+  assign target_acknowledge[4] = core_acknowledge;
+  assign target_read_data[4] = core_read_data;
+  assign target_status[4] = core_status;
+
+  always_ff @(posedge clk_core) begin
+    to_core_peak_threshold <= core_peak_threshold;
+    to_core_window_margin <= core_window_margin;
+    to_core_pad_window <= core_pad_window;
+    to_core_time_window <= core_time_window;
+    to_core_pick_window <= core_pick_window;
+    to_core_time_trim <= core_time_trim;
+    to_core_time_trim_fine <= core_time_trim_fine;
+    to_core_forward_unassigned <= core_forward_unassigned;
+    to_core_busy_space <= core_busy_space;
+    to_core_late_fragments <= late_fragments;
+    to_core_missing_fragments <= missing_fragments;
+    to_core_write <= target_write;
+    to_core_address <= target_address;
+    to_core_write_data <= target_write_data;
+  end
+
   core_top #(.VARIANT(VARIANT)) core (
     .clk(clk_core),
     .rst(reset_core),
-    .config_loaded(core_config_loaded),
-    .core_ready,
-    .core_busy,
-    .word_valid,
-    .word_ready,
-    .word_data,
-    .fifo_level,
-    .peak_threshold(core_peak_threshold),
-    .window_margin(core_window_margin),
-    .pad_window(core_pad_window),
-    .time_window(core_time_window),
-    .pick_window(core_pick_window),
-    .time_trim(core_time_trim),
-    .time_trim_fine(core_time_trim_fine),
-    .forward_unassigned(core_forward_unassigned),
-    .busy_space(core_busy_space),
-    .space_busy,
-    .fragment_valid,
-    .fragment_ready,
-    .fragment_data,
-    .fragment_marker,
-    .header_taken,
-    .marker_taken,
-    .late_fragments,
-    .missing_fragments,
-    .reg_request(target_request[4]),
-    .reg_write(target_write),
-    .reg_address(target_address),
-    .reg_write_data(target_write_data),
-    .reg_acknowledge(target_acknowledge[4]),
-    .reg_read_data(target_read_data[4]),
-    .reg_status(target_status[4])
+    .config_loaded(to_core_config_loaded),
+    .core_ready(from_core_ready),
+    .core_busy(from_core_busy),
+    .word_valid(to_core_word_valid),
+    .word_ready(from_core_word_ready),
+    .word_data(to_core_word_data),
+    .fifo_level(to_core_fifo_level),
+    .peak_threshold(to_core_peak_threshold),
+    .window_margin(to_core_window_margin),
+    .pad_window(to_core_pad_window),
+    .time_window(to_core_time_window),
+    .pick_window(to_core_pick_window),
+    .time_trim(to_core_time_trim),
+    .time_trim_fine(to_core_time_trim_fine),
+    .forward_unassigned(to_core_forward_unassigned),
+    .busy_space(to_core_busy_space),
+    .space_busy(from_core_space_busy),
+    .fragment_valid(from_core_fragment_valid),
+    .fragment_ready(to_core_fragment_ready),
+    .fragment_data(from_core_fragment_data),
+    .fragment_marker(from_core_fragment_marker),
+    .header_taken(from_core_header_taken),
+    .marker_taken(from_core_marker_taken),
+    .late_fragments(to_core_late_fragments),
+    .missing_fragments(to_core_missing_fragments),
+    .reg_request(to_core_request),
+    .reg_write(to_core_write),
+    .reg_address(to_core_address),
+    .reg_write_data(to_core_write_data),
+    .reg_acknowledge(from_core_acknowledge),
+    .reg_read_data(from_core_read_data),
+    .reg_status(from_core_status)
   );
 
   // event builder

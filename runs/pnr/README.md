@@ -133,3 +133,110 @@ A full routed run needs more than the 40 minutes spent here per seed, and `nextp
 --no-route` with `--write` would give the placement picture without routing. The shell placement is not locked, so the
 rule that the shell's cells sit on the same sites in both builds is not met yet. Only seeds 1 and
 2 of variant B were run.
+
+## Core boundary registers and the CS# I/O register
+
+Every signal between `core_top` and the shell now passes one register in `tmc_top` and one in
+`core_top`, both on `clk_core` and cleared by the core reset. With the shell and the core later
+synthesized apart, no path crosses the boundary from logic to logic. The two valid and ready
+channels pass a two-entry skid register (`rtl/lib/skid.sv`) on each side. It registers valid,
+data and ready, moves one word per cycle, and keeps the word that arrives while the far side
+stalls in its spare entry. Its ready is a register that resets low, so neither side takes a word
+in reset.
+
+| Signals, per quadrant where indexed | Direction | Core side | Shell side | Added latency |
+|---|---|---|---|---|
+| link FIFO words (`word_*`) | into the core | skid, 72 bits | skid, 72 bits | 2 cycles |
+| `fifo_level` | into the core | register | register | 2 cycles |
+| configuration copies and `config_loaded` | into the core | register | register | 2 cycles |
+| `late_fragments`, `missing_fragments` | into the core | register | register | 2 cycles |
+| register request, write, address, write data | into the core | register, request resets high | register, request resets high | 2 cycles |
+| fragments (`fragment_*`) | out of the core | skid, 33 bits | skid, 33 bits | 2 cycles |
+| `header_taken`, `marker_taken` | out of the core | register | register | 2 cycles |
+| `core_ready`, `core_busy`, `space_busy` | out of the core | existing output register | register | 1 cycle |
+| register acknowledge, read data, status | out of the core | existing target register | register | 1 cycle |
+
+By count this adds 2,275 register bits. Variant B drops the 96 of them that carry variant A's
+configuration.
+
+The request registers reset high, as the register target's synchronizer does. A register that
+reset low would show the target a low request after a core reset, arm it, and let a request still
+high from before the reset be performed a second time.
+
+The taken pulses are made where the hit list takes the word, behind the input skids, and reach the
+merge's counters two cycles later. The marker word itself needs at least eight cycles to reach the
+head of the merge's fragment queue (hit list queue, variant stage, two skid registers, queue write,
+fetch and head register), so a marker is always counted before it is reached. Both paths gained
+the same two cycles. The configuration values and `config_loaded` move together, and each stage
+still takes its copy at its own event boundary (the threshold at the scan start, the margin while
+the window store is free).
+
+The skid registers hold up to four words that have left the link FIFO but are not yet in the hit
+list. The quadrant pipeline takes them off the free space that drives quadrant-space busy, so free
+space still counts only space that can take data. The busy path from the last word written grows
+by four `clk_core` cycles. The free-space register was already on the path but is not in the busy
+path table of the budgets chapter, which also does not yet list the three boundary registers.
+
+| Busy path, from the last word written into the link FIFO | Before | After |
+|---|---|---|
+| `clk_core` cycles (pointer synchronization 3, level registers, free space, comparator, shell register) | 4 counted | 8 |
+| `clk_ctrl` phase, synchronizer, OR, output register, LVDS buffer | 85.0 ns | 85.0 ns |
+| total | 129.4 ns | 173.9 ns |
+| words arriving in busy latency, reaction (1 µs) and link latency (200 ns) at 10 M words/s | 14 | 14 |
+| words behind a free-space figure 6 cycles (66.7 ns) old | 1 | 1 |
+
+The 1,042 words that must fit after the threshold are unchanged, so the threshold of 1,088 still
+leaves 46 words.
+
+### CS# I/O register
+
+After reset the SDRAM controller holds CS# and DQM low. The CS# I/O register (preset by the memory
+reset, D = 0) therefore equals the controller's DQM register, Yosys merged the two, and the merged
+register drove the CS# pad and the DQM register, so nextpnr could not move it into the I/O cell.
+A `keep` attribute does not help. In a test with `(* keep *)` on the CS# process the register
+survived under its own name, but the controller's DQM register was merged into it and fed the
+DQM register from the same output. The CS# register in `rtl/shell/sdram_phy.sv` now has a clock
+enable from the controller's CKE register, which no other register shares. CS# leaves its reset
+value in the same cycle as the CKE pad, one `clk_mem` cycle later than before, inside the SDRAM's
+power-up wait. `flow/io_registers.py` stays in the flow for registers that are merged in future.
+
+The synthesis and pack of variant B ran the steps of `synth` and `pack` by hand (yosys with
+`flow/synth.tcl` on the source list that includes `rtl/lib/skid.sv`, then `flow/io_registers.py`,
+`nextpnr-ecp5 --pack-only` with `constraints/tmc.lpf` and `flow/check_pack.py`):
+
+    io_registers: busy_outputs.busy_register_TRELLIS_FF_Q drives 2 fabric load(s), copied
+    io_registers: busy_outputs.busy_register_TRELLIS_FF_Q_1 drives 2 fabric load(s), copied
+    io_registers: busy_outputs.busy_register_TRELLIS_FF_Q_2 drives 2 fabric load(s), copied
+    io_registers: busy_outputs.busy_register_TRELLIS_FF_Q_3 drives 2 fabric load(s), copied
+    io_registers: 4 register(s) copied
+    Info: IOLOGIC component sdram_cs_n_TRELLIS_FF_Q connected to PIO Bel X0/Y71/PIOB
+    check_pack: PASS: build/boundary/top/B/pack.log: 28 resources within the device
+
+| Figure, variant B | Before | After |
+|---|---|---|
+| registers copied by `flow/io_registers.py` | 5 (CS# and four busy outputs) | 4 (four busy outputs) |
+| CS# register | D = 0, shared with the controller's DQM register | D = 0, clock enable from CKE, pad load only |
+| `pack` | passed with the copy | passed |
+| IOLOGIC + SIOLOGIC | 51 + 25 | 51 + 25 |
+| TRELLIS_FF | 57,471 | 59,880 |
+| TRELLIS_COMB | 65,648 | 62,494 |
+
+The "before" netlist is the one of the place and route runs above. Other units' sources changed
+between the two netlists, so the LUT figures do not show the cost of the boundary registers, and
+the flip-flop difference only roughly matches the 2,275 counted bits. The four busy output
+registers are still merged with the copies that feed the event builder and the status register,
+which `rtl/top/busy.sv` would have to change.
+
+Both variants lint clean with the waivers of `flow/lint.vlt` (`make -f flow/flow.mk lint` on the
+same source list). The top-level smoke test (`make -f tb/top/top.mk top-smoke`) ended with
+`3 passed, 0 failed` (A-smoke and B-smoke 26 checks each, the planted comparison caught), and
+`top-long` with `12 passed, 0 failed`. The event builder unit testbench, which holds
+`sdram_phy`, ended with `builder-test: 17 passed, 0 failed`.
+
+A skid register with its spare entry removed (ready always high) still passes B-smoke, because
+no back-pressure reaches the boundary in the smoke case, and fails B-nominal (25 of 37
+datagrams, 2 of them differing, 6 of 8 records). The smoke test therefore does not cover the
+skid registers. The skid register has no unit testbench of its own.
+
+Not run: place and route after this change, so the effect of the boundary registers on `clk_core`
+is open. Variant A was not synthesized. The four-state reset run was not repeated.
