@@ -42,18 +42,23 @@ module mac_command #(
   end
 
   // command FIFO
+  // Only a control reset empties the FIFO. A receive reset leaves the copy
+  // and the commands already checked alone, so the command being executed
+  // never loses its tail. The copy is reset with the FIFO write side, which
+  // is the control reset taken onto clk_rx.
   logic        fifo_write;
   logic [32:0] fifo_write_data;
   logic        fifo_full;
+  logic        fifo_reset;
   logic [9:0]  fifo_write_level;
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) command_fifo (
     .write_clk(clk_rx),
-    .write_reset(rx_reset),
+    .write_reset(ctrl_reset),
     .write_enable(fifo_write),
     .write_data(fifo_write_data),
     .write_full(fifo_full),
-    .write_blocked(),
+    .write_blocked(fifo_reset),
     .write_level(fifo_write_level),
     .read_clk(clk_ctrl),
     .read_reset(ctrl_reset),
@@ -82,14 +87,17 @@ module mac_command #(
   // The room check runs two cycles behind the FIFO level, so a copy holds
   // off the next commit for four cycles after its last write. The length is
   // final at least twelve cycles before the commit, and the limit follows it
-  // three cycles later.
+  // three cycles later. A command is counted as dropped here, in the receive
+  // domain, because the copy is held in reset during a control reset.
   always_ff @(posedge clk_rx or posedge rx_reset)
     if (rx_reset) begin
       level <= '0;
       command_words <= '0;
       room_limit <= '0;
       room <= 1'b0;
+      dropped <= 1'b0;
     end else begin
+      dropped <= command_valid && (copying || !room);
       level <= fifo_write_level;
       command_words <= command_length > 16'(4 * PAYLOAD_WORDS) ? 9'(PAYLOAD_WORDS)
                                                               : 9'((command_length + 16'd3) >> 2);
@@ -97,8 +105,8 @@ module mac_command #(
       room <= !fifo_full && level <= room_limit;
     end
 
-  always_ff @(posedge clk_rx or posedge rx_reset)
-    if (rx_reset) begin
+  always_ff @(posedge clk_rx or posedge fifo_reset)
+    if (fifo_reset) begin
       write_bank <= 1'b0;
       copy_bank <= 1'b1;
       copying <= 1'b0;
@@ -108,27 +116,21 @@ module mac_command #(
       copy_length <= '0;
       copy_mac <= '0;
       copy_ip <= '0;
-      dropped <= 1'b0;
       fifo_write <= 1'b0;
       fifo_write_data <= '0;
     end else begin
-      dropped <= 1'b0;
       fifo_write <= 1'b0;
 
-      if (command_valid) begin
-        if (!copying && room) begin
-          copying <= 1'b1;
-          copy_bank <= write_bank;
-          write_bank <= ~write_bank;
-          copy_count <= '0;
-          copy_last <= command_words + 9'd3;
-          copy_port <= command_port;
-          copy_length <= command_length;
-          copy_mac <= command_mac;
-          copy_ip <= command_ip;
-        end else begin
-          dropped <= 1'b1;
-        end
+      if (command_valid && !copying && room) begin
+        copying <= 1'b1;
+        copy_bank <= write_bank;
+        write_bank <= ~write_bank;
+        copy_count <= '0;
+        copy_last <= command_words + 9'd3;
+        copy_port <= command_port;
+        copy_length <= command_length;
+        copy_mac <= command_mac;
+        copy_ip <= command_ip;
       end
 
       // the staging RAM is read two cycles ahead of the FIFO write

@@ -308,9 +308,9 @@ module reg_cmd #(
           end
         end
 
-        // The rest of the command was lost to a reset of the receive domain.
-        // The reply is completed with in-reset entries, so its length stays
-        // as announced, and nothing is stored.
+        // A first word inside a command means that its tail never reached the
+        // FIFO. The reply is completed with in-reset entries, so its length
+        // stays as announced, and nothing is stored.
         FILL: begin
           reply_write <= 1'b1;
           index <= index + 1'b1;

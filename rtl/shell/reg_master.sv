@@ -96,7 +96,32 @@ module reg_master #(
   logic [7:0]                 status;
   logic [31:0]                read_data;
 
+  logic                       target_start;
+  logic                       target_launch;
+
+  // a request goes out at once when the last acknowledge has already fallen
   assign timer_expired = &timer;
+  assign target_start = access_request && !access_done && is_remote && !in_reset[remote] &&
+                        !acknowledge_seen[remote];
+  assign target_launch = state == IDLE ? target_start
+                                       : state == REMOTE_CLEAR && !in_reset[domain] && !timer_expired &&
+                                         !acknowledge_seen[domain];
+
+  // The bus is loaded only in the cycle that raises a request and is left out
+  // of the reset, so a control reset drops the request and never changes the
+  // address, write flag or data that a target may be sampling.
+  initial begin
+    target_write = 1'b0;
+    target_address = '0;
+    target_write_data = '0;
+  end
+
+  always_ff @(posedge clk_ctrl)
+    if (target_launch) begin
+      target_write <= access_write;
+      target_address <= offset;
+      target_write_data <= access_write_data;
+    end
 
   always_ff @(posedge clk_ctrl or posedge reset)
     if (reset) begin
@@ -113,9 +138,6 @@ module reg_master #(
       control_address <= '0;
       control_write_data <= '0;
       target_request <= '0;
-      target_write <= 1'b0;
-      target_address <= '0;
-      target_write_data <= '0;
     end else begin
       access_done <= 1'b0;
       control_request <= 1'b0;
@@ -138,10 +160,10 @@ module reg_master #(
             end else if (in_reset[remote]) begin
               status <= STATUS_IN_RESET;
               state <= FINISH;
+            end else if (target_start) begin
+              target_request[remote] <= 1'b1;
+              state <= REMOTE_WAIT;
             end else begin
-              target_write <= access_write;
-              target_address <= offset;
-              target_write_data <= access_write_data;
               state <= REMOTE_CLEAR;
             end
           end
@@ -168,7 +190,7 @@ module reg_master #(
           end else if (timer_expired) begin
             status <= STATUS_TIMEOUT;
             state <= FINISH;
-          end else if (!acknowledge_seen[domain]) begin
+          end else if (target_launch) begin
             target_request[domain] <= 1'b1;
             state <= REMOTE_WAIT;
           end

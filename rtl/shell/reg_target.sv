@@ -25,6 +25,7 @@ module reg_target #(
   // the request low, so a request still high from before a reset of this
   // domain is never performed a second time.
   logic request_seen;
+  logic request_before;
   logic armed;
   logic busy;
 
@@ -32,9 +33,30 @@ module reg_target #(
     .clk(clk), .reset(reset), .d(request), .q(request_seen)
   );
 
-  // the bus has been stable for two cycles when the synchronized request rises
+  // The bus is sampled only while the request is still seen low, so the last
+  // sample is taken one cycle after the request was first caught, and the
+  // access needs the request seen in two cycles. A request that a reset drops
+  // right after raising it is never performed.
+  logic                     held_write;
+  logic [ADDRESS_WIDTH-1:0] held_address;
+  logic [31:0]              held_write_data;
+
+  initial begin
+    held_write = 1'b0;
+    held_address = '0;
+    held_write_data = '0;
+  end
+
+  always_ff @(posedge clk)
+    if (!request_seen) begin
+      held_write <= write;
+      held_address <= address;
+      held_write_data <= write_data;
+    end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
+      request_before <= 1'b1;
       armed <= 1'b0;
       busy <= 1'b0;
       local_request <= 1'b0;
@@ -46,18 +68,19 @@ module reg_target #(
       status <= '0;
     end else begin
       local_request <= 1'b0;
+      request_before <= request_seen;
 
       if (!request_seen && !busy) begin
         armed <= 1'b1;
         acknowledge <= 1'b0;
       end
 
-      if (request_seen && armed && !busy && !acknowledge) begin
+      if (request_seen && request_before && armed && !busy && !acknowledge) begin
         busy <= 1'b1;
         local_request <= 1'b1;
-        local_write <= write;
-        local_address <= address;
-        local_write_data <= write_data;
+        local_write <= held_write;
+        local_address <= held_address;
+        local_write_data <= held_write_data;
       end
 
       if (busy && local_done) begin

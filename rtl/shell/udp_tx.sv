@@ -316,6 +316,7 @@ module udp_tx #(
             header_last <= 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1);
             datagram_flags <= {4'h0, head_abort, restart,
                                {7'h0, event_words} == remaining_words, record_offset == '0};
+            restart <= 1'b0;
             state <= PREPARE;
           end else if (stray_pop) begin
             state <= SETTLE;
@@ -389,7 +390,6 @@ module udp_tx #(
             KIND_ARP: arp_sent <= 1'b1;
             KIND_EVENT: begin
               sequence_number <= sequence_number + 1'b1;
-              restart <= 1'b0;
               if (datagram_flags[1]) begin
                 record_offset <= '0;
                 descriptor_pop <= 1'b1;
@@ -413,6 +413,11 @@ module udp_tx #(
 
         default: state <= IDLE;
       endcase
+
+      // The flag is held while the stream is off and wins over the clear, so
+      // a datagram taken in the cycle the stream stops leaves it set.
+      if (!stream_enable)
+        restart <= 1'b1;
     end
 
   // Header words are looked up while a word is sent and loaded with its

@@ -97,3 +97,16 @@ frame order. The in-reset and invented-access checks were seen failing on the RT
 - MTU, own address and destination changes while a datagram is being sent.
 - The memory reset is asserted on a `clk_mem` edge. The PHY model checks TXD setup on an idle line
   too, and an asynchronous reset of the output registers between edges trips that check.
+
+## After the fixes
+
+The receive reset now loses only the frame being received (the command FIFO's write side takes the
+control reset), the register master changes request, address and write only together and keeps
+them through a control reset, the target takes an access only after seeing the request in two
+cycles from a bus sampled while the request was low, and the UDP transmitter sets the restart flag
+when streaming is switched on again. The same command then gave `17 passed, 1 failed`. The
+remaining failure, `release_rx`, holds the receive domain in reset while its command frame is sent
+and reads 0x4010 and 0x4011, which the interface chapter does not define. The clocks and resets
+chapter requires that frame to be lost, and status 3 is the chapter's answer for an undefined
+address, so the test's expectation and the chapters disagree. It stays in as a listed miss until
+they are reconciled.

@@ -128,6 +128,102 @@ Three differences are intended:
 * The sender fields of a dropped frame can hold other values, because the destination address now
   passes through the same shift register. They are read only when a frame is accepted.
 
+## Restart flag after a switch-on
+
+The control reset case of the top-level testbench found that the datagram restart flag (D0 bit 18)
+was set only by a memory reset. After the control reset cleared STREAM_CONTROL and the host set it
+again, the first datagram went out without the flag. `udp_tx` now holds the flag set while
+`stream_enable` is low and clears it when an event datagram is taken, where it used to clear it
+when the datagram ended. The set wins over the clear, because a datagram can still be taken in the
+cycle in which the stream stops (its go flag is one cycle old), and the next datagram must then
+carry the flag. The sequence number still restarts from 0 only at a memory reset.
+
+| Run | Before | After |
+|---|---|---|
+| `make -f tb/top/top.mk top-long` | 10 passed, 2 failed (A-control_reset, B-control_reset) | 12 passed, 0 failed |
+| `clk_mem` Fmax, seeds 1 to 4 | 178.16, 184.50, 177.75, 176.62 MHz | 186.12, 180.31, 171.50, 180.73 MHz |
+| `clk_rx` Fmax, seeds 1 to 4 | 168.95, 167.70, 176.74, 174.03 MHz | 172.71, 161.58, 159.74, 166.97 MHz |
+| `clk_ctrl` Fmax, seeds 1 to 4 | 111.63, 110.38, 109.52, 109.64 MHz | 107.93, 110.75, 101.96, 111.17 MHz |
+| LUT4, PFUMX, TRELLIS_FF | 2,699, 296, 2,720 | 2,692, 290, 2,720 |
+
+The timing columns come from `SEEDS="1 2" runs/ooc_mac/run.sh` and `SEEDS="3 4" runs/ooc_mac/run.sh`
+on the committed MAC sources, once as they were and once with only `udp_tx` changed. The before
+column of the testbench row is the top-level testbench record, and A-control_reset alone, run again
+on the committed sources, still ends with `37 passed, 1 failed` on the restart check. The after run,
+on the committed sources with only `udp_tx` changed, took 5 min 15 s on four cores and ended with
+
+    A-control_reset: top_control_reset: 38 passed, 0 failed
+    B-control_reset: top_control_reset: 38 passed, 0 failed
+    12 passed, 0 failed
+
+`clk_mem` meets 166 MHz on every seed, and lint is clean. The script still exits with status 1,
+because `clk_rx` misses on seeds 2 and 3 (161.58 and 159.74 MHz). The logic of that domain did not
+change. Its critical path is the command FIFO level named under Open (seven LUT levels of Gray
+decode in `async_fifo`, then the subtraction), and its delay follows the placement of the changed
+netlist. This miss stays listed until the decoded pointer is registered inside the library FIFO.
+
+A standalone bench of `udp_tx` (not committed) stopped the stream between two datagrams of a record
+and in the cycle in which a datagram was taken. The changed transmitter set the flag on the next
+datagram in both cases (14 passed, 0 failed), and the previous one failed both checks
+(12 passed, 2 failed). A switch-off shorter than one round trip of the `clk_mem` configuration copy
+can be missed entirely, because the copy takes snapshots of STREAM_CONTROL and can skip a short low
+value. No test covers that case.
+
+## Register path under domain resets
+
+The Ethernet shell unit testbench found two faults in the register path.
+
+A receive reset stalled the command that was executing. The command FIFO had the receive reset on
+its write side, and a reset on either side of the library FIFO empties it, so the rest of the
+command vanished. The decoder then answered the missing accesses with address 0 and status 1 once
+the next command's first word arrived, and waited indefinitely without one. The FIFO write side now
+takes the control reset instead, and the copy from the staging banks into the FIFO is reset with
+that write side. A receive reset therefore loses only the frame being received, and a command
+whose FCS has been checked is always copied whole. The dropped-command pulse moved into the
+receive-domain block, so a command that arrives during a control reset is still counted.
+
+A control reset a few nanoseconds after a request raised it invented an access. The reset cleared
+the address and write bits together with the request, while the target's synchronizer already held
+the request high, and the target performed a read of offset 0. The master now loads the address,
+write flag and data only in the cycle that raises the request and keeps them out of the reset. The
+target samples the bus only while it still sees the request low and performs the access only after
+seeing the request in two consecutive cycles. That costs one target cycle, so the master now raises
+the request straight from `IDLE` when the domain's acknowledge is already low, which saves one
+`clk_ctrl` cycle.
+
+| Run | Before | After |
+|---|---|---|
+| `make -f tb/unit/mac/mac.mk mac-test` | 14 passed, 4 failed | 17 passed, 1 failed |
+| errors | 102 passed, 3 failed | 119 passed, 0 failed |
+| reset_access_rx | 3 passed, 41 failed | 684 passed, 0 failed |
+| reset_access_ctrl | 718 passed, 6 failed | 724 passed, 0 failed |
+| release_rx | 43 passed, 33 failed | 43 passed, 33 failed |
+| `clk_rx` Fmax, seeds 1 and 2 | 172.71, 161.58 MHz | 171.70, 154.49 MHz |
+| `clk_mem` Fmax, seeds 1 and 2 | 186.12, 180.31 MHz | 169.12, 180.70 MHz |
+| `clk_ctrl` Fmax, seeds 1 and 2 | 107.93, 110.75 MHz | 114.29, 113.46 MHz |
+
+Both testbench columns ran on the working tree with the restart flag fix in `udp_tx`, so `stream`
+passes in both. The before timing column is the one from the previous section. The after column
+comes from `SEEDS="1 2" runs/ooc_mac/run.sh` with its output directory moved to a private build
+directory, and it ends with
+
+    seed 2
+    Info: Max frequency for clock 'clk_ctrl': 113.46 MHz (PASS at 66.70 MHz)
+    ERROR: Max frequency for clock   'clk_rx': 154.49 MHz (FAIL at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 180.70 MHz (PASS at 166.00 MHz)
+
+`clk_rx` misses 166 MHz on seed 2. On both seeds the critical path is again the command FIFO level
+(the Gray decode and subtraction in `async_fifo`) into the room check's level register. A run with
+the FIFO write reset tied low, which removes the OR gate from the copy's reset net, gave 149.30 and
+157.46 MHz, so that variant was not kept. The miss stays listed under Open.
+
+`release_rx` cannot pass as written. It holds the receive domain in reset while the command frame is
+sent, so the frame is lost as the clocks and resets chapter requires, and it reads receive registers
+0x4010 and 0x4011, which the interface chapter does not define (status 3). A private copy of the
+testbench that asserts the receive reset after the command has reached the control domain and reads
+0x4000 and 0x4001 gave `release_rx: 232 passed, 0 failed` on these sources. The committed testbench
+was not changed. The planted-fault run of the unit testbench and a four-state run were not repeated.
+
 ## Open
 
 The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command
