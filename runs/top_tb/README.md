@@ -109,3 +109,9 @@ cases of the fragment protocol model that need a stalled SDRAM read side or a ne
 not run either. Icarus was not used, and no run covers the synthesized netlist. The PHY reset wait
 is moved on to its last 500 cycles by a deposit into `control_registers` at 1 us, because
 `tmc_top` does not pass its `PHY_RESET_CYCLES` parameter through.
+
+## After the restart-flag fix
+
+With the UDP transmitter flagging the first datagram after streaming is switched on again,
+`make -f tb/top/top.mk top-long` gave `12 passed, 0 failed`; both control reset cases pass
+(38 passed, 0 failed each). The run also included the registers on both sides of the core boundary.
