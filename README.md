@@ -66,11 +66,11 @@ Met:
 - Every RTL unit has a testbench written from the specification and compared with the model. All
   pass except the listed misses below: link receiver 20 of 20, vote engine 18 of 18 (no
   read-modify-write hazard at any bank), hit list, peak finder and windows 37 of 37, event builder
-  17 of 17, variant A 25 of 25, variant B 17 of 17, Ethernet shell 13 of 18.
+  17 of 17, variant A 25 of 25, variant B 17 of 17, Ethernet shell 17 of 18.
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants
-  in CI; outside CI the nominal, mismatched event numbers, core reset in mid-record, link loss and
-  two-session cases pass for both variants (`runs/top_tb/`).
+  in CI; outside CI the nominal, mismatched event numbers, core reset in mid-record, link loss,
+  two-session and control reset cases pass for both variants, 12 of 12 (`runs/top_tb/`).
 - Out of context, every unit meets a third above its clock except those listed below.
 - Variant B synthesizes and packs at 78 % of the logic cells, 69 % of the EBRs and 33 % of the
   multipliers. Every port has its pin, I/O standard and bank voltage, and every clock of the clock
@@ -79,10 +79,10 @@ Met:
 
 Open (known issues):
 
-- Variant A does not fit the device: 138 % of the logic cells and 104 % of the flip-flops. Its
-  variant stage is about four times its planned size per quadrant (fit about 9,900 LUTs, coder
-  about 5,300, against 3,700 for both). Its packing check fails in CI as a listed miss, and no
-  place and route of A exists (`runs/pnr/`).
+- Variant A does not fit the device: 138 % of the logic cells and 104 % of the flip-flops before
+  the fit was reduced by a third (out of context 11,056 to 7,496 logic cells per quadrant, still
+  3.4 times its plan; the coder is 5,800 against 1,500). Its packing check fails in CI as a listed
+  miss, and no place and route of A exists (`runs/pnr/`, `runs/ooc_variant_a/area.md`).
 - Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
   785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
   attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by
@@ -91,7 +91,7 @@ Open (known issues):
 - Variant B is placed but not yet routed; after placement nextpnr estimates clk_core at 72.3 MHz
   and clk_mem at 77.6 MHz against 90 and 125 MHz (`runs/pnr/`). No routed Fmax, hold check or
   routed crossing bound exists for either variant, and the shell placement is not locked.
-- Out of context, variant A's fit reaches 99.9 MHz against the 120 MHz aim (its clock is 90 MHz),
+- Out of context, variant A's fit reaches 103.5 / 107.3 MHz against the 120 MHz aim (its clock is 90 MHz),
   and the event builder's clk_mem reaches 156 to 160 MHz against the 166 MHz aim.
 - Resource plans are exceeded: link receiver 1,024 LUTs against 900, peak finder, hit list and
   windows 5,157 LUTs and 11 EBRs per quadrant against 1,800 and 10, event builder 3,703 LUTs against
@@ -99,13 +99,19 @@ Open (known issues):
   core needs 163 EBRs with the tenth, more than the three EBR rows of the planned region.
 - The worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) raises busy in variant A for
   an assigned fraction above 0.29, without loss (`doc/stages.rst`).
-- Listed misses in CI: the Ethernet shell's register path after a receive reset and after a
-  control reset in the first nanoseconds of a request, and the restart flag when streaming is
-  switched on again (also a miss of the top-level control reset case).
+- Listed misses in CI (`tests/known_misses.tsv`): variant A's packing, and the Ethernet shell's
+  `release_rx` test, whose expectation disagrees with the chapters (it sends a command during a
+  receive reset and reads undefined addresses).
+- Out of context the Ethernet shell's clk_rx misses the 166 MHz aim on two of four seeds (159.7
+  and 161.6 MHz) on the library FIFO's level path.
 - Rules decided by the protocol models and not yet built: the relock marker and the quiet-link
   condition of the fragment timeout.
 - The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
   test of that choice.
+- Synthesis with `read_slang` was found to fill function-computed contents of an `initial` block
+  with zero while simulation was right; the fit's table is now checked after synthesis, but no
+  gate-level simulation of any unit has run.
 - Not built: the floorplan and its capacity check, the locked shell placement, the gate-level
   smoke test, coverage, the four-state run of the whole design, the full-length Verilator runs
   and the top-level cases for lost table switches, domain resets, busy and region commits.
+- `make test` takes about 20 minutes on this machine, most of it the synthesis of variant A.
