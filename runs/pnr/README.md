@@ -240,3 +240,34 @@ skid registers. The skid register has no unit testbench of its own.
 
 Not run: place and route after this change, so the effect of the boundary registers on `clk_core`
 is open. Variant A was not synthesized. The four-state reset run was not repeated.
+
+## Variant B placed from a clean checkout
+
+Variant B was synthesized, packed and placed again from a clean checkout of commit `aa0be4e`
+(before the boundary registers), in a folder of its own:
+
+    make -f flow/flow.mk synth pack VARIANT=B
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tmc.lpf --json tmc_top.json \
+      --placer static --seed 1 --threads 1 --no-route --report report.json --write placed.json
+    python3 flow/placement_png.py placed.json runs/pnr/placement_b_seed1.png
+
+Placement took 33 minutes. It used 61,555 of 83,640 logic cells, 57,645 flip-flops, 145 EBRs and
+48 multipliers. The estimate that nextpnr prints after placement, before routing:
+
+    Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 118.44 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock             '$glbnet$clk_link[3]': 110.71 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock             '$glbnet$clk_link[2]': 125.05 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock             '$glbnet$clk_link[1]': 118.98 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock             '$glbnet$clk_link[0]': 114.52 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock                '$glbnet$clk_core': 67.08 MHz (FAIL at 90.00 MHz)
+    Info: Max frequency for clock                 '$glbnet$clk_mem': 102.74 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock                '$glbnet$clk_ctrl': 94.38 MHz (PASS at 50.00 MHz)
+
+`placement_b_seed1.png` shows the placement, one pixel block per logic tile, coloured by the
+unit that owns most of its cells: core quadrants 0 to 3 red, orange, green and blue, core
+registers grey, link receivers purple, event builder brown, memory side black, MAC and registers
+teal, other cells khaki. The four quadrants fill horizontal bands from the bottom (quadrant 0)
+upward, the MAC sits at the top right and the event builder and SDRAM side at the bottom right,
+where their pins are. A placement with `--no-route` writes no critical paths, so the paths behind
+the three failing clocks are not known from this run. Full routes of seeds 1 and 2 were started
+from the same netlist; their results are not in this record.
