@@ -1,6 +1,8 @@
 module async_fifo #(
   parameter int WIDTH = 72,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit REGISTERED_WRITE_LEVEL = 1'b0,
+  parameter bit REGISTERED_READ_LEVEL = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -60,6 +62,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_pointer_gray;
   logic [DEPTH_LOG2:0] read_pointer_gray;
   logic [DEPTH_LOG2:0] read_pointer_gray_seen;
+  logic [DEPTH_LOG2:0] read_pointer_decoded;
   logic [DEPTH_LOG2:0] write_pointer_next;
   logic                write_accept;
 
@@ -67,12 +70,25 @@ module async_fifo #(
     .clk(write_clk), .reset(write_side_reset), .d(read_pointer_gray), .q(read_pointer_gray_seen)
   );
 
+  // The registered decode makes write_level trail the reader by one more
+  // cycle. The level can then only read high, and never above DEPTH,
+  // because full still compares the synchronized pointer.
+  if (REGISTERED_WRITE_LEVEL) begin : write_level_register
+    always_ff @(posedge write_clk or posedge write_side_reset)
+      if (write_side_reset)
+        read_pointer_decoded <= '0;
+      else
+        read_pointer_decoded <= from_gray(read_pointer_gray_seen);
+  end else begin : write_level_direct
+    assign read_pointer_decoded = from_gray(read_pointer_gray_seen);
+  end
+
   assign write_full = write_side_reset ||
                       write_pointer_gray == {~read_pointer_gray_seen[DEPTH_LOG2 -: 2],
                                              read_pointer_gray_seen[DEPTH_LOG2-2:0]};
   assign write_accept = write_enable && !write_full;
   assign write_pointer_next = write_pointer + 1'b1;
-  assign write_level = write_pointer - from_gray(read_pointer_gray_seen);
+  assign write_level = write_pointer - read_pointer_decoded;
 
   always_ff @(posedge write_clk or posedge write_side_reset)
     if (write_side_reset) begin
@@ -90,6 +106,7 @@ module async_fifo #(
   // read side, first word shown without a request
   logic [DEPTH_LOG2:0] read_pointer;
   logic [DEPTH_LOG2:0] write_pointer_gray_seen;
+  logic [DEPTH_LOG2:0] write_pointer_decoded;
   logic [DEPTH_LOG2:0] read_pointer_next;
   logic                empty;
   logic                fetch;
@@ -98,10 +115,21 @@ module async_fifo #(
     .clk(read_clk), .reset(read_side_reset), .d(write_pointer_gray), .q(write_pointer_gray_seen)
   );
 
+  // likewise read_level can only read low, and never below zero
+  if (REGISTERED_READ_LEVEL) begin : read_level_register
+    always_ff @(posedge read_clk or posedge read_side_reset)
+      if (read_side_reset)
+        write_pointer_decoded <= '0;
+      else
+        write_pointer_decoded <= from_gray(write_pointer_gray_seen);
+  end else begin : read_level_direct
+    assign write_pointer_decoded = from_gray(write_pointer_gray_seen);
+  end
+
   assign empty = read_pointer_gray == write_pointer_gray_seen;
   assign fetch = !empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 1'b1;
-  assign read_level = from_gray(write_pointer_gray_seen) - read_pointer + {{DEPTH_LOG2{1'b0}}, read_valid};
+  assign read_level = write_pointer_decoded - read_pointer + {{DEPTH_LOG2{1'b0}}, read_valid};
 
   always_ff @(posedge read_clk or posedge read_side_reset)
     if (read_side_reset) begin

@@ -52,7 +52,7 @@ module mac_command #(
   logic        fifo_reset;
   logic [9:0]  fifo_write_level;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) command_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .REGISTERED_WRITE_LEVEL(1'b1)) command_fifo (
     .write_clk(clk_rx),
     .write_reset(ctrl_reset),
     .write_enable(fifo_write),

@@ -224,6 +224,69 @@ testbench that asserts the receive reset after the command has reached the contr
 0x4000 and 0x4001 gave `release_rx: 232 passed, 0 failed` on these sources. The committed testbench
 was not changed. The planted-fault run of the unit testbench and a four-state run were not repeated.
 
+## Registered command FIFO level
+
+The `clk_rx` misses came from the write level of the command FIFO. `async_fifo` decoded the
+synchronized read pointer from Gray code and subtracted it from the write pointer in one cycle, so
+the path from the synchronizer into the room check's level register ran through seven LUT levels
+and a carry chain. The library FIFO now has two parameters, `REGISTERED_WRITE_LEVEL` and
+`REGISTERED_READ_LEVEL`, that put a register after the decode of the far pointer on that side.
+Both default to off, so every other instance elaborates to the same logic as before. The level
+then trails the far side by one more cycle. A write level can only read high, and never above
+the depth, because `write_full` still compares the synchronized pointer. A read level can only
+read low, and never below zero.
+
+`mac_command` sets `REGISTERED_WRITE_LEVEL` on the command FIFO. The room check counts its own
+writes without the extra delay, because the write pointer itself is not delayed, so the hold-off
+of four cycles after a copy is unchanged. Words that `reg_cmd` frees reach the check one
+`clk_rx` cycle later, which can only refuse a command that would just have fitted. The read
+level towards `reg_cmd` on `clk_ctrl` stays unregistered.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `clk_rx` Fmax, before | 171.70 MHz | 154.49 MHz, fail | 162.13 MHz, fail | 159.80 MHz, fail |
+| `clk_rx` Fmax, after | 183.15 MHz | 171.59 MHz | 180.73 MHz | 171.09 MHz |
+| `clk_mem` Fmax, before | 169.12 MHz | 180.70 MHz | 186.12 MHz | 172.44 MHz |
+| `clk_mem` Fmax, after | 171.67 MHz | 187.30 MHz | 181.98 MHz | 160.23 MHz, fail |
+| `clk_ctrl` Fmax, before | 114.29 MHz | 113.46 MHz | 108.80 MHz | 108.78 MHz |
+| `clk_ctrl` Fmax, after | 112.44 MHz | 112.07 MHz | 111.47 MHz | 110.50 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 2,731 | 2,715 |
+| CCU2C | 566 | 566 |
+| TRELLIS_FF | 2,730 | 2,740 |
+
+Both columns come from copies of `run.sh` that differ only in their output directory, with
+`SEEDS="1 2"` and then `SEEDS="3 4"`, the before column on the sources without this change. The
+after runs end with
+
+    seed 4
+    Info: Max frequency for clock 'clk_ctrl': 110.50 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 171.09 MHz (PASS at 166.00 MHz)
+    ERROR: Max frequency for clock  'clk_mem': 160.23 MHz (FAIL at 166.00 MHz)
+
+`clk_rx` meets 166 MHz on all four seeds, with 3.1 % margin at worst. Its critical path is now
+inside the receiver on every seed (eight LUT levels within the frame state block of `mac_rx`),
+and the command FIFO no longer appears in it. This closes the first item under Open for
+`clk_rx`. The script still exits with status 1 on seeds 3 and 4, because `clk_mem` misses on
+seed 4. Its logic did not change. The failing path lies inside `udp_tx`, from its frame state
+register through the header word lookup into the header register, and its delay follows the
+placement of the changed netlist, as it did after the restart flag fix.
+
+`make -f tb/unit/mac/mac.mk mac-test` still ends with `17 passed, 1 failed`. `errors`,
+`reset_access_rx`, `reset_access_ctrl` and `release_rx` end at the counts of the previous section,
+and `release_rx` is the one failure. `make link-rx-test builder-test` ends with `20 passed,
+0 failed` and `builder-test: 17 passed, 0 failed`, and `make -f flow/flow.mk lint` is clean for
+both variants.
+
+A standalone bench (not committed) ran a 16-word FIFO with both parameters set beside one with
+neither, on the same stimulus, with unrelated clocks and a reset of each side in mid-traffic, over
+40 seeds of clock periods. The full flags, data and valid flags were equal, the registered write
+level was never below the other nor above 16, and the registered read level was never above the
+other. With the decoded read pointer planted one word ahead, the same bench reported 2,252 errors
+on its first seed. The planted-fault run of the unit testbench was not repeated.
+
 ## Open
 
 The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command
