@@ -52,7 +52,7 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from commit `5d26b9a` unless a run record in `runs/` names another.
+The figures below come from commit `bcd94d5` and the clean-clone run of `make test` on it, unless a run record in `runs/` names another commit.
 
 Met:
 
@@ -79,18 +79,22 @@ Met:
 
 Open (known issues):
 
-- Variant A does not fit the device: 138 % of the logic cells and 104 % of the flip-flops before
-  the fit was reduced by a third (out of context 11,056 to 7,496 logic cells per quadrant, still
-  3.4 times its plan; the coder is 5,800 against 1,500). Its packing check fails in CI as a listed
-  miss, and no place and route of A exists (`runs/pnr/`, `runs/ooc_variant_a/area.md`).
+- Variant A does not fit the device: its packing needs 102,198 of 83,640 logic cells (122 %) and
+  83,900 of 83,640 flip-flops, after the fit was reduced by a third (out of context 11,056 to 7,496
+  logic cells per quadrant, still 3.4 times its plan; the coder is 5,800 against 1,500). The
+  packing check fails in CI as a listed miss, and no place and route of A exists (`runs/pnr/`,
+  `runs/ooc_variant_a/area.md`).
 - Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
   785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
   attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by
   quadrant). The clusters on tracks that B finds are already about 0.28 of its input
   (`doc/rates.rst`).
-- Variant B is placed but not yet routed; after placement nextpnr estimates clk_core at 72.3 MHz
-  and clk_mem at 77.6 MHz against 90 and 125 MHz (`runs/pnr/`). No routed Fmax, hold check or
-  routed crossing bound exists for either variant, and the shell placement is not locked.
+- Variant B is placed but not routed. Placed from a clean checkout at 74 % of the logic cells,
+  nextpnr's estimate before routing fails clk_core (67.1 MHz against 90), clk_mem (102.7 against
+  125) and the receive clock (118.4 against 125); two full routes were still far from converging
+  when the session ended (`runs/pnr/`, placement picture `runs/pnr/placement_b_seed1.png`). No
+  routed Fmax, hold check or routed crossing bound exists for either variant, and the shell
+  placement is not locked.
 - Out of context, variant A's fit reaches 103.5 / 107.3 MHz against the 120 MHz aim (its clock is 90 MHz),
   and the event builder's clk_mem reaches 156 to 160 MHz against the 166 MHz aim.
 - Resource plans are exceeded: link receiver 1,024 LUTs against 900, peak finder, hit list and
@@ -102,8 +106,8 @@ Open (known issues):
 - Listed misses in CI (`tests/known_misses.tsv`): variant A's packing, and the Ethernet shell's
   `release_rx` test, whose expectation disagrees with the chapters (it sends a command during a
   receive reset and reads undefined addresses).
-- Out of context the Ethernet shell's clk_rx misses the 166 MHz aim on two of four seeds (159.7
-  and 161.6 MHz) on the library FIFO's level path.
+- Out of context the Ethernet shell's clk_mem misses the 166 MHz aim on one of four seeds
+  (160.2 MHz, in the UDP transmitter's header lookup).
 - Rules decided by the protocol models and not yet built: the relock marker and the quiet-link
   condition of the fragment timeout.
 - The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
@@ -114,4 +118,5 @@ Open (known issues):
 - Not built: the floorplan and its capacity check, the locked shell placement, the gate-level
   smoke test, coverage, the four-state run of the whole design, the full-length Verilator runs
   and the top-level cases for lost table switches, domain resets, busy and region commits.
-- `make test` takes about 20 minutes on this machine, most of it the synthesis of variant A.
+- `make test` took 17 minutes from a clean clone on this machine, most of it the synthesis of
+  variant A.

@@ -271,3 +271,15 @@ upward, the MAC sits at the top right and the event builder and SDRAM side at th
 where their pins are. A placement with `--no-route` writes no critical paths, so the paths behind
 the three failing clocks are not known from this run. Full routes of seeds 1 and 2 were started
 from the same netlist; their results are not in this record.
+
+The two full routes of the same netlist (`make -f flow/flow.mk pnr VARIANT=B SEED=1` and `SEED=2`,
+one thread each) started on 289,586 arcs. After 21 minutes (seed 1) and 28 minutes (seed 2) of
+routing they still had 251,225 and 255,742 arcs to route and were not converging:
+
+    Info:      98000 |    22920      75079 |  560   440 |    251225|     121.06    1258.77|
+    Info:      71000 |    18945      52054 |  524   476 |    255742|      64.27    1680.91|
+
+They were left running and end with the session, so they give no routed figures. The routing
+congestion and the three clocks that already fail after placement are the first items for the
+next full run: the boundary registers added since this netlist, then the worst paths of a routed
+run.
