@@ -211,7 +211,7 @@ busy and loses nothing for B, and for A at f = 0.25. If every cluster of the 1,0
 has a candidate (f = 1), A holds that event's space for 1,182 + 5 × 1,024 = 6,302 cycles after
 the windows. The occupancy then reaches 1,552 and busy is asserted 5.3 % of the time, without
 loss. A sweep of f with the same model (``simulate_occupancy`` with the occupancy tool's worst
-sequence, run outside the tool and recorded with the model-core runs) gives no busy up to
+sequence, run outside the tool and recorded in the model core run records) gives no busy up to
 f = 0.29, 0.8 % busy at f = 0.4 and 2.3 % at f = 0.6. On the nominal mix the stage cycles of
 ``a_decode_check`` (2,010 per quadrant event at 3.05 tracks and 383.2 clusters) imply f = 0.39,
 and the nominal quadrants run at f = 0.4 show the same busy and occupancy as at f = 0.25 within
