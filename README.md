@@ -52,7 +52,7 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from commit `bcd94d5` and the clean-clone run of `make test` on it, unless a run record in `runs/` names another commit.
+The figures below come from commit `bcd94d5`, the last change to the design, and from the clean-clone run of `make test` on `eb93c3c` (17 minutes, every suite passing but the two listed misses), unless a run record in `runs/` names another commit.
 
 Met:
 
