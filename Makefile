@@ -37,19 +37,20 @@ $(BUILD)/model/bin/%: model/tools/%.cpp $(MODEL_LIB)
 
 model-test: $(MODEL_TESTS)
 	@passed=0; failed=0; \
-	for t in $(MODEL_TESTS); do \
-	  if $$t; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
+	for t in $(MODEL_TESTS); do $(call counted,$$t) done; \
 	echo "model-test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# one counted check inside a recipe that keeps passed and failed
+counted = if $(1); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;
 
 # generated tables against their generators
 tables-check: refmodel
 	@passed=0; failed=0; \
-	if python3 rtl/core/vote_tables.py --check rtl/core/vote_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(BUILD)/model/bin/gen_window_tables --check rtl/core/tables; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(BUILD)/model/bin/gen_a_tables --check rtl/core/a_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(BUILD)/model/bin/gen_a_coder_tables --check rtl/core/a_coder_tables.sv; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if python3 runs/ooc_variant_a/check_init.py; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	$(call counted,python3 rtl/core/vote_tables.py --check rtl/core/vote_tables.sv) \
+	$(call counted,$(BUILD)/model/bin/gen_window_tables --check rtl/core/tables) \
+	$(call counted,$(BUILD)/model/bin/gen_a_tables --check rtl/core/a_tables.sv) \
+	$(call counted,$(BUILD)/model/bin/gen_a_coder_tables --check rtl/core/a_coder_tables.sv) \
+	$(call counted,python3 runs/ooc_variant_a/check_init.py) \
 	echo "tables-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 pinplan-test:
@@ -68,7 +69,7 @@ design-check:
 	@passed=0; failed=0; \
 	if $(MAKE) --no-print-directory -f flow/flow.mk lint BUILD=$(BUILD) > $(BUILD)/design-lint.log 2>&1; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); cat $(BUILD)/design-lint.log; fi; \
-	if $(MAKE) --no-print-directory -f flow/flow.mk lpf-check BUILD=$(BUILD); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	$(call counted,$(MAKE) --no-print-directory -f flow/flow.mk lpf-check BUILD=$(BUILD)) \
 	echo "design-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # synthesis of one variant and packing for the device, which fails on any resource over the device
