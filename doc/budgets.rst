@@ -72,26 +72,36 @@ Quadrant-space busy is asserted while the free space of the quadrant's link FIFO
 its hit list (in clusters) is below the threshold register, 1,088 at reset. Together they hold
 2,560 words when empty.
 
-=====================================================  ====================
-Busy path                                              Time
-=====================================================  ====================
-threshold comparator register on ``clk_core``          11.1 ns
-phase to the next ``clk_ctrl`` edge, at most           20.0 ns
-two-stage synchronizer on ``clk_ctrl``                 40.0 ns
-OR of the busy terms and I/O output register           20.0 ns
-LVDS output buffer                                     5 ns, assumed
-total from the comparator                              96.1 ns
-link FIFO write pointer synchronization, 3 cycles      33.3 ns
-total from the last word written                       129.4 ns
-=====================================================  ====================
+Busy is decided in the quadrant pipeline from the link FIFO's read-side level and the hit list's
+free space, and crosses the core boundary, which has a register on each side, before it is
+synchronized into ``clk_ctrl``. Every step below is a register stage of the RTL, counted from the
+``clk_link`` edge that writes the word into the link FIFO.
 
-Busy reaches the front end in under 100 ns from the comparator and in under 130 ns from the word
-that crossed the threshold, against the 1 us allowed. Ring busy starts on ``clk_mem`` and is
-faster by 3.1 ns.
+===========================================================  ====================
+Busy path                                                    Time
+===========================================================  ====================
+write pointer to the next ``clk_core`` edge, at most         11.1 ns
+second stage of the pointer synchronizer                     11.1 ns
+FIFO level register, shell side of the core boundary         11.1 ns
+FIFO level register, core side                               11.1 ns
+free-space register of the quadrant pipeline                 11.1 ns
+threshold comparator register                                11.1 ns
+busy register, shell side of the core boundary               11.1 ns
+phase to the next ``clk_ctrl`` edge, at most                 20.0 ns
+second stage of the ``clk_ctrl`` synchronizer                20.0 ns
+I/O output register                                          20.0 ns
+LVDS output buffer                                           5 ns, assumed
+total from the word written                                  142.8 ns
+===========================================================  ====================
+
+Busy reaches the front end at most 142.8 ns after the word that crossed the threshold was written,
+against the 1 us allowed. Ring busy is compared and registered on ``clk_mem`` and then takes the
+same ``clk_ctrl`` stages, 8.0 + 60.0 + 5 = 73.0 ns from its comparator.
 
 After the threshold is crossed, the quadrant must still absorb the words below. The figures assume
 a front end that reacts to busy within 1 us and a link latency of 200 ns (both assumed). With the
-130 ns busy path, at most 14 words arrive in that time at 10 M words/s.
+142.8 ns busy path that is 1,342.8 ns, or 121 core cycles, in which at most 14 words arrive at
+10 M words/s.
 
 ==================================================================  =======
 Words arriving after the threshold is crossed                       Words
@@ -99,7 +109,7 @@ Words arriving after the threshold is crossed                       Words
 rest of the event in progress, during busy latency and reaction     14
 a complete event started just before busy was seen                  1,026
 link-down marker                                                    1
-free space read from a pointer 3 cycles old                         1
+free space read from a level up to 6 core cycles old                1
 total                                                               1,042
 ==================================================================  =======
 

@@ -48,7 +48,10 @@ Registers
 Registers are 32 bits wide and addressed by a 16-bit word address. The upper bits of the address
 name the domain that holds the register, and an access to it is a handshake with that domain.
 Unused bits read as zero and must be written as zero. An address not listed, or listed for the
-other variant only, completes with status 3.
+other variant only, completes with status 3, and a read of it returns 0. An address outside the
+ranges of the domain table below completes with status 3 at once, in any reset state. An address
+inside the range of a domain that is in reset completes with status 1, whether or not it is
+listed, because only the domain itself decodes its addresses.
 
 Configuration registers live in the control domain, and every domain that uses one holds a copy,
 which the control domain sends again after every write and after every reset of either side.
@@ -61,7 +64,7 @@ Addresses             Domain    Clock    Reset of the domain
 0x1000 + 0x100 q      link q    100 MHz  no effect, counters and status only
 0x2000 to 0x2FFF      core      90 MHz   resets the variant B shadow and commit state
 0x3000 to 0x30FF      memory    125 MHz  no effect on counters
-0x4000 to 0x40FF      receive   125 MHz  no effect, counters only
+0x4000 to 0x40FF      receive   125 MHz  command frames arriving in reset are lost
 ====================  ========  =======  ==============================================
 
 Control domain
@@ -85,7 +88,7 @@ Address  Name                  Access  Reset        Meaning
                                                     [20:16] register, [15:0] data. Read: [31] busy, [15:0]
                                                     last data read
 0x0007   BAD_COMMANDS          RO      0            counter, outside every reset
-0x0010   PEAK_THRESHOLD        RW      0x86181E     [5:0], [11:6], [17:12], [23:18] rows a peak needs in
+0x0010   PEAK_THRESHOLD        RW      0x2121201E   [5:0], [13:8], [21:16], [29:24] rows a peak needs in
                                                     quadrants 0 to 3 (30, 32, 33, 33 at reset)
 0x0011   WINDOW_MARGIN         RW      2            [7:0] track window margin, Q4 pads
 0x0012   A_PAD_WINDOW          RW      40           [5:0] pad residual window, Q4 pads, 0 to 62
@@ -176,6 +179,14 @@ Address  Name                  Access  Reset   Meaning
 
 Every counter is 32 bits, starts at zero at configuration, wraps at 2^32 and is outside every
 reset. Reading a counter never clears it.
+
+The receive domain carries every command frame to the register master. A frame that arrives while
+the receive domain is in reset is lost: it is not checked, not counted in any of the four
+receive counters, not executed and not answered. The host sees no reply within its timeout and
+sends the command again, and the retry is executed once because the lost frame never became the
+last executed command. A command that the register master already holds when the receive domain
+enters reset is executed and answered, and its accesses to 0x4000 to 0x40FF follow the rule for a
+domain in reset.
 
 When requests meet
 ------------------

@@ -24,25 +24,38 @@ order, and every stage holds one event at a time.
      - 1,176 (1,024 reads, a 128-cycle tail for the last bank group, pipeline)
      - the page, cleared behind the scan
    * - Windows
-     - 8 + 38 per peak, at most 616
+     - 8 + 38 per peak (1 without a peak), at most 616
      - one peak list, and the window store until the variant stage releases it
    * - Variant A
-     - 1,182 + (4 + f)N
+     - 1,527 + 4.97 N at 4 tracks and f = 0.25
      - the event's hit-list space, freed at its end
    * - Variant B
-     - 639 + N
+     - 626 + N
      - the event's hit-list space, freed at its end
 
 Between the peak stage, the windows stage and the variant stage there is a buffer of one peak list
-each. A stage that has finished holds its event until the buffer behind it is free. In A, f is the
-fraction of clusters with a candidate track inside the pad window (variant A chapter). The vote,
+each. A stage that has finished holds its event until the buffer behind it is free. The vote,
 peak and window figures are those of the RTL, measured in the unit testbench of the vote engine and
-in the simulation runs of the peak finder and the track windows. A's figure comes from its stage
-model in the variant A chapter. B's fixed 639 cycles are the check stage's 23 (host rectangles,
-fragment header, pipeline) plus the 616 cycles of the window stage, which has a single window store
-and so cannot work on the next event while B reads the store. The stage model of A counts no stall
-of its first pass (variant A chapter), so A's figure is a lower bound for events in which clusters
-lie inside more than two windows.
+in the simulation runs of the peak finder and the track windows. The variant figures are counted
+from the RTL in the variant chapters.
+
+A's figure is the fit and the coder of the variant A chapter one after the other, with f the
+fraction of clusters coded, at most 8 tracks and the code-length block spread over 16 events. It
+grows with the tracks (255 cycles per track in the fit alone), and above 8 tracks passes 1 and 3
+read each cluster twice. It counts no stall of pass 1 and takes pass 3 as the longer of its reads
+and its coding, so it is a lower bound for events in which clusters lie inside more than one
+window or coded clusters come in long runs. The fit releases the window store when pass 1 ends, so
+the window stage works on the next event during the rest of A.
+
+B's check releases the window store and frees the event's space N + 9 cycles after it takes the
+event, and the window stage takes its next peak list one cycle later. The window stage has a
+single store and cannot work on the next event while B reads the store, so a window run and a
+check take at most 616 + N + 10 cycles together, the 626 + N above.
+
+Both variant stages share the hit list's read port with the vote stage, which has priority and
+fetches at most one cluster in eight cycles while it votes. A read-limited pass (B's check, A's
+pass 1 and pass 3 with up to 8 tracks) can therefore take up to one cycle in eight longer when the
+vote stage is busy. The figures above do not count this.
 
 The link delivers at most one 64-bit word per 9 core cycles (10 M words/s). A frame of N clusters
 occupies the link for 9 × (N + 2) + 4.5 cycles: the header and trailer words and the start and
@@ -73,10 +86,14 @@ Occupancy
 ---------
 
 The stage model (``model/src/occupancy.cpp``) steps every core cycle and the link in quarter
-cycles, with the stage figures above and the reset busy threshold. All figures come from
-``build/model/bin/occupancy`` (after ``make refmodel``, nominal mix of 2,000 events). The nominal
-cases use random triggers at the rate that gives 7.5 M clusters/s for the quadrant's mean event
-size, and A is run at f = 0.25. Free is the least free space seen, in words.
+cycles, with the reset busy threshold and a busy latency of 121 core cycles (the busy path of the
+budgets chapter, the front end's reaction and the link). The stage figures are the RTL's of the
+variant chapters, which ``model/tools/occupancy.cpp`` sets for a given number of tracks T and
+fraction f of coded clusters. All figures come from ``build/model/bin/occupancy`` (after
+``make refmodel``, nominal mix of 2,000 events). The nominal cases use random triggers at the rate
+that gives 7.5 M clusters/s for the quadrant's mean event size, and A is run at T = 4 and
+f = 0.25 unless stated (the nominal mix has 3.05 tracks per coded fragment and codes 0.261 of its
+clusters). Free is the least free space seen, in words.
 
 .. list-table::
    :header-rows: 1
@@ -94,66 +111,82 @@ size, and A is run at f = 0.25. Free is the least free space seen, in words.
      - A
      - on arrival
      - 1
-     - 1,494
-     - 0.00 %
+     - 1,595
+     - 0.04 %
      - 0
-     - 1,066
+     - 965
    * - Nominal q1, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,441
+     - 1,718
+     - 0.15 %
      - 0
-     - 0
-     - 1,119
+     - 842
    * - Nominal q2, 7.5 M/s
      - A
      - on arrival
      - 1
      - 1,798
-     - 0.03 %
+     - 0.13 %
      - 0
      - 762
    * - Nominal q3, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,508
-     - 0.00 %
+     - 1,610
+     - 0.06 %
      - 0
-     - 1,052
+     - 950
    * - Nominal q0 to q3, 7.5 M/s
      - B
      - on arrival
      - 1
-     - 1,110 to 1,381
+     - 1,109 to 1,380
      - 0
      - 0
-     - 1,179
-   * - 1,024, 1, 100 repeated, 7.5 M/s, f = 0.25
+     - 1,180
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 0.25
      - A
      - on arrival
      - 1
-     - 1,467
+     - 1,587
+     - 7.6 %
      - 0
-     - 0
-     - 1,093
-   * - 1,024, 1, 100 repeated, 7.5 M/s, f = 1
+     - 973
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 1
      - A
      - on arrival
-     - 1
-     - 1,552
-     - 5.3 %
+     - 102
+     - 2,048
+     - 79 %
      - 0
-     - 1,008
+     - 410
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 8, f = 0.25
+     - A
+     - on arrival
+     - 102
+     - 2,048
+     - 75 %
+     - 0
+     - 410
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 16, f = 0.25
+     - A
+     - on arrival
+     - 202
+     - 2,048
+     - 85 %
+     - 0
+     - 310
    * - 1,024, 1, 100 repeated, 7.5 M/s
      - B
      - on arrival
      - 1
-     - 1,068
+     - 1,067
      - 0
      - 0
-     - 1,492
+     - 1,493
    * - Five of 10 then 1,024, 10 M/s
      - A
      - by the vote stage
@@ -161,24 +194,8 @@ size, and A is run at f = 0.25. Free is the least free space seen, in words.
      - 1,024
      - 0
      - 0
-     - 1,535
+     - 1,525
    * - Five of 10 then 1,024, 10 M/s
-     - A
-     - on arrival
-     - 1
-     - 1,024
-     - 0
-     - 0
-     - 1,536
-   * - Seven of 10 then 1,024, 10 M/s
-     - A
-     - by the vote stage
-     - 512
-     - 825
-     - 0
-     - 199
-     - 1,724
-   * - Seven of 10 then 1,024, 10 M/s
      - A
      - on arrival
      - 1
@@ -186,6 +203,22 @@ size, and A is run at f = 0.25. Free is the least free space seen, in words.
      - 0
      - 0
      - 1,526
+   * - Seven of 10 then 1,024, 10 M/s
+     - A
+     - by the vote stage
+     - 512
+     - 825
+     - 0
+     - 199
+     - 1,714
+   * - Seven of 10 then 1,024, 10 M/s
+     - A
+     - on arrival
+     - 1
+     - 1,044
+     - 0
+     - 0
+     - 1,516
    * - 1,024, 461, 1,024, 1,024, output held
      - A
      - on arrival
@@ -195,9 +228,9 @@ size, and A is run at f = 0.25. Free is the least free space seen, in words.
      - 0
      - 50
 
-A 0.00 % entry means that busy was raised for a few cycles, under 0.005 % of the run. In the
-nominal quadrants 0, 2 and 3 busy comes from bursts of large events under random triggers. The
-front end held for a few events and nothing was lost.
+A busy figure is the fraction of the run during which busy was asserted. On the nominal mix A
+raises busy for short times in every quadrant, when large events come close together under random
+triggers, and the front end holds for a few events without loss. B never raises busy there.
 
 Under the earlier policy the hit list is written only by the vote stage, which needs a free
 accumulator page. A run of small events ties both pages up in peak scans of 1,176 cycles each,
@@ -207,15 +240,16 @@ clusters lost and busy never asserted. Writing on arrival keeps the FIFO at one 
 case.
 
 The worst legal sequence (events of 1,024, 1 and 100 clusters repeated at 7.5 M/s) raises no
-busy and loses nothing for B, and for A at f = 0.25. If every cluster of the 1,024-cluster events
-has a candidate (f = 1), A holds that event's space for 1,182 + 5 × 1,024 = 6,302 cycles after
-the windows. The occupancy then reaches 1,552 and busy is asserted 5.3 % of the time, without
-loss. A sweep of f with the same model (``simulate_occupancy`` with the occupancy tool's worst
-sequence, run outside the tool and recorded in the model core run records) gives no busy up to
-f = 0.29, 0.8 % busy at f = 0.4 and 2.3 % at f = 0.6. On the nominal mix the stage cycles of
-``a_decode_check`` (2,010 per quadrant event at 3.05 tracks and 383.2 clusters) imply f = 0.39,
-and the nominal quadrants run at f = 0.4 show the same busy and occupancy as at f = 0.25 within
-13 words. The no-busy target of finding R6 is therefore met on the worst sequence only for events
-whose f is at most 0.29. This is listed as an open point. Before the busy threshold rose from
-1,040 to 1,088 and the stage figures were taken from the RTL, the same sequence raised no busy up
-to f = 0.6.
+busy and loses nothing for B. For A it loses nothing but raises busy 7.6 % of the time even at
+4 tracks and f = 0.25. The variant stage holds the 1,024-cluster event for
+1,527 + 4.97 x 1,024 = 6,615 cycles after its vote (8,218), scan (1,176) and windows (616), so
+the event keeps its space for about 17,660 cycles from its header (the model's latency figure),
+longer than the 13,500 cycles of one repeat. The next large event then arrives while it is still
+held, and more than 1,472 words are in use. The same sequence at 4 tracks gives
+10.6 % busy at f = 0.3, 16.5 % at f = 0.4, 22.4 % at f = 0.5 and 28.4 % at f = 0.6. With 8 or
+more tracks in every event the stage no longer keeps up with 7.5 M/s at all and busy is asserted
+for three quarters of the run. The model gives every event the same T, so a 1-cluster event,
+which cannot make a peak, is charged the fit of T tracks as well. The no-busy target of finding R6
+is therefore not met by the RTL of variant A on the worst sequence, and it is listed as an open
+point. The coder's seven cycles per coded cluster and the time fit's 186 cycles per track are the
+largest terms.

@@ -18,26 +18,73 @@ Stage sequence and cycles
 -------------------------
 
 A track is a peak of the vote engine, in peak order, so track k is the k-th peak (T tracks, at
-most 16). N is the number of clusters in the event and C the number of clusters with at least one
-track inside the pad window.
+most 16). N is the number of clusters in the event and A the number of clusters coded. The fit
+(passes 1 and 2 with the solves, the prediction and the time fit) and the coder (pass 3, the
+stream and the fragment) run one after the other on the same event, and the fit takes the next
+event only after the coder has sent the fragment. The figures below are counted from the RTL.
 
-================================  ===================  ==========================================
-Step                              Cycles               Resources
-================================  ===================  ==========================================
-Fit selection (pass 1)            2N + 8               8 windows compared per cycle, 4 multipliers
-Conformal solve, pad prediction   32T + 30             12 multipliers, divider
-Candidates and picks (pass 2)     2N + 8               8 tracks compared per cycle
-Time fit, three rounds            3 (10T + 24) + 4T    4 picks read per cycle, 8 multipliers
-Assignment and coding (pass 3)    C + 8                one cluster per cycle
-================================  ===================  ==========================================
+================================  =========================================  ===========================================
+Step                              Cycles                                     Resources
+================================  =========================================  ===========================================
+Fit selection (pass 1)            bN + 15, plus one cycle for each window    8 windows compared per cycle, one sum
+                                  of a cluster beyond the b-th               update per cycle, 7 multipliers
+Conformal solve                   69 per track (30 on the fallback), plus 1  product unit of 2 multipliers, divider
+Fine prediction                   38 P + 18                                  10 multipliers, one entry per cycle
+Candidates and picks (pass 2)     2N + 12 to 2N + 14                         8 tracks compared per cycle, one cluster
+                                                                             every two cycles
+Time fit, three rounds            186 T + 45 at most (T of 2 or more), 321   one pick read per cycle, 3 multipliers,
+                                  for one track                              the solver
+Final times                       38 P + 6                                   one track per cycle, 1 multiplier
+Coder start and track records     6 T + 4                                    83-bit records in chunks of 16 bits
+Code lengths                      409 when the block is sent, else 0         one length per cycle
+Assignment and coding (pass 3)    max(7 A, bN - L) + 5 to 20, at most        one cluster read per cycle (two above
+                                  7 A + bN + 20                              8 tracks), one symbol coded per cycle
+Packer drain and size check       9                                          packer, registered size checks
+Header, stream and release        W + 8                                      one fragment word per cycle
+================================  =========================================  ===========================================
 
-At T = 16 the fixed part is 1,182 cycles, so the stage takes at most 1,182 + (4 + f)N cycles
-with f = C/N, apart from the stalls of pass 1. The divider produces four quotient bits per cycle
-and needs five cycles for each of the 18-bit quotients below. A cluster that lies inside more than
-two windows in pass 1 stalls the pass one cycle for every further window, because one accumulator
-set takes one update per cycle. The stage model counts no such stall. Over a million clusters of
-the nominal mix it gives 2,010 cycles per quadrant event on average and 5,077 at most (run below),
-which puts f near 0.39.
+Here b is 1 for up to 8 tracks and 2 above, because the window store, the prediction table and
+the assignment serve eight tracks per read. P is T, except that one track counts as 2 and nine
+as 10, because the prediction pads a group of one track to two. L is the 409 cycles of the
+code-length block when it is sent, and W the number of stream words, ceil(bits / 32). The stream
+and the fragment words leave at one word per cycle while the port accepts them.
+
+Pass 1 takes one cluster per cycle (two above 8 tracks) and one sum update per cycle, so a
+cluster inside more windows than that stalls the pass. The conformal solve takes 68 cycles from
+its start to its result: four products of 5 or 6 cycles, two divisions of 12 cycles (two quotient
+bits per cycle over 20 bits, and a preparation cycle) and the offset product. A time solve skips
+the offset product and takes 62. The time fit sweeps 38 rows of one track per round, and a sweep
+waits until the solver has taken the sums of the one before, so a round of T tracks takes 62
+cycles per track while every solve runs, and 45 per track when a round skips its solve for lack
+of picks. With one track every sweep waits for its own solve, 107 cycles a round. The coder reads
+the clusters again and codes the seven symbols of an assigned cluster in seven cycles, because
+seven code reads and counter updates in one cycle would need more block RAM ports than its three
+EBRs offer. A record store of 16 clusters lets the read run ahead of the coding, and unassigned
+clusters leave it without a coding cycle. The pass overlaps the code-length block, so while the
+block is sent it only fills the record store. Pass 3 therefore takes about the longer of the
+reads and the coding, and at most their sum when the assigned clusters come in runs.
+
+With eight tracks or fewer and the code-length block sent once in 16 events (409 cycles and 51
+stream words spread over them), the stage takes
+
+    99 + 255 T + 76 P + 69 + 6 T + ceil(83 T / 32) + (3 + max(1, 7 f) + 0.875 f) N
+
+cycles, with f = A/N, 28 stream bits per coded cluster and no stall in pass 1. At T = 4 and
+f = 0.25 this is 1,527 + 4.97 N, or 3,390 cycles at the nominal 375 clusters, against an event
+period of 4,500. At T = 16 the fit alone takes 5,395 + 4N. A fragment that goes raw after coding
+(buffer or size) runs pass 3 once more to take its symbols out of the histogram and then sends
+2N words. An event with more than 16 peaks skips the fit and sends its clusters raw, one word per
+cycle.
+
+The unit testbench of variant A was run in Verilator at full pace (every read and output word
+accepted) on its nominal, switch, peaks and limits cases, with a monitor bound to the fit and the
+coder that counted the cycles of every step (the monitor is kept in the build area only). Over
+920 fits and 820 coded fragments every step stayed within the figures above once the stalls of
+pass 1 are added. The stage took 3,161 cycles per quadrant event on average over the 120 events of
+the nominal case (374 clusters and 3.2 tracks on average) and 7,234 at most, and 3,311 on average
+over the 520 events of the switch case, 8,450 at most. The stage model of the reference model
+(``a_stage_cycles``) still counts the earlier, shorter steps, so the cycle figure that
+``a_decode_check`` prints is not that of the RTL.
 
 Conformal fit
 -------------

@@ -114,16 +114,24 @@ would rebuild the wrong region. The write is refused instead, and quadrant 3 swa
 Check stage
 -----------
 
-The check stage reads the event's clusters back from the hit list in arrival order, one per
-cycle. It compares each pad with the up to 16 peak windows of the cluster's row and each
-cluster with all 16 host rectangles in parallel, and writes the kept clusters into the fragment
-buffer. The pipeline has five stages (hit-list read, window-table read, 96 comparisons, OR
-reduction, buffer write), so the pass over N clusters ends N + 5 cycles after it starts. W0 and
-P0 are written in the two cycles after the pass, because they hold the length and the count. The
-load of the active host set into the comparator registers takes 16 cycles ahead of the pass, so
-the check takes N + 23 cycles. Together with the 616 cycles of the window stage, whose single
-window store it reads, this gives the 639 + N of the stages chapter. The pass stalls only when the
-fragment buffer is full.
+The check stage takes an event when the hit list offers it and the window stage offers its store.
+It reads the event's clusters back from the hit list in arrival order, one per cycle, from the
+cycle after the take. Each cluster reaches the stage two cycles after its read and passes five
+stages: row select for the window store, the 16 host rectangles compared and the window centres
+read, the offsets to the 16 window centres, the comparisons with the half width, and the OR whose
+result writes a kept cluster into the kept-cluster buffer. The host rectangles come straight from
+the active table of the host block, so no set is loaded before the pass. The stage releases the
+window store and frees the event's hit-list space N + 9 cycles after the take, and it can take
+its next event one cycle later. W0 and P0 are loaded into the output slot when the pass ends,
+together with the peak words. The fragment leaves from the slot and the kept-cluster buffer while
+the next event is checked. The pass stalls when the kept-cluster buffer is full, and an empty
+event is held until its host set has settled, four cycles in all.
+
+The window stage has a single window store and takes its next peak list only after the release.
+Its run of 8 + 38 cycles per peak, at most 616, and the check together take at most
+616 + N + 10 cycles per event, the 626 + N of the stages chapter. The hit list serves the vote
+stage first, and each cycle in which the vote stage fetches a cluster (at most one in eight)
+delays a read of the pass by one cycle, which the figure does not count.
 
 Fragment
 --------

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <string>
@@ -16,6 +17,29 @@ void print(const char *name, const StageParams &params, const OccupancyResult &r
                 params.policy == HitListPolicy::on_arrival ? "arrival" : "at-vote", r.link_fifo_peak, r.hit_list_peak,
                 r.busy_fraction, (long long)r.lost_clusters, (long long)r.events_done,
                 (long long)r.first_busy_cycle, (long long)r.max_event_latency, r.min_free_space);
+}
+
+// Stage cycles of the RTL as the variant chapters count them. The model's
+// (a_per_cluster + a_fraction) N carries A's whole per-cluster figure, so
+// a_per_cluster is 0 here and the assigned fraction enters only through it.
+// The code-length block (409 cycles and 51 stream words) goes out about once
+// in 16 events and is spread over them.
+StageParams rtl_stages(StageParams p, int tracks, double assigned) {
+    int padded = tracks == 1 ? 2 : tracks == 9 ? 10 : tracks;
+    int reads = tracks > 8 ? 2 : 1;
+    int fit = 99 + 255 * tracks + 76 * padded;
+    int coder = 41 + 6 * tracks + (83 * tracks + 31) / 32 + (409 + 51) / 16;
+    p.a_base = fit + coder;
+    p.a_per_cluster = 0;
+    p.a_fraction = reads + 2 + std::max(double(reads), 7 * assigned) + 28.0 / 32.0 * assigned;
+    p.b_base = 616 + 10;
+    p.b_per_cluster = 1;
+    p.busy_latency_cycles = 121;
+    return p;
+}
+
+std::string a_name(const std::string &what, int tracks, double assigned) {
+    return what + " T=" + std::to_string(tracks) + " f=" + std::to_string(assigned).substr(0, 4);
 }
 
 std::vector<int> repeat(const std::vector<int> &pattern, int times) {
@@ -46,7 +70,7 @@ int main(int argc, char **argv) {
         return 1;
     }
 
-    StageParams base;
+    StageParams base = rtl_stages(StageParams(), 4, 0.25);
     std::printf("busy margin %d words (derived %d), threshold %d free words\n", base.busy_margin,
                 derived_busy_margin(base), kMaxEventClusters + base.busy_margin);
     std::printf("%-34s %-2s %-10s %6s %6s %8s %7s %8s %9s %9s %6s\n", "case", "v", "hit list", "fifo", "hits",
@@ -66,21 +90,25 @@ int main(int argc, char **argv) {
             StageParams p = base;
             p.variant = variant;
             std::string name = "nominal q" + std::to_string(q) + " 7.5M/s";
+            if (variant == Variant::A) name = a_name(name, 4, 0.25);
             print(name.c_str(), p, simulate_occupancy(triggered_events(sizes[q], 7.5e6 / mean, 1 + q), p));
         }
     }
 
-    // worst legal sequence, at the nominal and at the largest assigned fraction
-    for (Variant variant : {Variant::A, Variant::B}) {
-        for (double fraction : {0.25, 1.0}) {
-            if (variant == Variant::B && fraction > 0.5) continue;
-            StageParams p = base;
-            p.variant = variant;
-            p.a_fraction = fraction;
-            std::string name = variant == Variant::A ? "1024,1,100 x300 7.5M/s f=" + std::to_string(fraction).substr(0, 4)
-                                                     : std::string("1024,1,100 x300 7.5M/s");
-            print(name.c_str(), p, simulate_occupancy(paced_events(repeat({1024, 1, 100}, 300), 7.5e6), p));
-        }
+    // worst legal sequence, A at the nominal and the largest assigned fraction and at every track count
+    std::vector<OfferedEvent> worst = paced_events(repeat({1024, 1, 100}, 300), 7.5e6);
+    for (auto [tracks, assigned] : {std::pair{4, 0.25}, std::pair{4, 1.0}, std::pair{8, 0.25}, std::pair{16, 0.25}}) {
+        StageParams p = rtl_stages(base, tracks, assigned);
+        print(a_name("1024,1,100 x300 7.5M/s", tracks, assigned).c_str(), p, simulate_occupancy(worst, p));
+    }
+    for (double assigned : {0.3, 0.4, 0.5, 0.6}) {
+        StageParams p = rtl_stages(base, 4, assigned);
+        print(a_name("1024,1,100 x300 7.5M/s", 4, assigned).c_str(), p, simulate_occupancy(worst, p));
+    }
+    {
+        StageParams p = base;
+        p.variant = Variant::B;
+        print("1024,1,100 x300 7.5M/s", p, simulate_occupancy(worst, p));
     }
 
     // small events ahead of a full one, back to back

@@ -668,7 +668,8 @@
   // access in the first cycles after a domain leaves reset
   task automatic run_release(input int domain, input int offset, input int calibrate, output logic [7:0] status,
                              output int performed_count, output int request_cycle);
-    logic [15:0] base = domain_base(domain);
+    // the receive domain holds only the counters at 0x4000 to 0x4003
+    logic [15:0] base = domain_base(domain) + (domain == 6 ? 16'h0 : 16'h10);
     Command command = new(16'h4E00 + 16'(domain), 16'(offset + 100) + (calibrate ? 16'h8000 : 16'h0));
     Frame reply;
     int first = performed.size();
@@ -676,14 +677,19 @@
     bit seen;
 
     command.add(0, 16'h0000, 0, DONE, 32'h544D_0B01);
-    command.add(0, base + 16'h10, 0, DONE, 0, 0);
+    command.add(0, base, 0, DONE, 0, 0);
     command.add(0, 16'h0000, 0, DONE, 32'h544D_0B01);
-    command.add(0, base + 16'h11, 0, DONE, 0, 0);
+    command.add(0, base + 16'h1, 0, DONE, 0, 0);
     control_gate = 1;
-    if (!calibrate)
+    if (!calibrate && domain != 6)
       assert_reset(domain);
     send_command(command);
     wait_control_busy(1, 50_000.0, seen);
+
+    // The command itself arrives through the receive domain, so that domain enters reset only once
+    // the command waits on the control register file.
+    if (!calibrate && domain == 6)
+      assert_reset(domain);
     repeat (20) @(posedge clk_ctrl);
 
     // the gate opens after edge 0, the release follows control edge offset
@@ -729,7 +735,40 @@
     check(reply != null && access_status(reply, 3) == DONE,
           $sformatf("release at %0d: the later access status %0d", offset, access_status(reply, 3)));
     status = access_status(reply, 1);
-    performed_count = domain < 6 ? count_performed(first, domain, 0, local_of(base + 16'h10), 0) : -1;
+    performed_count = domain < 6 ? count_performed(first, domain, 0, local_of(base), 0) : -1;
+  endtask
+
+  // a command frame that arrives while the receive domain is in reset is lost, and its retry after
+  // the release is executed once
+  task automatic lost_in_receive_reset();
+    Command command = new(16'h4E06, 16'h0001);
+    logic [31:0] value = 32'h4E06_0001;
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    Frame reply;
+    int first;
+
+    command.add(1, 16'h1060, value, DONE);
+    receive_counters(earlier);
+    first = performed.size();
+    assert_reset(6);
+    repeat (20) @(posedge clk_ctrl);
+    send_command(command);
+    wait_reply(reply, 30_000.0);
+    check(reply == null, "command sent in receive reset: answered");
+    check(count_performed(first, 0, 1, local_of(16'h1060), value) == 0,
+          "command sent in receive reset: performed");
+    release_reset(6);
+    repeat (40) @(posedge clk_ctrl);
+    receive_counters(later);
+    for (int i = 0; i < 4; i++)
+      check(later[i] == earlier[i] + (i == 2 ? 1 : 0),
+            $sformatf("receive counter %0d went from %0d to %0d across the lost command", i, earlier[i], later[i]));
+
+    send_command(command);
+    wait_reply(reply, 30_000.0);
+    check_reply(reply, command, expected_boot, EXECUTED, "retry after the receive reset");
+    check(count_performed(first, 0, 1, local_of(16'h1060), value) == 1, "retry after the receive reset: performed");
   endtask
 
   task automatic test_release(input int domain);
@@ -739,6 +778,8 @@
     int unused;
     bit seen_in_reset = 0;
 
+    if (domain == 6)
+      lost_in_receive_reset();
     run_release(domain < 6 ? domain : 5, 0, 1, status, count, request_cycle);
     check(request_cycle > 0, "calibration saw no request");
     $display("calibration: request raised %0d control cycles after the gate opened", request_cycle);
