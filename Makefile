@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check b-selection-check design-check pinplan-test planted test ci clean
+.PHONY: all refmodel model-test tables-check b-selection-check design-check pinplan-test floorplan-test planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -55,6 +55,9 @@ tables-check: refmodel
 
 pinplan-test:
 	python3 flow/tests/test_pinplan.py
+
+floorplan-test:
+	python3 flow/tests/test_floorplan.py
 
 # variant B's selection, rechecked from the chapters by an independent program
 b-selection-check: refmodel
@@ -102,6 +105,7 @@ TEST_SUITES := \
 	tables="$(MAKE) --no-print-directory tables-check" \
 	b-selection="$(MAKE) --no-print-directory b-selection-check" \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
+	floorplan="$(MAKE) --no-print-directory floorplan-test" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \
 	vote-engine="$(MAKE) --no-print-directory vote-test" \

@@ -14,6 +14,7 @@ TPC sector reduction image
    host_interface
    clocks_resets
    pins
+   floorplan
    budgets
    stages
    rates

@@ -12,7 +12,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 SOURCES := $(shell cat flow/sources.f)
 YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: synth pack pnr bitstream lint lpf lpf-check
+.PHONY: synth pack pnr bitstream lint lpf lpf-check floorplan-check core-pack
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -53,3 +53,20 @@ bitstream: $(PNR_DIR)/tmc_top.config
 lint:
 	verilator --lint-only -Wall -GVARIANT='"A"' flow/lint.vlt $(YOSYS_CELLS) $(SOURCES) --top-module tmc_top
 	verilator --lint-only -Wall -GVARIANT='"B"' flow/lint.vlt $(YOSYS_CELLS) $(SOURCES) --top-module tmc_top
+
+# core region and shell strips against the core; CORE_LOG is the packing log of the core alone
+CORE_LOG ?=
+floorplan-check:
+	python3 flow/floorplan.py $(if $(CORE_LOG),--core $(CORE_LOG))
+
+# the core alone, synthesized and packed apart from the shell
+CORE_DIR := $(BUILD)/core/$(VARIANT)
+core-pack: $(CORE_DIR)/pack.log
+
+$(CORE_DIR)/core.json: flow/sources.f $(SOURCES)
+	@mkdir -p $(CORE_DIR)
+	yosys -q -l $(CORE_DIR)/yosys.log -p "read_slang $(YOSYS_CELLS) $(SOURCES) --top core_top -G VARIANT=\"$(VARIANT)\"; \
+	  synth_ecp5 -top core_top -json $@; tee -o $(CORE_DIR)/core_stat.txt stat"
+
+$(CORE_DIR)/pack.log: $(CORE_DIR)/core.json
+	nextpnr-ecp5 $(DEVICE) --json $< --pack-only --threads 1 --log $@ > /dev/null
