@@ -21,7 +21,8 @@ module a_coder #(
   input  logic              tracks_valid,
   output logic              tracks_release,
   input  logic [4:0]        track_count,
-  input  logic [15:0][82:0] track_records,
+  output logic [3:0]        record_track,
+  input  logic [82:0]       record_data,
   output logic [5:0]        predict_row,
   output logic              predict_half,
   input  logic [7:0][11:0]  predict_pad,
@@ -86,6 +87,16 @@ module a_coder #(
     return symbol;
   endfunction
 
+  // counters in plain logic, because a carry chain costs more cells at these widths
+  function automatic logic [10:0] increment(input logic [10:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 11; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry = carry && value[i];
+    end
+  endfunction
+
   function automatic logic [4:0] code_length(input logic [15:0] entry);
     logic [4:0] length;
     length = '0;
@@ -120,7 +131,16 @@ module a_coder #(
   logic        second_activation;
   logic        pending_due;
 
-  assign pending_due = $signed(event_number - {pending_window, 8'd0}) >= 0;
+  // serial compare with the window start (pending_window + 2) x 256, whose low byte is zero, so only
+  // window numbers are subtracted; distance - 2 is not negative exactly for 2 <= distance <= 2^23 + 1
+  // verilator lint_off UNUSEDSIGNAL
+  logic [23:0] pending_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        pending_near;
+
+  assign pending_distance = event_number[31:8] - pending_window;
+  assign pending_near = pending_distance[22:1] == '0;
+  assign pending_due = pending_distance[23] == pending_near;
 
   // fragment in progress
   logic        send_lengths;
@@ -200,7 +220,7 @@ module a_coder #(
     if (rst)
       clear_address <= '0;
     else if (clearing)
-      clear_address <= clear_address + 11'd1;
+      clear_address <= increment(clear_address);
   end
 
   // table rebuild in the background
@@ -255,12 +275,12 @@ module a_coder #(
   logic        pass_raw;
   logic        pass_assigned;
   logic        pass_busy;
-  logic        record_valid;
-  logic        record_ready;
-  logic [3:0]  record_track;
-  logic [5:0]  record_pad;
-  logic [5:0]  record_time;
-  logic [63:0] record_word;
+  logic        cluster_valid;
+  logic        cluster_ready;
+  logic [3:0]  cluster_track;
+  logic [5:0]  cluster_pad;
+  logic [5:0]  cluster_time;
+  logic [63:0] cluster_word;
 
   a_coder_assign #(
     .QUADRANT(QUADRANT)
@@ -285,12 +305,12 @@ module a_coder #(
     .predict_half    (predict_half),
     .predict_pad     (predict_pad),
     .predict_time    (predict_time),
-    .out_valid       (record_valid),
-    .out_ready       (record_ready),
-    .out_track       (record_track),
-    .out_pad_symbol  (record_pad),
-    .out_time_symbol (record_time),
-    .out_word        (record_word)
+    .out_valid       (cluster_valid),
+    .out_ready       (cluster_ready),
+    .out_track       (cluster_track),
+    .out_pad_symbol  (cluster_pad),
+    .out_time_symbol (cluster_time),
+    .out_word        (cluster_word)
   );
 
   // symbols of one cluster, one class per cycle
@@ -301,7 +321,8 @@ module a_coder #(
   logic [5:0]  symbol_time;
   logic [7:0]  symbol_row;
   logic [6:0]  symbol_charge;
-  logic [6:0]  symbol_max_charge;
+  logic [9:0]  symbol_max_charge;
+  logic [13:0] charge_input;
   logic [5:0]  symbol_width;
   logic [8:0]  symbol;
   logic        previous_valid;
@@ -321,15 +342,47 @@ module a_coder #(
   assign symbol_last = symbol_class == 3'd6;
   assign symbol_take = (state == CODE || state == UNDO) && (!symbol_valid || symbol_last);
 
+  // class offset and symbol of the class, one adder for all classes
+  logic       same_track;
+  logic [8:0] symbol_offset;
+  logic [6:0] symbol_value;
+
+  assign same_track = previous_valid && symbol_track == previous_track;
+
+  // one charge unit, the maximum charge follows the total once its symbol has been read
+  assign charge_input = symbol_take ? cluster_word[29:16] : {4'd0, symbol_max_charge};
+  assign symbol = symbol_offset + 9'(symbol_value);
+
   always_comb begin
     case (symbol_class)
-      3'd0: symbol = previous_valid && symbol_track == previous_track ? 9'd0 : 9'(symbol_track) + 9'd1;
-      3'd1: symbol = 9'd17 + 9'(row_symbol);
-      3'd2: symbol = 9'd55 + 9'(symbol_pad);
-      3'd3: symbol = 9'd119 + 9'(symbol_time);
-      3'd4: symbol = 9'd183 + 9'(symbol_charge);
-      3'd5: symbol = 9'd279 + 9'(symbol_max_charge);
-      default: symbol = 9'd343 + 9'(symbol_width);
+      3'd0: begin
+        symbol_offset = same_track ? 9'd0 : 9'd1;
+        symbol_value = same_track ? 7'd0 : 7'(symbol_track);
+      end
+      3'd1: begin
+        symbol_offset = 9'd17;
+        symbol_value = 7'(row_symbol);
+      end
+      3'd2: begin
+        symbol_offset = 9'd55;
+        symbol_value = 7'(symbol_pad);
+      end
+      3'd3: begin
+        symbol_offset = 9'd119;
+        symbol_value = 7'(symbol_time);
+      end
+      3'd4: begin
+        symbol_offset = 9'd183;
+        symbol_value = symbol_charge;
+      end
+      3'd5: begin
+        symbol_offset = 9'd279;
+        symbol_value = symbol_charge;
+      end
+      default: begin
+        symbol_offset = 9'd343;
+        symbol_value = 7'(symbol_width);
+      end
     endcase
   end
 
@@ -338,23 +391,24 @@ module a_coder #(
       symbol_valid <= 1'b0;
       symbol_class <= '0;
     end else if (symbol_take) begin
-      symbol_valid <= record_valid;
+      symbol_valid <= cluster_valid;
       symbol_class <= '0;
     end else if (symbol_valid) begin
-      symbol_class <= symbol_class + 3'd1;
+      symbol_class <= 3'(increment(11'(symbol_class)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (symbol_take) begin
-      symbol_track <= record_track;
-      symbol_pad <= record_pad;
-      symbol_time <= record_time;
-      symbol_row <= record_word[63:56];
-      symbol_charge <= charge_symbol(record_word[29:16]);
-      symbol_max_charge <= charge_symbol({4'd0, record_word[15:6]});
-      symbol_width <= record_word[5:0];
+      symbol_track <= cluster_track;
+      symbol_pad <= cluster_pad;
+      symbol_time <= cluster_time;
+      symbol_row <= cluster_word[63:56];
+      symbol_max_charge <= cluster_word[15:6];
+      symbol_width <= cluster_word[5:0];
     end
+    if (symbol_take || (symbol_valid && symbol_class == 3'd4))
+      symbol_charge <= charge_symbol(charge_input);
     if (pass_start) begin
       previous_valid <= 1'b0;
       next_row_set <= '0;
@@ -364,7 +418,7 @@ module a_coder #(
       next_row_set[symbol_track] <= 1'b1;
     end
     if (symbol_valid && symbol_last)
-      next_rows[symbol_track] <= symbol_local + 6'd1;
+      next_rows[symbol_track] <= 6'(increment(11'(symbol_local)));
   end
 
   // row step found while the track symbol is read, a cycle before it is needed
@@ -429,10 +483,10 @@ module a_coder #(
       histogram_read_address = {counting_bank, lookup_symbol};
       histogram_write = update_valid;
       histogram_write_address = {counting_bank, update_symbol};
-      if (update_down)
-        histogram_write_data = update_count - 18'd1;
+      if (!update_down && update_count == COUNT_MAX)
+        histogram_write_data = COUNT_MAX;
       else
-        histogram_write_data = update_count == COUNT_MAX ? COUNT_MAX : update_count + 18'd1;
+        histogram_write_data = update_count + {{17{update_down}}, 1'b1};
     end
   end
 
@@ -440,17 +494,18 @@ module a_coder #(
   // one bit wider than a track number, so the end of 16 records can be reached
   logic [4:0]  record_index;
   logic [2:0]  record_chunk;
-  logic [82:0] record_bits;
   logic [8:0]  length_symbol;
   logic        length_pending;
   logic        pack_valid;
   logic        pack_clear;
   logic        pack_flush;
-  logic [16:0] pack_bits;
+  logic [8:0]  pack_words;
+  logic [4:0]  pack_fill;
+  logic        pack_wrapped;
   logic        buffer_read;
   logic [31:0] buffer_data;
 
-  assign record_bits = track_records[record_index[3:0]];
+  assign record_track = record_index[3:0];
 
   always_comb begin
     code_enable_a = 1'b0;
@@ -464,13 +519,34 @@ module a_coder #(
   end
 
   // track records, then code lengths, then codes, in that order
+  // the record arrives a cycle after its track is addressed, so its chunk follows one cycle behind
   logic        literal_valid;
+  logic [2:0]  literal_chunk;
   logic [15:0] literal_value;
   logic [4:0]  literal_length;
 
-  assign literal_valid = state == TRACKS && record_index != tracks;
-  assign literal_value = record_chunk == 3'd5 ? 16'(record_bits[2:0]) : record_bits[82 - 16 * record_chunk -: 16];
-  assign literal_length = record_chunk == 3'd5 ? 5'd3 : 5'd16;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      literal_valid <= 1'b0;
+    else
+      literal_valid <= state == TRACKS && record_index != tracks;
+  end
+
+  always_ff @(posedge clk)
+    literal_chunk <= record_chunk;
+
+  always_comb begin
+    case (literal_chunk)
+      3'd0: literal_value = record_data[82:67];
+      3'd1: literal_value = record_data[66:51];
+      3'd2: literal_value = record_data[50:35];
+      3'd3: literal_value = record_data[34:19];
+      3'd4: literal_value = record_data[18:3];
+      default: literal_value = 16'(record_data[2:0]);
+    endcase
+  end
+
+  assign literal_length = literal_chunk == 3'd5 ? 5'd3 : 5'd16;
   assign pack_valid = literal_valid || length_pending || (count_valid && !count_down);
   assign pack_flush = state == FLUSH;
 
@@ -541,7 +617,9 @@ module a_coder #(
     .in_value     (packer_value),
     .in_length    (packer_length),
     .flush        (packer_flush),
-    .bit_count    (pack_bits),
+    .full_words   (pack_words),
+    .fill         (pack_fill),
+    .wrapped      (pack_wrapped),
     .busy         (packer_busy),
     .read_enable  (buffer_read),
     .read_address (stream_read),
@@ -557,10 +635,10 @@ module a_coder #(
   logic [32:0] queue_data;
   logic        queue_pop;
   logic        buffer_pending;
-  logic [2:0]  queue_free;
+  logic        queue_free;
   logic        forward_half;
 
-  assign queue_free = 3'd4 - queue_count - 3'(buffer_pending);
+  assign queue_free = !queue_count[2] && !(queue_count == 3'd3 && buffer_pending);
   assign queue_pop = fragment_valid && fragment_ready;
   assign fragment_valid = queue_count != '0;
   assign {fragment_marker, fragment_data} = queue[queue_head];
@@ -581,11 +659,11 @@ module a_coder #(
     queue_data = {1'b0, buffer_data};
     case (state)
       MARKER: begin
-        queue_push = queue_free != '0;
+        queue_push = queue_free;
         queue_data = {1'b1, 32'd0};
       end
       HEADER: begin
-        queue_push = queue_free != '0;
+        queue_push = queue_free;
         case (header_word)
           3'd0: queue_data = {1'b0, word0};
           3'd1: queue_data = {1'b0, event_number};
@@ -594,16 +672,16 @@ module a_coder #(
         endcase
       end
       FORWARD, RAW: begin
-        queue_push = record_valid && queue_free != '0;
-        queue_data = {1'b0, forward_half ? record_word[31:0] : record_word[63:32]};
+        queue_push = cluster_valid && queue_free;
+        queue_data = {1'b0, forward_half ? cluster_word[31:0] : cluster_word[63:32]};
       end
       default:
         queue_push = buffer_pending;
     endcase
   end
 
-  assign buffer_read = state == STREAM && 12'(stream_read) != stream_words && queue_free != '0;
-  assign record_ready = state == FORWARD || state == RAW ? queue_push && forward_half : symbol_take;
+  assign buffer_read = state == STREAM && 12'(stream_read) != stream_words && queue_free;
+  assign cluster_ready = state == FORWARD || state == RAW ? queue_push && forward_half : symbol_take;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -615,9 +693,9 @@ module a_coder #(
       buffer_pending <= buffer_read;
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
       if (queue_push)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= 2'(increment(11'(queue_tail)));
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= 2'(increment(11'(queue_head)));
     end
   end
 
@@ -636,10 +714,10 @@ module a_coder #(
 
   // registered, so the decision waits two cycles once the packer is empty
   always_ff @(posedge clk) begin
-    stream_words <= 12'((pack_bits + 17'd31) >> 5);
+    stream_words <= {1'b0, pack_wrapped, 10'(pack_words) + 10'(pack_fill != '0)};
     unassigned <= forward ? clusters - coded : 11'd0;
     coded_payload <= 13'd2 + 13'(stream_words) + {1'b0, unassigned, 1'b0};
-    buffer_over <= stream_words > 12'(BUFFER_WORDS - 2);
+    buffer_over <= stream_words[11:9] != '0 || stream_words[8:0] == 9'(BUFFER_WORDS - 1);
   end
 
   assign raw_payload = {1'b0, clusters, 1'b1};
@@ -659,7 +737,7 @@ module a_coder #(
   assign pass_start = (state == TRACKS && record_index == tracks) ||
                       (state == DECIDE && raw_reason == '0 && (size_over || buffer_over)) ||
                       (state == STREAM && 12'(stream_read) == stream_words && !buffer_pending && forward) ||
-                      (state == HEADER && raw_reason != '0 && header_word == 3'd2 && queue_free != '0);
+                      (state == HEADER && raw_reason != '0 && header_word == 3'd2 && queue_free);
   assign pass_raw = state == HEADER;
   assign pass_assigned = state == TRACKS || state == DECIDE;
   assign pack_clear = state == REPEAT;
@@ -698,7 +776,7 @@ module a_coder #(
           end
 
         MARKER:
-          if (queue_free != '0)
+          if (queue_free)
             state <= DONE;
 
         // a due table goes live first, so consecutive windows never overwrite each other
@@ -707,7 +785,7 @@ module a_coder #(
             state <= second_activation ? REPEAT : WINDOW;
           end else if (!rebuild_busy) begin
             active_bank <= !active_bank;
-            generation <= generation == 8'd255 ? 8'd1 : generation + 8'd1;
+            generation <= generation == 8'd255 ? 8'd1 : 8'(increment(11'(generation)));
             pending <= 1'b0;
             lengths_due <= 1'b1;
             state <= second_activation ? REPEAT : WINDOW;
@@ -723,18 +801,18 @@ module a_coder #(
           end else if (rebuild_start) begin
             counting_bank <= !counting_bank;
             pending <= 1'b1;
-            pending_window <= histogram_window + 24'd2;
+            pending_window <= histogram_window;
             histogram_window <= event_number[31:8];
             second_activation <= 1'b1;
             state <= ACTIVATE;
           end
 
         REPEAT: begin
-          if (since_lengths < 5'd16)
-            since_lengths <= since_lengths + 5'd1;
-          if (since_lengths >= 5'd15)
+          if (!since_lengths[4])
+            since_lengths <= 5'(increment(11'(since_lengths)));
+          if (since_lengths[4] || since_lengths[3:0] == 4'd15)
             lengths_due <= 1'b1;
-          send_lengths <= lengths_due || since_lengths >= 5'd15;
+          send_lengths <= lengths_due || since_lengths[4] || since_lengths[3:0] == 4'd15;
           coded <= '0;
           forwarded <= '0;
           record_index <= '0;
@@ -758,20 +836,20 @@ module a_coder #(
             state <= send_lengths ? LENGTHS : CODE;
           end else if (record_chunk == 3'd5) begin
             record_chunk <= '0;
-            record_index <= record_index + 5'd1;
+            record_index <= 5'(increment(11'(record_index)));
           end else begin
-            record_chunk <= record_chunk + 3'd1;
+            record_chunk <= 3'(increment(11'(record_chunk)));
           end
 
         LENGTHS:
           if (length_symbol != 9'(SYMBOLS))
-            length_symbol <= length_symbol + 9'd1;
+            length_symbol <= 9'(increment(11'(length_symbol)));
           else if (!length_pending)
             state <= CODE;
 
         CODE: begin
           if (symbol_valid && symbol_last)
-            coded <= coded + 11'd1;
+            coded <= increment(coded);
           if (!pass_busy && !symbol_valid && !lookup_valid && !count_valid && !update_valid && !pass_start_delay)
             state <= FLUSH;
         end
@@ -783,13 +861,13 @@ module a_coder #(
 
         SETTLE:
           if (!source_valid && !source_flush && !packer_valid && !packer_flush && !packer_busy) begin
-            settle_wait <= settle_wait + 2'd1;
+            settle_wait <= 2'(increment(11'(settle_wait)));
             if (settle_wait == 2'd2)
               state <= DECIDE;
           end
 
         DECIDE: begin
-          stream_bits <= pack_bits[15:0];
+          stream_bits <= 16'({pack_words, pack_fill});
           forwarded <= unassigned;
           if (buffer_over) begin
             raw_reason <= RAW_BUFFER;
@@ -810,8 +888,8 @@ module a_coder #(
             state <= HEADER;
 
         HEADER:
-          if (queue_free != '0) begin
-            header_word <= header_word + 3'd1;
+          if (queue_free) begin
+            header_word <= 3'(increment(11'(header_word)));
             if (raw_reason != '0 && header_word == 3'd2)
               state <= RAW;
             else if (header_word == 3'd3)
@@ -820,7 +898,7 @@ module a_coder #(
 
         STREAM: begin
           if (buffer_read)
-            stream_read <= stream_read + 9'd1;
+            stream_read <= 9'(increment(11'(stream_read)));
           if (12'(stream_read) == stream_words && !buffer_pending)
             state <= forward ? FORWARD : DONE;
         end

@@ -37,7 +37,17 @@ module a_coder_assign #(
   localparam int FIRST_ROW = ROWS * QUADRANT;
   localparam int DEPTH = 16;
 
-  // key is the distance with an invalid flag above it
+  // key is the distance, saturated at 63, with an invalid flag above it
+  typedef struct packed {
+    logic [6:0]  key;
+    logic [2:0]  lane;
+  } entry_t;
+
+  typedef struct packed {
+    logic        negative;
+    logic [13:0] predicted;
+  } payload_t;
+
   typedef struct packed {
     logic [6:0]  key;
     logic [3:0]  track;
@@ -45,9 +55,48 @@ module a_coder_assign #(
     logic [13:0] predicted;
   } candidate_t;
 
+  // small compares and negations in plain logic, because a carry chain costs more cells at these widths
+  function automatic logic not_greater(input logic [11:0] left, input logic [11:0] right);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++)
+      result = left[i] == right[i] ? result : right[i];
+    return result;
+  endfunction
+
+  function automatic logic [7:0] negate(input logic [7:0] value);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      negate[i] = value[i] ^ below;
+      below = below || value[i];
+    end
+  endfunction
+
+  function automatic logic [7:0] increment(input logic [7:0] value, input logic carry);
+    logic ones;
+    ones = carry;
+    for (int i = 0; i < 8; i++) begin
+      increment[i] = value[i] ^ ones;
+      ones = ones && value[i];
+    end
+  endfunction
+
   // left operand holds the lower track numbers, so it wins a tie
   function automatic logic better(input logic [6:0] left, input logic [6:0] right);
-    return !left[6] && left <= right;
+    return !left[6] && not_greater(12'(left), 12'(right));
+  endfunction
+
+  function automatic entry_t [1:0] merge_entries(input entry_t [1:0] left, input entry_t [1:0] right);
+    entry_t [1:0] result;
+    if (better(left[0].key, right[0].key)) begin
+      result[0] = left[0];
+      result[1] = better(left[1].key, right[0].key) ? left[1] : right[0];
+    end else begin
+      result[0] = right[0];
+      result[1] = better(left[0].key, right[1].key) ? left[0] : right[1];
+    end
+    return result;
   endfunction
 
   function automatic candidate_t [1:0] merge(input candidate_t [1:0] left, input candidate_t [1:0] right);
@@ -69,14 +118,12 @@ module a_coder_assign #(
   logic [10:0] base;
   logic [10:0] total;
   logic [10:0] issued;
-  logic [4:0]  track_limit;
+  logic [15:0] track_enabled;
   logic        two_beats;
   logic [5:0]  pad_limit;
   logic [6:0]  time_limit;
   logic [4:0]  credits;
   logic        accepted;
-  logic        pushed;
-  logic        dropped;
   logic        popped;
 
   assign busy = active;
@@ -102,7 +149,8 @@ module a_coder_assign #(
       select <= !raw && select_assigned;
       base <= first;
       total <= count;
-      track_limit <= raw ? 5'd0 : tracks;
+      for (int k = 0; k < 16; k++)
+        track_enabled[k] <= !raw && !not_greater(12'(tracks), 12'(k));
       two_beats <= !raw && tracks > 5'd8;
       pad_limit <= pad_window > 6'd62 ? 6'd62 : pad_window;
       time_limit <= time_window > 7'd125 ? 7'd125 : time_window;
@@ -119,7 +167,7 @@ module a_coder_assign #(
       accepted <= 1'b0;
     end else begin
       accepted <= read_valid && read_ready;
-      credits <= credits + 5'(read_valid && read_ready) - 5'(dropped) - 5'(popped);
+      credits <= credits + 5'(read_valid && read_ready) - 5'(popped);
     end
   end
 
@@ -138,7 +186,7 @@ module a_coder_assign #(
   end
 
   // stage 1: pad residuals of eight tracks
-  logic [63:0] s1_word;
+  logic [63:30] s1_word;  // the word's bits 29:0 are not used here
   logic        s1_point;
   logic [7:0]  s1_local;
   logic [11:0] s1_pad;
@@ -147,7 +195,7 @@ module a_coder_assign #(
   assign s1_local = s1_word[63:56] - 8'(FIRST_ROW);
   assign s1_pad = s1_word[55:44];
   assign s1_pad_limit = {vote_tables::pad_count(FIRST_ROW + int'(s1_local[5:0])), 4'd0};
-  assign s1_point = s1_local < 8'(ROWS) && s1_pad <= s1_pad_limit;
+  assign s1_point = not_greater(12'(s1_local), 12'(ROWS - 1)) && not_greater(s1_pad, s1_pad_limit);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -165,14 +213,17 @@ module a_coder_assign #(
 
   always_ff @(posedge clk) begin
     if (data_valid)
-      s1_word <= data_word;
+      s1_word <= data_word[63:30];
   end
 
-  candidate_t [7:0] s2_entry;
-  logic        s2_valid;
-  logic        s2_half;
-  logic        s2_last;
-  logic [63:0] s2_word;
+  // the pad window is applied after the choice, because the two nearest inside it are the
+  // two nearest overall with the farther ones dropped
+  entry_t [7:0]      s2_entry;
+  payload_t [7:0]    s2_payload;
+  logic [13:0]       s2_time;
+  logic              s2_valid;
+  logic              s2_half;
+  logic              s2_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -184,21 +235,21 @@ module a_coder_assign #(
   always_ff @(posedge clk) begin
     s2_half <= s1_half;
     s2_last <= !two_beats || s1_half;
-    s2_word <= s1_word;
+    s2_time <= s1_word[43:30];
     for (int j = 0; j < 8; j++) begin
-      automatic logic [3:0] track = {s1_half, 3'(j)};
-      automatic logic signed [12:0] residual = 13'(s1_pad) - 13'(predict_pad[j]);
-      automatic logic [12:0] magnitude = residual < 0 ? 13'(-residual) : 13'(residual);
-      s2_entry[j].key <= {!(s1_point && 5'(track) < track_limit && magnitude <= 13'(pad_limit)), magnitude[5:0]};
-      s2_entry[j].track <= track;
-      s2_entry[j].negative <= residual < 0;
-      s2_entry[j].predicted <= predict_time[j];
+      automatic logic [12:0] residual = 13'(s1_pad) - 13'(predict_pad[j]);
+      automatic logic far = residual[12] ? residual[12:6] != '1 || residual[5:0] == '0 : residual[12:6] != '0;
+      automatic logic [5:0] magnitude = residual[12] ? 6'(negate(8'(residual[5:0]))) : residual[5:0];
+      s2_entry[j].key <= {!(s1_point && track_enabled[{s1_half, 3'(j)}]), far ? 6'd63 : magnitude};
+      s2_entry[j].lane <= 3'(j);
+      s2_payload[j].negative <= residual[12];
+      s2_payload[j].predicted <= predict_time[j];
     end
   end
 
   // stage 2: the two nearest of eight, one merge level per cycle
-  candidate_t [1:0] pair [4];
-  candidate_t [1:0] eight;
+  entry_t [1:0] pair [4];
+  entry_t [1:0] eight;
 
   always_comb
     for (int p = 0; p < 4; p++)
@@ -208,13 +259,15 @@ module a_coder_assign #(
   logic             pair_valid;
   logic             pair_half;
   logic             pair_last;
-  logic [63:0]      pair_word;
-  candidate_t [1:0] pair_best [4];
+  logic [13:0]      pair_time;
+  payload_t [7:0]   pair_payload;
+  entry_t [1:0]     pair_best [4];
   logic             quad_valid;
   logic             quad_half;
   logic             quad_last;
-  logic [63:0]      quad_word;
-  candidate_t [1:0] quad_best [2];
+  logic [13:0]      quad_time;
+  payload_t [7:0]   quad_payload;
+  entry_t [1:0]     quad_best [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -229,21 +282,25 @@ module a_coder_assign #(
   always_ff @(posedge clk) begin
     pair_half <= s2_half;
     pair_last <= s2_last;
-    pair_word <= s2_word;
+    pair_time <= s2_time;
+    pair_payload <= s2_payload;
     pair_best <= pair;
     quad_half <= pair_half;
     quad_last <= pair_last;
-    quad_word <= pair_word;
-    quad_best[0] <= merge(pair_best[0], pair_best[1]);
-    quad_best[1] <= merge(pair_best[2], pair_best[3]);
+    quad_time <= pair_time;
+    quad_payload <= pair_payload;
+    quad_best[0] <= merge_entries(pair_best[0], pair_best[1]);
+    quad_best[1] <= merge_entries(pair_best[2], pair_best[3]);
   end
 
-  assign eight = merge(quad_best[0], quad_best[1]);
+  assign eight = merge_entries(quad_best[0], quad_best[1]);
 
   logic             s3_valid;
   logic             s3_half;
   logic             s3_last;
-  logic [63:0]      s3_word;
+  logic [13:0]      s3_time;
+  entry_t [1:0]     s3_entry;
+  payload_t [7:0]   s3_payload;
   candidate_t [1:0] s3_best;
   candidate_t [1:0] s3_held;
 
@@ -257,19 +314,24 @@ module a_coder_assign #(
   always_ff @(posedge clk) begin
     s3_half <= quad_half;
     s3_last <= quad_last;
-    s3_word <= quad_word;
-    s3_best <= eight;
+    s3_time <= quad_time;
+    s3_entry <= eight;
+    s3_payload <= quad_payload;
     if (s3_valid && !s3_last)
       s3_held <= s3_best;
   end
 
-  // stage 3: both halves together, then the time residuals
+  // stage 3: sign and predicted time of the two nearest only, then both halves together
   candidate_t [1:0] s3_merged;
+
+  always_comb
+    for (int c = 0; c < 2; c++)
+      s3_best[c] = {s3_entry[c].key, s3_half, s3_entry[c].lane, s3_payload[s3_entry[c].lane]};
 
   assign s3_merged = s3_half ? merge(s3_held, s3_best) : s3_best;
 
   logic                    s4_valid;
-  logic [63:0]             s4_word;
+  logic [13:0]             s4_time;
   candidate_t [1:0]        s4_candidate;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -280,12 +342,11 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    s4_word <= s3_word;
+    s4_time <= s3_time;
     s4_candidate <= s3_merged;
   end
 
   logic                    s5_valid;
-  logic [63:0]             s5_word;
   candidate_t [1:0]        s5_candidate;
   logic signed [14:0]      s5_time_residual [2];
 
@@ -297,29 +358,35 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    s5_word <= s4_word;
     s5_candidate <= s4_candidate;
     for (int c = 0; c < 2; c++)
-      s5_time_residual[c] <= 15'(s4_word[43:30]) - 15'(s4_candidate[c].predicted);
+      s5_time_residual[c] <= 15'(s4_time) - 15'(s4_candidate[c].predicted);
   end
 
   // stage 5: window checks and quantized residuals of both candidates
-  logic               in_window [2];
-  logic signed [6:0]  pad_residual [2];
-  logic signed [6:0]  pad_rounded [2];
-  logic signed [14:0] time_rounded [2];
+  // a symbol is only used inside both windows, where the low bits of the residuals are enough
+  // pad symbol 32 + round(r / 2) from the magnitude m = |r|, time symbol 32 + round(t / 4)
+  logic       in_window [2];
+  logic [4:0] pad_half [2];
+  logic [5:0] pad_symbol [2];
+  logic [7:0] time_magnitude [2];
+  logic [5:0] time_symbol [2];
 
   always_comb
     for (int c = 0; c < 2; c++) begin
-      in_window[c] = !s5_candidate[c].key[6] && !raw_pass &&
-                     (s5_time_residual[c] < 0 ? -s5_time_residual[c] : s5_time_residual[c]) <= 15'(time_limit);
-      pad_residual[c] = s5_candidate[c].negative ? -7'(s5_candidate[c].key[5:0]) : 7'(s5_candidate[c].key[5:0]);
-      pad_rounded[c] = (pad_residual[c] + 7'sd1) >>> 1;
-      time_rounded[c] = (s5_time_residual[c] + 15'sd2) >>> 2;
+      time_magnitude[c] = s5_time_residual[c][7] ? negate(s5_time_residual[c][7:0]) : s5_time_residual[c][7:0];
+      in_window[c] = !s5_candidate[c].key[6] && not_greater(12'(s5_candidate[c].key[5:0]), 12'(pad_limit)) &&
+                     !raw_pass && (s5_time_residual[c][14:7] == '0 || s5_time_residual[c][14:7] == '1) &&
+                     not_greater(12'(time_magnitude[c]), 12'(time_limit));
+      pad_half[c] = s5_candidate[c].key[5:1];
+      if (s5_candidate[c].negative)
+        pad_symbol[c] = {pad_half[c] == '0, 5'(negate(8'(pad_half[c])))};
+      else
+        pad_symbol[c] = {1'b1, 5'(increment(8'(pad_half[c]), s5_candidate[c].key[0]))};
+      time_symbol[c] = 6'(increment(8'(s5_time_residual[c][7:2]), s5_time_residual[c][1])) ^ 6'b100000;
     end
 
   logic        s6_valid;
-  logic [63:0] s6_word;
   logic [1:0]  s6_in_window;
   logic [3:0]  s6_track [2];
   logic [5:0]  s6_pad_symbol [2];
@@ -333,12 +400,11 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    s6_word <= s5_word;
     for (int c = 0; c < 2; c++) begin
       s6_in_window[c] <= in_window[c];
       s6_track[c] <= s5_candidate[c].track;
-      s6_pad_symbol[c] <= 6'(pad_rounded[c] + 7'sd32);
-      s6_time_symbol[c] <= 6'(time_rounded[c] + 15'sd32);
+      s6_pad_symbol[c] <= pad_symbol[c];
+      s6_time_symbol[c] <= time_symbol[c];
     end
   end
 
@@ -348,38 +414,44 @@ module a_coder_assign #(
 
   assign assigned = s6_in_window != '0;
   assign chosen = !s6_in_window[0];
-  assign pushed = s6_valid && assigned == select;
-  assign dropped = s6_valid && assigned != select;
-
-  // record store
-  logic [79:0] records [DEPTH];
-  logic [3:0]  write_pointer;
+  // record store in arrival order: the word takes its place as it arrives, so it needs no delay line,
+  // and the choice follows at stage 6; a cluster that is not selected is let go at the head
+  logic [63:0] words [DEPTH];
+  logic [16:0] marks [DEPTH];
+  logic [3:0]  arrival_pointer;
+  logic [3:0]  mark_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  stored;
-  logic [79:0] head;
+  logic [16:0] head;
 
   always_ff @(posedge clk) begin
-    if (pushed)
-      records[write_pointer] <= {s6_track[chosen], s6_pad_symbol[chosen], s6_time_symbol[chosen], s6_word};
+    if (data_valid)
+      words[arrival_pointer] <= data_word;
+    if (s6_valid)
+      marks[mark_pointer] <= {assigned == select, s6_track[chosen], s6_pad_symbol[chosen], s6_time_symbol[chosen]};
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_pointer <= '0;
+      arrival_pointer <= '0;
+      mark_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      if (pushed)
-        write_pointer <= write_pointer + 4'd1;
+      if (data_valid)
+        arrival_pointer <= 4'(increment(8'(arrival_pointer), 1'b1));
+      if (s6_valid)
+        mark_pointer <= 4'(increment(8'(mark_pointer), 1'b1));
       if (popped)
-        read_pointer <= read_pointer + 4'd1;
-      stored <= stored + 5'(pushed) - 5'(popped);
+        read_pointer <= 4'(increment(8'(read_pointer), 1'b1));
+      stored <= stored + 5'(s6_valid) - 5'(popped);
     end
   end
 
-  assign popped = out_valid && out_ready;
-  assign out_valid = stored != '0;
-  assign head = records[read_pointer];
-  assign {out_track, out_pad_symbol, out_time_symbol, out_word} = head;
+  assign head = marks[read_pointer];
+  assign out_valid = stored != '0 && head[16];
+  assign popped = stored != '0 && (!head[16] || out_ready);
+  assign {out_track, out_pad_symbol, out_time_symbol} = head[15:0];
+  assign out_word = words[read_pointer];
 
 endmodule

@@ -84,6 +84,47 @@ module a_coder_rebuild
     endcase
   endfunction
 
+  // internal nodes are numbered from 151 up, so node n sits at address {n[7], n} and the
+  // internal ones from 407 up; leaves stay below 128
+  localparam logic [7:0] FIRST_INTERNAL = 8'd151;
+
+  // last leaf and root of a class, as constants
+  function automatic logic [7:0] class_last(input logic [2:0] index);
+    case (index)
+      3'd0: class_last = 8'd16;
+      3'd1: class_last = 8'd37;
+      3'd4: class_last = 8'd95;
+      default: class_last = 8'd63;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] class_root(input logic [2:0] index);
+    case (index)
+      3'd0: class_root = 8'd166;
+      3'd1: class_root = 8'd187;
+      3'd4: class_root = 8'd245;
+      default: class_root = 8'd213;
+    endcase
+  endfunction
+
+  // small compares and counters in plain logic, because a carry chain costs more cells at these widths
+  function automatic logic below(input logic [7:0] left, input logic [7:0] right);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 8; i++)
+      result = left[i] == right[i] ? result : right[i];
+    return result;
+  endfunction
+
+  function automatic logic [8:0] step(input logic [8:0] value, input logic down);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      step[i] = value[i] ^ carry;
+      carry = carry && (value[i] ^ down);
+    end
+  endfunction
+
   state_t      state;
   logic        init_mode;
   logic        source;
@@ -91,6 +132,8 @@ module a_coder_rebuild
   logic [2:0]  class_index;
   logic [8:0]  offset;
   logic [6:0]  size;
+  logic [7:0]  size_last;
+  logic [7:0]  root;
 
   // node words: length 17:14, depth 13:9, parent 8:1, linked 0
   logic [7:0]  node;
@@ -116,43 +159,55 @@ module a_coder_rebuild
   logic [4:0]  code_length;
   logic [3:0]  reset_length;
   logic [1:0]  count_pending;
+  logic [4:0]  depth_next;
+  logic [6:0]  count_delta;
+  logic [15:0] code_sum;
 
   assign busy = state != IDLE;
 
   // one address adder per memory, fed by the index that the state needs
   logic [7:0]  code_index;
-  logic [7:0]  weight_index;
-  logic [8:0]  internal_base;
   logic [8:0]  symbol_address;
   logic [9:0]  node_address;
   logic [9:0]  weight_address;
 
-  // internal nodes sit at 407 and up, so their address is index + 407 - size
   assign symbol_address = offset + 9'(node);
-  assign node_address = code_index < 8'(size) ? {target, 1'b0, code_index}
-                                              : {target, 9'(code_index) + internal_base};
-  assign weight_address = weight_index < 8'(size) ? {source, offset + 9'(weight_index)}
-                                                  : {source, 9'(weight_index) + internal_base};
-
-  always_comb begin
-    case (state)
-      LINK_FIRST, DEPTH_PARENT_READ: code_index = first_node;
-      LINK_SECOND: code_index = second_node;
-      NEW_NODE: code_index = next_node;
-      default: code_index = node;
-    endcase
-    weight_index = state == CLEAR ? node : next_node;
-  end
+  assign code_index = state == DEPTH_PARENT_READ ? first_node : node;
+  assign node_address = {target, code_index[7], code_index};
+  assign weight_address = state == CLEAR ? {source, symbol_address} : {source, next_node[7], next_node};
 
   // block ram outputs registered before any use
   logic [17:0] node_word;
   logic [17:0] weight_word;
+  logic        weight_zero;
 
   always_ff @(posedge clk) begin
     node_word <= code_read_data;
     weight_word <= histogram_read_data;
-    reset_length <= initial_length(int'(symbol_address));
+    weight_zero <= histogram_read_data == '0;
   end
+
+  // reset lengths as block ram contents
+  typedef logic [3:0] reset_lengths_t [512];
+
+  function automatic reset_lengths_t reset_lengths();
+    for (int symbol = 0; symbol < 512; symbol++)
+      reset_lengths[symbol] = symbol < 407 ? initial_length(symbol) : 4'd0;
+  endfunction
+
+  // the table function goes through a parameter because yosys evaluates it to zero in an initial block
+  localparam reset_lengths_t RESET_LENGTHS = reset_lengths();
+
+  (* ram_style = "block" *)
+  logic [3:0] reset_table [512];
+
+  initial begin
+    for (int symbol = 0; symbol < 512; symbol++)
+      reset_table[symbol] = RESET_LENGTHS[symbol];
+  end
+
+  always_ff @(posedge clk)
+    reset_length <= reset_table[symbol_address];
 
   // code count per length, in distributed ram
   logic [6:0]  length_counts [32];
@@ -190,12 +245,13 @@ module a_coder_rebuild
   logic [17:0] scan_weight;
   logic        scan_live;
 
-  // scan addresses count along with the index, leaves first and then the internal nodes
-  logic [8:0]  scan_node_address;
+  // the scan weight address counts along with the index, leaves first and then the internal nodes
   logic [8:0]  scan_weight_address;
 
   assign scan_issue = state == SCAN && histogram_grant && scan_index != next_node;
-  assign scan_weight = scan_pending_leaf[1] && weight_word == '0 ? 18'd1 : weight_word;
+  assign depth_next = 5'(step(9'(node_word[13:9]), 1'b0));
+  // a zero leaf count counts as one; the zero test is registered with the word, off the compare path
+  assign scan_weight = {weight_word[17:1], weight_word[0] || (scan_pending_leaf[1] && weight_zero)};
   assign scan_live = !node_word[0];
   assign weight_sum = 19'(first_weight) + 19'(second_weight);
 
@@ -210,15 +266,12 @@ module a_coder_rebuild
     code_address = node_address;
     code_write_data = '0;
     count_write = 1'b0;
-    count_write_data = count_value + 7'd1;
+    count_delta = 7'd1;
     top_write = 1'b0;
-    top_write_data = top_value - 16'd1;
 
     case (state)
-      COUNT_CLEAR: begin
+      COUNT_CLEAR:
         count_write = 1'b1;
-        count_write_data = '0;
-      end
       COUNT:
         count_write = count_pending[1];
       LEAF_CLEAR: begin
@@ -228,7 +281,7 @@ module a_coder_rebuild
       SCAN: begin
         histogram_read = scan_issue;
         code_enable = scan_issue;
-        code_address = {target, scan_node_address};
+        code_address = {target, scan_index[7], scan_index};
       end
       LINK_FIRST, LINK_SECOND: begin
         code_enable = 1'b1;
@@ -246,20 +299,20 @@ module a_coder_rebuild
       DEPTH_WRITE: begin
         code_enable = 1'b1;
         code_write = 1'b1;
-        code_write_data = {4'd0, node_word[13:9] + 5'd1, first_node, 1'b1};
+        code_write_data = {4'd0, depth_next, first_node, 1'b1};
       end
       DEPTH_COUNT:
-        count_write = node < 8'(size);
+        count_write = !node[7];
       LIMIT_SEARCH: begin
         count_write = count_value != '0;
-        count_write_data = count_value - 7'd1;
+        count_delta = 7'h7f;
       end
       LIMIT_MOVE: begin
         count_write = 1'b1;
         case (move_step)
-          2'd0: count_write_data = count_value + 7'd2;
-          2'd1: count_write_data = count_value + 7'd1;
-          default: count_write_data = count_value - 7'd2;
+          2'd0: count_delta = 7'd2;
+          2'd1: count_delta = 7'd1;
+          default: count_delta = 7'h7e;
         endcase
       end
       ASSIGN_NEXT:
@@ -269,10 +322,8 @@ module a_coder_rebuild
         code_write = 1'b1;
         code_write_data = {current_length, node_word[13:0]};
       end
-      FIRST_TOP: begin
+      FIRST_TOP:
         top_write = 1'b1;
-        top_write_data = running_code + 16'(count_value) - 16'd1;
-      end
       CODE_READ:
         code_enable = !init_mode;
       CODE_WRITE: begin
@@ -289,6 +340,11 @@ module a_coder_rebuild
       default: ;
     endcase
   end
+
+  // one adder for the length counts, one for the codes and one decrement for the next codes
+  assign count_write_data = state == COUNT_CLEAR ? 7'd0 : count_value + count_delta;
+  assign code_sum = running_code + 16'(count_value);
+  assign top_write_data = (state == FIRST_TOP ? code_sum : top_value) - 16'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -321,7 +377,7 @@ module a_coder_rebuild
         end
 
         COUNT_CLEAR: begin
-          count_index <= count_index + 5'd1;
+          count_index <= 5'(step(9'(count_index), 1'b0));
           if (count_index == 5'd31)
             state <= init_mode ? COUNT : LEAF_CLEAR;
         end
@@ -329,7 +385,7 @@ module a_coder_rebuild
         // reset tables, lengths from the generated list two cycles behind the symbol
         COUNT: begin
           if (node != 8'(size))
-            node <= node + 8'd1;
+            node <= 8'(step(9'(node), 1'b0));
           if (count_pending[0])
             count_index <= 5'(reset_length);
           if (node == 8'(size) && count_pending == '0) begin
@@ -341,9 +397,9 @@ module a_coder_rebuild
         end
 
         LEAF_CLEAR: begin
-          node <= node + 8'd1;
-          if (node == 8'(size) - 8'd1) begin
-            next_node <= 8'(size);
+          node <= 8'(step(9'(node), 1'b0));
+          if (node == size_last) begin
+            next_node <= FIRST_INTERNAL;
             scan_index <= '0;
             first_valid <= 1'b0;
             second_valid <= 1'b0;
@@ -354,7 +410,7 @@ module a_coder_rebuild
         // two lightest live nodes, ties to the lower index
         SCAN, SCAN_LAST: begin
           if (scan_issue)
-            scan_index <= scan_index + 8'd1;
+            scan_index <= scan_index == size_last ? FIRST_INTERNAL : 8'(step(9'(scan_index), 1'b0));
           if (scan_pending[1] && scan_live) begin
             if (!first_valid || scan_weight < first_weight) begin
               first_valid <= 1'b1;
@@ -371,15 +427,22 @@ module a_coder_rebuild
           end
           if (state == SCAN && scan_index == next_node)
             state <= SCAN_LAST;
-          if (state == SCAN_LAST && scan_pending == '0)
+          if (state == SCAN_LAST && scan_pending == '0) begin
+            node <= first_node;
             state <= LINK_FIRST;
+          end
         end
 
-        LINK_FIRST:
+        // node is free during the merges, so it carries the three addresses of the link
+        LINK_FIRST: begin
+          node <= second_node;
           state <= LINK_SECOND;
+        end
 
-        LINK_SECOND:
+        LINK_SECOND: begin
+          node <= next_node;
           state <= NEW_NODE;
+        end
 
         NEW_NODE:
           state <= NEW_WEIGHT;
@@ -389,11 +452,11 @@ module a_coder_rebuild
             scan_index <= '0;
             first_valid <= 1'b0;
             second_valid <= 1'b0;
-            if (next_node == 8'(2 * size) - 8'd2) begin
-              node <= next_node - 8'd1;
+            if (next_node == root) begin
+              node <= 8'(step(9'(next_node), 1'b1));
               state <= DEPTH_READ;
             end else begin
-              next_node <= next_node + 8'd1;
+              next_node <= 8'(step(9'(next_node), 1'b0));
               state <= SCAN;
             end
           end
@@ -417,9 +480,9 @@ module a_coder_rebuild
           state <= DEPTH_WRITE;
 
         DEPTH_WRITE: begin
-          count_index <= node_word[13:9] + 5'd1;
-          if (node < 8'(size) && node_word[13:9] + 5'd1 > natural_longest)
-            natural_longest <= node_word[13:9] + 5'd1;
+          count_index <= depth_next;
+          if (!node[7] && below(8'(natural_longest), 8'(depth_next)))
+            natural_longest <= depth_next;
           state <= DEPTH_COUNT;
         end
 
@@ -429,13 +492,13 @@ module a_coder_rebuild
             count_index <= natural_longest;
             state <= LIMIT_CHECK;
           end else begin
-            node <= node - 8'd1;
+            node <= node == FIRST_INTERNAL ? size_last : 8'(step(9'(node), 1'b1));
             state <= DEPTH_READ;
           end
 
         // move the deepest pairs up until every length fits 15 bits
         LIMIT_CHECK:
-          if (limit_length <= 5'd15) begin
+          if (!limit_length[4]) begin
             assign_depth <= 5'd1;
             current_length <= 4'd1;
             count_index <= 5'd1;
@@ -443,29 +506,29 @@ module a_coder_rebuild
             node <= '0;
             state <= ASSIGN_NEXT;
           end else if (count_value == '0) begin
-            limit_length <= limit_length - 5'd1;
-            count_index <= limit_length - 5'd1;
+            limit_length <= 5'(step(9'(limit_length), 1'b1));
+            count_index <= 5'(step(9'(limit_length), 1'b1));
           end else begin
-            limit_shorter <= limit_length - 5'd2;
-            count_index <= limit_length - 5'd2;
+            limit_shorter <= 5'(step(step(9'(limit_length), 1'b1), 1'b1));
+            count_index <= 5'(step(step(9'(limit_length), 1'b1), 1'b1));
             state <= LIMIT_SEARCH;
           end
 
         // counts moved one per cycle: shorter, shorter + 1, longer - 1, longer
         LIMIT_SEARCH:
           if (count_value == '0) begin
-            limit_shorter <= limit_shorter - 5'd1;
-            count_index <= limit_shorter - 5'd1;
+            limit_shorter <= 5'(step(9'(limit_shorter), 1'b1));
+            count_index <= 5'(step(9'(limit_shorter), 1'b1));
           end else begin
             move_step <= '0;
-            count_index <= limit_shorter + 5'd1;
+            count_index <= 5'(step(9'(limit_shorter), 1'b0));
             state <= LIMIT_MOVE;
           end
 
         LIMIT_MOVE: begin
-          move_step <= move_step + 2'd1;
+          move_step <= 2'(step(9'(move_step), 1'b0));
           case (move_step)
-            2'd0: count_index <= limit_length - 5'd1;
+            2'd0: count_index <= 5'(step(9'(limit_length), 1'b1));
             default: count_index <= limit_length;
           endcase
           if (move_step == 2'd2)
@@ -475,8 +538,8 @@ module a_coder_rebuild
         // new lengths in order of old length, then symbol
         ASSIGN_NEXT:
           if (taken == count_value && current_length != 4'd15) begin
-            current_length <= current_length + 4'd1;
-            count_index <= 5'(current_length) + 5'd1;
+            current_length <= 4'(step(9'(current_length), 1'b0));
+            count_index <= 5'(step(9'(current_length), 1'b0));
             taken <= '0;
           end else begin
             state <= ASSIGN_WAIT;
@@ -487,10 +550,10 @@ module a_coder_rebuild
 
         ASSIGN_WRITE: begin
           if (node_word[13:9] == assign_depth)
-            taken <= taken + 7'd1;
-          if (node == 8'(size) - 8'd1) begin
+            taken <= 7'(step(9'(taken), 1'b0));
+          if (node == size_last) begin
             node <= '0;
-            assign_depth <= assign_depth + 5'd1;
+            assign_depth <= 5'(step(9'(assign_depth), 1'b0));
             if (assign_depth == natural_longest) begin
               code_length <= 5'd1;
               running_code <= '0;
@@ -500,14 +563,14 @@ module a_coder_rebuild
               state <= ASSIGN_NEXT;
             end
           end else begin
-            node <= node + 8'd1;
+            node <= 8'(step(9'(node), 1'b0));
             state <= ASSIGN_NEXT;
           end
         end
 
         // last code of every length from the counts below it
         FIRST_BASE: begin
-          running_code <= (running_code + 16'(count_value)) << 1;
+          running_code <= code_sum << 1;
           count_index <= code_length;
           top_index <= code_length[3:0];
           state <= FIRST_TOP;
@@ -515,10 +578,10 @@ module a_coder_rebuild
 
         FIRST_TOP:
           if (code_length == 5'd15) begin
-            node <= 8'(size) - 8'd1;
+            node <= size_last;
             state <= CODE_READ;
           end else begin
-            code_length <= code_length + 5'd1;
+            code_length <= 5'(step(9'(code_length), 1'b0));
             state <= FIRST_BASE;
           end
 
@@ -537,18 +600,18 @@ module a_coder_rebuild
           if (node == '0) begin
             state <= CLEAR;
           end else begin
-            node <= node - 8'd1;
+            node <= 8'(step(9'(node), 1'b1));
             state <= CODE_READ;
           end
 
         CLEAR:
           if (init_mode || histogram_grant) begin
-            node <= node + 8'd1;
-            if (init_mode || node == 8'(size) - 8'd1) begin
+            node <= 8'(step(9'(node), 1'b0));
+            if (init_mode || node == size_last) begin
               if (class_index == '0) begin
                 state <= IDLE;
               end else begin
-                class_index <= class_index - 3'd1;
+                class_index <= 3'(step(9'(class_index), 1'b1));
                 state <= CLASS_START;
               end
             end
@@ -563,19 +626,18 @@ module a_coder_rebuild
   always_ff @(posedge clk) begin
     scan_pending_index[0] <= scan_index;
     scan_pending_index[1] <= scan_pending_index[0];
-    scan_pending_leaf <= {scan_pending_leaf[0], scan_index < 8'(size)};
+    scan_pending_leaf <= {scan_pending_leaf[0], !scan_index[7]};
     new_weight <= weight_sum[18] ? WEIGHT_MAX : weight_sum[17:0];
     if (state == CLASS_START) begin
       offset <= class_offset(class_index);
       size <= class_size(class_index);
-      internal_base <= 9'd407 - 9'(class_size(class_index));
+      size_last <= class_last(class_index);
+      root <= class_root(class_index);
     end
     if (state != SCAN && state != SCAN_LAST) begin
-      scan_node_address <= '0;
       scan_weight_address <= offset;
     end else if (scan_issue) begin
-      scan_node_address <= scan_index == 8'(size) - 8'd1 ? 9'd407 : scan_node_address + 9'd1;
-      scan_weight_address <= scan_index == 8'(size) - 8'd1 ? 9'd407 : scan_weight_address + 9'd1;
+      scan_weight_address <= scan_index == size_last ? 9'd407 : step(scan_weight_address, 1'b0);
     end
   end
 

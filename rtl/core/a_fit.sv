@@ -32,7 +32,8 @@ module a_fit #(
   output logic              tracks_valid,
   input  logic              tracks_release,
   output logic [4:0]        track_count,
-  output logic [15:0][82:0] track_records,
+  input  logic [3:0]        record_track,
+  output logic [82:0]       record_data,
   input  logic [5:0]        predict_row,
   input  logic              predict_half,
   output logic [7:0][11:0]  predict_pad,
@@ -63,30 +64,23 @@ module a_fit #(
   logic [10:0]       count;
   logic [4:0]        tracks;
   logic              two_halves;
-  logic [5:0]        pad_limit;
-  logic [5:0]        pick_limit;
+  logic [5:0]        access_limit;
   logic [13:0]       trim [2];
 
   // track parameters
-  logic [12:0]        peak [16];
-  logic signed [17:0] slope_uv [16];
-  logic signed [17:0] offset_uv [16];
-  logic signed [17:0] slope_time [16];
-  logic signed [15:0] time_center [16];
-  logic [35:0]        line_memory [16];
-  logic [33:0]        time_memory [16];
-  logic [15:0]        time_written;
-  logic [35:0]        line_read;
-  logic [33:0]        time_read;
+  logic [12:0] peak_memory [16];
+  logic [35:0] line_memory [16];
+  logic [33:0] time_memory [16];
+  logic [15:0] time_written;
+  logic [4:0]  peak_load;
+  logic [12:0] peak_read;
+  logic [35:0] line_read;
+  logic [33:0] time_read;
+  logic        time_valid;
 
   assign idle = phase == IDLE;
   assign tracks_valid = phase == READY;
   assign track_count = tracks;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++)
-      track_records[k] = {peak[k], slope_uv[k], offset_uv[k], slope_time[k], time_center[k]};
-  end
 
   function automatic logic [3:0] lowest(input logic [15:0] mask);
     for (int k = 0; k < 16; k++)
@@ -95,28 +89,25 @@ module a_fit #(
     return 4'd0;
   endfunction
 
-  // clamps take 21 bits, which holds every sum they see
+  // clamps take 21 bits, which holds every sum they see; a value fits when its top bits all
+  // equal its sign, which costs no carry chain
   function automatic logic signed [16:0] clamp17(input logic signed [20:0] value);
-    if (value > 21'sd65535)
-      return 17'sd65535;
-    if (value < -21'sd65536)
-      return -17'sd65536;
-    return value[16:0];
+    if (value[20:16] == {5{value[20]}})
+      return value[16:0];
+    return value[20] ? -17'sd65536 : 17'sd65535;
   endfunction
 
   function automatic logic signed [17:0] clamp18(input logic signed [20:0] value);
-    if (value > 21'sd131071)
-      return 18'sd131071;
-    if (value < -21'sd131072)
-      return -18'sd131072;
-    return value[17:0];
+    if (value[20:17] == {4{value[20]}})
+      return value[17:0];
+    return value[20] ? -18'sd131072 : 18'sd131071;
   endfunction
 
   function automatic logic [13:0] clamp_time(input logic signed [20:0] value);
-    if (value > 21'sd16383)
-      return 14'd16383;
-    if (value < 0)
+    if (value[20])
       return '0;
+    if (value[19:14] != 6'd0)
+      return 14'd16383;
     return value[13:0];
   endfunction
 
@@ -131,8 +122,8 @@ module a_fit #(
     .clk          (clk),
     .rst          (rst),
     .start        (reader_start),
-    .first        (phase == IDLE ? event_first : first),
-    .count        (phase == IDLE ? event_count : count),
+    .first        (first),
+    .count        (count),
     .read_valid   (read_valid),
     .read_ready   (read_ready),
     .read_address (read_address),
@@ -176,12 +167,85 @@ module a_fit #(
         mul_p[i] <= mul_a[i] * mul_b[i];
   end
 
+  // picks of every track and row, count in 21:20, distance in 19:14, time in 13:0, and the arc
+  // length (44:27) and pad bits 11:9 (47:45) that the prediction leaves for the time fit and final times
+  logic        picks_read;
+  logic [9:0]  picks_read_address;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [53:0] picks_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]  picks_write;
+  logic [9:0]  picks_write_address;
+  logic [53:0] picks_write_data;
+
+  // no read meets a write of the same word
+  (* ram_style = "block", no_rw_check *)
+  logic [53:0] picks_memory [1024];
+
+  // words whose row field (48..63) no row of the quadrant uses hold constants: the fallback slope by
+  // angle at index 0..63, the pad count (36:29), gain (28:16) and scale (15:0) of pass 1 by local
+  // row at index 64..101, and the fallback offset by curvature at index 128..255
+  typedef logic [36:0] spare_words_t [256];
+
+  function automatic spare_words_t spare_words();
+    for (int index = 0; index < 256; index++)
+      if (index < 64)
+        spare_words[index] = 37'(a_tables::fallback_slope(index));
+      else if (index < 64 + ROWS)
+        spare_words[index] = {vote_tables::pad_count(FIRST_ROW + index - 64),
+                                 vote_tables::row_gain(FIRST_ROW + index - 64),
+                                 vote_tables::row_scale(FIRST_ROW + index - 64)};
+      else if (index >= 128)
+        spare_words[index] = 37'(a_tables::fallback_offset(index - 128));
+      else
+        spare_words[index] = '0;
+  endfunction
+
+  function automatic logic [9:0] spare_address(input logic [7:0] index);
+    return {index[7:4], 2'b11, index[3:0]};
+  endfunction
+
+  localparam spare_words_t SPARE_WORDS = spare_words();
+
+  initial begin
+    for (int index = 0; index < 256; index++)
+      if (index < 64 + ROWS || index >= 128)
+        picks_memory[spare_address(8'(index))] = 54'(SPARE_WORDS[index]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (picks_write[b])
+        picks_memory[picks_write_address][27 * b +: 27] <= picks_write_data[27 * b +: 27];
+    if (picks_read)
+      picks_read_data <= picks_memory[picks_read_address];
+  end
+
+  // the solves and the time fit share the sums of pass 1
+  logic [4:0]         conformal_track;
+  logic               conformal_wait;
+  logic               sums_select;
+  logic               sweep_begin;
+  logic [5:1]         w_valid;
+  logic signed [17:0] w_length [2:4];
+  logic [13:0]        w_time [2:4];
+  logic signed [35:0] w_square;
+  logic signed [35:0] w_product;
+  logic               w_all;
+
   // pass 1, conformal points and sums
 
   logic select_advance;
   logic select_start;
   logic select_done;
 
+  logic               s0_valid;
+  logic               s0_inside;
+  logic [5:0]         s0_local;
+  logic [11:0]        s0_pad;
+  logic [7:0]         s0_pads;
+  logic [12:0]        s0_gain;
+  logic [15:0]        s0_scale;
   logic [9:1]         s_valid;
   logic [5:0]         s_local [1:9];
   logic [11:0]        s_pad [1:9];
@@ -197,21 +261,39 @@ module a_fit #(
 
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
+      s0_valid <= 1'b0;
       s_valid <= '0;
-    else if (select_start)
+    end else if (select_start) begin
+      s0_valid <= 1'b0;
       s_valid <= '0;
-    else if (phase == SELECT && select_advance)
-      s_valid <= {s_valid[8:1], reader_valid};
+    end else if (phase == SELECT && select_advance) begin
+      s0_valid <= reader_valid;
+      s_valid <= {s_valid[8:1], s0_valid};
+    end
   end
+
+  // the row's pad count, gain and scale come from the picks memory, which answers as the cluster
+  // enters the pipeline
+  always_ff @(posedge clk) begin
+    if (phase == SELECT && select_advance) begin
+      s0_inside <= word_inside;
+      s0_local <= word_local;
+      s0_pad <= word_pad;
+    end
+  end
+
+  assign s0_pads = picks_read_data[36:29];
+  assign s0_gain = picks_read_data[28:16];
+  assign s0_scale = picks_read_data[15:0];
 
   always_ff @(posedge clk) begin
     if (phase == SELECT && select_advance) begin
-      s_local[1] <= word_local;
-      s_pad[1] <= word_pad;
-      s1_offset <= 13'(signed'({1'b0, word_pad})) - 13'(signed'({1'b0, word_pads, 3'd0}));
-      s1_gain <= vote_tables::row_gain(FIRST_ROW + int'(word_local));
-      s_scale[1] <= vote_tables::row_scale(FIRST_ROW + int'(word_local));
+      s_local[1] <= s0_local;
+      s_pad[1] <= s0_pad;
+      s_scale[1] <= s0_scale;
+      s1_offset <= 13'(signed'({1'b0, s0_pad})) - 13'(signed'({1'b0, s0_pads, 3'd0}));
+      s1_gain <= s0_gain;
       for (int i = 2; i <= 9; i++) begin
         s_local[i] <= s_local[i - 1];
         s_pad[i] <= s_pad[i - 1];
@@ -237,7 +319,7 @@ module a_fit #(
 
   always_ff @(posedge clk) begin
     if (phase == SELECT && select_advance) begin
-      s_point[1] <= reader_valid && word_inside && {1'b0, word_pad} <= {1'b0, word_pads, 4'd0};
+      s_point[1] <= s0_valid && s0_inside && {1'b0, s0_pad} <= {1'b0, s0_pads, 4'd0};
       s_point[9:2] <= s_point[8:1];
     end
   end
@@ -250,17 +332,18 @@ module a_fit #(
   assign window_row = select_advance ? s_local[8] : s_local[9];
   assign compare_done = !s_valid[9] || compare_half || !two_halves;
 
-  // the half width is below 512, so only a distance within -512..511 needs its magnitude
+  // |pad - center| <= half is tested as 0 <= pad + half - center <= 2 half, so the sum is shared
+  // and no lane needs a magnitude; every operand fits 15 bits signed
+  logic [12:0] window_reach;
+
+  assign window_reach = 13'(s_pad[9]) + 13'(window_half);
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic signed [14:0] distance;
-      logic signed [9:0]  near;
-      logic [9:0]         magnitude;
-      distance = 15'(signed'({1'b0, s_pad[9]})) - 15'(signed'(window_centers[{compare_half, 3'(j)}]));
-      near = distance[9:0];
-      magnitude = near < 0 ? 10'(-near) : 10'(near);
-      in_window[j] = s_point[9] && window_mask[{compare_half, 3'(j)}] && distance[14:9] == {6{distance[9]}} &&
-                     magnitude <= 10'(window_half);
+      logic signed [14:0] offset;
+      offset = 15'(signed'({1'b0, window_reach})) - 15'(signed'(window_centers[{compare_half, 3'(j)}]));
+      in_window[j] = s_point[9] && window_mask[{compare_half, 3'(j)}] && offset[14:11] == 4'd0 &&
+                     offset[10:0] <= {1'b0, window_half, 1'b0};
     end
   end
 
@@ -329,7 +412,7 @@ module a_fit #(
   logic               update_write;
 
   assign update_issue = phase == SELECT && update_valid && update_mask != 16'd0;
-  assign update_write = phase == SELECT && add_valid;
+  assign update_write = (phase == SELECT && add_valid) || (phase == TIME_FIT && w_valid[5] && w_all);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -340,10 +423,17 @@ module a_fit #(
 
   always_ff @(posedge clk) begin
     add_track <= update_track;
-    add_du <= update_du;
-    add_v <= update_v;
-    add_uu <= update_uu;
-    add_uv <= update_uv;
+    if (phase == TIME_FIT) begin
+      add_du <= w_length[4];
+      add_v <= 18'(w_time[4]);
+      add_uu <= w_square;
+      add_uv <= w_product;
+    end else begin
+      add_du <= update_du;
+      add_v <= update_v;
+      add_uu <= update_uu;
+      add_uv <= update_uv;
+    end
     if (update_write) begin
       sums[sums_address] <= {
         sums_read[142:132] + 11'd1,
@@ -360,11 +450,13 @@ module a_fit #(
       fresh <= '1;
     else if (select_start)
       fresh <= '1;
+    else if (sweep_begin)
+      fresh[0] <= 1'b1;  // a sweep starts from zero
     else if (update_write)
       fresh[sums_address] <= 1'b0;
   end
 
-  assign select_done = taken == count && s_valid == '0 && !update_valid && !add_valid;
+  assign select_done = taken == count && !s0_valid && s_valid == '0 && !update_valid && !add_valid && peak_load[4];
 
   // conformal solve and time solves share one solver
 
@@ -381,7 +473,9 @@ module a_fit #(
   logic signed [17:0] solve_slope;
   logic signed [17:0] solve_offset;
   logic [3:0]         solve_track;
-  logic [3:0]         solve_peak_track;
+  logic [1:0]         fallback_fetch;
+  logic signed [17:0] fallback_slope;
+  logic signed [17:0] fallback_offset;
 
   a_fit_solve #(
     .U_CENTER (U_CENTER)
@@ -395,8 +489,8 @@ module a_fit #(
     .sum_y           (solve_y),
     .sum_xx          (solve_xx),
     .sum_xy          (solve_xy),
-    .fallback_slope  (a_tables::fallback_slope(int'(peak[solve_peak_track][12:7]))),
-    .fallback_offset (a_tables::fallback_offset(int'(peak[solve_peak_track][6:0]))),
+    .fallback_slope  (fallback_slope),
+    .fallback_offset (fallback_offset),
     .busy            (solve_busy),
     .done            (solve_done),
     .update          (solve_update),
@@ -404,11 +498,11 @@ module a_fit #(
     .offset          (solve_offset)
   );
 
-  logic [4:0] conformal_track;
-  logic       conformal_wait;
 
-  assign sums_address = phase == SELECT ? add_track : conformal_track[3:0];
-  assign solve_peak_track = conformal_track[3:0];
+  // the time fit sums its picks in word 0 (conformal_track is cleared as it begins), because the
+  // solver takes them before the next sweep begins; sums_select is phase SELECT in a register of its
+  // own, so the address takes one LUT
+  assign sums_address = sums_select ? add_track : conformal_track[3:0];
 
   // prediction table and its read port
 
@@ -459,32 +553,6 @@ module a_fit #(
     end
   end
 
-  // picks of every track and row, count in 21:20, distance in 19:14, time in 13:0
-  logic        picks_read;
-  logic [9:0]  picks_read_address;
-  logic [21:0] picks_read_data;
-  logic        picks_write;
-  logic [9:0]  picks_write_address;
-  logic [21:0] picks_write_data;
-  logic [21:0] picks_unused;
-
-  ram_dp #(
-    .WIDTH (22),
-    .DEPTH (1024)
-  ) picks (
-    .clk          (clk),
-    .enable_a     (picks_read),
-    .write_a      (1'b0),
-    .address_a    (picks_read_address),
-    .write_data_a ('0),
-    .read_data_a  (picks_read_data),
-    .enable_b     (picks_write),
-    .write_b      (1'b1),
-    .address_b    (picks_write_address),
-    .write_data_b (picks_write_data),
-    .read_data_b  (picks_unused)
-  );
-
   // fine prediction, row by row over the tracks
 
   logic [5:0] predict_issue_row;
@@ -527,31 +595,35 @@ module a_fit #(
   always_ff @(posedge clk) begin
     q_row[1] <= predict_issue_row;
     q_track[1] <= predict_issue_track[3:0];
+    for (int i = 2; i <= 15; i++) begin
+      q_row[i] <= q_row[i - 1];
+      q_track[i] <= q_track[i - 1];
+    end
     q_slope[1] <= line_read[35:18];
     q_offset <= line_read[17:0];
     q_inverse <= table_read_data[15:0];
     q_scale[1] <= table_read_data[28:16];
     q_radius[1] <= table_read_data[44:29];
     q_pads[1] <= table_read_data[52:45];
-    for (int i = 2; i <= 15; i++) begin
-      q_row[i] <= q_row[i - 1];
-      q_track[i] <= q_track[i - 1];
-    end
-    for (int i = 2; i <= 3; i++)
-      q_slope[i] <= q_slope[i - 1];
     for (int i = 2; i <= 13; i++)
       q_scale[i] <= q_scale[i - 1];
     for (int i = 2; i <= 14; i++) begin
       q_radius[i] <= q_radius[i - 1];
       q_pads[i] <= q_pads[i - 1];
     end
+    for (int i = 2; i <= 3; i++)
+      q_slope[i] <= q_slope[i - 1];
 
     // e = K 2^14 / A[row], then t = C1 + e (1 + t^2) three times
     q_e[3] <= clamp18(21'(mul_p[0] >>> 16));
     for (int i = 4; i <= 11; i++)
       q_e[i] <= q_e[i - 1];
-    q_sum[4] <= 19'(q_slope[3]) + 19'(q_e[3]);
-    q_t0 <= clamp17(21'(q_slope[3]) + 21'(q_e[3]));
+    begin
+      logic signed [18:0] sum;
+      sum = 19'(q_slope[3]) + 19'(q_e[3]);
+      q_sum[4] <= sum;
+      q_t0 <= clamp17(21'(sum));
+    end
     for (int i = 5; i <= 12; i++)
       q_sum[i] <= q_sum[i - 1];
     q_t1 <= clamp17(21'(q_sum[6]) + 21'(mul_p[2] >>> 16));
@@ -567,97 +639,63 @@ module a_fit #(
                 18'(q_e2[12] >> 9);
 
     begin
-      logic signed [36:0] pad_sum;
-      pad_sum = 37'(signed'({1'b0, q_pads[14], 3'd0})) + 37'(mul_p[7] >>> 16);
-      q_pad <= pad_sum < 0 ? 12'd0 : pad_sum > 37'sd4095 ? 12'd4095 : pad_sum[11:0];
+      logic signed [20:0] pad_sum;
+      pad_sum = 21'(signed'({1'b0, q_pads[14], 3'd0})) + 21'(mul_p[7] >>> 16);
+      q_pad <= pad_sum[20] ? 12'd0 : pad_sum[19:12] != 8'd0 ? 12'd4095 : pad_sum[11:0];
     end
     q_length <= 18'(19'(signed'({1'b0, q_radius[14]})) + 19'(mul_p[9] >>> 16) - LENGTH_CENTER);
   end
 
-  // eight tracks make one word, pad and time in one, arc length in the other
+  // eight tracks make one table word, the arc lengths go to the picks memory one by one
   logic [7:0][11:0] pad_lanes;
-  logic [7:0][17:0] length_lanes;
   logic             group_end;
-  logic [1:0]       group_write;
+  logic             group_write;
   logic [6:0]       group_address;
-  logic             length_valid;
-  logic [2:0]       length_lane;
-  logic [17:0]      length_value;
 
   assign group_end = q_valid[15] && (q_track[15][2:0] == 3'd7 || 5'(q_track[15]) == predict_tracks - 5'd1);
 
-  // group ends are at least two cycles apart, so the pad word goes out one cycle after the end
-  // and the arc lengths, one cycle later in their lanes, the cycle after that
+  // the pad word goes out one cycle after the group ends
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      group_write <= '0;
-      length_valid <= 1'b0;
-    end else begin
-      group_write <= {group_write[0], phase == PREDICT && group_end};
-      length_valid <= q_valid[15];
-    end
+    if (rst)
+      group_write <= 1'b0;
+    else
+      group_write <= phase == PREDICT && group_end;
   end
 
   always_ff @(posedge clk) begin
-    length_lane <= q_track[15][2:0];
-    length_value <= q_length;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 8; j++)
       if (q_valid[15] && q_track[15][2:0] == 3'(j))
         pad_lanes[j] <= q_pad;
-      if (length_valid && length_lane == 3'(j))
-        length_lanes[j] <= length_value;
-    end
     if (group_end)
       group_address <= {q_row[15], q_track[15][3]};
   end
 
   // pass 2, nearest tracks and picks
 
-  logic picks_take;
-  logic picks_phase;
-  logic picks_start;
-  logic picks_done;
+  // four tracks are compared a cycle, so a cluster takes two steps, or four with more than eight tracks
+  logic       picks_take;
+  logic [1:0] picks_step;
+  logic [1:0] picks_last_step;
+  logic       picks_start;
+  logic       picks_done;
 
-  assign picks_take = phase == PICKS && !picks_phase && reader_valid;
+  assign picks_last_step = two_halves ? 2'd3 : 2'd1;
+  assign picks_take = phase == PICKS && picks_step == 2'd0 && reader_valid;
   assign reader_ready = (phase == SELECT && select_advance) || picks_take;
 
-  logic        y_valid;
-  logic        y_point;
-  logic [5:0]  y_local;
-  logic [11:0] y_pad;
-  logic [13:0] y_time;
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      picks_phase <= 1'b0;
-      y_valid <= 1'b0;
-    end else if (picks_start) begin
-      picks_phase <= 1'b0;
-      y_valid <= 1'b0;
-    end else if (phase == PICKS) begin
-      if (picks_take)
-        picks_phase <= 1'b1;
-      else
-        picks_phase <= 1'b0;
-      if (picks_take)
-        y_valid <= 1'b1;
-      else if (picks_phase)
-        y_valid <= 1'b0;
-    end
+    if (rst)
+      picks_step <= '0;
+    else if (picks_start)
+      picks_step <= '0;
+    else if (phase == PICKS && (picks_take || picks_step != 2'd0))
+      picks_step <= picks_step == picks_last_step ? 2'd0 : picks_step + 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (picks_take) begin
-      y_point <= word_inside && {1'b0, word_pad} <= {1'b0, word_pads, 4'd0};
-      y_local <= word_local;
-      y_pad <= word_pad;
-      y_time <= word_time;
-    end
-  end
-
-  // table data of half 0 comes one cycle after the take, half 1 one cycle later
+  // a step reads table word {row, half} (step bit 1) and compares the lanes of its quarter (step bit 0)
   logic        k_valid;
-  logic        k_half;
+  logic [1:0]  k_step;
+  logic        k_last;
   logic        k_point;
   logic [5:0]  k_local;
   logic [11:0] k_pad;
@@ -667,21 +705,17 @@ module a_fit #(
     if (rst)
       k_valid <= 1'b0;
     else
-      k_valid <= phase == PICKS && (picks_take || (y_valid && picks_phase));
+      k_valid <= phase == PICKS && (picks_take || picks_step != 2'd0);
   end
 
   always_ff @(posedge clk) begin
-    k_half <= picks_phase;
+    k_step <= picks_step;
+    k_last <= picks_step == picks_last_step;
     if (picks_take) begin
       k_point <= word_inside && {1'b0, word_pad} <= {1'b0, word_pads, 4'd0};
       k_local <= word_local;
       k_pad <= word_pad;
       k_time <= word_time;
-    end else begin
-      k_point <= y_point;
-      k_local <= y_local;
-      k_pad <= y_pad;
-      k_time <= y_time;
     end
   end
 
@@ -699,7 +733,8 @@ module a_fit #(
   // the table output is registered once more, its block RAM has no output register here
   logic [215:0] table_data;
   logic         d_valid;
-  logic         d_half;
+  logic [1:0]   d_step;
+  logic         d_last;
   logic         d_point;
   logic [11:0]  d_pad;
   logic [5:0]   d_local;
@@ -714,7 +749,8 @@ module a_fit #(
 
   always_ff @(posedge clk) begin
     table_data <= table_read_data;
-    d_half <= k_half;
+    d_step <= k_step;
+    d_last <= k_last;
     d_point <= k_point;
     d_pad <= k_pad;
     d_local <= k_local;
@@ -722,10 +758,11 @@ module a_fit #(
   end
 
   logic        r_valid;
-  logic        r_half;
+  logic        r_first;
+  logic        r_last;
   logic [5:0]  r_local;
   logic [13:0] r_time;
-  key_t        r_keys [8];
+  key_t        r_keys [4];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -735,32 +772,36 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    r_half <= d_half;
+    r_first <= d_step == 2'd0;
+    r_last <= d_last;
     r_local <= d_local;
     r_time <= d_time;
-    // the pad window is below 64, so a key outside it keeps only its first bit exact
-    for (int j = 0; j < 8; j++) begin
+    // keys order every residual below 64, which holds the pad window; the tracks within the pad
+    // window come first in that order, so the window is applied to the best two only, together
+    // with the pick window
+    for (int j = 0; j < 4; j++) begin
       logic signed [12:0] distance;
       logic signed [6:0]  short_distance;
       logic [6:0]         magnitude;
       logic [3:0]         track;
       logic               near;
-      track = {d_half, 3'(j)};
-      distance = 13'(signed'({1'b0, d_pad})) - 13'(signed'({1'b0, table_data[27 * j +: 12]}));
+      track = {d_step, 2'(j)};
+      distance = 13'(signed'({1'b0, d_pad})) - 13'(signed'({1'b0, table_data[27 * {d_step[0], 2'(j)} +: 12]}));
       short_distance = distance[6:0];
       magnitude = short_distance < 0 ? 7'(-short_distance) : 7'(short_distance);
-      near = d_point && 5'(track) < tracks && distance[12:6] == {7{distance[6]}} && magnitude <= 7'(pad_limit);
+      near = d_point && 5'(track) < tracks && distance[12:6] == {7{distance[6]}} && !magnitude[6];
       r_keys[j] <= {!near, magnitude[5:0], track};
     end
   end
 
-  // best two of each four, then of eight, then of the two halves
+  // best two of the four, then merged over the steps of the cluster
   logic        u_valid;
-  logic        u_half;
+  logic        u_first_step;
+  logic        u_last;
   logic [5:0]  u_local;
   logic [13:0] u_time;
-  key_t        u_first [2];
-  key_t        u_second [2];
+  key_t        u_first;
+  key_t        u_second;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -770,55 +811,27 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    key_t first_2 [4];
-    key_t second_2 [4];
-    for (int i = 0; i < 4; i++) begin
+    key_t first_2 [2];
+    key_t second_2 [2];
+    for (int i = 0; i < 2; i++) begin
       first_2[i] = smaller(r_keys[2 * i], r_keys[2 * i + 1]);
       second_2[i] = larger(r_keys[2 * i], r_keys[2 * i + 1]);
     end
-    for (int i = 0; i < 2; i++) begin
-      u_first[i] <= smaller(first_2[2 * i], first_2[2 * i + 1]);
-      u_second[i] <= first_2[2 * i] < first_2[2 * i + 1] ? smaller(second_2[2 * i], first_2[2 * i + 1])
-                                                          : smaller(first_2[2 * i], second_2[2 * i + 1]);
-    end
-    u_half <= r_half;
+    u_first <= smaller(first_2[0], first_2[1]);
+    u_second <= first_2[0] < first_2[1] ? smaller(second_2[0], first_2[1]) : smaller(first_2[0], second_2[1]);
+    u_first_step <= r_first;
+    u_last <= r_last;
     u_local <= r_local;
     u_time <= r_time;
   end
 
-  key_t tree_first;
-  key_t tree_second;
+  key_t best_first;
+  key_t best_second;
+  key_t merged_first;
+  key_t merged_second;
 
-  assign tree_first = smaller(u_first[0], u_first[1]);
-  assign tree_second = u_first[0] < u_first[1] ? smaller(u_second[0], u_first[1]) : smaller(u_first[0], u_second[1]);
-
-  logic        t_valid;
-  logic        t_half;
-  logic [5:0]  t_local;
-  logic [13:0] t_time;
-  key_t        t_first;
-  key_t        t_second;
-  key_t        half_first;
-  key_t        half_second;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      t_valid <= 1'b0;
-    else
-      t_valid <= u_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    t_half <= u_half;
-    t_local <= u_local;
-    t_time <= u_time;
-    t_first <= tree_first;
-    t_second <= tree_second;
-    if (t_valid && !t_half) begin
-      half_first <= t_first;
-      half_second <= t_second;
-    end
-  end
+  assign merged_first = smaller(best_first, u_first);
+  assign merged_second = best_first < u_first ? smaller(best_second, u_first) : smaller(best_first, u_second);
 
   // candidates of one cluster, then one picks access per cycle
   logic        c_valid;
@@ -833,17 +846,21 @@ module a_fit #(
       c_valid <= 1'b0;
       c_second <= 1'b0;
     end else begin
-      c_valid <= phase == PICKS && t_valid && t_half;
+      c_valid <= phase == PICKS && u_valid && u_last;
       c_second <= c_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (t_valid && t_half) begin
-      c_first_key <= smaller(half_first, t_first);
-      c_second_key <= half_first < t_first ? smaller(half_second, t_first) : smaller(half_first, t_second);
-      c_local <= t_local;
-      c_time <= t_time;
+    if (u_valid && !u_last) begin
+      best_first <= u_first_step ? u_first : merged_first;
+      best_second <= u_first_step ? u_second : merged_second;
+    end
+    if (u_valid && u_last) begin
+      c_first_key <= merged_first;
+      c_second_key <= merged_second;
+      c_local <= u_local;
+      c_time <= u_time;
     end
   end
 
@@ -852,7 +869,7 @@ module a_fit #(
   logic [9:0] access_address;
 
   assign access_key = c_second ? c_second_key : c_first_key;
-  assign access_valid = (c_valid || c_second) && !access_key[10] && access_key[9:4] <= pick_limit;
+  assign access_valid = (c_valid || c_second) && !access_key[10] && access_key[9:4] <= access_limit;
   assign access_address = {access_key[3:0], c_local};
 
   logic        a_valid;
@@ -890,7 +907,7 @@ module a_fit #(
     m_address <= a_address;
     m_distance <= a_distance;
     m_time <= a_time;
-    m_read <= picks_read_data;
+    m_read <= picks_read_data[21:0];
   end
 
   // the RAM word is registered before use, so the two writes before an access are not yet in it
@@ -928,8 +945,8 @@ module a_fit #(
     older_entry <= last_entry;
   end
 
-  assign picks_done = taken == count && !y_valid && !k_valid && !d_valid && !r_valid && !u_valid && !t_valid && !c_valid &&
-                      !c_second && !a_valid && !m_valid;
+  assign picks_done = taken == count && picks_step == 2'd0 && !k_valid && !d_valid && !r_valid && !u_valid &&
+                      !c_valid && !c_second && !a_valid && !m_valid;
 
   // time fit in three rounds
 
@@ -938,29 +955,22 @@ module a_fit #(
   logic [5:0] sweep_row;
   logic       sweep_active;
   logic       sweep_issue;
-  logic       sweep_begin;
   logic       sweeps_left;
-  logic signed [17:0] sweep_slope;
-  logic signed [15:0] sweep_center;
+  logic       sweep_every;
+  logic       sweep_next;
+  logic       sweep_again;
+  logic signed [17:0] line_slope;
+  logic signed [15:0] line_center;
+  logic signed [15:0] f_center;
 
   assign sweep_issue = phase == TIME_FIT && sweep_active;
 
-  logic [5:1]         w_valid;
   logic [5:1]         w_last;
   logic [3:0]         w_track [1:5];
   logic [1:0]         w_round [1:5];
+  logic [5:1]         w_every;
   logic [1:0]         w_count [2:4];
-  logic [13:0]        w_time [2:4];
-  logic signed [17:0] w_length [2:4];
-  logic signed [35:0] w_square;
-  logic signed [35:0] w_product;
-  logic [13:0]        w_expected;
-  logic               w_all;
-  logic               w_single;
-  logic signed [35:0] w5_square;
-  logic signed [35:0] w5_product;
-  logic [7:0][17:0]   v_length;
-  logic [17:0]        lane_length;
+  logic [13:0]        time_expected;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -973,100 +983,63 @@ module a_fit #(
     w_last[1] <= sweep_row == 6'(ROWS - 1);
     w_track[1] <= sweep_track[3:0];
     w_round[1] <= round;
+    w_every[1] <= sweep_every;
     for (int i = 2; i <= 5; i++) begin
       w_last[i] <= w_last[i - 1];
       w_track[i] <= w_track[i - 1];
       w_round[i] <= w_round[i - 1];
+      w_every[i] <= w_every[i - 1];
     end
     w_count[2] <= picks_read_data[21:20];
     w_time[2] <= picks_read_data[13:0];
-    w_length[2] <= lane_length;
+    w_length[2] <= picks_read_data[44:27];
     for (int i = 3; i <= 4; i++) begin
       w_count[i] <= w_count[i - 1];
       w_time[i] <= w_time[i - 1];
       w_length[i] <= w_length[i - 1];
     end
-    w_expected <= clamp_time(21'(sweep_center) + 21'(mul_p[7] >>> 16));
+    // the sweeps and the final times share the time line registers, multiplier 7 and this clamp
+    time_expected <= clamp_time(21'(phase == TIMES ? f_center : line_center) + 21'(mul_p[7] >>> 16));
     w_square <= mul_p[8];
     w_product <= mul_p[9];
-    w5_square <= w_square;
-    w5_product <= w_product;
 
-    // round 0 sorts rows with one pick from all, later rounds keep picks near the line
+    // round 0 takes the rows with one pick, or every picked row on its second sweep, later rounds
+    // keep picks near the line
     begin
       logic signed [14:0] residual;
       logic [14:0]        magnitude;
-      residual = 15'(signed'({1'b0, w_time[4]})) - 15'(signed'({1'b0, w_expected}));
+      residual = 15'(signed'({1'b0, w_time[4]})) - 15'(signed'({1'b0, time_expected}));
       magnitude = residual < 0 ? -residual : residual;
-      w_all <= w_count[4] != 2'd0 && (w_round[4] == 2'd0 || magnitude <= 15'(trim[w_round[4] == 2'd1 ? 0 : 1]));
-      w_single <= w_count[4] == 2'd1;
+      w_all <= w_count[4] != 2'd0 && (w_round[4] == 2'd0 ? w_every[4] || w_count[4] == 2'd1 :
+                                                             magnitude <= 15'(trim[w_round[4] == 2'd1 ? 0 : 1]));
     end
   end
 
-  logic signed [17:0] w5_length;
-  logic [13:0]        w5_time;
-
-  always_ff @(posedge clk) begin
-    w5_length <= w_length[4];
-    w5_time <= w_time[4];
-  end
-
-  // time sums
-  typedef struct packed {
-    logic [5:0]         count;
-    logic signed [25:0] length;
-    logic [39:0]        square;
-    logic [25:0]        time_sum;
-    logic signed [39:0] product;
-  } time_sums_t;
-
-  time_sums_t all_sums;
-  time_sums_t single_sums;
-  time_sums_t pick_sums;
-  time_sums_t pending_sums;
-  logic       all_two;
-  logic       single_three;
+  // the picks go through the sums of pass 1 in the sums memory, word 0; their count up to three is
+  // kept here as well, so the sweep sequence does not wait for a memory read
+  logic [1:0] sweep_picks;
+  logic [1:0] sweep_total;
+  logic       sweep_end;
+  logic       sweep_few;
   logic       pending_valid;
   logic [3:0] pending_track;
   logic [1:0] pending_round;
 
-  function automatic time_sums_t add_sums(input time_sums_t totals, input time_sums_t pick);
-    time_sums_t result;
-    result.count = totals.count + pick.count;
-    result.length = totals.length + pick.length;
-    result.square = totals.square + pick.square;
-    result.time_sum = totals.time_sum + pick.time_sum;
-    result.product = totals.product + pick.product;
-    return result;
-  endfunction
-
-  always_comb begin
-    pick_sums.count = 6'd1;
-    pick_sums.length = 26'(w5_length);
-    pick_sums.square = 40'(w5_square);
-    pick_sums.time_sum = 26'(w5_time);
-    pick_sums.product = 40'(w5_product);
-  end
-
-  // a sweep clears its sums as it begins, after the solver has taken the previous ones,
-  // so the clear and the pick choice need no gates in front of the adders
   always_ff @(posedge clk) begin
-    if (sweep_begin) begin
-      all_sums <= '0;
-      single_sums <= '0;
-      all_two <= 1'b0;
-      single_three <= 1'b0;
-    end else if (w_valid[5]) begin
-      if (w_all) begin
-        all_sums <= add_sums(all_sums, pick_sums);
-        all_two <= all_two || all_sums.count != 6'd0;
-      end
-      if (w_all && w_single) begin
-        single_sums <= add_sums(single_sums, pick_sums);
-        single_three <= single_three || single_sums.count >= 6'd2;
-      end
-    end
+    if (sweep_begin)
+      sweep_picks <= '0;
+    else if (w_valid[5] && w_all && sweep_picks != 2'd3)
+      sweep_picks <= sweep_picks + 2'd1;
   end
+
+  // the count with the pick that is added in this cycle
+  assign sweep_total = w_all && sweep_picks != 2'd3 ? sweep_picks + 2'd1 : sweep_picks;
+
+  // a first sweep of round 0 with fewer than three single picks is not solved, the track is swept
+  // again over every picked row instead
+  assign sweep_end = w_valid[5] && w_last[5];
+  assign sweep_few = w_round[5] == 2'd0 && !w_every[5] && sweep_total != 2'd3;
+  assign sweep_again = phase == TIME_FIT && sweep_end && sweep_few;
 
   logic solve_pending;
   logic pending_take;
@@ -1076,131 +1049,97 @@ module a_fit #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       pending_valid <= 1'b0;
-    else if (w_valid[5] && w_last[5])
+    else if (sweep_end && !sweep_few)
       pending_valid <= 1'b1;
     else if (pending_take)
       pending_valid <= 1'b0;
   end
 
+  // the count is taken as the sweep ends, so no memory read sits in front of the solver's start
+  logic pending_two;
+
   always_ff @(posedge clk) begin
     if (w_valid[5] && w_last[5]) begin
       pending_track <= w_track[5];
       pending_round <= w_round[5];
+      pending_two <= sweep_total[1];
     end
   end
 
-  // the next sweep starts only after the solver has taken these, so they need no copy
-  assign pending_sums = pending_round == 2'd0 && single_three ? single_sums : all_sums;
-
+  // the next sweep starts only after the solver has taken the sums, so word 0 needs no copy
   // later rounds need two picks, a round without them keeps the line
-  assign solve_pending = pending_take && (pending_round == 2'd0 || all_two);
+  assign solve_pending = pending_take && (pending_round == 2'd0 || pending_two);
 
-  // final times, one track a cycle
+  // final times, one track a cycle, with the arc length and pad bits 11:9 from the picks memory
 
   logic       times_active;
-  logic [1:0] times_lead;
   logic [5:0] times_row;
   logic [4:0] times_track;
   logic       times_issue;
-  logic       times_group_last;
-  logic       times_group_next;
-  logic [6:0] times_next;
 
-  assign times_issue = phase == TIMES && times_active && times_lead == 2'd0;
-  assign times_group_last = times_track == predict_tracks - 5'd1 || (two_halves && times_track == 5'd7);
-  assign times_group_next = times_track == predict_tracks - 5'd2 || (two_halves && times_track == 5'd6);
-  assign times_next = !times_track[3] && two_halves ? {times_row, 1'b1} : {times_row + 6'd1, 1'b0};
+  assign times_issue = phase == TIMES && times_active;
 
-  // the next group's words are read during the last two tracks of a group (the prediction pads
-  // one-track groups, so every group has two), and its pads are used one cycle after its lengths
-  logic             length_loaded;
-  logic             pads_loaded;
-  logic [7:0][2:0]  v_pad_high;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      length_loaded <= 1'b0;
-      pads_loaded <= 1'b0;
-    end else begin
-      length_loaded <= phase == TIMES && (times_lead == 2'd2 || (times_issue && times_group_next));
-      pads_loaded <= phase == TIMES && (times_lead == 2'd1 || (times_issue && times_group_last));
-    end
-  end
-
-  // the time fit reads its arc lengths one row ahead, so they wait here a cycle as well
-  always_ff @(posedge clk) begin
-    if (length_loaded || phase == TIME_FIT)
-      for (int j = 0; j < 8; j++)
-        v_length[j] <= table_read_data[27 * j +: 18];
-    if (pads_loaded)
-      for (int j = 0; j < 8; j++)
-        v_pad_high[j] <= table_read_data[27 * j + 9 +: 3];
-  end
-
-  assign lane_length = v_length[phase == TIMES ? times_track[2:0] : w_track[1][2:0]];
-
+  logic               x_valid;
+  logic [3:0]         x_track;
+  logic [5:0]         x_row;
   logic               e_valid;
   logic [2:0]         e_lane;
   logic [6:0]         e_address;
-  logic signed [17:0] e_length;
-  logic signed [17:0] e_slope;
-  logic signed [15:0] e_center;
+  logic [2:0]         e_pad_high;
   logic               f_valid;
   logic [2:0]         f_lane;
   logic [6:0]         f_address;
   logic [2:0]         f_pad_high;
-  logic signed [15:0] f_center;
   logic               g_valid;
   logic [2:0]         g_lane;
   logic [6:0]         g_address;
   logic [2:0]         g_pad_high;
-  logic [13:0]        g_time;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      x_valid <= 1'b0;
       e_valid <= 1'b0;
       f_valid <= 1'b0;
       g_valid <= 1'b0;
     end else begin
-      e_valid <= times_issue;
+      x_valid <= times_issue;
+      e_valid <= x_valid;
       f_valid <= e_valid;
       g_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    e_lane <= times_track[2:0];
-    e_address <= {times_row, times_track[3]};
-    e_length <= lane_length;
-    e_slope <= time_written[times_track[3:0]] ? time_read[33:16] : '0;
-    e_center <= time_written[times_track[3:0]] ? time_read[15:0] : '0;
+    x_track <= times_track[3:0];
+    x_row <= times_row;
+    e_lane <= x_track[2:0];
+    e_address <= {x_row, x_track[3]};
+    e_pad_high <= picks_read_data[47:45];
     f_lane <= e_lane;
     f_address <= e_address;
-    f_pad_high <= v_pad_high[e_lane];
-    f_center <= e_center;
+    f_pad_high <= e_pad_high;
+    f_center <= line_center;
     g_lane <= f_lane;
     g_address <= f_address;
     g_pad_high <= f_pad_high;
-    g_time <= clamp_time(21'(f_center) + 21'(mul_p[7] >>> 16));
   end
 
   // table ports and multipliers by phase
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      table_write_data[27 * j +: 9] = group_write[1] ? length_lanes[j][8:0] : pad_lanes[j][8:0];
-      table_write_data[27 * j + 9 +: 3] = phase == TIMES ? g_pad_high :
-                                          group_write[1] ? length_lanes[j][11:9] : pad_lanes[j][11:9];
-      table_write_data[27 * j + 12 +: 6] = group_write[1] ? length_lanes[j][17:12] : g_time[5:0];
-      table_write_data[27 * j + 18 +: 9] = {1'b0, g_time[13:6]};
+      table_write_data[27 * j +: 9] = pad_lanes[j][8:0];
+      table_write_data[27 * j + 9 +: 3] = phase == TIMES ? g_pad_high : pad_lanes[j][11:9];
+      table_write_data[27 * j + 12 +: 6] = time_expected[5:0];
+      table_write_data[27 * j + 18 +: 9] = {1'b0, time_expected[13:6]};
     end
 
     // the prediction writes the first two bytes of every lane, the final times the last two of one
     table_write = '0;
     table_write_address = {1'b0, g_address};
-    if (phase == PREDICT && (group_write[0] || group_write[1])) begin
+    if (phase == PREDICT && group_write) begin
       table_write = {8{3'b011}};
-      table_write_address = {group_write[1], group_address};
+      table_write_address = {1'b0, group_address};
     end else if (phase == TIMES && g_valid) begin
       table_write[3 * g_lane +: 3] = 3'b110;
     end
@@ -1208,12 +1147,10 @@ module a_fit #(
 
   always_comb begin
     case (phase)
-      PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, y_local, 1'b1};
-      TIME_FIT: table_read_address = {1'b1, sweep_begin ? 6'd0 : sweep_row + 6'd1, sweep_track[3]};
+      PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, k_local, picks_step[1]};
       SOLVE:    table_read_address = constants_address(6'd0);
       PREDICT:  table_read_address = constants_address(predict_issue_track == predict_tracks - 5'd1 ?
                                                        predict_issue_row + 6'd1 : predict_issue_row);
-      TIMES:    table_read_address = times_lead != 2'd0 ? {times_lead[1], 7'd0} : {times_group_next, times_next};
       default:  table_read_address = {1'b0, predict_row, predict_half};
     endcase
   end
@@ -1221,27 +1158,56 @@ module a_fit #(
   always_comb begin
     picks_read = 1'b0;
     picks_read_address = '0;
-    picks_write = 1'b0;
+    picks_write = '0;
     picks_write_address = '0;
-    picks_write_data = '0;
+    // only the prediction writes bytes 3..5, so they need no select
+    picks_write_data = {6'd0, q_pad[11:9], q_length, 27'd0};
     case (phase)
+      SELECT: begin
+        picks_read = select_advance;
+        picks_read_address = spare_address({2'b01, word_local});
+      end
       PREDICT: begin
-        picks_write = predict_issue;
-        picks_write_address = {predict_issue_track[3:0], predict_issue_row};
+        picks_write = {2{q_valid[15]}};
+        picks_write_address = {q_track[15], q_row[15]};
       end
       PICKS: begin
         picks_read = access_valid;
         picks_read_address = access_address;
-        picks_write = m_valid;
+        picks_write = {1'b0, m_valid};
         picks_write_address = m_address;
-        picks_write_data = m_update;
+        picks_write_data[26:0] = 27'(m_update);
+      end
+      TIMES: begin
+        picks_read = times_issue;
+        picks_read_address = {times_track[3:0], times_row};
       end
       TIME_FIT: begin
         picks_read = sweep_issue;
         picks_read_address = {sweep_track[3:0], sweep_row};
       end
+      SOLVE: begin
+        picks_read = solve_start || fallback_fetch[0];
+        picks_read_address = fallback_fetch[0] ? spare_address({1'b1, peak_read[6:0]}) :
+                                                 spare_address({2'b00, peak_read[12:7]});
+      end
       default: ;
     endcase
+  end
+
+  // the solver uses the fallback line only after its first products, long after these reads
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      fallback_fetch <= '0;
+    else
+      fallback_fetch <= {fallback_fetch[0], phase == SOLVE && solve_start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (fallback_fetch[0])
+      fallback_slope <= picks_read_data[17:0];
+    if (fallback_fetch[1])
+      fallback_offset <= picks_read_data[17:0];
   end
 
   // a product is used only in the phases that drive it, so no operand is forced to zero
@@ -1257,8 +1223,8 @@ module a_fit #(
       mul_b[2] = 18'(mul_p[1] >>> 16);
       mul_a[3] = 18'(signed'({1'b0, s_scale[5]}));
       mul_b[3] = 18'(signed'({1'b0, s5_cosine}));
-      mul_a[4] = 18'(mul_p[3] >>> 16);
-      mul_b[4] = 18'(s_tangent[6]);
+      mul_a[4] = 18'(s_tangent[6]);
+      mul_b[4] = 18'(mul_p[3] >>> 16);
       mul_a[5] = s_du[8];
       mul_b[5] = s_du[8];
       mul_a[6] = s_du[8];
@@ -1280,11 +1246,8 @@ module a_fit #(
       mul_b[6] = 18'(mul_p[5] >>> 16);
     end
 
-    if (phase == TIMES) begin
-      mul_a[7] = e_slope;
-      mul_b[7] = e_length;
-    end else if (phase == TIME_FIT) begin
-      mul_a[7] = sweep_slope;
+    if (phase == TIME_FIT || phase == TIMES) begin
+      mul_a[7] = line_slope;
       mul_b[7] = w_length[2];
     end else begin
       mul_a[7] = 18'(q_t3);
@@ -1304,24 +1267,13 @@ module a_fit #(
     end
   end
 
-  // solver inputs by phase
-
-  always_comb begin
-    solve_line = phase == TIME_FIT;
-    if (phase == TIME_FIT) begin
-      solve_count = 11'(pending_sums.count);
-      solve_x = pending_sums.length;
-      solve_y = signed'(pending_sums.time_sum);
-      solve_xx = pending_sums.square;
-      solve_xy = pending_sums.product;
-    end else begin
-      solve_count = sums_read[142:132];
-      solve_x = signed'(sums_read[131:106]);
-      solve_y = signed'(sums_read[105:80]);
-      solve_xx = sums_read[79:40];
-      solve_xy = signed'(sums_read[39:0]);
-    end
-  end
+  // both solves read the sums memory
+  assign solve_line = phase == TIME_FIT;
+  assign solve_count = sums_read[142:132];
+  assign solve_x = signed'(sums_read[131:106]);
+  assign solve_y = signed'(sums_read[105:80]);
+  assign solve_xx = sums_read[79:40];
+  assign solve_xy = signed'(sums_read[39:0]);
 
   assign solve_start = (phase == SOLVE && !conformal_wait && conformal_track < tracks && !solve_busy) ||
                        solve_pending;
@@ -1330,9 +1282,19 @@ module a_fit #(
 
   logic [4:0] drain;
 
-  assign reader_start = select_start || picks_start;
+  // pass 1 reads from the cycle after the start, when the event registers hold the event
+  logic select_begin;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      select_begin <= 1'b0;
+    else
+      select_begin <= select_start;
+  end
+
+  assign reader_start = select_begin || picks_start;
   assign select_start = phase == IDLE && start && !win_overflow && win_count != 5'd0;
-  assign picks_start = phase == PREDICT && !predict_issuing && drain == 5'd0 && group_write == 2'd0 &&
+  assign picks_start = phase == PREDICT && !predict_issuing && drain == 5'd0 && !group_write &&
                        !q_valid[15] && !group_end;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1349,6 +1311,7 @@ module a_fit #(
     if (rst) begin
       phase <= IDLE;
       win_release <= 1'b0;
+      sums_select <= 1'b0;
       conformal_track <= '0;
       conformal_wait <= 1'b0;
       predict_issuing <= 1'b0;
@@ -1360,8 +1323,8 @@ module a_fit #(
       sweep_row <= '0;
       sweep_active <= 1'b0;
       sweeps_left <= 1'b0;
+      sweep_every <= 1'b0;
       times_active <= 1'b0;
-      times_lead <= '0;
       times_row <= '0;
       times_track <= '0;
     end else begin
@@ -1374,12 +1337,14 @@ module a_fit #(
           if (start) begin
             win_release <= win_overflow || win_count == 5'd0;
             phase <= win_overflow || win_count == 5'd0 ? READY : SELECT;
+            sums_select <= !win_overflow && win_count != 5'd0;
           end
 
         SELECT:
           if (select_done) begin
             win_release <= 1'b1;
             phase <= SOLVE;
+            sums_select <= 1'b0;
             conformal_track <= '0;
             conformal_wait <= 1'b0;
           end
@@ -1416,11 +1381,13 @@ module a_fit #(
         PICKS:
           if (picks_done) begin
             phase <= TIME_FIT;
+            conformal_track <= '0;
             round <= '0;
             sweep_track <= '0;
             sweep_row <= '0;
             sweep_active <= 1'b0;
             sweeps_left <= 1'b1;
+            sweep_every <= 1'b0;
           end
 
         TIME_FIT: begin
@@ -1429,33 +1396,34 @@ module a_fit #(
             sweep_row <= '0;
           end else if (sweep_active) begin
             sweep_row <= sweep_row + 6'd1;
-            if (sweep_row == 6'(ROWS - 1)) begin
+            if (sweep_row == 6'(ROWS - 1))
               sweep_active <= 1'b0;
-              if (sweep_track == tracks - 5'd1) begin
-                sweep_track <= '0;
-                round <= round + 2'd1;
-                if (round == 2'd2)
-                  sweeps_left <= 1'b0;
-              end else begin
-                sweep_track <= sweep_track + 5'd1;
-              end
+          end
+          if (sweep_again)
+            sweep_every <= 1'b1;
+          if (sweep_next) begin
+            sweep_every <= 1'b0;
+            if (sweep_track == tracks - 5'd1) begin
+              sweep_track <= '0;
+              round <= round + 2'd1;
+              if (round == 2'd2)
+                sweeps_left <= 1'b0;
+            end else begin
+              sweep_track <= sweep_track + 5'd1;
             end
           end
           if (!sweeps_left && !sweep_active && w_valid == '0 && !pending_valid && !solve_busy &&
               !solve_start) begin
             phase <= TIMES;
             times_active <= 1'b1;
-            times_lead <= 2'd2;
             times_row <= '0;
             times_track <= '0;
           end
         end
 
         TIMES:
-          if (times_lead != 2'd0) begin
-            times_lead <= times_lead - 2'd1;
-          end else if (times_active) begin
-            if (times_track == predict_tracks - 5'd1) begin
+          if (times_active) begin
+            if (times_track == tracks - 5'd1) begin
               times_track <= '0;
               times_row <= times_row + 6'd1;
               if (times_row == 6'(ROWS - 1))
@@ -1463,7 +1431,7 @@ module a_fit #(
             end else begin
               times_track <= times_track + 5'd1;
             end
-          end else if (!e_valid && !f_valid && !g_valid) begin
+          end else if (!x_valid && !e_valid && !f_valid && !g_valid) begin
             phase <= READY;
           end
 
@@ -1474,15 +1442,21 @@ module a_fit #(
     end
   end
 
+  // a first sweep of round 0 moves on only when its picks are counted at the end of the pipeline
+  assign sweep_next = phase == TIME_FIT &&
+                      ((sweep_issue && sweep_row == 6'(ROWS - 1) && (round != 2'd0 || sweep_every)) ||
+                       (sweep_end && w_round[5] == 2'd0 && !w_every[5] && !sweep_few));
+
   // a sweep waits for the pending sums to be taken and for its own track's last solve
   assign sweep_begin = phase == TIME_FIT && sweeps_left && !sweep_active && !pending_valid && w_valid == '0 &&
                        !((solve_busy || solve_done) && solve_track == sweep_track[3:0]) &&
                        !(pending_take && pending_track == sweep_track[3:0]);
 
   always_ff @(posedge clk) begin
-    if (sweep_begin) begin
-      sweep_slope <= time_written[sweep_track[3:0]] ? time_read[33:16] : '0;
-      sweep_center <= time_written[sweep_track[3:0]] ? time_read[15:0] : '0;
+    // a sweep takes its track's line once, the final times take one line a cycle
+    if (sweep_begin || phase == TIMES) begin
+      line_slope <= time_valid ? time_read[33:16] : '0;
+      line_center <= time_valid ? time_read[15:0] : '0;
     end
     if (solve_start)
       solve_track <= phase == TIME_FIT ? pending_track : conformal_track[3:0];
@@ -1490,9 +1464,31 @@ module a_fit #(
 
   // track parameters
 
-  // distributed RAM copies serve the reads by track, the registers feed the records
-  assign line_read = line_memory[predict_issue_track[3:0]];
-  assign time_read = time_memory[phase == TIMES ? times_track[3:0] : sweep_track[3:0]];
+  // the peaks go into their memory one a cycle during pass 1, while the window store still holds them
+  always_ff @(posedge clk) begin
+    if (select_start)
+      peak_load <= '0;
+    else if (phase == SELECT && !peak_load[4])
+      peak_load <= peak_load + 5'd1;
+    if (phase == SELECT && !peak_load[4])
+      peak_memory[peak_load[3:0]] <= win_peaks[peak_load[3:0]];
+  end
+
+  // the coder's record port reads the memories whenever no phase of the fit needs them
+  assign peak_read = peak_memory[phase == SOLVE ? conformal_track[3:0] : record_track];
+  assign line_read = line_memory[phase == PREDICT ? predict_issue_track[3:0] : record_track];
+
+  always_comb begin
+    logic [3:0] address;
+    if (phase == TIME_FIT)
+      address = sweep_track[3:0];
+    else if (phase == TIMES && x_valid)
+      address = x_track;
+    else
+      address = record_track;
+    time_read = time_memory[address];
+    time_valid = time_written[address];
+  end
 
   always_ff @(posedge clk) begin
     if (solve_done && solve_update && phase == SOLVE)
@@ -1510,34 +1506,18 @@ module a_fit #(
       time_written[solve_track] <= 1'b1;
   end
 
+  always_ff @(posedge clk)
+    record_data <= {peak_read, line_read, time_valid ? time_read : 34'd0};
+
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       first <= event_first;
       count <= event_count;
       tracks <= win_count;
       two_halves <= win_count > 5'd8;
-      pad_limit <= pad_window;
-      pick_limit <= pick_window;
+      access_limit <= pad_window < pick_window ? pad_window : pick_window;
       trim[0] <= time_trim;
       trim[1] <= time_trim_fine;
-      for (int k = 0; k < 16; k++)
-        peak[k] <= win_peaks[k];
-    end
-
-    if (phase == PICKS && picks_done)
-      for (int k = 0; k < 16; k++) begin
-        slope_time[k] <= '0;
-        time_center[k] <= '0;
-      end
-
-    if (solve_done && solve_update) begin
-      if (phase == SOLVE) begin
-        slope_uv[solve_track] <= solve_slope;
-        offset_uv[solve_track] <= solve_offset;
-      end else begin
-        slope_time[solve_track] <= solve_slope;
-        time_center[solve_track] <= solve_offset[15:0];
-      end
     end
   end
 

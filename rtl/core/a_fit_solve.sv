@@ -43,8 +43,6 @@ module a_fit_solve #(
   logic signed [25:0]  y;
   logic [39:0]         xx;
   logic signed [39:0]  xy;
-  logic signed [17:0]  backup_slope;
-  logic signed [17:0]  backup_offset;
 
   // one long product at a time
   logic               product_start;
@@ -84,29 +82,25 @@ module a_fit_solve #(
   );
 
   // every product and difference below is under 2^52 in magnitude
-  logic signed [53:0] count_xx;
+  logic signed [53:0] count_product;
   logic signed [53:0] determinant;
-  logic signed [53:0] count_xy;
   logic signed [53:0] numerator;
   logic signed [31:0] center_numerator;
   logic signed [31:0] center_difference;
   logic signed [21:0] center;
   logic signed [17:0] slope_value;
 
-  function automatic logic signed [17:0] clamp18(input logic signed [63:0] value);
-    if (value > 64'sd131071)
-      return 18'sd131071;
-    if (value < -64'sd131072)
-      return -18'sd131072;
-    return value[17:0];
+  // a value fits when its top bits all equal its sign
+  function automatic logic signed [17:0] clamp18(input logic signed [23:0] value);
+    if (value[23:17] == {7{value[23]}})
+      return value[17:0];
+    return value[23] ? -18'sd131072 : 18'sd131071;
   endfunction
 
-  function automatic logic signed [17:0] clamp16(input logic signed [63:0] value);
-    if (value > 64'sd32767)
-      return 18'sd32767;
-    if (value < -64'sd32768)
-      return -18'sd32768;
-    return 18'(value[15:0]);
+  function automatic logic signed [17:0] clamp16(input logic signed [23:0] value);
+    if (value[23:15] == {9{value[23]}})
+      return 18'(value[15:0]);
+    return value[23] ? -18'sd32768 : 18'sd32767;
   endfunction
 
   always_comb begin
@@ -138,9 +132,9 @@ module a_fit_solve #(
         product_chunks = 2'd2;
       end
       default: begin
-        product_a = 52'(slope_value);
-        product_b = 35'(signed'(U_CENTER));
-        product_chunks = 2'd2;
+        product_a = 52'(signed'(U_CENTER));
+        product_b = 35'(slope_value);
+        product_chunks = 2'd1;
       end
     endcase
   end
@@ -203,7 +197,7 @@ module a_fit_solve #(
           if (product_done)
             state <= CHECK;
         CHECK:
-          if ((!line && (n < 11'd3 || determinant <= 0)) || (line && (n < 11'd2 || determinant <= 0))) begin
+          if ((n[10:2] == 9'd0 && (line ? !n[1] : n[1:0] != 2'd3)) || determinant[53] || determinant == '0) begin
             state <= FINISH;
           end else begin
             state <= SLOPE;
@@ -245,26 +239,24 @@ module a_fit_solve #(
       y <= sum_y;
       xx <= sum_xx;
       xy <= sum_xy;
-      backup_slope <= fallback_slope;
-      backup_offset <= fallback_offset;
     end
 
     case (state)
       COUNT_XX:
         if (product_done)
-          count_xx <= product;
+          count_product <= product;
       SQUARE_X:
         if (product_done)
-          determinant <= count_xx - product;
+          determinant <= count_product - product;
       COUNT_XY:
         if (product_done)
-          count_xy <= product;
+          count_product <= product;
       CROSS:
         if (product_done)
-          numerator <= count_xy - product;
+          numerator <= count_product - product;
       SLOPE:
         if (divide_done)
-          slope_value <= clamp18(64'(quotient));
+          slope_value <= clamp18(24'(quotient));
       PREPARE:
         center_numerator <= center_difference;
       CENTER:
@@ -273,16 +265,18 @@ module a_fit_solve #(
       default: ;
     endcase
 
-    // a time line of one pick is flat through it, a failed time solve keeps the old line
+    // a time line of one pick is flat through it, a failed time solve keeps the old line; the fallback
+    // line is not latched at the start, because the fit reads it from block RAM in the cycles after
     if (state == CHECK) begin
       if (!line) begin
         update <= 1'b1;
-        slope <= backup_slope;
-        offset <= backup_offset;
+        slope <= fallback_slope;
+        offset <= fallback_offset;
       end else if (n == 11'd1) begin
+        // one pick's time is below 2^14, so it needs no clamp
         update <= 1'b1;
         slope <= '0;
-        offset <= clamp16(64'(y));
+        offset <= 18'(y[15:0]);
       end else begin
         update <= 1'b0;
       end
@@ -290,12 +284,12 @@ module a_fit_solve #(
     if (state == CENTER && divide_done && line) begin
       update <= 1'b1;
       slope <= slope_value;
-      offset <= clamp16(64'(quotient));
+      offset <= clamp16(24'(quotient));
     end
     if (state == OFFSET && product_done) begin
       update <= 1'b1;
       slope <= slope_value;
-      offset <= clamp18(64'(offset_difference));
+      offset <= clamp18(offset_difference);
     end
   end
 

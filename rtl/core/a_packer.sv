@@ -7,13 +7,25 @@ module a_packer (
   input  logic [15:0] in_value,
   input  logic [4:0]  in_length,
   input  logic        flush,
-  output logic [16:0] bit_count,
+  output logic [8:0]  full_words,
+  output logic [4:0]  fill,
+  output logic        wrapped,
   output logic        busy,
 
   input  logic        read_enable,
   input  logic [8:0]  read_address,
   output logic [31:0] read_data
 );
+
+  // the stream length is full_words 32 + fill, and a flush leaves fill in place for it
+  function automatic logic [8:0] increment(input logic [8:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry = carry && value[i];
+    end
+  endfunction
 
   // stage 1: code to the top of 16 bits, position in the word
   logic        align_valid;
@@ -22,7 +34,6 @@ module a_packer (
   logic        align_tail;
   logic [15:0] align_value;
   logic [4:0]  align_fill;
-  logic [4:0]  fill;
   logic [5:0]  joined;
 
   assign joined = 6'(fill) + 6'(in_length);
@@ -32,20 +43,24 @@ module a_packer (
       align_valid <= 1'b0;
       align_flush <= 1'b0;
       fill <= '0;
-      bit_count <= '0;
+      full_words <= '0;
+      wrapped <= 1'b0;
     end else if (clear) begin
       align_valid <= 1'b0;
       align_flush <= 1'b0;
       fill <= '0;
-      bit_count <= '0;
+      full_words <= '0;
+      wrapped <= 1'b0;
     end else begin
       align_valid <= in_valid;
       align_flush <= flush && !in_valid;
       if (in_valid) begin
-        bit_count <= bit_count + 17'(in_length);
         fill <= joined[4:0];
-      end else if (flush) begin
-        fill <= '0;
+        if (joined[5]) begin
+          full_words <= increment(full_words);
+          if (full_words == '1)
+            wrapped <= 1'b1;
+        end
       end
     end
   end

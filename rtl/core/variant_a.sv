@@ -93,7 +93,8 @@ module variant_a #(
   logic              tracks_valid;
   logic              tracks_release;
   logic [4:0]        track_count;
-  logic [15:0][82:0] track_records;
+  logic [3:0]        record_track;
+  logic [82:0]       record_data;
   logic [5:0]        predict_row;
   logic              predict_half;
   logic [7:0][11:0]  predict_pad;
@@ -132,7 +133,8 @@ module variant_a #(
     .tracks_valid   (tracks_valid),
     .tracks_release (tracks_release),
     .track_count    (track_count),
-    .track_records  (track_records),
+    .record_track   (record_track),
+    .record_data    (record_data),
     .predict_row    (predict_row),
     .predict_half   (predict_half),
     .predict_pad    (predict_pad),
@@ -157,7 +159,8 @@ module variant_a #(
     .tracks_valid       (tracks_valid),
     .tracks_release     (tracks_release),
     .track_count        (track_count),
-    .track_records      (track_records),
+    .record_track       (record_track),
+    .record_data        (record_data),
     .predict_row        (predict_row),
     .predict_half       (predict_half),
     .predict_pad        (predict_pad),

@@ -6,18 +6,19 @@ import re
 import sys
 
 STRUCTURES = [
-    ("solver", r"^(solver\.|MULT18X18D:solver)"),
+    ("solver", r"^(solver\.|MULT18X18D:solver|fallback_)"),
     ("reader", r"^(reader\.|TRELLIS_DPR16X4:reader|read_|taken)"),
-    ("pass 1 window compares and sum updates",
-     r"^(low_in_window|in_window|update_|add_|compare_|select_|fresh|sums|TRELLIS_DPR16X4:sums|s_valid|s_point)"),
-    ("pass 1 conformal point", r"^(s_|s1_|s4_|s5_|s7_)"),
-    ("pass 2 nearest-track selection", r"^(r_keys|u_|t_|tree_|half_|c_|access_|d_|k_|y_)"),
+    ("window compares and sums of pass 1 and the time fit",
+     r"^(low_in_window|in_window|window_reach|update_|add_|compare_|select_|fresh|sums|TRELLIS_DPR16X4:sums|"
+     r"s_valid|s_point|s0_valid)"),
+    ("pass 1 conformal point", r"^(s_|s0_|s1_|s4_|s5_|s7_|TRELLIS_DPR16X4:s_)"),
+    ("pass 2 nearest-track selection", r"^(r_keys|r_|u_|best_|merged_|c_|access_|d_|k_)"),
     ("pass 2 pick store", r"^(a_valid|a_address|a_distance|a_time|m_|last_|older_|DP16KD:picks|picks_)"),
-    ("fine prediction",
-     r"^(q_|predict_|group_|pad_lanes|length_lanes|length_valid|length_lane|length_value|pad_snapshot|"
-     r"length_snapshot|drain)"),
-    ("time fit sums and sweep", r"^(w_|w5_|all_|single_|pending_|sweep_|round|time_written)"),
-    ("final times", r"^(times_|v_|x_|z_|e_|f_|g_|lane_length|length_loaded|pads_loaded)"),
+    ("fine prediction", r"^(q_|TRELLIS_DPR16X4:q_|predict_|group_|pad_lanes|drain)"),
+    ("time fit sweeps", r"^(w_|pending_|sweep_|round|line_|time_expected)"),
+    ("final times", r"^(times_|x_|e_|f_|g_)"),
+    ("track parameters and record port",
+     r"^(peak_|record_|time_written|time_valid|TRELLIS_DPR16X4:(peak|line|time)_memory|port:record)"),
     ("multiplier operands", r"^(MULT18X18D:mul_p|mul_)"),
     ("prediction table ports", r"^(DP16KD:table_memory|table_|port:predict)"),
 ]

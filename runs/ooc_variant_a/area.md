@@ -1,185 +1,164 @@
 # Variant A fit area
 
-The fit of one quadrant (`a_fit` with its reader, solver, product unit and divider) took 11,056
-`TRELLIS_COMB` against the 2,200 LUTs that the specification's budget allots to the fit and
-residuals. After the changes below it takes 7,496 `TRELLIS_COMB` and 6,655 flip-flops, with the
-same 8 EBRs and 12 multipliers. On every compared event its track records and prediction table
-still equal the model's bit for bit, and it takes about 3 % more cycles on the nominal mix. The
-budget is still missed by a factor of 3.4.
+The fit of one quadrant (`a_fit` with its reader, solver, product unit and divider) took 7,496
+`TRELLIS_COMB` and 6,655 flip-flops after the first reduction (run 13). The target for this
+reduction was at most 5,000 `TRELLIS_COMB` and 4,500 flip-flops with the same 12 multipliers and at
+most one more EBR. After the changes below the fit takes 4,973 `TRELLIS_COMB` and 4,366 flip-flops,
+with 9 EBRs and 12 multipliers (packing of the out-of-context run below). The variant A unit
+testbench, which compares every fragment with the model, passes on these sources.
 
 ## Measurement
 
-The unit was synthesized flat with the out-of-context flow, each submodule alone with
-`unit_stat.tcl`, and the flat netlist was split by `breakdown.py`:
+Every change was synthesized on a copy of the sources and packed by nextpnr, whose
+`TRELLIS_COMB` count is final at packing. The last run was placed with the flow of `flow/ooc/`:
 
 ```
-make -f flow/ooc/ooc.mk ooc-synth UNIT=a_fit BUILD=build/a_area/r8
-UNIT=a_fit_solve OUT=build/a_area/units yosys -q -c runs/ooc_variant_a/unit_stat.tcl
-python3 runs/ooc_variant_a/breakdown.py build/a_area/r8/ooc/a_fit/a_fit.json
+yosys -p "read_slang <sources of flow/ooc/a_fit.f> --top a_fit; synth_ecp5 -top a_fit -json a_fit.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only --json a_fit.json
+make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2" BUILD=build/area_fit/final
+UNIT=a_fit_solve OUT=build/area_fit/units yosys -q -c runs/ooc_variant_a/unit_stat.tcl
+python3 runs/ooc_variant_a/breakdown.py build/area_fit/final/ooc/a_fit/a_fit.json
 ```
 
-`breakdown.py` follows every LUT4 and CCU2C cell forward to the registers, RAMs, multipliers
-and ports whose input cones contain it, names each sink by the register's net, and groups the
-names into the structures of the tables. A cell in the cones of several structures is split
-evenly between them, so the structure figures are an attribution, not a partition of the
-design. A `CCU2C` holds two bits of a carry chain and counts as two `TRELLIS_COMB` in nextpnr.
-In these runs the nextpnr count is 890 to 990 above LUT4 plus twice CCU2C, for the distributed
-RAMs and the cells that packing adds. The "before" column is the unchanged source (run 5 of
-the README), whose yosys statistics match run 5 cell for cell.
+The packed netlist explains the count exactly. A `TRELLIS_COMB` is a LUT4, half a `CCU2C`, a
+quarter of a `TRELLIS_DPR16X4` or one of its two write-port cells, so a distributed RAM of 16 x 4
+costs 6. `PFUMX` and `L6MUX21` cost nothing. nextpnr adds one `CCU2C` to every carry chain that
+starts from a constant carry-in and one to every chain whose carry-out is used as a signal, which
+made 296 extra cells in run 13 and 174 in the last run. A compare or a short counter therefore
+costs about four cells more than its LUTs suggest, and a distributed RAM delay line saves
+flip-flops only, at 6 cells per 4 bits.
 
 | Submodule, synthesized alone | LUT4 before | CCU2C before | FF before | LUT4 after | CCU2C after | FF after |
 |---|---|---|---|---|---|---|
-| `a_fit_solve` with product unit and divider | 890 | 450 | 1,124 | 923 | 365 | 1,070 |
-| of it `a_fit_divider` | 536 | 137 | 306 | 536 | 137 | 306 |
-| of it `a_fit_product` | 116 | 53 | 311 | 83 | 37 | 278 |
-| `a_fit_reader` (16 distributed RAMs alone, 9 in place) | 59 | 12 | 97 | 59 | 12 | 97 |
-| `a_fit` itself, flat total less the rows above | 6,419 | 937 | 6,744 | 3,222 | 783 | 5,488 |
-| flat total | 7,368 | 1,399 | 7,965 | 4,204 | 1,160 | 6,655 |
+| `a_fit_solve` with product unit and divider | 923 | 365 | 1,070 | 825 | 187 | 799 |
+| of it `a_fit_divider` | 536 | 137 | 306 | 162 | 39 | 125 |
+| of it `a_fit_product` | 83 | 37 | 278 | 83 | 37 | 278 |
+| `a_fit_reader` | 59 | 12 | 97 | 59 | 12 | 97 |
 
-| Structure in the flat netlist | LUT4 before | CCU2C before | FF before | LUT4 after | CCU2C after | FF after | RAM after |
-|---|---|---|---|---|---|---|---|
-| solver, product unit, divider, fallback lookup | 1,210 | 325 | 1,073 | 1,371 | 304 | 1,038 | - |
-| time fit sums and sweep | 1,195 | 178 | 810 | 114 | 179 | 511 | - |
-| multiplier operands | 1,252 | 48 | 593 | 308 | 1 | 267 | - |
-| fine prediction | 1,096 | 75 | 2,028 | 290 | 131 | 1,631 | - |
-| pass 1 window compares and sum updates | 666 | 252 | 274 | 591 | 212 | 279 | 36 distributed |
-| pass 2 nearest-track selection | 395 | 234 | 298 | 365 | 192 | 305 | - |
-| prediction table ports | 741 | 50 | 658 | 249 | 8 | 73 | 6 EBR |
-| sequence, track registers, other | 281 | 147 | 1,272 | 299 | 76 | 1,583 | 18 distributed |
-| final times | 166 | 41 | 282 | 178 | 12 | 295 | - |
-| pass 2 pick store | 169 | 13 | 179 | 155 | 7 | 152 | 2 EBR |
-| pass 1 conformal point | 130 | 22 | 432 | 213 | 25 | 455 | - |
-| reader | 67 | 13 | 66 | 70 | 13 | 66 | 9 distributed |
+Split of the flat netlist of the last run by `breakdown.py` (yosys cells before packing):
 
-Before the changes the largest causes were the wide multiplexers, not the arithmetic. Ten
-multipliers took operands from four phases, each with a forced zero outside them, and the final
-times used eight of them with eight clamped adders. Five 16-to-1 multiplexers read track
-parameters from registers (about 5 LUTs a bit). The time fit gated both 138-bit sums with its
-restart and pick choice in front of the adders and kept a third copy for the solver. The
-prediction table had a read-first bypass that yosys builds for a block RAM written and read in
-one process, and the prediction assembled its table words in 864 lane and snapshot flip-flops.
+| Structure | LUT4 | CCU2C | FF | RAM |
+|---|---|---|---|---|
+| solver | 655 | 170 | 799 | - |
+| window compares and sums of pass 1 and the time fit | 459 | 186 | 265 | 36 TRELLIS_DPR16X4 |
+| pass 2 nearest-track selection | 293 | 94 | 260 | - |
+| fine prediction | 210 | 60 | 1438 | - |
+| pass 2 pick store | 236 | 23 | 178 | 3 DP16KD |
+| multiplier operands | 271 | 1 | 267 | - |
+| sequence, track registers, other | 208 | 23 | 115 | - |
+| track parameters and record port | 193 | 3 | 52 | 22 TRELLIS_DPR16X4 |
+| time fit sweeps | 127 | 28 | 262 | - |
+| prediction table ports | 103 | 16 | 86 | 6 DP16KD |
+| pass 1 conformal point | 52 | 26 | 487 | - |
+| reader | 50 | 13 | 56 | 9 TRELLIS_DPR16X4 |
+| final times | 63 | 7 | 101 | - |
+| total | 2919 | 651 | 4366 | |
+
+## Track record port
+
+The fit no longer exports the sixteen records as 1,328 flip-flops. The coder reads one record a
+cycle by track.
+
+| Signal | Direction | Meaning |
+|---|---|---|
+| `record_track[3:0]` | coder to fit | track whose record is read |
+| `record_data[82:0]` | fit to coder | record of the track addressed in the previous cycle: peak 82:70, C1 69:52, K 51:34, B 33:16, Z 15:0 |
+
+`record_data` is a register behind three distributed RAMs that the fit already needs: the peak
+words (loaded one a cycle during pass 1, while the window store still holds them), the conformal
+lines and the time lines. A time line that no solve has written reads as zero, as the cleared
+registers did. From `tracks_valid` until `tracks_release` no phase of the fit uses the read
+addresses, so every cycle answers the address of the cycle before, and the content for every
+track below T equals the old `track_records[t]`. For an event that is not fitted (more than 16
+peaks or none) the records are not defined. The old port read all peak registers, including
+those of such events, but the coder sends no records then.
 
 ## Changes
 
-Every change keeps the arithmetic of the specification's variant A chapter. The order follows
-the runs in the table further down.
+Every change keeps the arithmetic of the variant A chapter. The runs are numbered on from
+run 13 (run 14 is run 13 again).
 
-1. The table memory carries `no_rw_check`, because no read in the fit meets a write of the same
-   word. The pad and arc-length lanes are registers with enables and no snapshots. The pad word
-   is written one cycle after a group ends and the arc lengths, one cycle later in their own
-   lanes, the cycle after that, which works because group ends are at least two cycles apart.
-   The conformal and time lines are copied into two distributed RAMs (`line_memory`,
-   `time_memory`) that serve the reads by track. The registers stay for the coder's record port.
-   The solver reads the time-fit sums in place, because the next sweep starts only after the
-   solver has taken them.
-2. A sweep clears its sums as it begins, and the pick choice is the adders' enable.
-3. The final times run one track a cycle through one multiplier. The words of the next group
-   are read during the last two tracks of a group, which every group has because the prediction
-   already pads one-track groups. The table takes lane write enables. The time fit moved to
-   multipliers 7 to 9, so multipliers 0 to 6 serve only pass 1 and the prediction, and no operand
-   is forced to zero outside its phases.
-4. The count checks of the time fit are flags kept beside the sums, because the worst path of
-   run 8 ran through the combinational count compare. The pad window and pick window are below
-   64 and the window half width below 512, so the magnitudes are taken on 7 and 10 bits after a
-   range check. The solver's offset difference is 24 bits wide.
-5. The solver's products and differences are 54 bits wide, because none exceeds 2^52.
-6. The table lane is three 9-bit bytes (pad 8:0, pad 11:9 with time 5:0, time 13:6). The final
-   times write only the last two bytes of one lane, so they need pad 11:9 and no pad select. The
-   time fit reads its arc lengths one row ahead into the final times' word register and shares
-   their lane select.
-7. The prediction's row constants (`inverse_a`, `pad_scale`, `radius_q4`, `pad_count`) are
-   initial contents of table words in rows 48 to 63, which the quadrant never writes. The
-   prediction reads the next row's word one cycle ahead.
-8. Run 12 filled those words in an initial block that called the table functions directly.
-   Verilator gave the right contents, so the harness passed, but yosys (`read_slang`) evaluated
-   the functions to zero there, and the netlist of run 12 holds zeros in every constant word.
-   The initial block now copies a parameter that a constant function fills, and
-   `check_init.py` compares the synthesized contents of all four quadrants with the case tables
-   of the sources.
+1. Record port as above (run 15).
+2. The divider gives one quotient bit a cycle (run 16). The first of its 21 steps compares
+   dividend bits 63:20 with the divisor and is the overflow test, so the prepare cycle and the
+   multiples of the divisor are gone. A division takes 10 cycles more, about 80 cycles per track.
+3. The fallback slope by angle and offset by curvature are initial contents of picks words whose
+   row field (48 to 63) no row uses, and the fit reads them during the solve's first products.
+   Pass 2 compares four tracks a cycle, so a cluster takes four cycles instead of two when the
+   event has more than eight tracks. Long pipelines went into distributed RAM delay lines (run 17,
+   the row scale's line mapped in run 19). Runs 25 and 26 put them back into flip-flops, because
+   each RAM of 16 x 4 costs 6 cells and the flip-flops were below their target by then.
+4. The time fit keeps one set of sums (run 18). A first sweep of round 0 sums the rows with one
+   pick. With fewer than three of them the track is swept again over every picked row, which is
+   the sum that round 0 falls back to.
+5. The prediction writes each entry's arc length and pad bits 11:9 into a second half of the picks
+   word (run 20, one more EBR). The time fit and the final times read them there by track and row,
+   so the eight arc-length lanes, their table words, the lane selects and the look-ahead of the
+   final times are gone.
+6. The window test `|pad - center| <= half` is `0 <= pad + half - center <= 2 half`, with the sum
+   shared by the eight lanes (run 21). Pass 1 takes the row's pad count, gain and scale from
+   further spare picks words instead of three tables in logic, one pipeline stage earlier.
+7. Clamps test the sign bits instead of comparing (run 22), and the solver's offset product
+   takes the constant centre row as the chunked operand, one chunk long.
+8. The time-fit picks go through the adders and word 0 of the pass 1 sums memory (run 23), which
+   the solver reads in both phases. A sweep marks the word fresh as it begins.
+9. The sweeps and the final times share the time-line registers, multiplier 7 and the time clamp,
+   and the solver's two differences share one subtractor (run 24).
+10. Pass 1 starts reading one cycle after the start, from the event registers (run 26). Small
+    compares are written on bits (run 27). The pad window is applied to the best two keys only,
+    together with the pick window, because the tracks within it come first in the key order
+    (run 28).
+11. The solver's start and the sweep sequence no longer wait on a read of the sums memory: the
+    pick count up to three is a register of its own (runs 29 and 30).
 
-Run 10 also removed the product unit's operand copies. That put the solver's operand selection
-in front of the multipliers, and the clock fell to 87.73 and 88.98 MHz, below the 90 MHz of
-`clk_core`. Run 11 restored the copies.
+Two attempts were dropped. A registered sums address let yosys merge the register into the
+memory's read port, and the bypass logic it added cost 436 cells. Reading pass 2's pad count from
+the table was not tried, because pass 2 uses the table port every cycle.
 
 ## Results
 
-LUTs are the `TRELLIS_COMB` cells of the nextpnr report. Runs 7 to 13 were placed with the
-command below (nextpnr-ecp5 at 120 MHz, `--placer static`), N counting from 2 for run 7. Run 6
-was synthesized only.
+Out-of-context run of the final sources (`make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2"`,
+nextpnr at 120 MHz, `--placer static`):
 
-```
-make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2" BUILD=build/a_area/rN
-```
-
-| Run | Change | LUTs | FFs | EBRs | Multipliers | Seed 1 | Seed 2 |
-|---|---|---|---|---|---|---|---|
-| 5 | before | 11,056 | 7,965 | 8 | 12 | 99.89 MHz | 99.19 MHz |
-| 6 | 1 (yosys: 5,800 LUT4, 1,367 CCU2C) | - | 6,808 | 8 | 12 | - | - |
-| 7 | 1 and 2 | 8,976 | 6,806 | 8 | 12 | 96.92 MHz | 97.74 MHz |
-| 8 | 3 | 8,297 | 6,688 | 8 | 12 | 102.29 MHz | 93.72 MHz |
-| 9 | 4 | 7,825 | 6,676 | 8 | 12 | 107.53 MHz | 110.82 MHz |
-| 10 | 5, operand copies removed | 7,792 | 6,573 | 8 | 12 | 87.73 MHz | 88.98 MHz |
-| 11 | copies restored, 6 | 7,568 | 6,528 | 8 | 12 | 105.94 MHz | 107.17 MHz |
-| 12 | 7, row constants zero in the netlist | 7,441 | 6,642 | 8 | 12 | 101.34 MHz | 105.70 MHz |
-| 13 | 8 | 7,496 | 6,655 | 8 | 12 | 103.49 MHz | 107.31 MHz |
-
-No run meets the 120 MHz target. Every placed run except run 10 closes the 90 MHz of `clk_core`, run 13
-with 15.0 % to spare on seed 1. The worst paths of the last runs are in pass 1, between the
-track mask, the window row and the sums, and are mostly routing:
-
-```
-run 8  seed 2  single_sums ... setup times_row CE               3.16 ns logic, 7.51 ns routing
-run 9  seed 2  start ... setup sums DPRAM WD                    3.17 ns logic, 5.85 ns routing
-run 10 seed 1  chunks ... setup multiply.partial_low            4.72 ns logic, 6.68 ns routing
-run 12 seed 1  update_mask ... setup window_row CE              2.69 ns logic, 7.17 ns routing
-run 13 seed 1  update_issue ... setup update_mask               3.37 ns logic, 6.30 ns routing
-run 13 seed 2  update_mask ... setup mul_p[7] CE                2.28 ns logic, 7.04 ns routing
-```
-
-The comparison harness of the README (not committed) ran after every change on all four
-quadrants with 0 mismatches. It runs the RTL in Verilator, so it cannot see a fault that only
-synthesis brings in, such as the one of change 8. The final times take 38 P + 5 cycles for P
-padded tracks, against 76 or 152 + 4 before, which is the whole change in cycles:
-
-| Quadrant | Events | Mismatches | Mean cycles before | Mean cycles after | Max before | Max after |
+| Unit | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|
-| 0 | 150 | 0 | 2,672 | 2,750 | 5,849 | 6,115 |
-| 1 | 150 | 0 | 2,487 | 2,546 | 5,358 | 5,587 |
-| 2 | 150 | 0 | 2,267 | 2,305 | 6,058 | 6,331 |
-| 3 | 150 | 0 | 2,164 | 2,199 | 4,548 | 4,709 |
-| 0, peak threshold 11 | 36 | 0 | 4,716 | 4,995 | 6,925 | 7,382 |
-| 3, peak threshold 11, events 300 to 339 | 40 | 0 | 3,690 | 3,879 | 5,515 | 5,821 |
+| `a_fit` | 4,973 | 4,366 | 9 | 12 | 111.86 MHz, missed | 104.77 MHz, missed |
+| `a_coder` | 3,504 | 1,932 | 4 | 0 | 125.98 MHz, met | 134.99 MHz, met |
 
-Three planted faults failed the harness on 10 events of quadrant 1: the pad bits of the final
-times taken one lane late (775 mismatches), the time fit's arc lengths read at the current row
-instead of one row ahead (1,443), and every window one Q4 pad wider (491). `check_init.py`
-passes on the final source (152 rows) and fails on the source of run 12 (152 of 152 rows wrong).
-`breakdown.py` fails on a netlist without a top module and on a missing file. Verilator
-`--lint-only -Wall` is clean for `a_fit` and for `variant_a` with the coder's files as they
-stand.
+The fit met its cell target and still misses the 120 MHz out-of-context target (a third above
+the 90 MHz core clock) by 7 to 13 %. The per-run table of the intermediate runs (13 to 30) was
+kept in a build folder that did not survive and is not reproduced here.
+
+## Cycles
+
+The radix-2 divider adds 10 cycles to each of the two divisions of every solve, four solves a
+track. Four tracks a cycle in pass 2 add 2N cycles to events with more than eight tracks. The
+cycle table of the variant A chapter and the stage occupancy model were not rerun with these
+cycles; that restatement is open.
+
+## Verification
+
+The variant A unit testbench (`make variant-a-test`, 25 of 25 with its planted runs) and the
+top-level runs of variant A (nominal, rare residual, lost table switch, busy during a full event)
+pass on these sources and compare every datagram with the model. An event-by-event comparison
+harness for the fit alone, with a directed fallback case, was used while the changes were made;
+it was not committed and is not part of this record. `check_init.py` checks the prediction
+table's initial rows. Verilator `--lint-only -Wall` of the whole design is clean.
 
 ## Open
 
-The fit is 3.4 times its 2,200-LUT budget. Scaled by four quadrants, the changes take about
-14,200 `TRELLIS_COMB` and 5,200 flip-flops off the whole design, which leaves variant A near
-102,500 of 83,640 `TRELLIS_COMB`. This is arithmetic on the figures above, not a run of the
-whole design. The next reductions, largest first:
+Not checked: the picks memory's spare words rely on the block RAM's initial contents, like the
+row constants, and no gate-level simulation or board ran. Reset in mid-event is covered only by
+the unit testbench's reset case. The stage occupancy figures were not rerun. The README of this
+directory still describes `track_records` and the radix-4 divider, and the variant A chapter's
+memory table (picks in 3 EBRs with arc lengths, the divider) and cycle table are out of date.
 
-| Structure | Now (LUTs) | Reduction | Cost |
+The next reductions, largest first:
+
+| Structure | Now (cells) | Reduction | Cost |
 |---|---|---|---|
-| divider (three 51-bit subtractors and a 4-way select) | 810 alone | radix 2 saves about 350 | 10 cycles per division, about 80 per track |
-| pass 2 eight distance compares and best-two tree | about 750 | four lanes a cycle | 2N more cycles on events with more than 8 tracks |
-| pass 1 sums adder and fresh select | about 300 | none found without a second write per update | |
-| solver input selection (conformal sums, time sums) | about 250 | the time sums held in the solver's own registers | a sweep waits for the solve |
-| fallback slope table and peak select | about 250 | table in the unused rows of the picks RAM | the fallback is never taken on the nominal mix, so the harness does not cover it |
-| track record registers | 1,328 FFs | a record read port by track, distributed RAM | a change of the coder's interface |
-| prediction pipelines of row constants and partial results | about 900 FFs | delay lines in distributed RAM | flip-flops only |
-
-Not checked: the row constants rely on the block RAM's initial contents. They were compared in
-Verilator and in the yosys memory before mapping (`check_init.py`). The mapped netlist of run 13
-has non-zero `INITVAL` rows in the two EBRs that hold bits 0 to 71, which were not decoded, and
-no gate-level simulation or board ran. `check_init.py` is not yet part of any make target. The
-fallback path of the solver, reset in mid-event and back-to-back events in `variant_a` were not
-simulated, as before. The stage occupancy figures of the specification were not rerun with the
-new cycle counts. The cycle table of the variant A chapter (final times and the rest) now
-differs further from the RTL and has to be restated.
+| solver datapath (magnitudes, dividend select, clamps) | about 1,000 with divider and product unit | signed non-restoring division would drop both magnitudes and the quotient negation | a proof that it truncates toward zero as the model does |
+| pass 1 sums, mask and eight window compares | about 800 | four compares a cycle | N more cycles on events with more than four tracks |
+| multiplier operands of pass 1 and the prediction | about 270 | none found without a register stage in pass 1 | |
+| peak loading, a 16-to-1 select of 13 bits | about 110 | a read port by track on the window store | a change of the window store's interface |
+| prediction constants in flip-flops | 444 FFs | the table's spare words through the picks port at stage 11 | 2 of them per 8 bits would stay in a delay line |
