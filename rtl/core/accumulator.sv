@@ -22,45 +22,36 @@ module accumulator (
   localparam int COUNT_BITS = 11;
   localparam int WORD_BITS = COUNT_BITS + 6;
 
-  // clear both pages after reset
+  // clear both pages after reset, then scan; one address counter serves both
   logic       clear_active;
-  logic [9:0] clear_address;
   logic       clear_last;
+  logic       scan_active;
+  logic       scan_page_held;
+  logic [9:0] sweep_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clear_active <= 1'b1;
-      clear_address <= '0;
       clear_last <= 1'b0;
       clearing <= 1'b1;
+      scan_active <= 1'b0;
+      sweep_address <= '0;
     end else begin
-      if (clear_active) begin
-        clear_address <= clear_address + 10'd1;
-        if (clear_address == 10'(CELLS - 1))
-          clear_active <= 1'b0;
-      end
-      clear_last <= clear_active && clear_address == 10'(CELLS - 1);
+      if (clear_active || scan_active)
+        sweep_address <= sweep_address + 10'd1;
+
+      if (clear_active && sweep_address == 10'(CELLS - 1))
+        clear_active <= 1'b0;
+      clear_last <= clear_active && sweep_address == 10'(CELLS - 1);
       if (clear_last)
         clearing <= 1'b0;
-    end
-  end
 
-  // scan sequencer
-  logic       scan_active;
-  logic       scan_page_held;
-  logic [9:0] scan_counter;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      scan_active <= 1'b0;
-      scan_counter <= '0;
-    end else if (scan_active) begin
-      scan_counter <= scan_counter + 10'd1;
-      if (scan_counter == 10'(CELLS - 1))
-        scan_active <= 1'b0;
-    end else if (scan_start && !clearing) begin
-      scan_active <= 1'b1;
-      scan_counter <= '0;
+      if (scan_active) begin
+        if (sweep_address == 10'(CELLS - 1))
+          scan_active <= 1'b0;
+      end else if (scan_start && !clearing) begin
+        scan_active <= 1'b1;
+      end
     end
   end
 
@@ -72,7 +63,7 @@ module accumulator (
   // scan tracking, stage k is loaded k cycles after the read is requested
   logic       scan_stage_valid [1:5];
   logic       scan_stage_last [1:5];
-  logic [9:0] scan_stage_address [1:4];
+  logic [9:0] scan_stage_address [1:3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -82,7 +73,7 @@ module accumulator (
       end
     end else begin
       scan_stage_valid[1] <= scan_active;
-      scan_stage_last[1] <= scan_active && scan_counter == 10'(CELLS - 1);
+      scan_stage_last[1] <= scan_active && sweep_address == 10'(CELLS - 1);
       for (int k = 2; k <= 5; k++) begin
         scan_stage_valid[k] <= scan_stage_valid[k-1];
         scan_stage_last[k] <= scan_stage_last[k-1];
@@ -91,8 +82,8 @@ module accumulator (
   end
 
   always_ff @(posedge clk) begin
-    scan_stage_address[1] <= scan_counter;
-    for (int k = 2; k <= 4; k++)
+    scan_stage_address[1] <= sweep_address;
+    for (int k = 2; k <= 3; k++)
       scan_stage_address[k] <= scan_stage_address[k-1];
   end
 
@@ -127,52 +118,47 @@ module accumulator (
         vote_stage_row_tag[k] <= vote_stage_row_tag[k-1];
     end
 
-    // block RAM per page, port a reads and port b writes, word {row tag, count}
+    // block RAM per page, word {row tag, count}; port a reads the votes and, reading
+    // before writing, zeroes the cells of the clear and the scan; port b writes the votes back
     logic [WORD_BITS-1:0] stored [PAGES];
     logic [WORD_BITS-1:0] updated;
+    logic [9:0]           vote_write_address;
+    logic [WORD_BITS-1:0] vote_write_data;
+
+    always_ff @(posedge clk) begin
+      vote_write_address <= vote_stage_address[4];
+      vote_write_data <= updated;
+    end
 
     for (genvar p = 0; p < PAGES; p++) begin : page
       logic                 scan_here;
       logic                 vote_here;
-      logic                 vote_write_here;
-      logic                 scan_write_here;
+      logic                 sweep_here;
       logic                 read_enable;
+      logic                 read_write;
       logic [9:0]           read_address;
       logic [WORD_BITS-1:0] read_data;
       logic                 write_enable;
-      logic [9:0]           write_address;
-      logic [WORD_BITS-1:0] write_data;
       logic [WORD_BITS-1:0] unused_read_data;
 
       assign scan_here = scan_active && scan_page_held == 1'(p);
       assign vote_here = vote_valid[b] && vote_page[b] == 1'(p);
-      assign vote_write_here = vote_stage_valid[4] && vote_stage_page[4] == 1'(p);
-      assign scan_write_here = scan_stage_valid[4] && scan_page_held == 1'(p);
+      assign sweep_here = clear_active || scan_here;
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
           read_enable <= 1'b0;
+          read_write <= 1'b0;
           write_enable <= 1'b0;
         end else begin
-          read_enable <= scan_here || vote_here;
-          write_enable <= clear_active || vote_write_here || scan_write_here;
+          read_enable <= sweep_here || vote_here;
+          read_write <= sweep_here;
+          write_enable <= vote_stage_valid[4] && vote_stage_page[4] == 1'(p);
         end
       end
 
       always_ff @(posedge clk) begin
-        read_address <= scan_here ? scan_counter : vote_address[b];
-
-        if (clear_active) begin
-          write_address <= clear_address;
-          write_data <= '0;
-        end else if (vote_write_here) begin
-          write_address <= vote_stage_address[4];
-          write_data <= updated;
-        end else begin
-          write_address <= scan_stage_address[4];
-          write_data <= '0;
-        end
-
+        read_address <= sweep_here ? sweep_address : vote_address[b];
         stored[p] <= read_data;
       end
 
@@ -182,35 +168,33 @@ module accumulator (
       ) ram (
         .clk          (clk),
         .enable_a     (read_enable),
-        .write_a      (1'b0),
+        .write_a      (read_write),
         .address_a    (read_address),
         .write_data_a ('0),
         .read_data_a  (read_data),
         .enable_b     (write_enable),
         .write_b      (1'b1),
-        .address_b    (write_address),
-        .write_data_b (write_data),
+        .address_b    (vote_write_address),
+        .write_data_b (vote_write_data),
         .read_data_b  (unused_read_data)
       );
 
 `ifndef SYNTHESIS
       // a read must never meet a pending write to the same cell
       always @(posedge clk) begin
-        if (read_enable) begin
+        if (read_enable && !read_write) begin
           for (int k = 2; k <= 4; k++) begin
             if (vote_stage_valid[k] && vote_stage_page[k] == 1'(p) &&
                 vote_stage_address[k] == read_address)
               $error("accumulator: page %0d bank %0d reads cell %0d with a vote write pending",
                      p, b, read_address);
-            if (scan_stage_valid[k] && scan_page_held == 1'(p) &&
-                scan_stage_address[k] == read_address)
-              $error("accumulator: page %0d bank %0d reads cell %0d with a clear write pending",
-                     p, b, read_address);
           end
-          if (write_enable && write_address == read_address)
+          if (write_enable && vote_write_address == read_address)
             $error("accumulator: page %0d bank %0d reads and writes cell %0d in one cycle",
                    p, b, read_address);
         end
+        if (read_enable && read_write && write_enable)
+          $error("accumulator: page %0d bank %0d sweeps under a vote write", p, b);
       end
 `endif
     end

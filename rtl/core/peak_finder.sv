@@ -28,8 +28,8 @@ module peak_finder (
 
   // groups 0 to 7 come from the scan, a ninth group of zeros decides group 7
   localparam int POSITIONS = 9 * 128;
-  localparam int COLUMN_LATENCY = 8;
-  localparam int CHAIN_STAGES = 6;
+  localparam int COLUMN_LATENCY = 7;
+  localparam int CHAIN_STEPS = 6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -95,26 +95,42 @@ module peak_finder (
   assign feeding = (state == ARMED && input_valid) || (state == RUN && position != 11'(POSITIONS));
 
   // column maxima per bank
-  logic [10:0]      feed_position;
-  logic [BANKS-1:0][10:0] own_count;
+  logic [6:0]             feed_column;
   logic [BANKS-1:0][10:0] column_max;
-  logic [BANKS-1:0] column_winner;
+  logic [BANKS-1:0]       column_winner;
 
-  assign feed_position = state == ARMED ? 11'd0 : position;
+  assign feed_column = state == ARMED ? 7'd0 : position[6:0];
+
+  // column flags, shared by the banks and registered to keep them off the compare paths
+  logic [6:0] column_1;
+  logic       first_1;
+  logic       early_1;
+  logic       last_2;
+  logic       inside_2;
+
+  always_ff @(posedge clk) begin
+    column_1 <= feed_column;
+    first_1 <= feed_column == 7'd0;
+    early_1 <= feed_column[6:1] == 6'd0;
+    last_2 <= column_1 == 7'd127;
+    inside_2 <= column_1[6:2] != 5'd0;
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     peak_column maxima (
-      .clk           (clk),
-      .column        (feed_position[6:0]),
-      .count         (input_cells[11*b +: 11]),
-      .center        (own_count[b]),
-      .window_max    (column_max[b]),
-      .column_winner (column_winner[b])
+      .clk             (clk),
+      .column_first    (feed_column == 7'd0),
+      .column_first_1  (first_1),
+      .column_early_1  (early_1),
+      .column_last_2   (last_2),
+      .column_inside_2 (inside_2),
+      .count           (input_cells[11*b +: 11]),
+      .window_max      (column_max[b]),
+      .column_winner   (column_winner[b])
     );
   end
 
-  logic        delay_valid [COLUMN_LATENCY];
-  logic [10:0] delay_position [COLUMN_LATENCY];
+  logic delay_valid [COLUMN_LATENCY];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -127,78 +143,102 @@ module peak_finder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    delay_position[0] <= feed_position;
-    for (int k = 1; k < COLUMN_LATENCY; k++)
-      delay_position[k] <= delay_position[k-1];
-  end
+  // prefix maxima from bank 0 and suffix maxima from bank 7, one step per bank and two steps
+  // per register stage; a winner's own count equals its column maximum, so only maxima travel
+  typedef struct packed {
+    logic [BANKS-1:0][10:0] max;
+    logic [BANKS-1:0]       winner;
+    logic [BANKS-1:0][10:0] prefix;
+    logic [BANKS-1:0][10:0] suffix;
+    logic [BANKS-1:0]       above;
+    logic [BANKS-1:0]       at;
+    logic                   first;
+    logic                   last;
+  } chain_t;
 
-  // prefix maxima from bank 0 and suffix maxima from bank 7, one step per stage
-  logic                   chain_valid    [CHAIN_STAGES+1];
-  logic [10:0]            chain_position [CHAIN_STAGES+1];
-  logic [BANKS-1:0][10:0] chain_own      [CHAIN_STAGES+1];
-  logic [BANKS-1:0][10:0] chain_max      [CHAIN_STAGES+1];
-  logic [BANKS-1:0]       chain_winner   [CHAIN_STAGES+1];
-  logic [BANKS-1:0][10:0] prefix         [CHAIN_STAGES+1];
-  logic [BANKS-1:0][10:0] suffix         [CHAIN_STAGES+1];
-  logic [BANKS-1:0]       above_prefix   [CHAIN_STAGES+1];
-  logic [BANKS-1:0]       at_suffix      [CHAIN_STAGES+1];
-  logic                   first_holds    [CHAIN_STAGES+1];
-  logic                   last_holds     [CHAIN_STAGES+1];
+  chain_t chain_start;
 
   always_comb begin
-    chain_valid[0] = delay_valid[COLUMN_LATENCY-1];
-    chain_position[0] = delay_position[COLUMN_LATENCY-1];
-    chain_own[0] = own_count;
-    chain_max[0] = column_max;
-    chain_winner[0] = column_winner;
-    prefix[0] = '0;
-    prefix[0][0] = column_max[0];
-    suffix[0] = '0;
-    suffix[0][7] = column_max[7];
-    above_prefix[0] = '0;
-    at_suffix[0] = '0;
-    first_holds[0] = 1'b1;
-    last_holds[0] = 1'b1;
+    chain_start = '0;
+    chain_start.max = column_max;
+    chain_start.winner = column_winner;
+    chain_start.prefix[0] = column_max[0];
+    chain_start.suffix[7] = column_max[7];
+    chain_start.first = 1'b1;
+    chain_start.last = 1'b1;
   end
 
-  for (genvar k = 1; k <= CHAIN_STAGES; k++) begin : chain
+  for (genvar k = 1; k <= CHAIN_STEPS; k++) begin : chain
     localparam int UP = k;
     localparam int DOWN = 7 - k;
+
+    logic   previous_valid;
+    chain_t previous;
+    chain_t next;
+    logic   valid;
+    chain_t after;
+
+    if (k == 1) begin : from_columns
+      assign previous_valid = delay_valid[COLUMN_LATENCY-1];
+      assign previous = chain_start;
+    end else begin : from_step
+      assign previous_valid = chain[k-1].valid;
+      assign previous = chain[k-1].after;
+    end
 
     logic up_greater;
     logic down_at_least;
 
-    assign up_greater = chain_max[k-1][UP] > prefix[k-1][UP-1];
-    assign down_at_least = chain_max[k-1][DOWN] >= suffix[k-1][DOWN+1];
+    assign up_greater = previous.max[UP] > previous.prefix[UP-1];
+    assign down_at_least = previous.max[DOWN] >= previous.suffix[DOWN+1];
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)
-        chain_valid[k] <= 1'b0;
-      else
-        chain_valid[k] <= chain_valid[k-1];
-    end
-
-    always_ff @(posedge clk) begin
-      chain_position[k] <= chain_position[k-1];
-      chain_own[k] <= chain_own[k-1];
-      chain_max[k] <= chain_max[k-1];
-      chain_winner[k] <= chain_winner[k-1];
-
-      prefix[k] <= prefix[k-1];
+    always_comb begin
+      next = previous;
       if (UP <= 5)
-        prefix[k][UP] <= up_greater ? chain_max[k-1][UP] : prefix[k-1][UP-1];
-      suffix[k] <= suffix[k-1];
+        next.prefix[UP] = up_greater ? previous.max[UP] : previous.prefix[UP-1];
       if (DOWN >= 2)
-        suffix[k][DOWN] <= down_at_least ? chain_max[k-1][DOWN] : suffix[k-1][DOWN+1];
-
-      above_prefix[k] <= above_prefix[k-1];
-      above_prefix[k][UP] <= up_greater;
-      at_suffix[k] <= at_suffix[k-1];
-      at_suffix[k][DOWN] <= down_at_least;
-      first_holds[k] <= first_holds[k-1] && !up_greater;
-      last_holds[k] <= last_holds[k-1] && !down_at_least;
+        next.suffix[DOWN] = down_at_least ? previous.max[DOWN] : previous.suffix[DOWN+1];
+      next.above[UP] = up_greater;
+      next.at[DOWN] = down_at_least;
+      next.first = previous.first && !up_greater;
+      next.last = previous.last && !down_at_least;
     end
+
+    if (k % 2 == 0) begin : held
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+          valid <= 1'b0;
+        else
+          valid <= previous_valid;
+      end
+
+      always_ff @(posedge clk) begin
+        after <= next;
+      end
+    end else begin : passed
+      assign valid = previous_valid;
+      assign after = next;
+    end
+  end
+
+  chain_t                 chain_end;
+  logic [BANKS-1:0][10:0] end_max;
+  logic [BANKS-1:0][10:0] end_prefix;
+
+  assign chain_end = chain[CHAIN_STEPS].after;
+  assign end_max = chain_end.max;
+  assign end_prefix = chain_end.prefix;
+
+  // positions run without a gap from 0 during a scan, so a counter in the chain
+  // replaces a delayed copy of the feed position
+  logic [10:0] read_position;
+  logic [10:0] held_position;
+  logic [10:0] chain_position;
+
+  always_ff @(posedge clk) begin
+    read_position <= chain[2].valid ? read_position + 11'd1 : 11'd0;
+    held_position <= read_position;
+    chain_position <= held_position;
   end
 
   // previous group's suffix maxima and candidate, one word per column
@@ -211,8 +251,8 @@ module peak_finder (
   logic                   store_enable;
   logic [6:0]             store_address;
 
-  // read one stage early and register the word, the block RAM output is too slow for a compare
-  assign store_read_address = chain_position[CHAIN_STAGES-1][6:0];
+  // read two stages early and register the word, the block RAM output is too slow for a compare
+  assign store_read_address = read_position[6:0];
 
   peak_store store (
     .clk           (clk),
@@ -223,36 +263,8 @@ module peak_finder (
     .write_data    (store_write)
   );
 
-  // comparisons against the stored group and the threshold
-  logic                   compare_valid;
-  logic [10:0]            compare_position;
-  logic [BANKS-1:0][10:0] compare_own;
-  logic [BANKS-1:0]       compare_winner;
-  logic [BANKS-1:0][10:0] compare_prefix;
-  logic [7:2][10:0]       compare_suffix;
-  logic [BANKS-1:0]       compare_above;
-  logic [BANKS-1:0]       compare_at;
-  logic                   compare_first;
-  logic                   compare_last;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      compare_valid <= 1'b0;
-    else
-      compare_valid <= chain_valid[CHAIN_STAGES];
-  end
-
   always_ff @(posedge clk) begin
     store_held <= store_read;
-    compare_position <= chain_position[CHAIN_STAGES];
-    compare_own <= chain_own[CHAIN_STAGES];
-    compare_winner <= chain_winner[CHAIN_STAGES];
-    compare_prefix <= prefix[CHAIN_STAGES];
-    compare_suffix <= suffix[CHAIN_STAGES][7:2];
-    compare_above <= above_prefix[CHAIN_STAGES];
-    compare_at <= at_suffix[CHAIN_STAGES];
-    compare_first <= first_holds[CHAIN_STAGES];
-    compare_last <= last_holds[CHAIN_STAGES];
   end
 
   logic [5:0][10:0] stored_suffix;
@@ -269,6 +281,7 @@ module peak_finder (
   // a cell of count zero is never a peak, so a zero threshold acts as one
   assign threshold_floor = threshold == 11'd0 ? 11'd1 : threshold;
 
+  // comparisons against the stored group and the threshold
   logic                   decide_valid;
   logic [10:0]            decide_position;
   logic [BANKS-1:0]       decide_winner;
@@ -288,27 +301,27 @@ module peak_finder (
     if (rst)
       decide_valid <= 1'b0;
     else
-      decide_valid <= compare_valid;
+      decide_valid <= chain[CHAIN_STEPS].valid;
   end
 
   always_ff @(posedge clk) begin
-    decide_position <= compare_position;
-    decide_winner <= compare_winner;
-    decide_suffix <= compare_suffix;
-    decide_above <= compare_above;
-    decide_at <= compare_at;
-    decide_first <= compare_first;
-    decide_last <= compare_last;
+    decide_position <= chain_position;
+    decide_winner <= chain_end.winner;
+    decide_suffix <= chain_end.suffix[7:2];
+    decide_above <= chain_end.above;
+    decide_at <= chain_end.at;
+    decide_first <= chain_end.first;
+    decide_last <= chain_end.last;
     decide_stored_first <= stored_first;
     decide_stored_valid <= stored_valid;
     decide_stored_bank <= stored_bank;
     for (int b = 0; b < BANKS; b++)
-      decide_threshold[b] <= compare_own[b] >= threshold_floor;
+      decide_threshold[b] <= end_max[b] >= threshold_floor;
     for (int b = 0; b < 6; b++)
-      decide_left[b] <= compare_own[b] > stored_suffix[b];
+      decide_left[b] <= end_max[b] > stored_suffix[b];
     decide_right[1:0] <= 2'b11;
     for (int b = 2; b < BANKS; b++)
-      decide_right[b] <= stored_suffix[b-2] >= compare_prefix[b-2];
+      decide_right[b] <= stored_suffix[b-2] >= end_prefix[b-2];
   end
 
   // candidates of the current group, peaks of the previous one
@@ -384,7 +397,7 @@ module peak_finder (
       found_next = found_next + 5'd1;
   end
 
-  assign kept = list_found > 5'd16 ? 5'd16 : list_found;
+  assign kept = list_overflow ? 5'd16 : list_found;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -407,7 +420,7 @@ module peak_finder (
 
   assign list_valid = state == DONE;
   assign list_count = kept;
-  assign list_overflow = list_found > 5'd16;
+  assign list_overflow = list_found[4] && list_found[3:0] != 4'd0;
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

@@ -52,11 +52,12 @@ module track_windows #(
   logic [5:0] row;
   logic       last_row;
   logic       last_peak;
+  logic [3:0] last_index;
 
   assign in_ready = !pending_valid && !rst;
   assign take = state == IDLE && pending_valid;
   assign last_row = row == 6'(ROWS - 1);
-  assign last_peak = 5'(peak) == out_count - 5'd1;
+  assign last_peak = peak == last_index;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -76,6 +77,7 @@ module track_windows #(
       pending_peaks <= in_peaks;
     end
     if (take) begin
+      last_index <= 4'(pending_count - 5'd1);
       out_tag <= pending_tag;
       out_count <= pending_count;
       out_found <= pending_found;
@@ -139,13 +141,21 @@ module track_windows #(
   logic        load_start;
   logic        load_step;
 
+  // the peak read ahead is held in a register, it moves to the next peak after row 33
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      fetch_peak <= '0;
+    else if (take)
+      fetch_peak <= '0;
+    else if (state == WALK && row == 6'd33)
+      fetch_peak <= peak + 4'd1;
+  end
+
   always_comb begin
-    fetch_peak = peak;
     fetch_word = 3'd0;
     if (state == PREAMBLE) begin
       fetch_word = preamble == 2'd0 ? 3'd0 : 3'd1;
-    end else if (row >= 6'd34) begin
-      fetch_peak = peak + 4'd1;
+    end else if (row[5] && (row[2] || row[1])) begin
       fetch_word = row == 6'd34 ? 3'd0 : 3'd1;
     end else begin
       case (row)
@@ -231,12 +241,12 @@ module track_windows #(
 
   logic signed [15:0] center_sum;
   logic               write_enable;
-  logic [3:0]         write_slot;
+  logic [15:0]        write_slots;
   logic [5:0]         write_row;
   logic [13:0]        write_center;
 
   assign center_sum = 16'(signed'({1'b0, walk_offset})) + 16'(angle_term) +
-                      (term_negative ? -16'(curvature_term) : 16'(curvature_term));
+                      (16'(curvature_term) ^ {16{term_negative}}) + 16'(term_negative);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -247,9 +257,9 @@ module track_windows #(
 
   // a centre above 8,191 is more than a half width past any 12-bit pad, so the clamp keeps every decision
   always_ff @(posedge clk) begin
-    write_slot <= term_slot;
+    write_slots <= 16'(1) << term_slot;
     write_row <= term_row;
-    if (center_sum > 16'sd8191)
+    if (!center_sum[15] && center_sum[14:13] != 2'b00)
       write_center <= 14'h1fff;
     else
       write_center <= center_sum[13:0];
@@ -258,7 +268,7 @@ module track_windows #(
   window_store store (
     .clk          (clk),
     .write_enable (write_enable),
-    .write_slot   (write_slot),
+    .write_slots  (write_slots),
     .write_row    (write_row),
     .write_center (write_center),
     .read_row     (window_row),
@@ -266,10 +276,21 @@ module track_windows #(
   );
 
   // half width and valid windows of the row read
+  logic [15:0] count_mask;
+  logic        row_listed;
+
+  // below 38, written out to keep a carry chain off a constant compare
+  assign row_listed = !(window_row[5] && (window_row[4] || window_row[3] || (window_row[2] && window_row[1])));
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      count_mask <= pending_count[4] ? 16'hffff : ~(16'hffff << pending_count[3:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     window_half <= 9'(read_half) + 9'(margin);
-    for (int k = 0; k < 16; k++)
-      window_mask[k] <= out_valid && window_row < 6'(ROWS) && 5'(k) < out_count;
+    window_mask <= out_valid && row_listed ? count_mask : '0;
   end
 
 `ifndef SYNTHESIS

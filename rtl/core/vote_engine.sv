@@ -26,7 +26,7 @@ module vote_engine #(
   localparam int SLOTS = 8;
 
   // cycles from a cluster's acceptance to the write of its last vote, through
-  // the map (13), seven more slots, the lanes (5) and the accumulator (6)
+  // the map (12), seven more slots, the lanes (6) and the accumulator (6)
   localparam int DRAIN_CYCLES = 31;
 
   typedef enum logic [1:0] {
@@ -125,7 +125,6 @@ module vote_engine #(
   logic               mapped_in_range;
   logic signed [9:0]  mapped_base;
   logic signed [16:0] mapped_slope;
-  logic signed [16:0] mapped_slope_negated;
 
   vote_map #(
     .QUADRANT(QUADRANT)
@@ -141,8 +140,7 @@ module vote_engine #(
     .out_row_tag       (mapped_row_tag),
     .out_in_range      (mapped_in_range),
     .out_base          (mapped_base),
-    .out_slope         (mapped_slope),
-    .out_slope_negated (mapped_slope_negated)
+    .out_slope         (mapped_slope)
   );
 
   // eight slots per cluster, one vote per bank in each
@@ -175,9 +173,54 @@ module vote_engine #(
   logic [BANKS-1:0][5:0] vote_row_tag;
   logic [BANKS-1:0][9:0] vote_address;
 
+  // lanes below RAM_LANES read S[m] from block RAM, two lanes to a block RAM with a port
+  // each, the others from logic
+  localparam int RAM_LANES = 2;
+
+  function automatic logic [256*15-1:0] sine_words();
+    for (int m = 0; m < 256; m++)
+      sine_words[15*m +: 15] = m < 128 ? 15'(vote_tables::sine(m)) : -15'(vote_tables::sine(256 - m));
+  endfunction
+
+  localparam logic [256*15-1:0] SINE_WORDS = sine_words();
+
+  logic [BANKS-1:0][7:0]  sine_index;
+  logic [BANKS-1:0][14:0] sine_read;
+
+  for (genvar pair = 0; pair < BANKS / 2; pair++) begin : sine_ram
+    logic signed [14:0] read_even;
+    logic signed [14:0] read_odd;
+
+    if (2 * pair < RAM_LANES) begin : ram
+      logic signed [14:0] sine_table [256];
+
+      initial begin
+        for (int m = 0; m < 256; m++)
+          sine_table[m] = SINE_WORDS[15*m +: 15];
+      end
+
+      always_ff @(posedge clk) begin
+        read_even <= sine_table[sine_index[2*pair]];
+        read_odd <= sine_table[sine_index[2*pair+1]];
+      end
+    end else begin : none
+      // verilator lint_off UNUSEDSIGNAL
+      logic [15:0] unused_index;
+      // verilator lint_on UNUSEDSIGNAL
+
+      assign unused_index = {sine_index[2*pair], sine_index[2*pair+1]};
+      assign read_even = '0;
+      assign read_odd = '0;
+    end
+
+    assign sine_read[2*pair] = read_even;
+    assign sine_read[2*pair+1] = read_odd;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : lane
     vote_lane #(
-      .BANK(b)
+      .BANK          (b),
+      .SINE_FROM_RAM (b < RAM_LANES)
     ) lane (
       .clk           (clk),
       .rst           (rst),
@@ -188,7 +231,8 @@ module vote_engine #(
       .row_tag       (mapped_row_tag),
       .base          (mapped_base),
       .slope         (mapped_slope),
-      .slope_negated (mapped_slope_negated),
+      .sine_index    (sine_index[b]),
+      .sine_read     (sine_read[b]),
       .vote_valid    (vote_valid[b]),
       .vote_page     (vote_page[b]),
       .vote_row_tag  (vote_row_tag[b]),

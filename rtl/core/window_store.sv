@@ -1,22 +1,57 @@
 module window_store (
   input  logic              clk,
   input  logic              write_enable,
-  input  logic [3:0]        write_slot,
+  input  logic [15:0]       write_slots,
   input  logic [5:0]        write_row,
   input  logic [13:0]       write_center,
   input  logic [5:0]        read_row,
   output logic [15:0][13:0] read_centers
 );
 
-  // one distributed RAM of 38 x 14 bits per peak slot, read together
+  // rows 0 to 30 in a RAM of 32 and rows 31 to 37 in a RAM of 16, per peak slot; the
+  // last word of each RAM is never written and stays zero, so the RAM that does not hold
+  // the row reads zero and an OR replaces the three-way read multiplexer
+  logic       low_write;
+  logic       high_write;
+  logic [4:0] low_write_address;
+  logic [3:0] high_write_address;
+  logic [4:0] low_read_address;
+  logic [3:0] high_read_address;
+
+  // rows 31 to 37 go to words 7 and 0 to 5 of the second RAM, word 15 is the zero word
+  logic write_high;
+  logic read_high;
+
+  assign write_high = write_row[5] || write_row[4:0] == 5'd31;
+  assign read_high = read_row[5] || read_row[4:0] == 5'd31;
+
+  assign low_write = write_enable && !write_high;
+  assign high_write = write_enable && write_high;
+  assign low_write_address = write_row[4:0];
+  assign high_write_address = write_row[5] ? {1'b0, write_row[2:0]} : 4'd7;
+
+  assign low_read_address = read_high ? 5'd31 : read_row[4:0];
+  assign high_read_address = !read_high ? 4'd15 : read_row[5] ? {1'b0, read_row[2:0]} : 4'd7;
+
   for (genvar k = 0; k < 16; k++) begin : slot
     (* ram_style = "distributed" *)
-    logic [13:0] centers [38];
+    logic [13:0] low [32];
+    (* ram_style = "distributed" *)
+    logic [13:0] high [16];
+
+    initial begin
+      for (int i = 0; i < 32; i++)
+        low[i] = '0;
+      for (int i = 0; i < 16; i++)
+        high[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
-      if (write_enable && write_slot == 4'(k))
-        centers[write_row] <= write_center;
-      read_centers[k] <= centers[read_row];
+      if (low_write && write_slots[k])
+        low[low_write_address] <= write_center;
+      if (high_write && write_slots[k])
+        high[high_write_address] <= write_center;
+      read_centers[k] <= low[low_read_address] | high[high_read_address];
     end
   end
 
