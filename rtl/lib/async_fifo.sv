@@ -108,6 +108,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_pointer_gray_seen;
   logic [DEPTH_LOG2:0] write_pointer_decoded;
   logic [DEPTH_LOG2:0] read_pointer_next;
+  logic [DEPTH_LOG2:0] shown_pointer;
   logic                empty;
   logic                fetch;
 
@@ -129,7 +130,15 @@ module async_fifo #(
   assign empty = read_pointer_gray == write_pointer_gray_seen;
   assign fetch = !empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 1'b1;
-  assign read_level = write_pointer_decoded - read_pointer + {{DEPTH_LOG2{1'b0}}, read_valid};
+  assign read_level = write_pointer_decoded - shown_pointer;
+
+  // shown_pointer is read_pointer less read_valid, the address of the word
+  // on the output, so the level needs one subtraction only
+  always_ff @(posedge read_clk or posedge read_side_reset)
+    if (read_side_reset)
+      shown_pointer <= '0;
+    else if (fetch || read_ready)
+      shown_pointer <= read_pointer;
 
   always_ff @(posedge read_clk or posedge read_side_reset)
     if (read_side_reset) begin

@@ -1,7 +1,8 @@
 module link_rx #(
   parameter logic [1:0] QUADRANT = 2'd0,
   parameter int SKEW_LIMIT = 2,
-  parameter int DELAY_TAPS = 0
+  parameter int DELAY_TAPS = 0,
+  parameter bit DECODE_TABLE = 1'b0
 ) (
   input  logic             clock_pad,
   input  logic [1:0]       lane_pad,
@@ -43,7 +44,7 @@ module link_rx #(
     .lane_bits
   );
 
-  link_rx_fabric #(.QUADRANT(QUADRANT), .SKEW_LIMIT(SKEW_LIMIT)) fabric (
+  link_rx_fabric #(.QUADRANT(QUADRANT), .SKEW_LIMIT(SKEW_LIMIT), .DECODE_TABLE(DECODE_TABLE)) fabric (
     .clk_link,
     .reset_link,
     .lane_bits,

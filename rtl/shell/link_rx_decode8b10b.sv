@@ -1,39 +1,38 @@
-module link_rx_decode8b10b (
-  input  logic [9:0] symbol,
-  input  logic       disparity,
-  output logic [7:0] data,
-  output logic       control,
-  output logic       code_error,
-  output logic       disparity_next
-);
+package link_rx_decode8b10b;
 
-  // symbol is abcdei fghj with a in bit 9; disparity 1 means positive
-  logic [5:0] six;
-  logic [3:0] four;
-  logic [3:0] four_value;
-  logic [4:0] x;
-  logic [2:0] y;
-  logic       six_known;
-  logic       four_known;
-  logic       k28;
-  logic       primary7;
-  logic       alternate7;
-  logic       disparity_middle;
-  logic       six_wrong_column;
-  logic       four_wrong_column;
-  logic       alternate_expected;
-  logic       x_takes_control7;
-  logic       seven_wrong;
-  logic [2:0] six_ones;
-  logic [2:0] four_ones;
+  // result is {data, control, code_error, disparity_next}
+  function automatic logic [10:0] decode(input logic [9:0] symbol, input logic disparity);
+    logic [7:0] data;
+    logic       control;
+    logic       code_error;
+    logic       disparity_next;
 
-  assign six = symbol[9:4];
-  assign four = symbol[3:0];
-  assign six_ones = 3'(six[0]) + 3'(six[1]) + 3'(six[2]) + 3'(six[3]) + 3'(six[4]) + 3'(six[5]);
-  assign four_ones = 3'(four[0]) + 3'(four[1]) + 3'(four[2]) + 3'(four[3]);
+    // symbol is abcdei fghj with a in bit 9; disparity 1 means positive
+    logic [5:0] six;
+    logic [3:0] four;
+    logic [3:0] four_value;
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       six_known;
+    logic       four_known;
+    logic       k28;
+    logic       primary7;
+    logic       alternate7;
+    logic       disparity_middle;
+    logic       six_wrong_column;
+    logic       four_wrong_column;
+    logic       alternate_expected;
+    logic       x_takes_control7;
+    logic       seven_wrong;
+    logic [2:0] six_ones;
+    logic [2:0] four_ones;
 
-  // 5b/6b
-  always_comb begin
+    six = symbol[9:4];
+    four = symbol[3:0];
+    six_ones = 3'(six[0]) + 3'(six[1]) + 3'(six[2]) + 3'(six[3]) + 3'(six[4]) + 3'(six[5]);
+    four_ones = 3'(four[0]) + 3'(four[1]) + 3'(four[2]) + 3'(four[3]);
+
+    // 5b/6b
     six_known = 1'b1;
     k28 = 1'b0;
     case (six)
@@ -78,14 +77,12 @@ module link_rx_decode8b10b (
         six_known = 1'b0;
       end
     endcase
-  end
 
-  // 3b/4b
-  // K28.1, .2, .5 and .6 after 110000 carry the complement of the data code,
-  // so the sub-block is inverted before the lookup
-  assign four_value = (six == 6'b110000) ? ~four : four;
+    // 3b/4b
+    // K28.1, .2, .5 and .6 after 110000 carry the complement of the data code,
+    // so the sub-block is inverted before the lookup
+    four_value = (six == 6'b110000) ? ~four : four;
 
-  always_comb begin
     four_known = 1'b1;
     primary7 = 1'b0;
     alternate7 = 1'b0;
@@ -110,10 +107,8 @@ module link_rx_decode8b10b (
         four_known = 1'b0;
       end
     endcase
-  end
 
-  // running disparity
-  always_comb begin
+    // running disparity
     six_wrong_column = (six_ones > 3'd3 && disparity) || (six_ones < 3'd3 && !disparity) ||
                        (six == 6'b111000 && disparity) || (six == 6'b000111 && !disparity);
     if (six_ones > 3'd3 || six == 6'b000111)
@@ -131,20 +126,33 @@ module link_rx_decode8b10b (
       disparity_next = 1'b0;
     else
       disparity_next = disparity_middle;
-  end
 
-  // x.7 choice
-  // The alternate code must follow exactly the six codes that would otherwise
-  // give a run of five ones or zeros, and K23/27/29/30.7 use it as well.
-  assign alternate_expected = (!disparity_middle && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
-                              (disparity_middle && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-  assign x_takes_control7 = !k28 && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30);
-  assign seven_wrong = (k28 && primary7) ||
-                       (!k28 && primary7 && alternate_expected) ||
-                       (!k28 && alternate7 && !alternate_expected && !x_takes_control7);
+    // x.7 choice
+    // The alternate code must follow exactly the six codes that would otherwise
+    // give a run of five ones or zeros, and K23/27/29/30.7 use it as well.
+    alternate_expected = (!disparity_middle && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
+                         (disparity_middle && (x == 5'd11 || x == 5'd13 || x == 5'd14));
+    x_takes_control7 = !k28 && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30);
+    seven_wrong = (k28 && primary7) ||
+                  (!k28 && primary7 && alternate_expected) ||
+                  (!k28 && alternate7 && !alternate_expected && !x_takes_control7);
 
-  assign control = k28 || (x_takes_control7 && alternate7);
-  assign data = {y, x};
-  assign code_error = !six_known || !four_known || six_wrong_column || four_wrong_column || seven_wrong;
+    control = k28 || (x_takes_control7 && alternate7);
+    data = {y, x};
+    code_error = !six_known || !four_known || six_wrong_column || four_wrong_column || seven_wrong;
 
-endmodule
+    return {data, control, code_error, disparity_next};
+  endfunction
+
+  // A table entry covers both running disparities, so the lookup can start
+  // before the disparity of the previous character is known. It is
+  // {control, data, code_error for 1 and 0, disparity_next for 1 and 0}.
+  function automatic logic [12:0] table_entry(input logic [9:0] symbol);
+    logic [10:0] negative;
+    logic [1:0]  positive;
+    negative = decode(symbol, 1'b0);
+    positive = 2'(decode(symbol, 1'b1));
+    return {negative[2], negative[10:3], positive[1], negative[1], positive[0], negative[0]};
+  endfunction
+
+endpackage

@@ -1,6 +1,7 @@
 module link_rx_fabric #(
   parameter logic [1:0] QUADRANT = 2'd0,
-  parameter int SKEW_LIMIT = 2
+  parameter int SKEW_LIMIT = 2,
+  parameter bit DECODE_TABLE = 1'b0
 ) (
   input  logic             clk_link,
   input  logic             reset_link,
@@ -59,8 +60,13 @@ module link_rx_fabric #(
   logic [15:0] char_data;
   logic [1:0] char_error;
 
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0][9:0]  symbol_next;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][12:0] table_entry;
+
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    link_rx_lane receiver (
+    link_rx_lane #(.DECODE_TABLE(DECODE_TABLE)) receiver (
       .clk(clk_link),
       .reset(link_reset_active),
       .restart,
@@ -70,8 +76,26 @@ module link_rx_fabric #(
       .char_valid(char_valid[lane]),
       .char_control(char_control[lane]),
       .char_data(char_data[8 * lane +: 8]),
-      .char_error(char_error[lane])
+      .char_error(char_error[lane]),
+      .symbol_next(symbol_next[lane]),
+      .table_entry(table_entry[lane])
     );
+  end
+
+  // 8b/10b decode table, one block RAM read by both lanes
+  if (DECODE_TABLE) begin : decode_table
+    logic [12:0] entries [1024];
+
+    initial
+      for (int symbol = 0; symbol < 1024; symbol++)
+        entries[symbol] = link_rx_decode8b10b::table_entry(10'(symbol));
+
+    always_ff @(posedge clk_link) begin
+      table_entry[0] <= entries[symbol_next[0]];
+      table_entry[1] <= entries[symbol_next[1]];
+    end
+  end else begin : decode_logic
+    assign table_entry = '0;
   end
 
   // deskew

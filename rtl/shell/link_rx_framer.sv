@@ -141,7 +141,7 @@ module link_rx_framer #(
   assign word_done = take_data && frame_active && pair_count == 2'd3;
   assign cluster_done = word_done && header_done && held_valid;
   assign held_lost = link_up && pair_valid && pair_start && frame_active && header_done && held_valid;
-  assign dropped_next = (dropped == 16'hFFFF) ? dropped : dropped + 16'd1;
+  assign dropped_next = dropped + {15'd0, ~&dropped};
   assign format_bad = pair_count != 2'd0 || !held_valid;
   assign mismatch = held_valid && held[63:48] != arrived;
 

@@ -5,12 +5,13 @@ module link_rx_gearbox (
   input  logic       hunt,
   output logic       symbol_valid,
   output logic [9:0] symbol,
+  output logic [9:0] symbol_next,
   output logic       comma_found,
   output logic [3:0] offset
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
-  localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam logic [8:0] COMMA_EDGES = COMMA_NEGATIVE[9:1] ^ COMMA_NEGATIVE[8:0];
 
   // bits[0] is the earliest; the window keeps the earliest bit at the top
   logic [3:0]  bits_q;
@@ -25,10 +26,16 @@ module link_rx_gearbox (
   assign total = fill + 4'd4;
 
   // comma search, one new end position per new bit
+  // The two commas are complements, so a window holds one of them exactly
+  // when its nine bit transitions match those of the negative comma.
+  logic [11:0] edges;
+
+  assign edges = shifted[12:1] ^ shifted[11:0];
+
   always_comb begin
     hit_position = 2'd0;
     for (int e = 0; e < 4; e++)
-      hits[e] = shifted[e +: 10] == COMMA_NEGATIVE || shifted[e +: 10] == COMMA_POSITIVE;
+      hits[e] = edges[e +: 9] == COMMA_EDGES;
     for (int e = 3; e >= 0; e--)
       if (hits[e])
         hit_position = 2'(e);
@@ -42,6 +49,8 @@ module link_rx_gearbox (
   assign take_hit = hunt && hits != 4'b0;
   assign left_over = 2'(total - 4'd10);
   assign position = take_hit ? hit_position : left_over;
+
+  assign symbol_next = shifted[{2'b0, position} +: 10];
 
   // character boundary within the five-cycle pattern, for the link state
   logic [2:0] phase;
@@ -71,7 +80,7 @@ module link_rx_gearbox (
       bits_q <= bits;
       window <= shifted[8:0];
       symbol_valid <= take_hit || total >= 4'd10;
-      symbol <= shifted[{2'b0, position} +: 10];
+      symbol <= symbol_next;
       comma_found <= take_hit;
       if (take_hit || total >= 4'd10)
         fill <= {2'b0, position};

@@ -1,4 +1,6 @@
-module link_rx_lane (
+module link_rx_lane #(
+  parameter bit DECODE_TABLE = 1'b0
+) (
   input  logic       clk,
   input  logic       reset,
   input  logic       restart,
@@ -8,7 +10,13 @@ module link_rx_lane (
   output logic       char_valid,
   output logic       char_control,
   output logic [7:0] char_data,
-  output logic       char_error
+  output logic       char_error,
+
+  // decode table port, used with DECODE_TABLE only
+  output logic [9:0] symbol_next,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [12:0] table_entry
+  // verilator lint_on UNUSEDSIGNAL
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -41,12 +49,19 @@ module link_rx_lane (
   link_rx_gearbox gearbox (
     .clk, .reset, .bits,
     .hunt(state == HUNT),
-    .symbol_valid, .symbol, .comma_found, .offset
+    .symbol_valid, .symbol, .symbol_next, .comma_found, .offset
   );
 
-  link_rx_decode8b10b decoder (
-    .symbol, .disparity, .data, .control, .code_error, .disparity_next
-  );
+  // The table is read at the next symbol, so its address register takes the
+  // place of the symbol register and the character timing stays the same.
+  if (DECODE_TABLE) begin : table_decode
+    assign control = table_entry[12];
+    assign data = table_entry[11:4];
+    assign code_error = disparity ? table_entry[3] : table_entry[2];
+    assign disparity_next = disparity ? table_entry[1] : table_entry[0];
+  end else begin : logic_decode
+    assign {data, control, code_error, disparity_next} = link_rx_decode8b10b::decode(symbol, disparity);
+  end
 
   assign is_comma = control && data == K28_5 && !code_error;
   assign locked = state == LOCKED;
