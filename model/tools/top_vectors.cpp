@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "builder.hpp"
+#include "huffman.hpp"
 #include "peaks.hpp"
 #include "run.hpp"
 #include "vote.hpp"
@@ -19,7 +20,8 @@ namespace {
 void usage() {
     std::fprintf(stderr,
                  "usage: top_vectors --variant a|b --out dir [--mix file] [--events n] [--skip q:e]...\n"
-                 "                   [--core-reset e] [--link-down q:e]\n");
+                 "                   [--core-reset e] [--vote-reset e] [--idle-reset e] [--link-down q:e] [--numbers list]\n"
+                 "                   [--rare-residual] [--sizes list] [--commit e]\n");
     std::exit(2);
 }
 
@@ -27,6 +29,24 @@ std::pair<int, int> pair_of(const std::string &text) {
     size_t colon = text.find(':');
     if (colon == std::string::npos) usage();
     return {std::atoi(text.substr(0, colon).c_str()), std::atoi(text.substr(colon + 1).c_str())};
+}
+
+// event numbers such as 254,255,511-515
+std::vector<uint32_t> number_list(const std::string &text) {
+    std::vector<uint32_t> numbers;
+    size_t start = 0;
+    while (start < text.size()) {
+        size_t comma = text.find(',', start);
+        std::string item = text.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+        size_t dash = item.find('-');
+        uint32_t first = uint32_t(std::strtoul(item.c_str(), nullptr, 10));
+        uint32_t last = dash == std::string::npos ? first : uint32_t(std::strtoul(item.c_str() + dash + 1, nullptr, 10));
+        if (item.empty() || last < first) usage();
+        for (uint32_t n = first; n <= last; ++n) numbers.push_back(n);
+        if (comma == std::string::npos) break;
+        start = comma + 1;
+    }
+    return numbers;
 }
 
 void put32(std::ofstream &out, uint32_t value) {
@@ -37,8 +57,31 @@ void put32(std::ofstream &out, uint32_t value) {
 struct Scenario {
     std::set<std::pair<int, int>> skip;
     int core_reset = -1;
+    int vote_reset = -1;
+    int idle_reset = -1;
+    int commit = -1;
+    bool rare_residual = false;
     int down_quadrant = -1;
     int down_after = -1;
+};
+
+// Tracks which window's histogram built each quadrant's tables, and which pad and time residual
+// symbols a fragment codes that this histogram never counted.
+struct TableWatch {
+    bool pending = false;
+    SymbolCounts pending_from{};
+    bool switched = false;
+    SymbolCounts active_from{};
+    uint32_t switch_event = 0;
+    int events_since_switch = 0;
+};
+
+struct RareSymbol {
+    uint32_t event_number;
+    int quadrant;
+    int symbol;
+    int length;
+    uint32_t counted;
 };
 
 // one quadrant pipeline of the model, reset as the core is
@@ -46,13 +89,50 @@ struct Pipelines {
     const RunConfig &config;
     HostRegionControl host;
     std::array<AState, kQuadrants> a_state;
+    std::array<TableWatch, kQuadrants> watch;
+    std::vector<RareSymbol> rare;
+    std::vector<std::pair<uint32_t, int>> switches;
     Accumulator page;
 
     explicit Pipelines(const RunConfig &run) : config(run) { reset(); }
 
     void reset() {
         host.reset();
-        for (int q = 0; q < kQuadrants; ++q) a_reset(a_state[q], q);
+        for (int q = 0; q < kQuadrants; ++q) {
+            a_reset(a_state[q], q);
+            watch[q] = TableWatch();
+        }
+    }
+
+    // the order follows begin_event: a due table goes live, then a new window builds the next one
+    void watch_tables(int q, uint32_t number, const SymbolCounts &before, bool window_changed, bool switched) {
+        AState &state = a_state[q];
+        TableWatch &w = watch[q];
+        if (switched) {
+            w.active_from = w.pending ? w.pending_from : before;
+            w.pending = false;
+            w.switched = true;
+            w.switch_event = number;
+            w.events_since_switch = 0;
+            switches.push_back({number, state.generation});
+        }
+        if (window_changed) {
+            w.pending = true;
+            w.pending_from = before;
+        }
+
+        SymbolCounts coded = state.histogram;
+        if (!window_changed && state.histogram_open)
+            for (int s = 0; s < kSymbolTotal; ++s) coded[s] -= before[s];
+        if (!w.switched || w.events_since_switch >= 4) return;
+        ++w.events_since_switch;
+        for (int s = kClassOffset[kClassPad]; s < kClassOffset[kClassCharge]; ++s) {
+            int first = s < kClassOffset[kClassTime] ? kClassOffset[kClassPad] : kClassOffset[kClassTime];
+            uint32_t counted = 0;
+            for (int k = first; k < first + kClassSize[kClassPad]; ++k) counted += w.active_from[k];
+            if (coded[s] > 0 && w.active_from[s] == 0)
+                rare.push_back({number, q, s, int(state.active[s]), counted});
+        }
     }
 
     std::vector<uint32_t> fragment(const QuadrantEvent &input, int q) {
@@ -63,9 +143,37 @@ struct Pipelines {
             return variant_b_fragment(input, peaks, table, host.generation(q), 0, config.b.margin).words;
         }
         RowWindows windows = row_windows(q, peaks.peaks, config.a.margin);
-        return a_fragment(a_state[q], input, peaks, windows, config.a).words;
+        AState &state = a_state[q];
+        SymbolCounts before = state.histogram;
+        bool window_changed = state.histogram_open &&
+                              (input.event_number >> kTablePeriodLog2) != state.histogram_window;
+        AFragment out = a_fragment(state, input, peaks, windows, config.a);
+        watch_tables(q, input.event_number, before, window_changed, out.stats.table_switched);
+        return std::move(out.words);
     }
 };
+
+// Event of exactly size clusters per quadrant, from the quadrant's clusters of consecutive
+// generated events far above the run's own numbers.
+Event sized_event(const RunConfig &config, uint32_t number, uint32_t size) {
+    Event event;
+    event.event_number = number;
+    for (int q = 0; q < kQuadrants; ++q) {
+        event.quadrant[q].event_number = number;
+        event.quadrant[q].quadrant = q;
+    }
+    for (uint32_t source = 100000 + 16 * number; ; ++source) {
+        Event part = generate_event(config.mix, config.seed, source);
+        bool full = true;
+        for (int q = 0; q < kQuadrants; ++q) {
+            auto &clusters = event.quadrant[q].clusters;
+            for (const Cluster &c : part.quadrant[q].clusters)
+                if (clusters.size() < size) clusters.push_back(c);
+            full = full && clusters.size() == size;
+        }
+        if (full) return event;
+    }
+}
 
 }  // namespace
 
@@ -74,6 +182,8 @@ int main(int argc, char **argv) {
     std::string out;
     std::string variant;
     int events = 6;
+    std::vector<uint32_t> numbers;
+    std::vector<uint32_t> sizes;
     Scenario scenario;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -87,6 +197,12 @@ int main(int argc, char **argv) {
         else if (arg == "--out") out = value();
         else if (arg == "--skip") scenario.skip.insert(pair_of(value()));
         else if (arg == "--core-reset") scenario.core_reset = std::atoi(value().c_str());
+        else if (arg == "--vote-reset") scenario.vote_reset = std::atoi(value().c_str());
+        else if (arg == "--idle-reset") scenario.idle_reset = std::atoi(value().c_str());
+        else if (arg == "--commit") scenario.commit = std::atoi(value().c_str());
+        else if (arg == "--numbers") numbers = number_list(value());
+        else if (arg == "--sizes") sizes = number_list(value());
+        else if (arg == "--rare-residual") scenario.rare_residual = true;
         else if (arg == "--link-down") {
             auto down = pair_of(value());
             scenario.down_quadrant = down.first;
@@ -95,6 +211,14 @@ int main(int argc, char **argv) {
     }
     if (out.empty() || (variant != "a" && variant != "A" && variant != "b" && variant != "B")) usage();
     if (!out.empty() && out.back() != '/') out += '/';
+    if (numbers.empty())
+        for (int e = 0; e < events; ++e) numbers.push_back(uint32_t(e));
+    events = int(numbers.size());
+    if (!sizes.empty() && sizes.size() != numbers.size()) usage();
+    for (uint32_t size : sizes)
+        if (size < 1 || size > 1024) usage();
+    if (scenario.rare_residual && variant != "a" && variant != "A") usage();
+    if (scenario.commit >= 0 && variant != "b" && variant != "B") usage();
 
     RunConfig config;
     config.variant = (variant == "a" || variant == "A") ? Variant::A : Variant::B;
@@ -115,8 +239,28 @@ int main(int argc, char **argv) {
 
     for (const auto &skip : scenario.skip) scenario_file << "skip " << skip.first << " " << skip.second << "\n";
     if (scenario.core_reset >= 0) scenario_file << "core_reset " << scenario.core_reset << " 3\n";
+    if (scenario.vote_reset >= 0) scenario_file << "vote_reset " << scenario.vote_reset << " 0\n";
+    if (scenario.idle_reset >= 0) scenario_file << "idle_reset " << scenario.idle_reset << " 0\n";
     if (scenario.down_quadrant >= 0)
         scenario_file << "link_down " << scenario.down_quadrant << " " << scenario.down_after << "\n";
+
+    // host rectangles of the commit, two per quadrant, in register units
+    std::vector<std::array<int, 6>> rectangles;
+    if (scenario.commit >= 0) {
+        std::ofstream rect_file(out + "rectangles.txt");
+        for (int q = 0; q < kQuadrants; ++q) {
+            rectangles.push_back({q, 0, 38 * q + 4, 38 * q + 19, 160, 640});
+            rectangles.push_back({q, 1, 38 * q + 26, 38 * q + 31, 0, 4095});
+        }
+        for (const auto &r : rectangles)
+            rect_file << r[0] << " " << r[1] << " " << r[2] << " " << r[3] << " " << r[4] << " " << r[5] << "\n";
+        rect_file.close();
+        if (!rect_file) {
+            std::fprintf(stderr, "top_vectors: cannot write rectangles.txt\n");
+            return 1;
+        }
+        scenario_file << "commit " << scenario.commit << " 1\n";
+    }
 
     BuilderConfig builder_config;
     builder_config.variant = config.variant == Variant::B ? kVariantCodeB : kVariantCodeA;
@@ -154,15 +298,32 @@ int main(int argc, char **argv) {
     bool after_reset = false;
     size_t first_after_reset = 0;
     try {
-        for (int e = 0; e < events; ++e) {
+        for (int i = 0; i < events; ++i) {
+            int e = int(numbers[i]);
             Event event = generate_event(config.mix, config.seed, uint32_t(e));
-            uint64_t time = uint64_t(e) * kCoreCyclesPerTrigger;
+            if (!sizes.empty()) event = sized_event(config, uint32_t(e), sizes[i]);
+
+            // the host writes the shadow tables and commits before any quadrant starts event e
+            if (e == scenario.commit) {
+                for (const auto &r : rectangles) {
+                    HostEntry entry;
+                    entry.row_lo = r[2];
+                    entry.row_hi = r[3];
+                    entry.pad_lo = r[4];
+                    entry.pad_hi = r[5];
+                    if (!pipelines.host.write_shadow(r[0], r[1], entry))
+                        throw std::runtime_error("shadow write refused");
+                }
+                if (!pipelines.host.commit(uint32_t(e))) throw std::runtime_error("commit refused");
+            }
+            uint64_t time = uint64_t(i) * kCoreCyclesPerTrigger;
             for (int q = 0; q < kQuadrants; ++q) {
                 const QuadrantEvent &input = event.quadrant[q];
                 if (scenario.skip.count({q, e})) continue;
                 if (q == scenario.down_quadrant && e > scenario.down_after) continue;
                 write_clusters(input);
                 if (e == scenario.core_reset && q == 3) continue;
+                if (e == scenario.vote_reset) continue;
                 builder.fragment(time, q, pipelines.fragment(input, q));
                 if (q == scenario.down_quadrant && e == scenario.down_after) builder.link_down(time, q);
             }
@@ -179,6 +340,23 @@ int main(int argc, char **argv) {
                 after_reset = true;
                 first_after_reset = records.size();
             }
+
+            // Core reset while every quadrant votes event e. No record is open, so the merge restarts
+            // at event e, which every quadrant lost and which gets a record with all four missing.
+            if (e == scenario.vote_reset) {
+                if (builder.open()) throw std::runtime_error("a record is open at the vote reset");
+                builder.core_reset(time);
+                pipelines.reset();
+            }
+
+            // core reset after record e, with the pipelines empty
+            if (e == scenario.idle_reset) {
+                builder.advance(time + kCoreCyclesPerTrigger / 2);
+                take(!after_reset);
+                if (builder.open()) throw std::runtime_error("a record is open at the idle reset");
+                builder.core_reset(time + kCoreCyclesPerTrigger / 2);
+                pipelines.reset();
+            }
         }
         builder.advance(uint64_t(events + 20) * kCoreCyclesPerTrigger);
         take(!after_reset);
@@ -187,6 +365,31 @@ int main(int argc, char **argv) {
         return 1;
     }
     if (after_reset && first_after_reset < records.size()) records[first_after_reset][2] |= kRecordLateDropped;
+
+    // a residual symbol that the histogram behind the new tables never counted, within the first
+    // four events after a table switch
+    for (const RareSymbol &rare : pipelines.rare) {
+        if (!scenario.rare_residual) break;
+        bool pad = rare.symbol < kClassOffset[kClassTime];
+        int residual = rare.symbol - kClassOffset[pad ? kClassPad : kClassTime] - 32;
+        std::printf("rare residual: event %u quadrant %d %s residual %d (symbol %d), count 0 of %u in the "
+                    "histogram behind the switch at event %u, code length %d\n",
+                    rare.event_number, rare.quadrant, pad ? "pad" : "time", residual, rare.symbol, rare.counted,
+                    pipelines.watch[rare.quadrant].switch_event, rare.length);
+        if (rare.length > 0)
+            scenario_file << "rare_residual " << rare.event_number << " " << rare.symbol << "\n";
+        if (rare.length == 0) {
+            std::fprintf(stderr, "top_vectors: symbol %d has no code\n", rare.symbol);
+            return 1;
+        }
+    }
+    if (!pipelines.switches.empty())
+        scenario_file << "table_switch " << pipelines.switches.front().first << " "
+                      << pipelines.switches.front().second << "\n";
+    if (scenario.rare_residual && pipelines.rare.empty()) {
+        std::fprintf(stderr, "top_vectors: no residual absent from the switched-in table's window follows the switch\n");
+        return 1;
+    }
 
     for (const auto &record : records)
         for (uint32_t word : record) put32(records_file, word);

@@ -5,6 +5,7 @@ CXX ?= g++
 TOP_OUT := $(BUILD)/top_tb
 TOP_MODEL := $(BUILD)/model/bin/tmc_model
 TOP_VECTOR_TOOL := $(BUILD)/model/bin/top_vectors
+TOP_DECODE_TOOL := $(BUILD)/model/bin/top_decode
 TOP_MIX := tests/cases/top_mix.txt
 TOP_NOMINAL_MIX := tests/cases/nominal_mix.txt
 
@@ -26,7 +27,10 @@ top_bin = $(TOP_OUT)/verilator_$(1)/top_tb
 # a run is variant-test or variant-test-plant; plant runs must report a failure
 TOP_SMOKE_RUNS := A-smoke B-smoke A-smoke-compare
 TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-core_reset A-link_loss B-link_loss \
-                 A-sessions B-sessions A-control_reset B-control_reset
+                 A-sessions B-sessions A-control_reset B-control_reset \
+                 A-vote_reset B-vote_reset A-vote_reset-late A-rare_residual A-rare_residual-switch \
+                 A-domain_resets B-domain_resets A-small_large B-small_large A-busy_large \
+                 B-commits A-lost_switch A-lost_switch-keep
 
 top_variant = $(word 1,$(subst -, ,$(1)))
 top_test = $(word 2,$(subst -, ,$(1)))
@@ -37,7 +41,7 @@ top_vectors = $(TOP_OUT)/vectors/$(call top_variant,$(1))/$(call top_test,$(1))
 
 # the top Makefile has the model rules when it includes this file
 ifndef MODEL_LIB
-$(TOP_MODEL) $(TOP_VECTOR_TOOL): FORCE
+$(TOP_MODEL) $(TOP_VECTOR_TOOL) $(TOP_DECODE_TOOL): FORCE
 	@$(MAKE) --no-print-directory -f Makefile BUILD=$(BUILD) $@
 endif
 
@@ -70,6 +74,49 @@ $(TOP_OUT)/vectors/%/link_loss/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
 	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 6 --link-down 0:2 --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
+$(TOP_OUT)/vectors/%/vote_reset/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --events 6 --vote-reset 3 --out $(dir $@) \
+	  > $(dir $@)model.txt
+	@touch $@
+
+# a switch at event 512 from a window 0 of eight events, which leaves rare residuals uncounted
+$(TOP_OUT)/vectors/%/rare_residual/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 248-256,511-515 --rare-residual \
+	  --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/domain_resets/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 8 --idle-reset 4 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/small_large/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 0-5 --sizes 10,10,10,10,10,1024 \
+	  --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+# the table rebuild started at event 256 holds event 512 in variant A while 513 and 514 arrive
+$(TOP_OUT)/vectors/%/busy_large/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 254-256,512-514 \
+	  --sizes 10,10,10,1024,1024,1024 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/commits/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 8 --commit 4 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+# the host decoder runs from the testbench on the datagrams that the host received
+$(TOP_OUT)/vectors/%/lost_switch/stamp: $(TOP_VECTOR_TOOL) $(TOP_DECODE_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 248-256,511-530 --out $(dir $@) \
+	  > $(dir $@)model.txt
+	@touch $@
+
 $(TOP_OUT)/vectors/%/sessions/stamp: $(TOP_OUT)/vectors/%/smoke/stamp
 	@mkdir -p $(dir $@)
 	cp $(dir $<)clusters.txt $(dir $<)records.bin $(dir $<)datagrams.bin $(dir $@)
@@ -96,7 +143,7 @@ $(TOP_OUT)/logs/%.log: FORCE
 	@mkdir -p $(dir $@)
 	-timeout 1200 $(call top_bin,$(call top_variant,$*)) $(TOP_RUN) +test=$(call top_test,$*) \
 	  +vectors=$(call top_vectors,$*) $(if $(call top_plant,$*),+plant=$(call top_plant,$*)) \
-	  +dump=$(TOP_OUT)/logs/$*.datagrams > $@ 2>&1
+	  +dump=$(TOP_OUT)/logs/$*.datagrams +decoder=$(TOP_DECODE_TOOL) > $@ 2>&1
 
 top_stamps = $(sort $(foreach r,$(1),$(call top_vectors,$(r))/stamp))
 

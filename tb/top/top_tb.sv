@@ -194,6 +194,8 @@ module top_tb #(
   int          reply_first [$];
   int          reply_length [$];
   bit          capture_datagrams = 1;
+  bit          got_host [$];
+  int          drop_event = -1;
 
   task automatic take_frames();
     bytes_t frame;
@@ -210,7 +212,17 @@ module top_tb #(
           got_length.push_back(udp.payload.size());
           foreach (udp.payload[i])
             got_bytes.push_back(udp.payload[i]);
-          host.feed(udp.payload);
+
+          // the PHY loses the first datagram of one record, so the host never sees it
+          if (drop_event >= 0 && get32(udp.payload, 8) == 32'(drop_event) && (udp.payload[1] & 8'h01) != 0) begin
+            $display("%t: datagram %0d of event %0d lost before the host", $realtime, got_first.size() - 1,
+                     drop_event);
+            drop_event = -1;
+            got_host.push_back(0);
+          end else begin
+            got_host.push_back(1);
+            host.feed(udp.payload);
+          end
         end
       end else if (udp.kind == 2 && (udp.destination_port == HOST_PORT || udp.destination_port == HOST_PORT + 1) &&
                    udp.destination_mac == HOST_MAC &&
@@ -551,14 +563,17 @@ module top_tb #(
     check(done, $sformatf("%s: every front end sent its events", what));
   endtask
 
-  // the device's datagrams in the model's file format, for inspection
+  // the datagrams the host received, in the model's file format
+  string dump_path = "";
+
   task automatic dump_datagrams();
-    string path;
-    int    file;
-    if (!$value$plusargs("dump=%s", path))
+    int file;
+    if (!$value$plusargs("dump=%s", dump_path))
       return;
-    file = $fopen(path, "wb");
+    file = $fopen(dump_path, "wb");
     foreach (got_first[i]) begin
+      if (!got_host[i])
+        continue;
       $fwrite(file, "%c%c", 8'(got_length[i] >> 8), 8'(got_length[i]));
       for (int k = 0; k < got_length[i]; k++)
         $fwrite(file, "%c", got_bytes[got_first[i] + k]);

@@ -11,40 +11,56 @@ model. A host-side parser also reassembles the records from the datagrams and co
 for word with the model's records.
 
 Vectors come from `tmc_model` for the plain runs and from `model/tools/top_vectors` for the cases
-whose links do not all send the same events. The short mix `tests/cases/top_mix.txt` keeps the
-nominal geometry and cuts the occupancy to about 105 clusters an event. The nominal runs use the
-first 8 events of the nominal mix (1,617 clusters an event).
+whose links do not all send the same events, whose event numbers do not start at 0, or whose
+events have fixed sizes. The short mix `tests/cases/top_mix.txt` keeps the nominal geometry and cuts
+the occupancy to about 105 clusters an event. The nominal runs use the first 8 events of the
+nominal mix (1,617 clusters an event). The lost table switch case also runs the model's host
+decoder, `model/tools/top_decode`, from the testbench on the datagrams that the host received.
 
 ## Runs
 
-    make -f tb/top/top.mk BUILD=build/top_tb top-smoke
-    make -f tb/top/top.mk BUILD=build/top_tb top-long
+    make -f tb/top/top.mk BUILD=build/top_cases top-smoke
+    make -f tb/top/top.mk BUILD=build/top_cases top-long
 
-Verilator 5.046 with `--timing`, both variants built in parallel with two compile jobs each. A clean
-`top-smoke`, builds included, took 3 min 37 s of wall time on a shared machine and ended with
-`3 passed, 0 failed`. `top-long` took 1 min 38 s on the existing builds, four runs at a time, and
-ended with `10 passed, 2 failed`.
+Verilator 5.046 with `--timing`, both variants built in parallel with two compile jobs each, runs
+four at a time. `top-long`, both builds included, took 9 min 24 s of wall time on a shared machine
+and ended with `23 passed, 2 failed`. It was run again on the sources of commit 6c3e8df (the area
+reductions of variant A, the front end and the link receiver): 7 min 13 s on 15 cores, with the same
+passed and failed counts in every run as the table below. The longest run (A-lost_switch) took 2 min. The smoke set is
+unchanged (A-smoke, B-smoke, A-smoke-compare). A run that names a third part (`-compare`, `-late`,
+`-switch`, `-keep`) is planted and counts as passed only when it fails.
 
 | Run | Events per link | Datagrams compared | Checks passed | Checks failed | Simulated | Wall time |
 |---|---|---|---|---|---|---|
-| A-smoke | 6 | 6 | 26 | 0 | 283 us | 17.5 s |
-| B-smoke | 6 | 6 | 26 | 0 | 272 us | 15.7 s |
-| A-smoke-compare (planted) | 6 | 6 | 24 | 2 | 283 us | 19.1 s |
-| A-nominal | 8 | 15 | 26 | 0 | 649 us | 42.8 s |
-| B-nominal | 8 | 37 | 26 | 0 | 636 us | 39.7 s |
-| A-mismatched | 5 or 6 | 6 | 36 | 0 | 386 us | 22.3 s |
-| B-mismatched | 5 or 6 | 6 | 36 | 0 | 372 us | 21.1 s |
-| A-core_reset | 6 | 2, then records | 45 | 0 | 799 us | 49.7 s |
-| B-core_reset | 6 | 2, then records | 45 | 0 | 748 us | 43.9 s |
-| A-link_loss | 3 on link 0 | 6 | 33 | 0 | 428 us | 25.3 s |
-| B-link_loss | 3 on link 0 | 6 | 33 | 0 | 400 us | 19.3 s |
-| A-sessions | 6 | 6 | 33 | 0 | 283 us | 16.7 s |
-| B-sessions | 6 | 6 | 33 | 0 | 273 us | 14.7 s |
-| A-control_reset | 6 | records only | 37 | 1 | 538 us | 31.2 s |
-| B-control_reset | 6 | records only | 37 | 1 | 493 us | 26.4 s |
+| A-nominal | 8 | 15 | 26 | 0 | 694 us | 46.1 s |
+| B-nominal | 8 | 37 | 26 | 0 | 635 us | 41.8 s |
+| A-mismatched | 5 or 6 | 6 | 36 | 0 | 386 us | 20.5 s |
+| B-mismatched | 5 or 6 | 6 | 36 | 0 | 372 us | 19.5 s |
+| A-core_reset | 6 | 2, then records | 45 | 0 | 801 us | 45.9 s |
+| B-core_reset | 6 | 2, then records | 45 | 0 | 749 us | 40.7 s |
+| A-link_loss | 3 on link 0 | 6 | 33 | 0 | 432 us | 24.0 s |
+| B-link_loss | 3 on link 0 | 6 | 33 | 0 | 401 us | 18.5 s |
+| A-sessions | 6 | 6 | 33 | 0 | 282 us | 14.0 s |
+| B-sessions | 6 | 6 | 33 | 0 | 273 us | 13.0 s |
+| A-control_reset | 6 | records only | 38 | 0 | 539 us | 28.7 s |
+| B-control_reset | 6 | records only | 38 | 0 | 493 us | 26.6 s |
+| A-vote_reset | 6 | 11 | 62 | 0 | 1,039 us | 50.9 s |
+| B-vote_reset | 6 | 23 | 62 | 0 | 891 us | 42.5 s |
+| A-vote_reset-late (planted) | 6 | 11 | 54 | 8 | 1,065 us | 51.2 s |
+| A-rare_residual | 14 | 20 | 37 | 0 | 1,471 us | 70.9 s |
+| A-rare_residual-switch (planted) | 14 | 20 | 32 | 5 | 1,471 us | 72.4 s |
+| A-domain_resets | 8 | records only | 248 | 1 | 1,755 us | 88.8 s |
+| B-domain_resets | 8 | records only | 248 | 1 | 1,684 us | 79.9 s |
+| A-small_large | 6 | 9 | 36 | 0 | 530 us | 27.3 s |
+| B-small_large | 6 | 17 | 36 | 0 | 518 us | 26.3 s |
+| A-busy_large | 6 | 29 | 37 | 0 | 1,487 us | 85.0 s |
+| B-commits | 8 | 9 | 104 | 0 | 412 us | 21.1 s |
+| A-lost_switch | 29 | 42 | 30 | 0 | 2,298 us | 119.5 s |
+| A-lost_switch-keep (planted) | 29 | 42 | 28 | 2 | 2,298 us | 120.0 s |
 
-The planted run corrupts one byte of the model's second datagram and one word of its second
-record. Both comparers report it, so the run counts as passed only because it fails:
+The simulated time is the wall time multiplied by the speed that Verilator reports. The earlier
+planted run corrupts one byte of the model's second datagram and one word of its second record.
+Both comparers report it:
 
     datagram 1: byte 191 is 00, model datagram 1 has 10 (device 110300b4000000010000...
     FAIL: 1 of 6 datagrams differ from the model
@@ -76,6 +92,95 @@ the links, because no register or pin resets the control domain alone. Every bus
 in all 40 samples, the next reply carries boot counter 2 and STREAM_CONTROL reads 0 again. After the
 stream is switched on again every record equals the model's.
 
+Core reset in mid-vote (`vote_reset`, `top_vectors --vote-reset 3` on the nominal mix). Events 0 to
+2 go through one at a time. The front ends then stall half of the character times inside event 3,
+which stretches each frame to about 60 us, and the host writes RESET_CONTROL bit 0 once every
+quadrant's vote engine has taken 16 clusters of event 3. Probes on `core.g_quadrant[q].pipeline`
+(header taken, vote handshake, end marker) and on `merge.open` are sampled at the rising edge of
+`reset_core`. The case fails unless every quadrant has taken the header of event 3, has not taken
+its end marker and has voted at least one of its clusters, and no record is open. The reset landed
+after 25, 28, 29 and 25 clusters in both variants. The model drops event 3 in every pipeline and
+applies the merge's core reset, so the merge restarts at event 3, whose record has no fragment and
+the skipped mask 0xF, and records 4 and 5 follow with variant A back on its initial tables. Every
+datagram and record equals the model's, ABORTED_RECORDS and LATE_FRAGMENTS read 0,
+MISSING_FRAGMENTS reads 4, and each link dropped part of its event 3 (DROPPED_CLUSTERS between 1
+and the event's size). The planted run (`-late`) sends the reset only after every end marker of
+event 3 and fails the four mid-vote checks:
+
+    quadrant 0: header 3, last end marker 3, clusters voted since 0
+    FAIL: quadrant 0 in mid-vote of event 3 at the reset (header 3, marker 3, 0 clusters)
+
+Its datagrams still equal the model's, because event 3 is then lost in the peak or variant stage
+instead. Only the probe tells the two apart.
+
+Rare residual after a table switch (`rare_residual`, variant A, events 248 to 256 and 511 to 515 of
+the nominal mix). The first event opens the histogram of window 0 part-filled, in the model and in
+the RTL coder alike (`histogram_open`, window taken from the first event's number). Event 256 builds
+the pending table from the eight events of window 0, and it becomes active at event 512 with
+generation 1. `top_vectors --rare-residual` follows every quadrant's tables and lists each pad or
+time residual symbol that one of the four events after the switch codes while its count in the
+histogram behind the new table is zero. It exits with an error when there is none. This run has
+30, among them time residual 23 in quadrant 0 at event 512 (count 0 of 1,051 in that class, code
+length 10 after the floor at one). The testbench requires the scenario to name such a symbol within
+four events of the switch, checks the generation of every fragment (0 before event 512, 1 from it)
+and the code lengths in each quadrant's first coded fragment from event 512, and compares every
+datagram. The rebuild started at event 256 takes 73,815 cycles, so event 512 waits about 0.8 ms in
+the coder, and the case covers that hold as well. The planted run (`-switch`) expects the switch one
+event late and fails five checks. The vector tool fails on a full window 0 (events 0 to 256 and 511
+to 515) and on a run without a switch (events 0 to 5):
+
+    top_vectors: no residual absent from the switched-in table's window follows the switch
+
+Each domain reset alone (`domain_resets`, 8 events of the short mix, `--idle-reset 4`). One command
+writes RESET_CONTROL and then reads a register of that domain 40 times, so the reads sweep across
+the release. A probe on the register master logs the start cycle and status of every access and the
+`clk_ctrl` cycle in which each `domain_reset` bit is first seen low. Reads that start before the
+release or within one cycle after it must complete with status 1, reads from three cycles after it
+with status 0, and the statuses in the reply must be 1 and then 0. The command is repeated with one
+or two reads of other domains between the write and the sweep until a read starts in the first cycle
+after the release. That read completed with status 1 for the receive, link 2, memory and core
+domains, each after one padding read of 11 or 12 cycles. The receive and memory domains are reset
+while event frames are on the links, link 2 and the core between events, and the model restarts the
+pipelines after event 4. A control reset is then forced for 2 us while the register master executes
+a command of 32 core reads. No reply to it appears, and its retry with the same session and sequence
+is executed again and answered with boot counter 2. Every record the host parses equals the model's
+record of its event, and every event has exactly one record (event 3, in flight at the memory reset,
+may have none). The first datagram after the memory reset carries the restart flag and sequence 0.
+
+Small events then a full one (`small_large`, `--sizes 10,10,10,10,10,1024`) and busy during a full
+event (`busy_large`, variant A). The sized events are cut from the nominal mix's events 100,000 and
+up. All frames go back to back without stalls. In `busy_large` events 254 to 256 hold 10 clusters
+and events 512 to 514 hold 1,024, so event 512 waits for the table rebuild while 513 and 514 arrive.
+Busy rose at every link while its front end was inside the frame of event 513, and again inside
+event 514 as it toggled near the threshold. Every front end finished its frame and held one frame
+back. No link dropped a cluster, and every datagram equals the model's. In `small_large` no frame
+was held.
+
+Region commits (`commits`, variant B, `--commit 4`). The vector tool writes two host rectangles per
+quadrant (`rectangles.txt`) and the model commits them for event 4. The host writes the shadow
+tables, link 0 sends events 0 to 3 and the other links 0 and 1, and the commit of event 4 is written
+once quadrant 0's check stage has started event 3 (probe on `host_start`). COMMIT_STATUS then reads
+pending, no quadrant swapped and generation 1. A shadow write and a second commit during the pending
+commit complete with status 6, set bit 2 and leave the shadow entry unchanged. Later quadrant 0 runs
+ahead to event 6 while the others have started event 5, and a commit of event 6 completes with status
+6 and sets bit 1 with generation 1 still active in all four quadrants. Every datagram equals the
+model's, in which the new set applies from event 4 in every quadrant.
+
+Lost table switch (`lost_switch`, variant A, events 248 to 256 and 511 to 530). The testbench drops
+the first datagram of record 512, which carries every quadrant's new code lengths, before the host
+parser. The device's datagrams still equal the model's, and the host parses every record except
+512, each equal to the model's. The testbench then runs
+`top_decode --datagrams <received> --clusters <sent> --expect-loss`. It reassembles the records,
+decodes them with the model's host decoder, and runs the model pipeline over the sent clusters to
+know which were assigned. Events 513 to 527 cannot be decoded in any quadrant, and from the repeat at
+event 528 every quadrant decodes again, with all 5,359 assigned clusters of the decoded fragments
+restored within half a step. The decoder fails the run when a fragment cannot be decoded without a
+loss before it, when a quadrant never decodes again, or when a restored cluster is off. The planted
+run (`-keep`) drops nothing and fails:
+
+    FAIL: the host lost a datagram
+    FAIL: fragments after the loss lack their code lengths
+
 ## Failed first, then fixed in the testbench
 
 The first link loss runs stopped the clock as soon as the front end counted event 2 as sent. Both
@@ -94,24 +199,32 @@ pipeline's hold of event 2.
 
 ## Misses
 
-The control reset runs fail one check in both variants. The first datagram after the stream is
-switched on again does not carry the restart flag (D0 bit 18), which the datagram format requires.
-`udp_tx` sets its restart bit only at the memory reset. The records themselves all match.
+The domain reset runs fail one check in both variants, three SDRAM model violations in A and four in
+B, all at the memory reset. At the first memory reset the SDRAM model reports, in one time step,
+that CKE went low and that the command or address inputs changed 0.000 ns after its clock edge (A at
+523,871 ns, B at 496,870 ns, and B again at 606,955 ns). About 73 us later it reports the refresh
+9 intervals of 7,812.5 ns behind (A at 596,859 ns, B at 565,609 ns). Expected is no violation. The
+memory reset is asserted asynchronously (`mem_reset_sync` in `tmc_top`, from `hold_mem` on
+`clk_ctrl`), and it resets the SDRAM pin registers in `sdram_phy` at once. Because `clk_ctrl` and
+`clk_mem` come from `pll_mem`, their edges coincide every 40 ns, so the pins can change on an SDRAM
+clock edge, and CKE drops with no precharge or refresh ahead of the new initialization. The records
+and register outcomes of these runs all pass.
 
-    FAIL: first datagram after the stream is on again carries the restart flag
+    FAIL: 3 SDRAM violations
+
+The control reset miss of the earlier runs (no restart flag on the first datagram after the stream is
+switched on again) was fixed in `udp_tx`, and both control reset runs pass.
 
 ## Not run
 
-These named cases of the test plan have no test yet: core reset in mid-vote, lost table switch, rare
-residual after a switch, each domain reset alone, retry after a control reset, region commits,
-busy held back, small events then a large one, and busy during a large event. The counterexample
-cases of the fragment protocol model that need a stalled SDRAM read side or a nearly full ring are
-not run either. Icarus was not used, and no run covers the synthesized netlist. The PHY reset wait
-is moved on to its last 500 cycles by a deposit into `control_registers` at 1 us, because
-`tmc_top` does not pass its `PHY_RESET_CYCLES` parameter through.
-
-## After the restart-flag fix
-
-With the UDP transmitter flagging the first datagram after streaming is switched on again,
-`make -f tb/top/top.mk top-long` gave `12 passed, 0 failed`; both control reset cases pass
-(38 passed, 0 failed each). The run also included the registers on both sides of the core boundary.
+Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events) has no
+test. Busy during a full event runs in variant A only, because only A's table rebuild holds a
+pipeline long enough. Link and core resets run between events, and no domain reset lands while a
+register access to that same domain is in its handshake, apart from the sweep reads. Core reset
+in mid-vote is covered in one event of one mix with the reset after about 25 clusters. The
+counterexample cases of the fragment protocol model that need a stalled SDRAM read side or a nearly
+full ring are not run. Icarus was not used, and no run covers the synthesized netlist. The PHY reset
+wait is moved on to its last 500 cycles by a deposit into `control_registers` at 1 us, because
+`tmc_top` does not pass its `PHY_RESET_CYCLES` parameter through. The probes of the new cases name
+internal signals (`header_taken`, `vote_valid`, `host_start`, `merge.open`, the register master's
+`state`), so a rename in the RTL stops the build of the testbench.
