@@ -5,12 +5,19 @@ The architecture was reviewed before any design work by working concrete cases t
 buffer depths, clock crossings, resources and pins. Findings R1 to R13 came from that review and
 were fixed in the architecture before the specification was written. Findings R14 to R19 came from
 a second reading of the plan against the requirements, and were settled in the specification. Each
-finding is covered by the test or run named in the last column. The state column says whether that
-test or run exists and what it showed at the commit the README names.
+finding is covered by the test or run named in the fifth column, and the last column gives what
+that test or run showed, as its record in ``runs/`` states.
+
+The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
+self-test and the top-level smoke test run in CI (``make test``). The Murphi models
+(``make model``), the model's rate, occupancy and decoder tools, the floorplan check of a packed
+core and every named top-level case (``top-long`` in ``tb/top/top.mk``) run outside CI. Top-level
+cases are named by their test name in the testbench, and a run with a planted fault counts as passed
+only when it fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 27 20 10
+   :widths: 4 7 21 21 21 26
 
    * - Id
      - Severity
@@ -24,19 +31,25 @@ test or run exists and what it showed at the commit the README names.
        writer takes a later event's words as the rest of record 100 and misframes every later record.
      - Start and end tags on the words crossing from core to memory. The ring writer closes an open
        record with an abort flag, and the merge restarts one above the last record it opened.
-     - Fragment protocol model (core reset in mid-record). Top-level test: core reset in mid-record,
-       then every later record matches the model.
-     - Protocol model passes, and the untagged crossing fails it. Builder testbench and top-level
-       core reset in mid-record case pass.
+     - Fragment protocol model (core reset in mid-record). Event builder testbench. Top-level case
+       ``core_reset`` (core reset in mid-record, both variants, outside CI).
+     - The protocol model passes, and the untagged crossing fails it. The event builder testbench
+       passes. ``core_reset`` passes in both variants. The ring holds exactly one record 2, aborted,
+       and records 3 to 5 equal the model's.
    * - R2
      - serious
      - A datagram that carries a Huffman table switch is lost, or the host joins late. Later events
        parse with the wrong tables.
      - Table generation number in every A fragment. Active code lengths repeated every 16 events and
        after every core reset.
-     - Model unit test: decoder misses the switch and recovers at the next repeat. Top-level test:
-       the PHY model drops that datagram.
-     - Model unit test passes. Top-level test not built.
+     - Model unit test of a decoder that misses the switch. Top-level case ``lost_switch`` (lost
+       table switch, variant A, outside CI). The testbench drops the datagram of record 512 with the
+       new code lengths before the host parser and runs the model's host decoder on what the host
+       received.
+     - The model unit test passes. ``lost_switch`` passes. Events 513 to 527 cannot be decoded, and
+       from the repeat at event 528 every quadrant decodes again with all 5,359 assigned clusters
+       restored within half a step. The planted run, which drops nothing, fails. In the variant A
+       testbench the first fragment after each core reset carries generation 0 and the reset tables.
    * - R3
      - serious
      - Narrow rectangles per track slice overflow a 64-entry table, and a rectangle list in every
@@ -45,17 +58,21 @@ test or run exists and what it showed at the commit the README names.
        cluster. Fragments carry the peak list and the host set generation.
      - Model rate run of B on the nominal mix at the Ethernet port. Selection check over a million
        model clusters.
-     - Model rate run: B 785.0 Mb/s, under 800 Mb/s but above the 720 Mb/s margin (listed).
-       Selection checks over a million clusters pass.
+     - The rate run fails (listed). B sends 808.1 Mb/s with the nominal host rectangles, above the
+       specification's 800 Mb/s, and 785.0 Mb/s without them. Both are above the 720 Mb/s margin.
+       No quadrant event overflowed. The selection check passes over 1,527,795 clusters.
    * - R4
      - serious
      - A core reset in mid-vote leaves votes in both pages. Later events find stale tracks and a
        count can pass 11 bits.
      - Both pages are cleared after every core reset before any cluster is read, with busy asserted.
-     - Accumulator pipeline model (reset at every cycle). Top-level test: core reset in mid-vote,
-       then output equal to a run without the reset.
-     - Accumulator protocol model passes, and leaving out the clear fails it. Vote engine
-       testbench: reset in mid-vote passes. Top-level test not built.
+     - Accumulator protocol model (reset at every cycle). Vote engine testbench. Top-level case
+       ``vote_reset`` (core reset in mid-vote, both variants, outside CI).
+     - The accumulator model passes, and leaving out the clear fails it. The vote engine testbench's
+       reset in mid-vote passes. ``vote_reset`` passes in both variants. The reset landed after 25 to
+       29 clusters of event 3 in every quadrant with no record open, and every datagram and record
+       equals the model's, in which every pipeline drops event 3. The planted run with the
+       reset after the end markers fails the mid-vote checks. Only one event of one mix is covered.
    * - R5
      - serious
      - A control reset after a completed write creates a phantom write, a core reset repeats one, an
@@ -63,57 +80,79 @@ test or run exists and what it showed at the commit the README names.
      - Handshakes return to idle on both sides when either side is reset. Accesses to a domain in
        reset, or unanswered within a timeout, complete with an error code. Every reply carries the
        boot counter.
-     - Top-level tests: each domain reset alone during a register access, an access in the first
-       cycle after each reset, and a retry after a control reset.
-     - Ethernet shell testbench: each domain reset swept across a register access, an access
-       after each reset ends, and a retry after a control reset with the new boot counter pass.
-       Top-level test not built.
+     - Ethernet shell testbench. Top-level case ``domain_resets`` (each domain reset alone, both
+       variants, outside CI). The receive, link 2, memory and core resets are each swept by reads
+       of that domain across the release, and a control reset lands during a command, which is then
+       retried.
+     - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI. ``domain_resets`` fails one check in both variants
+       (listed). The SDRAM model reports three violations in A and four in B at the memory reset,
+       because that reset clears the SDRAM pin registers at once and CKE drops with no precharge or
+       refresh ahead. Its records and register outcomes pass. A read in the first cycle after each
+       release completes with status 1, and the retry after the control reset is executed and
+       answered with boot counter 2. At the top level no reset is asserted during a handshake to its
+       own domain, apart from the sweep reads.
    * - R6
      - serious
      - Events of 1,024, 1 and 100 clusters repeated at 7.5 M/s outgrow two hit-list pages.
-     - One circular hit list of 2,048 clusters. A codes one cluster per cycle. Stage model checked on
-       worst legal sequences.
+     - One circular hit list of 2,048 clusters. A codes one symbol per cycle, seven cycles per
+       assigned cluster. Stage model checked on worst legal sequences.
      - Model stage-occupancy check. Full-length Verilator run of that sequence with no busy.
-     - Model: B no busy, no loss. A: no loss, but busy for an assigned fraction above 0.29
-       (listed). Verilator run not built.
+     - With the stage cycles counted from the RTL, the model gives B no busy and no loss. A loses
+       nothing but raises busy on the worst sequence 9.9 % of the time at 4 tracks and f = 0.25 and
+       81 % at f = 1, and 4.2 to 5.5 % of the time on the nominal mix, where every event is charged
+       4 tracks (listed as a miss of the no-busy target). The Verilator run is not built.
    * - R7
      - serious
      - A host region commit lands while quadrants are at different events, so one event mixes two
        region sets. A Huffman switch at the first boundary after a rebuild moves with trigger spacing.
      - A commit names the event from which it applies and is refused when that event has started
        in any quadrant. Tables from events kW to (k+1)W-1 apply from event (k+2)W.
-     - Model unit tests of the commit rule and table switch. Top-level test: commits during traffic
-       with quadrants at different events, and a late commit refused.
-     - Model unit tests pass. B unit testbench: commit cases run, with the same-cycle case a
-       listed miss. Top-level test not built.
+     - Model unit tests of the commit rule and the table switch. Variant B testbench. Top-level case
+       ``commits`` (region commits, variant B, outside CI). The generation check around the switch
+       in ``rare_residual``.
+     - The model unit tests and the variant B testbench pass, the commit in the same cycle as an
+       event start included. ``commits`` passes. The commit of event 4 was written once quadrant 0
+       had started event 3 while the other links had sent events 0 and 1 only, every datagram equals
+       the model's, and a late commit is refused with status 6 and flagged. In ``rare_residual``
+       every fragment carries generation 0 before event 512 and 1 from it, and the planted run that
+       expects the switch one event late fails.
    * - R8
      - serious
      - A rare residual missing from one histogram window gets no code and appears in the next.
      - Every count is floored at one before the length-limited rebuild.
-     - Model unit test with a histogram that lacks symbols. Top-level case with a rare residual just
-       after a table switch.
-     - Model unit test passes. Top-level case not built.
+     - Model unit test with a histogram that lacks symbols. Top-level case ``rare_residual`` (rare
+       residual after a table switch, variant A, outside CI).
+     - The model unit test passes. ``rare_residual`` passes. Thirty symbols with a count of zero are
+       coded within four events of the switch at event 512, among them time residual 23 of
+       quadrant 0 with code length 10, and every datagram equals the model's. The vector tool fails
+       the case when no such symbol follows the switch.
    * - R9
      - minor
      - Bare 64-bit clusters in the link FIFO hide event boundaries, event numbers and link loss.
      - 72-bit FIFO words with a tag for cluster, header, trailer and link-down marker.
      - Every top-level test, and a case with mismatched event numbers across links.
-     - Link receiver testbench checks every tag. The top-level mismatched event numbers case
-       passes.
+     - The link receiver testbench checks every tag and passes. The top-level ``mismatched`` case
+       passes in both variants (outside CI).
    * - R10
      - minor
      - With all multiplier rows in the core, the EBR rows left after the shell and side strips fall
        short of the core's need.
      - MAC buffers in row 82 or distributed RAM. Region sites counted after the side strips are cut.
      - Floorplan capacity check from the chip database, failing below 1.1 times variant A's core.
-     - Not built. Variant A does not fit the device at all yet (listed).
+       Its self-test checks the planned core in CI. A packed core is checked outside CI.
+     - The region holds 176 EBR sites, 36 of them in row 82, and leaves 16 of row 82 to the bottom
+       strip for the event builder and the MAC. The planned core of A passes, and A's packed core
+       fails. Before the area reductions it needed 89,611 logic cells, and after them 65,066 and 164
+       EBRs, which with the tenth exceed the region's 56,424 logic cells and 176 EBRs. B's packed core
+       passes with 43,321 logic cells and 129 EBRs. The region is not yet a placement constraint.
    * - R11
      - serious
      - A busy register that resets low releases busy while the control domain is in reset or a PLL
        is unlocked.
      - Busy is asserted while its own logic is in reset or any PLL is unlocked.
-     - Top-level test: control reset alone in mid-traffic keeps busy asserted until the domain is back.
-     - Top-level control reset case: busy stays high in every sample until the domain is back.
+     - Top-level case ``control_reset`` (control reset with busy, both variants, outside CI).
+     - ``control_reset`` passes in both variants. With the control reset forced for 4 us in
+       mid-traffic, every busy output stayed high in all 40 samples. No recorded run unlocks a PLL.
    * - R12
      - open
      - A ridge of near-equal counts along the angle axis may give many local maxima and peak overflow
@@ -126,10 +165,12 @@ test or run exists and what it showed at the commit the README names.
      - SDRAM efficiency after refresh and turnaround, and link buffer room after busy, were not shown.
      - Busy leaves one maximum event of free space per quadrant. SDRAM efficiency derived from burst
        length, refresh and turnaround.
-     - SDRAM derivation in the budgets chapter. Model occupancy case and top-level test: busy raised
-       during a 1,024-cluster event with no cluster lost.
-     - SDRAM derivation: 41.8 % of the bus. Model occupancy case passes. Builder testbench ring
-       case passes. Top-level test not built.
+     - SDRAM derivation in the budgets chapter. Model occupancy case. Top-level case
+       ``busy_large`` (busy during a large event, variant A, outside CI).
+     - The SDRAM derivation gives 41.8 % of the bus. The model occupancy case and the event builder
+       testbench's ring case pass. ``busy_large`` passes. Busy rose at every link inside the frame of
+       event 513, every front end finished its frame, and no link dropped a cluster. It runs in A
+       only, because only A's table rebuild holds a pipeline long enough.
    * - R14
      - serious
      - Common busy holds back the fragment that the merge waits for. A quadrant whose raw events fill
@@ -138,26 +179,32 @@ test or run exists and what it showed at the commit the README names.
      - Quadrant-space busy goes only to that quadrant's link. Ring busy stays common. A quadrant's
        fragment timeout is stopped while its link is held busy.
      - Fragment protocol model, old and new rule. Top-level case of the same sequence.
-     - Protocol model: old rule fails, new rule passes. Builder testbench: a quadrant held busy
-       past twice the timeout is not declared missing.
+     - The protocol model fails the old rule and passes the new one. In the event builder testbench
+       a quadrant held busy past twice the timeout is not declared missing. The top-level case is
+       not built.
    * - R15
      - serious
      - Busy counts hit-list space that the vote stage cannot fill without a free accumulator page, so
        small events followed by a 1,024-cluster event overflow the link FIFO with busy low.
      - Clusters are written into the hit list as they arrive. The vote stage reads them back later.
-     - Model stage-occupancy case, old and new policy. Top-level case of the same sequence.
-     - Model occupancy: the old policy loses 199 clusters with seven small events ahead of a
-       full one, the new policy none. Five small events no longer overflow with the RTL stage
-       figures. Hit list writes on arrival. Top-level case not built.
+     - Model stage-occupancy case, old and new policy. Top-level case ``small_large`` (small events
+       then a large one, both variants, outside CI).
+     - The old policy loses 199 clusters with seven small events ahead of a full one, the new policy
+       none. The hit list writes on arrival. ``small_large`` passes in both variants with five
+       10-cluster events and one of 1,024 back to back, no frame held and no cluster dropped. The
+       model shows that five small events do not overflow under the old policy, so this case would
+       not catch it.
    * - R16
      - serious
      - A link loss shortly after a complete event makes the builder mark that quadrant missing while
        its complete fragment is still in the pipeline, and the fragment is then dropped as late.
      - The receiver sends a link-down marker through the pipeline in order. The builder marks the
        quadrant missing only when the marker reaches it.
-     - Fragment protocol model, old and new rule. Top-level case: link loss after a trailer.
-     - Protocol model: old rule fails, new rule passes. Link receiver and builder testbenches:
-       the complete event is delivered, then the marker. Top-level case not built.
+     - Fragment protocol model, old and new rule. Top-level case ``link_loss`` (link loss after a
+       trailer, both variants, outside CI).
+     - The protocol model fails the old rule and passes the new one. The link receiver and event
+       builder testbenches deliver the complete event, then the marker. ``link_loss`` passes in both
+       variants. Record 2 holds quadrant 0's complete fragment, and records 3 to 5 mark it missing.
    * - R17
      - serious
      - Comparing a cluster with 16 track predictions in one cycle needs more block RAM than the device
@@ -165,22 +212,27 @@ test or run exists and what it showed at the commit the README names.
      - Assignment compares eight tracks per cycle, making the stage (4 + f)N. The EBR budget and the
        core region are derived again from the larger need.
      - Budgets chapter arithmetic. Floorplan capacity check.
-     - Budgets: 148 EBRs in A's core, 163 with the tenth, more than rows 22, 46 and 70 hold
-       (listed). Floorplan check not built.
+     - The budgets give 148 EBRs in A's core, 163 with the tenth, more than rows 22, 46 and 70 hold.
+       The floorplan region reaches into row 82 and holds 176, so the check passes the planned core.
+       A's packed core needs 164 EBRs, 181 with the tenth, and fails the check.
    * - R18
      - serious
      - A host writes the next region set into the shadow table while a commit is pending, so a
        mixture of two sets is swapped in under the first set's generation.
      - Shadow writes and further commits are refused and flagged until every quadrant has swapped.
        A quadrant swaps at its first event at or after the named number.
-     - Model unit test of the commit state machine. Top-level case of the same sequence.
-     - Model unit tests pass. B unit testbench: shadow write during a pending commit refused.
+     - Model unit test of the commit state machine. Variant B testbench. Top-level case ``commits``
+       (variant B, outside CI).
+     - The model unit tests and the variant B testbench pass. In ``commits`` a shadow write and a
+       second commit during the pending commit complete with status 6 and set bit 2, and the shadow
+       entry is unchanged.
    * - R19
      - serious
      - A restarted host program reuses sequence number 1, and the board answers from the stored reply
        without executing the write.
      - Every command carries a session number chosen when the host program starts. A command is a
        repeat only when session and sequence both match. The stored reply is invalid after reset.
-     - Top-level test: two sessions that both start at sequence 1.
-     - Ethernet shell and top-level testbenches: two sessions both starting at sequence 1 are
-       both executed.
+     - Ethernet shell testbench. Top-level case ``sessions`` (two host sessions, both variants,
+       outside CI).
+     - In the Ethernet shell testbench and in ``sessions`` two sessions both starting at sequence 1
+       are both executed.

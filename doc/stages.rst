@@ -27,7 +27,7 @@ order, and every stage holds one event at a time.
      - 8 + 38 per peak (1 without a peak), at most 616
      - one peak list, and the window store until the variant stage releases it
    * - Variant A
-     - 1,527 + 4.97 N at 4 tracks and f = 0.25
+     - 1,838 + 4.97 N at 4 tracks and f = 0.25
      - the event's hit-list space, freed at its end
    * - Variant B
      - 626 + N
@@ -41,11 +41,11 @@ from the RTL in the variant chapters.
 
 A's figure is the fit and the coder of the variant A chapter one after the other, with f the
 fraction of clusters coded, at most 8 tracks and the code-length block spread over 16 events. It
-grows with the tracks (255 cycles per track in the fit alone), and above 8 tracks passes 1 and 3
-read each cluster twice. It counts no stall of pass 1 and takes pass 3 as the longer of its reads
-and its coding, so it is a lower bound for events in which clusters lie inside more than one
-window or coded clusters come in long runs. The fit releases the window store when pass 1 ends, so
-the window stage works on the next event during the rest of A.
+grows with the tracks (410 cycles per track in the fit alone), and above 8 tracks passes 1 and 3
+read each cluster twice and pass 2 takes four cycles per cluster. It counts no stall of pass 1 and
+takes pass 3 as the longer of its reads and its coding, so it is a lower bound for events in which
+clusters lie inside more than one window or coded clusters come in long runs. The fit releases the
+window store when pass 1 ends, so the window stage works on the next event during the rest of A.
 
 B's check releases the window store and frees the event's space N + 9 cycles after it takes the
 event, and the window stage takes its next peak list one cycle later. The window stage has a
@@ -111,34 +111,34 @@ clusters). Free is the least free space seen, in words.
      - A
      - on arrival
      - 1
-     - 1,595
-     - 0.04 %
+     - 1,784
+     - 4.9 %
      - 0
-     - 965
+     - 776
    * - Nominal q1, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,718
-     - 0.15 %
+     - 1,857
+     - 5.5 %
      - 0
-     - 842
+     - 703
    * - Nominal q2, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,798
-     - 0.13 %
+     - 1,916
+     - 4.2 %
      - 0
-     - 762
+     - 644
    * - Nominal q3, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,610
-     - 0.06 %
+     - 1,854
+     - 4.5 %
      - 0
-     - 950
+     - 706
    * - Nominal q0 to q3, 7.5 M/s
      - B
      - on arrival
@@ -151,16 +151,16 @@ clusters). Free is the least free space seen, in words.
      - A
      - on arrival
      - 1
-     - 1,587
-     - 7.6 %
+     - 1,622
+     - 9.9 %
      - 0
-     - 973
+     - 938
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 1
      - A
      - on arrival
      - 102
      - 2,048
-     - 79 %
+     - 81 %
      - 0
      - 410
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 8, f = 0.25
@@ -168,7 +168,7 @@ clusters). Free is the least free space seen, in words.
      - on arrival
      - 102
      - 2,048
-     - 75 %
+     - 79 %
      - 0
      - 410
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 16, f = 0.25
@@ -176,7 +176,7 @@ clusters). Free is the least free space seen, in words.
      - on arrival
      - 202
      - 2,048
-     - 85 %
+     - 88 %
      - 0
      - 310
    * - 1,024, 1, 100 repeated, 7.5 M/s
@@ -207,18 +207,18 @@ clusters). Free is the least free space seen, in words.
      - A
      - by the vote stage
      - 512
-     - 825
+     - 835
      - 0
      - 199
-     - 1,714
+     - 1,704
    * - Seven of 10 then 1,024, 10 M/s
      - A
      - on arrival
      - 1
-     - 1,044
+     - 1,054
      - 0
      - 0
-     - 1,516
+     - 1,506
    * - 1,024, 461, 1,024, 1,024, output held
      - A
      - on arrival
@@ -229,8 +229,9 @@ clusters). Free is the least free space seen, in words.
      - 50
 
 A busy figure is the fraction of the run during which busy was asserted. On the nominal mix A
-raises busy for short times in every quadrant, when large events come close together under random
-triggers, and the front end holds for a few events without loss. B never raises busy there.
+raises busy for 4.2 to 5.5 % of the run in every quadrant, when large events come close together
+under random triggers, and nothing is lost. The stage is charged 4 tracks per event there, more
+than the nominal mix's 3.05, and each track adds about 420 cycles. B never raises busy there.
 
 Under the earlier policy the hit list is written only by the vote stage, which needs a free
 accumulator page. A run of small events ties both pages up in peak scans of 1,176 cycles each,
@@ -239,17 +240,18 @@ nearly empty. Five small events bring the FIFO to 475 words, and seven overflow 
 clusters lost and busy never asserted. Writing on arrival keeps the FIFO at one word in every
 case.
 
-The worst legal sequence (events of 1,024, 1 and 100 clusters repeated at 7.5 M/s) raises no
-busy and loses nothing for B. For A it loses nothing but raises busy 7.6 % of the time even at
-4 tracks and f = 0.25. The variant stage holds the 1,024-cluster event for
-1,527 + 4.97 x 1,024 = 6,615 cycles after its vote (8,218), scan (1,176) and windows (616), so
-the event keeps its space for about 17,660 cycles from its header (the model's latency figure),
-longer than the 13,500 cycles of one repeat. The next large event then arrives while it is still
-held, and more than 1,472 words are in use. The same sequence at 4 tracks gives
-10.6 % busy at f = 0.3, 16.5 % at f = 0.4, 22.4 % at f = 0.5 and 28.4 % at f = 0.6. With 8 or
-more tracks in every event the stage no longer keeps up with 7.5 M/s at all and busy is asserted
-for three quarters of the run. The model gives every event the same T, so a 1-cluster event,
-which cannot make a peak, is charged the fit of T tracks as well. The no-busy target of finding R6
-is therefore not met by the RTL of variant A on the worst sequence, and it is listed as an open
-point. The coder's seven cycles per coded cluster and the time fit's 186 cycles per track are the
-largest terms.
+The worst legal sequence (events of 1,024, 1 and 100 clusters repeated at 7.5 M/s) raises no busy
+and loses nothing for B. For A it loses nothing but raises busy 9.9 % of the time even at 4 tracks
+and f = 0.25. The variant stage holds the 1,024-cluster event for 1,838 + 4.97 x 1,024 = 6,926
+cycles after its vote (8,218), scan (1,176) and windows (616), so the event keeps its space for
+about 17,970 cycles from its header (the model's latency figure), longer than the 13,500 cycles of
+one repeat. The next large event then arrives while it is still held, and more than 1,472 words are
+in use. The same sequence at 4 tracks gives 12.9 % busy at f = 0.3, 18.8 % at f = 0.4 and 24.7 % at
+f = 0.5. At f = 0.6 one repeat takes the stage 14,206 cycles, more than the 13,500 in which it
+arrives, and busy is asserted for 75 % of the run. The stage figure also passes 13,500 cycles a
+repeat from 6 tracks in every event at f = 0.25 (13,615), and busy is asserted for 79 % of the run
+at 8 tracks and 88 % at 16. The model gives every event the same T, so a 1-cluster event, which
+cannot make a peak, is charged the fit of T tracks as well. The no-busy target of finding R6 is
+therefore not met by the RTL of variant A on the worst sequence, and it is listed as an open point.
+The time fit's 246 cycles per track, the conformal solve's 88 and the coder's seven cycles per
+coded cluster are the largest terms.

@@ -3,8 +3,9 @@ Test plan
 
 Every output of the image is checked against the reference model bit for bit. The model is tested
 on its own first, then each RTL unit against the model, then the whole image in the top-level
-testbench with bit-level links, an SDRAM model and an RGMII PHY model. The state of each entry is
-given in the README's status section.
+testbench with bit-level links, an SDRAM model and an RGMII PHY model. The results of each entry are
+kept in its run record in ``runs/``, and the design review chapter gives the state of the test of
+every finding.
 
 Reference model
 ---------------
@@ -22,7 +23,10 @@ Protocol models
 ---------------
 
 ``make model`` runs the two Murphi models of the protocol models chapter. Each counterexample that
-they found for an earlier rule is listed there and is also a top-level case below.
+they found for an earlier rule is listed there. The core reset in mid-record, the core reset in
+mid-vote and the link loss after a trailer are also top-level cases below. The counterexamples that
+need a stalled SDRAM read side, a nearly full ring or a quadrant held busy are not run at the top
+level.
 
 Unit testbenches
 ----------------
@@ -40,52 +44,112 @@ Each unit testbench is written from the specification and drives the unit with t
 Top-level testbench
 -------------------
 
-Four bit-level links on drifting clocks, short frames with stalls and errors, every datagram
-compared with the model. Named cases:
+The testbench places the whole image between four bit-level front-end links on drifting clocks,
+the SDRAM model and the RGMII PHY model. Every datagram captured at the PHY is compared byte for
+byte with the model's. A host-side parser reassembles the records and compares them word for word
+with the model's records. Every case ends by checking that the SDRAM and RGMII models reported no
+violation and that each link sent all of its events. ``tb/top/top.mk`` builds one simulator per
+variant and runs each case by name::
+
+   make -f tb/top/top.mk top-smoke
+   make -f tb/top/top.mk top-long
+
+``top-smoke`` runs in CI as part of ``make test``, and ``top-long`` runs outside CI. A run is named
+by its variant and case (``A-vote_reset``). A third part names a planted fault, and such a run counts
+as passed only when it fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 22 12 50
 
    * - Case
+     - Runs
+     - Target
      - Check
-   * - core reset in mid-record
-     - The host-side parser resynchronizes at the next record, and every later record matches the model.
-   * - core reset in mid-vote
-     - Events after the reset match a model run without it.
-   * - lost table switch
-     - The PHY model drops the datagram with a table switch. Every assigned cluster is restored again
-       from the next repeat.
-   * - rare residual after a switch
-     - A residual absent from the histogram window is coded after the switch.
-   * - mismatched event numbers
-     - Links send different event numbers. Records follow the merge rule of the event builder chapter.
-   * - control reset with busy
+   * - ``smoke``
+     - A, B, planted ``A-smoke-compare``
+     - ``top-smoke``
+     - Six events of the short mix. Every datagram and record equals the model's. The planted run
+       changes one byte of a model datagram and one word of a model record.
+   * - ``nominal``
+     - A, B
+     - ``top-long``
+     - The first eight events of the nominal mix, compared as in ``smoke``.
+   * - ``mismatched``
+     - A, B
+     - ``top-long``
+     - Two links skip one event each. The records follow the merge rule of the event builder
+       chapter and carry the skipped flags.
+   * - ``core_reset``
+     - A, B
+     - ``top-long``
+     - Core reset in mid-record, with three fragments of the open record merged. The ring holds
+       exactly one aborted copy of that record, and every later record matches the model.
+   * - ``link_loss``
+     - A, B
+     - ``top-long``
+     - Link loss after a trailer. The complete fragment of the last event is delivered, and only later
+       events mark the quadrant missing.
+   * - ``sessions``
+     - A, B
+     - ``top-long``
+     - Two host programs that both start at sequence 1 both have their writes executed, and a retry
+       of the first is answered from the stored reply.
+   * - ``control_reset``
+     - A, B
+     - ``top-long``
      - A control reset alone in mid-traffic keeps every busy output asserted until the domain is back.
-   * - each domain reset alone
-     - Link, core, memory, receive and control resets in mid-traffic and during a register access,
-       each followed by an access in the first cycle after the reset ends.
-   * - retry after control reset
-     - The reply shows the changed boot counter and the command is executed once.
-   * - two host sessions
-     - Two host programs that both start at sequence 1 both have their writes executed.
-   * - region commits
-     - Commits during traffic with quadrants at different events match the model. A late commit and a
-       shadow write during a pending commit are refused and flagged.
-   * - busy held back
-     - Quadrant 3 overflows to raw while quadrant 0 is busy with large events. No healthy quadrant is
-       declared missing.
-   * - small events then a large one
-     - Five 10-cluster events and one of 1,024 back to back at 10 M/s. No word is lost.
-   * - link loss after a trailer
-     - The complete fragment of the last event is delivered. Only later events mark the quadrant missing.
-   * - busy during a large event
-     - Busy raised during a 1,024-cluster event. No cluster is lost.
+       The next reply carries the changed boot counter.
+   * - ``vote_reset``
+     - A, B, planted ``A-vote_reset-late``
+     - ``top-long``
+     - Core reset in mid-vote, with every quadrant inside the vote of one event and no record open.
+       Every datagram and record equals the model's. The planted run resets after the vote has ended.
+   * - ``rare_residual``
+     - A, planted ``A-rare_residual-switch``
+     - ``top-long``
+     - Rare residual after a table switch. A symbol with a count of zero behind the new table is
+       coded within four events of the switch, and the generation of every fragment and the code
+       lengths after the switch are checked. The planted run expects the switch one event late.
+   * - ``domain_resets``
+     - A, B
+     - ``top-long``
+     - Each domain reset alone. Receive, link 2, memory and core resets are each followed by reads of
+       that domain swept across the release, which must complete with status 1 up to the first cycle
+       after it and with status 0 from the third. A control reset during a command is followed by its
+       retry, which is executed and answered with the changed boot counter. Every record equals the
+       model's record of its event.
+   * - ``small_large``
+     - A, B
+     - ``top-long``
+     - Small events then a large one. Five 10-cluster events and one of 1,024 back to back without
+       stalls. No cluster is dropped, and every datagram equals the model's.
+   * - ``busy_large``
+     - A
+     - ``top-long``
+     - Busy during a large event. Three events of 1,024 clusters while variant A's table rebuild holds
+       the first. Busy must rise inside a frame of 1,024 clusters, and no cluster is dropped.
+   * - ``commits``
+     - B
+     - ``top-long``
+     - Region commits during traffic with quadrants at different events match the model. A late commit
+       and a shadow write or second commit during a pending commit are refused and flagged.
+   * - ``lost_switch``
+     - A, planted ``A-lost_switch-keep``
+     - ``top-long``
+     - Lost table switch. The datagram with the new code lengths is dropped before the host parser,
+       and the model's host decoder must restore every assigned cluster again from the next repeat.
+       The planted run drops nothing.
+
+Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events, no
+healthy quadrant declared missing) is not yet a case.
 
 Release runs
 ------------
 
 Outside CI, each a make target: full-length Verilator runs at the stated rates including the
 sequence of 1,024, 1 and 100 clusters, place and route of both variants on the committed seed and
-three others, the floorplan capacity check, line coverage of at least 90 %, the smoke test on the
-synthesized netlist, and a four-state run in Icarus with no unknown control output after reset.
+three others, the floorplan check of each variant's packed core (``core-pack`` and
+``floorplan-check`` in ``flow/flow.mk``), line coverage of at least 90 %, the smoke test on the
+synthesized netlist, and a four-state run in Icarus with no unknown control output after reset. The
+floorplan self-test, which checks the planned core, runs in CI.

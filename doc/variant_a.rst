@@ -26,63 +26,87 @@ event only after the coder has sent the fragment. The figures below are counted 
 ================================  =========================================  ===========================================
 Step                              Cycles                                     Resources
 ================================  =========================================  ===========================================
-Fit selection (pass 1)            bN + 15, plus one cycle for each window    8 windows compared per cycle, one sum
-                                  of a cluster beyond the b-th               update per cycle, 7 multipliers
-Conformal solve                   69 per track (30 on the fallback), plus 1  product unit of 2 multipliers, divider
-Fine prediction                   38 P + 18                                  10 multipliers, one entry per cycle
-Candidates and picks (pass 2)     2N + 12 to 2N + 14                         8 tracks compared per cycle, one cluster
-                                                                             every two cycles
-Time fit, three rounds            186 T + 45 at most (T of 2 or more), 321   one pick read per cycle, 3 multipliers,
-                                  for one track                              the solver
-Final times                       38 P + 6                                   one track per cycle, 1 multiplier
-Coder start and track records     6 T + 4                                    83-bit records in chunks of 16 bits
+Start and selection (pass 1)      bN + 18 to bN + 20, plus one cycle for     8 windows compared per cycle, one sum
+                                  each window of a cluster beyond the b-th   update per cycle, 7 multipliers
+Conformal solve                   88 per track (30 on the fallback), plus 1  product unit of 2 multipliers, divider
+Fine prediction                   38 P + 17                                  10 multipliers, one entry per cycle
+Candidates and picks (pass 2)     2bN + 11 to 2bN + 13 (1 without            4 tracks compared per cycle, one cluster
+                                  clusters)                                  every 2b cycles
+Time fit, three rounds            246 T + 45 at most (T of 2 or more), 381   one pick read per cycle, 3 multipliers,
+                                  for one track, plus second sweeps in       the solver
+                                  round 0
+Final times                       38 T + 5                                   one track per cycle, 1 multiplier
+Coder start and track records     6 T + 5, one more when a table goes live   one record read per track, six chunks of
+                                                                             at most 16 bits
 Code lengths                      409 when the block is sent, else 0         one length per cycle
-Assignment and coding (pass 3)    max(7 A, bN - L) + 5 to 20, at most        one cluster read per cycle (two above
-                                  7 A + bN + 20                              8 tracks), one symbol coded per cycle
+Assignment and coding (pass 3)    max(bN, 7 A) + 13 at least, at most        one cluster read per cycle (every two
+                                  bN + 7 A + 15                              cycles above 8 tracks), one symbol coded
+                                                                             per cycle
 Packer drain and size check       9                                          packer, registered size checks
 Header, stream and release        W + 8                                      one fragment word per cycle
 ================================  =========================================  ===========================================
 
-Here b is 1 for up to 8 tracks and 2 above, because the window store, the prediction table and
-the assignment serve eight tracks per read. P is T, except that one track counts as 2 and nine
-as 10, because the prediction pads a group of one track to two. L is the 409 cycles of the
-code-length block when it is sent, and W the number of stream words, ceil(bits / 32). The stream
-and the fragment words leave at one word per cycle while the port accepts them.
+The steps add up to the stage time of one event, from the cycle in which the fit starts to the
+start of the next event when that event and its windows wait. Here b is 1 for up to 8 tracks and
+2 above, because the window store, the prediction table and the assignment serve eight tracks per
+read, and pass 2 compares four tracks per cycle. P is T, except that one track counts as 2 and
+nine as 10, because the prediction pads a group of one track to two. W is the number of stream
+words, ceil(bits / 32). The stream and the fragment words leave at one word per cycle while the
+port accepts them.
 
 Pass 1 takes one cluster per cycle (two above 8 tracks) and one sum update per cycle, so a
-cluster inside more windows than that stalls the pass. The conformal solve takes 68 cycles from
-its start to its result: four products of 5 or 6 cycles, two divisions of 12 cycles (two quotient
-bits per cycle over 20 bits, and a preparation cycle) and the offset product. A time solve skips
-the offset product and takes 62. The time fit sweeps 38 rows of one track per round, and a sweep
-waits until the solver has taken the sums of the one before, so a round of T tracks takes 62
-cycles per track while every solve runs, and 45 per track when a round skips its solve for lack
-of picks. With one track every sweep waits for its own solve, 107 cycles a round. The coder reads
-the clusters again and codes the seven symbols of an assigned cluster in seven cycles, because
-seven code reads and counter updates in one cycle would need more block RAM ports than its three
-EBRs offer. A record store of 16 clusters lets the read run ahead of the coding, and unassigned
-clusters leave it without a coding cycle. The pass overlaps the code-length block, so while the
-block is sent it only fills the record store. Pass 3 therefore takes about the longer of the
-reads and the coding, and at most their sum when the assigned clusters come in runs.
+cluster inside more windows than that stalls the pass. The conformal solve takes 87 cycles from
+its start to its result. It is made of five products of 6 or 7 cycles (three chunks of 17 bits
+take 7), two divisions of 23 cycles (one quotient bit per cycle over 21 steps, the first of which
+tests for overflow), the offset product of 5 cycles and three single cycles for the check, the
+center and the result. A time solve skips the offset product and takes 82, and a fallback ends
+after the four products of the determinant and numerator, in 29. The time fit sweeps 38 rows of
+one track per round, and a sweep waits until the solver has taken the sums of the one before, so
+a round of T tracks takes 82 cycles per track while every solve runs, and 45 per track when a
+round skips its solve for lack of picks. With one track every sweep waits for its own solve, 127
+cycles a round. A first sweep of round 0 that finds fewer than three rows with a single pick is
+followed by a second sweep of the same track over every picked row. This adds 44 cycles when it
+happens to track 0 and 7 for any later track, whose two sweeps overlap the previous track's
+solve. Of the 620 fits of the nominal and switch cases below, 13 swept a track twice.
+
+The coder reads the clusters again and codes the seven symbols of an assigned cluster in seven
+cycles, because seven code reads and counter updates in one cycle would need more block RAM ports
+than the code table and the histogram offer. A record store of 16 clusters in arrival order lets
+the reads run ahead of the coding. An unassigned cluster leaves the store without a coding cycle
+once it reaches the head, but an assigned cluster at the head holds every cluster behind it.
+While the code-length block is sent no cluster is coded, so the reads stop once the first
+assigned cluster and 15 behind it wait in the store. That took 16 to 26 reads in the nominal and
+switch cases, so the block adds nearly all of its 409 cycles. Pass 3 therefore takes about the
+longer of the reads and the coding, and up to their sum when the assigned clusters come in runs.
 
 With eight tracks or fewer and the code-length block sent once in 16 events (409 cycles and 51
 stream words spread over them), the stage takes
 
-    99 + 255 T + 76 P + 69 + 6 T + ceil(83 T / 32) + (3 + max(1, 7 f) + 0.875 f) N
+    100 + 372 T + 38 P + 63 + 6 T + ceil(83 T / 32) + (3 + max(1, 7 f) + 0.875 f) N
 
-cycles, with f = A/N, 28 stream bits per coded cluster and no stall in pass 1. At T = 4 and
-f = 0.25 this is 1,527 + 4.97 N, or 3,390 cycles at the nominal 375 clusters, against an event
-period of 4,500. At T = 16 the fit alone takes 5,395 + 4N. A fragment that goes raw after coding
-(buffer or size) runs pass 3 once more to take its symbols out of the histogram and then sends
-2N words. An event with more than 16 peaks skips the fit and sends its clusters raw, one word per
-cycle.
+cycles, with f = A/N, 28 stream bits per coded cluster, no stall in pass 1, no second sweep in the
+time fit and pass 3 at the least of its range. The fit takes 100 + 372 T + 38 P + 3N of it. At
+T = 4 and f = 0.25 this is 1,838 + 4.97 N, or 3,701 cycles at the nominal 375 clusters, against
+an event period of 4,500. At T = 16 the fit alone takes 6,660 + 6N. An event without peaks skips
+the fit and takes N + 35 cycles, plus the code-length block when it is due. A fragment that goes
+raw after coding (buffer or size) runs pass 3 once more to take its symbols out of the histogram
+and then sends 2N words. An event with more than 16 peaks skips the fit and sends its clusters
+raw, one word per cycle.
 
-The unit testbench of variant A was run in Verilator at full pace (every read and output word
-accepted) on its nominal, switch, peaks and limits cases, with a monitor bound to the fit and the
-coder that counted the cycles of every step (the monitor is kept in the build area only). Over
-920 fits and 820 coded fragments every step stayed within the figures above once the stalls of
-pass 1 are added. The stage took 3,161 cycles per quadrant event on average over the 120 events of
-the nominal case (374 clusters and 3.2 tracks on average) and 7,234 at most, and 3,311 on average
-over the 520 events of the switch case, 8,450 at most. The stage model of the reference model
+The unit testbench of variant A was run in Verilator at full pace on its nominal, switch, peaks and
+limits cases. Every ``pace`` line of the vector files was set to ``pace q 0 0 100 100 0``, so every
+read and output word is accepted and each event is offered as soon as the one before is done. A
+monitor bound to the fit and the coder counted the cycles of every step (the monitor is kept in the
+build area only). Over 920 fits and 820 coded fragments every step stayed within the figures above
+once the stalls of pass 1 are added. The exception is pass 3 after a code-length block, which came
+out shorter than its least figure by up to b cycles for each read made during the block (16 to 192
+reads in these cases). On the nominal case pass 1 stalled for 25 cycles per fitted event on
+average, and pass 3 without the block took 36 cycles more than its least figure on average. The
+testbench prints the stage time of every event from its offer to its done (``stage cycles``). The
+stage took 3,422 cycles per quadrant event on average over the 120 events of the nominal case (374
+clusters and 3.1 tracks on average) and 7,886 at most, and 3,596 on average over the 520 events of
+the switch case, 10,400 at most. Before the area reduction of the fit and the coder the same kind
+of run gave 3,161 and 7,234, and 3,311 and 8,450. The stage model of the reference model
 (``a_stage_cycles``) still counts the earlier, shorter steps, so the cycle figure that
 ``a_decode_check`` prints is not that of the RTL.
 
@@ -337,21 +361,37 @@ match a stale generation, which the datagram sequence numbers expose long before
 Memories and multipliers
 ------------------------
 
-=====================  =====  ==================================================================
-Memory                 EBRs   Contents
-=====================  =====  ==================================================================
-prediction table       2      16 x 38 entries of pad (12) and time (14)
-picks                  2      16 x 38 entries of time (14), distance (6), count (2), L (14)
-histogram              1      407 counters of 19 bits
-code table             1      407 codes of 15 bits and lengths of 4, active and pending lengths
-fragment buffer        1      512 words
-=====================  =====  ==================================================================
+======================  =====  =========================================================================
+Memory                  EBRs   Contents
+======================  =====  =========================================================================
+fit: prediction table   6      256 words of 216 bits. Word {row, h} holds pad (12) and time (14) of tracks
+                               8h to 8h + 7 on a row. Words that no row uses hold the prediction's row
+                               constants.
+fit: picks              3      1,024 words of 54 bits, one per track and row: count (2), distance (6) and
+                               time (14) of the pick, and the arc length (18) and pad bits 11:9 that the
+                               prediction leaves for the time fit and the final times. Words of rows 48
+                               to 63 hold the fallback line and the row constants of pass 1.
+coder: histogram        1      two banks of 407 counters of 18 bits that saturate, one counting and one
+                               read by the rebuild, which keeps the weights of its merged nodes above
+                               the counters
+coder: code table       1      two banks (active and pending) of 407 codes with their lengths, and the
+                               rebuild's node words in the pending bank
+coder: reset lengths    1      code length of every symbol in the reset tables
+coder: fragment buffer  1      512 words of 32 bits
+======================  =====  =========================================================================
 
-The stage needs 7 EBRs per quadrant, two more than the resource table allots to the fit and the
-coder together. The rebuild's scratch (191 nodes of weight, parent and depth) is
-placed in distributed RAM. Every product fits an 18 x 18 multiplier except the solves, whose
-40-bit and wider products take cascaded multipliers over several cycles. No step needs more than
-12 multipliers.
+The stage takes 13 EBRs per quadrant, 9 in the fit and 4 in the coder, as packed out of context
+(run record of the variant A fit area, Results). That is eight more than the specification's
+resource table allots to the fit and the coder together, and two more than the budgets chapter
+plans (8 and 3). The fit also keeps three structures in distributed RAM. The sums of pass 1 (143
+bits per track, reused by the time fit in track 0's word) take 36 RAMs of 16 x 4. The peak words,
+conformal lines and time lines of the sixteen tracks take 22 and also answer the coder's record
+port. The reader's four cluster words take 9.
+
+The fit uses 12 multipliers. Multipliers 0 to 6 serve pass 1 and the prediction, 7 to 9 the
+prediction, the time fit and the final times, and the product unit of the solver has two of its
+own. The solver's wide products go through the product unit in 17-bit chunks over several cycles,
+and every other product fits one 18 x 18 multiplier. The coder uses none.
 
 Results on the nominal mix
 --------------------------

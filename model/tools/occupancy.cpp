@@ -27,11 +27,11 @@ void print(const char *name, const StageParams &params, const OccupancyResult &r
 StageParams rtl_stages(StageParams p, int tracks, double assigned) {
     int padded = tracks == 1 ? 2 : tracks == 9 ? 10 : tracks;
     int reads = tracks > 8 ? 2 : 1;
-    int fit = 99 + 255 * tracks + 76 * padded;
-    int coder = 41 + 6 * tracks + (83 * tracks + 31) / 32 + (409 + 51) / 16;
+    int fit = 100 + 372 * tracks + 38 * padded;
+    int coder = 35 + 6 * tracks + (83 * tracks + 31) / 32 + (409 + 51) / 16;
     p.a_base = fit + coder;
     p.a_per_cluster = 0;
-    p.a_fraction = reads + 2 + std::max(double(reads), 7 * assigned) + 28.0 / 32.0 * assigned;
+    p.a_fraction = 3 * reads + std::max(double(reads), 7 * assigned) + 28.0 / 32.0 * assigned;
     p.b_base = 616 + 10;
     p.b_per_cluster = 1;
     p.busy_latency_cycles = 121;

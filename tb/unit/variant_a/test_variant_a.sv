@@ -165,6 +165,12 @@ module test_variant_a;
   int     last_generation [4] = '{-1, -1, -1, -1};
   int     since_lengths [4];
 
+  // stage time of every event that is not a marker, from its offer to its done
+  longint offered [4];
+  longint stage_cycles = 0;
+  longint stage_longest = 0;
+  int     stage_events = 0;
+
   // fragments as sent, for the host decoder
   int dump = 0;
 
@@ -270,6 +276,11 @@ module test_variant_a;
             hit_memory[q][(int'(event_first[q]) + i) % DEPTH] = random_word(q);
           note("events done");
           note("passes", passes[q]);
+          if (!item.marker) begin
+            stage_cycles += cycle - offered[q];
+            stage_longest = cycle - offered[q] > stage_longest ? cycle - offered[q] : stage_longest;
+            stage_events++;
+          end
           void'(offer_queue[q].pop_front());
           presenting[q] = 1'b0;
           gap = random_below(q, event_gap[q] + 1);
@@ -315,6 +326,7 @@ module test_variant_a;
           pass_position[q] = 0;
           passes[q] = 0;
           presenting[q] = 1'b1;
+          offered[q] = cycle;
         end
       end
       event_valid[q] <= presenting[q];
@@ -749,6 +761,9 @@ module test_variant_a;
       $fclose(dump);
 
     $display("cycles: %0d", cycle);
+    if (stage_events > 0)
+      $display("stage cycles: %0d events, mean %0d, longest %0d", stage_events, stage_cycles / stage_events,
+               stage_longest);
     foreach (transfers[what])
       $display("%s: %0d", what, transfers[what]);
     foreach (errors[name])

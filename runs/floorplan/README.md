@@ -45,6 +45,54 @@ Variant B's core as built, `14 passed, 0 failed`:
 The self-test ended with `test_floorplan: 14 passed, 0 failed`. It compares every site that the
 script reads with the bels that `nextpnr-ecp5 --85k` lists, and they agree.
 
+## After the area reductions
+
+Both cores were synthesized and packed again from commit `142243c`, whose RTL equals that of
+`6c3e8df` (the area reductions of variant A, the front end and the link receiver). The two runs
+went in parallel, with the flow's own targets:
+
+    make BUILD=build/h_review floorplan-test
+    make -f flow/flow.mk BUILD=build/h_review floorplan-check
+    make -f flow/flow.mk BUILD=build/h_review VARIANT=A core-pack
+    make -f flow/flow.mk BUILD=build/h_review VARIANT=B core-pack
+    make -f flow/flow.mk BUILD=build/h_review floorplan-check CORE_LOG=build/h_review/core/A/pack.log
+    make -f flow/flow.mk BUILD=build/h_review floorplan-check CORE_LOG=build/h_review/core/B/pack.log
+
+Synthesis and packing took 574 s (A) and 304 s (B). `sdram_ctrl.sv`, `sdram_phy.sv` and
+`tmc_top.sv` changed in the work tree while they ran, after yosys had read its sources, and none of
+them is inside `core_top`. The self-test again ended with `test_floorplan: 14 passed, 0 failed`,
+and the planned core still passes (`11 passed, 0 failed`).
+
+Variant A's core, `12 passed, 2 failed`, exit 1:
+
+    Info:         TRELLIS_COMB:   62450/  83640    74%
+    Info:         TRELLIS_RAMW:    1308/  10455    12%
+    floorplan: core logic cells                56424 sites, need 65066 + a tenth = 71573  FAIL
+    floorplan: core flip-flops                 56424 sites, need 48954 + a tenth = 53850  PASS
+    floorplan: core DP16KD                       176 sites, need 164 + a tenth = 181  FAIL
+    floorplan: core MULT18X18D                   140 sites, need 96 + a tenth = 106  PASS
+
+Variant B's core, `14 passed, 0 failed`:
+
+    floorplan: core logic cells                56424 sites, need 43321 + a tenth = 47654  PASS
+    floorplan: core flip-flops                 56424 sites, need 35474 + a tenth = 39022  PASS
+    floorplan: core DP16KD                       176 sites, need 129 + a tenth = 142  PASS
+
+| Core figure | A at `61867d6` | A at `142243c` | B at `61867d6` | B at `142243c` | Region |
+|---|---|---|---|---|---|
+| logic cells | 89,611 | 65,066 | 49,328 | 43,321 | 56,424 |
+| with a tenth | 98,573, FAIL | 71,573, FAIL | 54,261, PASS | 47,654, PASS | |
+| flip-flops | 71,428, FAIL | 48,954, PASS | 47,493, PASS | 35,474, PASS | 56,424 |
+| DP16KD | 152, PASS | 164, FAIL | 125, PASS | 129, PASS | 176 |
+| MULT18X18D | 96, PASS | 96, PASS | 48, PASS | 48, PASS | 140 |
+
+A's logic cells fell by 27 % and its flip-flops by 31 %, so the flip-flops now fit. The logic cells
+are still 1.7 times the planned 38,800 and 115 % of the region before the tenth. A's block RAMs
+rose from 152 to 164, and with the tenth they now exceed the region's 176 as well. To pass, A's
+core must come down to 51,294 logic cells (21 % fewer) and 160 EBRs. B's core keeps 8,770 logic
+cells of the region unused after its tenth. The yosys statistics give 58,280 logic cells before
+packing for A, already a shortfall, and 37,171 for B, which the check reports as undecided.
+
 ## Region
 
 The first region ended the core band at row 82 and gave the bottom strip rows 83 to 93. Variant B's
@@ -81,5 +129,5 @@ The region is not a placement constraint yet, and no placement or route has used
 strips route at their fill, and the fabric paths of the SDRAM pins in rows 71 to 86 that lie
 beside the core region, are open. The strips' needs are out-of-context figures plus estimates
 (registers 1,200, half of 900 per side), and the shell's boundary registers are counted in no
-strip. Variant A's core must shrink by 43 % of its logic cells before it fits the region with its
-tenth.
+strip. Variant A's core must shrink by a further 21 % of its logic cells and by four EBRs before
+it fits the region with its tenth.

@@ -110,3 +110,11 @@ and reads 0x4010 and 0x4011, which the interface chapter does not define. The cl
 chapter requires that frame to be lost, and status 3 is the chapter's answer for an undefined
 address, so the test's expectation and the chapters disagree. It stays in as a listed miss until
 they are reconciled.
+
+The interface chapter now defines both points: a read of an address the chapter does not list
+completes with status 3 and data 0, and a command frame that arrives while the receive domain is in
+reset is lost. `release_rx` was rewritten to that definition. It reads the receive domain's counters
+at 0x4000 and 0x4001 and asserts the receive reset only once the command waits on the control register
+file, and a second part checks that a frame sent during the receive reset gets no reply and its
+retry after the release is executed. `make mac-test` then gave `18 passed, 0 failed`, also on the
+sources of commit 142243c.

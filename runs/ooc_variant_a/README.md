@@ -18,25 +18,37 @@ figures of run 5 below exactly. The area work that followed run 5 has its own re
 
 ## Design
 
+The design below is that of the sources after the area work of `area.md`. Where that work
+removed a structure that runs 1 to 13 had, the replacement is named.
+
 `a_fit` runs one event at a time. Pass 1 reads the event from the hit list, maps every cluster
 conformally, compares its pad with eight windows per cycle and adds the point to the sums of
 every track whose window holds it. The sums (count 11 bits, u and v 26, uu and uv 40) sit in
 distributed RAM. The solver then fits each track with a product unit of two multipliers, which
-takes 17-bit chunks of the wide operands, and a radix-4 divider that gives two quotient bits
-per cycle. The fine prediction runs row by row over the tracks through ten shared multipliers,
-one entry per cycle. It collects eight tracks in lane registers and writes them as one table
-word, the pads first and the arc lengths in the next word one cycle later. Pass 2 reads the
-event again, finds the two nearest tracks of every cluster from the table (eight per cycle) and
-updates the picks in block RAM. The three rounds of the time fit sweep the picks of one track
-while the solver works on the previous one. A sweep clears its sums as it starts, after the
-solver has taken the previous ones. A last sweep computes the predicted times one track a cycle
-through one multiplier and writes each into its own lane. Multipliers 0 to 6 serve pass 1 and
-the prediction, 7 to 9 the prediction, the time fit and the final times, and the product unit
-has two of its own.
+takes 17-bit chunks of the wide operands, and a radix-2 divider that gives one quotient bit per
+cycle over 21 steps, the first of which is the overflow test. It replaced the radix-4 divider of
+runs 3 to 13, which gave two bits per cycle after a cycle that prepared the multiples of the
+divisor. The fine prediction runs row by row over the tracks through ten shared multipliers, one
+entry per cycle. It collects the pads of eight tracks in lane registers and writes them as one
+table word. The arc length and pad bits 11:9 of every entry go into a second half of that
+track's picks word as they come out, which replaced the arc-length words of the table and their
+eight lanes. Pass 2 reads the event again, finds the two nearest tracks of every cluster from
+the table (four per cycle, so two cycles per cluster or four above eight tracks, where runs 1 to
+13 compared eight) and updates the picks in block RAM. The three rounds of the time fit sweep
+the picks of one track while the solver works on the previous one. The time fit keeps one set of
+sums, in word 0 of the sums memory of pass 1. Runs 1 to 13 kept the sums of all picks and of
+single picks side by side in registers, with a copy for the solver. A sweep marks the word fresh
+as it begins, after the solver has taken the previous sums. A first sweep of round 0 with fewer
+than three rows of one pick is followed by a second sweep of the same track over every picked
+row. A last sweep computes the predicted times one track a cycle through one multiplier and
+writes each into its own lane, with the arc length and pad bits taken from the picks memory.
+Multipliers 0 to 6 serve pass 1 and the prediction, 7 to 9 the prediction, the time fit and the
+final times, and the product unit has two of its own.
 
-The registers of the track lines feed the coder's record port. Distributed RAM copies of the
-conformal line and of the time line serve the reads by track in the prediction, the sweeps and
-the final times.
+The coder reads the track records one track a cycle through `record_track` and `record_data`.
+The port reads the distributed RAMs of the peak words, the conformal lines and the time lines,
+which the prediction, the sweeps and the final times also read by track. It replaced the 1,328
+flip-flops of the record registers that runs 1 to 13 exported as `track_records`.
 
 A table lane is 27 bits in three bytes of 9, and the block RAM writes each byte on its own
 enable. The prediction writes the first two bytes of every lane of a word. The final times
@@ -49,11 +61,12 @@ the tables (`runs/ooc_variant_a/check_init.py`, from the top of the checkout).
 
 | Memory | Blocks | Contents |
 |---|---|---|
-| prediction table | 6 EBRs, 256 x 216 | word {0, row, h}: pad (11:0) and time (25:12) of tracks 8h..8h+7 on a row, word {1, row, h}: arc length (17:0) |
+| prediction table | 6 EBRs, 256 x 216 | word {0, row, h}: pad (11:0) and time (25:12) of tracks 8h..8h+7 on a row |
 | row constants | in the prediction table | word {r5, 11, r3..r0, r4} for row r: `inverse_a` 15:0, `pad_scale` 28:16, `radius_q4` 44:29, `pad_count` 52:45 |
-| picks | 2 EBRs, 1,024 x 22 | count 21:20, distance 19:14, time 13:0, address track x 64 + row |
-| sums | 36 distributed RAMs of 16 x 4 | one 143-bit entry per track |
-| line copies | 18 distributed RAMs of 16 x 4 | C1 and K (36 bits), B and Z (34 bits) per track |
+| picks | 3 EBRs, 1,024 x 54 | count 21:20, distance 19:14, time 13:0, arc length 44:27, pad bits 11:9 at 47:45, address track x 64 + row |
+| spare picks words | in the picks memory | row field 48 to 63, word {i7..i4, 11, i3..i0} for index i: fallback slope by angle (0 to 63), pad count 36:29, gain 28:16 and scale 15:0 of pass 1 by local row (64 to 101), fallback offset by curvature (128 to 255) |
+| sums | 36 distributed RAMs of 16 x 4 | one 143-bit entry per track, word 0 also the time fit's sums |
+| track parameters | 22 distributed RAMs of 16 x 4 | peak word (13 bits), C1 and K (36), B and Z (34) per track |
 | reader buffer | 9 distributed RAMs of 16 x 4 | four cluster words |
 
 ## Coder interface
@@ -66,7 +79,8 @@ all sixteen tracks in one word would take twelve EBRs.
 | `tracks_valid` | fit to coder | fit, prediction and time fit done for the current event |
 | `tracks_release` | coder to fit | the coder no longer needs the records or the table |
 | `track_count[4:0]` | fit to coder | T, the peaks kept |
-| `track_records[15:0][82:0]` | fit to coder | peak 82:70, C1 69:52, K 51:34, B 33:16, Z 15:0 |
+| `record_track[3:0]` | coder to fit | track whose record is read |
+| `record_data[82:0]` | fit to coder | record of the track addressed in the cycle before: peak 82:70, C1 69:52, K 51:34, B 33:16, Z 15:0 |
 | `predict_row[5:0]`, `predict_half` | coder to fit | local row and tracks 8 x half .. 8 x half + 7 |
 | `predict_pad[7:0][11:0]`, `predict_time[7:0][13:0]` | fit to coder | block RAM output, one cycle after the address |
 
@@ -107,11 +121,12 @@ distance subtractors of pass 2 (13.75 ns including 4.26 ns clock to output). Pas
 the word first.
 
 Run 2 was limited by the divider and by the sums. Two chained radix-4 digits with their
-subtractors and selects took more than 11 ns, and the start cycle also compared the dividend with
-the divisor. The divider now produces one digit (two quotient bits) per cycle after a cycle that
-prepares the multiples and the overflow check. The sums were read at an address that came from
-the priority encoder over the window mask, with 8.97 ns of routing to the 45 RAMs. The add now
-runs one cycle behind the choice of track.
+subtractors and selects took more than 11 ns, and the start cycle also compared the dividend
+with the divisor. The divider then produced one digit (two quotient bits) per cycle after a
+cycle that prepared the multiples and the overflow check. The radix-2 divider of run 16 in
+`area.md` has replaced it. The sums were read at an address that came from the priority encoder
+over the window mask, with 8.97 ns of routing to the 45 RAMs. The add now runs one cycle behind
+the choice of track.
 
 Run 3 failed on the best-two tree over eight keys (10.45 ns, 6.69 ns of it routing). The tree is
 split after the groups of four. Run 4 then failed on two other paths. The picks word went from the
@@ -135,11 +150,12 @@ run 5 seed 2  clk-to-q 0.40 update_mask ... setup update_mask           2.74 ns 
 ## Budget
 
 The specification's budget for the fit and residuals is 2,200 LUTs, 2 EBRs plus the six of the
-prediction table, and 12 multipliers per quadrant. The EBRs and multipliers are met. The LUTs are
-not, by a factor of 3.4 after run 13 (7,496). The largest remaining parts are the solver with
-its divider and product unit, the eight window comparisons and sum updates of pass 1, and the
-eight distance comparisons and best-two tree of pass 2. `area.md` gives the breakdown and the
-next reductions.
+prediction table, and 12 multipliers per quadrant. Up to run 13 the EBRs and multipliers were
+met, and the LUTs were not, by a factor of 3.4 (7,496). After the area work of `area.md` the fit
+takes 4,973 `TRELLIS_COMB` (2.3 times the budget), 9 EBRs (one over, for the arc lengths in the
+picks words) and 12 multipliers. The largest remaining parts are the solver with its divider and
+product unit, the eight window comparisons and sum updates of pass 1, and the nearest-track
+selection of pass 2. `area.md` gives the breakdown and the next reductions.
 
 ## Comparison with the model
 
@@ -169,13 +185,14 @@ failed. Two faults planted in copies of the run 12 RTL failed as well (`area.md`
 
 The overflow path was seen only through events with more than 16 peaks at a lowered threshold.
 Reset in mid-event, back-to-back events in `variant_a`, and the coder side of the interface were
-not simulated. Lint covers `variant_a` with the coder's files as they stood. The fit takes about
-44 % more cycles than the first four rows of the specification's cycle table on the nominal mix
-(2,750 against 1,910 in quadrant 0), mainly because the divider gives two bits a cycle, the
-time fit reads one pick per cycle where the table assumes four, and the final times take one
-track a cycle. The solver's fallback path is not reached on the nominal mix, so the harness does
-not cover it. The row constants in the prediction table rely on the block RAM's initial contents,
-which were checked in Verilator and in the yosys memory before mapping only. Neither `run.sh` nor
-a make target runs `check_init.py` yet. The stage occupancy figures of
-the specification were not rerun with these cycles. The top-level `tables-check` target does not
-yet run `gen_a_tables --check`.
+not simulated. Lint covers `variant_a` with the coder's files as they stood. With the sources of
+run 13 the fit took about 44 % more cycles than the first four rows of the specification's cycle
+table on the nominal mix (2,750 against 1,910 in quadrant 0), mainly because the divider gave
+two bits a cycle, the time fit read one pick per cycle where the table assumes four, and the
+final times took one track a cycle. The solver's fallback path is not reached on the nominal
+mix, so the harness does not cover it. The row constants in the prediction table rely on the
+block RAM's initial contents, which were checked in Verilator and in the yosys memory before
+mapping only. `run.sh` does not run `check_init.py`, and the top-level `tables-check` target now
+runs it and `gen_a_tables --check`. The stage cycles of the sources after `area.md` are counted
+in the variant A chapter, and the stage occupancy figures of the pipeline stages chapter were
+rerun with them.
