@@ -1,6 +1,11 @@
 VARIANT ?= A
 SEED ?= 1
 THREADS ?= 2
+ROUTER ?= router2
+ROUTE_TIMEOUT ?= 14400
+PLACE_OPTIONS ?=
+PLACE_REGIONS ?= constraints/place_regions.txt
+ROUTE_OPTIONS ?=
 BUILD ?= build
 export TMPDIR ?= /tmp
 
@@ -12,13 +17,24 @@ DEVICE := --85k --package CABGA554 --speed 8
 SOURCES := $(shell cat flow/sources.f)
 YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: synth pack pnr bitstream lint lpf lpf-check floorplan-check core-pack
+.PHONY: synth pack place route pnr bitstream lint lpf lpf-check floorplan-check core-pack
 .DELETE_ON_ERROR:
+
+# a stage runs again when the content of its inputs changes, not their dates: each stage depends on
+# a stamp that is rewritten only when the hash of its input files and settings differs
+content_stamp = $(shell mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })
+
+SYNTH_STAMP := $(TOP_DIR)/synth_inputs.sha256
+PLACE_STAMP := $(PNR_DIR)/place_inputs.sha256
+ROUTE_STAMP := $(PNR_DIR)/route_inputs.sha256
 
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): flow/sources.f $(SOURCES) flow/synth.tcl flow/io_registers.py
+$(call content_stamp,$(SYNTH_STAMP),flow/sources.f $(SOURCES) flow/synth.tcl flow/io_registers.py,$(VARIANT))
+
+$(NETLIST): $(SYNTH_STAMP)
 	@case "$(VARIANT)" in A|B) ;; *) echo "flow: VARIANT must be A or B"; exit 1;; esac
 	@mkdir -p $(TOP_DIR)
 	VARIANT=$(VARIANT) SYNTH_DIR=$(TOP_DIR) yosys -q -l $(TOP_DIR)/yosys.log -c flow/synth.tcl
@@ -38,12 +54,38 @@ pack: $(NETLIST) $(LPF)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only --log $(TOP_DIR)/pack.log > /dev/null
 	python3 flow/check_pack.py $(TOP_DIR)/pack.log
 
-# full place and route of one seed, checked against the clock plan
-pnr: $(NETLIST) $(LPF)
+# full place and route of one seed, checked against the clock plan; placement and routing run
+# as two nextpnr calls so that a placement and its estimate exist even when routing does not end.
+# ROUTE_TIMEOUT bounds the router (seconds); a route that does not finish in it fails.
+
+place: $(PNR_DIR)/placed.json
+
+$(call content_stamp,$(PLACE_STAMP),$(LPF) $(PLACE_REGIONS) flow/place_regions.py,$(SEED) $(PLACE_OPTIONS))
+
+$(PNR_DIR)/placed.json: $(NETLIST) $(PLACE_STAMP)
 	@mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --placer static --seed $(SEED) --threads $(THREADS) \
-	  --report $(PNR_DIR)/report.json --write $(PNR_DIR)/placed.json --textcfg $(PNR_DIR)/tmc_top.config \
-	  --log $(PNR_DIR)/nextpnr.log > /dev/null
+	PLACE_REGIONS=$(PLACE_REGIONS) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pre-place flow/place_regions.py \
+	  --placer static --seed $(SEED) --threads $(THREADS) --no-route --timing-allow-fail $(PLACE_OPTIONS) --report $(PNR_DIR)/place_report.json \
+	  --write $(PNR_DIR)/placed.tmp.json --log $(PNR_DIR)/place.log > /dev/null
+	mv $(PNR_DIR)/placed.tmp.json $@
+	python3 flow/placement_png.py $@ $(PNR_DIR)/placement.png
+
+route: $(PNR_DIR)/report.json
+
+$(call content_stamp,$(ROUTE_STAMP),flow/route_input.py flow/route_clocks.py,$(ROUTER) $(ROUTE_OPTIONS))
+
+$(PNR_DIR)/report.json: $(PNR_DIR)/placed.json $(ROUTE_STAMP)
+	rm -f $@
+	python3 flow/route_input.py $< $(PNR_DIR)/route_input.json $(ROUTER)
+	ROUTE_LPF=$(LPF) timeout $(ROUTE_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(PNR_DIR)/route_input.json \
+	  --no-pack --no-place --pre-route flow/route_clocks.py \
+	  --threads $(THREADS) --timing-allow-fail $(ROUTE_OPTIONS) \
+	  --report $(PNR_DIR)/report.tmp.json --textcfg $(PNR_DIR)/tmc_top.config \
+	  --log $(PNR_DIR)/route.log > /dev/null
+	mv $(PNR_DIR)/report.tmp.json $@
+
+pnr: $(PNR_DIR)/report.json
+	python3 flow/worst_paths.py $(PNR_DIR)/report.json
 	python3 flow/check_timing.py $(PNR_DIR)/report.json
 
 bitstream: $(PNR_DIR)/tmc_top.config
