@@ -45,6 +45,27 @@ module core_top #(
   output logic [2:0]       reg_status
 );
 
+  // The core reset is copied for the core's own logic and for each quadrant, all released one
+  // cycle after it, so that no single reset net spans the whole core.
+  logic       own_rst;
+  logic [3:0] quadrant_rst;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      own_rst <= 1'b1;
+    else
+      own_rst <= 1'b0;
+
+  for (genvar q = 0; q < 4; q++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        quadrant_rst[q] <= 1'b1;
+      else
+        quadrant_rst[q] <= 1'b0;
+  end
+
   localparam logic [2:0] STATUS_DONE = 3'd0;
   localparam logic [2:0] STATUS_NO_REGISTER = 3'd3;
   localparam logic [2:0] STATUS_READ_ONLY = 3'd4;
@@ -86,8 +107,8 @@ module core_top #(
   logic [3:0]       header_entered;
   logic [3:0]       marker_entered;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge own_rst)
+    if (own_rst) begin
       port_config_loaded <= 1'b0;
       port_fifo_level <= '0;
       port_request <= 1'b1;
@@ -130,7 +151,7 @@ module core_top #(
   for (genvar q = 0; q < 4; q++) begin : g_port
     skid #(.WIDTH(72)) word_skid (
       .clk,
-      .reset(rst),
+      .reset(own_rst),
       .in_valid(word_valid[q]),
       .in_ready(word_ready[q]),
       .in_data(word_data[q]),
@@ -141,7 +162,7 @@ module core_top #(
 
     skid #(.WIDTH(33)) fragment_skid (
       .clk,
-      .reset(rst),
+      .reset(own_rst),
       .in_valid(exit_valid[q]),
       .in_ready(exit_ready[q]),
       .in_data({exit_marker[q], exit_data[q]}),
@@ -154,7 +175,7 @@ module core_top #(
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     quadrant_pipeline #(.VARIANT(VARIANT), .QUADRANT(q)) pipeline (
       .clk,
-      .rst,
+      .rst(quadrant_rst[q]),
       .clearing(clearing[q]),
       .word_valid(entry_valid[q]),
       .word_ready(entry_ready[q]),
@@ -185,21 +206,21 @@ module core_top #(
     );
 
     // space busy, asserted in reset, while pages clear and until the configuration has arrived
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
+    always_ff @(posedge clk or posedge own_rst)
+      if (own_rst)
         space_busy[q] <= 1'b1;
       else
         space_busy[q] <= free_space[q] < 13'(port_busy_space) || clearing[q] || !port_config_loaded;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
+    always_ff @(posedge clk or posedge own_rst)
+      if (own_rst)
         core_ready[q] <= 1'b0;
       else
         core_ready[q] <= !clearing[q] && port_config_loaded;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge own_rst)
+    if (own_rst)
       core_busy <= 1'b1;
     else
       core_busy <= clearing != 4'h0 || !port_config_loaded;
@@ -235,7 +256,7 @@ module core_top #(
 
   reg_target #(.ADDRESS_WIDTH(12)) target (
     .clk,
-    .reset(rst),
+    .reset(own_rst),
     .request(port_request),
     .write(port_write),
     .address(port_address),
@@ -260,8 +281,8 @@ module core_top #(
 
   assign host_access = local_address[11:9] == 3'b000;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge own_rst)
+    if (own_rst) begin
       counter_done <= 1'b0;
       counter_data <= '0;
       counter_status <= STATUS_DONE;
@@ -290,7 +311,7 @@ module core_top #(
 
     b_host_regions regions (
       .clk,
-      .rst,
+      .rst(own_rst),
       .reg_request(local_request && host_access),
       .reg_write(local_write),
       .reg_address(local_address),
@@ -310,8 +331,8 @@ module core_top #(
   end else begin : g_no_host
     logic host_done;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
+    always_ff @(posedge clk or posedge own_rst)
+      if (own_rst)
         host_done <= 1'b0;
       else
         host_done <= local_request && host_access;

@@ -44,14 +44,19 @@ module core_to_mem (
 
   assign core_ready = !write_full;
 
-  // output register
-  // The FIFO's word is the block RAM output. It only moves into this register,
-  // so the ring writer decides on a register and its ready reaches the RAM
-  // enable alone. The register is flushed with the FIFO on a core reset, and
-  // takes no word while it is held, so no word from before the reset survives
-  // and none is lost when the two synchronizers release a cycle apart.
-  logic core_flush;
-  logic output_reset;
+  // output register and spare entry
+  // The FIFO's word is the block RAM output. It only moves into registers, so
+  // the ring writer decides on a register. The FIFO is read only while the
+  // spare entry is empty, so the writer's ready reaches neither the RAM enable
+  // nor the FIFO pointers, and a word taken while the writer stalls waits in
+  // the spare entry. Both are flushed with the FIFO on a core reset and take
+  // no word while it is held, so no word from before the reset survives and
+  // none is lost when the two synchronizers release a cycle apart.
+  logic        core_flush;
+  logic        output_reset;
+  logic        spare_valid;
+  logic [34:0] spare_word;
+  logic        take;
 
   sync_bit #(.RESET_VALUE(1'b1)) core_flush_sync (
     .clk(clk_mem), .reset(core_reset), .d(1'b0), .q(core_flush)
@@ -59,17 +64,26 @@ module core_to_mem (
 
   assign output_reset = mem_reset | core_flush;
   assign advance = !mem_valid || mem_ready;
-  assign fifo_ready = advance && !output_reset;
+  assign fifo_ready = !spare_valid && !output_reset;
+  assign take = fifo_valid && fifo_ready;
 
   always_ff @(posedge clk_mem or posedge output_reset)
-    if (output_reset)
+    if (output_reset) begin
       mem_valid <= 1'b0;
-    else if (advance)
-      mem_valid <= fifo_valid;
+      spare_valid <= 1'b0;
+    end else if (advance) begin
+      mem_valid <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= 1'b1;
+    end
 
-  always_ff @(posedge clk_mem)
+  always_ff @(posedge clk_mem) begin
     if (advance)
-      {mem_late, mem_tag, mem_data} <= fifo_word;
+      {mem_late, mem_tag, mem_data} <= spare_valid ? spare_word : fifo_word;
+    if (!spare_valid)
+      spare_word <= fifo_word;
+  end
 
   // core reset as a level on clk_mem, for the ring writer's abort
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (

@@ -48,6 +48,7 @@ module event_builder (
   logic [31:0] next_event;
   logic        have_last;
   logic        reload;
+  logic        number_load;
   logic        restart;
   logic        late_since_record;
   stream_t     stream;
@@ -57,6 +58,12 @@ module event_builder (
   logic [31:0] stream_w0;
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0] stream_length;
+
+  // record word ahead of the output register
+  logic        word_valid;
+  logic        word_ready;
+  logic [31:0] word_data;
+  logic [1:0]  word_tag;
 
   // per quadrant
   logic [3:0]        queue_valid;
@@ -76,6 +83,9 @@ module event_builder (
   logic [3:0][31:0]  distance;
   logic [3:0]        same_event;
   logic [3:0]        behind;
+  logic [3:0]        ahead;
+  logic [3:0]        compared;
+  logic [3:0]        ready;
   logic [3:0][20:0]  remaining;
 
   // decisions of this cycle
@@ -157,13 +167,28 @@ module event_builder (
 
     assign down[q] = markers_in_flight[q] == '0 && !header_since_marker[q];
 
-    // One subtraction serves both tests. While no record is open the event
+    // One subtraction serves all tests. While no record is open the event
     // number still holds the last one opened, also across a core reset, so a
     // head is late when it is at or before it in serial order, which excludes
     // a distance of exactly 2^31.
     assign distance[q] = head_w1[q] - event_number;
-    assign same_event[q] = distance[q] == '0;
-    assign behind[q] = distance[q][31] && distance[q][30:0] != '0;
+
+    // The tests are registered, so a head is decided one cycle after its W1
+    // or the event number was loaded, and never on a stale comparison.
+    always_ff @(posedge clk_core or posedge reset)
+      if (reset) begin
+        same_event[q] <= 1'b0;
+        behind[q] <= 1'b0;
+        ahead[q] <= 1'b0;
+        compared[q] <= 1'b0;
+      end else begin
+        same_event[q] <= distance[q] == '0;
+        behind[q] <= distance[q][31] && distance[q][30:0] != '0;
+        ahead[q] <= !distance[q][31];
+        compared[q] <= !take_w1[q] && !number_load;
+      end
+
+    assign ready[q] = head[q] == HEAD_READY && compared[q];
 
     // head of the queue
     always_comb begin
@@ -178,16 +203,19 @@ module event_builder (
       resolve_skipped[q] = 1'b0;
       resolve_down[q] = 1'b0;
       resolve_timeout[q] = 1'b0;
-      if (head[q] == HEAD_READY && !open)
+      if (ready[q] && !open)
         drop_late[q] = have_last && (same_event[q] || behind[q]);
       if (open && slot[q] == SLOT_WAITING) begin
+        // a head still under comparison is neither taken nor timed out
         if (head[q] == HEAD_READY) begin
-          if (same_event[q])
-            resolve_present[q] = 1'b1;
-          else if (!distance[q][31])
-            resolve_skipped[q] = 1'b1;
-          else
-            drop_late[q] = 1'b1;
+          if (compared[q]) begin
+            if (same_event[q])
+              resolve_present[q] = 1'b1;
+            else if (ahead[q])
+              resolve_skipped[q] = 1'b1;
+            else
+              drop_late[q] = 1'b1;
+          end
         end else if (head[q] == HEAD_EMPTY && !queue_valid[q] && down[q]) begin
           resolve_down[q] = 1'b1;
         end else if (remaining[q][20]) begin
@@ -195,7 +223,7 @@ module event_builder (
         end
       end
 
-      candidate[q] = head[q] == HEAD_READY && !drop_late[q];
+      candidate[q] = ready[q] && !drop_late[q];
       queue_pop[q] = take_w0[q] || take_w1[q] || marker_reached[q] || discard_pop[q] || stream_pop[q];
     end
 
@@ -225,7 +253,7 @@ module event_builder (
               head[q] <= HEAD_DISCARD;
             end else if (stream == STREAM_PAYLOAD && quadrant == 2'(q) && stream_pop[q] &&
                          payload_left == 16'd1 ||
-                         stream == STREAM_W1 && quadrant == 2'(q) && record_ready && head_w0[q][15:0] == '0) begin
+                         stream == STREAM_W1 && quadrant == 2'(q) && word_ready && head_w0[q][15:0] == '0) begin
               head[q] <= HEAD_EMPTY;
             end
           HEAD_DISCARD:
@@ -293,6 +321,8 @@ module event_builder (
   logic [15:0] flags;
   logic        closing;
 
+  assign word_ready = !record_valid || record_ready;
+
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       present[q] = slot[q] == SLOT_PRESENT;
@@ -306,37 +336,53 @@ module event_builder (
   end
 
   always_comb begin
-    record_valid = 1'b0;
-    record_data = queue_word[quadrant];
-    record_tag = TAG_BODY;
+    word_valid = 1'b0;
+    word_data = queue_word[quadrant];
+    word_tag = TAG_BODY;
     stream_pop = '0;
     case (stream)
       STREAM_START: begin
-        record_valid = 1'b1;
-        record_data = event_number;
-        record_tag = TAG_START;
+        word_valid = 1'b1;
+        word_data = event_number;
+        word_tag = TAG_START;
       end
       STREAM_W0: begin
-        record_valid = 1'b1;
-        record_data = head_w0[quadrant];
+        word_valid = 1'b1;
+        word_data = head_w0[quadrant];
       end
       // a fragment is streamed only if its W1 equals the record's event number
       STREAM_W1: begin
-        record_valid = 1'b1;
-        record_data = event_number;
+        word_valid = 1'b1;
+        word_data = event_number;
       end
       STREAM_PAYLOAD: begin
-        record_valid = queue_valid[quadrant];
-        stream_pop[quadrant] = queue_valid[quadrant] && record_ready;
+        word_valid = queue_valid[quadrant];
+        stream_pop[quadrant] = queue_valid[quadrant] && word_ready;
       end
       STREAM_END: begin
-        record_valid = 1'b1;
-        record_data = {12'h000, present, flags};
-        record_tag = TAG_END;
+        word_valid = 1'b1;
+        word_data = {12'h000, present, flags};
+        word_tag = TAG_END;
       end
       default: ;
     endcase
   end
+
+  // output register
+  // Every word passes a register before the crossing, so no decision of the
+  // merge reaches the record FIFO's block RAM in the same cycle.
+  always_ff @(posedge clk_core or posedge reset)
+    if (reset)
+      record_valid <= 1'b0;
+    else if (word_ready)
+      record_valid <= word_valid;
+
+  always_ff @(posedge clk_core)
+    if (word_ready) begin
+      record_data <= word_data;
+      record_tag <= word_tag;
+      record_late <= late_since_record;
+    end
 
   // last record whose start word the crossing took, kept through a core reset
   logic [31:0] last_opened;
@@ -348,18 +394,18 @@ module event_builder (
   end
 
   always_ff @(posedge clk_core)
-    if (stream == STREAM_START && record_ready) begin
-      last_opened <= event_number;
+    if (record_valid && record_ready && record_tag == TAG_START) begin
+      last_opened <= record_data;
       opened_any <= 1'b1;
     end
 
   always_ff @(posedge clk_core)
     next_event <= event_number + 1'b1;
 
-  assign record_late = late_since_record;
   assign stream_w0 = head_w0[quadrant];
   assign stream_length = stream_w0[15:0];
-  assign closing = stream == STREAM_END && record_ready;
+  assign closing = stream == STREAM_END && word_ready;
+  assign number_load = reload || stream == STREAM_IDLE && candidate_seen;
 
   always_ff @(posedge clk_core or posedge reset)
     if (reset) begin
@@ -419,7 +465,7 @@ module event_builder (
           end
 
         STREAM_START:
-          if (record_ready) begin
+          if (word_ready) begin
             quadrant <= '0;
             stream <= STREAM_QUADRANT;
           end
@@ -434,11 +480,11 @@ module event_builder (
           end
 
         STREAM_W0:
-          if (record_ready)
+          if (word_ready)
             stream <= STREAM_W1;
 
         STREAM_W1:
-          if (record_ready) begin
+          if (word_ready) begin
             payload_left <= stream_length;
             if (stream_length == '0) begin
               quadrant <= quadrant + 1'b1;

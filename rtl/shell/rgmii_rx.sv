@@ -28,7 +28,7 @@ module rgmii_rx #(
     IDDRX1F #(.GSR("DISABLED")) capture (
       .D(delayed[i]),
       .SCLK(clk_rx),
-      .RST(reset),
+      .RST(1'b0),
       .Q0(rise[i]),
       .Q1(fall[i])
     );
@@ -37,13 +37,15 @@ module rgmii_rx #(
   // low nibble and RX_DV on the rising edge, high nibble and RX_DV xor RX_ER on the falling edge
   always_ff @(posedge clk_rx or posedge reset)
     if (reset) begin
-      rx_data <= '0;
       rx_valid <= 1'b0;
       rx_error <= 1'b0;
     end else begin
-      rx_data <= {fall[3:0], rise[3:0]};
       rx_valid <= rise[4];
       rx_error <= rise[4] ^ fall[4];
     end
+
+  // data only counts with rx_valid, so it takes no reset and stays off the reset net
+  always_ff @(posedge clk_rx)
+    rx_data <= {fall[3:0], rise[3:0]};
 
 endmodule

@@ -124,16 +124,25 @@ module ring_reader #(
     end
 
   // word FIFO, first word shown without a request
+  // The parse and the output see only the head register. The RAM output holds
+  // the next word and is read only when that word moves into the head, so the
+  // slow block RAM output ends at a register and the pop reaches only the RAM
+  // enable and the head register's clock enable.
   logic [9:0]  fifo_write;
   logic [9:0]  fifo_write_seen;
+  logic [9:0]  fifo_fetch;
   logic [9:0]  fifo_read;
-  logic [8:0]  fifo_read_next;
+  logic        fetched;
+  logic        fetch;
+  logic        advance;
   logic        fifo_valid;
   logic        fifo_pop;
   logic        fifo_flush;
+  logic [31:0] ram_word;
   logic [31:0] fifo_word;
 
-  assign fifo_valid = fifo_read != fifo_write_seen;
+  assign advance = !fifo_valid || fifo_pop;
+  assign fetch = fifo_fetch != fifo_write_seen && (!fetched || advance);
   assign fifo_idle = fifo_write == fifo_read && !outstanding;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -144,8 +153,8 @@ module ring_reader #(
     .clk(clk_mem),
     .enable_a(read_valid), .write_a(1'b1), .address_a(fifo_write[8:0]),
     .write_data_a(read_data), .read_data_a(port_a_unused),
-    .enable_b(1'b1), .write_b(1'b0), .address_b(fifo_pop ? fifo_read_next : fifo_read[8:0]),
-    .write_data_b('0), .read_data_b(fifo_word)
+    .enable_b(fetch), .write_b(1'b0), .address_b(fifo_fetch[8:0]),
+    .write_data_b('0), .read_data_b(ram_word)
   );
 
   // words in the FIFO or on their way from the SDRAM, at most 512
@@ -168,32 +177,47 @@ module ring_reader #(
     else
       claimed <= claimed + (read_accept ? {1'b0, read_count} : 10'd0) - {9'h000, popped};
 
-  // the read side sees a word one cycle after it was written, when the RAM returns it
+  // a word can be fetched one cycle after it was written
   always_ff @(posedge clk_mem or posedge reset)
     if (reset) begin
       fifo_write <= '0;
       fifo_write_seen <= '0;
+      fifo_fetch <= '0;
       fifo_read <= '0;
-      fifo_read_next <= 9'd1;
+      fetched <= 1'b0;
+      fifo_valid <= 1'b0;
     end else if (fifo_flush) begin
       fifo_write <= '0;
       fifo_write_seen <= '0;
+      fifo_fetch <= '0;
       fifo_read <= '0;
-      fifo_read_next <= 9'd1;
+      fetched <= 1'b0;
+      fifo_valid <= 1'b0;
     end else begin
       if (read_valid)
         fifo_write <= fifo_write + 1'b1;
       fifo_write_seen <= fifo_write;
-      if (fifo_pop) begin
+      if (fetch)
+        fifo_fetch <= fifo_fetch + 1'b1;
+      if (fifo_pop)
         fifo_read <= fifo_read + 1'b1;
-        fifo_read_next <= fifo_read_next + 1'b1;
-      end
+      if (fetch)
+        fetched <= 1'b1;
+      else if (advance)
+        fetched <= 1'b0;
+      if (advance)
+        fifo_valid <= fetched;
     end
+
+  always_ff @(posedge clk_mem)
+    if (advance)
+      fifo_word <= ram_word;
 
   // record parse
   logic [1:0]  header_count;
   logic [31:0] header [3];
   logic [15:0] position;
+  logic [15:0] last_position;
   logic        in_header;
   logic        header_good;
 
@@ -247,7 +271,7 @@ module ring_reader #(
             position <= position + 1'b1;
             if (position[1:0] == 2'd2)
               in_header <= 1'b0;
-            if (position == record_length - 1'b1)
+            if (position == last_position)
               state <= HEADER;
           end
 
@@ -259,6 +283,10 @@ module ring_reader #(
         default:
           state <= HEADER;
       endcase
+
+  // header words change only while no record is sent
+  always_ff @(posedge clk_mem)
+    last_position <= header[2][31:16] - 1'b1;
 
   // counter outside every reset
   logic [31:0] bad_count;

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-out=build/builder_rtl/ooc
+out=${OUT:-build/builder_rtl/ooc}
 mkdir -p $out
 export TMPDIR=/tmp
 

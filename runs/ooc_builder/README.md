@@ -11,7 +11,8 @@ clocks are constrained a third above their running frequencies, `clk_core` at 12
 which lints the blocks and the SDRAM I/O wrapper with `verilator --lint-only -Wall` (clean, the
 Yosys black-box library excepted by `lint.vlt`), synthesizes once and then runs one nextpnr-ecp5
 per seed side by side, with `--85k --package CABGA554 --speed 8 --out-of-context --placer static
---threads 1`. The seeds are 1 and 2 unless `SEEDS` names others. Neither `--timing-allow-fail`
+--threads 1`. The seeds are 1 and 2 unless `SEEDS` names others, and the results go to
+`build/builder_rtl/ooc` unless `OUT` names another folder. Neither `--timing-allow-fail`
 nor `--lpf-allow-unconstrained` is used, so the script fails while a clock misses its target on
 any seed.
 
@@ -202,14 +203,85 @@ in every quadrant at an idle reset, and a reset with one quadrant ahead and two 
 every record after the first reset among them. It is not committed, and the testbench has no case
 of its own for a restart over lost events.
 
+## Whole-device paths
+
+The routed whole-device run of variant B (nextpnr-ecp5, static placer, router2) failed `clk_core`
+at 81.8 MHz and `clk_mem` at 118.0 MHz. That run is not recorded under `runs/pnr` and was not
+repeated here. Its worst `clk_core` path (12.22 ns, 15 logic levels, 9.73 ns routing) started at
+the merge's event number and ended at a flip-flop whose derived name begins with
+`crossing.core_data`. Such names are built by nextpnr from the nets next to a cell and need not
+name its unit. The same-named path is the worst one of seed 1 in the out-of-context run below,
+and the `src` attributes of the netlist trace it to the head registers of the merge
+(`event_builder.sv`, the head state process):
+
+    clk-to-q  0.40  0.40 Source merge.event_number_TRELLIS_FF_Q_1.Q
+    ...
+    setup     0.00  7.95 Source crossing.core_data_..._TRELLIS_FF_Q_1.CE
+    2.30 ns logic, 5.65 ns routing
+
+It runs through the 32-bit subtraction of the late, skip and present tests into the head state
+and the queue pop. Its worst `clk_mem` path ran from the ring reader's FIFO block RAM, read
+without an output register, into the block RAM of the UDP record buffer.
+
+Four changes shorten these paths.
+
+* The merge registers the three head tests (same event, behind, ahead). A head is decided one
+  cycle after its W1 or the event number was loaded, and a head still being compared is not
+  timed out.
+* Every record word passes an output register in the merge before the crossing. The restart
+  takes the last start word from that register when the crossing accepts it, as before.
+* The crossing's output register has a spare entry. The record FIFO is read only while the spare
+  entry is empty, so the ring writer's ready no longer reaches the FIFO's block RAM enable.
+* The ring reader keeps its head word in a register, with the next word in the block RAM
+  output, like the merge's fragment queues. Header capture, output word and pop start at
+  registers, and the last position of a record is a register.
+
+The merge now needs one more `clk_core` cycle for each fragment and one for each word. The ring
+reader needs one more `clk_mem` cycle for each word, and the crossing loses one `clk_mem` cycle
+after each stall of the ring writer. Every interface keeps its order and handshake. The event
+builder chapter gives no cycle counts for the merge, the crossing or the reader, so none of its
+figures changes.
+
+| Figure | Before | After |
+|---|---|---|
+| `clk_core` Fmax, seeds 1 to 4 | 125.74, 128.98 MHz (1, 2) | 150.20, 155.71, 152.23, 149.75 MHz |
+| `clk_mem` Fmax, seeds 1 to 4 | 154.77, 150.65 MHz (1, 2), fail | 166.86, 166.36, 164.64, 165.32 MHz |
+| LUT4 after synthesis (logic + 2 x CCU2C) | 3,736 (2,580 + 1,156) | 3,552 (2,396 + 1,156) |
+| TRELLIS_COMB after packing | 3,994 | 3,810 |
+| TRELLIS_FF | 2,149 | 2,288 |
+| DP16KD | 7 | 7 |
+| `make builder-test` | 17 passed, 0 failed | 17 passed, 0 failed |
+
+Both columns come from `runs/ooc_builder/run.sh` with `OUT` in a private build folder, before
+with the default seeds and after with `SEEDS="1 2 3 4"`, on the same `ring_writer.sv` and
+`sdram_ctrl.sv`. The after run exits with status 1. Its remaining paths are
+
+    seed 1, 2   crossing.record_fifo.memory (block RAM, 4.3 ns clock to output) -> crossing.mem_data
+    seed 3      controller.refresh_owed -> controller arbitration -> reader request pointer (read accept)
+    seed 4      controller.refresh_owed -> controller.timer
+
+An intermediate run, without the merge's output register and the reader's last-position
+register, gave 168.41 and 162.60 MHz for `clk_core` and 167.64 and 170.47 MHz for `clk_mem` on
+seeds 1 and 2, then 164.72 MHz (`ring_writer` patch state) on seed 3. Its seed 2 `clk_core` path
+ended at the record FIFO's write data (6.15 ns), which the output register removes.
+
+The unit testbench gave the same counts in every case before and after, and every planted checker
+still failed. With this RTL `make top-smoke` ended with `3 passed, 0 failed` and
+`make -f flow/flow.mk lint` was clean. `make mac-test` ended with `18 passed, 0 failed`, and it
+holds none of the changed files. `udp_tx.sv` is unchanged, so `runs/ooc_mac` was not rerun.
+
 ## Open
 
-`clk_core` meets 120 MHz on seeds 1 and 2. `clk_mem` misses 166 MHz on both (159.95 and
-155.91 MHz), so the run still fails. Its next step is a registered decode of the crossing's output
-word in the ring writer (tag, abort and room decided one cycle ahead). The running frequency of
-125 MHz is passed with margin on both seeds.
+`clk_core` meets 120 MHz on seeds 1 to 4 with at least 24 % margin. `clk_mem` meets 166 MHz on
+seeds 1 and 2 and misses it on seeds 3 and 4 by under 1 %, so the script still fails with
+`SEEDS="1 2 3 4"`. The misses lie in the SDRAM controller's arbitration and timer and in its
+read accept into the reader's request pointer. The crossing's path from the record FIFO's block
+RAM into its output register leaves 0.5 % on seeds 1 and 2. It needs an output register inside
+`async_fifo` or the block RAM's own output register. The ring writer's registered input decode
+named in earlier runs is still not made. The whole-device run has not been repeated with this
+RTL, so its `clk_core` and `clk_mem` figures there are not known.
 
-The design uses 3,703 LUT4 against the 2,600 planned, a missed resource target. The register
+The design uses 3,552 LUT4 (last run above) against the 2,600 planned, a missed resource target. The register
 stages cost about as many logic LUTs (input muxes of the head, patch and buffer registers) as the
 shared subtraction, the count-down timeout and the equality tests saved in carry LUTs. The event
 number comparisons stay 32 bits wide, because the event builder chapter compares event numbers
