@@ -109,7 +109,10 @@ Resets
 
 Every domain has its own reset. It is asserted asynchronously and released synchronously through
 two flip-flops on the domain's own clock. A reset is held while the domain's PLL is unlocked or
-its clock is absent, and while the reset sequencer holds it.
+its clock is absent, and while the reset sequencer holds it. The SDRAM controller and its pin
+registers are the exception. They take the memory reset through two more flip-flops on
+``clk_mem``, which assert it synchronously as well, so the pins never change on the SDRAM's clock
+edge (event builder chapter).
 
 ==================  ========================================================  ======================================
 Domain              Asserted by                                               Released
@@ -177,7 +180,8 @@ core      Events inside the pipelines are dropped. The link FIFOs are flushed an
           merge restarts at the next event header. Variant A returns to its initial code tables and repeats
           the active code lengths. The core's configuration copies are reloaded from the control domain
           before the first event.
-mem       The SDRAM is initialized again and the ring is emptied, so records not yet sent are lost. The
+mem       The SDRAM is initialized again, with CKE held high and without the power-up wait after the first
+          initialization, and the ring is emptied, so records not yet sent are lost. The
           record FIFO from the core is flushed and reports full to the core until both sides leave reset.
           After the reset the ring writer discards words until the next start tag. Replies and ARP answers
           waiting to be sent are lost. Ring busy is asserted on every link during the reset.

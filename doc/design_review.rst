@@ -84,13 +84,13 @@ only when it fails.
        variants, outside CI). The receive, link 2, memory and core resets are each swept by reads
        of that domain across the release, and a control reset lands during a command, which is then
        retried.
-     - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI. ``domain_resets`` fails one check in both variants
-       (listed). The SDRAM model reports three violations in A and four in B at the memory reset,
-       because that reset clears the SDRAM pin registers at once and CKE drops with no precharge or
-       refresh ahead. Its records and register outcomes pass. A read in the first cycle after each
-       release completes with status 1, and the retry after the control reset is executed and
-       answered with boot counter 2. At the top level no reset is asserted during a handshake to its
-       own domain, apart from the sweep reads.
+     - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI.
+       ``domain_resets`` passes in both variants (249 checks each). The SDRAM pins stay legal
+       through every memory reset, which is synchronous to ``clk_mem`` and skips the power-up wait
+       after the first initialization. A read in the first cycle after each release completes with
+       status 1, and the retry after the control reset is executed and answered with boot counter 2.
+       At the top level no reset is asserted during a handshake to its own domain, apart from the
+       sweep reads. No run unlocks a PLL.
    * - R6
      - serious
      - Events of 1,024, 1 and 100 clusters repeated at 7.5 M/s outgrow two hit-list pages.

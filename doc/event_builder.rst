@@ -209,6 +209,61 @@ The threshold must therefore be at least one maximum record (8,235 words). In th
 (32 MB) every BUSY_RING value from 1 to 15 meets this, and 0 must not be used. The register does not
 refuse 0.
 
+SDRAM reset
+-----------
+
+The SDRAM controller and its pin registers take the memory reset through two more flip-flops on
+``clk_mem``, so for them the reset is asserted as well as released on a ``clk_mem`` edge. The pin
+registers then change only on their launching edge, half a period away from the edge on which the
+SDRAM samples them (budgets chapter). An asynchronous reset could change them on that edge, because
+``hold_mem`` is launched on ``clk_ctrl``, whose rising edges fall alternately on rising and falling
+``clk_mem`` edges. While the reset is held the pins are in these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - In reset
+   * - CKE
+     - held, low from configuration until the controller first raises it and high after that
+   * - CS#, RAS#, CAS#, WE#
+     - high, COMMAND INHIBIT
+   * - BA, A
+     - 0
+   * - DQM
+     - high, and kept high by the controller until it is ready
+   * - DQ
+     - not driven
+
+After the release the controller issues PRECHARGE ALL, after tRP two AUTO REFRESH commands tRFC
+apart, then LOAD MODE, and is ready tMRD later. Only the wait before the precharge depends on the
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset
+     - Wait before PRECHARGE ALL
+     - Ready after the release
+   * - first after configuration
+     - 12,500 cycles (100 µs), CKE raised at the release
+     - 12,524 cycles
+   * - every later one
+     - 9 cycles, the larger of tRFC and tRAS, CKE high throughout
+     - 33 cycles (264 ns)
+
+A later reset skips the power-up wait because the SDRAM has stayed powered, and a second wait would
+leave it 100 µs without refresh, nearly 13 refresh intervals. The short wait covers a refresh or an
+activation issued just before the reset. A full-page burst that the reset cut short runs on until
+the PRECHARGE ALL, with its writes masked by DQM and its read data on a bus that the FPGA has
+released. No refresh is issued while the reset is held. A memory reset from the reset register lasts
+under 0.4 µs, far below one refresh interval, and the two refreshes of the restart catch up. A loss
+of ``pll_mem`` lock also restarts without the wait, since the power stayed on, and the ring is lost
+with it as in every memory reset. The controller's register that tells the two cases apart is set by
+the first initialization and cleared only by configuration.
+
 Datagrams
 ---------
 

@@ -10,7 +10,7 @@ module sdram_ctrl #(
   parameter int T_MRD = 2
 ) (
   input  logic        clk_mem,
-  input  logic        reset,
+  input  logic        reset,  // asserted and released on clk_mem
   output logic        ready,
 
   // ring writer, write_data follows write_fetch by two cycles
@@ -45,6 +45,7 @@ module sdram_ctrl #(
   input  logic [31:0] phy_read_data
 );
 
+  localparam logic [3:0] INHIBIT = 4'b1111;
   localparam logic [3:0] NOP = 4'b0111;
   localparam logic [3:0] ACTIVE = 4'b0011;
   localparam logic [3:0] READ = 4'b0101;
@@ -56,6 +57,10 @@ module sdram_ctrl #(
 
   // full page, sequential, CAS latency 3, burst writes
   localparam logic [12:0] MODE = 13'h037;
+
+  // A restart waits tRFC or tRAS before its precharge, because the reset can cut a refresh or an
+  // open row short.
+  localparam int RESTART_CYCLES = T_RFC > T_RAS ? T_RFC : T_RAS;
 
   typedef enum logic [2:0] {
     INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, IDLE, ACTIVATE, BURST, CLOSE
@@ -77,12 +82,23 @@ module sdram_ctrl #(
   assign {command_cs_n, command_ras_n, command_cas_n, command_we_n} = command;
   assign write_fetch = fetch_left != '0;
 
+  // power-up done, cleared only by configuration
+  // The SDRAM stays powered through every later reset, which therefore skips the power-up wait
+  // and keeps CKE high.
+  logic initialized;
+
+  initial initialized = 1'b0;
+
+  always_ff @(posedge clk_mem)
+    if (ready)
+      initialized <= 1'b1;
+
   // refresh owed
   logic [9:0] refresh_timer;
   logic [3:0] refresh_owed;
   logic       refresh_issue;
 
-  always_ff @(posedge clk_mem or posedge reset)
+  always_ff @(posedge clk_mem)
     if (reset) begin
       refresh_timer <= 10'(REFRESH_CYCLES - 1);
       refresh_owed <= '0;
@@ -112,15 +128,15 @@ module sdram_ctrl #(
   assign read_accept = take_read;
 
   // command sequence
-  always_ff @(posedge clk_mem or posedge reset)
+  always_ff @(posedge clk_mem)
     if (reset) begin
       state <= INIT_WAIT;
-      timer <= 14'(INIT_CYCLES);
+      timer <= initialized ? 14'(RESTART_CYCLES) : 14'(INIT_CYCLES);
       timer_zero <= 1'b0;
       init_refreshes <= '0;
       ready <= 1'b0;
-      command <= NOP;
-      command_cke <= 1'b0;
+      command <= INHIBIT;
+      command_cke <= initialized;
       command_ba <= '0;
       command_a <= '0;
       command_dqm <= 4'hf;
@@ -137,7 +153,6 @@ module sdram_ctrl #(
     end else begin
       command <= NOP;
       command_cke <= 1'b1;
-      command_dqm <= 4'h0;
       phy_write_enable <= 1'b0;
       phy_write_data <= write_data;
       write_done <= 1'b0;
@@ -179,9 +194,11 @@ module sdram_ctrl #(
             end
           end
 
+        // DQM is high until here, which masks a write burst that a reset cut short
         INIT_MODE:
           if (timer == '0) begin
             ready <= 1'b1;
+            command_dqm <= 4'h0;
             state <= IDLE;
           end
 
@@ -252,7 +269,7 @@ module sdram_ctrl #(
 
   assign read_beat = !writing && (state == ACTIVATE && timer == '0 || state == BURST && beats_left != '0);
 
-  always_ff @(posedge clk_mem or posedge reset)
+  always_ff @(posedge clk_mem)
     if (reset) begin
       beat_pipe <= '0;
       last_pipe <= '0;

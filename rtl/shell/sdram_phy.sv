@@ -37,7 +37,7 @@ module sdram_phy (
   // command and address registers
   // nextpnr moves a flip-flop into the I/O cell only when it carries
   // syn_useioff and drives that one pad. Yosys merges equal flip-flops, so the
-  // four DQM bits share one fabric register. DQM only changes at reset.
+  // four DQM bits share one fabric register.
   (* syn_useioff *) logic        cke_register;
   (* syn_useioff *) logic        cs_n_register;
   (* syn_useioff *) logic        ras_n_register;
@@ -47,9 +47,14 @@ module sdram_phy (
   (* syn_useioff *) logic [12:0] a_register;
   logic                          dqm_register;
 
-  always_ff @(posedge clk_mem or posedge reset)
+  // The reset must be synchronous to clk_mem, so that the pins change only on their launching
+  // edge, half a period away from the SDRAM's sampling edge. It sets COMMAND INHIBIT with DQM
+  // high and holds CKE, which is low from configuration until the controller first raises it.
+  initial cke_register = 1'b0;
+
+  always_ff @(posedge clk_mem)
     if (reset) begin
-      cke_register <= 1'b0;
+      cs_n_register <= 1'b1;
       ras_n_register <= 1'b1;
       cas_n_register <= 1'b1;
       we_n_register <= 1'b1;
@@ -58,6 +63,7 @@ module sdram_phy (
       dqm_register <= 1'b1;
     end else begin
       cke_register <= command_cke;
+      cs_n_register <= command_cs_n;
       ras_n_register <= command_ras_n;
       cas_n_register <= command_cas_n;
       we_n_register <= command_we_n;
@@ -65,18 +71,6 @@ module sdram_phy (
       a_register <= command_a;
       dqm_register <= |command_dqm;
     end
-
-  // CS# register
-  // The controller holds CS# and DQM low after reset, so a plain CS# register
-  // equals the controller's DQM register, Yosys merges the two and the merged
-  // register cannot enter the I/O cell. The clock enable from the controller's
-  // CKE keeps CS# a register of its own. CS# leaves reset in the same cycle as
-  // the CKE pad.
-  always_ff @(posedge clk_mem or posedge reset)
-    if (reset)
-      cs_n_register <= 1'b1;
-    else if (command_cke)
-      cs_n_register <= command_cs_n;
 
   assign sdram_cke = cke_register;
   assign sdram_cs_n = cs_n_register;
@@ -96,14 +90,10 @@ module sdram_phy (
   logic [31:0]                   dq_out;
   logic                          dq_float;
 
-  always_ff @(posedge clk_mem or posedge reset)
-    if (reset) begin
-      dq_out <= '0;
-      dq_float <= 1'b1;
-    end else begin
-      dq_out <= write_data;
-      dq_float <= !write_enable;
-    end
+  always_ff @(posedge clk_mem) begin
+    dq_out <= write_data;
+    dq_float <= reset || !write_enable;
+  end
 
   assign sdram_dq = dq_float ? 'z : dq_out;
 

@@ -156,6 +156,22 @@ module tmc_top #(
     .clk(clk_mem), .reset(!pll_mem_locked || hold_mem), .d(1'b0), .q(reset_mem)
   );
 
+  // SDRAM reset, asserted and released on clk_mem
+  // The SDRAM pin registers must change only on their launching edge. The memory reset, asserted
+  // from hold_mem, can arrive on a falling clk_mem edge, where the SDRAM samples its inputs.
+  (* async_reg = "true" *) logic sdram_reset_meta;
+  (* async_reg = "true" *) logic reset_sdram;
+
+  initial begin
+    sdram_reset_meta = 1'b1;
+    reset_sdram = 1'b1;
+  end
+
+  always_ff @(posedge clk_mem) begin
+    sdram_reset_meta <= reset_mem;
+    reset_sdram <= sdram_reset_meta;
+  end
+
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_sync (
     .clk(clk_rx), .reset(hold_rx || !rx_present), .d(1'b0), .q(reset_rx)
   );
@@ -624,7 +640,7 @@ module tmc_top #(
 
   sdram_ctrl controller (
     .clk_mem,
-    .reset(reset_mem),
+    .reset(reset_sdram),
     .ready(sdram_ready),
     .write_request,
     .write_address,
@@ -656,7 +672,7 @@ module tmc_top #(
   sdram_phy sdram_io (
     .clk_mem,
     .clk_mem_shift,
-    .reset(reset_mem),
+    .reset(reset_sdram),
     .command_cke,
     .command_cs_n,
     .command_ras_n,

@@ -24,7 +24,7 @@ decoder, `model/tools/top_decode`, from the testbench on the datagrams that the 
 
 Verilator 5.046 with `--timing`, both variants built in parallel with two compile jobs each, runs
 four at a time. `top-long`, both builds included, took 9 min 24 s of wall time on a shared machine
-and ended with `23 passed, 2 failed`. It was run again on the sources of commit 6c3e8df (the area
+and ended with `23 passed, 2 failed` (the two domain reset runs, fixed since, see Misses). It was run again on the sources of commit 6c3e8df (the area
 reductions of variant A, the front end and the link receiver): 7 min 13 s on 15 cores, with the same
 passed and failed counts in every run as the table below. The longest run (A-lost_switch) took 2 min. The smoke set is
 unchanged (A-smoke, B-smoke, A-smoke-compare). A run that names a third part (`-compare`, `-late`,
@@ -49,8 +49,8 @@ unchanged (A-smoke, B-smoke, A-smoke-compare). A run that names a third part (`-
 | A-vote_reset-late (planted) | 6 | 11 | 54 | 8 | 1,065 us | 51.2 s |
 | A-rare_residual | 14 | 20 | 37 | 0 | 1,471 us | 70.9 s |
 | A-rare_residual-switch (planted) | 14 | 20 | 32 | 5 | 1,471 us | 72.4 s |
-| A-domain_resets | 8 | records only | 248 | 1 | 1,755 us | 88.8 s |
-| B-domain_resets | 8 | records only | 248 | 1 | 1,684 us | 79.9 s |
+| A-domain_resets | 8 | records only | 249 | 0 | 1,753 us | 113.7 s |
+| B-domain_resets | 8 | records only | 249 | 0 | 1,683 us | 98.3 s |
 | A-small_large | 6 | 9 | 36 | 0 | 530 us | 27.3 s |
 | B-small_large | 6 | 17 | 36 | 0 | 518 us | 26.3 s |
 | A-busy_large | 6 | 29 | 37 | 0 | 1,487 us | 85.0 s |
@@ -199,18 +199,62 @@ pipeline's hold of event 2.
 
 ## Misses
 
-The domain reset runs fail one check in both variants, three SDRAM model violations in A and four in
-B, all at the memory reset. At the first memory reset the SDRAM model reports, in one time step,
-that CKE went low and that the command or address inputs changed 0.000 ns after its clock edge (A at
-523,871 ns, B at 496,870 ns, and B again at 606,955 ns). About 73 us later it reports the refresh
-9 intervals of 7,812.5 ns behind (A at 596,859 ns, B at 565,609 ns). Expected is no violation. The
-memory reset is asserted asynchronously (`mem_reset_sync` in `tmc_top`, from `hold_mem` on
-`clk_ctrl`), and it resets the SDRAM pin registers in `sdram_phy` at once. Because `clk_ctrl` and
-`clk_mem` come from `pll_mem`, their edges coincide every 40 ns, so the pins can change on an SDRAM
-clock edge, and CKE drops with no precharge or refresh ahead of the new initialization. The records
-and register outcomes of these runs all pass.
+No run misses its expectation now. The domain reset runs failed one check in both variants until
+the SDRAM reset was changed; the table of runs above shows them after the change. At
+the first memory reset the SDRAM model reported, in one time step, that CKE went low and that the
+command or address inputs changed 0.000 ns after its clock edge, and about 73 us later that the
+refresh was 9 intervals of 7,812.5 ns behind. B saw a second hold violation at a later memory reset
+of the sweep. A new run of the earlier sources gave the same lines, here those of A:
 
+    [523871000] %Error: ... CKE low: power-down and self refresh are not modelled
+    [523871000] %Error: ... command or address input changed 0.000 ns after the clock edge (hold 0.80 ns)
+    [596859000] %Error: ... refresh behind by 9 intervals of 7812.5 ns
     FAIL: 3 SDRAM violations
+    top_domain_resets: 248 passed, 1 failed
+
+The memory reset was asserted asynchronously (`mem_reset_sync` in `tmc_top`, from `hold_mem` on
+`clk_ctrl`) and cleared the SDRAM pin registers in `sdram_phy` at once. Every second rising edge of
+`clk_ctrl` falls on a falling edge of `clk_mem`, where the inverted SDRAM clock rises, so the pins
+could change on the SDRAM's own sampling edge. CKE dropped without a precharge, and the controller
+then waited its whole power-up time (12,500 cycles, 100 us) before the first refresh.
+
+`tmc_top` now passes the memory reset through two more flip-flops on `clk_mem` (`reset_sdram`),
+and `sdram_ctrl` and `sdram_phy` use it as a synchronous reset. In reset the pins show COMMAND
+INHIBIT with DQM high, and CKE is held. A register in the controller, set by its first
+initialization and cleared only by configuration, makes every later reset skip the power-up wait.
+The controller then waits 9 cycles for a refresh or activation cut short, issues PRECHARGE ALL, two
+AUTO REFRESH commands and LOAD MODE, and is ready 33 cycles after the release. The event builder
+chapter states the rules. The SDRAM model and its checks are unchanged. Each domain reset run
+applies the memory reset six times while it sweeps reads across the release, and none of them now
+gives a violation.
+
+| Run | Before | After |
+|---|---|---|
+| A-domain_resets | 248 passed, 1 failed (3 SDRAM violations), 1,754 us, 113.8 s | 249 passed, 0 failed, 1,753 us, 113.7 s |
+| B-domain_resets | 248 passed, 1 failed (4 SDRAM violations), 1,684 us, 79.7 s | 249 passed, 0 failed, 1,683 us, 98.3 s |
+| `top-long`, all runs | 23 passed, 2 failed | 25 passed, 0 failed |
+| builder testbench, `mem_reset` case | 40 passed, 0 failed, 2 SDRAM violations inside the memory reset, which that testbench allows | 40 passed, 0 failed, no SDRAM violation |
+| `pack-B`, IOLOGIC + SIOLOGIC | 51 + 25 (place and route record) | 51 + 25, no SDRAM register copied by `flow/io_registers.py` |
+
+The SDRAM wrapper alone, synthesized and packed as `runs/ooc_builder/io_check.sh` does, keeps its
+39 + 14 I/O cells. A first version that left CKE, BA and A without reset failed that pack:
+
+    ERROR: Failed to pack flipflop 'state_TRELLIS_FF_Q_3' with 'syn_useioff' set into IOLOGIC.
+
+Yosys had merged those registers with equal registers of the harness's shift register. The reset
+now holds CKE and clears BA and A, so no pin register equals a plain register in front of it.
+
+Every other run of `top-long` kept its passed and failed counts, and the planted runs still fail.
+The before column of the domain reset runs is a run of the sources of commit 142243c, the after
+column a run of the sources of commit 4a330eb, whose RTL equals that of 142243c, with the change
+(`top-long` with `TOP_PARALLEL=8`, 9 min 8 s on 15 shared cores). A second `top-long` on commit
+b8a6520 with the change gave the same counts in every run. Verilator reports its speed against CPU
+time, so on the loaded machine the simulated time here is the CPU time multiplied by the speed, and
+the wall times are long. The builder testbench applies its memory reset synchronously and restarts
+the model's refresh account once the controller is ready, so only the top-level runs check the pins
+and the refresh across a reset. No run covers a loss of `pll_mem` lock, after which the restart is
+also without the power-up wait. The routed delay from `reset_sdram` to the I/O registers was not
+checked, because no routed build exists, and the I/O cells of variant A were not packed with this change.
 
 The control reset miss of the earlier runs (no restart flag on the first datagram after the stream is
 switched on again) was fixed in `udp_tx`, and both control reset runs pass.
