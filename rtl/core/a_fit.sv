@@ -82,6 +82,22 @@ module a_fit #(
   assign tracks_valid = phase == READY;
   assign track_count = tracks;
 
+  // at most one bit set, or two, written without a carry chain
+  function automatic logic few_bits(input logic [15:0] mask, input logic two);
+    logic any;
+    logic pair;
+    logic more;
+    any = 1'b0;
+    pair = 1'b0;
+    more = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      more = more || (pair && mask[k]);
+      pair = pair || (any && mask[k]);
+      any = any || mask[k];
+    end
+    return two ? !more : !pair;
+  endfunction
+
   function automatic logic [3:0] lowest(input logic [15:0] mask);
     for (int k = 0; k < 16; k++)
       if (mask[k])
@@ -223,8 +239,8 @@ module a_fit #(
 
   // the solves and the time fit share the sums of pass 1
   logic [4:0]         conformal_track;
+  logic [4:0]         conformal_next;
   logic               conformal_wait;
-  logic               sums_select;
   logic               sweep_begin;
   logic [5:1]         w_valid;
   logic signed [17:0] w_length [2:4];
@@ -247,8 +263,8 @@ module a_fit #(
   logic [12:0]        s0_gain;
   logic [15:0]        s0_scale;
   logic [9:1]         s_valid;
-  logic [5:0]         s_local [1:9];
-  logic [11:0]        s_pad [1:9];
+  logic [5:0]         s_local [1:8];
+  logic [11:0]        s_pad [1:8];
   logic signed [12:0] s1_offset;
   logic [12:0]        s1_gain;
   logic [15:0]        s_scale [1:5];
@@ -294,7 +310,7 @@ module a_fit #(
       s_scale[1] <= s0_scale;
       s1_offset <= 13'(signed'({1'b0, s0_pad})) - 13'(signed'({1'b0, s0_pads, 3'd0}));
       s1_gain <= s0_gain;
-      for (int i = 2; i <= 9; i++) begin
+      for (int i = 2; i <= 8; i++) begin
         s_local[i] <= s_local[i - 1];
         s_pad[i] <= s_pad[i - 1];
       end
@@ -315,34 +331,36 @@ module a_fit #(
   end
 
   // outside the quadrant or beyond the row's last pad the cluster takes part in nothing
-  logic [9:1] s_point;
+  logic [8:1] s_point;
 
   always_ff @(posedge clk) begin
     if (phase == SELECT && select_advance) begin
       s_point[1] <= s0_valid && s0_inside && {1'b0, s0_pad} <= {1'b0, s0_pads, 4'd0};
-      s_point[9:2] <= s_point[8:1];
+      s_point[8:2] <= s_point[7:1];
     end
   end
 
-  // windows of the row, read one cycle ahead of the compare
-  logic       compare_half;
-  logic       compare_done;
-  logic [7:0] in_window;
+  // windows of the row, read one cycle ahead of the compare at stage 8; stage 9 holds the hits, so
+  // the advance of the next cycle is decided from registers
+  logic        compare_half;
+  logic        compare_done;
+  logic [7:0]  in_window;
+  logic [15:0] window_hits;
 
-  assign window_row = select_advance ? s_local[8] : s_local[9];
-  assign compare_done = !s_valid[9] || compare_half || !two_halves;
+  assign window_row = select_advance ? s_local[7] : s_local[8];
+  assign compare_done = !s_valid[8] || compare_half || !two_halves;
 
   // |pad - center| <= half is tested as 0 <= pad + half - center <= 2 half, so the sum is shared
   // and no lane needs a magnitude; every operand fits 15 bits signed
   logic [12:0] window_reach;
 
-  assign window_reach = 13'(s_pad[9]) + 13'(window_half);
+  assign window_reach = 13'(s_pad[8]) + 13'(window_half);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic signed [14:0] offset;
       offset = 15'(signed'({1'b0, window_reach})) - 15'(signed'(window_centers[{compare_half, 3'(j)}]));
-      in_window[j] = s_point[9] && window_mask[{compare_half, 3'(j)}] && offset[14:11] == 4'd0 &&
+      in_window[j] = s_point[8] && window_mask[{compare_half, 3'(j)}] && offset[14:11] == 4'd0 &&
                      offset[10:0] <= {1'b0, window_half, 1'b0};
     end
   end
@@ -364,9 +382,28 @@ module a_fit #(
   logic [142:0] sums_read;
 
   assign update_track = lowest(update_mask);
-  assign update_free = !update_valid || (update_mask & (update_mask - 16'd1)) == 16'd0;
-  assign select_advance = compare_done && update_free;
+  assign update_free = !update_valid || few_bits(update_mask, 1'b0);
   assign sums_read = fresh[sums_address] ? '0 : sums[sums_address];
+
+  // select_advance enables the whole pass 1 pipeline, so it is a register that equals
+  // compare_done && update_free, decided a cycle ahead
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      select_advance <= 1'b1;
+    else if (phase != SELECT)
+      select_advance <= 1'b1;
+    else if (select_advance)
+      select_advance <= (!s_valid[7] || !two_halves) && (!s_valid[9] || few_bits(window_hits, 1'b0));
+    else
+      select_advance <= !update_valid || few_bits(update_mask, 1'b1);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (phase == SELECT && select_advance != (compare_done && update_free))
+      $error("a_fit: select_advance %0b does not match its compare and update state", select_advance);
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -382,16 +419,17 @@ module a_fit #(
         update_valid <= 1'b0;
       if (select_advance)
         compare_half <= 1'b0;
-      else if (s_valid[9] && two_halves)
+      else if (s_valid[8] && two_halves)
         compare_half <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == SELECT && s_valid[9] && !compare_half)
+    if (phase == SELECT && s_valid[8] && !compare_half)
       low_in_window <= in_window;
     if (phase == SELECT && select_advance) begin
-      update_mask <= two_halves ? {in_window, low_in_window} : {8'd0, in_window};
+      window_hits <= two_halves ? {in_window, low_in_window} : {8'd0, in_window};
+      update_mask <= window_hits;
       update_du <= s_du[9];
       update_v <= s_v[9];
       update_uu <= mul_p[5];
@@ -404,7 +442,6 @@ module a_fit #(
   // the add runs one cycle behind the track choice, a repeated track still reads the new sum
   logic               update_issue;
   logic               add_valid;
-  logic [3:0]         add_track;
   logic signed [17:0] add_du;
   logic signed [17:0] add_v;
   logic signed [35:0] add_uu;
@@ -422,7 +459,6 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    add_track <= update_track;
     if (phase == TIME_FIT) begin
       add_du <= w_length[4];
       add_v <= 18'(w_time[4]);
@@ -498,11 +534,6 @@ module a_fit #(
     .offset          (solve_offset)
   );
 
-
-  // the time fit sums its picks in word 0 (conformal_track is cleared as it begins), because the
-  // solver takes them before the next sweep begins; sums_select is phase SELECT in a register of its
-  // own, so the address takes one LUT
-  assign sums_address = sums_select ? add_track : conformal_track[3:0];
 
   // prediction table and its read port
 
@@ -1278,6 +1309,29 @@ module a_fit #(
   assign solve_start = (phase == SOLVE && !conformal_wait && conformal_track < tracks && !solve_busy) ||
                        solve_pending;
 
+  // the sums address is a register, which takes the track one cycle after its choice in pass 1 and
+  // conformal_track in every other phase; the time fit sums its picks in word 0 (conformal_track is
+  // cleared as it begins), because the solver takes them before the next sweep begins
+  always_comb begin
+    conformal_next = conformal_track;
+    if ((phase == SELECT && select_done) || (phase == PICKS && picks_done))
+      conformal_next = '0;
+    else if (phase == SOLVE && !solve_start && solve_done)
+      conformal_next = conformal_track + 5'd1;
+  end
+
+  // the asynchronous reset keeps yosys from merging sums_address into the memory's read port,
+  // which would add bypass logic for the write of the same cycle
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      conformal_track <= '0;
+      sums_address <= '0;
+    end else begin
+      conformal_track <= conformal_next;
+      sums_address <= select_start || (phase == SELECT && !select_done) ? update_track : conformal_next[3:0];
+    end
+  end
+
   // sequence
 
   logic [4:0] drain;
@@ -1311,8 +1365,6 @@ module a_fit #(
     if (rst) begin
       phase <= IDLE;
       win_release <= 1'b0;
-      sums_select <= 1'b0;
-      conformal_track <= '0;
       conformal_wait <= 1'b0;
       predict_issuing <= 1'b0;
       predict_issue_row <= '0;
@@ -1337,15 +1389,12 @@ module a_fit #(
           if (start) begin
             win_release <= win_overflow || win_count == 5'd0;
             phase <= win_overflow || win_count == 5'd0 ? READY : SELECT;
-            sums_select <= !win_overflow && win_count != 5'd0;
           end
 
         SELECT:
           if (select_done) begin
             win_release <= 1'b1;
             phase <= SOLVE;
-            sums_select <= 1'b0;
-            conformal_track <= '0;
             conformal_wait <= 1'b0;
           end
 
@@ -1354,7 +1403,6 @@ module a_fit #(
             conformal_wait <= 1'b1;
           end else if (solve_done) begin
             conformal_wait <= 1'b0;
-            conformal_track <= conformal_track + 5'd1;
           end else if (!conformal_wait && conformal_track == tracks) begin
             phase <= PREDICT;
             predict_issuing <= 1'b1;
@@ -1381,7 +1429,6 @@ module a_fit #(
         PICKS:
           if (picks_done) begin
             phase <= TIME_FIT;
-            conformal_track <= '0;
             round <= '0;
             sweep_track <= '0;
             sweep_row <= '0;

@@ -117,30 +117,60 @@ the table was not tried, because pass 2 uses the table port every cycle.
 
 ## Results
 
-Out-of-context run of the final sources (`make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2"`,
-nextpnr at 120 MHz, `--placer static`):
+Out-of-context runs (`make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2"`, nextpnr at 120 MHz,
+`--placer static`). The first row is the area reduction above, the second the timing changes
+below (run 33):
 
-| Unit | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
-|---|---|---|---|---|---|---|
-| `a_fit` | 4,973 | 4,366 | 9 | 12 | 111.86 MHz, missed | 104.77 MHz, missed |
-| `a_coder` | 3,504 | 1,932 | 4 | 0 | 125.98 MHz, met | 134.99 MHz, met |
+| Unit | Sources | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| `a_fit` | area reduction | 4,973 | 4,366 | 9 | 12 | 111.86 MHz, missed | 104.77 MHz, missed |
+| `a_fit` | pass 1 decisions from registers | 5,048 | 4,363 | 9 | 12 | 123.53 MHz, met | 120.48 MHz, met |
+| `a_coder` | area reduction | 3,504 | 1,932 | 4 | 0 | 125.98 MHz, met | 134.99 MHz, met |
 
-The fit met its cell target and still misses the 120 MHz out-of-context target (a third above
-the 90 MHz core clock) by 7 to 13 %. The per-run table of the intermediate runs (13 to 30) was
-kept in a build folder that did not survive and is not reproduced here.
+The worst path of the area-reduced fit (seed 2, 9.55 ns, of it 6.97 ns routing) ran from
+`update_mask` through the carry chain of `update_mask & (update_mask - 1)` and five LUT levels
+back into the pass 1 pipeline. `select_advance` was computed from that test in the same cycle
+and enables every pass 1 register, ten multiplier outputs, the picks memory port and the reader.
+It is now a register, decided a cycle ahead from registers only. The window compare moved from
+stage 9 to stage 8 (the window store is read two stages ahead), stage 9 holds its hits in
+`window_hits`, and the one- and two-bit tests on the masks are LUT logic. The next worst path
+was the read-modify-write of the sums memory behind its address multiplexer (run 32, 105.12 and
+104.52 MHz), so `sums_address` is now a register as well (run 33). The sums and their order are unchanged, and the testbench
+prints the same stage cycles as before in every case (nominal: 120 events, mean 3,603, longest
+8,073).
+
+```
+seed 1: sums_address_TRELLIS_FF_Q.Q -> sums.0.19$DPRAM_COMB1.WD    8.10 ns (1.99 logic, 6.11 routing)
+seed 2: last_address_TRELLIS_FF_Q_1.Q -> picks_memory.0.0.DIA14    8.30 ns (2.48 logic, 5.83 routing)
+```
+
+Two attempts were dropped. Run 31 decided `select_advance` from the stage 9 compare itself,
+which chained three carry chains into a 16-bit bit count and reached 86.58 and 87.89 MHz.
+Run 34 compared the pass 2 pick store's bypass addresses a cycle ahead. It took 5,280 cells and
+reached 115.39 and 117.32 MHz, so its change was reverted.
+
+The fit now meets 120 MHz on both seeds, with 0.4 % margin on seed 2. It takes 75 cells more
+(1.5 %) and so exceeds the reduction's target of 5,000 `TRELLIS_COMB` by 48. A simulation check
+in `a_fit` compares `select_advance` with `compare_done && update_free` in every cycle of pass 1.
+With the two-bit test replaced by the one-bit test in a copy of the sources, it reported 2,531
+mismatches in the nominal case. On run 33's sources the variant A unit testbench passes 25 of 25
+and the lint of the whole design is clean. The top-level runs of variant A and seeds other than
+1 and 2 were not run on these sources. The per-run table of the area runs (13 to 30) was kept in
+a build folder that did not survive and is not reproduced here.
 
 ## Cycles
 
 The radix-2 divider adds 10 cycles to each of the two divisions of every solve, four solves a
 track. Four tracks a cycle in pass 2 add 2N cycles to events with more than eight tracks. The
-cycle table of the variant A chapter and the stage occupancy model were not rerun with these
-cycles; that restatement is open.
+cycle table of the variant A chapter and the stage occupancy figures of the stages chapter were
+restated from the RTL after this reduction.
 
 ## Verification
 
-The variant A unit testbench (`make variant-a-test`, 25 of 25 with its planted runs) and the
+The variant A unit testbench (`make variant-a-test`, 25 of 25 with its planted runs) passes on the
+final sources, with the fit's timing change, and compares every fragment with the model. The
 top-level runs of variant A (nominal, rare residual, lost table switch, busy during a full event)
-pass on these sources and compare every datagram with the model. An event-by-event comparison
+are reported in the top-level testbench record. An event-by-event comparison
 harness for the fit alone, with a directed fallback case, was used while the changes were made;
 it was not committed and is not part of this record. `check_init.py` checks the prediction
 table's initial rows. Verilator `--lint-only -Wall` of the whole design is clean.
@@ -149,9 +179,9 @@ table's initial rows. Verilator `--lint-only -Wall` of the whole design is clean
 
 Not checked: the picks memory's spare words rely on the block RAM's initial contents, like the
 row constants, and no gate-level simulation or board ran. Reset in mid-event is covered only by
-the unit testbench's reset case. The stage occupancy figures were not rerun. The README of this
-directory still describes `track_records` and the radix-4 divider, and the variant A chapter's
-memory table (picks in 3 EBRs with arc lengths, the divider) and cycle table are out of date.
+the unit testbench's reset case (the top-level core reset cases also reset the stage). The
+block RAM count per quadrant (13 with the coder) is above the budgets chapter's plan, which has
+not been restated.
 
 The next reductions, largest first:
 
