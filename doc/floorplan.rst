@@ -132,11 +132,10 @@ packing and are ignored.
 Cores as built
 --------------
 
-Variant A's core today exceeds the device, so it fails the check. The whole variant A design needs
-about 102,000 logic cells of the 83,640 on the device, and its core alone packs into more logic
-cells than the device has. Variant B's core fits with 3.8 % of the region to spare beyond its
-tenth. Both cores were synthesized apart from the shell at commit ``61867d6``, packed, and checked
-with these commands (``SOURCES`` is the list in ``flow/sources.f``, V is A or B)::
+Variant A's core fails the check on logic cells and EBRs, and variant B's core passes. Both cores
+were synthesized apart from the shell at commit ``142243c``, packed, and checked with these commands
+(``SOURCES`` is the list in ``flow/sources.f``, V is A or B), which ``make -f flow/flow.mk core-pack
+floorplan-check`` also runs::
 
     yosys -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v SOURCES --top core_top -G VARIANT=\"V\";
               synth_ecp5 -top core_top -json core.json; tee -o core_stat.txt stat"
@@ -146,17 +145,17 @@ with these commands (``SOURCES`` is the list in ``flow/sources.f``, V is A or B)
 =============  ==============  ========  =======  ==============  ========  =======  =======
 Resource       A packed        A + 10 %  A        B packed        B + 10 %  B        Region
 =============  ==============  ========  =======  ==============  ========  =======  =======
-logic cells    89,611          98,573    FAIL     49,328          54,261    PASS     56,424
-flip-flops     71,428          78,571    FAIL     47,493          52,243    PASS     56,424
-DP16KD         152             168       PASS     125             138       PASS     176
+logic cells    65,066          71,573    FAIL     43,321          47,654    PASS     56,424
+flip-flops     48,954          53,850    PASS     35,474          39,022    PASS     56,424
+DP16KD         164             181       FAIL     129             142       PASS     176
 MULT18X18D     96              106       PASS     48              53        PASS     140
 =============  ==============  ========  =======  ==============  ========  =======  =======
 
-A's 89,611 logic cells are 87,035 TRELLIS_COMB and two for each of 1,288 TRELLIS_RAMW. They are
-2.3 times the planned 38,800 and 159 % of the region, so no choice of strips can hold them. A's
-EBRs and multipliers fit the region with the tenth. B's core needs 47,568 TRELLIS_COMB and 880
-TRELLIS_RAMW, 125 EBRs and 48 multipliers, and leaves 2,163 logic cells of the region unused after
-its tenth.
+A's 65,066 logic cells are 62,450 TRELLIS_COMB and two for each of 1,308 TRELLIS_RAMW, 1.7 times
+the planned 38,800 and 115 % of the region before the tenth. To pass, A's core must come down to
+51,294 logic cells and 160 EBRs. B's core leaves 8,770 logic cells of the region unused after its
+tenth. The whole-device runs do not use this region yet (the placement record in the run records
+says why).
 
 Checks
 ------
