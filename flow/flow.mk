@@ -4,6 +4,7 @@ THREADS ?= 2
 ROUTER ?= router2
 ROUTE_TIMEOUT ?= 14400
 PLACE_OPTIONS ?=
+# placement regions of the quadrants and link receivers; PLACE_REGIONS= places without them
 PLACE_REGIONS ?= constraints/place_regions.txt
 ROUTE_OPTIONS ?=
 BUILD ?= build
@@ -64,7 +65,8 @@ $(call content_stamp,$(PLACE_STAMP),$(LPF) $(PLACE_REGIONS) flow/place_regions.p
 
 $(PNR_DIR)/placed.json: $(NETLIST) $(PLACE_STAMP)
 	@mkdir -p $(PNR_DIR)
-	PLACE_REGIONS=$(PLACE_REGIONS) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pre-place flow/place_regions.py \
+	PLACE_REGIONS=$(PLACE_REGIONS) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
+	  $(if $(PLACE_REGIONS),--pre-place flow/place_regions.py) \
 	  --placer static --seed $(SEED) --threads $(THREADS) --no-route --timing-allow-fail $(PLACE_OPTIONS) --report $(PNR_DIR)/place_report.json \
 	  --write $(PNR_DIR)/placed.tmp.json --log $(PNR_DIR)/place.log > /dev/null
 	mv $(PNR_DIR)/placed.tmp.json $@

@@ -100,8 +100,10 @@ module variant_b #(
 
   assign peak_list = {peak_bits, 16'd0};
 
+  // The fields follow the offer in every IDLE cycle and hold from the take on, so the take
+  // decision does not reach the enables and resets of these 300 flip-flops.
   always_ff @(posedge clk) begin
-    if (take_event) begin
+    if (state == IDLE) begin
       event_number <= event_header[31:0];
       receiver_flags <= event_trailer[21:16];
       overflow <= win_overflow;

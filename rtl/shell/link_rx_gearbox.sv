@@ -17,56 +17,75 @@ module link_rx_gearbox (
   logic [3:0]  bits_q;
   logic [8:0]  window;
   logic [12:0] shifted;
+  logic [12:0] arriving;
   logic [3:0]  fill;
   logic [3:0]  total;
-  logic [3:0]  hits;
-  logic [1:0]  hit_position;
 
   assign shifted = {window[8:0], bits_q[0], bits_q[1], bits_q[2], bits_q[3]};
+  assign arriving = {shifted[8:0], bits[0], bits[1], bits[2], bits[3]};
   assign total = fill + 4'd4;
 
   // comma search, one new end position per new bit
   // The two commas are complements, so a window holds one of them exactly
   // when its nine bit transitions match those of the negative comma.
+  // The search runs on the bits as they arrive, one cycle before they reach
+  // shifted, and its result is registered. The selector and the offset enable
+  // then start at flip-flops, and the character timing is unchanged.
   logic [11:0] edges;
+  logic [3:0]  hits;
+  logic [1:0]  search_position;
+  logic        hit;
+  logic [1:0]  hit_position;
 
-  assign edges = shifted[12:1] ^ shifted[11:0];
+  assign edges = arriving[12:1] ^ arriving[11:0];
 
   always_comb begin
-    hit_position = 2'd0;
+    search_position = 2'd0;
     for (int e = 0; e < 4; e++)
       hits[e] = edges[e +: 9] == COMMA_EDGES;
     for (int e = 3; e >= 0; e--)
       if (hits[e])
-        hit_position = 2'(e);
+        search_position = 2'(e);
   end
+
+  // character boundary within the five-cycle pattern, for the link state
+  logic [2:0] phase;
+  logic [2:0] phase_next;
+  logic [4:0] boundary;
+  logic [3:0] hit_offset;
+
+  assign phase_next = phase == 3'd4 ? 3'd0 : phase + 3'd1;
+  assign boundary = {phase_next, 2'b00} + {3'b000, search_position};
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      phase <= '0;
+      hit <= 1'b0;
+      hit_position <= '0;
+      hit_offset <= '0;
+    end else begin
+      phase <= phase_next;
+      hit <= hits != 4'b0;
+      hit_position <= search_position;
+      hit_offset <= 4'(boundary >= 5'd10 ? boundary - 5'd10 : boundary);
+    end
 
   // one selector for both a found comma and the running alignment
   logic       take_hit;
   logic [1:0] position;
   logic [1:0] left_over;
 
-  assign take_hit = hunt && hits != 4'b0;
+  assign take_hit = hunt && hit;
   assign left_over = 2'(total - 4'd10);
   assign position = take_hit ? hit_position : left_over;
 
   assign symbol_next = shifted[{2'b0, position} +: 10];
 
-  // character boundary within the five-cycle pattern, for the link state
-  logic [2:0] phase;
-  logic [4:0] boundary;
-
-  assign boundary = {phase, 2'b00} + {3'b000, hit_position};
-
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      phase <= '0;
+    if (reset)
       offset <= '0;
-    end else begin
-      phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
-      if (take_hit)
-        offset <= 4'(boundary >= 5'd10 ? boundary - 5'd10 : boundary);
-    end
+    else if (take_hit)
+      offset <= hit_offset;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

@@ -423,43 +423,60 @@ module udp_tx #(
   // Header words are looked up while a word is sent and loaded with its
   // last byte. Every field is fixed before the header starts.
   logic [31:0] header_word;
-  logic [31:0] header_next;
   logic [31:0] header_ahead;
+  logic [31:0] lower_next;
+  logic [31:0] upper_next;
+  logic [31:0] header_lower;
+  logic [31:0] header_upper;
+  logic        upper_half;
   logic [7:0]  header_byte;
   logic [7:0]  payload_byte;
   logic [15:0] source_port;
 
   assign source_port = kind == KIND_EVENT ? EVENT_PORT : COMMAND_PORT;
 
+  // The lookup takes two cycles, first a word within each half and then the
+  // half. The word index stays for four bytes, so the loaded word is the same.
   always_comb begin
-    header_next = '0;
-    case (position[5:2])
-      4'd0: header_next = {frame_destination_mac[15:0], frame_source_mac[47:32]};
-      4'd1: header_next = frame_source_mac[31:0];
-      4'd2: header_next = kind == KIND_ARP ? 32'h0806_0001 : 32'h0800_4500;
-      4'd3: header_next = kind == KIND_ARP ? 32'h0800_0604 : {ip_length, 16'h0000};
-      4'd4: header_next = kind == KIND_ARP ? {16'h0002, frame_source_mac[47:32]} : 32'h4000_4011;
-      4'd5: header_next = kind == KIND_ARP ? frame_source_mac[31:0] : {ip_checksum, frame_source_ip[31:16]};
-      4'd6: header_next = kind == KIND_ARP ? frame_source_ip : {frame_source_ip[15:0], frame_destination_ip[31:16]};
-      4'd7: header_next = kind == KIND_ARP ? frame_destination_mac[47:16] : {frame_destination_ip[15:0], source_port};
-      4'd8: header_next = kind == KIND_ARP ? {frame_destination_mac[15:0], frame_destination_ip[31:16]}
-                                           : {frame_destination_port, udp_length};
-      4'd9: header_next = kind == KIND_ARP ? {frame_destination_ip[15:0], 16'h0000}
-                                           : {16'h0000, DATAGRAM_VERSION, frame_variant, datagram_flags};
-      4'd10: header_next = {5'h00, words_left, 2'b00, sequence_number[31:16]};
-      4'd11: header_next = {sequence_number[15:0], frame_event[31:16]};
-      4'd12: header_next = {frame_event[15:0], 14'h0000, record_offset[15:14]};
-      4'd13: header_next = {record_offset[13:0], 2'b00, 16'h0000};
+    case (position[4:2])
+      3'd0: lower_next = {frame_destination_mac[15:0], frame_source_mac[47:32]};
+      3'd1: lower_next = frame_source_mac[31:0];
+      3'd2: lower_next = kind == KIND_ARP ? 32'h0806_0001 : 32'h0800_4500;
+      3'd3: lower_next = kind == KIND_ARP ? 32'h0800_0604 : {ip_length, 16'h0000};
+      3'd4: lower_next = kind == KIND_ARP ? {16'h0002, frame_source_mac[47:32]} : 32'h4000_4011;
+      3'd5: lower_next = kind == KIND_ARP ? frame_source_mac[31:0] : {ip_checksum, frame_source_ip[31:16]};
+      3'd6: lower_next = kind == KIND_ARP ? frame_source_ip : {frame_source_ip[15:0], frame_destination_ip[31:16]};
+      default: lower_next = kind == KIND_ARP ? frame_destination_mac[47:16] : {frame_destination_ip[15:0], source_port};
+    endcase
+  end
+
+  always_comb begin
+    upper_next = '0;
+    case (position[4:2])
+      3'd0: upper_next = kind == KIND_ARP ? {frame_destination_mac[15:0], frame_destination_ip[31:16]}
+                                          : {frame_destination_port, udp_length};
+      3'd1: upper_next = kind == KIND_ARP ? {frame_destination_ip[15:0], 16'h0000}
+                                          : {16'h0000, DATAGRAM_VERSION, frame_variant, datagram_flags};
+      3'd2: upper_next = {5'h00, words_left, 2'b00, sequence_number[31:16]};
+      3'd3: upper_next = {sequence_number[15:0], frame_event[31:16]};
+      3'd4: upper_next = {frame_event[15:0], 14'h0000, record_offset[15:14]};
+      3'd5: upper_next = {record_offset[13:0], 2'b00, 16'h0000};
       default: ;
     endcase
   end
 
   always_ff @(posedge clk_mem or posedge reset)
     if (reset) begin
+      header_lower <= '0;
+      header_upper <= '0;
+      upper_half <= 1'b0;
       header_ahead <= '0;
       header_word <= '0;
     end else begin
-      header_ahead <= header_next;
+      header_lower <= lower_next;
+      header_upper <= upper_next;
+      upper_half <= position[5];
+      header_ahead <= upper_half ? header_upper : header_lower;
       if (state == PREPARE)
         header_word <= frame_destination_mac[47:16];
       else if (take && !payload_phase && position[1:0] == 2'd3)

@@ -97,6 +97,59 @@ The before column is the figure recorded above for the previous RTL, not a new r
 added TRELLIS_COMB, 60 CCU2C (120 cells) come from six counters of 32 bits in place of five of 16,
 and most of the 72 added LUT4 from the reader's 72-bit word multiplexer.
 
+## Comma search ahead of the bits register
+
+In the routed whole-device build of variant B (nextpnr-ecp5, router2) `clk_link[1]` reached
+99.65 MHz against 100 MHz. Its worst path, 10.04 ns with 8.43 ns of routing, ran from the
+gearbox's `bits_q` through the comma search into the enable of `offset`. Other seeds showed paths
+near 8.5 to 9.6 ns from the same search through the selector (`position`, `symbol_next`) into
+`symbol`. Out of context the search-to-`symbol` path was the worst `clk_link` path of seed 1
+(5.91 ns). The search compared the nine bit transitions at four end positions, ORed the hits and
+gated them with `hunt`, and that result drove both the selector and the `offset` enable.
+
+The search now runs on the bits as they arrive from the I/O register, one cycle before they
+reach `shifted` (`arriving`), and its result is registered (`hit`, `hit_position`, and the
+boundary as `hit_offset`, computed with the phase of the next cycle). The selector and the
+`offset` enable start at flip-flops, and every character, comma and offset comes out in the same
+cycle with the same value as before. A standalone bench, not committed, ran the old and the new
+gearbox side by side for 900,000 cycles of commas and random characters with random `hunt` and
+resets and found no difference in any output (61,987 commas taken). The same bench reported
+898,834 differences with the boundary computed from the current phase, and 899,987 with a first
+version that delayed every character by one cycle.
+
+That first version failed `loss_clock_mid_frame` (`after 6 clusters the trailer is
+2_04_0007000000040000`, and the seventh cluster then opened the next event). A copy of the test
+with the clock stopped 90 ns later fails the same way on the unchanged RTL (`8 passed, 4 failed`),
+and 0 to 80 ns later pass. When the forwarded clock stops with a cluster counted in the framer's
+summary but not yet written, the reader's trailer counts it and the cluster is written after the
+clock returns. This is listed under Open.
+
+| Figure | Seed 1, before | Seed 2, before | Seed 1, after | Seed 2, after |
+|---|---|---|---|---|
+| `clk_link` Fmax | 169.23 MHz | 159.44 MHz | 151.45 MHz | 165.78 MHz |
+| `clk_core` Fmax | 165.98 MHz | 151.52 MHz | 152.14 MHz | 164.66 MHz |
+| `clk_ctrl` Fmax | 375.66 MHz | 357.14 MHz | 366.97 MHz | 337.95 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 after synthesis | 1,032 | 969 |
+| PFUMX / L6MUX21 | 189 / 82 | 131 / 46 |
+| TRELLIS_COMB after packing | 1,446 | 1,383 |
+| TRELLIS_FF | 1,199 | 1,211 |
+
+Both columns come from copies of `run.sh` that differ only in their output directory
+(`SEED=1` and `SEED=2`), the before column on the sources without this change. The gearbox is no
+longer on the worst `clk_link` path of either seed. Both now run from the link FIFO's write
+pointer through the write level into the framer's room checks (`marker_room` 6.60 ns on seed 1,
+`room` 6.03 ns on seed 2), logic that did not change, and seed 2 showed the same path before
+(6.27 ns). The drop on seed 1 follows the placement of that path. A run of `link_rx_lane` alone
+at 200 MHz, seeds 1 to 3, gave 182.98, 189.90 and 190.11 MHz before and 182.12, 182.22 and
+195.31 MHz after. Its worst paths moved from the search into `symbol` to the decoder, from
+`symbol` through the 8b/10b decode into `char_data` and the lane state. `make link-rx-test`
+ended with `20 passed, 0 failed` and `top-smoke` with `3 passed, 0 failed`. The new search path
+from the IDDRX2F outputs is not timed here, because the lane bits are ports of this run, and the
+whole-device build was not run again.
+
 ## Open
 
 The receiver misses its resource target of about 900 LUTs per link by a wider margin than
@@ -111,3 +164,10 @@ before this change, each lane took 250 LUT4 (gearbox 82, decoder 94), the deskew
 is still not placed here. Hold and the cross-domain routed-delay bounds were not checked, because
 they belong to the full build, and this includes the quasi-static summary from the framer to the
 reader, which must be excluded from timing there.
+
+The framer and the reader can disagree when the forwarded clock stops while a cluster is counted
+but not yet written, as described above. The unit test passes only because its stop lands in
+another phase. The decode path of each lane (`symbol` through the 8b/10b decode into the lane
+state and `char_data`) is now the longest path of the lane. Decoding one stage earlier, as the
+table option does, or running the lane state on the registered character would shorten it, but
+both move the lane's timing, and neither was done.

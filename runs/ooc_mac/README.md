@@ -287,6 +287,56 @@ level was never below the other nor above 16, and the registered read level was 
 other. With the decoded read pointer planted one word ahead, the same bench reported 2,252 errors
 on its first seed. The planted-fault run of the unit testbench was not repeated.
 
+## Header lookup in two steps and the reply level
+
+In the routed whole-device build of variant B (nextpnr-ecp5, router2) `clk_mem` reached 104.0 MHz
+against 125 MHz. Its worst path, 9.62 ns with 8.32 ns of routing, ran from a flip-flop whose
+name yosys derived from `reply_fifo.read_valid` through one LUT, a 4.63 ns net and five LUTs of
+`header_next` into the header register. The netlist of this run shows that flip-flop to be a bit
+of `position` in `udp_tx` (its D input comes from the `position + 1` adder), so the reply FIFO
+is not on the path. `position[5:2]` selected one of 14 header words in a single 32-bit
+multiplexer ahead of `header_ahead`, and the select fanned out to every bit of it.
+
+The lookup now takes two cycles. Words 0 to 7 and 8 to 13 are selected by `position[4:2]` into
+`header_lower` and `header_upper`, and `position[5]`, registered beside them, picks the half
+for `header_ahead`. A word is loaded into `header_word` at its fourth byte, and the index stays
+the same for the four bytes, so the word that is loaded is the one it was before. The frames are
+unchanged.
+
+With the header path gone, both seeds showed the reply FIFO level as the worst `clk_mem` path
+(6.24 and 6.34 ns), the Gray decode and subtraction named under Open. The reply FIFO now sets
+`REGISTERED_READ_LEVEL`. The level then reads low by at most one cycle, which can only hold a
+reply back by one `clk_mem` cycle, and the staleness that the settling state covers is unchanged
+because `shown_pointer` is not delayed.
+
+| Figure | Seed 1, before | Seed 2, before | Seed 1, after | Seed 2, after |
+|---|---|---|---|---|
+| `clk_mem` Fmax | 168.27 MHz | 178.92 MHz | 182.72 MHz | 184.98 MHz |
+| `clk_rx` Fmax | 172.68 MHz | 171.17 MHz | 167.06 MHz | 177.30 MHz |
+| `clk_ctrl` Fmax | 110.57 MHz | 115.79 MHz | 113.30 MHz | 115.73 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 2,719 | 2,712 |
+| PFUMX | 306 | 296 |
+| TRELLIS_FF | 2,760 | 2,835 |
+
+Both columns come from copies of `run.sh` that differ only in their output directory, with
+`SEEDS="1 2"`, the before column on the sources without this change. The header step alone, run
+once without the level register, gave 160.31 and 157.85 MHz for `clk_mem`, because the level
+path then placed worse. The after run ends with
+
+    seed 2
+    Info: Max frequency for clock 'clk_ctrl': 115.73 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 177.30 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 184.98 MHz (PASS at 166.00 MHz)
+
+The worst `clk_mem` paths are now the Gray decode of the reply FIFO into its new level register
+(5.47 ns, seed 1) and the payload load into the reply FIFO's read enable (5.41 ns, seed 2).
+`clk_rx` did not change in logic and passes with 0.6 % margin on seed 1. The 75 added flip-flops
+are the two header halves and the level register. `make mac-test` ended with `18 passed,
+0 failed` and `top-smoke` with `3 passed, 0 failed`. The whole-device build was not run again.
+
 ## Open
 
 The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command
@@ -295,7 +345,7 @@ level subtraction of the library FIFO into the room check's level register. It l
 1.8 % of margin at 166 MHz in the final runs, but the same path failed at 148.92 and 161.79 MHz on
 seed 2 in runs 4 and 5, so the pass depends on placement. Registering the decoded pointer inside
 the library FIFO would remove it, and the level would stay conservative with one more cycle of
-delay. The reply FIFO level on `clk_mem` runs through the same decode and is exposed in the same way.
+delay. The reply FIFO level on `clk_mem` now has that register.
 
 The block needs 4,263 packed logic cells against the 3,200 LUTs planned for the MAC, UDP and
 registers, and this is still a missed resource target. The eight 32-bit counters that sit outside

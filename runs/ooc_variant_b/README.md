@@ -5,7 +5,7 @@ the four quadrants) were synthesized and placed alone with the flow of `flow/ooc
 third above `clk_core`) with the static placer, seeds 1 and 2. The current figures come from
 
 ```
-make -f flow/ooc/ooc.mk ooc UNIT=variant_b OOC_SEEDS="1 2" BUILD=build/b_fix
+make -f flow/ooc/ooc.mk ooc UNIT=variant_b OOC_SEEDS="1 2" BUILD=build/h_timb
 make -f flow/ooc/ooc.mk ooc UNIT=b_host_regions OOC_SEEDS="1 2" BUILD=build/b_fix
 ```
 
@@ -17,12 +17,12 @@ figures, before the fixes below, came from the same commands with `BUILD=build/b
 
 | Unit | LUTs | FFs | EBRs | Fmax seed 1 | seed 2 |
 |---|---|---|---|---|---|
-| `variant_b`, one quadrant | 2,957 | 1,405 | 4 | 166.33 MHz | 181.85 MHz |
+| `variant_b`, one quadrant | 2,953 | 1,405 | 4 | 174.95 MHz | 181.92 MHz |
 | `b_host_regions`, four quadrants | 1,117 | 5,673 | 1 | 146.69 MHz | 151.35 MHz |
-| Per quadrant, with a quarter of the host block | 3,236 | 2,823 | 4.25 | | |
+| Per quadrant, with a quarter of the host block | 3,232 | 2,823 | 4.25 | | |
 
 LUTs are the `TRELLIS_COMB` cells of the nextpnr report. The specification's budget for the region
-builder and check is 3,300 LUTs and 4 EBRs per quadrant. The LUTs fit, with 64 to spare. The EBRs
+builder and check is 3,300 LUTs and 4 EBRs per quadrant. The LUTs fit, with 68 to spare. The EBRs
 exceed the budget by one for the whole variant (17 against 16), because the read-back copy of the
 shadow table in the host block takes one EBR of its own. Moving that copy to distributed RAM would
 cost about 300 LUTs, which the LUT margin no longer holds.
@@ -36,7 +36,7 @@ stage directly.
 Worst paths of seed 1:
 
 ```
-variant_b       clk-to-q state ... host_start ... peak_words LSR               6.01 ns
+variant_b       clk-to-q half_3 ... offset compare ... window_hit_4            5.72 ns
 b_host_regions  clk-to-q access_data ... late compare ... generation CE        6.82 ns
 ```
 
@@ -176,3 +176,33 @@ Not checked: the units against the real hit list, window stage and register targ
 design. A core reset in mid-traffic is now covered by the unit testbench. No coverage was measured.
 The three cycles after `host_start` that the stage waits for are the host block's own latency, and
 nothing checks the two against each other except the unit testbench.
+
+## Take decision off the event registers
+
+In the routed whole-device build of variant B (nextpnr-ecp5, router2) `clk_core` reached 81.2 MHz
+against 90 MHz. Its worst path, 12.31 ns with 10.01 ns of routing, ran from `queue_head` of the
+hit list through `event_valid` and `take_event` (`host_start`) into a chain of four LUTs that
+built the set/reset of the `peak_words` flip-flops, and its last net spread over rows 52 to 76.
+The stage loaded the fields of the taken event (event number, flags, peak count and words, first
+and count) with `take_event` as enable, and yosys mapped the zeroing of the unused peak slots onto
+the flip-flops' LSR, so the take decision drove about 300 enables and resets in its own cycle.
+The same path was the worst of the stage out of context (6.01 ns on seed 1).
+
+The fields now follow the offered event in every IDLE cycle and hold from the take on, so their
+enable is a decode of `state`. The values at the take are the same as before, and no field is
+read outside PASS and CLOSE. `take_event` now drives the state, `issued`, `host_settling` and
+`host_start` only. No cycle figure of the variant B chapter changes.
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax seed 1 / seed 2 | 166.33 / 181.85 MHz | 174.95 / 181.92 MHz |
+| LUTs / FFs | 2,957 / 1,405 | 2,953 / 1,405 |
+| Worst path, seed 1 | `state` to `peak_words` LSR, 6.01 ns | `half_3` to `window_hit_4`, 5.72 ns |
+| `make variant-b-test` | 17 passed, 0 failed | 17 passed, 0 failed |
+
+The before column was placed again from the unchanged RTL (`BUILD=build/h_timb/before`) and
+matches the earlier record. A copy of the stage that also loaded the fields in CLOSE
+(`state != PASS`), where the next event is already offered, failed the unit testbench
+(`FAIL: fragment: cycle 1516: q0 event 00000001 word 0 is 200001ed, model 200001ee`). `core-units-test` (37 passed), `top-smoke` (3 passed) and
+`make -f flow/flow.mk lint` ran on the changed sources as well. The whole-device build was not
+run again, so the routed `clk_core` figure after the change is not known.
