@@ -22,9 +22,10 @@ YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 .DELETE_ON_ERROR:
 
 # a stage runs again when the content of its inputs changes, not their dates: each stage depends on
-# a stamp that is rewritten only when the hash of its input files and settings differs
-content_stamp = $(shell mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
-  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })
+# a stamp that is rewritten only when the hash of its input files and settings differs (the
+# temporary file carries the shell's process number, so parallel make calls do not collide)
+content_stamp = $(shell mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).$$$$ && \
+  { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); })
 
 SYNTH_STAMP := $(TOP_DIR)/synth_inputs.sha256
 PLACE_STAMP := $(PNR_DIR)/place_inputs.sha256
