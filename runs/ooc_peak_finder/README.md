@@ -84,3 +84,18 @@ start to a valid list. The track windows matched `peak_window` for 300 peak list
 with margins of 0 to 255, and took at most 616 cycles for 16 peaks. The hit list passed 361 events
 and 39 link-down markers with the vote and variant read-backs checked word by word while the
 buffer ran full. These runs are not a testbench, and no coverage was measured.
+
+## After the front-end area change
+
+The peak finder, peak store, track windows and window store lost registers and compares (commit
+6f520a7). The units were run again with the same flow (`make -f flow/ooc/ooc.mk ooc UNIT=...
+OOC_SEEDS="1 2"`) on the sources of commit 6f520a7 (peak finder) and of commit 3e387bb (hit list,
+track windows):
+
+| Unit | `TRELLIS_COMB` | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| Peak finder | 1,978 | 2,279 | 2 | 140.47 MHz | 136.89 MHz |
+| Hit list | 650 | 301 | 8 | 164.72 MHz | 148.43 MHz |
+| Track windows | 2,046 | 1,006 | 1 | 142.17 MHz | 136.35 MHz |
+
+Every unit meets 120 MHz on both seeds. The core units testbench passes 37 of 37 on these sources.

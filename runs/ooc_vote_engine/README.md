@@ -81,3 +81,11 @@ It fails by the same six cycles on the sources of run 4, so the row tag did not 
 ## Not covered
 
 The ports are unconstrained out of context, so the input handshake (`in_ready` follows `in_end` through one LUT) and the scan outputs are timed only in the full build. The clock is routed as an ordinary net here, not on the global network. The nextpnr log reports no hold analysis and no reset recovery, so neither is checked by this flow. Placement congestion from the other quadrants and the pinned shell is absent, so these figures are an upper bound for the full device. The peak threshold register and its reset value of 30 lie outside this unit and are not part of these runs.
+
+## After the front-end area change
+
+The accumulator's clear and scan share one address counter, and its read port zeroes the cells it
+sweeps, so the write port serves the votes alone (commit 6f520a7). On those sources
+`make -f flow/ooc/ooc.mk ooc UNIT=vote_engine OOC_SEEDS="1 2"` gave 2,179 `TRELLIS_COMB`, 2,228
+flip-flops, 17 EBRs and 12 multipliers, and 159.21 and 167.06 MHz against 120 MHz. The vote engine
+testbench passes 18 of 18 with the hazard assertion.
