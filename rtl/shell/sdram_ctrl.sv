@@ -62,13 +62,15 @@ module sdram_ctrl #(
   // open row short.
   localparam int RESTART_CYCLES = T_RFC > T_RAS ? T_RFC : T_RAS;
 
-  typedef enum logic [2:0] {
-    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, IDLE, ACTIVATE, BURST, CLOSE
+  typedef enum logic [3:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, IDLE, GRANT, ACTIVATE, BURST, CLOSE
   } state_t;
 
   state_t      state;
+  logic        idle;
   logic [13:0] timer;
   logic        timer_zero;
+  logic        timer_low;
   logic [1:0]  init_refreshes;
   logic [3:0]  command;
   logic [4:0]  ras_timer;
@@ -94,45 +96,73 @@ module sdram_ctrl #(
       initialized <= 1'b1;
 
   // refresh owed
+  // refresh_tick and refresh_due are the zero tests of the refresh timer and of the owed count,
+  // taken a cycle ahead.
   logic [9:0] refresh_timer;
+  logic       refresh_tick;
   logic [3:0] refresh_owed;
+  logic [3:0] refresh_owed_next;
+  logic       refresh_due;
   logic       refresh_issue;
+
+  always_comb begin
+    refresh_owed_next = refresh_owed;
+    if (refresh_tick && ready && !refresh_issue && refresh_owed != 4'hf)
+      refresh_owed_next = refresh_owed + 1'b1;
+    else if (refresh_issue && !refresh_tick)
+      refresh_owed_next = refresh_owed - 1'b1;
+  end
 
   always_ff @(posedge clk_mem)
     if (reset) begin
       refresh_timer <= 10'(REFRESH_CYCLES - 1);
+      refresh_tick <= REFRESH_CYCLES == 1;
       refresh_owed <= '0;
+      refresh_due <= 1'b0;
     end else begin
-      if (refresh_timer == '0)
+      if (refresh_tick) begin
         refresh_timer <= 10'(REFRESH_CYCLES - 1);
-      else
+        refresh_tick <= REFRESH_CYCLES == 1;
+      end else begin
         refresh_timer <= refresh_timer - 1'b1;
-
-      if (refresh_timer == '0 && ready && !refresh_issue && refresh_owed != 4'hf)
-        refresh_owed <= refresh_owed + 1'b1;
-      else if (refresh_issue && refresh_timer != '0)
-        refresh_owed <= refresh_owed - 1'b1;
+        refresh_tick <= refresh_timer == 10'd1;
+      end
+      refresh_owed <= refresh_owed_next;
+      refresh_due <= refresh_owed_next != '0;
     end
 
   // arbitration, alternating when both wait
-  // timer_zero is the timer's zero test one cycle ahead, so the arbitration
-  // starts from registers. A load of 0 would only cost one idle cycle.
-  logic take_write;
-  logic take_read;
+  // The choice is made while the timer still reads 1 and is held in GRANT, where the accept
+  // leaves a register and ACTIVE is issued. ACTIVE therefore keeps its cycle after a precharge or
+  // refresh, and a request that arrives at an idle controller waits one cycle longer.
+  logic        choose_write;
+  logic        arbitrate;
+  logic [1:0]  next_bank;
+  logic [12:0] next_row;
+  logic [7:0]  next_column;
+  logic [8:0]  next_count;
 
-  assign take_write = state == IDLE && timer_zero && refresh_owed == '0 && write_request &&
-                      !(read_request && prefer_read);
-  assign take_read = state == IDLE && timer_zero && refresh_owed == '0 && read_request && !take_write;
-  assign refresh_issue = state == IDLE && timer_zero && refresh_owed != '0;
-  assign write_accept = take_write;
-  assign read_accept = take_read;
+  assign choose_write = write_request && !(read_request && prefer_read);
+  assign arbitrate = idle && timer_low && !refresh_due && (write_request || read_request);
+  assign refresh_issue = idle && timer_zero && refresh_due;
+
+  always_ff @(posedge clk_mem) begin
+    next_bank <= choose_write ? write_address[9:8] : read_address[9:8];
+    next_row <= choose_write ? write_address[22:10] : read_address[22:10];
+    next_column <= choose_write ? write_address[7:0] : read_address[7:0];
+    next_count <= choose_write ? write_count : read_count;
+  end
 
   // command sequence
   always_ff @(posedge clk_mem)
     if (reset) begin
       state <= INIT_WAIT;
       timer <= initialized ? 14'(RESTART_CYCLES) : 14'(INIT_CYCLES);
-      timer_zero <= 1'b0;
+      timer_zero <= initialized ? RESTART_CYCLES == 0 : INIT_CYCLES == 0;
+      timer_low <= initialized ? RESTART_CYCLES <= 1 : INIT_CYCLES <= 1;
+      idle <= 1'b0;
+      write_accept <= 1'b0;
+      read_accept <= 1'b0;
       init_refreshes <= '0;
       ready <= 1'b0;
       command <= INHIBIT;
@@ -156,9 +186,12 @@ module sdram_ctrl #(
       phy_write_enable <= 1'b0;
       phy_write_data <= write_data;
       write_done <= 1'b0;
-      if (timer != '0)
+      write_accept <= 1'b0;
+      read_accept <= 1'b0;
+      if (!timer_zero)
         timer <= timer - 1'b1;
       timer_zero <= timer[13:1] == '0;
+      timer_low <= timer[13:2] == '0 && timer[1:0] != 2'b11;
       if (ras_timer != '0)
         ras_timer <= ras_timer - 1'b1;
       if (recovery_timer != '0)
@@ -168,37 +201,41 @@ module sdram_ctrl #(
 
       case (state)
         INIT_WAIT:
-          if (timer == '0) begin
+          if (timer_zero) begin
             command <= PRECHARGE;
             command_a <= 13'h0400;
             timer <= 14'(T_RP - 1);
-            timer_zero <= 1'b0;
+            timer_zero <= T_RP == 1;
+            timer_low <= T_RP <= 2;
             state <= INIT_PRECHARGE;
           end
 
         INIT_PRECHARGE, INIT_REFRESH:
-          if (timer == '0) begin
+          if (timer_zero) begin
             if (init_refreshes == 2'd2) begin
               command <= LOAD_MODE;
               command_ba <= '0;
               command_a <= MODE;
               timer <= 14'(T_MRD - 1);
-              timer_zero <= 1'b0;
+              timer_zero <= T_MRD == 1;
+              timer_low <= T_MRD <= 2;
               state <= INIT_MODE;
             end else begin
               command <= REFRESH;
               init_refreshes <= init_refreshes + 1'b1;
               timer <= 14'(T_RFC - 1);
-              timer_zero <= 1'b0;
+              timer_zero <= T_RFC == 1;
+              timer_low <= T_RFC <= 2;
               state <= INIT_REFRESH;
             end
           end
 
         // DQM is high until here, which masks a write burst that a reset cut short
         INIT_MODE:
-          if (timer == '0) begin
+          if (timer_zero) begin
             ready <= 1'b1;
             command_dqm <= 4'h0;
+            idle <= 1'b1;
             state <= IDLE;
           end
 
@@ -206,27 +243,36 @@ module sdram_ctrl #(
           if (refresh_issue) begin
             command <= REFRESH;
             timer <= 14'(T_RFC - 1);
-            timer_zero <= 1'b0;
-          end else if (take_write || take_read) begin
-            command <= ACTIVE;
-            command_ba <= take_write ? write_address[9:8] : read_address[9:8];
-            command_a <= take_write ? write_address[22:10] : read_address[22:10];
-            column <= take_write ? write_address[7:0] : read_address[7:0];
-            beats_left <= take_write ? write_count : read_count;
-            fetch_left <= take_write ? write_count : '0;
-            writing <= take_write;
-            prefer_read <= take_write;
-            ras_timer <= 5'(T_RAS - 1);
-            timer <= 14'(T_RCD - 1);
-            timer_zero <= 1'b0;
-            state <= ACTIVATE;
+            timer_zero <= T_RFC == 1;
+            timer_low <= T_RFC <= 2;
+          end else if (arbitrate) begin
+            write_accept <= choose_write;
+            read_accept <= !choose_write;
+            idle <= 1'b0;
+            state <= GRANT;
           end
+
+        GRANT: begin
+          command <= ACTIVE;
+          command_ba <= next_bank;
+          command_a <= next_row;
+          column <= next_column;
+          beats_left <= next_count;
+          fetch_left <= write_accept ? next_count : '0;
+          writing <= write_accept;
+          prefer_read <= write_accept;
+          ras_timer <= 5'(T_RAS - 1);
+          timer <= 14'(T_RCD - 1);
+          timer_zero <= T_RCD == 1;
+          timer_low <= T_RCD <= 2;
+          state <= ACTIVATE;
+        end
 
         // the bus is driven one cycle early and one cycle late, to give the
         // tristate control, which sits in the fabric, a cycle of slack
         ACTIVATE:
-          if (timer != '0) begin
-            phy_write_enable <= writing && timer == 14'd1;
+          if (!timer_zero) begin
+            phy_write_enable <= writing && timer_low;
           end else begin
             command <= writing ? WRITE : READ;
             command_a <= {5'b00000, column};
@@ -253,12 +299,16 @@ module sdram_ctrl #(
             command <= PRECHARGE;
             command_a <= 13'h0400;
             timer <= 14'(T_RP - 1);
-            timer_zero <= 1'b0;
+            timer_zero <= T_RP == 1;
+            timer_low <= T_RP <= 2;
+            idle <= 1'b1;
             state <= IDLE;
           end
 
-        default:
+        default: begin
+          idle <= 1'b1;
           state <= IDLE;
+        end
       endcase
     end
 
@@ -267,7 +317,7 @@ module sdram_ctrl #(
   logic [READ_LATENCY-1:0] last_pipe;
   logic                    read_beat;
 
-  assign read_beat = !writing && (state == ACTIVATE && timer == '0 || state == BURST && beats_left != '0);
+  assign read_beat = !writing && (state == ACTIVATE && timer_zero || state == BURST && beats_left != '0);
 
   always_ff @(posedge clk_mem)
     if (reset) begin

@@ -270,18 +270,83 @@ still failed. With this RTL `make top-smoke` ended with `3 passed, 0 failed` and
 `make -f flow/flow.mk lint` was clean. `make mac-test` ended with `18 passed, 0 failed`, and it
 holds none of the changed files. `udp_tx.sv` is unchanged, so `runs/ooc_mac` was not rerun.
 
+## SDRAM controller arbitration
+
+The routed whole-device image of variant B missed `clk_mem` at 114.14 MHz. Its worst path (8.76
+ns) ran from the controller's refresh count through the timer test and the write choice to
+`write_accept`, on into the read choice and a carry chain, and ended at the bank register of the
+ACTIVE command. The out-of-context run above missed on seeds 3 and 4 in the same arbitration and in
+the read accept into the reader's request pointer. In every case the accept was combinational from
+the state, the timer, the refresh count and both requests, and the ring writer and reader fed it
+into their own adders in the same cycle.
+
+The controller now decides a cycle ahead and keeps the decision in registers.
+
+* The refresh timer and the owed count carry registered zero flags (`refresh_tick`,
+  `refresh_due`), and the command timer carries `timer_zero` and `timer_low` (at most 1). Every
+  load sets them to the constant that fits the loaded value, so they follow the timers exactly.
+* The choice is made in IDLE while the timer reads 1 or 0. The next state, GRANT, drives
+  `write_accept` or `read_accept` straight from a register and issues ACTIVE.
+* The bank, row, column and count of the chosen request are registered every cycle, and GRANT
+  loads the command registers from them, so no multiplexer or adder follows the decision.
+
+After a precharge or a refresh ACTIVE leaves in the same cycle as before, because the choice is
+made one cycle earlier. A request that reaches an idle controller is accepted one cycle later than
+before. A refresh that falls due in the cycle of a choice waits for the end of that block. Both
+requests and their fields are held until the accept, so the values chosen are the values accepted.
+The timing rules of the SDRAM, the refresh interval, the reset sequence and its cycle counts are
+unchanged.
+
+A one-off testbench (not committed) ran the old and the new controller side by side for 2,000,000
+cycles with both requests raised again at once after every accept. Both issued 7,487 ACTIVE and
+2,072 REFRESH commands, so back-to-back blocks lose no cycle and the SDRAM efficiency of the
+budgets chapter stands. The controller placed alone at 250 MHz (out of context, seeds 1 to 3)
+rose from 214.41, 209.69 and 212.77 MHz to 243.13, 235.57 and 234.52 MHz.
+
+| Figure | Before | After |
+|---|---|---|
+| `clk_core` Fmax, seeds 1 to 4 | 150.20, 155.71, 152.23, 149.75 MHz | 148.59, 153.00, 152.39, 153.96 MHz |
+| `clk_mem` Fmax, seeds 1 to 4 | 166.86, 166.36, 164.64, 165.32 MHz | 167.87, 166.58, 159.49, 157.11 MHz |
+| LUT4 after synthesis (logic + 2 x CCU2C) | 3,552 (2,396 + 1,156) | 3,512 (2,356 + 1,156) |
+| TRELLIS_COMB after packing | 3,810 | 3,770 |
+| TRELLIS_FF | 2,288 | 2,327 |
+| DP16KD | 7 | 7 |
+
+Both columns come from `runs/ooc_builder/run.sh` with `SEEDS="1 2 3 4"` and `OUT` in a private
+build folder, and both exit with status 1. No `clk_mem` critical path of the after run passes
+through the controller. Seeds 3 and 4 now fail in the ring writer, on seed 3 from the patch
+pointer's adder into the patch job registers and on seed 4 from the patch readiness test into the
+same registers:
+
+    seed 3  Source writer.job_patch_..._TRELLIS_FF_Q.Q  (ring_writer.sv, patch pointer adder)
+            setup 0.00 6.27 ... 2.12 ns logic, 4.15 ns routing
+    seed 4  Source writer.patch_in_sdram_ready_..._TRELLIS_FF_Q.Q
+            setup 0.00 6.36 ... 1.48 ns logic, 4.89 ns routing
+
+An earlier form of the change, with the timer flags written as `timer <= 1` and `timer <= 2`,
+synthesized six more CCU2C and gave 160.72, 165.67, 167.70 and 160.44 MHz, with every seed's
+worst path in the ring writer's input decode or in the crossing's advance. The seed-to-seed spread
+of these paths is larger than the gain in the controller.
+
+With the new controller `make builder-test` ended with `17 passed, 0 failed`, its SDRAM model
+reporting no timing violation and every planted checker still failing, `make top-smoke` with
+`3 passed, 0 failed`, `make -f tb/top/top.mk TOP_PARALLEL=6 top-long` with `25 passed, 0 failed`,
+and `make -f flow/flow.mk lint` was clean. The test benches were not rerun on the old controller
+in this step.
+
 ## Open
 
-`clk_core` meets 120 MHz on seeds 1 to 4 with at least 24 % margin. `clk_mem` meets 166 MHz on
-seeds 1 and 2 and misses it on seeds 3 and 4 by under 1 %, so the script still fails with
-`SEEDS="1 2 3 4"`. The misses lie in the SDRAM controller's arbitration and timer and in its
-read accept into the reader's request pointer. The crossing's path from the record FIFO's block
-RAM into its output register leaves 0.5 % on seeds 1 and 2. It needs an output register inside
+`clk_core` meets 120 MHz on seeds 1 to 4 with at least 23 % margin. `clk_mem` meets 166 MHz on
+seeds 1 and 2 and misses it on seeds 3 and 4 (159.49 and 157.11 MHz), so the script still fails
+with `SEEDS="1 2 3 4"`. The misses lie in the ring writer's patch pointer and patch job logic, no
+longer in the SDRAM controller. The crossing's path from the record FIFO's block RAM into its
+output register is the worst path of seed 2 and leaves 0.35 % there. It needs an output register inside
 `async_fifo` or the block RAM's own output register. The ring writer's registered input decode
 named in earlier runs is still not made. The whole-device run has not been repeated with this
-RTL, so its `clk_core` and `clk_mem` figures there are not known.
+RTL or with the controller change, so its `clk_core` and `clk_mem` figures there, and whether the
+controller's path now meets 125 MHz in the whole device, are not known.
 
-The design uses 3,552 LUT4 (last run above) against the 2,600 planned, a missed resource target. The register
+The design uses 3,512 LUT4 (last run above) against the 2,600 planned, a missed resource target. The register
 stages cost about as many logic LUTs (input muxes of the head, patch and buffer registers) as the
 shared subtraction, the count-down timeout and the equality tests saved in carry LUTs. The event
 number comparisons stay 32 bits wide, because the event builder chapter compares event numbers
