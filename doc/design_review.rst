@@ -144,7 +144,9 @@ only when it fails.
        strip for the event builder and the MAC. The planned core of A passes, and A's packed core
        fails. Before the area reductions it needed 89,611 logic cells, and after them 65,066 and 164
        EBRs, which with the tenth exceed the region's 56,424 logic cells and 176 EBRs. B's packed core
-       passes with 43,321 logic cells and 129 EBRs. The region is not yet a placement constraint.
+       passes with 43,321 logic cells and 129 EBRs. The whole-device runs place each quadrant in a
+       region of its own (a quarter of the device for B, overlapping regions for A), not in this
+       region.
    * - R11
      - serious
      - A busy register that resets low releases busy while the control domain is in reset or a PLL
