@@ -17,7 +17,7 @@ review table is `doc/design_review.rst` and the test plan `doc/test_plan.rst`.
 | `tb/` | simulation models (`tb/models/`), unit testbenches (`tb/unit/`), top-level testbench (`tb/top/`) |
 | `tests/cases/` | inputs the project writes: nominal mix and seed, host rectangles, short top-level mix, planted faults, known misses |
 | `tests/fixtures/` | files taken from elsewhere (none) |
-| `constraints/` | pin plan and timing constraints, both generated (`flow/pinplan.py`, `flow/tmc_lpf.py`) |
+| `constraints/` | pin plan and timing constraints, both generated (`flow/pinplan.py`, `flow/tmc_lpf.py`), floorplan region, placement regions |
 | `flow/` | synthesis, packing, place and route and their checks, out-of-context flow, test runner, planted-fault runner |
 | `runs/` | run records with report excerpts |
 
@@ -28,7 +28,8 @@ review table is `doc/design_review.rst` and the test plan `doc/test_plan.rst`.
 The test command is `make test`, which `.ci/run` calls. It builds the reference model and runs,
 four at a time: synthesis and packing of both variants, the top-level smoke test of both
 variants, lint of the whole design, the model's unit tests, the generated-table checks, the
-independent check of B's selection over 1.5 million clusters, the pin plan check, the self-tests
+independent check of B's selection over 1.5 million clusters, the pin plan check, the floorplan
+check's self-test, the self-tests
 of the simulation models, the unit testbenches (link receiver, vote engine, hit list, peak finder
 and windows, event builder, variant A, variant B, Ethernet shell) and the planted-fault run. It
 prints one line per suite and a closing line. A suite whose failures are all listed in
@@ -45,14 +46,18 @@ Other targets, outside CI:
 | `build/model/bin/a_decode_check` | variant A's decoder over a million clusters |
 | `build/model/bin/occupancy` | stage occupancy on the mean mix and the worst legal sequences |
 | `make model` | the two Murphi protocol models (Debian's `rumur`, about 7 minutes) |
-| `make -f flow/flow.mk pnr VARIANT=B SEED=1` | full place and route of one variant and seed, checked against the clock plan |
+| `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
+| `make -f flow/flow.mk pnr VARIANT=A PLACE_REGIONS=constraints/place_regions_loose.txt` | the same for variant A, with overlapping regions; its routing does not converge (`ROUTE_TIMEOUT`, seconds, ends it) |
+| `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
 | `make -f tb/unit/variant_a/variant_a.mk variant-a-long` | 600 events per quadrant through variant A |
 
 ## Status
 
-The figures below come from commit `bcd94d5`, the last change to the design, and from the clean-clone run of `make test` on `eb93c3c` (17 minutes, every suite passing but the two listed misses), unless a run record in `runs/` names another commit.
+The figures below come from the commits named with them. The design sources last changed in
+commit d5f3a5e. The clean-clone run of `.ci/run` with an empty HOME on commit 3e387bb ended with
+`test: 4203 passed, 0 failed` and no listed miss.
 
 Met:
 
@@ -63,60 +68,80 @@ Met:
   1,527,795 wrongly kept or dropped by B (`runs/b_selection_check/`).
 - Both Murphi models pass, and every earlier rule they were built to reject fails
   (`runs/protocol_models/`).
-- Every RTL unit has a testbench written from the specification and compared with the model. All
-  pass except the listed misses below: link receiver 20 of 20, vote engine 18 of 18 (no
-  read-modify-write hazard at any bank), hit list, peak finder and windows 37 of 37, event builder
-  17 of 17, variant A 25 of 25, variant B 17 of 17, Ethernet shell 17 of 18.
+- Every RTL unit has a testbench written from the specification and compared with the model, and
+  all pass: link receiver 20 of 20, vote engine 18 of 18 (no read-modify-write hazard at any bank),
+  hit list, peak finder and windows 37 of 37, event builder 17 of 17, variant A 25 of 25, variant B
+  17 of 17, Ethernet shell 18 of 18.
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
-  compares every datagram with the model byte for byte. The smoke case passes for both variants
-  in CI; outside CI the nominal, mismatched event numbers, core reset in mid-record, link loss,
-  two-session and control reset cases pass for both variants, 12 of 12 (`runs/top_tb/`).
-- Out of context, every unit meets a third above its clock except those listed below.
-- Variant B synthesizes and packs at 78 % of the logic cells, 69 % of the EBRs and 33 % of the
-  multipliers. Every port has its pin, I/O standard and bank voltage, and every clock of the clock
-  plan has its constraint.
-- The three planted faults (accumulator, link framer, pin constraints) are each caught.
+  compares every datagram with the model byte for byte. The smoke case passes for both variants in
+  CI. Outside CI, `top-long` passes 25 of 25 on the sources of commits e7f3940 and d5f3a5e: nominal, mismatched event numbers
+  (R9), core reset in mid-record (R1), core reset in mid-vote (R4), rare residual after a table
+  switch (R8), lost table switch, link loss, two sessions, control reset with busy held (R11), each
+  domain reset alone, small and full events, busy during a full event and region commits, with
+  three planted runs caught (`runs/top_tb/`).
+- Both variants fit the device. Variant A packs at 92 % of the logic cells, 73 % of the
+  flip-flops, 88 % of the EBRs and 61 % of the multipliers (commit 09f2a68), variant B at 67 %,
+  57 %, 71 % and 31 % (commit d5f3a5e, `runs/pnr/`).
+- Out of context every core unit meets 120 MHz, a third above `clk_core` (vote engine 159.2 and
+  167.1 MHz, peak finder 140.5 and 136.9, hit list 164.7 and 148.4, track windows 142.2 and
+  136.4, variant A's fit 123.5 and 120.5, its coder 126.0 and 135.0, variant B 175.0 and 181.9,
+  seeds 1 and 2), and so do the link receiver (151.5
+  and 165.8 MHz against 133), the Ethernet shell (clk_mem 182.7 and 185.0, clk_rx 167.1 and 177.3
+  against 166) and the event builder's clk_core (150.2 and 155.7 against 120).
+- Variant B places and routes (commit d5f3a5e, seed 1, router2 in 217 s) and meets clk_core
+  (93.2 MHz against 90), the four link clocks (103.7 to 110.4 MHz against 100), the receive clock
+  (132.8 against 125) and clk_ctrl (77.6 against 50). Every routed clock-domain crossing is within
+  the clock chapter's bound (`runs/pnr/`, picture `runs/pnr/placement_b_d5f3a5e.png`).
+- Every port has its pin, I/O standard and bank voltage, and every clock of the clock plan has its
+  constraint. The three planted faults (accumulator, link framer, pin constraints) are each caught.
 
 Open (known issues):
 
-- Variant A does not fit the device: its packing needs 102,198 of 83,640 logic cells (122 %) and
-  83,900 of 83,640 flip-flops, after the fit was reduced by a third (out of context 11,056 to 7,496
-  logic cells per quadrant, still 3.4 times its plan; the coder is 5,800 against 1,500). The
-  packing check fails in CI as a listed miss, and no place and route of A exists (`runs/pnr/`,
-  `runs/ooc_variant_a/area.md`).
+- Variant A does not route. It packs at 92 % of the logic cells (77,073, against the requirements'
+  estimate of 49,100 LUTs) and 88 % of the EBRs, and places with overlapping quadrant regions
+  (commit 09f2a68, `make -f flow/flow.mk pnr VARIANT=A PLACE_REGIONS=constraints/place_regions_loose.txt`),
+  estimating 77.1 MHz for clk_core and 88.6 MHz for clk_mem before routing against 90 and 125. No router run
+  converged: router2's default weights reach about 19,000 overused wires and then diverge on every
+  placement tried, its alternative weights were still at about 15,400 overused wires after 44 iterations when
+  stopped, and router1 was far slower. The cause is congestion of the general routing at this
+  fill, so no routed Fmax, worst path or crossing figure exists for A (`runs/pnr/`, picture
+  `runs/pnr/placement_a_09f2a68.png`). Its core would have to come down towards the floorplan's
+  51,294 logic cells.
+- Variant B misses clk_mem: 108.0 MHz against 125 MHz in the routed run of commit d5f3a5e, on one
+  5.5 ns net into the clock enable of the UDP transmitter's header register, because the MAC's
+  cells spread around the middle of the device without a placement region. Out of context the
+  event builder's clk_mem misses the 166 MHz aim on seeds 3 and 4 (159.5 and 157.1 MHz) in the ring
+  writer's patch logic. Only seed 1 was routed for each run.
 - Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
   785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
   attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by
   quadrant). The clusters on tracks that B finds are already about 0.28 of its input
   (`doc/rates.rst`).
-- Variant B is placed but not routed. Placed from a clean checkout at 74 % of the logic cells,
-  nextpnr's estimate before routing fails clk_core (67.1 MHz against 90), clk_mem (102.7 against
-  125) and the receive clock (118.4 against 125); two full routes were still far from converging
-  when the session ended (`runs/pnr/`, placement picture `runs/pnr/placement_b_seed1.png`). No
-  routed Fmax, hold check or routed crossing bound exists for either variant, and the shell
-  placement is not locked.
-- Out of context, variant A's fit reaches 103.5 / 107.3 MHz against the 120 MHz aim (its clock is 90 MHz),
-  and the event builder's clk_mem reaches 156 to 160 MHz against the 166 MHz aim.
-- Resource plans are exceeded: link receiver 1,024 LUTs against 900, peak finder, hit list and
-  windows 5,157 LUTs and 11 EBRs per quadrant against 1,800 and 10, event builder 3,703 LUTs against
-  2,600, Ethernet shell 4,263 packed cells against 3,200, variant B 17 EBRs against 16. Variant A's
-  core needs 163 EBRs with the tenth, more than the three EBR rows of the planned region.
-- The worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) raises busy in variant A for
-  an assigned fraction above 0.29, without loss (`doc/stages.rst`).
-- Listed misses in CI (`tests/known_misses.tsv`): variant A's packing, and the Ethernet shell's
-  `release_rx` test, whose expectation disagrees with the chapters (it sends a command during a
-  receive reset and reads undefined addresses).
-- Out of context the Ethernet shell's clk_mem misses the 166 MHz aim on one of four seeds
-  (160.2 MHz, in the UDP transmitter's header lookup).
+- Variant A raises busy on the worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) 9.9 % of
+  the time at 4 tracks and an assigned fraction of 0.25, and 4.2 to 5.5 % of the time on the nominal
+  mix charged at 4 tracks per event, without loss (`doc/stages.rst`). The stage takes longer since
+  the area reductions (1,838 + 4.97 N cycles at 4 tracks and f = 0.25).
+- Resource plans are exceeded. Variant A's core packs into 65,066 logic cells and 164 EBRs, against
+  a core region of 56,424 and 176 with a tenth to spare, so the floorplan check fails for A; B's
+  core passes (`runs/floorplan/`). A quadrant of A uses 13 EBRs against the budgets chapter's 11.
+  The whole-device runs use placement regions per quadrant and link receiver, not the chapter's
+  region.
+- The link receiver has a weakness found by reasoning and a shifted test: if the forwarded clock
+  stops after a cluster is counted but before it is written, the cut trailer counts it and the
+  cluster is written into the next event once the clock returns. `loss_clock_mid_frame` passes only
+  because of where its stop lands (`runs/ooc_link_rx/`).
+- Variant A's histogram counters are 18 bits and saturate in the RTL, while the variant A chapter's
+  table adaptation section says 19 bits and the model does not saturate. No test reaches a
+  saturated counter.
 - Rules decided by the protocol models and not yet built: the relock marker and the quiet-link
-  condition of the fragment timeout.
+  condition of the fragment timeout. No run unlocks a PLL.
 - The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
   test of that choice.
 - Synthesis with `read_slang` was found to fill function-computed contents of an `initial` block
-  with zero while simulation was right; the fit's table is now checked after synthesis, but no
+  with zero while simulation was right; the fit's table is checked after synthesis, but no
   gate-level simulation of any unit has run.
-- Not built: the floorplan and its capacity check, the locked shell placement, the gate-level
-  smoke test, coverage, the four-state run of the whole design, the full-length Verilator runs
-  and the top-level cases for lost table switches, domain resets, busy and region commits.
-- `make test` took 17 minutes from a clean clone on this machine, most of it the synthesis of
-  variant A.
+- Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
+  budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
+  four-state run of the whole design, the full-length Verilator runs and the busy-held-back case.
+- `make test` took 17.5 minutes from a clean clone on a loaded machine, most of it the synthesis
+  and packing of variant A (1,002 s).

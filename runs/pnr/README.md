@@ -1,4 +1,215 @@
-# Whole design, synthesis, packing and place and route
+# Whole design, place and route
+
+Both variants go through nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8`, static
+placer, router2) with the flow of `flow/flow.mk`. `place` packs and places with the quadrant and
+link receiver regions of `constraints/place_regions.txt` and writes the placed netlist, the
+placement estimate and a picture. `route` loads the placed netlist and routes it within
+`ROUTE_TIMEOUT` seconds, and `pnr` tabulates the worst path of every clock pair
+(`flow/worst_paths.py`) and checks each clock against the clock plan (`flow/check_timing.py`):
+
+    make -f flow/flow.mk pnr VARIANT=B SEED=1
+    make -f flow/flow.mk pnr VARIANT=A SEED=1 PLACE_REGIONS=constraints/place_regions_loose.txt
+
+Each run below was made from a clean checkout of the named commit, with its own build folder.
+
+## Utilization
+
+Packing figures of the runs below against the estimates of the requirements. A logic cell
+(`TRELLIS_COMB`) is a LUT4, half a carry cell or a distributed RAM's write port, so the estimate's
+LUTs compare with it only roughly.
+
+| Resource | A packed | A estimate | B packed | B estimate | Device |
+|---|---|---|---|---|---|
+| logic cells / LUTs | 77,073 (157 %) | 49,100 | 56,650 (119 %) | 47,500 | 83,640 |
+| flip-flops | 61,635 | | 48,195 | | 83,640 |
+| EBRs (DP16KD) | 184 (126 %) | 146 | 149 (105 %) | 142 | 208 |
+| multipliers | 96 (100 %) | 96 | 48 (100 %) | 48 | 156 |
+
+A is from commit 09f2a68, B from commit d5f3a5e.
+
+## Variant B
+
+Variant B places and routes in about 45 minutes on a loaded machine, router2 taking 217 s. On
+commit d5f3a5e (run B4) every clock meets its plan except clk_mem:
+
+    clock $glbnet$clk_core: 93.19 MHz against 90.00 MHz (constraint 90.00), met
+    clock $glbnet$clk_ctrl: 77.58 MHz against 50.00 MHz (constraint 50.00), met
+    clock $glbnet$clk_link[0]: 103.70 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[1]: 109.49 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[2]: 104.32 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[3]: 110.40 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_mem: 108.03 MHz against 125.00 MHz (constraint 125.00), MISSED
+    clock $glbnet$rgmii_rxc$TRELLIS_IO_IN: 132.77 MHz against 125.00 MHz (constraint 125.00), met
+    check_timing: FAIL: ...: $glbnet$clk_mem at 108.03 MHz, constraint 125.00, plan 125.00
+
+The clk_mem path of B4 is 9.26 ns, 8.20 ns of it routing, 5.53 ns on one net from a register
+that yosys named after the ARP request synchronizer to the clock enable of the UDP transmitter's
+upper header word (`upper_next`). The lookup was split in two registered steps in e7f3940, but
+its enable still fans out from one register across the MAC's area. The cause is the spread of the
+MAC's cells (cyan in the picture) around the middle of the device, between the RGMII pins on the
+top edge and the event builder at the bottom; the MAC has no placement region. Not fixed.
+
+The routed runs of B, each followed by a change aimed at its worst paths:
+
+| Run | Commit, regions | clk_core (90) | clk_mem (125) | clk_link[0..3] (100) | rgmii_rxc (125) | clk_ctrl (50) |
+|---|---|---|---|---|---|---|
+| B1 | 6c3e8df, none | 81.83 | 117.97 | 96.34, 112.20, 111.47, 130.84 | 130.40 | 81.27 |
+| B2 | c404c84, quarters | 91.22 | 94.53 | 104.66, 93.45, 107.49, 106.85 | 158.15 | 73.86 |
+| B3 | e7f3940, quarters | 92.61 | 114.14 | 114.51, 111.30, 102.09, 109.90 | 143.02 | 70.75 |
+| B4 | d5f3a5e, quarters | 93.19 | 108.03 | 103.70, 109.49, 104.32, 110.40 | 132.77 | 77.58 |
+
+Figures are routed Fmax in MHz, seed 1, plan in the heading. B1's netlist came from the sources of
+commit 6c3e8df; its worst paths were the merge's event-number compare feeding its head state
+(clk_core, 12.22 ns), the ring reader's block RAM read straight into the transmitter's buffer
+(clk_mem, 4.77 ns of it the RAM's clock-to-output), and the receive reset net reaching the RGMII
+data registers at the top edge. Commit b8a6520 registered the merge's head tests and its record
+output, gave the reader a head register, copied the core reset per quadrant and took the reset off
+the RGMII data. B2 was the first run with the placement regions: the quadrants stopped
+interleaving and clk_core met its plan. Its misses were the UDP transmitter's header lookup
+(clk_mem, 9.34 ns of routing into a 14-to-1 word multiplexer) and the link gearbox's comma search
+(clk_link[1]), fixed in commit e7f3940 together with variant B's stage, whose event fields had
+been set and reset from the take decision in an intermediate run. B3 met every clock but clk_mem,
+whose worst path ran from the SDRAM controller's refresh and timer tests through its write accept
+and a bank and row carry chain (8.76 ns). Commit d5f3a5e keeps the controller's timer zero tests in
+registers and decides a cycle early, and in B4 no clk_mem path runs through the controller any
+more. The figures move by several MHz between runs of similar sources, because every run is one
+seed on a new netlist.
+
+Worst path of every clock of B4 (`flow/worst_paths.py`, cell names cut):
+
+| From | To | Total ns | Logic ns | Routing ns | Steps | Start | End |
+|---|---|---|---|---|---|---|---|
+| posedge clk_link[2] | posedge clk_link[2] | 9.59 | 2.19 | 7.39 | 23 | `g_link[2].receiver.fabric.lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI_Q_TREL...` | `g_link[2].receiver.fabric.lanes[0].receiver.bad_LUT4_Z_D_LUT4_C_Z_LUT4_Z_1_C_LUT4_C_...` |
+| posedge clk_link[0] | posedge clk_link[0] | 9.64 | 1.84 | 7.81 | 19 | `g_link[0].receiver.fabric.lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI.Q` | `g_link[0].receiver.fabric.lanes[0].receiver.gearbox.position_LUT4_Z_1_B_TRELLIS_FF_Q...` |
+| posedge clk_link[3] | posedge clk_link[3] | 9.06 | 2.02 | 7.04 | 21 | `g_link[3].receiver.fabric.framer.header_waiting_LUT4_C_Z_LUT4_Z_B_TRELLIS_FF_Q.Q` | `g_link[3].receiver.fabric.framer.fifo_data_TRELLIS_FF_Q_71.DI` |
+| posedge rgmii_rxc | posedge rgmii_rxc | 7.53 | 1.31 | 6.22 | 13 | `mac.fabric.receiver.accepted_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELL...` | `mac.fabric.command_stage.fifo_write_data_TRELLIS_FF_Q_1.M` |
+| posedge clk_link[1] | posedge clk_link[1] | 9.13 | 2.32 | 6.81 | 25 | `g_link[1].receiver.fabric.lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI_1_Q_TR...` | `g_link[1].receiver.fabric.lanes[0].receiver.locked_TRELLIS_FF_Q.M` |
+| posedge clk_ctrl | posedge clk_ctrl | 12.89 | 1.60 | 11.29 | 15 | `mac.fabric.master.control_write_data_TRELLIS_FF_Q_27.Q` | `registers.destination_mac_TRELLIS_FF_Q_9.CE` |
+| posedge clk_mem | posedge clk_mem | 9.26 | 1.06 | 8.20 | 9 | `mac.fabric.arp.request_sync.meta_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE.Q` | `mac.fabric.transmitter.upper_next_LUT4_Z_18_D_LUT4_Z_A_TRELLIS_FF_Q_1.CE` |
+| posedge clk_core | posedge clk_core | 10.73 | 0.94 | 9.80 | 9 | `core.g_quadrant[0].pipeline.g_variant_b.stage.window_row_TRELLIS_FF_Q_1.Q` | `core.g_quadrant[0].pipeline.windows.store.read_centers_TRELLIS_FF_Q_65.DI` |
+
+The clk_link paths are inside the link receivers' lanes and framers, 6.8 to 7.8 ns of routing
+each, and the clk_core path runs from variant B's window row register to the window store's read
+centres, 9.8 ns of routing. Every one of them meets its plan in B4.
+
+Placement of B4 (quadrants 0 to 3 red, orange, green, blue; link receivers purple; event builder
+brown; memory side black; MAC and registers cyan; core registers grey; other yellow):
+
+![placement of B4](placement_b_d5f3a5e.png)
+
+## Variant A
+
+Variant A packs (commit 09f2a68, whose design sources equal e7f3940's):
+
+    Info:               DP16KD:     184/    208    88%
+    Info:           MULT18X18D:      96/    156    61%
+    Info:           TRELLIS_FF:   61635/  83640    73%
+    Info:         TRELLIS_COMB:   77073/  83640    92%
+    Info:         TRELLIS_RAMW:    1346/  10455    12%
+
+It places, but no router run has converged, so no routed Fmax and no routed worst path exist for
+A.
+
+Every router run below was stopped or ended without a routed result. The figure is the number of
+overused wires after a router2 iteration; a route is complete when it reaches zero.
+
+| Netlist and placement | Router | Least overuse (iteration) | Last seen (iteration) |
+|---|---|---|---|
+| A1: 09f2a68, loose regions, seed 1 | router2 | 18,909 (10) | 55,302 (27), rising, stopped |
+| A1 | router2, `--router2-alt-weights` | 15,376 (43) | 15,413 (44), flat since about iteration 40, stopped |
+| A2: 09f2a68, no regions, seed 2 | router2 | 26,480 (9) | 50,537 (18), rising, stopped |
+| A0: 6c3e8df, no regions, seed 1 | router2 | 21,232 (10) | 36,660 (19), rising, stopped |
+| A0, seed 1 | router2, `--router2-alt-weights` | 17,788 (73) | 17,788 (73), flat since iteration 48, stopped |
+| A0, seed 1 | router1 | | 324,056 of 353,117 arcs left after 53,000 iterations, stopped |
+| A0: 6c3e8df, no regions, seed 2 | router2 | 29,583 (9) | 44,506 (15), rising, stopped |
+| A0, seed 2 | router2 without timing-driven weights | 31,702 (7) | 40,037 (11), rising, stopped |
+| A0, seed 2 | router2 with a bounding-box margin of 8 | 29,105 (9) | 39,895 (14), rising, stopped |
+
+A0 is the netlist of the sources of commit 6c3e8df (the variant A area reductions), placed without
+regions; A1 and A2 come from `make -f flow/flow.mk place` on commit 09f2a68. The default router2
+reaches its least overuse after about ten iterations and then diverges on every placement. With
+alternative weights it keeps falling slowly, by about 100 wires an iteration near the end, at about
+one iteration a minute. The router2 options other than the router and its alternative weights were
+set through the placed netlist's settings (`router2/bbMargin/x` and `/y`, `timing_driven`) for
+these tries only.
+
+| Clock | Plan | A1, loose regions, estimate | A2, no regions, estimate |
+|---|---|---|---|
+| clk_core | 90 MHz | 77.05 MHz | 57.58 MHz |
+| clk_mem | 125 MHz | 88.60 MHz | 85.35 MHz |
+| clk_ctrl | 50 MHz | 76.26 MHz | 73.23 MHz |
+| rgmii_rxc | 125 MHz | 169.23 MHz | 108.75 MHz |
+| clk_link[0] | 100 MHz | 121.36 MHz | 120.60 MHz |
+| clk_link[1] | 100 MHz | 114.21 MHz | 100.69 MHz |
+| clk_link[2] | 100 MHz | 100.69 MHz | 81.09 MHz |
+| clk_link[3] | 100 MHz | 113.21 MHz | 120.28 MHz |
+
+The estimates are nextpnr's figures after placement, before routing. The regions raise the
+clk_core estimate from 57.6 to 77.1 MHz. With the quarter regions of B, the static placer's strict
+legalisation of A had not ended after 50 minutes (two tries), so A runs with
+`constraints/place_regions_loose.txt`, whose quadrant regions overlap by a fifth of the device.
+
+The cause is congestion. At 92 % of the logic cells the general routing wires (H02, V02, H06,
+V06 and the slice input multiplexers) are overused all over the device rather than in one spot:
+the router2 heat map of an earlier run of A shows overused wires in every 8 by 8 tile block, the
+most between columns 40 and 80 and rows 40 to 72 where the four quadrants meet. B, with the same
+shell and 67 % of the logic cells, routes in about 5 minutes. A needs fewer logic cells to route
+with these tools; the floorplan record asks for at most 51,294 logic cells in its core, against
+65,066 now.
+
+Placement of A1:
+
+![placement of A1](placement_a_09f2a68.png)
+
+## What changed in the flow
+
+Three faults of the flow hid the routed figures at first.
+
+- nextpnr stores the settings of the placement run in the JSON it writes, and they override the
+  command line when that JSON is loaded for routing. A route asked for with `--router router2` ran
+  router1. `flow/route_input.py` now sets the router in the copy that `route` loads.
+- The clocks are promoted to global nets (`$glbnet$clk_core`) during packing, and a netlist loaded
+  for routing alone has no constraint on them, so router2 timed every clock at nextpnr's 12 MHz
+  default and the report said `PASS at 12.00 MHz`. `flow/route_clocks.py` constrains the global
+  nets again from the LPF. On the placement of B1 this moved clk_core from 76.95 to 81.83 MHz,
+  clk_mem from 113.64 to 117.97 MHz and rgmii_rxc from 118.33 to 130.40 MHz, and clk_link[0] from
+  108.40 to 96.34 MHz.
+- The stages ran again whenever a source's date changed. They now depend on stamps of their
+  inputs' content.
+
+The earlier router failure of B (overuse falling to about 460 and then climbing, and router1 with
+250,000 of 289,000 arcs left) was on a netlist with 74 % of the logic cells. After the area
+reductions B packs at 67 % and router2 converges in 60 to 90 iterations.
+
+## Not checked
+
+nextpnr-ecp5 reports no hold analysis, so hold is not checked. The routed cross-domain delays
+of B4 are nextpnr's largest delay per clock pair; each is below the tightest bound that the
+clock chapter's crossing table gives that pair, so every crossing of the pair is within its
+bound:
+
+| Pair | Largest routed delay | Tightest bound |
+|---|---|---|
+| clk_core to clk_link[0..3] | 4.80 ns | 10.0 ns |
+| clk_link[0..3] to clk_core | 2.33 ns | 10.0 ns |
+| clk_ctrl to clk_link[0..3] | 3.56 ns | 10.0 ns |
+| clk_ctrl to clk_core | 2.69 ns | 11.1 ns |
+| clk_ctrl to rgmii_rxc | 4.46 ns | 8.0 ns |
+| clk_ctrl to clk_mem | 3.63 ns | 8.0 ns |
+| clk_core to clk_mem | 3.24 ns | 8.0 ns |
+| clk_mem to clk_core | 3.06 ns | 8.0 ns |
+| clk_mem to clk_ctrl | 4.01 ns | 8.0 ns |
+| rgmii_rxc to clk_ctrl | 4.24 ns | 8.0 ns |
+| rgmii_rxc to clk_mem | 2.37 ns | 8.0 ns |
+| clk_mem_shift to clk_mem | 1.93 ns | 5.5 ns |
+| clk_core and clk_link to clk_ctrl | 3.84 ns | 20.0 ns |
+
+One pair has no row in the crossing table: clk_mem to rgmii_rxc (1.02 ns), the acknowledge of the
+ARP request handshake. The SDRAM and RGMII interface budgets were not checked on the routed
+design, no bitstream was written, the shell placement is not locked, and only seed 1 of each run
+was routed.
+
+# Earlier runs
 
 The whole image (`tmc_top` with the shell, the four quadrant pipelines and the variant stage) was
 synthesized for both variants and packed for the LFE5U-85F-8BG554 with the flow in `flow/flow.mk`:
@@ -17,7 +228,7 @@ with yosys 0.69 (`read_slang`, `synth_ecp5`), nextpnr-ecp5 (`--85k --package CAB
 netlist of the synthesis run while other units' sources changed. Both variants lint clean with
 the waivers of `flow/lint.vlt`.
 
-## Variant A does not fit the device
+### Variant A does not fit the device
 
 Variant A synthesizes and packs, but it needs more logic cells and flip-flops than the device
 has. The pack log of the netlist that the place and route run used reads
@@ -53,7 +264,7 @@ bit packer's value multiplexer (820) and the window test of the fit selection (5
 (links 5,000, MAC 4,300, event builder and memory side 2,900, registers and resets about 1,200)
 is near its budget of 10,300.
 
-## Variant B
+### Variant B
 
 Variant B fits. Its pack log reads
 
@@ -97,7 +308,7 @@ memory domain, whose SDRAM and PHY pins sit on opposite edges while both interfa
 `clk_mem`, and the core, which fills the band between them at 78 % of the logic cells. Neither is
 shown by this run.
 
-## I/O registers
+### I/O registers
 
 The first pack of the whole design failed:
 
@@ -120,7 +331,7 @@ that also has fabric loads a copy for those loads, so the marked one drives its 
 The cleaner fix is in the SDRAM I/O wrapper (a register for CS# that does not equal the
 controller's DQM register), which the flow step only works around.
 
-## Not checked
+### Not checked
 
 nextpnr prints the largest delay between every pair of clocks without constraining it. After
 placement of seed 1 the largest were 5.15 ns from `clk_mem` to `clk_core`, 5.08 ns back, 5.52 ns
@@ -134,7 +345,7 @@ A full routed run needs more than the 40 minutes spent here per seed, and `nextp
 rule that the shell's cells sit on the same sites in both builds is not met yet. Only seeds 1 and
 2 of variant B were run.
 
-## Core boundary registers and the CS# I/O register
+### Core boundary registers and the CS# I/O register
 
 Every signal between `core_top` and the shell now passes one register in `tmc_top` and one in
 `core_top`, both on `clk_core` and cleared by the core reset. With the shell and the core later
@@ -241,7 +452,7 @@ skid registers. The skid register has no unit testbench of its own.
 Not run: place and route after this change, so the effect of the boundary registers on `clk_core`
 is open. Variant A was not synthesized. The four-state reset run was not repeated.
 
-## Variant B placed from a clean checkout
+### Variant B placed from a clean checkout
 
 Variant B was synthesized, packed and placed again from a clean checkout of commit `aa0be4e`
 (before the boundary registers), in a folder of its own:
