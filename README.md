@@ -56,8 +56,8 @@ Other targets, outside CI:
 ## Status
 
 The figures below come from the commits named with them. The design sources last changed in
-commit d5f3a5e. The clean-clone run of `.ci/run` with an empty HOME on commit 3e387bb ended with
-`test: 4203 passed, 0 failed` and no listed miss.
+commit d5f3a5e. The clean-clone run of `.ci/run` with an empty HOME on commit ff1f881 ended with
+`test: 4203 passed, 0 failed` and no listed miss, as did the one on commit 3e387bb.
 
 Met:
 
@@ -143,5 +143,5 @@ Open (known issues):
 - Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
   four-state run of the whole design, the full-length Verilator runs and the busy-held-back case.
-- `make test` took 17.5 minutes from a clean clone on a loaded machine, most of it the synthesis
-  and packing of variant A (1,002 s).
+- `make test` took 14 minutes from a clean clone on commit ff1f881 (17.5 on 3e387bb, on a more
+  loaded machine), most of it the synthesis and packing of variant A (825 s).
