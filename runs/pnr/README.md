@@ -10,7 +10,10 @@ placement estimate and a picture. `route` loads the placed netlist and routes it
     make -f flow/flow.mk pnr VARIANT=B SEED=1
     make -f flow/flow.mk pnr VARIANT=A SEED=1 PLACE_REGIONS=constraints/place_regions_loose.txt
 
-Each run below was made from a clean checkout of the named commit, with its own build folder.
+Runs B2 to B4, A1 and A2 were made from clean checkouts of the named commits, each with its own
+build folder. B1 and A0 were synthesized from a work tree whose design sources equal those of
+commit 6c3e8df (A0's but for one unused register bit range of the coder, narrowed later for lint),
+and placed and routed with the same nextpnr commands as `place` and `route`.
 
 ## Utilization
 
