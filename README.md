@@ -102,8 +102,8 @@ Open (known issues):
   (commit 09f2a68, `make -f flow/flow.mk pnr VARIANT=A PLACE_REGIONS=constraints/place_regions_loose.txt`),
   estimating 77.1 MHz for clk_core and 88.6 MHz for clk_mem before routing against 90 and 125. No router run
   converged: router2's default weights reach about 19,000 overused wires and then diverge on every
-  placement tried, its alternative weights were still at about 15,400 overused wires after 44 iterations when
-  stopped, and router1 was far slower. The cause is congestion of the general routing at this
+  placement tried, its alternative weights stayed between 13,000 and 14,000 overused wires from
+  iteration 100 to 139 when stopped, and router1 was far slower. The cause is congestion of the general routing at this
   fill, so no routed Fmax, worst path or crossing figure exists for A (`runs/pnr/`, picture
   `runs/pnr/placement_a_09f2a68.png`). Its core would have to come down towards the floorplan's
   51,294 logic cells.

@@ -50,7 +50,10 @@ that yosys named after the ARP request synchronizer to the clock enable of the U
 upper header word (`upper_next`). The lookup was split in two registered steps in e7f3940, but
 its enable still fans out from one register across the MAC's area. The cause is the spread of the
 MAC's cells (cyan in the picture) around the middle of the device, between the RGMII pins on the
-top edge and the event builder at the bottom; the MAC has no placement region. Not fixed.
+top edge and the event builder at the bottom; the MAC has no placement region. Not fixed. One try
+gave the MAC a region of columns 40 to 90 and rows 1 to 26 on top of the quadrant regions (seed 2,
+same netlist); the static placer's strict legalisation had not ended after 38 minutes and the run
+was stopped, so the region is not in `constraints/place_regions.txt`.
 
 The routed runs of B, each followed by a change aimed at its worst paths:
 
@@ -119,7 +122,7 @@ overused wires after a router2 iteration; a route is complete when it reaches ze
 | Netlist and placement | Router | Least overuse (iteration) | Last seen (iteration) |
 |---|---|---|---|
 | A1: 09f2a68, loose regions, seed 1 | router2 | 18,909 (10) | 55,302 (27), rising, stopped |
-| A1 | router2, `--router2-alt-weights` | 15,376 (43) | 15,413 (44), flat since about iteration 40, stopped |
+| A1 | router2, `--router2-alt-weights` | 13,132 (113) | 13,520 (139), between 13,000 and 14,000 since iteration 100, stopped after 60 minutes |
 | A2: 09f2a68, no regions, seed 2 | router2 | 26,480 (9) | 50,537 (18), rising, stopped |
 | A0: 6c3e8df, no regions, seed 1 | router2 | 21,232 (10) | 36,660 (19), rising, stopped |
 | A0, seed 1 | router2, `--router2-alt-weights` | 17,788 (73) | 17,788 (73), flat since iteration 48, stopped |
@@ -131,8 +134,8 @@ overused wires after a router2 iteration; a route is complete when it reaches ze
 A0 is the netlist of the sources of commit 6c3e8df (the variant A area reductions), placed without
 regions; A1 and A2 come from `make -f flow/flow.mk place` on commit 09f2a68. The default router2
 reaches its least overuse after about ten iterations and then diverges on every placement. With
-alternative weights it keeps falling slowly, by about 100 wires an iteration near the end, at about
-one iteration a minute. The router2 options other than the router and its alternative weights were
+alternative weights it falls to about 13,000 overused wires within 100 iterations and then stays
+there. The router2 options other than the router and its alternative weights were
 set through the placed netlist's settings (`router2/bbMargin/x` and `/y`, `timing_driven`) for
 these tries only.
 
