@@ -153,13 +153,16 @@ module sdram_ctrl #(
     next_count <= choose_write ? write_count : read_count;
   end
 
+  // a timer load with its zero and low flags, which must track the timer
+  function automatic logic [15:0] timer_load(input int value);
+    return {14'(value), value == 0, value <= 1};
+  endfunction
+
   // command sequence
   always_ff @(posedge clk_mem)
     if (reset) begin
       state <= INIT_WAIT;
-      timer <= initialized ? 14'(RESTART_CYCLES) : 14'(INIT_CYCLES);
-      timer_zero <= initialized ? RESTART_CYCLES == 0 : INIT_CYCLES == 0;
-      timer_low <= initialized ? RESTART_CYCLES <= 1 : INIT_CYCLES <= 1;
+      {timer, timer_zero, timer_low} <= timer_load(initialized ? RESTART_CYCLES : INIT_CYCLES);
       idle <= 1'b0;
       write_accept <= 1'b0;
       read_accept <= 1'b0;
@@ -204,9 +207,7 @@ module sdram_ctrl #(
           if (timer_zero) begin
             command <= PRECHARGE;
             command_a <= 13'h0400;
-            timer <= 14'(T_RP - 1);
-            timer_zero <= T_RP == 1;
-            timer_low <= T_RP <= 2;
+            {timer, timer_zero, timer_low} <= timer_load(T_RP - 1);
             state <= INIT_PRECHARGE;
           end
 
@@ -216,16 +217,12 @@ module sdram_ctrl #(
               command <= LOAD_MODE;
               command_ba <= '0;
               command_a <= MODE;
-              timer <= 14'(T_MRD - 1);
-              timer_zero <= T_MRD == 1;
-              timer_low <= T_MRD <= 2;
+              {timer, timer_zero, timer_low} <= timer_load(T_MRD - 1);
               state <= INIT_MODE;
             end else begin
               command <= REFRESH;
               init_refreshes <= init_refreshes + 1'b1;
-              timer <= 14'(T_RFC - 1);
-              timer_zero <= T_RFC == 1;
-              timer_low <= T_RFC <= 2;
+              {timer, timer_zero, timer_low} <= timer_load(T_RFC - 1);
               state <= INIT_REFRESH;
             end
           end
@@ -242,9 +239,7 @@ module sdram_ctrl #(
         IDLE:
           if (refresh_issue) begin
             command <= REFRESH;
-            timer <= 14'(T_RFC - 1);
-            timer_zero <= T_RFC == 1;
-            timer_low <= T_RFC <= 2;
+            {timer, timer_zero, timer_low} <= timer_load(T_RFC - 1);
           end else if (arbitrate) begin
             write_accept <= choose_write;
             read_accept <= !choose_write;
@@ -262,9 +257,7 @@ module sdram_ctrl #(
           writing <= write_accept;
           prefer_read <= write_accept;
           ras_timer <= 5'(T_RAS - 1);
-          timer <= 14'(T_RCD - 1);
-          timer_zero <= T_RCD == 1;
-          timer_low <= T_RCD <= 2;
+          {timer, timer_zero, timer_low} <= timer_load(T_RCD - 1);
           state <= ACTIVATE;
         end
 
@@ -298,9 +291,7 @@ module sdram_ctrl #(
           if (ras_timer == '0 && recovery_timer == '0) begin
             command <= PRECHARGE;
             command_a <= 13'h0400;
-            timer <= 14'(T_RP - 1);
-            timer_zero <= T_RP == 1;
-            timer_low <= T_RP <= 2;
+            {timer, timer_zero, timer_low} <= timer_load(T_RP - 1);
             idle <= 1'b1;
             state <= IDLE;
           end
