@@ -270,7 +270,9 @@ Each quadrant keeps its own histogram and tables. Windows are counted in event n
 W = 256, so all quadrants and the model switch at the same event.
 
 * The histogram of window k (events kW to (k+1)W - 1) holds the symbols of the coded fragments of
-  that window. Raw fragments add nothing. Counters are 19 bits, which holds W x 1,024.
+  that window. Raw fragments add nothing. Counters are 18 bits and stop at 262,143, in the RTL
+  and in the model alike. Only a window in which one symbol of a class occurs more than 262,143
+  times reaches the limit.
 * At the first event of a later window the histogram builds the pending table, which becomes
   active at the first event with number >= (k+2)W. A pending table that is due is activated
   before a new one is built, so consecutive windows never overwrite each other.

@@ -27,6 +27,13 @@ static_assert(kClassOffset[kClassCount - 1] + kClassSize[kClassCount - 1] == kSy
 using CodeLengths = std::array<uint8_t, kSymbolTotal>;
 using SymbolCounts = std::array<uint32_t, kSymbolTotal>;
 
+// histogram counters are 18 bits and stop at their largest value, as in the coder
+constexpr uint32_t kCountLimit = (1u << 18) - 1;
+
+inline void count_symbol(SymbolCounts &counts, int symbol) {
+    if (counts[symbol] < kCountLimit) ++counts[symbol];
+}
+
 // length-limited code of one class; every count is floored at one first
 std::vector<uint8_t> limited_lengths(const uint32_t *counts, int size, int limit = kMaxCodeLength);
 

@@ -304,7 +304,7 @@ AFragment a_fragment(AState &state, const QuadrantEvent &event, const PeakList &
     }
 
     // coded fragments feed the histogram and clear the repeat
-    for (int symbol : symbols) ++state.histogram[symbol];
+    for (int symbol : symbols) count_symbol(state.histogram, symbol);
     if (send_lengths) {
         state.lengths_due = false;
         state.since_lengths = 0;

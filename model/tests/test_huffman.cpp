@@ -140,6 +140,21 @@ void bit_packing() {
 
 }  // namespace
 
+void saturating_counts() {
+    // the broken run counts without the limit, as the model did before
+    SymbolCounts counts{};
+    int symbol = kClassOffset[2] + 5;
+    for (uint32_t i = 0; i < kCountLimit + 7; ++i) {
+        if (broken("saturation"))
+            ++counts[symbol];
+        else
+            count_symbol(counts, symbol);
+    }
+    check(counts[symbol] == kCountLimit, "histogram counter stops at 262,143");
+    count_symbol(counts, symbol + 1);
+    check(counts[symbol + 1] == 1, "a neighbouring counter still counts");
+}
+
 int main() {
     missing_symbols();
     length_limit();
@@ -148,5 +163,6 @@ int main() {
     initial_tables();
     round_trip();
     bit_packing();
+    saturating_counts();
     return tmc_test::finish("test_huffman");
 }

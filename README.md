@@ -130,8 +130,8 @@ Open (known issues):
   stops after a cluster is counted but before it is written, the cut trailer counts it and the
   cluster is written into the next event once the clock returns. `loss_clock_mid_frame` passes only
   because of where its stop lands (`runs/ooc_link_rx/`).
-- Variant A's histogram counters are 18 bits and saturate in the RTL, while the variant A chapter's
-  table adaptation section says 19 bits and the model does not saturate. No test reaches a
+- Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
+  chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.
 - Rules decided by the protocol models and not yet built: the relock marker and the quiet-link
   condition of the fragment timeout. No run unlocks a PLL.
