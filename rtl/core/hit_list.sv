@@ -41,10 +41,14 @@ module hit_list (
   logic [4:0]  queue_head;
   logic [4:0]  vote_entry;
   logic [4:0]  variant_entry;
-  logic [11:0] used;
+  logic [11:0] space;
+  logic        store_full;
   logic        queue_full;
 
-  assign used = write_pointer - tail_pointer;
+  // the free space, 2,048 minus the words in use, is the tail minus the write pointer with the
+  // top bit inverted, and the store is full when it reads zero
+  assign space = tail_pointer - write_pointer;
+  assign store_full = space == 12'h800;
   assign queue_full = queue_head - variant_entry == 5'(ENTRIES);
 
   // link FIFO words, boundaries go to the queue at the trailer or marker
@@ -55,13 +59,13 @@ module hit_list (
   logic        push;
 
   assign tag = fifo_word[71:70];
-  assign write_cluster = !rst && fifo_valid && tag == TAG_CLUSTER && event_open && used != 12'(DEPTH);
+  assign write_cluster = !rst && fifo_valid && tag == TAG_CLUSTER && event_open && !store_full;
   assign push = !rst && fifo_valid && tag[1] && !queue_full;
 
   // no word leaves the link FIFO while the list is in reset
   always_comb begin
     case (tag)
-      TAG_CLUSTER: fifo_read = !rst && fifo_valid && (!event_open || used != 12'(DEPTH));
+      TAG_CLUSTER: fifo_read = !rst && fifo_valid && (!event_open || !store_full);
       TAG_HEADER:  fifo_read = !rst && fifo_valid;
       default:     fifo_read = push;
     endcase
@@ -245,7 +249,7 @@ module hit_list (
     if (rst)
       free_space <= '0;
     else
-      free_space <= queue_full ? 12'd0 : 12'(DEPTH) - used;
+      free_space <= queue_full ? 12'd0 : {!space[11], space[10:0]};
   end
 
 `ifndef SYNTHESIS

@@ -3,8 +3,7 @@ module peak_column (
   input  logic        column_first,
   input  logic        column_first_1,
   input  logic        column_early_1,
-  input  logic        column_last_2,
-  input  logic        column_inside_2,
+  input  logic        column_inside_1,
   input  logic [10:0] count,
   output logic [10:0] window_max,
   output logic        column_winner
@@ -14,8 +13,9 @@ module peak_column (
   logic [10:0] count_previous;
   logic [10:0] pair;
   logic [10:0] pair_delayed [2];
+  logic [10:0] quad_next;
   logic [10:0] quad;
-  logic [10:0] quad_last;
+  logic [10:0] above;
 
   always_ff @(posedge clk) begin
     count_previous <= count;
@@ -26,22 +26,18 @@ module peak_column (
 
     pair_delayed[0] <= pair;
     pair_delayed[1] <= pair_delayed[0];
-    if (column_early_1 || pair >= pair_delayed[1])
-      quad <= pair;
-    else
-      quad <= pair_delayed[1];
-
-    if (column_last_2)
-      quad_last <= quad;
+    quad <= quad_next;
   end
+
+  assign quad_next = column_early_1 || pair >= pair_delayed[1] ? pair : pair_delayed[1];
 
   // the cell against the four below it, as soon as it arrives
   logic        beaten;
   logic [10:0] lower;
 
   always_ff @(posedge clk) begin
-    beaten <= column_first_1 || count_previous > quad;
-    lower <= (column_first_1 || count_previous > quad) ? count_previous : quad;
+    beaten <= column_first_1 || quad < count_previous;
+    lower <= (column_first_1 || quad < count_previous) ? count_previous : quad;
   end
 
   // hold that result until the four cells above have arrived
@@ -57,13 +53,18 @@ module peak_column (
       lower_delayed[k] <= lower_delayed[k-1];
   end
 
-  // the last four cells of a group take the quad that ends at n = 127, which may also hold
-  // the cell itself and cells below it: harmless, because those pass the strict test first
-  logic [10:0] above;
+  // the four cells above, a copy of the quad that keeps the quad ending at n = 127 through the
+  // four columns after it, so the last four cells of a group take that quad. It may also hold
+  // the cell itself and cells below it, which is harmless because those pass the strict test
+  // first.
+  always_ff @(posedge clk) begin
+    if (column_inside_1)
+      above <= quad_next;
+  end
+
   logic [10:0] held;
   logic        held_beaten;
 
-  assign above = column_inside_2 ? quad : quad_last;
   assign held = lower_delayed[HOLD-1];
   assign held_beaten = beaten_delayed[HOLD-1];
 

@@ -102,18 +102,14 @@ module peak_finder (
   assign feed_column = state == ARMED ? 7'd0 : position[6:0];
 
   // column flags, shared by the banks and registered to keep them off the compare paths
-  logic [6:0] column_1;
   logic       first_1;
   logic       early_1;
-  logic       last_2;
-  logic       inside_2;
+  logic       inside_1;
 
   always_ff @(posedge clk) begin
-    column_1 <= feed_column;
     first_1 <= feed_column == 7'd0;
     early_1 <= feed_column[6:1] == 6'd0;
-    last_2 <= column_1 == 7'd127;
-    inside_2 <= column_1[6:2] != 5'd0;
+    inside_1 <= feed_column[6:2] != 5'd0;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -122,8 +118,7 @@ module peak_finder (
       .column_first    (feed_column == 7'd0),
       .column_first_1  (first_1),
       .column_early_1  (early_1),
-      .column_last_2   (last_2),
-      .column_inside_2 (inside_2),
+      .column_inside_1 (inside_1),
       .count           (input_cells[11*b +: 11]),
       .window_max      (column_max[b]),
       .column_winner   (column_winner[b])
@@ -189,7 +184,7 @@ module peak_finder (
     logic up_greater;
     logic down_at_least;
 
-    assign up_greater = previous.max[UP] > previous.prefix[UP-1];
+    assign up_greater = previous.prefix[UP-1] < previous.max[UP];
     assign down_at_least = previous.max[DOWN] >= previous.suffix[DOWN+1];
 
     always_comb begin
@@ -221,13 +216,14 @@ module peak_finder (
     end
   end
 
+  // the prefix maxima are used only inside the chain
+  // verilator lint_off UNUSEDSIGNAL
   chain_t                 chain_end;
+  // verilator lint_on UNUSEDSIGNAL
   logic [BANKS-1:0][10:0] end_max;
-  logic [BANKS-1:0][10:0] end_prefix;
 
   assign chain_end = chain[CHAIN_STEPS].after;
   assign end_max = chain_end.max;
-  assign end_prefix = chain_end.prefix;
 
   // positions run without a gap from 0 during a scan, so a counter in the chain
   // replaces a delayed copy of the feed position
@@ -281,6 +277,12 @@ module peak_finder (
   // a cell of count zero is never a peak, so a zero threshold acts as one
   assign threshold_floor = threshold == 11'd0 ? 11'd1 : threshold;
 
+  // banks 1 to 7 hold at most one candidate, and its count is the largest of those banks, so
+  // one threshold compare on that largest count serves all seven
+  logic [10:0] other_max;
+
+  assign other_max = chain_end.at[1] ? end_max[1] : chain_end.suffix[2];
+
   // comparisons against the stored group and the threshold
   logic                   decide_valid;
   logic [10:0]            decide_position;
@@ -290,9 +292,9 @@ module peak_finder (
   logic [BANKS-1:0]       decide_at;
   logic                   decide_first;
   logic                   decide_last;
-  logic [BANKS-1:0]       decide_threshold;
+  logic                   decide_threshold_first;
+  logic                   decide_threshold_other;
   logic [5:0]             decide_left;
-  logic [BANKS-1:0]       decide_right;
   logic                   decide_stored_first;
   logic                   decide_stored_valid;
   logic [2:0]             decide_stored_bank;
@@ -315,13 +317,21 @@ module peak_finder (
     decide_stored_first <= stored_first;
     decide_stored_valid <= stored_valid;
     decide_stored_bank <= stored_bank;
-    for (int b = 0; b < BANKS; b++)
-      decide_threshold[b] <= end_max[b] >= threshold_floor;
+    decide_threshold_first <= end_max[0] >= threshold_floor;
+    decide_threshold_other <= other_max >= threshold_floor;
     for (int b = 0; b < 6; b++)
-      decide_left[b] <= end_max[b] > stored_suffix[b];
-    decide_right[1:0] <= 2'b11;
-    for (int b = 2; b < BANKS; b++)
-      decide_right[b] <= stored_suffix[b-2] >= end_prefix[b-2];
+      decide_left[b] <= stored_suffix[b] < end_max[b];
+  end
+
+  // the previous group's candidate in bank s is above every cell of its group left of it and at
+  // least every cell right of it, so the stored suffix of every bank up to s - 2 equals its
+  // count. It then beats the current banks 0 to s - 2 exactly when none of their left tests hold.
+  logic [BANKS-1:0] decide_right;
+
+  assign decide_right[1:0] = 2'b11;
+
+  for (genvar b = 2; b < BANKS; b++) begin : right
+    assign decide_right[b] = decide_left[b-2:0] == '0;
   end
 
   // candidates of the current group, peaks of the previous one
@@ -334,7 +344,7 @@ module peak_finder (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      candidate[b] = decide_winner[b] && decide_threshold[b];
+      candidate[b] = decide_winner[b] && (b == 0 ? decide_threshold_first : decide_threshold_other);
       if (b < 6 && decide_group != 4'd0)
         candidate[b] = candidate[b] && decide_left[b];
     end

@@ -173,54 +173,71 @@ module vote_engine #(
   logic [BANKS-1:0][5:0] vote_row_tag;
   logic [BANKS-1:0][9:0] vote_address;
 
-  // lanes below RAM_LANES read S[m] from block RAM, two lanes to a block RAM with a port
-  // each, the others from logic
-  localparam int RAM_LANES = 2;
+  // lanes 0 to 3 read one block RAM, two lanes to a port, and lanes 4 to 7 use logic tables.
+  // The word at address m holds E[m] = 128 m - S[m] and the step E[m] - E[m - 2], so the odd
+  // lane of a pair, two bins further on, forms its S from its neighbour's word. The address
+  // has nine bits because that lane still votes when its neighbour's m is 128 or 129.
+  localparam int RAM_LANES = 4;
 
-  function automatic logic [256*15-1:0] sine_words();
-    for (int m = 0; m < 256; m++)
-      sine_words[15*m +: 15] = m < 128 ? 15'(vote_tables::sine(m)) : -15'(vote_tables::sine(256 - m));
+  function automatic int sine_signed(int m);
+    return m < 0 ? -int'(vote_tables::sine(-m)) : int'(vote_tables::sine(m));
   endfunction
 
-  localparam logic [256*15-1:0] SINE_WORDS = sine_words();
+  function automatic int excess(int m);
+    return 128 * m - sine_signed(m);
+  endfunction
 
-  logic [BANKS-1:0][7:0]  sine_index;
-  logic [BANKS-1:0][14:0] sine_read;
-
-  for (genvar pair = 0; pair < BANKS / 2; pair++) begin : sine_ram
-    logic signed [14:0] read_even;
-    logic signed [14:0] read_odd;
-
-    if (2 * pair < RAM_LANES) begin : ram
-      logic signed [14:0] sine_table [256];
-
-      initial begin
-        for (int m = 0; m < 256; m++)
-          sine_table[m] = SINE_WORDS[15*m +: 15];
-      end
-
-      always_ff @(posedge clk) begin
-        read_even <= sine_table[sine_index[2*pair]];
-        read_odd <= sine_table[sine_index[2*pair+1]];
-      end
-    end else begin : none
-      // verilator lint_off UNUSEDSIGNAL
-      logic [15:0] unused_index;
-      // verilator lint_on UNUSEDSIGNAL
-
-      assign unused_index = {sine_index[2*pair], sine_index[2*pair+1]};
-      assign read_even = '0;
-      assign read_odd = '0;
+  function automatic logic [512*16-1:0] sine_words();
+    sine_words = '0;
+    for (int address = 0; address < 512; address++) begin
+      int m;
+      m = address < 256 ? address : address - 512;
+      if (m >= -126 && m <= 127)
+        sine_words[16*address +: 16] = {5'(excess(m) - excess(m - 2)), 11'(excess(m))};
+      else if (m >= -128 && m <= 127)
+        sine_words[16*address +: 16] = {5'd0, 11'(excess(m))};
+      else if (m == 128 || m == 129)
+        sine_words[16*address +: 16] = {5'd0, 11'(excess(m - 2))};
     end
+  endfunction
 
-    assign sine_read[2*pair] = read_even;
-    assign sine_read[2*pair+1] = read_odd;
+  localparam logic [512*16-1:0] SINE_WORDS = sine_words();
+
+  logic [BANKS-1:0][8:0]  sine_index;
+  logic [BANKS-1:0][15:0] sine_read;
+  logic [15:0]            sine_table [512];
+  logic [15:0]            read_first;
+  logic [15:0]            read_second;
+
+  initial begin
+    for (int address = 0; address < 512; address++)
+      sine_table[address] = SINE_WORDS[16*address +: 16];
   end
+
+  always_ff @(posedge clk) begin
+    read_first <= sine_table[sine_index[0]];
+    read_second <= sine_table[sine_index[2]];
+  end
+
+  assign sine_read[0] = read_first;
+  assign sine_read[1] = read_first;
+  assign sine_read[2] = read_second;
+  assign sine_read[3] = read_second;
+  assign sine_read[BANKS-1:RAM_LANES] = '0;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [6*9-1:0] unused_index;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign unused_index = {sine_index[1], sine_index[3], sine_index[BANKS-1:RAM_LANES]};
+
+  logic [BANKS-1:0][10:0] partner;
 
   for (genvar b = 0; b < BANKS; b++) begin : lane
     vote_lane #(
       .BANK          (b),
-      .SINE_FROM_RAM (b < RAM_LANES)
+      .SINE_FROM_RAM (b < RAM_LANES),
+      .SINE_PARTNER  (b % 2 == 1)
     ) lane (
       .clk           (clk),
       .rst           (rst),
@@ -233,6 +250,8 @@ module vote_engine #(
       .slope         (mapped_slope),
       .sine_index    (sine_index[b]),
       .sine_read     (sine_read[b]),
+      .partner_out   (partner[b]),
+      .partner_in    (partner[b ^ 1]),
       .vote_valid    (vote_valid[b]),
       .vote_page     (vote_page[b]),
       .vote_row_tag  (vote_row_tag[b]),

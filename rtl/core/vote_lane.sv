@@ -1,6 +1,7 @@
 module vote_lane #(
   parameter int BANK = 0,
-  parameter bit SINE_FROM_RAM = 1'b0
+  parameter bit SINE_FROM_RAM = 1'b0,
+  parameter bit SINE_PARTNER = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -13,9 +14,14 @@ module vote_lane #(
   input  logic signed [9:0]  base,
   input  logic signed [16:0] slope,
 
-  // S[m] from a shared block RAM, addressed by m and read one cycle later
-  output logic [7:0]         sine_index,
-  input  logic signed [14:0] sine_read,
+  // word of the shared block RAM, {E[m] - E[m - 2], E[m]} with E[m] = 128 m - S[m], addressed
+  // a stage early; an odd lane takes the word of its neighbour at m + 2
+  output logic [8:0]         sine_index,
+  input  logic [15:0]        sine_read,
+
+  // signed deficit for the odd logic lane beside it
+  output logic [10:0]        partner_out,
+  input  logic [10:0]        partner_in,
 
   output logic               vote_valid,
   output logic               vote_page,
@@ -46,6 +52,30 @@ module vote_lane #(
       deficit_rom[k] = DEFICIT[10*k +: 10];
   end
 
+  // step E[m + 2] - E[m], 0 to 31, by the lane's own m. The neighbour at m + 2 clamps its
+  // magnitude at 128, so E[129] reads as E[128].
+  function automatic int excess(int m);
+    return m < 0 ? -(128 * -m - int'(sine(-m))) : 128 * m - int'(sine(m));
+  endfunction
+
+  function automatic logic [256*5-1:0] step_table();
+    for (int i = 0; i < 256; i++) begin
+      int m;
+      m = i < 128 ? i : i - 256;
+      step_table[5*i +: 5] = 5'(excess(m + 2 > 128 ? 128 : m + 2) - excess(m));
+    end
+  endfunction
+
+  localparam logic [256*5-1:0] STEP = step_table();
+
+  (* rom_style = "logic" *)
+  logic [4:0] step_rom [256];
+
+  initial begin
+    for (int i = 0; i < 256; i++)
+      step_rom[i] = STEP[5*i +: 5];
+  end
+
   logic [5:1] valid;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -62,9 +92,9 @@ module vote_lane #(
   logic [5:0]         row_tag_1;
   logic [2:0]         slot_1;
 
-  // one subtractor for both cases
+  // one adder for both cases
   always_ff @(posedge clk) begin
-    index_1 <= (first ? base : index_1) - (first ? 10'(2 * BANK) : 10'sd16);
+    index_1 <= (first ? base : index_1) + (first ? 10'(63 - 2 * BANK) : -10'sd16);
     if (first) begin
       slope_1 <= slope;
       page_1 <= page;
@@ -104,7 +134,17 @@ module vote_lane #(
   logic [2:0]         slot_3;
 
   assign magnitude_clamped = magnitude_2[7] ? 8'd128 : {1'b0, magnitude_2[6:0]};
-  assign sine_index = index_2;
+  assign sine_index = index_1[8:0];
+
+  logic [15:0] sine_word_3;
+  logic [4:0]  step_3;
+
+  always_ff @(posedge clk) begin
+    sine_word_3 <= sine_read;
+    step_3 <= step_rom[index_2];
+  end
+
+  assign partner_out = {negative_3, deficit_3};
 
   always_ff @(posedge clk) begin
     in_table_3 <= in_table_2;
@@ -126,8 +166,12 @@ module vote_lane #(
 
   always_ff @(posedge clk) begin
     in_table_4 <= in_table_3;
-    if (SINE_FROM_RAM)
-      sine_4 <= sine_read;
+    if (SINE_FROM_RAM && SINE_PARTNER)
+      sine_4 <= {index_3, 2'b00, sine_word_3[15:11]} - 15'(signed'(sine_word_3[10:0]));
+    else if (SINE_FROM_RAM)
+      sine_4 <= {index_3, 7'd0} - 15'(signed'(sine_word_3[10:0]));
+    else if (SINE_PARTNER)
+      sine_4 <= {index_3, 2'b00, step_3} + {{5{!partner_in[10]}}, partner_in[9:0]} + 15'(!partner_in[10]);
     else
       sine_4 <= {index_3, 7'd0} + {{5{!negative_3}}, deficit_3} + 15'(!negative_3);
     slope_4 <= slope_3;

@@ -56,19 +56,37 @@ module vote_map #(
     end
   end
 
-  // row tables, rows outside the quadrant read entry 0 and cast no vote
-  logic [5:0]  table_row;
+  // row tables by local row. A row outside the quadrant casts no vote, so its entries are free
+  // and repeat the last row, which gives smaller tables than a forced entry 0.
+  function automatic int table_source(int local_index);
+    return FIRST_ROW + (local_index < QUADRANT_ROWS ? local_index : QUADRANT_ROWS - 1);
+  endfunction
+
+  function automatic logic [64*37-1:0] row_words();
+    for (int r = 0; r < 64; r++)
+      row_words[37*r +: 37] = {row_gain(table_source(r)), row_scale(table_source(r)),
+                               pad_count(table_source(r))};
+  endfunction
+
+  localparam logic [64*37-1:0] ROW_WORDS = row_words();
+
+  (* rom_style = "logic" *)
+  logic [36:0] row_rom [64];
+
+  initial begin
+    for (int r = 0; r < 64; r++)
+      row_rom[r] = ROW_WORDS[37*r +: 37];
+  end
+
   logic [12:0] gain_2;
   logic [15:0] scale_2;
   logic [10:0] half_width_2;
 
-  assign table_row = row_ok_1 ? local_row_1 : 6'd0;
-
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      gain_2 <= row_gain(FIRST_ROW + int'(table_row));
-      scale_2 <= row_scale(FIRST_ROW + int'(table_row));
-      half_width_2 <= {pad_count(FIRST_ROW + int'(table_row)), 3'b000};
+      gain_2 <= row_rom[local_row_1][36:24];
+      scale_2 <= row_rom[local_row_1][23:8];
+      half_width_2 <= {row_rom[local_row_1][7:0], 3'b000};
     end
   end
 
@@ -78,7 +96,7 @@ module vote_map #(
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      pad_ok_3 <= pad_1 <= {half_width_2, 1'b0};
+      pad_ok_3 <= !({half_width_2, 1'b0} < pad_1);
       offset_3 <= signed'({1'b0, pad_1}) - signed'({2'b00, half_width_2});
     end
   end
@@ -112,73 +130,59 @@ module vote_map #(
     square_6 <= tangent_5 * tangent_5;
   end
 
-  // t2 = t*t >> 16 is up to 18 bits unsigned, so t2 * t is formed as
-  // 2 * (t2 >> 1) * t + t2[0] * t to keep each multiplier at 18 x 18
-  logic [16:0]        square_half_7;
-  logic               square_odd_7;
+  // t2 = t*t >> 16 reaches 2,037 for a cluster that votes, so t2 * t takes one multiplier.
+  // A cluster that casts no vote may overflow it, and its results are never used.
+  logic [16:0]        square_7;
   logic signed [17:0] cosine_7;
 
   always_ff @(posedge clk) begin
-    square_half_7 <= square_6[33:17];
-    square_odd_7 <= square_6[16];
+    square_7 <= square_6[32:16];
     cosine_7 <= 18'sd65536 - signed'({1'b0, square_6[33:17]});
   end
 
-  // (t2 >> 1) * t and A * c
-  logic signed [35:0] cube_half_8;
+  // t2 * t and A * c
   // verilator lint_off UNUSEDSIGNAL
+  logic signed [35:0] cube_8;
   logic signed [33:0] slope_product_8;
   // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
-    cube_half_8 <= signed'({1'b0, square_half_7}) * tangent_5;
+    cube_8 <= signed'({1'b0, square_7}) * tangent_5;
     slope_product_8 <= signed'({1'b0, scale_2}) * cosine_7;
   end
 
-  // t3 and s = (A * c) >> 16
-  // verilator lint_off UNUSEDSIGNAL
-  logic signed [36:0] cube_sum;
-  // verilator lint_on UNUSEDSIGNAL
-  logic               square_odd_8;
-
-  always_ff @(posedge clk) begin
-    if (valid[7])
-      square_odd_8 <= square_odd_7;
-  end
-
-  assign cube_sum = {cube_half_8, 1'b0} + (square_odd_8 ? 37'(tangent_5) : 37'sd0);
-
-  logic signed [19:0] cube_9;
+  // t3 = t2 * t >> 16 and s = (A * c) >> 16, t3 within 10 bits for a voting cluster
+  logic signed [11:0] cube_9;
   logic signed [16:0] slope_9;
 
   always_ff @(posedge clk) begin
-    cube_9 <= cube_sum[35:16];
+    cube_9 <= cube_8[27:16];
     if (valid[8])
       slope_9 <= slope_product_8[32:16];
   end
 
   // atan(t) ~ t - t^3/3 as four shifted terms
-  logic signed [17:0] terms_low_10;
-  logic signed [17:0] terms_high_10;
+  logic signed [11:0] terms_low_10;
+  logic signed [11:0] terms_high_10;
 
   always_ff @(posedge clk) begin
-    terms_low_10 <= 18'(cube_9 >>> 2) + 18'(cube_9 >>> 4);
-    terms_high_10 <= 18'(cube_9 >>> 6) + 18'(cube_9 >>> 8);
+    terms_low_10 <= (cube_9 >>> 2) + (cube_9 >>> 4);
+    terms_high_10 <= (cube_9 >>> 6) + (cube_9 >>> 8);
   end
 
-  logic signed [17:0] correction_11;
+  logic signed [11:0] correction_11;
 
   always_ff @(posedge clk) begin
     correction_11 <= terms_low_10 + terms_high_10;
   end
 
-  // J + 63
-  logic signed [18:0] angle;
+  // J, the lanes add 63, and phi fits 16 bits for a voting cluster
+  logic signed [15:0] angle;
 
-  assign angle = 19'(tangent_5) - 19'(correction_11);
+  assign angle = 16'(tangent_5) - 16'(correction_11);
 
   always_ff @(posedge clk) begin
-    out_base <= 10'(angle >>> 8) + 10'sd63;
+    out_base <= 10'(angle >>> 8);
   end
 
   // second copies of the row fields for the end of the pipeline

@@ -99,3 +99,66 @@ track windows):
 | Track windows | 2,046 | 1,006 | 1 | 142.17 MHz | 136.35 MHz |
 
 Every unit meets 120 MHz on both seeds. The core units testbench passes 37 of 37 on these sources.
+
+## Fewer logic cells
+
+The peak finder and the hit list were reduced for the fill of variant A with every output and
+cycle count kept. Each step was synthesized alone with `flow/ooc/synth.tcl` and packed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only`, starting from main
+at fe0a57e, and the final sources were placed with
+`make -f flow/ooc/ooc.mk ooc UNIT=peak_finder OOC_SEEDS="1 2"` and `UNIT=hit_list`.
+
+The peak finder's cells were mostly 11-bit compares. Its netlist on main held 68 carry chains, 63
+of them compares of five CCU2C, and the packer added about four cells to every chain (1,704 cells
+synthesized, 1,978 packed). Twenty of the
+compares were strict greater-than tests, which yosys builds with an extra equality term of about
+twelve cells (sixteen such compares packed to 436 cells against 242 when written as `b < a`, in a
+test module outside the repository). These are now written as less-than tests.
+
+Banks 1 to 7 hold at most one candidate in a column. A candidate in banks 1 to 6 is above every
+bank left of it and at least every bank right of it, and a bank 7 candidate is above banks 1 to 6,
+so the candidate's count is the largest of banks 1 to 7. One threshold compare on that count,
+taken from the last chain step as max[1] or suffix[2], replaces seven. By the same argument the
+stored suffix of every bank up to s − 2 equals the count of the previous group's candidate in
+bank s. Its right test against the current banks 0 to s − 2 is therefore true exactly when none
+of their left tests hold, and the six right compares are gone.
+
+In each column the four cells above a cell were a multiplexer between the running quad and a copy
+held at n = 127. They are now one register with a clock enable that follows the quad and holds
+through the four columns after n = 127, which saves the multiplexer in all eight banks.
+
+The hit list formed the words in use (write pointer minus tail) and then 2,048 minus that count.
+The free space is now the tail minus the write pointer with its top bit inverted, and the store is
+full when that free space is zero, so one subtractor serves both.
+
+| Step | `TRELLIS_COMB` | FF |
+|---|---|---|
+| Peak finder, main at fe0a57e | 1,978 | 2,279 |
+| strict compares as less-than | 1,803 | 2,279 |
+| one threshold compare for banks 1 to 7 | 1,725 | 2,262 |
+| cells above as a clock-enabled register | 1,628 | 2,254 |
+| right tests from the left tests | 1,551 | 2,149 |
+| Hit list, main at fe0a57e | 650 | 301 |
+| one subtractor for free space and full | 595 | 301 |
+
+Two further steps cost cells and were dropped. The found count as one saturating sum packed the
+peak finder to 1,768 instead of 1,725, and the hit list's queue-full test as a 4-bit equality
+packed it to 692 instead of 595.
+
+| Unit | `TRELLIS_COMB` before | after | FF before | after | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| Peak finder | 1,978 | 1,551 | 2,279 | 2,149 | 145.16 MHz | 148.26 MHz |
+| Hit list | 650 | 595 | 301 | 301 | 157.38 MHz | 153.19 MHz |
+
+The EBRs stay at two and eight. Every seed passes the 120 MHz check. Seed 1 of the peak finder
+ends in the chain, from a column maximum through two compares into the step register:
+
+    clk-to-q  0.40  0.40 Source bank[7].maxima.window_max_TRELLIS_FF_Q_2.Q
+       logic  0.18  2.89 Source chain[1].down_at_least_LUT4_Z.F
+       setup  0.00  6.89 Source chain[2].after_TRELLIS_FF_Q_109.M
+
+`make core-units-test` passed 37 of 37 on the final sources, the planted faults included. Its
+peak finder binary also ran the `model` test on 608 pages from
+`core_vectors --events 150` and the `directed` test, and both passed with every list, count and
+overflow flag equal to the model and the longest list 1,169 cycles after scan start. This larger
+run is not part of any make target.

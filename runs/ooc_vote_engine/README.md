@@ -89,3 +89,77 @@ sweeps, so the write port serves the votes alone (commit 6f520a7). On those sour
 `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine OOC_SEEDS="1 2"` gave 2,179 `TRELLIS_COMB`, 2,228
 flip-flops, 17 EBRs and 12 multipliers, and 159.21 and 167.06 MHz against 120 MHz. The vote engine
 testbench passes 18 of 18 with the hazard assertion.
+
+## Fewer logic cells
+
+Variant A fills 92 % of the device's logic cells, so the vote engine was reduced again with every
+output and cycle count kept. Each step was synthesized alone with `flow/ooc/synth.tcl` and packed
+with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only`. The final
+sources were then run with `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine OOC_SEEDS="1 2"`. The
+starting point is main at fe0a57e, which packs to the 2,179 cells and 2,228 flip-flops of the
+section above.
+
+Most cells were in the six lanes that formed S[m] in logic, about 150 each for the 129-entry
+deficit table, the magnitude negation and the final adder, and in the map's row tables, which
+forced entry 0 for rows outside the quadrant and so depended on seven inputs instead of six.
+
+The sine block RAM now serves lanes 0 to 3, a pair of lanes two angle bins apart on each port.
+The word at address m holds E[m] = 128 m − S[m] in 11 bits and the step E[m] − E[m − 2] (0 to 31)
+in 5 bits, so each lane forms its S with one 15-bit subtraction from a registered word. The
+address is presented one stage earlier than before, so the lane latency is unchanged. The table
+has 512 words because the second lane of a pair still votes when its neighbour's m is 128 or 129,
+and it remains one DP16KD. Of the logic lanes, lanes 5 and 7 drop their deficit tables and add a
+5-bit step table, addressed by their own m, to the signed deficit of lanes 4 and 6.
+
+The map now reads its row tables by local row alone, and the entries of rows outside the quadrant
+repeat the last row, because such a row casts no vote. It forms t3 = (t2 × t) >> 16 in one
+multiplier, since t2 is at most 2,037 for a cluster that votes, which removes the split product
+and its 37-bit adder. The atan terms work on 12 bits, phi on 16, and the + 63 of J moved into the
+lanes' index adder, which already had a constant operand. A cluster that casts no vote can give
+a different base and slope than before, but neither is ever used.
+
+A compare written as `a <= b` or `a > b` is built by yosys with an extra equality term. Sixteen
+11-bit compares packed to 436 cells written as `a > b` and to 242 written as `b < a` (a test
+module outside the repository). The map's pad check is written as a less-than for this reason.
+
+| Step | `TRELLIS_COMB` | FF |
+|---|---|---|
+| main at fe0a57e | 2,179 | 2,228 |
+| pad check as a less-than | 2,155 | 2,228 |
+| four lanes on the sine block RAM | 1,936 | 2,232 |
+| t3 in one multiplier, narrower map adders | 1,883 | 2,207 |
+| step tables in lanes 5 and 7 | 1,799 | 2,177 |
+| row tables by local row | 1,616 | 2,174 |
+
+Two further steps cost cells and were dropped. Lanes 5, 6 and 7 all built on lane 4 with steps of
+two, four and six bins packed to 1,816 instead of 1,799, and a deficit table addressed by the
+unclamped 8-bit magnitude packed to 1,636 instead of 1,616.
+
+| Resource or seed | main at fe0a57e | This change |
+|---|---|---|
+| `TRELLIS_COMB` | 2,179 | 1,616 |
+| TRELLIS_FF | 2,228 | 2,174 |
+| DP16KD | 17 | 17 |
+| MULT18X18D | 12 | 12 |
+| Fmax `clk`, seed 1 | 159.21 MHz | 155.67 MHz |
+| Fmax `clk`, seed 2 | 167.06 MHz | 156.42 MHz |
+
+Both seeds pass the 120 MHz check. Seed 1 ends on a lane multiplier:
+
+    clk-to-q  0.40  0.40 Source lane[4].lane.slope_4_TRELLIS_FF_Q_11.Q
+       logic  3.07  5.54 Source lane[5].lane.sine_4_MULT18X18D_B9.P27
+       setup  0.00  6.42 Source lane[5].lane.product_5_TRELLIS_FF_Q_7.M
+
+`make vote-test` passed 18 of 18 on the final sources, with the hazard assertion and both planted
+faults caught. The same Verilator build ran the `nominal` test of every quadrant on 1,000 events
+from `vote_vectors --events 1000` (the `vote-long` vectors), and each passed 15 of 15 with every
+page equal to the model, write-back at most four cycles after the read and every page ready at
+most 0 cycles after 8N + 26. The accumulator, its banks and its assertions are unchanged. The full
+`vote-long` target was not run.
+
+Over the three units this is 1,045 fewer logic cells per quadrant out of context (vote engine 563,
+peak finder 427, hit list 55, in the peak finder record). Variant A built from these sources with
+`make -f flow/flow.mk pack VARIANT=A` packs to 73,077 `TRELLIS_COMB`, 61,052 flip-flops, 184
+DP16KD and 96 MULT18X18D, and `check_pack` passes. The whole-design record lists 77,073 logic
+cells for commit 09f2a68. Main at fe0a57e was not packed for this record, so not all of that
+difference is this change.
