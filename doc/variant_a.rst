@@ -376,9 +376,10 @@ fit: picks              3      1,024 words of 54 bits, one per track and row: co
 coder: histogram        1      two banks of 407 counters of 18 bits that saturate, one counting and one
                                read by the rebuild, which keeps the weights of its merged nodes above
                                the counters
-coder: code table       1      two banks (active and pending) of 407 codes with their lengths, and the
-                               rebuild's node words in the pending bank
-coder: reset lengths    1      code length of every symbol in the reset tables
+coder: code table       1      two banks (active and pending) of 407 codes, and the rebuild's node words
+                               in the pending bank
+coder: code lengths     1      code length of every symbol in both banks, read with its code, and the
+                               lengths of the reset tables as initial contents
 coder: fragment buffer  1      512 words of 32 bits
 ======================  =====  =========================================================================
 
@@ -393,7 +394,8 @@ port. The reader's four cluster words take 9.
 The fit uses 12 multipliers. Multipliers 0 to 6 serve pass 1 and the prediction, 7 to 9 the
 prediction, the time fit and the final times, and the product unit of the solver has two of its
 own. The solver's wide products go through the product unit in 17-bit chunks over several cycles,
-and every other product fits one 18 x 18 multiplier. The coder uses none.
+and every other product fits one 18 x 18 multiplier. The coder uses one, in the packer, where a
+product with a power of two shifts each code to its place in a 16-bit step of the output word.
 
 Results on the nominal mix
 --------------------------

@@ -97,15 +97,6 @@ module a_coder #(
     end
   endfunction
 
-  function automatic logic [4:0] code_length(input logic [15:0] entry);
-    logic [4:0] length;
-    length = '0;
-    for (int l = 1; l < 16; l++)
-      if (entry[l])
-        length = 5'(l);
-    return length;
-  endfunction
-
   state_t state;
 
   // event, sampled when it starts
@@ -165,6 +156,7 @@ module a_coder #(
   logic [17:0] code_write_data_b;
   logic [17:0] code_data_b;
   logic [17:0] unused_code_write;
+  logic [3:0]  length_data_a;
 
   ram_dp #(
     .WIDTH(18),
@@ -267,7 +259,10 @@ module a_coder #(
     .code_write              (code_write_b),
     .code_address            (code_address_b),
     .code_write_data         (code_write_data_b),
-    .code_read_data          (code_data_b)
+    .code_read_data          (code_data_b),
+    .length_enable           (code_enable_a),
+    .length_address          (code_address_a),
+    .length_data             (length_data_a)
   );
 
   // cluster passes over the hit list
@@ -505,7 +500,9 @@ module a_coder #(
   logic        buffer_read;
   logic [31:0] buffer_data;
 
-  assign record_track = record_index[3:0];
+  // the track is addressed a cycle late, so the record is still there when its chunk is packed
+  always_ff @(posedge clk)
+    record_track <= record_index[3:0];
 
   always_comb begin
     code_enable_a = 1'b0;
@@ -519,11 +516,8 @@ module a_coder #(
   end
 
   // track records, then code lengths, then codes, in that order
-  // the record arrives a cycle after its track is addressed, so its chunk follows one cycle behind
   logic        literal_valid;
   logic [2:0]  literal_chunk;
-  logic [15:0] literal_value;
-  logic [4:0]  literal_length;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -535,28 +529,16 @@ module a_coder #(
   always_ff @(posedge clk)
     literal_chunk <= record_chunk;
 
-  always_comb begin
-    case (literal_chunk)
-      3'd0: literal_value = record_data[82:67];
-      3'd1: literal_value = record_data[66:51];
-      3'd2: literal_value = record_data[50:35];
-      3'd3: literal_value = record_data[34:19];
-      3'd4: literal_value = record_data[18:3];
-      default: literal_value = 16'(record_data[2:0]);
-    endcase
-  end
-
-  assign literal_length = literal_chunk == 3'd5 ? 5'd3 : 5'd16;
   assign pack_valid = literal_valid || length_pending || (count_valid && !count_down);
   assign pack_flush = state == FLUSH;
 
-  // code table output registered before its length is found, and again in front of the packer
+  // code table and length outputs registered, and again in front of the packer
   logic        source_valid;
   logic        source_flush;
   logic        source_code;
   logic        source_lengths;
+  logic [2:0]  source_chunk;
   logic [15:0] source_literal;
-  logic [4:0]  source_literal_length;
   logic [15:0] source_entry;
   logic [4:0]  source_entry_length;
 
@@ -573,12 +555,21 @@ module a_coder #(
   always_ff @(posedge clk) begin
     source_code <= !literal_valid && !length_pending;
     source_lengths <= length_pending;
-    source_literal <= literal_value;
-    source_literal_length <= literal_length;
+    source_chunk <= literal_chunk;
     source_entry <= code_data_a[15:0];
+    source_entry_length <= 5'(length_data_a);
   end
 
-  assign source_entry_length = code_length(source_entry);
+  always_comb begin
+    case (source_chunk)
+      3'd0: source_literal = record_data[82:67];
+      3'd1: source_literal = record_data[66:51];
+      3'd2: source_literal = record_data[50:35];
+      3'd3: source_literal = record_data[34:19];
+      3'd4: source_literal = record_data[18:3];
+      default: source_literal = 16'(record_data[2:0]);
+    endcase
+  end
 
   logic        packer_valid;
   logic [15:0] packer_value;
@@ -605,7 +596,7 @@ module a_coder #(
       packer_length <= 5'd4;
     end else begin
       packer_value <= source_literal;
-      packer_length <= source_literal_length;
+      packer_length <= source_chunk == 3'd5 ? 5'd3 : 5'd16;
     end
   end
 

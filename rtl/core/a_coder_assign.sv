@@ -37,9 +37,10 @@ module a_coder_assign #(
   localparam int FIRST_ROW = ROWS * QUADRANT;
   localparam int DEPTH = 16;
 
-  // key is the distance, saturated at 63, with an invalid flag above it
+  // key is the distance, saturated at 63, and 63 for a track that is not there; a key of 63 is
+  // outside the largest pad window, so the order among such keys never matters
   typedef struct packed {
-    logic [6:0]  key;
+    logic [5:0]  key;
     logic [2:0]  lane;
   } entry_t;
 
@@ -49,7 +50,7 @@ module a_coder_assign #(
   } payload_t;
 
   typedef struct packed {
-    logic [6:0]  key;
+    logic [5:0]  key;
     logic [3:0]  track;
     logic        negative;
     logic [13:0] predicted;
@@ -60,6 +61,15 @@ module a_coder_assign #(
     logic result;
     result = 1'b1;
     for (int i = 0; i < 12; i++)
+      result = left[i] == right[i] ? result : right[i];
+    return result;
+  endfunction
+
+  // left < right, or left == right when equal is set
+  function automatic logic ordered(input logic [6:0] left, input logic [6:0] right, input logic equal);
+    logic result;
+    result = equal;
+    for (int i = 0; i < 7; i++)
       result = left[i] == right[i] ? result : right[i];
     return result;
   endfunction
@@ -83,8 +93,8 @@ module a_coder_assign #(
   endfunction
 
   // left operand holds the lower track numbers, so it wins a tie
-  function automatic logic better(input logic [6:0] left, input logic [6:0] right);
-    return !left[6] && not_greater(12'(left), 12'(right));
+  function automatic logic better(input logic [5:0] left, input logic [5:0] right);
+    return not_greater(12'(left), 12'(right));
   endfunction
 
   function automatic entry_t [1:0] merge_entries(input entry_t [1:0] left, input entry_t [1:0] right);
@@ -240,7 +250,7 @@ module a_coder_assign #(
       automatic logic [12:0] residual = 13'(s1_pad) - 13'(predict_pad[j]);
       automatic logic far = residual[12] ? residual[12:6] != '1 || residual[5:0] == '0 : residual[12:6] != '0;
       automatic logic [5:0] magnitude = residual[12] ? 6'(negate(8'(residual[5:0]))) : residual[5:0];
-      s2_entry[j].key <= {!(s1_point && track_enabled[{s1_half, 3'(j)}]), far ? 6'd63 : magnitude};
+      s2_entry[j].key <= far || !(s1_point && track_enabled[{s1_half, 3'(j)}]) ? 6'd63 : magnitude;
       s2_entry[j].lane <= 3'(j);
       s2_payload[j].negative <= residual[12];
       s2_payload[j].predicted <= predict_time[j];
@@ -322,13 +332,19 @@ module a_coder_assign #(
   end
 
   // stage 3: sign and predicted time of the two nearest only, then both halves together
+  // the held pair counts as out of the window in the first half
   candidate_t [1:0] s3_merged;
+  candidate_t [1:0] s3_earlier;
 
   always_comb
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < 2; c++) begin
       s3_best[c] = {s3_entry[c].key, s3_half, s3_entry[c].lane, s3_payload[s3_entry[c].lane]};
+      s3_earlier[c] = s3_held[c];
+      if (!s3_half)
+        s3_earlier[c].key = '1;
+    end
 
-  assign s3_merged = s3_half ? merge(s3_held, s3_best) : s3_best;
+  assign s3_merged = merge(s3_earlier, s3_best);
 
   logic                    s4_valid;
   logic [13:0]             s4_time;
@@ -366,18 +382,19 @@ module a_coder_assign #(
   // stage 5: window checks and quantized residuals of both candidates
   // a symbol is only used inside both windows, where the low bits of the residuals are enough
   // pad symbol 32 + round(r / 2) from the magnitude m = |r|, time symbol 32 + round(t / 4)
+  // a negative t is in the window when its complement, |t| - 1, is below the limit
   logic       in_window [2];
   logic [4:0] pad_half [2];
   logic [5:0] pad_symbol [2];
-  logic [7:0] time_magnitude [2];
+  logic [6:0] time_magnitude [2];
   logic [5:0] time_symbol [2];
 
   always_comb
     for (int c = 0; c < 2; c++) begin
-      time_magnitude[c] = s5_time_residual[c][7] ? negate(s5_time_residual[c][7:0]) : s5_time_residual[c][7:0];
-      in_window[c] = !s5_candidate[c].key[6] && not_greater(12'(s5_candidate[c].key[5:0]), 12'(pad_limit)) &&
+      time_magnitude[c] = s5_time_residual[c][6:0] ^ {7{s5_time_residual[c][7]}};
+      in_window[c] = not_greater(12'(s5_candidate[c].key), 12'(pad_limit)) &&
                      !raw_pass && (s5_time_residual[c][14:7] == '0 || s5_time_residual[c][14:7] == '1) &&
-                     not_greater(12'(time_magnitude[c]), 12'(time_limit));
+                     ordered(time_magnitude[c], time_limit, !s5_time_residual[c][7]);
       pad_half[c] = s5_candidate[c].key[5:1];
       if (s5_candidate[c].negative)
         pad_symbol[c] = {pad_half[c] == '0, 5'(negate(8'(pad_half[c])))};

@@ -24,7 +24,12 @@ module a_coder_rebuild
   output logic        code_write,
   output logic [9:0]  code_address,
   output logic [17:0] code_write_data,
-  input  logic [17:0] code_read_data
+  input  logic [17:0] code_read_data,
+
+  // code lengths of the active bank for the coder
+  input  logic        length_enable,
+  input  logic [9:0]  length_address,
+  output logic [3:0]  length_data
 );
 
   localparam logic [17:0] WEIGHT_MAX = '1;
@@ -125,6 +130,8 @@ module a_coder_rebuild
     end
   endfunction
 
+  // yosys leaves this machine binary unless told, and one-hot takes fewer cells here
+  (* fsm_encoding = "one-hot" *)
   state_t      state;
   logic        init_mode;
   logic        source;
@@ -138,7 +145,6 @@ module a_coder_rebuild
   // node words: length 17:14, depth 13:9, parent 8:1, linked 0
   logic [7:0]  node;
   logic [7:0]  next_node;
-  logic [7:0]  scan_index;
   logic        first_valid;
   logic        second_valid;
   logic [7:0]  first_node;
@@ -150,13 +156,10 @@ module a_coder_rebuild
 
   logic [4:0]  natural_longest;
   logic [4:0]  limit_length;
-  logic [4:0]  limit_shorter;
   logic [1:0]  move_step;
   logic [4:0]  assign_depth;
-  logic [3:0]  current_length;
   logic [6:0]  taken;
   logic [15:0] running_code;
-  logic [4:0]  code_length;
   logic [3:0]  reset_length;
   logic [1:0]  count_pending;
   logic [4:0]  depth_next;
@@ -164,6 +167,14 @@ module a_coder_rebuild
   logic [15:0] code_sum;
 
   assign busy = state != IDLE;
+
+  // one step unit for node, down while depths and codes go from the root and the last leaf;
+  // node equals next_node in NEW_WEIGHT, so the root's predecessor is a step down as well
+  logic        node_down;
+  logic [7:0]  node_moved;
+
+  assign node_down = state == DEPTH_COUNT || state == CODE_WRITE || state == NEW_WEIGHT;
+  assign node_moved = 8'(step(9'(node), node_down));
 
   // one address adder per memory, fed by the index that the state needs
   logic [7:0]  code_index;
@@ -187,28 +198,6 @@ module a_coder_rebuild
     weight_zero <= histogram_read_data == '0;
   end
 
-  // reset lengths as block ram contents
-  typedef logic [3:0] reset_lengths_t [512];
-
-  function automatic reset_lengths_t reset_lengths();
-    for (int symbol = 0; symbol < 512; symbol++)
-      reset_lengths[symbol] = symbol < 407 ? initial_length(symbol) : 4'd0;
-  endfunction
-
-  // the table function goes through a parameter because yosys evaluates it to zero in an initial block
-  localparam reset_lengths_t RESET_LENGTHS = reset_lengths();
-
-  (* ram_style = "block" *)
-  logic [3:0] reset_table [512];
-
-  initial begin
-    for (int symbol = 0; symbol < 512; symbol++)
-      reset_table[symbol] = RESET_LENGTHS[symbol];
-  end
-
-  always_ff @(posedge clk)
-    reset_length <= reset_table[symbol_address];
-
   // code count per length, in distributed ram
   logic [6:0]  length_counts [32];
   logic [4:0]  count_index;
@@ -217,6 +206,15 @@ module a_coder_rebuild
   logic [6:0]  count_write_data;
 
   assign count_value = length_counts[count_index];
+
+  // steps of the count index, chosen last in the length limit because the choice waits on the count
+  logic [4:0]  index_up;
+  logic [4:0]  index_down;
+  logic [4:0]  index_down_two;
+
+  assign index_up = 5'(step(9'(count_index), 1'b0));
+  assign index_down = 5'(step(9'(count_index), 1'b1));
+  assign index_down_two = {4'(step(9'(count_index[4:1]), 1'b1)), count_index[0]};
 
   always_ff @(posedge clk) begin
     if (count_write)
@@ -237,6 +235,42 @@ module a_coder_rebuild
       top_codes[top_index] <= top_write_data;
   end
 
+  // code lengths of both banks at 0 to 1023 and the reset lengths from 1024 up, in one block ram
+  typedef logic [3:0] lengths_t [2048];
+
+  function automatic lengths_t initial_lengths();
+    for (int address = 0; address < 2048; address++)
+      initial_lengths[address] = address >= 1024 && address < 1024 + 407 ? initial_length(address - 1024) : 4'd0;
+  endfunction
+
+  // the table function goes through a parameter because yosys evaluates it to zero in an initial block
+  localparam lengths_t INITIAL_LENGTHS = initial_lengths();
+
+  (* ram_style = "block", no_rw_check *)
+  logic [3:0] lengths [2048];
+
+  initial begin
+    for (int address = 0; address < 2048; address++)
+      lengths[address] = INITIAL_LENGTHS[address];
+  end
+
+  logic        length_write;
+  logic [10:0] length_write_address;
+
+  assign length_write = state == CODE_WRITE;
+  assign length_write_address = {!length_write, length_write && target, symbol_address};
+
+  always_ff @(posedge clk) begin
+    if (length_enable)
+      length_data <= lengths[{1'b0, length_address}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_write)
+      lengths[length_write_address] <= top_index;
+    reset_length <= lengths[length_write_address];
+  end
+
   // scan reads a node word and its weight together, compared two cycles later
   logic        scan_issue;
   logic [1:0]  scan_pending;
@@ -248,7 +282,7 @@ module a_coder_rebuild
   // the scan weight address counts along with the index, leaves first and then the internal nodes
   logic [8:0]  scan_weight_address;
 
-  assign scan_issue = state == SCAN && histogram_grant && scan_index != next_node;
+  assign scan_issue = state == SCAN && histogram_grant && node != next_node;
   assign depth_next = 5'(step(9'(node_word[13:9]), 1'b0));
   // a zero leaf count counts as one; the zero test is registered with the word, off the compare path
   assign scan_weight = {weight_word[17:1], weight_word[0] || (scan_pending_leaf[1] && weight_zero)};
@@ -281,7 +315,6 @@ module a_coder_rebuild
       SCAN: begin
         histogram_read = scan_issue;
         code_enable = scan_issue;
-        code_address = {target, scan_index[7], scan_index};
       end
       LINK_FIRST, LINK_SECOND: begin
         code_enable = 1'b1;
@@ -320,7 +353,7 @@ module a_coder_rebuild
       ASSIGN_WRITE: begin
         code_enable = node_word[13:9] == assign_depth;
         code_write = 1'b1;
-        code_write_data = {current_length, node_word[13:0]};
+        code_write_data = {count_index[3:0], node_word[13:0]};
       end
       FIRST_TOP:
         top_write = 1'b1;
@@ -330,7 +363,7 @@ module a_coder_rebuild
         code_enable = 1'b1;
         code_write = 1'b1;
         code_address = {target, symbol_address};
-        code_write_data = (18'd1 << top_index) | 18'(top_value);
+        code_write_data = 18'(top_value);
         top_write = 1'b1;
       end
       CLEAR: begin
@@ -377,7 +410,7 @@ module a_coder_rebuild
         end
 
         COUNT_CLEAR: begin
-          count_index <= 5'(step(9'(count_index), 1'b0));
+          count_index <= index_up;
           if (count_index == 5'd31)
             state <= init_mode ? COUNT : LEAF_CLEAR;
         end
@@ -385,11 +418,10 @@ module a_coder_rebuild
         // reset tables, lengths from the generated list two cycles behind the symbol
         COUNT: begin
           if (node != 8'(size))
-            node <= 8'(step(9'(node), 1'b0));
+            node <= node_moved;
           if (count_pending[0])
             count_index <= 5'(reset_length);
           if (node == 8'(size) && count_pending == '0) begin
-            code_length <= 5'd1;
             running_code <= '0;
             count_index <= '0;
             state <= FIRST_BASE;
@@ -397,20 +429,20 @@ module a_coder_rebuild
         end
 
         LEAF_CLEAR: begin
-          node <= 8'(step(9'(node), 1'b0));
+          node <= node_moved;
           if (node == size_last) begin
             next_node <= FIRST_INTERNAL;
-            scan_index <= '0;
+            node <= '0;
             first_valid <= 1'b0;
             second_valid <= 1'b0;
             state <= SCAN;
           end
         end
 
-        // two lightest live nodes, ties to the lower index
+        // two lightest live nodes, ties to the lower index, with node as the scan index
         SCAN, SCAN_LAST: begin
           if (scan_issue)
-            scan_index <= scan_index == size_last ? FIRST_INTERNAL : 8'(step(9'(scan_index), 1'b0));
+            node <= node == size_last ? FIRST_INTERNAL : node_moved;
           if (scan_pending[1] && scan_live) begin
             if (!first_valid || scan_weight < first_weight) begin
               first_valid <= 1'b1;
@@ -425,7 +457,7 @@ module a_coder_rebuild
               second_weight <= scan_weight;
             end
           end
-          if (state == SCAN && scan_index == next_node)
+          if (state == SCAN && node == next_node)
             state <= SCAN_LAST;
           if (state == SCAN_LAST && scan_pending == '0) begin
             node <= first_node;
@@ -433,7 +465,7 @@ module a_coder_rebuild
           end
         end
 
-        // node is free during the merges, so it carries the three addresses of the link
+        // node carries the three addresses of the link
         LINK_FIRST: begin
           node <= second_node;
           state <= LINK_SECOND;
@@ -449,13 +481,13 @@ module a_coder_rebuild
 
         NEW_WEIGHT:
           if (histogram_grant) begin
-            scan_index <= '0;
             first_valid <= 1'b0;
             second_valid <= 1'b0;
             if (next_node == root) begin
-              node <= 8'(step(9'(next_node), 1'b1));
+              node <= node_moved;
               state <= DEPTH_READ;
             end else begin
+              node <= '0;
               next_node <= 8'(step(9'(next_node), 1'b0));
               state <= SCAN;
             end
@@ -492,54 +524,50 @@ module a_coder_rebuild
             count_index <= natural_longest;
             state <= LIMIT_CHECK;
           end else begin
-            node <= node == FIRST_INTERNAL ? size_last : 8'(step(9'(node), 1'b1));
+            node <= node == FIRST_INTERNAL ? size_last : node_moved;
             state <= DEPTH_READ;
           end
 
         // move the deepest pairs up until every length fits 15 bits
+        // the count index is the longer length here, and the shorter one in the search
         LIMIT_CHECK:
           if (!limit_length[4]) begin
             assign_depth <= 5'd1;
-            current_length <= 4'd1;
             count_index <= 5'd1;
             taken <= '0;
             node <= '0;
             state <= ASSIGN_NEXT;
           end else if (count_value == '0) begin
-            limit_length <= 5'(step(9'(limit_length), 1'b1));
-            count_index <= 5'(step(9'(limit_length), 1'b1));
+            limit_length <= index_down;
+            count_index <= index_down;
           end else begin
-            limit_shorter <= 5'(step(step(9'(limit_length), 1'b1), 1'b1));
-            count_index <= 5'(step(step(9'(limit_length), 1'b1), 1'b1));
+            count_index <= index_down_two;
             state <= LIMIT_SEARCH;
           end
 
         // counts moved one per cycle: shorter, shorter + 1, longer - 1, longer
-        LIMIT_SEARCH:
-          if (count_value == '0) begin
-            limit_shorter <= 5'(step(9'(limit_shorter), 1'b1));
-            count_index <= 5'(step(9'(limit_shorter), 1'b1));
-          end else begin
+        LIMIT_SEARCH: begin
+          count_index <= count_value == '0 ? index_down : index_up;
+          if (count_value != '0) begin
             move_step <= '0;
-            count_index <= 5'(step(9'(limit_shorter), 1'b0));
             state <= LIMIT_MOVE;
           end
+        end
 
         LIMIT_MOVE: begin
           move_step <= 2'(step(9'(move_step), 1'b0));
-          case (move_step)
-            2'd0: count_index <= 5'(step(9'(limit_length), 1'b1));
-            default: count_index <= limit_length;
-          endcase
+          if (move_step == 2'd0)
+            count_index <= 5'(step(9'(limit_length), 1'b1));
+          else if (move_step == 2'd1)
+            count_index <= index_up;
           if (move_step == 2'd2)
             state <= LIMIT_CHECK;
         end
 
-        // new lengths in order of old length, then symbol
+        // new lengths in order of old length, then symbol, the length being the count index
         ASSIGN_NEXT:
-          if (taken == count_value && current_length != 4'd15) begin
-            current_length <= 4'(step(9'(current_length), 1'b0));
-            count_index <= 5'(step(9'(current_length), 1'b0));
+          if (taken == count_value && count_index != 5'd15) begin
+            count_index <= index_up;
             taken <= '0;
           end else begin
             state <= ASSIGN_WAIT;
@@ -555,7 +583,6 @@ module a_coder_rebuild
             node <= '0;
             assign_depth <= 5'(step(9'(assign_depth), 1'b0));
             if (assign_depth == natural_longest) begin
-              code_length <= 5'd1;
               running_code <= '0;
               count_index <= '0;
               state <= FIRST_BASE;
@@ -563,25 +590,24 @@ module a_coder_rebuild
               state <= ASSIGN_NEXT;
             end
           end else begin
-            node <= 8'(step(9'(node), 1'b0));
+            node <= node_moved;
             state <= ASSIGN_NEXT;
           end
         end
 
-        // last code of every length from the counts below it
+        // last code of every length from the counts below it, the length being the count index
         FIRST_BASE: begin
           running_code <= code_sum << 1;
-          count_index <= code_length;
-          top_index <= code_length[3:0];
+          count_index <= index_up;
+          top_index <= index_up[3:0];
           state <= FIRST_TOP;
         end
 
         FIRST_TOP:
-          if (code_length == 5'd15) begin
+          if (count_index == 5'd15) begin
             node <= size_last;
             state <= CODE_READ;
           end else begin
-            code_length <= 5'(step(9'(code_length), 1'b0));
             state <= FIRST_BASE;
           end
 
@@ -600,13 +626,13 @@ module a_coder_rebuild
           if (node == '0) begin
             state <= CLEAR;
           end else begin
-            node <= 8'(step(9'(node), 1'b1));
+            node <= node_moved;
             state <= CODE_READ;
           end
 
         CLEAR:
           if (init_mode || histogram_grant) begin
-            node <= 8'(step(9'(node), 1'b0));
+            node <= node_moved;
             if (init_mode || node == size_last) begin
               if (class_index == '0) begin
                 state <= IDLE;
@@ -624,9 +650,9 @@ module a_coder_rebuild
   end
 
   always_ff @(posedge clk) begin
-    scan_pending_index[0] <= scan_index;
+    scan_pending_index[0] <= node;
     scan_pending_index[1] <= scan_pending_index[0];
-    scan_pending_leaf <= {scan_pending_leaf[0], !scan_index[7]};
+    scan_pending_leaf <= {scan_pending_leaf[0], !node[7]};
     new_weight <= weight_sum[18] ? WEIGHT_MAX : weight_sum[17:0];
     if (state == CLASS_START) begin
       offset <= class_offset(class_index);
@@ -637,7 +663,7 @@ module a_coder_rebuild
     if (state != SCAN && state != SCAN_LAST) begin
       scan_weight_address <= offset;
     end else if (scan_issue) begin
-      scan_weight_address <= scan_index == size_last ? 9'd407 : step(scan_weight_address, 1'b0);
+      scan_weight_address <= node == size_last ? 9'd407 : step(scan_weight_address, 1'b0);
     end
   end
 

@@ -17,7 +17,8 @@ module a_packer (
   output logic [31:0] read_data
 );
 
-  // the stream length is full_words 32 + fill, and a flush leaves fill in place for it
+  // the stream length is full_words 32 + fill, and a flush leaves fill in place for it;
+  // in_value holds no bit at or above in_length
   function automatic logic [8:0] increment(input logic [8:0] value);
     logic carry;
     carry = 1'b1;
@@ -27,16 +28,19 @@ module a_packer (
     end
   endfunction
 
-  // stage 1: code to the top of 16 bits, position in the word
+  // stage 1: the code's lsb goes to window bit 48 - joined, a coarse shift by 16 bits and a fine one
   logic        align_valid;
   logic        align_flush;
   logic        align_carry;
   logic        align_tail;
   logic [15:0] align_value;
-  logic [4:0]  align_fill;
+  logic [15:0] align_power;
+  logic [1:0]  align_coarse;
   logic [5:0]  joined;
+  logic [5:0]  offset;
 
   assign joined = 6'(fill) + 6'(in_length);
+  assign offset = 6'd48 - joined;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -65,19 +69,21 @@ module a_packer (
     end
   end
 
-  // the leading one of a code word drops off the top
   always_ff @(posedge clk) begin
-    align_value <= 16'(in_value << (5'd16 - in_length));
-    align_fill <= fill;
+    align_value <= in_value;
+    align_power <= 16'd1 << offset[3:0];
+    align_coarse <= offset[5:4];
     align_carry <= joined[5];
     align_tail <= fill != '0;
   end
 
-  // stage 2: msb first, the code lands right below the bits already held
+  // stage 2: fine shift on a multiplier, because a shifter of this width costs about 100 cells
   logic        place_valid;
   logic        place_flush;
   logic        place_carry;
   logic        place_tail;
+  logic [31:0] shifted;
+  logic [1:0]  place_coarse;
   logic [47:0] placed;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -91,10 +97,19 @@ module a_packer (
   end
 
   always_ff @(posedge clk) begin
-    placed <= {align_value, 32'd0} >> align_fill;
+    shifted <= align_value * align_power;
+    place_coarse <= align_coarse;
     place_carry <= align_carry;
     place_tail <= align_tail;
   end
+
+  // the code never reaches above window bit 47, so with a coarse shift by 32 the product is below bit 16
+  always_comb
+    case (place_coarse)
+      2'd0: placed = 48'(shifted);
+      2'd1: placed = {shifted, 16'd0};
+      default: placed = {shifted[15:0], 32'd0};
+    endcase
 
   // stage 3: join with the partial word, full words to the buffer
   logic [31:0] partial;

@@ -6,7 +6,8 @@ The coder (`a_coder` with `a_coder_assign`, `a_coder_rebuild` and `a_packer`) ta
 
 | Memory | Organization | Contents |
 |---|---|---|
-| code table | 1,024 x 18, one DP16KD | two banks of 407 codes, each code with a leading one above it (`(1 << length) \| code`), so the length is the position of that one |
+| code table | 1,024 x 18, one DP16KD | two banks of 407 codes, right-aligned without a length (before the area reduction below, each code had a leading one above it) |
+| code lengths | 2,048 x 4, one DP16KD | length of every code of both banks at 0 to 1,023, read with the code, and the reset lengths from 1,024 up as initial contents |
 | histogram | 1,024 x 18, one DP16KD | two banks of 407 counters, one counting and one read by the rebuild |
 | fragment buffer | 512 x 32, one DP16KD | coded stream |
 | record store | 16 x 80, distributed RAM | assigned or forwarded clusters with track and residual symbols |
@@ -26,8 +27,8 @@ Counters are 18 bits and saturate. The counts of one class in one window add up 
 |---|---|
 | assignment | hit-list data, pad residuals of eight tracks, pairs, best two of four, best two of eight, both halves, time residuals, window checks and quantized residuals, choice and record store |
 | symbols | class counter, registered symbol in front of both block RAM addresses, code and counter read, counter written back one cycle later |
-| packer input | code table output registered, length of the code found and registered |
-| packer | code moved to the top of 16 bits, placed below the bits already held (48-bit window), joined with the partial word and written |
+| packer input | code table and length outputs registered, then code, length or record chunk selected and registered |
+| packer | shift split into a coarse step of 16 bits and a fine shift, fine shift as a product on a multiplier, code placed below the bits already held (48-bit window), joined with the partial word and written |
 
 A counter is written back two cycles after its read. The symbols of one class are at least seven cycles apart, so no read can meet an older write of the same counter. The coder waits for the packer to run empty, then two cycles more for the registered size checks, before it decides between the coded and the raw fragment.
 
@@ -95,8 +96,98 @@ The worst path before the change (15.3 ns) went from a code table output into th
 
 Synthesis of the parts alone gave 799 LUT4 and 166 carry cells for the rebuild, 1,104 LUT4 and 305 carry cells for the assignment and 389 LUT4 for the packer. About 1,500 LUT4 remain in `a_coder` itself, where the 16-way selection of the 83-bit track records is the largest single block.
 
+## Area reduction
+
+The packed coder took 3,483 `TRELLIS_COMB` and 1,932 flip-flops out of context before this change. The changes below take it to 3,190 and 1,896, with the same fragment words and the same cycle counts. The aim was about 2,600 cells, a quarter fewer, and it is not met (8.4 % fewer). Every step was synthesized with `synth_ecp5` and packed with `nextpnr-ecp5 --out-of-context --pack-only`, and a step that did not pay was undone. The table gives the count after each step that stayed.
+
+| Step | `TRELLIS_COMB` |
+|---|---|
+| before | 3,483 |
+| rebuild state machine one-hot (`fsm_encoding` attribute) | 3,460 |
+| held pair of the first half keyed out of the window in the first beat, instead of a select around the merge | 3,447 |
+| packer shift as a product with a power of two on one MULT18X18D | 3,366 |
+| code lengths in their own block RAM, codes stored without the leading one | 3,317 |
+| record chunk selected in front of the packer, record track addressed a cycle late | 3,312 |
+| time window tested on the complement of a negative residual, assigned length kept in the count index | 3,294 |
+| length of the canonical pass kept in the count index | 3,278 |
+| one step unit for the count index | 3,250 |
+| `node` used as the scan index | 3,234 |
+| pad keys of 6 bits, with an absent track keyed 63 | 3,220 |
+| one step unit for `node` | 3,184 |
+| count index steps chosen after the count test (timing) | 3,190 |
+
+The packer shifts each code to its place by 16 q + r bits. The fine part r is the product of the code with 2^r on a multiplier, and the coarse part q (0, 1 or 2) is a select of 16-bit steps in front of the join. The product needs a code without its leading one, so the length now comes from a block RAM of 2,048 x 4 that is read with the code. It holds the lengths of both banks and, from address 1,024 up, the reset lengths that the former reset-length block held, so the coder still uses four DP16KD. The rebuild writes a code and its length in the same cycle.
+
+The record port of the fit is unchanged, and `record_data` still answers the track of the cycle before. The coder now registers `record_track`, so a record stays on the port for the cycle in which its chunk is selected in front of the packer, and the chunk register of 16 bits is gone.
+
+An absent track and a track 64 pads or more away now both get the key 63. The pad window is at most 62, so a candidate with key 63 is never assigned, and the order among such candidates changes no output. In the rebuild, several registers always equal another one in the state where they are used. The assigned length, the length of the canonical pass and the shorter length of the limit search all equal the count index, and `node` is free during the merge scan. One step unit each serves the count index and `node`. The count index first shared a single up and down unit whose direction came from the count test, which left seed 2 at 120.19 MHz, so the length limit now picks among three steps after that test.
+
+Split of the netlist by the registers each LUT feeds (`breakdown.py` with one group per register, LUT4 + 2 CCU2C, without the distributed RAMs and the cells that nextpnr adds):
+
+| Part | Before | After |
+|---|---|---|
+| assignment (`a_coder_assign`) | 1,098 | 1,021 |
+| `a_coder`, with the block RAM ports of the rebuild | 1,208 | 1,055 |
+| rebuild registers | 465 | 447 |
+| packer | 324 | 272 |
+
+Steps that were tried and undone:
+
+| Attempt | Change in `TRELLIS_COMB` |
+|---|---|
+| charge symbol as a normalizing shift | +31 |
+| charge symbol as a case on the leading one | +2 |
+| saturated counter left unwritten instead of a data select | 0 |
+| deepest length found by a search of the counts | +4 |
+| length limit moves reordered, longer length first | +4 |
+| pair stage of the assignment merged into the next stage | +227 |
+| payload of the two nearest selected in front of stage 3 | +272 |
+| two nearest registered between the payload select and the merge of both halves | +17 |
+| header words sent to the port past the queue | +7 |
+| scan weight address from `node` through the symbol adder | -6, undone to keep the adder off the histogram address |
+
+### Cycles
+
+The variant A testbench prints the same stage cycles before and after in all 17 runs, for example
+
+    nominal: stage cycles: 120 events, mean 3603, longest 8073
+    switch:  stage cycles: 520 events, mean 3674, longest 10447
+    reset:   stage cycles: 552 events, mean 4999, longest 79680
+
+The rebuild also takes the same number of cycles as before in every rebuild of the comparison below, so the budget of the code construction section of the variant A chapter (73,815 cycles for the seven classes against a table period of at least 256 x 1,024 = 262,144 cycles) holds as before.
+
+### Tests
+
+| Test | Result |
+|---|---|
+| `make variant-a-test` | 25 passed, 0 failed, on a copy of the final sources |
+| `make -f flow/flow.mk lint` | clean for variants A and B |
+| `make -f flow/ooc/ooc.mk ooc UNIT=a_coder OOC_SEEDS="1 2" BUILD=build/final3` | both seeds met 120 MHz |
+| rebuild against the former rebuild | 13 rebuilds, 0 mismatches |
+
+| Figure | Before (`build/base`) | After (`build/final3`) |
+|---|---|---|
+| `TRELLIS_COMB` | 3,483 | 3,190 |
+| `TRELLIS_FF` | 1,932 | 1,896 |
+| `TRELLIS_RAMW` | 40 | 40 |
+| DP16KD | 4 | 4 |
+| MULT18X18D | 0 | 1 |
+| Fmax seed 1 (MHz) | 126.12 | 122.01 |
+| Fmax seed 2 (MHz) | 137.67 | 124.27 |
+
+The worst path on both seeds runs from the count index through the length counts and the count test into the enable of the count index (8.20 ns on seed 1, 8.05 ns on seed 2, of it 2.38 ns logic).
+
+The rebuild comparison ran the former `a_coder_rebuild` and the new one side by side in Verilator, each with its own histogram and code table, and compared every code, length and histogram word after the reset tables and twelve rebuilds. The histograms were random, sparse, doubling, Fibonacci and with one saturated counter per class, and a third of the rebuilds lost the histogram ports at random. The doubling and Fibonacci counts ran the length limit (4,872 move cycles in all). The testbench is kept in the build area only. It was seen to fail on a copy of the rebuild whose limit moves add 1 instead of 2 to the shorter length plus one:
+
+    build 10 kind 4: 394 mismatches, longest code 15, cycles ref 87095 new 1188275, limit moves so far 4872
+    rebuild equivalence: 1536 errors
+
+Not run on these sources: the top-level runs of variant A, `make variant-a-long`, the smoke comparison of this record and seeds other than 1 and 2. Yosys warns that the one-hot attribute on the rebuild state "might result in larger circuit", but the packed count fell by 23 with it.
+
 ## Open
 
 * The size is still about 3.9 times the plan. The track record selection would go with a one-record select port on the fit. The assignment carries the predicted time of each candidate through the merge tree, and the reset-length list is a 407-entry table in logic. Neither was changed in this run.
-* The margin at 120 MHz is 0.4 to 0.6 ns on the rebuild's scan compare and histogram address. It has not been checked in the placed core with the shell.
+* The margin at 120 MHz is 0.13 ns (seed 1) and 0.28 ns (seed 2) on the rebuild's count index after the area reduction, and was 0.4 to 0.6 ns on the scan compare and histogram address before it. It has not been checked in the placed core with the shell.
 * The specification's cycle figure for pass 3 does not hold for this design (see above), and the stage figures must be recomputed with it.
+* The area aim of about 2,600 cells is not met (3,190). The largest parts left are the assignment's merge of the two nearest tracks and the select of their predicted times (about 600 LUT4), the header words in front of the fragment queue (about 160 cells, by a probe that left them out) and the block RAM ports of the rebuild.
+* The coder uses one MULT18X18D per quadrant, so variant A uses 100 multipliers. The budgets chapter still lists none for the coder, and the floorplan check still counts 96.
