@@ -35,7 +35,7 @@ Candidates and picks (pass 2)     2bN + 11 to 2bN + 13 (1 without            4 t
 Time fit, three rounds            246 T + 45 at most (T of 2 or more), 381   one pick read per cycle, 3 multipliers,
                                   for one track, plus second sweeps in       the solver
                                   round 0
-Final times                       38 T + 5                                   one track per cycle, 1 multiplier
+Final times                       38 T + 5                                   one row per cycle, 1 multiplier
 Coder start and track records     6 T + 5, one more when a table goes live   one record read per track, six chunks of
                                                                              at most 16 bits
 Code lengths                      409 when the block is sent, else 0         one length per cycle
@@ -391,11 +391,13 @@ bits per track, reused by the time fit in track 0's word) take 36 RAMs of 16 x 4
 conformal lines and time lines of the sixteen tracks take 22 and also answer the coder's record
 port. The reader's four cluster words take 9.
 
-The fit uses 12 multipliers. Multipliers 0 to 6 serve pass 1 and the prediction, 7 to 9 the
-prediction, the time fit and the final times, and the product unit of the solver has two of its
-own. The solver's wide products go through the product unit in 17-bit chunks over several cycles,
-and every other product fits one 18 x 18 multiplier. The coder uses one, in the packer, where a
-product with a power of two shifts each code to its place in a 16-bit step of the output word.
+The fit uses 20 multipliers. The prediction has ten. Pass 1 has seven of its own, and two of them
+also form the squares of the time fit, whose arc lengths and times pass through the last stages of
+pass 1. The time fit and the final times share one more for the time on the line, and the product
+unit of the solver has two. The solver's wide products go through the product unit in 17-bit
+chunks over several cycles, and every other product fits one 18 x 18 multiplier. The coder uses
+one, in the packer, where a product with a power of two shifts each code to its place in a 16-bit
+step of the output word.
 
 Results on the nominal mix
 --------------------------

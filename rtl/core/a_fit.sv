@@ -171,16 +171,14 @@ module a_fit #(
     word_pads = vote_tables::pad_count(FIRST_ROW + int'(word_local));
   end
 
-  // shared multipliers, each phase owns its operands
+  // multipliers of the prediction
   logic signed [17:0] mul_a [10];
   logic signed [17:0] mul_b [10];
   logic signed [35:0] mul_p [10];
-  logic               mul_enable;
 
   always_ff @(posedge clk) begin
-    if (mul_enable)
-      for (int i = 0; i < 10; i++)
-        mul_p[i] <= mul_a[i] * mul_b[i];
+    for (int i = 0; i < 10; i++)
+      mul_p[i] <= mul_a[i] * mul_b[i];
   end
 
   // picks of every track and row, count in 21:20, distance in 19:14, time in 13:0, and the arc
@@ -243,10 +241,8 @@ module a_fit #(
   logic               conformal_wait;
   logic               sweep_begin;
   logic [5:1]         w_valid;
-  logic signed [17:0] w_length [2:4];
+  logic signed [17:0] w_length;
   logic [13:0]        w_time [2:4];
-  logic signed [35:0] w_square;
-  logic signed [35:0] w_product;
   logic               w_all;
 
   // pass 1, conformal points and sums
@@ -275,6 +271,37 @@ module a_fit #(
   logic signed [17:0] s_du [8:9];
   logic signed [17:0] s_v [8:9];
 
+  // pass 1 has multipliers of its own, so their operands need no phase select
+  logic signed [17:0] point_a [7];
+  logic signed [17:0] point_b [7];
+  logic signed [35:0] point_p [7];
+  logic signed [17:0] update_du;
+  logic signed [17:0] update_v;
+  logic signed [35:0] update_uu;
+  logic signed [35:0] update_uv;
+
+  always_ff @(posedge clk) begin
+    if (select_advance)
+      for (int i = 0; i < 7; i++)
+        point_p[i] <= point_a[i] * point_b[i];
+  end
+
+  always_comb begin
+    point_a[0] = 18'(s1_offset);
+    point_b[0] = 18'(signed'({1'b0, s1_gain}));
+    point_a[1] = 18'(point_p[0] >>> 8);
+    point_b[1] = 18'(point_p[0] >>> 8);
+    point_a[2] = 18'(point_p[1] >>> 16);
+    point_b[2] = 18'(point_p[1] >>> 16);
+    point_a[3] = 18'(signed'({1'b0, s_scale[5]}));
+    point_b[3] = 18'(signed'({1'b0, s5_cosine}));
+    point_a[4] = 18'(s_tangent[6]);
+    point_b[4] = 18'(point_p[3] >>> 16);
+    point_a[5] = s_du[8];
+    point_b[5] = s_du[8];
+    point_a[6] = s_du[8];
+    point_b[6] = s_v[8];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -316,17 +343,33 @@ module a_fit #(
       end
       for (int i = 2; i <= 5; i++)
         s_scale[i] <= s_scale[i - 1];
-      s_tangent[3] <= 17'(mul_p[0] >>> 8);
+      s_tangent[3] <= 17'(point_p[0] >>> 8);
       s_tangent[4] <= s_tangent[3];
       s_tangent[5] <= s_tangent[4];
       s_tangent[6] <= s_tangent[5];
-      s4_square <= 17'(mul_p[1] >>> 16);
-      s5_cosine <= 17'(32'sd65536 - 32'(s4_square) + 32'(mul_p[2] >>> 16));
-      s7_u <= 18'(mul_p[3] >>> 16);
-      s_du[8] <= s7_u - 18'(signed'(U_CENTER));
-      s_v[8] <= 18'(mul_p[4] >>> 16);
+      s4_square <= 17'(point_p[1] >>> 16);
+      s5_cosine <= 17'(32'sd65536 - 32'(s4_square) + 32'(point_p[2] >>> 16));
+      s7_u <= 18'(point_p[3] >>> 16);
+    end
+  end
+
+  // the time fit sends its arc lengths and times through the last stages of pass 1, so its squares
+  // use the same multipliers and sum registers
+  always_ff @(posedge clk) begin
+    if (select_advance) begin
+      if (phase == SELECT) begin
+        s_du[8] <= s7_u - 18'(signed'(U_CENTER));
+        s_v[8] <= 18'(point_p[4] >>> 16);
+      end else begin
+        s_du[8] <= picks_read_data[44:27];
+        s_v[8] <= 18'(picks_read_data[13:0]);
+      end
       s_du[9] <= s_du[8];
       s_v[9] <= s_v[8];
+      update_du <= s_du[9];
+      update_v <= s_v[9];
+      update_uu <= point_p[5];
+      update_uv <= point_p[6];
     end
   end
 
@@ -369,10 +412,6 @@ module a_fit #(
   logic               update_valid;
   logic [15:0]        update_mask;
   logic [7:0]         low_in_window;
-  logic signed [17:0] update_du;
-  logic signed [17:0] update_v;
-  logic signed [35:0] update_uu;
-  logic signed [35:0] update_uv;
   logic               update_free;
   logic [3:0]         update_track;
 
@@ -430,10 +469,6 @@ module a_fit #(
     if (phase == SELECT && select_advance) begin
       window_hits <= two_halves ? {in_window, low_in_window} : {8'd0, in_window};
       update_mask <= window_hits;
-      update_du <= s_du[9];
-      update_v <= s_v[9];
-      update_uu <= mul_p[5];
-      update_uv <= mul_p[6];
     end else if (update_mask != 16'd0) begin
       update_mask <= update_mask & (update_mask - 16'd1);
     end
@@ -459,17 +494,10 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase == TIME_FIT) begin
-      add_du <= w_length[4];
-      add_v <= 18'(w_time[4]);
-      add_uu <= w_square;
-      add_uv <= w_product;
-    end else begin
-      add_du <= update_du;
-      add_v <= update_v;
-      add_uu <= update_uu;
-      add_uv <= update_uv;
-    end
+    add_du <= update_du;
+    add_v <= update_v;
+    add_uu <= update_uu;
+    add_uv <= update_uv;
     if (update_write) begin
       sums[sums_address] <= {
         sums_read[142:132] + 11'd1,
@@ -592,7 +620,12 @@ module a_fit #(
   logic       predict_issuing;
   logic       predict_issue;
 
+  logic       predict_row_end;
+  logic [5:0] predict_row_next;
+
   assign predict_tracks = tracks == 5'd1 ? 5'd2 : tracks == 5'd9 ? 5'd10 : tracks;
+  assign predict_row_end = predict_issue_track == predict_tracks - 5'd1;
+  assign predict_row_next = predict_issue_row + 6'd1;
   assign predict_issue = phase == PREDICT && predict_issuing;
 
   logic [15:1]        q_valid;
@@ -750,15 +783,16 @@ module a_fit #(
     end
   end
 
-  // keys order by validity, distance and track, so a tie goes to the lower track
+  // keys order by validity, distance and track, so a tie goes to the lower track; every compare
+  // below has the lower track in a, so the track field is left out of it
   typedef logic [10:0] key_t;
 
   function automatic key_t smaller(input key_t a, input key_t b);
-    return a < b ? a : b;
+    return a[10:4] <= b[10:4] ? a : b;
   endfunction
 
   function automatic key_t larger(input key_t a, input key_t b);
-    return a < b ? b : a;
+    return a[10:4] <= b[10:4] ? b : a;
   endfunction
 
   // the table output is registered once more, its block RAM has no output register here
@@ -825,7 +859,34 @@ module a_fit #(
     end
   end
 
-  // best two of the four, then merged over the steps of the cluster
+  // best of each pair, then best two of the four, then merged over the steps of the cluster; the
+  // pairs are registered so that no stage chains two key compares
+  logic        p_valid;
+  logic        p_first_step;
+  logic        p_last;
+  logic [5:0]  p_local;
+  logic [13:0] p_time;
+  key_t        p_low [2];
+  key_t        p_high [2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      p_valid <= 1'b0;
+    else
+      p_valid <= r_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      p_low[i] <= smaller(r_keys[2 * i], r_keys[2 * i + 1]);
+      p_high[i] <= larger(r_keys[2 * i], r_keys[2 * i + 1]);
+    end
+    p_first_step <= r_first;
+    p_last <= r_last;
+    p_local <= r_local;
+    p_time <= r_time;
+  end
+
   logic        u_valid;
   logic        u_first_step;
   logic        u_last;
@@ -838,22 +899,17 @@ module a_fit #(
     if (rst)
       u_valid <= 1'b0;
     else
-      u_valid <= r_valid;
+      u_valid <= p_valid;
   end
 
   always_ff @(posedge clk) begin
-    key_t first_2 [2];
-    key_t second_2 [2];
-    for (int i = 0; i < 2; i++) begin
-      first_2[i] = smaller(r_keys[2 * i], r_keys[2 * i + 1]);
-      second_2[i] = larger(r_keys[2 * i], r_keys[2 * i + 1]);
-    end
-    u_first <= smaller(first_2[0], first_2[1]);
-    u_second <= first_2[0] < first_2[1] ? smaller(second_2[0], first_2[1]) : smaller(first_2[0], second_2[1]);
-    u_first_step <= r_first;
-    u_last <= r_last;
-    u_local <= r_local;
-    u_time <= r_time;
+    u_first <= smaller(p_low[0], p_low[1]);
+    u_second <= (p_low[0][10:4] <= p_low[1][10:4]) ? smaller(p_high[0], p_low[1]) :
+                                                      smaller(p_low[0], p_high[1]);
+    u_first_step <= p_first_step;
+    u_last <= p_last;
+    u_local <= p_local;
+    u_time <= p_time;
   end
 
   key_t best_first;
@@ -862,7 +918,8 @@ module a_fit #(
   key_t merged_second;
 
   assign merged_first = smaller(best_first, u_first);
-  assign merged_second = best_first < u_first ? smaller(best_second, u_first) : smaller(best_first, u_second);
+  assign merged_second = best_first[10:4] <= u_first[10:4] ? smaller(best_second, u_first) :
+                                                            smaller(best_first, u_second);
 
   // candidates of one cluster, then one picks access per cycle
   logic        c_valid;
@@ -976,8 +1033,11 @@ module a_fit #(
     older_entry <= last_entry;
   end
 
-  assign picks_done = taken == count && picks_step == 2'd0 && !k_valid && !d_valid && !r_valid && !u_valid &&
-                      !c_valid && !c_second && !a_valid && !m_valid;
+  // pass 2 ends one stage early, which keeps the pair stage out of its cycle count: it waits for a
+  // last step in u, for candidates and for an access in a, and the last pick is written in the cycle
+  // that ends pass 2, two cycles before the first sweep reads
+  assign picks_done = taken == count && picks_step == 2'd0 && !k_valid && !d_valid && !r_valid && !p_valid &&
+                      !(u_valid && u_last) && !c_valid && !access_valid && !a_valid;
 
   // time fit in three rounds
 
@@ -994,7 +1054,16 @@ module a_fit #(
   logic signed [15:0] line_center;
   logic signed [15:0] f_center;
 
+  logic [5:0] sweep_row_next;
+  logic [4:0] sweep_track_next;
+  logic       sweep_row_last;
+  logic       sweep_track_last;
+
   assign sweep_issue = phase == TIME_FIT && sweep_active;
+  assign sweep_row_next = sweep_row + 6'd1;
+  assign sweep_track_next = sweep_track + 5'd1;
+  assign sweep_row_last = sweep_row == 6'(ROWS - 1);
+  assign sweep_track_last = sweep_track == tracks - 5'd1;
 
   logic [5:1]         w_last;
   logic [3:0]         w_track [1:5];
@@ -1002,6 +1071,11 @@ module a_fit #(
   logic [5:1]         w_every;
   logic [1:0]         w_count [2:4];
   logic [13:0]        time_expected;
+  logic signed [35:0] time_product;
+
+  // the time fit and the final times have a multiplier of their own
+  always_ff @(posedge clk)
+    time_product <= line_slope * w_length;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -1011,7 +1085,7 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    w_last[1] <= sweep_row == 6'(ROWS - 1);
+    w_last[1] <= sweep_row_last;
     w_track[1] <= sweep_track[3:0];
     w_round[1] <= round;
     w_every[1] <= sweep_every;
@@ -1023,16 +1097,15 @@ module a_fit #(
     end
     w_count[2] <= picks_read_data[21:20];
     w_time[2] <= picks_read_data[13:0];
-    w_length[2] <= picks_read_data[44:27];
+    w_length <= picks_read_data[44:27];
     for (int i = 3; i <= 4; i++) begin
       w_count[i] <= w_count[i - 1];
       w_time[i] <= w_time[i - 1];
-      w_length[i] <= w_length[i - 1];
     end
-    // the sweeps and the final times share the time line registers, multiplier 7 and this clamp
-    time_expected <= clamp_time(21'(phase == TIMES ? f_center : line_center) + 21'(mul_p[7] >>> 16));
-    w_square <= mul_p[8];
-    w_product <= mul_p[9];
+    // the sweeps and the final times share the time line registers, the time multiplier and this
+    // clamp; a sweep holds its line from three cycles before its first read, so the delayed centre
+    // serves both
+    time_expected <= clamp_time(21'(f_center) + 21'(time_product >>> 16));
 
     // round 0 takes the rows with one pick, or every picked row on its second sweep, later rounds
     // keep picks near the line
@@ -1101,11 +1174,9 @@ module a_fit #(
   // later rounds need two picks, a round without them keeps the line
   assign solve_pending = pending_take && (pending_round == 2'd0 || pending_two);
 
-  // final times, one track a cycle, with the arc length and pad bits 11:9 from the picks memory
+  // final times, one row a cycle, with the arc length and pad bits 11:9 from the picks memory
 
   logic       times_active;
-  logic [5:0] times_row;
-  logic [4:0] times_track;
   logic       times_issue;
 
   assign times_issue = phase == TIMES && times_active;
@@ -1141,8 +1212,8 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    x_track <= times_track[3:0];
-    x_row <= times_row;
+    x_track <= sweep_track[3:0];
+    x_row <= sweep_row;
     e_lane <= x_track[2:0];
     e_address <= {x_row, x_track[3]};
     e_pad_high <= picks_read_data[47:45];
@@ -1180,8 +1251,8 @@ module a_fit #(
     case (phase)
       PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, k_local, picks_step[1]};
       SOLVE:    table_read_address = constants_address(6'd0);
-      PREDICT:  table_read_address = constants_address(predict_issue_track == predict_tracks - 5'd1 ?
-                                                       predict_issue_row + 6'd1 : predict_issue_row);
+      PREDICT:  table_read_address = constants_address(predict_row_end ? predict_row_next :
+                                                                         predict_issue_row);
       default:  table_read_address = {1'b0, predict_row, predict_half};
     endcase
   end
@@ -1209,12 +1280,8 @@ module a_fit #(
         picks_write_address = m_address;
         picks_write_data[26:0] = 27'(m_update);
       end
-      TIMES: begin
-        picks_read = times_issue;
-        picks_read_address = {times_track[3:0], times_row};
-      end
-      TIME_FIT: begin
-        picks_read = sweep_issue;
+      TIME_FIT, TIMES: begin
+        picks_read = sweep_issue || times_issue;
         picks_read_address = {sweep_track[3:0], sweep_row};
       end
       SOLVE: begin
@@ -1241,61 +1308,29 @@ module a_fit #(
       fallback_offset <= picks_read_data[17:0];
   end
 
-  // a product is used only in the phases that drive it, so no operand is forced to zero
+  // prediction multiplier operands
   always_comb begin
-    mul_enable = phase != SELECT || select_advance;
+    mul_a[0] = q_offset;
+    mul_b[0] = 18'(signed'({1'b0, q_inverse}));
+    mul_a[1] = 18'(q_t0);
+    mul_b[1] = 18'(q_t0);
+    mul_a[2] = q_e[5];
+    mul_b[2] = 18'(mul_p[1] >>> 16);
+    mul_a[3] = 18'(q_t1);
+    mul_b[3] = 18'(q_t1);
+    mul_a[4] = q_e[8];
+    mul_b[4] = 18'(mul_p[3] >>> 16);
+    mul_a[5] = 18'(q_t2);
+    mul_b[5] = 18'(q_t2);
+    mul_a[6] = q_e[11];
+    mul_b[6] = 18'(mul_p[5] >>> 16);
 
-    if (phase == SELECT) begin
-      mul_a[0] = 18'(s1_offset);
-      mul_b[0] = 18'(signed'({1'b0, s1_gain}));
-      mul_a[1] = 18'(mul_p[0] >>> 8);
-      mul_b[1] = 18'(mul_p[0] >>> 8);
-      mul_a[2] = 18'(mul_p[1] >>> 16);
-      mul_b[2] = 18'(mul_p[1] >>> 16);
-      mul_a[3] = 18'(signed'({1'b0, s_scale[5]}));
-      mul_b[3] = 18'(signed'({1'b0, s5_cosine}));
-      mul_a[4] = 18'(s_tangent[6]);
-      mul_b[4] = 18'(mul_p[3] >>> 16);
-      mul_a[5] = s_du[8];
-      mul_b[5] = s_du[8];
-      mul_a[6] = s_du[8];
-      mul_b[6] = s_v[8];
-    end else begin
-      mul_a[0] = q_offset;
-      mul_b[0] = 18'(signed'({1'b0, q_inverse}));
-      mul_a[1] = 18'(q_t0);
-      mul_b[1] = 18'(q_t0);
-      mul_a[2] = q_e[5];
-      mul_b[2] = 18'(mul_p[1] >>> 16);
-      mul_a[3] = 18'(q_t1);
-      mul_b[3] = 18'(q_t1);
-      mul_a[4] = q_e[8];
-      mul_b[4] = 18'(mul_p[3] >>> 16);
-      mul_a[5] = 18'(q_t2);
-      mul_b[5] = 18'(q_t2);
-      mul_a[6] = q_e[11];
-      mul_b[6] = 18'(mul_p[5] >>> 16);
-    end
-
-    if (phase == TIME_FIT || phase == TIMES) begin
-      mul_a[7] = line_slope;
-      mul_b[7] = w_length[2];
-    end else begin
-      mul_a[7] = 18'(q_t3);
-      mul_b[7] = 18'(signed'({1'b0, q_scale[13]}));
-    end
-
-    if (phase == TIME_FIT) begin
-      mul_a[8] = w_length[2];
-      mul_b[8] = w_length[2];
-      mul_a[9] = w_length[2];
-      mul_b[9] = 18'(signed'({1'b0, w_time[2]}));
-    end else begin
-      mul_a[8] = q_e[3];
-      mul_b[8] = q_e[3];
-      mul_a[9] = 18'(signed'({1'b0, q_radius[13]}));
-      mul_b[9] = 18'(q_factor);
-    end
+    mul_a[7] = 18'(q_t3);
+    mul_b[7] = 18'(signed'({1'b0, q_scale[13]}));
+    mul_a[8] = q_e[3];
+    mul_b[8] = q_e[3];
+    mul_a[9] = 18'(signed'({1'b0, q_radius[13]}));
+    mul_b[9] = 18'(q_factor);
   end
 
   // both solves read the sums memory
@@ -1377,8 +1412,6 @@ module a_fit #(
       sweeps_left <= 1'b0;
       sweep_every <= 1'b0;
       times_active <= 1'b0;
-      times_row <= '0;
-      times_track <= '0;
     end else begin
       win_release <= 1'b0;
       if (drain != 5'd0)
@@ -1398,23 +1431,26 @@ module a_fit #(
             conformal_wait <= 1'b0;
           end
 
-        SOLVE:
-          if (solve_start) begin
+        // no solve starts or ends once every track is solved, so the move to the prediction does
+        // not wait on the solver's state and the issue counters are cleared throughout
+        SOLVE: begin
+          if (solve_start)
             conformal_wait <= 1'b1;
-          end else if (solve_done) begin
+          else if (solve_done)
             conformal_wait <= 1'b0;
-          end else if (!conformal_wait && conformal_track == tracks) begin
+          if (!conformal_wait && conformal_track == tracks) begin
             phase <= PREDICT;
             predict_issuing <= 1'b1;
-            predict_issue_row <= '0;
-            predict_issue_track <= '0;
           end
+          predict_issue_row <= '0;
+          predict_issue_track <= '0;
+        end
 
         PREDICT:
           if (predict_issuing) begin
-            if (predict_issue_track == predict_tracks - 5'd1) begin
+            if (predict_row_end) begin
               predict_issue_track <= '0;
-              predict_issue_row <= predict_issue_row + 6'd1;
+              predict_issue_row <= predict_row_next;
               if (predict_issue_row == 6'(ROWS - 1)) begin
                 predict_issuing <= 1'b0;
                 drain <= 5'd16;
@@ -1442,41 +1478,42 @@ module a_fit #(
             sweep_active <= 1'b1;
             sweep_row <= '0;
           end else if (sweep_active) begin
-            sweep_row <= sweep_row + 6'd1;
-            if (sweep_row == 6'(ROWS - 1))
+            sweep_row <= sweep_row_next;
+            if (sweep_row_last)
               sweep_active <= 1'b0;
           end
           if (sweep_again)
             sweep_every <= 1'b1;
           if (sweep_next) begin
             sweep_every <= 1'b0;
-            if (sweep_track == tracks - 5'd1) begin
+            if (sweep_track_last) begin
               sweep_track <= '0;
               round <= round + 2'd1;
               if (round == 2'd2)
                 sweeps_left <= 1'b0;
             end else begin
-              sweep_track <= sweep_track + 5'd1;
+              sweep_track <= sweep_track_next;
             end
           end
           if (!sweeps_left && !sweep_active && w_valid == '0 && !pending_valid && !solve_busy &&
               !solve_start) begin
             phase <= TIMES;
             times_active <= 1'b1;
-            times_row <= '0;
-            times_track <= '0;
+            sweep_row <= '0;
+            sweep_track <= '0;
           end
         end
 
+        // the final times go over the rows of one track after the other, on the sweep counters
         TIMES:
           if (times_active) begin
-            if (times_track == tracks - 5'd1) begin
-              times_track <= '0;
-              times_row <= times_row + 6'd1;
-              if (times_row == 6'(ROWS - 1))
+            if (sweep_row_last) begin
+              sweep_row <= '0;
+              sweep_track <= sweep_track_next;
+              if (sweep_track_last)
                 times_active <= 1'b0;
             end else begin
-              times_track <= times_track + 5'd1;
+              sweep_row <= sweep_row_next;
             end
           end else if (!x_valid && !e_valid && !f_valid && !g_valid) begin
             phase <= READY;
@@ -1491,7 +1528,7 @@ module a_fit #(
 
   // a first sweep of round 0 moves on only when its picks are counted at the end of the pipeline
   assign sweep_next = phase == TIME_FIT &&
-                      ((sweep_issue && sweep_row == 6'(ROWS - 1) && (round != 2'd0 || sweep_every)) ||
+                      ((sweep_issue && sweep_row_last && (round != 2'd0 || sweep_every)) ||
                        (sweep_end && w_round[5] == 2'd0 && !w_every[5] && !sweep_few));
 
   // a sweep waits for the pending sums to be taken and for its own track's last solve

@@ -19,9 +19,7 @@ module a_fit_divider (
 
   // one quotient bit per cycle, the dividend bits leave low_bits at the top as the quotient bits enter
   // at the bottom; the first bit compares dividend 63:20 with the divisor and marks an overflow
-  // verilator lint_off UNUSEDSIGNAL
   logic [49:0] difference;
-  // verilator lint_on UNUSEDSIGNAL
 
   assign difference = {1'b0, remainder, low_bits[20]} - {2'b0, divisor_hold};
 
@@ -45,6 +43,11 @@ module a_fit_divider (
     end
   end
 
+  // a negative dividend comes in less one, so its quotient is one more when the last remainder is
+  // the divisor less one; a step leaves that remainder when its difference is -1, or when it had it
+  // already and shifts in a one
+  logic last_below;
+
   // after an overflow the remainder may leave its 48 bits, which no longer matters
   always_ff @(posedge clk) begin
     if (start) begin
@@ -52,16 +55,21 @@ module a_fit_divider (
       sign <= negative;
       remainder <= 48'(dividend[63:21]);
       low_bits <= dividend[20:0];
+      last_below <= 1'b0;
     end else if (busy) begin
       remainder <= difference[49] ? {remainder[46:0], low_bits[20]} : difference[47:0];
       low_bits <= {low_bits[19:0], !difference[49]};
+      last_below <= difference == '1 || (last_below && low_bits[20]);
     end
   end
 
+  // -(m + 1) is ~m, and a saturated quotient stays saturated
   always_comb begin
-    logic [20:0] magnitude;
-    magnitude = low_bits[20] ? 21'h0fffff : {1'b0, low_bits[19:0]};
-    quotient = sign ? -22'(signed'({1'b0, magnitude})) : 22'(signed'({1'b0, magnitude}));
+    logic [21:0] magnitude;
+    logic        one_more;
+    magnitude = low_bits[20] ? 22'h0fffff : {2'b0, low_bits[19:0]};
+    one_more = last_below && !low_bits[20] && low_bits[19:0] != 20'hfffff;
+    quotient = signed'((magnitude ^ {22{sign}}) + 22'(sign && !one_more));
   end
 
 endmodule

@@ -39,7 +39,6 @@ module a_fit_product (
   logic               partial_last;
   logic signed [52:0] term;
   logic               term_valid;
-  logic               term_first;
   logic               term_last;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -75,12 +74,14 @@ module a_fit_product (
     partial_last <= index == 2'd0;
 
     term <= 53'(partial_low) + (53'(partial_high) <<< 17);
-    term_first <= partial_first;
     term_last <= partial_last;
 
-    // the result is kept modulo 2^54, which holds every product the solver asks for
-    if (term_valid)
-      product <= (term_first ? 54'sd0 : product <<< 17) + 54'(term);
+    // the result is kept modulo 2^54, which holds every product the solver asks for; it is cleared a
+    // cycle before its first term, after the solver has taken the last product
+    if (partial_valid && partial_first)
+      product <= '0;
+    else if (term_valid)
+      product <= (product <<< 17) + 54'(term);
   end
 
 endmodule

@@ -84,7 +84,9 @@ module a_fit_solve #(
   // every product and difference below is under 2^52 in magnitude
   logic signed [53:0] count_product;
   logic signed [53:0] determinant;
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [53:0] numerator;
+  // verilator lint_on UNUSEDSIGNAL
   logic signed [31:0] center_numerator;
   logic signed [31:0] center_difference;
   logic signed [21:0] center;
@@ -137,37 +139,39 @@ module a_fit_solve #(
         product_chunks = 2'd1;
       end
     endcase
+
+    // a product of two chunks reads a[34:0] and one of one chunk a[17:0], so the bits above come
+    // from another operand and need no select of their own
+    if (state != COUNT_XX)
+      product_a[51:35] = 17'(signed'(xy[39:35]));
+    if (state == OFFSET)
+      product_a[34:18] = 17'(signed'(x[25:18]));
   end
 
   assign product_start = step_start && (state == COUNT_XX || state == SQUARE_X || state == COUNT_XY ||
                                         state == CROSS || state == SLOPE_X || state == OFFSET);
   assign busy = state != IDLE;
 
-  // dividends by magnitude, the divider truncates toward zero
+  // a negative dividend goes in as its magnitude less one, which is its ones' complement, and the
+  // divider adds the one back, so the quotient truncates toward zero; the slope's dividend is
+  // numerator bits 47:0 shifted left by 16
   always_comb begin
-    logic [53:0] magnitude;
-    logic [31:0] center_magnitude;
-    magnitude = numerator < 0 ? 54'(-numerator) : 54'(numerator);
-    center_magnitude = center_numerator < 0 ? -center_numerator : center_numerator;
     if (state == SLOPE) begin
-      dividend = 64'(magnitude) << 16;
+      dividend = {numerator[47:0] ^ {48{numerator[53]}}, {16{numerator[53]}}};
       divisor = determinant[47:0];
-      negative = numerator < 0;
+      negative = numerator[53];
     end else begin
-      dividend = 64'(center_magnitude);
-      divisor = 48'(n);
-      negative = center_numerator < 0;
+      dividend = {32'd0, center_numerator ^ {32{center_numerator[31]}}};
+      divisor = line ? 48'(n) << 2 : 48'(n);
+      negative = center_numerator[31];
     end
   end
 
   assign divide_start = step_start && (state == SLOPE || state == CENTER);
 
-  always_comb begin
-    if (line)
-      center_difference = 32'(y) - 32'(product >>> 16);
-    else
-      center_difference = 32'(y) * 4 - 32'(product >>> 14);
-  end
+  // the time line divides 4 y - 4 (product >> 16) by 4 n, which gives its centre exactly and lets
+  // both solves share one difference
+  assign center_difference = 32'(y) * 4 - (32'(product >>> 14) & {30'h3fffffff, {2{!line}}});
 
   // the offset product is an 18-bit slope times the 17-bit center row, so 36 bits hold it
   logic signed [23:0] offset_difference;

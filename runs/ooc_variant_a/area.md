@@ -192,3 +192,132 @@ The next reductions, largest first:
 | multiplier operands of pass 1 and the prediction | about 270 | none found without a register stage in pass 1 | |
 | peak loading, a 16-to-1 select of 13 bits | about 110 | a read port by track on the window store | a change of the window store's interface |
 | prediction constants in flip-flops | 444 FFs | the table's spare words through the picks port at stage 11 | 2 of them per 8 bits would stay in a delay line |
+
+## Second reduction (runs 35 to 48)
+
+The fit of one quadrant now packs into 4,443 `TRELLIS_COMB` and 4,397 flip-flops, 605 cells
+(12.0 %) fewer than the 5,048 of run 33's sources, with 9 EBRs and 20 multipliers. It meets
+120 MHz out of context on seeds 1 and 2, and the variant A testbench prints the same stage cycles
+as before in every case. The aim was about 15 %, so about 150 cells are still missing. Every
+change keeps the arithmetic of the variant A chapter, and the window read and compare of pass 1
+(`window_row`, `compare_half`, `window_reach`, `in_window`) are untouched.
+
+| Sources | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| run 33 (before) | 5,048 | 4,363 | 9 | 12 | 123.53 MHz, met | 120.48 MHz, met |
+| run 48 (after) | 4,443 | 4,397 | 9 | 20 | 123.27 MHz, met | 123.12 MHz, met |
+
+```
+seed 1: picks_memory.0.1.DOB12 -> s_point_TRELLIS_FF_Q_2.DI    8.11 ns (5.47 logic, 2.64 routing)
+seed 2: m_address_TRELLIS_FF_Q_1.Q -> picks_memory.0.1.DIA0    8.12 ns (2.47 logic, 5.65 routing)
+```
+
+The worst path of seed 1 starts at the picks memory's output (4.26 ns clock to output) and ends at
+the pass 1 test of the row's last pad. The one of seed 2 runs from the pick store's address to the
+write port of the picks memory.
+
+### Changes
+
+1. Pass 1 has seven multipliers of its own, so no operand of multipliers 0 to 6 needs a phase
+   select, and the prediction's products run without an enable.
+2. The time fit sends its arc length and time through the last two stages of pass 1 (`s_du`,
+   `s_v` and the update registers), so multipliers 5 and 6 of pass 1 form its squares and the
+   registers in front of the sums adders take one source instead of two. One multiplier of its own
+   gives the time on the line to the sweeps and the final times, which also share the delayed
+   centre `f_center`, because a sweep loads its line three cycles before its first read.
+3. A negative dividend goes into the divider as its ones' complement, which is its magnitude less
+   one, so the 54-bit and 32-bit negations in front of the divider are gone. With M = |dividend| - 1,
+   floor((M + 1) / D) is floor(M / D) plus one when M mod D = D - 1. A step of the restoring divider
+   leaves the remainder D - 1 exactly when its difference is -1, or when the remainder was D - 1
+   already and the step shifts in a one, so one flag (`last_below`) follows it. The quotient is then
+   m ^ sign plus one unless the flag is set, because -(m + 1) = ~m, and a saturated quotient stays
+   at 2^20 - 1. The slope's dividend takes numerator bits 47:0, as before. For a numerator of 2^48
+   or more, which the model's 64-bit product of numerator and 65536 cannot hold, the two forms would
+   differ only when its magnitude is a multiple of 2^48.
+4. The time line's centre is 4 y - 4 (p >> 16) divided by 4 n, which is exact and shares the
+   conformal solve's difference 4 y - (p >> 14). The product unit clears its sum a cycle before
+   the first term instead of selecting zero, and the top bits of operand a of a short product come
+   from another operand.
+5. The final times go over the rows of one track after the other on the sweep counters, so the
+   picks read address has one source less. Pass 2 compares the keys without their track field,
+   because the first key of every compare has the lower track.
+6. Timing. The best key of each pair is registered (`p_low`, `p_high`), because the two compares
+   of the top-two selection in one stage missed 120 MHz on seed 2 (run 39). Pass 2 still ends in
+   the cycle it ended before: `picks_done` tests each stage for the work that would have been one
+   stage further on without the pair stage, and the last pick is written in the cycle that ends
+   pass 2, two cycles before the first sweep reads the picks. In SOLVE the move to the prediction
+   no longer waits on `solve_start`, which cannot be set once every track is solved, and the issue
+   counters are cleared throughout. That path from the solver state to the enable of
+   `predict_issue_row` missed on seed 1 in runs 41 and 42.
+
+| Run | Sources | `TRELLIS_COMB` | FF | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 35 | run 33 again, pack only | 5,048 | 4,363 | 12 | | |
+| 36 | change 1 | 4,952 | 4,480 | 19 | | |
+| 37 | and three multipliers of the time fit, the time line's centre and the key compares | 4,761 | 4,539 | 22 | | |
+| 38 | changes 1 and 2 with the time line's centre | 4,706 | 4,365 | 20 | | |
+| 39 | and the key compares and the operand bits | 4,622 | 4,365 | 20 | 117.56 MHz, missed | 115.19 MHz, missed |
+| 40 | and the final times on the sweep counters and the delayed centre | 4,800 | 4,338 | 20 | | |
+| 41 | and the trim bounds and the pair stage | 4,823 | 4,413 | 20 | 113.96 MHz, missed | 125.90 MHz, met |
+| 42 | trim bounds reverted, and the product clear and one shared row increment of the prediction | 4,632 | 4,396 | 20 | 119.60 MHz, missed | 124.46 MHz, met |
+| 43 | and the SOLVE move | 4,647 | 4,396 | 20 | 122.13 MHz, met | 125.27 MHz, met |
+| 44 | and the divider of change 3 | 4,393 | 4,397 | 20 | 120.74 MHz, met | 123.20 MHz, met |
+| 45 | and a drained flag of the reader for `taken` | 4,394 | 4,386 | 20 | 118.46 MHz, missed | 114.44 MHz, missed |
+| 46 | run 44 without the pair stage | 4,397 | 4,338 | 20 | 119.18 MHz, missed | 114.56 MHz, missed |
+| 47 | run 44 with the last pick written as pass 2 ends | 4,443 | 4,397 | 20 | 121.05 MHz, met | 132.31 MHz, met |
+| 48 | run 44 with the `picks_done` of change 6 | 4,443 | 4,397 | 20 | 123.27 MHz, met | 123.12 MHz, met |
+
+The `LUT4` count after ABC moves by up to about 100 cells between netlists that differ in
+unrelated places, while the `CCU2C` count does not. In run 40 the delayed centre alone gave 4,564
+cells and the sweep counters alone 4,604, but both together 4,800, and run 48 differs from run 44
+by a few gates of `picks_done` but packs into 50 cells more. The figures of single changes above
+carry that spread, and only the last row is a result. The split by `breakdown.py` of run 48
+counts the new registers `point_p`, `p_low` and `p_high` under "sequence, track registers, other",
+because its patterns were not extended.
+
+Run 44 was the smallest, but its pair stage made pass 2 up to one cycle longer. The nominal mean
+of the stage cycles rose from 3,603 to 3,615, and in the 600-event run (`variant-a-long`) the
+longest event rose from 12,392 to 12,805 cycles. Writing the last pick as pass 2 ends (run 47) left
+the nominal mean at 3,615, because a last cluster without an access still took the extra cycle.
+Run 48 keeps the pair stage and ends pass 2 in the old cycle. Three attempts were dropped. Testing the later rounds' trim as two bounds formed a stage
+ahead (run 41) kept the carry chains side by side but took 144 `LUT4` and 37 `CCU2C` more in the
+time fit sweeps of the split. Writing the constant 65536 of `s5_cosine` as a flip of bit 16 left
+the `CCU2C` count as it was. The drained flag of run 45 saved nothing and missed timing. Run 37 gave
+the time fit three multipliers of its own, and change 2 then took two of them back.
+
+### Multipliers
+
+The fit uses 20 multipliers per quadrant instead of 12, 32 more in the device, which takes
+variant A from 96 to 128 of the 156 multipliers.
+
+### Cycles
+
+The variant A testbench prints the same stage cycles as on run 33's sources in every case, for
+example 120 events, mean 3,603, longest 8,073 in the nominal case. The 600-event run
+(`make -f tb/unit/variant_a/variant_a.mk variant-a-long`) gives 2,400 events, mean 3,637, longest
+12,392 on both sources. The cycle table and the stage formula of the variant A chapter are
+unchanged. Its final times row now reads one row per cycle, and its multiplier paragraph gives the
+new split.
+
+### Verification
+
+On run 48's sources the variant A unit testbench (`make variant-a-test`) passes 25 of 25, the
+600-event run passes 2 of 2 (the testbench run and its host decoding) and
+`make -f flow/flow.mk lint` is clean. The divider was also checked against truncating division in
+a Python model of both dividers, kept in the build area and not committed: 922,626 cases (random
+operands, quotients near 0, 2^20 - 1 and 2^20, every centre dividend from -5,000 to 5,000 and every
+slope numerator from -300 to 300 for divisors 1 to 69) gave no mismatch. The same model without
+the added one gave 39,309 mismatches, and without the saturation guard 5,678. The top-level runs
+of variant A, seeds other than 1 and 2, the cycle monitor that the variant A chapter describes and
+a gate-level simulation were not run on these sources.
+
+### Open
+
+| Structure | Cells now | Note |
+|---|---|---|
+| zero select of fresh sums words | 143 `LUT4` in front of the sums adders | no form found that needs neither the select nor a bypass of the write |
+| peak loading, a 16-to-1 select of 13 bits | about 110 | as in the list above |
+| timing margin | 123 MHz on both seeds | without the pair stage (run 46) control paths from `count` to `sums_address` and from the solver to `sweep_track` missed, so the margin depends on placement |
+
+The 8 multipliers more per quadrant come out of the 15 spare ones, which other units may also
+want.
