@@ -247,6 +247,7 @@ floorplan and needs its own review.
 
 The track-window stage has no row in the specification's table. Its row tables for the angle and
 curvature bins and its store of 16 windows per row are counted here inside the peak finder's two
-RAMs beyond the hit list and in distributed RAM. If the tables need block RAM of their own, they
-add up to five EBRs per quadrant (assumed 13-bit entries with the symmetric halves stored), which
-the region and the device could not both absorb.
+RAMs beyond the hit list and in distributed RAM. Variant A's RTL keeps the store in four EBRs per
+quadrant instead (vote engine chapter, Track windows). If the tables need block RAM of their own,
+they add up to five EBRs per quadrant (assumed 13-bit entries with the symmetric halves stored),
+which the region and the device could not both absorb.

@@ -386,10 +386,11 @@ coder: fragment buffer  1      512 words of 32 bits
 The stage takes 13 EBRs per quadrant, 9 in the fit and 4 in the coder, as packed out of context
 (run record of the variant A fit area, Results). That is eight more than the specification's
 resource table allots to the fit and the coder together, and two more than the budgets chapter
-plans (8 and 3). The fit also keeps three structures in distributed RAM. The sums of pass 1 (143
-bits per track, reused by the time fit in track 0's word) take 36 RAMs of 16 x 4. The peak words,
-conformal lines and time lines of the sixteen tracks take 22 and also answer the coder's record
-port. The reader's four cluster words take 9.
+plans (8 and 3). The window store of variant A takes four EBRs more per quadrant in the window
+stage (vote engine chapter, Track windows). The fit also keeps three structures in distributed
+RAM. The sums of pass 1 (143 bits per track, reused by the time fit in track 0's word) take 36
+RAMs of 16 x 4. The peak words, conformal lines and time lines of the sixteen tracks take 22 and
+also answer the coder's record port. The reader's four cluster words take 9.
 
 The fit uses 20 multipliers. The prediction has ten. Pass 1 has seven of its own, and two of them
 also form the squares of the time fit, whose arc lengths and times pass through the last stages of

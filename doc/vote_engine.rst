@@ -228,6 +228,12 @@ spans lo = center − H[r] − margin to hi = center + H[r] + margin, in Q4 pads
 is inside when lo ≤ P ≤ hi. The windows are stored by row, so a cluster compares its pad with the
 at most 16 windows of its own row.
 
+The window stage stores the centre (14 bits, saturated) of every peak and row and answers a row
+read in the next cycle. Variant B's check reads all 16 centres of a row per cycle, so its store
+is distributed RAM. Variant A's fit compares eight tracks per cycle, so its store is four EBRs per
+quadrant with one word per row and half (tracks 0 to 7 or 8 to 15), two tracks in each 36-bit
+EBR. The fit gives the row and the half of its next compare, and the store answers eight centres.
+
 The row position of a track is y = R tan φ with φ = φ0 + asin(κ r / 2). The sum of one table in
 a and one in n cannot represent the tangent exactly, so the tables use k × φ, with the slope k
 that minimises the largest error e of k φ against tan φ over the sector (−10° ≤ φ ≤ 10°). The slope is

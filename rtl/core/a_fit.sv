@@ -20,6 +20,7 @@ module a_fit #(
   input  logic [63:0]       data_word,
 
   output logic [5:0]        window_row,
+  output logic              window_upper,
   input  logic [15:0][13:0] window_centers,
   input  logic [8:0]        window_half,
   input  logic [15:0]       window_mask,
@@ -393,18 +394,49 @@ module a_fit #(
   assign window_row = select_advance ? s_local[7] : s_local[8];
   assign compare_done = !s_valid[8] || compare_half || !two_halves;
 
-  // |pad - center| <= half is tested as 0 <= pad + half - center <= 2 half, so the sum is shared
-  // and no lane needs a magnitude; every operand fits 15 bits signed
-  logic [12:0] window_reach;
+  // half of the next compare, read together with window_row
+  always_comb begin
+    window_upper = compare_half;
+    if (select_start || (phase == SELECT && select_advance))
+      window_upper = 1'b0;
+    else if (phase == SELECT && s_valid[8] && two_halves)
+      window_upper = 1'b1;
+  end
 
-  assign window_reach = 13'(s_pad[8]) + 13'(window_half);
+`ifndef SYNTHESIS
+  logic upper_read;
+
+  always @(posedge clk) begin
+    if (phase == SELECT && s_valid[8] && upper_read != compare_half)
+      $error("a_fit: window half %0b read for compare half %0b", upper_read, compare_half);
+    upper_read <= window_upper;
+  end
+`endif
+
+  // |pad - center| <= half as center - (pad - half) >= 0 and (pad + half) - center >= 0, both bounds
+  // and the lane enables from registers, so a centre from block RAM meets one carry chain whose sign
+  // is a sum output; every difference fits 15 bits signed
+  logic signed [13:0] window_low;
+  logic signed [13:0] window_high;
+  logic [7:0]         window_enable;
+  logic [7:0]         window_inside;
+
+  assign window_low = 14'(s_pad[8]) - 14'(window_half);
+  assign window_high = 14'(s_pad[8]) + 14'(window_half);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic signed [14:0] offset;
-      offset = 15'(signed'({1'b0, window_reach})) - 15'(signed'(window_centers[{compare_half, 3'(j)}]));
-      in_window[j] = s_point[8] && window_mask[{compare_half, 3'(j)}] && offset[14:11] == 4'd0 &&
-                     offset[10:0] <= {1'b0, window_half, 1'b0};
+      logic signed [13:0] center;
+      // verilator lint_off UNUSEDSIGNAL
+      logic signed [14:0] above_low;
+      logic signed [14:0] below_high;
+      // verilator lint_on UNUSEDSIGNAL
+      center = signed'(window_centers[{compare_half, 3'(j)}]);
+      above_low = 15'(center) - 15'(window_low);
+      below_high = 15'(window_high) - 15'(center);
+      window_enable[j] = s_point[8] && window_mask[{compare_half, 3'(j)}];
+      window_inside[j] = !above_low[14] && !below_high[14];
+      in_window[j] = window_enable[j] && window_inside[j];
     end
   end
 
@@ -467,7 +499,9 @@ module a_fit #(
     if (phase == SELECT && s_valid[8] && !compare_half)
       low_in_window <= in_window;
     if (phase == SELECT && select_advance) begin
-      window_hits <= two_halves ? {in_window, low_in_window} : {8'd0, in_window};
+      // two_halves ? {in_window, low_in_window} : {8'd0, in_window}
+      window_hits[15:8] <= (window_enable & {8{two_halves}}) & window_inside;
+      window_hits[7:0] <= (low_in_window & {8{two_halves}}) | ((window_enable & {8{!two_halves}}) & window_inside);
       update_mask <= window_hits;
     end else if (update_mask != 16'd0) begin
       update_mask <= update_mask & (update_mask - 16'd1);

@@ -201,6 +201,7 @@ module quadrant_pipeline #(
   logic              win_overflow;
   logic [15:0][12:0] win_peaks;
   logic [5:0]        window_row;
+  logic              window_upper;
   logic [15:0][13:0] window_centers;
   logic [8:0]        window_half;
   logic [15:0]       window_mask;
@@ -209,7 +210,19 @@ module quadrant_pipeline #(
     if (!win_valid)
       margin_held <= window_margin;
 
-  track_windows #(.QUADRANT(QUADRANT)) windows (
+  // variant A compares eight tracks a cycle and reads half a row of the store; the half read
+  // is shown in both halves, so the fit selects it by its own compare half
+  localparam bit HALF_ROW = VARIANT == "A";
+  localparam int READ_SLOTS = HALF_ROW ? 8 : 16;
+
+  logic [READ_SLOTS - 1:0][13:0] window_read;
+
+  assign window_centers = {(16 / READ_SLOTS){window_read}};
+
+  track_windows #(
+    .QUADRANT (QUADRANT),
+    .HALF_ROW (HALF_ROW)
+  ) windows (
     .clk,
     .rst,
     .margin(margin_held),
@@ -228,7 +241,8 @@ module quadrant_pipeline #(
     .out_overflow(win_overflow),
     .out_peaks(win_peaks),
     .window_row,
-    .window_centers,
+    .window_upper,
+    .window_centers(window_read),
     .window_half,
     .window_mask
   );
@@ -261,6 +275,7 @@ module quadrant_pipeline #(
       .win_overflow,
       .win_peaks,
       .window_row,
+      .window_upper,
       .window_centers,
       .window_half,
       .window_mask,
@@ -276,6 +291,8 @@ module quadrant_pipeline #(
       .fragment_marker
     );
   end else begin : g_variant_b
+    assign window_upper = 1'b0;
+
     variant_b #(.QUADRANT(QUADRANT)) stage (
       .clk,
       .rst,

@@ -1,6 +1,7 @@
 module track_windows #(
   parameter int    QUADRANT = 0,
-  parameter string TABLE_DIR = "rtl/core/tables"
+  parameter string TABLE_DIR = "rtl/core/tables",
+  parameter bit    HALF_ROW = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -23,7 +24,8 @@ module track_windows #(
   output logic [15:0][12:0] out_peaks,
 
   input  logic [5:0]        window_row,
-  output logic [15:0][13:0] window_centers,
+  input  logic              window_upper,
+  output logic [(HALF_ROW ? 8 : 16) - 1:0][13:0] window_centers,
   output logic [8:0]        window_half,
   output logic [15:0]       window_mask
 );
@@ -265,13 +267,16 @@ module track_windows #(
       write_center <= center_sum[13:0];
   end
 
-  window_store store (
+  window_store #(
+    .HALF_ROW (HALF_ROW)
+  ) store (
     .clk          (clk),
     .write_enable (write_enable),
     .write_slots  (write_slots),
     .write_row    (write_row),
     .write_center (write_center),
     .read_row     (window_row),
+    .read_upper   (window_upper),
     .read_centers (window_centers)
   );
 

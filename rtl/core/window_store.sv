@@ -1,57 +1,90 @@
-module window_store (
-  input  logic              clk,
-  input  logic              write_enable,
-  input  logic [15:0]       write_slots,
-  input  logic [5:0]        write_row,
-  input  logic [13:0]       write_center,
-  input  logic [5:0]        read_row,
-  output logic [15:0][13:0] read_centers
+module window_store #(
+  parameter bit HALF_ROW = 1'b0
+) (
+  input  logic                                  clk,
+  input  logic                                  write_enable,
+  input  logic [15:0]                           write_slots,
+  input  logic [5:0]                            write_row,
+  input  logic [13:0]                           write_center,
+  input  logic [5:0]                            read_row,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                                  read_upper,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [(HALF_ROW ? 8 : 16) - 1:0][13:0] read_centers
 );
 
-  // rows 0 to 30 in a RAM of 32 and rows 31 to 37 in a RAM of 16, per peak slot; the
-  // last word of each RAM is never written and stays zero, so the RAM that does not hold
-  // the row reads zero and an OR replaces the three-way read multiplexer
-  logic       low_write;
-  logic       high_write;
-  logic [4:0] low_write_address;
-  logic [3:0] high_write_address;
-  logic [4:0] low_read_address;
-  logic [3:0] high_read_address;
+  if (HALF_ROW) begin : g_half_row
+    // one word per row and half, two slots in each 36-bit block RAM; reads and writes never
+    // meet, so no collision logic is wanted
+    logic [7:0]       write_lanes;
+    logic             write_upper;
+    logic [7:0][13:0] read_word;
 
-  // rows 31 to 37 go to words 7 and 0 to 5 of the second RAM, word 15 is the zero word
-  logic write_high;
-  logic read_high;
+    (* ram_style = "block", no_rw_check *)
+    logic [7:0][13:0] memory [128];
 
-  assign write_high = write_row[5] || write_row[4:0] == 5'd31;
-  assign read_high = read_row[5] || read_row[4:0] == 5'd31;
-
-  assign low_write = write_enable && !write_high;
-  assign high_write = write_enable && write_high;
-  assign low_write_address = write_row[4:0];
-  assign high_write_address = write_row[5] ? {1'b0, write_row[2:0]} : 4'd7;
-
-  assign low_read_address = read_high ? 5'd31 : read_row[4:0];
-  assign high_read_address = !read_high ? 4'd15 : read_row[5] ? {1'b0, read_row[2:0]} : 4'd7;
-
-  for (genvar k = 0; k < 16; k++) begin : slot
-    (* ram_style = "distributed" *)
-    logic [13:0] low [32];
-    (* ram_style = "distributed" *)
-    logic [13:0] high [16];
+    assign write_lanes = write_slots[7:0] | write_slots[15:8];
+    assign write_upper = write_slots[15:8] != 8'd0;
 
     initial begin
-      for (int i = 0; i < 32; i++)
-        low[i] = '0;
-      for (int i = 0; i < 16; i++)
-        high[i] = '0;
+      for (int i = 0; i < 128; i++)
+        memory[i] = '0;
     end
 
     always_ff @(posedge clk) begin
-      if (low_write && write_slots[k])
-        low[low_write_address] <= write_center;
-      if (high_write && write_slots[k])
-        high[high_write_address] <= write_center;
-      read_centers[k] <= low[low_read_address] | high[high_read_address];
+      for (int lane = 0; lane < 8; lane++)
+        if (write_enable && write_lanes[lane])
+          memory[{write_row, write_upper}][lane] <= write_center;
+      read_word <= memory[{read_row, read_upper}];
+    end
+
+    assign read_centers = read_word;
+  end else begin : g_full_row
+    // rows 0 to 30 in a RAM of 32 and rows 31 to 37 in a RAM of 16, per peak slot; the
+    // last word of each RAM is never written and stays zero, so the RAM that does not hold
+    // the row reads zero and an OR replaces the three-way read multiplexer
+    logic       low_write;
+    logic       high_write;
+    logic [4:0] low_write_address;
+    logic [3:0] high_write_address;
+    logic [4:0] low_read_address;
+    logic [3:0] high_read_address;
+
+    // rows 31 to 37 go to words 7 and 0 to 5 of the second RAM, word 15 is the zero word
+    logic write_high;
+    logic read_high;
+
+    assign write_high = write_row[5] || write_row[4:0] == 5'd31;
+    assign read_high = read_row[5] || read_row[4:0] == 5'd31;
+
+    assign low_write = write_enable && !write_high;
+    assign high_write = write_enable && write_high;
+    assign low_write_address = write_row[4:0];
+    assign high_write_address = write_row[5] ? {1'b0, write_row[2:0]} : 4'd7;
+
+    assign low_read_address = read_high ? 5'd31 : read_row[4:0];
+    assign high_read_address = !read_high ? 4'd15 : read_row[5] ? {1'b0, read_row[2:0]} : 4'd7;
+
+    for (genvar k = 0; k < 16; k++) begin : slot
+      (* ram_style = "distributed" *)
+      logic [13:0] low [32];
+      (* ram_style = "distributed" *)
+      logic [13:0] high [16];
+
+      initial begin
+        for (int i = 0; i < 32; i++)
+          low[i] = '0;
+        for (int i = 0; i < 16; i++)
+          high[i] = '0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (low_write && write_slots[k])
+          low[low_write_address] <= write_center;
+        if (high_write && write_slots[k])
+          high[high_write_address] <= write_center;
+        read_centers[k] <= low[low_read_address] | high[high_read_address];
+      end
     end
   end
 

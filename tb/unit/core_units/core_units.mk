@@ -27,6 +27,7 @@ CORE_UNITS_RUNS := \
 	verilator-peak_finder-model verilator-peak_finder-directed verilator-peak_finder-reset \
 	verilator-hit_list-stream verilator-hit_list-full verilator-hit_list-reset \
 	verilator-track_windows-model verilator-track_windows-reset \
+	verilator-track_windows_half-model verilator-track_windows_half-reset \
 	icarus-peak_finder-reset icarus-hit_list-reset
 
 CORE_UNITS_PLANTS := \
@@ -37,7 +38,8 @@ CORE_UNITS_PLANTS := \
 	verilator-hit_list-full-plant-backpressure verilator-hit_list-reset-plant-reset_quiet \
 	icarus-hit_list-reset-plant-unknown \
 	$(foreach c,window_center window_half window_mask window_echo window_latency window_drain window_reset, \
-	  verilator-track_windows-model-plant-$(c))
+	  verilator-track_windows-model-plant-$(c)) \
+	verilator-track_windows_half-model-plant-window_center
 
 core_simulator = $(word 1,$(subst -, ,$(1)))
 core_unit = $(word 2,$(subst -, ,$(1)))
@@ -78,6 +80,12 @@ endef
 
 $(foreach u,peak_finder hit_list track_windows,$(eval $(call core_units_build,$(u))))
 
+# variant A's half-row store runs the track windows testbench with its top parameter set
+$(CORE_UNITS_OUT)/verilator/track_windows_half/test_track_windows_half: $(track_windows_SOURCES) $(CORE_UNITS_COMMON)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(CORE_UNITS_VERILATOR_FLAGS) -GHALF_ROW=1 --top-module test_track_windows --Mdir $(dir $@) \
+	  -o test_track_windows_half $(track_windows_SOURCES) > $(dir $@)/build.log 2>&1 || (tail -30 $(dir $@)/build.log; exit 1)
+
 .SECONDEXPANSION:
 
 core_binary = $(if $(filter icarus,$(call core_simulator,$(1))),$(VVP) -n $(CORE_UNITS_OUT)/icarus/$(call core_unit,$(1))/test_$(call core_unit,$(1)).vvp,$(CORE_UNITS_OUT)/verilator/$(call core_unit,$(1))/test_$(call core_unit,$(1)))
@@ -89,7 +97,7 @@ $(CORE_UNITS_OUT)/logs/%.log: $$(call core_target,$$*) $(CORE_UNITS_VECTORS)/sta
 	-timeout 120 $(call core_binary,$*) $(call core_arguments,$*) > $@ 2>&1
 
 # Icarus 13 does not elaborate the four window benches of the track windows testbench
-core-units-build: $(foreach u,peak_finder hit_list track_windows,$(CORE_UNITS_OUT)/verilator/$(u)/test_$(u)) \
+core-units-build: $(foreach u,peak_finder hit_list track_windows track_windows_half,$(CORE_UNITS_OUT)/verilator/$(u)/test_$(u)) \
 	$(foreach u,peak_finder hit_list,$(CORE_UNITS_OUT)/icarus/$(u)/test_$(u).vvp)
 
 core-units-logs: $(foreach r,$(CORE_UNITS_RUNS) $(CORE_UNITS_PLANTS),$(CORE_UNITS_OUT)/logs/$(r).log)

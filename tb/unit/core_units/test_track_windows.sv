@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 module window_bench #(
-  parameter int QUADRANT = 0
+  parameter int QUADRANT = 0,
+  parameter bit HALF_ROW = 1'b0
 ) (
   input  logic   clk,
   input  logic   rst,
@@ -34,12 +35,14 @@ module window_bench #(
   logic              out_overflow;
   logic [15:0][12:0] out_peaks;
   logic [5:0]        window_row = '0;
-  logic [15:0][13:0] window_centers;
+  logic              window_upper = 1'b0;
+  logic [(HALF_ROW ? 8 : 16) - 1:0][13:0] window_centers;
   logic [8:0]        window_half;
   logic [15:0]       window_mask;
 
   track_windows #(
-    .QUADRANT(QUADRANT)
+    .QUADRANT(QUADRANT),
+    .HALF_ROW(HALF_ROW)
   ) dut (
     .clk            (clk),
     .rst            (rst),
@@ -59,6 +62,7 @@ module window_bench #(
     .out_overflow   (out_overflow),
     .out_peaks      (out_peaks),
     .window_row     (window_row),
+    .window_upper   (window_upper),
     .window_centers (window_centers),
     .window_half    (window_half),
     .window_mask    (window_mask)
@@ -164,15 +168,20 @@ module window_bench #(
     end
   end
 
-  // variant stage stand-in: reads every row in a random order, some twice, then releases
-  int  row_order [ROWS * 2];
+  // variant stage stand-in: reads every row in a random order, some twice, then releases; with
+  // the half-row store every half of every row
+  localparam int READS = HALF_ROW ? 2 * ROWS : ROWS;
+
+  int  row_order [READS * 2];
   int  row_reads = 0;
   int  row_total = 0;
   // a row asked for after edge k is sampled at edge k + 1 and its windows at edge k + 2
   bit  read_pending = 1'b0;
   int  read_row = 0;
+  bit  read_upper = 1'b0;
   bit  request_pending = 1'b0;
   int  request_row = 0;
+  bit  request_upper = 1'b0;
   int  release_wait = 0;
   int  lists_checked = 0;
   int  lists_matched = 0;
@@ -271,8 +280,8 @@ module window_bench #(
                          expected_count[slot]));
         end
         for (int k = 0; k < PEAKS; k++)
-          if (k < expected_count[slot]) begin
-            center = int'($signed(window_centers[k]));
+          if (k < expected_count[slot] && (!HALF_ROW || (k >= 8) == read_upper)) begin
+            center = int'($signed(window_centers[HALF_ROW ? k % 8 : k]));
             if (k == 0 && $root.test_track_windows.plant_here("window_center", QUADRANT))
               center = center - 1;
             if (expected_high[slot][read_row][k] - expected_low[slot][read_row][k] != 2 * half) begin
@@ -298,6 +307,7 @@ module window_bench #(
       end
       read_pending = request_pending;
       read_row = request_row;
+      read_upper = request_upper;
       request_pending = 1'b0;
 
       if (out_valid === 1'b1 && expected_size == 0) begin
@@ -324,10 +334,10 @@ module window_bench #(
                                expected_tag[slot], expected_count[slot], latency, bound));
             end
           end
-          row_total = ROWS + random_below(0, ROWS);
-          for (int k = 0; k < ROWS; k++)
+          row_total = READS + random_below(0, READS);
+          for (int k = 0; k < READS; k++)
             row_order[k] = k;
-          for (int k = ROWS - 1; k > 0; k--) begin
+          for (int k = READS - 1; k > 0; k--) begin
             int other;
             int swap;
             other = random_below(0, k + 1);
@@ -335,8 +345,8 @@ module window_bench #(
             row_order[k] = row_order[other];
             row_order[other] = swap;
           end
-          for (int k = ROWS; k < ROWS * 2; k++)
-            row_order[k] = random_below(0, ROWS);
+          for (int k = READS; k < READS * 2; k++)
+            row_order[k] = random_below(0, READS);
           row_reads = 0;
           release_wait = 2 + random_below(0, 12);
         end
@@ -354,14 +364,18 @@ module window_bench #(
         end
 
         if (row_reads < row_total) begin
-          request_row = row_order[row_reads];
+          request_row = HALF_ROW ? row_order[row_reads] / 2 : row_order[row_reads];
+          request_upper = HALF_ROW && row_order[row_reads] % 2 == 1;
           window_row <= 6'(request_row);
+          window_upper <= request_upper;
           request_pending = 1'b1;
           row_reads++;
         end else if (release_wait > 0 || read_pending) begin
           if (release_wait > 0)
             release_wait--;
           window_row <= 6'(random_below(0, 64));
+          if (HALF_ROW)
+            window_upper <= random_below(0, 2) == 1;
         end else begin
           out_release <= 1'b1;
           released_last = 1'b1;
@@ -400,7 +414,9 @@ module window_bench #(
   end
 endmodule
 
-module test_track_windows;
+module test_track_windows #(
+  parameter bit HALF_ROW = 1'b0
+);
   `include "test_tally.svh"
   `include "core_units_common.svh"
 
@@ -424,10 +440,10 @@ module test_track_windows;
     return quadrant == plant_quadrant && planted(name);
   endfunction
 
-  window_bench #(.QUADRANT(0)) bench0 (.clk(clk), .rst(rst), .cycle(cycle));
-  window_bench #(.QUADRANT(1)) bench1 (.clk(clk), .rst(rst), .cycle(cycle));
-  window_bench #(.QUADRANT(2)) bench2 (.clk(clk), .rst(rst), .cycle(cycle));
-  window_bench #(.QUADRANT(3)) bench3 (.clk(clk), .rst(rst), .cycle(cycle));
+  window_bench #(.QUADRANT(0), .HALF_ROW(HALF_ROW)) bench0 (.clk(clk), .rst(rst), .cycle(cycle));
+  window_bench #(.QUADRANT(1), .HALF_ROW(HALF_ROW)) bench1 (.clk(clk), .rst(rst), .cycle(cycle));
+  window_bench #(.QUADRANT(2), .HALF_ROW(HALF_ROW)) bench2 (.clk(clk), .rst(rst), .cycle(cycle));
+  window_bench #(.QUADRANT(3), .HALF_ROW(HALF_ROW)) bench3 (.clk(clk), .rst(rst), .cycle(cycle));
 
   function automatic bit benches_idle();
     return !bench0.lists_left && bench0.expected_size == 0 && !bench1.lists_left && bench1.expected_size == 0 &&

@@ -321,3 +321,113 @@ a gate-level simulation were not run on these sources.
 
 The 8 multipliers more per quadrant come out of the 15 spare ones, which other units may also
 want.
+
+## Window store in block RAM
+
+The window store of `track_windows` held one 14-bit centre per peak slot and row in 192
+`TRELLIS_DPR16X4` per quadrant and answered a whole row (16 centres) per cycle. Variant B's check
+needs the whole row, but variant A's fit compares eight tracks per cycle. With the parameter
+`HALF_ROW` (set by `quadrant_pipeline` for variant A only) the store is one block RAM word per row
+and half: word `{row, half}` holds the centres of slots 8 half to 8 half + 7, two slots in each
+36-bit EBR, each written through its own byte enables. yosys infers four `DP16KD` per quadrant
+from it. The fit gives the row and, on the new port `window_upper` (through `variant_a`), the half
+of its next compare, one cycle ahead as before. `quadrant_pipeline` shows the eight centres in
+both halves of the fit's 16-centre port, so the fit still selects
+`window_centers[{compare_half, j}]` and the variant A unit testbench, which answers whole rows,
+runs unchanged. Variant B builds exactly the old store (the
+store alone synthesizes to the same cells with and without the parameter).
+
+A centre now arrives 4.26 ns after the clock (the `DP16KD` clock-to-output in nextpnr's model), so
+the window test of pass 1 was rewritten. `pad - half <= center <= pad + half` is tested as the
+signs of `center - (pad - half)` and `(pad + half) - center` in 15 bits, with both bounds from
+registers, so the centre meets one carry chain whose sign is a sum output, where the old test
+chained the subtraction and the compare. `window_hits` is written as AND-OR terms of the sign
+tests, the lane enables and the held low half.
+`window_bounds.py` compares the old and the new decision for every 12-bit pad, 9-bit half width
+and 14-bit centre (34,359,738,368 cases, no mismatch). With the high bound made exclusive
+(`--plant`) it reports 2,097,152 mismatches.
+
+Packed out of context (`nextpnr-ecp5 --out-of-context --pack-only`). `windows_fit` is
+`track_windows` and `a_fit` of one variant A quadrant, wired as in `quadrant_pipeline`
+(`windows_fit.sv`, `windows_fit.f`, run by `windows_fit.sh`). Its "before" row is the same wrapper
+on the previous sources, with the 16-centre store:
+
+| Unit | Store | `TRELLIS_COMB` | `TRELLIS_RAMW` | FF | EBR |
+|---|---|---|---|---|---|
+| `track_windows` | 16 centres per row, distributed RAM (variant B, and A before) | 2,046 | 192 | 1,006 | 1 |
+| `track_windows` | half a row per read, block RAM (variant A) | 613 | 0 | 782 | 5 |
+| `a_fit` | before | 5,048 | 67 | 4,363 | 9 |
+| `a_fit` | after | 5,130 | 67 | 4,363 | 9 |
+| `windows_fit` | before | 7,254 | 259 | 5,369 | 10 |
+| `windows_fit` | after | 5,714 | 67 | 5,145 | 14 |
+
+Per quadrant the store change saves 1,433 `TRELLIS_COMB` and 192 `TRELLIS_RAMW` (a RAMW counts as
+two logic cells in the floorplan chapter's check) for four EBRs, 5,732 and 768 in the device.
+The fit's count moves within the scatter of synthesis: the previous `a_fit` with nothing but the
+new output port added packed to 5,152. The variant A core of four quadrants
+(`make -f flow/flow.mk core-pack VARIANT=A`, no shell, packed) changes as follows:
+
+| Core, variant A | `TRELLIS_COMB` | `TRELLIS_RAMW` | FF | EBR | Mult |
+|---|---|---|---|---|---|
+| previous sources | 62,503 | 1,308 | 48,950 | 164 | 96 |
+| half-row store | 56,557 | 540 | 48,054 | 180 | 96 |
+
+That is 5,946 `TRELLIS_COMB` and 768 `TRELLIS_RAMW` fewer for 16 more EBRs. The whole device
+was not synthesized on these sources. The shell's memories are unchanged, so it takes 16 EBRs
+more than before.
+
+Timing at 120 MHz, `--placer static`, seeds 1 and 2:
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| `make -f flow/ooc/ooc.mk ooc UNIT=a_fit`, before | 123.53 MHz, met | 120.48 MHz, met |
+| same, after | 123.05 MHz, met | 125.14 MHz, met |
+| `make -f flow/ooc/ooc.mk ooc UNIT=track_windows` (variant B store, after) | 141.76 MHz, met | 142.09 MHz, met |
+| `windows_fit.sh`, before | 116.05 MHz, missed | 100.15 MHz, missed |
+| `windows_fit.sh`, after | 113.47 MHz, missed | 113.78 MHz, missed |
+
+The wrapper misses 120 MHz on both seeds. On seed 1 the worst path is the new one: the EBR output
+(4.26 ns), 1.13 ns of routing into the carry chain of a sign test, and two LUT levels with 2.2 ns
+of routing into `window_hits` (8.81 ns). The mapper keeps the sign test as a LUT of its own,
+shared by `low_in_window` and `window_hits`, so two LUT levels follow the chain where one would
+do. On seed 2 it is the read-modify-write of the fit's sums memory (8.79 ns). The wrapper on the
+previous sources missed as well, on the sums memory (seed 1, 8.62 ns) and on the solver's start
+(seed 2, 9.98 ns).
+
+```
+seed 1: windows.store.g_half_row.memory.0.0.DOB4 -> fit.window_hits_TRELLIS_FF_Q_8.DI   8.81 ns
+seed 2: fit.sums_address_TRELLIS_FF_Q.Q -> fit.sums.0.9$DPRAM_COMB1.WD                8.79 ns
+```
+
+Equivalent forms of the pass 1 compare placed as below, so the fit's margin at 120 MHz, not only
+that of the new path, lies within the scatter of placement. The sources keep the fourth form,
+the only one with which `a_fit` meets 120 MHz on both seeds.
+
+| Pass 1 form | `a_fit` seed 1 | `a_fit` seed 2 | `windows_fit` seed 1 | `windows_fit` seed 2 |
+|---|---|---|---|---|
+| compares with the two bounds, `compare_half` loaded from `window_upper` | 123.32 | 111.58 | 104.85 | 101.45 |
+| sign tests, as above | 115.30 | 114.84 | 117.72 | 112.78 |
+| sign tests, `compare_half` as before and `window_upper` beside it | 120.83 | 117.51 | 119.70 | 119.05 |
+| as above, `window_hits` as AND-OR terms (final) | 123.05 | 125.14 | 113.47 | 113.78 |
+| as above, early terms of `window_hits` kept as nets (`keep`) | 116.24 | 117.73 | 116.73 | 117.48 |
+
+With the two compares the worst path of the wrapper was the window test (9.54 ns), because the
+carry-out of each compare leaves through a `CCU2C` that nextpnr adds. The kept nets did not
+remove the second LUT level. Removing it, or reading the store two cycles ahead into the EBR's
+output register, is the open step for this path.
+
+Tests on the final sources: `make variant-a-test` passes 25 of 25. Its fragment dumps are byte
+for byte those of the previous sources, and every case prints the same stage cycles (nominal: 120
+events, mean 3,603, longest 8,073). That testbench answers whole rows and ignores `window_upper`,
+so a simulation check in `a_fit` compares the half read in each cycle with the compare half of
+the next. With `s_valid[8]` put in place of `two_halves` in `window_upper` (a copy of the
+sources) it reported 2,678 errors in the nominal case. `make top-smoke` runs the whole design with
+the half-row store and passes (A and B smoke, and the planted comparison fails as it must).
+`make core-units-test` passes 40 of 40 runs. The track windows testbench has a half-row build
+(`track_windows_half`, the testbench with `HALF_ROW=1`), which reads every half of every row in a
+random order and checks the eight centres of each read. Its planted `window_center` fault is
+reported, and with the store's read address given the half bit only on odd rows (a copy of the
+sources) it reported centre errors. `make variant-b-test` passes 17 of 17 and
+`make -f flow/flow.mk lint` is clean for both variants.
+
+Not run: the place and route of the whole design, and seeds other than 1 and 2.
