@@ -218,6 +218,26 @@ module udp_tx #(
   logic        load;
   logic        stray_pop;
 
+  // Each copy of the idle state enables one group of frame fields, so that
+  // no single enable net has to reach across the transmitter. The copies are
+  // kept, because synthesis would otherwise merge them into one register.
+  logic       idle_next;
+  logic [5:0] idle_copy;
+
+  assign idle_next = state == IDLE && !arp_pending && !(reply_go && reply_valid) && !event_skip && !event_go &&
+                     !stray_pop ||
+                     state == SETTLE && step == 3'd3 ||
+                     !(state inside {IDLE, DESCRIPTOR, PREPARE, SEND, DONE, SETTLE});
+
+  for (genvar i = 0; i < 6; i++) begin : g_idle
+    (* keep *)
+    always_ff @(posedge clk_mem or posedge reset)
+      if (reset)
+        idle_copy[i] <= 1'b0;
+      else
+        idle_copy[i] <= idle_next;
+  end
+
   assign take = state == SEND && frame_ready;
   assign frame_valid = state == SEND;
   // Each payload word is taken into a register and popped in the same
@@ -282,22 +302,41 @@ module udp_tx #(
         // ARP answers first, then replies, then the event stream
         IDLE: begin
           step <= '0;
-          frame_source_mac <= own_mac;
-          frame_source_ip <= own_ip;
           payload_phase <= 1'b0;
           position <= '0;
           lane <= '0;
+
+          // The fields load in every idle cycle and so also in the one that
+          // starts a frame. A reply overwrites its own fields afterwards.
+          if (idle_copy[0])
+            frame_source_mac <= own_mac;
+          if (idle_copy[1]) begin
+            frame_source_ip <= own_ip;
+            frame_destination_port <= destination_port;
+          end
+          if (idle_copy[2])
+            frame_destination_mac <= arp_pending ? arp_mac : destination_mac;
+          if (idle_copy[3]) begin
+            frame_destination_ip <= arp_pending ? arp_ip : destination_ip;
+            payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {5'h0, event_words, 2'b00};
+          end
+          if (idle_copy[4]) begin
+            frame_event <= head_event;
+            frame_variant <= head_variant;
+            datagram_flags <= {4'h0, head_abort, restart,
+                               {7'h0, event_words} == remaining_words, record_offset == '0};
+          end
+          if (idle_copy[5]) begin
+            words_left <= event_words;
+            datagram_words <= event_words;
+          end
+
           if (arp_pending) begin
             kind <= KIND_ARP;
-            frame_destination_mac <= arp_mac;
-            frame_destination_ip <= arp_ip;
-            payload_bytes <= '0;
-            header_last <= 6'(HEADER_BYTES - 1);
             state <= PREPARE;
           end else if (reply_go && reply_valid) begin
             // the valid flag stops a go still in flight after a control reset flushed the FIFO
             kind <= KIND_REPLY;
-            header_last <= 6'(HEADER_BYTES - 1);
             state <= DESCRIPTOR;
           end else if (event_skip) begin
             descriptor_pop <= 1'b1;
@@ -305,17 +344,6 @@ module udp_tx #(
             state <= SETTLE;
           end else if (event_go) begin
             kind <= KIND_EVENT;
-            frame_event <= head_event;
-            frame_variant <= head_variant;
-            frame_destination_mac <= destination_mac;
-            frame_destination_ip <= destination_ip;
-            frame_destination_port <= destination_port;
-            payload_bytes <= 16'(DATAGRAM_HEADER_BYTES) + {5'h0, event_words, 2'b00};
-            words_left <= event_words;
-            datagram_words <= event_words;
-            header_last <= 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1);
-            datagram_flags <= {4'h0, head_abort, restart,
-                               {7'h0, event_words} == remaining_words, record_offset == '0};
             restart <= 1'b0;
             state <= PREPARE;
           end else if (stray_pop) begin
@@ -346,6 +374,7 @@ module udp_tx #(
         // lengths and IPv4 header checksum
         PREPARE: begin
           step <= step + 1'b1;
+          header_last <= kind == KIND_EVENT ? 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1) : 6'(HEADER_BYTES - 1);
           case (step)
             3'd0: begin
               ip_length <= payload_bytes + 16'd28;

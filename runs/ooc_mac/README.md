@@ -337,6 +337,57 @@ The worst `clk_mem` paths are now the Gray decode of the reply FIFO into its new
 are the two header halves and the level register. `make mac-test` ended with `18 passed,
 0 failed` and `top-smoke` with `3 passed, 0 failed`. The whole-device build was not run again.
 
+## Frame field enables
+
+In the routed whole-device build of variant B (run B4 of the place and route record) `clk_mem`
+reached 108.03 MHz against 125 MHz. Its worst path, 9.26 ns with 8.20 ns of routing, had 5.53 ns
+on one net into the clock enable of a register behind `upper_next` in `udp_tx`. The frame fields
+(source and destination addresses, port, lengths, event number, variant and flags) were loaded
+only in the `IDLE` cycle that chose a frame, so their enables combined the idle state with the
+ARP pending flag, the reply and event decisions, and one state register drove them all. A
+synthesis of `tmc_top` for variant B with `core_top` as a black box (not committed) shows that
+register with 100 loads, 80 of them clock enables.
+
+The fields now load in every idle cycle, so they also load in the cycle that starts a frame.
+The destination MAC and IP are chosen by the ARP pending flag in their data path. A reply
+overwrites its own fields in `DESCRIPTOR` as before, and the header end is set in `PREPARE` from
+the frame kind. Six copies of the idle state, kept apart by a `keep` attribute, each enable one
+group of at most 48 field registers. In the same synthesis the state register has 46 loads, two
+of them clock enables, and no clock enable net of the transmitter has more than 48 loads. The
+frames and every cycle count are unchanged.
+
+| Figure | Seed 1, before | Seed 2, before | Seed 1, after | Seed 2, after |
+|---|---|---|---|---|
+| `clk_mem` Fmax | 182.72 MHz | 184.98 MHz | 170.15 MHz | 180.90 MHz |
+| `clk_rx` Fmax | 167.06 MHz | 177.30 MHz | 167.70 MHz | 174.67 MHz |
+| `clk_ctrl` Fmax | 113.30 MHz | 115.73 MHz | 107.78 MHz | 103.58 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 2,712 | 2,736 |
+| CCU2C | 566 | 571 |
+| TRELLIS_COMB after packing | 4,276 | 4,314 |
+| TRELLIS_FF | 2,835 | 2,841 |
+
+Both columns come from `SEEDS="1 2" runs/ooc_mac/run.sh`, the before column on the sources
+without this change, and the after run exits with status 0:
+
+    seed 2
+    Info: Max frequency for clock 'clk_ctrl': 103.58 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 174.67 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 180.90 MHz (PASS at 166.00 MHz)
+
+The worst `clk_mem` path of seed 1 now runs from a frame sequence register through seven LUTs of
+the header word lookup into the header registers (5.88 ns, 4.21 ns of routing). Seed 2 ends on
+the reply FIFO level as before. Out of context the change adds 38 packed logic cells, while the
+black-box synthesis of the whole shell shows 22 LUT4 fewer, the same CCU2C count and 5 flip-flops
+more. The two disagree in sign, so the change counts as neutral in area.
+
+During a `mac-test` run a check that every idle copy equals the idle state was added to `udp_tx`
+and reported no mismatch. It is not committed. `make mac-test` ended with `18 passed, 0 failed`,
+and `top-smoke` with `3 passed, 0 failed`. The whole-device build was not repeated, so whether
+`clk_mem` now meets 125 MHz there is not known.
+
 ## Open
 
 The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command
