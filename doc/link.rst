@@ -218,8 +218,10 @@ stops, the write side cannot run, so the read side of the FIFO inserts them on `
 the FIFO is empty and the clock monitor reports the clock absent. The reader inserts a trailer
 only if the last word it read was a header or a cluster, and a marker only if the last word it
 read was not already a marker. Without this, a link whose clock never returns would hold its
-quadrant's events forever, because busy stops the fragment timeout. When the core leaves reset
-while a link is down, that link writes one marker with bit 4 set, so the new pipeline learns that
+quadrant's events forever, because busy stops the fragment timeout. The inserted trailer counts the
+clusters that reached the FIFO. A header, cluster or trailer still in the framer's output register
+when the clock stopped is not written when the clock returns, because its frame is closed by then.
+When the core leaves reset while a link is down, that link writes one marker with bit 4 set, so the new pipeline learns that
 the link is down. The reader leaves a core reset with no frame open and the link counted as up, so
 it inserts a marker without a trailer for a link whose clock is absent at that time.
 

@@ -72,6 +72,8 @@ module link_rx_framer #(
   logic                   discard;
   logic                   missing_start;
   logic [1:0]             pair_count;
+  logic                   write_pending;
+  logic                   stale_cluster;
   logic [47:0]            word;
   logic                   header_done;
   logic                   header_waiting;
@@ -112,7 +114,7 @@ module link_rx_framer #(
     fresh = 1'b1;
     room = 1'b0;
     marker_room = 1'b0;
-    fifo_write = 1'b0;
+    write_pending = 1'b0;
     fifo_data = '0;
     crc_error = 1'b0;
     cluster_dropped = 1'b0;
@@ -145,8 +147,14 @@ module link_rx_framer #(
   assign format_bad = pair_count != 2'd0 || !held_valid;
   assign mismatch = held_valid && held[63:48] != arrived;
 
+  // A write still in the output register when the clock stops is dropped once it returns, because
+  // the read side has closed the frame by then. The summary that the read side takes leaves such a
+  // cluster out, so the frame reads as cut just before it, like the clusters after the stop.
+  assign fifo_write = write_pending && !closing;
+  assign stale_cluster = write_pending && fifo_data[71:70] == 2'b00;
+
   assign inside_frame = frame_active;
-  assign summary = {full_drop, code_seen, cut, missing_start, dropped, kept};
+  assign summary = {full_drop, code_seen, cut, missing_start, dropped, kept - COUNT_WIDTH'(stale_cluster)};
 
   // flags are {missing header, cut, count mismatch, link loss, code error, crc error}
   always_comb begin
@@ -192,7 +200,7 @@ module link_rx_framer #(
   end
 
   always_ff @(posedge clk) begin
-    fifo_write <= write_kind != WRITE_NONE;
+    write_pending <= write_kind != WRITE_NONE;
     case (write_kind)
       WRITE_HEADER:  fifo_data <= {2'b01, 6'b0, held};
       WRITE_CLUSTER: fifo_data <= {2'b00, 6'b0, held};

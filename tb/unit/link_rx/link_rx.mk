@@ -11,7 +11,8 @@ LINK_RX_TB := tb/unit/link_rx/test_link_rx.sv tb/unit/link_rx/link_rx_expect.svh
 
 LINK_RX_TESTS := drift_frames idle_fill skew_within skew_beyond event_sizes crc_error count_mismatch \
                  missing_header wrong_quadrant code_errors_below_limit loss_lane_mid_frame \
-                 loss_clock_mid_frame loss_after_trailer_lane loss_after_trailer_clock core_reset core_reset_link_down \
+                 loss_clock_mid_frame loss_clock_mid_frame_at50 loss_clock_mid_frame_at90 \
+                 loss_clock_mid_frame_at95 loss_after_trailer_lane loss_after_trailer_clock core_reset core_reset_link_down \
                  link_reset core_stall_busy core_stall_overflow counter_ports
 
 # the wrong-quadrant test needs a front end built for quadrant 2 against the receiver of quadrant 1

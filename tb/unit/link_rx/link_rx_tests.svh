@@ -177,7 +177,7 @@ task automatic test_loss_clock_mid_frame();
   for (int e = 0; e < 5; e++)
     send_event(sizes[e], 0, index);
   wait_started(2);
-  #1000;
+  #(1000 + clock_stop_delay);
   stop_index = rx_word.size();
   stop_time = $realtime;
   tx.stop_clock();

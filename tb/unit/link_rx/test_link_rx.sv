@@ -9,6 +9,8 @@ module test_link_rx #(
   localparam int PAGE_CLEAR_CYCLES = 1024;
 
   string test_name = "none";
+  // extra delay of the clock stop in loss_clock_mid_frame_at<ns>, to land it on every cycle of a cluster
+  int clock_stop_delay = 0;
 
   // clocks, the core with its own frequency offset
   real core_ppm = -120.0;
@@ -258,6 +260,9 @@ module test_link_rx #(
     else if (test_name == "loss_lane_mid_frame")
       test_loss_lane_mid_frame();
     else if (test_name == "loss_clock_mid_frame")
+      test_loss_clock_mid_frame();
+    else if (test_name.len() > 23 && test_name.substr(0, 22) == "loss_clock_mid_frame_at" &&
+             $sscanf(test_name.substr(23, test_name.len() - 1), "%d", clock_stop_delay) == 1)
       test_loss_clock_mid_frame();
     else if (test_name == "loss_after_trailer_lane")
       test_loss_after_trailer_lane();

@@ -150,6 +150,29 @@ ended with `20 passed, 0 failed` and `top-smoke` with `3 passed, 0 failed`. The 
 from the IDDRX2F outputs is not timed here, because the lane bits are ports of this run, and the
 whole-device build was not run again.
 
+## Write pending at a clock stop
+
+The framer decides a write in one cycle and the link FIFO takes it from the framer's output register
+in the next. When the forwarded clock stopped between the two, the summary that the reader takes
+already counted the cluster, the reader closed the frame with a trailer that counted it, and the
+cluster was written after the clock returned, at the head of the next event. `loss_clock_mid_frame`
+passed only because its stop landed in another cycle. The testbench now also runs the same case with
+the stop 50, 90 and 95 ns later (`loss_clock_mid_frame_at<ns>`). On the previous RTL the 90 and
+95 ns runs failed (`8 passed, 4 failed`, the trailer after 6 clusters and the seventh cluster
+opening the next event) and 10 to 85 and 100 to 150 ns passed.
+
+The write enable of the FIFO is now the output register gated with the framer's `closing` input,
+whose synchronizer is set asynchronously by the reader while the clock is stopped, so a write left
+in the register is dropped when the clock returns. The summary subtracts a cluster left in the
+register from the kept count, so the inserted trailer counts exactly the clusters in the FIFO, as
+if the frame had been cut one cluster earlier. `closing` is set only while the clock is stopped and
+stays set until the reader has inserted its words, and no new write can be decided then, because
+the link is down, so no other write is affected.
+
+`make link-rx-test` passes 23 of 23 with the three new runs. Out of context (`runs/ooc_link_rx/run.sh`
+with `SEED=1` and `SEED=2`) `clk_link` reaches 155.88 and 160.72 MHz against 133, and `clk_core`
+155.64 and 155.40 MHz against 120.
+
 ## Open
 
 The receiver misses its resource target of about 900 LUTs per link by a wider margin than
@@ -165,9 +188,7 @@ is still not placed here. Hold and the cross-domain routed-delay bounds were not
 they belong to the full build, and this includes the quasi-static summary from the framer to the
 reader, which must be excluded from timing there.
 
-The framer and the reader can disagree when the forwarded clock stops while a cluster is counted
-but not yet written, as described above. The unit test passes only because its stop lands in
-another phase. The decode path of each lane (`symbol` through the 8b/10b decode into the lane
+The decode path of each lane (`symbol` through the 8b/10b decode into the lane
 state and `char_data`) is now the longest path of the lane. Decoding one stage earlier, as the
 table option does, or running the lane state on the registered character would shorten it, but
 both move the lane's timing, and neither was done.
