@@ -93,6 +93,37 @@ core must come down to 51,294 logic cells (21 % fewer) and 160 EBRs. B's core ke
 cells of the region unused after its tenth. The yosys statistics give 58,280 logic cells before
 packing for A, already a shortfall, and 37,171 for B, which the check reports as undecided.
 
+## After the second area reduction
+
+Variant A's core was packed again from commit `426e595` (vote engine, peak finder, hit list, coder,
+fit and a window store in block RAM) with the flow's own targets:
+
+    make -f flow/flow.mk core-pack VARIANT=A BUILD=<folder>
+    make -f flow/flow.mk floorplan-check BUILD=<folder> CORE_LOG=<folder>/core/A/pack.log
+
+`12 passed, 2 failed`, exit 1:
+
+    floorplan: core logic cells                56424 sites, need 49516 + a tenth = 54468  PASS
+    floorplan: core flip-flops                 56424 sites, need 47293 + a tenth = 52023  PASS
+    floorplan: core RAM write ports             7053 sites, need 540 + a tenth = 594  PASS
+    floorplan: core DP16KD                       176 sites, need 180 + a tenth = 198  FAIL
+    floorplan: core MULT18X18D                   140 sites, need 132 + a tenth = 146  FAIL
+
+| Core figure of A | `142243c` | `426e595` | Region |
+|---|---|---|---|
+| logic cells | 65,066 | 49,516 | 56,424 |
+| with a tenth | 71,573, FAIL | 54,468, PASS | |
+| flip-flops | 48,954, PASS | 47,293, PASS | 56,424 |
+| DP16KD | 164, FAIL | 180, FAIL | 176 |
+| MULT18X18D | 96, PASS | 132, FAIL | 140 |
+
+A's core now fits the region's logic cells with its tenth. The trade was logic cells for block
+RAM and multipliers: the window store moved into 16 block RAMs and the fit and coder took 36 more
+multipliers, so A now exceeds the region's block RAMs even before the tenth and its multipliers
+with the tenth. The device still has room (200 of 208 block RAMs and 132 of 156 multipliers for
+the whole of A), but only if the core takes block RAMs of row 82 or the shell strips beyond the
+region.
+
 ## Region
 
 The first region ended the core band at row 82 and gave the bottom strip rows 83 to 93. Variant B's
@@ -129,5 +160,5 @@ The region is not a placement constraint yet, and no placement or route has used
 strips route at their fill, and the fabric paths of the SDRAM pins in rows 71 to 86 that lie
 beside the core region, are open. The strips' needs are out-of-context figures plus estimates
 (registers 1,200, half of 900 per side), and the shell's boundary registers are counted in no
-strip. Variant A's core must shrink by a further 21 % of its logic cells and by four EBRs before
-it fits the region with its tenth.
+strip. Variant A's core fits the region's logic cells since commit `426e595`, but needs 22 more
+block RAMs and 6 more multipliers than the region holds with its tenth.
