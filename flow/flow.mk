@@ -4,8 +4,9 @@ THREADS ?= 2
 ROUTER ?= router2
 ROUTE_TIMEOUT ?= 14400
 PLACE_OPTIONS ?=
-# placement regions of the quadrants and link receivers; PLACE_REGIONS= places without them
-PLACE_REGIONS ?= constraints/place_regions.txt
+# placement regions of the quadrants and link receivers, A's bottom quadrants reaching further up
+# for their multipliers; PLACE_REGIONS= places without them
+PLACE_REGIONS ?= $(if $(filter A,$(VARIANT)),constraints/place_regions_a.txt,constraints/place_regions.txt)
 ROUTE_OPTIONS ?=
 BUILD ?= build
 export TMPDIR ?= /tmp
