@@ -81,6 +81,7 @@ module link_rx_framer #(
   logic [63:0]            held;
   logic [15:0]            crc;
   logic [COUNT_WIDTH-1:0] kept;
+  logic                   kept_full;
   logic [15:0]            dropped;
   logic [15:0]            arrived;
   logic                   code_seen;
@@ -153,6 +154,9 @@ module link_rx_framer #(
   assign fifo_write = write_pending && !closing;
   assign stale_cluster = write_pending && fifo_data[71:70] == 2'b00;
 
+  // kept never passes the limit, a power of two, so its top bit tells a full frame
+  assign kept_full = kept[COUNT_WIDTH-1];
+
   assign inside_frame = frame_active;
   assign summary = {full_drop, code_seen, cut, missing_start, dropped, kept - COUNT_WIDTH'(stale_cluster)};
 
@@ -187,7 +191,7 @@ module link_rx_framer #(
           trailer_flags = {missing_start, cut, mismatch, 1'b0, code_seen | format_bad, crc != 16'h0 || format_bad};
           trailer_copies_front_end = held_valid;
         end
-      end else if (cluster_done && !discard && kept != COUNT_WIDTH'(CLUSTER_LIMIT) && room) begin
+      end else if (cluster_done && !discard && !kept_full && room) begin
         write_kind = WRITE_CLUSTER;
       end
     end
@@ -215,7 +219,7 @@ module link_rx_framer #(
   always_ff @(posedge clk) begin
     crc_error <= write_kind == WRITE_TRAILER && trailer_flags[0];
     frame_written <= write_kind == WRITE_HEADER;
-    cluster_dropped <= held_lost || (cluster_done && (discard || kept == COUNT_WIDTH'(CLUSTER_LIMIT) || !room));
+    cluster_dropped <= held_lost || (cluster_done && (discard || kept_full || !room));
   end
 
   // frame tracking
@@ -299,7 +303,7 @@ module link_rx_framer #(
         if (held_valid) begin
           arrived <= arrived + 16'd1;
           if (!discard) begin
-            if (kept == COUNT_WIDTH'(CLUSTER_LIMIT)) begin
+            if (kept_full) begin
               dropped <= dropped_next;
               cut <= 1'b1;
             end else if (!room) begin
@@ -324,5 +328,15 @@ module link_rx_framer #(
       fresh <= 1'b1;
     end
   end
+
+  if (CLUSTER_LIMIT != 1 << $clog2(CLUSTER_LIMIT)) begin : g_limit_check
+    $error("link_rx_framer: CLUSTER_LIMIT %0d is not a power of two", CLUSTER_LIMIT);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (kept > COUNT_WIDTH'(CLUSTER_LIMIT))
+      $error("link_rx_framer: %0d clusters kept, above the limit %0d", kept, CLUSTER_LIMIT);
+`endif
 
 endmodule

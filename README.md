@@ -47,7 +47,7 @@ Other targets, outside CI:
 | `build/model/bin/occupancy` | stage occupancy on the mean mix and the worst legal sequences |
 | `make model` | the two Murphi protocol models (Debian's `rumur`, about 7 minutes) |
 | `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
-| `make -f flow/flow.mk pnr VARIANT=A PLACE_REGIONS=constraints/place_regions_loose.txt` | the same for variant A, with overlapping regions; its routing does not converge (`ROUTE_TIMEOUT`, seconds, ends it) |
+| `make -f flow/flow.mk pnr VARIANT=A SEED=1` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`); `ROUTE_TIMEOUT` (seconds) bounds the router |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
