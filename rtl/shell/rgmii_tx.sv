@@ -9,6 +9,17 @@ module rgmii_tx (
   output logic       tx_ctl_pad
 );
 
+  // a register stage beside the pins, so the MAC's own registers are not pulled towards the top edge
+  logic [7:0] data_held;
+  logic       valid_held;
+  logic       error_held;
+
+  always_ff @(posedge clk_mem) begin
+    data_held <= tx_data;
+    valid_held <= tx_valid;
+    error_held <= tx_valid ^ tx_error;
+  end
+
   // clock and data leave edge aligned, the PHY's internal delay centers the clock
   ODDRX1F #(.GSR("DISABLED")) clock_out (
     .SCLK(clk_mem),
@@ -22,8 +33,8 @@ module rgmii_tx (
     ODDRX1F #(.GSR("DISABLED")) data_out (
       .SCLK(clk_mem),
       .RST(reset),
-      .D0(tx_data[i]),
-      .D1(tx_data[i+4]),
+      .D0(data_held[i]),
+      .D1(data_held[i+4]),
       .Q(txd_pad[i])
     );
   end
@@ -31,8 +42,8 @@ module rgmii_tx (
   ODDRX1F #(.GSR("DISABLED")) control_out (
     .SCLK(clk_mem),
     .RST(reset),
-    .D0(tx_valid),
-    .D1(tx_valid ^ tx_error),
+    .D0(valid_held),
+    .D1(error_held),
     .Q(tx_ctl_pad)
   );
 
