@@ -259,6 +259,14 @@ checked, because no routed build exists, and the I/O cells of variant A were not
 The control reset miss of the earlier runs (no restart flag on the first datagram after the stream is
 switched on again) was fixed in `udp_tx`, and both control reset runs pass.
 
+## After the area reductions
+
+`make -f tb/top/top.mk top-long` on commit 098743b (the area reductions of the vote engine, peak
+finder, hit list, coder and fit, variant A's window store in block RAM, the UDP transmitter's idle
+copies, the link framer's pending write and the RGMII output register) passed 25 of 25, and the
+three planted runs failed as they must (about 12 minutes on 15 cores shared with three place and
+route runs). The per-run counts were not compared with the table above.
+
 ## Not run
 
 Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events) has no
