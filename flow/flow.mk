@@ -7,7 +7,9 @@ PLACE_OPTIONS ?=
 # placement regions of the quadrants and link receivers, A's bottom quadrants reaching further up
 # for their multipliers; PLACE_REGIONS= places without them
 PLACE_REGIONS ?= $(if $(filter A,$(VARIANT)),constraints/place_regions_a.txt,constraints/place_regions.txt)
-ROUTE_OPTIONS ?=
+# router2's default weights diverge on variant A after about 20 iterations, its alternative weights
+# keep falling
+ROUTE_OPTIONS ?= $(if $(filter A,$(VARIANT)),--router2-alt-weights)
 BUILD ?= build
 export TMPDIR ?= /tmp
 
