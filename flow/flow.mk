@@ -8,7 +8,7 @@ PLACE_OPTIONS ?=
 # for their multipliers; PLACE_REGIONS= places without them
 PLACE_REGIONS ?= $(if $(filter A,$(VARIANT)),constraints/place_regions_a.txt,constraints/place_regions.txt)
 # router2's default weights diverge on variant A after about 20 iterations, its alternative weights
-# keep falling
+# come much closer
 ROUTE_OPTIONS ?= $(if $(filter A,$(VARIANT)),--router2-alt-weights)
 BUILD ?= build
 export TMPDIR ?= /tmp

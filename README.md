@@ -56,8 +56,7 @@ Other targets, outside CI:
 ## Status
 
 The figures below come from the commits named with them. The design sources last changed in
-commit d5f3a5e. The clean-clone run of `.ci/run` with an empty HOME on commit ff1f881 ended with
-`test: 4203 passed, 0 failed` and no listed miss, as did the one on commit 3e387bb.
+commit 098743b, and every suite of `make test` passes on it (see the end of this section).
 
 Met:
 
@@ -69,49 +68,63 @@ Met:
 - Both Murphi models pass, and every earlier rule they were built to reject fails
   (`runs/protocol_models/`).
 - Every RTL unit has a testbench written from the specification and compared with the model, and
-  all pass: link receiver 20 of 20, vote engine 18 of 18 (no read-modify-write hazard at any bank),
-  hit list, peak finder and windows 37 of 37, event builder 17 of 17, variant A 25 of 25, variant B
+  all pass: link receiver 23 of 23, vote engine 18 of 18 (no read-modify-write hazard at any bank),
+  hit list, peak finder and windows 40 of 40, event builder 17 of 17, variant A 25 of 25, variant B
   17 of 17, Ethernet shell 18 of 18.
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
-  CI. Outside CI, `top-long` passes 25 of 25 on the sources of commits e7f3940 and d5f3a5e: nominal, mismatched event numbers
+  CI. Outside CI, `top-long` passes 25 of 25 on commit 098743b: nominal, mismatched event numbers
   (R9), core reset in mid-record (R1), core reset in mid-vote (R4), rare residual after a table
   switch (R8), lost table switch, link loss, two sessions, control reset with busy held (R11), each
   domain reset alone, small and full events, busy during a full event and region commits, with
   three planted runs caught (`runs/top_tb/`).
-- Both variants fit the device. Variant A packs at 92 % of the logic cells, 73 % of the
-  flip-flops, 88 % of the EBRs and 61 % of the multipliers (commit 09f2a68), variant B at 67 %,
-  57 %, 71 % and 31 % (commit d5f3a5e, `runs/pnr/`).
-- Out of context every core unit meets 120 MHz, a third above `clk_core` (vote engine 159.2 and
-  167.1 MHz, peak finder 140.5 and 136.9, hit list 164.7 and 148.4, track windows 142.2 and
-  136.4, variant A's fit 123.5 and 120.5, its coder 126.0 and 135.0, variant B 175.0 and 181.9,
-  seeds 1 and 2), and so do the link receiver (151.5
-  and 165.8 MHz against 133), the Ethernet shell (clk_mem 182.7 and 185.0, clk_rx 167.1 and 177.3
+- Both variants fit the device. Variant A packs at 76 % of the logic cells (63,649), 72 % of the
+  flip-flops, 96 % of the EBRs (200) and 85 % of the multipliers (132), variant B at 63 %, 57 %,
+  72 % and 31 % (commit 098743b, `runs/pnr/`). Variant A's core fits the floorplan's core region
+  in logic cells with a tenth to spare (49,516 + a tenth against 56,424, `runs/floorplan/`).
+- Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
+  engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 157.4 and 153.2, track windows
+  141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
+  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (155.9 and
+  160.7 MHz against 133), the Ethernet shell (clk_mem 170.2 and 180.9, clk_rx 167.7 and 174.7
   against 166) and the event builder's clk_core (150.2 and 155.7 against 120).
-- Variant B places and routes (commit d5f3a5e, seed 1, router2 in 217 s) and meets clk_core
-  (93.2 MHz against 90), the four link clocks (103.7 to 110.4 MHz against 100), the receive clock
-  (132.8 against 125) and clk_ctrl (77.6 against 50). Every routed clock-domain crossing is within
-  the clock chapter's bound (`runs/pnr/`, picture `runs/pnr/placement_b_d5f3a5e.png`).
+- Variant B places and routes from one make target. On commit 098743b, seed 2 meets every clock
+  but clk_core (89.45 MHz against 90) and seed 1 every clock but clk_link[1] (98.22 against 100):
+  clk_mem 131.2 and 135.3 MHz against 125, the other link clocks 113 to 120 against 100, the
+  receive clock 152.9 and 144.1 against 125, clk_ctrl 85.0 and 82.5 against 50. Every routed
+  clock-domain crossing is within the clock chapter's bound (`runs/pnr/`, picture
+  `runs/pnr/placement_b_098743b.png`).
+- Variant A places from one make target (`make -f flow/flow.mk pnr VARIANT=A SEED=5`, commit
+  098743b, picture `runs/pnr/placement_a_098743b.png`). The area reductions of this round (vote
+  engine, peak finder, hit list, coder, fit, and A's window store in four block RAMs per quadrant)
+  brought it from 92 % to 76 % of the logic cells with the same output bits and stage cycles.
+- The link receiver no longer writes a cluster into the next event when the forwarded clock stops
+  between the framer's write decision and the FIFO write: the pending write is dropped and the
+  inserted trailer does not count it. Three new runs shift the stop by 50, 90 and 95 ns; the 90 and
+  95 ns runs failed on the earlier RTL (`runs/ooc_link_rx/`).
 - Every port has its pin, I/O standard and bank voltage, and every clock of the clock plan has its
   constraint. The three planted faults (accumulator, link framer, pin constraints) are each caught.
 
 Open (known issues):
 
-- Variant A does not route. It packs at 92 % of the logic cells (77,073, against the requirements'
-  estimate of 49,100 LUTs) and 88 % of the EBRs, and places with overlapping quadrant regions
-  (commit 09f2a68, `make -f flow/flow.mk pnr VARIANT=A PLACE_REGIONS=constraints/place_regions_loose.txt`),
-  estimating 77.1 MHz for clk_core and 88.6 MHz for clk_mem before routing against 90 and 125. No router run
-  converged: router2's default weights reach about 19,000 overused wires and then diverge on every
-  placement tried, its alternative weights stayed between 13,000 and 14,000 overused wires from
-  iteration 100 to 139 when stopped, and router1 was far slower. The cause is congestion of the general routing at this
-  fill, so no routed Fmax, worst path or crossing figure exists for A (`runs/pnr/`, picture
-  `runs/pnr/placement_a_09f2a68.png`). Its core would have to come down towards the floorplan's
-  51,294 logic cells.
-- Variant B misses clk_mem: 108.0 MHz against 125 MHz in the routed run of commit d5f3a5e, on one
-  5.5 ns net into the clock enable of the UDP transmitter's header register, because the MAC's
-  cells spread around the middle of the device without a placement region. Out of context the
-  event builder's clk_mem misses the 166 MHz aim on seeds 3 and 4 (159.5 and 157.1 MHz) in the ring
-  writer's patch logic. Only seed 1 was routed for each run.
+- Variant A does not route yet. With router2's alternative weights and the MAC in a region at the
+  top edge, run A5 seed 5 (commit 098743b) came down to 3 overused wires at iteration 1,294 and was
+  at 16 at iteration 1,606 when stopped for this record; the runs without the MAC region stalled
+  between 120 and 1,100. A router2 heat map put the overuse where the quadrant regions meet in
+  the middle of the device, on the MAC's and the shell's nets. So no routed Fmax, worst path or
+  crossing figure exists for A, and the placement estimates (clk_core 61.6 to 66.7 MHz against 90,
+  clk_mem 109.6 to 112.7 against 125) say that clk_core will miss by a wide margin (`runs/pnr/`).
+- Variant B misses one clock by up to 2 % on each routed seed of commit 098743b: clk_core on
+  seed 2 (89.45 MHz, the hit list's vote entry through its queue RAM and end compare into the
+  buffer word's enable, 8.98 ns of routing) and clk_link[1] on seed 1 (98.22 MHz, the gearbox's
+  comma position into the lane). Earlier seeds missed clk_core on variant B's window row into the
+  window store's 192 distributed RAMs. Neither path was changed. Out of context the event builder's
+  clk_mem misses the 166 MHz aim on seeds 1 and 2 (163.8 and 165.4 MHz) on the record FIFO's block
+  RAM output through the crossing's spare-entry select, and on seeds 3 and 4 in the ring writer.
+- The track windows and fit wrapper of variant A (`runs/ooc_variant_a/windows_fit.sh`) reaches
+  113.5 and 113.8 MHz out of context against 120, on the block RAM window read into the fit's
+  compare (seed 1) and the fit's sums memory (seed 2). The wrapper also missed on the sources before
+  the change (116.1 and 100.2 MHz, on fit paths).
 - Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
   785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
   attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by
@@ -119,17 +132,14 @@ Open (known issues):
   (`doc/rates.rst`).
 - Variant A raises busy on the worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) 9.9 % of
   the time at 4 tracks and an assigned fraction of 0.25, and 4.2 to 5.5 % of the time on the nominal
-  mix charged at 4 tracks per event, without loss (`doc/stages.rst`). The stage takes longer since
-  the area reductions (1,838 + 4.97 N cycles at 4 tracks and f = 0.25).
-- Resource plans are exceeded. Variant A's core packs into 65,066 logic cells and 164 EBRs, against
-  a core region of 56,424 and 176 with a tenth to spare, so the floorplan check fails for A; B's
-  core passes (`runs/floorplan/`). A quadrant of A uses 13 EBRs against the budgets chapter's 11.
-  The whole-device runs use placement regions per quadrant and link receiver, not the chapter's
-  region.
-- The link receiver has a weakness found by reasoning and a shifted test: if the forwarded clock
-  stops after a cluster is counted but before it is written, the cut trailer counts it and the
-  cluster is written into the next event once the clock returns. `loss_clock_mid_frame` passes only
-  because of where its stop lands (`runs/ooc_link_rx/`).
+  mix charged at 4 tracks per event, without loss (`doc/stages.rst`); R6 asks for none. The stage
+  takes 1,838 + 4.97 N cycles at 4 tracks and f = 0.25; the area reductions of commits ae118d3 and
+  19eb792 left the stage cycles unchanged.
+- Resource plans are exceeded. Variant A's core needs 180 EBRs and 132 multipliers, against the
+  core region's 176 and 140 (with a tenth, 198 and 146), so the floorplan check fails for A on block
+  RAMs and multipliers; B's core passes (`runs/floorplan/`). The coder now uses one multiplier and
+  the fit 20, against none and 12 in the budgets chapter. The whole-device runs use placement
+  regions per quadrant and link receiver, not the chapter's region.
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.
@@ -138,10 +148,12 @@ Open (known issues):
 - The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
   test of that choice.
 - Synthesis with `read_slang` was found to fill function-computed contents of an `initial` block
-  with zero while simulation was right; the fit's table is checked after synthesis, but no
-  gate-level simulation of any unit has run.
+  with zero while simulation was right. The fit's table is checked after synthesis, and the vote
+  engine's new sine words were compared with their formula after yosys read them (512 of 512), but
+  no gate-level simulation of any unit has run.
 - Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
   four-state run of the whole design, the full-length Verilator runs and the busy-held-back case.
-- `make test` took 14 minutes from a clean clone on commit ff1f881 (17.5 on 3e387bb, on a more
-  loaded machine), most of it the synthesis and packing of variant A (825 s).
+- `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit c3f24a0 with
+  `test: 4209 passed, 0 failed` and no listed miss, in about 12 minutes; the commits after it change
+  documents, run records and the placement region file only.

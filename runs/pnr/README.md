@@ -2,18 +2,22 @@
 
 Both variants go through nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8`, static
 placer, router2) with the flow of `flow/flow.mk`. `place` packs and places with the quadrant and
-link receiver regions of `constraints/place_regions.txt` and writes the placed netlist, the
-placement estimate and a picture. `route` loads the placed netlist and routes it within
-`ROUTE_TIMEOUT` seconds, and `pnr` tabulates the worst path of every clock pair
-(`flow/worst_paths.py`) and checks each clock against the clock plan (`flow/check_timing.py`):
+link receiver regions (`constraints/place_regions.txt` for B, `constraints/place_regions_a.txt`
+for A) and writes the placed netlist, the placement estimate and a picture. `route` loads the
+placed netlist and routes it within `ROUTE_TIMEOUT` seconds (A with router2's alternative
+weights), and `pnr` tabulates the worst path of every clock pair (`flow/worst_paths.py`) and checks
+each clock against the clock plan (`flow/check_timing.py`):
 
     make -f flow/flow.mk pnr VARIANT=B SEED=1
-    make -f flow/flow.mk pnr VARIANT=A SEED=1 PLACE_REGIONS=constraints/place_regions_loose.txt
+    make -f flow/flow.mk pnr VARIANT=A SEED=1
 
-Runs B2 to B4, A1 and A2 were made from clean checkouts of the named commits, each with its own
-build folder. B1 and A0 were synthesized from a work tree whose design sources equal those of
-commit 6c3e8df (A0's but for one unused register bit range of the coder, narrowed later for lint),
-and placed and routed with the same nextpnr commands as `place` and `route`.
+Runs B5, B6 and A3 to A5 were made from clean checkouts of the named commits, each with its own
+build folder, by these targets. Where a run deviated (another region file, another router option,
+a route started by hand on a placed netlist with the recipe's nextpnr command), its row says so.
+Runs B2 to B4, A1 and A2 were made the same way; B1 and A0 were synthesized from a work tree whose
+design sources equal those of commit 6c3e8df (A0's but for one unused register bit range of the
+coder, narrowed later for lint), and placed and routed with the same nextpnr commands as `place`
+and `route`.
 
 ## Utilization
 
@@ -23,37 +27,74 @@ LUTs compare with it only roughly.
 
 | Resource | A packed | A estimate | B packed | B estimate | Device |
 |---|---|---|---|---|---|
-| logic cells / LUTs | 77,073 (157 %) | 49,100 | 56,650 (119 %) | 47,500 | 83,640 |
-| flip-flops | 61,635 | | 48,195 | | 83,640 |
-| EBRs (DP16KD) | 184 (126 %) | 146 | 149 (105 %) | 142 | 208 |
-| multipliers | 96 (100 %) | 96 | 48 (100 %) | 48 | 156 |
+| logic cells / LUTs | 63,649 (130 %) | 49,100 | 52,600 (111 %) | 47,500 | 83,640 |
+| flip-flops | 60,156 | | 47,498 | | 83,640 |
+| EBRs (DP16KD) | 200 (137 %) | 146 | 149 (105 %) | 142 | 208 |
+| multipliers | 132 (138 %) | 96 | 48 (100 %) | 48 | 156 |
 
-A is from commit 09f2a68, B from commit d5f3a5e.
+Both are from commit 098743b (runs A5 and B6). A packed at 77,073 logic cells, 184 EBRs and 96
+multipliers on commit 09f2a68. The area reductions since then (vote engine, peak finder, hit list,
+coder, fit, and A's window store in block RAM) removed about 13,400 logic cells of A, partly by
+moving the window store into 16 block RAMs and fit and coder arithmetic into 36 multipliers, so
+the device has 8 block RAMs left for A.
 
 ## Variant B
 
-Variant B places and routes in about 45 minutes on a loaded machine, router2 taking 217 s. On
-commit d5f3a5e (run B4) every clock meets its plan except clk_mem:
+Variant B places and routes in about 45 minutes, router2 taking 45 to 170 iterations. Runs B6
+(commit 098743b, seeds 1 and 2) are the latest:
 
-    clock $glbnet$clk_core: 93.19 MHz against 90.00 MHz (constraint 90.00), met
-    clock $glbnet$clk_ctrl: 77.58 MHz against 50.00 MHz (constraint 50.00), met
-    clock $glbnet$clk_link[0]: 103.70 MHz against 100.00 MHz (constraint 100.00), met
-    clock $glbnet$clk_link[1]: 109.49 MHz against 100.00 MHz (constraint 100.00), met
-    clock $glbnet$clk_link[2]: 104.32 MHz against 100.00 MHz (constraint 100.00), met
-    clock $glbnet$clk_link[3]: 110.40 MHz against 100.00 MHz (constraint 100.00), met
-    clock $glbnet$clk_mem: 108.03 MHz against 125.00 MHz (constraint 125.00), MISSED
-    clock $glbnet$rgmii_rxc$TRELLIS_IO_IN: 132.77 MHz against 125.00 MHz (constraint 125.00), met
-    check_timing: FAIL: ...: $glbnet$clk_mem at 108.03 MHz, constraint 125.00, plan 125.00
+| Clock, plan | B6 seed 1 | B6 seed 2 |
+|---|---|---|
+| clk_core, 90 MHz | 91.64 | 89.45, MISSED |
+| clk_mem, 125 MHz | 131.22 | 135.30 |
+| clk_link[0], 100 MHz | 114.97 | 115.34 |
+| clk_link[1], 100 MHz | 98.22, MISSED | 113.71 |
+| clk_link[2], 100 MHz | 114.85 | 120.38 |
+| clk_link[3], 100 MHz | 113.02 | 115.66 |
+| rgmii_rxc, 125 MHz | 152.88 | 144.05 |
+| clk_ctrl, 50 MHz | 85.02 | 82.50 |
 
-The clk_mem path of B4 is 9.26 ns, 8.20 ns of it routing, 5.53 ns on one net from a register
-that yosys named after the ARP request synchronizer to the clock enable of the UDP transmitter's
-upper header word (`upper_next`). The lookup was split in two registered steps in e7f3940, but
-its enable still fans out from one register across the MAC's area. The cause is the spread of the
-MAC's cells (cyan in the picture) around the middle of the device, between the RGMII pins on the
-top edge and the event builder at the bottom; the MAC has no placement region. Not fixed. One try
-gave the MAC a region of columns 40 to 90 and rows 1 to 26 on top of the quadrant regions (seed 2,
-same netlist); the static placer's strict legalisation had not ended after 38 minutes and the run
-was stopped, so the region is not in `constraints/place_regions.txt`.
+Each seed misses one clock by 2 % or less and meets the others. Seed 2's clk_core path is in the
+hit list of quadrant 3 (11.18 ns, 8.98 ns of it routing, 23 steps): the vote entry selects a queue
+word in distributed RAM, whose end pointer is compared with the vote pointer, and the result enables
+the 64-bit buffer word. Seed 1's clk_link[1] path runs from the gearbox's `symbol_next` through the
+comma position into the lane (10.18 ns, 7.97 ns routing); it met 113.7 MHz on seed 2. Neither was
+changed.
+
+    clock $glbnet$clk_core: 89.45 MHz against 90.00 MHz (constraint 90.00), MISSED
+    clock $glbnet$clk_mem: 135.30 MHz against 125.00 MHz (constraint 125.00), met
+    | posedge $glbnet$clk_core | posedge $glbnet$clk_core | 11.18 | 2.20 | 8.98 | 23 | `core.g_quadrant[3].pipeline.hits.vote_entry_TRELLIS_FF_Q_1.Q` | `core.g_quadrant[3].pipeline.hits.buffer_word[0]_TRELLIS_FF_Q_23.CE` |
+
+Between B4 and B6 the area reductions of variant A changed the shared units (vote engine, peak
+finder, hit list), and three changes aimed at B's paths:
+
+- B4 missed clk_mem on a 5.5 ns enable net into the UDP transmitter's header register. Commit
+  426e595 loads the frame fields in every idle cycle from six kept copies of the idle state. Run B5
+  (426e595, seeds 1 to 3) reached 122.16, 86.69 and 128.93 MHz for clk_mem. Seed 2's path was a
+  10.78 ns route between two MAC transmit registers, one of them pulled towards the RGMII pins by
+  the output DDR cell it fed. Commit 098743b puts a register stage beside the pins, and both seeds
+  of B6 meet clk_mem with 5 to 8 % to spare.
+- B5 missed clk_link[0] on seeds 1 and 3 (95.43 and 95.17 MHz) on a path from the framer's kept
+  count through its compare with the cluster limit into the FIFO word register. Commit 46400d7
+  tests the count's top bit instead, and B6 reaches 115 MHz on clk_link[0].
+- B5 missed clk_core on seeds 1 and 3 (85.19, 85.15 MHz), on the hit list's read address
+  (seed 1) and on variant B's window row into the window store (seed 3). Seed 2 met it (91.93).
+  Neither path was changed; the window store's row drives 192 distributed RAMs of the quadrant.
+
+| Run | Commit, seed | clk_core | clk_mem | clk_link[0..3] | rgmii_rxc | clk_ctrl |
+|---|---|---|---|---|---|---|
+| B5 | 426e595, 1 | 85.19 | 122.16 | 95.43, 110.30, 117.94, 114.13 | 141.32 | 90.11 |
+| B5 | 426e595, 2 | 91.93 | 86.69 | 115.25, 102.93, 126.36, 119.19 | 121.95 | 74.45 |
+| B5 | 426e595, 3 | 85.15 | 128.93 | 95.17, 112.36, 115.15, 118.47 | 140.08 | 72.84 |
+| B6 | 098743b, 1 | 91.64 | 131.22 | 114.97, 98.22, 114.85, 113.02 | 152.88 | 85.02 |
+| B6 | 098743b, 2 | 89.45 | 135.30 | 115.34, 113.71, 120.38, 115.66 | 144.05 | 82.50 |
+
+Placement of B6, seed 2 (quadrants 0 to 3 red, orange, green, blue; link receivers purple; event
+builder brown; memory side black; MAC and registers cyan; core registers grey; other yellow):
+
+![placement of B6, seed 2](placement_b_098743b.png)
+
+### Earlier runs of B
 
 The routed runs of B, each followed by a change aimed at its worst paths:
 
@@ -104,6 +145,75 @@ brown; memory side black; MAC and registers cyan; core registers grey; other yel
 ![placement of B4](placement_b_d5f3a5e.png)
 
 ## Variant A
+
+No router run of A has completed yet, so no routed Fmax, worst path or crossing figure exists for
+A. The area reductions took A from 92 % to 76 % of the logic cells, and router2 now comes close:
+with its alternative weights and the MAC in a region at the top edge (run A5, seed 5, commit
+098743b) it reached 3 overused wires at iteration 1,294 and was at 16 at iteration 1,606 when the run was
+stopped for this record, after about 75 minutes of routing. The runs without the MAC region stalled
+between 120 and 1,100 overused wires. The estimates of that placement, before routing, are below.
+
+| Clock | Plan | A5 seed 5, estimate | A5 seed 1, estimate |
+|---|---|---|---|
+| clk_core | 90 MHz | 61.64 MHz | 66.74 MHz |
+| clk_mem | 125 MHz | 112.65 MHz | 109.55 MHz |
+| clk_ctrl | 50 MHz | 79.80 MHz | 84.07 MHz |
+| rgmii_rxc | 125 MHz | 149.21 MHz | 166.11 MHz |
+| clk_link[0] | 100 MHz | 119.30 MHz | 124.84 MHz |
+| clk_link[1] | 100 MHz | 125.28 MHz | 129.97 MHz |
+| clk_link[2] | 100 MHz | 123.26 MHz | 126.97 MHz |
+| clk_link[3] | 100 MHz | 128.83 MHz | 100.06 MHz |
+
+The estimate is nextpnr's figure after placement; the placement report holds no critical path, so
+the paths behind A's clk_core estimate are not known. For B6 the clk_core estimate was within
+2.2 MHz of the routed figure (88.66 against 89.45 MHz, 93.82 against 91.64), so A's clk_core is
+likely to miss 90 MHz by a wide margin once routed.
+
+Router runs of the smaller netlist. The figure is the number of overused wires after a router2
+iteration; a route is complete when it reaches zero.
+
+| Netlist and placement | Router | Least overuse (iteration) | Last seen (iteration) |
+|---|---|---|---|
+| A-front: 4874811 (87 %), overlapping regions of 09f2a68, seed 1 | alternative weights | 6,619 (180) | 7,016 (181), stopped |
+| A3: a60ffd1 (75 %), `place_regions_a.txt` of 98f23ae (top quadrants in quarters, bottom ones from row 30), seeds 1 and 2 | | | static placer's strict legalisation not ended after 47 minutes, stopped |
+| A3, same regions, heap placer (by hand), seed 4 | | | `Unable to find legal placement for cell '$nextpnr_CCU2C_2269$CCU2_COMB0'` |
+| A3: a60ffd1, no regions, seed 3 | default weights | 4,354 (15) | 8,437 (26), rising, stopped |
+| A3, seed 3 | alternative weights, route by hand | 6,131 (42) | 6,222 (44), flat, stopped |
+| A4: a60ffd1, `constraints/place_regions_a.txt` as of 46400d7 (the present file), seed 1 | default weights | 1,844 (21) | 3,148 (35), rising, stopped |
+| A4, seed 1 | alternative weights, route by hand | 338 (552) | 624 (756), stopped |
+| A4, seed 2 | default weights | 2,230 (18) | 4,018 (33), rising, stopped |
+| A4, seed 2 | alternative weights, route by hand | 121 (577) | 435 (905), stopped |
+| A5: 098743b, `constraints/place_regions_a.txt`, seed 1 | default weights | 2,323 (20) | 3,146 (29), rising, stopped |
+| A5, seed 1 | alternative weights | 638 (513) | 895 (788), stopped |
+| A5: 098743b, the same regions and the MAC in columns 52 to 100, rows 1 to 24, seed 5 | alternative weights | 3 (1294) | 16 (1606), stopped |
+
+Commit a60ffd1 packs at 63,550 logic cells (76 %), 200 EBRs and 132 multipliers, and 098743b at
+63,649. The quarter-based regions gave each top quadrant exactly its quarter. They passed the
+block RAM and multiplier legalisation, but the legalisation of the logic cells did not end, and the
+heap placer with the same regions gave up on a carry cell. Carry chains in full regions are the
+likely cause; this was not shown. The overlapping regions of
+`constraints/place_regions_a.txt` (each quadrant reaching a fifth of the width beyond its half,
+the top ones to row 56 and the bottom ones up to row 30 for row 34's multipliers) legalise in a few
+minutes.
+
+Router2's default weights fall to about 2,000 overused wires in 20 iterations and then climb on
+every placement, as they did at 92 %. Its alternative weights fall more slowly, to between 3 and
+640 overused wires after 500 to 1,300 iterations, and then swing up and down. A router2 heat map
+of A4, seed 1, at iteration 18 (`--router2-heatmap`, a separate run with the default weights,
+stopped after 15 minutes) puts the overuse in one place: columns 40 to 75 and rows 35 to 60 hold 78 % of its 4,067
+overused wires, and columns 50 to 61 and rows 41 to 56 alone 41 %. That is where the four
+overlapping quadrant regions meet, and the nets
+with the most overused wires are the MAC's and the shell's (`mem_config.acknowledge`, `reset_mem`,
+the MAC's transmit and command nets, `reset_ctrl`, `reset_rx`). The placement of A5, seed 1, has
+the MAC in that spot, between the quadrants. Run A5 seed 5 gives the MAC a region at the top edge
+beside its RGMII pins. That placement legalised, and against seed 1 its estimates moved from 109.6
+to 112.7 MHz for clk_mem and from 66.7 to 61.6 MHz for clk_core.
+
+Placement of A5, seed 5, with the MAC region (colours as for B):
+
+![placement of A5, seed 5](placement_a_098743b.png)
+
+### Earlier runs of A
 
 Variant A packs (commit 09f2a68, whose design sources equal e7f3940's):
 
@@ -167,6 +277,7 @@ Placement of A1:
 
 ![placement of A1](placement_a_09f2a68.png)
 
+
 ## What changed in the flow
 
 Three faults of the flow hid the routed figures at first.
@@ -183,6 +294,17 @@ Three faults of the flow hid the routed figures at first.
 - The stages ran again whenever a source's date changed. They now depend on stamps of their
   inputs' content.
 
+Two more came with variant A's smaller netlist. A's quadrant now uses 33 multipliers, and a
+bottom quarter holds only 24 or 28 on its side of row 58, so the strict legalisation of the static
+placer searched without end. `flow/place_regions.py` now counts the block RAM and multiplier sites
+of every region from nextpnr's bels and stops the run at once when a region's cells need more
+(`place_regions: quadrant1 needs 33 MULT18X18D and holds 28; quadrant3 needs 33 MULT18X18D and
+holds 24` on the quarter regions). A has its own region file, `constraints/place_regions_a.txt`,
+chosen by `VARIANT=A`, and routes with router2's alternative weights by default. The file now
+also holds the MAC region of run A5, seed 5 (columns 52 to 100, rows 1 to 24), so
+`make -f flow/flow.mk pnr VARIANT=A SEED=5` repeats that run; runs A4 and A5 seed 1 were placed
+without it.
+
 The earlier router failure of B (overuse falling to about 460 and then climbing, and router1 with
 250,000 of 289,000 arcs left) was on a netlist with 74 % of the logic cells. After the area
 reductions B packs at 67 % and router2 converges in 60 to 90 iterations.
@@ -190,30 +312,30 @@ reductions B packs at 67 % and router2 converges in 60 to 90 iterations.
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is not checked. The routed cross-domain delays
-of B4 are nextpnr's largest delay per clock pair; each is below the tightest bound that the
-clock chapter's crossing table gives that pair, so every crossing of the pair is within its
-bound:
+of B6, seed 2, are nextpnr's largest delay per clock pair; each is below the tightest bound that
+the clock chapter's crossing table gives that pair, so every crossing of the pair is within its
+bound (B4's figures, from the earlier layout, in brackets):
 
 | Pair | Largest routed delay | Tightest bound |
 |---|---|---|
-| clk_core to clk_link[0..3] | 4.80 ns | 10.0 ns |
-| clk_link[0..3] to clk_core | 2.33 ns | 10.0 ns |
-| clk_ctrl to clk_link[0..3] | 3.56 ns | 10.0 ns |
-| clk_ctrl to clk_core | 2.69 ns | 11.1 ns |
-| clk_ctrl to rgmii_rxc | 4.46 ns | 8.0 ns |
-| clk_ctrl to clk_mem | 3.63 ns | 8.0 ns |
-| clk_core to clk_mem | 3.24 ns | 8.0 ns |
-| clk_mem to clk_core | 3.06 ns | 8.0 ns |
-| clk_mem to clk_ctrl | 4.01 ns | 8.0 ns |
-| rgmii_rxc to clk_ctrl | 4.24 ns | 8.0 ns |
-| rgmii_rxc to clk_mem | 2.37 ns | 8.0 ns |
-| clk_mem_shift to clk_mem | 1.93 ns | 5.5 ns |
-| clk_core and clk_link to clk_ctrl | 3.84 ns | 20.0 ns |
+| clk_core to clk_link[0..3] | 4.45 ns (4.80) | 10.0 ns |
+| clk_link[0..3] to clk_core | 3.30 ns (2.33) | 10.0 ns |
+| clk_ctrl to clk_link[0..3] | 3.92 ns (3.56) | 10.0 ns |
+| clk_ctrl to clk_core | 1.64 ns (2.69) | 11.1 ns |
+| clk_ctrl to rgmii_rxc | 5.92 ns (4.46) | 8.0 ns |
+| clk_ctrl to clk_mem | 3.99 ns (3.63) | 8.0 ns |
+| clk_core to clk_mem | 3.34 ns (3.24) | 8.0 ns |
+| clk_mem to clk_core | 3.48 ns (3.06) | 8.0 ns |
+| clk_mem to clk_ctrl | 3.62 ns (4.01) | 8.0 ns |
+| rgmii_rxc to clk_ctrl | 3.99 ns (4.24) | 8.0 ns |
+| rgmii_rxc to clk_mem | 1.87 ns (2.37) | 8.0 ns |
+| clk_mem_shift to clk_mem | 1.77 ns (1.93) | 5.5 ns |
+| clk_core and clk_link to clk_ctrl | 4.42 ns (3.84) | 20.0 ns |
 
-One pair has no row in the crossing table: clk_mem to rgmii_rxc (1.02 ns), the acknowledge of the
-ARP request handshake. The SDRAM and RGMII interface budgets were not checked on the routed
-design, no bitstream was written, the shell placement is not locked, and only seed 1 of each run
-was routed.
+One pair has no row in the crossing table: clk_mem to rgmii_rxc (0.94 ns), the acknowledge of the
+ARP request handshake. The clk_link to clk_core figure includes the framer's summary, which the
+reader takes only while the link clock is stopped. The SDRAM and RGMII interface budgets were not
+checked on the routed design, no bitstream was written and the shell placement is not locked.
 
 # Earlier runs
 
