@@ -47,11 +47,12 @@ Other targets, outside CI:
 | `build/model/bin/occupancy` | stage occupancy on the mean mix and the worst legal sequences |
 | `make model` | the two Murphi protocol models (Debian's `rumur`, about 7 minutes) |
 | `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
-| `make -f flow/flow.mk pnr VARIANT=A SEED=1` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`); `ROUTE_TIMEOUT` (seconds) bounds the router |
+| `make -f flow/flow.mk pnr VARIANT=A SEED=5` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`) and router2's alternative weights, about 90 minutes; `ROUTE_TIMEOUT` (seconds) bounds the router |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
 | `make -f tb/unit/variant_a/variant_a.mk variant-a-long` | 600 events per quadrant through variant A |
+| `runs/ooc_variant_a/windows_fit.sh` | variant A's track windows and fit together out of context |
 
 ## Status
 
@@ -94,10 +95,14 @@ Met:
   receive clock 152.9 and 144.1 against 125, clk_ctrl 85.0 and 82.5 against 50. Every routed
   clock-domain crossing is within the clock chapter's bound (`runs/pnr/`, picture
   `runs/pnr/placement_b_098743b.png`).
-- Variant A places from one make target (`make -f flow/flow.mk pnr VARIANT=A SEED=5`, commit
-  098743b, picture `runs/pnr/placement_a_098743b.png`). The area reductions of this round (vote
-  engine, peak finder, hit list, coder, fit, and A's window store in four block RAMs per quadrant)
-  brought it from 92 % to 76 % of the logic cells with the same output bits and stage cycles.
+- Variant A places and routes from one make target (`make -f flow/flow.mk pnr VARIANT=A SEED=5`,
+  commit 098743b, run A5, picture `runs/pnr/placement_a_098743b.png`), after the area reductions of
+  this round (vote engine, peak finder, hit list, coder, fit, and A's window store in four block
+  RAMs per quadrant) brought it from 92 % to 76 % of the logic cells with the same output bits and
+  stage cycles. Router2 completed after 1,680 iterations with its alternative weights and the MAC
+  in a region at the top edge. The four link clocks (111.6 to 120.7 MHz against 100), the receive
+  clock (139.7 against 125) and clk_ctrl (79.7 against 50) meet their plan, and every routed
+  crossing is within the clock chapter's bound (`runs/pnr/`).
 - The link receiver no longer writes a cluster into the next event when the forwarded clock stops
   between the framer's write decision and the FIFO write: the pending write is dropped and the
   inserted trailer does not count it. Three new runs shift the stop by 50, 90 and 95 ns; the 90 and
@@ -107,13 +112,13 @@ Met:
 
 Open (known issues):
 
-- Variant A does not route yet. With router2's alternative weights and the MAC in a region at the
-  top edge, run A5 seed 5 (commit 098743b) came down to 3 overused wires at iteration 1,294 and was
-  at 16 at iteration 1,606 when stopped for this record; the runs without the MAC region stalled
-  between 120 and 1,100. A router2 heat map put the overuse where the quadrant regions meet in
-  the middle of the device, on the MAC's and the shell's nets. So no routed Fmax, worst path or
-  crossing figure exists for A, and the placement estimates (clk_core 61.6 to 66.7 MHz against 90,
-  clk_mem 109.6 to 112.7 against 125) say that clk_core will miss by a wide margin (`runs/pnr/`).
+- Variant A misses clk_core (77.26 MHz against 90) and clk_mem (104.59 MHz against 125) in its
+  routed run (098743b, seed 5, the only seed routed). The clk_core path is the fit's product unit
+  in quadrant 3, whose multiplier landed on row 34, 52 rows from its operand select, because a
+  quadrant now uses 33 multipliers and its own row holds fewer; the clk_mem path is the memory
+  reset's 8.88 ns route to a configuration copy register, the reset having about 1,900 loads on
+  general routing. Neither is fixed (`runs/pnr/`). Router2's default weights diverge on A, and
+  without the MAC region its alternative weights stalled between 120 and 1,100 overused wires.
 - Variant B misses one clock by up to 2 % on each routed seed of commit 098743b: clk_core on
   seed 2 (89.45 MHz, the hit list's vote entry through its queue RAM and end compare into the
   buffer word's enable, 8.98 ns of routing) and clk_link[1] on seed 1 (98.22 MHz, the gearbox's

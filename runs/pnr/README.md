@@ -146,28 +146,59 @@ brown; memory side black; MAC and registers cyan; core registers grey; other yel
 
 ## Variant A
 
-No router run of A has completed yet, so no routed Fmax, worst path or crossing figure exists for
-A. The area reductions took A from 92 % to 76 % of the logic cells, and router2 now comes close:
-with its alternative weights and the MAC in a region at the top edge (run A5, seed 5, commit
-098743b) it reached 3 overused wires at iteration 1,294 and was at 16 at iteration 1,606 when the run was
-stopped for this record, after about 75 minutes of routing. The runs without the MAC region stalled
-between 120 and 1,100 overused wires. The estimates of that placement, before routing, are below.
+Variant A places and routes (run A5, commit 098743b, seed 5, `make -f flow/flow.mk pnr VARIANT=A
+SEED=5` with the regions of `constraints/place_regions_a.txt` including the MAC region and
+router2's alternative weights). Placement took about 25 minutes and routing 1,680 router2
+iterations in about 65 minutes:
 
-| Clock | Plan | A5 seed 5, estimate | A5 seed 1, estimate |
-|---|---|---|---|
-| clk_core | 90 MHz | 61.64 MHz | 66.74 MHz |
-| clk_mem | 125 MHz | 112.65 MHz | 109.55 MHz |
-| clk_ctrl | 50 MHz | 79.80 MHz | 84.07 MHz |
-| rgmii_rxc | 125 MHz | 149.21 MHz | 166.11 MHz |
-| clk_link[0] | 100 MHz | 119.30 MHz | 124.84 MHz |
-| clk_link[1] | 100 MHz | 125.28 MHz | 129.97 MHz |
-| clk_link[2] | 100 MHz | 123.26 MHz | 126.97 MHz |
-| clk_link[3] | 100 MHz | 128.83 MHz | 100.06 MHz |
+    Info:     iter=1680 wires=1292534 overused=0 overuse=0 archfail=0
+    Info: Routing complete.
+    clock $glbnet$clk_core: 77.26 MHz against 90.00 MHz (constraint 90.00), MISSED
+    clock $glbnet$clk_ctrl: 79.74 MHz against 50.00 MHz (constraint 50.00), met
+    clock $glbnet$clk_link[0]: 120.66 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[1]: 111.64 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[2]: 114.30 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_link[3]: 115.79 MHz against 100.00 MHz (constraint 100.00), met
+    clock $glbnet$clk_mem: 104.59 MHz against 125.00 MHz (constraint 125.00), MISSED
+    clock $glbnet$rgmii_rxc$TRELLIS_IO_IN: 139.72 MHz against 125.00 MHz (constraint 125.00), met
 
-The estimate is nextpnr's figure after placement; the placement report holds no critical path, so
-the paths behind A's clk_core estimate are not known. For B6 the clk_core estimate was within
-2.2 MHz of the routed figure (88.66 against 89.45 MHz, 93.82 against 91.64), so A's clk_core is
-likely to miss 90 MHz by a wide margin once routed.
+Two clocks miss their plan. Worst path of every clock (`flow/worst_paths.py`, cell names cut):
+
+| From | To | Total ns | Logic ns | Routing ns | Steps | Start | End |
+|---|---|---|---|---|---|---|---|
+| posedge clk_link[0] | posedge clk_link[0] | 8.29 | 2.04 | 6.25 | 21 | `g_link[0].receiver.fabric.lanes[1].receiver.gearbox.symbol_next_TRELLIS_FF_DI_Q_TRELL...` | `g_link[0].receiver.fabric.lanes[1].receiver.gearbox.take_hit_LUT4_Z_D_TRELLIS_FF_Q.M` |
+| posedge clk_link[1] | posedge clk_link[1] | 8.96 | 2.20 | 6.76 | 23 | `g_link[1].receiver.fabric.lanes[1].receiver.gearbox.symbol_next_TRELLIS_FF_DI.Q` | `g_link[1].receiver.fabric.lanes[1].receiver.control_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q.DI` |
+| posedge clk_link[3] | posedge clk_link[3] | 8.64 | 1.67 | 6.97 | 17 | `g_link[3].receiver.fabric.lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI_Q_TRELL...` | `g_link[3].receiver.fabric.lanes[0].receiver.locked_TRELLIS_FF_Q.M` |
+| posedge clk_link[2] | posedge clk_link[2] | 8.75 | 2.33 | 6.41 | 25 | `g_link[2].receiver.fabric.lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI_Q_TRELL...` | `g_link[2].receiver.fabric.lanes[0].receiver.locked_TRELLIS_FF_Q.M` |
+| posedge rgmii_rxc$TRELLIS_IO_IN | posedge rgmii_rxc$TRELLIS_IO_IN | 7.16 | 1.84 | 5.32 | 19 | `mac.fabric.receiver.mac_is_own_TRELLIS_FF_DI_CE_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_Q.Q` | `mac.fabric.receiver.mac_is_own_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_DI_LUT4_C_D_CCU2C_COUT_CI...` |
+| posedge clk_ctrl | posedge clk_ctrl | 12.54 | 2.02 | 10.52 | 21 | `registers.stream_enable_LUT4_A_Z_LUT4_Z_1_B_LUT4_C_Z_TRELLIS_FF_Q_1.Q` | `registers.mdio.read_LUT4_D_Z_LUT4_Z_17_B_TRELLIS_FF_Q.CE` |
+| posedge clk_core | posedge clk_core | 12.94 | 3.95 | 9.00 | 9 | `core.g_quadrant[3].pipeline.g_variant_a.stage.fit.solver.multiply.index_TRELLIS_FF_Q_...` | `core.g_quadrant[3].pipeline.g_variant_a.stage.fit.solver.multiply.partial_low_TRELLIS...` |
+| posedge clk_mem | posedge clk_mem | 9.56 | 0.68 | 8.88 | 3 | `mem_reset_sync.stable_TRELLIS_FF_Q.Q` | `mem_config.copy_TRELLIS_FF_Q_21.LSR` |
+
+clk_core misses (77.26 MHz against 90) on the fit's product unit in quadrant 3. The operand chunk
+select sits at tile (121, 86), and the 5.33 ns net `a_chunk[17]` runs to its multiplier at
+(63, 34), then 3.07 ns through the multiplier and 2.09 ns back to `partial_low` at (65, 67):
+
+    Info:    routing  5.33  7.79 Net ...fit.solver.multiply.a_chunk[17] (121,86) -> (63,34)
+    Info:      logic  3.07  10.86 Source ...fit.solver.multiply.a_chunk_MULT18X18D_A9.P18
+    Info: 3.95 ns logic, 9.00 ns routing
+
+The cause is the multiplier count. A quadrant now uses 33 multipliers, and row 58 holds 30 or 32
+within a bottom quadrant's columns, shared with the other bottom quadrant where the regions
+overlap, so some of quadrant 3's multipliers are on row 34, at the top of its region, 52 rows from
+the logic that feeds this one. The 8 multipliers per quadrant that
+the fit took over from logic in this round (commit ae118d3) made that happen. Not fixed; keeping each quadrant's multipliers on its own rows, for example by giving
+back some of the 8 multipliers, is the way open.
+
+clk_mem misses (104.59 MHz against 125) on the memory reset: `reset_mem`, with about 1,900 loads,
+reaches the reset of a memory-side configuration copy register at (80, 11) from its synchronizer
+at (51, 18) in 8.88 ns of general routing. The reset reaches every memory-side register, so its
+route tree spans the device; nextpnr promoted only the clocks to global nets. Not fixed; a copy of
+the reset per area or a global buffer (DCCA) on it are the ways open.
+
+The routed cross-domain delays are below the clock chapter's bounds as for B (largest: clk_core to
+clk_link[3] 7.07 ns against 10.0, clk_core to clk_mem 5.71 against 8.0, clk_ctrl to rgmii_rxc 5.98
+against 8.0, clk_mem to clk_core 5.19 against 8.0, clk_mem_shift to clk_mem 1.56 against 5.5).
 
 Router runs of the smaller netlist. The figure is the number of overused wires after a router2
 iteration; a route is complete when it reaches zero.
@@ -179,13 +210,13 @@ iteration; a route is complete when it reaches zero.
 | A3, same regions, heap placer (by hand), seed 4 | | | `Unable to find legal placement for cell '$nextpnr_CCU2C_2269$CCU2_COMB0'` |
 | A3: a60ffd1, no regions, seed 3 | default weights | 4,354 (15) | 8,437 (26), rising, stopped |
 | A3, seed 3 | alternative weights, route by hand | 6,131 (42) | 6,222 (44), flat, stopped |
-| A4: a60ffd1, `constraints/place_regions_a.txt` as of 46400d7 (the present file), seed 1 | default weights | 1,844 (21) | 3,148 (35), rising, stopped |
-| A4, seed 1 | alternative weights, route by hand | 338 (552) | 624 (756), stopped |
+| A4: a60ffd1, `constraints/place_regions_a.txt` as of 46400d7 (the present file without its MAC region), seed 1 | default weights | 1,844 (21) | 3,148 (35), rising, stopped |
+| A4, seed 1 | alternative weights, route by hand | 338 (552) | 442 (799), stopped |
 | A4, seed 2 | default weights | 2,230 (18) | 4,018 (33), rising, stopped |
-| A4, seed 2 | alternative weights, route by hand | 121 (577) | 435 (905), stopped |
-| A5: 098743b, `constraints/place_regions_a.txt`, seed 1 | default weights | 2,323 (20) | 3,146 (29), rising, stopped |
-| A5, seed 1 | alternative weights | 638 (513) | 895 (788), stopped |
-| A5: 098743b, the same regions and the MAC in columns 52 to 100, rows 1 to 24, seed 5 | alternative weights | 3 (1294) | 16 (1606), stopped |
+| A4, seed 2 | alternative weights, route by hand | 121 (577) | 505 (959), stopped |
+| A5: 098743b, the same regions without the MAC region, seed 1 | default weights | 2,323 (20) | 3,146 (29), rising, stopped |
+| A5, seed 1 | alternative weights | 635 (809) | 975 (838), stopped |
+| A5: 098743b, the same regions and the MAC in columns 52 to 100, rows 1 to 24, seed 5 | alternative weights | 0 (1,680) | routing complete |
 
 Commit a60ffd1 packs at 63,550 logic cells (76 %), 200 EBRs and 132 multipliers, and 098743b at
 63,649. The quarter-based regions gave each top quadrant exactly its quarter. They passed the
@@ -197,8 +228,9 @@ the top ones to row 56 and the bottom ones up to row 30 for row 34's multipliers
 minutes.
 
 Router2's default weights fall to about 2,000 overused wires in 20 iterations and then climb on
-every placement, as they did at 92 %. Its alternative weights fall more slowly, to between 3 and
-640 overused wires after 500 to 1,300 iterations, and then swing up and down. A router2 heat map
+every placement, as they did at 92 %. Its alternative weights fall more slowly. Without the MAC
+region they stalled between 120 and 1,100 overused wires after 500 to 950 iterations; with it, run
+A5 seed 5 fell below 100 after about 550 iterations and completed after 1,680. A router2 heat map
 of A4, seed 1, at iteration 18 (`--router2-heatmap`, a separate run with the default weights,
 stopped after 15 minutes) puts the overuse in one place: columns 40 to 75 and rows 35 to 60 hold 78 % of its 4,067
 overused wires, and columns 50 to 61 and rows 41 to 56 alone 41 %. That is where the four
