@@ -57,7 +57,7 @@ Other targets, outside CI:
 ## Status
 
 The figures below come from the commits named with them. The design sources last changed in
-commit 098743b, and every suite of `make test` passes on it (see the end of this section).
+commit 098743b, and every suite of `make test` passes (see the end of this section).
 
 Met:
 
@@ -159,6 +159,6 @@ Open (known issues):
 - Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
   four-state run of the whole design, the full-length Verilator runs and the busy-held-back case.
-- `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit c3f24a0 with
-  `test: 4209 passed, 0 failed` and no listed miss, in about 12 minutes; the commits after it change
-  documents, run records and the placement region file only.
+- `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit f940e71 with
+  `test: 4209 passed, 0 failed` and no listed miss, in about 14 minutes (also on c3f24a0, about 12
+  minutes).
