@@ -49,10 +49,9 @@ Other targets, outside CI:
 | `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
 | `make -f flow/flow.mk pnr VARIANT=A SEED=5` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`) and router2's alternative weights, about 90 minutes; `ROUTE_TIMEOUT` (seconds) bounds the router |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
-| `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`) |
+| `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, and `windows_fit`, variant A's track windows and fit together) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
 | `make -f tb/unit/variant_a/variant_a.mk variant-a-long` | 600 events per quadrant through variant A |
-| `runs/ooc_variant_a/windows_fit.sh` | variant A's track windows and fit together out of context |
 
 ## Status
 
@@ -126,10 +125,11 @@ Open (known issues):
   window store's 192 distributed RAMs. Neither path was changed. Out of context the event builder's
   clk_mem misses the 166 MHz aim on seeds 1 and 2 (163.8 and 165.4 MHz) on the record FIFO's block
   RAM output through the crossing's spare-entry select, and on seeds 3 and 4 in the ring writer.
-- The track windows and fit wrapper of variant A (`runs/ooc_variant_a/windows_fit.sh`) reaches
-  113.5 and 113.8 MHz out of context against 120, on the block RAM window read into the fit's
-  compare (seed 1) and the fit's sums memory (seed 2). The wrapper also missed on the sources before
-  the change (116.1 and 100.2 MHz, on fit paths).
+- The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)
+  reaches 106.9 and 115.3 MHz out of context against 120 on commit 457238a; seed 1's path is inside
+  the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and
+  113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory (seed 2), and on the
+  sources before the window store change 116.1 and 100.2 MHz, on fit paths.
 - Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
   785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
   attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by

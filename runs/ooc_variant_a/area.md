@@ -349,7 +349,9 @@ and 14-bit centre (34,359,738,368 cases, no mismatch). With the high bound made 
 
 Packed out of context (`nextpnr-ecp5 --out-of-context --pack-only`). `windows_fit` is
 `track_windows` and `a_fit` of one variant A quadrant, wired as in `quadrant_pipeline`
-(`windows_fit.sv`, `windows_fit.f`, run by `windows_fit.sh`). Its "before" row is the same wrapper
+(`windows_fit.sv`, run by a script `windows_fit.sh` with the per-seed nextpnr command of
+`flow/ooc/ooc.mk`; the script has since given way to that target, `make -f flow/ooc/ooc.mk ooc
+UNIT=windows_fit OOC_SEEDS="1 2"`, with the file list in `flow/ooc/windows_fit.f`). Its "before" row is the same wrapper
 on the previous sources, with the 16-centre store:
 
 | Unit | Store | `TRELLIS_COMB` | `TRELLIS_RAMW` | FF | EBR |
@@ -385,8 +387,10 @@ Timing at 120 MHz, `--placer static`, seeds 1 and 2:
 | `make -f flow/ooc/ooc.mk ooc UNIT=track_windows` (variant B store, after) | 141.76 MHz, met | 142.09 MHz, met |
 | `windows_fit.sh`, before | 116.05 MHz, missed | 100.15 MHz, missed |
 | `windows_fit.sh`, after | 113.47 MHz, missed | 113.78 MHz, missed |
+| `make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`, commit 457238a with the second fit reduction | 106.88 MHz, missed | 115.25 MHz, missed |
 
-The wrapper misses 120 MHz on both seeds. On seed 1 the worst path is the new one: the EBR output
+The wrapper misses 120 MHz on both seeds. On the sources with the second fit reduction its seed 1
+path is inside the fit (`m_address` into the picks memory's write data, 9.36 ns, 6.59 ns routing). On seed 1 the worst path is the new one: the EBR output
 (4.26 ns), 1.13 ns of routing into the carry chain of a sign test, and two LUT levels with 2.2 ns
 of routing into `window_hits` (8.81 ns). The mapper keeps the sign test as a LUT of its own,
 shared by `low_in_window` and `window_hits`, so two LUT levels follow the chain where one would
