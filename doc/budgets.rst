@@ -108,12 +108,12 @@ Words arriving after the threshold is crossed                       Words
 ==================================================================  =======
 rest of the event in progress, during busy latency and reaction     14
 a complete event started just before busy was seen                  1,026
-link-down marker                                                    1
+link-down marker and relock marker                                  2
 free space read from a level up to 6 core cycles old                1
-total                                                               1,042
+total                                                               1,043
 ==================================================================  =======
 
-The 1,088-word threshold leaves 46 words to spare. The pipeline keeps draining the FIFO while busy
+The 1,088-word threshold leaves 45 words to spare. The pipeline keeps draining the FIFO while busy
 is asserted, which adds to the margin.
 
 Ethernet

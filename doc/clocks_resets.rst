@@ -79,6 +79,7 @@ From                To                  Signal                                  
 ``clk_link[q]``     ``clk_ctrl``        clock monitor toggle, ``clk_link`` / 16        two-stage synchronizer                20.0 ns
 ``clk_rx``          ``clk_ctrl``        clock monitor toggle, ``clk_rx`` / 16          two-stage synchronizer                20.0 ns
 ``clk_ctrl``        ``clk_core``        forwarded clock absent, per link               two-stage synchronizer                11.1 ns
+``clk_link[q]``     ``clk_core``        frame in progress, link activity               two-stage synchronizer                11.1 ns
 ``clk_ctrl``        ``clk_link[q]``     link reset from the clock monitor              reset synchronizer                    10.0 ns
 ``clk_ctrl``        ECLKSYNCB, CLKDIVF  edge clock STOP and divider RST                clock stopped while they change       none
 ``clk_core``        ``clk_link[q]``     core ready, pages cleared                      two-stage synchronizer                10.0 ns
@@ -171,7 +172,8 @@ Domain    Effect of its reset alone
 ========  ====================================================================================================
 link q    The lane logic restarts and searches for commas. An open frame is closed with a trailer carrying
           flag 18 and a link-down marker (bit 0 set). The link FIFO and the link's
-          counters are not touched. Link q's busy stays asserted until the link is up again.
+          counters are not touched. Link q's busy stays asserted until the link is up again, and the
+          relock marker is written before the next frame.
 core      Events inside the pipelines are dropped. The link FIFOs are flushed and report full to the receivers
           and empty to the core until both sides leave reset, and the receivers discard and count whole
           frames until the FIFO accepts again. Both accumulator pages are cleared (1,024 cycles, both pages

@@ -3,10 +3,12 @@ Design review
 
 The architecture was reviewed before any design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Findings R1 to R13 came from that review and
-were fixed in the architecture before the specification was written. Findings R14 to R19 came from
-a second reading of the plan against the requirements, and were settled in the specification. Each
-finding is covered by the test or run named in the fifth column, and the last column gives what
-that test or run showed, as its record in ``runs/`` states.
+were fixed in the architecture before the specification was written. Findings R14 to R19 came from a
+second reading of the plan against the requirements, and were settled in the specification. Finding
+R20 came from the fragment protocol model, R21 and R22 from working the relock through the RTL of
+the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
+the link and event builder chapters. Each finding is covered by the test or run named in the fifth
+column, and the last column gives what that test or run showed, as its record in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
@@ -238,3 +240,56 @@ only when it fails.
        outside CI).
      - In the Ethernet shell testbench and in ``sessions`` two sessions both starting at sequence 1
        are both executed.
+   * - R20
+     - serious
+     - Link 0 is lost and relocks while idle, and only a link-down marker tells the merge. The next
+       record opens before link 0's front end has started the event, the merge finds the quadrant
+       down with nothing queued and marks it missing, and the fragment is later dropped as late.
+     - The receiver writes a relock marker before the first frame after a relock, and the merge notes
+       the link as up when the marker reaches it. The fragment timeout runs only while the
+       quadrant's path is silent.
+     - Fragment protocol model (``eb_no_relock_marker``). Event builder testbench, case ``relock``,
+       planted ``plant_relock`` and ``plant_active``. Link receiver testbench, cases
+       ``relock_clock_phase`` and ``relock_marker_room``. Top-level cases ``link_clock``,
+       ``link_symbols`` and ``link_skew`` (both variants, outside CI), planted ``A-link_clock-stay``,
+       ``A-link_symbols-few`` and ``A-link_skew-early``.
+     - The protocol model fails the earlier rule and passes the new one. The event builder case
+       ``relock`` passes, and both planted runs fail on the record comparison. The link receiver
+       cases pass, and fail on the earlier RTL, which wrote no relock marker. ``link_clock``,
+       ``link_symbols`` and ``link_skew`` pass in both variants with every datagram equal to the
+       model's, and the three planted runs fail.
+   * - R21
+     - serious
+     - The forwarded clock stops again right after a relock marker and before any frame. The read side
+       sees a marker as the last word and inserts no link-down marker, so the merge keeps the link up
+       while busy holds its timeout, and the quadrant's records wait until the clock returns.
+     - The read side counts only a link-down marker as the last word.
+     - Link receiver testbench, case ``relock_twice``.
+     - The case fails on the earlier rule with 4 of 15 checks failed, the second link-down marker
+       missing, and passes.
+   * - R22
+     - serious
+     - A link-down marker reaches the merge a few cycles ahead of the relock marker and a fragment
+       behind it, because the loss and the relock happened while the pipeline still held an earlier
+       event. The merge resolves the waiting quadrant as down between the two markers, and the
+       fragment is dropped as late. The protocol model cannot show this, because its path and busy
+       space are one queue.
+     - The merge decides that a quadrant is down only while its path is silent.
+     - Event builder testbench, case ``relock`` (a down quadrant whose relock marker and frame are in
+       the link FIFO), planted ``plant_active``.
+     - The case passes. With link activity ignored the quadrant is marked down at once and the record
+       differs from the model's, so ``plant_active`` fails as it must.
+   * - R23
+     - serious
+     - Three code errors on an idle link, below the loss limit, open a frame whose start was lost, and
+       it stays open until the front end's next start. The quiet-link rule then holds the fragment
+       timeout, so a record waiting on that quadrant is only resolved when the next event arrives,
+       and never if none does.
+     - A frame opened by data without a start counts as link activity only once it has written its
+       header.
+     - Link receiver testbench, case ``code_errors_below_limit`` (link activity after three code
+       errors between frames). Top-level planted run ``A-link_symbols-few``.
+     - Before the fix the planted run waited more than 4,000 us for records 3 and 4, which closed
+       with quadrant 0 skipped when event 5 arrived. After it they close by timeout, and
+       ``code_errors_below_limit`` passes. That case fails with the earlier link activity (14 of 15
+       checks passed).

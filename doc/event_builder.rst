@@ -59,29 +59,38 @@ link silence, and a quadrant whose link is held busy, or whose event is still in
 never declared missing for it. The quadrant is missing when its count exceeds the register value.
 A fragment that arrives when the count equals the value is in time.
 
-The silent-path condition is not yet implemented. The merge of the model
-(``model/src/builder.cpp``) and of the RTL (``rtl/shell/event_builder.sv``) stops the timer only
-while the quadrant's busy output is asserted.
+The merge learns that a path is silent from the pipeline entry, the link receiver and its own
+fragment FIFO. The pipeline entry reports every header and every marker that it takes from the
+link FIFO, and the merge counts them against the fragments (at their W0) and the markers that
+reach the head of its fragment FIFO. The link receiver reports link activity, which covers a frame
+in progress and a word in the link FIFO (link chapter). The quadrant is silent when both counts are
+zero, its fragment FIFO and head are empty, and no link activity has been seen for 16 core cycles. The 16 cycles cover a word that has left the link FIFO but has not
+yet been reported by the pipeline entry, because it is still in the skid registers at the core
+boundary. The silent state is registered, so the timer and the link-down decision below act on it
+one cycle late.
 
 Link down
 ---------
 
 A link loss is carried by the link-down marker, which the receiver writes into the link FIFO
 behind the last received or cut frame and which travels through the quadrant pipeline in order.
-When the link relocks, the receiver writes a relock marker (tag 11 with a marker bit for link up)
-before it accepts the first frame, and waits for room in the FIFO to do so. The merge notes the
-link as down when a link-down marker reaches it and as up when a relock marker reaches it. A
-quadrant noted as down is missing (link down) when its fragment FIFO is empty. The fragments ahead
-of a marker are therefore always merged normally, and a fragment sent right after a relock is
-never declared missing.
+When the link relocks, the receiver writes a relock marker (tag 11 with marker bit 6 set) before
+it accepts the first frame, and waits for room in the FIFO to do so. The merge notes the link as
+down when a link-down marker reaches it and as up when a relock marker reaches it. A quadrant noted
+as down is missing (link down) when its fragment FIFO is empty and its path is silent. The
+fragments ahead of a marker are therefore always merged normally, and a fragment sent right after
+a relock is never declared missing.
 
-The relock marker is not yet implemented. The link receiver writes none, and the link chapter
-defines no marker bit for it. The model and the RTL of the merge use a substitute instead. The
-pipeline entry counts the markers it has taken and the merge counts those that have reached it,
-and a quadrant is down when every marker that the entry has taken has reached the merge and the
-entry has taken no event header since the last one. After a relock the merge thus waits for the
-quadrant again from the moment its first header enters the pipeline. The substitute was not
-model-checked.
+The silent-path condition on the link-down decision goes beyond the protocol model. It covers a
+link-down marker that reaches the merge while the relock marker behind it, and a fragment behind
+that, are still in the link FIFO or the pipeline. Without it the merge could resolve the quadrant
+as down in the few cycles between the two markers. A link that is really down is silent once its
+marker has arrived, so the decision is only delayed.
+
+The stages of the quadrant pipeline pass a marker as one word of zero. The pipeline keeps the kind
+of every marker that it takes from the link FIFO, up to 32 of them, and puts it back on the way out
+as bit 0 of the marker word, 1 for a relock. While 32 markers are in flight the next one waits in
+the link FIFO.
 
 After a core reset no quadrant is noted as down. A link that is still down when the core leaves
 reset writes a new link-down marker (link chapter), or every record would wait for that quadrant's
@@ -352,8 +361,9 @@ the host reassembly. ``test_builder`` checks the record words, the quadrant orde
 the boundary value and one cycle after it, a late fragment dropped, counted and flagged in the
 next record, the timer stopped while the quadrant is held busy and not stopped by busy elsewhere,
 a link loss after a trailer (the last fragment delivered, only later events missing, and no
-timeout used), a marker still in the pipeline, a relock before the marker reaches the merge, a
-skipped event, a core reset in mid-record, the ring threshold, the datagram split and flags,
+timeout used), a marker still in the pipeline, a relock marker, a record that opens after a relock
+before the quadrant's front end has started, a down quadrant with a marker in flight, a skipped
+event, a core reset in mid-record, the ring threshold, the datagram split and flags,
 the minimum frame padding, and the host resynchronizing after a lost datagram.
 
 The model does not split a fragment on an abort, so an aborted record of the RTL can be shorter

@@ -134,6 +134,44 @@ Offset  Name              Reset   Meaning
                                   offset, [9:6] lane 1 bit offset, [10] inside a frame
 ======  ================  ======  ==========================================================
 
+The link registers are snapshots taken on ``clk_link[q]``. While the forwarded clock is stopped
+they keep the values of the last snapshot before the stop.
+
+A loss of link q and its relock are seen by the host as follows. No register write is needed for
+the relock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register or output
+     - During the loss, and after the relock
+   * - STATUS [2 + q]
+     - 0 from the loss until the link is up again, then 1
+   * - STATUS [18 + q]
+     - 1 from about 1 µs after the forwarded clock stops until it toggles again, 0 for a lane or
+       deskew loss
+   * - STATUS [6 + q], ``link_busy_p[q]``
+     - asserted while the link is not up
+   * - RELOCKS
+     - one more for each loss, counted when the link is up again
+   * - CODE_ERRORS_0, CODE_ERRORS_1
+     - the code errors that the lane saw while it was still locked, at least 4 on a lane that lost
+       lock
+   * - LINK_STATE [1:0]
+     - 0 for a lane that searches for commas, 1 once it has locked again
+   * - MISSING_FRAGMENTS
+     - one more for each event that quadrant q misses
+
+A loss that is over before the host reads STATUS, such as a start that fails to deskew, after
+which the lanes lock again once the rest of that frame has passed, is seen only in RELOCKS and in
+the records. In the
+records, quadrant q is missing (link down) in the events that its front end could not send, once
+the link-down marker has reached the event builder. A frame cut by the loss is delivered with flag
+18. The first event that the front end sends after the relock is merged whole. An event whose frame
+the receiver lost while the link relocked, and which the front end does not send again, is missing
+by the fragment timeout, because the link is up and silent by then.
+
 Core domain
 ^^^^^^^^^^^
 
@@ -230,6 +268,8 @@ same command                                     to that domain complete with st
 MDIO_ACCESS write while busy                     Refused with status 6. The access in progress continues.
 link loss while a frame is open                  The frame is closed with a trailer carrying flag 18, and the link-down
                                                  marker follows it through the pipeline in order.
+relock while an event of the quadrant waits      The relock marker is ahead of the first frame after the relock, so the
+                                                 quadrant is waited for and its fragment merged.
 core reset while a record is being written       The ring writer closes the record with the abort flag at its written
                                                  length. The merge restarts at the next event header.
 ===============================================  ==========================================================================

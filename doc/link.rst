@@ -141,6 +141,22 @@ forwarded clock is present, and the lanes search for commas again. The link relo
 and every relock increments the relock counter. The link FIFO and the counters are not part of
 the link reset.
 
+When the link is up again after a link-down marker, the receiver writes a relock marker before it
+takes the first frame. The marker waits until the core accepts words and the FIFO has two free
+places, and after a stopped clock until the read side has closed the frame and written its own
+link-down marker. Frames that start before the relock marker is written are not taken, so the
+marker always reaches the event builder ahead of the first fragment after the relock. A loss for
+which no link-down marker was written, because the core was in reset or not yet accepting, gets no
+relock marker either.
+
+The receiver also reports link activity to the event builder on ``clk_core``. The link is active
+while a frame is in progress, as seen through a two-stage synchronizer, while a word waits in the
+link FIFO, and while the read side still has a trailer or a marker to insert. A frame that data
+opened without a start counts only once it has written its header, because code errors between
+frames open such a frame and it stays open until the next start or end. A frame that a stopped
+clock left open stops counting as soon as the read side closes it. The event builder chapter uses
+this level for the fragment timeout and the link-down decision.
+
 Frame handling
 --------------
 
@@ -166,7 +182,7 @@ The link FIFO is an asynchronous FIFO of 512 words of 72 bits (two EBRs) per lin
 =====  ================================================================
 Bits   Field
 =====  ================================================================
-71:70  tag: 00 cluster, 01 header, 10 trailer, 11 link-down marker
+71:70  tag: 00 cluster, 01 header, 10 trailer, 11 link-down or relock marker
 69:64  flags: for a trailer, receiver flag bits 21:16, otherwise 0
 63:0   word
 =====  ================================================================
@@ -196,7 +212,8 @@ Bit  Receiver flag
 ===  ================================================================================
 
 A frame cut by a link loss is closed by a synthesized trailer with flag 18. Its front-end flags
-are 0, and bits 63:48 and 15:0 hold the counts reached. The link-down marker follows it.
+are 0, and bits 63:48 and 15:0 hold the counts reached. The link-down marker follows it. A marker
+with bit 6 set is a relock marker, and its other bits are 0.
 
 ==========  ==================================================================
 Marker bit  Field
@@ -207,7 +224,8 @@ Marker bit  Field
 3           lane deskew failed
 4           written after the core left reset while the link was down
 5           inserted by the read side because the forwarded clock stopped
-63:6        0
+6           relock marker, the link is up again
+63:7        0
 ==========  ==================================================================
 
 The link-down marker travels through the quadrant pipeline in order, behind the last received or
@@ -217,8 +235,10 @@ synthesized trailer and the marker itself, because its clock still runs. When th
 stops, the write side cannot run, so the read side of the FIFO inserts them on ``clk_core`` once
 the FIFO is empty and the clock monitor reports the clock absent. The reader inserts a trailer
 only if the last word it read was a header or a cluster, and a marker only if the last word it
-read was not already a marker. Without this, a link whose clock never returns would hold its
-quadrant's events forever, because busy stops the fragment timeout. The inserted trailer counts the
+read was not already a link-down marker. Without this, a link whose clock never returns would hold
+its quadrant's events forever, because busy stops the fragment timeout. A relock marker as the last
+word does not count, so a clock that stops again after a relock, before any frame, still gets its
+link-down marker. The inserted trailer counts the
 clusters that reached the FIFO. A header, cluster or trailer still in the framer's output register
 when the clock stopped is not written when the clock returns, because its frame is closed by then.
 When the core leaves reset while a link is down, that link writes one marker with bit 4 set, so the new pipeline learns that

@@ -368,7 +368,12 @@ No relock marker (eb_no_relock_marker)
     Only the link-down marker was written. Link 0 is lost and relocks, and its event 0 follows the
     marker. The merge takes the marker, finds the output empty while the fragment is still in the
     pipeline and marks quadrant 0 missing. Testbench case: lose and relock link 0 while idle, then
-    send event N on it at once. Record N must contain the fragment.
+    send event N on it. Record N must contain the fragment. In the event builder testbench (case
+    ``relock``) both markers reach the merge while it is idle, record N opens 1,000 cycles before
+    quadrant 0's header is taken, and its fragment arrives 4,000 cycles after the record opened,
+    beyond the timeout of 3,000 cycles had the timer not stopped. The planted run ``plant_relock``
+    sends no relock marker and must fail. Top-level cases ``link_clock`` and ``link_symbols`` lose
+    and relock link 0 while idle and send the next events on every link.
 
 Untagged crossing (eb_untagged)
     The crossing had no head or tail words, and the writer closed a record after four parts. One
@@ -416,8 +421,8 @@ Decisions
 The following rules were decided here and belong to the chapters of the event builder, the link
 and the vote engine.
 
-#. The receiver writes a relock marker (tag 11 with a marker bit for link up) when its link
-   relocks, before it accepts the first frame, and waits for FIFO room to do so. The merge notes
+#. The receiver writes a relock marker (tag 11 with marker bit 6 set) when its link relocks,
+   before it accepts the first frame, and waits for FIFO room to do so. The merge notes
    the link as down at a link-down marker and as up at a relock marker. Without it a fragment sent
    right after a relock is declared missing.
 #. A link that is still down when the core leaves reset writes a new link-down marker.
@@ -444,3 +449,10 @@ and the vote engine.
    handed to voting only after its scan has finished.
 #. A core reset resets the valid bits of the vote pipeline and the scan, and the page select to 0.
    The clear of both pages then runs before any cluster is read.
+
+Rules 1 and 3 are built in the link receiver, the quadrant pipeline and the event builder, with two
+additions that the fragment protocol model does not reach, because its path and busy space are one
+queue and it takes at most one loss per run. The merge decides that a quadrant is down only while
+its path is silent, so a link-down marker followed closely by a relock marker and a fragment never
+marks the fragment's event missing. The read side of a stopped clock counts only a link-down marker
+as the last word, so a clock that stops again right after a relock marker still gets one.

@@ -72,9 +72,9 @@ Busy
 Quadrant-space busy is asserted while the free space of the quadrant's link FIFO (512 words) and
 hit list (2,048 clusters) together is below BUSY_SPACE, 1,088 words at reset. The front end sees
 busy, finishes the event it is sending and then holds. The space left at the threshold must take
-one whole event and every word behind it, the link-down marker included. The budgets chapter
-derives 1,042 words from the busy path, the front end's reaction and the link latency, so the
-reset value is one maximum event of 1,024 plus a margin of 64 words, 46 more than needed.
+one whole event and every word behind it, the link-down and relock markers included. The budgets
+chapter derives 1,043 words from the busy path, the front end's reaction and the link latency, so
+the reset value is one maximum event of 1,024 plus a margin of 64 words, 45 more than needed.
 
 The model checks the margin by holding the variant output while events of 1,024, x, 1,024 and
 1,024 clusters arrive back to back at 10 M words/s, for every x from 400 to 700, so that busy is

@@ -24,9 +24,9 @@ Protocol models
 
 ``make model`` runs the two Murphi models of the protocol models chapter. Each counterexample that
 they found for an earlier rule is listed there. The core reset in mid-record, the core reset in
-mid-vote and the link loss after a trailer are also top-level cases below. The counterexamples that
-need a stalled SDRAM read side, a nearly full ring or a quadrant held busy are not run at the top
-level.
+mid-vote, the link loss after a trailer and the relock without a relock marker are also top-level
+cases below. The counterexamples that need a stalled SDRAM read side, a nearly full ring or a
+quadrant held busy are not run at the top level.
 
 Unit testbenches
 ----------------
@@ -37,9 +37,15 @@ Each unit testbench is written from the specification and drives the unit with t
   and compared with the model, and an assertion at every bank that no read-modify-write hazard
   occurs. Reset in mid-vote, then both pages clean.
 * Link receiver: the front-end link model with drifting clocks, lane skew, stalls, code errors,
-  CRC errors, link loss and relock, events of 1, 1,024 and 1,025 clusters.
+  CRC errors, link loss and relock, events of 1, 1,024 and 1,025 clusters. The relock marker
+  follows every link-down marker and precedes the next frame, after a clock that comes back with
+  another phase, after a second stop right behind a relock, and in a full FIFO, where it waits for
+  room. The link activity output is low once a stopped clock's frame is closed and the FIFO is
+  empty, and after code errors between frames.
 * Event builder and SDRAM controller: fragments in and out of order, missing and late fragments,
-  core reset in mid-record, ring near full.
+  core reset in mid-record, ring near full. The relock case runs the no-relock-marker
+  counterexample and the quiet-link rule of the timeout, and its two planted runs (no relock
+  marker, no link activity) must fail.
 
 Top-level testbench
 -------------------
@@ -90,6 +96,28 @@ as passed only when it fails.
      - ``top-long``
      - Link loss after a trailer. The complete fragment of the last event is delivered, and only later
        events mark the quadrant missing.
+   * - ``link_clock``
+     - A, B, planted ``A-link_clock-stay``
+     - ``top-long``
+     - The forwarded clock of link 0 stops after event 2. Links 1 to 3 send events 3 and 4, and the
+       clock then comes back with another phase. STATUS shows link 0 down, its busy asserted and its
+       clock absent, and link 0 relocks without a register write. RELOCKS counts one, LINK_STATE
+       shows both lanes locked, records 3 and 4 miss quadrant 0 alone (link down), and events 5 to 7
+       are merged whole. Every datagram and record equals the model's. The planted run never
+       restarts the clock.
+   * - ``link_symbols``
+     - A, B, planted ``A-link_symbols-few``
+     - ``top-long``
+     - As ``link_clock``, with every character of lane 1 of link 0 invalid instead and the clock
+       running. CODE_ERRORS_1 counts at least 4. The planted run corrupts 3 characters only, which
+       does not lose the link.
+   * - ``link_skew``
+     - A, B, planted ``A-link_skew-early``
+     - ``top-long``
+     - The skew of lane 1 of link 0 grows from 1.5 to 2.5 character times, past the deskew limit, for
+       event 3 and shrinks back after it. The start of event 3 fails to deskew, link 0 relocks at
+       once and RELOCKS counts one. Record 3 misses quadrant 0 alone (timeout), and events 4 and 5
+       are merged whole. The planted run keeps the skew at 1.5.
    * - ``sessions``
      - A, B
      - ``top-long``

@@ -90,27 +90,42 @@ void EventBuilder::link_down(uint64_t time, int quadrant) {
     settle();
 }
 
+void EventBuilder::relock(uint64_t time, int quadrant) {
+    advance(time);
+    Item item;
+    item.marker = true;
+    item.relock = true;
+    queue_[quadrant].push_back(std::move(item));
+    settle();
+}
+
 void EventBuilder::header_taken(uint64_t time, int quadrant) {
     advance(time);
-    header_since_marker_[quadrant] = true;
+    ++events_in_flight_[quadrant];
 }
 
 void EventBuilder::marker_taken(uint64_t time, int quadrant) {
     advance(time);
     ++markers_in_flight_[quadrant];
-    header_since_marker_[quadrant] = false;
 }
 
-// a marker that nobody saw taken counts as taken on arrival
-void EventBuilder::marker_reached(int quadrant) {
-    if (markers_in_flight_[quadrant] > 0)
-        --markers_in_flight_[quadrant];
-    else
-        header_since_marker_[quadrant] = false;
+void EventBuilder::link_active(uint64_t time, int quadrant, bool active) {
+    advance(time);
+    active_[quadrant] = active;
+    settle();
 }
 
-void EventBuilder::fragment_reached(int quadrant) {
-    if (markers_in_flight_[quadrant] == 0) header_since_marker_[quadrant] = true;
+// A word that nobody saw taken counts as taken on arrival. A link-down marker notes the link as
+// down and a relock marker as up.
+void EventBuilder::marker_reached(int quadrant, const Item &item) {
+    if (markers_in_flight_[quadrant] > 0) --markers_in_flight_[quadrant];
+    down_[quadrant] = !item.relock;
+}
+
+void EventBuilder::fragment_reached(int quadrant, Item &item) {
+    if (item.reached) return;
+    item.reached = true;
+    if (events_in_flight_[quadrant] > 0) --events_in_flight_[quadrant];
 }
 
 void EventBuilder::busy(uint64_t time, int quadrant, bool held) {
@@ -126,13 +141,13 @@ void EventBuilder::advance(uint64_t time) {
         uint64_t expiry = UINT64_MAX;
         if (open_) {
             for (int q = 0; q < kQuadrants; ++q) {
-                if (slot_[q] != Slot::waiting || held_[q]) continue;
+                if (!timer_runs(q)) continue;
                 expiry = std::min(expiry, now_ + (config_.timeout + 1 - elapsed_[q]));
             }
         }
         uint64_t step_to = std::min(expiry, time);
         for (int q = 0; q < kQuadrants; ++q)
-            if (open_ && slot_[q] == Slot::waiting && !held_[q]) elapsed_[q] += step_to - now_;
+            if (open_ && timer_runs(q)) elapsed_[q] += step_to - now_;
         now_ = step_to;
         if (expiry > time) break;
 
@@ -149,18 +164,18 @@ bool EventBuilder::resolve(int quadrant) {
     auto &queue = queue_[quadrant];
     while (slot_[quadrant] == Slot::waiting) {
         if (queue.empty()) {
-            if (!down(quadrant)) return false;
+            if (!down(quadrant) || !silent(quadrant)) return false;
             slot_[quadrant] = Slot::link_down;
             ++counters_.link_down;
             break;
         }
         Item &head = queue.front();
         if (head.marker) {
-            marker_reached(quadrant);
+            marker_reached(quadrant, head);
             queue.pop_front();
             continue;
         }
-        fragment_reached(quadrant);
+        fragment_reached(quadrant, head);
         uint32_t number = head.words[1];
         if (number == event_) {
             taken_[quadrant] = std::move(head.words);
@@ -188,11 +203,11 @@ void EventBuilder::settle() {
                 auto &queue = queue_[q];
                 while (!queue.empty()) {
                     if (queue.front().marker) {
-                        marker_reached(q);
+                        marker_reached(q, queue.front());
                         queue.pop_front();
                         continue;
                     }
-                    fragment_reached(q);
+                    fragment_reached(q, queue.front());
                     uint32_t number = queue.front().words[1];
                     if (have_opened_ && event_at_or_after(last_opened_, number)) {
                         queue.pop_front();
@@ -276,7 +291,8 @@ void EventBuilder::core_reset(uint64_t time) {
     for (int q = 0; q < kQuadrants; ++q) {
         queue_[q].clear();
         markers_in_flight_[q] = 0;
-        header_since_marker_[q] = true;
+        events_in_flight_[q] = 0;
+        down_[q] = false;
         slot_[q] = Slot::waiting;
         elapsed_[q] = 0;
         taken_[q].clear();

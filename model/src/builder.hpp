@@ -66,11 +66,15 @@ public:
 
     void fragment(uint64_t time, int quadrant, std::vector<uint32_t> words);
     void link_down(uint64_t time, int quadrant);
+    void relock(uint64_t time, int quadrant);
 
     // words taken by the quadrant pipeline from its link FIFO
     void header_taken(uint64_t time, int quadrant);
     void marker_taken(uint64_t time, int quadrant);
     void busy(uint64_t time, int quadrant, bool held);
+
+    // a frame in progress on the link, or a word in its link FIFO
+    void link_active(uint64_t time, int quadrant, bool active);
     void advance(uint64_t time);
     void core_reset(uint64_t time);
 
@@ -78,8 +82,12 @@ public:
     const BuilderCounters &counters() const { return counters_; }
     bool open() const { return open_; }
     uint32_t open_event() const { return event_; }
-    bool down(int quadrant) const {
-        return markers_in_flight_[quadrant] == 0 && !header_since_marker_[quadrant];
+    bool down(int quadrant) const { return down_[quadrant]; }
+
+    // no frame in progress and nothing of the quadrant in its link FIFO, pipeline or queue
+    bool silent(int quadrant) const {
+        return !active_[quadrant] && markers_in_flight_[quadrant] == 0 && events_in_flight_[quadrant] == 0 &&
+               queue_[quadrant].empty();
     }
 
 private:
@@ -87,12 +95,18 @@ private:
 
     struct Item {
         bool marker = false;
+        bool relock = false;
+        bool reached = false;
         std::vector<uint32_t> words;
     };
 
     void settle();
-    void marker_reached(int quadrant);
-    void fragment_reached(int quadrant);
+    // the fragment timeout runs only while the quadrant waits, is silent and its link is not held
+    bool timer_runs(int quadrant) const {
+        return slot_[quadrant] == Slot::waiting && !held_[quadrant] && silent(quadrant);
+    }
+    void marker_reached(int quadrant, const Item &item);
+    void fragment_reached(int quadrant, Item &item);
     bool resolve(int quadrant);
     void close(bool abort);
 
@@ -100,7 +114,9 @@ private:
     BuilderCounters counters_;
     std::array<std::deque<Item>, kQuadrants> queue_;
     std::array<int, kQuadrants> markers_in_flight_ = {0, 0, 0, 0};
-    std::array<bool, kQuadrants> header_since_marker_ = {true, true, true, true};
+    std::array<int, kQuadrants> events_in_flight_ = {0, 0, 0, 0};
+    std::array<bool, kQuadrants> down_ = {false, false, false, false};
+    std::array<bool, kQuadrants> active_ = {false, false, false, false};
     std::array<bool, kQuadrants> held_ = {false, false, false, false};
     std::array<Slot, kQuadrants> slot_ = {};
     std::array<std::vector<uint32_t>, kQuadrants> taken_;

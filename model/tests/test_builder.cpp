@@ -142,9 +142,9 @@ static void test_link_down() {
     builder.fragment(40, 3, fragment_of(3, 302, 1));
     check(builder.take_records().size() == 1, "down quadrant missing at once");
 
-    // relock, a header taken by the pipeline makes the merge wait for the quadrant again
-    builder.header_taken(45, 1);
-    check(!builder.down(1), "down state cleared by the header");
+    // relock, the relock marker notes the link as up and the merge waits for the quadrant again
+    builder.relock(45, 1);
+    check(!builder.down(1), "relock marker notes the link as up");
     for (int q = 0; q < 4; ++q)
         if (q != 1) builder.fragment(50, q, fragment_of(q, 303, 1));
     check(builder.open(), "quadrant 1 waited for after relock");
@@ -162,21 +162,36 @@ static void test_link_down() {
     check(records.size() == 1 && ((records[0][2] >> kRecordLinkDownShift) & 0xf) == 0x4,
           "marker closes the record");
 
-    // quadrant 3 relocks before its marker reaches the merge
-    builder.header_taken(700, 2);
-    builder.marker_taken(700, 3);
-    builder.header_taken(710, 3);
-    for (int q = 0; q < 3; ++q) builder.fragment(720, q, fragment_of(q, 305, 1));
-    builder.link_down(730, 3);
-    check(builder.open() && !builder.down(3), "marker behind a relock leaves the quadrant up");
-    builder.fragment(740, 3, fragment_of(3, 305, 1));
+    // Quadrant 2 relocks while idle, and the next record opens before its front end starts. The
+    // link is silent and up, so the timer runs until the header is taken, then stops.
+    builder.relock(650, 2);
+    for (int q = 0; q < 4; ++q)
+        if (q != 2) builder.fragment(660, q, fragment_of(q, 305, 1));
+    builder.advance(900);
+    check(builder.open() && !builder.down(2), "relocked quadrant waited for while its link is silent");
+    builder.header_taken(950, 2);
+    builder.advance(2500);
+    check(builder.open(), "timer stopped while the event is in the pipeline");
+    builder.fragment(3000, 2, fragment_of(2, 305, 1));
     records = builder.take_records();
     check(records.size() == 1 && (records[0][0] & 0xf) == 0xf, "event after the relock complete");
 
-    // a marker taken but still in the pipeline does not mark the quadrant down
-    builder.marker_taken(800, 0);
+    // a down quadrant is waited for while a marker is in its pipeline
+    builder.link_down(3100, 3);
+    builder.marker_taken(3200, 3);
+    for (int q = 0; q < 3; ++q) builder.fragment(3300, q, fragment_of(q, 306, 1));
+    check(builder.open() && builder.down(3), "down quadrant with a marker in flight waited for");
+    builder.relock(3400, 3);
+    check(builder.open() && !builder.down(3), "relock marker arrived");
+    builder.header_taken(3500, 3);
+    builder.fragment(3600, 3, fragment_of(3, 306, 1));
+    records = builder.take_records();
+    check(records.size() == 1 && (records[0][0] & 0xf) == 0xf, "event behind the relock marker complete");
+
+    // a link-down marker taken but still in the pipeline does not mark the quadrant down
+    builder.marker_taken(3800, 0);
     check(!builder.down(0), "marker in flight, quadrant not down");
-    builder.link_down(900, 0);
+    builder.link_down(3900, 0);
     check(builder.down(0), "marker arrived, quadrant down");
     check(builder.counters().timeouts == 0, "no timeout used");
 }

@@ -113,11 +113,13 @@ bool Case::write(const std::string &directory) const {
             std::fprintf(stimulus, " %d %zu", action.quadrant, action.words.size());
             for (uint32_t word : action.words) std::fprintf(stimulus, " %08x", word);
             break;
+        case 'A':
         case 'B':
         case 'J':
             std::fprintf(stimulus, " %d %x", action.quadrant, unsigned(action.value));
             break;
         case 'M':
+        case 'P':
         case 'H':
         case 'K':
             std::fprintf(stimulus, " %d", action.quadrant);
@@ -166,6 +168,12 @@ bool Case::write(const std::string &directory) const {
             break;
         case 'M':
             builder.link_down(action.time, action.quadrant);
+            break;
+        case 'P':
+            builder.relock(action.time, action.quadrant);
+            break;
+        case 'A':
+            builder.link_active(action.time, action.quadrant, action.value != 0);
             break;
         case 'H':
             builder.header_taken(action.time, action.quadrant);
@@ -319,7 +327,9 @@ Case link_down() {
     c.event(10000, e++, {40, 41, -1, 43});
     c.event(15000, e++, {44, 45, -1, 47});
 
-    // relock, the header in the pipeline makes the merge wait
+    // relock, the marker and then the header in the pipeline make the merge wait
+    c.add(19800, 'K', 2);
+    c.add(19850, 'P', 2);
     c.add(19900, 'H', 2);
     c.event(20000, e, {50, 51, -1, 53});
     c.fragment(22000, 2, e++, 52);
@@ -331,15 +341,62 @@ Case link_down() {
     c.event(30000, e++, {-1, 60, 61, 62});
     c.event(35000, e++, {-1, 63, 64, 65});
 
-    // quadrant 1 relocks before its marker reaches the merge, quadrant 0 relocks
+    // quadrant 1 is lost and relocks before its link-down marker reaches the merge, quadrant 0 relocks
     c.add(39000, 'K', 1);
+    c.add(39050, 'K', 1);
     c.add(39100, 'H', 1);
     c.add(39500, 'M', 1);
+    c.add(39550, 'P', 1);
+    c.add(39700, 'K', 0);
+    c.add(39750, 'P', 0);
     c.add(39800, 'H', 0);
     c.event(40000, e, {70, -1, 72, 73});
     c.fragment(40500, 1, e++, 71);
     c.event(45000, e++, {74, 75, 76, 77});
     c.end = 55000;
+    return c;
+}
+
+// Link 0 is lost and relocks while idle, and the next record opens before its front end starts
+// (the no-relock-marker counterexample). Then the timer against a silent link and an active one,
+// a loss while the record waits, and a down link whose relock marker is still in its link FIFO.
+Case relock() {
+    const uint32_t limit = 3000;
+    Case c("relock", limit, 12, 10);
+    uint32_t e = 0x800;
+    c.event(0, e++, {20, 21, 22, 23});
+
+    c.add(4000, 'M', 0);
+    c.add(4500, 'P', 0);
+    c.event(5000, e, {-1, 30, 31, 32});
+    c.add(6000, 'H', 0);
+    c.fragment(9000, 0, e++, 33);
+
+    // a frame in progress holds the timer
+    c.event(12000, e, {-1, 40, 41, 42});
+    c.add(12500, 'A', 0, 1);
+    c.add(17000, 'A', 0, 0);
+    c.add(17010, 'H', 0);
+    c.fragment(20000, 0, e++, 43);
+
+    // silent past the timeout
+    c.event(24000, e++, {-1, 50, 51, 52});
+
+    // lost while the record waits, with busy holding the timer until the marker lands
+    c.event(30000, e++, {-1, 60, 61, 62});
+    c.add(30500, 'B', 0, 1);
+    c.add(34000, 'M', 0);
+
+    // down, with the relock marker and a frame already in the link FIFO
+    c.add(41500, 'A', 0, 1);
+    c.event(42000, e, {-1, 70, 71, 72});
+    c.add(43000, 'B', 0, 0);
+    c.add(44000, 'P', 0);
+    c.add(44100, 'H', 0);
+    c.add(44200, 'A', 0, 0);
+    c.fragment(47000, 0, e++, 73);
+    c.event(50000, e++, {80, 81, 82, 83});
+    c.end = 60000;
     return c;
 }
 
@@ -466,7 +523,7 @@ int main(int argc, char **argv) {
         }
     }
 
-    std::vector<Case> cases = {ordered(), skewed(), timeout(), link_down(), core_reset(), reset_restart(),
+    std::vector<Case> cases = {ordered(), skewed(), timeout(), link_down(), relock(), core_reset(), reset_restart(),
                                ring(), mem_reset(),
                                transmit_stall()};
     for (const Case &c : cases)

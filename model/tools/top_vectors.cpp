@@ -21,8 +21,17 @@ void usage() {
     std::fprintf(stderr,
                  "usage: top_vectors --variant a|b --out dir [--mix file] [--events n] [--skip q:e]...\n"
                  "                   [--core-reset e] [--vote-reset e] [--idle-reset e] [--link-down q:e] [--numbers list]\n"
-                 "                   [--rare-residual] [--sizes list] [--commit e]\n");
+                 "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n");
     std::exit(2);
+}
+
+// q:e:r, link q is lost after event e and relocks before event r
+std::array<int, 3> triple_of(const std::string &text) {
+    size_t first = text.find(':');
+    size_t second = first == std::string::npos ? first : text.find(':', first + 1);
+    if (second == std::string::npos) usage();
+    return {std::atoi(text.substr(0, first).c_str()), std::atoi(text.substr(first + 1, second - first - 1).c_str()),
+            std::atoi(text.substr(second + 1).c_str())};
 }
 
 std::pair<int, int> pair_of(const std::string &text) {
@@ -63,6 +72,9 @@ struct Scenario {
     bool rare_residual = false;
     int down_quadrant = -1;
     int down_after = -1;
+    int relock_before = -1;
+    int lost_quadrant = -1;
+    int lost_event = -1;
 };
 
 // Tracks which window's histogram built each quadrant's tables, and which pad and time residual
@@ -207,6 +219,16 @@ int main(int argc, char **argv) {
             auto down = pair_of(value());
             scenario.down_quadrant = down.first;
             scenario.down_after = down.second;
+        } else if (arg == "--relock") {
+            auto relock = triple_of(value());
+            scenario.down_quadrant = relock[0];
+            scenario.down_after = relock[1];
+            scenario.relock_before = relock[2];
+            if (relock[2] <= relock[1] + 1) usage();
+        } else if (arg == "--lost") {
+            auto lost = pair_of(value());
+            scenario.lost_quadrant = lost.first;
+            scenario.lost_event = lost.second;
         } else usage();
     }
     if (out.empty() || (variant != "a" && variant != "A" && variant != "b" && variant != "B")) usage();
@@ -243,6 +265,10 @@ int main(int argc, char **argv) {
     if (scenario.idle_reset >= 0) scenario_file << "idle_reset " << scenario.idle_reset << " 0\n";
     if (scenario.down_quadrant >= 0)
         scenario_file << "link_down " << scenario.down_quadrant << " " << scenario.down_after << "\n";
+    if (scenario.relock_before >= 0)
+        scenario_file << "relock " << scenario.down_quadrant << " " << scenario.relock_before << "\n";
+    if (scenario.lost_quadrant >= 0)
+        scenario_file << "lost " << scenario.lost_quadrant << " " << scenario.lost_event << "\n";
 
     // host rectangles of the commit, two per quadrant, in register units
     std::vector<std::array<int, 6>> rectangles;
@@ -297,6 +323,7 @@ int main(int argc, char **argv) {
 
     bool after_reset = false;
     size_t first_after_reset = 0;
+    uint64_t delay = 0;
     try {
         for (int i = 0; i < events; ++i) {
             int e = int(numbers[i]);
@@ -316,18 +343,37 @@ int main(int argc, char **argv) {
                 }
                 if (!pipelines.host.commit(uint32_t(e))) throw std::runtime_error("commit refused");
             }
-            uint64_t time = uint64_t(i) * kCoreCyclesPerTrigger;
+            uint64_t time = uint64_t(i) * kCoreCyclesPerTrigger + delay;
+
+            // The relock marker is ahead of the first fragment after the relock. A lost event's start
+            // fails to deskew, so the link-down and relock markers stand in for its fragment.
+            if (e == scenario.relock_before) builder.relock(time, scenario.down_quadrant);
+            if (e == scenario.lost_event) {
+                builder.link_down(time, scenario.lost_quadrant);
+                builder.relock(time, scenario.lost_quadrant);
+            }
             for (int q = 0; q < kQuadrants; ++q) {
                 const QuadrantEvent &input = event.quadrant[q];
                 if (scenario.skip.count({q, e})) continue;
-                if (q == scenario.down_quadrant && e > scenario.down_after) continue;
+                if (q == scenario.down_quadrant && e > scenario.down_after &&
+                    (scenario.relock_before < 0 || e < scenario.relock_before))
+                    continue;
                 write_clusters(input);
+                if (q == scenario.lost_quadrant && e == scenario.lost_event) continue;
                 if (e == scenario.core_reset && q == 3) continue;
                 if (e == scenario.vote_reset) continue;
                 builder.fragment(time, q, pipelines.fragment(input, q));
                 if (q == scenario.down_quadrant && e == scenario.down_after) builder.link_down(time, q);
             }
             take(!after_reset);
+
+            // the quadrant of a lost event is silent and up, so its record waits for the timeout
+            if (e == scenario.lost_event) {
+                builder.advance(time + builder_config.timeout + 1);
+                take(!after_reset);
+                if (builder.open()) throw std::runtime_error("record of the lost event still open");
+                delay += builder_config.timeout + kCoreCyclesPerTrigger;
+            }
 
             // Core reset while record e waits on quadrant 3. The merge restarts at event e + 1, so
             // quadrant 3's event e, sent after the reset, is late and flags the next record.
@@ -358,7 +404,7 @@ int main(int argc, char **argv) {
                 pipelines.reset();
             }
         }
-        builder.advance(uint64_t(events + 20) * kCoreCyclesPerTrigger);
+        builder.advance(uint64_t(events + 20) * kCoreCyclesPerTrigger + delay);
         take(!after_reset);
     } catch (const std::exception &error) {
         std::fprintf(stderr, "top_vectors: %s\n", error.what());

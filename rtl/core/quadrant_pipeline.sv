@@ -50,6 +50,52 @@ module quadrant_pipeline #(
 
   localparam int LINK_FIFO_WORDS = 512;
   localparam int BOUNDARY_WORDS = 4;
+  localparam int MARKER_DEPTH_LOG2 = 5;
+
+  // link markers
+  // The stages pass a marker as one word of zero, so its kind (bit 6 of the
+  // link word, set for a relock) waits here and is put back on the way out.
+  // A marker is held in the link FIFO while this queue is full.
+  logic                       marker_word;
+  logic                       marker_blocked;
+  logic                       list_valid_in;
+  logic                       stage_valid;
+  logic [31:0]                stage_data;
+  logic                       stage_marker;
+  logic [MARKER_DEPTH_LOG2:0] marker_head;
+  logic [MARKER_DEPTH_LOG2:0] marker_tail;
+  logic                       marker_kinds [1 << MARKER_DEPTH_LOG2];
+  logic                       marker_full;
+
+  assign marker_word = word_data[71:70] == 2'b11;
+  assign marker_full = marker_tail - marker_head == (MARKER_DEPTH_LOG2 + 1)'(1 << MARKER_DEPTH_LOG2);
+  assign marker_blocked = marker_word && marker_full;
+  assign list_valid_in = word_valid && !marker_blocked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      marker_head <= '0;
+      marker_tail <= '0;
+    end else begin
+      if (marker_taken)
+        marker_tail <= marker_tail + 1'b1;
+      if (fragment_valid && fragment_ready && fragment_marker)
+        marker_head <= marker_head + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (marker_taken)
+      marker_kinds[marker_tail[MARKER_DEPTH_LOG2-1:0]] <= word_data[6];
+
+  assign fragment_valid = stage_valid;
+  assign fragment_marker = stage_marker;
+  assign fragment_data = stage_marker ? {31'd0, marker_kinds[marker_head[MARKER_DEPTH_LOG2-1:0]]} : stage_data;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (stage_valid && stage_marker && marker_head == marker_tail)
+      $error("quadrant_pipeline: marker leaves the stage without a kind");
+`endif
 
   // hit list
   logic        vote_valid;
@@ -73,7 +119,7 @@ module quadrant_pipeline #(
   hit_list hits (
     .clk,
     .rst,
-    .fifo_valid(word_valid),
+    .fifo_valid(list_valid_in),
     .fifo_word(word_data),
     .fifo_read(word_ready),
     .free_space(list_free),
@@ -98,7 +144,7 @@ module quadrant_pipeline #(
   // entry pulses for the merge
   always_comb begin
     header_taken = word_valid && word_ready && word_data[71:70] == 2'b01;
-    marker_taken = word_valid && word_ready && word_data[71:70] == 2'b11;
+    marker_taken = word_valid && word_ready && marker_word;
   end
 
   // free space toward busy
@@ -285,10 +331,10 @@ module quadrant_pipeline #(
       .time_trim,
       .time_trim_fine,
       .forward_unassigned,
-      .fragment_valid,
+      .fragment_valid(stage_valid),
       .fragment_ready,
-      .fragment_data,
-      .fragment_marker
+      .fragment_data(stage_data),
+      .fragment_marker(stage_marker)
     );
   end else begin : g_variant_b
     assign window_upper = 1'b0;
@@ -323,10 +369,10 @@ module quadrant_pipeline #(
       .host_event,
       .host_rects,
       .host_generation,
-      .fragment_valid,
+      .fragment_valid(stage_valid),
       .fragment_ready,
-      .fragment_data,
-      .fragment_marker
+      .fragment_data(stage_data),
+      .fragment_marker(stage_marker)
     );
   end
 

@@ -3,7 +3,7 @@ module event_builder (
   input  logic             reset,
   input  logic [19:0]      fragment_timeout,
 
-  // quadrant pipelines, fragment words from W0 on, or a link-down marker
+  // quadrant pipelines, fragment words from W0 on, or a marker with bit 0 set for a relock
   input  logic [3:0]       fragment_valid,
   output logic [3:0]       fragment_ready,
   input  logic [3:0][31:0] fragment_data,
@@ -11,6 +11,7 @@ module event_builder (
   input  logic [3:0]       header_taken,
   input  logic [3:0]       marker_taken,
   input  logic [3:0]       link_busy,
+  input  logic [3:0]       link_active,
 
   // record words to the memory domain
   output logic             record_valid,
@@ -37,10 +38,31 @@ module event_builder (
     return $signed(event_number - reference) >= 0;
   endfunction
 
+  localparam int QUIET_CYCLES = 16;
+
   // link busy from the control domain holds the timeout
   logic [3:0] held;
 
   sync_bit #(.WIDTH(4)) busy_sync (.clk(clk_core), .reset(reset), .d(link_busy), .q(held));
+
+  // A word leaves the link FIFO a few cycles before the pipeline entry reports
+  // its header, through the skid registers at the core boundary. Link activity
+  // is therefore stretched by QUIET_CYCLES before a quadrant counts as silent.
+  logic [3:0]      active_seen;
+  logic [3:0][4:0] quiet_wait;
+
+  always_ff @(posedge clk_core or posedge reset)
+    if (reset) begin
+      active_seen <= '0;
+      quiet_wait <= '0;
+    end else begin
+      active_seen <= link_active;
+      for (int q = 0; q < 4; q++)
+        if (active_seen[q])
+          quiet_wait[q] <= 5'(QUIET_CYCLES);
+        else if (quiet_wait[q] != '0)
+          quiet_wait[q] <= quiet_wait[q] - 1'b1;
+    end
 
   // merge state
   logic        open;
@@ -76,8 +98,9 @@ module event_builder (
   logic [3:0][31:0]  head_w1;
   logic [3:0][15:0]  discard_left;
   slot_t             slot [4];
-  logic [3:0][3:0]   markers_in_flight;
-  logic [3:0]        header_since_marker;
+  logic [3:0][9:0]   markers_in_flight;
+  logic [3:0][9:0]   events_in_flight;
+  logic [3:0]        silent;
   logic [3:0]        down;
   logic [3:0]        candidate;
   logic [3:0][31:0]  distance;
@@ -165,7 +188,16 @@ module event_builder (
       if (advance)
         head_word <= ram_word;
 
-    assign down[q] = markers_in_flight[q] == '0 && !header_since_marker[q];
+    // Silent means no frame in progress and nothing of the quadrant in its link
+    // FIFO, pipeline or fragment queue. It is one cycle old, which only delays
+    // the timer and a link-down decision.
+    always_ff @(posedge clk_core or posedge reset)
+      if (reset)
+        silent[q] <= 1'b0;
+      else
+        silent[q] <= quiet_wait[q] == '0 && !active_seen[q] && markers_in_flight[q] == '0 &&
+                     events_in_flight[q] == '0 && write_pointer == fetch_pointer && !fetched && !head_valid &&
+                     head[q] == HEAD_EMPTY && !(fragment_valid[q] && fragment_ready[q]);
 
     // One subtraction serves all tests. While no record is open the event
     // number still holds the last one opened, also across a core reset, so a
@@ -216,7 +248,7 @@ module event_builder (
             else
               drop_late[q] = 1'b1;
           end
-        end else if (head[q] == HEAD_EMPTY && !queue_valid[q] && down[q]) begin
+        end else if (head[q] == HEAD_EMPTY && !queue_valid[q] && down[q] && silent[q]) begin
           resolve_down[q] = 1'b1;
         end else if (remaining[q][20]) begin
           resolve_timeout[q] = 1'b1;
@@ -234,7 +266,8 @@ module event_builder (
         head_w1[q] <= '0;
         discard_left[q] <= '0;
         markers_in_flight[q] <= '0;
-        header_since_marker[q] <= 1'b1;
+        events_in_flight[q] <= '0;
+        down[q] <= 1'b0;
       end else begin
         case (head[q])
           HEAD_EMPTY:
@@ -265,17 +298,16 @@ module event_builder (
             head[q] <= HEAD_EMPTY;
         endcase
 
-        // markers in flight between the link FIFO and here
-        markers_in_flight[q] <= markers_in_flight[q] + {3'b000, marker_taken[q]} -
-                                {3'b000, marker_reached[q] && markers_in_flight[q] != '0};
-        if (header_taken[q])
-          header_since_marker[q] <= 1'b1;
-        else if (marker_taken[q])
-          header_since_marker[q] <= 1'b0;
-        else if (marker_reached[q] && markers_in_flight[q] == '0)
-          header_since_marker[q] <= 1'b0;
-        else if (head[q] != HEAD_EMPTY && markers_in_flight[q] == '0)
-          header_since_marker[q] <= 1'b1;
+        // markers and events between the pipeline entry and here, 10 bits because the fragment
+        // queue alone can hold 512 markers of a link that keeps losing its lock
+        markers_in_flight[q] <= markers_in_flight[q] + 10'(marker_taken[q]) -
+                                10'(marker_reached[q] && markers_in_flight[q] != '0);
+        events_in_flight[q] <= events_in_flight[q] + 10'(header_taken[q]) -
+                               10'(take_w0[q] && events_in_flight[q] != '0);
+
+        // a link-down marker notes the link as down, a relock marker as up
+        if (marker_reached[q])
+          down[q] <= !queue_word[q][0];
       end
   end
 
@@ -444,7 +476,7 @@ module event_builder (
           slot[q] <= SLOT_DOWN;
         else if (resolve_timeout[q])
           slot[q] <= SLOT_TIMEOUT;
-        if (open && slot[q] == SLOT_WAITING && !held[q])
+        if (open && slot[q] == SLOT_WAITING && !held[q] && silent[q])
           remaining[q] <= remaining[q] - 1'b1;
       end
 

@@ -20,6 +20,7 @@ module link_rx #(
   input  logic             word_ready,
   output logic [71:0]      word_data,
   output logic [9:0]       fifo_level,
+  output logic             link_active,
 
   input  logic             clk_ctrl,
   input  logic             reset_ctrl,
@@ -57,6 +58,7 @@ module link_rx #(
     .word_ready,
     .word_data,
     .fifo_level,
+    .link_active,
     .clk_ctrl,
     .reset_ctrl,
     .lane_locked,

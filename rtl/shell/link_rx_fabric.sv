@@ -16,6 +16,7 @@ module link_rx_fabric #(
   input  logic             word_ready,
   output logic [71:0]      word_data,
   output logic [9:0]       fifo_level,
+  output logic             link_active,
 
   input  logic             clk_ctrl,
   input  logic             reset_ctrl,
@@ -189,6 +190,7 @@ module link_rx_fabric #(
   logic        core_running;
   logic        core_accept;
   logic        core_closing;
+  logic        core_active;
   logic [30:0] summary;
 
   link_rx_reader #(.SUMMARY_WIDTH(31)) reader (
@@ -200,6 +202,7 @@ module link_rx_fabric #(
     .running(core_running),
     .accept(core_accept),
     .closing(core_closing),
+    .active(core_active),
     .fifo_valid,
     .fifo_ready,
     .fifo_data(fifo_word),
@@ -232,6 +235,17 @@ module link_rx_fabric #(
   logic cluster_dropped;
   logic frame_written;
   logic inside_frame;
+  logic frame_in_progress;
+  logic frame_seen;
+
+  // link activity for the fragment timeout
+  // A frame left open by a stopped clock is ignored once the read side closes
+  // it, or the quadrant would never count as silent while the link is down.
+  sync_bit frame_sync (
+    .clk(clk_core), .reset(reset_core), .d(frame_in_progress), .q(frame_seen)
+  );
+
+  assign link_active = (frame_seen && !core_closing) || core_active;
 
   link_rx_framer #(.QUADRANT(QUADRANT)) framer (
     .clk(clk_link),
@@ -251,6 +265,7 @@ module link_rx_fabric #(
     .fifo_write,
     .fifo_data,
     .inside_frame,
+    .frame_in_progress,
     .summary,
     .crc_error,
     .cluster_dropped,

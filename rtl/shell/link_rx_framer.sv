@@ -25,6 +25,7 @@ module link_rx_framer #(
   output logic [71:0] fifo_data,
 
   output logic        inside_frame,
+  output logic        frame_in_progress,
   output logic [COUNT_WIDTH+19:0] summary,
   output logic        crc_error,
   output logic        cluster_dropped,
@@ -44,7 +45,8 @@ module link_rx_framer #(
     WRITE_HEADER,
     WRITE_CLUSTER,
     WRITE_TRAILER,
-    WRITE_MARKER
+    WRITE_MARKER,
+    WRITE_RELOCK
   } write_kind_t;
 
   function automatic logic [15:0] crc_byte(input logic [15:0] crc, input logic [7:0] data);
@@ -88,6 +90,7 @@ module link_rx_framer #(
   logic                   cut;
   logic                   full_drop;
   logic                   link_reported_up;
+  logic                   link_open;
   logic                   fresh;
   logic                   room;
   logic                   marker_room;
@@ -138,12 +141,16 @@ module link_rx_framer #(
   logic [15:0]            trailer_dropped;
   logic                   trailer_copies_front_end;
 
+  // After a relock no frame is taken until the relock marker is written, so the
+  // marker always reaches the merge ahead of the first fragment.
+  assign link_open = link_up && link_reported_up;
+
   assign word_next = {word, byte_early, byte_late};
-  assign take_data = link_up && pair_valid && pair_word && (frame_active || boundary_seen);
+  assign take_data = link_open && pair_valid && pair_word && (frame_active || boundary_seen);
   assign opening = take_data && !frame_active;
   assign word_done = take_data && frame_active && pair_count == 2'd3;
   assign cluster_done = word_done && header_done && held_valid;
-  assign held_lost = link_up && pair_valid && pair_start && frame_active && header_done && held_valid;
+  assign held_lost = link_open && pair_valid && pair_start && frame_active && header_done && held_valid;
   assign dropped_next = dropped + {15'd0, ~&dropped};
   assign format_bad = pair_count != 2'd0 || !held_valid;
   assign mismatch = held_valid && held[63:48] != arrived;
@@ -158,6 +165,11 @@ module link_rx_framer #(
   assign kept_full = kept[COUNT_WIDTH-1];
 
   assign inside_frame = frame_active;
+
+  // Code errors between frames open a frame whose start was lost, and it stays open until the
+  // next start or end. Such a frame counts as in progress only once it has written its header, or
+  // a few errors on an idle link would hold the fragment timeout.
+  assign frame_in_progress = frame_active && (frame_open || !missing_start);
   assign summary = {full_drop, code_seen, cut, missing_start, dropped, kept - COUNT_WIDTH'(stale_cluster)};
 
   // flags are {missing header, cut, count mismatch, link loss, code error, crc error}
@@ -177,6 +189,9 @@ module link_rx_framer #(
       end else if (!frame_active && link_reported_up && accept && marker_room) begin
         write_kind = WRITE_MARKER;
       end
+    end else if (!link_reported_up) begin
+      if (!closing && accept && marker_room)
+        write_kind = WRITE_RELOCK;
     end else if (pair_valid) begin
       if (pair_start) begin
         // a start inside a frame closes it as broken, and the held word is lost
@@ -199,7 +214,7 @@ module link_rx_framer #(
     // The header leaves from the held register in the cycle after its word,
     // so header and clusters share one data path. A start or end in that
     // cycle makes a frame without clusters or trailer, which is dropped.
-    if (header_waiting && link_up && !(pair_valid && (pair_start || pair_end)) && accept && room)
+    if (header_waiting && link_open && !(pair_valid && (pair_start || pair_end)) && accept && room)
       write_kind = WRITE_HEADER;
   end
 
@@ -211,6 +226,7 @@ module link_rx_framer #(
       WRITE_TRAILER: fifo_data <= {2'b10, trailer_flags, 16'(kept),
                                    trailer_copies_front_end ? held[47:32] : 16'h0,
                                    9'b0, full_drop, trailer_flags, trailer_dropped};
+      WRITE_RELOCK:  fifo_data <= {2'b11, 6'b0, 57'b0, 1'b1, 6'b0};
       default:       fifo_data <= {2'b11, 6'b0, 59'b0, fresh, loss_cause, loss_cause == 3'b000};
     endcase
   end
@@ -231,12 +247,12 @@ module link_rx_framer #(
       link_reported_up <= 1'b0;
       fresh <= 1'b0;
     end
-    if (link_up) begin
+    if (write_kind == WRITE_RELOCK)
       link_reported_up <= 1'b1;
+    if (link_up)
       fresh <= 1'b0;
-    end
 
-    if (!link_up) begin
+    if (!link_open) begin
       boundary_seen <= 1'b0;
       frame_active <= 1'b0;
       frame_open <= 1'b0;
@@ -258,7 +274,7 @@ module link_rx_framer #(
     end
 
     // new frame
-    if ((link_up && pair_valid && pair_start) || opening) begin
+    if ((link_open && pair_valid && pair_start) || opening) begin
       frame_open <= 1'b0;
       discard <= 1'b0;
       header_done <= 1'b0;
@@ -284,7 +300,7 @@ module link_rx_framer #(
 
     // header decision
     header_waiting <= 1'b0;
-    if (header_waiting && !(link_up && pair_valid && pair_start)) begin
+    if (header_waiting && !(link_open && pair_valid && pair_start)) begin
       if (held[63:58] != {4'd1, QUADRANT})
         code_seen <= 1'b1;
       if (write_kind == WRITE_HEADER)

@@ -9,6 +9,7 @@ module link_rx_reader #(
   output logic                     running,
   output logic                     accept,
   output logic                     closing,
+  output logic                     active,
 
   input  logic                     fifo_valid,
   output logic                     fifo_ready,
@@ -53,6 +54,7 @@ module link_rx_reader #(
   assign word_valid = fifo_valid || inserting;
   assign word_data = !inserting ? fifo_data : insert_marker ? marker : trailer;
   assign fifo_ready = word_ready && !inserting;
+  assign active = fifo_valid || pending || inserting;
 
   // The framer's summary is taken once the clock has been absent for the
   // monitor's timeout. clk_link is stopped then and the link is held in reset,
@@ -73,16 +75,16 @@ module link_rx_reader #(
     end else begin
       absent_before <= absent;
 
-      // last word handed to the core
+      // last word handed to the core, a relock marker does not count as a link-down marker
       if (word_valid && word_ready) begin
         last_open <= !word_data[71];
-        last_marker <= word_data[71:70] == 2'b11;
+        last_marker <= word_data[71:70] == 2'b11 && !word_data[6];
         fresh <= 1'b0;
       end
       if (inserting && word_ready)
         inserting <= 1'b0;
 
-      // trailer if a frame is open, then a marker unless one was the last word
+      // trailer if a frame is open, then a marker unless a link-down marker was the last word
       if (pending && !inserting && !fifo_valid && core_ready) begin
         if (last_open) begin
           inserting <= 1'b1;

@@ -281,6 +281,7 @@ module tmc_top #(
   logic [3:0]              word_ready;
   logic [3:0][71:0]        word_data;
   logic [3:0][9:0]         fifo_level;
+  logic [3:0]              link_active;
   // verilator lint_off UNUSEDSIGNAL
   // lane locks appear in LINK_STATE
   logic [3:0][1:0]         lane_locked;
@@ -310,6 +311,7 @@ module tmc_top #(
       .word_ready(word_ready[q]),
       .word_data(word_data[q]),
       .fifo_level(fifo_level[q]),
+      .link_active(link_active[q]),
       .clk_ctrl,
       .reset_ctrl,
       .lane_locked(lane_locked[q]),
@@ -511,6 +513,7 @@ module tmc_top #(
     .header_taken,
     .marker_taken,
     .link_busy,
+    .link_active,
     .record_valid,
     .record_ready,
     .record_data,

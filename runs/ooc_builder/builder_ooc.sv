@@ -9,6 +9,7 @@ module builder_ooc (
   input  logic [3:0]       header_taken,
   input  logic [3:0]       marker_taken,
   input  logic [3:0]       link_busy,
+  input  logic [3:0]       link_active,
   output logic [31:0]      late_fragments,
   output logic [31:0]      missing_fragments,
 
@@ -51,7 +52,7 @@ module builder_ooc (
 
   event_builder merge (
     .clk_core, .reset(core_reset), .fragment_timeout, .fragment_valid, .fragment_ready, .fragment_data,
-    .fragment_marker, .header_taken, .marker_taken, .link_busy,
+    .fragment_marker, .header_taken, .marker_taken, .link_busy, .link_active,
     .record_valid(merge_valid), .record_ready(merge_ready), .record_data(merge_data),
     .record_tag(merge_tag), .record_late(merge_late), .late_fragments, .missing_fragments
   );

@@ -23,6 +23,7 @@ module link_tx_model #(
   int  fill_percent = 0;
   int  resume_idles = 16;
   bit  resume_continues = 0;
+  real resume_delay = 0.0;
 
   // event options
   localparam int OPTION_BAD_CRC = 1;
@@ -48,6 +49,7 @@ module link_tx_model #(
   int          busy_holds = 0;
   logic [31:0] cut_numbers [$];
   int          pending_code_errors [0:1];
+  bit          corrupting [0:1];
 
   bit          stop_request = 0;
   bit          busy_seen = 0;
@@ -66,6 +68,8 @@ module link_tx_model #(
     lane_skew[1] = 0.0;
     pending_code_errors[0] = 0;
     pending_code_errors[1] = 0;
+    corrupting[0] = 0;
+    corrupting[1] = 0;
     disparity[0] = 0;
     disparity[1] = 0;
   end
@@ -88,6 +92,11 @@ module link_tx_model #(
 
   task automatic inject_code_error(input int lane);
     pending_code_errors[lane]++;
+  endtask
+
+  // every character of the lane is an invalid code group while set, with the clock running
+  task automatic corrupt_lane(input int lane, input bit on);
+    corrupting[lane] = on;
   endtask
 
   task automatic stop_clock();
@@ -189,8 +198,9 @@ module link_tx_model #(
     result = encode_8b10b(symbol[7:0], symbol[8], disparity[lane]);
     disparity[lane] = result[10];
     code = result[9:0];
-    if (pending_code_errors[lane] > 0) begin
-      pending_code_errors[lane]--;
+    if (pending_code_errors[lane] > 0 || corrupting[lane]) begin
+      if (pending_code_errors[lane] > 0)
+        pending_code_errors[lane]--;
       code = 10'b0000011111;
     end
   endtask
@@ -280,6 +290,10 @@ module link_tx_model #(
           bit_index = 10;
         end
         wait (!stop_request);
+
+        // a clock that comes back after resume_delay has another phase than the one that stopped
+        if (resume_delay > 0.0)
+          #(resume_delay);
         if (!resume_continues)
           idles_owed = resume_idles;
         bit_start = $realtime;

@@ -13,7 +13,7 @@ TOP_MODELS := tb/models/line_code_pkg.sv tb/models/ecp5_io.sv tb/models/ecp5_ddr
               tb/models/sdram_model.sv tb/models/rgmii_phy_model.sv tb/models/link_tx_model.sv
 TOP_RTL = $(shell cat flow/sources.f)
 TOP_TB := tb/top/top_tb_pkg.sv tb/top/top_tb.sv
-TOP_INCLUDE := tb/top/top_tests.svh tb/models/test_tally.svh
+TOP_INCLUDE := tb/top/top_tests.svh tb/top/top_tests_link.svh tb/models/test_tally.svh
 
 # width and delay warnings come from the behavioural models and the testbench, not from errors
 TOP_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -O2 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
@@ -30,7 +30,9 @@ TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-co
                  A-sessions B-sessions A-control_reset B-control_reset \
                  A-vote_reset B-vote_reset A-vote_reset-late A-rare_residual A-rare_residual-switch \
                  A-domain_resets B-domain_resets A-small_large B-small_large A-busy_large \
-                 B-commits A-lost_switch A-lost_switch-keep
+                 B-commits A-lost_switch A-lost_switch-keep \
+                 A-link_clock B-link_clock A-link_symbols B-link_symbols A-link_skew B-link_skew \
+                 A-link_clock-stay A-link_symbols-few A-link_skew-early
 
 top_variant = $(word 1,$(subst -, ,$(1)))
 top_test = $(word 2,$(subst -, ,$(1)))
@@ -72,6 +74,22 @@ $(TOP_OUT)/vectors/%/core_reset/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
 $(TOP_OUT)/vectors/%/link_loss/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
 	@mkdir -p $(dir $@)
 	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 6 --link-down 0:2 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+# link 0 is lost after event 2 and relocks before event 5, or loses event 3 alone
+$(TOP_OUT)/vectors/%/link_clock/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 8 --relock 0:2:5 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/link_symbols/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 8 --relock 0:2:5 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/link_skew/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 6 --lost 0:3 --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
 $(TOP_OUT)/vectors/%/vote_reset/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)

@@ -597,6 +597,7 @@ module top_tb #(
   endtask
 
   `include "top_tests.svh"
+  `include "top_tests_link.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

@@ -16,9 +16,10 @@ BUILDER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs 2 
 BUILDER_RUN_FLAGS := +verilator+error+limit+1000000
 
 # runs are a case, or plant_<checker>-<case>, which must fail on that checker
-BUILDER_RUNS := ordered skewed timeout link_down core_reset reset_restart ring mem_reset transmit_stall
+BUILDER_RUNS := ordered skewed timeout link_down relock core_reset reset_restart ring mem_reset transmit_stall
 BUILDER_PLANTS := plant_record-ordered plant_count-ordered plant_order-skewed plant_counters-timeout \
-                  plant_sdram-link_down plant_abort-core_reset plant_probe-ring plant_fields-ordered
+                  plant_sdram-link_down plant_abort-core_reset plant_probe-ring plant_fields-ordered \
+                  plant_relock-relock plant_active-relock
 
 builder_case = $(lastword $(subst -, ,$(1)))
 builder_plant = $(if $(filter plant_%,$(1)),+plant=$(patsubst plant_%,%,$(firstword $(subst -, ,$(1)))))
@@ -75,6 +76,7 @@ builder-test: builder-vectors builder-build
 	    plant_abort-*) pattern="^FAIL: aborted record [0-9]+: .* not a prefix" ;; \
 	    plant_probe-*) pattern="^FAIL: probe " ;; \
 	    plant_fields-*) pattern="^FAIL: [1-9][0-9]* record fields" ;; \
+	    plant_relock-* | plant_active-*) pattern="^FAIL: record [0-9]+ .* first difference at word [0-9]" ;; \
 	    *) pattern="" ;; \
 	  esac; \
 	  if [ -n "$$pattern" ]; then \

@@ -78,6 +78,7 @@ module test_builder;
   logic [3:0]       marker_taken = '0;
   logic [3:0]       space_busy = '0;
   logic [3:0]       link_busy;
+  logic [3:0]       link_active = '0;
   logic [31:0]      late_fragments;
   logic [31:0]      missing_fragments;
 
@@ -89,7 +90,7 @@ module test_builder;
 
   event_builder merge (
     .clk_core, .reset(core_reset), .fragment_timeout, .fragment_valid, .fragment_ready, .fragment_data,
-    .fragment_marker, .header_taken, .marker_taken, .link_busy,
+    .fragment_marker, .header_taken, .marker_taken, .link_busy, .link_active,
     .record_valid(merge_valid), .record_ready(merge_ready), .record_data(merge_data),
     .record_tag(merge_tag), .record_late(merge_late), .late_fragments, .missing_fragments
   );
@@ -333,9 +334,9 @@ module test_builder;
         end
       end else begin
         stim_first.push_back(0);
-        if (kind == "B" || kind == "J")
+        if (kind == "A" || kind == "B" || kind == "J")
           fields = $fscanf(file, "%d %h", quadrant, value);
-        else if (kind == "M" || kind == "H" || kind == "K")
+        else if (kind == "M" || kind == "P" || kind == "H" || kind == "K")
           fields = $fscanf(file, "%d", quadrant);
         else if (kind == "R" || kind == "X" || kind == "S" || kind == "U")
           fields = $fscanf(file, "%d", value);
@@ -345,6 +346,14 @@ module test_builder;
           check(1'b0, $sformatf("%s: unknown action %s", path, kind));
           finish("builder_tb");
         end
+      end
+      // A relock marker is a marker word with bit 0 set. The relock plant never sends one, and the
+      // active plant reports no link activity.
+      if (kind == "P")
+        value = 1;
+      if ((kind == "P" && plant == "relock") || (kind == "A" && plant == "active")) begin
+        void'(stim_first.pop_back());
+        continue;
       end
       stim_kind.push_back(kind);
       stim_time.push_back(time_value);
@@ -410,7 +419,7 @@ module test_builder;
 
   function automatic bit item_of(input int index, input int quadrant);
     return stim_quadrant[index] == quadrant &&
-           (stim_kind[index] == "F" || stim_kind[index] == "M" || stim_kind[index] == "J");
+           (stim_kind[index] == "F" || stim_kind[index] == "M" || stim_kind[index] == "P" || stim_kind[index] == "J");
   endfunction
 
   task automatic probe(input int index);
@@ -473,6 +482,7 @@ module test_builder;
         "H": header_taken[stim_quadrant[next_action]] <= 1'b1;
         "K": marker_taken[stim_quadrant[next_action]] <= 1'b1;
         "B": space_busy[stim_quadrant[next_action]] <= stim_value[next_action] != 0;
+        "A": link_active[stim_quadrant[next_action]] <= stim_value[next_action] != 0;
         default: ;
       endcase
       next_action++;
@@ -497,7 +507,7 @@ module test_builder;
         fragment_marker[q] <= 1'b0;
       end else begin
         fragment_valid[q] <= 1'b1;
-        fragment_marker[q] <= stim_kind[active_item[q]] == "M";
+        fragment_marker[q] <= stim_kind[active_item[q]] == "M" || stim_kind[active_item[q]] == "P";
         if (stim_kind[active_item[q]] == "F")
           fragment_data[q] <= stim_words[stim_first[active_item[q]] + word_index[q]];
         else

@@ -158,6 +158,10 @@ task automatic expect_marker(input logic [5:0] cause, input logic [5:0] cause_ma
               $sformatf("link-down marker %02h", cause));
 endtask
 
+task automatic expect_relock();
+  expect_item(ITEM_WORD, {TAG_MARKER, 6'b0, 64'h40}, {72{1'b1}}, -1, "relock marker");
+endtask
+
 task automatic expect_clear();
   expect_kind.delete();
   expect_word.delete();

@@ -43,8 +43,10 @@ task automatic test_skew_beyond();
   send_events(6, 10, 10);
   wait_idle();
   settle();
-  for (int e = 0; e < 6; e++)
+  for (int e = 0; e < 6; e++) begin
     expect_marker(6'h08, 6'h3F);
+    expect_relock();
+  end
   compare_all();
   check_counters(0, 0, 0, 6, -1);
 endtask
@@ -144,6 +146,12 @@ task automatic test_code_errors_below_limit();
   lane0 = counter_delta(code_error_count[0], base_code_errors[0]);
   check(lane0 == 7 || lane0 == 8, $sformatf("lane 0 code errors counted %0d, expected 7 or 8", lane0));
   check_counters(-1, 9, -1, 0, 0);
+
+  // three invalid characters after the last frame must not count as link activity
+  repeat (3)
+    tx.inject_code_error(1);
+  #2000;
+  check(!link_active, "link activity after code errors between frames");
 endtask
 
 task automatic test_loss_lane_mid_frame();
@@ -160,6 +168,7 @@ task automatic test_loss_lane_mid_frame();
   expect_events(0, 1);
   expect_event_cut(2, 6'b000110, CUT_MASK);
   expect_marker(6'h04, 6'h3F);
+  expect_relock();
   expect_events(3, 4);
   compare_all();
   check_counters(0, 4, -1, 1, -1);
@@ -199,6 +208,7 @@ task automatic test_loss_clock_mid_frame();
   expect_events(0, 1);
   expect_event_cut(2, 6'b000100, CUT_MASK);
   expect_marker(6'h21, 6'h3F);
+  expect_relock();
   expect_events(3, 4);
   compare_all();
   check_counters(0, 0, -1, 1, -1);
@@ -219,6 +229,7 @@ task automatic test_loss_after_trailer_lane();
   settle();
   expect_events(0, 1);
   expect_marker(6'h02, 6'h3F);
+  expect_relock();
   expect_events(2, 3);
   compare_all();
   lane0 = counter_delta(code_error_count[0], base_code_errors[0]);
@@ -243,6 +254,7 @@ task automatic test_loss_after_trailer_clock();
   settle();
   expect_events(0, 1);
   expect_marker(6'h21, 6'h3F);
+  expect_relock();
   expect_events(2, 3);
   compare_all();
   check_counters(0, 0, 0, 1, 0);
@@ -367,6 +379,7 @@ task automatic test_core_reset_link_down();
   expect_event_whole(0);
   expect_marker(6'h02, 6'h3F);
   expect_marker(6'h10, 6'h10);
+  expect_relock();
   expect_events(1, 2);
   compare_all();
   check_counters(-1, 0, 0, 1, 0);
@@ -383,6 +396,7 @@ task automatic test_link_reset();
   expect_events(0, 4);
   expect_event_cut(5, 6'b000100, CUT_MASK);
   expect_marker(6'h01, 6'h3F);
+  expect_relock();
   expect_events(6, 11);
   compare_all();
   check_counters(0, 0, -1, 1, -1);
@@ -507,4 +521,125 @@ task automatic test_counter_ports();
   check($bits(relock_count) == 32, $sformatf("relock counter is %0d bits wide, not 32", $bits(relock_count)));
   check($bits(discard_count) == 32, $sformatf("dropped-cluster counter is %0d bits wide, not 32",
                                               $bits(discard_count)));
+endtask
+
+// The clock stops between frames and comes back with another phase. The link relocks on its own and
+// writes the relock marker before the first frame. link_active must be low while the clock is away.
+task automatic test_relock_clock_phase();
+  int index;
+  tx.event_gap = 40;
+  tx.resume_idles = 200;
+  tx.resume_delay = 1.3;
+  for (int e = 0; e < 6; e++)
+    send_event(20 + 5 * e, 0, index);
+  wait_sent(2);
+  #200;
+  check(active_cycles > 0, "link activity seen while frames arrive");
+  tx.stop_clock();
+  #5000;
+  check(!link_up, "link still up 5 us after the clock stopped");
+  check(!link_active, "link activity with the clock stopped and the frame closed");
+  tx.resume_clock();
+  wait_idle();
+  settle();
+  check(!link_active, "link activity while idle with the FIFO empty");
+  expect_events(0, 1);
+  expect_marker(6'h21, 6'h3F);
+  expect_relock();
+  expect_events(2, 5);
+  compare_all();
+  check_counters(0, 0, 0, 1, 0);
+endtask
+
+// The clock stops again after the relock marker and before any frame. The read side must insert a
+// new link-down marker, because the last word it passed was a relock marker.
+task automatic test_relock_twice();
+  int index;
+  tx.event_gap = 200;
+  tx.resume_idles = 200;
+  for (int e = 0; e < 4; e++)
+    send_event(20 + 10 * e, 0, index);
+  wait_sent(2);
+  #200;
+  tx.stop_clock();
+  #5000;
+  tx.resume_clock();
+  wait (link_up);
+  #600;
+  tx.stop_clock();
+  #5000;
+  tx.resume_clock();
+  wait_idle();
+  settle();
+  expect_events(0, 1);
+  expect_marker(6'h21, 6'h3F);
+  expect_relock();
+  expect_marker(6'h21, 6'h3F);
+  expect_relock();
+  expect_events(2, 3);
+  compare_all();
+  check_counters(0, 0, 0, 2, 0);
+endtask
+
+// The core stalls until the FIFO is full, and lane 1 is corrupted so that the link is lost and
+// relocks. The relock marker must wait for room, and no frame may be taken before it.
+task automatic test_relock_marker_room();
+  int total;
+  int downs;
+  int relocks;
+  int after;
+  int r;
+  int e;
+  int level_before;
+  bit ok;
+  total = 60;
+  tx.event_gap = 8;
+  send_events(total, 20, 20);
+  word_ready <= 1'b0;
+  wait_sent(30);
+  tx.corrupt_lane(1, 1);
+  #2000;
+  tx.corrupt_lane(1, 0);
+  wait (link_up);
+  #20000;
+  level_before = fifo_level;
+  check(level_before >= 510, $sformatf("FIFO level %0d when the core resumes, a full FIFO expected", level_before));
+  word_ready <= 1'b1;
+  wait_idle();
+  settle();
+
+  // one link-down marker, the relock marker right behind it
+  downs = 0;
+  relocks = 0;
+  after = -1;
+  for (int i = 0; i < rx_word.size(); i++)
+    if (rx_tag(i) == TAG_MARKER) begin
+      if (rx_body(i) == 64'h40) begin
+        relocks++;
+        if (after < 0)
+          after = i + 1;
+        check(i > 0 && rx_tag(i - 1) == TAG_MARKER && rx_body(i - 1) != 64'h40,
+              $sformatf("relock marker at word %0d follows %s", i, rx_text(i - 1)));
+      end else begin
+        downs++;
+        check(rx_body(i) == 64'h04, $sformatf("link-down marker %s, lane 1 cause expected", rx_text(i)));
+      end
+    end
+  check(downs == 1 && relocks == 1, $sformatf("%0d link-down and %0d relock markers, 1 and 1 expected", downs,
+                                              relocks));
+
+  // whole events behind the relock marker, in order, up to the last one sent
+  if (after > 0) begin
+    ok = 1;
+    r = after;
+    e = -1;
+    if (r < rx_word.size() && rx_tag(r) == TAG_HEADER)
+      e = event_by_number(rx_body(r) & 64'hFFFF_FFFF);
+    check(e > 30, $sformatf("first word after the relock marker is %s", rx_text(r)));
+    if (e > 30) begin
+      expect_events(e, total - 1);
+      compare_range(after, rx_word.size(), 0);
+    end
+  end
+  check_counters(0, -1, 0, 1, -1);
 endtask

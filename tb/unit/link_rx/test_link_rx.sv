@@ -59,6 +59,7 @@ module test_link_rx #(
   wire [31:0]      frame_count;
   wire [10:0]      link_state;
   wire             clock_absent;
+  wire             link_active;
 
   link_clock_monitor monitor (
     .clk(clk_ctrl), .reset(reset_ctrl), .clock_toggle(clock_toggle), .clock_present(clock_present), .clock_absent(clock_absent),
@@ -69,7 +70,7 @@ module test_link_rx #(
     .clock_pad(clock_p), .lane_pad(data_p), .eclk_stop(eclk_stop), .divider_reset(divider_reset),
     .reset_link(monitor_link_reset | link_reset_register), .clk_link(clk_link), .clock_toggle(clock_toggle),
     .clk_core(clk_core), .reset_core(reset_core), .core_ready(core_ready), .clock_absent(clock_absent), .word_valid(word_valid),
-    .word_ready(word_ready), .word_data(word_data), .fifo_level(fifo_level),
+    .word_ready(word_ready), .word_data(word_data), .fifo_level(fifo_level), .link_active(link_active),
     .clk_ctrl(clk_ctrl), .reset_ctrl(reset_ctrl), .lane_locked(lane_locked), .link_up(link_up),
     .code_error_count(code_error_count), .crc_error_count(crc_error_count), .relock_count(relock_count),
     .discard_count(discard_count), .frame_count(frame_count), .link_state(link_state)
@@ -104,6 +105,12 @@ module test_link_rx #(
 
   always @(negedge link_up)
     link_drops++;
+
+  int active_cycles = 0;
+
+  always @(posedge clk_core)
+    if (link_active)
+      active_cycles++;
 
   always @(tx.events_started)
     if (tx.events_started > 0 && tx.events_started <= sent_start.size())
@@ -280,6 +287,12 @@ module test_link_rx #(
       test_core_stall_overflow();
     else if (test_name == "counter_ports")
       test_counter_ports();
+    else if (test_name == "relock_clock_phase")
+      test_relock_clock_phase();
+    else if (test_name == "relock_twice")
+      test_relock_twice();
+    else if (test_name == "relock_marker_room")
+      test_relock_marker_room();
     else
       check(0, $sformatf("unknown test %s", test_name));
     if ($test$plusargs("dump"))

@@ -68,8 +68,8 @@ Met:
 - Both Murphi models pass, and every earlier rule they were built to reject fails
   (`runs/protocol_models/`).
 - Every RTL unit has a testbench written from the specification and compared with the model, and
-  all pass: link receiver 23 of 23, vote engine 18 of 18 (no read-modify-write hazard at any bank),
-  hit list, peak finder and windows 40 of 40, event builder 17 of 17, variant A 25 of 25, variant B
+  all pass: link receiver 26 of 26, vote engine 18 of 18 (no read-modify-write hazard at any bank),
+  hit list, peak finder and windows 40 of 40, event builder 20 of 20, variant A 25 of 25, variant B
   17 of 17, Ethernet shell 18 of 18.
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
@@ -85,9 +85,11 @@ Met:
 - Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 157.4 and 153.2, track windows
   141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
-  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (155.9 and
-  160.7 MHz against 133), the Ethernet shell (clk_mem 170.2 and 180.9, clk_rx 167.7 and 174.7
-  against 166) and the event builder's clk_core (150.2 and 155.7 against 120).
+  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (161.7 and
+  152.7 MHz against 133), the Ethernet shell (clk_mem 170.2 and 180.9, clk_rx 167.7 and 174.7
+  against 166) and the event builder's clk_core (153.7 and 151.2 against 120). The link receiver
+  and event builder figures are from the sources of the relock marker change (`runs/ooc_link_rx/`,
+  `runs/ooc_builder/`).
 - Variant B places and routes from one make target. On commit 098743b, seed 2 meets every clock
   but clk_core (89.45 MHz against 90) and seed 1 every clock but clk_link[1] (98.22 against 100):
   clk_mem 131.2 and 135.3 MHz against 125, the other link clocks 113 to 120 against 100, the
@@ -106,6 +108,14 @@ Met:
   between the framer's write decision and the FIFO write: the pending write is dropped and the
   inserted trailer does not count it. Three new runs shift the stop by 50, 90 and 95 ns; the 90 and
   95 ns runs failed on the earlier RTL (`runs/ooc_link_rx/`).
+- A link that loses its clock or its framing is flagged and relocks on its own. The receiver writes
+  a relock marker ahead of the first frame after a relock, and the fragment timeout runs only while
+  the quadrant's path is silent, as the protocol models decided. Six top-level runs lose and relock
+  link 0 by a stopped clock that comes back with another phase, by invalid characters on one lane
+  and by a skew step past the deskew limit. In both variants STATUS and RELOCKS show the loss, the
+  link relocks without a register write, the events in between miss quadrant 0 alone, the next
+  events are whole and every datagram equals the model's. Three planted runs fail as they must
+  (`runs/top_tb/`, sources of this change).
 - Every port has its pin, I/O standard and bank voltage, and every clock of the clock plan has its
   constraint. The three planted faults (accumulator, link framer, pin constraints) are each caught.
 
@@ -123,8 +133,10 @@ Open (known issues):
   buffer word's enable, 8.98 ns of routing) and clk_link[1] on seed 1 (98.22 MHz, the gearbox's
   comma position into the lane). Earlier seeds missed clk_core on variant B's window row into the
   window store's 192 distributed RAMs. Neither path was changed. Out of context the event builder's
-  clk_mem misses the 166 MHz aim on seeds 1 and 2 (163.8 and 165.4 MHz) on the record FIFO's block
-  RAM output through the crossing's spare-entry select, and on seeds 3 and 4 in the ring writer.
+  clk_mem misses the 166 MHz aim on seeds 1 and 2 (163.8 and 165.4 MHz) on the record FIFO's
+  block RAM output through the crossing, and on seeds 3 and 4 in the ring writer. With the relock
+  marker change seed 1 misses in the ring writer (157.4 MHz) and seed 2 on the record FIFO
+  (165.6 MHz).
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)
   reaches 106.9 and 115.3 MHz out of context against 120 on commit 457238a; seed 1's path is inside
   the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and
@@ -148,8 +160,8 @@ Open (known issues):
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.
-- Rules decided by the protocol models and not yet built: the relock marker and the quiet-link
-  condition of the fragment timeout. No run unlocks a PLL.
+- No run unlocks a PLL, and no top-level run loses a link in the middle of a frame (the link
+  receiver testbench does).
 - The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
   test of that choice.
 - Synthesis with `read_slang` was found to fill function-computed contents of an `initial` block

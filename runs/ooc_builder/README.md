@@ -334,6 +334,34 @@ reporting no timing violation and every planted checker still failing, `make top
 and `make -f flow/flow.mk lint` was clean. The test benches were not rerun on the old controller
 in this step.
 
+## Relock marker and quiet-link timeout
+
+The merge now notes a quadrant as down at a link-down marker and as up at a relock marker, and its
+fragment timeout and link-down decision wait for a silent path. That takes a count of events and
+one of markers in flight per quadrant (10 bits each), a 16-cycle stretch of the receiver's link
+activity and a registered silent flag, which feeds the timer enable and the link-down test.
+`builder_ooc.sv` gained the `link_active` input. The run is `runs/ooc_builder/run.sh` on the
+sources of this change, seed 1 with the default `OUT` and seed 2 with `OUT=build/builder_rtl/ooc2`,
+one at a time.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| `clk_core` Fmax | 153.66 MHz, pass | 151.19 MHz, pass |
+| `clk_mem` Fmax | 157.38 MHz, fail | 165.59 MHz, fail |
+| LUT4 and CCU2C after synthesis | 2,512 and 630 | 2,512 and 630 |
+| TRELLIS_COMB after packing | 4,078 | 4,078 |
+| TRELLIS_FF | 2,419 | 2,419 |
+| DP16KD | 7 | 7 |
+
+`clk_core` keeps more than 25 % above 120 MHz. Neither `clk_mem` miss passes through the merge.
+Seed 1 misses in the ring writer's patch logic (`writer.patch_in_sdram` into the patch registers),
+as seeds 3 and 4 did above, and seed 2 on the crossing's path from the record FIFO's block RAM
+output (`crossing.record_fifo.memory`, 4.26 ns clock to output), named under Open below. The
+resource figures include whatever changed in the crossing and the ring writer since the last run
+above, so they do not isolate the merge. A first form with 6-bit marker counts gave 147.91 and
+152.67 MHz for `clk_core` and 160.82 and 162.10 MHz for `clk_mem`, both misses on the record FIFO
+path.
+
 ## Open
 
 `clk_core` meets 120 MHz on seeds 1 to 4 with at least 23 % margin. `clk_mem` meets 166 MHz on

@@ -173,6 +173,34 @@ the link is down, so no other write is affected.
 with `SEED=1` and `SEED=2`) `clk_link` reaches 155.88 and 160.72 MHz against 133, and `clk_core`
 155.64 and 155.40 MHz against 120.
 
+## Relock marker and link activity
+
+The framer writes a relock marker when the link is up again after a link-down marker and takes no
+frame before it (`link_open`), the reader counts only a link-down marker as the last word it
+passed, and the fabric gives the event builder a link activity level on `clk_core`: the framer's
+frame in progress through a two-stage synchronizer, masked while the reader closes a stopped
+clock's frame, or a word in the FIFO or in the reader. A frame that code errors opened without a
+start counts only once it has written its header. The figures are from `runs/ooc_link_rx/run.sh`
+with `SEED=1` and `SEED=2` on the sources of this change.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| `clk_link` Fmax | 161.71 MHz | 152.72 MHz |
+| `clk_core` Fmax | 153.23 MHz | 152.79 MHz |
+| `clk_ctrl` Fmax | 343.88 MHz | 339.67 MHz |
+| LUT4 and CCU2C after synthesis | 969 and 160 | 969 and 160 |
+| TRELLIS_COMB after packing | 1,399 | 1,399 |
+| TRELLIS_FF | 1,213 | 1,213 |
+
+`make -f tb/unit/link_rx/link_rx.mk link-rx-test` passes 26 of 26 with the three relock cases, and
+the planted run still fails. `relock_clock_phase`, `relock_twice` and `relock_marker_room` fail on
+the RTL before this change (6, 5 and 1 checks failed), which writes no relock marker. With only the
+reader's rule reverted `relock_twice` fails 4 of 15 checks, the second link-down marker missing.
+`code_errors_below_limit` fails its new link activity check when the synchronizer takes the plain
+frame flag. `relock_marker_room` passes with the relock marker's room test removed as well, because
+the link-down marker leaves the FIFO at 511 words and the relock marker then fits exactly, so that
+test is not shown to matter.
+
 ## Open
 
 The receiver misses its resource target of about 900 LUTs per link by a wider margin than

@@ -57,6 +57,15 @@ unchanged (A-smoke, B-smoke, A-smoke-compare). A run that names a third part (`-
 | B-commits | 8 | 9 | 104 | 0 | 412 us | 21.1 s |
 | A-lost_switch | 29 | 42 | 30 | 0 | 2,298 us | 119.5 s |
 | A-lost_switch-keep (planted) | 29 | 42 | 28 | 2 | 2,298 us | 120.0 s |
+| A-link_clock | 6 on link 0 | 8 | 68 | 0 | 688 us | 62.2 s |
+| B-link_clock | 6 on link 0 | 8 | 68 | 0 | 647 us | 44.6 s |
+| A-link_symbols | 6 on link 0 | 8 | 66 | 0 | 685 us | 59.8 s |
+| B-link_symbols | 6 on link 0 | 8 | 66 | 0 | 645 us | 45.0 s |
+| A-link_skew | 6 | 6 | 54 | 0 | 1,046 us | 69.0 s |
+| B-link_skew | 6 | 6 | 54 | 0 | 998 us | 57.7 s |
+| A-link_clock-stay (planted) | 3 of 6 sent on link 0 | 8 | 175 | 7 | 4,744 us | 348.8 s |
+| A-link_symbols-few (planted) | 6 on link 0 | 8 | 113 | 10 | 1,731 us | 200.0 s |
+| A-link_skew-early (planted) | 6 | 6 | 48 | 6 | 595 us | 60.7 s |
 
 The simulated time is the wall time multiplied by the speed that Verilator reports. The earlier
 planted run corrupts one byte of the model's second datagram and one word of its second record.
@@ -82,6 +91,53 @@ describes this restart as not implemented, while the RTL behaves by the rule.
 
 Link loss after a trailer. Link 0 stops its clock 400 ns after the end of event 2 and never returns.
 Record 2 holds quadrant 0's complete fragment, and records 3 to 5 mark it missing (link down).
+
+Link loss and relock (`link_clock`, `link_symbols`, `link_skew`, 8 or 6 events of the short mix,
+`top_vectors --relock 0:2:5` or `--lost 0:3`). The host only reads registers. In `link_clock` the
+forwarded clock of link 0 stops 400 ns after the end of event 2. STATUS then reads link 0 down,
+busy to link 0 asserted and its clock absent (bits 2, 6 and 18). Links 1 to 3 send events 3 and 4,
+and the clock comes back 1.3 ns later than the resume, so with another phase. In `link_symbols`
+every character of lane 1 is an invalid code group over the same span, with the clock running,
+and CODE_ERRORS_1 counts at least 4. In both, link 0 is up again within 100 us without a register
+write, RELOCKS counts exactly one, LINK_STATE shows both lanes locked, and the testbench saw
+`link_up[0]` fall once. Records 3 and 4 carry present mask 0xE and link-down mask 0x1, and records
+5 to 7 are whole. In `link_skew` the lane skew of link 0 is 1.5 character times from the start and
+grows to 2.5 for event 3, past the deskew limit of 2. The start of event 3 fails to deskew, link 0
+goes down once and relocks, RELOCKS counts one, and the skew returns to 1.5 after event 3. Record 3
+misses quadrant 0 by timeout (mask 0x1 in bits 11:8), because the link is up and silent when the
+record opens, and records 4 and 5 are whole. The model predicts all of this, and every datagram
+and record equals its output in both variants. The planted runs and what they fail on:
+
+    A-link_clock-stay (the clock never comes back)
+    FAIL: link 0 up again without host action within 100 us (STATUS 0084007b)
+    FAIL: RELOCKS counted 0, one expected
+    FAIL: 0 whole records from event 5 on, 3 expected
+    A-link_symbols-few (3 invalid characters, no loss)
+    FAIL: STATUS shows link 0 down within 50 us (STATUS 0080003f)
+    FAIL: record 3: present e, reasons 010, quadrant 0 alone missing (link down)
+    A-link_skew-early (the skew stays at 1.5)
+    FAIL: start of the lost event fails to deskew and link 0 goes down
+    FAIL: record 3: present f, reasons 000, quadrant 0 alone missing (timeout)
+
+The first run of `A-link_symbols-few` showed a fault in the RTL. Its three invalid characters
+between frames opened a frame whose start was lost, which counted as link activity until the next
+start, so the fragment timeout of quadrant 0 never ran. Records 3 and 4 waited past the 4,000 us
+limit and were closed only when event 5 arrived, with quadrant 0 skipped (reasons 100). Such a
+frame now counts as activity only once it has written its header (link chapter), and the
+records time out as they should (reasons 010). The link receiver case `code_errors_below_limit`
+checks this and fails on the earlier RTL. A-link_loss and B-link_loss pass unchanged (33 of 33).
+
+These eleven runs come from the sources of this change with
+
+    make -f tb/top/top.mk TOP_JOBS=1 TOP_PARALLEL=3 TOP_LONG_RUNS="A-link_clock B-link_clock \
+      A-link_symbols B-link_symbols A-link_skew B-link_skew A-link_clock-stay A-link_symbols-few \
+      A-link_skew-early A-link_loss B-link_loss" top-long
+
+which ended with `11 passed, 0 failed` in 7 min 19 s on the shared machine, and `top-smoke` on the
+same sources with `3 passed, 0 failed`. The simulated time is the CPU time multiplied by the speed
+that Verilator reports. The other runs of
+`top-long` were not repeated on these sources. Loss in the middle of a frame is left to the link
+receiver testbench, because the model cannot predict where the receiver cuts the frame.
 
 Two host sessions. Programs with sessions 0x1111 and 0x2222 both send sequence 1. Both are executed,
 a retry of the first is answered from the stored reply with command status 1, and the later event
