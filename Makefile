@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check b-selection-check design-check pinplan-test floorplan-test planted test ci clean
+.PHONY: all refmodel model-test tables-check second-mix b-selection-check design-check pinplan-test floorplan-test planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -51,7 +51,16 @@ tables-check: refmodel
 	$(call counted,$(BUILD)/model/bin/gen_a_tables --check rtl/core/a_tables.sv) \
 	$(call counted,$(BUILD)/model/bin/gen_a_coder_tables --check rtl/core/a_coder_tables.sv) \
 	$(call counted,python3 runs/ooc_variant_a/check_init.py) \
+	$(call counted,$(SECOND_MIX) | cmp - tests/cases/second_mix.txt) \
 	echo "tables-check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the nominal parameters drawn with another seed, which no threshold or window was chosen on
+SECOND_MIX = sed -e '1s/^\# nominal event mix/\# second event mix/' \
+  -e '2s/.*/\# the nominal mix drawn with seed 2, written by make second-mix from nominal_mix.txt/' \
+  -e 's/^seed = 1$$/seed = 2/' tests/cases/nominal_mix.txt
+
+second-mix:
+	$(SECOND_MIX) > tests/cases/second_mix.txt
 
 pinplan-test:
 	python3 flow/tests/test_pinplan.py

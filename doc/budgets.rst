@@ -119,13 +119,23 @@ is asserted, which adds to the margin.
 Ethernet
 --------
 
-Event datagrams use the full MTU of 1,500 bytes. The IP header (20 bytes), the UDP header (8 bytes)
-and the datagram header (16 bytes, as defined for the event builder) leave 1,456 bytes of record
-per datagram. On the line each frame also carries the preamble and start delimiter (8), the
-Ethernet header (14), the FCS (4) and the inter-frame gap (12), so a datagram takes 1,538 byte
-times. The payload efficiency is 1,456 / 1,538 = 94.7 %. The port carries at most 946.7 Mb/s of
-records, and the 800 Mb/s limit at the port equals 757.3 Mb/s of records. RGMII transmits 8 bits
-per ``clk_mem`` cycle, exactly the 1 Gb/s line rate.
+Event datagrams use the full MTU, 1,500 bytes at reset and 9,000 bytes in the nominal
+configuration. The IP header (20 bytes), the UDP header (8 bytes) and the datagram header (16
+bytes, as defined for the event builder) leave MTU − 44 bytes of record per datagram, rounded down
+to whole words. On the line each frame also carries the preamble and start delimiter (8), the
+Ethernet header (14), the FCS (4) and the inter-frame gap (12), so a full datagram takes MTU + 38
+byte times.
+
+=====  ==================  ==========  ==========  ===================  ========================
+MTU    Record bytes        Byte times  Efficiency  Records at the port  800 Mb/s equals records
+=====  ==================  ==========  ==========  ===================  ========================
+1,500  1,456               1,538       94.7 %      946.7 Mb/s           757.3 Mb/s
+9,000  8,956               9,038       99.1 %      990.9 Mb/s           792.7 Mb/s
+=====  ==================  ==========  ==========  ===================  ========================
+
+Records shorter than a full datagram lower the efficiency, because every record starts a new
+datagram (output rate chapter). RGMII transmits 8 bits per ``clk_mem`` cycle, exactly the 1 Gb/s
+line rate.
 
 Interface timing
 ----------------

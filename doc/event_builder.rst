@@ -283,9 +283,9 @@ record starts a new datagram. This costs on average half a datagram's headers pe
 10 Mb/s at the nominal rate), and makes the resynchronization trivial: after a lost datagram the
 host drops the partial record and starts again at the next datagram with the record-start flag.
 
-A datagram holds at most L = floor((MTU − 20 − 8 − 16) / 4) × 4 record bytes (1,456 at the
-default MTU of 1,500). The UDP payload is a 16-byte header followed by the record bytes, each
-32-bit word most significant byte first.
+A datagram holds at most L = floor((MTU − 20 − 8 − 16) / 4) × 4 record bytes, 1,456 at the reset MTU
+of 1,500 and 8,956 (2,239 words) at the jumbo MTU of 9,000. The UDP payload is a 16-byte header
+followed by the record bytes, each 32-bit word most significant byte first.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +333,30 @@ The host reassembles a record from datagrams with consecutive sequence numbers w
 follow without a gap. A gap in the sequence, an offset that does not follow or another event
 number discards the partial record. A datagram with the restart flag also discards it, and its
 sequence number is not compared with the previous one.
+
+Transmit buffer
+^^^^^^^^^^^^^^^
+
+The UDP transmitter takes record words from the ring reader into a buffer of 1,024 words (two
+EBRs). A datagram of W words starts once W words are in the buffer, or once 1,020 are when W is
+larger. Up to an MTU of 4,124 every datagram is therefore whole in the buffer before its first
+byte leaves. A longer datagram, up to 2,239 words at an MTU of 9,000, is sent while its tail is
+still read from SDRAM. A buffer for a whole jumbo datagram would take five EBRs, and the MAC nine
+instead of the six of the budgets chapter.
+
+The tail cannot arrive late. The record is whole in SDRAM before the reader starts it, because the
+writer publishes only closed records. The line takes one word every four ``clk_mem`` cycles, so
+the 1,020 buffered words last 4,080 cycles after the datagram header. The SDRAM controller serves a
+waiting read before a second write block, so a read request waits at most for one write block and
+one refresh (264 + 9 cycles) and then takes 266 cycles. A block of up to 256 words thus arrives
+within 539 cycles of its request, which supplies 0.47 words a cycle against the line's 0.25. The
+reader is kept from asking only while its own FIFO lacks room for a row, that is while the FIFO
+still holds words for the buffer, and it asks for the record's last short block once the FIFO has
+emptied into the buffer, which is then full again. The margin is 4,080 against 539 cycles.
+
+The margin rests on the controller's schedule and is not checked in hardware. The transmitter's
+simulation model counts every buffer word that is loaded less than three cycles after it was
+written, and the Ethernet shell and top-level testbenches require that count to stay 0.
 
 Model files
 -----------

@@ -83,7 +83,7 @@ busy.
 =============  ===========  ====================================  ======  =====  ====  =====
 Strip          Logic cells  Source                                Sites   Fill   EBRs  Sites
 =============  ===========  ====================================  ======  =====  ====  =====
-top            5,463        MAC 4,263 packed, registers 1,200     7,872   69 %   0     0
+top            5,563        MAC 4,363 packed, registers 1,200     7,872   71 %   0     0
 link_left      3,326        receivers 2 x 1,438 packed, 450       5,280   63 %   4     8
 link_right     3,326        receivers 2 x 1,438 packed, 450       5,280   63 %   4     8
 bottom         3,961        event builder 3,961 packed            8,784   45 %   14    16

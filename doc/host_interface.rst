@@ -118,22 +118,33 @@ during it. It accepts two kinds of frames:
 Every other frame with a good FCS is dropped and counted as an unknown destination. The UDP
 checksum of a command is not checked, and the board sends zero in that field of its own datagrams.
 
-A command is written into the command FIFO only after its FCS has been checked. The FIFO holds
-2 KB, which is three commands of the maximum 520 bytes. A command that finds no room is dropped and
-counted, and the host retries it.
+A command is written into the command FIFO only after its FCS has been checked. The FIFO holds 2 KB,
+which is three commands of the maximum 520 bytes. The receiver checks frames of up to 16,383 bytes
+in full, so a command datagram in a jumbo frame is refused with command status 2 like any other
+wrong length. A command that finds no room is dropped and counted, and the host retries it.
 
 Transmit order
 --------------
 
 The transmitter runs on ``clk_mem``. At every frame boundary it picks, in this order, a pending ARP
 answer, a pending command reply, and the next event datagram. Replies and ARP answers are
-therefore sent between event datagrams and wait at most one frame of the MTU (1,538 byte times,
-12.3 us). A reply is built in the reply FIFO before it is sent, and the register master does not
-start a command until the FIFO has room for its reply. An ARP request that arrives while an answer
-is still pending is dropped.
+therefore sent between event datagrams and wait at most one frame of the MTU, which occupies the
+line for MTU + 38 byte times:
 
-A command of 64 accesses that all time out takes 1.31 ms. A host waits at least 2 ms for a reply
-before it retries.
+=====  ===========  ========
+MTU    Byte times   Wait
+=====  ===========  ========
+576    614          4.9 us
+1,500  1,538        12.3 us
+9,000  9,038        72.3 us
+=====  ===========  ========
+
+A reply is built in the reply FIFO before it is sent, and the register master does not start a
+command until the FIFO has room for its reply. An ARP request that arrives while an answer is still
+pending is dropped.
+
+A command of 64 accesses that all time out takes 1.31 ms, and with the wait for one jumbo frame its
+reply leaves within 1.39 ms. A host waits at least 2 ms for a reply before it retries.
 
 Counters
 --------

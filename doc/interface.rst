@@ -101,7 +101,7 @@ Address  Name                  Access  Reset        Meaning
 0x0019   FRAGMENT_TIMEOUT      RW      45,000       [19:0] fragment timeout in core cycles (500 us)
 0x001A   BUSY_SPACE            RW      1,088        [11:0] free-space threshold per quadrant, words
 0x001B   BUSY_RING             RW      12           [3:0] ring threshold in sixteenths of the ring
-0x001C   MTU                   RW      1,500        [10:0] bytes, 576 to 1,500
+0x001C   MTU                   RW      1,500        [13:0] bytes, 576 to 9,000
 0x0020   DEST_MAC_HIGH         RW      0            [15:0] destination MAC bits 47:32
 0x0021   DEST_MAC_LOW          RW      0            destination MAC bits 31:0
 0x0022   DEST_IP               RW      0            destination IPv4 address
@@ -111,10 +111,12 @@ Address  Name                  Access  Reset        Meaning
 0x0026   OWN_IP                RW      0xC0A8010A   own IPv4 address (192.168.1.10)
 =======  ====================  ======  ===========  =============================================================
 
-The reset values of 0x0010 to 0x001C are the nominal configuration of the model. Registers 0x0012
-to 0x0018 exist in variant A only, and their meaning is given in the variant A chapter. A write
-outside a stated range completes with status 5. Writes to registers 0x0020 to 0x0023 complete with
-status 6 while bit 0 of STREAM_CONTROL is set.
+The reset values of 0x0010 to 0x001B are the nominal configuration of the model. The nominal MTU is
+9,000, which the host writes before it sets STREAM_CONTROL, and the reset value of 1,500 suits a
+network without jumbo frames (output rate chapter). Registers 0x0012 to 0x0018 exist in variant A
+only, and their meaning is given in the variant A chapter. A write outside a stated range completes
+with status 5. Writes to registers 0x0020 to 0x0023 complete with status 6 while bit 0 of
+STREAM_CONTROL is set.
 
 Link domains
 ^^^^^^^^^^^^

@@ -17,7 +17,9 @@ decoder's recovery after a lost table switch, the host-region commit rule, the f
 and the record and datagram formats.
 
 The rate runs, the decoder check over a million clusters and the selection check over a million
-clusters are make targets, each recorded in ``runs/``.
+clusters are make targets, each recorded in ``runs/``. The rate runs and the selection check are
+repeated on a second mix, drawn from the nominal parameters with another seed, on which no
+threshold or window setting was chosen.
 
 Protocol models
 ---------------
@@ -46,6 +48,10 @@ Each unit testbench is written from the specification and drives the unit with t
   core reset in mid-record, ring near full. The relock case runs the no-relock-marker
   counterexample and the quiet-link rule of the timeout, and its two planted runs (no relock
   marker, no link activity) must fail.
+* Ethernet shell: datagrams compared with the model's packetizer at MTUs of 576, 1,001, 1,500 and
+  9,000, with records of one word below, at and above a datagram's limit and the largest record.
+  A reply and an ARP answer requested while a full datagram is sent wait at most that frame, at
+  1,500 and at 9,000. A command in a jumbo frame is refused with command status 2.
 
 Top-level testbench
 -------------------
@@ -168,6 +174,14 @@ as passed only when it fails.
      - Lost table switch. The datagram with the new code lengths is dropped before the host parser,
        and the model's host decoder must restore every assigned cluster again from the next repeat.
        The planted run drops nothing.
+   * - ``jumbo``
+     - A, B
+     - ``top-long``
+     - The host sets an MTU of 9,000 (9,001 and 575 are refused with status 5). Events near the
+       nominal size and of 1,024 clusters give datagrams of up to 8,956 record bytes, and B's large
+       records are split. Every datagram and record equals the model's at that MTU, and no transmit
+       buffer word is loaded before it was written. A register read sent as the largest datagram
+       starts is answered within that frame and 10 us.
 
 Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events, no
 healthy quadrant declared missing) is not yet a case.

@@ -9,7 +9,7 @@ namespace tmc {
 
 int datagram_payload_limit(int mtu) {
     int room = mtu - kIpv4HeaderBytes - kUdpHeaderBytes - kDatagramHeaderBytes;
-    if (mtu < 576 || mtu > 1500) throw std::runtime_error("MTU outside 576..1500");
+    if (mtu < kMinimumMtu || mtu > kJumboMtu) throw std::runtime_error("MTU outside 576..9000");
     return room / 4 * 4;
 }
 

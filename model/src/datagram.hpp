@@ -15,6 +15,8 @@ constexpr int kInterFrameGapBytes = 12;
 constexpr int kMinimumFrameBytes = 64;
 
 constexpr int kDefaultMtu = 1500;
+constexpr int kMinimumMtu = 576;
+constexpr int kJumboMtu = 9000;
 constexpr int kDatagramHeaderBytes = 16;
 constexpr uint32_t kDatagramVersion = 1;
 

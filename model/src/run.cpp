@@ -70,6 +70,7 @@ RunTally run_mix(const RunConfig &config, const RunSink &sink) {
                                           (config.a.forward_unassigned ? result.stats.unassigned : 0);
                 words = std::move(result.words);
             }
+            tally.fragments += !words.empty();
             tally.fragment_words += words.size();
             builder.fragment(time, q, std::move(words));
         }
@@ -77,6 +78,7 @@ RunTally run_mix(const RunConfig &config, const RunSink &sink) {
         std::vector<std::vector<uint32_t>> records = builder.take_records();
         std::vector<std::vector<uint8_t>> datagrams;
         for (const auto &record : records) {
+            ++tally.records;
             tally.record_words += record.size();
             for (auto &datagram : packetizer.send(record)) {
                 tally.line.add(datagram);

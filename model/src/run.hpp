@@ -35,7 +35,9 @@ struct RunTally {
     uint64_t clusters_out = 0;  // B kept, A assigned plus forwarded
     uint64_t overflowed = 0;    // B whole quadrant, A raw
     uint64_t peaks_found = 0;
+    uint64_t fragments = 0;
     uint64_t fragment_words = 0;
+    uint64_t records = 0;
     uint64_t record_words = 0;
     LineTally line;
     uint64_t late = 0;

@@ -1,3 +1,4 @@
+#include <stdexcept>
 #include <string>
 
 #include "builder.hpp"
@@ -293,6 +294,22 @@ static void test_datagrams() {
     check(datagram_payload_limit(1500) == 1456, "payload limit at MTU 1,500");
     check(datagram_payload_limit(576) == 532, "payload limit at MTU 576");
     check(datagram_payload_limit(1499) == 1452, "payload limit rounded down to whole words");
+    check(datagram_payload_limit(9000) == 8956, "payload limit at the jumbo MTU of 9,000");
+    check(line_bytes(8972) == 9038, "full jumbo frame on the line");
+    bool refused = false;
+    try {
+        datagram_payload_limit(9001);
+    } catch (const std::exception &) {
+        refused = true;
+    }
+    check(refused, "MTU above 9,000 refused");
+    refused = false;
+    try {
+        datagram_payload_limit(575);
+    } catch (const std::exception &) {
+        refused = true;
+    }
+    check(refused, "MTU below 576 refused");
     check(line_bytes(1472) == 1538, "full frame on the line");
     check(line_bytes(2) == 84 && line_bytes(1) == 84, "minimum frame padding");
 
@@ -332,6 +349,32 @@ static void test_datagrams() {
           "line bytes of three datagrams");
 }
 
+// the largest record of the event builder chapter at the jumbo MTU
+static void test_jumbo_datagrams() {
+    std::vector<uint32_t> record(8235);
+    for (size_t i = 0; i < record.size(); ++i) record[i] = uint32_t(i * 2246822519u);
+    auto header = record_header(kVariantCodeB, 0xf, 9, 8235, 0);
+    for (int i = 0; i < 3; ++i) record[i] = header[i];
+    Packetizer packetizer(kJumboMtu);
+    auto datagrams = packetizer.send(record);
+    check(datagrams.size() == 4, "largest record in four jumbo datagrams");
+    DatagramHeader h;
+    uint32_t offset = 0;
+    for (size_t i = 0; i < datagrams.size(); ++i) {
+        bool last = i + 1 == datagrams.size();
+        check(parse_datagram(datagrams[i], h) && h.offset == offset && h.length == (last ? 6072u : 8956u),
+              "jumbo datagram offset and length");
+        check(datagrams[i].size() + 28 <= size_t(kJumboMtu), "jumbo datagram within the MTU");
+        offset += h.length;
+    }
+    check(offset == 4 * 8235u, "every record byte sent once");
+
+    RecordAssembler host;
+    for (const auto &d : datagrams) host.feed(d);
+    auto received = host.take_records();
+    check(received.size() == 1 && received[0] == record, "jumbo record reassembled");
+}
+
 static void test_resync() {
     Packetizer packetizer(576);
     RecordAssembler host;
@@ -367,6 +410,7 @@ int main() {
     test_restart_lost_events();
     test_ring();
     test_datagrams();
+    test_jumbo_datagrams();
     test_resync();
     return tmc_test::finish("test_builder");
 }

@@ -37,6 +37,9 @@ std::vector<Segment> segments() {
         {1001,
          {{239, false, false}, {240, false, false}, {3, false, false}, {1000, false, false},
           {50, false, true}, {480, false, false}}},
+        {9000,
+         {{3, false, false}, {2238, false, false}, {2239, false, false}, {2240, false, false},
+          {4478, false, false}, {4479, false, false}, {8235, false, false}, {5, true, false}}},
     };
 }
 

@@ -3,6 +3,7 @@
 #include <cstdlib>
 #include <string>
 
+#include "builder.hpp"
 #include "run.hpp"
 
 using namespace tmc;
@@ -33,7 +34,8 @@ int main(int argc, char **argv) {
     std::string mix_path = case_path("nominal_mix.txt");
     std::string host_path = case_path("nominal_mix.hosts");
     int events = -1;
-    int mtu = kDefaultMtu;
+    // the nominal configuration is the jumbo MTU, while the register resets to 1,500
+    int mtu = kJumboMtu;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         if (arg == "--mix") mix_path = value_of(i, argc, argv);
@@ -94,6 +96,13 @@ int main(int argc, char **argv) {
                     100.0 * tally.overflowed / double(tally.quadrant_events), 4.0 * tally.record_words / n,
                     tally.line.datagrams / n, 8.0 * tally.line.line_bytes / double(tally.clusters_in), rate,
                     verdict, seconds);
+        double record_headers = 4.0 * kRecordHeaderWords * tally.records / n;
+        double fragment_headers = 8.0 * tally.fragments / n;
+        double datagram_headers = double(kDatagramHeaderBytes) * tally.line.datagrams / n;
+        double framing = double(tally.line.line_bytes - tally.line.udp_bytes) / n;
+        std::printf("%-26s bytes per event: record headers %.1f, W0 and W1 %.1f, datagram headers %.1f, "
+                    "framing and gap %.1f\n",
+                    "", record_headers, fragment_headers, datagram_headers, framing);
         if (row.variant == Variant::A && tally.assigned)
             std::printf("%-26s assigned %.1f/ev, %.2f bits per assigned cluster, %.1f tracks/ev, %.0f track bits/ev\n",
                         "", tally.assigned / n, double(tally.cluster_bits) / double(tally.assigned),

@@ -21,7 +21,8 @@ void usage() {
     std::fprintf(stderr,
                  "usage: top_vectors --variant a|b --out dir [--mix file] [--events n] [--skip q:e]...\n"
                  "                   [--core-reset e] [--vote-reset e] [--idle-reset e] [--link-down q:e] [--numbers list]\n"
-                 "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n");
+                 "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n"
+                 "                   [--mtu bytes]\n");
     std::exit(2);
 }
 
@@ -194,6 +195,7 @@ int main(int argc, char **argv) {
     std::string out;
     std::string variant;
     int events = 6;
+    int mtu = kDefaultMtu;
     std::vector<uint32_t> numbers;
     std::vector<uint32_t> sizes;
     Scenario scenario;
@@ -215,6 +217,7 @@ int main(int argc, char **argv) {
         else if (arg == "--numbers") numbers = number_list(value());
         else if (arg == "--sizes") sizes = number_list(value());
         else if (arg == "--rare-residual") scenario.rare_residual = true;
+        else if (arg == "--mtu") mtu = std::atoi(value().c_str());
         else if (arg == "--link-down") {
             auto down = pair_of(value());
             scenario.down_quadrant = down.first;
@@ -241,9 +244,11 @@ int main(int argc, char **argv) {
         if (size < 1 || size > 1024) usage();
     if (scenario.rare_residual && variant != "a" && variant != "A") usage();
     if (scenario.commit >= 0 && variant != "b" && variant != "B") usage();
+    if (mtu < kMinimumMtu || mtu > kJumboMtu) usage();
 
     RunConfig config;
     config.variant = (variant == "a" || variant == "A") ? Variant::A : Variant::B;
+    config.mtu = mtu;
     std::ofstream clusters_file, records_file, datagrams_file, scenario_file;
     try {
         config.mix = load_mix(mix_path);

@@ -19,7 +19,7 @@ module mac_fabric (
   input  logic [47:0]      destination_mac,
   input  logic [31:0]      destination_ip,
   input  logic [15:0]      destination_port,
-  input  logic [10:0]      mtu,
+  input  logic [13:0]      mtu,
   input  logic             stream_enable,
   input  logic             record_valid,
   output logic             record_ready,

@@ -37,7 +37,7 @@ module mac_rx #(
   typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, DISCARD, CHECK, DECIDE} state_t;
   state_t state;
 
-  logic [10:0] position;
+  logic [13:0] position;
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic        crc_good;
@@ -193,54 +193,54 @@ module mac_rx #(
               error_seen <= 1'b1;
 
             // destination and source address, sender of an ARP request
-            if (position < 11'd12 || (position >= 11'd22 && position < 11'd28 && arp_match))
+            if (position < 14'd12 || (position >= 14'd22 && position < 14'd28 && arp_match))
               field_mac <= {field_mac[39:0], rx_data};
 
             // IPv4 header checksum over bytes 14 to 33
-            if (position >= 11'd15 && position < 11'd34 && position[0])
+            if (position >= 14'd15 && position < 14'd34 && position[0])
               header_sum <= header_sum + {4'h0, recent[7:0], rx_data};
 
             // Each check below takes the comparison of the bytes that ended
             // two positions earlier. A frame shorter than 46 bytes is refused
             // at the decision, so every check has been applied by then.
             case (position)
-              11'd7: begin
+              14'd7: begin
                 destination_own <= mac_is_own;
                 destination_broadcast <= mac_is_broadcast;
               end
-              11'd17: begin
+              14'd17: begin
                 arp_match <= arp_match && arp_type_seen;
                 ip_match <= ip_match && ip_type_seen;
               end
-              11'd18: ip_length <= recent[15:0];
-              11'd19: begin
+              14'd18: ip_length <= recent[15:0];
+              14'd19: begin
                 ip_end <= {1'b0, ip_length} + 17'd18;
                 ip_payload <= {1'b0, ip_length} - 17'd20;
               end
-              11'd21: arp_match <= arp_match && arp_sizes_seen;
-              11'd23: begin
+              14'd21: arp_match <= arp_match && arp_sizes_seen;
+              14'd23: begin
                 arp_match <= arp_match && arp_opcode_seen;
                 ip_match <= ip_match && ip_whole_seen;
               end
-              11'd25: ip_match <= ip_match && ip_udp_seen;
-              11'd30: if (ip_match) field_ip <= recent;
-              11'd32: if (arp_match) field_ip <= recent;
-              11'd34: header_sum_folded <= {1'b0, header_sum[15:0]} + {13'h0, header_sum[19:16]};
-              11'd35: ip_match <= ip_match && ip_is_own;
-              11'd36: field_port <= recent[15:0];
-              11'd39: ip_match <= ip_match && ip_port_seen;
-              11'd40: begin
+              14'd25: ip_match <= ip_match && ip_udp_seen;
+              14'd30: if (ip_match) field_ip <= recent;
+              14'd32: if (arp_match) field_ip <= recent;
+              14'd34: header_sum_folded <= {1'b0, header_sum[15:0]} + {13'h0, header_sum[19:16]};
+              14'd35: ip_match <= ip_match && ip_is_own;
+              14'd36: field_port <= recent[15:0];
+              14'd39: ip_match <= ip_match && ip_port_seen;
+              14'd40: begin
                 payload_length <= recent[15:0] - 16'd8;
                 payload_remaining <= recent[15:0] - 16'd8;
                 if (recent[15:0] < 16'd8 || ip_payload[16] || ip_payload[15:0] < recent[15:0])
                   ip_match <= 1'b0;
               end
-              11'd43: arp_match <= arp_match && ip_is_own;
+              14'd43: arp_match <= arp_match && ip_is_own;
               default: ;
             endcase
 
             // command payload, packed big-endian into words
-            if (position == 11'd41) begin
+            if (position == 14'd41) begin
               payload_open <= ip_match && payload_remaining != '0;
               payload_final <= payload_remaining == 16'd1;
             end
@@ -269,8 +269,8 @@ module mac_rx #(
         CHECK: begin
           crc_good <= crc == CRC_RESIDUE && !error_seen;
           header_sum_good <= header_sum_folded == 17'h0FFFF;
-          arp_long_enough <= position >= 11'd46;
-          ip_long_enough <= position >= 11'd46 && {6'h0, position} >= ip_end;
+          arp_long_enough <= position >= 14'd46;
+          ip_long_enough <= position >= 14'd46 && {3'h0, position} >= ip_end;
           state <= DECIDE;
         end
 

@@ -1,7 +1,7 @@
 module udp_tx #(
   parameter logic [15:0] EVENT_PORT = 16'd7200,
   parameter logic [15:0] COMMAND_PORT = 16'd7201,
-  parameter int BUFFER_LOG2 = 9,
+  parameter int BUFFER_LOG2 = 10,
   parameter int DESCRIPTOR_LOG2 = 4
 ) (
   input  logic        clk_mem,
@@ -13,7 +13,7 @@ module udp_tx #(
   input  logic [47:0] destination_mac,
   input  logic [31:0] destination_ip,
   input  logic [15:0] destination_port,
-  input  logic [10:0] mtu,
+  input  logic [13:0] mtu,
   input  logic        stream_enable,
 
   // ring reader, fields valid with the start word
@@ -48,6 +48,7 @@ module udp_tx #(
 );
 
   localparam int BUFFER_DEPTH = 1 << BUFFER_LOG2;
+  localparam int START_WORDS = BUFFER_DEPTH - 4;
   localparam int DESCRIPTOR_DEPTH = 1 << DESCRIPTOR_LOG2;
   localparam int HEADER_BYTES = 42;
   localparam int DATAGRAM_HEADER_BYTES = 16;
@@ -121,11 +122,39 @@ module udp_tx #(
         descriptor_read_pointer <= descriptor_read_pointer + 1'b1;
     end
 
+`ifndef SYNTHESIS
+  // A word must be written three cycles before its load, or the load takes a
+  // stale word. Only a ring reader slower than the line can cause this.
+  int unsigned underruns;
+  int unsigned pushed;
+  int unsigned popped;
+  int unsigned pushed_seen [2];
+
+  initial underruns = 0;
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset) begin
+      pushed <= 0;
+      popped <= 0;
+      pushed_seen <= '{0, 0};
+    end else begin
+      pushed <= pushed + (buffer_push ? 1 : 0);
+      pushed_seen <= '{pushed, pushed_seen[0]};
+      if (buffer_pop) begin
+        popped <= popped + 1;
+        if (popped >= pushed_seen[1]) begin
+          underruns <= underruns + 1;
+          $error("udp_tx: buffer word %0d loaded before it was written", popped);
+        end
+      end
+    end
+`endif
+
   // next datagram of the head record, one cycle behind its inputs
   logic [15:0] record_offset;
   logic [15:0] remaining_words;
-  logic [8:0]  limit_words;
-  logic [8:0]  event_words;
+  logic [11:0] limit_words;
+  logic [11:0] event_words;
   logic        event_go;
   logic        event_skip;
   logic [31:0] reply_word;
@@ -159,10 +188,15 @@ module udp_tx #(
     end else begin
       head_present <= !descriptor_empty && !descriptor_pop;
       remaining_words <= head_length - record_offset;
-      limit_words <= 9'((mtu - 11'd44) >> 2);
-      event_words <= remaining_words < {7'h0, limit_words} ? remaining_words[8:0] : limit_words;
+      limit_words <= 12'((mtu - 14'd44) >> 2);
+      event_words <= remaining_words < {4'h0, limit_words} ? remaining_words[11:0] : limit_words;
+      // A datagram longer than the buffer starts once the buffer is nearly full.
+      // The ring reader then delivers the rest faster than the line takes it,
+      // because the record is already whole in SDRAM and the controller grants
+      // a waiting read the next block (event builder chapter, Transmit buffer).
       event_go <= stream_enable && head_present && event_words != '0 &&
-                  buffer_fill >= {1'b0, event_words};
+                  ({1'b0, buffer_fill} >= event_words ||
+                   buffer_fill >= (BUFFER_LOG2 + 1)'(START_WORDS));
       event_skip <= head_present && remaining_words == '0;
 
       // The reply FIFO's block RAM output and level arrive late, so both are
@@ -208,8 +242,8 @@ module udp_tx #(
   logic [5:0]  position;
   logic [5:0]  header_last;
   logic [1:0]  lane;
-  logic [8:0]  words_left;
-  logic [8:0]  datagram_words;
+  logic [11:0] words_left;
+  logic [11:0] datagram_words;
   logic [31:0] payload_word;
   logic        take;
   logic        header_end;
@@ -291,7 +325,7 @@ module udp_tx #(
       // flags that keep the block RAM address path short
       header_end <= (take && !payload_phase ? position + 1'b1 : position) == header_last;
       has_payload <= payload_bytes != '0;
-      more_words <= words_left > 9'd1;
+      more_words <= words_left > 12'd1;
 
       arp_sent <= 1'b0;
       descriptor_pop <= 1'b0;
@@ -318,13 +352,13 @@ module udp_tx #(
             frame_destination_mac <= arp_pending ? arp_mac : destination_mac;
           if (idle_copy[3]) begin
             frame_destination_ip <= arp_pending ? arp_ip : destination_ip;
-            payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {5'h0, event_words, 2'b00};
+            payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {2'h0, event_words, 2'b00};
           end
           if (idle_copy[4]) begin
             frame_event <= head_event;
             frame_variant <= head_variant;
             datagram_flags <= {4'h0, head_abort, restart,
-                               {7'h0, event_words} == remaining_words, record_offset == '0};
+                               {4'h0, event_words} == remaining_words, record_offset == '0};
           end
           if (idle_copy[5]) begin
             words_left <= event_words;
@@ -358,7 +392,7 @@ module udp_tx #(
             3'd1: begin
               frame_destination_port <= reply_word[31:16];
               payload_bytes <= reply_word[15:0];
-              words_left <= reply_word[10:2];
+              words_left <= reply_word[13:2];
             end
             3'd2: frame_destination_mac[47:16] <= reply_word;
             3'd3: frame_destination_mac[15:0] <= reply_word[31:16];
@@ -423,7 +457,7 @@ module udp_tx #(
                 record_offset <= '0;
                 descriptor_pop <= 1'b1;
               end else begin
-                record_offset <= record_offset + {7'h0, datagram_words};
+                record_offset <= record_offset + {4'h0, datagram_words};
               end
             end
             default: ;
@@ -486,7 +520,7 @@ module udp_tx #(
                                           : {frame_destination_port, udp_length};
       3'd1: upper_next = kind == KIND_ARP ? {frame_destination_ip[15:0], 16'h0000}
                                           : {16'h0000, DATAGRAM_VERSION, frame_variant, datagram_flags};
-      3'd2: upper_next = {5'h00, words_left, 2'b00, sequence_number[31:16]};
+      3'd2: upper_next = {2'b00, words_left, 2'b00, sequence_number[31:16]};
       3'd3: upper_next = {sequence_number[15:0], frame_event[31:16]};
       3'd4: upper_next = {frame_event[15:0], 14'h0000, record_offset[15:14]};
       3'd5: upper_next = {record_offset[13:0], 2'b00, 16'h0000};

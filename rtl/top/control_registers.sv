@@ -45,7 +45,7 @@ module control_registers #(
   output logic [19:0]      fragment_timeout,
   output logic [11:0]      busy_space,
   output logic [3:0]       busy_ring,
-  output logic [10:0]      mtu,
+  output logic [13:0]      mtu,
   output logic [47:0]      destination_mac,
   output logic [31:0]      destination_ip,
   output logic [15:0]      destination_port,
@@ -183,8 +183,8 @@ module control_registers #(
       8'h1A: mask = 32'h00000FFF;
       8'h1B: mask = 32'h0000000F;
       8'h1C: begin
-        mask = 32'h000007FF;
-        in_range = write_data[10:0] >= 11'd576 && write_data[10:0] <= 11'd1500;
+        mask = 32'h00003FFF;
+        in_range = write_data[13:0] >= 14'd576 && write_data[13:0] <= 14'd9_000;
       end
       8'h20, 8'h23: begin
         mask = 32'h0000FFFF;
@@ -232,7 +232,7 @@ module control_registers #(
       fragment_timeout <= 20'd45_000;
       busy_space <= 12'd1_088;
       busy_ring <= 4'd12;
-      mtu <= 11'd1_500;
+      mtu <= 14'd1_500;
       destination_mac <= '0;
       destination_ip <= '0;
       destination_port <= 16'd7_200;
@@ -254,7 +254,7 @@ module control_registers #(
         8'h19: fragment_timeout <= write_data[19:0];
         8'h1A: busy_space <= write_data[11:0];
         8'h1B: busy_ring <= write_data[3:0];
-        8'h1C: mtu <= write_data[10:0];
+        8'h1C: mtu <= write_data[13:0];
         8'h20: destination_mac[47:32] <= write_data[15:0];
         8'h21: destination_mac[31:0] <= write_data;
         8'h22: destination_ip <= write_data;
@@ -291,7 +291,7 @@ module control_registers #(
       8'h19: register_value = {12'd0, fragment_timeout};
       8'h1A: register_value = {20'd0, busy_space};
       8'h1B: register_value = {28'd0, busy_ring};
-      8'h1C: register_value = {21'd0, mtu};
+      8'h1C: register_value = {18'd0, mtu};
       8'h20: register_value = {16'd0, destination_mac[47:32]};
       8'h21: register_value = destination_mac[31:0];
       8'h22: register_value = destination_ip;

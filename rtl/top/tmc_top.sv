@@ -193,7 +193,7 @@ module tmc_top #(
   logic [19:0]      fragment_timeout;
   logic [11:0]      busy_space;
   logic [3:0]       busy_ring;
-  logic [10:0]      mtu;
+  logic [13:0]      mtu;
   logic [47:0]      destination_mac;
   logic [31:0]      destination_ip;
   logic [15:0]      destination_port;
@@ -201,14 +201,14 @@ module tmc_top #(
   logic [31:0]      own_ip;
 
   localparam int CORE_CONFIG_WIDTH = 24 + 8 + 6 + 7 + 6 + 14 + 14 + 1 + 20 + 12;
-  localparam int MEM_CONFIG_WIDTH = 4 + 11 + 48 + 32 + 16 + 48 + 32 + 1;
+  localparam int MEM_CONFIG_WIDTH = 4 + 14 + 48 + 32 + 16 + 48 + 32 + 1;
   localparam int RX_CONFIG_WIDTH = 48 + 32;
 
   localparam logic [CORE_CONFIG_WIDTH-1:0] CORE_CONFIG_RESET = {
     6'd33, 6'd33, 6'd32, 6'd30, 8'd2, 6'd40, 7'd96, 6'd20, 14'd512, 14'd64, 1'b0, 20'd45_000, 12'd1_088
   };
   localparam logic [MEM_CONFIG_WIDTH-1:0] MEM_CONFIG_RESET = {
-    4'd12, 11'd1_500, 48'd0, 32'd0, 16'd7_200, 48'h0200_0000_0001, 32'hC0A8_010A, 1'b0
+    4'd12, 14'd1_500, 48'd0, 32'd0, 16'd7_200, 48'h0200_0000_0001, 32'hC0A8_010A, 1'b0
   };
   localparam logic [RX_CONFIG_WIDTH-1:0] RX_CONFIG_RESET = {48'h0200_0000_0001, 32'hC0A8_010A};
 
@@ -237,7 +237,7 @@ module tmc_top #(
   );
 
   logic [3:0]  mem_busy_ring;
-  logic [10:0] mem_mtu;
+  logic [13:0] mem_mtu;
   logic [47:0] mem_destination_mac;
   logic [31:0] mem_destination_ip;
   logic [15:0] mem_destination_port;

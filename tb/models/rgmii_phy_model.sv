@@ -29,6 +29,7 @@ module rgmii_phy_model #(
   bit  link_up = 1;
   real rx_clock_ppm = 0.0;
   int  rx_gap_bytes = 12;
+  int  max_frame_bytes = 1522;
 
   // frames from the device, payload from destination address to the end of data, without FCS
   byte unsigned dut_bytes [$];
@@ -205,10 +206,10 @@ module rgmii_phy_model #(
       violations++;
       $error("%m: TX_ER asserted inside frame %0d", frames_seen);
     end
-    if (n < 8 + 64 || n > 8 + 1522) begin
+    if (n < 8 + 64 || n > 8 + max_frame_bytes) begin
       length_errors++;
       violations++;
-      $error("%m: frame of %0d bytes after the SFD, allowed 64 to 1522", n - 8);
+      $error("%m: frame of %0d bytes after the SFD, allowed 64 to %0d", n - 8, max_frame_bytes);
       if (n < 12)
         return;
     end

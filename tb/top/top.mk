@@ -13,7 +13,7 @@ TOP_MODELS := tb/models/line_code_pkg.sv tb/models/ecp5_io.sv tb/models/ecp5_ddr
               tb/models/sdram_model.sv tb/models/rgmii_phy_model.sv tb/models/link_tx_model.sv
 TOP_RTL = $(shell cat flow/sources.f)
 TOP_TB := tb/top/top_tb_pkg.sv tb/top/top_tb.sv
-TOP_INCLUDE := tb/top/top_tests.svh tb/top/top_tests_link.svh tb/models/test_tally.svh
+TOP_INCLUDE := tb/top/top_tests.svh tb/top/top_tests_link.svh tb/top/top_tests_jumbo.svh tb/models/test_tally.svh
 
 # width and delay warnings come from the behavioural models and the testbench, not from errors
 TOP_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -O2 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
@@ -32,7 +32,8 @@ TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-co
                  A-domain_resets B-domain_resets A-small_large B-small_large A-busy_large \
                  B-commits A-lost_switch A-lost_switch-keep \
                  A-link_clock B-link_clock A-link_symbols B-link_symbols A-link_skew B-link_skew \
-                 A-link_clock-stay A-link_symbols-few A-link_skew-early
+                 A-link_clock-stay A-link_symbols-few A-link_skew-early \
+                 A-jumbo B-jumbo
 
 top_variant = $(word 1,$(subst -, ,$(1)))
 top_test = $(word 2,$(subst -, ,$(1)))
@@ -133,6 +134,13 @@ $(TOP_OUT)/vectors/%/lost_switch/stamp: $(TOP_VECTOR_TOOL) $(TOP_DECODE_TOOL) $(
 	@mkdir -p $(dir $@)
 	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 248-256,511-530 --out $(dir $@) \
 	  > $(dir $@)model.txt
+	@touch $@
+
+# events near the nominal size and full ones at the jumbo MTU, so that B splits records at 8,956 bytes
+$(TOP_OUT)/vectors/%/jumbo/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 0-5 --sizes 380,1024,10,380,1024,1 \
+	  --mtu 9000 --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
 $(TOP_OUT)/vectors/%/sessions/stamp: $(TOP_OUT)/vectors/%/smoke/stamp

@@ -1011,6 +1011,7 @@ task automatic run_test();
     "busy_large": test_bursts(1);
     "commits": test_commits();
     "lost_switch": test_lost_switch();
+    "jumbo": test_jumbo();
     default: check(0, $sformatf("no test named %s", test_name));
   endcase
 endtask

@@ -176,6 +176,23 @@ module test_models_rgmii;
     check(phy.preamble_errors == 0 && phy.length_errors == 0 && phy.gap_errors == 0 && phy.code_errors == 0 &&
           phy.timing_errors == 0, "preamble, length, gap, code or timing error on a clean loop");
 
+    // jumbo frame under a raised limit, then one byte over the default limit
+    phy.max_frame_bytes = 9018;
+    make_frame(9014, 16'h0800, 0);
+    wait (phy.frames_sent == 8);
+    #1000;
+    check(phy.dut_frame_count() == 5 && phy.length_errors == 0,
+          $sformatf("frame of 9,018 bytes: %0d frames received, %0d length errors", phy.dut_frame_count(),
+                    phy.length_errors));
+    if (phy.dut_frame_count() == 5)
+      check(frame_differences(7, 4) == 0, "jumbo frame differs from the frame sent");
+    phy.max_frame_bytes = 1522;
+    make_frame(1519, 16'h0800, 0);
+    wait (phy.frames_sent == 9);
+    #1000;
+    check(phy.length_errors == 1, $sformatf("frame of 1,523 bytes gave %0d length errors, expected 1",
+                                            phy.length_errors));
+
     // receive clock offset
     phy.rx_clock_ppm = 100.0;
     #100;
@@ -214,7 +231,7 @@ module test_models_rgmii;
     timing_before = phy.timing_errors;
     txc_shift = 2.5;
     make_frame(64, 16'h0800, 0);
-    wait (phy.frames_sent == 8);
+    wait (phy.frames_sent == 10);
     #1000;
     check(phy.timing_errors > timing_before, "TXD setup check did not fire with TXC 2.5 ns late");
 

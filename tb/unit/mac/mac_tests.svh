@@ -238,6 +238,12 @@
       command.add(1, 16'h1011, 32'h2BAD_0004, DONE);
     command_and_reply(command, expected_boot, BAD_LENGTH, "N of 65");
 
+    // a command in a jumbo frame, refused like any other wrong length
+    command = new(16'h2BAD, 16'd6);
+    command.add(1, 16'h1011, 32'h2BAD_0006, DONE);
+    command.extra_words = 2239;
+    command_and_reply(command, expected_boot, BAD_LENGTH, "command of 8,972 bytes");
+
     command = new(16'h2BAD, 16'd5);
     command.add(1, 16'h1011, 32'h2BAD_0005, DONE);
     command.magic = 16'h544E;
@@ -939,9 +945,10 @@
   // driven on the falling edge, so ready is read between the edges that change it
   task automatic feed_record(StreamRecord record);
     int i = 0;
+    int stall = plant == "underrun" && segment_mtu[record.segment] == 9000 ? 29 : 0;
     while (i < record.words.size()) begin
       @(negedge clk_mem);
-      if ($urandom_range(0, 9) == 0) begin
+      if ($urandom_range(0, 9) == 0 || (stall > 0 && $urandom_range(0, 29) < stall)) begin
         record_valid = 1'b0;
         continue;
       end
@@ -994,7 +1001,7 @@
   realtime idle_latency = 0;
   int      reply_checks = 0;
 
-  task automatic requests_during_stream(input int number);
+  task automatic requests_during_stream(input int number, input realtime frame_time);
     Command command = new(16'h57AE, 16'(number));
     Frame reply;
     Frame answer;
@@ -1017,9 +1024,10 @@
     if (reply == null || answer == null)
       return;
     latency = reply.time_seen - latency;
+    $display("reply %0d during the stream waited %0.0f ns, %0.0f ns idle", number, latency, idle_latency);
     if (plant == "timing")
       latency += 13_000.0;
-    check(latency <= idle_latency + 12_304.0 + 1_000.0,
+    check(latency <= idle_latency + frame_time + 1_000.0,
           $sformatf("reply %0d waited %0.0f ns against %0.0f ns idle", number, latency, idle_latency));
     reply_index = reply.number;
     answer_index = answer.number;
@@ -1057,7 +1065,8 @@
       expected_total += segment_datagrams;
 
       stream_enable = 1'b0;
-      mtu = 11'(segment_mtu[segment]);
+      mtu = 14'(segment_mtu[segment]);
+      phy.max_frame_bytes = segment_mtu[segment] + 18;
       pulse_reset(5);
       repeat (10) @(posedge clk_mem);
       stream_enable = 1'b1;
@@ -1079,21 +1088,27 @@
         compare_datagrams(expected_total, 2_000_000.0);
         if (segment == 0) begin
           wait (datagrams_compared + datagrams.size() >= 12);
-          requests_during_stream(1);
+          requests_during_stream(1, 12_304.0);
           wait (datagrams_compared + datagrams.size() >= 20);
-          requests_during_stream(2);
+          requests_during_stream(2, 12_304.0);
+        end
+
+        // the next frame is a full datagram of 9,038 byte times
+        if (segment_mtu[segment] == 9000) begin
+          wait (datagrams_compared + datagrams.size() >= expected_total - segment_datagrams + 3);
+          requests_during_stream(3, 72_304.0);
         end
       join
     end
 
     #20000;
     check(datagrams.size() == 0, $sformatf("%0d datagrams beyond the model's", datagrams.size()));
-    check(reply_checks == 2, $sformatf("%0d of 2 requests during the stream checked", reply_checks));
+    check(reply_checks == 3, $sformatf("%0d of 3 requests during the stream checked", reply_checks));
     check(datagrams_sent == expected_total, $sformatf("datagram counter %0d, expected %0d", datagrams_sent,
                                                       expected_total));
-    check(replies_sent - sent_replies == 3, $sformatf("reply counter advanced by %0d, expected 3",
+    check(replies_sent - sent_replies == 4, $sformatf("reply counter advanced by %0d, expected 4",
                                                       replies_sent - sent_replies));
-    check(arp_answers - sent_answers == 2, $sformatf("ARP answer counter advanced by %0d, expected 2",
+    check(arp_answers - sent_answers == 3, $sformatf("ARP answer counter advanced by %0d, expected 3",
                                                      arp_answers - sent_answers));
   endtask
 

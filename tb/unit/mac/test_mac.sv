@@ -54,7 +54,7 @@ module test_mac;
   reg [47:0] destination_mac = HOST_MAC;
   reg [31:0] destination_ip = HOST_IP;
   reg [15:0] destination_port = EVENT_PORT;
-  reg [10:0] mtu = 11'd1500;
+  reg [13:0] mtu = 14'd1500;
   reg        stream_enable = 1'b0;
 
   // ring reader port
@@ -464,6 +464,13 @@ module test_mac;
   endfunction
 
   `include "mac_tests.svh"
+
+  // a transmit buffer word loaded before it was written ends the run, because the fill count is lost
+  always @(posedge clk_mem)
+    if (dut.fabric.transmitter.underruns != 0) begin
+      check(0, $sformatf("transmit buffer word loaded before it was written at %0t", $realtime));
+      finish(test_name);
+    end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

@@ -42,7 +42,8 @@ Other targets, outside CI:
 | Command | What it runs |
 |---|---|
 | `make refmodel` | the model library, its tests and tools (`build/model/bin/`) |
-| `build/model/bin/rates` | output rate of both variants at the Ethernet port on the nominal mix |
+| `build/model/bin/rates` | output rate of both variants at the Ethernet port on the nominal mix, in the nominal configuration (MTU 9,000, nominal host rectangles) unless `--mtu` or `--no-host` is given |
+| `make second-mix` | writes `tests/cases/second_mix.txt`, the nominal parameters drawn with seed 2 |
 | `build/model/bin/a_decode_check` | variant A's decoder over a million clusters |
 | `build/model/bin/occupancy` | stage occupancy on the mean mix and the worst legal sequences |
 | `make model` | the two Murphi protocol models (Debian's `rumur`, about 7 minutes) |
@@ -60,36 +61,41 @@ commit 098743b, and every suite of `make test` passes (see the end of this secti
 
 Met:
 
-- The reference model covers both variants end to end. Variant A sends 261.9 Mb/s at the
-  Ethernet port on the nominal mix, preamble, headers and gap included, and its decoder restores
+- The reference model covers both variants end to end. Variant A sends 255.0 Mb/s at the
+  Ethernet port on the nominal mix in the nominal configuration (MTU 9,000), 261.9 Mb/s at an MTU of
+  1,500, preamble, headers and gap included, and its decoder restores
   all 260,872 assigned clusters of 1,000,874 within half a quantization step (`runs/rates/`,
   `runs/model_a/`). An independent checker written from the chapters alone finds no cluster of
-  1,527,795 wrongly kept or dropped by B (`runs/b_selection_check/`).
+  1,527,795 wrongly kept or dropped by B (`runs/b_selection_check/`), nor of 1,519,545 on a second
+  mix drawn with another seed (`runs/rates/`).
 - Both Murphi models pass, and every earlier rule they were built to reject fails
   (`runs/protocol_models/`).
 - Every RTL unit has a testbench written from the specification and compared with the model, and
   all pass: link receiver 26 of 26, vote engine 18 of 18 (no read-modify-write hazard at any bank),
   hit list, peak finder and windows 40 of 40, event builder 20 of 20, variant A 25 of 25, variant B
-  17 of 17, Ethernet shell 18 of 18.
+  17 of 17, Ethernet shell 18 of 18 (MTUs of 576 to 9,000).
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
   CI. Outside CI, `top-long` passes 25 of 25 on commit 098743b: nominal, mismatched event numbers
   (R9), core reset in mid-record (R1), core reset in mid-vote (R4), rare residual after a table
   switch (R8), lost table switch, link loss, two sessions, control reset with busy held (R11), each
   domain reset alone, small and full events, busy during a full event and region commits, with
-  three planted runs caught (`runs/top_tb/`).
+  three planted runs caught (`runs/top_tb/`). The case added since, in which the host sets an MTU
+  of 9,000, passes for both variants on the sources of this change, and the other runs were not
+  repeated on them.
 - Both variants fit the device. Variant A packs at 76 % of the logic cells (63,649), 72 % of the
   flip-flops, 96 % of the EBRs (200) and 85 % of the multipliers (132), variant B at 63 %, 57 %,
-  72 % and 31 % (commit 098743b, `runs/pnr/`). Variant A's core fits the floorplan's core region
+  72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
+  pack at 201 and 150 EBRs (sources of this change, `runs/ooc_mac/`). Variant A's core fits the floorplan's core region
   in logic cells with a tenth to spare (49,516 + a tenth against 56,424, `runs/floorplan/`).
 - Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 157.4 and 153.2, track windows
   141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
   read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (161.7 and
-  152.7 MHz against 133), the Ethernet shell (clk_mem 170.2 and 180.9, clk_rx 167.7 and 174.7
-  against 166) and the event builder's clk_core (153.7 and 151.2 against 120). The link receiver
-  and event builder figures are from the sources of the relock marker change (`runs/ooc_link_rx/`,
-  `runs/ooc_builder/`).
+  152.7 MHz against 133), the Ethernet shell with the jumbo MTU (clk_mem 190.5 and 185.5, clk_rx
+  173.2 and 168.7 against 166, `runs/ooc_mac/`) and the event builder's clk_core (153.7 and 151.2
+  against 120). The link receiver and event builder figures are from the sources of the relock
+  marker change (`runs/ooc_link_rx/`, `runs/ooc_builder/`).
 - Variant B places and routes from one make target. On commit 098743b, seed 2 meets every clock
   but clk_core (89.45 MHz against 90) and seed 1 every clock but clk_link[1] (98.22 against 100):
   clk_mem 131.2 and 135.3 MHz against 125, the other link clocks 113 to 120 against 100, the
@@ -142,11 +148,14 @@ Open (known issues):
   the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and
   113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory (seed 2), and on the
   sources before the window store change 116.1 and 100.2 MHz, on fit paths.
-- Variant B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s;
-  785.0 Mb/s without them) and the 720 Mb/s design margin in every configuration, after three
-  attempts (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by
-  quadrant). The clusters on tracks that B finds are already about 0.28 of its input
-  (`doc/rates.rst`).
+- Variant B misses the 720 Mb/s design margin in every configuration, after three attempts
+  (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by quadrant).
+  In the nominal configuration (MTU 9,000, nominal host rectangles) it sends 772.4 Mb/s, below the
+  specification's 800 Mb/s, and 750.3 Mb/s without host rectangles. At the reset MTU of 1,500 it
+  sends 808.1 Mb/s with the host rectangles, above 800 Mb/s, and 785.0 Mb/s without. The kept
+  clusters alone take 744.7 Mb/s, and the clusters on tracks that B finds are already about 0.28 of
+  its input (`doc/rates.rst`). The nominal configuration needs a network that carries 9,018-byte
+  frames.
 - Variant A raises busy on the worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) 9.9 % of
   the time at 4 tracks and an assigned fraction of 0.25, and 4.2 to 5.5 % of the time on the nominal
   mix charged at 4 tracks per event, without loss (`doc/stages.rst`); R6 asks for none. The stage
@@ -162,8 +171,14 @@ Open (known issues):
   saturated counter.
 - No run unlocks a PLL, and no top-level run loses a link in the middle of a frame (the link
   receiver testbench does).
-- The peak thresholds were chosen on the nominal mix itself, so its rates are not an independent
-  test of that choice.
+- The peak thresholds were chosen on the nominal mix itself. On a second mix drawn from the same
+  parameters with seed 2, on which nothing was chosen, B's bits per input cluster and A's rate per
+  cluster equal the nominal mix's (B 768.1 Mb/s in the nominal configuration, `runs/rates/`), but a
+  mix with other physics has not been tried.
+- Datagrams above 1,020 words (MTU above 4,124) leave the UDP transmitter before their tail is in
+  its buffer. That the ring reader always delivers the tail in time rests on the SDRAM controller's
+  schedule (event builder chapter, Transmit buffer) and is checked only in simulation. This early
+  start changes the shell's architecture and has not had a design review.
 - Synthesis with `read_slang` was found to fill function-computed contents of an `initial` block
   with zero while simulation was right. The fit's table is checked after synthesis, and the vote
   engine's new sine words were compared with their formula after yosys read them (512 of 512), but

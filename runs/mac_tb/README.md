@@ -118,3 +118,61 @@ at 0x4000 and 0x4001 and asserts the receive reset only once the command waits o
 file, and a second part checks that a frame sent during the receive reset gets no reply and its
 retry after the release is executed. `make mac-test` then gave `18 passed, 0 failed`, also on the
 sources of commit 142243c.
+
+## Jumbo MTU
+
+`mac_vectors` now writes a fourth segment at an MTU of 9,000, after a memory reset like the others:
+records of 3, 2,238, 2,239, 2,240, 4,478, 4,479 and 8,235 words and an aborted one of 5 words,
+which the model's packetizer makes into 15 datagrams of up to 2,239 record words. In all, 34 records
+give 96 datagrams. The PHY model's frame length limit follows each segment's MTU (MTU + 18 bytes),
+so a frame longer than the MTU allows is a line violation. A third reply and ARP answer are
+requested as the fourth datagram of the segment, a full one, starts, and the reply may wait at most
+the idle latency, 72,304 ns for the frame and 1 us. The `refused` test sends a command in a frame of
+9,014 bytes (8,972 bytes of UDP payload, one access and 2,239 extra words), which must be refused
+with command status 2. A planted fault `underrun` feeds the records of the 9,000 segment at about
+one word in 30 cycles, slower than the line takes them.
+
+    make -f tb/unit/mac/mac.mk mac-test BUILD=build
+
+| Test | Checks | Result |
+|---|---|---|
+| arp, filter, command, refused, repeat, control_retry | 464 | pass |
+| errors | 119 | pass |
+| reset_access_link, reset_access_core, reset_access_mem, reset_access_rx, reset_access_ctrl | 4,249 | pass |
+| release_link, release_core, release_mem, release_rx, release_ctrl | 1,373 | pass |
+| stream | 1,635 | pass |
+
+    18 passed, 0 failed
+
+The run took 4 min 53 s on a loaded machine, Verilator build included (3 min 35 s when repeated on
+the final sources, with the same counts). The stream test printed
+
+    reply 1 during the stream waited 13008 ns, 1784 ns idle
+    reply 2 during the stream waited 13008 ns, 1784 ns idle
+    reply 3 during the stream waited 73008 ns, 1784 ns idle
+
+The same testbench on the RTL before this change (the four MAC files of commit fb6eb32 with the new
+testbench and vectors) failed where it must. `refused` gave `82 passed, 1 failed` (`FAIL: command
+of 8,972 bytes: no reply`), because the receiver's 11-bit position stopped at 2,047 and the frame
+was dropped as an unknown destination. `stream` failed 30 checks from `FAIL: datagram 82: 195
+words, the model has 2242` on, because the MTU port was 11 bits wide and 9,000 arrived as 808.
+
+The planted run `+test=stream +plant=underrun` ended at the first word loaded before it was written,
+in 35 s:
+
+    FAIL: transmit buffer word loaded before it was written at 965364000
+    stream: 1379 passed, 1 failed
+
+An earlier form of that check only counted at the end of the test. The same planted run then hit
+the simulation limit of 50 ms after 21 minutes, with `datagram 82: 1070 words differ from the model`
+and `83 datagrams compared, 96 expected`, because an underrun loses the buffer's fill count and the
+transmitter stalls. The check now ends the run at once. `make -f tb/unit/mac/mac.mk mac-plant
+BUILD=build` then gave `9 passed, 0 failed` in 3 min 4 s, every planted fault adding failures to its
+test (`planted underrun in stream: 1379 passed, 1 failed (without it: stream: 1635 passed, 0
+failed)`).
+
+Not covered here: the unit testbench feeds records far faster than the line, so the start of a
+long datagram before its tail is buffered is tested against a slow ring reader only in the planted
+run, and against the real ring reader and SDRAM only in the top-level case `jumbo`. A datagram
+between 1,020 words and the MTU limit of 1,500 does not exist, so the MTUs of 576, 1,001 and 1,500
+never start early.

@@ -407,3 +407,55 @@ size, so it was not made. The second round added 257 flip-flops for the pipeline
 Hold, the cross-domain routed-delay bounds and the EBR placement on row 82 were not checked here,
 because they belong to the full build. The smoke simulation and the comparisons ran on RTL only,
 not on the netlist.
+
+## Jumbo MTU
+
+The MTU register now takes 576 to 9,000 bytes. `udp_tx` carries the MTU, the datagram's word count
+and the words left in 14 and 12 bits, its buffer grows from 512 to 1,024 words, and a datagram
+longer than 1,020 words starts once 1,020 are in the buffer (event builder chapter, Transmit
+buffer). `mac_rx` counts frame positions in 14 bits instead of 11, so that a jumbo command frame is
+checked to its end and refused for its length. A first version kept every datagram whole in a
+buffer of 2,560 words (five EBRs). Its synthesis gave 9 DP16KD, and its place and route was stopped
+before the end, when the smaller buffer was chosen, so no timing figure exists for it.
+
+| Figure | Before | Buffer of 2,560 words | Buffer of 1,024 words (kept) |
+|---|---|---|---|
+| DP16KD | 5 | 9 | 6 |
+| LUT4 after synthesis | 2,736 | 2,873 | 2,755 |
+| TRELLIS_FF | 2,841 | 2,867 | 2,859 |
+| packed logic cells (TRELLIS_COMB) | 4,263 | 4,475 | 4,363 |
+| clk_mem, seeds 1 and 2 | 170.2, 180.9 MHz | not routed | 190.48, 185.53 MHz |
+| clk_rx, seeds 1 and 2 | 167.7, 174.7 MHz | not routed | 173.22, 168.72 MHz |
+
+The other fields were checked at 9,000 bytes by reading the RTL. The datagram length field (D0 bits
+15:0) holds up to 8,956, the record offset is kept in 16-bit words and sent as an 18-bit byte
+offset, and the IP and UDP lengths are 16 bits. The IPv4 checksum adds the constant header words,
+the total length (at most 9,000) and the source address into 18 bits, at most 0x2E837, and then the
+destination address into 19 bits, at most 0x4E835, so no carry is lost before the fold. The
+receiver's 14-bit position saturates at 16,383 bytes.
+
+The kept column is `SEEDS="1 2" runs/ooc_mac/run.sh` on the sources of this change, which exits
+with status 0:
+
+    seed 1
+    Info: Max frequency for clock 'clk_ctrl': 113.37 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 173.22 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 190.48 MHz (PASS at 166.00 MHz)
+    seed 2
+    Info: Max frequency for clock 'clk_ctrl': 108.99 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock   'clk_rx': 168.72 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_mem': 185.53 MHz (PASS at 166.00 MHz)
+
+Yosys maps the buffer as two EBRs of 1,024 by 18 bits side by side, so the worst `clk_mem` path on
+both seeds is the EBR output into the buffer's second register (4.26 ns clock to output, 0.99 and
+1.13 ns of routing), with no multiplexer between them. The worst `clk_rx` paths now end in the
+receiver's position compares, into the clock enable of the address shift register (seed 1, 5.77 ns)
+and through the carry chain of the frame length check (seed 2, 5.92 ns, 1.6 % of margin). The
+MAC needs six EBRs, the budgets chapter's figure, and one more than before. On the same sources
+`make pack-A` and `make pack-B` passed, with 201 and 150 DP16KD of 208 (200 and 149 on commit
+098743b) and 63,756 and 52,674 packed logic cells.
+
+The floorplan's top strip must now hold 4,363 + 1,200 = 5,563 logic cells
+(`constraints/floorplan.txt` and the floorplan chapter). `python3 flow/floorplan.py` gives `shell
+top logic cells 7872 sites, need 5563 PASS` and `11 passed, 0 failed`, and `make floorplan-test`
+gives `14 passed, 0 failed`.

@@ -6,8 +6,82 @@ Command, from a clean build:
     build/model/bin/rates
 
 The tool runs the nominal mix (tests/cases/nominal_mix.txt, seed 1, 1,000 events) through both
-variants, the event builder and the packetizer at MTU 1,500, and counts every byte on the line. It
-exits with status 1 when a nominal run is above 720 Mb/s.
+variants, the event builder and the packetizer, and counts every byte on the line. It runs the
+nominal configuration by default: an MTU of 9,000 and the nominal host rectangles. `--mtu` and
+`--no-host` change either. It exits with status 1 when a nominal run is above 720 Mb/s. On the
+sources of this change:
+
+    host rectangles ./tests/cases/nominal_mix.hosts
+    mix ./tests/cases/nominal_mix.txt seed 1 events 1000 mtu 9000 threshold 30,32,33,33 reach 6x4 margin 2
+    run                            in/ev    out/ev  overflow  rec B/ev   dgram/ev  bit/clus      Mb/s   verdict
+    B nominal                     1527.8     581.8     0.00%    4742.5      1.038     25.28     772.4   over720  (6.5 s)
+                               bytes per event: record headers 12.0, W0 and W1 32.0, datagram headers 16.6, framing and gap 68.5
+                               kept fraction 0.381, peaks found 3.05 per quadrant event
+    A nominal (drop)              1527.8     398.9     0.00%    1511.6      1.000      8.34     255.0    margin  (7.2 s)
+                               bytes per event: record headers 12.0, W0 and W1 32.0, datagram headers 16.0, framing and gap 66.0
+                               assigned 398.9/ev, 25.08 bits per assigned cluster, 12.2 tracks/ev, 1013 track bits/ev
+    A forwarding unassigned       1527.8    1527.8     6.30%   10551.8      1.753     56.01    1711.3   over800  (7.6 s)
+                               bytes per event: record headers 12.0, W0 and W1 32.0, datagram headers 28.0, framing and gap 115.7
+                               assigned 396.4/ev, 25.23 bits per assigned cluster, 12.2 tracks/ev, 1013 track bits/ev
+    rates: nominal runs do not meet the 720 Mb/s design margin
+
+Variant B is below the specification's 800 Mb/s and above the 720 Mb/s margin, so the tool exits
+with status 1. Variant A meets the margin with its unassigned clusters dropped.
+
+## MTU and host rectangles
+
+The MTU register now takes 576 to 9,000 bytes. A datagram then carries up to 8,956 record bytes,
+so a B record of the nominal mix (4,742.5 bytes on average) nearly always fits in one datagram,
+and the framing and datagram headers fall from 308 to 85 bytes per event.
+
+| Command | B | A (drop) | B datagrams per event |
+|---|---|---|---|
+| `rates` (MTU 9,000, host rectangles) | 772.4 Mb/s | 255.0 Mb/s | 1.038 |
+| `rates --no-host` | 750.3 Mb/s | 255.0 Mb/s | 1.033 |
+| `rates --mtu 1500` | 808.1 Mb/s | 261.9 Mb/s | 3.757 |
+| `rates --mtu 1500 --no-host` | 785.0 Mb/s | 261.9 Mb/s | 3.681 |
+
+The board is specified for the first row. At the reset MTU of 1,500 B is above 800 Mb/s with the
+host rectangles, and every row misses the 720 Mb/s margin. The kept clusters alone take 744.7 Mb/s
+with the host rectangles and 722.7 Mb/s without, so the headers cannot close the gap. Dropping the
+two repeated event numbers (W1 of every fragment, D2 of every datagram) would save 3.2 Mb/s at
+9,000 and 5.0 Mb/s at 1,500. The formats were left unchanged (rate chapter, Header fields).
+
+## Second mix
+
+The thresholds were chosen on the nominal mix. `tests/cases/second_mix.txt` is the same parameter
+set drawn with seed 2 (`make second-mix`), on which no setting was chosen:
+
+| Command, with `--mix tests/cases/second_mix.txt` | B | A (drop) | B bits per input cluster |
+|---|---|---|---|
+| `rates` | 768.1 Mb/s | 250.3 Mb/s | 25.28 |
+| `rates --no-host` | 746.0 Mb/s | 250.3 Mb/s | 24.55 |
+| `rates --mtu 1500` | 803.8 Mb/s | 257.0 Mb/s | 26.45 |
+| `rates --mtu 1500 --no-host` | 780.6 Mb/s | 257.0 Mb/s | 25.68 |
+
+The mix has 1,519.5 clusters per event (nominal 1,527.8), and its bits per input cluster equal the
+nominal mix's. `mix_stats --mix tests/cases/second_mix.txt --events 1000 --thresholds 30,32,33,33`
+gives an efficiency of 0.893 and a kept fraction of 0.370 (0.889 and 0.369 on the nominal mix).
+The independent selection check passes on it:
+
+    bin/tmc_model --variant b --mix tests/cases/second_mix.txt --events 1000 \
+        --host tests/cases/nominal_mix.hosts --clusters clusters.txt --records records.bin
+    bin/b_selection_check --clusters clusters.txt --records records.bin --hosts tests/cases/nominal_mix.hosts
+
+    clusters checked, no overflow         1519545
+    clusters kept by the rule              578640
+    clusters kept in the fragments         578640
+    wrongly kept                                0
+    wrongly dropped                             0
+    b_selection_check: 4000 passed, 0 failed
+
+`make tables-check` compares the committed file with the output of the command behind `make
+second-mix`. With the seed in the file changed to 3 it failed (`tables-check: 5 passed, 1
+failed`, `cmp` reporting line 4).
+
+## Runs at an MTU of 1,500 before the jumbo MTU
+
+The runs below used the tool's earlier default MTU of 1,500:
 
     host rectangles ./tests/cases/nominal_mix.hosts
     mix ./tests/cases/nominal_mix.txt seed 1 events 1000 mtu 1500 threshold 30,32,33,33 reach 6x4 margin 2
@@ -21,11 +95,9 @@ exits with status 1 when a nominal run is above 720 Mb/s.
     rates: nominal runs do not meet the 720 Mb/s design margin
 
 This run uses the peak thresholds by quadrant (30, 32, 33, 33), the reset values of the threshold
-register since this record's last section, and the nominal host rectangles, which the tool now
-loads by default (`--no-host` leaves them out: B then gives 785.0 Mb/s). Variant B is above the
-specification's 800 Mb/s, so the tool exits with status 1. Variant A meets the margin with its
-unassigned clusters dropped. The earlier runs with one threshold of 30 gave B 824.2 Mb/s and A
-272.5 Mb/s.
+register since this record's last section, and the nominal host rectangles, which the tool loads
+by default (`--no-host` leaves them out: B then gives 785.0 Mb/s). The earlier runs with one
+threshold of 30 gave B 824.2 Mb/s and A 272.5 Mb/s.
 
 ## Cause
 
@@ -101,9 +173,11 @@ made after that change from the committed model. B is at 785.0 Mb/s, under 800 M
 
 ## Open
 
-B misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s, 802.6 Mb/s with
-a window margin of 1) and the 720 Mb/s design margin in every configuration (785.0 Mb/s without host
-rectangles). The margin is reached only at a track efficiency near 0.82 (uniform threshold 34),
-because the clusters on tracks that B finds are already about 0.28 of its input. The thresholds
-were chosen on the nominal mix, so this rate is not an independent test of that choice. No RTL has
-been run against these figures.
+B misses the 720 Mb/s design margin in every configuration: 772.4 Mb/s in the nominal
+configuration, 750.3 Mb/s at an MTU of 9,000 without host rectangles. At an MTU of 1,500 it also
+misses the specification's 800 Mb/s with the nominal host rectangles (808.1 Mb/s, 802.6 Mb/s with a
+window margin of 1). The margin is reached only at a track efficiency near 0.82 (uniform threshold
+34), because the clusters on tracks that B finds are already about 0.28 of its input. The second
+mix gives the same bits per input cluster, but it is drawn from the same parameters. No RTL has
+been run against these rates. The top-level case at an MTU of 9,000 compares a few events, not a
+rate.

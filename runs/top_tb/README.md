@@ -323,6 +323,37 @@ copies, the link framer's pending write and the RGMII output register) passed 25
 three planted runs failed as they must (about 12 minutes on 15 cores shared with three place and
 route runs). The per-run counts were not compared with the table above.
 
+## Jumbo MTU
+
+The case `jumbo` (`tb/top/top_tests_jumbo.svh`, in `top-long` as A-jumbo and B-jumbo) writes the MTU
+register with 9,001 and 575, which must complete with status 5, then with 9,000, and reads it back.
+It then raises the PHY model's frame limit to 9,018 bytes and sends six events of the nominal mix
+parameters with 380, 1,024, 10, 380, 1,024 and 1 clusters per quadrant (`top_vectors --mtu 9000
+--sizes ...`). A read of the MTU is sent as the largest datagram of the model starts, and its reply
+must come within that frame's line time and 10 us. Every datagram and record must equal the
+model's, and the transmitter's simulation check must count no buffer word loaded before it was
+written. On the sources of this change:
+
+    make -f tb/top/top.mk build/top_tb/logs/B-jumbo.log build/top_tb/logs/A-jumbo.log
+
+| Run | Datagrams compared | Largest UDP payload | Reply after the frame start | Frame | Checks passed | Checks failed | Simulated | Wall time |
+|---|---|---|---|---|---|---|---|---|
+| A-jumbo | 6 | 4,684 bytes | 39.0 us | 38.0 us | 42 | 0 | 712 us | 60 s |
+| B-jumbo | 9 | 8,972 bytes | 73.5 us | 72.3 us | 42 | 0 | 658 us | 50 s |
+
+In B two records of 4,551 and 3,933 words are split into full datagrams of 2,239 words and a
+tail, so B starts datagrams longer than the transmitter's buffer while the ring reader still
+delivers their tails from SDRAM. A's records stay below one jumbo datagram. The reply times include
+the 500 ns polling step of the testbench's command task.
+
+The B build was also run against vectors made with `--mtu 1500`, as a check of the checks. It ended
+with `top_jumbo: 38 passed, 4 failed`: `the vectors hold a datagram above the reset MTU`, `9 of
+29 datagrams within 4000 us`, `9 datagrams from the device, 29 from the model` and `9 of 9
+datagrams differ from the model`.
+
+`top-smoke` passed on the same sources (`3 passed, 0 failed`, the planted A-smoke-compare failing
+as it must). The other runs of `top-long` were not repeated.
+
 ## Not run
 
 Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events) has no
