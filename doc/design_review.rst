@@ -7,8 +7,10 @@ were fixed in the architecture before the specification was written. Findings R1
 second reading of the plan against the requirements, and were settled in the specification. Finding
 R20 came from the fragment protocol model, R21 and R22 from working the relock through the RTL of
 the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
-the link and event builder chapters. Each finding is covered by the test or run named in the fifth
-column, and the last column gives what that test or run showed, as its record in ``runs/`` states.
+the link and event builder chapters. Findings R24 to R27 came with the change of variant A's stage
+to a fit and a coder that overlap on consecutive events (R6). Each finding is covered by the test or
+run named in the fifth column, and the last column gives what that test or run showed, as its record
+in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
@@ -99,10 +101,14 @@ only when it fails.
      - One circular hit list of 2,048 clusters. A codes one symbol per cycle, seven cycles per
        assigned cluster. Stage model checked on worst legal sequences.
      - Model stage-occupancy check. Full-length Verilator run of that sequence with no busy.
-     - With the stage cycles counted from the RTL, the model gives B no busy and no loss. A loses
-       nothing but raises busy on the worst sequence 9.9 % of the time at 4 tracks and f = 0.25 and
-       81 % at f = 1, and 4.2 to 5.5 % of the time on the nominal mix, where every event is charged
-       4 tracks (listed as a miss of the no-busy target). The Verilator run is not built.
+     - With the stage cycles counted from the RTL, the model gives B no busy and no loss. After the
+       overlap of A's fit and coder (R20), with every event charged its own tracks and coded
+       clusters, A loses nothing and raises busy 0.1 to 1.4 % of the time on the nominal mix
+       (4.2 to 5.5 % for the earlier stage on the same triggers) and 6.6 % on the worst sequence at
+       4 tracks and f = 0.25 (9.9 % before). The cost there is the latency of the 1,024-cluster
+       event, which the overlap does not shorten. Events with 16 tracks in a row cannot be
+       sustained at 7.5 M/s (busy 69 to 95 %). The no-busy target is not met for A. The
+       Verilator run is not built.
    * - R7
      - serious
      - A host region commit lands while quadrants are at different events, so one event mixes two
@@ -293,3 +299,52 @@ only when it fails.
        with quadrant 0 skipped when event 5 arrived. After it they close by timeout, and
        ``code_errors_below_limit`` passes. That case fails with the earlier link activity (14 of 15
        checks passed).
+   * - R24
+     - serious
+     - Variant A's fit and coder run one after the other, 3,701 of the 4,500 cycles of the event
+       period at 375 clusters and 4 tracks, so A raises busy on the nominal mix (R6).
+     - The fit works on the event the hit list offers while the coder finishes the event before.
+       At the handover the stage copies the track records into a buffer of 16 words in distributed
+       RAM and takes the event from the hit list.
+     - Variant A testbench (every fragment against the model, in CI) and its full-pace runs of the
+       nominal, switch, peaks and limits cases. Top-level smoke test of A. Model occupancy run.
+     - The variant A testbench passes 25 of 25 and the top-level smoke test of A passes. At full
+       pace the nominal case finishes an event every 2,876 cycles on average, against 3,422 for the
+       earlier stage. The occupancy figures are those of R6.
+   * - R25
+     - serious
+     - Pass 1 of the next event and pass 3 of the event before both read the hit list. A read
+       answered to the wrong part would corrupt both events.
+     - The fit and the coder take turns on the read port behind the vote stage, and the owner of
+       every accepted read travels with it for the two cycles until its data return.
+     - Variant A testbench: the read checker places every read inside a held event and in passes
+       from its first cluster to its last, and the fragment checker compares every word. Planted
+       fault on the read address.
+     - Pass in every case, and the planted read fault is caught. At full pace both parts asked in
+       the same cycle 447 times per event of the nominal case. The cost is in the measured
+       intervals but not in the step figures of the variant A chapter.
+   * - R26
+     - serious
+     - If the hit list freed an event when the stage took it, the clusters of a later event could
+       overwrite clusters that A's coder still reads.
+     - The hit list separates the take (``event_take``), which offers the next entry, from the free
+       (``event_done``), which releases the space of the oldest taken entry. The boundary queue
+       counts as full from the oldest held entry. B takes and frees in the same cycle.
+     - Hit-list testbench, its ``held`` test taking each event, reading the next and freeing the
+       held one after reading it back. Variant A testbench, whose hit list stand-in holds the taken
+       events and overwrites an event's clusters only at its done. Top-level smoke test of both
+       variants. The hit list's simulation checks on a take or done without an entry.
+     - Pass, 41 of 41 hit list, peak finder and windows runs. A copy of the hit list that frees
+       at the take fails the ``held`` test with 7,230 read mismatches and the free-space check.
+   * - R27
+     - serious
+     - The fit of the next event writes the prediction table, and uses its single read port, while
+       the coder still reads the table for the event before.
+     - The fit starts the prediction only after the coder has made its last table read (its pass 3,
+       the second pass of a fragment that goes raw and the forwarding pass). Until then the solve
+       phase leaves the read port to the coder. The table keeps one bank and no EBR is added.
+     - Variant A testbench, registers case (forwarding), limits case (raw after coding) and every
+       fragment compared. A simulation check in the fit fails when the prediction, pass 2 or the
+       final times run while the coder may still read.
+     - Pass, with no report from the check. With the wait removed from the fit the check fires
+       and the fragments differ (run record of the variant A testbench).

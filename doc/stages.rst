@@ -5,7 +5,7 @@ Stages
 ------
 
 Each quadrant pipeline runs on ``clk_core`` (90 MHz). An event passes through five stages in
-order, and every stage holds one event at a time.
+order. Every stage holds one event at a time, except variant A, which holds two (below).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,10 @@ order, and every stage holds one event at a time.
      - 8 + 38 per peak (1 without a peak), at most 616
      - one peak list, and the window store until the variant stage releases it
    * - Variant A
-     - 1,838 + 4.97 N at 4 tracks and f = 0.25
-     - the event's hit-list space, freed at its end
+     - 1,844 + 4.97 N for one event alone and 3 N + 1,745 between events up to 394 clusters, at
+       4 tracks and f = 0.25, because the fit and the coder overlap on consecutive events
+     - two events, the fit's (offered by the hit list) and the coder's (taken from it), whose
+       hit-list space is freed when the coder is done
    * - Variant B
      - 626 + N
      - the event's hit-list space, freed at its end
@@ -39,13 +41,17 @@ peak and window figures are those of the RTL, measured in the unit testbench of 
 in the simulation runs of the peak finder and the track windows. The variant figures are counted
 from the RTL in the variant chapters.
 
-A's figure is the fit and the coder of the variant A chapter one after the other, with f the
-fraction of clusters coded, at most 8 tracks and the code-length block spread over 16 events. It
-grows with the tracks (410 cycles per track in the fit alone), and above 8 tracks passes 1 and 3
-read each cluster twice and pass 2 takes four cycles per cluster. It counts no stall of pass 1 and
-takes pass 3 as the longer of its reads and its coding, so it is a lower bound for events in which
-clusters lie inside more than one window or coded clusters come in long runs. The fit releases the
-window store when pass 1 ends, so the window stage works on the next event during the rest of A.
+A's figures are those of the variant A chapter, with f the fraction of clusters coded, at most 8
+tracks and the code-length block spread over 16 events. The fit works on the event that the hit
+list offers and the coder on the event before it. The fit's pass 1 and solves overlap the coder,
+and the rest of the fit waits until the coder has made its last read of the prediction table.
+An event alone takes the whole sequence, and events that follow closely start max(E, C') + L +
+T + 2 cycles apart (variant A chapter). A's figures grow with the tracks (about 410 cycles per
+track in the fit alone), and above 8 tracks passes 1 and 3 read each cluster twice and pass 2
+takes four cycles per cluster. They count no stall of pass 1 and take pass 3 as the longer of its
+reads and its coding, so they are lower bounds for events in which clusters lie inside more than
+one window or coded clusters come in long runs. The fit releases the window store when pass 1
+ends, so the window stage works on the next event during the rest of A.
 
 B's check releases the window store and frees the event's space N + 9 cycles after it takes the
 event, and the window stage takes its next peak list one cycle later. The window stage has a
@@ -55,7 +61,9 @@ check take at most 616 + N + 10 cycles together, the 626 + N above.
 Both variant stages share the hit list's read port with the vote stage, which has priority and
 fetches at most one cluster in eight cycles while it votes. A read-limited pass (B's check, A's
 pass 1 and pass 3 with up to 8 tracks) can therefore take up to one cycle in eight longer when the
-vote stage is busy. The figures above do not count this.
+vote stage is busy. Behind the vote stage, A's fit and coder take turns when both ask in one
+cycle, so A's pass 1 and the pass 3 of the event before can each take up to twice their reads.
+The figures above do not count either.
 
 The link delivers at most one 64-bit word per 9 core cycles (10 M words/s). A frame of N clusters
 occupies the link for 9 × (N + 2) + 4.5 cycles: the header and trailer words and the start and
@@ -63,8 +71,11 @@ end characters (2.25 cycles each).
 
 The hit list is one circular buffer of 2,048 clusters shared by all events of the quadrant.
 Clusters are written as they arrive, without waiting for an accumulator page, and the vote
-engine reads them back. Headers and trailers do not take hit-list space. The space of an event
-is freed when the variant stage finishes it.
+engine reads them back. Headers and trailers do not take hit-list space. The hit list offers one
+event or marker at a time to the variant stage. The stage takes it (``event_take``) to see the
+next one, and the space of the oldest taken event is freed when the stage is done with it
+(``event_done``). B takes and finishes an event in the same cycle. A takes an event when its fit
+hands it to the coder and frees it when the coder is done, so A holds at most two events.
 
 Busy
 ----
@@ -87,13 +98,24 @@ Occupancy
 
 The stage model (``model/src/occupancy.cpp``) steps every core cycle and the link in quarter
 cycles, with the reset busy threshold and a busy latency of 121 core cycles (the busy path of the
-budgets chapter, the front end's reaction and the link). The stage figures are the RTL's of the
-variant chapters, which ``model/tools/occupancy.cpp`` sets for a given number of tracks T and
-fraction f of coded clusters. All figures come from ``build/model/bin/occupancy`` (after
-``make refmodel``, nominal mix of 2,000 events). The nominal cases use random triggers at the rate
-that gives 7.5 M clusters/s for the quadrant's mean event size, and A is run at T = 4 and
-f = 0.25 unless stated (the nominal mix has 3.05 tracks per coded fragment and codes 0.261 of its
-clusters). Free is the least free space seen, in words.
+budgets chapter, the front end's reaction and the link). Variant A is modelled as its two parts.
+The fit takes an event from the window store and releases the store after pass 1. Its early part
+may run while the coder holds the event before, its late part waits for that coder's last table
+read, and its records are copied once the coder is free. The coder then holds the event and its
+hit-list space until it is done. Every event is charged its own figures from the stage model of
+the reference model (``a_stage_cycles``), which counts the parts of the variant A chapter. Pass 1
+and pass 3 share the read port, so when an event's fit starts while the coder still reads, both
+parts end no earlier than their reads one after the other. The windows stage takes 8 + 38 cycles
+per peak. B keeps its figure of 626 + N, which holds the window run because B keeps the single
+store while it checks.
+
+All figures come from ``build/model/bin/occupancy`` (after ``make refmodel``, sources of this
+change, nominal mix of 2,000 events, 19 s). The nominal cases use random triggers at the rate that
+gives 7.5 M clusters/s for the quadrant's mean event size. On them A is charged the tracks, coded
+clusters, code-length blocks and raw fragments of its own model run, 3.10 tracks per quadrant event
+and 0.265 of the clusters coded. The earlier stage, fit and coder one after the other at a flat 4
+tracks and f = 0.25, is run on the same triggers for comparison. Free is the least free space seen,
+in words.
 
 .. list-table::
    :header-rows: 1
@@ -111,34 +133,42 @@ clusters). Free is the least free space seen, in words.
      - A
      - on arrival
      - 1
-     - 1,784
-     - 4.9 %
+     - 1,772
+     - 1.4 %
      - 0
-     - 776
+     - 788
    * - Nominal q1, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,857
-     - 5.5 %
+     - 1,868
+     - 0.6 %
      - 0
-     - 703
+     - 692
    * - Nominal q2, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,916
-     - 4.2 %
+     - 1,798
+     - 0.2 %
      - 0
-     - 644
+     - 762
    * - Nominal q3, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,854
-     - 4.5 %
+     - 1,678
+     - 0.1 %
      - 0
-     - 706
+     - 882
+   * - Nominal q0 to q3, 7.5 M/s, earlier stage at T = 4, f = 0.25
+     - A
+     - on arrival
+     - 1
+     - 1,784 to 1,916
+     - 4.2 to 5.5 %
+     - 0
+     - 644
    * - Nominal q0 to q3, 7.5 M/s
      - B
      - on arrival
@@ -151,34 +181,58 @@ clusters). Free is the least free space seen, in words.
      - A
      - on arrival
      - 1
-     - 1,622
-     - 9.9 %
+     - 1,620
+     - 6.6 %
      - 0
-     - 938
+     - 940
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 0.6
+     - A
+     - on arrival
+     - 1
+     - 1,933
+     - 27 %
+     - 0
+     - 627
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 1
      - A
      - on arrival
      - 102
      - 2,048
-     - 81 %
+     - 72 %
      - 0
      - 410
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 8, f = 0.25
      - A
      - on arrival
-     - 102
-     - 2,048
-     - 79 %
+     - 1
+     - 1,823
+     - 20 %
      - 0
-     - 410
+     - 737
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 16, f = 0.25
      - A
      - on arrival
-     - 202
+     - 102
      - 2,048
-     - 88 %
+     - 76 %
      - 0
-     - 310
+     - 410
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 0.25, 2 windows per cluster
+     - A
+     - on arrival
+     - 1
+     - 1,733
+     - 14 %
+     - 0
+     - 827
+   * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 0.25, 4 windows per cluster
+     - A
+     - on arrival
+     - 1
+     - 1,961
+     - 29 %
+     - 0
+     - 599
    * - 1,024, 1, 100 repeated, 7.5 M/s
      - B
      - on arrival
@@ -187,6 +241,22 @@ clusters). Free is the least free space seen, in words.
      - 0
      - 0
      - 1,493
+   * - 480 repeated, 7.5 M/s, T = 16, f = 0.25
+     - A
+     - on arrival
+     - 1
+     - 1,920
+     - 95 %
+     - 0
+     - 640
+   * - 1,024 repeated, 7.5 M/s, T = 16, f = 0.25
+     - A
+     - on arrival
+     - 1
+     - 2,048
+     - 69 %
+     - 0
+     - 512
    * - Five of 10 then 1,024, 10 M/s
      - A
      - by the vote stage
@@ -194,31 +264,31 @@ clusters). Free is the least free space seen, in words.
      - 1,024
      - 0
      - 0
-     - 1,525
+     - 1,535
    * - Five of 10 then 1,024, 10 M/s
      - A
      - on arrival
      - 1
-     - 1,034
+     - 1,024
      - 0
      - 0
-     - 1,526
+     - 1,536
    * - Seven of 10 then 1,024, 10 M/s
      - A
      - by the vote stage
      - 512
-     - 835
+     - 825
      - 0
      - 199
-     - 1,704
+     - 1,734
    * - Seven of 10 then 1,024, 10 M/s
      - A
      - on arrival
      - 1
-     - 1,054
+     - 1,024
      - 0
      - 0
-     - 1,506
+     - 1,536
    * - 1,024, 461, 1,024, 1,024, output held
      - A
      - on arrival
@@ -228,10 +298,57 @@ clusters). Free is the least free space seen, in words.
      - 0
      - 50
 
-A busy figure is the fraction of the run during which busy was asserted. On the nominal mix A
-raises busy for 4.2 to 5.5 % of the run in every quadrant, when large events come close together
-under random triggers, and nothing is lost. The stage is charged 4 tracks per event there, more
-than the nominal mix's 3.05, and each track adds about 420 cycles. B never raises busy there.
+A busy figure is the fraction of the run during which busy was asserted. Nothing is lost in any
+case except the seven small events under the earlier policy.
+
+Worst legal sequences
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage time grows with the clusters, the tracks, the coded fraction and the windows a cluster
+falls in, so the worst sequences push each of them to its legal limit at 7.5 M clusters/s, 12
+core cycles per cluster.
+
+* Events of 1,024, 1 and 100 clusters repeated. A count of the vote engine is a number of rows,
+  and a peak needs a count of at least the threshold (vote engine chapter, Banks and schedule and
+  Peak rule), 30 to 33 rows at reset. A 1-cluster event therefore has no peak. A 100-cluster event
+  holds at most three peaks whose tracks share no rows, and is charged min(T, 3) tracks. The
+  1,024-cluster event is charged T of 4, 8 or 16 and f of 0.25 (the nominal mix codes 0.265), 0.6
+  or 1, the largest possible. A code-length block goes with one event in 16.
+* Events with 16 tracks, repeated. Sixteen peaks of 30 rows need 480 clusters when the tracks
+  share no rows, and the 480-cluster and 1,024-cluster events are run. Crossing tracks can share
+  rows, so 480 is not a strict least size. It does not matter here, because events of 16 tracks
+  start 6,677 + 6 N cycles apart, which is longer than the 12 N cycles in which they arrive for
+  every N below 1,113.
+* Clusters in several windows. Pass 1 takes one cycle more for every window of a cluster beyond
+  the first (the second above 8 tracks). A cluster can lie in at most T windows of its row, when
+  the windows of all tracks overlap there, so the 1,024-cluster event of the first sequence is run
+  at T = 4 with every cluster in 2 and in 4 windows.
+
+Neither target of finding R6 is met by variant A, although the overlap of the fit and the coder
+lowered every figure. On the nominal mix A raises busy for 0.1 to 1.4 % of the run, against 4.2 to
+5.5 % for the earlier stage on the same triggers, and loses nothing. Busy then comes when large
+events arrive close together. The space of an event is held from its first cluster to the end of
+its coder, up to 20,050 cycles on q0, and busy is asserted while more than 1,472 words are in use.
+B never raises busy.
+
+On the first worst sequence at T = 4 and f = 0.25 A raises busy for 6.6 % of the run, against
+9.9 % before. The overlap does not help there, because the cost is the latency of the 1,024-cluster
+event and not the spacing of events. That event reaches the stage about 10,600 cycles after its
+header (a vote paced by the link, the peak scan and 160 cycles of windows), and the stage takes
+1,844 + 4.97 x 1,024 = 6,933 cycles for it alone, so it is done 17,956 cycles after its header
+(the model's latency). The next 1,024-cluster event starts 13,500 cycles after the first, and the
+words in use pass 1,472 at cycle 16,643. Avoiding busy on this sequence would need the stage to
+finish a 1,024-cluster event of 4 tracks in about 1,300 cycles less. Pass 2 (2N), pass 3 (7 cycles per
+coded cluster) and the time fit (246 per track) are the largest terms. Pass 2 takes two cycles per
+cluster because each cluster updates the picks of two candidates through one read-modify-write
+port, and pass 3 takes seven per coded cluster for the ports of the code table and the histogram,
+so neither shortens without more block RAM ports. Busy grows with f (27 % at f = 0.6, 72 % at f =
+1), with the tracks (20 % at 8, 76 % at 16) and with the windows per cluster (14 % at 2, 29 % at 4).
+
+Events with 16 tracks in every event cannot be sustained at 7.5 M clusters/s, because the fit
+alone takes 6,660 + 6 N cycles. Busy is asserted for 95 % of the run at 480 clusters and 69 % at
+1,024, without loss. Meeting it would take a fit of well under 200 cycles per track, against 372
+now, of which the time fit's three rounds take 246.
 
 Under the earlier policy the hit list is written only by the vote stage, which needs a free
 accumulator page. A run of small events ties both pages up in peak scans of 1,176 cycles each,
@@ -239,19 +356,3 @@ and the following full event waits in the link FIFO. Busy stays low because the 
 nearly empty. Five small events bring the FIFO to 475 words, and seven overflow it with 199
 clusters lost and busy never asserted. Writing on arrival keeps the FIFO at one word in every
 case.
-
-The worst legal sequence (events of 1,024, 1 and 100 clusters repeated at 7.5 M/s) raises no busy
-and loses nothing for B. For A it loses nothing but raises busy 9.9 % of the time even at 4 tracks
-and f = 0.25. The variant stage holds the 1,024-cluster event for 1,838 + 4.97 x 1,024 = 6,926
-cycles after its vote (8,218), scan (1,176) and windows (616), so the event keeps its space for
-about 17,970 cycles from its header (the model's latency figure), longer than the 13,500 cycles of
-one repeat. The next large event then arrives while it is still held, and more than 1,472 words are
-in use. The same sequence at 4 tracks gives 12.9 % busy at f = 0.3, 18.8 % at f = 0.4 and 24.7 % at
-f = 0.5. At f = 0.6 one repeat takes the stage 14,206 cycles, more than the 13,500 in which it
-arrives, and busy is asserted for 75 % of the run. The stage figure also passes 13,500 cycles a
-repeat from 6 tracks in every event at f = 0.25 (13,615), and busy is asserted for 79 % of the run
-at 8 tracks and 88 % at 16. The model gives every event the same T, so a 1-cluster event, which
-cannot make a peak, is charged the fit of T tracks as well. The no-busy target of finding R6 is
-therefore not met by the RTL of variant A on the worst sequence, and it is listed as an open point.
-The time fit's 246 cycles per track, the conformal solve's 88 and the coder's seven cycles per
-coded cluster are the largest terms.

@@ -11,10 +11,10 @@ Reference model
 ---------------
 
 Unit tests run in ``make test``. They cover the table values and hand-computed votes, the peak and
-tie rules, the windows, the stage-occupancy cases of the stages chapter, the Huffman rebuild with
-a histogram that lacks symbols, encode and decode round trips, table switches and repeats, the
-decoder's recovery after a lost table switch, the host-region commit rule, the fragment merge,
-and the record and datagram formats.
+tie rules, the windows, the stage-occupancy cases of the stages chapter and the overlap of variant
+A's fit and coder, the Huffman rebuild with a histogram that lacks symbols, encode and decode round
+trips, table switches and repeats, the decoder's recovery after a lost table switch, the
+host-region commit rule, the fragment merge, and the record and datagram formats.
 
 The rate runs, the decoder check over a million clusters and the selection check over a million
 clusters are make targets, each recorded in ``runs/``. The rate runs and the selection check are
@@ -52,6 +52,14 @@ Each unit testbench is written from the specification and drives the unit with t
   9,000, with records of one word below, at and above a datagram's limit and the largest record.
   A reply and an ARP answer requested while a full datagram is sent wait at most that frame, at
   1,500 and at 9,000. A command in a jumbo frame is refused with command status 2.
+* Hit list: the link FIFO words, the vote stream and the event port against the model's stream,
+  with the free space bounded by the clusters held. One test holds every event past its take and
+  frees it only after the next event has been read, as variant A does.
+* Variant A: every fragment against the model and through the host decoder. The hit list stand-in
+  offers one event, holds the events the stage has taken until they are done, and checks that
+  every read falls inside a held event in whole passes. A check in the fit fails when the
+  prediction table is used while the coder may still read it. At full pace the testbench prints
+  the stage time of every event and the interval between events.
 
 Top-level testbench
 -------------------

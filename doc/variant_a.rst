@@ -18,10 +18,11 @@ Stage sequence and cycles
 -------------------------
 
 A track is a peak of the vote engine, in peak order, so track k is the k-th peak (T tracks, at
-most 16). N is the number of clusters in the event and A the number of clusters coded. The fit
-(passes 1 and 2 with the solves, the prediction and the time fit) and the coder (pass 3, the
-stream and the fragment) run one after the other on the same event, and the fit takes the next
-event only after the coder has sent the fragment. The figures below are counted from the RTL.
+most 16). N is the number of clusters in the event and A the number of clusters coded. The stage
+has two parts that work on consecutive events. The fit (passes 1 and 2 with the solves, the
+prediction and the time fit) works on the event that the hit list offers. The coder (pass 3, the
+stream and the fragment) works on the event before it, which the stage has already taken from the
+hit list. The figures below are counted from the RTL.
 
 ================================  =========================================  ===========================================
 Step                              Cycles                                     Resources
@@ -29,6 +30,8 @@ Step                              Cycles                                     Res
 Start and selection (pass 1)      bN + 18 to bN + 20, plus one cycle for     8 windows compared per cycle, one sum
                                   each window of a cluster beyond the b-th   update per cycle, 7 multipliers
 Conformal solve                   88 per track (30 on the fallback), plus 1  product unit of 2 multipliers, divider
+Wait for the prediction table     until the coder of the event before has    none
+                                  made its last table read, else 0
 Fine prediction                   38 P + 17                                  10 multipliers, one entry per cycle
 Candidates and picks (pass 2)     2bN + 11 to 2bN + 13 (1 without            4 tracks compared per cycle, one cluster
                                   clusters)                                  every 2b cycles
@@ -36,6 +39,8 @@ Time fit, three rounds            246 T + 45 at most (T of 2 or more), 381   one
                                   for one track, plus second sweeps in       the solver
                                   round 0
 Final times                       38 T + 5                                   one row per cycle, 1 multiplier
+Record copy and handover          T + 2 once the coder is free, 1 for an     one record read per cycle, record buffer
+                                  event that is not fitted
 Coder start and track records     6 T + 5, one more when a table goes live   one record read per track, six chunks of
                                                                              at most 16 bits
 Code lengths                      409 when the block is sent, else 0         one length per cycle
@@ -46,13 +51,34 @@ Packer drain and size check       9                                          pac
 Header, stream and release        W + 8                                      one fragment word per cycle
 ================================  =========================================  ===========================================
 
-The steps add up to the stage time of one event, from the cycle in which the fit starts to the
-start of the next event when that event and its windows wait. Here b is 1 for up to 8 tracks and
-2 above, because the window store, the prediction table and the assignment serve eight tracks per
-read, and pass 2 compares four tracks per cycle. P is T, except that one track counts as 2 and
-nine as 10, because the prediction pads a group of one track to two. W is the number of stream
-words, ceil(bits / 32). The stream and the fragment words leave at one word per cycle while the
-port accepts them.
+Here b is 1 for up to 8 tracks and 2 above, because the window store, the prediction table and the
+assignment serve eight tracks per read, and pass 2 compares four tracks per cycle. P is T, except
+that one track counts as 2 and nine as 10, because the prediction pads a group of one track to
+two. W is the number of stream words, ceil(bits / 32). The stream and the fragment words leave at
+one word per cycle while the port accepts them.
+
+The fit starts when the hit list offers an event and the window store its peak list, and releases
+the window store when pass 1 ends. When the fit has finished and the coder is free, the stage
+copies the event's track records (83 bits each) into a record buffer of 16 words in distributed
+RAM, one record per cycle, takes the event from the hit list and loads the coder's copy of the
+event's header, trailer, first cluster and count. The hit list then offers the next event to the
+fit, while the space of the taken event stays held until the coder is done with it. A marker goes
+to the coder as soon as the coder is free and the fit holds no event.
+
+The prediction table has one read port. The coder reads it from its first assignment pass to its
+last, that is pass 3, the second pass that takes the symbols of a fragment that goes raw out of
+the histogram, and the forwarding pass of a coded fragment. The fit's pass 1 and conformal solves
+(its early part) use no table read, so they run while the coder works on the event before. The
+fit starts the prediction only once that coder has made its last table read, and it reads the
+first row's constants in the cycle before. The prediction and the final times therefore never
+write a word that the coder still needs, and the table keeps a single bank. The rest of the fit
+(its late part: prediction, pass 2, time fit and final times) overlaps the coder's header and
+stream, and the next event's early part overlaps the coder again.
+
+Passes 1 and 3 share the hit list's read port, behind the vote stage, which comes first. When the
+fit and the coder ask in the same cycle they take turns, so while both read at full rate each gets
+every other cycle. The reads come back two cycles after they are accepted, and the stage routes
+each to its owner.
 
 Pass 1 takes one cluster per cycle (two above 8 tracks) and one sum update per cycle, so a
 cluster inside more windows than that stalls the pass. The conformal solve takes 87 cycles from
@@ -67,7 +93,8 @@ round skips its solve for lack of picks. With one track every sweep waits for it
 cycles a round. A first sweep of round 0 that finds fewer than three rows with a single pick is
 followed by a second sweep of the same track over every picked row. This adds 44 cycles when it
 happens to track 0 and 7 for any later track, whose two sweeps overlap the previous track's
-solve. Of the 620 fits of the nominal and switch cases below, 13 swept a track twice.
+solve. In the monitor run named below, 13 of the 620 fits of the nominal and switch cases swept a
+track twice.
 
 The coder reads the clusters again and codes the seven symbols of an assigned cluster in seven
 cycles, because seven code reads and counter updates in one cycle would need more block RAM ports
@@ -79,36 +106,65 @@ assigned cluster and 15 behind it wait in the store. That took 16 to 26 reads in
 switch cases, so the block adds nearly all of its 409 cycles. Pass 3 therefore takes about the
 longer of the reads and the coding, and up to their sum when the assigned clusters come in runs.
 
-With eight tracks or fewer and the code-length block sent once in 16 events (409 cycles and 51
-stream words spread over them), the stage takes
+With eight tracks or fewer, the code-length block sent once in 16 events (409 cycles and 51
+stream words spread over them), no stall in pass 1, no second sweep in the time fit and pass 3 at
+the least of its range, the parts of the stage take
 
-    100 + 372 T + 38 P + 63 + 6 T + ceil(83 T / 32) + (3 + max(1, 7 f) + 0.875 f) N
+==================================================  =====================================
+Part                                                Cycles
+==================================================  =====================================
+fit, early part (start, pass 1, solves)             E = N + 20 + 88 T
+fit, late part (prediction to final times)          L = 2N + 79 + 284 T + 38 P
+record copy and handover                            T + 2
+coder, up to its last table read                    C = 6 T + 53 + max(1, 7 f) N
+coder, header, stream and release                   S = 11 + ceil(83 T / 32) + 0.875 f N
+==================================================  =====================================
 
-cycles, with f = A/N, 28 stream bits per coded cluster, no stall in pass 1, no second sweep in the
-time fit and pass 3 at the least of its range. The fit takes 100 + 372 T + 38 P + 3N of it. At
-T = 4 and f = 0.25 this is 1,838 + 4.97 N, or 3,701 cycles at the nominal 375 clusters, against
-an event period of 4,500. At T = 16 the fit alone takes 6,660 + 6N. An event without peaks skips
-the fit and takes N + 35 cycles, plus the code-length block when it is due. A fragment that goes
-raw after coding (buffer or size) runs pass 3 once more to take its symbols out of the histogram
-and then sends 2N words. An event with more than 16 peaks skips the fit and sends its clusters
-raw, one word per cycle.
+with f = A/N and 28 stream bits per coded cluster. An event alone takes E + L + T + 2 + C + S
+from the fit's start to the coder's done, 1,844 + 4.97 N at T = 4 and f = 0.25, which is the
+earlier sequence of fit and coder plus the copy. The hit-list space of an event is held for that
+time. Events that follow each other closely start max(E, C') + L + T + 2 cycles apart, with C' the
+coder part of the event before, while the reads of passes 1 and 3 do not wait for each other. At
+T = 4 and f = 0.25 this is 3 N + 1,745 up to 394 clusters and 3.75 N + 1,450 above, so 2,870
+cycles at the nominal 375 clusters against 3,701 for the fit and coder one after the other and an
+event period of 4,500. When both reading parts run at full rate, E and C' together take at least
+2N cycles of the read port, which gives 5,469 instead of 5,290 at 1,024 clusters. At T = 16 the
+fit alone takes 6,660 + 6 N and events start 6,677 + 6 N apart. An event without peaks skips the
+fit and takes N + 35 cycles in the coder, plus the code-length block when it is due. A fragment
+that goes raw after coding runs pass 3 once more to take its symbols out of the histogram and then
+sends 2N words. An event with more than 16 peaks skips the fit and sends its clusters raw, one
+word per cycle.
 
 The unit testbench of variant A was run in Verilator at full pace on its nominal, switch, peaks and
-limits cases. Every ``pace`` line of the vector files was set to ``pace q 0 0 100 100 0``, so every
-read and output word is accepted and each event is offered as soon as the one before is done. A
-monitor bound to the fit and the coder counted the cycles of every step (the monitor is kept in the
-build area only). Over 920 fits and 820 coded fragments every step stayed within the figures above
-once the stalls of pass 1 are added. The exception is pass 3 after a code-length block, which came
-out shorter than its least figure by up to b cycles for each read made during the block (16 to 192
-reads in these cases). On the nominal case pass 1 stalled for 25 cycles per fitted event on
-average, and pass 3 without the block took 36 cycles more than its least figure on average. The
-testbench prints the stage time of every event from its offer to its done (``stage cycles``). The
-stage took 3,422 cycles per quadrant event on average over the 120 events of the nominal case (374
-clusters and 3.1 tracks on average) and 7,886 at most, and 3,596 on average over the 520 events of
-the switch case, 10,400 at most. Before the area reduction of the fit and the coder the same kind
-of run gave 3,161 and 7,234, and 3,311 and 8,450. The stage model of the reference model
-(``a_stage_cycles``) still counts the earlier, shorter steps, so the cycle figure that
-``a_decode_check`` prints is not that of the RTL.
+limits cases, on the sources of this change. Every ``pace`` line of the vector files was set to
+``pace q 0 0 100 100 0``, so every read and output word is accepted and each event is offered as
+soon as the one before has been taken. The testbench prints the time of every event from its offer
+to its done (``stage cycles``), the time between the dones of consecutive events of a quadrant
+(``stage interval``) and the cycles in which the fit and the coder both asked for the read port
+(``read port waits``). The earlier stage offered an event only after the one before was done, so
+its stage time is the figure to set against the interval.
+
+==========  ======  =====================  =====================  ===========  ======================
+Case        Events  Stage cycles, mean     Interval, mean and     Read port    Earlier stage cycles,
+                    and longest            longest                waits        mean and longest
+==========  ======  =====================  =====================  ===========  ======================
+nominal     120     3,926 and 8,126        2,876 and 6,853        53,632       3,422 and 7,886
+switch      520     4,101 and 10,415       3,038 and 9,451        251,419      3,596 and 10,400
+peaks       12      6,748 and 10,138       4,445 and 4,563        0            not recorded
+limits      348     3,753 and 24,056       3,143 and 21,985       29,000       not recorded
+==========  ======  =====================  =====================  ===========  ======================
+
+The nominal case holds 374 clusters and 3.1 tracks per quadrant event on average. The interval
+fell by 16 % on it and the latency of an event rose, because an event now also waits while the
+coder finishes the event before. The read port was asked for by both parts in 447 cycles per
+event of the nominal case. The model's estimate for the nominal mix is 2,666 cycles
+(``build/model/bin/a_decode_check``), 210 below the measured interval, and it charges neither
+these waits nor the stalls of pass 1. The per-step figures above were checked with a monitor bound
+to the fit and the coder of the earlier stage (920 fits and 820 coded fragments). The steps are
+unchanged apart from the wait for the table, the copy and the read port waits, and no per-step
+monitor was run on this change. The stage model of the reference model (``a_stage_cycles``)
+counts the parts above for every event, with the code-length block and raw fragments as they
+occur.
 
 Conformal fit
 -------------
@@ -390,7 +446,8 @@ plans (8 and 3). The window store of variant A takes four EBRs more per quadrant
 stage (vote engine chapter, Track windows). The fit also keeps three structures in distributed
 RAM. The sums of pass 1 (143 bits per track, reused by the time fit in track 0's word) take 36
 RAMs of 16 x 4. The peak words, conformal lines and time lines of the sixteen tracks take 22 and
-also answer the coder's record port. The reader's four cluster words take 9.
+also answer the record port, from which the stage copies the records of a finished fit into its
+record buffer of 16 x 83 bits (21 RAMs). The reader's four cluster words take 9.
 
 The fit uses 20 multipliers. The prediction has ten. Pass 1 has seven of its own, and two of them
 also form the squares of the time fit, whose arc lengths and times pass through the last stages of

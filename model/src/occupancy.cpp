@@ -28,6 +28,21 @@ struct Stage {
     int64_t done = kNever;
 };
 
+// variant A's fit, by part
+enum class FitPart { early, table_wait, late, coder_wait, copy };
+
+struct Fit {
+    int event = -1;
+    FitPart part = FitPart::early;
+    int64_t until = 0;
+};
+
+struct Coder {
+    int event = -1;
+    int64_t table_end = 0;
+    int64_t done = kNever;
+};
+
 }  // namespace
 
 int derived_busy_margin(const StageParams &params) {
@@ -69,6 +84,10 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
     std::deque<int> voted;    // waiting for the peak stage
     Stage peak, window, variant;
     int peak_out = -1, window_out = -1;
+    Fit fit;
+    Coder coder;
+    int64_t store_release = 0;    // A's window store, held until the fit's pass 1 ends
+    const bool split_a = params.variant == Variant::A && count > 0 && events[0].a_parts_valid;
 
     int64_t cycle = 0;
     int64_t done_events = 0;
@@ -125,32 +144,93 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
 
         // variant stage
         bool stalled = cycle >= params.stall_from && cycle < params.stall_to;
-        if (variant.event >= 0 && cycle >= variant.done && !stalled) {
-            Slot &slot = slots[variant.event];
+        auto finish = [&](int event) {
+            Slot &slot = slots[event];
             hit_list -= slot.clusters;
             result.clusters_done += slot.clusters;
             result.max_event_latency = std::max(result.max_event_latency, cycle - slot.received_cycle);
             ++done_events;
-            variant.event = -1;
-        }
-        if (variant.event < 0 && window_out >= 0) {
-            int n = slots[window_out].clusters;
-            int64_t length = params.variant == Variant::A
-                                 ? params.a_base + int64_t(std::ceil((params.a_per_cluster + params.a_fraction) * n))
-                                 : params.b_base + int64_t(params.b_per_cluster) * n;
-            variant.event = window_out;
-            variant.done = cycle + length;
-            window_out = -1;
+        };
+        if (split_a) {
+            if (coder.event >= 0 && cycle >= coder.done && !stalled) {
+                finish(coder.event);
+                coder.event = -1;
+            }
+            if (fit.event >= 0) {
+                const AParts &a = events[fit.event].a;
+                switch (fit.part) {
+                case FitPart::early:
+                    if (cycle >= fit.until) fit.part = FitPart::table_wait;
+                    break;
+                case FitPart::table_wait:
+                    if (coder.event < 0 || cycle >= coder.table_end) {
+                        fit.part = FitPart::late;
+                        fit.until = cycle + a.fit_late;
+                    }
+                    break;
+                case FitPart::late:
+                    if (cycle >= fit.until) fit.part = FitPart::coder_wait;
+                    break;
+                case FitPart::coder_wait:
+                    if (coder.event < 0) {
+                        fit.part = FitPart::copy;
+                        fit.until = cycle + a.copy;
+                    }
+                    break;
+                case FitPart::copy:
+                    if (cycle >= fit.until) {
+                        coder.event = fit.event;
+                        coder.table_end = cycle + a.coder_table;
+                        coder.done = coder.table_end + a.coder_rest;
+                        fit.event = -1;
+                    }
+                    break;
+                }
+            }
+            if (fit.event < 0 && window_out >= 0) {
+                const AParts &a = events[window_out].a;
+                fit.event = window_out;
+                fit.part = FitPart::early;
+                fit.until = cycle + a.fit_early;
+                store_release = cycle + a.select;
+                window_out = -1;
+                // passes 1 and 3 share the read port, so the two reading parts end no earlier than
+                // their reads one after the other
+                if (coder.event >= 0 && cycle < coder.table_end) {
+                    int64_t coder_reads = std::min<int64_t>(events[coder.event].a.coder_reads, coder.table_end - cycle);
+                    int64_t shared_end = cycle + a.fit_reads + coder_reads;
+                    fit.until = std::max(fit.until, shared_end);
+                    int64_t delay = std::max<int64_t>(0, shared_end - coder.table_end);
+                    coder.table_end += delay;
+                    coder.done += delay;
+                }
+            }
+        } else {
+            if (variant.event >= 0 && cycle >= variant.done && !stalled) {
+                finish(variant.event);
+                variant.event = -1;
+            }
+            if (variant.event < 0 && window_out >= 0) {
+                int n = slots[window_out].clusters;
+                int64_t length = params.variant == Variant::A
+                                     ? params.a_base + int64_t(std::ceil((params.a_per_cluster + params.a_fraction) * n))
+                                     : params.b_base + int64_t(params.b_per_cluster) * n;
+                variant.event = window_out;
+                variant.done = cycle + length;
+                window_out = -1;
+            }
         }
 
-        // windows stage
+        // windows stage, whose store A's fit releases after pass 1
         if (window.event >= 0 && cycle >= window.done && window_out < 0) {
             window_out = window.event;
             window.event = -1;
         }
-        if (window.event < 0 && peak_out >= 0) {
+        bool store_free = !split_a || (window_out < 0 && cycle >= store_release);
+        if (window.event < 0 && peak_out >= 0 && store_free) {
             window.event = peak_out;
-            window.done = cycle + params.window_cycles;
+            int length = events[peak_out].window_cycles;
+            window.done = cycle + (length >= 0 ? length : params.window_cycles);
             peak_out = -1;
         }
 

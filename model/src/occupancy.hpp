@@ -30,10 +30,25 @@ struct StageParams {
     int64_t stall_to = -1;
 };
 
+// variant A's parts of one event, as a_stage_cycles counts them
+struct AParts {
+    int select = 0;
+    int fit_early = 0;
+    int fit_late = 0;
+    int copy = 0;
+    int coder_table = 0;
+    int coder_rest = 0;
+    int fit_reads = 0;
+    int coder_reads = 0;
+};
+
 // event offered by the front end; start_cycle is the earliest cycle its header may go out
 struct OfferedEvent {
     int clusters = 0;
     int64_t start_cycle = 0;
+    int window_cycles = -1;   // windows stage of this event, StageParams::window_cycles when negative
+    bool a_parts_valid = false;
+    AParts a;                 // variant A's figures, else the flat a_base + (a_per_cluster + f) N
 };
 
 struct OccupancyResult {

@@ -1,5 +1,6 @@
 #include "variant_a.hpp"
 
+#include <algorithm>
 #include <cstdlib>
 
 #include "bitpack.hpp"
@@ -32,13 +33,60 @@ uint32_t charge_restore(int symbol) {
 int max_charge_symbol(uint32_t charge) { return charge_symbol(charge & 0x3ff); }
 uint32_t max_charge_restore(int symbol) { return charge_restore(symbol); }
 
-int a_stage_cycles(int clusters, int tracks, int candidates) {
-    int selection = 2 * clusters + 8;
-    int pad_fit = 32 * tracks + 30;
-    int picks = 2 * clusters + 8;
-    int time_fit = 3 * (10 * tracks + 24) + 4 * tracks;
-    int coding = candidates + 8;
-    return selection + pad_fit + picks + time_fit + coding;
+AStageCycles a_stage_cycles(const AStats &stats, bool forward_unassigned) {
+    AStageCycles c;
+    const int n = stats.clusters;
+    const int t = stats.tracks;
+    const int b = t > 8 ? 2 : 1;
+    const int length_block = stats.lengths_sent ? 409 : 0;
+
+    // more than 16 peaks, no fit and every cluster raw
+    if (stats.raw_reason == kRawPeaks) {
+        c.coder_table = 5;
+        c.coder_rest = 2 * n + 8;
+        return c;
+    }
+
+    if (t > 0) {
+        int padded = t == 1 ? 2 : t == 9 ? 10 : t;
+        c.select = b * n + 19;
+        c.fit_early = c.select + 88 * t + 1;
+        c.fit_late = 38 * padded + 17 + (n ? 2 * b * n + 12 : 1) + (t == 1 ? 381 : 246 * t + 45) + 38 * t + 5;
+        c.copy = t + 2;
+        c.fit_reads = n;
+    }
+
+    // pass 3 reads every cluster once and codes an assigned cluster in seven cycles
+    int pass3 = std::max(b * n, 7 * stats.coded) + 13;
+    c.coder_table = 6 * t + 5 + length_block + pass3 + 9;
+    c.coder_reads = n;
+    if (stats.raw_reason != 0) {
+        c.coder_table += pass3;
+        c.coder_reads += n;
+        c.coder_rest = 2 * n + 8;
+    } else {
+        int stream_words = int(stats.words) - 4 - (forward_unassigned ? 2 * stats.unassigned : 0);
+        c.coder_rest = std::max(0, stream_words) + 8;
+        if (forward_unassigned) {
+            c.coder_table += c.coder_rest + b * n + 2 * stats.unassigned;
+            c.coder_reads += n;
+            c.coder_rest = 0;
+        }
+    }
+    return c;
+}
+
+AStageCycles a_stage_cycles(int clusters, int tracks, int coded, bool lengths_sent) {
+    AStats stats;
+    stats.clusters = clusters;
+    stats.tracks = tracks;
+    stats.coded = coded;
+    stats.assigned = coded;
+    stats.unassigned = clusters - coded;
+    stats.lengths_sent = lengths_sent;
+    size_t bits = 83 * size_t(tracks) + (lengths_sent ? 1628 : 0) + 28 * size_t(coded);
+    stats.words = 4 + (bits + 31) / 32;
+    return a_stage_cycles(stats);
 }
 
 namespace {
@@ -275,6 +323,7 @@ AFragment a_fragment(AState &state, const QuadrantEvent &event, const PeakList &
         ++coded;
     }
     stats.assigned = coded;
+    stats.coded = coded;
     stats.unassigned = count - coded;
     stats.cluster_bits = writer.bits() - header_bits;
 

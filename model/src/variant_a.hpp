@@ -71,6 +71,7 @@ struct AStats {
     int tracks = 0;
     int candidates = 0;           // clusters with a track inside the pad window
     int assigned = 0;
+    int coded = 0;                // clusters coded in pass 3, also when the fragment then goes raw
     int unassigned = 0;
     int fallback_fits = 0;
     uint32_t raw_reason = 0;      // 0 for a coded fragment
@@ -107,7 +108,23 @@ uint32_t charge_restore(int symbol);
 int max_charge_symbol(uint32_t charge);      // 10 bits to 0..63
 uint32_t max_charge_restore(int symbol);
 
-// variant stage cycles of one event
-int a_stage_cycles(int clusters, int tracks, int candidates);
+// stage cycles of one event, the least figures of the variant A chapter
+struct AStageCycles {
+    int select = 0;       // start and pass 1, after which the window store is released
+    int fit_early = 0;    // select plus the conformal solves
+    int fit_late = 0;
+    int copy = 0;
+    int coder_table = 0;  // coder start to its last table read
+    int coder_rest = 0;   // header, stream and release
+    int fit_reads = 0;    // hit-list reads of pass 1
+    int coder_reads = 0;  // hit-list reads of pass 3
+
+    int fit() const { return fit_early + fit_late; }
+    int coder() const { return coder_table + coder_rest; }
+    int latency() const { return fit() + copy + coder(); }
+};
+
+AStageCycles a_stage_cycles(const AStats &stats, bool forward_unassigned = false);
+AStageCycles a_stage_cycles(int clusters, int tracks, int coded, bool lengths_sent);
 
 }  // namespace tmc

@@ -144,10 +144,37 @@ void test_occupancy() {
     check(r.events_done == 300 && r.lost_clusters == 0, "nominal mix at 7.5M/s, no loss");
 }
 
+// two events in a row through variant A's fit and coder, with given parts
+int64_t two_events(int early, int late, int coder_table, int coder_rest) {
+    StageParams p;
+    std::vector<OfferedEvent> events = paced_events({10, 10}, 10e6);
+    for (OfferedEvent &e : events) {
+        e.a_parts_valid = true;
+        e.window_cycles = 1;
+        e.a.select = 10;
+        e.a.fit_early = early;
+        e.a.fit_late = late;
+        e.a.coder_table = coder_table;
+        e.a.coder_rest = coder_rest;
+    }
+    return simulate_occupancy(events, p).cycles;
+}
+
+void test_overlap() {
+    // the second fit's early part runs under the first coder, its late part waits for that
+    // coder's last table read, and its coder waits for the first coder's end
+    int64_t base = two_events(2000, 2000, 3000, 500);
+    check(two_events(2000, 2000, 4000, 500) - base == 2000, "late part waits for the coder's table reads");
+    check(two_events(2400, 2000, 3000, 500) - base == 400, "second early part hidden under the first coder");
+    check(two_events(2000, 2000, 3000, 1500) - base == 1000, "coder's rest overlaps the next late part");
+    check(two_events(2000, 3000, 3000, 500) - base == 2000, "late part of both events in turn");
+}
+
 }  // namespace
 
 int main() {
     test_cases();
     test_occupancy();
+    test_overlap();
     return tmc_test::finish("test_core_occupancy");
 }

@@ -333,10 +333,15 @@ void decoder_rejects() {
 }
 
 void stage_cycles() {
-    int cycles = a_stage_cycles(1024, 16, 300);
-    int bound = 1400 + 4 * 1024 + 300;
-    if (broken("stage_cycles")) bound = 1000;
-    check(cycles <= bound, "stage at 16 tracks within 1,400 + (4 + f)N (" + std::to_string(cycles) + ")");
+    // closed form of the variant A chapter at T = 4, N = 375 and 94 coded
+    AStageCycles nominal = a_stage_cycles(375, 4, 94, false);
+    int fit = 1 * 375 + 19 + 88 * 4 + 1 + 38 * 4 + 17 + 2 * 375 + 12 + 246 * 4 + 45 + 38 * 4 + 5;
+    if (broken("stage_cycles")) fit += 1;
+    check(nominal.fit() == fit, "fit of 4 tracks and 375 clusters (" + std::to_string(nominal.fit()) + ")");
+    check(nominal.coder_table == 6 * 4 + 5 + 7 * 94 + 13 + 9, "coder up to its last table read");
+    AStageCycles full = a_stage_cycles(1024, 16, 200, true);
+    check(full.fit_late > 4 * 1024 && full.select == 2 * 1024 + 19, "16 tracks read each cluster twice in passes 1 and 2");
+    check(full.coder_table == 6 * 16 + 5 + 409 + 2 * 1024 + 13 + 9, "pass 3 at 16 tracks is read-limited");
     int rebuild = 0;
     for (int c = 0; c < kClassCount; ++c) rebuild += rebuild_cycles(kClassSize[c]);
     int per_event = broken("rebuild") ? 100 : 1024;

@@ -57,6 +57,9 @@ struct Tally {
     double time_error_max = 0;
     long stage_cycles_max = 0;
     double stage_cycles = 0;
+    double fit_cycles = 0;
+    double coder_cycles = 0;
+    double interval_cycles = 0;
 };
 
 void print_lengths() {
@@ -143,9 +146,12 @@ int main(int argc, char **argv) {
             }
             if (stats.table_switched) ++tally.switches;
             if (stats.lengths_sent) ++tally.length_blocks;
-            long cycles = a_stage_cycles(stats.clusters, stats.tracks, stats.candidates);
-            tally.stage_cycles += cycles;
-            if (cycles > tally.stage_cycles_max) tally.stage_cycles_max = cycles;
+            AStageCycles cycles = a_stage_cycles(stats, config.forward_unassigned);
+            tally.stage_cycles += cycles.latency();
+            tally.fit_cycles += cycles.fit();
+            tally.coder_cycles += cycles.coder();
+            tally.interval_cycles += std::max(cycles.fit_early, cycles.coder_table) + cycles.fit_late + cycles.copy;
+            if (cycles.latency() > tally.stage_cycles_max) tally.stage_cycles_max = cycles.latency();
 
             for (size_t i = 0; i < input.clusters.size(); ++i) {
                 int owner = truth.cluster_track[q][i];
@@ -263,8 +269,11 @@ int main(int argc, char **argv) {
     std::printf("fragment bits per quadrant event %.1f, per input cluster %.3f\n",
                 tally.fragment_bits / tally.fragments, tally.fragment_bits / tally.clusters);
     std::printf("largest error restored: pad %.0f, time %.0f (Q4)\n", tally.pad_error_max, tally.time_error_max);
-    std::printf("stage cycles per quadrant event: mean %.0f, largest %ld\n", tally.stage_cycles / tally.fragments,
-                tally.stage_cycles_max);
+    std::printf("stage cycles per quadrant event, fit and coder in turn: mean %.0f, largest %ld\n",
+                tally.stage_cycles / tally.fragments, tally.stage_cycles_max);
+    std::printf("fit %.0f and coder %.0f cycles per quadrant event, about %.0f between events when they overlap\n",
+                tally.fit_cycles / tally.fragments, tally.coder_cycles / tally.fragments,
+                tally.interval_cycles / tally.fragments);
     std::printf("run time %.1f s\n", seconds);
     long checked = tally.restored + tally.misses;
     std::printf("restored within half a step: %ld of %ld, misses %ld\n", tally.restored, checked, tally.misses);

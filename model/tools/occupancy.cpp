@@ -1,4 +1,6 @@
 #include <algorithm>
+#include <cmath>
+#include <tuple>
 #include <cstdio>
 #include <cstdlib>
 #include <string>
@@ -6,6 +8,7 @@
 
 #include "generator.hpp"
 #include "occupancy.hpp"
+#include "variant_a.hpp"
 
 using namespace tmc;
 
@@ -19,11 +22,8 @@ void print(const char *name, const StageParams &params, const OccupancyResult &r
                 (long long)r.first_busy_cycle, (long long)r.max_event_latency, r.min_free_space);
 }
 
-// Stage cycles of the RTL as the variant chapters count them. The model's
-// (a_per_cluster + a_fraction) N carries A's whole per-cluster figure, so
-// a_per_cluster is 0 here and the assigned fraction enters only through it.
-// The code-length block (409 cycles and 51 stream words) goes out about once
-// in 16 events and is spread over them.
+// B's figure holds the window run, because B keeps the single window store while it checks, and
+// A's flat figure serves the comparison with the earlier stage
 StageParams rtl_stages(StageParams p, int tracks, double assigned) {
     int padded = tracks == 1 ? 2 : tracks == 9 ? 10 : tracks;
     int reads = tracks > 8 ? 2 : 1;
@@ -36,6 +36,39 @@ StageParams rtl_stages(StageParams p, int tracks, double assigned) {
     p.b_per_cluster = 1;
     p.busy_latency_cycles = 121;
     return p;
+}
+
+int window_cycles(int tracks, bool overflow) {
+    if (overflow) return 8 + 38 * 16;
+    return tracks ? 8 + 38 * tracks : 1;
+}
+
+AParts parts(const AStageCycles &c) {
+    AParts a;
+    a.select = c.select;
+    a.fit_early = c.fit_early;
+    a.fit_late = c.fit_late;
+    a.copy = c.copy;
+    a.coder_table = c.coder_table;
+    a.coder_rest = c.coder_rest;
+    a.fit_reads = c.fit_reads;
+    a.coder_reads = c.coder_reads;
+    return a;
+}
+
+// A's figures for n clusters, t tracks, coded fraction f and w windows per cluster, with the
+// code-length block in one event of 16
+void charge(OfferedEvent &e, int t, double f, int w, int index) {
+    int n = e.clusters;
+    AStageCycles c = a_stage_cycles(n, t, int(std::lround(f * n)), index % 16 == 0);
+    if (t > 0 && w > (t > 8 ? 2 : 1)) {
+        int extra = (w - (t > 8 ? 2 : 1)) * n;
+        c.select += extra;
+        c.fit_early += extra;
+    }
+    e.a = parts(c);
+    e.a_parts_valid = true;
+    e.window_cycles = window_cycles(t, false);
 }
 
 std::string a_name(const std::string &what, int tracks, double assigned) {
@@ -76,12 +109,32 @@ int main(int argc, char **argv) {
     std::printf("%-34s %-2s %-10s %6s %6s %8s %7s %8s %9s %9s %6s\n", "case", "v", "hit list", "fifo", "hits",
                 "busy", "lost", "events", "1st busy", "latency", "free");
 
-    // nominal mix, every quadrant at 7.5 M clusters/s
+    // nominal mix, every quadrant at 7.5 M clusters/s, A charged each event's own peaks and coded
+    // clusters from the model
     std::vector<std::vector<int>> sizes(kQuadrants);
+    std::vector<std::vector<AParts>> a_parts(kQuadrants);
+    std::vector<std::vector<int>> windows(kQuadrants);
+    AState state[kQuadrants];
+    for (int q = 0; q < kQuadrants; ++q) a_reset(state[q], q);
+    AConfig config;
+    long tracks = 0, coded = 0, clusters = 0, fragments = 0;
     for (int e = 0; e < events; ++e) {
         Event event = generate_event(mix, mix.seed, uint32_t(e));
-        for (int q = 0; q < kQuadrants; ++q) sizes[q].push_back(int(event.quadrant[q].clusters.size()));
+        for (int q = 0; q < kQuadrants; ++q) {
+            const QuadrantEvent &input = event.quadrant[q];
+            AFragment fragment = a_fragment(state[q], input, config);
+            const AStats &stats = fragment.stats;
+            sizes[q].push_back(int(input.clusters.size()));
+            a_parts[q].push_back(parts(a_stage_cycles(stats, config.forward_unassigned)));
+            windows[q].push_back(window_cycles(stats.tracks, stats.raw_reason == kRawPeaks));
+            tracks += stats.tracks;
+            coded += stats.coded;
+            clusters += stats.clusters;
+            ++fragments;
+        }
     }
+    std::printf("nominal mix: %.2f tracks per quadrant event, %.3f of the clusters coded\n",
+                double(tracks) / double(fragments), double(coded) / double(clusters));
     for (Variant variant : {Variant::A, Variant::B}) {
         for (int q = 0; q < kQuadrants; ++q) {
             double mean = 0;
@@ -89,27 +142,63 @@ int main(int argc, char **argv) {
             mean /= double(sizes[q].size());
             StageParams p = base;
             p.variant = variant;
+            std::vector<OfferedEvent> offered = triggered_events(sizes[q], 7.5e6 / mean, 1 + q);
+            if (variant == Variant::A) {
+                for (size_t k = 0; k < offered.size(); ++k) {
+                    offered[k].a = a_parts[q][k];
+                    offered[k].a_parts_valid = true;
+                    offered[k].window_cycles = windows[q][k];
+                }
+            }
             std::string name = "nominal q" + std::to_string(q) + " 7.5M/s";
-            if (variant == Variant::A) name = a_name(name, 4, 0.25);
-            print(name.c_str(), p, simulate_occupancy(triggered_events(sizes[q], 7.5e6 / mean, 1 + q), p));
+            print(name.c_str(), p, simulate_occupancy(offered, p));
+        }
+    }
+    {
+        // the earlier stage on the same triggers, every event at 4 tracks and f = 0.25
+        for (int q = 0; q < kQuadrants; ++q) {
+            double mean = 0;
+            for (int s : sizes[q]) mean += s;
+            mean /= double(sizes[q].size());
+            std::string name = "nominal q" + std::to_string(q) + " earlier T=4 f=0.25";
+            print(name.c_str(), base, simulate_occupancy(triggered_events(sizes[q], 7.5e6 / mean, 1 + q), base));
         }
     }
 
-    // worst legal sequence, A at the nominal and the largest assigned fraction and at every track count
-    std::vector<OfferedEvent> worst = paced_events(repeat({1024, 1, 100}, 300), 7.5e6);
-    for (auto [tracks, assigned] : {std::pair{4, 0.25}, std::pair{4, 1.0}, std::pair{8, 0.25}, std::pair{16, 0.25}}) {
-        StageParams p = rtl_stages(base, tracks, assigned);
-        print(a_name("1024,1,100 x300 7.5M/s", tracks, assigned).c_str(), p, simulate_occupancy(worst, p));
-    }
-    for (double assigned : {0.3, 0.4, 0.5, 0.6}) {
-        StageParams p = rtl_stages(base, 4, assigned);
-        print(a_name("1024,1,100 x300 7.5M/s", 4, assigned).c_str(), p, simulate_occupancy(worst, p));
+    // 1,024, 1 and 100 clusters repeated, where a 1-cluster event has no peak and 100 clusters hold
+    // at most three peaks of 30 rows
+    for (auto [t, f, w] : {std::tuple{4, 0.25, 1}, std::tuple{4, 0.6, 1}, std::tuple{4, 1.0, 1}, std::tuple{8, 0.25, 1},
+                           std::tuple{16, 0.25, 1}, std::tuple{4, 0.25, 2}, std::tuple{4, 0.25, 4}}) {
+        std::vector<OfferedEvent> worst = paced_events(repeat({1024, 1, 100}, 300), 7.5e6);
+        for (size_t k = 0; k < worst.size(); ++k) {
+            int tracks_here = worst[k].clusters == 1024 ? t : worst[k].clusters == 100 ? std::min(t, 3) : 0;
+            charge(worst[k], tracks_here, f, std::min(w, std::max(1, tracks_here)), int(k));
+        }
+        StageParams p = base;
+        std::string name = a_name("1024,1,100 x300", t, f) + " w=" + std::to_string(w);
+        print(name.c_str(), p, simulate_occupancy(worst, p));
     }
     {
         StageParams p = base;
         p.variant = Variant::B;
-        print("1024,1,100 x300 7.5M/s", p, simulate_occupancy(worst, p));
+        print("1024,1,100 x300 7.5M/s", p, simulate_occupancy(paced_events(repeat({1024, 1, 100}, 300), 7.5e6), p));
     }
+
+    // 16 tracks in every event, at the least size that holds 16 peaks of 30 rows without shared rows
+    // and at the largest
+    for (int n : {480, 1024}) {
+        std::vector<OfferedEvent> sixteen = paced_events(std::vector<int>(600, n), 7.5e6);
+        for (size_t k = 0; k < sixteen.size(); ++k) charge(sixteen[k], 16, 0.25, 1, int(k));
+        std::string name = std::to_string(n) + " x600 T=16 f=0.25";
+        print(name.c_str(), base, simulate_occupancy(sixteen, base));
+    }
+
+    // the cases below charge A 4 tracks and f = 0.25 for every event that can hold a peak
+    auto charged = [&](const std::vector<int> &sequence, double rate) {
+        std::vector<OfferedEvent> out = paced_events(sequence, rate);
+        for (size_t k = 0; k < out.size(); ++k) charge(out[k], out[k].clusters >= 30 ? 4 : 0, 0.25, 1, int(k));
+        return out;
+    };
 
     // small events ahead of a full one, back to back
     for (int small : {5, 7}) {
@@ -119,7 +208,7 @@ int main(int argc, char **argv) {
             std::vector<int> sequence(small, 10);
             sequence.push_back(1024);
             std::string name = std::to_string(small) + "x10 then 1024 at 10M/s";
-            print(name.c_str(), p, simulate_occupancy(paced_events(sequence, 10e6), p));
+            print(name.c_str(), p, simulate_occupancy(charged(sequence, 10e6), p));
         }
     }
 
@@ -133,7 +222,7 @@ int main(int argc, char **argv) {
         int worst_size = 0;
         worst.min_free_space = 1 << 30;
         for (int second = 400; second <= 700; ++second) {
-            OccupancyResult r = simulate_occupancy(paced_events({1024, second, 1024, 1024}, 10e6), p);
+            OccupancyResult r = simulate_occupancy(charged({1024, second, 1024, 1024}, 10e6), p);
             if (r.lost_clusters > worst.lost_clusters || r.min_free_space < worst.min_free_space) {
                 worst = r;
                 worst_size = second;

@@ -23,6 +23,7 @@ module a_coder #(
   input  logic [4:0]        track_count,
   output logic [3:0]        record_track,
   input  logic [82:0]       record_data,
+  output logic              table_done,
   output logic [5:0]        predict_row,
   output logic              predict_half,
   input  logic [7:0][11:0]  predict_pad,
@@ -731,6 +732,19 @@ module a_coder #(
                       (state == HEADER && raw_reason != '0 && header_word == 3'd2 && queue_free);
   assign pass_raw = state == HEADER;
   assign pass_assigned = state == TRACKS || state == DECIDE;
+
+  // the prediction table is read from the first assignment pass to the last, and the forwarding
+  // pass of a coded fragment comes after the stream
+  always_comb begin
+    case (state)
+      IDLE:           table_done = !event_valid;
+      MARKER, RAW,
+      DONE, GAP:      table_done = 1'b1;
+      HEADER, STREAM: table_done = !(forward && raw_reason == '0);
+      default:        table_done = 1'b0;
+    endcase
+  end
+
   assign pack_clear = state == REPEAT;
 
   always_ff @(posedge clk or posedge rst) begin

@@ -35,6 +35,7 @@ module a_fit #(
   output logic [4:0]        track_count,
   input  logic [3:0]        record_track,
   output logic [82:0]       record_data,
+  input  logic              table_free,
   input  logic [5:0]        predict_row,
   input  logic              predict_half,
   output logic [7:0][11:0]  predict_pad,
@@ -1284,7 +1285,7 @@ module a_fit #(
   always_comb begin
     case (phase)
       PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, k_local, picks_step[1]};
-      SOLVE:    table_read_address = constants_address(6'd0);
+      SOLVE:    table_read_address = table_free ? constants_address(6'd0) : {1'b0, predict_row, predict_half};
       PREDICT:  table_read_address = constants_address(predict_row_end ? predict_row_next :
                                                                          predict_issue_row);
       default:  table_read_address = {1'b0, predict_row, predict_half};
@@ -1415,6 +1416,17 @@ module a_fit #(
       select_begin <= select_start;
   end
 
+  // the coder of the event before may read the table during pass 1 and the solves, so the
+  // prediction waits until the table is free and the first row's constants have been read
+  logic table_taken;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      table_taken <= 1'b0;
+    else
+      table_taken <= phase == SOLVE && table_free;
+  end
+
   assign reader_start = select_begin || picks_start;
   assign select_start = phase == IDLE && start && !win_overflow && win_count != 5'd0;
   assign picks_start = phase == PREDICT && !predict_issuing && drain == 5'd0 && !group_write &&
@@ -1472,7 +1484,7 @@ module a_fit #(
             conformal_wait <= 1'b1;
           else if (solve_done)
             conformal_wait <= 1'b0;
-          if (!conformal_wait && conformal_track == tracks) begin
+          if (!conformal_wait && conformal_track == tracks && table_taken) begin
             phase <= PREDICT;
             predict_issuing <= 1'b1;
           end
@@ -1638,5 +1650,12 @@ module a_fit #(
       trim[1] <= time_trim_fine;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if ((phase == PREDICT || phase == PICKS || phase == TIMES) && !table_free)
+      $error("a_fit: prediction table used while the coder still reads it");
+  end
+`endif
 
 endmodule

@@ -18,6 +18,7 @@ module hit_list (
   output logic [69:0] event_trailer,
   output logic [10:0] event_first,
   output logic [10:0] event_count,
+  input  logic        event_take,
   input  logic        event_done,
 
   input  logic        read_valid,
@@ -41,6 +42,7 @@ module hit_list (
   logic [4:0]  queue_head;
   logic [4:0]  vote_entry;
   logic [4:0]  variant_entry;
+  logic [4:0]  free_entry;
   logic [11:0] space;
   logic        store_full;
   logic        queue_full;
@@ -49,7 +51,7 @@ module hit_list (
   // top bit inverted, and the store is full when it reads zero
   assign space = tail_pointer - write_pointer;
   assign store_full = space == 12'h800;
-  assign queue_full = queue_head - variant_entry == 5'(ENTRIES);
+  assign queue_full = queue_head - free_entry == 5'(ENTRIES);
 
   // link FIFO words, boundaries go to the queue at the trailer or marker
   logic [1:0]  tag;
@@ -205,9 +207,12 @@ module hit_list (
     end
   end
 
-  // variant side, one entry per event or marker, space freed when it is done
+  // variant side, one entry per event or marker, taken to see the next one and freed, oldest
+  // first, when the stage is done with it
   logic [120:0] variant_current;
   logic [11:0]  variant_end_pointer;
+  logic [11:0]  offer_pointer;
+  logic [11:0]  free_end_pointer;
 
   assign variant_current = variant_queue[variant_entry[3:0]];
   assign event_valid = variant_entry != queue_head;
@@ -215,16 +220,27 @@ module hit_list (
   assign event_header = {variant_current[119:114], 26'd0, variant_current[113:82]};
   assign event_trailer = variant_current[81:12];
   assign variant_end_pointer = variant_current[11:0];
-  assign event_first = tail_pointer[10:0];
-  assign event_count = 11'(variant_end_pointer - tail_pointer);
+  assign free_end_pointer = variant_queue[free_entry[3:0]][11:0];
+  assign event_first = offer_pointer[10:0];
+  assign event_count = 11'(variant_end_pointer - offer_pointer);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      offer_pointer <= '0;
+      variant_entry <= '0;
+    end else if (event_take && event_valid) begin
+      offer_pointer <= variant_end_pointer;
+      variant_entry <= variant_entry + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tail_pointer <= '0;
-      variant_entry <= '0;
-    end else if (event_done && event_valid) begin
-      tail_pointer <= variant_end_pointer;
-      variant_entry <= variant_entry + 5'd1;
+      free_entry <= '0;
+    end else if (event_done && free_entry != queue_head) begin
+      tail_pointer <= free_end_pointer;
+      free_entry <= free_entry + 5'd1;
     end
   end
 
@@ -254,10 +270,12 @@ module hit_list (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (event_done && !event_valid)
-      $error("hit_list: event done with no event");
-    if (event_done && event_valid && vote_entry == variant_entry)
-      $error("hit_list: event freed before the vote stage has read it");
+    if (event_take && !event_valid)
+      $error("hit_list: event taken with no event");
+    if (event_take && event_valid && vote_entry == variant_entry)
+      $error("hit_list: event taken before the vote stage has read it");
+    if (event_done && free_entry == variant_entry && !(event_take && event_valid))
+      $error("hit_list: event done with no event taken");
   end
 `endif
 

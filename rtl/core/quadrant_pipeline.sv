@@ -108,6 +108,7 @@ module quadrant_pipeline #(
   logic [69:0] event_trailer;
   logic [10:0] event_first;
   logic [10:0] event_count;
+  logic        event_take;
   logic        event_done;
   logic        read_valid;
   logic        read_ready;
@@ -133,6 +134,7 @@ module quadrant_pipeline #(
     .event_trailer,
     .event_first,
     .event_count,
+    .event_take,
     .event_done,
     .read_valid,
     .read_ready,
@@ -307,6 +309,7 @@ module quadrant_pipeline #(
       .event_trailer,
       .event_first,
       .event_count,
+      .event_take,
       .event_done,
       .read_valid,
       .read_ready,
@@ -338,6 +341,7 @@ module quadrant_pipeline #(
     );
   end else begin : g_variant_b
     assign window_upper = 1'b0;
+    assign event_take = event_done;
 
     variant_b #(.QUADRANT(QUADRANT)) stage (
       .clk,

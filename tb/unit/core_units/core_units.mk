@@ -25,7 +25,7 @@ CORE_UNITS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs
 # runs are <simulator>-<unit>-<test>; plants are <simulator>-<unit>-<test>-plant-<checker>
 CORE_UNITS_RUNS := \
 	verilator-peak_finder-model verilator-peak_finder-directed verilator-peak_finder-reset \
-	verilator-hit_list-stream verilator-hit_list-full verilator-hit_list-reset \
+	verilator-hit_list-stream verilator-hit_list-full verilator-hit_list-reset verilator-hit_list-held \
 	verilator-track_windows-model verilator-track_windows-reset \
 	verilator-track_windows_half-model verilator-track_windows_half-reset \
 	icarus-peak_finder-reset icarus-hit_list-reset

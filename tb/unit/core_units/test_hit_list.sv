@@ -44,6 +44,7 @@ module test_hit_list;
   logic [69:0] event_trailer;
   logic [10:0] event_first;
   logic [10:0] event_count;
+  logic        event_take = 1'b0;
   logic        event_done = 1'b0;
   logic        read_valid = 1'b0;
   logic        read_ready;
@@ -68,6 +69,7 @@ module test_hit_list;
     .event_trailer (event_trailer),
     .event_first   (event_first),
     .event_count   (event_count),
+    .event_take    (event_take),
     .event_done    (event_done),
     .read_valid    (read_valid),
     .read_ready    (read_ready),
@@ -253,11 +255,14 @@ module test_hit_list;
     end
   end
 
-  // variant stage stand-in: checks the presented event, reads it back, then frees it
+  // variant stage stand-in: checks the presented event, reads it back, then takes and frees it; in
+  // the held test it takes the event and frees it only after it has read the next one and read the
+  // held one back, as variant A does
   localparam int READER_IDLE = 0;
   localparam int READER_READ = 1;
   localparam int READER_WAIT = 2;
   localparam int READER_DONE = 3;
+  localparam int READER_HELD = 4;
 
   int          reader_state = READER_IDLE;
   int          reader_entry = 0;
@@ -275,6 +280,12 @@ module test_hit_list;
   int          markers_freed = 0;
   int          clusters_read = 0;
   int          chain_address = -1;
+  bit          hold_taken = 1'b0;
+  bit          held_valid = 1'b0;
+  int          held_slot = 0;
+  int          held_first = 0;
+  int          held_issued = 0;
+  int          held_events = 0;
 
   logic [10:0] observed_first_hold;
 
@@ -310,22 +321,32 @@ module test_hit_list;
     end
 
     slot = entry_presented % MAX_EVENTS;
-    if (accepted) begin
+    if (accepted && reader_state == READER_HELD) begin
+      pending_valid[0] = 1'b1;
+      pending_word[0] = event_clusters[held_slot][held_issued];
+      held_issued++;
+      clusters_read++;
+    end else if (accepted) begin
       pending_valid[0] = 1'b1;
       pending_word[0] = event_clusters[slot][reader_issued];
       reader_issued++;
       clusters_read++;
     end
 
+    event_take <= 1'b0;
     event_done <= 1'b0;
     if (rst === 1'b1) begin
       read_valid <= 1'b0;
+      held_valid = 1'b0;
       reader_state = READER_IDLE;
       for (int stage = 0; stage <= READ_LATENCY; stage++)
         pending_valid[stage] = 1'b0;
     end else case (reader_state)
       READER_IDLE:
-        if (event_valid === 1'b1) begin
+        if (held_valid && event_valid !== 1'b1 && next_word >= word_count) begin
+          held_issued = 0;
+          reader_state = READER_HELD;
+        end else if (event_valid === 1'b1) begin
           if (entry_presented >= entry_written) begin
             entry_errors++;
             report(entry_errors, "event_entry: event presented before its trailer or marker was read");
@@ -358,6 +379,9 @@ module test_hit_list;
         if (pending_valid[0] || pending_valid[1] || pending_valid[2]) begin
         end else if (reader_delay > 0) begin
           reader_delay--;
+        end else if (held_valid) begin
+          held_issued = 0;
+          reader_state = READER_HELD;
         end else if (entry_voted[slot] && (!done_only_when_full || live >= DEPTH || next_word >= word_count ||
                                            entry_is_marker[slot])) begin
           if (event_valid !== 1'b1 || event_first !== observed_first_hold ||
@@ -365,21 +389,50 @@ module test_hit_list;
             entry_errors++;
             report(entry_errors, "event_entry: presented event changed before event_done");
           end
-          event_done <= 1'b1;
+          event_take <= 1'b1;
+          event_done <= !hold_taken;
+          if (hold_taken) begin
+            held_valid = 1'b1;
+            held_slot = slot;
+            held_first = int'(event_first);
+            held_events++;
+          end
           reader_state = READER_DONE;
         end
+      READER_HELD: begin
+        // the held event read back once more while the next one is offered, then freed
+        if (held_issued == entry_count[held_slot]) begin
+          read_valid <= 1'b0;
+          if (!(read_valid === 1'b1 && !accepted) && !pending_valid[0] && !pending_valid[1] && !pending_valid[2]) begin
+            event_done <= 1'b1;
+            free_entry(held_slot);
+            held_valid = 1'b0;
+            reader_state = event_valid === 1'b1 ? READER_WAIT : READER_IDLE;
+          end
+        end else if (random_below(2, 100) < read_percent || (read_valid === 1'b1 && !accepted)) begin
+          read_valid <= 1'b1;
+          read_address <= 11'((held_first + held_issued) % DEPTH);
+        end else begin
+          read_valid <= 1'b0;
+        end
+      end
       default: begin
-        if (entry_is_marker[slot])
-          markers_freed++;
-        else
-          events_freed++;
-        live -= entry_count[slot];
-        clusters_freed += entry_count[slot];
+        if (!hold_taken)
+          free_entry(slot);
         entry_presented++;
         reader_state = READER_IDLE;
       end
     endcase
   end
+
+  function automatic void free_entry(input int slot);
+    if (entry_is_marker[slot])
+      markers_freed++;
+    else
+      events_freed++;
+    live -= entry_count[slot];
+    clusters_freed += entry_count[slot];
+  endfunction
 
   task automatic check_entry(input int slot);
     logic [63:0] header;
@@ -538,7 +591,7 @@ module test_hit_list;
     longint start;
     start = cycle;
     while ((next_word < word_count || entry_presented < entry_written || vote_taken < vote_written ||
-            open_entry >= 0) && cycle - start < limit)
+            open_entry >= 0 || held_valid) && cycle - start < limit)
       @(posedge clk);
     repeat (8) @(posedge clk);
   endtask
@@ -582,12 +635,15 @@ module test_hit_list;
       "stream": file_name = "stream_main.vec";
       "full": file_name = "stream_full.vec";
       "reset": file_name = "stream_reset.vec";
+      "held": file_name = "stream_main.vec";
       default: begin
         check(1'b0, $sformatf("unknown test %s", test_name));
         finish(test_name);
       end
     endcase
     load_words({vectors, "/", file_name});
+
+    hold_taken = test_name == "held";
 
     if (test_name == "full") begin
       done_only_when_full = 1'b1;
@@ -621,6 +677,9 @@ module test_hit_list;
     check(next_word == word_count, $sformatf("drain: %0d of %0d FIFO words read", next_word, word_count));
     check(vote_taken == vote_written && vote_written > 0,
           $sformatf("drain: %0d of %0d vote words taken", vote_taken, vote_written));
+    if (hold_taken)
+      check(held_events > 0 && !held_valid, $sformatf("held: %0d events held past their take, %0d left held",
+                                                     held_events, held_valid));
     check(entry_presented == entry_written && open_entry < 0 && !planted("drain"),
           $sformatf("drain: %0d of %0d events and markers freed", entry_presented, entry_written));
     check(int'(free_space) == DEPTH, $sformatf("free_space: %0d with the buffer empty", free_space));

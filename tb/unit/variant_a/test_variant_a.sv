@@ -115,6 +115,7 @@ module test_variant_a;
   logic [69:0]       event_trailer [4];
   logic [10:0]       event_first [4];
   logic [10:0]       event_count [4];
+  logic [3:0]        event_take;
   logic [3:0]        event_done;
   logic [3:0]        read_valid;
   logic [3:0]        read_ready;
@@ -147,8 +148,7 @@ module test_variant_a;
   int     ready_percent [4] = '{80, 80, 80, 80};
   int     stall_percent [4] = '{0, 0, 0, 0};
   bit     presenting [4];
-  int     pass_position [4];
-  int     passes [4];
+  int     taken [4];
   int     write_pointer [4];
   bit     windows_on [4];
   int     store_item [4] = '{-1, -1, -1, -1};
@@ -165,11 +165,21 @@ module test_variant_a;
   int     last_generation [4] = '{-1, -1, -1, -1};
   int     since_lengths [4];
 
-  // stage time of every event that is not a marker, from its offer to its done
-  longint offered [4];
+  // events the hit list holds, oldest first, the taken ones before the one it offers
+  int     slot_first [4][$];
+  int     slot_passes [4][$];
+  int     slot_position [4][$];
+  longint slot_offered [4][$];
+
+  // stage time of every event that is not a marker, from its offer to its done, and the interval
+  // between the dones of consecutive events
   longint stage_cycles = 0;
   longint stage_longest = 0;
   int     stage_events = 0;
+  longint last_done [4] = '{-1, -1, -1, -1};
+  longint interval_cycles = 0;
+  longint interval_longest = 0;
+  int     intervals = 0;
 
   // fragments as sent, for the host decoder
   int dump = 0;
@@ -185,8 +195,12 @@ module test_variant_a;
       expect_queue[q].delete();
       received[q].delete();
       presenting[q] = 1'b0;
-      pass_position[q] = 0;
-      passes[q] = 0;
+      taken[q] = 0;
+      slot_first[q].delete();
+      slot_passes[q].delete();
+      slot_position[q].delete();
+      slot_offered[q].delete();
+      last_done[q] = -1;
       write_pointer[q] = 0;
       windows_on[q] = 1'b0;
       store_item[q] = -1;
@@ -212,6 +226,7 @@ module test_variant_a;
       .event_trailer      (event_trailer[q]),
       .event_first        (event_first[q]),
       .event_count        (event_count[q]),
+      .event_take         (event_take[q]),
       .event_done         (event_done[q]),
       .read_valid         (read_valid[q]),
       .read_ready         (read_ready[q]),
@@ -252,7 +267,8 @@ module test_variant_a;
         hit_memory[q][i] = random_word(q);
     end
 
-    // hit list: one event at a time, reads answered two cycles after acceptance
+    // hit list: one event offered at a time, the taken ones held until done, reads answered two
+    // cycles after acceptance
     int          gap = 0;
     bit          in_flight = 1'b0;
     logic [10:0] flight_address;
@@ -261,48 +277,87 @@ module test_variant_a;
       item_t item;
       int    expected_address;
       int    offset;
+      int    slot;
+
+      if (event_take[q] && !rst) begin
+        if (!presenting[q] || event_valid[q] !== 1'b1) begin
+          report("done", $sformatf("q%0d event_take with no event offered", q));
+        end else begin
+          taken[q]++;
+          presenting[q] = 1'b0;
+          gap = random_below(q, event_gap[q] + 1);
+          note("events taken");
+        end
+      end
 
       if (event_done[q] && !rst) begin
-        if (!presenting[q] || event_valid[q] !== 1'b1) begin
-          report("done", $sformatf("q%0d event_done with no event offered", q));
+        if (taken[q] == 0) begin
+          report("done", $sformatf("q%0d event_done with no event taken", q));
         end else begin
           item = items[offer_queue[q][0]];
           // every pass over the event ends on its last cluster, and a non-empty event is read at least once
-          if ((pass_position[q] != 0 && pass_position[q] != item.count) || (item.count > 0 && passes[q] == 0) ||
-              (item.marker && passes[q] != 0) || planted("done"))
+          if ((slot_position[q][0] != 0 && slot_position[q][0] != item.count) ||
+              (item.count > 0 && slot_passes[q][0] == 0) || (item.marker && slot_passes[q][0] != 0) ||
+              planted("done"))
             report("done", $sformatf("q%0d event %08h done in pass %0d at cluster %0d of %0d", q, item.number,
-                                     passes[q], pass_position[q], item.count));
+                                     slot_passes[q][0], slot_position[q][0], item.count));
           for (int i = 0; i < item.count; i++)
-            hit_memory[q][(int'(event_first[q]) + i) % DEPTH] = random_word(q);
+            hit_memory[q][(slot_first[q][0] + i) % DEPTH] = random_word(q);
           note("events done");
-          note("passes", passes[q]);
+          note("passes", slot_passes[q][0]);
           if (!item.marker) begin
-            stage_cycles += cycle - offered[q];
-            stage_longest = cycle - offered[q] > stage_longest ? cycle - offered[q] : stage_longest;
+            stage_cycles += cycle - slot_offered[q][0];
+            stage_longest = cycle - slot_offered[q][0] > stage_longest ? cycle - slot_offered[q][0] : stage_longest;
             stage_events++;
+            if (last_done[q] >= 0) begin
+              interval_cycles += cycle - last_done[q];
+              interval_longest = cycle - last_done[q] > interval_longest ? cycle - last_done[q] : interval_longest;
+              intervals++;
+            end
+            last_done[q] = cycle;
           end
           void'(offer_queue[q].pop_front());
-          presenting[q] = 1'b0;
-          gap = random_below(q, event_gap[q] + 1);
+          void'(slot_first[q].pop_front());
+          void'(slot_passes[q].pop_front());
+          void'(slot_position[q].pop_front());
+          void'(slot_offered[q].pop_front());
+          taken[q]--;
         end
       end
 
-      // passes in address order, each from the first cluster to the last
+      // passes in address order, each from the first cluster to the last, over one held event
       if (read_valid[q] && read_ready[q] && !rst) begin
-        offset = presenting[q] ? (int'(read_address[q] ^ 11'(planted("read"))) - int'(event_first[q]) + DEPTH) % DEPTH
-                               : -1;
-        item = items[presenting[q] ? offer_queue[q][0] : 0];
-        if (offset == 0 && (pass_position[q] == 0 || pass_position[q] == item.count)) begin
-          passes[q]++;
-          pass_position[q] = 0;
+        slot = -1;
+        offset = -1;
+        expected_address = int'(read_address[q] ^ 11'(planted("read")));
+        for (int k = 0; k < slot_first[q].size(); k++) begin
+          int o;
+          o = (expected_address - slot_first[q][k] + DEPTH) % DEPTH;
+          if (slot < 0 && o < items[offer_queue[q][k]].count) begin
+            slot = k;
+            offset = o;
+          end
         end
-        expected_address = (int'(event_first[q]) + pass_position[q]) % DEPTH;
-        if (!presenting[q] || item.marker || offset != pass_position[q] || pass_position[q] >= item.count)
-          report("read", $sformatf("q%0d read of %0d, expected %0d (pass %0d, %0d of %0d)", q, read_address[q],
-                                   expected_address, passes[q], pass_position[q], item.count));
-        pass_position[q]++;
+        if (slot < 0) begin
+          report("read", $sformatf("q%0d read of %0d outside every held event", q, read_address[q]));
+        end else begin
+          item = items[offer_queue[q][slot]];
+          if (offset == 0 && (slot_position[q][slot] == 0 || slot_position[q][slot] == item.count)) begin
+            slot_passes[q][slot]++;
+            slot_position[q][slot] = 0;
+          end
+          expected_address = (slot_first[q][slot] + slot_position[q][slot]) % DEPTH;
+          if (item.marker || offset != slot_position[q][slot] || slot_position[q][slot] >= item.count)
+            report("read", $sformatf("q%0d read of %0d, expected %0d (pass %0d, %0d of %0d)", q, read_address[q],
+                                     expected_address, slot_passes[q][slot], slot_position[q][slot], item.count));
+          slot_position[q][slot]++;
+        end
         note("reads");
       end
+
+      // the fit and the coder both asking for the read port, so that one of them waits
+      if (!rst && stage.fit_read_valid && stage.coder_read_valid)
+        note("read port waits");
 
       data_valid[q] <= in_flight && !rst;
       data_word[q] <= hit_memory[q][flight_address];
@@ -310,11 +365,11 @@ module test_variant_a;
       flight_address = read_address[q];
       read_ready[q] <= random_below(q + 4, 100) < read_percent[q];
 
-      if (!presenting[q] && offer_queue[q].size() > 0) begin
+      if (!presenting[q] && offer_queue[q].size() > taken[q]) begin
         if (gap > 0) begin
           gap--;
         end else begin
-          item = items[offer_queue[q][0]];
+          item = items[offer_queue[q][taken[q]]];
           for (int i = 0; i < item.count; i++)
             hit_memory[q][(write_pointer[q] + i) % DEPTH] = clusters[item.cluster_base + i];
           event_first[q] <= 11'(write_pointer[q]);
@@ -322,11 +377,12 @@ module test_variant_a;
           event_marker[q] <= item.marker;
           event_header[q] <= item.header;
           event_trailer[q] <= item.trailer;
+          slot_first[q].push_back(write_pointer[q]);
+          slot_passes[q].push_back(0);
+          slot_position[q].push_back(0);
+          slot_offered[q].push_back(cycle);
           write_pointer[q] = (write_pointer[q] + item.count) % DEPTH;
-          pass_position[q] = 0;
-          passes[q] = 0;
           presenting[q] = 1'b1;
-          offered[q] = cycle;
         end
       end
       event_valid[q] <= presenting[q];
@@ -515,9 +571,9 @@ module test_variant_a;
   always @(posedge clk) begin : quiet
     if (rst) begin
       note("reset cycles");
-      if ((read_valid | event_done | win_release | fragment_valid) != 4'd0 || planted("reset"))
-        report("reset", $sformatf("read_valid %b event_done %b win_release %b fragment_valid %b",
-                                  read_valid, event_done, win_release, fragment_valid));
+      if ((read_valid | event_take | event_done | win_release | fragment_valid) != 4'd0 || planted("reset"))
+        report("reset", $sformatf("read_valid %b event_take %b event_done %b win_release %b fragment_valid %b",
+                                  read_valid, event_take, event_done, win_release, fragment_valid));
     end
   end
 
@@ -550,7 +606,8 @@ module test_variant_a;
       case (kind)
         1: if (all_done()) return;
         3: if (held_valid[quadrant]) return;
-        default: if (presenting[quadrant] && passes[quadrant] >= 1 && pass_position[quadrant] >= reads) return;
+        default: if (presenting[quadrant] && slot_passes[quadrant][taken[quadrant]] >= 1 &&
+                     slot_position[quadrant][taken[quadrant]] >= reads) return;
       endcase
       if (waited >= wait_limit || planted("timeout")) begin
         report("timeout", $sformatf("%s not reached, no transfer for %0d cycles", what, waited));
@@ -559,7 +616,8 @@ module test_variant_a;
             $display("    q%0d: offered %0d windows %0d expected %0d, event %08h of %0d clusters and %0d peaks, pass %0d at %0d, windows %0d, word %0d",
                      q, offer_queue[q].size(), window_queue[q].size(), expect_queue[q].size(),
                      items[offer_queue[q][0]].number, items[offer_queue[q][0]].count,
-                     items[offer_queue[q][0]].win_count, passes[q], pass_position[q], windows_on[q], position[q]);
+                     items[offer_queue[q][0]].win_count, slot_passes[q].size() > 0 ? slot_passes[q][0] : 0,
+                     slot_position[q].size() > 0 ? slot_position[q][0] : 0, windows_on[q], position[q]);
         return;
       end
       @(posedge clk);
@@ -764,6 +822,9 @@ module test_variant_a;
     if (stage_events > 0)
       $display("stage cycles: %0d events, mean %0d, longest %0d", stage_events, stage_cycles / stage_events,
                stage_longest);
+    if (intervals > 0)
+      $display("stage interval: %0d events, mean %0d, longest %0d", intervals, interval_cycles / intervals,
+               interval_longest);
     foreach (transfers[what])
       $display("%s: %0d", what, transfers[what]);
     foreach (errors[name])

@@ -56,11 +56,28 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from the commits named with them. The design sources last changed in
-commit 098743b, and every suite of `make test` passes (see the end of this section).
+The figures below come from the commits named with them. The design sources last changed with the
+overlap of variant A's fit and coder (sources of this change, first bullet below). On those sources
+every suite of `make test` passes, `test: 4210 passed, 0 failed` with no listed miss, run through
+`flow/run_suites.py` with two jobs instead of four in about 40 minutes.
 
 Met:
 
+- Variant A's fit works on the event that the hit list offers while its coder finishes the event
+  before. The hit list now separates taking an event from freeing its space, the fit and the coder
+  share its read port in turn, and the fit starts its prediction only after the coder's last read
+  of the prediction table (`doc/variant_a.rst`, R24 to R27). Every fragment is unchanged, byte for
+  byte against the earlier sources in every case of the variant A testbench. On these sources the
+  variant A testbench passes 25 of 25 and its 600-event run 2 of 2, the hit list, peak finder and
+  windows testbench 41 of 41 (a new test holds each event past its take), the model's unit tests
+  7 of 7, lint of both variants and the top-level smoke test of both variants. At full pace the
+  nominal case finishes an event every 2,876 cycles on average, against 3,422 before. One
+  quadrant's `variant_a` packs at 7,840 `TRELLIS_COMB` against 7,644 before, with the same 13 EBRs
+  and 21 multipliers, and the hit list at 640 against 595. The whole of variant A packs at 64,481
+  logic cells (77 %), 200 EBRs and 132 multipliers. Its core alone needs 50,425 logic cells, which
+  with a tenth still fit the core region's 56,424 (49,516 on commit 098743b), and the same 180 EBRs
+  and 132 multipliers (`runs/variant_a_tb/`, `runs/model_core/occupancy.md`,
+  `runs/ooc_variant_a/area.md`).
 - The reference model covers both variants end to end. Variant A sends 255.0 Mb/s at the
   Ethernet port on the nominal mix in the nominal configuration (MTU 9,000), 261.9 Mb/s at an MTU of
   1,500, preamble, headers and gap included, and its decoder restores
@@ -72,7 +89,7 @@ Met:
   (`runs/protocol_models/`).
 - Every RTL unit has a testbench written from the specification and compared with the model, and
   all pass: link receiver 26 of 26, vote engine 18 of 18 (no read-modify-write hazard at any bank),
-  hit list, peak finder and windows 40 of 40, event builder 20 of 20, variant A 25 of 25, variant B
+  hit list, peak finder and windows 41 of 41, event builder 20 of 20, variant A 25 of 25, variant B
   17 of 17, Ethernet shell 18 of 18 (MTUs of 576 to 9,000).
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
@@ -88,7 +105,8 @@ Met:
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
   pack at 201 and 150 EBRs (sources of this change, `runs/ooc_mac/`). Variant A's core fits the floorplan's core region
   in logic cells with a tenth to spare (49,516 + a tenth against 56,424, `runs/floorplan/`).
-- Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
+- Out of context every core unit met 120 MHz, a third above `clk_core`, on seeds 1 and 2 of the
+  commits of its run record (the fit no longer does on commit fb6eb32, see the open points): vote
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 157.4 and 153.2, track windows
   141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
   read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (161.7 and
@@ -147,7 +165,8 @@ Open (known issues):
   reaches 106.9 and 115.3 MHz out of context against 120 on commit 457238a; seed 1's path is inside
   the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and
   113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory (seed 2), and on the
-  sources before the window store change 116.1 and 100.2 MHz, on fit paths.
+  sources before the window store change 116.1 and 100.2 MHz, on fit paths. On the sources of the
+  overlap of fit and coder it reaches 113.6 and 119.0 MHz.
 - Variant B misses the 720 Mb/s design margin in every configuration, after three attempts
   (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by quadrant).
   In the nominal configuration (MTU 9,000, nominal host rectangles) it sends 772.4 Mb/s, below the
@@ -156,11 +175,21 @@ Open (known issues):
   clusters alone take 744.7 Mb/s, and the clusters on tracks that B finds are already about 0.28 of
   its input (`doc/rates.rst`). The nominal configuration needs a network that carries 9,018-byte
   frames.
-- Variant A raises busy on the worst legal sequence (1,024, 1 and 100 clusters at 7.5 M/s) 9.9 % of
-  the time at 4 tracks and an assigned fraction of 0.25, and 4.2 to 5.5 % of the time on the nominal
-  mix charged at 4 tracks per event, without loss (`doc/stages.rst`); R6 asks for none. The stage
-  takes 1,838 + 4.97 N cycles at 4 tracks and f = 0.25; the area reductions of commits ae118d3 and
-  19eb792 left the stage cycles unchanged.
+- Variant A still raises busy, without loss (`doc/stages.rst`), and R6 asks for none. With the
+  fit and the coder overlapped and every event charged its own tracks, the model gives 0.1 to
+  1.4 % of the time on the nominal mix (4.2 to 5.5 % before) and 6.6 % on the worst sequence of
+  1,024, 1 and 100 clusters at 7.5 M/s, 4 tracks and f = 0.25 (9.9 % before). The cost there is
+  the latency of one 1,024-cluster event (1,844 + 4.97 N cycles in the stage), which the overlap
+  does not shorten. Events of 16 tracks in a row cannot be sustained at 7.5 M/s at any size below
+  1,113 clusters, because the fit alone takes 6,660 + 6 N cycles. A divider with two quotient bits
+  per cycle would save about 20 cycles a solve, some 350 cycles of a 4-track event, and was not
+  built.
+- Variant A's fit out of context on commit fb6eb32 reaches 112.6 and 114.5 MHz on seeds 1 and 2,
+  below 120, and 124.8 and 118.6 MHz on the sources of this change (`make -f flow/ooc/ooc.mk ooc
+  UNIT=a_fit`). Seed 2's path runs from pass 2's candidate register through the solver's update
+  into the sums address. The coder reaches 133.2 and 119.2 MHz on these sources against 122.0 and
+  124.3 on fb6eb32, with seed 2's path in the table rebuild, which this change does not touch
+  (`runs/ooc_variant_a/area.md`).
 - Resource plans are exceeded. Variant A's core needs 180 EBRs and 132 multipliers, against the
   core region's 176 and 140 (with a tenth, 198 and 146), so the floorplan check fails for A on block
   RAMs and multipliers; B's core passes (`runs/floorplan/`). The coder now uses one multiplier and

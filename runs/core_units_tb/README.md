@@ -148,3 +148,22 @@ chapter was corrected to the unit's 8 + 38 cycles per peak (616 at 16 peaks), an
 `BASE_CYCLES` follows the chapter. The same command then gave `37 passed, 0 failed`, with every
 planted fault still caught. The saturated window centres of quadrant 3 remain as described above:
 the port is 14 bits wide and a centre above 8,191 is held there, which selects the same pads.
+
+## Take and free apart
+
+The hit list now separates taking an event (`event_take`, which offers the next entry) from
+freeing its space (`event_done`, the oldest taken entry). The stream, full and reset tests take
+and free in the same cycle, as variant B does. The new `held` test (stream vectors) takes each
+event after its passes, reads the next event, reads the held event back once more and only then
+frees it, as variant A does. Its free-space bound counts a held event as stored until its free.
+On the sources of this change:
+
+    make -f tb/unit/core_units/core_units.mk core-units-test -j3
+    verilator-hit_list-held: held: 18 passed, 0 failed
+    41 passed, 0 failed
+
+The held test reads back 28,606 clusters against 18,953 in the stream test. It was seen to fail
+on a copy of the hit list that frees the space at the take (build area only): the hit list's own
+simulation check reports `event done with no event taken` 33 times, and the testbench reports
+7,230 read mismatches, 14,157 cycles of free space above the space left, 20 quiet periods not
+settled and 7,231 clusters past the depth (`held: 14 passed, 4 failed`).

@@ -36,3 +36,60 @@ above were made before that change. The rerun, `build/model/bin/occupancy`, is i
 the model figures, and the stages chapter holds its table. In short, the held output now leaves
 50 words free at the worst point (13 clusters lost with no margin), and the worst legal sequence
 raises busy for A from f = 0.30 on, 5.3 % of the time at f = 1, with no loss.
+
+## Fit and coder overlapped, each event charged its own tracks
+
+Variant A's stage now overlaps the fit of one event with the coder of the event before (variant A
+chapter, Stage sequence and cycles). The model follows it. `a_stage_cycles` returns the fit's early
+and late parts, the record copy and the coder's parts up to its last prediction-table read and
+after it, and `occupancy` charges every event of the nominal mix the tracks, coded clusters,
+code-length blocks and raw fragments of its own `a_fragment` run instead of a flat 4 tracks and
+f = 0.25. The windows stage is charged 8 + 38 cycles per peak, and A's window store is held until
+the fit's pass 1 ends. Passes 1 and 3 are charged their reads one after the other when they meet.
+B is unchanged. Sources of this change:
+
+    make refmodel
+    build/model/bin/occupancy          # 2,000 nominal events, 19 s
+
+    nominal mix: 3.10 tracks per quadrant event, 0.265 of the clusters coded
+    case                               v  hit list     fifo   hits     busy    lost   events  1st busy   latency   free
+    nominal q0 7.5M/s                  A  arrival         1   1772   0.0144       0     2000    127572     20050    788
+    nominal q1 7.5M/s                  A  arrival         1   1868   0.0063       0     2000     48398     19617    692
+    nominal q2 7.5M/s                  A  arrival         1   1798   0.0023       0     2000    309365     18553    762
+    nominal q3 7.5M/s                  A  arrival         1   1678   0.0008       0     2000   1723046     16288    882
+    nominal q0 earlier T=4 f=0.25      A  arrival         1   1784   0.0487       0     2000    127572     19510    776
+    1024,1,100 x300 T=4 f=0.25 w=1     A  arrival         1   1620   0.0658       0      900     16643     17956    940
+    1024,1,100 x300 T=16 f=0.25 w=1    A  arrival       102   2048   0.7599       0      900     16643     35169    410
+    480 x600 T=16 f=0.25               A  arrival         1   1920   0.9460       0      600     23349     38563    640
+    1024,461,1024,1024 held, m=64      A  arrival       462   2048   0.8834       0        4     13291    199989     50
+
+| Case (A) | Busy, earlier stage | Busy, overlapped | Lost |
+|---|---|---|---|
+| nominal q0 / q1 / q2 / q3, 7.5 M/s | 4.9 / 5.5 / 4.2 / 4.5 % | 1.4 / 0.6 / 0.2 / 0.1 % | 0 |
+| 1,024, 1, 100 repeated, T = 4, f = 0.25 | 9.9 % | 6.6 % | 0 |
+| 1,024, 1, 100 repeated, T = 4, f = 1 | 81 % | 72 % | 0 |
+| 1,024, 1, 100 repeated, T = 8, f = 0.25 | 79 % | 20 % | 0 |
+| 1,024, 1, 100 repeated, T = 16, f = 0.25 | 88 % | 76 % | 0 |
+
+The earlier figures charged every event of the worst sequence, the 1-cluster event included, the
+same T. Here the 1-cluster event has no peak and the 100-cluster event at most three, which
+accounts for part of the drop at T = 8. The small-event cases keep their FIFO figures, and their
+hit-list peaks fall from 1,034 and 1,054 to 1,024 because a 10-cluster event no longer carries a
+fit. The held-output case gives the same figures as before.
+
+The nominal mix still raises busy, and the worst sequence at T = 4 does as well. The cost is the
+latency of single large events, from the first cluster to the coder's end, which the overlap does
+not shorten. The 1,024-cluster event is done 17,956 cycles after its header, while the words in use
+pass 1,472 at cycle 16,643. Events of 16 tracks in a row outrun the stage at every size below
+1,113 clusters. Both stay listed against the no-busy target. The model charges pass 3 at the least
+of its range and no stall of pass 1, and the read-port rule above is an approximation. The
+testbench's full-pace interval on the nominal case (2,876 cycles) is 210 cycles above the model's
+estimate for the nominal mix (2,666, `a_decode_check`).
+
+The unit test `test_core_occupancy` now also runs two events through A's fit and coder with given
+parts and checks how the end of the run moves when one part grows: 2,000 cycles for 1,000 more in
+the coder's table part (the second fit's late part waits for it), 400 for 400 more in the early
+part (only the first event's shows), 1,000 for 1,000 more in the coder's rest (only the last
+event's shows) and 2,000 for 1,000 more in the late part. It passes (`test_core_occupancy: 28
+passed, 0 failed`). With the wait for the table taken out of the model (build area only) three of
+the four checks fail.

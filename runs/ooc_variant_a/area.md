@@ -435,3 +435,50 @@ sources) it reported centre errors. `make variant-b-test` passes 17 of 17 and
 `make -f flow/flow.mk lint` is clean for both variants.
 
 Not run: the place and route of the whole design, and seeds other than 1 and 2.
+
+## Fit and coder overlapped
+
+The overlap of the fit and the coder (variant A chapter, Stage sequence and cycles) adds to
+`variant_a` the record buffer (16 x 83 bits in distributed RAM), the coder's copy of the event,
+the copy counter and the read-port turn, and to the hit list a free pointer and a second read of
+its boundary queue. The fit gains the wait for the prediction table and the coder its last-read
+signal. One quadrant was synthesized and packed as in the first section, from a checkout of
+commit fb6eb32 and from the sources of this change:
+
+```
+yosys -p "read_slang <rtl/lib/ram_dp.sv, vote_tables, a_*.sv, variant_a.sv> --top variant_a; synth_ecp5 -top variant_a -json variant_a.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only --json variant_a.json
+```
+
+| Packed, one quadrant | fb6eb32 | This change |
+|---|---|---|
+| `variant_a` TRELLIS_COMB | 7,644 | 7,840 |
+| `variant_a` TRELLIS_FF | 6,198 | 6,369 |
+| `variant_a` TRELLIS_RAMW | 107 | 128 |
+| `variant_a` DP16KD | 13 | 13 |
+| `variant_a` MULT18X18D | 21 | 21 |
+| `hit_list` TRELLIS_COMB | 595 | 640 |
+| `hit_list` TRELLIS_FF | 301 | 317 |
+
+The four quadrants grow by about 960 `TRELLIS_COMB`, with no block RAM and no multiplier added.
+The whole core packed alone (`make -f flow/flow.mk core-pack floorplan-check VARIANT=A
+CORE_LOG=build/core/A/pack.log`) needs 50,425 logic cells, 55,468 with a tenth against the core
+region's 56,424 (pass), and 180 EBRs and 132 multipliers, which fail the region's 176 and 140 as
+before. The whole of variant A packs at 64,481 `TRELLIS_COMB` (77 %), 200 DP16KD and 132
+MULT18X18D (`pack-A` of `make test`).
+
+Out of context (`make -f flow/ooc/ooc.mk ooc UNIT=... OOC_SEEDS="1 2"`), against 120 MHz:
+
+| Unit | fb6eb32, seeds 1 and 2 | This change, seeds 1 and 2 |
+|---|---|---|
+| `a_fit` | 112.63 and 114.46 MHz, both missed | 124.81 and 118.61 MHz, seed 2 missed |
+| `a_coder` | 122.01 and 124.27 MHz | 133.17 and 119.19 MHz, seed 2 missed |
+| `hit_list` | not run | 161.79 and 160.28 MHz |
+| `windows_fit` | not run (106.9 and 115.3 MHz on 457238a) | 113.58 and 118.95 MHz, both missed |
+
+The fit packs at 4,516 `TRELLIS_COMB` against 4,384. Its seed 2 path runs from pass 2's candidate
+register (`c_valid`) through the access key and the solver's update into the sums address (8.43 ns,
+6.58 ns of it routing), and the coder's seed 2 path lies in the table rebuild's state and count
+logic (8.39 ns, 6.01 ns routing). The coder's path lies in the rebuild, which this change does
+not touch. The fit's path crosses the solve sequencing, whose move to the prediction now also
+waits for the table, and the fit missed 120 MHz on both seeds before this change.

@@ -54,10 +54,10 @@ It took 51 s and compared 248,079 words in 2,373,292 cycles.
 | fragment | every word equals the model's, and W0[15:0] + 2 words close the fragment |
 | marker | a link-down marker leaves as one transfer with `fragment_marker` set and data 0, in order |
 | hold | a transfer offered and not taken stays unchanged until it is taken |
-| read | reads fall inside the presented event and come as passes, each from its first cluster to its last |
-| done | `event_done` and `win_release` only for an offered event, every pass ended, a non-empty event read at least once, a marker not read |
+| read | every read falls inside an event the hit list holds (taken or offered) and comes in passes over that event, each from its first cluster to its last |
+| done | `event_take` only for an offered event, `event_done` only for a taken one and `win_release` only for offered windows, every pass ended, a non-empty event read at least once, a marker not read |
 | repeat | the first coded fragment after a reset has generation 0 and the lengths, a new generation brings the lengths, and they come again 16 events after the last block at the latest |
-| reset | no `read_valid`, `event_done`, `win_release` or `fragment_valid` while `rst` is high |
+| reset | no `read_valid`, `event_take`, `event_done`, `win_release` or `fragment_valid` while `rst` is high |
 | drain, timeout, vectors | every item finished, no wait without a transfer for 200,000 cycles, the vector file read to its end |
 | decode | raw fragments give back the event, coded ones decode, each restored cluster lies within half a step of an offered one in arrival order, forwarded ones equal offered ones, and a length block of generation 0 holds the reset tables |
 
@@ -143,3 +143,47 @@ number were not reached. The four-state run in Icarus was not made.
 Both misses were closed. Miss 1: the coder's track-record index was 4 bits wide, so it wrapped from
 15 to 0 and never reached a count of 16; it is now 5 bits. Miss 2: `fit_start` is now gated by the
 reset. The same command then gave `variant-a-test: 25 passed, 0 failed`.
+
+## Fit and coder overlapped
+
+The stage now takes an event from the hit list (`event_take`) when its fit hands it to the coder,
+and the hit list then offers the next event while the taken one stays held until `event_done`
+(variant A chapter, Stage sequence and cycles). The stand-in hit list follows this. It offers one
+event, holds the taken ones, writes an event's clusters when it offers it and overwrites them with
+random words only at its done, and the read checker finds the held event that every read falls in.
+The fit carries a simulation check that fails when the prediction, pass 2 or the final times run
+while the coder may still read the prediction table. On the sources of this change:
+
+    make -f tb/unit/variant_a/variant_a.mk variant-a-test      # 1 min 22 s
+    variant-a-test: 25 passed, 0 failed
+
+    make -f tb/unit/variant_a/variant_a.mk variant-a-long      # 2 min 33 s with the build
+    long: variant_a_tb: 11 passed, 0 failed
+    decode: 2400 fragments, 0 raw, 238430 clusters restored, 0 forwarded, 152 length blocks
+    stage cycles: 2400 events, mean 4262, longest 12884
+    stage interval: 2396 events, mean 3045, longest 11846
+
+Every planted fault is still caught, the read plant with 2 reports. The expected fragments are
+those of the model as before, and every case and decoder run passes unchanged.
+
+At full pace (every `pace` line of the vector files set to `pace q 0 0 100 100 0`, binary of the
+suite run on each case):
+
+| Case | Events | Stage cycles, mean and longest | Interval, mean and longest | Read port waits |
+|---|---|---|---|---|
+| nominal | 120 | 3,926 and 8,126 | 2,876 and 6,853 | 53,632 |
+| switch | 520 | 4,101 and 10,415 | 3,038 and 9,451 | 251,419 |
+| peaks | 12 | 6,748 and 10,138 | 4,445 and 4,563 | 0 |
+| limits | 348 | 3,753 and 24,056 | 3,143 and 21,985 | 29,000 |
+
+The earlier stage gave 3,422 and 7,886 cycles on the nominal case and 3,596 and 10,400 on the
+switch case for one event from offer to done, which was also its interval.
+
+The new check was seen to fail. With the wait for the table removed from the fit (a copy of the
+sources in the build area, `&& table_taken` taken out of the move to the prediction) the nominal
+case reports the check 10,233 times and fails on the fragment checker, and the registers case
+reports it 42,702 times with 48,252 fragment failures, a drain failure and 3 time-outs.
+
+Not covered: the RTL hit list is not in the loop (its take and free apart are tested in the hit
+list's `held` test and in the top-level smoke test of A), and no per-step monitor was run on these
+sources.
