@@ -141,6 +141,54 @@ Busy stays asserted until every step is done. A reset requested later through th
 register is applied to that domain alone and released by the same rules. The sequencer stretches
 every domain reset to at least 16 ``clk_ctrl`` cycles, so the register master always sees it.
 
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+A domain reset reaches its loads through one register per area, so no single reset net spans
+the device. Each copy is asserted asynchronously with the synchronized reset and released one
+cycle after it, and all copies of a domain are released in the same cycle. The core reset has one
+copy for the core's own logic and one per quadrant. The memory reset has four:
+
+==============  ===============================================================  ==========
+Copy            Loads                                                            Flip-flops
+==============  ===============================================================  ==========
+ring            record FIFO read side and output registers, ring writer          280
+reader          ring reader                                                      312
+MAC             reply FIFO read side, ARP answer, UDP and MAC transmitters       309
+control         memory configuration copy, memory register target, busy and      54
+                status synchronizers
+==============  ===============================================================  ==========
+
+The figures are reset inputs of a synthesized variant A netlist (``make -f flow/flow.mk synth
+VARIANT=A``), except that the ring copy counts the ring writer's 270 of the event builder's
+out-of-context netlist (event builder timing record), because that netlist already has the
+writer's fields without reset. The memory reset itself drives only the four copies and the SDRAM reset
+synchronizer. In the netlist of the routed run A5 (place and route record), before the copies,
+it drove 1,896 flip-flops and six output registers directly. The register master sees the memory
+domain through the MAC's copy, which is released in the same cycle as the others, so no register
+of the domain is accessed while any part of it is in reset.
+
+Only control state is reset. A register holding data has no reset when its value is never read
+before the control state around it has loaded it:
+
+* The configuration copy of every destination domain keeps its value through a reset of that
+  domain. It is loaded only as a whole snapshot, it starts at the reset value at configuration,
+  and the control side sends the configuration again after the reset, so until that round trip
+  ends the copy holds the last configuration delivered instead of the reset value. Its handshake
+  and its ``loaded`` flag are reset, so the core still waits for a fresh copy before its first
+  event.
+* The UDP transmitter's frame fields, lengths, checksum, payload word and header lookup are read
+  only in its PREPARE and SEND states. Every frame passes IDLE first, which loads the fields in
+  every cycle, and a reply loads its own fields in DESCRIPTOR. The look-ahead words behind the
+  next datagram's decision (remaining and limit words, reply word and level) feed flags that
+  are reset and read only in IDLE, which follows a reset after the four SETTLE cycles, longer than
+  the three registers of the longest chain.
+* The ring writer's record fields (start pointer, event number, fragment quadrant) are loaded with
+  the start word that sets ``in_record`` and read only while it is set. The header words and the
+  record end are loaded by the close that leaves CLOSE_IDLE and read only in the later close
+  states. The row base is loaded with ``pending_row`` and the job fields with ``job_busy``, and
+  the SDRAM controller samples the job only while its request is raised.
+
 Register handshake under reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -60,6 +60,11 @@ Each unit testbench is written from the specification and drives the unit with t
   every read falls inside a held event in whole passes. A check in the fit fails when the
   prediction table is used while the coder may still read it. At full pace the testbench prints
   the stage time of every event and the interval between events.
+  input and fill-column tests must equal the tests in every cycle.
+
+Registers that stand for a combinational value (the hit list's vote entry, variant B's copies of
+the window row, the ring writer's registered tests) are compared with that value in every cycle
+by their unit testbench or by the unit's simulation-only check.
 
 Top-level testbench
 -------------------

@@ -9,3 +9,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/mac_fabric.sv" -match "*receive_lo
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/reg_cmd.sv" -match "*access_word*"
 // the boot counter and the ring writer's abort sample a reset as data on purpose
 lint_off -rule SYNCASYNCNET -file "*rtl/lib/sync_bit.sv" -match "*reset_sync.stable*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/tmc_top.sv" -match "*tmc_top.reset_ctrl*"

@@ -98,10 +98,13 @@ module hit_list (
   // boundary queue, a narrow copy for the vote side and a full one for the variant side
   logic [50:0]  vote_queue [ENTRIES];
   logic [120:0] variant_queue [ENTRIES];
+  logic [50:0]  pushed_entry;
+
+  assign pushed_entry = {tag[0], header, write_pointer};
 
   always_ff @(posedge clk) begin
     if (push) begin
-      vote_queue[queue_head[3:0]] <= {tag[0], header, write_pointer};
+      vote_queue[queue_head[3:0]] <= pushed_entry;
       variant_queue[queue_head[3:0]] <= {tag[0], header, fifo_word[69:0], write_pointer};
     end
   end
@@ -143,8 +146,16 @@ module hit_list (
   logic [63:0] buffer_word [2];
   logic        buffer_pop;
 
+  // The entry at vote_entry is kept in a register, so the end compare and the buffer enables do not
+  // wait for the queue RAM. An advance loads the entry after it, read at the register
+  // vote_entry_next, and a push into the entry that the register stands for is taken as it is
+  // written, so the register always equals vote_queue[vote_entry] while the entry is present.
+  logic [4:0]  vote_entry_next;
+  logic [50:0] vote_head;
+  logic        vote_advance;
+
   assign vote_present = vote_entry != queue_head;
-  assign {vote_is_marker, vote_header, vote_end_pointer} = vote_queue[vote_entry[3:0]];
+  assign {vote_is_marker, vote_header, vote_end_pointer} = vote_head;
   assign vote_at_end = vote_present && vote_pointer == vote_end_pointer;
 
   assign vote_fetch = !(vote_present && (vote_is_marker || vote_at_end)) &&
@@ -157,17 +168,33 @@ module hit_list (
   assign ram_address = vote_fetch ? vote_pointer[10:0] : read_address;
   assign read_ready = !vote_fetch && !rst;
 
+  assign vote_advance = (vote_present && vote_is_marker) || vote_close;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       vote_pointer <= '0;
       vote_entry <= '0;
+      vote_entry_next <= 5'd1;
       vote_in_flight <= 1'b0;
     end else begin
       vote_in_flight <= vote_fetch;
       if (vote_fetch)
         vote_pointer <= vote_pointer + 12'd1;
-      if ((vote_present && vote_is_marker) || vote_close)
-        vote_entry <= vote_entry + 5'd1;
+      if (vote_advance) begin
+        vote_entry <= vote_entry_next;
+        vote_entry_next <= vote_entry_next + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vote_advance) begin
+      if (push && queue_head == vote_entry_next)
+        vote_head <= pushed_entry;
+      else
+        vote_head <= vote_queue[vote_entry_next[3:0]];
+    end else if (push && queue_head == vote_entry) begin
+      vote_head <= pushed_entry;
     end
   end
 
@@ -276,6 +303,8 @@ module hit_list (
       $error("hit_list: event taken before the vote stage has read it");
     if (event_done && free_entry == variant_entry && !(event_take && event_valid))
       $error("hit_list: event done with no event taken");
+    if (vote_present && vote_head != vote_queue[vote_entry[3:0]])
+      $error("hit_list: vote entry register differs from the queue");
   end
 `endif
 

@@ -249,6 +249,7 @@ module quadrant_pipeline #(
   logic              win_overflow;
   logic [15:0][12:0] win_peaks;
   logic [5:0]        window_row;
+  logic [3:0][5:0]   window_row_copy;
   logic              window_upper;
   logic [15:0][13:0] window_centers;
   logic [8:0]        window_half;
@@ -289,6 +290,7 @@ module quadrant_pipeline #(
     .out_overflow(win_overflow),
     .out_peaks(win_peaks),
     .window_row,
+    .window_row_copy,
     .window_upper,
     .window_centers(window_read),
     .window_half,
@@ -299,6 +301,7 @@ module quadrant_pipeline #(
   if (VARIANT == "A") begin : g_variant_a
     assign host_start = 1'b0;
     assign host_event = '0;
+    assign window_row_copy = {4{window_row}};
 
     variant_a #(.QUADRANT(QUADRANT)) stage (
       .clk,
@@ -366,6 +369,7 @@ module quadrant_pipeline #(
       .win_overflow,
       .win_peaks,
       .window_row,
+      .window_row_copy,
       .window_centers,
       .window_half,
       .window_mask,

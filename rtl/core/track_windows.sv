@@ -24,6 +24,7 @@ module track_windows #(
   output logic [15:0][12:0] out_peaks,
 
   input  logic [5:0]        window_row,
+  input  logic [3:0][5:0]   window_row_copy,
   input  logic              window_upper,
   output logic [(HALF_ROW ? 8 : 16) - 1:0][13:0] window_centers,
   output logic [8:0]        window_half,
@@ -270,14 +271,15 @@ module track_windows #(
   window_store #(
     .HALF_ROW (HALF_ROW)
   ) store (
-    .clk          (clk),
-    .write_enable (write_enable),
-    .write_slots  (write_slots),
-    .write_row    (write_row),
-    .write_center (write_center),
-    .read_row     (window_row),
-    .read_upper   (window_upper),
-    .read_centers (window_centers)
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_slots   (write_slots),
+    .write_row     (write_row),
+    .write_center  (write_center),
+    .read_row      (window_row),
+    .read_upper    (window_upper),
+    .read_row_copy (window_row_copy),
+    .read_centers  (window_centers)
   );
 
   // half width and valid windows of the row read

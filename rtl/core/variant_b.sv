@@ -30,6 +30,7 @@ module variant_b #(
   input  logic              win_overflow,
   input  logic [15:0][12:0] win_peaks,
   output logic [5:0]        window_row,
+  output logic [3:0][5:0]   window_row_copy,
   input  logic [15:0][13:0] window_centers,
   input  logic [8:0]        window_half,
   input  logic [15:0]       window_mask,
@@ -210,6 +211,15 @@ module variant_b #(
     local_1 <= local_0;
     if (data_valid)
       window_row <= local_0 ? local_row[5:0] : 6'd63;
+  end
+
+  // The window store reads its 192 distributed RAMs at this row, so each group of four slots gets
+  // its own copy of the row register. The copies are kept, because synthesis would merge them.
+  for (genvar g = 0; g < 4; g++) begin : g_row_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      if (data_valid)
+        window_row_copy[g] <= local_0 ? local_row[5:0] : 6'd63;
   end
 
   // The host set of a new event settles three cycles after host_start, and the first cluster

@@ -6,9 +6,11 @@ module window_store #(
   input  logic [15:0]                           write_slots,
   input  logic [5:0]                            write_row,
   input  logic [13:0]                           write_center,
-  input  logic [5:0]                            read_row,
   // verilator lint_off UNUSEDSIGNAL
+  // half rows read at read_row and read_upper, full rows at the copies of the row, one per four slots
+  input  logic [5:0]                            read_row,
   input  logic                                  read_upper,
+  input  logic [3:0][5:0]                       read_row_copy,
   // verilator lint_on UNUSEDSIGNAL
   output logic [(HALF_ROW ? 8 : 16) - 1:0][13:0] read_centers
 );
@@ -47,23 +49,30 @@ module window_store #(
     logic       high_write;
     logic [4:0] low_write_address;
     logic [3:0] high_write_address;
-    logic [4:0] low_read_address;
-    logic [3:0] high_read_address;
 
     // rows 31 to 37 go to words 7 and 0 to 5 of the second RAM, word 15 is the zero word
     logic write_high;
-    logic read_high;
 
     assign write_high = write_row[5] || write_row[4:0] == 5'd31;
-    assign read_high = read_row[5] || read_row[4:0] == 5'd31;
 
     assign low_write = write_enable && !write_high;
     assign high_write = write_enable && write_high;
     assign low_write_address = write_row[4:0];
     assign high_write_address = write_row[5] ? {1'b0, write_row[2:0]} : 4'd7;
 
-    assign low_read_address = read_high ? 5'd31 : read_row[4:0];
-    assign high_read_address = !read_high ? 4'd15 : read_row[5] ? {1'b0, read_row[2:0]} : 4'd7;
+    // read addresses per group of four slots, each from its own copy of the row
+    logic [3:0]      read_high;
+    logic [3:0][4:0] low_read_address;
+    logic [3:0][3:0] high_read_address;
+
+    for (genvar g = 0; g < 4; g++) begin : group
+      logic [5:0] row;
+
+      assign row = read_row_copy[g];
+      assign read_high[g] = row[5] || row[4:0] == 5'd31;
+      assign low_read_address[g] = read_high[g] ? 5'd31 : row[4:0];
+      assign high_read_address[g] = !read_high[g] ? 4'd15 : row[5] ? {1'b0, row[2:0]} : 4'd7;
+    end
 
     for (genvar k = 0; k < 16; k++) begin : slot
       (* ram_style = "distributed" *)
@@ -83,7 +92,7 @@ module window_store #(
           low[low_write_address] <= write_center;
         if (high_write && write_slots[k])
           high[high_write_address] <= write_center;
-        read_centers[k] <= low[low_read_address] | high[high_read_address];
+        read_centers[k] <= low[low_read_address[k / 4]] | high[high_read_address[k / 4]];
       end
     end
   end

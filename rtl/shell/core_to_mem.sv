@@ -44,18 +44,20 @@ module core_to_mem (
 
   assign core_ready = !write_full;
 
-  // output register and spare entry
-  // The FIFO's word is the block RAM output. It only moves into registers, so
-  // the ring writer decides on a register. The FIFO is read only while the
-  // spare entry is empty, so the writer's ready reaches neither the RAM enable
-  // nor the FIFO pointers, and a word taken while the writer stalls waits in
-  // the spare entry. Both are flushed with the FIFO on a core reset and take
-  // no word while it is held, so no word from before the reset survives and
-  // none is lost when the two synchronizers release a cycle apart.
+  // output stage and skid buffer
+  // The FIFO's word is the block RAM output without its output register, so
+  // it goes straight into the stage register, and a skid buffer behind the
+  // stage gives the ring writer a registered word. The FIFO is read while the
+  // stage is empty or moves into the skid buffer, whose ready is a register,
+  // so the writer's ready reaches neither the RAM enable nor the FIFO
+  // pointers. Stage and skid buffer are flushed with the FIFO on a core reset
+  // and take no word while it is held, so no word from before the reset
+  // survives and none is lost when the two synchronizers release a cycle apart.
   logic        core_flush;
   logic        output_reset;
-  logic        spare_valid;
-  logic [34:0] spare_word;
+  logic        stage_valid;
+  logic        stage_ready;
+  logic [34:0] stage_word;
   logic        take;
 
   sync_bit #(.RESET_VALUE(1'b1)) core_flush_sync (
@@ -63,27 +65,25 @@ module core_to_mem (
   );
 
   assign output_reset = mem_reset | core_flush;
-  assign advance = !mem_valid || mem_ready;
-  assign fifo_ready = !spare_valid && !output_reset;
+  assign advance = !stage_valid || stage_ready;
+  assign fifo_ready = advance && !output_reset;
   assign take = fifo_valid && fifo_ready;
 
   always_ff @(posedge clk_mem or posedge output_reset)
-    if (output_reset) begin
-      mem_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (advance) begin
-      mem_valid <= spare_valid || take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
-    end
+    if (output_reset)
+      stage_valid <= 1'b0;
+    else if (advance)
+      stage_valid <= take;
 
-  always_ff @(posedge clk_mem) begin
-    if (advance)
-      {mem_late, mem_tag, mem_data} <= spare_valid ? spare_word : fifo_word;
-    if (!spare_valid)
-      spare_word <= fifo_word;
-  end
+  always_ff @(posedge clk_mem)
+    if (take)
+      stage_word <= fifo_word;
+
+  skid #(.WIDTH(35)) output_skid (
+    .clk(clk_mem), .reset(output_reset),
+    .in_valid(stage_valid), .in_ready(stage_ready), .in_data(stage_word),
+    .out_valid(mem_valid), .out_ready(mem_ready), .out_data({mem_late, mem_tag, mem_data})
+  );
 
   // core reset as a level on clk_mem, for the ring writer's abort
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (

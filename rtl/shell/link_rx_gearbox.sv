@@ -74,12 +74,16 @@ module link_rx_gearbox (
   logic       take_hit;
   logic [1:0] position;
   logic [1:0] left_over;
+  logic [9:0] selected;
 
-  assign take_hit = hunt && hit;
+  // The lane sees a taken comma one cycle later than the selector, because
+  // of the output stage below. The selector therefore skips the hit in the
+  // cycle when the comma reaches the lane, in which the lane still hunts.
+  assign take_hit = hunt && hit && !comma_found;
   assign left_over = 2'(total - 4'd10);
   assign position = take_hit ? hit_position : left_over;
 
-  assign symbol_next = shifted[{2'b0, position} +: 10];
+  assign selected = shifted[{2'b0, position} +: 10];
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -87,20 +91,32 @@ module link_rx_gearbox (
     else if (take_hit)
       offset <= hit_offset;
 
+  // output stage
+  // The lane decodes a character from a register, so the characters leave
+  // through a second register and symbol_next shows each one a cycle early.
+  logic selected_valid;
+  logic selected_comma;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       bits_q <= '0;
       window <= '0;
       fill <= '0;
+      selected_valid <= 1'b0;
+      symbol_next <= '0;
+      selected_comma <= 1'b0;
       symbol_valid <= 1'b0;
       symbol <= '0;
       comma_found <= 1'b0;
     end else begin
       bits_q <= bits;
       window <= shifted[8:0];
-      symbol_valid <= take_hit || total >= 4'd10;
+      selected_valid <= take_hit || total >= 4'd10;
+      symbol_next <= selected;
+      selected_comma <= take_hit;
+      symbol_valid <= selected_valid;
       symbol <= symbol_next;
-      comma_found <= take_hit;
+      comma_found <= selected_comma;
       if (take_hit || total >= 4'd10)
         fill <= {2'b0, position};
       else

@@ -52,16 +52,23 @@ module link_rx_lane #(
     .symbol_valid, .symbol, .symbol_next, .comma_found, .offset
   );
 
-  // The table is read at the next symbol, so its address register takes the
-  // place of the symbol register and the character timing stays the same.
+  // decode entry of the next symbol
+  // Both decodes are registered at symbol_next, a block RAM read or the
+  // same entry in logic, so only the running disparity selects between
+  // the entry's two halves in the character cycle.
+  logic [12:0] entry;
+
   if (DECODE_TABLE) begin : table_decode
-    assign control = table_entry[12];
-    assign data = table_entry[11:4];
-    assign code_error = disparity ? table_entry[3] : table_entry[2];
-    assign disparity_next = disparity ? table_entry[1] : table_entry[0];
+    assign entry = table_entry;
   end else begin : logic_decode
-    assign {data, control, code_error, disparity_next} = link_rx_decode8b10b::decode(symbol, disparity);
+    always_ff @(posedge clk)
+      entry <= link_rx_decode8b10b::table_entry(symbol_next);
   end
+
+  assign control = entry[12];
+  assign data = entry[11:4];
+  assign code_error = disparity ? entry[3] : entry[2];
+  assign disparity_next = disparity ? entry[1] : entry[0];
 
   assign is_comma = control && data == K28_5 && !code_error;
   assign locked = state == LOCKED;

@@ -84,6 +84,8 @@ module ring_writer #(
   logic       pending_row;
   pointer_t   pending_base;
   logic [12:0] idle_count;
+  logic        idle_full;
+  logic        row_partial;
 
   assign write_request = job_requested;
   assign write_address = 23'(job_pointer[RING_LOG2-1:0]);
@@ -99,16 +101,21 @@ module ring_writer #(
 
   assign can_put = ring_room && !(fill_last_column && pending_row);
 
+  // input_open is a register equal to close_state == CLOSE_IDLE &&
+  // header_left == '0, so the ready, which enables the crossing's output
+  // register, does not wait for the close state or the header count. A
+  // header is reserved only while no record closes, so with the input closed
+  // a header count left means a header word is due.
+  logic input_open;
+
   always_comb begin
     take = 1'b0;
     put = 1'b0;
     put_data = word_data;
     close_start = 1'b0;
     close_abort = 1'b0;
-    if (close_state != CLOSE_IDLE) begin
-      take = 1'b0;
-    end else if (header_left != '0) begin
-      put = can_put;
+    if (!input_open) begin
+      put = header_left != '0 && can_put;
       put_data = '0;
     end else if (core_in_reset) begin
       if (in_record) begin
@@ -142,6 +149,19 @@ module ring_writer #(
   end
 
   assign word_ready = take;
+
+  logic start_taken;
+  logic close_idle_next;
+
+  assign start_taken = take && word_tag == TAG_START && !in_record && !core_in_reset;
+  assign close_idle_next = close_state == CLOSE_IDLE ? !close_start
+                                                     : !(close_state inside {CLOSE_WAIT, CLOSE_SDRAM, CLOSE_BUFFER});
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset)
+      input_open <= 1'b1;
+    else
+      input_open <= close_idle_next && !start_taken && (header_left == '0 || header_left == 2'd1 && put);
 
   // no close can start in this cycle
   // The idle flush waits on the input registers instead of on the close
@@ -208,22 +228,78 @@ module ring_writer #(
   assign close_present = close_abort ? parsed_present : word_data[19:16];
   assign close_flags = close_abort ? {14'h0, record_late, 1'b1} : word_data[15:0];
   // The patch words lie behind the fill pointer and less than a ring away, so
-  // rows are compared for equality only. The test is registered, and the
-  // fill pointer stands still while a record closes, so it is valid from the
-  // second cycle in CLOSE_WAIT.
+  // rows are compared for equality only. The test and the patch job's length
+  // are registered, and the fill pointer, the patch pointer and the patch
+  // index stand still in CLOSE_WAIT, so both are valid from its second cycle.
+  // CLOSE_BUFFER follows only while no job runs, so the flushed pointer too
+  // stands still from the decision on, and its test is registered as well.
   logic patch_in_sdram_ready;
+  logic patch_flushed;
 
   always_ff @(posedge clk_mem) begin
     patch_in_sdram <= patch_pointer[RING_LOG2:8] != fill_pointer[RING_LOG2:8];
     patch_in_sdram_ready <= close_state == CLOSE_WAIT;
+    patch_flushed <= flushed_pointer[RING_LOG2:8] == patch_pointer[RING_LOG2:8] &&
+                     flushed_pointer[7:0] > patch_pointer[7:0];
   end
+
   // a patch job stays inside its row
-  always_comb begin
-    patch_words = 2'd3 - patch_index;
+  always_ff @(posedge clk_mem)
     if (patch_pointer[7:0] == 8'hff)
-      patch_words = 2'd1;
-    else if (patch_pointer[7:0] == 8'hfe && patch_words == 2'd3)
-      patch_words = 2'd2;
+      patch_words <= 2'd1;
+    else if (patch_pointer[7:0] == 8'hfe && patch_index == 2'd0)
+      patch_words <= 2'd2;
+    else
+      patch_words <= 2'd3 - patch_index;
+
+  // job starts
+  logic patch_job;
+  logic row_job;
+  logic idle_job;
+
+  assign patch_job = close_state == CLOSE_WAIT && patch_index != 2'd3 && patch_in_sdram_ready && !job_busy &&
+                     !pending_row && patch_in_sdram;
+  assign row_job = !job_busy && pending_row;
+  assign idle_job = !job_busy && !pending_row && close_state == CLOSE_IDLE && idle_quiet && idle_full &&
+                    row_partial && commit_ahead;
+
+  // record, header and job fields
+  // These have no reset, to keep the memory reset's fan-out to the control
+  // state. Each is loaded before it is read: the record fields with the start
+  // word that sets in_record, the header words and the record end with the
+  // close that leaves CLOSE_IDLE, the row base with pending_row and the job
+  // fields with job_busy. The fragment quadrant is loaded with a fragment's
+  // first word and read at its last.
+  always_ff @(posedge clk_mem) begin
+    if (put && fill_pointer[7:0] == 8'hff)
+      pending_base <= row_base(fill_pointer);
+
+    if (start_taken) begin
+      record_start <= fill_pointer;
+      record_event <= word_data;
+    end
+
+    if (put && header_left == '0 && fragment_left == '0)
+      fragment_quadrant <= word_data[27:26];
+
+    if (close_state == CLOSE_IDLE && close_start) begin
+      header[0] <= {RECORD_SYNC, RECORD_VERSION, VARIANT_CODE, 4'h0, close_present};
+      header[1] <= record_event;
+      header[2] <= {record_length, close_flags};
+      record_end <= fill_pointer;
+    end
+
+    if (patch_job) begin
+      job_pointer <= patch_pointer;
+      job_count <= {7'h0, patch_words};
+      job_first <= patch_index;
+    end else if (row_job) begin
+      job_pointer <= pending_base;
+      job_count <= 9'd256;
+    end else if (idle_job) begin
+      job_pointer <= row_base(fill_pointer);
+      job_count <= {1'b0, fill_pointer[7:0]};
+    end
   end
 
   always_ff @(posedge clk_mem or posedge reset)
@@ -233,39 +309,28 @@ module ring_writer #(
       flushed_pointer <= '0;
       committed_pointer <= '0;
       in_record <= 1'b0;
-      record_start <= '0;
-      record_event <= '0;
       record_late <= 1'b0;
       header_left <= '0;
       parsed_present <= '0;
       fragment_left <= '0;
-      fragment_quadrant <= '0;
       close_state <= CLOSE_IDLE;
-      header[0] <= '0;
-      header[1] <= '0;
-      header[2] <= '0;
       patch_index <= '0;
       patch_pointer <= '0;
-      record_end <= '0;
       job_busy <= 1'b0;
       job_requested <= 1'b0;
       job_patch <= 1'b0;
-      job_pointer <= '0;
-      job_count <= '0;
-      job_first <= '0;
       fetch_index <= '0;
       pending_row <= 1'b0;
-      pending_base <= '0;
       idle_count <= '0;
+      idle_full <= 1'b0;
+      row_partial <= 1'b0;
     end else begin
       // words in
       if (put) begin
         fill_pointer <= fill_pointer + 1'b1;
         fill_last_column <= fill_pointer[7:0] == 8'hfe;
-        if (fill_pointer[7:0] == 8'hff) begin
+        if (fill_pointer[7:0] == 8'hff)
           pending_row <= 1'b1;
-          pending_base <= row_base(fill_pointer);
-        end
       end
       if (header_left != '0 && put)
         header_left <= header_left - 1'b1;
@@ -275,10 +340,12 @@ module ring_writer #(
       else if (idle_count != 13'(IDLE_FLUSH_CYCLES))
         idle_count <= idle_count + 1'b1;
 
-      if (take && word_tag == TAG_START && !in_record && !core_in_reset) begin
+      // registered forms of idle_count == IDLE_FLUSH_CYCLES and fill_pointer[7:0] != 8'h00
+      idle_full <= !take && idle_count >= 13'(IDLE_FLUSH_CYCLES - 1);
+      row_partial <= put ? fill_pointer[7:0] != 8'hff : fill_pointer[7:0] != 8'h00;
+
+      if (start_taken) begin
         in_record <= 1'b1;
-        record_start <= fill_pointer;
-        record_event <= word_data;
         record_late <= word_late;
         header_left <= 2'd3;
         parsed_present <= '0;
@@ -290,7 +357,6 @@ module ring_writer #(
         record_late <= record_late | word_late;
         if (fragment_left == '0) begin
           fragment_left <= {1'b0, word_data[15:0]} + 17'd1;
-          fragment_quadrant <= word_data[27:26];
         end else begin
           fragment_left <= fragment_left - 1'b1;
           if (fragment_left == 17'd1)
@@ -302,10 +368,6 @@ module ring_writer #(
       case (close_state)
         CLOSE_IDLE:
           if (close_start) begin
-            header[0] <= {RECORD_SYNC, RECORD_VERSION, VARIANT_CODE, 4'h0, close_present};
-            header[1] <= record_event;
-            header[2] <= {record_length, close_flags};
-            record_end <= fill_pointer;
             patch_index <= '0;
             patch_pointer <= record_start;
             close_state <= CLOSE_WAIT;
@@ -319,9 +381,6 @@ module ring_writer #(
               job_busy <= 1'b1;
               job_requested <= 1'b1;
               job_patch <= 1'b1;
-              job_pointer <= patch_pointer;
-              job_count <= {7'h0, patch_words};
-              job_first <= patch_index;
               close_state <= CLOSE_SDRAM;
             end else begin
               close_state <= CLOSE_BUFFER;
@@ -337,8 +396,7 @@ module ring_writer #(
 
         // the next flush of this row rewrites it from column 0
         CLOSE_BUFFER: begin
-          if (flushed_pointer[RING_LOG2:8] == patch_pointer[RING_LOG2:8] &&
-              flushed_pointer[7:0] > patch_pointer[7:0])
+          if (patch_flushed)
             flushed_pointer <= patch_pointer;
           patch_index <= patch_index + 1'b1;
           patch_pointer <= patch_pointer + 1'b1;
@@ -356,19 +414,10 @@ module ring_writer #(
       endcase
 
       // row flushes
-      if (!job_busy && pending_row) begin
+      if (row_job || idle_job) begin
         job_busy <= 1'b1;
         job_requested <= 1'b1;
         job_patch <= 1'b0;
-        job_pointer <= pending_base;
-        job_count <= 9'd256;
-      end else if (!job_busy && close_state == CLOSE_IDLE && idle_quiet &&
-                   idle_count == 13'(IDLE_FLUSH_CYCLES) && fill_pointer[7:0] != 8'h00 && commit_ahead) begin
-        job_busy <= 1'b1;
-        job_requested <= 1'b1;
-        job_patch <= 1'b0;
-        job_pointer <= row_base(fill_pointer);
-        job_count <= {1'b0, fill_pointer[7:0]};
       end
 
       if (write_accept) begin
@@ -390,19 +439,37 @@ module ring_writer #(
 
   // busy, fill and the end of what the reader may read
   // The room test is two cycles late, so it keeps two words more in hand.
+  // The visible end is the earlier of the two pointers as they were a cycle
+  // before, compared and held in one step, so it lags by a cycle and never
+  // shows a word that is neither committed nor flushed. The two pointers
+  // never lie half a ring apart, so the sign of their difference alone tells
+  // whether the commit is ahead.
+  pointer_t flushed_lead;
+  logic     commit_beyond;
+  pointer_t committed_held;
+  pointer_t flushed_held;
+
+  assign flushed_lead = flushed_pointer - committed_pointer;
+
   always_ff @(posedge clk_mem or posedge reset)
     if (reset) begin
       used <= '0;
       ring_room <= 1'b0;
       ring_busy <= 1'b1;
       ring_fill_rows <= '0;
+      commit_beyond <= 1'b0;
+      committed_held <= '0;
+      flushed_held <= '0;
       visible_pointer <= '0;
       commit_ahead <= 1'b0;
     end else begin
       used <= fill_pointer - read_pointer;
       ring_room <= used < pointer_t'((1 << RING_LOG2) - 256 - 2);
-      visible_pointer <= $signed(committed_pointer - flushed_pointer) > 0 ? flushed_pointer : committed_pointer;
-      commit_ahead <= $signed(committed_pointer - flushed_pointer) > 0 && !write_done;
+      commit_beyond <= flushed_lead[RING_LOG2];
+      committed_held <= committed_pointer;
+      flushed_held <= flushed_pointer;
+      visible_pointer <= commit_beyond ? flushed_held : committed_held;
+      commit_ahead <= flushed_lead[RING_LOG2] && !write_done;
       ring_busy <= used > {1'b0, busy_threshold, {(RING_LOG2 - 4){1'b0}}};
       ring_fill_rows <= 16'(used >> 8);
     end

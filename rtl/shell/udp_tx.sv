@@ -168,28 +168,35 @@ module udp_tx #(
   logic        reply_stray;
   logic        head_present;
 
+  // The words below have no reset. The flags that decide on them are read
+  // only in IDLE, which follows the reset after the four SETTLE cycles, and
+  // no chain of them is longer than three registers.
+  always_ff @(posedge clk_mem) begin
+    remaining_words <= head_length - record_offset;
+    limit_words <= 12'((mtu - 14'd44) >> 2);
+    event_words <= remaining_words < {4'h0, limit_words} ? remaining_words[11:0] : limit_words;
+
+    // The reply FIFO's block RAM output and level arrive late, so both are
+    // registered before any logic. The room check then takes two more
+    // cycles, and the settling time after a frame covers the delay.
+    reply_word <= reply_data[31:0];
+    reply_level_seen <= reply_level;
+    reply_words <= {2'b00, reply_word[15:2]} + 16'd4;
+    reply_level_held <= reply_level_seen;
+  end
+
   always_ff @(posedge clk_mem or posedge reset)
     if (reset) begin
       head_present <= 1'b0;
-      remaining_words <= '0;
-      limit_words <= '0;
-      event_words <= '0;
       event_go <= 1'b0;
       event_skip <= 1'b0;
-      reply_word <= '0;
       reply_mark_seen <= 1'b0;
       reply_valid_seen <= 1'b0;
-      reply_level_seen <= '0;
-      reply_words <= '0;
-      reply_level_held <= '0;
       reply_first <= 1'b0;
       reply_go <= 1'b0;
       reply_stray <= 1'b0;
     end else begin
       head_present <= !descriptor_empty && !descriptor_pop;
-      remaining_words <= head_length - record_offset;
-      limit_words <= 12'((mtu - 14'd44) >> 2);
-      event_words <= remaining_words < {4'h0, limit_words} ? remaining_words[11:0] : limit_words;
       // A datagram longer than the buffer starts once the buffer is nearly full.
       // The ring reader then delivers the rest faster than the line takes it,
       // because the record is already whole in SDRAM and the controller grants
@@ -198,16 +205,8 @@ module udp_tx #(
                   ({1'b0, buffer_fill} >= event_words ||
                    buffer_fill >= (BUFFER_LOG2 + 1)'(START_WORDS));
       event_skip <= head_present && remaining_words == '0;
-
-      // The reply FIFO's block RAM output and level arrive late, so both are
-      // registered before any logic. The room check then takes two more
-      // cycles, and the settling time after a frame covers the delay.
-      reply_word <= reply_data[31:0];
       reply_mark_seen <= reply_data[32];
       reply_valid_seen <= reply_valid;
-      reply_level_seen <= reply_level;
-      reply_words <= {2'b00, reply_word[15:2]} + 16'd4;
-      reply_level_held <= reply_level_seen;
       reply_first <= reply_valid_seen && reply_mark_seen;
       reply_go <= reply_first && {6'h0, reply_level_held} >= reply_words;
       reply_stray <= reply_valid_seen && !reply_mark_seen;
@@ -290,33 +289,15 @@ module udp_tx #(
       state <= SETTLE;
       kind <= KIND_ARP;
       step <= '0;
-      frame_destination_mac <= '0;
-      frame_destination_ip <= '0;
-      frame_destination_port <= '0;
-      frame_source_mac <= '0;
-      frame_source_ip <= '0;
-      payload_bytes <= '0;
-      ip_length <= '0;
-      udp_length <= '0;
-      sum_source <= '0;
-      sum_destination <= '0;
-      sum <= '0;
-      sum_folded <= '0;
-      ip_checksum <= '0;
       sequence_number <= '0;
-      frame_event <= '0;
-      frame_variant <= '0;
       restart <= 1'b1;
-      datagram_flags <= '0;
       record_offset <= '0;
       descriptor_pop <= 1'b0;
       payload_phase <= 1'b0;
       position <= '0;
-      header_last <= '0;
       lane <= '0;
       words_left <= '0;
       datagram_words <= '0;
-      payload_word <= '0;
       header_end <= 1'b0;
       has_payload <= 1'b0;
       more_words <= 1'b0;
@@ -329,9 +310,6 @@ module udp_tx #(
 
       arp_sent <= 1'b0;
       descriptor_pop <= 1'b0;
-      if (load)
-        payload_word <= kind == KIND_REPLY ? reply_word : buffer_data;
-
       case (state)
         // ARP answers first, then replies, then the event stream
         IDLE: begin
@@ -340,26 +318,6 @@ module udp_tx #(
           position <= '0;
           lane <= '0;
 
-          // The fields load in every idle cycle and so also in the one that
-          // starts a frame. A reply overwrites its own fields afterwards.
-          if (idle_copy[0])
-            frame_source_mac <= own_mac;
-          if (idle_copy[1]) begin
-            frame_source_ip <= own_ip;
-            frame_destination_port <= destination_port;
-          end
-          if (idle_copy[2])
-            frame_destination_mac <= arp_pending ? arp_mac : destination_mac;
-          if (idle_copy[3]) begin
-            frame_destination_ip <= arp_pending ? arp_ip : destination_ip;
-            payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {2'h0, event_words, 2'b00};
-          end
-          if (idle_copy[4]) begin
-            frame_event <= head_event;
-            frame_variant <= head_variant;
-            datagram_flags <= {4'h0, head_abort, restart,
-                               {4'h0, event_words} == remaining_words, record_offset == '0};
-          end
           if (idle_copy[5]) begin
             words_left <= event_words;
             datagram_words <= event_words;
@@ -389,15 +347,8 @@ module udp_tx #(
         DESCRIPTOR: begin
           step <= step + 1'b1;
           case (step)
-            3'd1: begin
-              frame_destination_port <= reply_word[31:16];
-              payload_bytes <= reply_word[15:0];
-              words_left <= reply_word[13:2];
-            end
-            3'd2: frame_destination_mac[47:16] <= reply_word;
-            3'd3: frame_destination_mac[15:0] <= reply_word[31:16];
+            3'd1: words_left <= reply_word[13:2];
             3'd4: begin
-              frame_destination_ip <= reply_word;
               step <= '0;
               state <= PREPARE;
             end
@@ -408,25 +359,10 @@ module udp_tx #(
         // lengths and IPv4 header checksum
         PREPARE: begin
           step <= step + 1'b1;
-          header_last <= kind == KIND_EVENT ? 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1) : 6'(HEADER_BYTES - 1);
-          case (step)
-            3'd0: begin
-              ip_length <= payload_bytes + 16'd28;
-              udp_length <= payload_bytes + 16'd8;
-            end
-            3'd1: begin
-              sum_source <= 18'h04500 + 18'h04000 + 18'h04011 + {2'b00, ip_length} +
-                            {2'b00, frame_source_ip[31:16]} + {2'b00, frame_source_ip[15:0]};
-              sum_destination <= {2'b00, frame_destination_ip[31:16]} + {2'b00, frame_destination_ip[15:0]};
-            end
-            3'd2: sum <= {1'b0, sum_source} + {1'b0, sum_destination};
-            3'd3: sum_folded <= {1'b0, sum[15:0]} + {14'h0, sum[18:16]};
-            default: begin
-              ip_checksum <= ~(sum_folded[15:0] + {15'h0, sum_folded[16]});
-              step <= '0;
-              state <= SEND;
-            end
-          endcase
+          if (step == 3'd4) begin
+            step <= '0;
+            state <= SEND;
+          end
         end
 
         SEND:
@@ -483,6 +419,72 @@ module udp_tx #(
         restart <= 1'b1;
     end
 
+  // frame fields
+  // The fields have no reset, to keep the memory reset's fan-out to the
+  // control state. They are read only in PREPARE and SEND, and every frame
+  // passes IDLE first, which loads each of them in every cycle, including
+  // the one that starts the frame. A reply then overwrites its own fields in
+  // DESCRIPTOR, and PREPARE derives the lengths and the checksum.
+  always_ff @(posedge clk_mem) begin
+    if (load)
+      payload_word <= kind == KIND_REPLY ? reply_word : buffer_data;
+
+    case (state)
+      IDLE: begin
+        if (idle_copy[0])
+          frame_source_mac <= own_mac;
+        if (idle_copy[1]) begin
+          frame_source_ip <= own_ip;
+          frame_destination_port <= destination_port;
+        end
+        if (idle_copy[2])
+          frame_destination_mac <= arp_pending ? arp_mac : destination_mac;
+        if (idle_copy[3]) begin
+          frame_destination_ip <= arp_pending ? arp_ip : destination_ip;
+          payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {2'h0, event_words, 2'b00};
+        end
+        if (idle_copy[4]) begin
+          frame_event <= head_event;
+          frame_variant <= head_variant;
+          datagram_flags <= {4'h0, head_abort, restart,
+                             {4'h0, event_words} == remaining_words, record_offset == '0};
+        end
+      end
+
+      DESCRIPTOR:
+        case (step)
+          3'd1: begin
+            frame_destination_port <= reply_word[31:16];
+            payload_bytes <= reply_word[15:0];
+          end
+          3'd2: frame_destination_mac[47:16] <= reply_word;
+          3'd3: frame_destination_mac[15:0] <= reply_word[31:16];
+          3'd4: frame_destination_ip <= reply_word;
+          default: ;
+        endcase
+
+      PREPARE: begin
+        header_last <= kind == KIND_EVENT ? 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1) : 6'(HEADER_BYTES - 1);
+        case (step)
+          3'd0: begin
+            ip_length <= payload_bytes + 16'd28;
+            udp_length <= payload_bytes + 16'd8;
+          end
+          3'd1: begin
+            sum_source <= 18'h04500 + 18'h04000 + 18'h04011 + {2'b00, ip_length} +
+                          {2'b00, frame_source_ip[31:16]} + {2'b00, frame_source_ip[15:0]};
+            sum_destination <= {2'b00, frame_destination_ip[31:16]} + {2'b00, frame_destination_ip[15:0]};
+          end
+          3'd2: sum <= {1'b0, sum_source} + {1'b0, sum_destination};
+          3'd3: sum_folded <= {1'b0, sum[15:0]} + {14'h0, sum[18:16]};
+          default: ip_checksum <= ~(sum_folded[15:0] + {15'h0, sum_folded[16]});
+        endcase
+      end
+
+      default: ;
+    endcase
+  end
+
   // Header words are looked up while a word is sent and loaded with its
   // last byte. Every field is fixed before the header starts.
   logic [31:0] header_word;
@@ -528,23 +530,17 @@ module udp_tx #(
     endcase
   end
 
-  always_ff @(posedge clk_mem or posedge reset)
-    if (reset) begin
-      header_lower <= '0;
-      header_upper <= '0;
-      upper_half <= 1'b0;
-      header_ahead <= '0;
-      header_word <= '0;
-    end else begin
-      header_lower <= lower_next;
-      header_upper <= upper_next;
-      upper_half <= position[5];
-      header_ahead <= upper_half ? header_upper : header_lower;
-      if (state == PREPARE)
-        header_word <= frame_destination_mac[47:16];
-      else if (take && !payload_phase && position[1:0] == 2'd3)
-        header_word <= header_ahead;
-    end
+  // no reset, the header is looked up afresh for every frame
+  always_ff @(posedge clk_mem) begin
+    header_lower <= lower_next;
+    header_upper <= upper_next;
+    upper_half <= position[5];
+    header_ahead <= upper_half ? header_upper : header_lower;
+    if (state == PREPARE)
+      header_word <= frame_destination_mac[47:16];
+    else if (take && !payload_phase && position[1:0] == 2'd3)
+      header_word <= header_ahead;
+  end
 
   always_comb
     case (position[1:0])

@@ -44,12 +44,20 @@ module config_copy #(
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       acknowledge <= 1'b0;
-      copy <= RESET_VALUE;
       loaded <= 1'b0;
     end else if (request_seen != acknowledge) begin
       acknowledge <= request_seen;
-      copy <= snapshot;
       loaded <= 1'b1;
     end
+
+  // The copy has no reset, to keep the destination reset's fan-out to the
+  // handshake. It starts at the reset value at configuration and only ever
+  // holds a whole snapshot, so through a reset of its domain it keeps the
+  // last configuration delivered until the next round trip replaces it.
+  initial copy = RESET_VALUE;
+
+  always_ff @(posedge clk)
+    if (request_seen != acknowledge)
+      copy <= snapshot;
 
 endmodule

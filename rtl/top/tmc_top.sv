@@ -156,6 +156,42 @@ module tmc_top #(
     .clk(clk_mem), .reset(!pll_mem_locked || hold_mem), .d(1'b0), .q(reset_mem)
   );
 
+  // memory reset per area
+  // Each area of the memory domain gets its own copy of the reset, asserted with it and released
+  // one cycle later, all in the same cycle, so that no single reset net spans the device.
+  logic reset_mem_ring;
+  logic reset_mem_reader;
+  logic reset_mem_mac;
+  logic reset_mem_control;
+
+  (* keep *)
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      reset_mem_ring <= 1'b1;
+    else
+      reset_mem_ring <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      reset_mem_reader <= 1'b1;
+    else
+      reset_mem_reader <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      reset_mem_mac <= 1'b1;
+    else
+      reset_mem_mac <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      reset_mem_control <= 1'b1;
+    else
+      reset_mem_control <= 1'b0;
+
   // SDRAM reset, asserted and released on clk_mem
   // The SDRAM pin registers must change only on their launching edge. The memory reset, asserted
   // from hold_mem, can arrive on a falling clk_mem edge, where the SDRAM samples its inputs.
@@ -251,7 +287,7 @@ module tmc_top #(
     .reset_ctrl,
     .value({busy_ring, mtu, destination_mac, destination_ip, destination_port, own_mac, own_ip, stream_enable}),
     .clk(clk_mem),
-    .reset(reset_mem),
+    .reset(reset_mem_control),
     .copy({mem_busy_ring, mem_mtu, mem_destination_mac, mem_destination_ip, mem_destination_port, mem_own_mac,
            mem_own_ip, mem_stream_enable}),
     .loaded()
@@ -539,7 +575,7 @@ module tmc_top #(
     .core_tag(record_tag),
     .core_late(record_late),
     .clk_mem,
-    .mem_reset(reset_mem),
+    .mem_reset(reset_mem_ring),
     .mem_valid(ring_word_valid),
     .mem_ready(ring_word_ready),
     .mem_data(ring_word_data),
@@ -571,7 +607,7 @@ module tmc_top #(
 
   ring_writer #(.VARIANT_CODE(VARIANT_CODE), .RING_LOG2(RING_LOG2)) writer (
     .clk_mem,
-    .reset(reset_mem),
+    .reset(reset_mem_ring),
     .word_valid(ring_word_valid),
     .word_ready(ring_word_ready),
     .word_data(ring_word_data),
@@ -608,7 +644,7 @@ module tmc_top #(
 
   ring_reader #(.RING_LOG2(RING_LOG2)) reader (
     .clk_mem,
-    .reset(reset_mem),
+    .reset(reset_mem_reader),
     .visible_pointer(ring_visible_pointer),
     .read_pointer(ring_read_pointer),
     .read_request,
@@ -725,7 +761,7 @@ module tmc_top #(
     .receive_own_mac(rx_own_mac),
     .receive_own_ip(rx_own_ip),
     .clk_mem,
-    .mem_reset(reset_mem),
+    .mem_reset(reset_mem_mac),
     .transmit_own_mac(mem_own_mac),
     .transmit_own_ip(mem_own_ip),
     .destination_mac(mem_destination_mac),
@@ -831,7 +867,7 @@ module tmc_top #(
 
   reg_target #(.ADDRESS_WIDTH(8)) mem_target (
     .clk(clk_mem),
-    .reset(reset_mem),
+    .reset(reset_mem_control),
     .request(target_request[5]),
     .write(target_write),
     .address(target_address[7:0]),
@@ -878,7 +914,7 @@ module tmc_top #(
     .link_up,
     .space_busy,
     .ring_busy,
-    .mem_reset(reset_mem),
+    .mem_reset(reset_mem_control),
     .space_busy_seen,
     .ring_busy_seen,
     .link_busy
@@ -907,7 +943,7 @@ module tmc_top #(
     .ring_busy(ring_busy_seen),
     .space_busy(space_busy_seen),
     .core_busy,
-    .mem_reset(reset_mem),
+    .mem_reset(reset_mem_control),
     .rx_reset(reset_rx),
     .clock_absent,
     .sdram_ready,

@@ -5,7 +5,7 @@ out=${OUT:-build/builder_rtl/ooc}
 mkdir -p $out
 export TMPDIR=/tmp
 
-sources="rtl/lib/sync_bit.sv rtl/lib/ram_dp.sv rtl/lib/async_fifo.sv rtl/shell/event_builder.sv \
+sources="rtl/lib/sync_bit.sv rtl/lib/ram_dp.sv rtl/lib/async_fifo.sv rtl/lib/skid.sv rtl/shell/event_builder.sv \
   rtl/shell/core_to_mem.sv rtl/shell/ring_writer.sv rtl/shell/ring_reader.sv rtl/shell/sdram_ctrl.sv \
   runs/ooc_builder/builder_ooc.sv"
 

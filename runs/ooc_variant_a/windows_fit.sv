@@ -73,6 +73,7 @@ module windows_fit (
     .out_overflow   (win_overflow),
     .out_peaks      (win_peaks),
     .window_row,
+    .window_row_copy ({4{window_row}}),
     .window_upper,
     .window_centers (window_read),
     .window_half,

@@ -3,7 +3,7 @@ VERILATOR ?= verilator
 
 BUILDER_OUT := $(BUILD)/builder_tb
 BUILDER_GENERATOR := $(BUILD)/model/bin/builder_vectors
-BUILDER_RTL := rtl/lib/ram_dp.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv rtl/shell/event_builder.sv \
+BUILDER_RTL := rtl/lib/ram_dp.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv rtl/lib/skid.sv rtl/shell/event_builder.sv \
                rtl/shell/core_to_mem.sv rtl/shell/ring_writer.sv rtl/shell/ring_reader.sv rtl/shell/sdram_ctrl.sv \
                rtl/shell/sdram_phy.sv
 BUILDER_MODELS := tb/models/ecp5_ddr.sv tb/models/sdram_model.sv

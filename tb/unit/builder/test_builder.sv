@@ -620,6 +620,16 @@ module test_builder;
     if (trace && record_valid && record_ready && record_start)
       $display("trace mem %0d: record event %h length %0d", mem_cycle, record_event, record_length);
 
+  // the ring writer's registered flags must equal the tests they stand for (CLOSE_IDLE is state 0)
+  int flag_errors = 0;
+
+  always @(posedge clk_mem)
+    if (!mem_reset &&
+        (writer.input_open != (writer.close_state == 3'd0 && writer.header_left == 2'd0) ||
+         writer.idle_full != (writer.idle_count == 13'(writer.IDLE_FLUSH_CYCLES)) ||
+         writer.row_partial != (writer.fill_pointer[7:0] != 8'h00)))
+      flag_errors++;
+
   // the crossing must refuse words while the memory side is in reset
   always @(posedge clk_core)
     if (mem_reset && merge_ready)
@@ -816,6 +826,7 @@ module test_builder;
     check(bad_headers == 0, $sformatf("ring reader found %0d bad headers", bad_headers));
     check(field_errors == 0, $sformatf("%0d record fields of the ring reader disagree with the header",
                                        field_errors));
+    check(flag_errors == 0, $sformatf("ring writer flags wrong in %0d cycles", flag_errors));
 
     // ports in reset
     if (core_resets > 0) begin

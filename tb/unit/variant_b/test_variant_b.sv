@@ -115,6 +115,7 @@ module test_variant_b;
   logic [3:0]        win_overflow;
   logic [15:0][12:0] win_peaks [4];
   logic [5:0]        window_row [4];
+  logic [3:0][5:0]   window_row_copy [4];
   logic [15:0][13:0] window_centers [4];
   logic [8:0]        window_half [4];
   logic [15:0]       window_mask [4];
@@ -221,6 +222,7 @@ module test_variant_b;
       .win_overflow    (win_overflow[q]),
       .win_peaks       (win_peaks[q]),
       .window_row      (window_row[q]),
+      .window_row_copy (window_row_copy[q]),
       .window_centers  (window_centers[q]),
       .window_half     (window_half[q]),
       .window_mask     (window_mask[q]),
@@ -334,6 +336,10 @@ module test_variant_b;
           window_wait = random_below(q + 8, window_gap[q] + 1);
         end
       end
+
+      // the window store's copies of the row follow the row
+      if (window_row_copy[q] != {4{window_row[q]}})
+        report("row_copy", $sformatf("q%0d row copies %h, row %0d", q, window_row_copy[q], window_row[q]));
 
       // the store answers a row one cycle after it is asked, as the window stage does
       store_base = store_item >= 0 ? items[store_item].window_base : 0;
@@ -792,11 +798,11 @@ module test_variant_b;
     foreach (errors[name])
       $display("%s: %0d failures", name, errors[name]);
 
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 12; i++) begin
       string name;
       name = i == 0 ? "fragment" : i == 1 ? "marker" : i == 2 ? "hold" : i == 3 ? "read" : i == 4 ? "done" :
                 i == 5 ? "start" : i == 6 ? "register" : i == 7 ? "reset" : i == 8 ? "drain" : i == 9 ? "timeout" :
-                "vectors";
+                i == 10 ? "vectors" : "row_copy";
       check(!errors.exists(name), $sformatf("%s: %0d failures", name, errors.exists(name) ? errors[name] : 0));
     end
     check(transfers.exists("fragments") || transfers.exists("markers"), "fragment: no fragment compared");

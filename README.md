@@ -50,16 +50,15 @@ Other targets, outside CI:
 | `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
 | `make -f flow/flow.mk pnr VARIANT=A SEED=5` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`) and router2's alternative weights, about 90 minutes; `ROUTE_TIMEOUT` (seconds) bounds the router |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
-| `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, and `windows_fit`, variant A's track windows and fit together) |
+| `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, `windows_fit`, variant A's track windows and fit together, and `windows_check`, variant B's track windows and check stage together) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
 | `make -f tb/unit/variant_a/variant_a.mk variant-a-long` | 600 events per quadrant through variant A |
 
 ## Status
 
-The figures below come from the commits named with them. The design sources last changed with the
-overlap of variant A's fit and coder (sources of this change, first bullet below). On those sources
-every suite of `make test` passes, `test: 4210 passed, 0 failed` with no listed miss, run through
-`flow/run_suites.py` with two jobs instead of four in about 40 minutes.
+The figures below come from the commits named with them or from the sources of a change named
+with them. The design sources changed after commit 098743b with the relock marker, the jumbo MTU,
+the overlap of variant A's fit and coder and the timing changes described under Open.
 
 Met:
 
@@ -105,15 +104,15 @@ Met:
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
   pack at 201 and 150 EBRs (sources of this change, `runs/ooc_mac/`). Variant A's core fits the floorplan's core region
   in logic cells with a tenth to spare (49,516 + a tenth against 56,424, `runs/floorplan/`).
-- Out of context every core unit met 120 MHz, a third above `clk_core`, on seeds 1 and 2 of the
-  commits of its run record (the fit no longer does on commit fb6eb32, see the open points): vote
-  engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 157.4 and 153.2, track windows
+- Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
+  engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 162.4 and 163.4 (sources of the
+  timing change), track windows
   141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
-  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do the link receiver (161.7 and
-  152.7 MHz against 133), the Ethernet shell with the jumbo MTU (clk_mem 190.5 and 185.5, clk_rx
-  173.2 and 168.7 against 166, `runs/ooc_mac/`) and the event builder's clk_core (153.7 and 151.2
-  against 120). The link receiver and event builder figures are from the sources of the relock
-  marker change (`runs/ooc_link_rx/`, `runs/ooc_builder/`).
+  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do, on the sources of the timing
+  change, the link receiver (155.3 and 160.5 MHz against 133), the Ethernet shell (clk_mem 181.3 and
+  188.5, clk_rx 184.0 and 183.3 against 166; with the jumbo MTU on its own sources 190.5 and 185.5, 173.2
+  and 168.7) and the event builder (clk_core 150.7 and 140.5
+  against 120, clk_mem 166.9 and 179.9 against 166, and on seeds 3 and 4 as well).
 - Variant B places and routes from one make target. On commit 098743b, seed 2 meets every clock
   but clk_core (89.45 MHz against 90) and seed 1 every clock but clk_link[1] (98.22 against 100):
   clk_mem 131.2 and 135.3 MHz against 125, the other link clocks 113 to 120 against 100, the
@@ -148,19 +147,32 @@ Open (known issues):
 - Variant A misses clk_core (77.26 MHz against 90) and clk_mem (104.59 MHz against 125) in its
   routed run (098743b, seed 5, the only seed routed). The clk_core path is the fit's product unit
   in quadrant 3, whose multiplier landed on row 34, 52 rows from its operand select, because a
-  quadrant now uses 33 multipliers and its own row holds fewer; the clk_mem path is the memory
-  reset's 8.88 ns route to a configuration copy register, the reset having about 1,900 loads on
-  general routing. Neither is fixed (`runs/pnr/`). Router2's default weights diverge on A, and
+  quadrant now uses 33 multipliers and its own row holds fewer. It is not fixed (`runs/pnr/`). The
+  clk_mem path was the memory reset's 8.88 ns route to a configuration copy register, the reset
+  having about 1,900 loads on general routing. Router2's default weights diverge on A, and
   without the MAC region its alternative weights stalled between 120 and 1,100 overused wires.
 - Variant B misses one clock by up to 2 % on each routed seed of commit 098743b: clk_core on
   seed 2 (89.45 MHz, the hit list's vote entry through its queue RAM and end compare into the
-  buffer word's enable, 8.98 ns of routing) and clk_link[1] on seed 1 (98.22 MHz, the gearbox's
-  comma position into the lane). Earlier seeds missed clk_core on variant B's window row into the
-  window store's 192 distributed RAMs. Neither path was changed. Out of context the event builder's
-  clk_mem misses the 166 MHz aim on seeds 1 and 2 (163.8 and 165.4 MHz) on the record FIFO's
-  block RAM output through the crossing, and on seeds 3 and 4 in the ring writer. With the relock
-  marker change seed 1 misses in the ring writer (157.4 MHz) and seed 2 on the record FIFO
-  (165.6 MHz).
+  buffer word's enable, 8.98 ns of routing) and clk_link[1] on seed 1 (98.22 MHz, a lane's symbol
+  through the 8b/10b decode into the lane state). Earlier seeds missed clk_core on variant B's
+  window row into the window store's 192 distributed RAMs.
+- The timing change after commit 098743b cuts each of these paths except A's clk_core path at its
+  cause: four registered copies of the memory reset by area, with the configuration copies, the
+  UDP transmitter's frame data and the ring writer's record and job fields left without reset (the
+  memory reset now drives five flip-flops, its copies 54 to 312), the hit list's vote entry in a
+  register, four copies of B's window row register, and the lane's decode registered a cycle
+  earlier with every character a `clk_link` cycle later. It also removes the event builder's
+  out-of-context clk_mem misses (the record FIFO's block RAM now ends at a register, and five ring
+  writer tests are registered), though seed 1 passes by only 0.6 %. No whole design has been
+  placed or routed with these sources, so the routed figures above are those of the earlier
+  commit (`runs/pnr/`, `runs/ooc_builder/`, `runs/ooc_link_rx/`, `runs/ooc_mac/`,
+  `runs/ooc_peak_finder/`, `runs/ooc_variant_b/`).
+- With the memory reset copies, the top-level case `domain_resets` no longer lands a register read
+  of the memory domain in the first `clk_ctrl` cycle after its release, on either variant, and
+  fails that one check (`runs/top_tb/`, `tests/known_misses.tsv`). The release rule itself held on
+  every read.
+- The hit list's vote entry register costs 146 logic cells and 56 flip-flops per quadrant, 584
+  logic cells in variant A, which has the least room.
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)
   reaches 106.9 and 115.3 MHz out of context against 120 on commit 457238a; seed 1's path is inside
   the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and

@@ -362,19 +362,80 @@ above, so they do not isolate the merge. A first form with 6-bit marker counts g
 152.67 MHz for `clk_core` and 160.82 and 162.10 MHz for `clk_mem`, both misses on the record FIFO
 path.
 
+## Crossing output stage and ring writer flags
+
+On the sources of commit fb6eb32 `clk_mem` missed 166 MHz on seeds 1 and 2 (163.80 and 165.40
+MHz). Both worst paths ran from the record FIFO's block RAM, read without its output register, through
+the crossing's choice between the spare entry and the FIFO word into the output register:
+
+    clk-to-q  4.26  ... Source crossing.record_fifo.memory ... DOB..
+    ...       setup ... Source crossing.mem_data ... (core_to_mem.sv, output register)
+
+The FIFO word now goes straight into a stage register in `core_to_mem.sv`, and the output
+register and its spare entry are the library's skid buffer (`rtl/lib/skid.sv`) behind the stage.
+The FIFO is read while the stage is empty or moves into the skid buffer, whose ready is a
+register, so neither the writer's ready nor a multiplexer follows the block RAM. A word reaches
+the ring writer one `clk_mem` cycle later than before, and one word per cycle still passes. Stage
+and skid buffer are flushed with the FIFO on a core or memory reset as the output register was.
+
+The worst paths then moved into the ring writer, one after the other, and each was cut at its
+cause:
+
+| Worst path of the run before the step | Step |
+|---|---|
+| close state and header count in the input decode into the ready, which enables the skid buffer's output register (163.69 MHz, seed 2) | `input_open`, a register equal to `close_state == CLOSE_IDLE && header_left == 0`, is the only state the ready sees |
+| patch pointer compare of `CLOSE_BUFFER` (an 8-bit carry chain) into the job and flushed pointer registers (153.49 and 150.90 MHz) | `patch_flushed` and the patch job length `patch_words` are registered, because both inputs stand still from the decision in `CLOSE_WAIT` on |
+| 24-bit difference of the committed and flushed pointers into the 24-bit choice of the visible end (163.96 and 164.91 MHz) | the sign and both pointers are registered, and the visible end is chosen a cycle later from the held values |
+| idle flush tests (`idle_count` against `IDLE_FLUSH_CYCLES`, the fill column against zero) into the job enables (164.18 MHz) | `idle_full` and `row_partial`, registers equal to the two tests |
+| `$signed(committed - flushed) > 0`, which needs a zero test of the 24-bit difference, into `commit_ahead` (164.15 MHz) | the sign of `flushed - committed` alone, because the pointers never lie half a ring apart |
+
+The visible end now lags the committed and flushed pointers by one more cycle. It is the earlier
+of two values taken in the same cycle, so the reader never sees a word that is neither committed
+nor flushed. The idle flush waits one cycle longer for `idle_full` to follow the count. No other
+decision of the writer changes its cycle.
+
+`input_open`, `idle_full` and `row_partial` stand for combinational tests, so the unit testbench
+now counts every `clk_mem` cycle outside the memory reset in which one of them differs from its
+test, and fails with `ring writer flags wrong in N cycles`. The check fails on a bad register:
+with `input_open` reset to 0 the `ordered` case ended with `builder_tb: 56 passed, 1 failed` (one
+cycle wrong), and with `idle_full` one count early the `ring` case ended with `FAIL: ring writer
+flags wrong in 8 cycles`. Both were undone.
+
+Last, the ring writer's record, header and job fields lost their reset (clocks and resets
+chapter), which takes 202 of the writer's 472 flip-flops off the memory reset. Their loads moved
+into a process of their own, and the job starts became three named conditions (`patch_job`,
+`row_job`, `idle_job`) shared by that process and the job state.
+
+| Figure | Before (fb6eb32) | Registered tests | Fields without reset |
+|---|---|---|---|
+| `clk_mem` Fmax, seeds 1 and 2 | 163.80, 165.40 MHz, fail | 178.35, 185.36 MHz | 166.92, 179.86 MHz |
+| `clk_mem` Fmax, seeds 3 and 4 | | 178.35, 180.08 MHz | 186.92, 179.79 MHz |
+| `clk_core` Fmax, seeds 1 to 4 | 148.24, 157.08 MHz (1, 2) | 150.88, 150.29, 149.41, 143.64 MHz | 150.72, 140.51, 151.13, 141.00 MHz |
+| LUT4 after synthesis (logic + 2 x CCU2C) | 3,542 (2,386 + 1,156) | 3,555 (2,387 + 1,168) | 3,559 (2,391 + 1,168) |
+| TRELLIS_COMB after packing | 3,800 | 3,817 | 3,821 |
+| TRELLIS_FF | 2,327 | 2,421 | 2,420 |
+| DP16KD | 7 | 7 | 7 |
+| memory reset loads of the ring writer | 472 | 472 | 270 |
+
+The before column is `runs/ooc_builder/run.sh` on an export of commit fb6eb32, the other two
+`runs/ooc_builder/run.sh` with `SEEDS="1 2"` and `SEEDS="3 4"`, each of which exits with status
+0. The last column is the sources of this change. Its seed 1 passes by 0.6 %, on a path from
+the writer's close state through the job start conditions into a job register's enable (5.99 ns,
+4.70 ns of routing), and the same sources leave 8 to 13 % on seeds 2 to 4. Seed 2 ends in the
+ring reader, from a header word through the record length compare of its header check. With the registered tests
+alone the worst paths were the ring reader's block size (seed 1) and the row buffer's block RAM
+output through the patch select into the SDRAM write data (seed 2). `make -f tb/unit/builder/builder.mk builder-test` ended with
+`builder-test: 17 passed, 0 failed`, every planted checker still failing, and
+`make -f tb/top/top.mk top-smoke` with `3 passed, 0 failed`. The whole-device build was not run
+again.
+
 ## Open
 
-`clk_core` meets 120 MHz on seeds 1 to 4 with at least 23 % margin. `clk_mem` meets 166 MHz on
-seeds 1 and 2 and misses it on seeds 3 and 4 (159.49 and 157.11 MHz), so the script still fails
-with `SEEDS="1 2 3 4"`. The misses lie in the ring writer's patch pointer and patch job logic, no
-longer in the SDRAM controller. The crossing's path from the record FIFO's block RAM into its
-output register is the worst path of seed 2 and leaves 0.35 % there. It needs an output register inside
-`async_fifo` or the block RAM's own output register. The ring writer's registered input decode
-named in earlier runs is still not made. The whole-device run has not been repeated with this
-RTL or with the controller change, so its `clk_core` and `clk_mem` figures there, and whether the
-controller's path now meets 125 MHz in the whole device, are not known.
+`clk_core` meets 120 MHz on seeds 1 to 4 with at least 17 % margin, and `clk_mem` meets 166 MHz
+on seeds 1 to 4, seed 1 by only 0.6 % (last section). The whole-device run has not been repeated with
+this RTL, so its `clk_core` and `clk_mem` figures there are not known.
 
-The design uses 3,512 LUT4 (last run above) against the 2,600 planned, a missed resource target. The register
+The design uses 3,559 LUT4 (last run above) against the 2,600 planned, a missed resource target. The register
 stages cost about as many logic LUTs (input muxes of the head, patch and buffer registers) as the
 shared subtraction, the count-down timeout and the equality tests saved in carry LUTs. The event
 number comparisons stay 32 bits wide, because the event builder chapter compares event numbers

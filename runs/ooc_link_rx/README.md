@@ -201,6 +201,65 @@ frame flag. `relock_marker_room` passes with the relock marker's room test remov
 the link-down marker leaves the FIFO at 511 words and the relock marker then fits exactly, so that
 test is not shown to matter.
 
+## Decode from a register
+
+The routed whole-device build of variant B (run B6, seed 1) missed `clk_link[1]` at 98.22 MHz
+against 100. Its worst path (10.18 ns, 7.97 ns of routing) started at the register `symbol` of
+lane 0, ran through the 8b/10b decode into `bad` and the lane state, and ended at the lane's state
+register, which feeds the gearbox's `hunt`:
+
+    Info:   clk-to-q  0.40  0.40 Source g_link[1]...lanes[0].receiver.gearbox.symbol_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  7.10 Source g_link[1]...lanes[0].receiver.bad_LUT4_Z.F
+    Info:    routing  1.69  8.79 Net g_link[1]...lanes[0].receiver.bad (5,56) -> (7,39)
+    Info: 2.21 ns logic, 7.97 ns routing
+
+The gearbox now sends every character through a second register. `symbol_next` is the first of
+the two, so it shows each character one cycle before `symbol`, as the block RAM decode table needs
+it. The lane decodes the character from `symbol_next` into a register in either decode form: the
+table option reads the block RAM as before, and the logic decode registers the same 13-bit entry
+(`link_rx_decode8b10b::table_entry`). In the character cycle only the running disparity selects
+between the entry's two halves. The decode and the lane state now sit in different cycles.
+
+Every character, comma and code error leaves the lane one `clk_link` cycle later than before, and
+`locked` rises a cycle later. The lane hunts one cycle longer after a comma, so the selector skips
+a hit in the cycle in which the taken comma reaches the lane (`take_hit` is gated with
+`comma_found`). Without that gate a second comma could be taken at a new alignment in that cycle,
+which the previous timing did not allow. `offset` keeps its timing. Both lanes of a link move by
+the same cycle, so deskew and framing are unchanged. The link chapter gives no cycle counts for
+the gearbox or the lane.
+
+Two cases differ by more than the cycle. `restart` still acts on the lane state in the next cycle,
+so a restart drops one character more than before, the one that is in the second register. A lane
+that loses its lock on code errors starts to hunt one cycle later against the bits, so a comma
+whose hit falls in that one cycle is skipped and the lane aligns on the next comma. A standalone
+bench, not committed, ran the old and the new lane side by side on random K28.5 and data
+characters with 20 resets and a restart in about one of 5,000 cycles, and compared the new
+outputs with the old ones a cycle earlier (`locked`, `char_valid`, and the character while it is
+valid). On a clean line it found no difference in 108,920 cycles (42,727 characters) outside the
+two cycles after each of 33 restarts. With one bit in 3,000 flipped and an occasional slipped
+bit, 50 cycles differed away from the restarts and `offset` differed in 1,818 cycles, after
+relocks at another comma.
+
+| Figure | Before | After |
+|---|---|---|
+| `link_rx_lane` alone at 200 MHz, seeds 1 to 3 | 182.12, 182.22, 195.31 MHz | 244.86, 229.73, 233.54 MHz |
+| lane LUT4 / TRELLIS_FF after synthesis | 232 / 70 | 203 / 95 |
+| `clk_link` Fmax, seeds 1 and 2 (`run.sh`) | 155.88, 160.72 MHz | 155.30, 160.54 MHz |
+| `clk_core` Fmax, seeds 1 and 2 | 155.64, 155.40 MHz | 155.06, 148.90 MHz |
+| `clk_ctrl` Fmax, seeds 1 and 2 | not recorded | 364.96, 414.77 MHz |
+| receiver LUT4 / CCU2C / TRELLIS_FF after synthesis | 967 / 160 / 1,211 | 960 / 160 / 1,261 |
+
+The lane runs were synthesized with `synth_ecp5 -top link_rx_lane` and placed with
+`nextpnr-ecp5 --out-of-context --placer static --freq 200`, the before column on the sources of
+commit fb6eb32, as was the receiver's synthesis in the before column. Their worst path moved from the decode into the lane state to the registered
+entry through the disparity select into the character registers. The `run.sh` before column is
+the figure recorded in the section above, not a new run. The receiver's worst `clk_link` paths
+are still the framer's room checks behind the link FIFO's write level (`marker_room` on seed 1,
+`room` on seed 2), which this change does not touch. `make -f tb/unit/link_rx/link_rx.mk
+link-rx-test` ended with `23 passed, 0 failed`, the clock-stop runs at 50, 90 and 95 ns included,
+and `make -f tb/top/top.mk top-smoke` with `3 passed, 0 failed`. The whole-device build was not
+run again, so whether `clk_link[1]` now meets 100 MHz there is not known.
+
 ## Open
 
 The receiver misses its resource target of about 900 LUTs per link by a wider margin than
@@ -216,7 +275,6 @@ is still not placed here. Hold and the cross-domain routed-delay bounds were not
 they belong to the full build, and this includes the quasi-static summary from the framer to the
 reader, which must be excluded from timing there.
 
-The decode path of each lane (`symbol` through the 8b/10b decode into the lane
-state and `char_data`) is now the longest path of the lane. Decoding one stage earlier, as the
-table option does, or running the lane state on the registered character would shorten it, but
-both move the lane's timing, and neither was done.
+The lane's decode now runs from `symbol_next` into a register of its own (see above). The extra
+character dropped at a restart and the later hunt after code errors are not covered by a committed
+test, and the cycle-by-cycle comparison with the old lane was a one-off bench.

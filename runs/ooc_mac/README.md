@@ -388,6 +388,41 @@ and reported no mismatch. It is not committed. `make mac-test` ended with `18 pa
 and `top-smoke` with `3 passed, 0 failed`. The whole-device build was not repeated, so whether
 `clk_mem` now meets 125 MHz there is not known.
 
+## Transmitter registers without reset
+
+Variant A's routed run A5 missed `clk_mem` (104.59 MHz against 125) on the memory reset, which
+reached about 1,900 flip-flops on general routing (clocks and resets chapter). In this block the
+memory reset had 916 loads, 751 of them in `udp_tx`. Most of those held frame data: the
+addresses, ports, lengths and checksum sums of a frame, the payload word, the header lookup
+pipeline and the look-ahead words behind the next datagram's decision.
+
+These registers now have no reset. The frame fields move to a process of their own, loaded in
+the same states and cycles as before, and the state machine keeps the state, step, kind,
+position, lane, word counts, sequence number, restart flag, record offset and the flags. The
+look-ahead words lose their reset, and the flags decided from them keep it. The clocks and resets
+chapter gives the argument why no register without a reset is read before the control state has
+loaded it. The frames and every cycle count are unchanged. In this block the memory reset now has
+303 loads, 138 of them in `udp_tx`.
+
+| Figure | Before (fb6eb32) | After |
+|---|---|---|
+| `clk_mem` Fmax, seeds 1 and 2 | 170.15, 180.90 MHz | 181.29, 188.54 MHz |
+| `clk_rx` Fmax, seeds 1 and 2 | 167.70, 174.67 MHz | 183.96, 183.28 MHz |
+| `clk_ctrl` Fmax, seeds 1 and 2 | 107.78, 103.58 MHz | 111.47, 115.79 MHz |
+| LUT4 / CCU2C after synthesis | 2,736 / 571 | 2,723 / 571 |
+| TRELLIS_COMB after packing | 4,314 | 4,301 |
+| TRELLIS_FF | 2,841 | 2,840 |
+| memory reset loads | 916 | 303 |
+
+The before column is `SEEDS="1 2" runs/ooc_mac/run.sh` on an export of commit fb6eb32, which gave
+the figures of the previous section again, and the after column the same command on the
+sources of this change, one seed at a time. Both exit with status 0. The worst `clk_mem` path of
+seed 1 now runs from the transmitter's state through four LUTs into the reply FIFO's read side,
+and seed 2 from the record buffer's block RAM output into `buffer_data`. The `clk_rx` paths
+did not change, so their gain is placement. `make -f tb/unit/mac/mac.mk mac-test` ended with
+`18 passed, 0 failed`, the memory reset cases `reset_access_mem` and `release_mem` included, and
+`make -f tb/top/top.mk top-smoke` with `3 passed, 0 failed`.
+
 ## Open
 
 The remaining `clk_rx` path on both seeds starts at the read pointer synchronizer of the command

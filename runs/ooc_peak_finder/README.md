@@ -162,3 +162,37 @@ peak finder binary also ran the `model` test on 608 pages from
 `core_vectors --events 150` and the `directed` test, and both passed with every list, count and
 overflow flag equal to the model and the longest list 1,169 cycles after scan start. This larger
 run is not part of any make target.
+
+## Hit list vote entry in a register
+
+Variant B's routed run B6 missed `clk_core` on seed 2 (89.45 MHz against 90) in the hit list of
+quadrant 3. The path ran from `vote_entry` through the vote queue, a distributed RAM read at that
+entry, into the compare of the entry's end pointer with the vote pointer and on into the enable of
+the 64-bit buffer word (11.18 ns, 8.98 ns of routing).
+
+The entry at `vote_entry` is now held in a register (`vote_head`). An advance loads the entry
+after it, read from the queue at the register `vote_entry_next`, and a push into the entry that
+the register stands for is taken as it is written, also in the cycle of an advance. The end
+compare, the fetch and close decisions and the buffer enables start at registers, and the queue
+RAM is read only into `vote_head`. The register is valid in the cycle after every advance, so the
+vote side keeps its cycles, and the stages chapter's figures are unchanged. The simulation-only
+block of `hit_list.sv` reports an error in any cycle in which an entry is present and `vote_head`
+differs from the queue. It fails on a bad register: without the bypass of a push into the empty
+queue, `verilator-hit_list-stream` stopped at the first event with `hit_list: vote entry register
+differs from the queue`. That change was undone.
+
+| Figure | Before (fb6eb32) | After |
+|---|---|---|
+| `TRELLIS_COMB` | 595 | 741 |
+| FF | 301 | 357 |
+| Fmax seed 1 | 157.38 MHz | 162.39 MHz |
+| Fmax seed 2 | 153.19 MHz (recorded above) | 163.43 MHz |
+
+The after figures come from `make -f flow/ooc/ooc.mk ooc UNIT=hit_list OOC_SEEDS="1"` and
+`OOC_SEEDS="2"` in two build folders, the before figure of seed 1 from the same command on the
+sources of commit fb6eb32, which gave the recorded 157.38 MHz again. The worst path of both seeds
+now runs from the cluster block RAM's output through the push multiplexer into the buffer word.
+The register and its multiplexer cost 146 logic cells and 56 flip-flops per quadrant, 584 and 224
+in each variant. `make -f tb/unit/core_units/core_units.mk core-units-test` ended with `40 passed,
+0 failed`, the planted faults included. The whole-device build was not run again, so whether
+`clk_core` of variant B now meets 90 MHz there is not known.

@@ -206,3 +206,43 @@ matches the earlier record. A copy of the stage that also loaded the fields in C
 (`FAIL: fragment: cycle 1516: q0 event 00000001 word 0 is 200001ed, model 200001ee`). `core-units-test` (37 passed), `top-smoke` (3 passed) and
 `make -f flow/flow.mk lint` ran on the changed sources as well. The whole-device build was not
 run again, so the routed `clk_core` figure after the change is not known.
+
+## Window row copies for the store
+
+The routed run B5 of variant B missed `clk_core` on seed 3 (85.15 MHz against 90) on the path
+from the stage's `window_row` register into the window store, which was also the worst `clk_core`
+path of run B4 (10.73 ns, 9.80 ns of routing). The row register addresses the store's 16 slots, each a RAM of 32 and a RAM of 16 words of 14 bits,
+192 distributed RAM cells per quadrant, so one register of six bits reached every read address
+of the quadrant's store.
+
+The stage now keeps four copies of the row register, loaded exactly as `window_row`, one for
+each group of four slots, and the full-row store decodes each group's read addresses from its own
+copy (`window_row_copy`, a new port of the stage, the track windows and the store). The copies are
+kept by a `keep` attribute. Variant A's half-row store reads its block RAMs at `window_row` as
+before, and the quadrant pipeline ties the copies of variant A to `window_row`. The store answers
+in the same cycle as before, so no cycle count of the variant B chapter changes. The unit
+testbench of the stage now fails with `row_copy` in any cycle in which a copy differs from
+`window_row`. With copy 3 off by one bit in a planted edit, the `nominal` run reported
+`FAIL: row_copy: cycle 366: q0 row copies 040000, row 0`, and the edit was undone.
+
+The row path crosses from the stage into the track windows, so neither unit's run shows it. The
+new unit `windows_check` (`runs/ooc_variant_b/windows_check.sv`, listed in
+`flow/ooc/windows_check.f`) wires the track windows and the stage of one quadrant as the
+quadrant pipeline does:
+
+    make -f flow/ooc/ooc.mk ooc UNIT=windows_check OOC_SEEDS="1 2"
+
+| Figure | Before (fb6eb32) | After |
+|---|---|---|
+| Fmax seed 1 / seed 2 | 135.76 / 143.47 MHz | 141.20 / 134.81 MHz |
+| `TRELLIS_COMB` / FF | 5,023 / 2,342 | 5,082 / 2,360 |
+| `TRELLIS_RAMW` | 192 | 192 |
+
+The before column comes from a copy of the wrapper without the copies, on the sources of commit
+fb6eb32. On every seed of both columns the worst path lies in the track windows' walk (a window
+walk register through its adders into the next step), not on the row, so out of context the row
+path is not the limit either before or after, and the whole-device build was not run again. The
+change therefore rests on the routed record above and on the fan-out: each row copy now reaches
+48 of the 192 RAM cells. `make -f tb/unit/variant_b/variant_b.mk variant-b-test` ended with
+`variant-b-test: 17 passed, 0 failed`, and the track windows runs of `core-units-test` passed
+with the copies tied to the row.

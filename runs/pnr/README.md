@@ -310,6 +310,24 @@ Placement of A1:
 ![placement of A1](placement_a_09f2a68.png)
 
 
+## Missed paths changed after these runs
+
+The design sources were changed after runs A5 and B6 at the cause of each missed path above. No
+whole design has been placed or routed with these sources, so none of the figures above is known
+to have moved.
+
+| Run, clock | Path | Change | Record |
+|---|---|---|---|
+| A5, clk_mem | memory reset, about 1,900 loads, 8.88 ns to a configuration copy register | four registered copies of the memory reset by area, and the configuration copies, the UDP transmitter's frame data and the ring writer's record and job fields without reset | clocks and resets chapter, `runs/ooc_mac/` |
+| B6 seed 2, clk_core | hit list's vote entry through its queue RAM and end compare into the buffer word's enable | entry at `vote_entry` held in a register | `runs/ooc_peak_finder/` |
+| B5 seed 3, clk_core | variant B's window row into the window store's 192 distributed RAMs | four copies of the row register, one per four slots | `runs/ooc_variant_b/` |
+| B6 seed 1, clk_link[1] | lane's `symbol` through the 8b/10b decode into the lane state | decode entry registered from `symbol_next`, characters one cycle later | `runs/ooc_link_rx/` |
+
+In a synthesized netlist of variant A (`make -f flow/flow.mk synth VARIANT=A`) the memory reset
+drives five flip-flops, the four copies and the SDRAM reset synchronizer, and the copies drive
+about 280, 312, 309 and 54 (clocks and resets chapter). Variant A's clk_core path (the fit's
+product unit in quadrant 3) was not changed.
+
 ## What changed in the flow
 
 Three faults of the flow hid the routed figures at first.

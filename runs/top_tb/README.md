@@ -354,6 +354,37 @@ datagrams differ from the model`.
 `top-smoke` passed on the same sources (`3 passed, 0 failed`, the planted A-smoke-compare failing
 as it must). The other runs of `top-long` were not repeated.
 
+## Memory reset copies and the timing changes
+
+`make -f tb/top/top.mk top-long TOP_PARALLEL=3 TOP_JOBS=1` on the sources of the timing change
+(memory reset copies by area, registers without reset in the configuration copies and the UDP
+transmitter, the crossing's skid buffer, the ring writer's registered tests, the hit list's vote
+entry register, variant B's window row copies and the lane's registered decode) ended with
+`23 passed, 2 failed`, about 25 minutes on a machine loaded far beyond its 15 cores. Every run but
+the two domain reset runs kept the count of the table above, and the three planted runs failed as
+they must. The ring writer's record and job fields lost their reset after that run, and on those
+final sources `top-smoke` ended with `3 passed, 0 failed` and the two domain reset runs alone
+(`make -f tb/top/top.mk -j2 build/top_tb/logs/A-domain_resets.log
+build/top_tb/logs/B-domain_resets.log`) with the same counts as below. The other runs of
+`top-long` were not repeated on the final sources.
+
+The domain reset runs of both variants end with `top_domain_resets: 481 passed, 1 failed`:
+
+    FAIL: memory reset: a read started in the first cycle after the release
+
+The memory domain now leaves reset one `clk_mem` cycle after its synchronizer, through its
+copies, and the register master sees the release through the MAC's copy, which moves the observed
+release by a `clk_ctrl` cycle against the reads of the sweep. None of the 31 sweeps of the
+memory reset sweep puts a read in the first cycle after the release any more (the first reads
+land 2 to 18 cycles after it), so the case no longer shows that such a read completes with the
+in-reset code. Every read of every sweep still follows the release rule (status 1 up to the
+first cycle after the release, 0 from the third), and the other domains reach the first cycle as
+before. The check and the sweep are unchanged, and the miss is listed in
+`tests/known_misses.tsv`. A wider choice of paddings would restore the case. That the shifted
+release alone causes it is inferred from the offsets (the padding that gave a first read 6 cycles
+after the release with reads 7 cycles apart would have started one cycle before it), not shown by
+a run with the copies removed.
+
 ## Not run
 
 Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events) has no
