@@ -8,9 +8,9 @@ second reading of the plan against the requirements, and were settled in the spe
 R20 came from the fragment protocol model, R21 and R22 from working the relock through the RTL of
 the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
 the link and event builder chapters. Findings R24 to R27 came with the change of variant A's stage
-to a fit and a coder that overlap on consecutive events (R6). Each finding is covered by the test or
-run named in the fifth column, and the last column gives what that test or run showed, as its record
-in ``runs/`` states.
+to a fit and a coder that overlap on consecutive events (R6), and R28 from the floorplan check of
+variant A's packed core. Each finding is covered by the test or run named in the fifth column, and
+the last column gives what that test or run showed, as its record in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
@@ -150,11 +150,11 @@ only when it fails.
        Its self-test checks the planned core in CI. A packed core is checked outside CI.
      - The region holds 176 EBR sites, 36 of them in row 82, and leaves 16 of row 82 to the bottom
        strip for the event builder and the MAC. The planned core of A passes, and A's packed core
-       fails. Before the area reductions it needed 89,611 logic cells, and after them 65,066 and 164
-       EBRs, which with the tenth exceed the region's 56,424 logic cells and 176 EBRs. B's packed core
-       passes with 43,321 logic cells and 129 EBRs. The whole-device runs place each quadrant in a
-       region of its own (a quarter of the device for B, overlapping regions for A), not in this
-       region.
+       fails. Before the area reductions it needed 89,611 logic cells, and after the block RAM and
+       multiplier reduction (R24) it needs 50,878 logic cells, 172 EBRs and 120 multipliers, which
+       fit the region with the tenth except the EBRs (190 against 176). B's packed core passes with
+       39,026 logic cells and 129 EBRs. The whole-device runs place each quadrant in a region of
+       its own (a quarter of the device for B, overlapping regions for A), not in this region.
    * - R11
      - serious
      - A busy register that resets low releases busy while the control domain is in reset or a PLL
@@ -348,3 +348,17 @@ only when it fails.
        final times run while the coder may still read.
      - Pass, with no report from the check. With the wait removed from the fit the check fires
        and the fragments differ (run record of the variant A testbench).
+   * - R28
+     - serious
+     - Variant A's core needs 180 EBRs and 132 multipliers, so the core region's 176 EBRs and 140
+       multipliers do not hold it with a tenth.
+     - The time of each pick moves into unused words of the prediction table, so the pick store
+       takes two EBRs instead of three. Two products of the prediction run on multipliers of pass 1.
+       The packer shifts in logic. Variant A's window store keeps 13-bit saturated centres in three
+       EBRs and writes a centre by reading its word first.
+     - Variant A testbench, with simulation checks of the shared multipliers and of the pick times
+       read ahead. Track windows testbench, half-row build. Floorplan check of A's packed core
+       (outside CI).
+     - Both testbenches pass. The variant A testbench prints the same stage cycles, and the half-row
+       build sees saturated centres in three quadrants. A's core needs 172 EBRs and 120 multipliers.
+       The multipliers pass with their tenth (132 of 140), and the EBRs fail (190 against 176).

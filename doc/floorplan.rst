@@ -132,10 +132,12 @@ packing and are ignored.
 Cores as built
 --------------
 
-Variant A's core fails the check on logic cells and EBRs, and variant B's core passes. Both cores
-were synthesized apart from the shell at commit ``142243c``, packed, and checked with these commands
-(``SOURCES`` is the list in ``flow/sources.f``, V is A or B), which ``make -f flow/flow.mk core-pack
-floorplan-check`` also runs::
+Variant A's core fails the check on EBRs and passes on logic cells, flip-flops and multipliers.
+Variant B's core passes. Both cores were synthesized apart from the shell from the sources of the
+block RAM and multiplier reduction of variant A (floorplan run record), packed, and checked with
+these commands (``SOURCES`` is the list in ``flow/sources.f``, V is A or B), which
+``make -f flow/flow.mk core-pack`` and ``make -f flow/flow.mk floorplan-check CORE_LOG=pack.log``
+also run::
 
     yosys -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v SOURCES --top core_top -G VARIANT=\"V\";
               synth_ecp5 -top core_top -json core.json; tee -o core_stat.txt stat"
@@ -145,17 +147,18 @@ floorplan-check`` also runs::
 =============  ==============  ========  =======  ==============  ========  =======  =======
 Resource       A packed        A + 10 %  A        B packed        B + 10 %  B        Region
 =============  ==============  ========  =======  ==============  ========  =======  =======
-logic cells    65,066          71,573    FAIL     43,321          47,654    PASS     56,424
-flip-flops     48,954          53,850    PASS     35,474          39,022    PASS     56,424
-DP16KD         164             181       FAIL     129             142       PASS     176
-MULT18X18D     96              106       PASS     48              53        PASS     140
+logic cells    50,878          55,966    PASS     39,026          42,929    PASS     56,424
+flip-flops     47,523          52,276    PASS     34,738          38,212    PASS     56,424
+DP16KD         172             190       FAIL     129             142       PASS     176
+MULT18X18D     120             132       PASS     48              53        PASS     140
 =============  ==============  ========  =======  ==============  ========  =======  =======
 
-A's 65,066 logic cells are 62,450 TRELLIS_COMB and two for each of 1,308 TRELLIS_RAMW, 1.7 times
-the planned 38,800 and 115 % of the region before the tenth. To pass, A's core must come down to
-51,294 logic cells and 160 EBRs. B's core leaves 8,770 logic cells of the region unused after its
-tenth. The whole-device runs do not use this region yet (the placement record in the run records
-says why).
+A's 50,878 logic cells are 49,798 TRELLIS_COMB and two for each of 540 TRELLIS_RAMW, 1.3 times
+the planned 38,800. Per quadrant A's core takes 43 EBRs (vote engine 17, peak finder 2, hit list 8,
+window stage 4, fit 8, coder 4) against the 37 that the budgets chapter plans, so it must lose 12
+more EBRs to reach 160 and pass. Its logic cells leave 416 of the 51,294 that pass with a tenth.
+B's core leaves 13,495 logic cells of the region unused after its tenth. The whole-device runs do
+not use this region yet (the placement record in the run records says why).
 
 Checks
 ------

@@ -32,7 +32,8 @@ Start and selection (pass 1)      bN + 18 to bN + 20, plus one cycle for     8 w
 Conformal solve                   88 per track (30 on the fallback), plus 1  product unit of 2 multipliers, divider
 Wait for the prediction table     until the coder of the event before has    none
                                   made its last table read, else 0
-Fine prediction                   38 P + 17                                  10 multipliers, one entry per cycle
+Fine prediction                   38 P + 17                                  10 multipliers (2 of pass 1), one entry
+                                                                             per cycle
 Candidates and picks (pass 2)     2bN + 11 to 2bN + 13 (1 without            4 tracks compared per cycle, one cluster
                                   clusters)                                  every 2b cycles
 Time fit, three rounds            246 T + 45 at most (T of 2 or more), 381   one pick read per cycle, 3 multipliers,
@@ -422,13 +423,13 @@ Memories and multipliers
 ======================  =====  =========================================================================
 Memory                  EBRs   Contents
 ======================  =====  =========================================================================
-fit: prediction table   6      256 words of 216 bits. Word {row, h} holds pad (12) and time (14) of tracks
-                               8h to 8h + 7 on a row. Words that no row uses hold the prediction's row
-                               constants.
-fit: picks              3      1,024 words of 54 bits, one per track and row: count (2), distance (6) and
-                               time (14) of the pick, and the arc length (18) and pad bits 11:9 that the
+fit: prediction table   6      256 words of 216 bits. Word {0, row, h} holds pad (12) and time (14) of
+                               tracks 8h to 8h + 7 on a row, and word {1, row, h} the time (14) of their
+                               picks. Words that no row uses hold the prediction's row constants.
+fit: picks              2      1,024 words of 36 bits, one per track and row: count (2) and distance (6)
+                               of the pick, and the arc length (18) and pad bits 11:9 that the
                                prediction leaves for the time fit and the final times. Words of rows 48
-                               to 63 hold the fallback line and the row constants of pass 1.
+                               to 63 hold the fallback line and the gain and scale of pass 1.
 coder: histogram        1      two banks of 407 counters of 18 bits that saturate, one counting and one
                                read by the rebuild, which keeps the weights of its merged nodes above
                                the counters
@@ -439,23 +440,25 @@ coder: code lengths     1      code length of every symbol in both banks, read w
 coder: fragment buffer  1      512 words of 32 bits
 ======================  =====  =========================================================================
 
-The stage takes 13 EBRs per quadrant, 9 in the fit and 4 in the coder, as packed out of context
-(run record of the variant A fit area, Results). That is eight more than the specification's
-resource table allots to the fit and the coder together, and two more than the budgets chapter
-plans (8 and 3). The window store of variant A takes four EBRs more per quadrant in the window
-stage (vote engine chapter, Track windows). The fit also keeps three structures in distributed
-RAM. The sums of pass 1 (143 bits per track, reused by the time fit in track 0's word) take 36
-RAMs of 16 x 4. The peak words, conformal lines and time lines of the sixteen tracks take 22 and
-also answer the record port, from which the stage copies the records of a finished fit into its
-record buffer of 16 x 83 bits (21 RAMs). The reader's four cluster words take 9.
+The stage takes 12 EBRs per quadrant, 8 in the fit and 4 in the coder, as packed out of context
+(run record of the variant A fit area, Block RAMs and multipliers). That is seven more than the
+specification's resource table allots to the fit and the coder together, and one more than the
+budgets chapter plans (8 and 3). The window store of variant A takes three EBRs more per quadrant
+in the window stage (vote engine chapter, Track windows). The fit also keeps three structures in
+distributed RAM. The sums of pass 1 (143 bits per track, reused by the time fit in track 0's word)
+take 36 RAMs of 16 x 4. The peak words, conformal lines and time lines of the sixteen tracks take
+22 and also answer the record port, from which the stage copies the records of a finished fit
+into its record buffer of 16 x 83 bits (21 RAMs). The reader's four cluster words take 9.
 
-The fit uses 20 multipliers. The prediction has ten. Pass 1 has seven of its own, and two of them
-also form the squares of the time fit, whose arc lengths and times pass through the last stages of
-pass 1. The time fit and the final times share one more for the time on the line, and the product
-unit of the solver has two. The solver's wide products go through the product unit in 17-bit
-chunks over several cycles, and every other product fits one 18 x 18 multiplier. The coder uses
-one, in the packer, where a product with a power of two shifts each code to its place in a 16-bit
-step of the output word.
+The fit uses 18 multipliers. Pass 1 has seven, and two of them also form the squares of the time
+fit, whose arc lengths and times pass through the last stages of pass 1. The prediction has eight
+of its own and borrows two of pass 1 (its first product K / A[row] and the square of e), because
+pass 1, the prediction and the time fit never run at the same time. A register that follows the
+phase one cycle late selects their operands. The time fit and the final times share one more for
+the time on the line, and the product unit of the solver has two. The solver's wide products go
+through the product unit in 17-bit chunks over several cycles, and every other product fits one
+18 x 18 multiplier. The coder uses none. Its packer shifts each code to its place in a 16-bit step
+of the output word in logic.
 
 Results on the nominal mix
 --------------------------

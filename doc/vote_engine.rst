@@ -230,9 +230,18 @@ at most 16 windows of its own row.
 
 The window stage stores the centre (14 bits, saturated) of every peak and row and answers a row
 read in the next cycle. Variant B's check reads all 16 centres of a row per cycle, so its store
-is distributed RAM. Variant A's fit compares eight tracks per cycle, so its store is four EBRs per
-quadrant with one word per row and half (tracks 0 to 7 or 8 to 15), two tracks in each 36-bit
-EBR. The fit gives the row and the half of its next compare, and the store answers eight centres.
+is distributed RAM. Variant A's fit compares eight tracks per cycle, so its store is three EBRs per
+quadrant with one word per row and half (tracks 0 to 7 or 8 to 15). The fit gives the row and the
+half of its next compare, and the store answers eight centres.
+
+Variant A's store keeps each centre in 13 bits and saturates it at 6,143 and -2,048. Both are more
+than 511 (the widest half window) outside every 12-bit pad, so a saturated centre takes the same
+window decisions. Bit 13 of the centre read is bit 12 AND bit 11 of the code, which recovers
+every centre from -2,048 to 6,143. The eight codes of a word share bytes, so the store reads a
+centre's word one cycle before the centre arrives, replaces its lane and writes the word back one
+cycle after. The fit does not read the store during a walk, and one word is written again only one
+peak (38 rows) later. The last centre of a walk is in the store at the end of the cycle before
+the window stage offers its windows, one cycle later than with whole-lane writes.
 
 The row position of a track is y = R tan φ with φ = φ0 + asin(κ r / 2). The sum of one table in
 a and one in n cannot represent the tangent exactly, so the tables use k × φ, with the slope k

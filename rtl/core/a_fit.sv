@@ -135,6 +135,7 @@ module a_fit #(
   logic        reader_ready;
   logic [63:0] reader_word;
   logic [10:0] taken;
+  logic        all_taken;
 
   a_fit_reader reader (
     .clk          (clk),
@@ -173,46 +174,60 @@ module a_fit #(
     word_pads = vote_tables::pad_count(FIRST_ROW + int'(word_local));
   end
 
-  // multipliers of the prediction
-  logic signed [17:0] mul_a [10];
-  logic signed [17:0] mul_b [10];
-  logic signed [35:0] mul_p [10];
+  // multipliers of the prediction. Its first product and the square of e run on multipliers 0 and
+  // 5 of pass 1, because pass 1 and the time fit never overlap the prediction.
+  logic signed [17:0] mul_a [1:8];
+  logic signed [17:0] mul_b [1:8];
+  logic signed [35:0] mul_p [1:8];
+  logic               predicting;
+  logic signed [17:0] q_offset;
+  logic [15:0]        q_inverse;
+  logic signed [17:0] q_e [3:11];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 10; i++)
+    for (int i = 1; i <= 8; i++)
       mul_p[i] <= mul_a[i] * mul_b[i];
   end
 
-  // picks of every track and row, count in 21:20, distance in 19:14, time in 13:0, and the arc
-  // length (44:27) and pad bits 11:9 (47:45) that the prediction leaves for the time fit and final times
+  // the select lags the phase by a cycle, which suits the prediction's first operands and its last
+  // product
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      predicting <= 1'b0;
+    else
+      predicting <= phase == PREDICT;
+  end
+
+  // picks of every track and row, count in 7:6 and distance in 5:0, then the arc length (26:9) and
+  // pad bits 11:9 (29:27) that the prediction leaves for the time fit and final times. The time of
+  // the nearest pick is kept in the prediction table.
   logic        picks_read;
   logic [9:0]  picks_read_address;
   // verilator lint_off UNUSEDSIGNAL
-  logic [53:0] picks_read_data;
+  logic [35:0] picks_read_data;
   // verilator lint_on UNUSEDSIGNAL
-  logic [1:0]  picks_write;
+  logic [3:0]  picks_write;
   logic [9:0]  picks_write_address;
-  logic [53:0] picks_write_data;
+  logic [35:0] picks_write_data;
 
   // no read meets a write of the same word
   (* ram_style = "block", no_rw_check *)
-  logic [53:0] picks_memory [1024];
+  logic [35:0] picks_memory [1024];
 
   // words whose row field (48..63) no row of the quadrant uses hold constants: the fallback slope by
-  // angle at index 0..63, the pad count (36:29), gain (28:16) and scale (15:0) of pass 1 by local
-  // row at index 64..101, and the fallback offset by curvature at index 128..255
-  typedef logic [36:0] spare_words_t [256];
+  // angle at index 0..63, the gain (28:16) and scale (15:0) of pass 1 by local row at index 64..101,
+  // and the fallback offset by curvature at index 128..255
+  typedef logic [28:0] spare_words_t [256];
 
   function automatic spare_words_t spare_words();
     for (int index = 0; index < 256; index++)
       if (index < 64)
-        spare_words[index] = 37'(a_tables::fallback_slope(index));
+        spare_words[index] = 29'(a_tables::fallback_slope(index));
       else if (index < 64 + ROWS)
-        spare_words[index] = {vote_tables::pad_count(FIRST_ROW + index - 64),
-                                 vote_tables::row_gain(FIRST_ROW + index - 64),
+        spare_words[index] = {vote_tables::row_gain(FIRST_ROW + index - 64),
                                  vote_tables::row_scale(FIRST_ROW + index - 64)};
       else if (index >= 128)
-        spare_words[index] = 37'(a_tables::fallback_offset(index - 128));
+        spare_words[index] = 29'(a_tables::fallback_offset(index - 128));
       else
         spare_words[index] = '0;
   endfunction
@@ -226,13 +241,13 @@ module a_fit #(
   initial begin
     for (int index = 0; index < 256; index++)
       if (index < 64 + ROWS || index >= 128)
-        picks_memory[spare_address(8'(index))] = 54'(SPARE_WORDS[index]);
+        picks_memory[spare_address(8'(index))] = 36'(SPARE_WORDS[index]);
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 4; b++)
       if (picks_write[b])
-        picks_memory[picks_write_address][27 * b +: 27] <= picks_write_data[27 * b +: 27];
+        picks_memory[picks_write_address][9 * b +: 9] <= picks_write_data[9 * b +: 9];
     if (picks_read)
       picks_read_data <= picks_memory[picks_read_address];
   end
@@ -244,6 +259,7 @@ module a_fit #(
   logic               sweep_begin;
   logic [5:1]         w_valid;
   logic signed [17:0] w_length;
+  logic [13:0]        sweep_time;
   logic [13:0]        w_time [2:4];
   logic               w_all;
 
@@ -289,8 +305,8 @@ module a_fit #(
   end
 
   always_comb begin
-    point_a[0] = 18'(s1_offset);
-    point_b[0] = 18'(signed'({1'b0, s1_gain}));
+    point_a[0] = predicting ? q_offset : 18'(s1_offset);
+    point_b[0] = 18'(signed'({1'b0, predicting ? q_inverse : {3'd0, s1_gain}}));
     point_a[1] = 18'(point_p[0] >>> 8);
     point_b[1] = 18'(point_p[0] >>> 8);
     point_a[2] = 18'(point_p[1] >>> 16);
@@ -299,8 +315,8 @@ module a_fit #(
     point_b[3] = 18'(signed'({1'b0, s5_cosine}));
     point_a[4] = 18'(s_tangent[6]);
     point_b[4] = 18'(point_p[3] >>> 16);
-    point_a[5] = s_du[8];
-    point_b[5] = s_du[8];
+    point_a[5] = predicting ? q_e[3] : s_du[8];
+    point_b[5] = point_a[5];
     point_a[6] = s_du[8];
     point_b[6] = s_v[8];
   end
@@ -318,17 +334,17 @@ module a_fit #(
     end
   end
 
-  // the row's pad count, gain and scale come from the picks memory, which answers as the cluster
-  // enters the pipeline
+  // the row's gain and scale come from the picks memory, which answers as the cluster enters the
+  // pipeline
   always_ff @(posedge clk) begin
     if (phase == SELECT && select_advance) begin
       s0_inside <= word_inside;
       s0_local <= word_local;
       s0_pad <= word_pad;
+      s0_pads <= word_pads;
     end
   end
 
-  assign s0_pads = picks_read_data[36:29];
   assign s0_gain = picks_read_data[28:16];
   assign s0_scale = picks_read_data[15:0];
 
@@ -363,8 +379,8 @@ module a_fit #(
         s_du[8] <= s7_u - 18'(signed'(U_CENTER));
         s_v[8] <= 18'(point_p[4] >>> 16);
       end else begin
-        s_du[8] <= picks_read_data[44:27];
-        s_v[8] <= 18'(picks_read_data[13:0]);
+        s_du[8] <= picks_read_data[26:9];
+        s_v[8] <= 18'(sweep_time);
       end
       s_du[9] <= s_du[8];
       s_v[9] <= s_v[8];
@@ -555,7 +571,7 @@ module a_fit #(
       fresh[sums_address] <= 1'b0;
   end
 
-  assign select_done = taken == count && !s0_valid && s_valid == '0 && !update_valid && !add_valid && peak_load[4];
+  assign select_done = all_taken && !s0_valid && s_valid == '0 && !update_valid && !add_valid && peak_load[4];
 
   // conformal solve and time solves share one solver
 
@@ -667,12 +683,9 @@ module a_fit #(
   logic [5:0]         q_row [1:15];
   logic [3:0]         q_track [1:15];
   logic signed [17:0] q_slope [1:3];
-  logic signed [17:0] q_offset;
-  logic [15:0]        q_inverse;
   logic [12:0]        q_scale [1:13];
   logic [15:0]        q_radius [1:14];
   logic [7:0]         q_pads [1:14];
-  logic signed [17:0] q_e [3:11];
   logic signed [18:0] q_sum [4:12];
   logic signed [16:0] q_t0;
   logic signed [16:0] q_t1;
@@ -690,6 +703,15 @@ module a_fit #(
     else
       q_valid <= {q_valid[14:1], predict_issue};
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if ((q_valid[1] || q_valid[3]) && !predicting)
+      $error("a_fit: prediction operands while the shared multipliers serve pass 1 or the time fit");
+    if (predicting && (phase == SELECT || phase == TIME_FIT))
+      $error("a_fit: shared multipliers on the prediction during pass 1 or the time fit");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     q_row[1] <= predict_issue_row;
@@ -714,7 +736,7 @@ module a_fit #(
       q_slope[i] <= q_slope[i - 1];
 
     // e = K 2^14 / A[row], then t = C1 + e (1 + t^2) three times
-    q_e[3] <= clamp18(21'(mul_p[0] >>> 16));
+    q_e[3] <= clamp18(21'(point_p[0] >>> 16));
     for (int i = 4; i <= 11; i++)
       q_e[i] <= q_e[i - 1];
     begin
@@ -728,7 +750,7 @@ module a_fit #(
     q_t1 <= clamp17(21'(q_sum[6]) + 21'(mul_p[2] >>> 16));
     q_t2 <= clamp17(21'(q_sum[9]) + 21'(mul_p[4] >>> 16));
     q_t3 <= clamp17(21'(q_sum[12]) + 21'(mul_p[6] >>> 16));
-    q_e2[5] <= 19'(mul_p[8] >>> 16);
+    q_e2[5] <= 19'(point_p[5] >>> 16);
     for (int i = 6; i <= 12; i++)
       q_e2[i] <= q_e2[i - 1];
     q_s3 <= 17'(mul_p[5] >>> 16);
@@ -742,7 +764,7 @@ module a_fit #(
       pad_sum = 21'(signed'({1'b0, q_pads[14], 3'd0})) + 21'(mul_p[7] >>> 16);
       q_pad <= pad_sum[20] ? 12'd0 : pad_sum[19:12] != 8'd0 ? 12'd4095 : pad_sum[11:0];
     end
-    q_length <= 18'(19'(signed'({1'b0, q_radius[14]})) + 19'(mul_p[9] >>> 16) - LENGTH_CENTER);
+    q_length <= 18'(19'(signed'({1'b0, q_radius[14]})) + 19'(mul_p[8] >>> 16) - LENGTH_CENTER);
   end
 
   // eight tracks make one table word, the arc lengths go to the picks memory one by one
@@ -1003,15 +1025,16 @@ module a_fit #(
   logic [9:0]  m_address;
   logic [5:0]  m_distance;
   logic [13:0] m_time;
-  logic [21:0] m_read;
+  logic [7:0]  m_read;
   logic        last_valid;
   logic [9:0]  last_address;
-  logic [21:0] last_entry;
-  logic        older_valid;
-  logic [9:0]  older_address;
-  logic [21:0] older_entry;
-  logic [21:0] m_entry;
-  logic [21:0] m_update;
+  logic [7:0]  last_entry;
+  logic [7:0]  older_entry;
+  logic [7:0]  m_entry;
+  logic [7:0]  m_update;
+  logic        m_last_hit;
+  logic        m_older_hit;
+  logic        m_nearer;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1030,48 +1053,48 @@ module a_fit #(
     m_address <= a_address;
     m_distance <= a_distance;
     m_time <= a_time;
-    m_read <= picks_read_data[21:0];
+    m_read <= picks_read_data[7:0];
   end
 
-  // the RAM word is registered before use, so the two writes before an access are not yet in it
+  // the RAM word is registered before use, so the two writes before an access are not yet in it.
+  // The address compares are made a stage early, against the accesses then in last and older.
+  always_ff @(posedge clk) begin
+    m_last_hit <= m_valid && m_address == a_address;
+    m_older_hit <= last_valid && last_address == a_address;
+  end
+
   always_comb begin
     logic [1:0] picked;
-    if (last_valid && last_address == m_address)
+    if (m_last_hit)
       m_entry = last_entry;
-    else if (older_valid && older_address == m_address)
+    else if (m_older_hit)
       m_entry = older_entry;
     else
       m_entry = m_read;
-    picked = m_entry[21:20];
-    m_update = m_entry;
-    if (picked == 2'd0 || m_distance < m_entry[19:14]) begin
-      m_update[19:14] = m_distance;
-      m_update[13:0] = m_time;
-    end
-    m_update[21:20] = picked == 2'd2 ? 2'd2 : picked + 2'd1;
+    picked = m_entry[7:6];
+    m_nearer = picked == 2'd0 || m_distance < m_entry[5:0];
+    m_update[5:0] = m_nearer ? m_distance : m_entry[5:0];
+    m_update[7:6] = picked == 2'd2 ? 2'd2 : picked + 2'd1;
   end
 
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+    if (rst)
       last_valid <= 1'b0;
-      older_valid <= 1'b0;
-    end else begin
+    else
       last_valid <= m_valid;
-      older_valid <= last_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     last_address <= m_address;
     last_entry <= m_update;
-    older_address <= last_address;
     older_entry <= last_entry;
   end
 
   // pass 2 ends one stage early, which keeps the pair stage out of its cycle count: it waits for a
   // last step in u, for candidates and for an access in a, and the last pick is written in the cycle
   // that ends pass 2, two cycles before the first sweep reads
-  assign picks_done = taken == count && picks_step == 2'd0 && !k_valid && !d_valid && !r_valid && !p_valid &&
+  assign picks_done = all_taken && picks_step == 2'd0 && !k_valid && !d_valid && !r_valid && !p_valid &&
                       !(u_valid && u_last) && !c_valid && !access_valid && !a_valid;
 
   // time fit in three rounds
@@ -1119,6 +1142,21 @@ module a_fit #(
       w_valid <= {w_valid[4:1], sweep_issue};
   end
 
+  // pick times are read from table word {1, row, half} a cycle ahead of the picks memory, so the
+  // track's lane is registered
+  always_ff @(posedge clk)
+    sweep_time <= table_read_data[27 * sweep_track[2:0] + 12 +: 14];
+
+`ifndef SYNTHESIS
+  logic [7:0] ahead_address;
+
+  always @(posedge clk) begin
+    if (sweep_issue && ahead_address != {1'b1, sweep_row, sweep_track[3]})
+      $error("a_fit: pick time of word %0h read ahead for row %0d", ahead_address, sweep_row);
+    ahead_address <= table_read_address;
+  end
+`endif
+
   always_ff @(posedge clk) begin
     w_last[1] <= sweep_row_last;
     w_track[1] <= sweep_track[3:0];
@@ -1130,9 +1168,9 @@ module a_fit #(
       w_round[i] <= w_round[i - 1];
       w_every[i] <= w_every[i - 1];
     end
-    w_count[2] <= picks_read_data[21:20];
-    w_time[2] <= picks_read_data[13:0];
-    w_length <= picks_read_data[44:27];
+    w_count[2] <= picks_read_data[7:6];
+    w_time[2] <= sweep_time;
+    w_length <= picks_read_data[26:9];
     for (int i = 3; i <= 4; i++) begin
       w_count[i] <= w_count[i - 1];
       w_time[i] <= w_time[i - 1];
@@ -1251,7 +1289,7 @@ module a_fit #(
     x_row <= sweep_row;
     e_lane <= x_track[2:0];
     e_address <= {x_row, x_track[3]};
-    e_pad_high <= picks_read_data[47:45];
+    e_pad_high <= picks_read_data[29:27];
     f_lane <= e_lane;
     f_address <= e_address;
     f_pad_high <= e_pad_high;
@@ -1267,8 +1305,8 @@ module a_fit #(
     for (int j = 0; j < 8; j++) begin
       table_write_data[27 * j +: 9] = pad_lanes[j][8:0];
       table_write_data[27 * j + 9 +: 3] = phase == TIMES ? g_pad_high : pad_lanes[j][11:9];
-      table_write_data[27 * j + 12 +: 6] = time_expected[5:0];
-      table_write_data[27 * j + 18 +: 9] = {1'b0, time_expected[13:6]};
+      table_write_data[27 * j + 12 +: 6] = phase == PICKS ? m_time[5:0] : time_expected[5:0];
+      table_write_data[27 * j + 18 +: 9] = {1'b0, phase == PICKS ? m_time[13:6] : time_expected[13:6]};
     end
 
     // the prediction writes the first two bytes of every lane, the final times the last two of one
@@ -1279,6 +1317,10 @@ module a_fit #(
       table_write_address = {1'b0, group_address};
     end else if (phase == TIMES && g_valid) begin
       table_write[3 * g_lane +: 3] = 3'b110;
+    end else if (phase == PICKS && m_valid && m_nearer) begin
+      // time of a nearer pick
+      table_write[3 * m_address[8:6] +: 3] = 3'b110;
+      table_write_address = {1'b1, m_address[5:0], m_address[9]};
     end
   end
 
@@ -1288,6 +1330,7 @@ module a_fit #(
       SOLVE:    table_read_address = table_free ? constants_address(6'd0) : {1'b0, predict_row, predict_half};
       PREDICT:  table_read_address = constants_address(predict_row_end ? predict_row_next :
                                                                          predict_issue_row);
+      TIME_FIT: table_read_address = {1'b1, sweep_active ? sweep_row_next : 6'd0, sweep_track[3]};
       default:  table_read_address = {1'b0, predict_row, predict_half};
     endcase
   end
@@ -1297,23 +1340,23 @@ module a_fit #(
     picks_read_address = '0;
     picks_write = '0;
     picks_write_address = '0;
-    // only the prediction writes bytes 3..5, so they need no select
-    picks_write_data = {6'd0, q_pad[11:9], q_length, 27'd0};
+    // only the prediction writes bytes 1..3, so they need no select, and it clears byte 0
+    picks_write_data = {6'd0, q_pad[11:9], q_length, 9'd0};
     case (phase)
       SELECT: begin
         picks_read = select_advance;
         picks_read_address = spare_address({2'b01, word_local});
       end
       PREDICT: begin
-        picks_write = {2{q_valid[15]}};
+        picks_write = {4{q_valid[15]}};
         picks_write_address = {q_track[15], q_row[15]};
       end
       PICKS: begin
         picks_read = access_valid;
         picks_read_address = access_address;
-        picks_write = {1'b0, m_valid};
+        picks_write = {3'd0, m_valid};
         picks_write_address = m_address;
-        picks_write_data[26:0] = 27'(m_update);
+        picks_write_data[8:0] = {1'b0, m_update};
       end
       TIME_FIT, TIMES: begin
         picks_read = sweep_issue || times_issue;
@@ -1345,8 +1388,6 @@ module a_fit #(
 
   // prediction multiplier operands
   always_comb begin
-    mul_a[0] = q_offset;
-    mul_b[0] = 18'(signed'({1'b0, q_inverse}));
     mul_a[1] = 18'(q_t0);
     mul_b[1] = 18'(q_t0);
     mul_a[2] = q_e[5];
@@ -1362,10 +1403,8 @@ module a_fit #(
 
     mul_a[7] = 18'(q_t3);
     mul_b[7] = 18'(signed'({1'b0, q_scale[13]}));
-    mul_a[8] = q_e[3];
-    mul_b[8] = q_e[3];
-    mul_a[9] = 18'(signed'({1'b0, q_radius[13]}));
-    mul_b[9] = 18'(q_factor);
+    mul_a[8] = 18'(signed'({1'b0, q_radius[13]}));
+    mul_b[8] = 18'(q_factor);
   end
 
   // both solves read the sums memory
@@ -1441,6 +1480,22 @@ module a_fit #(
       taken <= taken + 11'd1;
     end
   end
+
+  // taken == count a cycle ahead, so both pass ends start from a register
+  always_ff @(posedge clk) begin
+    logic [10:0] taken_next;
+    logic [10:0] count_next;
+    taken_next = reader_start ? 11'd0 : taken + 11'(reader_valid && reader_ready);
+    count_next = phase == IDLE && start ? event_count : count;
+    all_taken <= taken_next == count_next;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (phase != IDLE && all_taken != (taken == count))
+      $error("a_fit: all_taken %0b does not match taken %0d and count %0d", all_taken, taken, count);
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1653,7 +1708,7 @@ module a_fit #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if ((phase == PREDICT || phase == PICKS || phase == TIMES) && !table_free)
+    if ((phase == PREDICT || phase == PICKS || phase == TIME_FIT || phase == TIMES) && !table_free)
       $error("a_fit: prediction table used while the coder still reads it");
   end
 `endif

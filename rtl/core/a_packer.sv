@@ -34,7 +34,7 @@ module a_packer (
   logic        align_carry;
   logic        align_tail;
   logic [15:0] align_value;
-  logic [15:0] align_power;
+  logic [3:0]  align_shift;
   logic [1:0]  align_coarse;
   logic [5:0]  joined;
   logic [5:0]  offset;
@@ -71,13 +71,13 @@ module a_packer (
 
   always_ff @(posedge clk) begin
     align_value <= in_value;
-    align_power <= 16'd1 << offset[3:0];
+    align_shift <= offset[3:0];
     align_coarse <= offset[5:4];
     align_carry <= joined[5];
     align_tail <= fill != '0;
   end
 
-  // stage 2: fine shift on a multiplier, because a shifter of this width costs about 100 cells
+  // stage 2: fine shift
   logic        place_valid;
   logic        place_flush;
   logic        place_carry;
@@ -97,7 +97,7 @@ module a_packer (
   end
 
   always_ff @(posedge clk) begin
-    shifted <= align_value * align_power;
+    shifted <= 32'(align_value) << align_shift;
     place_coarse <= align_coarse;
     place_carry <= align_carry;
     place_tail <= align_tail;

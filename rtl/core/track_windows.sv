@@ -272,6 +272,10 @@ module track_windows #(
     .HALF_ROW (HALF_ROW)
   ) store (
     .clk           (clk),
+    .rst           (rst),
+    .ahead_enable  (term_valid),
+    .ahead_row     (term_row),
+    .ahead_upper   (term_slot[3]),
     .write_enable  (write_enable),
     .write_slots   (write_slots),
     .write_row     (write_row),

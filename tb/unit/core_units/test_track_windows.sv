@@ -173,6 +173,10 @@ module window_bench #(
   // the half-row store every half of every row
   localparam int READS = HALF_ROW ? 2 * ROWS : ROWS;
 
+  // centres at which the store saturates, each more than a half width outside every pad
+  localparam int SATURATED_HIGH = HALF_ROW ? 6143 : 8191;
+  localparam int SATURATED_LOW = HALF_ROW ? -2048 : -8192;
+
   int  row_order [READS * 2];
   int  row_reads = 0;
   int  row_total = 0;
@@ -291,7 +295,7 @@ module window_bench #(
                 fail($sformatf("window_half: list %08h row %0d peak %0d half %0d, model window %0d to %0d",
                                expected_tag[slot], read_row, k, half, expected_low[slot][read_row][k],
                                expected_high[slot][read_row][k]));
-            end else if ((center == 8191 || center == -8192) &&
+            end else if ((center == SATURATED_HIGH || center == SATURATED_LOW) &&
                          same_pads(center - half, center + half, expected_low[slot][read_row][k],
                                    expected_high[slot][read_row][k])) begin
               saturated++;

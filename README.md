@@ -58,7 +58,8 @@ Other targets, outside CI:
 
 The figures below come from the commits named with them or from the sources of a change named
 with them. The design sources changed after commit 098743b with the relock marker, the jumbo MTU,
-the overlap of variant A's fit and coder and the timing changes described under Open.
+the overlap of variant A's fit and coder, the block RAM and multiplier reduction of variant A
+and the timing changes described under Open.
 
 Met:
 
@@ -103,12 +104,12 @@ Met:
   flip-flops, 96 % of the EBRs (200) and 85 % of the multipliers (132), variant B at 63 %, 57 %,
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
   pack at 201 and 150 EBRs (sources of this change, `runs/ooc_mac/`). Variant A's core fits the floorplan's core region
-  in logic cells with a tenth to spare (49,516 + a tenth against 56,424, `runs/floorplan/`).
-- Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
+  in logic cells with a tenth to spare (50,878 + a tenth against 56,424 on the sources of the block RAM and multiplier
+  reduction, 49,516 before, `runs/floorplan/`).
+- Out of context every core unit but variant A's fit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 162.4 and 163.4 (sources of the
   timing change), track windows
-  141.8 and 142.1, variant A's fit 123.3 and 123.1 (123.1 and 125.1 with the block RAM window
-  read), its coder 122.0 and 124.3, variant B 175.0 and 181.9. So do, on the sources of the timing
+  141.8 and 142.1, its coder 127.8 and 124.3 (sources of the block RAM and multiplier reduction), variant B 175.0 and 181.9. So do, on the sources of the timing
   change, the link receiver (155.3 and 160.5 MHz against 133), the Ethernet shell (clk_mem 181.3 and
   188.5, clk_rx 184.0 and 183.3 against 166; with the jumbo MTU on its own sources 190.5 and 185.5, 173.2
   and 168.7) and the event builder (clk_core 150.7 and 140.5
@@ -174,11 +175,13 @@ Open (known issues):
 - The hit list's vote entry register costs 146 logic cells and 56 flip-flops per quadrant, 584
   logic cells in variant A, which has the least room.
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)
-  reaches 106.9 and 115.3 MHz out of context against 120 on commit 457238a; seed 1's path is inside
-  the fit (`m_address` into the picks memory). Before the second fit reduction it reached 113.5 and
-  113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory (seed 2), and on the
-  sources before the window store change 116.1 and 100.2 MHz, on fit paths. On the sources of the
-  overlap of fit and coder it reaches 113.6 and 119.0 MHz.
+  reaches 116.5 and 112.2 MHz out of context against 120 on the sources of the block RAM and
+  multiplier reduction, on the window store's output through the LUT of the centre's bit 13 into
+  the window test. On commit 457238a (and fb6eb32) it reached 106.9 and 115.3 MHz, with seed 1's
+  path inside the fit (`m_address` into the picks memory). Before the second fit reduction it
+  reached 113.5 and 113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory
+  (seed 2), and on the sources before the window store change 116.1 and 100.2 MHz, on fit paths. On the sources of the
+  overlap of fit and coder alone it reached 113.6 and 119.0 MHz.
 - Variant B misses the 720 Mb/s design margin in every configuration, after three attempts
   (row-counting cells, a sub-bin window refinement rejected on efficiency, thresholds by quadrant).
   In the nominal configuration (MTU 9,000, nominal host rectangles) it sends 772.4 Mb/s, below the
@@ -196,17 +199,16 @@ Open (known issues):
   1,113 clusters, because the fit alone takes 6,660 + 6 N cycles. A divider with two quotient bits
   per cycle would save about 20 cycles a solve, some 350 cycles of a 4-track event, and was not
   built.
-- Variant A's fit out of context on commit fb6eb32 reaches 112.6 and 114.5 MHz on seeds 1 and 2,
-  below 120, and 124.8 and 118.6 MHz on the sources of this change (`make -f flow/ooc/ooc.mk ooc
-  UNIT=a_fit`). Seed 2's path runs from pass 2's candidate register through the solver's update
-  into the sums address. The coder reaches 133.2 and 119.2 MHz on these sources against 122.0 and
-  124.3 on fb6eb32, with seed 2's path in the table rebuild, which this change does not touch
-  (`runs/ooc_variant_a/area.md`).
-- Resource plans are exceeded. Variant A's core needs 180 EBRs and 132 multipliers, against the
-  core region's 176 and 140 (with a tenth, 198 and 146), so the floorplan check fails for A on block
-  RAMs and multipliers; B's core passes (`runs/floorplan/`). The coder now uses one multiplier and
-  the fit 20, against none and 12 in the budgets chapter. The whole-device runs use placement
-  regions per quadrant and link receiver, not the chapter's region.
+- Variant A's fit misses 120 MHz out of context on seed 1 (116.9 MHz, the solve sequencing into
+  the sweep counter) and meets it on seed 2 (121.3 MHz) on the sources of the block RAM and
+  multiplier reduction. The sources of commit fb6eb32 give 112.6 and 114.5 MHz with the present
+  tools, so the earlier 123.3 and 123.1 MHz were not reproduced (`runs/ooc_variant_a/area.md`).
+- Resource plans are exceeded. Variant A's core needs 172 EBRs and 120 multipliers on the sources
+  of the block RAM and multiplier reduction (180 and 132 before), against the core region's 176 and
+  140. With a tenth that is 190 EBRs, so the floorplan check fails for A on block RAMs, and 132
+  multipliers, which pass. B's core passes (`runs/floorplan/`). A quadrant of A takes 43 EBRs
+  against the 37 that the budgets chapter plans, and the fit 18 multipliers against 12. The
+  whole-device runs use placement regions per quadrant and link receiver, not the chapter's region.
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.

@@ -99,6 +99,12 @@ the model's, so both select no cluster. The testbench accepts a centre at the 14
 its window selects the same pads of 0 to 4,095 as the model and counts the cases (214 windows of
 quadrant 3 in the model run). Every other window is compared exactly.
 
+Variant A's half-row store keeps 13-bit centres and saturates them at 6,143 and -2,048 (vote
+engine chapter, Track windows), and the half-row build of the testbench accepts a centre at those
+values on the same condition. On the sources of variant A's block RAM and multiplier reduction it
+counted 0, 1,403, 4,106 and 7,143 such centres in quadrants 0 to 3, and `make core-units-test`
+passed 40 of 40.
+
     FAIL: 36731 ns: q3 window_center: list 30000012 row 19 peak (63,127) window 8133 to 8249, model 8544 to 8660
 
 This report came from the exact comparison before the rule above was added.

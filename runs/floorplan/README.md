@@ -124,6 +124,52 @@ with the tenth. The device still has room (200 of 208 block RAMs and 132 of 156 
 the whole of A), but only if the core takes block RAMs of row 82 or the shell strips beyond the
 region.
 
+## After the block RAM and multiplier reduction
+
+Both cores were packed from the sources of this change, commit fb6eb32 with variant A's block RAM
+and multiplier reduction (`runs/ooc_variant_a/area.md`, Block RAMs and multipliers). The core
+sources of fb6eb32 equal those of `426e595`, so the figures of the last section are the "before".
+
+    make -f flow/flow.mk core-pack VARIANT=A BUILD=<folder>
+    make -f flow/flow.mk core-pack VARIANT=B BUILD=<folder>
+    make -f flow/flow.mk floorplan-check BUILD=<folder> CORE_LOG=<folder>/core/A/pack.log
+    make -f flow/flow.mk floorplan-check BUILD=<folder> CORE_LOG=<folder>/core/B/pack.log
+
+Variant A's core, `13 passed, 1 failed`, exit 1:
+
+    Info:         TRELLIS_COMB:   49798/  83640    59%
+    Info:         TRELLIS_RAMW:     540/  10455     5%
+    floorplan: core logic cells                56424 sites, need 50878 + a tenth = 55966  PASS
+    floorplan: core flip-flops                 56424 sites, need 47523 + a tenth = 52276  PASS
+    floorplan: core RAM write ports             7053 sites, need 540 + a tenth = 594  PASS
+    floorplan: core DP16KD                       176 sites, need 172 + a tenth = 190  FAIL
+    floorplan: core MULT18X18D                   140 sites, need 120 + a tenth = 132  PASS
+
+Variant B's core, `14 passed, 0 failed`:
+
+    floorplan: core logic cells                56424 sites, need 39026 + a tenth = 42929  PASS
+    floorplan: core flip-flops                 56424 sites, need 34738 + a tenth = 38212  PASS
+    floorplan: core DP16KD                       176 sites, need 129 + a tenth = 142  PASS
+    floorplan: core MULT18X18D                   140 sites, need 48 + a tenth = 53  PASS
+
+B's core was packed before the last revision of A's window store, which changed only the
+half-row store that B does not build. It was also packed from commit fb6eb32 itself, with the
+same targets run in an export of that commit.
+
+| Core figure | A at `426e595` | A, this change | B at fb6eb32 | B, this change | Region |
+|---|---|---|---|---|---|
+| logic cells | 49,516 | 50,878 | 39,063 | 39,026 | 56,424 |
+| with a tenth | 54,468, PASS | 55,966, PASS | 42,970, PASS | 42,929, PASS | |
+| flip-flops | 47,293, PASS | 47,523, PASS | 34,738, PASS | 34,738, PASS | 56,424 |
+| DP16KD | 180, FAIL | 172, FAIL | 129, PASS | 129, PASS | 176 |
+| MULT18X18D | 132, FAIL | 120, PASS | 48, PASS | 48, PASS | 140 |
+
+A's multipliers now fit the region with their tenth, with 8 to spare. Its block RAMs still do not,
+because 172 with a tenth is 190 against 176, so the core must lose 12 more (three per quadrant) to
+reach 160. The trade was 1,362 logic cells for 8 block RAMs and 12 multipliers, and A's logic cells now
+leave 416 of the 51,294 that pass with a tenth. Variant B builds its own window store and none
+of variant A's units, and its core moved by 37 logic cells, within the scatter of synthesis.
+
 ## Region
 
 The first region ended the core band at row 82 and gave the bottom strip rows 83 to 93. Variant B's
@@ -160,5 +206,6 @@ The region is not a placement constraint yet, and no placement or route has used
 strips route at their fill, and the fabric paths of the SDRAM pins in rows 71 to 86 that lie
 beside the core region, are open. The strips' needs are out-of-context figures plus estimates
 (registers 1,200, half of 900 per side), and the shell's boundary registers are counted in no
-strip. Variant A's core fits the region's logic cells since commit `426e595`, but needs 22 more
-block RAMs and 6 more multipliers than the region holds with its tenth.
+strip. Variant A's core fits the region's logic cells and, on the sources of the block RAM and
+multiplier reduction, its multipliers, but needs 14 more block RAMs than the region holds with its
+tenth.

@@ -482,3 +482,157 @@ register (`c_valid`) through the access key and the solver's update into the sum
 logic (8.39 ns, 6.01 ns routing). The coder's path lies in the rebuild, which this change does
 not touch. The fit's path crosses the solve sequencing, whose move to the prediction now also
 waits for the table, and the fit missed 120 MHz on both seeds before this change.
+
+## Block RAMs and multipliers
+
+Variant A's core packed alone needed 180 EBRs and 132 multipliers, 45 and 33 per quadrant, and
+the floorplan check asks for at most 160 and 127 so that the core region holds them with a tenth
+(floorplan run record). The changes below take one EBR and two multipliers from the fit, one
+multiplier from the coder and one EBR from A's window store, per quadrant, with the same output
+bits and stage cycles. A's core now needs 172 EBRs and 120 multipliers. The multipliers pass with
+their tenth, and the EBRs are still 12 over the 160.
+
+| Per quadrant, packed alone | EBR before | EBR after | Mult before | Mult after |
+|---|---|---|---|---|
+| vote engine | 17 | 17 | 12 | 12 |
+| peak finder | 2 | 2 | 0 | 0 |
+| hit list | 8 | 8 | 0 | 0 |
+| track windows, A's store | 5 | 4 | 0 | 0 |
+| fit | 9 | 8 | 20 | 18 |
+| coder | 4 | 4 | 1 | 0 |
+| quadrant | 45 | 43 | 33 | 30 |
+
+The fit's EBRs were measured with `breakdown.py` as in the first section. Its prediction table
+takes 6 and the pick store 3. The table must deliver eight pads and eight times (208 bits) to the
+coder in one cycle, so it cannot take fewer than six EBRs of 36 bits, although it uses 256 of their
+512 words. The pick store held 54 bits per track and row (count, distance and time of the pick,
+arc length and pad bits 11:9), so it took three EBRs of 18 bits.
+
+### Changes
+
+1. The time of a track's nearest pick moved from the pick store to the prediction table, into its
+   track's lane of word {1, row, h}, which no other word uses. Pass 2 writes it in the cycle that
+   writes the count and distance, with the byte enables of that lane, because the table's write
+   port is free in pass 2. The time fit reads the word one cycle ahead of the pick store (row 0
+   while no sweep runs, else the next row) and registers the time of its track's lane, so the
+   time meets the pick word in the cycle it did before. The pick store keeps count, distance, arc
+   length and pad bits 11:9 in 36 bits and takes two EBRs. Its constant words hold the gain and
+   scale of pass 1 in 29 bits, and the pad count of pass 1 is registered from the count that pass
+   2 already forms from the cluster's row.
+2. The prediction's first product (K / A[row]) runs on multiplier 0 of pass 1 and the square of e
+   on multiplier 5 of pass 1, which also forms the time fit's square of the arc length. Pass 1,
+   the prediction and the time fit never run at the same time. The operand select is a register
+   that follows the phase one cycle late (`predicting`), because the prediction's first operands
+   are ready one cycle after it begins. Each select costs one LUT per operand bit (31 and 18).
+3. The packer shifts each code to its place in logic instead of multiplying it by a power of two.
+4. A's window store keeps each centre in 13 bits and saturates it at 6,143 and -2,048, more than a
+   half width (at most 511) outside every 12-bit pad, so every window decision stays as it was. Bit
+   13 of the centre read is bit 12 AND bit 11 of the code. Eight codes share 104 bits of three EBRs,
+   so the store reads a centre's word one cycle ahead, at the window stage's term stage
+   (`ahead_enable`, `ahead_row`, `ahead_upper`), replaces the lane and writes the word back one
+   cycle after the centre. The fit never reads the store during a walk, and a word is written again
+   only one peak (38 rows) later. The last centre is in the store at the end of the cycle before
+   `out_valid` rises, one cycle later than before.
+5. Timing. `taken == count` ends both passes. It is now a register decided a cycle ahead
+   (`all_taken`), which takes out the path from `count` to `sums_address` of run 49, seed 1. The
+   pick store's two address compares with the writes in flight are made a stage early
+   (`m_last_hit`, `m_older_hit`).
+
+### Runs
+
+The runs are numbered on from run 48. Each was synthesized and placed with
+`make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2"` at 120 MHz. The baseline is the fit of
+commit fb6eb32, whose core sources equal those of commit 426e595, and the other runs are the
+sources of this change at each step.
+
+| Run | Sources | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| baseline | fb6eb32 | 4,384 | 4,397 | 9 | 20 | 112.63 MHz, missed | 114.46 MHz, missed |
+| 49 | changes 1 and 2, the time lane selected behind the table's output | 4,524 | 4,364 | 8 | 18 | 114.60 MHz, missed | 123.37 MHz, met |
+| 50 | and `all_taken` | 4,556 | 4,365 | 8 | 18 | 112.83 MHz, missed | 120.18 MHz, met |
+| 51 | and the early address compares | 4,628 | 4,356 | 8 | 18 | 116.25 MHz, missed | 111.48 MHz, missed |
+| 52 | and the time read ahead, registered (final) | 4,571 | 4,355 | 8 | 18 | 116.89 MHz, missed | 121.33 MHz, met |
+
+The baseline placed on seeds 3 and 4 gave 96.60 and 113.84 MHz, and run 50 gave 114.63 and
+115.74 MHz. The fit's margin at 120 MHz lies within the scatter of placement, as the second
+reduction found, and the figures of 123 MHz on seeds 1 and 2 in that section were not reproduced
+on the baseline sources with the present tools.
+
+```
+baseline seed 1: solver.multiply.index -> solver.multiply.partial_high   8.88 ns (4.75 routing)
+baseline seed 2: m_address -> picks_memory DIA14                         8.74 ns (6.14 routing)
+run 51 seed 1:   table_memory DOB3 -> sweep_time lane select -> s_v[8]   8.61 ns (3.61 routing)
+run 52 seed 1:   conformal_track -> solve_start -> sweep_track           8.56 ns (6.15 routing)
+run 52 seed 2:   time_expected -> w_all                                  8.24 ns (5.32 routing)
+```
+
+Run 51's seed 1 path was new, the table's output through the 8-to-1 lane select into the time
+fit, and run 52 registers that select. Run 52's seed 1 path is the solve sequencing into the
+sweep counter, which none of the changes touches. The fit still misses 120 MHz on seed 1, by
+0.22 ns, and it meets on seed 2. The baseline missed on both.
+
+The other changed units, packed and placed with the same target (`UNIT=a_coder` and
+`UNIT=windows_fit`, seeds 1 and 2). `make -f flow/ooc/ooc.mk ooc UNIT=track_windows` builds
+variant B's store, which none of the changes touches, so A's store is timed inside
+`windows_fit` only.
+
+| Unit | Sources | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| `a_coder` | fb6eb32 | 3,190 | 1,896 | 4 | 1 | not run | not run |
+| `a_coder` | this change | 3,262 | 1,883 | 4 | 0 | 127.80 MHz, met | 124.30 MHz, met |
+| `windows_fit` | fb6eb32 | 4,894 | 5,179 | 14 | 20 | 106.88 MHz, missed | 115.25 MHz, missed |
+| `windows_fit` | this change | 5,179 | 5,249 | 12 | 18 | 116.54 MHz, missed | 112.21 MHz, missed |
+
+The packer's shifter costs 72 cells where the multiplier stood. The window store's
+read-modify-write costs about 110 cells (the `windows_fit` difference less the fit's 187). On both
+seeds the wrapper's path now runs from the store's output through the LUT that forms bit 13 of a
+centre into the window test (8.58 and 8.92 ns, 5.32 and 5.49 ns of it logic), one LUT level more
+than the path of the window store change.
+
+```
+seed 1: windows.store.g_half_row.memory.0.1.DOA15 -> fit.window_hits_TRELLIS_FF_Q_10.DI   8.58 ns
+seed 2: windows.store.g_half_row.memory.0.2.DOB0 -> fit.window_hits_TRELLIS_FF_Q_13.DI    8.92 ns
+```
+
+A first form of the store, which read the word in the cycle of the centre and wrote it two cycles
+later, packed the wrapper into 5,206 cells and reached 112.66 and 114.38 MHz. It wrote the last
+centre in the cycle in which `out_valid` rises, so it was replaced by the read one cycle ahead.
+
+### Verification
+
+On the final sources `make variant-a-test` passes 25 of 25, with the stage cycles of every case
+as before (nominal: 120 events, mean 3,603, longest 8,073), and `make core-units-test` passes
+40 of 40. In the half-row build of the track windows testbench 1,403, 4,106 and 7,143 centres
+of quadrants 1 to 3 saturate at the new bounds, and every one covers the same pads as the model's
+window. `make -f flow/flow.mk lint` is clean for both variants, and `make -f tb/top/top.mk
+top-smoke` passes 3 of 3 (A and B smoke, and the planted comparison fails as it must).
+
+The new simulation checks in `a_fit` and `window_store` and the testbenches were each shown to
+fail on a planted copy of the sources (kept in the build area, not committed):
+
+| Planted copy | Run | Result |
+|---|---|---|
+| time lane of the track plus one | variant A, nominal | 2,307 fragment failures, `variant_a_tb: 10 passed, 1 failed` |
+| pick time read ahead for the issuing row instead of the next | variant A, nominal | 41,952 `a_fit: pick time of word ... read ahead for row ...`, `variant_a_tb: 10 passed, 1 failed` |
+| `predicting` one cycle late in the prediction and set in the time fit, `all_taken` against the old count | variant A, nominal | 228 `prediction operands while the shared multipliers serve pass 1 or the time fit`, 90,602 `shared multipliers on the prediction during pass 1 or the time fit`, and 114 `all_taken ... does not match` |
+| store written without its neighbours' codes | track windows, half-row model | 16 `window_center` failures, `model: 29 passed, 8 failed` |
+| read ahead for the next row | track windows, half-row model | 75,924 `window_store: word ... read ahead for word ...` and `window_center` failures |
+| every centre walked on row 0 | track windows, half-row model | 75,562 `window_store: word ... read while its previous write is pending` |
+
+A first build of change 1 wrote only bytes 1 to 3 of the pick store in the prediction, so the
+counts of the previous event stayed in place. The variant A testbench failed 7 of 25 runs
+(fragment failures from the first event of quadrant 1 on), and the prediction now clears byte 0.
+
+### Open
+
+| Item | Note |
+|---|---|
+| 12 EBRs over the 160 that pass | 43 per quadrant against 40, and 37 in the budgets chapter |
+| vote engine's sine table in logic | one EBR per quadrant for 378 `LUT4` and 8 `CCU2C` more (the engine synthesized with all eight lanes on logic tables, 1,402 against 1,024 `LUT4`), more than the 416 logic cells that A's core has left under its tenth, so it was not built |
+| coder's fourth EBR | the code lengths (2,048 x 4) beside the code table and histogram, not changed here |
+| walk table of the window stage | could share the store's EBRs only with a byte-aligned store of four EBRs, because the read-modify-write takes the read port during a walk |
+| fit timing | 116.89 MHz on seed 1, on the solve sequencing, where the baseline missed on both seeds |
+| `windows_fit` timing | 116.54 and 112.21 MHz, on the store's bit 13 into the window test. A store saturated at 4,095 and -4,096 would need no LUT for bit 13 and would keep every decision of a pad within its row (at most 138 x 16 = 2,208), but not of every 12-bit pad, so the track windows testbench would have to compare windows within the row's pads |
+
+Not run: the place and route of the whole design, a gate-level simulation, and the coder's
+baseline placement.
