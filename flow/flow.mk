@@ -102,9 +102,10 @@ lint:
 	verilator --lint-only -Wall -GVARIANT='"A"' flow/lint.vlt $(YOSYS_CELLS) $(SOURCES) --top-module tmc_top
 	verilator --lint-only -Wall -GVARIANT='"B"' flow/lint.vlt $(YOSYS_CELLS) $(SOURCES) --top-module tmc_top
 
-# core region and shell strips against the core; CORE_LOG is the packing log of the core alone
-CORE_LOG ?=
-floorplan-check:
+# core region and shell strips against the core; CORE_LOG is the packing log of the core alone,
+# taken from core-pack when both targets run together
+CORE_LOG ?= $(if $(filter core-pack,$(MAKECMDGOALS)),$(CORE_DIR)/pack.log)
+floorplan-check: $(if $(filter core-pack,$(MAKECMDGOALS)),core-pack)
 	python3 flow/floorplan.py $(if $(CORE_LOG),--core $(CORE_LOG))
 
 # the core alone, synthesized and packed apart from the shell
