@@ -70,13 +70,16 @@ only when it fails.
      - A core reset in mid-vote leaves votes in both pages. Later events find stale tracks and a
        count can pass 11 bits.
      - Both pages are cleared after every core reset before any cluster is read, with busy asserted.
-     - Accumulator protocol model (reset at every cycle). Vote engine testbench. Top-level case
-       ``vote_reset`` (core reset in mid-vote, both variants, outside CI).
+     - Accumulator protocol model (reset at every cycle). Vote engine testbench. Top-level cases
+       ``vote_reset``, ``core_traffic_reset`` and ``pll_core_loss`` (core reset or ``pll_core`` loss
+       in mid-vote, both variants, outside CI).
      - The accumulator model passes, and leaving out the clear fails it. The vote engine testbench's
        reset in mid-vote passes. ``vote_reset`` passes in both variants. The reset landed after 25 to
        29 clusters of event 3 in every quadrant with no record open, and every datagram and record
        equals the model's, in which every pipeline drops event 3. The planted run with the
-       reset after the end markers fails the mid-vote checks. Only one event of one mix is covered.
+       reset after the end markers fails the mid-vote checks. ``core_traffic_reset`` repeats the
+       reset in mid-vote for ten events and ``pll_core_loss`` replaces it by a loss of lock, and every
+       datagram and record of both equals the model's. Only the nominal mix is covered.
    * - R5
      - serious
      - A control reset after a completed write creates a phantom write, a core reset repeats one, an
@@ -84,17 +87,30 @@ only when it fails.
      - Handshakes return to idle on both sides when either side is reset. Accesses to a domain in
        reset, or unanswered within a timeout, complete with an error code. Every reply carries the
        boot counter.
-     - Ethernet shell testbench. Top-level case ``domain_resets`` (each domain reset alone, both
-       variants, outside CI). The receive, link 2, memory and core resets are each swept by reads
-       of that domain across the release, and a control reset lands during a command, which is then
-       retried.
+     - Ethernet shell testbench. Top-level cases, both variants, outside CI. Each domain reset alone
+       in traffic, with reads of that domain swept across the release: receive and memory in
+       ``domain_resets``, links 0 to 3 in ``traffic_resets``, core in ``core_traffic_reset``. Control
+       reset in traffic across the arrival of a command in ``traffic_resets``, and during a command
+       in ``domain_resets``. Link 2 and the core also between events in ``domain_resets``. Loss of
+       ``pll_core`` and ``pll_mem`` lock in traffic in ``pll_core_loss`` and ``pll_mem_loss``.
      - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI.
        ``domain_resets`` passes in both variants (249 checks each). The SDRAM pins stay legal
        through every memory reset, which is synchronous to ``clk_mem`` and skips the power-up wait
        after the first initialization. A read in the first cycle after each release completes with
        status 1, and the retry after the control reset is executed and answered with boot counter 2.
-       At the top level no reset is asserted during a handshake to its own domain, apart from the
-       sweep reads. No run unlocks a PLL.
+       ``traffic_resets`` passes in both variants (287 and 275 checks). Every link reset landed inside
+       a frame with a read in the first cycle after the release. A command whose frame ended before a
+       control release was executed and answered, one that ended after it was dropped and its retry
+       executed, and none was executed twice. ``core_traffic_reset`` passes in both variants (236
+       checks each), with a read in the first cycle after 5 and 6 of the ten releases. The planted
+       runs that let the frames end before the link resets, or pad past every core release, fail.
+       No access can start in the first cycle after a control reset ends, because every access comes
+       from a command, and the earliest started 27 cycles after the release. ``pll_core_loss`` passes
+       in both variants. Core accesses during the loss complete with status 1 and the core's target
+       performs no write. ``pll_mem_loss`` passes in both variants. The command sent during the loss
+       is dropped, neither answered nor executed, and its retry after the relock is executed with
+       boot counter 2. The planted runs that keep the PLL locked fail. No reset or loss lands
+       during a handshake to its own domain, apart from the sweep reads.
    * - R6
      - serious
      - Events of 1,024, 1 and 100 clusters repeated at 7.5 M/s outgrow two hit-list pages.
@@ -160,9 +176,13 @@ only when it fails.
      - A busy register that resets low releases busy while the control domain is in reset or a PLL
        is unlocked.
      - Busy is asserted while its own logic is in reset or any PLL is unlocked.
-     - Top-level case ``control_reset`` (control reset with busy, both variants, outside CI).
+     - Top-level cases ``control_reset``, ``pll_core_loss`` and ``pll_mem_loss`` (control reset
+       and loss of either PLL in traffic, both variants, outside CI).
      - ``control_reset`` passes in both variants. With the control reset forced for 4 us in
-       mid-traffic, every busy output stayed high in all 40 samples. No recorded run unlocks a PLL.
+       mid-traffic, every busy output stayed high in all 40 samples. In ``pll_core_loss`` busy stayed
+       high at every link in every 100 ns sample of a 6 us loss, and in ``pll_mem_loss`` in all 200
+       samples of a 20 us loss, in both variants. The planted runs that keep the PLL locked fail
+       these checks.
    * - R12
      - open
      - A ridge of near-equal counts along the angle axis may give many local maxima and peak overflow
@@ -188,10 +208,17 @@ only when it fails.
        quadrant missing and drops its fragment as late.
      - Quadrant-space busy goes only to that quadrant's link. Ring busy stays common. A quadrant's
        fragment timeout is stopped while its link is held busy.
-     - Fragment protocol model, old and new rule. Top-level case of the same sequence.
+     - Fragment protocol model, old and new rule. Top-level case ``busy_held`` (one quadrant held
+       busy by an event of 1,024 clusters, both variants, outside CI), and ``busy_time`` for the time
+       from each threshold to busy at the pins.
      - The protocol model fails the old rule and passes the new one. In the event builder testbench
-       a quadrant held busy past twice the timeout is not declared missing. The top-level case is
-       not built.
+       a quadrant held busy past twice the timeout is not declared missing. ``busy_held`` passes in
+       both variants. Busy rose at link 0 only, and the merge waited 20,440 cycles in A and 9,109 in
+       B for quadrant 0 against a timeout of 7,000, of which 14,546 and 3,195 with link 0 held,
+       without declaring it missing. The planted run that hides busy from the merge declares
+       quadrant 0 missing. In ``busy_time`` busy reached the pins at most 77.8 ns after a quadrant
+       threshold and 72.0 ns after the ring threshold, against the 1 us allowed, and a planted delay
+       of 1.2 us fails the run.
    * - R15
      - serious
      - Busy counts hit-list space that the vote stage cannot fill without a free accumulator page, so

@@ -228,6 +228,30 @@ last executed command. A command that the register master already holds when the
 enters reset is executed and answered, and its accesses to 0x4000 to 0x40FF follow the rule for a
 domain in reset.
 
+PLL loss
+--------
+
+Busy is asserted on every link while either PLL is unlocked, and every domain that the PLL clocks
+is held in reset until it locks again. No other domain is reset by the loss.
+
+While ``pll_core`` is unlocked the core domain is in reset and its clock is stopped. STATUS reads
+bit 0 low, bit 15 high and bits 9:6 high, and every other register answers as usual. An access to
+0x2000 to 0x2FFF completes with status 1 and performs nothing. After the relock the core leaves
+reset, clears both accumulator pages and drops bit 15, and busy follows the free space again. The
+events inside the pipelines are lost as in a core reset, so the record of an event that every
+quadrant was receiving has all four quadrants missing (skipped). The memory domain keeps running,
+and the datagram sequence continues without the restart flag.
+
+``pll_mem`` also clocks the control domain, so its loss stops the register master, the SDRAM and
+the transmitter together. The board sends no reply and no datagram during the loss, and the busy
+outputs are held high by the control reset. A command that arrives meanwhile is dropped and counted
+in COMMANDS_DROPPED, so it is neither executed nor answered. The control domain leaves reset 16
+cycles after the relock. The host then sees the boot counter advanced and every configuration
+register at its reset value, STREAM_CONTROL included, and its retry of the lost command is executed
+once. The memory reset empties the ring, so records not yet sent are lost, and the SDRAM restarts
+without the power-up wait. When the host switches the stream on again, the first datagram carries
+the restart flag and sequence number 0.
+
 When requests meet
 ------------------
 
@@ -274,4 +298,12 @@ relock while an event of the quadrant waits      The relock marker is ahead of t
                                                  quadrant is waited for and its fragment merged.
 core reset while a record is being written       The ring writer closes the record with the abort flag at its written
                                                  length. The merge restarts at the next event header.
+access to the core while ``pll_core`` is         Completes with status 1 and performs nothing, as in a core reset.
+unlocked
+command while ``pll_mem`` is unlocked            Dropped and counted in COMMANDS_DROPPED. No reply is sent. The retry after
+                                                 the relock is executed once and carries the new boot counter.
+command that arrives around the end of a         A command whose last byte arrives while the control domain is in reset is
+control reset                                    dropped like one during a ``pll_mem`` loss. One that completes after the
+                                                 release is executed. Its first access starts 27 ``clk_ctrl`` cycles after
+                                                 the release at the earliest, because the command is read first.
 ===============================================  ==========================================================================

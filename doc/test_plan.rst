@@ -26,9 +26,9 @@ Protocol models
 
 ``make model`` runs the two Murphi models of the protocol models chapter. Each counterexample that
 they found for an earlier rule is listed there. The core reset in mid-record, the core reset in
-mid-vote, the link loss after a trailer and the relock without a relock marker are also top-level
-cases below. The counterexamples that need a stalled SDRAM read side, a nearly full ring or a
-quadrant held busy are not run at the top level.
+mid-vote, the link loss after a trailer, the relock without a relock marker and the quadrant held
+busy past the fragment timeout are also top-level cases below. The counterexamples that need a
+stalled SDRAM read side or a nearly full ring are not run at the top level.
 
 Unit testbenches
 ----------------
@@ -163,9 +163,63 @@ as passed only when it fails.
      - ``top-long``
      - Each domain reset alone. Receive, link 2, memory and core resets are each followed by reads of
        that domain swept across the release, which must complete with status 1 up to the first cycle
-       after it and with status 0 from the third. A control reset during a command is followed by its
-       retry, which is executed and answered with the changed boot counter. Every record equals the
-       model's record of its event.
+       after it and with status 0 from the third. Receive and memory are reset while frames are on
+       the links, link 2 and the core between events. A control reset during a command is followed
+       by its retry, which is executed and answered with the changed boot counter. Every record
+       equals the model's record of its event.
+   * - ``traffic_resets``
+     - A, B, planted ``A-traffic_resets-idle``
+     - ``top-long``
+     - Each link reset alone while its front end is inside a frame of the nominal mix, with the reads
+       of ``domain_resets`` repeated after different padding reads until one starts in the first
+       cycle after the release. Then twelve control resets alone during traffic, released 520 to
+       740 ns after a command frame starts, across the end of the frame. Each command is executed
+       exactly once, answered directly or through its retry, and the boot counter advances every
+       time. Every event outside the link resets has one record equal to the model's. The planted
+       run lets each frame end before the link reset.
+   * - ``core_traffic_reset``
+     - A, B, planted ``A-core_traffic_reset-long``
+     - ``top-long``
+     - Ten core resets alone, each while every quadrant votes an event of the nominal mix, with the
+       reads swept across each release after a padding read of the memory or receive domain. One
+       read must start in the first cycle after a release. Every datagram and record equals the
+       model's, in which every pipeline drops the ten events. The planted run pads with a read of
+       15 cycles, which ends after the release.
+   * - ``pll_core_loss``
+     - A, B, planted ``A-pll_core_loss-keep``
+     - ``top-long``
+     - ``pll_core`` loses lock for 6 us while every quadrant votes an event. Busy stays high at every
+       link and the core stays in reset in every 100 ns sample, STATUS shows the loss, a write and a
+       read of the core complete with status 1, and the core's register target performs no write.
+       After the relock every datagram and record equals the model's, in which every pipeline drops
+       that event. The planted run keeps the PLL locked.
+   * - ``pll_mem_loss``
+     - A, B, planted ``A-pll_mem_loss-keep``
+     - ``top-long``
+     - ``pll_mem`` loses lock for 20 us while frames are on the links and the PHY is idle. Busy stays
+       high and the memory and control domains stay in reset in every sample. A command sent during
+       the loss is never answered and its write is not performed. After the relock the boot counter
+       reads 2, the configuration is at its reset values, the retry is executed, and the first
+       datagram after the stream is switched on carries the restart flag and sequence 0. Every record
+       equals the model's, and only the event in flight may have none. The planted run keeps the PLL
+       locked.
+   * - ``busy_time``
+     - A, B, planted ``A-busy_time-slow``
+     - ``top-long``
+     - Busy within 1 us at the pins. Eight nominal events without stalls, the first four with
+       BUSY_SPACE at 2,300 so that every quadrant passes it, the last four with BUSY_RING at 0 so that
+       every record passes the ring threshold. The busy monitors below must see every threshold
+       crossed with busy low and never see busy late. Every datagram equals the model's. The planted
+       run measures busy through an added delay of 1.2 us.
+   * - ``busy_held``
+     - A, B, planted ``A-busy_held-timer``
+     - ``top-long``
+     - Busy holding back the fragment that the merge waits for. Quadrant 0 receives an event of
+       1,024 clusters and the others events of 100, with BUSY_SPACE at 1,600 and FRAGMENT_TIMEOUT at
+       7,000 cycles. Busy rises at link 0 only and within the allowed time, only front end 0 holds a
+       frame back, and the merge waits longer than the timeout for quadrant 0 without declaring it
+       missing. Every datagram equals the model's. The planted run forces the merge's view of busy
+       low, so the timer runs on.
    * - ``small_large``
      - A, B
      - ``top-long``
@@ -196,8 +250,27 @@ as passed only when it fails.
        buffer word is loaded before it was written. A register read sent as the largest datagram
        starts is answered within that frame and 10 us.
 
-Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events, no
-healthy quadrant declared missing) is not yet a case.
+Busy monitors
+^^^^^^^^^^^^^
+
+``busy_time`` and ``busy_held`` measure busy at the pins. A quadrant's monitor counts its free
+space as the budgets chapter does, from the link FIFO's write pointer and read position and the hit
+list's free space, less the four words of the core boundary, and evaluates it just after every
+``clk_link`` and ``clk_core`` edge. The ring monitor compares the ring writer's fill pointer less
+the read pointer with BUSY_RING on every ``clk_mem`` edge. While a monitor is below its threshold,
+busy must be high at every link that the threshold reaches (its own link for a quadrant, all four
+for the ring) once the monitor has been below for 995 ns, which is the allowed 1 us less the 5 ns
+assumed for the LVDS output buffer. The wait restarts whenever busy is seen high. Words between the
+link FIFO and the hit list are counted as free, so near the threshold the count can rise by up to
+four words and restart the wait. A crossing that lasts less than 995 ns is not required to raise
+busy.
+
+Limits
+^^^^^^
+
+For the control domain no access can start in the first cycle after its reset ends, because every
+access comes from a command frame that the reset drops or that the register master must first
+read. ``traffic_resets`` records the earliest access after each release instead.
 
 Release runs
 ------------

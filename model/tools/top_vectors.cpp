@@ -20,9 +20,9 @@ namespace {
 void usage() {
     std::fprintf(stderr,
                  "usage: top_vectors --variant a|b --out dir [--mix file] [--events n] [--skip q:e]...\n"
-                 "                   [--core-reset e] [--vote-reset e] [--idle-reset e] [--link-down q:e] [--numbers list]\n"
+                 "                   [--core-reset e] [--vote-reset e]... [--idle-reset e] [--link-down q:e] [--numbers list]\n"
                  "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n"
-                 "                   [--mtu bytes]\n");
+                 "                   [--mtu bytes] [--large q:e]...\n");
     std::exit(2);
 }
 
@@ -66,8 +66,9 @@ void put32(std::ofstream &out, uint32_t value) {
 
 struct Scenario {
     std::set<std::pair<int, int>> skip;
+    std::set<std::pair<int, int>> large;
     int core_reset = -1;
-    int vote_reset = -1;
+    std::set<int> vote_resets;
     int idle_reset = -1;
     int commit = -1;
     bool rare_residual = false;
@@ -210,8 +211,9 @@ int main(int argc, char **argv) {
         else if (arg == "--events") events = std::atoi(value().c_str());
         else if (arg == "--out") out = value();
         else if (arg == "--skip") scenario.skip.insert(pair_of(value()));
+        else if (arg == "--large") scenario.large.insert(pair_of(value()));
         else if (arg == "--core-reset") scenario.core_reset = std::atoi(value().c_str());
-        else if (arg == "--vote-reset") scenario.vote_reset = std::atoi(value().c_str());
+        else if (arg == "--vote-reset") scenario.vote_resets.insert(std::atoi(value().c_str()));
         else if (arg == "--idle-reset") scenario.idle_reset = std::atoi(value().c_str());
         else if (arg == "--commit") scenario.commit = std::atoi(value().c_str());
         else if (arg == "--numbers") numbers = number_list(value());
@@ -265,8 +267,9 @@ int main(int argc, char **argv) {
     }
 
     for (const auto &skip : scenario.skip) scenario_file << "skip " << skip.first << " " << skip.second << "\n";
+    for (const auto &large : scenario.large) scenario_file << "large " << large.first << " " << large.second << "\n";
     if (scenario.core_reset >= 0) scenario_file << "core_reset " << scenario.core_reset << " 3\n";
-    if (scenario.vote_reset >= 0) scenario_file << "vote_reset " << scenario.vote_reset << " 0\n";
+    for (int e : scenario.vote_resets) scenario_file << "vote_reset " << e << " 0\n";
     if (scenario.idle_reset >= 0) scenario_file << "idle_reset " << scenario.idle_reset << " 0\n";
     if (scenario.down_quadrant >= 0)
         scenario_file << "link_down " << scenario.down_quadrant << " " << scenario.down_after << "\n";
@@ -334,6 +337,8 @@ int main(int argc, char **argv) {
             int e = int(numbers[i]);
             Event event = generate_event(config.mix, config.seed, uint32_t(e));
             if (!sizes.empty()) event = sized_event(config, uint32_t(e), sizes[i]);
+            for (int q = 0; q < kQuadrants; ++q)
+                if (scenario.large.count({q, e})) event.quadrant[q] = sized_event(config, uint32_t(e), 1024).quadrant[q];
 
             // the host writes the shadow tables and commits before any quadrant starts event e
             if (e == scenario.commit) {
@@ -366,7 +371,7 @@ int main(int argc, char **argv) {
                 write_clusters(input);
                 if (q == scenario.lost_quadrant && e == scenario.lost_event) continue;
                 if (e == scenario.core_reset && q == 3) continue;
-                if (e == scenario.vote_reset) continue;
+                if (scenario.vote_resets.count(e)) continue;
                 builder.fragment(time, q, pipelines.fragment(input, q));
                 if (q == scenario.down_quadrant && e == scenario.down_after) builder.link_down(time, q);
             }
@@ -394,7 +399,7 @@ int main(int argc, char **argv) {
 
             // Core reset while every quadrant votes event e. No record is open, so the merge restarts
             // at event e, which every quadrant lost and which gets a record with all four missing.
-            if (e == scenario.vote_reset) {
+            if (scenario.vote_resets.count(e)) {
                 if (builder.open()) throw std::runtime_error("a record is open at the vote reset");
                 builder.core_reset(time);
                 pipelines.reset();

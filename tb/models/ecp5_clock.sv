@@ -133,6 +133,9 @@ module EHXPLLL #(
   int lock_cycles = 200;
   int violations = 0;
 
+  // a testbench sets this to make the PLL lose lock, and clears it to let the PLL lock again
+  bit lose_lock = 0;
+
   realtime input_period;
   realtime last_input_edge;
   realtime vco_period;
@@ -201,7 +204,15 @@ module EHXPLLL #(
       end
       last_input_edge = $realtime;
 
-      if (!locked && stable_cycles >= lock_cycles) begin
+      if (lose_lock) begin
+        stable_cycles = 0;
+        if (locked) begin
+          locked <= 1'b0;
+          lock_generation++;
+        end
+      end
+
+      if (!lose_lock && !locked && stable_cycles >= lock_cycles) begin
         vco_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_divider());
         if (vco_period < 1.25 || vco_period > 2.5) begin
           $error("%m: VCO at %0.1f MHz is outside 400 to 800 MHz", 1000.0 / vco_period);

@@ -13,7 +13,8 @@ TOP_MODELS := tb/models/line_code_pkg.sv tb/models/ecp5_io.sv tb/models/ecp5_ddr
               tb/models/sdram_model.sv tb/models/rgmii_phy_model.sv tb/models/link_tx_model.sv
 TOP_RTL = $(shell cat flow/sources.f)
 TOP_TB := tb/top/top_tb_pkg.sv tb/top/top_tb.sv
-TOP_INCLUDE := tb/top/top_tests.svh tb/top/top_tests_link.svh tb/top/top_tests_jumbo.svh tb/models/test_tally.svh
+TOP_INCLUDE := tb/top/top_tests.svh tb/top/top_tests_link.svh tb/top/top_tests_jumbo.svh \
+               tb/top/top_tests_faults.svh tb/models/test_tally.svh
 
 # width and delay warnings come from the behavioural models and the testbench, not from errors
 TOP_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -O2 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
@@ -33,7 +34,11 @@ TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-co
                  B-commits A-lost_switch A-lost_switch-keep \
                  A-link_clock B-link_clock A-link_symbols B-link_symbols A-link_skew B-link_skew \
                  A-link_clock-stay A-link_symbols-few A-link_skew-early \
-                 A-jumbo B-jumbo
+                 A-jumbo B-jumbo \
+                 A-pll_core_loss B-pll_core_loss A-pll_core_loss-keep A-pll_mem_loss B-pll_mem_loss A-pll_mem_loss-keep \
+                 A-busy_time B-busy_time A-busy_time-slow A-busy_held B-busy_held A-busy_held-timer \
+                 A-traffic_resets B-traffic_resets A-traffic_resets-idle A-core_traffic_reset B-core_traffic_reset \
+                 A-core_traffic_reset-long
 
 top_variant = $(word 1,$(subst -, ,$(1)))
 top_test = $(word 2,$(subst -, ,$(1)))
@@ -146,6 +151,42 @@ $(TOP_OUT)/vectors/%/jumbo/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
 $(TOP_OUT)/vectors/%/sessions/stamp: $(TOP_OUT)/vectors/%/smoke/stamp
 	@mkdir -p $(dir $@)
 	cp $(dir $<)clusters.txt $(dir $<)records.bin $(dir $<)datagrams.bin $(dir $@)
+	@touch $@
+
+$(TOP_OUT)/vectors/%/pll_core_loss/stamp: $(TOP_OUT)/vectors/%/vote_reset/stamp
+	@mkdir -p $(dir $@)
+	cp $(dir $<)clusters.txt $(dir $<)records.bin $(dir $<)datagrams.bin $(dir $<)scenario.txt $(dir $@)
+	@touch $@
+
+$(TOP_OUT)/vectors/%/pll_mem_loss/stamp: $(TOP_MODEL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_MODEL) --variant $* --mix $(TOP_MIX) --events 8 --clusters $(dir $@)clusters.txt \
+	  --records $(dir $@)records.bin --datagrams $(dir $@)datagrams.bin > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/busy_time/stamp: $(TOP_MODEL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_MODEL) --variant $* --mix $(TOP_NOMINAL_MIX) --events 8 --clusters $(dir $@)clusters.txt \
+	  --records $(dir $@)records.bin --datagrams $(dir $@)datagrams.bin > $(dir $@)model.txt
+	@touch $@
+
+# quadrant 0 alone gets an event of 1,024 clusters
+$(TOP_OUT)/vectors/%/busy_held/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 0-5 --sizes 100,100,100,100,100,100 \
+	  --large 0:2 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/traffic_resets/stamp: $(TOP_MODEL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_MODEL) --variant $* --mix $(TOP_NOMINAL_MIX) --events 40 --clusters $(dir $@)clusters.txt \
+	  --records $(dir $@)records.bin --datagrams $(dir $@)datagrams.bin > $(dir $@)model.txt
+	@touch $@
+
+$(TOP_OUT)/vectors/%/core_traffic_reset/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --events 23 \
+	  $(foreach e,3 5 7 9 11 13 15 17 19 21,--vote-reset $(e)) --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
 $(TOP_OUT)/vectors/%/control_reset/stamp: $(TOP_OUT)/vectors/%/smoke/stamp

@@ -599,6 +599,7 @@ module top_tb #(
   `include "top_tests.svh"
   `include "top_tests_link.svh"
   `include "top_tests_jumbo.svh"
+  `include "top_tests_faults.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

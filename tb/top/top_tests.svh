@@ -1012,6 +1012,11 @@ task automatic run_test();
     "commits": test_commits();
     "lost_switch": test_lost_switch();
     "jumbo": test_jumbo();
-    default: check(0, $sformatf("no test named %s", test_name));
+    default: begin
+      bit found;
+      run_fault_test(found);
+      if (!found)
+        check(0, $sformatf("no test named %s", test_name));
+    end
   endcase
 endtask

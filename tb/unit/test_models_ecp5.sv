@@ -282,6 +282,20 @@ module test_models_ecp5;
     check(near($realtime - release_time, 51 * 40.0, 81.0),
           $sformatf("relock took %0.1f ns after the reference returned", $realtime - release_time));
 
+    // lock lost on command, with the reference running
+    core_pll.lose_lock = 1;
+    #100;
+    check(!core_lock, "LOCK stays high after the command to lose lock");
+    edges_before = core_edges;
+    #400;
+    check(core_edges == edges_before, "core PLL output runs while lock is lost");
+    check(memory_lock, "memory PLL lost lock with the core PLL");
+    core_pll.lose_lock = 0;
+    release_time = $realtime;
+    wait (core_lock);
+    check(near($realtime - release_time, 51 * 40.0, 81.0),
+          $sformatf("relock took %0.1f ns after the command was cleared", $realtime - release_time));
+
     // deserializer order, then ALIGNWD moves the word by two bits
     #20;
     divider_reset = 1'b0;

@@ -100,6 +100,13 @@ Met:
   three planted runs caught (`runs/top_tb/`). The case added since, in which the host sets an MTU
   of 9,000, passes for both variants on the sources of this change, and the other runs were not
   repeated on them.
+- Twelve top-level runs added since pass on the sources of this change, each case in both
+  variants: loss of `pll_core` and of `pll_mem` lock in traffic (R5, R11), busy at the pins within
+  77.8 ns of every quadrant and ring threshold against the 1 us allowed, a quadrant held busy past
+  the fragment timeout without being declared missing (R14), and every link, core and control
+  reset alone in traffic. A read started in the first cycle after every link and core release
+  swept. No access can start that early after a control reset, and the earliest started 27 cycles
+  after it. The six planted runs of these cases fail (`runs/top_tb/`).
 - Both variants fit the device. Variant A packs at 76 % of the logic cells (63,649), 72 % of the
   flip-flops, 96 % of the EBRs (200) and 85 % of the multipliers (132), variant B at 63 %, 57 %,
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
@@ -212,8 +219,7 @@ Open (known issues):
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.
-- No run unlocks a PLL, and no top-level run loses a link in the middle of a frame (the link
-  receiver testbench does).
+- No top-level run loses a link in the middle of a frame (the link receiver testbench does).
 - The peak thresholds were chosen on the nominal mix itself. On a second mix drawn from the same
   parameters with seed 2, on which nothing was chosen, B's bits per input cluster and A's rate per
   cluster equal the nominal mix's (B 768.1 Mb/s in the nominal configuration, `runs/rates/`), but a
@@ -228,7 +234,7 @@ Open (known issues):
   no gate-level simulation of any unit has run.
 - Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
-  four-state run of the whole design, the full-length Verilator runs and the busy-held-back case.
+  four-state run of the whole design and the full-length Verilator runs.
 - `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit f940e71 with
   `test: 4209 passed, 0 failed` and no listed miss, in about 14 minutes (also on c3f24a0, about 12
   minutes).

@@ -385,13 +385,157 @@ release alone causes it is inferred from the offsets (the padding that gave a fi
 after the release with reads 7 cycles apart would have started one cycle before it), not shown by
 a run with the copies removed.
 
+## PLL loss, busy timing and resets in traffic
+
+Six cases were added (`tb/top/top_tests_faults.svh`), each in both variants, with one planted run
+for each new kind of check. The PLL model (`EHXPLLL` in `tb/models/ecp5_clock.sv`) now drops lock
+and stops its outputs while a testbench sets `lose_lock`, and locks again 200 reference cycles
+(8 us) after it is cleared. The runs below are of the sources of this change, each made with
+`make -f tb/top/top.mk BUILD=build build/top_tb/logs/<run>.log`, three at a time on 15 shared
+cores.
+
+| Run | Datagrams compared | Checks passed | Checks failed | Simulated | Wall time |
+|---|---|---|---|---|---|
+| A-pll_core_loss | 11 | 58 | 0 | 1,035 us | 88.5 s |
+| B-pll_core_loss | 23 | 62 | 0 | 886 us | 53.3 s |
+| A-pll_core_loss-keep (planted) | 10 | 45 | 9 | 1,035 us | 73.1 s |
+| A-pll_mem_loss | records only | 64 | 0 | 792 us | 64.8 s |
+| B-pll_mem_loss | records only | 64 | 0 | 737 us | 51.1 s |
+| A-pll_mem_loss-keep (planted) | records only | 58 | 6 | 784 us | 63.7 s |
+| A-busy_time | 15 | 53 | 0 | 1,133 us | 169.6 s |
+| B-busy_time | 37 | 53 | 0 | 922 us | 106.7 s |
+| A-busy_time-slow (planted) | 15 | 48 | 5 | 1,134 us | 162.1 s |
+| A-busy_held | 6 | 53 | 0 | 544 us | 67.4 s |
+| B-busy_held | 8 | 53 | 0 | 415 us | 35.5 s |
+| A-busy_held-timer (planted) | 6 | 50 | 3 | 531 us | 53.4 s |
+| A-traffic_resets | records only | 287 | 0 | 6,080 us | 935.5 s |
+| B-traffic_resets | records only | 275 | 0 | 5,188 us | 606.5 s |
+| A-core_traffic_reset | 37 | 236 | 0 | 2,985 us | 430.0 s |
+| B-core_traffic_reset | 58 | 236 | 0 | 2,634 us | 320.8 s |
+| A-traffic_resets-idle (planted) | records only | 463 | 4 | 5,323 us | 387.7 s |
+| A-core_traffic_reset-long (planted) | 37 | 235 | 1 | 2,986 us | 267.0 s |
+
+The eighteen runs took 3,940 s of wall time together, led by A-traffic_resets (15.6 min), so
+`top-long` at four runs at a time should now take about half an hour. It was not run as a whole.
+
+A run that names a third part (`-keep`, `-slow`, `-timer`, `-idle`, `-long`) is planted and counts
+as passed only when it fails. The simulated time is the CPU time multiplied by the speed that
+Verilator reports. The two planted reset runs were added last and ran on a build that differs only
+by their plant branches. On the same build as the other runs, A-domain_resets and B-domain_resets
+passed 249 of 249 checks and A-control_reset and B-control_reset 38 of 38, as before, and
+`top-smoke` passed 3 of 3 (A-smoke and B-smoke 26 checks each, A-smoke-compare failing 2 as
+planted). `make -f flow/flow.mk lint` passed for both variants without a warning, and the self-test
+of the clock models (`tb/models/models.mk`, suite `ecp5`) passed 26 of 26 in Icarus and Verilator
+with its planted fault failing in both. With the new lock command ignored in the PLL model, that
+self-test fails three checks:
+
+    FAIL: LOCK stays high after the command to lose lock
+    FAIL: core PLL output runs while lock is lost
+    FAIL: relock took 0.0 ns after the command was cleared
+
+PLL loss (`pll_core_loss`, vectors of `vote_reset`). `pll_core` loses lock once every quadrant has
+voted 16 clusters of event 3, and a command reads STATUS, writes 0x2000 and reads LATE_FRAGMENTS
+during the 6 us loss. STATUS read 0x0080fbfe (pll_core unlocked, busy on every link, core in
+reset), both core accesses completed with status 1, and the core's register target performed no
+write. Busy stayed high and `reset_core` stayed asserted in every 100 ns sample. After the relock
+every datagram and record equals the model's, in which every pipeline drops event 3, and
+MISSING_FRAGMENTS reads 4. The planted run keeps the PLL locked and fails nine checks:
+
+    FAIL: STATUS during the loss: pll_core unlocked, core in reset, busy on every link (0080003f)
+    FAIL: core accesses during the loss complete with status 1 (3, 0)
+
+`pll_mem_loss` (8 events of the short mix) unlocks `pll_mem` for 20 us while event 3 is on the
+links and the PHY is between frames. Busy stayed high, and the memory and control resets stayed
+asserted, in all 200 samples. A command that writes FRAGMENT_TIMEOUT, sent during the loss, got no
+reply, and COMMANDS_DROPPED read 1. After the relock the boot counter read 2, STATUS 0x0080003f,
+FRAGMENT_TIMEOUT its reset value 45,000 and STREAM_CONTROL 0, and the retry of the command was
+executed. The first datagram after the stream was switched on again carried the restart flag and
+sequence 0, and every record equals the model's. Event 3 kept its record in both variants. No
+SDRAM or RGMII violation was reported. The planted run fails six checks, among them:
+
+    FAIL: 1 replies to the command sent during the loss
+    FAIL: boot counter 1 after the relock
+
+Busy timing (`busy_time`, 8 nominal events without stalls). The monitors of the test plan compare
+the free space of each quadrant, counted from the link FIFO's own pointers and the hit list, and the
+ring fill with the thresholds, and require busy at the pins within 995 ns of a crossing. With
+BUSY_SPACE at 2,300 for events 0 to 3 and BUSY_RING at 0 for events 4 to 7, every monitor crossed
+its threshold with busy low (8 times per quadrant, twice for the ring). The longest wait from a
+crossing to busy at the pins was 77.8 ns for a quadrant in both variants, and 72.0 ns in A and
+64.0 ns in B for the ring, against the budgets chapter's 142.8 and 73.0 ns. The ring monitor counts
+from the fill pointer, one `clk_mem` register ahead of the chapter's comparator. The planted run
+measures busy through an added 1.2 us and fails every monitor:
+
+    163060718: monitor 1 below its threshold for 999.2 ns with busy 0000 at the pins
+    FAIL: monitor 0: busy later than 1000 ns after the threshold 4 times
+
+Busy held back (`busy_held`, `top_vectors --sizes 100,... --large 0:2` on the nominal mix).
+Quadrant 0's event 2 holds 1,024 clusters and every other quadrant event 100. With BUSY_SPACE at
+1,600 and FRAGMENT_TIMEOUT at 7,000 cycles, busy rose at link 0 only, front end 0 held one frame
+and the others none, and the merge waited 20,440 cycles in A and 9,109 in B for quadrant 0's
+fragment of event 2, 14,546 and 3,195 of them with link 0 held, without declaring it missing.
+Every datagram equals the model's. The planted run forces the merge's synchronized busy low, so the
+timer runs on, and quadrant 0 of event 2 is declared missing:
+
+    datagram 2: 76 bytes, model datagram 2 has 1268
+    FAIL: 3 of 6 datagrams differ from the model
+
+Resets in traffic (`traffic_resets`, 40 nominal events). Each link is reset through RESET_CONTROL
+while its front end is inside a frame stretched by 50 % stalls, with the reads of `domain_resets`
+after a padding read, repeated with another padding and a new event until a read starts in the first
+cycle after the release. Every link reset landed inside a frame, and the read in the first cycle
+after the release came at the first padding, except link 3 of A at the second. The event in flight
+at each link reset is left out of the comparison. Then twelve forced control resets during traffic
+are released 520 to 740 ns after the start of a command frame of 78 byte times (624 ns). Releases up
+to 640 ns gave a reply with the written value, the first access starting 33 to 27 cycles after the
+release. From 660 ns the command was dropped and its retry executed, and the boot counter advanced
+every time. Every other event has one record equal to the model's. The planted run (`-idle`) lets each frame end
+before the link reset and fails for every link:
+
+    FAIL: link 0 reset inside a frame with a read in the first cycle after the release
+
+Core reset in traffic (`core_traffic_reset`, `top_vectors --vote-reset` for events 3, 5, ..., 21 of
+the nominal mix). Each reset lands while every quadrant votes the named event, followed by the reads
+of `domain_resets` after a padding read of 0x3003 (12 cycles) or 0x4002 (11 cycles). A read started
+in the first cycle after the release at 5 of the ten resets in A and 6 in B. Every datagram and
+record equals the model's, and MISSING_FRAGMENTS reads 40. The planted run (`-long`) pads with a read
+of 0x1005 (15 cycles), whose first sweep read came 3 or 4 cycles after every release:
+
+    FAIL: a read started in the first cycle after 0 of 10 core releases
+
+Failed first, then fixed in the testbench. The first `traffic_resets` on the short mix reset links
+1 to 3 after their frames had ended (events of 2 to 237 clusters), and failed for those links. The
+first `core_traffic_reset` swept one core reset, then five with other paddings, and no read started
+in the first cycle after a release (offsets 1, 6, 3, 4 and 4 in A). The padding read of 12 cycles
+ends within one cycle of the release, whose phase moves with `clk_core`, so ten resets now
+alternate the two paddings of 11 and 12 cycles.
+
+| Run | Before | After |
+|---|---|---|
+| A-traffic_resets | short mix: 522 passed, 3 failed | nominal mix: 287 passed, 0 failed |
+| B-traffic_resets | short mix: 522 passed, 3 failed | nominal mix: 275 passed, 0 failed |
+| A-core_traffic_reset | one reset: 56 passed, 1 failed; five: 136 passed, 1 failed | ten: 236 passed, 0 failed |
+| B-core_traffic_reset | ten with other paddings: 240 passed, 1 failed | ten: 236 passed, 0 failed |
+
+No run of these cases found a fault in the RTL, and no RTL was changed.
+
 ## Not run
 
-Busy held back (quadrant 3 overflowing to raw while quadrant 0 is busy with large events) has no
-test. Busy during a full event runs in variant A only, because only A's table rebuild holds a
-pipeline long enough. Link and core resets run between events, and no domain reset lands while a
-register access to that same domain is in its handshake, apart from the sweep reads. Core reset
-in mid-vote is covered in one event of one mix with the reset after about 25 clusters. The
+Busy held back runs with quadrant 0 held by one event of 1,024 clusters, not by raw overflow
+events. Busy during a full event runs in variant A only, because only A's table rebuild holds a
+pipeline long enough. No domain reset lands while a register access to that same domain is in its
+handshake, apart from the sweep reads. Core reset in mid-vote is covered on the nominal mix only.
+Each PLL loss runs once, 6 us for `pll_core` and 20 us for `pll_mem`, with the PHY idle at the
+`pll_mem` loss, because a frame cut by the stopped transmit clock reaches the PHY model as a bad
+frame. A `pll_mem` loss longer than about 60 us leaves the SDRAM without refresh for more than eight
+intervals and was not run. No access can start in the first cycle after a control reset ends, and
+the earliest seen started 27 cycles after it. The control checks of `traffic_resets` (one reply or
+an executed retry, the written value, the boot counter) were not seen to fail on a bad input.
+By reading the RTL, after a `pll_mem` relock the SDRAM controller runs one `clk_mem` cycle from its
+state before the loss, because `reset_sdram` is asserted through two flip-flops on the stopped
+clock. The ring writer and reader are already in reset then and the ring is discarded, and the runs
+saw no SDRAM violation, but a command cut by the loss can be repeated or ended on the pins in that
+cycle. The
 counterexample cases of the fragment protocol model that need a stalled SDRAM read side or a nearly
 full ring are not run. Icarus was not used, and no run covers the synthesized netlist. The PHY reset
 wait is moved on to its last 500 cycles by a deposit into `control_registers` at 1 us, because
