@@ -10,7 +10,7 @@ VARIANT_A_RTL := rtl/lib/ram_dp.sv rtl/core/vote_tables.sv $(sort $(wildcard rtl
 VARIANT_A_TB := tb/unit/variant_a/test_variant_a.sv
 VARIANT_A_BIN := $(VARIANT_A_OUT)/verilator/test_variant_a
 VARIANT_A_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs 2 -O3 -Wno-fatal -Wno-WIDTHEXPAND \
-                             -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN -Itb/models
+                             -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN -Itb/models -Itb/unit
 VARIANT_A_RUN_FLAGS := +verilator+error+limit+1000000
 
 # runs are a case, or plant_<checker>-<case>, which must fail on that checker;
@@ -51,7 +51,7 @@ $(VARIANT_A_VECTORS)/stamp: $(VARIANT_A_GENERATOR)
 
 variant-a-vectors: $(VARIANT_A_VECTORS)/stamp
 
-$(VARIANT_A_BIN): $(VARIANT_A_RTL) $(VARIANT_A_TB) tb/models/test_tally.svh
+$(VARIANT_A_BIN): $(VARIANT_A_RTL) $(VARIANT_A_TB) tb/models/test_tally.svh tb/unit/stage_common.svh tb/unit/stage_quadrant.svh
 	@mkdir -p $(dir $@)
 	$(VERILATOR) $(VARIANT_A_VERILATOR_FLAGS) --top-module test_variant_a --Mdir $(dir $@) -o test_variant_a \
 	  $(VARIANT_A_RTL) $(VARIANT_A_TB) > $(dir $@)/build.log 2>&1 || (tail -30 $(dir $@)/build.log; exit 1)

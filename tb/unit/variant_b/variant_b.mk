@@ -9,7 +9,7 @@ VARIANT_B_RTL := rtl/lib/ram_dp.sv rtl/core/b_host_regions.sv rtl/core/variant_b
 VARIANT_B_TB := tb/unit/variant_b/test_variant_b.sv
 VARIANT_B_BIN := $(VARIANT_B_OUT)/verilator/test_variant_b
 VARIANT_B_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs 2 -Wno-fatal -Wno-WIDTHEXPAND \
-                             -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN -Itb/models
+                             -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN -Itb/models -Itb/unit
 VARIANT_B_RUN_FLAGS := +verilator+error+limit+1000000
 
 # runs are a case, or plant_<checker>-<case>, which must fail on that checker
@@ -42,7 +42,7 @@ $(VARIANT_B_VECTORS)/stamp: $(VARIANT_B_GENERATOR)
 
 variant-b-vectors: $(VARIANT_B_VECTORS)/stamp
 
-$(VARIANT_B_BIN): $(VARIANT_B_RTL) $(VARIANT_B_TB) tb/models/test_tally.svh
+$(VARIANT_B_BIN): $(VARIANT_B_RTL) $(VARIANT_B_TB) tb/models/test_tally.svh tb/unit/stage_common.svh tb/unit/stage_quadrant.svh
 	@mkdir -p $(dir $@)
 	$(VERILATOR) $(VARIANT_B_VERILATOR_FLAGS) --top-module test_variant_b --Mdir $(dir $@) -o test_variant_b \
 	  $(VARIANT_B_RTL) $(VARIANT_B_TB) > $(dir $@)/build.log 2>&1 || (tail -30 $(dir $@)/build.log; exit 1)
