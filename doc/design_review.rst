@@ -123,8 +123,10 @@ only when it fails.
        (4.2 to 5.5 % for the earlier stage on the same triggers) and 6.6 % on the worst sequence at
        4 tracks and f = 0.25 (9.9 % before). The cost there is the latency of the 1,024-cluster
        event, which the overlap does not shorten. Events with 16 tracks in a row cannot be
-       sustained at 7.5 M/s (busy 69 to 95 %). The no-busy target is not met for A. The
-       Verilator run is not built.
+       sustained at 7.5 M/s (busy 69 to 95 %). The no-busy target is not met for A. The full-length Verilator runs (``top-full``) on the
+       sources before the overlap give B no busy and no loss, and A busy 67 to 72 % of the time on
+       that sequence, whose 1,024-cluster events carry 8 to 12 peaks, and 2.7 to 16.5 % on the
+       nominal mix.
    * - R7
      - serious
      - A host region commit lands while quadrants are at different events, so one event mixes two

@@ -272,6 +272,35 @@ For the control domain no access can start in the first cycle after its reset en
 access comes from a command frame that the reset drops or that the register master must first
 read. ``traffic_resets`` records the earliest access after each release instead.
 
+Full-length runs
+----------------
+
+``make -f tb/top/top.mk top-full`` runs the ``full`` case of both variants on four sequences, each
+offered at 7.5 M clusters/s in the busiest quadrant. The testbench hands every event to the four
+front ends at its trigger time, and the front ends honour busy as the link chapter states.
+
+=========  ===================================================================================
+Sequence   Events
+=========  ===================================================================================
+nominal    1,000 events of the nominal mix under random triggers, at the rate that gives the
+           busiest quadrant's mean event size 7.5 M clusters/s
+cycle      events of 1,024, 1 and 100 clusters repeated 100 times, paced
+tracks     200 events in which the model finds 16 peaks in every quadrant, paced
+shared     100 events of at least 8 peaks per quadrant in which at least 30 % of the clusters lie
+           inside two or more windows, paced
+=========  ===================================================================================
+
+Paced events are offered as soon as the clusters of the events before them have come at
+7.5 M clusters/s in the largest quadrant. The last two sequences are made by ``top_vectors`` from
+the primary tracks of generated nominal events, without noise, keeping a track only if the model
+then finds one peak more. Each run counts the line bytes at the RGMII pins, the peak ring fill
+(``writer.used``), each quadrant's peak hit-list fill (``hits.write_pointer`` less
+``hits.tail_pointer``) and the time with each busy pin asserted, and compares every datagram and
+record with the model's. A run fails when busy is asserted at any pin, a datagram or record
+differs, a link drops a cluster, the bytes at the pins differ from the model's datagrams, or, for
+the nominal mix, the rate at the pins reaches the specification's 800 Mb/s. The runs are outside
+CI, and their results are in ``runs/top_full/``.
+
 Release runs
 ------------
 

@@ -1,3 +1,5 @@
+#include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -8,10 +10,12 @@
 #include <vector>
 
 #include "builder.hpp"
+#include "geometry.hpp"
 #include "huffman.hpp"
 #include "peaks.hpp"
 #include "run.hpp"
 #include "vote.hpp"
+#include "windows.hpp"
 
 using namespace tmc;
 
@@ -22,7 +26,8 @@ void usage() {
                  "usage: top_vectors --variant a|b --out dir [--mix file] [--events n] [--skip q:e]...\n"
                  "                   [--core-reset e] [--vote-reset e]... [--idle-reset e] [--link-down q:e] [--numbers list]\n"
                  "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n"
-                 "                   [--mtu bytes] [--large q:e]...\n");
+                 "                   [--mtu bytes] [--large q:e]... [--cycle-sizes list] [--tracks t]\n"
+                 "                   [--shared-windows percent] [--rate clusters_per_second --triggers random|paced]\n");
     std::exit(2);
 }
 
@@ -189,6 +194,114 @@ Event sized_event(const RunConfig &config, uint32_t number, uint32_t size) {
     }
 }
 
+// Peaks and shared clusters of one quadrant as the model's vote engine and track windows see them.
+// A cluster is shared when it lies inside the windows of two or more peaks on its row.
+struct QuadrantShape {
+    int tracks = 0;
+    int shared = 0;
+};
+
+QuadrantShape quadrant_shape(const RunConfig &config, const QuadrantEvent &input, int q) {
+    Accumulator page;
+    fill_accumulator(input, page);
+    PeakList peaks = find_peaks(page, quadrant_peak_params(config.peaks, q));
+    RowWindows windows = row_windows(q, peaks.peaks, config.a.margin);
+    QuadrantShape shape;
+    shape.tracks = int(peaks.peaks.size());
+    for (const Cluster &c : input.clusters) {
+        int local = int(c.row) - first_row(q);
+        if (local < 0 || local >= kRowsPerQuadrant) continue;
+        int inside = 0;
+        for (const Window &w : windows.rows[local]) inside += in_window(w, c.pad) ? 1 : 0;
+        if (inside >= 2) ++shape.shared;
+    }
+    return shape;
+}
+
+// Tracks of one quadrant taken from generated events far above the run's own numbers: the
+// clusters of every primary that crosses at least 30 of the quadrant's rows, without noise.
+struct TrackPool {
+    std::array<std::vector<std::vector<Cluster>>, kQuadrants> tracks;
+    std::array<std::vector<double>, kQuadrants> phi;
+};
+
+TrackPool track_pool(const RunConfig &config, int wanted) {
+    TrackPool pool;
+    for (uint32_t source = 1000000; ; ++source) {
+        bool full = true;
+        for (int q = 0; q < kQuadrants; ++q) full = full && int(pool.tracks[q].size()) >= wanted;
+        if (full) return pool;
+        if (source > 1000000 + 100000) throw std::runtime_error("the mix gives too few tracks");
+        EventTruth truth;
+        Event event = generate_event(config.mix, config.seed, source, &truth);
+        for (int q = 0; q < kQuadrants; ++q) {
+            for (size_t t = 0; t < truth.tracks.size(); ++t) {
+                if (truth.tracks[t].kind != TrackKind::primary) continue;
+                std::vector<Cluster> clusters;
+                std::set<int> rows;
+                for (size_t i = 0; i < event.quadrant[q].clusters.size(); ++i)
+                    if (truth.cluster_track[q][i] == int(t)) {
+                        clusters.push_back(event.quadrant[q].clusters[i]);
+                        rows.insert(event.quadrant[q].clusters[i].row);
+                    }
+                if (rows.size() < 30) continue;
+                pool.tracks[q].push_back(std::move(clusters));
+                pool.phi[q].push_back(truth.tracks[t].phi0);
+            }
+        }
+    }
+}
+
+std::vector<Cluster> generator_order(std::vector<Cluster> clusters) {
+    std::sort(clusters.begin(), clusters.end(), [](const Cluster &a, const Cluster &b) {
+        return a.row != b.row ? a.row < b.row : a.pad != b.pad ? a.pad < b.pad : a.time < b.time;
+    });
+    return clusters;
+}
+
+// Event made of pool tracks, in the generator's order (row, then pad, then time). A track is kept
+// only if the model then finds one peak more, so every kept track has its own peak. With a track
+// count, tracks are tried in pool order until that many peaks stand in every quadrant. With a
+// shared-window share, tracks are tried in order of angle, so that neighbouring windows overlap,
+// and a quadrant of 8 peaks must have that share of its clusters inside two or more windows.
+Event composed_event(const RunConfig &config, const TrackPool &pool, uint32_t number, int tracks,
+                     int shared_percent, std::array<size_t, kQuadrants> &next) {
+    Event event;
+    event.event_number = number;
+    int wanted = tracks > 0 ? tracks : 8;
+    for (int q = 0; q < kQuadrants; ++q) {
+        QuadrantEvent &out = event.quadrant[q];
+        out.event_number = number;
+        out.quadrant = q;
+        const auto &list = pool.tracks[q];
+        std::vector<size_t> order(list.size());
+        for (size_t i = 0; i < order.size(); ++i) order[i] = i;
+        if (shared_percent > 0)
+            std::sort(order.begin(), order.end(), [&](size_t a, size_t b) { return pool.phi[q][a] < pool.phi[q][b]; });
+        bool done = false;
+        for (int attempt = 0; attempt < 200 && !done; ++attempt) {
+            out.clusters.clear();
+            QuadrantShape shape;
+            size_t position = next[q];
+            for (int tried = 0; tried < 120 && shape.tracks < wanted; ++tried, ++position) {
+                const auto &track = list[order[position % order.size()]];
+                if (out.clusters.size() + track.size() > size_t(kMaxEventClusters)) break;
+                QuadrantEvent trial = out;
+                trial.clusters.insert(trial.clusters.end(), track.begin(), track.end());
+                trial.clusters = generator_order(trial.clusters);
+                QuadrantShape trial_shape = quadrant_shape(config, trial, q);
+                if (trial_shape.tracks <= shape.tracks) continue;
+                out.clusters = trial.clusters;
+                shape = trial_shape;
+            }
+            next[q] = position;
+            done = shape.tracks >= wanted && 100 * shape.shared >= shared_percent * int(out.clusters.size());
+        }
+        if (!done) throw std::runtime_error("no group of pool tracks meets the track and shared-window limits");
+    }
+    return event;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -199,6 +312,11 @@ int main(int argc, char **argv) {
     int mtu = kDefaultMtu;
     std::vector<uint32_t> numbers;
     std::vector<uint32_t> sizes;
+    std::vector<uint32_t> cycle_sizes;
+    int tracks = 0;
+    int shared_percent = 0;
+    double rate = 0;
+    std::string triggers;
     Scenario scenario;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -220,6 +338,11 @@ int main(int argc, char **argv) {
         else if (arg == "--sizes") sizes = number_list(value());
         else if (arg == "--rare-residual") scenario.rare_residual = true;
         else if (arg == "--mtu") mtu = std::atoi(value().c_str());
+        else if (arg == "--cycle-sizes") cycle_sizes = number_list(value());
+        else if (arg == "--tracks") tracks = std::atoi(value().c_str());
+        else if (arg == "--shared-windows") shared_percent = std::atoi(value().c_str());
+        else if (arg == "--rate") rate = std::atof(value().c_str());
+        else if (arg == "--triggers") triggers = value();
         else if (arg == "--link-down") {
             auto down = pair_of(value());
             scenario.down_quadrant = down.first;
@@ -244,6 +367,12 @@ int main(int argc, char **argv) {
     if (!sizes.empty() && sizes.size() != numbers.size()) usage();
     for (uint32_t size : sizes)
         if (size < 1 || size > 1024) usage();
+    for (uint32_t size : cycle_sizes)
+        if (size < 1 || size > 1024) usage();
+    if (int(!sizes.empty()) + int(!cycle_sizes.empty()) + int(tracks > 0 || shared_percent > 0) > 1) usage();
+    if (tracks < 0 || tracks > kMaxPeaks || shared_percent < 0 || shared_percent > 100) usage();
+    if ((rate > 0) != !triggers.empty() || (!triggers.empty() && triggers != "random" && triggers != "paced"))
+        usage();
     if (scenario.rare_residual && variant != "a" && variant != "A") usage();
     if (scenario.commit >= 0 && variant != "b" && variant != "B") usage();
     if (mtu < kMinimumMtu || mtu > kJumboMtu) usage();
@@ -303,6 +432,7 @@ int main(int argc, char **argv) {
     Pipelines pipelines(config);
     std::vector<std::vector<uint32_t>> records;
     int datagrams = 0;
+    uint64_t model_line_bytes = 0;
 
     auto write_clusters = [&](const QuadrantEvent &q) {
         clusters_file << "event " << q.event_number << " quadrant " << q.quadrant << " clusters "
@@ -322,6 +452,7 @@ int main(int argc, char **argv) {
                     char length[2] = {char(datagram.size() >> 8), char(datagram.size())};
                     datagrams_file.write(length, 2);
                     datagrams_file.write(reinterpret_cast<const char *>(datagram.data()), datagram.size());
+                    model_line_bytes += line_bytes(datagram.size());
                     ++datagrams;
                 }
             }
@@ -332,13 +463,29 @@ int main(int argc, char **argv) {
     bool after_reset = false;
     size_t first_after_reset = 0;
     uint64_t delay = 0;
+    TrackPool pool;
+    std::array<size_t, kQuadrants> pool_next{};
+    std::array<std::vector<int>, kQuadrants> event_sizes;
+    std::array<long long, kQuadrants> event_tracks{};
+    std::array<long long, kQuadrants> event_shared{};
     try {
         for (int i = 0; i < events; ++i) {
             int e = int(numbers[i]);
             Event event = generate_event(config.mix, config.seed, uint32_t(e));
             if (!sizes.empty()) event = sized_event(config, uint32_t(e), sizes[i]);
+            if (!cycle_sizes.empty()) event = sized_event(config, uint32_t(e), cycle_sizes[i % cycle_sizes.size()]);
+            if (tracks > 0 || shared_percent > 0) {
+                if (pool.tracks[0].empty()) pool = track_pool(config, 2000);
+                event = composed_event(config, pool, uint32_t(e), tracks, shared_percent, pool_next);
+            }
             for (int q = 0; q < kQuadrants; ++q)
                 if (scenario.large.count({q, e})) event.quadrant[q] = sized_event(config, uint32_t(e), 1024).quadrant[q];
+            for (int q = 0; q < kQuadrants; ++q) {
+                event_sizes[q].push_back(int(event.quadrant[q].clusters.size()));
+                QuadrantShape shape = quadrant_shape(config, event.quadrant[q], q);
+                event_tracks[q] += shape.tracks;
+                event_shared[q] += shape.shared;
+            }
 
             // the host writes the shadow tables and commits before any quadrant starts event e
             if (e == scenario.commit) {
@@ -445,6 +592,43 @@ int main(int argc, char **argv) {
     if (scenario.rare_residual && pipelines.rare.empty()) {
         std::fprintf(stderr, "top_vectors: no residual absent from the switched-in table's window follows the switch\n");
         return 1;
+    }
+
+
+    // Trigger times in ns. Random triggers come at the rate that gives the busiest quadrant the
+    // requested clusters per second for its mean event size. Paced triggers offer each event once
+    // the clusters of the ones before it have come at that rate in the largest quadrant.
+    if (rate > 0) {
+        std::vector<int> largest(size_t(events), 0);
+        double busiest_mean = 0;
+        for (int q = 0; q < kQuadrants; ++q) {
+            double mean = 0;
+            for (int i = 0; i < events; ++i) {
+                mean += event_sizes[q][i];
+                largest[i] = std::max(largest[i], event_sizes[q][i]);
+            }
+            mean /= double(events);
+            busiest_mean = std::max(busiest_mean, mean);
+            std::printf("quadrant %d: mean event %.1f clusters, %.2f tracks, %.1f clusters in two or more windows\n", q,
+                        mean, double(event_tracks[q]) / events, double(event_shared[q]) / events);
+        }
+        std::vector<OfferedEvent> offered = triggers == "random" ? triggered_events(largest, rate / busiest_mean, 1, 1e9)
+                                                                 : paced_events(largest, rate, 1e9);
+        double span = double(offered.back().start_cycle);
+        if (triggers == "paced") span += 1e9 * largest.back() / rate;
+        std::ofstream trigger_file(out + "triggers.txt");
+        for (int i = 0; i < events; ++i)
+            trigger_file << "trigger " << numbers[i] << " " << offered[i].start_cycle << "\n";
+        trigger_file << "span " << (long long)std::llround(span) << "\n";
+        trigger_file.close();
+        if (!trigger_file) {
+            std::fprintf(stderr, "top_vectors: cannot write triggers.txt\n");
+            return 1;
+        }
+        std::printf("triggers %s, %.1f Hz, %.0f ns for %d events\n", triggers.c_str(),
+                    triggers == "random" ? rate / busiest_mean : 1e9 * events / span, span, events);
+        std::printf("model line bytes %llu, %.1f Mb/s over the trigger span\n", (unsigned long long)model_line_bytes,
+                    8.0 * double(model_line_bytes) / span * 1e3);
     }
 
     for (const auto &record : records)

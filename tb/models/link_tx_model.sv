@@ -205,18 +205,13 @@ module link_tx_model #(
     end
   endtask
 
-  // output channels: lane 0, lane 1 and the clock, each applied in time order by its own process
+  // output channels: lane 0, lane 1 and the clock, each a queue in time order
   realtime channel0_times [$];
   realtime channel1_times [$];
   realtime channel2_times [$];
   logic    channel0_values [$];
   logic    channel1_values [$];
   logic    channel2_values [$];
-  int      channel_pending [0:2];
-
-  initial
-    for (int c = 0; c < 3; c++)
-      channel_pending[c] = 0;
 
   task automatic schedule(input int channel, input real delay, input logic value);
     case (channel)
@@ -233,48 +228,52 @@ module link_tx_model #(
         channel2_values.push_back(value);
       end
     endcase
-    channel_pending[channel]++;
   endtask
 
-  // a skew longer than a bit keeps several changes in flight, which intra-assignment delays do not
-  // order reliably in every simulator
-  initial forever begin
-    real wait_time;
-    wait (channel_pending[0] > 0);
-    wait_time = channel0_times[0] - $realtime;
-    if (wait_time > 0.0)
-      #(wait_time);
-    data_p[0] = channel0_values.pop_front();
-    void'(channel0_times.pop_front());
-    channel_pending[0]--;
-  end
-
-  initial forever begin
-    real wait_time;
-    wait (channel_pending[1] > 0);
-    wait_time = channel1_times[0] - $realtime;
-    if (wait_time > 0.0)
-      #(wait_time);
-    data_p[1] = channel1_values.pop_front();
-    void'(channel1_times.pop_front());
-    channel_pending[1]--;
-  end
-
-  initial forever begin
-    real wait_time;
-    wait (channel_pending[2] > 0);
-    wait_time = channel2_times[0] - $realtime;
-    if (wait_time > 0.0)
-      #(wait_time);
-    clock_p = channel2_values.pop_front();
-    void'(channel2_times.pop_front());
-    channel_pending[2]--;
-  end
+  // A skew longer than a bit keeps several changes in flight, which intra-assignment delays do not
+  // order reliably in every simulator. The serializer applies the queued changes itself while it
+  // waits, because one process per link simulates much faster than one per output.
+  task automatic advance_to(input realtime target, input bit drain);
+    realtime next;
+    int      channel;
+    forever begin
+      next = target;
+      channel = -1;
+      if (channel0_times.size() > 0 && (drain || channel0_times[0] <= next)) begin
+        next = channel0_times[0];
+        channel = 0;
+      end
+      if (channel1_times.size() > 0 && (channel < 0 ? drain || channel1_times[0] <= next : channel1_times[0] < next)) begin
+        next = channel1_times[0];
+        channel = 1;
+      end
+      if (channel2_times.size() > 0 && (channel < 0 ? drain || channel2_times[0] <= next : channel2_times[0] < next)) begin
+        next = channel2_times[0];
+        channel = 2;
+      end
+      if (next > $realtime)
+        #(next - $realtime);
+      case (channel)
+        0: begin
+          data_p[0] = channel0_values.pop_front();
+          void'(channel0_times.pop_front());
+        end
+        1: begin
+          data_p[1] = channel1_values.pop_front();
+          void'(channel1_times.pop_front());
+        end
+        2: begin
+          clock_p = channel2_values.pop_front();
+          void'(channel2_times.pop_front());
+        end
+        default: return;
+      endcase
+    end
+  endtask
 
   // serializer: ten bits a character, first bit is code bit 9, clock edge in the middle of each bit
   realtime bit_start;
   real     unit_interval;
-  real     step;
   logic [9:0] code [0:1];
   logic [17:0] symbols;
   int      bit_index = 10;
@@ -289,6 +288,7 @@ module link_tx_model #(
           abandon_frame();
           bit_index = 10;
         end
+        advance_to($realtime, 1'b1);
         wait (!stop_request);
 
         // a clock that comes back after resume_delay has another phase than the one that stopped
@@ -316,9 +316,7 @@ module link_tx_model #(
       schedule(2, unit_interval / 2.0 + clock_skew, clock_level);
       bit_index++;
       bit_start += unit_interval;
-      step = bit_start - $realtime;
-      if (step > 0.0)
-        #(step);
+      advance_to(bit_start, 1'b0);
     end
   end
 endmodule

@@ -250,3 +250,5 @@ top-long:
 
 top-clean:
 	rm -rf $(TOP_OUT)
+
+include tb/top/top_full.mk

@@ -600,6 +600,9 @@ module top_tb #(
   `include "top_tests_link.svh"
   `include "top_tests_jumbo.svh"
   `include "top_tests_faults.svh"
+`ifdef TOP_FULL
+  `include "top_tests_full.svh"
+`endif
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -608,6 +611,11 @@ module top_tb #(
     void'($value$plusargs("timeout_us=%d", timeout_us));
     $display("top_%s: variant %s, vectors %s%s", test_name, VARIANT, vector_directory,
              plant == "none" ? "" : {", planted ", plant});
+`ifdef TOP_FULL
+    if (test_name == "full")
+      test_full();
+    else
+`endif
     run_test();
     finish({"top_", test_name});
   end

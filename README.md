@@ -52,6 +52,7 @@ Other targets, outside CI:
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, `windows_fit`, variant A's track windows and fit together, and `windows_check`, variant B's track windows and check stage together) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
+| `make -f tb/top/top.mk top-full` | full-length top-level runs of both variants at 7.5 M clusters/s per quadrant: the nominal mix (1,000 events) and three worst legal sequences, summary in `build/top_tb/full/summary.txt` |
 | `make -f tb/unit/variant_a/variant_a.mk variant-a-long` | 600 events per quadrant through variant A |
 
 ## Status
@@ -206,6 +207,17 @@ Open (known issues):
   1,113 clusters, because the fit alone takes 6,660 + 6 N cycles. A divider with two quotient bits
   per cycle would save about 20 cycles a solve, some 350 cycles of a 4-track event, and was not
   built.
+- The full-length Verilator runs at 7.5 M clusters/s per quadrant (`make -f tb/top/top.mk
+  top-full`, sources of commit fb6eb32, before the overlap of A's fit and coder, with the testbench of this
+  record) end with 3 passed and 5
+  failed, all on busy. Every datagram of the eight runs equals the model's (12,365 compared), no
+  cluster is lost, and the nominal mix leaves the pins at 257.0 Mb/s for A and 771.3 Mb/s for B,
+  under the specification's 800 Mb/s. Variant A raises busy on every sequence: 2.7 to 16.5 % of the
+  time on the nominal mix (1,000 events), 67 to 72 % on the 1,024, 1 and 100 sequence, whose large
+  events carry 8 to 12 peaks, 79 to 81 % on events of 16 tracks and 75 to 88 % on events with
+  clusters in several windows. B raises busy only twice at link 3 on the nominal mix (0.1 us), and
+  on the worst sequences its output fills the Ethernet line while the ring takes the excess
+  (`runs/top_full/`, listed in `tests/known_misses.tsv`).
 - Variant A's fit misses 120 MHz out of context on seed 1 (116.9 MHz, the solve sequencing into
   the sweep counter) and meets it on seed 2 (121.3 MHz) on the sources of the block RAM and
   multiplier reduction. The sources of commit fb6eb32 give 112.6 and 114.5 MHz with the present
@@ -234,7 +246,7 @@ Open (known issues):
   no gate-level simulation of any unit has run.
 - Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
-  four-state run of the whole design and the full-length Verilator runs.
+  four-state run of the whole design and a full-length run with host rectangles.
 - `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit f940e71 with
   `test: 4209 passed, 0 failed` and no listed miss, in about 14 minutes (also on c3f24a0, about 12
   minutes).
