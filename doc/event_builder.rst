@@ -63,7 +63,10 @@ The merge learns that a path is silent from the pipeline entry, the link receive
 fragment FIFO. The pipeline entry reports every header and every marker that it takes from the
 link FIFO, and the merge counts them against the fragments (at their W0) and the markers that
 reach the head of its fragment FIFO. The link receiver reports link activity, which covers a frame
-in progress and a word in the link FIFO (link chapter). The quadrant is silent when both counts are
+in progress and a word in the link FIFO (link chapter). A frame stays in progress only while its
+front end sends, because the receiver closes a frame that carries no data word for 64 word times
+as cut. A front end that stops inside a frame therefore delays the timer by about 6.4 us and does
+not hold it. The quadrant is silent when both counts are
 zero, its fragment FIFO and head are empty, and no link activity has been seen for 16 core cycles. The 16 cycles cover a word that has left the link FIFO but has not
 yet been reported by the pipeline entry, because it is still in the skid registers at the core
 boundary. The silent state is registered, so the timer and the link-down decision below act on it

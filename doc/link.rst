@@ -76,7 +76,8 @@ Between frames both lanes send K28.5. A 64-bit word takes four character times: 
 #. K29.7 on both lanes in the same character time.
 
 Inside a frame, K28.5 on both lanes at a word boundary is fill and is discarded. The front end
-sends at most 10 M words/s per link.
+sends at most 10 M words/s per link, and it must not pause inside a frame for as long as the quiet
+limit (Frame handling).
 
 =========  =======  =========================================
 Word       Bits     Field
@@ -103,10 +104,10 @@ K29.7) from a cluster. The following are framing violations:
 * K29.7 on one lane only, or on both lanes in different character times after deskew,
 * K29.7 outside a frame, or K27.7 inside a frame,
 * a frame that ends with fewer than two words,
-* a K28.5 inside a frame that is not on both lanes at a word boundary,
-* a header whose version is not 1 or whose quadrant differs from the link number.
+* a K28.5 inside a frame that is not on both lanes at a word boundary.
 
-A violation inside a frame sets flag 17 in that frame's trailer.
+A violation inside a frame sets flag 17 in that frame's trailer. A header that fails its check is
+not written at all (Frame handling).
 
 Lane deskew
 -----------
@@ -136,8 +137,10 @@ divided clock and the IDDRX2F word boundary begin on one known edge. It then rel
 reset.
 
 On a loss the receiver closes an open frame, writes the link-down marker and resets its lane
-logic (gearbox, aligner, decoder, deskew and framer). This link reset is released as soon as the
-forwarded clock is present, and the lanes search for commas again. The link relocks on its own,
+logic (gearbox, aligner, decoder, deskew and framer). A frame is open from the write of its
+header, so a loss between K27.7 and the header write discards the frame and writes the marker
+alone. This link reset is released as soon as the forwarded clock is present, and the lanes search
+for commas again. The link relocks on its own,
 and every relock increments the relock counter. The link FIFO and the counters are not part of
 the link reset.
 
@@ -154,8 +157,9 @@ while a frame is in progress, as seen through a two-stage synchronizer, while a 
 link FIFO, and while the read side still has a trailer or a marker to insert. A frame that data
 opened without a start counts only once it has written its header, because code errors between
 frames open such a frame and it stays open until the next start or end. A frame that a stopped
-clock left open stops counting as soon as the read side closes it. The event builder chapter uses
-this level for the fragment timeout and the link-down decision.
+clock left open stops counting as soon as the read side closes it, and a frame whose front end has
+stopped sending stops counting when the quiet limit closes it (Frame handling). The event builder
+chapter uses this level for the fragment timeout and the link-down decision.
 
 Frame handling
 --------------
@@ -167,12 +171,31 @@ dropped, and writes the trailer with its own summary.
 At 1,024 clusters the event is cut. Further clusters of that frame are not written and are
 counted in the trailer's bits 15:0. The CRC still covers every cluster that was sent.
 
+The header is checked before it is written. A header whose version is not 1, whose quadrant differs
+from the link number or that has a code error in one of its characters is not written, because its
+event number cannot be trusted and could hold the merge on an event that never comes. The frame is
+then discarded to its end, and its clusters are counted as dropped.
+
 Data characters after an end, without a start, open a frame whose start was lost. The first word
 is taken as the header, as it is when only the K27.7 was corrupted, and the trailer carries
-flag 21.
+flag 21. This needs a start seen since the last link loss, relock or quiet close. After any of
+these the receiver discards data characters until the next K27.7, because they are the rest of a
+frame whose beginning it did not see, and their first word would be taken for a header. Every
+discarded word except the last one before a K29.7, which is that frame's trailer, is counted as a
+dropped cluster. Characters that arrive while the link is down or before the relock marker is
+written are not counted.
 
 A K27.7 inside a frame closes the open frame with a synthesized trailer that carries flag 17. The
 held word is dropped and counted, and the new frame starts.
+
+A frame in progress that receives no data word for 256 character times (64 word times, 6.4 us)
+is closed at the quiet limit. Fill and idle characters do not restart the count. A frame whose
+header was written gets a synthesized trailer with flag 18 and front-end flags 0, the held word is
+dropped and counted in bits 15:0, and no marker follows, because the link is still up. The frame
+then no longer counts as link activity. If the front end resumes the frame later, its remaining
+words are discarded and counted as above. A front end that resets or stalls inside a frame
+therefore cannot hold its quadrant's fragment timeout. A front end that keeps to the framing rules
+above never reaches the limit.
 
 Link FIFO word
 --------------
@@ -203,7 +226,7 @@ Bit  Receiver flag
 ===  ================================================================================
 16   CRC error
 17   code error or framing violation inside the frame
-18   frame cut by a link loss (synthesized trailer)
+18   frame cut by a link loss or the quiet limit (synthesized trailer)
 19   count mismatch: the front end's count differs from written plus not written
 20   event cut at 1,024 clusters
 21   missing header (words without a start)
@@ -212,7 +235,8 @@ Bit  Receiver flag
 ===  ================================================================================
 
 A frame cut by a link loss is closed by a synthesized trailer with flag 18. Its front-end flags
-are 0, and bits 63:48 and 15:0 hold the counts reached. The link-down marker follows it. A marker
+are 0, and bits 63:48 and 15:0 hold the counts reached. The link-down marker follows it. A frame
+closed at the quiet limit has the same trailer and no marker. A marker
 with bit 6 set is a relock marker, and its other bits are 0.
 
 ==========  ==================================================================

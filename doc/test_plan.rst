@@ -43,7 +43,12 @@ Each unit testbench is written from the specification and drives the unit with t
   follows every link-down marker and precedes the next frame, after a clock that comes back with
   another phase, after a second stop right behind a relock, and in a full FIFO, where it waits for
   room. The link activity output is low once a stopped clock's frame is closed and the FIFO is
-  empty, and after code errors between frames.
+  empty, and after code errors between frames. A loss inside a frame with fill, after which the
+  lanes relock before the frame ends, drops and counts the rest of that frame. A header of the
+  wrong version or quadrant is not written. A front end that stops inside a frame has its frame
+  closed as cut after 64 word times, with the link up and no link activity, whether it then drops
+  the frame or resumes it. A link reset at 10 ns steps from a start never leaves a trailer
+  without its header.
 * Event builder and SDRAM controller: fragments in and out of order, missing and late fragments,
   core reset in mid-record, ring near full. The relock case runs the no-relock-marker
   counterexample and the quiet-link rule of the timeout, and its two planted runs (no relock
@@ -137,6 +142,14 @@ as passed only when it fails.
        event 3 and shrinks back after it. The start of event 3 fails to deskew, link 0 relocks at
        once and RELOCKS counts one. Record 3 misses quadrant 0 alone (timeout), and events 4 and 5
        are merged whole. The planted run keeps the skew at 1.5.
+   * - ``link_stall``
+     - A, B
+     - ``top-long``
+     - Events of 40 clusters per quadrant, but event 3 of 300. The front end of link 0 stops inside
+       event 3 after its header and 201 clusters and sends K28.5 only. Record 3 is written while it
+       is stopped, with quadrant 0 cut at 200 clusters and flagged (receiver flag 18), and STATUS
+       shows link 0 up. The front end then resumes, the rest of event 3 is dropped, and events 4
+       and 5 are merged whole. Every datagram and record equals the model's.
    * - ``sessions``
      - A, B
      - ``top-long``

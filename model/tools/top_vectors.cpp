@@ -27,7 +27,8 @@ void usage() {
                  "                   [--core-reset e] [--vote-reset e]... [--idle-reset e] [--link-down q:e] [--numbers list]\n"
                  "                   [--rare-residual] [--sizes list] [--commit e] [--relock q:e:r] [--lost q:e]\n"
                  "                   [--mtu bytes] [--large q:e]... [--cycle-sizes list] [--tracks t]\n"
-                 "                   [--shared-windows percent] [--rate clusters_per_second --triggers random|paced]\n");
+                 "                   [--shared-windows percent] [--rate clusters_per_second --triggers random|paced]\n"
+                 "                   [--stall e:n]\n");
     std::exit(2);
 }
 
@@ -82,6 +83,8 @@ struct Scenario {
     int relock_before = -1;
     int lost_quadrant = -1;
     int lost_event = -1;
+    int stall_event = -1;
+    int stall_written = 0;
 };
 
 // Tracks which window's histogram built each quadrant's tables, and which pad and time residual
@@ -154,19 +157,19 @@ struct Pipelines {
         }
     }
 
-    std::vector<uint32_t> fragment(const QuadrantEvent &input, int q) {
+    std::vector<uint32_t> fragment(const QuadrantEvent &input, int q, uint32_t receiver_flags = 0) {
         fill_accumulator(input, page);
         PeakList peaks = find_peaks(page, quadrant_peak_params(config.peaks, q));
         if (config.variant == Variant::B) {
             const HostTable &table = host.begin_event(q, input.event_number);
-            return variant_b_fragment(input, peaks, table, host.generation(q), 0, config.b.margin).words;
+            return variant_b_fragment(input, peaks, table, host.generation(q), receiver_flags, config.b.margin).words;
         }
         RowWindows windows = row_windows(q, peaks.peaks, config.a.margin);
         AState &state = a_state[q];
         SymbolCounts before = state.histogram;
         bool window_changed = state.histogram_open &&
                               (input.event_number >> kTablePeriodLog2) != state.histogram_window;
-        AFragment out = a_fragment(state, input, peaks, windows, config.a);
+        AFragment out = a_fragment(state, input, peaks, windows, config.a, receiver_flags);
         watch_tables(q, input.event_number, before, window_changed, out.stats.table_switched);
         return std::move(out.words);
     }
@@ -357,6 +360,11 @@ int main(int argc, char **argv) {
             auto lost = pair_of(value());
             scenario.lost_quadrant = lost.first;
             scenario.lost_event = lost.second;
+        } else if (arg == "--stall") {
+            auto stall = pair_of(value());
+            scenario.stall_event = stall.first;
+            scenario.stall_written = stall.second;
+            if (stall.second < 0) usage();
         } else usage();
     }
     if (out.empty() || (variant != "a" && variant != "A" && variant != "b" && variant != "B")) usage();
@@ -406,6 +414,8 @@ int main(int argc, char **argv) {
         scenario_file << "relock " << scenario.down_quadrant << " " << scenario.relock_before << "\n";
     if (scenario.lost_quadrant >= 0)
         scenario_file << "lost " << scenario.lost_quadrant << " " << scenario.lost_event << "\n";
+    if (scenario.stall_event >= 0)
+        scenario_file << "stall " << scenario.stall_event << " " << scenario.stall_written << "\n";
 
     // host rectangles of the commit, two per quadrant, in register units
     std::vector<std::array<int, 6>> rectangles;
@@ -519,6 +529,17 @@ int main(int argc, char **argv) {
                 if (q == scenario.lost_quadrant && e == scenario.lost_event) continue;
                 if (e == scenario.core_reset && q == 3) continue;
                 if (scenario.vote_resets.count(e)) continue;
+
+                // Link 0's front end stops inside event e with n clusters written and one held. The
+                // receiver closes the frame as cut (receiver flag 18), so the fragment has n clusters.
+                if (q == 0 && e == scenario.stall_event) {
+                    if (int(input.clusters.size()) <= scenario.stall_written + 1)
+                        throw std::runtime_error("stalled event too small for its cut");
+                    QuadrantEvent cut = input;
+                    cut.clusters.resize(size_t(scenario.stall_written));
+                    builder.fragment(time, q, pipelines.fragment(cut, q, 0x04));
+                    continue;
+                }
                 builder.fragment(time, q, pipelines.fragment(input, q));
                 if (q == scenario.down_quadrant && e == scenario.down_after) builder.link_down(time, q);
             }

@@ -40,6 +40,9 @@ module link_rx_framer #(
   localparam logic [LEVEL_WIDTH-1:0] ROOM_LEVEL = LEVEL_WIDTH'(FIFO_DEPTH - 4);
   localparam logic [LEVEL_WIDTH-1:0] MARKER_LEVEL = LEVEL_WIDTH'(FIFO_DEPTH - 2);
 
+  // 64 word times without data close a frame
+  localparam int QUIET_LIMIT = 256;
+
   typedef enum logic [2:0] {
     WRITE_NONE,
     WRITE_HEADER,
@@ -68,7 +71,7 @@ module link_rx_framer #(
   // No reset here. The framer starts from its configuration values and
   // follows link down and a blocked FIFO on its own, so it can still close a
   // frame while the link reset is asserted and count during a core reset.
-  logic                   boundary_seen;
+  logic                   start_seen;
   logic                   frame_active;
   logic                   frame_open;
   logic                   discard;
@@ -94,9 +97,12 @@ module link_rx_framer #(
   logic                   fresh;
   logic                   room;
   logic                   marker_room;
+  logic [$clog2(QUIET_LIMIT)-1:0] quiet_time;
+  logic [1:0]             stray_pairs;
+  logic                   stray_held;
 
   initial begin
-    boundary_seen = 1'b0;
+    start_seen = 1'b0;
     frame_active = 1'b0;
     frame_open = 1'b0;
     discard = 1'b0;
@@ -119,6 +125,9 @@ module link_rx_framer #(
     room = 1'b0;
     marker_room = 1'b0;
     write_pending = 1'b0;
+    quiet_time = '0;
+    stray_pairs = '0;
+    stray_held = 1'b0;
     fifo_data = '0;
     crc_error = 1'b0;
     cluster_dropped = 1'b0;
@@ -131,6 +140,10 @@ module link_rx_framer #(
   logic                   word_done;
   logic                   cluster_done;
   logic                   held_lost;
+  logic                   stalled;
+  logic                   stray;
+  logic                   stray_dropped;
+  logic                   header_good;
   logic                   format_bad;
   logic                   mismatch;
   logic [15:0]            dropped_next;
@@ -146,14 +159,21 @@ module link_rx_framer #(
   assign link_open = link_up && link_reported_up;
 
   assign word_next = {word, byte_early, byte_late};
-  assign take_data = link_open && pair_valid && pair_word && (frame_active || boundary_seen);
+  assign take_data = link_open && pair_valid && pair_word && (frame_active || start_seen);
   assign opening = take_data && !frame_active;
   assign word_done = take_data && frame_active && pair_count == 2'd3;
   assign cluster_done = word_done && header_done && held_valid;
-  assign held_lost = link_open && pair_valid && pair_start && frame_active && header_done && held_valid;
+  assign stalled = link_open && pair_valid && frame_active && !pair_word && !pair_start && !pair_end && &quiet_time;
+  assign held_lost = link_open && pair_valid && (pair_start || stalled) && frame_active && header_done && held_valid;
+  assign header_good = held[63:58] == {4'd1, QUADRANT} && !code_seen;
   assign dropped_next = dropped + {15'd0, ~&dropped};
   assign format_bad = pair_count != 2'd0 || !held_valid;
   assign mismatch = held_valid && held[63:48] != arrived;
+
+  // After a loss, a relock or a quiet close the framer takes no data before a start. Such words are
+  // counted as dropped clusters, except the last one before an end, which is the trailer.
+  assign stray = link_open && pair_valid && pair_word && !pair_error && !frame_active && !start_seen;
+  assign stray_dropped = stray && stray_pairs == 2'd3 && stray_held;
 
   // A write still in the output register when the clock stops is dropped once it returns, because
   // the read side has closed the frame by then. The summary that the read side takes leaves such a
@@ -167,8 +187,8 @@ module link_rx_framer #(
   assign inside_frame = frame_active;
 
   // Code errors between frames open a frame whose start was lost, and it stays open until the
-  // next start or end. Such a frame counts as in progress only once it has written its header, or
-  // a few errors on an idle link would hold the fragment timeout.
+  // next start or end or the quiet limit. Such a frame counts as in progress only once it has
+  // written its header, or a few errors on an idle link would hold the fragment timeout.
   assign frame_in_progress = frame_active && (frame_open || !missing_start);
   assign summary = {full_drop, code_seen, cut, missing_start, dropped, kept - COUNT_WIDTH'(stale_cluster)};
 
@@ -206,6 +226,13 @@ module link_rx_framer #(
           trailer_flags = {missing_start, cut, mismatch, 1'b0, code_seen | format_bad, crc != 16'h0 || format_bad};
           trailer_copies_front_end = held_valid;
         end
+      end else if (stalled) begin
+        // a front end that stopped inside the frame, closed as cut
+        if (frame_open) begin
+          write_kind = WRITE_TRAILER;
+          trailer_flags[2] = 1'b1;
+          trailer_dropped = held_lost ? dropped_next : dropped;
+        end
       end else if (cluster_done && !discard && !kept_full && room) begin
         write_kind = WRITE_CLUSTER;
       end
@@ -213,8 +240,9 @@ module link_rx_framer #(
 
     // The header leaves from the held register in the cycle after its word,
     // so header and clusters share one data path. A start or end in that
-    // cycle makes a frame without clusters or trailer, which is dropped.
-    if (header_waiting && link_open && !(pair_valid && (pair_start || pair_end)) && accept && room)
+    // cycle makes a frame without clusters or trailer, which is dropped, and
+    // so is a frame whose header is wrong or has a code error.
+    if (header_waiting && header_good && link_open && !(pair_valid && (pair_start || pair_end)) && accept && room)
       write_kind = WRITE_HEADER;
   end
 
@@ -235,7 +263,7 @@ module link_rx_framer #(
   always_ff @(posedge clk) begin
     crc_error <= write_kind == WRITE_TRAILER && trailer_flags[0];
     frame_written <= write_kind == WRITE_HEADER;
-    cluster_dropped <= held_lost || (cluster_done && (discard || kept_full || !room));
+    cluster_dropped <= held_lost || stray_dropped || (cluster_done && (discard || kept_full || !room));
   end
 
   // frame tracking
@@ -253,15 +281,18 @@ module link_rx_framer #(
       fresh <= 1'b0;
 
     if (!link_open) begin
-      boundary_seen <= 1'b0;
+      start_seen <= 1'b0;
       frame_active <= 1'b0;
       frame_open <= 1'b0;
     end else if (pair_valid && pair_start) begin
-      boundary_seen <= 1'b1;
+      start_seen <= 1'b1;
       frame_active <= 1'b1;
       missing_start <= 1'b0;
     end else if (pair_valid && pair_end) begin
-      boundary_seen <= 1'b1;
+      frame_active <= 1'b0;
+      frame_open <= 1'b0;
+    end else if (stalled) begin
+      start_seen <= 1'b0;
       frame_active <= 1'b0;
       frame_open <= 1'b0;
     end else if (opening) begin
@@ -271,6 +302,21 @@ module link_rx_framer #(
     end else if (frame_active && pair_valid && !pair_word && !(pair_idle && pair_count == 2'd0)) begin
       // fill is allowed only on both lanes at a word boundary
       code_seen <= 1'b1;
+    end
+
+    // quiet and stray words
+    if (!frame_active || take_data)
+      quiet_time <= '0;
+    else if (pair_valid)
+      quiet_time <= quiet_time + 1'b1;
+
+    if (!link_open || frame_active || (pair_valid && (pair_start || pair_end))) begin
+      stray_pairs <= '0;
+      stray_held <= 1'b0;
+    end else if (stray) begin
+      stray_pairs <= stray_pairs + 2'd1;
+      if (stray_pairs == 2'd3)
+        stray_held <= 1'b1;
     end
 
     // new frame
@@ -301,7 +347,7 @@ module link_rx_framer #(
     // header decision
     header_waiting <= 1'b0;
     if (header_waiting && !(link_open && pair_valid && pair_start)) begin
-      if (held[63:58] != {4'd1, QUADRANT})
+      if (!header_good)
         code_seen <= 1'b1;
       if (write_kind == WRITE_HEADER)
         frame_open <= 1'b1;

@@ -25,10 +25,14 @@ module link_tx_model #(
   bit  resume_continues = 0;
   real resume_delay = 0.0;
 
+  // while set, a frame in progress pauses at its next word and the link carries K28.5 only
+  bit  stall_frame = 0;
+
   // event options
   localparam int OPTION_BAD_CRC = 1;
   localparam int OPTION_COUNT_PLUS_ONE = 2;
   localparam int OPTION_NO_START = 4;
+  localparam int OPTION_BAD_VERSION = 8;
 
   logic [63:0] pending_clusters [$];
   logic [31:0] pending_numbers [$];
@@ -129,7 +133,7 @@ module link_tx_model #(
     frame_number = pending_numbers.pop_front();
     count = pending_counts.pop_front();
     options = pending_options.pop_front();
-    header = {4'd1, QUADRANT, 26'd0, frame_number};
+    header = {(options & OPTION_BAD_VERSION) != 0 ? 4'd0 : 4'd1, QUADRANT, 26'd0, frame_number};
     count_field = 16'((options & OPTION_COUNT_PLUS_ONE) != 0 ? count + 1 : count);
     trailer = {count_field, pending_flags.pop_front(), 16'h0, 16'h0};
     crc = 16'hFFFF;
@@ -180,6 +184,8 @@ module link_tx_model #(
       build_frame();
     end
     head = frame_symbols[0];
+    if (head[18] && stall_frame)
+      return;
     if (head[18] && fill_percent > 0 && $urandom_range(99, 0) < fill_percent)
       return;
     head = frame_symbols.pop_front();

@@ -34,6 +34,7 @@ TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-co
                  B-commits A-lost_switch A-lost_switch-keep \
                  A-link_clock B-link_clock A-link_symbols B-link_symbols A-link_skew B-link_skew \
                  A-link_clock-stay A-link_symbols-few A-link_skew-early \
+                 A-link_stall B-link_stall \
                  A-jumbo B-jumbo \
                  A-pll_core_loss B-pll_core_loss A-pll_core_loss-keep A-pll_mem_loss B-pll_mem_loss A-pll_mem_loss-keep \
                  A-busy_time B-busy_time A-busy_time-slow A-busy_held B-busy_held A-busy_held-timer \
@@ -96,6 +97,13 @@ $(TOP_OUT)/vectors/%/link_symbols/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
 $(TOP_OUT)/vectors/%/link_skew/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
 	@mkdir -p $(dir $@)
 	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 6 --lost 0:3 --out $(dir $@) > $(dir $@)model.txt
+	@touch $@
+
+# link 0's front end stops inside event 3 with 200 of its 300 clusters written
+$(TOP_OUT)/vectors/%/link_stall/stamp: $(TOP_VECTOR_TOOL) $(TOP_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_MIX) --events 6 --sizes 40,40,40,300,40,40 --stall 3:200 \
+	  --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
 $(TOP_OUT)/vectors/%/vote_reset/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)

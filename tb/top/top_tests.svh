@@ -1002,6 +1002,7 @@ task automatic run_test();
     "core_reset": test_core_reset();
     "link_loss": test_link_loss();
     "link_clock", "link_symbols", "link_skew": test_link_relock(test_name.substr(5, test_name.len() - 1));
+    "link_stall": test_link_stall();
     "sessions": test_sessions();
     "control_reset": test_control_reset();
     "vote_reset": test_vote_reset();

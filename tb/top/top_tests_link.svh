@@ -158,3 +158,57 @@ task automatic test_link_relock(input string kind);
   check(whole_after == events - up, $sformatf("%0d whole records from event %0d on, %0d expected", whole_after, up,
                                               events - up));
 endtask
+
+// Link 0's front end stops inside an event, after the header and n + 1 clusters, and sends K28.5
+// only. The receiver must close the frame as cut, so the record resolves while the front end is
+// still stopped and the link stays up. When the front end resumes, the rest of that frame is
+// dropped and the next events are whole.
+task automatic test_link_stall();
+  logic [31:0] values[$];
+  int          events;
+  int          stalled;
+  int          written;
+  int          first_word;
+  realtime     stop_time;
+  realtime     deadline;
+
+  load_vectors();
+  events = number_of_events();
+  stalled = scenario_value("stall", 0);
+  written = scenario_value("stall", 1);
+  check(stalled >= 1 && written >= 0, "scenario names the stalled event of link 0");
+  enable_stream();
+
+  for (int e = 0; e < stalled; e++) begin
+    send_round(e);
+    wait_record(e);
+  end
+  wait_link0_sent(stalled);
+
+  first_word = g_link[0].front_end.words_sent;
+  send_round(stalled);
+  deadline = $realtime + 1000.0 * timeout_us;
+  while (g_link[0].front_end.words_sent < first_word + written + 2 && $realtime < deadline)
+    #20;
+  g_link[0].front_end.stall_frame = 1;
+  stop_time = $realtime;
+
+  // within the fragment timeout, which the stopped front end would otherwise hold
+  deadline = $realtime + 400000.0;
+  while (!record_seen(stalled) && $realtime < deadline)
+    #1000;
+  check(record_seen(stalled), $sformatf("record of event %0d within 400 us of the front end stopping", stalled));
+  $display("record %0d seen %0.1f us after the front end stopped", stalled, ($realtime - stop_time) / 1000.0);
+  read_registers('{STATUS}, values, "status with the front end stopped");
+  check(values[0][2] === 1'b1, $sformatf("STATUS shows link 0 up while its front end is stopped (%h)", values[0]));
+  g_link[0].front_end.stall_frame = 0;
+
+  for (int e = stalled + 1; e < events; e++) begin
+    send_round(e);
+    wait_record(e);
+  end
+  wait_events_sent("link stall");
+  final_checks();
+  compare_datagrams(0, 0);
+  compare_records(0, 0);
+endtask

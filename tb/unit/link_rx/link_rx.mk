@@ -14,7 +14,8 @@ LINK_RX_TESTS := drift_frames idle_fill skew_within skew_beyond event_sizes crc_
                  loss_clock_mid_frame loss_clock_mid_frame_at50 loss_clock_mid_frame_at90 \
                  loss_clock_mid_frame_at95 loss_after_trailer_lane loss_after_trailer_clock core_reset core_reset_link_down \
                  link_reset core_stall_busy core_stall_overflow counter_ports relock_clock_phase relock_twice \
-                 relock_marker_room
+                 relock_marker_room loss_fill_mid_frame header_version front_end_stall front_end_stall_resume \
+                 loss_after_start
 
 # the wrong-quadrant test needs a front end built for quadrant 2 against the receiver of quadrant 1
 link_rx_image = $(LINK_RX_OUT)/test_link_rx$(if $(filter wrong_quadrant,$(1)),_q2).vvp

@@ -146,11 +146,16 @@ task automatic expect_events(input int first, input int last);
 endtask
 
 // header, then a prefix of the clusters, then a trailer whose flags match under the mask
-task automatic expect_event_cut(input int e, input logic [5:0] flags, input logic [5:0] flag_mask);
+task automatic expect_event_cut_dropped(input int e, input logic [5:0] flags, input logic [5:0] flag_mask,
+                                        input int dropped);
   string label;
   label = $sformatf("event %0d cut by a link loss", sent_number[e]);
   expect_item(ITEM_WORD, header_word(e), {72{1'b1}}, e, label);
-  expect_item(ITEM_CUT, {2'b00, flags, 64'h0}, {2'b00, flag_mask, 64'h0}, e, label);
+  expect_item(ITEM_CUT, {2'b00, flags, 48'h0, 16'(dropped)}, {2'b00, flag_mask, 64'h0}, e, label);
+endtask
+
+task automatic expect_event_cut(input int e, input logic [5:0] flags, input logic [5:0] flag_mask);
+  expect_event_cut_dropped(e, flags, flag_mask, 0);
 endtask
 
 task automatic expect_marker(input logic [5:0] cause, input logic [5:0] cause_mask);
@@ -191,7 +196,7 @@ function automatic string word_text(input logic [71:0] word);
 endfunction
 
 function automatic string rx_text(input int index);
-  if (index >= rx_word.size())
+  if (index < 0 || index >= rx_word.size())
     return "none";
   return word_text(rx_word[index]);
 endfunction
@@ -270,7 +275,7 @@ task automatic compare_range(input int first, input int last, input bit allow_sh
         wanted_mask = expect_mask[i];
         if (ok && !(trailer[71:70] == TAG_TRAILER && ((flags ^ wanted[69:64]) & wanted_mask[69:64]) == 6'b0 &&
                     flags == trailer[21:16] && trailer[63:48] == 16'(k) && trailer[47:32] == 16'h0 &&
-                    trailer[31:22] == 10'h0 && trailer[15:0] == 16'h0)) begin
+                    trailer[31:22] == 10'h0 && trailer[15:0] == wanted[15:0])) begin
           ok = 0;
           note = $sformatf(": after %0d clusters the trailer is %s, flags expected %06b under mask %06b", k,
                            word_text(trailer), wanted[69:64], wanted_mask[69:64]);

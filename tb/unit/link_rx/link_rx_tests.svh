@@ -99,16 +99,18 @@ task automatic test_missing_header();
   check_counters(0, 0, 0, 0, 0);
 endtask
 
+// a header of another quadrant is not written, and its frame's clusters are dropped
 task automatic test_wrong_quadrant();
+  int clusters;
   check(TX_QUADRANT != QUADRANT, "this run needs a front end on another quadrant (TX_QUADRANT)");
   send_events(5, 0, 20);
-  for (int e = 0; e < 5; e++)
-    sent_extra_flags[e] = sent_extra_flags[e] | 6'b000010;
   wait_idle();
   settle();
-  expect_events(0, 4);
   compare_all();
-  check_counters(0, 0, 0, 0, 0);
+  clusters = 0;
+  for (int e = 0; e < 5; e++)
+    clusters += sent_count[e];
+  check_counters(0, 0, 0, 0, clusters);
 endtask
 
 task automatic test_code_errors_below_limit();
@@ -642,4 +644,165 @@ task automatic test_relock_marker_room();
     end
   end
   check_counters(0, -1, 0, 1, -1);
+endtask
+
+// The frame carries fill, lane 1 is lost inside it and the lanes relock on that fill before the
+// frame ends. The rest of the frame has no start, so it must be dropped and counted, and must never
+// reach the FIFO as a frame of its own.
+task automatic test_loss_fill_mid_frame();
+  int index;
+  int sizes [0:4];
+  int after;
+  int delta;
+  sizes = '{20, 20, 300, 20, 20};
+  tx.event_gap = 200;
+  tx.fill_percent = 50;
+  for (int e = 0; e < 5; e++)
+    send_event(sizes[e], 0, index);
+  wait_started(2);
+  corrupt_characters(2, 1, 40, 8, 4);
+  wait_sent(3);
+  after = relock_words.size() > 0 ? tx.words_sent - relock_words[0] : 0;
+  wait_idle();
+  settle();
+  check(relock_in_frame.size() == 1 && relock_in_frame[0] && after > 100,
+        $sformatf("%0d relocks, the first %0d words before the end of frame 2", relock_in_frame.size(), after));
+  expect_events(0, 1);
+  expect_event_cut(2, 6'b000110, CUT_MASK);
+  expect_marker(6'h04, 6'h3F);
+  expect_relock();
+  expect_events(3, 4);
+  compare_all();
+
+  // every word after the relock but the trailer, give or take the relock marker's delay and the
+  // word still on its way through the receiver at the relock
+  delta = counter_delta(discard_count, base_discards);
+  check(delta >= after - 3 && delta <= after + 1,
+        $sformatf("dropped clusters counted %0d, %0d words sent after the relock", delta, after));
+  check_counters(0, 4, -1, 1, -1);
+endtask
+
+// a header whose version is not 1 is not written, and its frame's clusters are dropped
+task automatic test_header_version();
+  int index;
+  int clusters;
+  clusters = 0;
+  for (int e = 0; e < 8; e++) begin
+    send_event(6 + e, e == 2 || e == 5 ? tx.OPTION_BAD_VERSION : 0, index);
+    if (e == 2 || e == 5)
+      clusters += 6 + e;
+  end
+  wait_idle();
+  settle();
+  expect_events(0, 1);
+  expect_events(3, 4);
+  expect_events(6, 7);
+  compare_all();
+  check_counters(0, 0, 0, 0, clusters);
+endtask
+
+// The front end stops after the header and 500 clusters of a 600-cluster event and sends K28.5 only.
+// The receiver must close the frame with a trailer after 64 word times and stop reporting activity,
+// with the link still up. The front end then either drops the frame or resumes it.
+task automatic test_front_end_stall(input bit resume);
+  int index;
+  int sizes [0:4];
+  int first_word;
+  int kept;
+  int delta;
+  logic [71:0] trailer;
+  sizes = '{20, 20, 600, 20, 20};
+  tx.event_gap = 40;
+  for (int e = 0; e < 5; e++)
+    send_event(sizes[e], 0, index);
+  wait_sent(2);
+  first_word = tx.words_sent;
+  wait (tx.words_sent >= first_word + 501);
+  tx.stall_frame = 1;
+  #4000;
+  check(link_active, "no link activity 4 us into the stall, the frame is still open");
+  #6000;
+  check(!link_active, "link activity 10 us into the stall");
+  check(link_up, "link down during the stall");
+  if (!resume)
+    tx.abandon_frame();
+  tx.stall_frame = 0;
+  wait_idle();
+  settle();
+  // the cluster held when the front end stopped is counted as not written
+  expect_events(0, 1);
+  expect_event_cut_dropped(2, 6'b000100, CUT_MASK, 1);
+  expect_events(3, 4);
+  compare_all();
+
+  // the clusters after the last one written are dropped, the held one included
+  kept = -1;
+  for (int i = 0; i < rx_word.size(); i++)
+    if (rx_tag(i) == TAG_TRAILER && kept < 0) begin
+      trailer = rx_word[i];
+      if (trailer[18])
+        kept = trailer[63:48];
+    end
+  check(kept >= 498 && kept <= 500, $sformatf("%0d clusters written before the stall, 498 to 500 expected", kept));
+  delta = counter_delta(discard_count, base_discards);
+  if (resume)
+    check(delta == 600 - kept, $sformatf("dropped clusters counted %0d, %0d not written", delta, 600 - kept));
+  else
+    check(delta == 1, $sformatf("dropped clusters counted %0d, the held cluster expected", delta));
+  check_counters(0, 0, -1, 0, -1);
+endtask
+
+// The link reset is raised at steps of 10 ns after the framer sees a start, so the loss lands between
+// K27.7 and the header write. A trailer may follow only a header or a cluster, with the link-down
+// marker behind it.
+task automatic test_loss_after_start();
+  int index;
+  int events;
+  int r;
+  bit open;
+  bit ok;
+  string note;
+  events = 18;
+  tx.event_gap = 200;
+  for (int e = 0; e < events; e++)
+    send_event(20, 0, index);
+  for (int e = 1; e < events - 1; e++) begin
+    wait_started(e);
+    do
+      @(posedge clk_link);
+    while (!(dut.fabric.pair_valid && dut.fabric.pair_start));
+    #(10 * (e - 1) + 3);
+    link_reset_register = 1'b1;
+    #50;
+    link_reset_register = 1'b0;
+    wait_sent(e + 1);
+  end
+  wait_idle();
+  settle();
+
+  open = 0;
+  ok = 1;
+  note = "";
+  for (r = 0; r < rx_word.size() && ok; r++) begin
+    case (rx_tag(r))
+      TAG_HEADER: begin
+        ok = !open;
+        open = 1;
+      end
+      TAG_CLUSTER:
+        ok = open;
+      TAG_TRAILER: begin
+        ok = open;
+        open = 0;
+      end
+      default:
+        ok = !open;
+    endcase
+    if (!ok)
+      note = $sformatf(": word %0d is %s after %s", r, rx_text(r), rx_text(r - 1));
+  end
+  check(ok, {"frame order", note});
+  check(rx_word.size() > 0 && rx_word[0] == header_word(0) && rx_tag(rx_word.size() - 1) == TAG_TRAILER,
+        "first and last event not written");
+  check_counters(0, 0, 0, events - 2, -1);
 endtask

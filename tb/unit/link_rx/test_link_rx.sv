@@ -106,6 +106,15 @@ module test_link_rx #(
   always @(negedge link_up)
     link_drops++;
 
+  // front-end state at each relock
+  int relock_words [$];
+  bit relock_in_frame [$];
+
+  always @(posedge link_up) begin
+    relock_words.push_back(tx.words_sent);
+    relock_in_frame.push_back(tx.in_frame);
+  end
+
   int active_cycles = 0;
 
   always @(posedge clk_core)
@@ -224,6 +233,8 @@ module test_link_rx #(
       startup_words.push_back(rx_word.pop_front());
       void'(rx_time.pop_front());
     end
+    relock_words.delete();
+    relock_in_frame.delete();
     take_counters();
   endtask
 
@@ -293,6 +304,16 @@ module test_link_rx #(
       test_relock_twice();
     else if (test_name == "relock_marker_room")
       test_relock_marker_room();
+    else if (test_name == "loss_fill_mid_frame")
+      test_loss_fill_mid_frame();
+    else if (test_name == "header_version")
+      test_header_version();
+    else if (test_name == "front_end_stall")
+      test_front_end_stall(0);
+    else if (test_name == "front_end_stall_resume")
+      test_front_end_stall(1);
+    else if (test_name == "loss_after_start")
+      test_loss_after_start();
     else
       check(0, $sformatf("unknown test %s", test_name));
     if ($test$plusargs("dump"))

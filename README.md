@@ -59,11 +59,26 @@ Other targets, outside CI:
 
 The figures below come from the commits named with them or from the sources of a change named
 with them. The design sources changed after commit 098743b with the relock marker, the jumbo MTU,
-the overlap of variant A's fit and coder, the block RAM and multiplier reduction of variant A
+the overlap of variant A's fit and coder, the link framer's quiet limit and header check, the block RAM and multiplier reduction of variant A
 and the timing changes described under Open.
 
 Met:
 
+- A front end that stops inside a frame no longer holds its quadrant. The link framer closes a frame
+  that carries no data word for 64 word times (6.4 us) with a synthesized trailer (flag 18), so
+  the record resolves with that quadrant cut while the link stays up. After a loss, a relock or
+  such a close the framer takes no data before the next start and counts those words as dropped
+  clusters, and it no longer writes a header of the wrong version or quadrant or with a code error
+  (link chapter, Frame handling). Four of the five new link receiver cases and the changed
+  `wrong_quadrant` fail on the earlier framer and pass. The fifth, a link reset swept across the
+  header, passes on both. The link receiver testbench passes 31 of 31 and its planted run fails.
+  The new top-level case `link_stall` passes in both variants with every datagram and record equal
+  to the model's, and on the earlier framer A's record 3 is not written within 400 us of the stop.
+  The link runs (`link_clock`, `link_symbols`, `link_skew`, `link_loss`, both variants, and the
+  three planted runs) pass 13 of 13, `top-smoke` 3 of 3, the event builder testbench 20 of 20 and
+  lint of both variants. Out of context the link receiver reaches 144.8 and 155.7 MHz on
+  `clk_link` against 133 with 1,459 `TRELLIS_COMB` against 1,399 before (`runs/link_rx_tb/`,
+  `runs/top_tb/`, `runs/ooc_link_rx/`, sources of the framer change).
 - Variant A's fit works on the event that the hit list offers while its coder finishes the event
   before. The hit list now separates taking an event from freeing its space, the fit and the coder
   share its read port in turn, and the fit starts its prediction only after the coder's last read
@@ -88,10 +103,10 @@ Met:
   mix drawn with another seed (`runs/rates/`).
 - Both Murphi models pass, and every earlier rule they were built to reject fails
   (`runs/protocol_models/`).
-- Every RTL unit has a testbench written from the specification and compared with the model, and
-  all pass: link receiver 26 of 26, vote engine 18 of 18 (no read-modify-write hazard at any bank),
-  hit list, peak finder and windows 41 of 41, event builder 20 of 20, variant A 25 of 25, variant B
-  17 of 17, Ethernet shell 18 of 18 (MTUs of 576 to 9,000).
+- Every RTL unit has a testbench written from the specification and compared with the model, and all
+  pass: link receiver 31 of 31 (framer change), vote engine 18 of 18 (no read-modify-write hazard
+  at any bank), hit list, peak finder and windows 41 of 41, event builder 20 of 20, variant A 25
+  of 25, variant B 17 of 17, Ethernet shell 18 of 18 (MTUs of 576 to 9,000).
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
   CI. Outside CI, `top-long` passes 25 of 25 on commit 098743b: nominal, mismatched event numbers
@@ -118,7 +133,8 @@ Met:
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 162.4 and 163.4 (sources of the
   timing change), track windows
   141.8 and 142.1, its coder 127.8 and 124.3 (sources of the block RAM and multiplier reduction), variant B 175.0 and 181.9. So do, on the sources of the timing
-  change, the link receiver (155.3 and 160.5 MHz against 133), the Ethernet shell (clk_mem 181.3 and
+  change, the link receiver (155.3 and 160.5 MHz against 133; 144.8 and 155.7 on the sources of the framer
+  change), the Ethernet shell (clk_mem 181.3 and
   188.5, clk_rx 184.0 and 183.3 against 166; with the jumbo MTU on its own sources 190.5 and 185.5, 173.2
   and 168.7) and the event builder (clk_core 150.7 and 140.5
   against 120, clk_mem 166.9 and 179.9 against 166, and on seeds 3 and 4 as well).
@@ -231,7 +247,11 @@ Open (known issues):
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.
-- No top-level run loses a link in the middle of a frame (the link receiver testbench does).
+- The link framer's quiet limit assumes that a front end never leaves a frame without a data word
+  for 64 word times. The requirements give only the front end's word rate, so a front end that
+  pauses that long inside an event while it waits for data would have the event cut.
+- No top-level run loses a link in the middle of a frame (the link receiver testbench does). The top-level case `link_stall`
+  cuts a frame by a stopped front end instead.
 - The peak thresholds were chosen on the nominal mix itself. On a second mix drawn from the same
   parameters with seed 2, on which nothing was chosen, B's bits per input cluster and A's rate per
   cluster equal the nominal mix's (B 768.1 Mb/s in the nominal configuration, `runs/rates/`), but a

@@ -89,6 +89,66 @@ inverts bit 9 of the fourth expected word of `drift_frames`. The run reports
 `FAIL: event 4096 (33 clusters): word 3 is 0_00_4628f74f02c978e4, expected 0_00_4628f74f02c97ae4`,
 and the target passes only when the planted run fails.
 
+## Loss inside a frame, wrong headers and a stopped front end
+
+Three cases were worked through the receiver after the relock marker change. In the first, a frame
+that carries fill is lost after some of its clusters and the lanes relock on that fill before the
+frame ends. If the rest of the frame were taken as a frame whose start was lost, its first cluster
+would become a header, and with the link chapter's example cluster 0x0A2A_87D0_0123_FFD3 the merge
+would wait for event 0x0123FFD3. In the second, a front end stops inside a frame and then sends
+K28.5 only. The frame stayed open, counted as link activity and held the fragment timeout for
+good. In the third, the link is lost between K27.7 and the header write, which could close a frame
+with a trailer that has no header in front of it.
+
+On the earlier RTL the first case did not go wrong as feared. A loss already cleared the framer's
+boundary flag, so the data after the relock was ignored up to the frame's K29.7. The words were
+not counted, though, and a header that failed the version or quadrant check was still written,
+with flag 17, so a cluster taken as a header after a lost start would still have reached the merge.
+The third case did not occur either, because a trailer is written only once the header is. The
+second case is a fault.
+
+The framer now has a quiet limit. A frame without a data word for 256 character times (64 word
+times) is closed with a synthesized trailer with flag 18, the held cluster is counted as not
+written, and the frame stops counting as activity. After a loss, a relock or a quiet close it takes
+no data before the next K27.7, even after a K29.7, and counts those words as dropped clusters, all
+but the one before a K29.7. A header of the wrong version or quadrant, or with a code error, is no
+longer written, and its frame's clusters are dropped and counted. The `wrong_quadrant` test now
+expects exactly that, where it expected the frames written with flag 17 before.
+
+| Test | What it does | Earlier RTL | This change |
+|---|---|---|---|
+| loss_fill_mid_frame | 50 % fill, lane 1 lost at cluster 16 of 300, relock inside the frame | 13 passed, 1 failed | 14 passed, 0 failed |
+| header_version | two frames of eight with header version 0 | 7 passed, 6 failed | 13 passed, 0 failed |
+| wrong_quadrant | every header names quadrant 2 on the receiver of quadrant 1 | 6 passed, 2 failed | 8 passed, 0 failed |
+| front_end_stall | stop after header and 500 of 600 clusters, frame dropped | 12 passed, 3 failed | 15 passed, 0 failed |
+| front_end_stall_resume | the same, frame resumed after 10 us | 11 passed, 4 failed | 15 passed, 0 failed |
+| loss_after_start | link reset 3 to 153 ns after the start, in 10 ns steps, 16 frames | 7 passed, 0 failed | 7 passed, 0 failed |
+
+The earlier RTL was run with this testbench and the framer of commit 73f6efd. Its failures:
+
+    loss_fill_mid_frame     FAIL: dropped clusters counted 0, 278 words sent after the relock
+    header_version          FAIL: event 4099 (9 clusters): word 17 is 1_00_0400000000001002, expected 1_00_1400000000001003
+    front_end_stall         FAIL: link activity 10 us into the stall
+    front_end_stall         FAIL: event 4098 cut by a link loss: after 499 clusters the trailer is 2_02_01f3000000020001, flags expected 000100 under mask 110111
+    front_end_stall_resume  FAIL: dropped clusters counted 0, 601 not written
+
+On the earlier RTL the dropped frame of `front_end_stall` stays open until the next event's K27.7
+closes it with flag 17, and the resumed frame of `front_end_stall_resume` is written whole. In
+`loss_fill_mid_frame` the lanes relocked with 278 words of the frame still to come, and both
+versions wrote the same words, the cut event, the markers and the later events. `loss_after_start`
+passes on both. With the reset 113 ns or more after the start (the last 5 of its 16 frames) the
+header was written before the loss and a trailer with flag 18 follows it, and the other 11 frames
+left no word ahead of their markers. Its frame-order check was seen to fail once, on a copy of this change's framer
+that writes the loss trailer for any frame in progress instead of only for one whose header was
+written (`loss_after_start: 6 passed, 1 failed`):
+
+    FAIL: frame order: word 22 is 2_04_0000000000040000 after 2_00_00140e0000000000
+
+    make -f tb/unit/link_rx/link_rx.mk link-rx-test BUILD=build
+
+ends with `31 passed, 0 failed` on the sources of this change, and the planted run still fails
+(`link-rx-plant`, `planted drift_frames: 46 passed, 1 failed`).
+
 ## Not checked
 
 Code errors inside a frame are made by replacing data characters with K28.0, which is exactly one
@@ -98,7 +158,7 @@ the corrupted cluster words and the CRC flag are not compared. For a frame cut b
 CRC and count-mismatch flags of the synthesized trailer are not compared, because the link chapter
 does not define them.
 
-The following were not tested: K27.7 inside a frame, K29.7 on one lane, a header version other
-than 1, the exact four-place reservation, a control reset, counter wrap, the clock monitor's
+The following were not tested: K27.7 inside a frame, K29.7 on one lane, the exact four-place
+reservation, a control reset, counter wrap, the clock monitor's
 1.0 us timeout on its own, and the busy pair, which is outside the receiver. The suite was not run
 under Verilator, and line coverage was not measured.

@@ -278,3 +278,30 @@ reader, which must be excluded from timing there.
 The lane's decode now runs from `symbol_next` into a register of its own (see above). The extra
 character dropped at a restart and the later hunt after code errors are not covered by a committed
 test, and the cycle-by-cycle comparison with the old lane was a one-off bench.
+
+The decode path of each lane (`symbol` through the 8b/10b decode into the lane
+state and `char_data`) is now the longest path of the lane. Decoding one stage earlier, as the
+table option does, or running the lane state on the registered character would shorten it, but
+both move the lane's timing, and neither was done.
+
+## Quiet limit and header check
+
+The framer gained an 8-bit quiet counter, the stray-word count and the header check described in
+the link chapter (Frame handling). The figures are from `runs/ooc_link_rx/run.sh` with `SEED=1` and
+`SEED=2` on the sources of this change. The receiver lint in the same script passed.
+
+| Figure | Before, seed 1 | Before, seed 2 | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| `clk_link` Fmax | 161.71 MHz | 152.72 MHz | 144.82 MHz | 155.71 MHz |
+| `clk_core` Fmax | 153.23 MHz | 152.79 MHz | 161.03 MHz | 153.78 MHz |
+| `clk_ctrl` Fmax | 343.88 MHz | 339.67 MHz | 308.83 MHz | 377.50 MHz |
+| LUT4 and CCU2C after synthesis | 969 and 160 | 969 and 160 | 1,017 and 164 | 1,017 and 164 |
+| TRELLIS_COMB after packing | 1,399 | 1,399 | 1,459 | 1,459 |
+| TRELLIS_FF | 1,213 | 1,213 | 1,224 | 1,224 |
+
+The before columns are the figures recorded above, not new runs. Both seeds stay above 133 MHz.
+Seed 1's worst `clk_link` path, 6.90 ns with 5.25 ns of routing, runs from a deskew read pointer
+through the lane buffer's distributed RAM and the pair decode into a clock enable fed by
+`pair_valid`. The report names the register only by its netlist chain, so it is not known whether
+the new framer logic lies on it. The 60 added TRELLIS_COMB are the quiet counter, the stray-word
+count and the wider write conditions.

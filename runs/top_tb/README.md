@@ -519,6 +519,58 @@ alternate the two paddings of 11 and 12 cycles.
 
 No run of these cases found a fault in the RTL, and no RTL was changed.
 
+## Front end stopped inside a frame
+
+The case `link_stall` (`tb/top/top_tests_link.svh`, in `top-long` as A-link_stall and B-link_stall)
+sends six events of the short mix with 40 clusters per quadrant, but 300 in event 3
+(`top_vectors --sizes 40,40,40,300,40,40 --stall 3:200`). Link 0's front end stops inside event 3
+once it has sent the header and 201 clusters, and sends K28.5 only. The receiver closes the frame at
+the quiet limit, 64 word times later, with 200 clusters written, the 201st counted as not written
+and receiver flag 18 (link chapter, Frame handling). The model builds quadrant 0's fragment of
+event 3 from its first 200 clusters with that flag. Record 3 must arrive within 400 us of the stop,
+while the front end is still stopped, and STATUS must show link 0 up. The front end then resumes,
+the receiver drops the rest of the frame up to the next start, and events 4 and 5 follow. Every
+datagram and record must equal the model's.
+
+On the framer of commit 73f6efd the stopped frame stays open and counts as link activity, so the
+fragment timeout of quadrant 0 never runs. A-link_stall ended with `top_link_stall: 34 passed,
+3 failed`:
+
+    FAIL: record of event 3 within 400 us of the front end stopping
+    FAIL: 1 of 6 datagrams differ from the model
+    FAIL: 1 records differ from the model
+
+The record was closed only after the front end resumed, with quadrant 0 whole. On the sources of
+this change record 3 arrived 107.0 us (A) and 83.0 us (B) after the stop, the time that the other
+quadrants' 300-cluster fragments take through the pipeline.
+
+    make -f tb/top/top.mk BUILD=build TOP_JOBS=1 TOP_PARALLEL=2 TOP_LONG_RUNS="A-link_stall \
+      B-link_stall A-link_clock B-link_clock A-link_symbols B-link_symbols A-link_skew B-link_skew \
+      A-link_loss B-link_loss A-link_clock-stay A-link_symbols-few A-link_skew-early" top-long
+
+ended with `13 passed, 0 failed` in 6 min 55 s of wall time with two runs at a time, after `top-
+smoke` with `3 passed, 0 failed`, both on the sources of this change.
+
+| Run | Checks passed | Checks failed | Simulated | Wall time |
+|---|---|---|---|---|
+| A-link_stall | 37 | 0 | 589 us | 35.7 s |
+| B-link_stall | 37 | 0 | 536 us | 23.7 s |
+| A-link_stall, framer of 73f6efd | 34 | 3 | 920 us | 50.4 s |
+| A-link_clock | 68 | 0 | 689 us | 38.2 s |
+| B-link_clock | 68 | 0 | 647 us | 34.9 s |
+| A-link_symbols | 66 | 0 | 686 us | 39.6 s |
+| B-link_symbols | 66 | 0 | 645 us | 32.7 s |
+| A-link_skew | 54 | 0 | 1,110 us | 69.9 s |
+| B-link_skew | 54 | 0 | 998 us | 52.7 s |
+| A-link_loss | 33 | 0 | 429 us | 24.8 s |
+| B-link_loss | 33 | 0 | 400 us | 17.5 s |
+| A-link_clock-stay (planted) | 175 | 7 | 4,784 us | 233.1 s |
+| A-link_symbols-few (planted) | 113 | 10 | 1,748 us | 86.6 s |
+| A-link_skew-early (planted) | 48 | 6 | 596 us | 38.2 s |
+
+The other runs of `top-long` were not repeated on these sources. A loss inside a frame is still
+left to the link receiver testbench.
+
 ## Not run
 
 Busy held back runs with quadrant 0 held by one event of 1,024 clusters, not by raw overflow
