@@ -358,7 +358,8 @@ only when it fails.
        overwrite clusters that A's coder still reads.
      - The hit list separates the take (``event_take``), which offers the next entry, from the free
        (``event_done``), which releases the space of the oldest taken entry. The boundary queue
-       counts as full from the oldest held entry. B takes and frees in the same cycle.
+       counts as full from the oldest held entry. B takes and frees in one cycle at the end of its
+       check.
      - Hit-list testbench, its ``held`` test taking each event, reading the next and freeing the
        held one after reading it back. Variant A testbench, whose hit list stand-in holds the taken
        events and overwrites an event's clusters only at its done. Top-level smoke test of both

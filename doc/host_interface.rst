@@ -143,8 +143,12 @@ A reply is built in the reply FIFO before it is sent, and the register master do
 command until the FIFO has room for its reply. An ARP request that arrives while an answer is still
 pending is dropped.
 
-A command of 64 accesses that all time out takes 1.31 ms, and with the wait for one jumbo frame its
-reply leaves within 1.39 ms. A host waits at least 2 ms for a reply before it retries.
+A command of 64 accesses that all time out takes 1.31 ms. The command FIFO can hold three such
+commands, from one host program or from two, and they are executed in arrival order, so the reply
+to the last of them leaves within 3 x 1.31 ms plus the wait for one jumbo frame, 4.0 ms after its
+command arrived. A host waits at least 4.1 ms for a reply before it retries. A retry that arrives
+earlier is answered from the stored reply and is never executed twice, but it takes a place in the
+command FIFO.
 
 Counters
 --------

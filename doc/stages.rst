@@ -74,7 +74,8 @@ Clusters are written as they arrive, without waiting for an accumulator page, an
 engine reads them back. Headers and trailers do not take hit-list space. The hit list offers one
 event or marker at a time to the variant stage. The stage takes it (``event_take``) to see the
 next one, and the space of the oldest taken event is freed when the stage is done with it
-(``event_done``). B takes and finishes an event in the same cycle. A takes an event when its fit
+(``event_done``). B works on the offered event and takes and frees it in one cycle at the end of
+its check, so the space stays held while B reads it. A takes an event when its fit
 hands it to the coder and frees it when the coder is done, so A holds at most two events.
 
 Busy
@@ -344,6 +345,10 @@ cluster because each cluster updates the picks of two candidates through one rea
 port, and pass 3 takes seven per coded cluster for the ports of the code table and the histogram,
 so neither shortens without more block RAM ports. Busy grows with f (27 % at f = 0.6, 72 % at f =
 1), with the tracks (20 % at 8, 76 % at 16) and with the windows per cluster (14 % at 2, 29 % at 4).
+These synthetic cases charge every event as a coded fragment. Above f = 0.557 a 1,024-cluster
+event of 4 tracks does not fit the fragment buffer of 512 words at 28 bits a coded cluster, so it
+goes raw after coding and takes a second assignment pass and 2N + 8 words (variant A chapter), and
+the figures at f = 0.6 and f = 1 are lower bounds.
 
 Events with 16 tracks in every event cannot be sustained at 7.5 M clusters/s, because the fit
 alone takes 6,660 + 6 N cycles. Busy is asserted for 95 % of the run at 480 clusters and 69 % at

@@ -50,6 +50,9 @@ Assignment and coding (pass 3)    max(bN, 7 A) + 13 at least, at most        one
                                                                              per cycle
 Packer drain and size check       9                                          packer, registered size checks
 Header, stream and release        W + 8                                      one fragment word per cycle
+Raw after coding (buffer or       a second pass of max(bN, 7 A) + 13 that    the assignment pass, then one fragment
+size), in place of the stream     takes the symbols out of the histogram,    word per cycle
+                                  then 2 N + 8 words
 ================================  =========================================  ===========================================
 
 Here b is 1 for up to 8 tracks and 2 above, because the window store, the prediction table and the
