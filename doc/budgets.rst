@@ -57,8 +57,12 @@ blocks of one row, full-page bursts        96.6 %      41.8 %
 Bursts of eight words with a row change for each burst would miss the target, because the 8 to 10
 cycles of row overhead per burst then cost more than the 8 cycles of data. The ring writer
 therefore collects a full row before it writes. It writes a shorter block only after the merge has
-been idle for 4,096 ``clk_mem`` cycles (32.8 us), which happens only at low rates. The reader
-likewise reads a short block only when no full one is waiting and the transmitter is idle.
+been idle for 4,096 ``clk_mem`` cycles (32.8 us), which happens only at low rates. The reader reads
+a short block only when no full one is waiting and its own FIFO is empty with no read outstanding,
+whether or not the transmitter is sending. A datagram above 1,020 words starts before its tail is
+buffered (event builder chapter, Transmit buffer), so a reader that waited for an idle transmitter
+would never deliver that tail. A short block is read only where the reader has caught up with the
+visible end of the ring, so its row overhead is spent only while the ring is nearly empty.
 
 Ring and busy
 -------------
@@ -114,7 +118,9 @@ total                                                               1,043
 ==================================================================  =======
 
 The 1,088-word threshold leaves 45 words to spare. The pipeline keeps draining the FIFO while busy
-is asserted, which adds to the margin.
+is asserted, which adds to the margin. The words are not the only limit, because the hit list
+holds at most 16 events and markers. Busy is therefore also asserted from 6 entries in use, which
+the stages chapter (Busy) derives from the same latency.
 
 Ethernet
 --------

@@ -9,8 +9,9 @@ R20 came from the fragment protocol model, R21 and R22 from working the relock t
 the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
 the link and event builder chapters. Findings R24 to R27 came with the change of variant A's stage
 to a fit and a coder that overlap on consecutive events (R6), and R28 from the floorplan check of
-variant A's packed core. Each finding is covered by the test or run named in the fifth column, and
-the last column gives what that test or run showed, as its record in ``runs/`` states.
+variant A's packed core. Findings R29 to R31 came from a review of busy and of the SDRAM read rule
+against the RTL. Each finding is covered by the test or run named in the fifth column, and the last
+column gives what that test or run showed, as its record in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
@@ -392,3 +393,44 @@ only when it fails.
      - Both testbenches pass. The variant A testbench prints the same stage cycles, and the half-row
        build sees saturated centres in three quadrants. A's core needs 172 EBRs and 120 multipliers.
        The multipliers pass with their tenth (132 of 140), and the EBRs fail (190 against 176).
+   * - R29
+     - serious
+     - Busy counted free words only, but the hit list's queue holds 16 events and markers, and
+       entries leave at most once per peak scan. Thirty-six empty events back to back fill it, the
+       trailers behind wait in the link FIFO, and a 1,024-cluster event sent behind them overflows
+       the FIFO although most of the hit list is free.
+     - The hit list reports no free space from 6 entries in use, so busy is asserted while 10
+       entries are left for the frames and markers of the busy latency (stages chapter, Busy).
+     - Hit-list testbench, ``queue`` test (36 and then 40 empty events, each run followed by a
+       1,024-cluster event, behind a front end that obeys busy with the budgets chapter's latency).
+       Model occupancy run and unit test.
+     - The test passes. On the earlier hit list it loses 262 clusters at a full link FIFO. The model
+       loses 128 clusters with busy only at a full queue and none from 6 entries.
+   * - R30
+     - serious
+     - Repeated link losses behind a held event fill the queue with markers, which the receiver
+       writes whatever busy says. A full event sent when the count drops overflows the link FIFO
+       behind the waiting markers.
+     - The same entry count. Busy stays asserted until the waiting markers have entered the queue
+       and fewer than 6 entries are in use. The kind queue of 32 in the quadrant pipeline cannot
+       fill, because at most 20 markers are in flight, and a simulation check reports it if it does.
+     - Hit-list testbench, ``markers`` test (36 markers, one every 200 cycles while entries leave
+       once per peak scan, then a 1,024-cluster event). Quadrant pipeline testbench, ``held`` test
+       of both variants (markers back to back, output held and then taken at random, every kind
+       compared), planted ``kind_order`` and ``kind_bound``.
+     - Both tests pass. On the earlier hit list ``markers`` loses 522 clusters. At most 17 markers
+       are in flight in B and 16 in A, and with a kind queue of 16 the check fires. The hit list's
+       check on an early take fired when A took a marker in the cycle in which the vote side skips
+       it, which is harmless, and now leaves markers out.
+   * - R31
+     - serious
+     - The budgets chapter had the ring reader read a short block only while the transmitter is
+       idle. A datagram above 1,020 words starts before its tail is buffered, so at an MTU of 9,000
+       the last datagram of a lone maximum record would wait for a tail that is never read.
+     - The RTL requests a short block once its own FIFO is empty, whatever the transmitter does,
+       as the event builder chapter states. The budgets chapter was corrected.
+     - Event builder testbench, ``jumbo_tail`` case (a lone record of 8,235 words through a
+       transmitter model at an MTU of 9,000, then a pause). Planted ``plant_idle``.
+     - The case passes, with the short block requested while the fourth datagram is sent and the
+       last word buffered 4,091 cycles before its line time. ``plant_idle`` runs the fourth datagram
+       out of words and fails as it must.

@@ -357,9 +357,20 @@ reader is kept from asking only while its own FIFO lacks room for a row, that is
 still holds words for the buffer, and it asks for the record's last short block once the FIFO has
 emptied into the buffer, which is then full again. The margin is 4,080 against 539 cycles.
 
+The reader does not wait for the transmitter to be idle. A reader that did would hold back the
+last short block of a record whose last datagram is already on the line, and that datagram would
+run out of words.
+
 The margin rests on the controller's schedule and is not checked in hardware. The transmitter's
 simulation model counts every buffer word that is loaded less than three cycles after it was
-written, and the Ethernet shell and top-level testbenches require that count to stay 0.
+written, and the Ethernet shell and top-level testbenches require that count to stay 0. The event
+builder testbench's ``jumbo_tail`` case reads a lone maximum record of 8,235 words through a model
+of this transmitter at an MTU of 9,000 (datagrams of 2,239, 2,239, 2,239 and 1,518 words) and then
+pauses. The record's last short block (43 words) is requested while the fourth datagram is on the
+line with 1,023 words buffered, and the record's last word is buffered 4,091 cycles before the
+line takes it. The planted run ``plant_idle-jumbo_tail``, which passes a short block request to
+the controller only while the transmitter is idle, runs the fourth datagram out of words and must
+fail.
 
 Model files
 -----------

@@ -290,7 +290,7 @@ The busy pair of link q is asserted while any of the following holds:
 
 * the SDRAM ring is above its threshold (every link),
 * quadrant q's free space, in its link FIFO and hit list together, is below its threshold (link q
-  only),
+  only), where the hit list counts no space while 6 or more of its 16 queue entries are in use,
 * link q is not up,
 * the core, memory or control domain is in reset, including the page clear after a core reset,
 * either PLL is unlocked.

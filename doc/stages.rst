@@ -88,30 +88,81 @@ one whole event and every word behind it, the link-down and relock markers inclu
 chapter derives 1,043 words from the busy path, the front end's reaction and the link latency, so
 the reset value is one maximum event of 1,024 plus a margin of 64 words, 45 more than needed.
 
+Free words are not enough. The hit list keeps a queue of 16 entries, one for every event and
+marker from its trailer or marker word until the variant stage frees it (``event_done``). A
+trailer or marker that finds the queue full waits at the head of the link FIFO, and every word
+behind it waits too, so a full event sent behind it overflows the FIFO while most of the hit list
+is free. Entries leave no faster than one per peak scan (1,176 cycles), and an empty event takes
+only 22.5 cycles of the link, so a run of small events fills the queue long before it fills any
+buffer. The hit list therefore reports a free space of zero while 6 or more entries are in use.
+The quadrant's free space is then at most the link FIFO's 508, and busy is asserted at any
+BUSY_SPACE above that.
+
+A threshold of 6 leaves 10 entries for what can still arrive once the count has reached it. Frames
+are counted at their shortest, the 22.5 cycles of an empty event, within the busy latency of 121
+core cycles (budgets chapter, Ring and busy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Entries arriving after the threshold is reached
+     - Entries
+   * - frames started within the busy latency, 121 / 22.5 rounded up
+     - 6
+   * - the frame in progress when the threshold is reached
+     - 1
+   * - link-down marker and relock marker
+     - 2
+   * - count read one cycle late through the hit list's free-space register
+     - 1
+   * - total
+     - 10
+
+The link receiver writes its markers whatever busy says. A link that is lost and relocked again
+and again while the stage holds its entries fills the queue with markers, and further markers wait
+in the link FIFO. Busy then stays asserted until those markers have entered the queue and fewer
+than 6 entries are in use, so the next full event finds the FIFO empty. The table allows one loss
+and relock within the busy latency. A link that is lost and relocked more than once in 1.3 us is
+not covered.
+
+The quadrant pipeline keeps the kind of every marker in flight in a queue of 32. A marker in flight
+holds a hit-list entry, a word of variant A's output queue of four words or B's output slot, so at
+most 20 are in flight and a marker never waits for that queue. A simulation check in the quadrant
+pipeline reports a marker held by a full kind queue. With markers back to back and the output held,
+the pipeline's testbench measures 17 markers in flight in B and 16 in A.
+
 The model checks the margin by holding the variant output while events of 1,024, x, 1,024 and
 1,024 clusters arrive back to back at 10 M words/s, for every x from 400 to 700, so that busy is
 raised at every point of a frame. At the reset threshold no cluster is lost and at least 50 words
 stay free (worst at x = 461). With a threshold of 1,024, 13 clusters are lost (x = 525). Both come
 from the occupancy run below.
 
+The entry threshold is checked with 36 and 40 empty or one-cluster events back to back at
+10 M words/s, followed by a 1,024-cluster event. When busy comes only from a full queue, as it did
+before, the events behind 36 or 40 empty events lose 128 clusters at a full link FIFO. From 6
+entries in use nothing is lost, the link FIFO holds at most one word and at most 12 entries are in
+use. The one-cluster events lose nothing in either case, because the queue fills more slowly.
+
 Occupancy
 ---------
 
-The stage model (``model/src/occupancy.cpp``) steps every core cycle and the link in quarter
-cycles, with the reset busy threshold and a busy latency of 121 core cycles (the busy path of the
-budgets chapter, the front end's reaction and the link). Variant A is modelled as its two parts.
-The fit takes an event from the window store and releases the store after pass 1. Its early part
-may run while the coder holds the event before, its late part waits for that coder's last table
-read, and its records are copied once the coder is free. The coder then holds the event and its
-hit-list space until it is done. Every event is charged its own figures from the stage model of
+The stage model (``model/src/occupancy.cpp``) steps every core cycle and the link in quarter cycles,
+with the reset busy threshold, busy from 6 of the 16 queue entries and a busy latency of 121 core
+cycles (the busy path of the budgets chapter, the front end's reaction and the link). A trailer
+takes a queue entry one cycle after the entry was freed, as in the RTL. Variant A is modelled as its
+two parts. The fit takes an event from the window store and releases the store after pass 1. Its
+early part may run while the coder holds the event before, its late part waits for that coder's last
+table read, and its records are copied once the coder is free. The coder then holds the event and
+its hit-list space until it is done. Every event is charged its own figures from the stage model of
 the reference model (``a_stage_cycles``), which counts the parts of the variant A chapter. Pass 1
 and pass 3 share the read port, so when an event's fit starts while the coder still reads, both
-parts end no earlier than their reads one after the other. The windows stage takes 8 + 38 cycles
-per peak. B keeps its figure of 626 + N, which holds the window run because B keeps the single
-store while it checks.
+parts end no earlier than their reads one after the other. The windows stage takes 8 + 38 cycles per
+peak. B keeps its figure of 626 + N, which holds the window run because B keeps the single store
+while it checks.
 
 All figures come from ``build/model/bin/occupancy`` (after ``make refmodel``, sources of this
-change, nominal mix of 2,000 events, 19 s). The nominal cases use random triggers at the rate that
+change, nominal mix of 2,000 events, 14 s). The nominal cases use random triggers at the rate that
 gives 7.5 M clusters/s for the quadrant's mean event size. On them A is charged the tracks, coded
 clusters, code-length blocks and raw fragments of its own model run, 3.10 tracks per quadrant event
 and 0.265 of the clusters coded. The earlier stage, fit and coder one after the other at a flat 4
@@ -287,7 +338,39 @@ in words.
      - on arrival
      - 1
      - 1,024
+     - 8.0 %
      - 0
+     - 1,536
+   * - 36 empty then 1,024, 10 M/s, busy only at a full queue
+     - A
+     - on arrival
+     - 512
+     - 896
+     - 43 %
+     - 128
+     - 1,664
+   * - 36 empty then 1,024, 10 M/s
+     - A
+     - on arrival
+     - 1
+     - 1,024
+     - 62 %
+     - 0
+     - 1,536
+   * - 36 of 1 then 1,024, 10 M/s, busy only at a full queue
+     - A
+     - on arrival
+     - 328
+     - 1,035
+     - 42 %
+     - 0
+     - 1,525
+   * - 36 of 1 then 1,024, 10 M/s
+     - A
+     - on arrival
+     - 1
+     - 1,024
+     - 61 %
      - 0
      - 1,536
    * - 1,024, 461, 1,024, 1,024, output held
@@ -300,7 +383,10 @@ in words.
      - 50
 
 A busy figure is the fraction of the run during which busy was asserted. Nothing is lost in any
-case except the seven small events under the earlier policy.
+case except the seven small events under the earlier policy and the empty events with busy only at
+a full queue. Seven events of 10 clusters now raise busy from the sixth entry, without loss. On
+the nominal mix A uses at most 5 queue entries (q0) and B at most 3, so the entry term adds no busy
+there, and the worst sequences below use at most 4.
 
 Worst legal sequences
 ~~~~~~~~~~~~~~~~~~~~~

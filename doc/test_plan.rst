@@ -52,14 +52,23 @@ Each unit testbench is written from the specification and drives the unit with t
 * Event builder and SDRAM controller: fragments in and out of order, missing and late fragments,
   core reset in mid-record, ring near full. The relock case runs the no-relock-marker
   counterexample and the quiet-link rule of the timeout, and its two planted runs (no relock
-  marker, no link activity) must fail.
+  marker, no link activity) must fail. A lone maximum record goes through a model of the UDP
+  transmitter at an MTU of 9,000, whose last datagram must not run out of words, and a planted run
+  that reads a short block only while the transmitter is idle must fail.
 * Ethernet shell: datagrams compared with the model's packetizer at MTUs of 576, 1,001, 1,500 and
   9,000, with records of one word below, at and above a datagram's limit and the largest record.
   A reply and an ARP answer requested while a full datagram is sent wait at most that frame, at
   1,500 and at 9,000. A command in a jumbo frame is refused with command status 2.
 * Hit list: the link FIFO words, the vote stream and the event port against the model's stream,
-  with the free space bounded by the clusters held. One test holds every event past its take and
-  frees it only after the next event has been read, as variant A does.
+  with the free space bounded by the clusters held and zero from 6 entries in use. One test holds
+  every event past its take and frees it only after the next event has been read, as variant A
+  does. Two tests put a link FIFO of 512 words and a front end that obeys busy with the budgets
+  chapter's latency in front of the hit list, free one entry per peak scan, and require that no
+  cluster is lost: empty events back to back ahead of a 1,024-cluster event, and markers written
+  regardless of busy ahead of one.
+* Quadrant pipeline: link markers back to back into either variant, with the output held and then
+  taken at random. Every marker leaves with its kind, in order, no more than 20 are in flight, and
+  the free space reads 508 while the output is held.
 * Variant A: every fragment against the model and through the host decoder. The hit list stand-in
   offers one event, holds the events the stage has taken until they are done, and checks that
   every read falls inside a held event in whole passes. A check in the fit fails when the

@@ -54,6 +54,15 @@ int derived_busy_margin(const StageParams &params) {
     return latency_words + frame_words + link_down_marker + stale_pointer;
 }
 
+int derived_busy_entries(const StageParams &params) {
+    int empty_frame = 2 * params.link_quarters_per_word + 2 * params.link_quarters_per_char;
+    int started = (params.busy_latency_cycles * 4 + empty_frame - 1) / empty_frame;
+    int in_progress = 1;
+    int markers = 2;
+    int stale_count = 1;
+    return params.queue_entries - (started + in_progress + markers + stale_count);
+}
+
 OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, const StageParams &params) {
     OccupancyResult result;
     result.min_free_space = params.link_fifo_depth + params.hit_list_depth;
@@ -74,6 +83,7 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
     std::deque<bool> fifo_lost;  // a lost delimiter stays in order so that the model can go on
     int fifo_words = 0;
     int hit_list = 0;
+    int entries = 0;
 
     int pages_free = 2;
     int voting = -1;
@@ -93,9 +103,14 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
     int64_t done_events = 0;
     int64_t limit = (count ? events.back().start_cycle : 0) + int64_t(count) * 40000 + 100000;
     while (done_events < count && cycle < limit) {
+        // the queue's count at the start of the cycle decides a trailer's entry, so an entry freed
+        // by the stage is taken again one cycle later, as in the RTL
+        const int entries_before = entries;
+
         // busy, seen by the front end one latency later
         int free_space = (params.link_fifo_depth - fifo_words) + (params.hit_list_depth - hit_list);
-        bool busy = params.busy_enabled && free_space < kMaxEventClusters + params.busy_margin;
+        bool busy = params.busy_enabled &&
+                    (free_space < kMaxEventClusters + params.busy_margin || entries >= params.busy_entries);
         int history_slot = int(cycle % busy_history.size());
         bool busy_seen = busy_history[history_slot];
         busy_history[history_slot] = busy;
@@ -147,6 +162,7 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
         auto finish = [&](int event) {
             Slot &slot = slots[event];
             hit_list -= slot.clusters;
+            --entries;
             result.clusters_done += slot.clusters;
             result.max_event_latency = std::max(result.max_event_latency, cycle - slot.received_cycle);
             ++done_events;
@@ -290,8 +306,12 @@ OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, cons
                     slots[event].received_cycle = cycle;
                 }
             } else if (word == Word::trailer) {
-                take = true;
-                slots[event].complete = true;
+                take = entries_before < params.queue_entries;
+                if (take) {
+                    slots[event].complete = true;
+                    ++entries;
+                    result.entries_peak = std::max(result.entries_peak, entries);
+                }
             } else if (hit_list < params.hit_list_depth) {
                 take = !at_vote || (voting == event && cycle >= vote_ready);
                 if (take) {

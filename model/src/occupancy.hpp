@@ -24,6 +24,8 @@ struct StageParams {
     Variant variant = Variant::A;
     HitListPolicy policy = HitListPolicy::on_arrival;
     int busy_margin = 64;           // words, added to 1,024
+    int queue_entries = 16;         // events and markers between the trailer and the stage's done
+    int busy_entries = 6;           // busy from this many entries in use; queue_entries as in the earlier RTL
     int busy_latency_cycles = 120;  // busy path 130 ns, front-end reaction 1 us, link 200 ns
     bool busy_enabled = true;
     int64_t stall_from = -1;        // variant output held in [stall_from, stall_to)
@@ -65,10 +67,15 @@ struct OccupancyResult {
     int64_t first_busy_cycle = -1;
     int64_t first_loss_cycle = -1;
     int min_free_space = 0;          // link FIFO plus hit list, words
+    int entries_peak = 0;            // hit-list queue entries in use
 };
 
 // words that can still arrive after busy is asserted, less the one maximum event
 int derived_busy_margin(const StageParams &params);
+
+// entries in use from which busy must be asserted, so that every frame and marker that arrives
+// within the busy latency still finds an entry
+int derived_busy_entries(const StageParams &params);
 
 OccupancyResult simulate_occupancy(const std::vector<OfferedEvent> &events, const StageParams &params);
 

@@ -112,6 +112,20 @@ void test_occupancy() {
     r = simulate_occupancy(paced_events(seven, 10e6), p);
     check(r.lost_clusters == 0 && r.link_fifo_peak <= 2 && r.events_done == 8, "arrival policy, seven small events");
 
+    // empty events ahead of a full one, whose trailers find the queue full unless busy comes earlier
+    check(derived_busy_entries(base) == 6 && base.busy_entries == 6, "busy from 6 of 16 queue entries");
+    std::vector<int> empties(36, 0);
+    empties.push_back(1024);
+    p = base;
+    p.busy_entries = p.queue_entries;
+    r = simulate_occupancy(paced_events(empties, 10e6), p);
+    check(r.lost_clusters > 0 && r.entries_peak == 16 && r.link_fifo_peak == 512,
+          "busy at a full queue only, clusters lost behind empty events");
+    p.busy_entries = base.busy_entries;
+    r = simulate_occupancy(paced_events(empties, 10e6), p);
+    check(r.lost_clusters == 0 && r.entries_peak < 16 && r.link_fifo_peak <= 2 && r.events_done == 37,
+          "busy from 6 entries, no loss behind empty events");
+
     // busy raised while full events arrive, output held
     p = base;
     p.stall_from = 100;

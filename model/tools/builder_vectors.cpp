@@ -486,6 +486,15 @@ Case transmit_stall() {
     return c;
 }
 
+// one maximum record of 8,235 words alone, then a pause; at an MTU of 9,000 its last datagram starts
+// before the record's last short block is read
+Case jumbo_tail() {
+    Case c("jumbo_tail", kDefaultFragmentTimeout, 12, 10);
+    c.event(0, 0x800, {kMaxPayload, kMaxPayload, kMaxPayload, kMaxPayload});
+    c.end = 60000;
+    return c;
+}
+
 // memory domain reset alone in mid-traffic
 Case mem_reset() {
     Case c("mem_reset", kDefaultFragmentTimeout, 12, 8);
@@ -525,7 +534,7 @@ int main(int argc, char **argv) {
 
     std::vector<Case> cases = {ordered(), skewed(), timeout(), link_down(), relock(), core_reset(), reset_restart(),
                                ring(), mem_reset(),
-                               transmit_stall()};
+                               transmit_stall(), jumbo_tail()};
     for (const Case &c : cases)
         if (!c.write(directory)) return 1;
     return 0;

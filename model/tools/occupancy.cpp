@@ -15,11 +15,11 @@ using namespace tmc;
 namespace {
 
 void print(const char *name, const StageParams &params, const OccupancyResult &r) {
-    std::printf("%-34s %-2s %-10s %6d %6d %8.4f %7lld %8lld %9lld %9lld %6d\n", name,
+    std::printf("%-34s %-2s %-10s %6d %6d %8.4f %7lld %8lld %9lld %9lld %6d %7d\n", name,
                 params.variant == Variant::A ? "A" : "B",
                 params.policy == HitListPolicy::on_arrival ? "arrival" : "at-vote", r.link_fifo_peak, r.hit_list_peak,
                 r.busy_fraction, (long long)r.lost_clusters, (long long)r.events_done,
-                (long long)r.first_busy_cycle, (long long)r.max_event_latency, r.min_free_space);
+                (long long)r.first_busy_cycle, (long long)r.max_event_latency, r.min_free_space, r.entries_peak);
 }
 
 // B's figure holds the window run, because B keeps the single window store while it checks, and
@@ -106,8 +106,10 @@ int main(int argc, char **argv) {
     StageParams base = rtl_stages(StageParams(), 4, 0.25);
     std::printf("busy margin %d words (derived %d), threshold %d free words\n", base.busy_margin,
                 derived_busy_margin(base), kMaxEventClusters + base.busy_margin);
-    std::printf("%-34s %-2s %-10s %6s %6s %8s %7s %8s %9s %9s %6s\n", "case", "v", "hit list", "fifo", "hits",
-                "busy", "lost", "events", "1st busy", "latency", "free");
+    std::printf("busy from %d of %d queue entries in use (derived %d)\n", base.busy_entries, base.queue_entries,
+                derived_busy_entries(base));
+    std::printf("%-34s %-2s %-10s %6s %6s %8s %7s %8s %9s %9s %6s %7s\n", "case", "v", "hit list", "fifo", "hits",
+                "busy", "lost", "events", "1st busy", "latency", "free", "entries");
 
     // nominal mix, every quadrant at 7.5 M clusters/s, A charged each event's own peaks and coded
     // clusters from the model
@@ -209,6 +211,22 @@ int main(int argc, char **argv) {
             sequence.push_back(1024);
             std::string name = std::to_string(small) + "x10 then 1024 at 10M/s";
             print(name.c_str(), p, simulate_occupancy(charged(sequence, 10e6), p));
+        }
+    }
+
+    // empty or one-cluster events back to back ahead of a full one; each leaves the queue no sooner
+    // than one peak scan after the one before, and the earlier RTL raised busy only at a full queue
+    for (int small_size : {0, 1}) {
+        for (int small : {36, 40}) {
+            for (int entries : {base.queue_entries, base.busy_entries}) {
+                StageParams p = base;
+                p.busy_entries = entries;
+                std::vector<int> sequence(small, small_size);
+                sequence.push_back(1024);
+                std::string name = std::to_string(small) + "x" + std::to_string(small_size) +
+                                   " then 1024 at 10M/s e=" + std::to_string(entries);
+                print(name.c_str(), p, simulate_occupancy(charged(sequence, 10e6), p));
+            }
         }
     }
 

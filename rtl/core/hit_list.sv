@@ -30,6 +30,7 @@ module hit_list (
 
   localparam int DEPTH = 2048;
   localparam int ENTRIES = 16;
+  localparam int BUSY_ENTRIES = 6;
 
   localparam logic [1:0] TAG_CLUSTER = 2'b00;
   localparam logic [1:0] TAG_HEADER = 2'b01;
@@ -44,6 +45,7 @@ module hit_list (
   logic [4:0]  variant_entry;
   logic [4:0]  free_entry;
   logic [11:0] space;
+  logic [4:0]  entries_used;
   logic        store_full;
   logic        queue_full;
 
@@ -51,7 +53,8 @@ module hit_list (
   // top bit inverted, and the store is full when it reads zero
   assign space = tail_pointer - write_pointer;
   assign store_full = space == 12'h800;
-  assign queue_full = queue_head - free_entry == 5'(ENTRIES);
+  assign entries_used = queue_head - free_entry;
+  assign queue_full = entries_used == 5'(ENTRIES);
 
   // link FIFO words, boundaries go to the queue at the trailer or marker
   logic [1:0]  tag;
@@ -288,18 +291,22 @@ module hit_list (
   end
 
   // only space that can take a cluster counts toward busy
+  // The space reads zero from BUSY_ENTRIES entries in use, so busy is raised while ten entries are
+  // left for the frames and markers that still arrive within the busy latency. A trailer that found
+  // the queue full would hold the link FIFO, and a full event behind it would overflow the FIFO.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       free_space <= '0;
     else
-      free_space <= queue_full ? 12'd0 : {!space[11], space[10:0]};
+      free_space <= entries_used >= 5'(BUSY_ENTRIES) ? 12'd0 : {!space[11], space[10:0]};
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (event_take && !event_valid)
       $error("hit_list: event taken with no event");
-    if (event_take && event_valid && vote_entry == variant_entry)
+    // the vote side skips a marker in the cycle in which the variant side may take it
+    if (event_take && event_valid && !event_marker && vote_entry == variant_entry)
       $error("hit_list: event taken before the vote stage has read it");
     if (event_done && free_entry == variant_entry && !(event_take && event_valid))
       $error("hit_list: event done with no event taken");

@@ -55,7 +55,9 @@ module quadrant_pipeline #(
   // link markers
   // The stages pass a marker as one word of zero, so its kind (bit 6 of the
   // link word, set for a relock) waits here and is put back on the way out.
-  // A marker is held in the link FIFO while this queue is full.
+  // A marker is held in the link FIFO while this queue is full, which cannot
+  // happen: a marker in flight holds one of the hit list's 16 entries, or a
+  // word of variant A's four-word output queue, or B's output slot.
   logic                       marker_word;
   logic                       marker_blocked;
   logic                       list_valid_in;
@@ -95,6 +97,8 @@ module quadrant_pipeline #(
   always @(posedge clk)
     if (stage_valid && stage_marker && marker_head == marker_tail)
       $error("quadrant_pipeline: marker leaves the stage without a kind");
+    else if (word_valid && marker_blocked)
+      $error("quadrant_pipeline: marker held by a full kind queue");
 `endif
 
   // hit list

@@ -168,10 +168,12 @@ module test_builder;
   // the SDRAM read side is stalled by withholding the reader's requests
   bit sdram_read_stall = 1'b0;
 
+  logic idle_read_hold;
+
   sdram_ctrl controller (
     .clk_mem, .reset(mem_reset), .ready(sdram_ready),
     .write_request, .write_address, .write_count, .write_accept, .write_fetch, .write_data, .write_done,
-    .read_request(read_request && !sdram_read_stall), .read_address, .read_count, .read_accept, .read_valid, .read_data, .read_done,
+    .read_request(read_request && !sdram_read_stall && !idle_read_hold), .read_address, .read_count, .read_accept, .read_valid, .read_data, .read_done,
     .command_cke, .command_cs_n, .command_ras_n, .command_cas_n, .command_we_n, .command_ba, .command_a,
     .command_dqm, .phy_write_data, .phy_write_enable, .phy_read_data
   );
@@ -526,6 +528,36 @@ module test_builder;
       core_step();
 
   // memory domain
+  // transmitter model of the jumbo case at an MTU of 9,000: a buffer of 1,024 words, a datagram of W
+  // record words starts once min(W, 1,020) are buffered, and the line takes a word every four cycles
+  // after 66 byte times of preamble and headers and leaves 16 more for the FCS and the gap
+  localparam int TX_BUFFER = 1024;
+  localparam int TX_START = 1020;
+  localparam int TX_DATAGRAM_WORDS = (9000 - 44) / 4;
+  localparam int TX_LEAD = 66;
+  localparam int TX_TAIL = 16;
+
+  bit     tx_model = 1'b0;
+  longint tx_accepted = 0;
+  longint tx_sent = 0;
+  longint tx_accept_cycle [$];
+  int     tx_datagram_words [$];
+  longint tx_datagram_start [$];
+  bit     tx_sending = 1'b0;
+  longint tx_first = 0;
+  int     tx_words = 0;
+  longint tx_next = 0;
+  longint tx_free_at = 0;
+  longint tx_late_word = -1;
+  longint tx_least_margin = 1 << 30;
+  longint tx_last_margin = 0;
+  int     tx_underruns = 0;
+  int     tx_datagrams = 0;
+  bit     short_request_seen = 1'b0;
+
+  // planted rule: a short block is read only while the transmitter is idle
+  assign idle_read_hold = plant == "idle" && tx_sending && read_count < 9'd256;
+
   int     mem_reset_left = 0;
   int     mem_resets = 0;
   int     merge_ready_in_reset = 0;
@@ -606,7 +638,60 @@ module test_builder;
       sdram.cke_low_flagged = 0;
     end
 
-    record_ready <= !transmit_stall && (case_name == "ring" || random_below(8) != 0);
+    // transmitter model
+    if (tx_model && !mem_reset) begin
+      if (record_valid && record_ready) begin
+        if (record_start)
+          for (int left = int'(record_length); left > 0; left -= TX_DATAGRAM_WORDS)
+            tx_datagram_words.push_back(left < TX_DATAGRAM_WORDS ? left : TX_DATAGRAM_WORDS);
+        tx_accept_cycle.push_back(mem_cycle);
+        tx_accepted++;
+      end
+
+      if (!tx_sending && tx_datagram_words.size() > 0 && mem_cycle >= tx_free_at &&
+          tx_accepted - tx_sent >= longint'(tx_datagram_words[0] < TX_START ? tx_datagram_words[0] : TX_START)) begin
+        tx_sending = 1'b1;
+        tx_words = tx_datagram_words.pop_front();
+        tx_first = tx_sent;
+        tx_next = mem_cycle + TX_LEAD;
+        tx_datagram_start.push_back(mem_cycle);
+      end
+
+      // a word must have been in the buffer for three cycles when the line takes it
+      if (tx_sending && mem_cycle >= tx_next) begin
+        if (tx_sent < tx_accepted && mem_cycle - tx_accept_cycle[tx_sent] >= 3) begin
+          if (tx_next - tx_accept_cycle[tx_sent] < tx_least_margin)
+            tx_least_margin = tx_next - tx_accept_cycle[tx_sent];
+          if (tx_sent == tx_accept_cycle.size() - 1)
+            tx_last_margin = tx_next - tx_accept_cycle[tx_sent];
+          tx_sent++;
+          tx_next = mem_cycle + 4;
+          if (tx_sent - tx_first == longint'(tx_words)) begin
+            tx_sending = 1'b0;
+            tx_free_at = tx_next + TX_TAIL;
+            tx_datagrams++;
+          end
+        end else if (tx_sent != tx_late_word) begin
+          tx_late_word = tx_sent;
+          tx_underruns++;
+          if (tx_underruns == 1)
+            $display("FAIL: transmit buffer underrun: datagram %0d word %0d not buffered at mem cycle %0d",
+                     tx_datagrams, tx_sent - tx_first, mem_cycle);
+        end
+      end
+    end
+
+    // a short block request and what the transmitter is doing then
+    if (tx_model && read_request && read_count < 9'd256 && !short_request_seen) begin
+      short_request_seen = 1'b1;
+      $display("builder_tb %s: short block of %0d words requested at mem cycle %0d, transmitter %s, %0d words buffered",
+               case_name, read_count, mem_cycle, tx_sending ? "sending" : "idle", tx_accepted - tx_sent);
+    end
+
+    if (tx_model)
+      record_ready <= tx_accepted - tx_sent < longint'(TX_BUFFER - 1);
+    else
+      record_ready <= !transmit_stall && (case_name == "ring" || random_below(8) != 0);
   end
 
   // word trace on request
@@ -788,6 +873,7 @@ module test_builder;
     void'($value$plusargs("vectors=%s", vectors));
     void'($value$plusargs("plant=%s", plant));
     trace = $test$plusargs("trace");
+    tx_model = case_name == "jumbo_tail";
     load_stimulus({vectors, "/", case_name, ".stim"});
     load_expect({vectors, "/", case_name, ".expect"});
     plant_expected();
@@ -827,6 +913,14 @@ module test_builder;
     check(field_errors == 0, $sformatf("%0d record fields of the ring reader disagree with the header",
                                        field_errors));
     check(flag_errors == 0, $sformatf("ring writer flags wrong in %0d cycles", flag_errors));
+
+    if (tx_model) begin
+      check(tx_underruns == 0, $sformatf("transmit buffer underrun: %0d words not buffered at their line time",
+                                         tx_underruns));
+      check(tx_datagrams == 4 && !tx_sending, $sformatf("%0d datagrams sent, 4 expected", tx_datagrams));
+      $display("builder_tb %s: %0d datagrams, starts at mem cycles %p, from a word's arrival in the buffer to its line time at least %0d cycles, %0d for the last word",
+               case_name, tx_datagrams, tx_datagram_start, tx_least_margin, tx_last_margin);
+    end
 
     // ports in reset
     if (core_resets > 0) begin

@@ -15,9 +15,19 @@ TRACK_WINDOWS_RTL := rtl/lib/ram_dp.sv rtl/core/window_rom.sv rtl/core/window_wa
                      rtl/core/track_windows.sv
 TRACK_WINDOWS_TABLES := $(wildcard rtl/core/tables/*.mem)
 
+QUADRANT_RTL := rtl/lib/ram_dp.sv rtl/core/vote_tables.sv rtl/core/vote_map.sv rtl/core/vote_lane.sv \
+                rtl/core/accumulator.sv rtl/core/vote_engine.sv rtl/core/hit_list.sv rtl/core/peak_column.sv \
+                rtl/core/peak_store.sv rtl/core/peak_finder.sv rtl/core/window_rom.sv rtl/core/window_store.sv \
+                rtl/core/window_walk.sv rtl/core/track_windows.sv rtl/core/a_tables.sv rtl/core/a_coder_tables.sv \
+                rtl/core/a_fit_reader.sv rtl/core/a_fit_product.sv rtl/core/a_fit_divider.sv rtl/core/a_fit_solve.sv \
+                rtl/core/a_fit.sv rtl/core/a_coder_rebuild.sv rtl/core/a_coder_assign.sv rtl/core/a_packer.sv \
+                rtl/core/a_coder.sv rtl/core/variant_a.sv rtl/core/b_host_regions.sv rtl/core/variant_b.sv \
+                rtl/core/quadrant_pipeline.sv
+
 peak_finder_SOURCES := $(PEAK_FINDER_RTL) tb/unit/core_units/test_peak_finder.sv
 hit_list_SOURCES := $(HIT_LIST_RTL) tb/unit/core_units/test_hit_list.sv
 track_windows_SOURCES := $(TRACK_WINDOWS_RTL) tb/unit/core_units/test_track_windows.sv
+marker_kinds_SOURCES := $(QUADRANT_RTL) tb/unit/core_units/test_marker_kinds.sv
 
 CORE_UNITS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-WIDTHEXPAND \
                               -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-INITIALDLY -Itb/models -Itb/unit/core_units
@@ -26,8 +36,10 @@ CORE_UNITS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs
 CORE_UNITS_RUNS := \
 	verilator-peak_finder-model verilator-peak_finder-directed verilator-peak_finder-reset \
 	verilator-hit_list-stream verilator-hit_list-full verilator-hit_list-reset verilator-hit_list-held \
+	verilator-hit_list-queue verilator-hit_list-markers \
 	verilator-track_windows-model verilator-track_windows-reset \
 	verilator-track_windows_half-model verilator-track_windows_half-reset \
+	verilator-marker_kinds-held verilator-marker_kinds_a-held \
 	icarus-peak_finder-reset icarus-hit_list-reset
 
 CORE_UNITS_PLANTS := \
@@ -36,10 +48,12 @@ CORE_UNITS_PLANTS := \
 	$(foreach c,vote_cluster vote_end event_entry event_first read_data read_timing free_space capacity drain, \
 	  verilator-hit_list-stream-plant-$(c)) \
 	verilator-hit_list-full-plant-backpressure verilator-hit_list-reset-plant-reset_quiet \
+	verilator-hit_list-queue-plant-queue_busy \
 	icarus-hit_list-reset-plant-unknown \
 	$(foreach c,window_center window_half window_mask window_echo window_latency window_drain window_reset, \
 	  verilator-track_windows-model-plant-$(c)) \
-	verilator-track_windows_half-model-plant-window_center
+	verilator-track_windows_half-model-plant-window_center \
+	verilator-marker_kinds-held-plant-kind_order verilator-marker_kinds-held-plant-kind_bound
 
 core_simulator = $(word 1,$(subst -, ,$(1)))
 core_unit = $(word 2,$(subst -, ,$(1)))
@@ -78,7 +92,13 @@ $(CORE_UNITS_OUT)/icarus/$(1)/test_$(1).vvp: $$($(1)_SOURCES) $(CORE_UNITS_COMMO
 	  > $$(dir $$@)/build.log 2>&1 || (cat $$(dir $$@)/build.log; exit 1)
 endef
 
-$(foreach u,peak_finder hit_list track_windows,$(eval $(call core_units_build,$(u))))
+$(foreach u,peak_finder hit_list track_windows marker_kinds,$(eval $(call core_units_build,$(u))))
+
+# the quadrant pipeline's marker test runs variant B by default and A with its top parameter set
+$(CORE_UNITS_OUT)/verilator/marker_kinds_a/test_marker_kinds_a: $(marker_kinds_SOURCES) $(CORE_UNITS_COMMON)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(CORE_UNITS_VERILATOR_FLAGS) -GVARIANT='"A"' --top-module test_marker_kinds --Mdir $(dir $@) \
+	  -o test_marker_kinds_a $(marker_kinds_SOURCES) > $(dir $@)/build.log 2>&1 || (tail -30 $(dir $@)/build.log; exit 1)
 
 # variant A's half-row store runs the track windows testbench with its top parameter set
 $(CORE_UNITS_OUT)/verilator/track_windows_half/test_track_windows_half: $(track_windows_SOURCES) $(CORE_UNITS_COMMON)
@@ -97,7 +117,7 @@ $(CORE_UNITS_OUT)/logs/%.log: $$(call core_target,$$*) $(CORE_UNITS_VECTORS)/sta
 	-timeout 120 $(call core_binary,$*) $(call core_arguments,$*) > $@ 2>&1
 
 # Icarus 13 does not elaborate the four window benches of the track windows testbench
-core-units-build: $(foreach u,peak_finder hit_list track_windows track_windows_half,$(CORE_UNITS_OUT)/verilator/$(u)/test_$(u)) \
+core-units-build: $(foreach u,peak_finder hit_list track_windows track_windows_half marker_kinds marker_kinds_a,$(CORE_UNITS_OUT)/verilator/$(u)/test_$(u)) \
 	$(foreach u,peak_finder hit_list,$(CORE_UNITS_OUT)/icarus/$(u)/test_$(u).vvp)
 
 core-units-logs: $(foreach r,$(CORE_UNITS_RUNS) $(CORE_UNITS_PLANTS),$(CORE_UNITS_OUT)/logs/$(r).log)

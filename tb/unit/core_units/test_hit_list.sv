@@ -13,6 +13,9 @@ module test_hit_list;
   // free_space is taken as a registered output, one cycle behind the words read; the testbench's own bound
   localparam int FREE_LAG = 1;
 
+  // entries in use from which free_space reads zero
+  localparam int BUSY_ENTRIES = 6;
+
   localparam logic [1:0] TAG_CLUSTER = 2'b00;
   localparam logic [1:0] TAG_HEADER = 2'b01;
   localparam logic [1:0] TAG_TRAILER = 2'b10;
@@ -272,11 +275,14 @@ module test_hit_list;
   int          reader_delay = 0;
   int          read_percent = 70;
   bit          done_only_when_full = 1'b0;
+  int          done_interval = 0;
+  longint      last_done = 0;
   int          entry_errors = 0;
   int          first_errors = 0;
   int          read_errors = 0;
   int          timing_errors = 0;
   int          events_freed = 0;
+  int          entries_freed = 0;
   int          markers_freed = 0;
   int          clusters_read = 0;
   int          chain_address = -1;
@@ -382,8 +388,8 @@ module test_hit_list;
         end else if (held_valid) begin
           held_issued = 0;
           reader_state = READER_HELD;
-        end else if (entry_voted[slot] && (!done_only_when_full || live >= DEPTH || next_word >= word_count ||
-                                           entry_is_marker[slot])) begin
+        end else if (entry_voted[slot] && cycle - last_done >= longint'(done_interval) &&
+                     (!done_only_when_full || live >= DEPTH || next_word >= word_count || entry_is_marker[slot])) begin
           if (event_valid !== 1'b1 || event_first !== observed_first_hold ||
               event_count !== 11'(entry_count[slot]) || event_marker !== entry_is_marker[slot]) begin
             entry_errors++;
@@ -391,6 +397,7 @@ module test_hit_list;
           end
           event_take <= 1'b1;
           event_done <= !hold_taken;
+          last_done = cycle;
           if (hold_taken) begin
             held_valid = 1'b1;
             held_slot = slot;
@@ -426,6 +433,7 @@ module test_hit_list;
   end
 
   function automatic void free_entry(input int slot);
+    entries_freed++;
     if (entry_is_marker[slot])
       markers_freed++;
     else
@@ -484,7 +492,7 @@ module test_hit_list;
   int reset_cycles = 0;
   bit reset_seen = 1'b0;
   bit previous_reset = 1'b0;
-  int stable_live = -1;
+  int stable_key = -1;
   int stable_cycles = 0;
   int behind_cycles = 0;
   int bound_history [FREE_LAG + 1];
@@ -526,7 +534,7 @@ module test_hit_list;
     int observed;
     int bound;
     if (rst === 1'b1) begin
-      stable_live = -1;
+      stable_key = -1;
       stable_cycles = 0;
       behind_cycles = 0;
       for (int k = 0; k <= FREE_LAG; k++)
@@ -547,21 +555,93 @@ module test_hit_list;
         report(free_errors, $sformatf("free_space: %0d with %0d clusters stored or read from the FIFO, at most %0d",
                                       observed, live, bound));
       end
-      bound = DEPTH - live;
+      bound = entry_written - entries_freed >= BUSY_ENTRIES ? 0 : DEPTH - live;
       behind_cycles = observed < bound ? behind_cycles + 1 : 0;
       if (behind_cycles > free_lag_seen)
         free_lag_seen = behind_cycles;
-      if (live == stable_live)
+      if (live * 256 + entry_written - entries_freed == stable_key)
         stable_cycles++;
       else
         stable_cycles = 0;
-      stable_live = live;
+      stable_key = live * 256 + entry_written - entries_freed;
       if (stable_cycles == 8 && observed != bound) begin
         free_settle_errors++;
-        report(free_settle_errors, $sformatf("free_space: %0d after 8 quiet cycles, %0d expected", observed, bound));
+        report(free_settle_errors, $sformatf("free_space: %0d after 8 quiet cycles with %0d entries in use, %0d expected",
+                                             observed, entry_written - entries_freed, bound));
       end
     end
   end
+
+  // front end and link FIFO for the queue test
+  // Words written here are the link FIFO, read by the FIFO agent. The front end sees busy one latency
+  // late, finishes its frame and then holds, and the link takes one word per 9 cycles and a start or
+  // end character per 2.25.
+  localparam int LINK_FIFO_WORDS = 512;
+  localparam int BOUNDARY_WORDS = 4;
+  localparam int BUSY_SPACE = 1088;
+  localparam int BUSY_LATENCY = 121;
+
+  bit     queue_test = 1'b0;
+  bit     busy_history [BUSY_LATENCY];
+  bit     busy_seen = 1'b0;
+  longint busy_cycles = 0;
+  int     lost_clusters = 0;
+  int     level_peak = 0;
+  int     entries_peak = 0;
+  int     events_sent = 0;
+
+  always @(posedge clk) begin : busy_path
+    int space;
+    bit busy_now;
+    if (queue_test && rst === 1'b0) begin
+      space = int'(free_space) + LINK_FIFO_WORDS - (word_count - next_word);
+      space = space > BOUNDARY_WORDS ? space - BOUNDARY_WORDS : 0;
+      busy_now = space < BUSY_SPACE;
+      busy_seen = busy_history[cycle % BUSY_LATENCY];
+      busy_history[cycle % BUSY_LATENCY] = busy_now;
+      if (busy_now)
+        busy_cycles++;
+      if (word_count - next_word > level_peak)
+        level_peak = word_count - next_word;
+      if (entry_written - entries_freed > entries_peak)
+        entries_peak = entry_written - entries_freed;
+    end
+  end
+
+  // the receiver keeps four places free for a trailer and a marker behind the word
+  function automatic void link_write(input logic [71:0] word);
+    if (word[71:70] == TAG_CLUSTER && word_count - next_word > LINK_FIFO_WORDS - 4) begin
+      lost_clusters++;
+      return;
+    end
+    words[word_count] = word;
+    word_count++;
+  endfunction
+
+  task automatic send_frames(input int small_events, input int small_size, input int large_size);
+    longint quarter;
+    int     size;
+    quarter = cycle * 4;
+    for (int k = 0; k <= small_events; k++) begin
+      size = k < small_events ? small_size : large_size;
+      while (busy_seen || cycle * 4 < quarter)
+        @(posedge clk);
+      quarter = cycle * 4 + 9;
+      for (int w = 0; w < size + 2; w++) begin
+        quarter += 36;
+        while (cycle * 4 < quarter)
+          @(posedge clk);
+        if (w == 0)
+          link_write({TAG_HEADER, 6'd0, 6'd3, 26'd0, 32'(events_sent)});
+        else if (w == size + 1)
+          link_write({TAG_TRAILER, 38'(size), 32'(events_sent)});
+        else
+          link_write({TAG_CLUSTER, 6'd0, random_word(3)});
+      end
+      quarter += 9;
+      events_sent++;
+    end
+  endtask
 
   // sequences
   task automatic reset_pulse(input int cycles);
@@ -581,6 +661,7 @@ module test_hit_list;
     live = 0;
     open_entry = -1;
     entry_written = 0;
+    entries_freed = 0;
     entry_presented = 0;
     vote_written = 0;
     vote_taken = 0;
@@ -636,12 +717,15 @@ module test_hit_list;
       "full": file_name = "stream_full.vec";
       "reset": file_name = "stream_reset.vec";
       "held": file_name = "stream_main.vec";
+      "queue": file_name = "";
+      "markers": file_name = "";
       default: begin
         check(1'b0, $sformatf("unknown test %s", test_name));
         finish(test_name);
       end
     endcase
-    load_words({vectors, "/", file_name});
+    if (file_name != "")
+      load_words({vectors, "/", file_name});
 
     hold_taken = test_name == "held";
 
@@ -650,9 +734,42 @@ module test_hit_list;
       fifo_percent = 100;
     end
 
+    // one entry leaves per peak scan of 1,176 cycles, the fastest the stages behind the list can go
+    if (test_name == "queue" || test_name == "markers") begin
+      queue_test = 1'b1;
+      fifo_percent = 100;
+      done_interval = 1176;
+    end
+
     repeat (4) @(posedge clk);
     #1;
     rst = 1'b0;
+
+    if (test_name == "queue") begin
+      // empty events back to back ahead of a full event, twice
+      int small_events = 36;
+      int second_events = 40;
+      int small_size = 0;
+      void'($value$plusargs("small=%d", small_events));
+      void'($value$plusargs("second=%d", second_events));
+      void'($value$plusargs("small_size=%d", small_size));
+      send_frames(small_events, small_size, 1024);
+      wait_until_drained(2_000_000);
+      if (second_events > 0)
+        send_frames(second_events, small_size, 1024);
+    end
+
+    // link-down and relock markers written by the receiver whatever busy says, one every 200
+    // cycles while the stage holds its entries, then a full event from the front end
+    if (test_name == "markers") begin
+      int markers = 36;
+      void'($value$plusargs("markers=%d", markers));
+      for (int k = 0; k < markers; k++) begin
+        repeat (200) @(posedge clk);
+        link_write({TAG_MARKER, 63'd0, k % 2 == 1, 6'd0});
+      end
+      send_frames(0, 0, 1024);
+    end
 
     if (test_name == "reset") begin
       // mid-event, with the vote stream and a read-back in the same event
@@ -701,6 +818,14 @@ module test_hit_list;
             $sformatf("backpressure: %0d cycles with a cluster held at the full buffer", full_stall_cycles));
     if (test_name == "reset")
       check(resets == 3, $sformatf("reset: %0d resets", resets));
+    if (queue_test) begin
+      check(lost_clusters == 0 && !planted("queue_busy"),
+            $sformatf("queue_busy: %0d clusters lost at the link FIFO, peak level %0d words, peak %0d entries in use",
+                      lost_clusters, level_peak, entries_peak));
+      check(events_freed == events_sent, $sformatf("queue_busy: %0d of %0d events freed", events_freed, events_sent));
+      $display("queue figures: %0d events, %0d clusters lost, link FIFO peak %0d words, %0d entries in use at most, busy %0d cycles",
+               events_sent, lost_clusters, level_peak, entries_peak, busy_cycles);
+    end
     $display("figures: events %0d, markers %0d, clusters %0d, read back %0d, full stall cycles %0d, free space below the bound for at most %0d cycles, edges to the first FIFO read after reset at most %0d",
              events_freed, markers_freed, clusters_accepted, clusters_read, full_stall_cycles, free_lag_seen,
              first_cycle_fifo);

@@ -59,11 +59,27 @@ Other targets, outside CI:
 
 The figures below come from the commits named with them or from the sources of a change named
 with them. The design sources changed after commit 098743b with the relock marker, the jumbo MTU,
-the overlap of variant A's fit and coder, the link framer's quiet limit and header check, the block RAM and multiplier reduction of variant A
+the overlap of variant A's fit and coder, the link framer's quiet limit and header check, the busy term of the hit list's queue, the block RAM and multiplier reduction of variant A
 and the timing changes described under Open.
 
 Met:
 
+- Busy now also covers the hit list's queue of 16 events and markers. The hit list reports no free
+  space from 6 entries in use, which leaves 10 entries for the frames and markers of the busy
+  latency (`doc/stages.rst`, Busy, R29 and R30). The hit-list testbench's new `queue` test (empty
+  events back to back, then a 1,024-cluster event) lost 262 clusters on the earlier hit list and
+  none now, and its `markers` test (36 markers behind held entries, then a 1,024-cluster event) 522
+  and none. The occupancy model has the queue and gives 128 lost clusters with busy only at a full
+  queue and none from 6 entries, and the nominal figures are unchanged. The ring reader's
+  short-block rule was corrected in the budgets chapter (R31), and the event builder testbench's
+  `jumbo_tail` case sends a lone record of 8,235 words at an MTU of 9,000 through a transmitter
+  model, whose last datagram fails with short blocks held back while it sends. On the sources of
+  this change the hit list, peak finder and windows testbench passes 48 of 48 (with a new test of
+  the quadrant pipeline's marker kinds, 17 markers in flight at most in B and 16 in A, for which the
+  hit list's simulation check on an early take now leaves markers out), the event builder testbench
+  22 of 22, the model's unit tests 7 of 7, lint of both variants, the top-level smoke test of both
+  variants and `top-long`, 36 of 36 (`runs/core_units_tb/`, `runs/builder_tb/`,
+  `runs/model_core/occupancy.md`, `runs/top_tb/`).
 - A front end that stops inside a frame no longer holds its quadrant. The link framer closes a frame
   that carries no data word for 64 word times (6.4 us) with a synthesized trailer (flag 18), so
   the record resolves with that quadrant cut while the link stays up. After a loss, a relock or
@@ -105,7 +121,7 @@ Met:
   (`runs/protocol_models/`).
 - Every RTL unit has a testbench written from the specification and compared with the model, and all
   pass: link receiver 31 of 31 (framer change), vote engine 18 of 18 (no read-modify-write hazard
-  at any bank), hit list, peak finder and windows 41 of 41, event builder 20 of 20, variant A 25
+  at any bank), hit list, peak finder and windows 48 of 48, event builder 22 of 22, variant A 25
   of 25, variant B 17 of 17, Ethernet shell 18 of 18 (MTUs of 576 to 9,000).
 - The top-level testbench drives tmc_top through four bit-level links on drifting clocks and
   compares every datagram with the model byte for byte. The smoke case passes for both variants in
@@ -244,6 +260,11 @@ Open (known issues):
   multipliers, which pass. B's core passes (`runs/floorplan/`). A quadrant of A takes 43 EBRs
   against the 37 that the budgets chapter plans, and the fit 18 multipliers against 12. The
   whole-device runs use placement regions per quadrant and link receiver, not the chapter's region.
+- The hit list's queue asserts busy from 6 of its 16 entries, and variant A reaches 5 on the
+  nominal mix in the occupancy model (8,000 events per quadrant, no busy added), so a denser burst
+  of triggers raises busy there. A queue of
+  32 entries would move the threshold to 22 at the cost of 16 more entries of distributed RAM, and
+  was not built. The derivation allows one link loss and relock within the busy latency of 1.3 us.
 - Variant A's histogram counters are 18 bits and saturate, in the RTL, the model and the variant A
   chapter alike. The model's saturation has a unit test (`test_huffman`); no RTL test reaches a
   saturated counter.

@@ -131,3 +131,37 @@ reset, merge restart one above the last start word the crossing accepted) and in
 restart rule. The same command then gave `builder-test: 17 passed, 0 failed`, with all eight planted
 faults still caught. The restart over events lost in every quadrant was checked only with a one-off
 stimulus, which is not committed; it is not yet a case of this testbench.
+
+## Lone maximum record at an MTU of 9,000
+
+The budgets chapter had the ring reader read a short block only when the transmitter is idle, and
+the event builder chapter has it ask for the last short block once its own FIFO has emptied. The
+RTL follows the event builder chapter: a request needs a full block or `fifo_idle`, an empty word
+FIFO with no read outstanding, and no input from the transmitter. The budgets chapter was
+corrected. The new `jumbo_tail` case sends one record of 8,235 words (four fragments of 2,056
+payload words) and then nothing for 60,000 core cycles. In this case the collector is a model of
+the UDP transmitter at an MTU of 9,000: a buffer of 1,024 words, `record_ready` while it holds fewer
+than 1,023, a datagram of W record words started once min(W, 1,020) are buffered, 66 cycles of
+preamble and headers, one word every 4 cycles, and 16 cycles of FCS and gap. A word must have been
+in the buffer for 3 cycles when the line takes it. The planted run `plant_idle-jumbo_tail` holds a
+request of fewer than 256 words away from the controller while a datagram is being sent.
+
+    make -f tb/unit/builder/builder.mk builder-test
+    jumbo_tail: builder_tb: 11 passed, 0 failed
+    plant_idle-jumbo_tail: builder_tb: 8 passed, 3 failed
+    builder-test: 22 passed, 0 failed
+
+    builder_tb jumbo_tail: short block of 43 words requested at mem cycle 54305, transmitter sending, 1023 words buffered
+    builder_tb jumbo_tail: 4 datagrams, starts at mem cycles '{'h62e6, 'h8634, 'ha982, 'hccd0}, from a word's arrival in the buffer to its line time at least 1121 cycles, 4091 for the last word
+
+    FAIL: transmit buffer underrun: datagram 3 word 1475 not buffered at mem cycle 58398
+    FAIL: model record 0 (event 00000800) not read back
+
+| Run | Short block requested | Fourth datagram | Record |
+|---|---|---|---|
+| jumbo_tail | while the fourth datagram is sent, 1,023 words buffered | whole, last word buffered 4,091 cycles before its line time | equal to the model's |
+| plant_idle-jumbo_tail | held while the transmitter sends | runs out of words at word 1,475 of 1,518 | not read back |
+
+Not covered: the transmitter is a model in the testbench, not `udp_tx`, and the datagram split
+(2,239 record words per datagram) is the model's reading of the Ethernet chapter. The case was
+run at one SDRAM timing and without write traffic behind the record.

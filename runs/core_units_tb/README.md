@@ -173,3 +173,90 @@ on a copy of the hit list that frees the space at the take (build area only): th
 simulation check reports `event done with no event taken` 33 times, and the testbench reports
 7,230 read mismatches, 14,157 cycles of free space above the space left, 20 quiet periods not
 settled and 7,231 clusters past the depth (`held: 14 passed, 4 failed`).
+
+## Queue entries and busy
+
+Busy counted free words only, while the hit list's queue holds 16 events and markers and frees at
+most one per peak scan. A trailer or marker that finds the queue full waits at the head of the
+link FIFO, and a full event behind it overflows the FIFO. The hit list now reports a free space of
+zero from 6 entries in use (stages chapter, Busy). Two tests put a link FIFO of 512 words and a
+front end in front of the unit. The front end sees busy (free space of the FIFO and the hit list,
+less the 4 boundary words, below 1,088) 121 cycles late, finishes its frame and holds. The link
+takes 9 cycles a word and 2.25 a start or end character. The event side frees one entry per 1,176
+cycles. `queue` sends 36 empty events and a 1,024-cluster event, waits until everything has
+drained, and sends 40 empty events and a 1,024-cluster event. `markers` writes 36 link-down and
+relock markers, one every 200 cycles and whatever busy says, then a 1,024-cluster event. Either
+test fails on a cluster lost at the link FIFO. The free-space bound of the other tests is now zero
+from 6 entries in use.
+
+A third test, of the whole quadrant pipeline (`test_marker_kinds.sv`, variant B and, with its
+top parameter set, A), offers link markers back to back with random kinds. The output is held for
+20,000 cycles and then taken at random for 20,000 more, and the link then falls silent. Every
+marker must leave in order with its kind, no more than 20 may be in flight (stages chapter, Busy),
+and the free space must read 508 while the output is held. On the sources of this change:
+
+    make -f tb/unit/core_units/core_units.mk core-units-test
+    verilator-hit_list-queue: queue: 18 passed, 0 failed
+    verilator-hit_list-markers: markers: 18 passed, 0 failed
+    verilator-marker_kinds-held: held: 5 passed, 0 failed
+    verilator-marker_kinds_a-held: held: 5 passed, 0 failed
+    verilator-hit_list-queue-plant-queue_busy: queue: 18 passed, 1 failed, 1 reports of queue_busy
+    verilator-marker_kinds-held-plant-kind_order: held: 5 passed, 1 failed, 2 reports of kind_order
+    verilator-marker_kinds-held-plant-kind_bound: held: 5 passed, 1 failed, 1 reports of kind_bound
+    48 passed, 0 failed
+
+    figures: variant B, 6738 markers, 17 in flight with the output held, 17 at most
+    figures: variant A, 2888 markers, 16 in flight with the output held, 16 at most
+
+The suite took 4 min 1 s of wall time from an empty `build/core_units` with two jobs, against
+2 min 39 s for the first record above, mostly for the two builds of the quadrant pipeline.
+
+The entry compare costs no area or speed out of context (`make -f flow/ooc/ooc.mk ooc
+UNIT=hit_list OOC_SEEDS="1 2"`, the earlier hit list from a copy of the flow in the build area):
+
+| Hit list | TRELLIS_COMB | TRELLIS_FF | DP16KD | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| starting commit | 640 | 317 | 8 | 161.79 MHz | 160.28 MHz |
+| sources of this change | 631 | 317 | 8 | 160.05 MHz | 161.26 MHz |
+
+The same testbench on the hit list of the starting commit (built in the build area only):
+
+    FAIL: queue_busy: 262 clusters lost at the link FIFO, peak level 509 words, peak 16 entries in use
+    queue: 16 passed, 2 failed
+    FAIL: queue_busy: 522 clusters lost at the link FIFO, peak level 510 words, peak 16 entries in use
+    markers: 16 passed, 2 failed
+
+The second failure of each is the free-space bound, which the earlier hit list does not meet from
+6 entries on.
+
+| Test | Lost, earlier hit list | Lost | Link FIFO peak | Entries in use at most |
+|---|---|---|---|---|
+| queue | 262 (131 in each run) | 0 | 1 word | 12 |
+| markers | 522 | 0 | 14 words | 16 |
+
+In `markers` the queue fills with markers while busy is asserted, and the front end holds the full
+event until fewer than 6 entries are in use. A sweep of the `queue` test over 4 to 40 small events
+of 0, 1 and 2 clusters (`+small=`, `+small_size=`, `+second=0`, 111 runs) lost nothing on this hit
+list, with at most 12 entries in use and one FIFO word. The earlier hit list lost clusters in 20
+of the 37 runs with empty events (up to 131) and in none with one or two clusters, because the
+queue then fills more slowly than the busy latency lets frames in.
+
+The marker test's first run of variant A stopped at the hit list's own simulation check, `event
+taken before the vote stage has read it`. Variant A takes a marker as soon as it is offered, in
+the cycle in which the vote side skips the same marker, so both sides pass the entry together. The
+check now leaves markers out. A copy of the testbench that takes events without waiting for their
+end word on the vote stream, with the vote stream slowed to 2 %, still trips it (build area only).
+A copy of the quadrant pipeline with a kind queue of 16 (build area only) stops the marker test at
+its check, `marker held by a full kind queue`, in both variants.
+
+| Run | Earlier sources | Sources of this change |
+|---|---|---|
+| marker_kinds, B | not run (the test is new) | pass, 17 in flight |
+| marker_kinds, A, the hit list's earlier check | stops at `event taken before the vote stage has read it` | pass, 16 in flight |
+| marker_kinds, B, kind queue of 16 (copy) | | stops at `marker held by a full kind queue` |
+
+Not covered: the test's busy path is a delay line of 121 cycles, not the synchronizers of the RTL,
+and a free-space reading that is low for one cycle reaches the front end whole. A link that is
+lost and relocked more than once within the busy latency is outside the derivation and was not
+run. The marker test feeds markers only. Markers between events, with A's fit and coder busy, are
+covered only by the top-level relock cases.

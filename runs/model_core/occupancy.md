@@ -93,3 +93,56 @@ part (only the first event's shows), 1,000 for 1,000 more in the coder's rest (o
 event's shows) and 2,000 for 1,000 more in the late part. It passes (`test_core_occupancy: 28
 passed, 0 failed`). With the wait for the table taken out of the model (build area only) three of
 the four checks fail.
+
+## Hit-list queue entries
+
+The stage model now has the hit list's queue of 16 entries. A trailer takes an entry (one cycle
+after the stage has freed one, as in the RTL) and the entry is freed when the variant stage is
+done with the event. A trailer that finds the queue full waits at the head of the link FIFO. Busy
+is asserted from `busy_entries` entries in use, 6 (`derived_busy_entries`, stages chapter, Busy),
+or 16 for the earlier rule of busy only at a full queue. The nominal figures and the worst
+sequences are unchanged, and the tool prints the most entries in use as a last column. Sources of
+this change:
+
+    make refmodel
+    build/model/bin/occupancy          # 14 s
+
+    busy from 6 of 16 queue entries in use (derived 6)
+    case                               v  hit list     fifo   hits     busy    lost   events  1st busy   latency   free entries
+    nominal q0 7.5M/s                  A  arrival         1   1772   0.0144       0     2000    127572     20050    788       5
+    7x10 then 1024 at 10M/s            A  arrival         1   1024   0.0797       0        8       673     22858   1536       7
+    36x0 then 1024 at 10M/s e=16       A  arrival       512    896   0.4309     128       37       358     33033   1664      16
+    36x0 then 1024 at 10M/s e=6        A  arrival         1   1024   0.6216       0       37       133     24451   1536      12
+    40x0 then 1024 at 10M/s e=16       A  arrival       512    896   0.4745     128       41       358     33033   1664      16
+    40x0 then 1024 at 10M/s e=6        A  arrival         1   1024   0.6501       0       41       133     20990   1536      12
+    36x1 then 1024 at 10M/s e=16       A  arrival       328   1035   0.4209       0       37       502     34056   1525      16
+    36x1 then 1024 at 10M/s e=6        A  arrival         1   1024   0.6149       0       37       187     22134   1536      10
+    40x1 then 1024 at 10M/s e=16       A  arrival       379   1036   0.4645       0       41       502     34056   1524      16
+    40x1 then 1024 at 10M/s e=6        A  arrival         1   1024   0.6439       0       41       187     20989   1536      10
+
+| Case | Lost, busy at a full queue | Lost, busy from 6 entries | Entries in use at most |
+|---|---|---|---|
+| 36 or 40 empty events, then 1,024 | 128 | 0 | 12 |
+| 36 or 40 one-cluster events, then 1,024 | 0 | 0 | 10 |
+| nominal mix, A and B | | 0 | 5 (A q0) |
+
+The one-cluster events fill the queue more slowly, and with busy only at a full queue they leave
+the link FIFO at 379 words, 129 short of the 508 at which clusters are dropped. The seven
+10-cluster events now raise busy for 8.0 % of their short run, without loss. On the nominal mix
+A reaches 5 entries, one below the threshold. A longer run, `occupancy --events 8000`, gives nominal
+lines equal in every figure to those of a copy of the model with busy only at a full queue (build
+area only): A reaches 5 entries in q0 and q1 and B 3, and busy is asserted for 0.13 to 1.65 % of
+the run in A, as before. A denser burst of triggers than these runs hold would raise busy from the
+entries.
+
+`test_core_occupancy` checks the derived 6, a loss with busy only at a full queue and no loss from
+6 entries (31 passed, 0 failed). A copy of the model whose default is busy only at a full queue
+(build area only) fails two of the new checks:
+
+    FAIL: busy from 6 of 16 queue entries
+    FAIL: busy from 6 entries, no loss behind empty events
+    test_core_occupancy: 29 passed, 2 failed
+
+Not modelled: markers, which take entries as events do, and the RTL's one-cycle low of the free
+space when an entry is freed and taken again, which the earlier rule let through to the front end
+in the hit-list testbench.

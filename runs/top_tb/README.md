@@ -594,3 +594,18 @@ wait is moved on to its last 500 cycles by a deposit into `control_registers` at
 `tmc_top` does not pass its `PHY_RESET_CYCLES` parameter through. The probes of the new cases name
 internal signals (`header_taken`, `vote_valid`, `host_start`, `merge.open`, the register master's
 `state`), so a rename in the RTL stops the build of the testbench.
+
+## Busy from the hit list's queue entries
+
+The hit list now reports no free space from 6 queue entries in use (stages chapter, Busy), and its
+simulation check on an early take leaves markers out. `top-smoke` and `top-long` were run on the
+sources of this change with two jobs:
+
+    make -f tb/top/top.mk top-smoke TOP_PARALLEL=2        # 3 passed, 0 failed, 5 min 47 s
+    make -f tb/top/top.mk top-long TOP_PARALLEL=2         # 36 passed, 0 failed, 16 min 59 s
+
+Every run of the first table of this record has the same checks passed and failed as there, the
+planted runs included, both jumbo runs pass 42 of 42, and no log has a simulator error. In `A-busy_large`
+busy still rises inside event 513 of 1,024 clusters. No top-level case sends a run of small events
+that reaches 6 entries, and none loses a link more than once behind a held event, so the entry
+term is checked at this level only for not disturbing the existing cases.
