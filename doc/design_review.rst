@@ -434,3 +434,68 @@ only when it fails.
      - The case passes, with the short block requested while the fourth datagram is sent and the
        last word buffered 4,091 cycles before its line time. ``plant_idle`` runs the fourth datagram
        out of words and fails as it must.
+   * - R32
+     - serious
+     - A front end resets or stalls after the header and 500 clusters of an event and then sends
+       only idle commas. Nothing closes the frame, the link stays up, and the open frame counts as
+       link activity, so the quadrant's fragment timer never runs. The merge holds its one open
+       record, the other quadrants fill up behind it and the image stops.
+     - A frame with no data word for 64 word times (6.4 us) is closed with a synthesized trailer
+       (flag 18) and stops counting as link activity (link chapter, Frame handling).
+     - Link receiver testbench, cases ``front_end_stall`` and ``front_end_stall_resume``.
+       Top-level case ``link_stall`` (both variants, outside CI).
+     - Both unit cases pass and fail on the earlier framer (3 and 4 checks). ``link_stall`` passes
+       in both variants with every datagram equal to the model's, and record 3 is written 107 us
+       (A) and 83 us (B) after the stop. On the earlier framer A's record 3 was not written within
+       400 us.
+   * - R33
+     - serious
+     - A frame that carries fill commas is lost in mid-frame, and the lanes relock on the fill
+       within the frame. The rest of the frame could be taken as a frame without a start, its
+       first cluster as a header with a far event number, which the merge would treat as a later
+       event.
+     - After a loss, a relock or a quiet close the framer takes no data before the next start and
+       counts the discarded words as dropped clusters. A header of the wrong version or quadrant,
+       or with a code error, is not written.
+     - Link receiver testbench, cases ``loss_fill_mid_frame``, ``header_version`` and
+       ``wrong_quadrant``.
+     - The cases pass. On the earlier framer the rest of the frame was already discarded, but not
+       counted (``loss_fill_mid_frame`` 13 of 14), and headers of a wrong version were written
+       (``header_version`` 7 of 13).
+   * - R34
+     - minor
+     - A lane is lost in the four character times between the start and the header. A synthesized
+       trailer without a header in front of it would reach the pipeline.
+     - None needed. The write side writes a loss trailer only after a header, as the read side
+       does for a stopped clock. The link chapter now says so.
+     - Link receiver testbench, case ``loss_after_start`` (a link reset 3 to 153 ns after the start,
+       in 10 ns steps, over 16 frames).
+     - The case passes on the earlier and the present framer. A copy of the framer that writes a
+       trailer for any open frame fails it.
+   * - R35
+     - minor
+     - Two host programs queue three commands of 64 accesses to a domain that does not answer. The
+       third reply leaves about 4.0 ms after its command, past the 2 ms that the host was told to
+       wait, so the host retries commands that are still queued.
+     - The host waits at least 4.1 ms before a retry (host interface chapter, Transmit order). A
+       retry is answered from the stored reply and never executed twice.
+     - None beyond the retry cases of the Ethernet shell testbench, which do not queue three
+       timed-out commands.
+     - The bound is derived and not run.
+   * - R36
+     - minor
+     - A fragment that goes raw after coding runs the assignment pass a second time and sends 2N
+       words, which the step table of the variant A chapter did not count. The synthetic worst
+       sequences at f = 0.6 and f = 1 go raw and are charged as coded.
+     - The step table gains the raw-after-coding step, and the stages chapter calls those two
+       figures lower bounds.
+     - Variant A testbench, limits case (raw after coding), compared with the model.
+     - The case passes. The occupancy model does not charge the second pass of a synthetic event.
+   * - R37
+     - minor
+     - The stages chapter said that B takes and frees an event in the cycle in which it starts. The
+       clusters behind would then overwrite the event while B reads it.
+     - B starts on the offered event and takes and frees it in one cycle at the end of its check,
+       as the RTL does. The stages chapter and R26 were corrected.
+     - Hit-list testbench, variant B testbench and the top-level cases of B.
+     - Pass.
