@@ -9,9 +9,11 @@ R20 came from the fragment protocol model, R21 and R22 from working the relock t
 the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
 the link and event builder chapters. Findings R24 to R27 came with the change of variant A's stage
 to a fit and a coder that overlap on consecutive events (R6), and R28 from the floorplan check of
-variant A's packed core. Findings R29 to R31 came from a review of busy and of the SDRAM read rule
-against the RTL. Each finding is covered by the test or run named in the fifth column, and the last
-column gives what that test or run showed, as its record in ``runs/`` states.
+variant A's packed core. Findings R29 to R37 came from a review of this round's changes (the overlap
+of variant A's stage, the relock marker, jumbo datagrams and the placement regions), which worked
+concrete cases through the chapters and was then checked against the RTL. Each finding is covered by
+the test or run named in the fifth column, and the last column gives what that test or run showed,
+as its record in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
