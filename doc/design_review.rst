@@ -90,22 +90,26 @@ only when it fails.
      - Handshakes return to idle on both sides when either side is reset. Accesses to a domain in
        reset, or unanswered within a timeout, complete with an error code. Every reply carries the
        boot counter.
-     - Ethernet shell testbench. Top-level cases, both variants, outside CI. Each domain reset alone
-       in traffic, with reads of that domain swept across the release: receive and memory in
-       ``domain_resets``, links 0 to 3 in ``traffic_resets``, core in ``core_traffic_reset``. Control
-       reset in traffic across the arrival of a command in ``traffic_resets``, and during a command
-       in ``domain_resets``. Link 2 and the core also between events in ``domain_resets``. Loss of
-       ``pll_core`` and ``pll_mem`` lock in traffic in ``pll_core_loss`` and ``pll_mem_loss``.
+     - Ethernet shell testbench. Top-level cases, both variants, outside CI. ``domain_resets``
+       resets each domain alone with reads of that domain swept across the release: the receive and
+       memory domains with frames on the links, link 2 and the core between events. It then forces
+       a control reset during a command. ``traffic_resets`` sweeps links 0 to 3, each reset inside a
+       frame, and releases the control domain across the arrival of a command.
+       ``core_traffic_reset`` sweeps the core, reset in mid-vote. ``pll_core_loss`` resets the core
+       domain and ``pll_mem_loss`` the memory and control domains by a loss of lock in traffic.
      - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI.
-       ``domain_resets`` passes in both variants (249 checks each). The SDRAM pins stay legal
+       ``domain_resets`` fails one check of 482 in both variants (listed): no memory read starts in
+       the first cycle after the memory release, the earliest 2 cycles after it, because no access
+       of the command lasts the 12 cycles needed (test plan, Limits). The SDRAM pins stay legal
        through every memory reset, which is synchronous to ``clk_mem`` and skips the power-up wait
-       after the first initialization. A read in the first cycle after each release completes with
-       status 1, and the retry after the control reset is executed and answered with boot counter 2.
-       ``traffic_resets`` passes in both variants (287 and 275 checks). Every link reset landed inside
+       after the first initialization. A read in the first cycle after the receive, link 2 and core
+       releases completes with status 1, every read follows the release rule, and the retry after
+       the control reset is executed and answered with boot counter 2.
+       ``traffic_resets`` passes in both variants (287 and 299 checks). Every link reset landed inside
        a frame with a read in the first cycle after the release. A command whose frame ended before a
        control release was executed and answered, one that ended after it was dropped and its retry
        executed, and none was executed twice. ``core_traffic_reset`` passes in both variants (236
-       checks each), with a read in the first cycle after 5 and 6 of the ten releases. The planted
+       checks each), with a read in the first cycle after 4 and 7 of the ten releases. The planted
        runs that let the frames end before the link resets, or pad past every core release, fail.
        No access can start in the first cycle after a control reset ends, because every access comes
        from a command, and the earliest started 27 cycles after the release. ``pll_core_loss`` passes
@@ -181,8 +185,9 @@ only when it fails.
      - A busy register that resets low releases busy while the control domain is in reset or a PLL
        is unlocked.
      - Busy is asserted while its own logic is in reset or any PLL is unlocked.
-     - Top-level cases ``control_reset``, ``pll_core_loss`` and ``pll_mem_loss`` (control reset
-       and loss of either PLL in traffic, both variants, outside CI).
+     - Top-level cases, both variants, outside CI: ``control_reset`` (control domain reset in
+       traffic), ``pll_core_loss`` (core domain, by a loss of ``pll_core`` lock) and
+       ``pll_mem_loss`` (memory and control domains, by a loss of ``pll_mem`` lock).
      - ``control_reset`` passes in both variants. With the control reset forced for 4 us in
        mid-traffic, every busy output stayed high in all 40 samples. In ``pll_core_loss`` busy stayed
        high at every link in every 100 ns sample of a 6 us loss, and in ``pll_mem_loss`` in all 200

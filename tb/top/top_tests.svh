@@ -589,6 +589,9 @@ task automatic reset_sweep(input int control_bit, input int domain, input logic 
 
   // timing of each read against the release, from the register master
   check(release_cycle[domain] != release_before, $sformatf("%s: reset released during the command", what));
+  if (access_start.size() > first_probe + 1)
+    $display("%s: reset write starts in cycle %0d, release %0d cycles after the start of the access that follows it",
+             what, access_start[first_probe], release_cycle[domain] - access_start[first_probe + 1]);
   for (int i = first_probe; i < access_start.size(); i++) begin
     int offset;
     if (access_address[i] != address)

@@ -136,9 +136,10 @@ Met:
   variants: loss of `pll_core` and of `pll_mem` lock in traffic (R5, R11), busy at the pins within
   77.8 ns of every quadrant and ring threshold against the 1 us allowed, a quadrant held busy past
   the fragment timeout without being declared missing (R14), and every link, core and control
-  reset alone in traffic. A read started in the first cycle after every link and core release
-  swept. No access can start that early after a control reset, and the earliest started 27 cycles
-  after it. The six planted runs of these cases fail (`runs/top_tb/`).
+  reset alone in traffic. A read started in the first cycle after every link release swept and
+  after 4 (A) and 7 (B) of the ten core releases. No access can start that early after a control
+  reset, and the earliest started 27 cycles after it. The six planted runs of these cases fail
+  (`runs/top_tb/`).
 - Both variants fit the device. Variant A packs at 76 % of the logic cells (63,649), 72 % of the
   flip-flops, 96 % of the EBRs (200) and 85 % of the multipliers (132), variant B at 63 %, 57 %,
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
@@ -208,10 +209,14 @@ Open (known issues):
   placed or routed with these sources, so the routed figures above are those of the earlier
   commit (`runs/pnr/`, `runs/ooc_builder/`, `runs/ooc_link_rx/`, `runs/ooc_mac/`,
   `runs/ooc_peak_finder/`, `runs/ooc_variant_b/`).
-- With the memory reset copies, the top-level case `domain_resets` no longer lands a register read
-  of the memory domain in the first `clk_ctrl` cycle after its release, on either variant, and
-  fails that one check (`runs/top_tb/`, `tests/known_misses.tsv`). The release rule itself held on
-  every read.
+- With the memory reset copies, no command in the testbench can place a memory register read in
+  the first `clk_ctrl` cycle after a memory reset ends, so the top-level case `domain_resets` fails
+  that one check on both variants (`runs/top_tb/`, `tests/known_misses.tsv`). The register master
+  sees the release 12 cycles after the start of the access that follows the RESET_CONTROL write,
+  and only a memory register access takes 12 cycles, while the domain is in reset and its
+  accesses take 7. The earliest read starts 2 cycles after the release (test plan, Limits). The
+  release rule held on every read, and the first cycle is reached after the receive, link and core
+  releases.
 - The hit list's vote entry register costs 146 logic cells and 56 flip-flops per quadrant, 584
   logic cells in variant A, which has the least room.
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)

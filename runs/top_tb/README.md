@@ -194,14 +194,16 @@ the release. A probe on the register master logs the start cycle and status of e
 release or within one cycle after it must complete with status 1, reads from three cycles after it
 with status 0, and the statuses in the reply must be 1 and then 0. The command is repeated with one
 or two reads of other domains between the write and the sweep until a read starts in the first cycle
-after the release. That read completed with status 1 for the receive, link 2, memory and core
-domains, each after one padding read of 11 or 12 cycles. The receive and memory domains are reset
-while event frames are on the links, link 2 and the core between events, and the model restarts the
-pipelines after event 4. A control reset is then forced for 2 us while the register master executes
-a command of 32 core reads. No reply to it appears, and its retry with the same session and sequence
-is executed again and answered with boot counter 2. Every record the host parses equals the model's
-record of its event, and every event has exactly one record (event 3, in flight at the memory reset,
-may have none). The first datagram after the memory reset carries the restart flag and sequence 0.
+after the release. That read completed with status 1 for the receive, link 2 and core domains, each
+after one padding read of 11 or 12 cycles. Since the memory reset copies no sweep reaches that cycle
+for the memory domain (First cycle after the memory reset, below). The receive and memory domains
+are reset while event frames are on the links, link 2 and the core between events, and the model
+restarts the pipelines after event 4. A control reset is then forced for 2 us while the register
+master executes a command of 32 core reads. No reply to it appears, and its retry with the same
+session and sequence is executed again and answered with boot counter 2. Every record the host
+parses equals the model's record of its event, and every event has exactly one record (event 3, in
+flight at the memory reset, may have none). The first datagram after the memory reset carries the
+restart flag and sequence 0.
 
 Small events then a full one (`small_large`, `--sizes 10,10,10,10,10,1024`) and busy during a full
 event (`busy_large`, variant A). The sized events are cut from the nominal mix's events 100,000 and
@@ -380,10 +382,8 @@ land 2 to 18 cycles after it), so the case no longer shows that such a read comp
 in-reset code. Every read of every sweep still follows the release rule (status 1 up to the
 first cycle after the release, 0 from the third), and the other domains reach the first cycle as
 before. The check and the sweep are unchanged, and the miss is listed in
-`tests/known_misses.tsv`. A wider choice of paddings would restore the case. That the shifted
-release alone causes it is inferred from the offsets (the padding that gave a first read 6 cycles
-after the release with reads 7 cycles apart would have started one cycle before it), not shown by
-a run with the copies removed.
+`tests/known_misses.tsv`. No choice of paddings restores the case, as worked out under First
+cycle after the memory reset below.
 
 ## PLL loss, busy timing and resets in traffic
 
@@ -570,6 +570,71 @@ smoke` with `3 passed, 0 failed`, both on the sources of this change.
 
 The other runs of `top-long` were not repeated on these sources. A loss inside a frame is still
 left to the link receiver testbench.
+
+## First cycle after the memory reset
+
+The memory miss of `domain_resets` comes from the spacing of the command's accesses, and no
+padding of the sweep can remove it. `clk_mem` and `clk_ctrl` come from one PLL, so the register
+master sees the memory release a fixed number of `clk_ctrl` cycles after the RESET_CONTROL write:
+the sequencer's stretch of 16 cycles, the two flip-flops of `mem_reset_sync`, the MAC's copy and
+the first stage of the master's synchronizer. `reset_sweep` now prints the distance from the start
+of the access after the write to the release. It is 12 cycles in all 31 memory sweeps of each
+variant, with the write in an even `clk_ctrl` cycle 14 times and in an odd one 17 times, and 11 in
+every receive, link 2 and core sweep (B-domain_resets here):
+
+    receive reset, padding '{}: reset write starts in cycle 9140, release 11 cycles after the start of the access that follows it
+    memory reset, padding '{}: reset write starts in cycle 24439, release 12 cycles after the start of the access that follows it
+    memory reset, padding '{'h0}: reset write starts in cycle 29918, release 12 cycles after the start of the access that follows it
+
+A wait that steps the command's start therefore moves the release with it. A read starts in the
+first cycle after the release only if the accesses before it, from the one after the write, last
+exactly 12 cycles together (11 for the other domains). From the printed gaps between access
+starts, an access to a domain in reset takes 7 cycles, a control register 9, a receive register
+11, a memory register 11 or 12 by the phase of `clk_mem`, a core register 14 or 15 and a link
+register 15. The other domains get their 11 cycles from a read of 0x4002 or 0x3003. For the memory
+domain only a memory read could last 12, and the memory domain is in reset there, so its reads
+complete in 7. Two paddings last at least 18 cycles and put the first read 6 to 18 cycles after
+the release. Without a padding the reads start 12 and 5 cycles before the release and 2 after it,
+which is the earliest any memory read can start. Before the copies the release came one `clk_mem`
+cycle earlier, and the runs recorded under Cases reached the memory domain's first cycle after a
+padding read of 11 or 12 cycles, as they still reach the other domains'.
+
+No fault was found in the RTL. The master answers with the in-reset code for the two cycles of its
+synchronizer, alike for every domain (clocks and resets chapter, Register handshake under reset),
+and the memory register target leaves reset in the same cycle as the MAC's copy. Nothing was changed
+in the RTL for the test's sake. The check stays, the miss stays listed with this reason, and the
+test plan's Limits state it. In the device the receive clock is not locked to `clk_ctrl`, so a
+receive read can last 12 cycles when its acknowledge meets a `clk_ctrl` edge. The testbench's clocks
+have no setup window, and each of the 20 receive padding reads whose length these runs show lasted
+11 cycles (the 0x3003 read lasted 11 in 13 and 12 in 10).
+
+| Run | Commit 7d348e6 | Sources of this change (probe line added) |
+|---|---|---|
+| A-domain_resets | not run | 481 passed, 1 failed, 4,525 us, 298.5 s |
+| B-domain_resets | 481 passed, 1 failed, 4,453 us, 253.1 s | 481 passed, 1 failed, 4,453 us, 238.7 s |
+| A-traffic_resets | not run | 287 passed, 0 failed, 6,086 us, 435.9 s |
+| B-traffic_resets | 299 passed, 0 failed, 5,020 us, 245.0 s | 299 passed, 0 failed, 5,020 us, 329.9 s |
+| A-core_traffic_reset | 236 passed, 0 failed, 2,990 us, 147.0 s | 236 passed, 0 failed, 2,990 us, 219.9 s |
+| B-core_traffic_reset | not run | 236 passed, 0 failed, 2,634 us, 133.3 s |
+
+Each run was made alone with `make -f tb/top/top.mk build/top_tb/logs/<run>.log`, two at a time on
+the shared machine. The simulated time is the CPU time multiplied by the speed that Verilator
+reports. Where a run was made on both sources, it printed the same lines apart from the new ones
+and Verilator's closing report.
+The failed check in both domain reset runs is the listed one:
+
+    FAIL: memory reset: a read started in the first cycle after the release
+
+In the resets in traffic every link sweep reached the first cycle, links 2 and 3 of B and link 3
+of A only at the second padding, because the 0x3003 read there lasted 12 cycles. The core release
+came 11 cycles after the access that follows the write at six of the ten resets and 12 at four,
+because it waits for `clk_core`, and a read started in its first cycle at 4 of the ten releases in
+A and 7 in B. The earlier record under PLL loss, busy timing and resets in traffic gives 275 checks
+for B-traffic_resets and 5 and 6 first-cycle core releases. Commit 7d348e6 itself gives 299 checks
+for B-traffic_resets and 4 first-cycle releases in A-core_traffic_reset, as above, so those figures
+came from earlier sources. A-domain_resets, A-traffic_resets and B-core_traffic_reset were not run
+on commit 7d348e6. `top-smoke` passed on the sources of this change (`3 passed, 0 failed`, the
+planted A-smoke-compare failing 2 checks). The other runs of `top-long` were not repeated.
 
 ## Not run
 
