@@ -11,7 +11,7 @@ MODEL_TESTS := $(MODEL_TEST_SRC:model/tests/%.cpp=$(BUILD)/model/tests/%)
 MODEL_TOOL_SRC := $(wildcard model/tools/*.cpp)
 MODEL_TOOLS := $(MODEL_TOOL_SRC:model/tools/%.cpp=$(BUILD)/model/bin/%)
 
-.PHONY: all refmodel model-test tables-check second-mix b-selection-check design-check pinplan-test floorplan-test planted test ci clean
+.PHONY: all refmodel model-test tables-check second-mix b-selection-check design-check pinplan-test floorplan-test route-check planted test ci clean
 .DELETE_ON_ERROR:
 
 all: refmodel
@@ -68,6 +68,10 @@ pinplan-test:
 floorplan-test:
 	python3 flow/tests/test_floorplan.py
 
+# the release route and its timing check on a small design
+route-check:
+	BUILD=$(BUILD) python3 flow/tests/test_route_check.py
+
 # variant B's selection, rechecked from the chapters by an independent program
 b-selection-check: refmodel
 	@mkdir -p $(BUILD)/b_selection
@@ -115,6 +119,7 @@ TEST_SUITES := \
 	b-selection="$(MAKE) --no-print-directory b-selection-check" \
 	pinplan="$(MAKE) --no-print-directory pinplan-test" \
 	floorplan="$(MAKE) --no-print-directory floorplan-test" \
+	route-check="$(MAKE) --no-print-directory route-check" \
 	tb-models="$(MAKE) --no-print-directory models-test" \
 	link-rx="$(MAKE) --no-print-directory link-rx-test" \
 	vote-engine="$(MAKE) --no-print-directory vote-test" \

@@ -178,8 +178,10 @@ only when it fails.
        fails. Before the area reductions it needed 89,611 logic cells, and after the block RAM and
        multiplier reduction (R24) it needs 50,878 logic cells, 172 EBRs and 120 multipliers, which
        fit the region with the tenth except the EBRs (190 against 176). B's packed core passes with
-       39,026 logic cells and 129 EBRs. The whole-device runs place each quadrant in a region of
-       its own (a quarter of the device for B, overlapping regions for A), not in this region.
+       39,026 logic cells and 129 EBRs. The whole-device placement regions now put each quadrant in a
+       column strip of this region and the shell in its strips, the MAC's block RAMs in row 22
+       rather than row 82, and A's quadrants also on the shell's 16 spare EBR sites (floorplan
+       chapter, Placement regions). No placement with them has finished.
    * - R11
      - serious
      - A busy register that resets low releases busy while the control domain is in reset or a PLL

@@ -58,8 +58,9 @@ bottom         2 to 124     86 to 93  event builder, ring writer and reader, SDR
 
 The top strip lies under the RGMII pins (banks 0 and 1, columns 54 to 85) and beside the upper
 left PLL, which makes ``clk_core``. It ends above row 10 because the core needs all three
-multiplier rows, so it has no EBR row. The MAC's buffers are placed in row 82 with the bottom
-strip, or in distributed RAM.
+multiplier rows, so it has no EBR row. The MAC's buffers were planned for row 82 with the bottom
+strip, or for distributed RAM. The placement puts its five block RAMs in row 22 instead (see
+Placement regions).
 
 The side strips span rows 23 to 57. These rows hold the link pins (rows 35 to 44), the edge clocks
 of banks 2 and 7 (row 46) and the EBRs of row 46 that take the link FIFOs. The strips stop short of
@@ -70,7 +71,8 @@ logic cells against the 3,326 that the two receivers of one edge need.
 The bottom strip lies over the SDRAM address pins of bank 4 and beside the lower left PLL, which
 makes ``clk_mem``. Its share of row 82 is the four block groups at the right end, 16 EBRs for the 14
 that the event builder (8) and the MAC (6) need, and it keeps rows 83 to 85 of those columns so
-that the EBRs join the rest of the strip. The SDRAM data and control pins of banks 3 and 6 lie in
+that the EBRs join the rest of the strip. The placement gives the event builder 8 of these sites
+and lends the other 8 to quadrant 3 (see Placement regions). The SDRAM data and control pins of banks 3 and 6 lie in
 rows 71 to 86, beside the core region. Their I/O registers sit in the I/O cells, and their fabric
 paths cross at most 15 rows to the bottom strip.
 
@@ -157,8 +159,116 @@ A's 50,878 logic cells are 49,798 TRELLIS_COMB and two for each of 540 TRELLIS_R
 the planned 38,800. Per quadrant A's core takes 43 EBRs (vote engine 17, peak finder 2, hit list 8,
 window stage 4, fit 8, coder 4) against the 37 that the budgets chapter plans, so it must lose 12
 more EBRs to reach 160 and pass. Its logic cells leave 416 of the 51,294 that pass with a tenth.
-B's core leaves 13,495 logic cells of the region unused after its tenth. The whole-device runs do
-not use this region yet (the placement record in the run records says why).
+B's core leaves 13,495 logic cells of the region unused after its tenth. The whole-device runs place each quadrant inside this region (see Placement regions).
+
+Placement regions
+-----------------
+
+The placer takes the strips and the core region as placement regions, listed in
+``constraints/place_regions.txt`` and applied by ``flow/place_regions.py`` before placement in
+both variants. A region names its cells by the prefixes of their names and its sites by rectangles
+of slices (``logic``) and of EBR and DSP sites (``blocks``), whose anchors must lie inside. A cell
+goes to the first region of its prefix that has sites of its kind, and no site belongs to two
+regions.
+
+=============  ==============================================  =================  ================
+Region         Cells                                           Slices             Block sites
+=============  ==============================================  =================  ================
+top            MAC, control registers, reset sequencer,        columns 2 to 124,  none
+               receive-clock configuration copy, monitor and   rows 2 to 9
+               reset synchronizer
+mac_buffers    the MAC's block RAMs                            none               row 22, columns
+                                                                                  58 to 69 (5 EBRs)
+link_left      link receivers, clock monitors and link         columns 2 to 21,   row 46, columns
+               register targets 0 and 1                        rows 23 to 57      2 to 12 (4 EBRs)
+link_right     the same for links 2 and 3                      columns 105 to     row 46, columns
+                                                               124, rows 23 to    114 to 124
+                                                               57                 (4 EBRs)
+bottom         event builder, core-to-memory crossing, ring    rows 86 to 93,     row 82, columns
+               writer and reader, SDRAM controller, memory     and columns 87 to  87 to 104
+               configuration copy, register target and reset  124 of rows 82 to  (8 EBRs)
+               synchronizer                                    85
+quadrant0..3   one quadrant pipeline each                      see below          see below
+=============  ==============================================  =================  ================
+
+The core's own registers (ports, register target, event numbers), the core boundary registers, the
+core's configuration copy, the busy outputs, the SDRAM I/O registers and the top-level glue are
+placed freely.
+
+Carry chains, and a logic cell with the first flip-flop on its output's data inputs, are placed
+as one piece. The packer names the carry cells that it adds at the ends of a chain
+(``$nextpnr_CCU2C_N``), and yosys names a cell after one of its nets, which may belong to another
+unit. Matched by name alone, a piece could therefore hold cells of two regions, which neither placer
+legalises. The script puts every cell of such a piece into the region that most of its cells have. In variant B this adds 993
+to 1,090 free cells to each quadrant and moves 201 cells between regions, 189 of them into the top
+strip.
+
+Each quadrant takes a strip of columns through the whole core region, with its own share of every
+block row:
+
+=========  ==========================  ===========  ======================  ==========================
+Quadrant   Slice columns               Logic cells  Multipliers             EBRs
+                                                    (rows 10, 34, 58)       (rows 22, 46, 70, 82)
+=========  ==========================  ===========  ======================  ==========================
+0          2 to 36 (22 to 36 in rows   14,040       13, 9, 13 = 35          13, 9, 13, 9, and 4 of
+           23 to 57)                                                        the left strip's row 46
+                                                                            = 48
+1          37 to 62                    14,352       13, 9, 13 = 35          11, 9, 13, 13 = 46
+2          63 to 87 (to 86 in rows     13,776       13, 9, 13 = 35          10, 9, 13, 14 = 46
+           82 to 85)
+3          88 to 124 (88 to 104 in     14,256       13, 9, 13 = 35          13, 9, 13, and 4 of the
+           rows 23 to 57, rows 10 to                                        right strip's row 46 and
+           81)                                                              8 of the bottom strip's
+                                                                            row 82 = 47
+=========  ==========================  ===========  ======================  ==========================
+
+The multipliers of each DSP row are split into four runs of neighbouring sites, 13 of the 52 in
+rows 10 and 58 and 9 of the 36 that row 34 keeps between the side strips. The EBR rows are split
+the same way, less the MAC's five sites in row 22. The slice columns then give each quadrant
+between 13,776 and 14,352 logic cells. The outer quadrants are wider because the side strips take
+20 columns of rows 23 to 57. A quadrant's block sites of a row lie at most 13 columns beyond its
+slices (quadrant 1's EBRs of row 82, columns 24 to 51).
+
+The MAC's five block RAMs sit in row 22 at columns 58 to 69, under the RGMII pins and 13 to 20
+rows below the MAC's slices. The planned place in row 82 lies more than 70 rows from the MAC, and a
+block RAM read alone takes 4.77 ns of the 8 ns of ``clk_mem`` (run B1 in the place and route
+record), which leaves too little for a route across the device.
+
+Variant A's quadrants need 45 EBRs each, 180 in all, and the core region holds 171 after the
+MAC's five. The outer quadrants therefore also take the EBR sites that the shell leaves: the left
+and right strips' link FIFOs use 4 of the 8 sites of row 46 in each strip, and the event builder 7
+of the bottom strip's 16 in row 82. At the planned 40 EBRs per quadrant the core region's sites
+suffice if quadrant 3 takes five of quadrant 2's row-82 sites instead.
+
+Placing quadrants side by side was chosen over fewer multipliers per quadrant. A split of the core
+region into four quarters leaves one pair of quadrants a single DSP row. The bottom pair shares row
+58, 27 sites left of column 63 and 25 right of it, so a quadrant could use at most 25 multipliers,
+8 fewer than variant A's 33 now and 6 fewer than the 31 planned. Those multipliers replaced logic.
+The change that gave the fit 8 more multipliers per quadrant also took it from 5,048 to 4,443 logic
+cells out of context, and giving them back would add logic to regions already 85 to 87 % full. The
+column strips give every quadrant 35 multipliers on its own three rows at no cost in logic cells.
+The price is a taller quadrant, 76 rows instead of about 38, and the two middle quadrants lie 15 to
+40 columns from their link receivers' strip.
+
+The placements behind this choice are those of the earlier regions. Run A5 (overlapping quarter
+regions, seed 5) put quadrant 3's multipliers on rows 34 and 58, at a mean of 50.3 tiles from the
+farthest logic cell that each one connects to and 112 at most, and quadrant 1's at 36.7 and 70. In
+run B6 (quarters, seed 2), with 12 multipliers per quadrant on one row, the largest was 44. The
+figures come from ``python3 flow/block_distance.py placed.json`` on each run's placement:
+
+========  ==============  =====================  =============  ================
+Run       Quadrant        Multiplier rows        Mean farthest  Largest farthest
+========  ==============  =====================  =============  ================
+A5        0               10 (26), 34 (7)        18.8           48
+A5        1               34 (9), 58 (24)        36.7           70
+A5        2               10 (16), 34 (17)       20.9           38
+A5        3               34 (5), 58 (28)        50.3           112
+B6        0 to 3          10 or 58 (12 each)     10.6 to 28.3   44
+========  ==============  =====================  =============  ================
+
+No placement with the column strips finished in the time of this change (the place and route
+record gives the state of each run), so the strips are not yet shown to keep a quadrant's
+multipliers nearer its logic, and variant A did not legalise in them with the heap placer.
 
 Checks
 ------
@@ -197,8 +307,10 @@ must give its own message.
 Not covered
 -----------
 
-The region and the strips are not yet constraints for the placer, and no placement has used them.
-The check counts sites, not routing, so a strip at 69 % can still fail to route. The pins beside
+The check counts sites, not routing, so a strip at 69 % can still fail to route. It still counts
+the MAC's block RAMs in the bottom strip and gives the core region 176 EBR sites, while the
+placement regions put the MAC's block RAMs in row 22 and lend the shell's spare EBR sites to
+quadrants 0 and 3. The pins beside
 each strip are taken from the pin plan and are not checked by the script. The strips' needs come
 from units packed out of context, and the shell's registers on its side of the core boundary are
 counted in no strip.

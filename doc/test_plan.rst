@@ -359,4 +359,8 @@ sequence of 1,024, 1 and 100 clusters, place and route of both variants on the c
 three others, the floorplan check of each variant's packed core (``core-pack`` and
 ``floorplan-check`` in ``flow/flow.mk``), line coverage of at least 90 %, the smoke test on the
 synthesized netlist, and a four-state run in Icarus with no unknown control output after reset. The
-floorplan self-test, which checks the planned core, runs in CI.
+floorplan self-test, which checks the planned core, runs in CI. So does the route check
+(``make route-check``), which sends a small design through the place and route targets once within
+the clock plan and once with ``clk_core`` constrained at 250 MHz, where the route must fail, and
+feeds the timing check routing logs with a hold violation, a cut end, no routed result, a short
+slack histogram and a changed or unreadable Fmax line, each of which it must refuse.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Check a nextpnr-ecp5 report of the whole design against the clock plan."""
+"""Check a nextpnr-ecp5 report and routing log of the whole design against the clock plan."""
 import json
+import re
 import sys
 
 # clock plan, MHz; the nets are named as in the synthesized top level
@@ -32,6 +33,19 @@ OPTIONAL = {
 
 SECTIONS = ("utilization", "fmax", "critical_paths")
 
+# the timing report that closes a routing log: critical paths, one line per clock, a slack
+# histogram of 20 bins, the message count (absent when there is no warning) and the closing line
+ROUTED = "Info: Routing complete."
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz "
+                  r"\((PASS|FAIL) at ([0-9.]+) MHz\)$")
+HISTOGRAM = "Info: Slack histogram:"
+BIN = re.compile(r"^Info: \[ *-?\d+, *-?\d+\) \|")
+BINS = 20
+COUNT = re.compile(r"^\d+ warnings?, \d+ errors?$")
+CLOSING = "Info: Program finished normally."
+# nextpnr prints the hold check only when a path violates it
+HOLD = re.compile(r"Hold/min time violation")
+
 
 def plan_name(clock):
     # nextpnr names a clock after its global buffer net
@@ -47,10 +61,50 @@ def fail(message):
     sys.exit(1)
 
 
+def read_log(path):
+    """Return the routed Fmax of every clock from the closing timing report of a routing log."""
+    try:
+        with open(path, errors="replace") as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        fail(f"{path}: {error}")
+
+    holds = [line for line in lines if HOLD.search(line)]
+    if holds:
+        fail(f"{path}: hold violations: " + " | ".join(line.strip() for line in holds[:5]))
+    errors = [line for line in lines if line.startswith("ERROR:")]
+
+    routed = [number for number, line in enumerate(lines) if line == ROUTED]
+    if not routed:
+        fail(f"{path}: no '{ROUTED}' line")
+    tail = [line for line in lines[routed[-1] + 1:] if line.strip()]
+    if not tail or tail[-1] != CLOSING:
+        fail(f"{path}: the log does not end with '{CLOSING}'")
+    end = -2 if len(tail) > 1 and COUNT.match(tail[-2]) else -1
+    if HISTOGRAM not in tail:
+        fail(f"{path}: no slack histogram after routing")
+    start = tail.index(HISTOGRAM)
+    bins = tail[start + 3:end]
+    if len(bins) != BINS or not all(BIN.match(line) for line in bins):
+        fail(f"{path}: slack histogram after routing has {len(bins)} lines, expected {BINS} bins")
+
+    fmax = {}
+    for line in tail[:start]:
+        match = FMAX.match(line)
+        if match:
+            fmax[match.group(1)] = float(match.group(2))
+        elif "Max frequency for clock" in line:
+            fail(f"{path}: unparsed line '{line}'")
+    if not fmax:
+        fail(f"{path}: no Fmax line after routing")
+    return fmax, errors
+
+
 def main(argv):
-    if len(argv) != 2:
-        fail("usage: check_timing.py REPORT_JSON")
+    if len(argv) != 3:
+        fail("usage: check_timing.py REPORT_JSON ROUTE_LOG")
     path = argv[1]
+    logged, errors = read_log(argv[2])
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -77,6 +131,9 @@ def main(argv):
             constraint = float(figures["constraint"])
         except (KeyError, TypeError, ValueError):
             fail(f"{path}: unreadable fmax entry for {clock}")
+        if clock not in logged or abs(logged[clock] - achieved) > 0.006:
+            fail(f"{path}: {clock} at {achieved:.2f} MHz in the report and "
+                 f"{logged.get(clock, 'nothing')} in {argv[2]}")
         name = plan_name(clock)
         reported.add(name)
         required = PLAN.get(name, OPTIONAL.get(name))
@@ -92,6 +149,8 @@ def main(argv):
     for clock in sorted(PLAN):
         if clock not in reported:
             misses.append(f"{clock} not reported")
+
+    misses += [f"{argv[2]}: {line}" for line in errors if "Max frequency for clock" not in line]
 
     if misses:
         fail(f"{path}: " + "; ".join(misses))

@@ -1,12 +1,16 @@
 VARIANT ?= A
 SEED ?= 1
 THREADS ?= 2
+# the heap placer keeps region-constrained cells inside their regions while it solves; the static
+# placer moves them there only when it legalises, and with the strip regions its refinement
+# stopped making progress, so placement uses the heap placer and the parallel refinement
+PLACER ?= heap
 ROUTER ?= router2
 ROUTE_TIMEOUT ?= 14400
-PLACE_OPTIONS ?=
-# placement regions of the quadrants and link receivers, A's bottom quadrants reaching further up
-# for their multipliers; PLACE_REGIONS= places without them
-PLACE_REGIONS ?= $(if $(filter A,$(VARIANT)),constraints/place_regions_a.txt,constraints/place_regions.txt)
+PLACE_OPTIONS ?= --parallel-refine
+# shell strips and quadrant column strips of the floorplan chapter, the same for both variants;
+# PLACE_REGIONS= places without them
+PLACE_REGIONS ?= constraints/place_regions.txt
 # router2's default weights diverge on variant A after about 20 iterations, its alternative weights
 # come much closer
 ROUTE_OPTIONS ?= $(if $(filter A,$(VARIANT)),--router2-alt-weights)
@@ -62,17 +66,19 @@ pack: $(NETLIST) $(LPF)
 # full place and route of one seed, checked against the clock plan; placement and routing run
 # as two nextpnr calls so that a placement and its estimate exist even when routing does not end.
 # ROUTE_TIMEOUT bounds the router (seconds); a route that does not finish in it fails.
+# Neither call has --timing-allow-fail, so the route fails on a missed clock or a hold violation.
+# Its report is then kept as report.missed.json and tabulated before the target fails.
 
 place: $(PNR_DIR)/placed.json
 
-$(call content_stamp,$(PLACE_STAMP),$(LPF) $(PLACE_REGIONS) flow/place_regions.py,$(SEED) $(PLACE_OPTIONS))
+$(call content_stamp,$(PLACE_STAMP),$(LPF) $(PLACE_REGIONS) flow/place_regions.py,$(SEED) $(PLACER) $(PLACE_OPTIONS))
 
 $(PNR_DIR)/placed.json: $(NETLIST) $(PLACE_STAMP)
 	@mkdir -p $(PNR_DIR)
 	PLACE_REGIONS=$(PLACE_REGIONS) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
 	  $(if $(PLACE_REGIONS),--pre-place flow/place_regions.py) \
-	  --placer static --seed $(SEED) --threads $(THREADS) --no-route --timing-allow-fail $(PLACE_OPTIONS) --report $(PNR_DIR)/place_report.json \
-	  --write $(PNR_DIR)/placed.tmp.json --log $(PNR_DIR)/place.log > /dev/null
+	  --placer $(PLACER) --seed $(SEED) --threads $(THREADS) --no-route $(PLACE_OPTIONS) --report $(PNR_DIR)/place_report.json \
+	  --write $(PNR_DIR)/placed.tmp.json --log $(PNR_DIR)/place.log > $(PNR_DIR)/place.out
 	mv $(PNR_DIR)/placed.tmp.json $@
 	python3 flow/placement_png.py $@ $(PNR_DIR)/placement.png
 
@@ -81,18 +87,23 @@ route: $(PNR_DIR)/report.json
 $(call content_stamp,$(ROUTE_STAMP),flow/route_input.py flow/route_clocks.py,$(ROUTER) $(ROUTE_OPTIONS))
 
 $(PNR_DIR)/report.json: $(PNR_DIR)/placed.json $(ROUTE_STAMP)
-	rm -f $@
+	rm -f $@ $(PNR_DIR)/report.tmp.json $(PNR_DIR)/report.missed.json
 	python3 flow/route_input.py $< $(PNR_DIR)/route_input.json $(ROUTER)
 	ROUTE_LPF=$(LPF) timeout $(ROUTE_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(PNR_DIR)/route_input.json \
 	  --no-pack --no-place --pre-route flow/route_clocks.py \
-	  --threads $(THREADS) --timing-allow-fail $(ROUTE_OPTIONS) \
+	  --threads $(THREADS) $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.tmp.json --textcfg $(PNR_DIR)/tmc_top.config \
-	  --log $(PNR_DIR)/route.log > /dev/null
+	  --log $(PNR_DIR)/route.log > /dev/null || { status=$$?; \
+	  echo "flow: nextpnr-ecp5 routing failed with exit $$status, see $(PNR_DIR)/route.log"; \
+	  if [ -f $(PNR_DIR)/report.tmp.json ]; then mv $(PNR_DIR)/report.tmp.json $(PNR_DIR)/report.missed.json; \
+	    python3 flow/worst_paths.py $(PNR_DIR)/report.missed.json; \
+	    python3 flow/check_timing.py $(PNR_DIR)/report.missed.json $(PNR_DIR)/route.log; fi; \
+	  exit 1; }
 	mv $(PNR_DIR)/report.tmp.json $@
 
 pnr: $(PNR_DIR)/report.json
 	python3 flow/worst_paths.py $(PNR_DIR)/report.json
-	python3 flow/check_timing.py $(PNR_DIR)/report.json
+	python3 flow/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/route.log
 
 bitstream: $(PNR_DIR)/tmc_top.config
 	ecppack $(PNR_DIR)/tmc_top.config $(PNR_DIR)/tmc_top.bit

@@ -29,7 +29,7 @@ The test command is `make test`, which `.ci/run` calls. It builds the reference 
 four at a time: synthesis and packing of both variants, the top-level smoke test of both
 variants, lint of the whole design, the model's unit tests, the generated-table checks, the
 independent check of B's selection over 1.5 million clusters, the pin plan check, the floorplan
-check's self-test, the self-tests
+check's self-test, the route check on a small design, the self-tests
 of the simulation models, the unit testbenches (link receiver, vote engine, hit list, peak finder
 and windows, event builder, variant A, variant B, Ethernet shell) and the planted-fault run. It
 prints one line per suite and a closing line. A suite whose failures are all listed in
@@ -47,8 +47,9 @@ Other targets, outside CI:
 | `build/model/bin/a_decode_check` | variant A's decoder over a million clusters |
 | `build/model/bin/occupancy` | stage occupancy on the mean mix and the worst legal sequences |
 | `make model` | the two Murphi protocol models (Debian's `rumur`, about 7 minutes) |
-| `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the quadrant regions) and route of one variant and seed, worst paths, checked against the clock plan; `place` and `route` run the two stages alone |
-| `make -f flow/flow.mk pnr VARIANT=A SEED=5` | the same for variant A, with its own regions (`constraints/place_regions_a.txt`) and router2's alternative weights, about 90 minutes; `ROUTE_TIMEOUT` (seconds) bounds the router |
+| `make -f flow/flow.mk pnr VARIANT=B SEED=1` | place (with the shell strips and quadrant regions of `constraints/place_regions.txt`) and route of one variant and seed, worst paths, checked against the clock plan and the routing log; fails on a missed clock or a hold violation; `place` and `route` run the two stages alone |
+| `make -f flow/flow.mk pnr VARIANT=A SEED=1` | the same for variant A, with router2's alternative weights; `ROUTE_TIMEOUT` (seconds) bounds the router |
+| `make route-check` | the release route and its timing check on a small design (also in `make test`) |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, `windows_fit`, variant A's track windows and fit together, and `windows_check`, variant B's track windows and check stage together) |
 | `make -f tb/top/top.mk top-long` | the longer top-level cases |
@@ -161,8 +162,9 @@ Met:
   receive clock 152.9 and 144.1 against 125, clk_ctrl 85.0 and 82.5 against 50. Every routed
   clock-domain crossing is within the clock chapter's bound (`runs/pnr/`, picture
   `runs/pnr/placement_b_098743b.png`).
-- Variant A places and routes from one make target (`make -f flow/flow.mk pnr VARIANT=A SEED=5`,
-  commit 098743b, run A5, picture `runs/pnr/placement_a_098743b.png`), after the area reductions of
+- Variant A placed and routed from one make target with the flow of commit fb6eb32 (`make -f
+  flow/flow.mk pnr VARIANT=A SEED=5`, static placer, overlapping quadrant regions, commit 098743b,
+  run A5, picture `runs/pnr/placement_a_098743b.png`), after the area reductions of
   this round (vote engine, peak finder, hit list, coder, fit, and A's window store in four block
   RAMs per quadrant) brought it from 92 % to 76 % of the logic cells with the same output bits and
   stage cycles. Router2 completed after 1,680 iterations with its alternative weights and the MAC
@@ -183,6 +185,12 @@ Met:
   (`runs/top_tb/`, sources of this change).
 - Every port has its pin, I/O standard and bank voltage, and every clock of the clock plan has its
   constraint. The three planted faults (accumulator, link framer, pin constraints) are each caught.
+- Hold is checked. nextpnr-ecp5 0.11.1 analyses hold after routing and prints its violations only
+  when there is one, so `flow/check_timing.py` reads the routing log, fails on any hold line, and
+  refuses a log whose closing timing report (Fmax lines, a slack histogram of 20 bins, the closing
+  line) is missing or cut short. The release route (`make -f flow/flow.mk pnr`) runs without
+  `--timing-allow-fail` and fails on a missed clock or a hold violation. `make route-check` shows
+  both on a small design, and the routing logs of A5 and B6 (seeds 1 and 2) hold no hold line.
 
 Open (known issues):
 
@@ -290,7 +298,7 @@ Open (known issues):
   with zero while simulation was right. The fit's table is checked after synthesis, and the vote
   engine's new sine words were compared with their formula after yosys read them (512 of 512), but
   no gate-level simulation of any unit has run.
-- Not built or not run: hold analysis (nextpnr-ecp5 has none), the routed SDRAM and RGMII interface
+- Not built or not run: the routed SDRAM and RGMII interface
   budgets, a bitstream, the locked shell placement, the gate-level smoke test, coverage, the
   four-state run of the whole design and a full-length run with host rectangles.
 - `make test` passed from a clean clone with an empty HOME (`.ci/run`) on commit f940e71 with

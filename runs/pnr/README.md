@@ -1,12 +1,15 @@
 # Whole design, place and route
 
-Both variants go through nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8`, static
-placer, router2) with the flow of `flow/flow.mk`. `place` packs and places with the quadrant and
-link receiver regions (`constraints/place_regions.txt` for B, `constraints/place_regions_a.txt`
-for A) and writes the placed netlist, the placement estimate and a picture. `route` loads the
-placed netlist and routes it within `ROUTE_TIMEOUT` seconds (A with router2's alternative
-weights), and `pnr` tabulates the worst path of every clock pair (`flow/worst_paths.py`) and checks
-each clock against the clock plan (`flow/check_timing.py`):
+Both variants go through nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8`, router2)
+with the flow of `flow/flow.mk`. `place` packs and places with the shell strips and quadrant
+regions of `constraints/place_regions.txt` (the floorplan chapter, Placement regions), by default
+with the heap placer and the parallel refinement, and writes the placed netlist, the placement
+estimate and a picture. `route` loads the placed netlist and routes it within `ROUTE_TIMEOUT`
+seconds (A with router2's alternative weights), and `pnr` tabulates the worst path of every clock
+pair (`flow/worst_paths.py`) and checks each clock against the clock plan and the routing log
+(`flow/check_timing.py`). Neither stage has `--timing-allow-fail`. Runs up to B6 and A5 used the
+static placer, the earlier region files (quadrant quarters for B, overlapping quadrant regions in
+`constraints/place_regions_a.txt` for A) and a route with `--timing-allow-fail`:
 
     make -f flow/flow.mk pnr VARIANT=B SEED=1
     make -f flow/flow.mk pnr VARIANT=A SEED=1
@@ -18,6 +21,86 @@ Runs B2 to B4, A1 and A2 were made the same way; B1 and A0 were synthesized from
 design sources equal those of commit 6c3e8df (A0's but for one unused register bit range of the
 coder, narrowed later for lint), and placed and routed with the same nextpnr commands as `place`
 and `route`.
+
+## Runs with the floorplan's strips (B7 and A6)
+
+Runs B7 and A6 place both variants with the shell strips and quadrant column strips of the
+floorplan chapter (`constraints/place_regions.txt`) and route without `--timing-allow-fail`. They
+ran from a work tree of commit fb6eb32 with the flow and region files of this change. The design
+sources of fb6eb32 equal those of 098743b, and both synthesized netlists are byte for byte those of
+A5 and B6, so every difference against A5 and B6 comes from placement and routing. Three seeds of
+each variant ran side by side, one core each, on a machine shared with other work (load average 20
+to 30 on 15 cores), which makes every stage slower than in the earlier records.
+
+### Flow faults on the way
+
+Two faults of the flow showed up before the first placement with the strips ended.
+
+The placers place a carry chain, and a logic cell with the flip-flop on its output, as one piece.
+The packer adds a carry cell at each end of every chain and names it `$nextpnr_CCU2C_N` (4,798 such
+cells in A), and yosys names a cell after one of its nets, which may belong to another unit. The
+region script matched cells by name only, so such a piece could hold free cells and cells of a
+region, or cells of two regions (a flip-flop of quadrant 1's hit list fed by a logic cell named
+after link 1's FIFO, for example). A piece with cells of two regions can never be legalised. On the
+small design of `make route-check` the heap placer stopped with `Unable to find legal placement
+for cell '$nextpnr_CCU2C_14$CCU2_COMB0'`, the message of A3's heap run. With the strips, the static
+placer's strict legalisation of B had not ended after 15 minutes (three seeds), nor after 37 minutes
+once the carry cells alone were handled. `flow/place_regions.py` now puts every cell of a piece into
+the region that most of its cells have, and the legalisation of B then took about three minutes.
+The earlier region files overlapped, which is probably why B6 and A5 legalised with this fault.
+
+The static placer solves without the regions and moves the cells into them only when it legalises,
+so with the strips every cell travels from where the solver left it. Its annealing refinement then
+stalled. B7 seed 1 reached iteration 5 in about three minutes and printed nothing more in the
+next 30 minutes, and seeds 2 and 3 stopped after iteration 1 in the same way, where B6 ran 38
+iterations in 11 minutes. A repeat of seed 1 reached iteration 5 with the same figures. The cause
+was not found. The flow now places with the heap placer, which keeps every constrained cell inside
+its region's bounding box while it solves, and with nextpnr's parallel refinement instead of the
+annealer (`PLACER=heap`, `PLACE_OPTIONS=--parallel-refine`, the new defaults).
+
+Variant A did not legalise with the heap placer. All three seeds stopped in its first legalisation,
+two on the same flip-flop of quadrant 3's coder:
+
+    ERROR: Unable to find legal placement for cell 'core.g_quadrant[3].pipeline.g_variant_a.stage.coder.rebuild.second_valid_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+The same stop came with `--placer-heap-cell-placement-timeout 1`. A's quadrant regions are 80 to
+83 % full in flip-flops and 85 to 87 % in logic cells. The heap placer spreads a region's cells over
+the region's bounding box, which for quadrants 0 and 3 takes in a side strip. Whether that is why
+quadrant 3 fails was not shown. The runs were started again with
+`--placer-heap-cell-placement-timeout 0` (no limit).
+
+### State at the end of this change
+
+No run with the strips reached routing. The heap placement of B seed 1 took 2,632 s, 2,257 s of
+them in strict legalisation, and the parallel refinement of all three B seeds was still in its
+first iteration when the runs were stopped to close this record. All three seeds of A stopped in
+the heap placer's legalisation even without an attempt limit:
+
+    Info: HeAP Placer Time: 2631.77s
+    Info:   of which strict legalisation: 2256.64s
+    Info: Running parallel refinement with 1 threads.
+    Info:   at iteration #1: temp = 0.000000, timing cost = 1482, wirelen = 689133
+    ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.   (A, seeds 1 to 3)
+
+The legal wirelength of B's heap placement, 689,133, compares with 414,953 after the static
+placer's legalisation of B6 seed 1 and 356,176 after its refinement (same netlist). Part of the
+difference is the strips themselves, since every quadrant now spans 76 rows and the shell is held
+at the edges. So there is no routed figure and no placement estimate for either variant with the
+strips, no worst path and no placement picture of them. A5 and B6, below, remain the latest
+routed runs. The commands to repeat the runs are:
+
+    make -f flow/flow.mk pnr VARIANT=B SEED=n THREADS=1 ROUTE_TIMEOUT=2400                                      (n = 1, 2, 3)
+    make -f flow/flow.mk pnr VARIANT=A SEED=n THREADS=1 ROUTE_TIMEOUT=2400 PLACE_OPTIONS="--parallel-refine --placer-heap-cell-placement-timeout 0"
+
+What is left open:
+
+- Whether A fits the strips at all at its present size. Its core is at 88 % of the core region in
+  logic cells, and the floorplan check already asks for at most 51,294. At the planned 31
+  multipliers and 40 EBRs per quadrant the block sites fit without the shell's spare sites.
+- The static placer's stalled refinement with these regions, whose cause was not found.
+- B's timing with the strips, and the paths that the strips lengthen: the link receivers of
+  quadrants 1 and 2 lie 15 to 40 columns from their quadrant, and the MAC's block RAMs 13 to 20 rows
+  below the MAC.
 
 ## Utilization
 
@@ -349,19 +432,57 @@ bottom quarter holds only 24 or 28 on its side of row 58, so the strict legalisa
 placer searched without end. `flow/place_regions.py` now counts the block RAM and multiplier sites
 of every region from nextpnr's bels and stops the run at once when a region's cells need more
 (`place_regions: quadrant1 needs 33 MULT18X18D and holds 28; quadrant3 needs 33 MULT18X18D and
-holds 24` on the quarter regions). A has its own region file, `constraints/place_regions_a.txt`,
-chosen by `VARIANT=A`, and routes with router2's alternative weights by default. The file now
-also holds the MAC region of run A5, seed 5 (columns 52 to 100, rows 1 to 24), so
-`make -f flow/flow.mk pnr VARIANT=A SEED=5` repeats that run; runs A4 and A5 seed 1 were placed
-without it.
+holds 24` on the quarter regions). A had its own region file, `constraints/place_regions_a.txt`,
+chosen by `VARIANT=A`, and routes with router2's alternative weights by default. That file held
+the MAC region of run A5, seed 5 (columns 52 to 100, rows 1 to 24); runs A4 and A5 seed 1 were
+placed without it. Both variants now share `constraints/place_regions.txt` with the strips, so A5
+is repeated only from commit fb6eb32. The script now also counts logic cells and flip-flops per
+region and refuses overlapping regions.
 
 The earlier router failure of B (overuse falling to about 460 and then climbing, and router1 with
 250,000 of 289,000 arcs left) was on a netlist with 74 % of the logic cells. After the area
 reductions B packs at 67 % and router2 converges in 60 to 90 iterations.
 
+## Hold and the release route
+
+nextpnr-ecp5 0.11.1 checks hold after routing. It prints `N Hold/min time violations (showing 10
+worst paths)` and one line per path only when a path violates hold, so a log without the line
+proves nothing unless its timing report is complete. `flow/check_timing.py` now takes the routing
+log as well as the report. It fails on any hold line and on any error line other than a missed
+clock, and it refuses a log without `Info: Routing complete.`, without the Fmax lines, the slack
+histogram (20 bins) and `Info: Program finished normally.` after it, or whose Fmax figures differ
+from the report's. The routing logs of A5 (seed 5) and B6 (seeds 1 and 2) read as complete and
+hold no hold line:
+
+    python3 flow/check_timing.py report.json route.log    (A5 seed 5, B6 seeds 1 and 2)
+    check_timing: FAIL: .../A/seed5/report.json: $glbnet$clk_core at 77.26 MHz, constraint 90.00, plan 90.00; $glbnet$clk_mem at 104.59 MHz, constraint 125.00, plan 125.00
+    check_timing: FAIL: .../B/seed1/report.json: $glbnet$clk_link[1] at 98.22 MHz, constraint 100.00, plan 100.00
+    check_timing: FAIL: .../B/seed2/report.json: $glbnet$clk_core at 89.45 MHz, constraint 90.00, plan 90.00
+
+Placement and routing in `make -f flow/flow.mk pnr` run without `--timing-allow-fail`, so nextpnr
+fails the route on a missed clock or a hold violation. The report of such a route is kept as
+`report.missed.json`, tabulated and checked, and the target fails. `make route-check` (in `make
+test`) sends a small design with every clock of the plan through the same targets (with the heap
+placer and router1, which take seconds where the static placer and router2 take minutes on the
+85k device):
+
+    pass plan: route and check pass: make exit 0
+    pass tight: clk_core at 250 MHz fails the route: make exit 2
+    pass hold: check_timing: FAIL: .../hold.log: hold violations: Info: 1 Hold/min time violations (showing 10 worst paths): | ERROR: Hold/min time violation for clock '$glbnet$clk_core$TRELLIS_IO_IN':
+    pass cut_short: check_timing: FAIL: .../cut_short.log: the log does not end with 'Info: Program finished normally.'
+    pass not_routed: check_timing: FAIL: .../not_routed.log: no 'Info: Routing complete.' line
+    pass histogram_cut: check_timing: FAIL: .../histogram_cut.log: slack histogram after routing has 19 lines, expected 20 bins
+    pass fmax_differs: check_timing: FAIL: .../report.json: $glbnet$clk_link[3]$TRELLIS_IO_IN at 500.75 MHz in the report and 505.75 in .../fmax_differs.log
+    pass fmax_unparsed: check_timing: FAIL: .../fmax_unparsed.log: unparsed line 'Info: Max frequency for clock '$glbnet$clk_link[3]$TRELLIS_IO_IN': 500.75 MHz (OK at 100.00 MHz)'
+    pass missing_log: check_timing: FAIL: .../missing.log: [Errno 2] No such file or directory: '.../missing.log'
+    route_check: 9 passed, 0 failed
+
+The hold lines of the `hold` case are planted in a copy of the plan case's log. No route of the
+whole design has shown a real hold violation, so the check has not yet met one from nextpnr.
+
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, so hold is not checked. The routed cross-domain delays
+The routed cross-domain delays
 of B6, seed 2, are nextpnr's largest delay per clock pair; each is below the tightest bound that
 the clock chapter's crossing table gives that pair, so every crossing of the pair is within its
 bound (B4's figures, from the earlier layout, in brackets):
