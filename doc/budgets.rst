@@ -228,7 +228,9 @@ The variant A assignment compares eight tracks per cycle. Each cycle it reads th
 (12 bits) and time (14 bits) of eight tracks on one row, so its prediction RAM is 8 x (12 + 14) =
 208 bits wide. That takes six EBRs of 36 bits (216 bits). Two passes of 38 rows for two events
 need 152 words, well inside their depth of 512. The specification's table gives the fit unit two
-RAMs, so variant A needs six more per quadrant.
+RAMs, so variant A needs six more per quadrant. The RTL keeps the table in three EBRs instead, four
+tracks per read, and pays for it in the assignment's cycles above four tracks (variant A chapter,
+Memories and multipliers).
 
 For a pad inside its row every multiplier operand fits 18 x 18 bits. Step 2 multiplies a 13-bit
 signed pad offset by a 13-bit row gain, step 3 squares and cubes a 15-bit signed tangent (tan 10

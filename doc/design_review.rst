@@ -8,12 +8,12 @@ second reading of the plan against the requirements, and were settled in the spe
 R20 came from the fragment protocol model, R21 and R22 from working the relock through the RTL of
 the link receiver and the event builder, and R23 from a planted top-level run. They were settled in
 the link and event builder chapters. Findings R24 to R27 came with the change of variant A's stage
-to a fit and a coder that overlap on consecutive events (R6), and R28 from the floorplan check of
-variant A's packed core. Findings R29 to R37 came from a review of this round's changes (the overlap
-of variant A's stage, the relock marker, jumbo datagrams and the placement regions), which worked
-concrete cases through the chapters and was then checked against the RTL. Each finding is covered by
-the test or run named in the fifth column, and the last column gives what that test or run showed,
-as its record in ``runs/`` states.
+to a fit and a coder that overlap on consecutive events (R6), and R28 and R38 from the floorplan
+check of variant A's packed core. Findings R29 to R37 came from a review of this round's changes
+(the overlap of variant A's stage, the relock marker, jumbo datagrams and the placement regions),
+which worked concrete cases through the chapters and was then checked against the RTL. Each finding
+is covered by the test or run named in the fifth column, and the last column gives what that test or
+run showed, as its record in ``runs/`` states.
 
 The model's unit tests, the unit testbenches, the selection check of variant B, the floorplan
 self-test and the top-level smoke test run in CI (``make test``). The Murphi models
@@ -174,10 +174,12 @@ only when it fails.
      - Floorplan capacity check from the chip database, failing below 1.1 times variant A's core.
        Its self-test checks the planned core in CI. A packed core is checked outside CI.
      - The region holds 176 EBR sites, 36 of them in row 82, and leaves 16 of row 82 to the bottom
-       strip for the event builder and the MAC. The planned core of A passes, and A's packed core
-       fails. Before the area reductions it needed 89,611 logic cells, and after the block RAM and
-       multiplier reduction (R24) it needs 50,878 logic cells, 172 EBRs and 120 multipliers, which
-       fit the region with the tenth except the EBRs (190 against 176). B's packed core passes with
+       strip for the event builder and the MAC. The planned core of A passes, and so does A's
+       packed core since R38. Before the area reductions it needed 89,611 logic cells, after the
+       block RAM and multiplier reduction (R28) 50,878 logic cells, 172 EBRs and 120 multipliers,
+       which fit the region with the tenth except the EBRs (190 against 176), and with the
+       prediction table in three EBRs (R38) 50,702, 160 and 120, which fit with no EBR to spare
+       beyond the tenth. B's packed core passes with
        39,026 logic cells and 129 EBRs. The whole-device placement regions now put each quadrant in a
        column strip of this region and the shell in its strips, the MAC's block RAMs in row 22
        rather than row 82, and A's quadrants also on the shell's 16 spare EBR sites (floorplan
@@ -508,3 +510,16 @@ only when it fails.
        as the RTL does. The stages chapter and R26 were corrected.
      - Hit-list testbench, variant B testbench and the top-level cases of B.
      - Pass.
+   * - R38
+     - serious
+     - Variant A's core still needs 172 EBRs, 190 with the tenth against the region's 176. The
+       prediction table takes six EBRs for 256 of their 512 words, because pass 3 reads 208 bits
+       of one word per cycle, and an EBR reads at most 36 bits per cycle in either port mode.
+     - The table becomes 512 words of 108 bits in three EBRs, four tracks per word. Every access
+       of the fit stays one word per cycle, and pass 3 reads ceil(T / 4) words per cluster instead
+       of ceil(T / 8), which the variant A chapter counts in its cycle table.
+     - Variant A testbench and its 600-event run, every fragment compared. Stage model's unit
+       test. Table contents after synthesis. Floorplan check of A's packed core (outside CI).
+     - Both runs pass with every fragment as before, and the stage cycles rise by 0.4 % on the
+       nominal case at full pace. A's core needs 160 EBRs and passes the check (176 with the tenth
+       against 176).

@@ -194,7 +194,7 @@ in words.
      - on arrival
      - 1
      - 1,868
-     - 0.6 %
+     - 0.7 %
      - 0
      - 692
    * - Nominal q2, 7.5 M/s
@@ -202,17 +202,17 @@ in words.
      - on arrival
      - 1
      - 1,798
-     - 0.2 %
+     - 0.3 %
      - 0
      - 762
    * - Nominal q3, 7.5 M/s
      - A
      - on arrival
      - 1
-     - 1,678
+     - 1,692
      - 0.1 %
      - 0
-     - 882
+     - 868
    * - Nominal q0 to q3, 7.5 M/s, earlier stage at T = 4, f = 0.25
      - A
      - on arrival
@@ -257,16 +257,16 @@ in words.
      - A
      - on arrival
      - 1
-     - 1,823
-     - 20 %
+     - 1,851
+     - 22 %
      - 0
-     - 737
+     - 709
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 16, f = 0.25
      - A
      - on arrival
      - 102
      - 2,048
-     - 76 %
+     - 78 %
      - 0
      - 410
    * - 1,024, 1, 100 repeated, 7.5 M/s, T = 4, f = 0.25, 2 windows per cluster
@@ -306,7 +306,7 @@ in words.
      - on arrival
      - 1
      - 2,048
-     - 69 %
+     - 71 %
      - 0
      - 512
    * - Five of 10 then 1,024, 10 M/s
@@ -430,15 +430,18 @@ coded cluster) and the time fit (246 per track) are the largest terms. Pass 2 ta
 cluster because each cluster updates the picks of two candidates through one read-modify-write
 port, and pass 3 takes seven per coded cluster for the ports of the code table and the histogram,
 so neither shortens without more block RAM ports. Busy grows with f (27 % at f = 0.6, 72 % at f =
-1), with the tracks (20 % at 8, 76 % at 16) and with the windows per cluster (14 % at 2, 29 % at 4).
+1), with the tracks (22 % at 8, 78 % at 16) and with the windows per cluster (14 % at 2, 29 % at 4).
+Above 4 tracks pass 3 reads each cluster once per four tracks, because a word of the prediction
+table holds four tracks (variant A chapter, Memories and multipliers). Against a table of
+eight-track words this raises busy from 20 % to 22 % at 8 tracks and from 76 % to 78 % at 16.
 These synthetic cases charge every event as a coded fragment. Above f = 0.557 a 1,024-cluster
 event of 4 tracks does not fit the fragment buffer of 512 words at 28 bits a coded cluster, so it
 goes raw after coding and takes a second assignment pass and 2N + 8 words (variant A chapter), and
 the figures at f = 0.6 and f = 1 are lower bounds.
 
 Events with 16 tracks in every event cannot be sustained at 7.5 M clusters/s, because the fit
-alone takes 6,660 + 6 N cycles. Busy is asserted for 95 % of the run at 480 clusters and 69 % at
-1,024, without loss. Meeting it would take a fit of well under 200 cycles per track, against 372
+alone takes 6,660 + 6 N cycles. Busy is asserted for 95 % of the run at 480 clusters and 71 % at
+1,024, without loss (69 % with eight-track table words). Meeting it would take a fit of well under 200 cycles per track, against 372
 now, of which the time fit's three rounds take 246.
 
 Under the earlier policy the hit list is written only by the vote stage, which needs a free

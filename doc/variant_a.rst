@@ -45,9 +45,9 @@ Record copy and handover          T + 2 once the coder is free, 1 for an     one
 Coder start and track records     6 T + 5, one more when a table goes live   one record read per track, six chunks of
                                                                              at most 16 bits
 Code lengths                      409 when the block is sent, else 0         one length per cycle
-Assignment and coding (pass 3)    max(bN, 7 A) + 13 at least, at most        one cluster read per cycle (every two
-                                  bN + 7 A + 15                              cycles above 8 tracks), one symbol coded
-                                                                             per cycle
+Assignment and coding (pass 3)    max(qN, 7 A) + 13 at least, at most        one cluster read every q cycles, one
+                                  qN + 7 A + 15                              table read per four tracks, one symbol
+                                                                             coded per cycle
 Packer drain and size check       9                                          packer, registered size checks
 Header, stream and release        W + 8                                      one fragment word per cycle
 Raw after coding (buffer or       a second pass of max(bN, 7 A) + 13 that    the assignment pass, then one fragment
@@ -55,8 +55,10 @@ size), in place of the stream     takes the symbols out of the histogram,    wor
                                   then 2 N + 8 words
 ================================  =========================================  ===========================================
 
-Here b is 1 for up to 8 tracks and 2 above, because the window store, the prediction table and the
-assignment serve eight tracks per read, and pass 2 compares four tracks per cycle. P is T, except
+Here b is 1 for up to 8 tracks and 2 above, because the window store serves eight tracks per read
+and pass 2 compares four tracks per cycle. q is ceil(T / 4), that is 1 up to 4 tracks, 2 up to 8, 3
+up to 12 and 4 above, because a word of the prediction table holds four tracks (Memories and
+multipliers) and pass 3 reads a cluster's predictions one word per cycle. P is T, except
 that one track counts as 2 and nine as 10, because the prediction pads a group of one track to
 two. W is the number of stream words, ceil(bits / 32). The stream and the fragment words leave at
 one word per cycle while the port accepts them.
@@ -120,7 +122,7 @@ Part                                                Cycles
 fit, early part (start, pass 1, solves)             E = N + 20 + 88 T
 fit, late part (prediction to final times)          L = 2N + 79 + 284 T + 38 P
 record copy and handover                            T + 2
-coder, up to its last table read                    C = 6 T + 53 + max(1, 7 f) N
+coder, up to its last table read                    C = 6 T + 53 + max(q, 7 f) N
 coder, header, stream and release                   S = 11 + ceil(83 T / 32) + 0.875 f N
 ==================================================  =====================================
 
@@ -133,11 +135,20 @@ T = 4 and f = 0.25 this is 3 N + 1,745 up to 394 clusters and 3.75 N + 1,450 abo
 cycles at the nominal 375 clusters against 3,701 for the fit and coder one after the other and an
 event period of 4,500. When both reading parts run at full rate, E and C' together take at least
 2N cycles of the read port, which gives 5,469 instead of 5,290 at 1,024 clusters. At T = 16 the
-fit alone takes 6,660 + 6 N and events start 6,677 + 6 N apart. An event without peaks skips the
-fit and takes N + 35 cycles in the coder, plus the code-length block when it is due. A fragment
-that goes raw after coding runs pass 3 once more to take its symbols out of the histogram and then
-sends 2N words. An event with more than 16 peaks skips the fit and sends its clusters raw, one
-word per cycle.
+fit alone takes 6,660 + 6 N. With f = 0.25, E = 2N + 1,428 and C' = 4N + 149, so events start
+6,677 + 6 N apart up to 639 clusters and 5,398 + 8 N above, 13,590 cycles at 1,024 clusters. An
+event without peaks skips the fit and takes N + 35 cycles in the coder, plus the code-length block
+when it is due. A fragment that goes raw after coding runs pass 3 once more to take its symbols out
+of the histogram and then sends 2N words. An event with more than 16 peaks skips the fit and sends
+its clusters raw, one word per cycle.
+
+Pass 3 reads a cluster in q cycles because the prediction table holds four tracks per word, and
+this costs nothing up to 4 tracks. From 5 to 8 tracks pass 3 is limited by its reads once 7 f < 2.
+At f = 0.25 the coder part is then 0.25 N longer (94 cycles at 375 clusters) than with words of
+eight tracks, and events start up to 0.25 N further apart, but only where C' exceeds E, that is
+above 82 T - 33 clusters (377 at T = 5 and 623 at T = 8). Above 8 tracks pass 3 takes 3N or 4N
+cycles instead of 2N. At T = 16 and f = 0.25 events start 769 cycles (6 %) further apart at 1,024
+clusters, and as before up to 639.
 
 The unit testbench of variant A was run in Verilator at full pace on its nominal, switch, peaks and
 limits cases, on the sources of this change. Every ``pace`` line of the vector files was set to
@@ -169,6 +180,25 @@ unchanged apart from the wait for the table, the copy and the read port waits, a
 monitor was run on this change. The stage model of the reference model (``a_stage_cycles``)
 counts the parts above for every event, with the code-length block and raw fragments as they
 occur.
+
+The same full-pace runs were repeated on the sources of the change to a prediction table of three
+EBRs and on an export of commit 75af798, the commit before it. Every fragment is the same in both,
+and the cycles move as follows (mean and longest).
+
+==========  ==========================  ==========================  ====================
+Case        Stage cycles, before        Stage cycles, three EBRs    Interval, three EBRs
+==========  ==========================  ==========================  ====================
+nominal     3,926 and 8,126             3,943 and 8,149             2,884 and 6,831
+switch      4,101 and 10,415            4,138 and 10,426            3,055 and 9,462
+peaks       6,748 and 10,138            7,016 and 10,378            4,447 and 4,517
+limits      3,753 and 24,056            3,841 and 24,057            3,184 and 21,986
+==========  ==========================  ==========================  ====================
+
+The intervals before were those of the table above. The peaks case, whose events carry 16
+tracks, shows the largest rise (4 %), and the nominal case, with 3.1 tracks per event, rises by
+0.4 % in stage cycles and 0.3 % in its interval. The model's estimate for the nominal mix rises
+from 2,666 to 2,669 cycles between events, and its coder part from 903 to 911 cycles per
+quadrant event.
 
 Conformal fit
 -------------
@@ -426,8 +456,8 @@ Memories and multipliers
 ======================  =====  =========================================================================
 Memory                  EBRs   Contents
 ======================  =====  =========================================================================
-fit: prediction table   6      256 words of 216 bits. Word {0, row, h} holds pad (12) and time (14) of
-                               tracks 8h to 8h + 7 on a row, and word {1, row, h} the time (14) of their
+fit: prediction table   3      512 words of 108 bits. Word {0, row, g} holds pad (12) and time (14) of
+                               tracks 4g to 4g + 3 on a row, and word {1, row, g} the time (14) of their
                                picks. Words that no row uses hold the prediction's row constants.
 fit: picks              2      1,024 words of 36 bits, one per track and row: count (2) and distance (6)
                                of the pick, and the arc length (18) and pad bits 11:9 that the
@@ -443,9 +473,18 @@ coder: code lengths     1      code length of every symbol in both banks, read w
 coder: fragment buffer  1      512 words of 32 bits
 ======================  =====  =========================================================================
 
-The stage takes 12 EBRs per quadrant, 8 in the fit and 4 in the coder, as packed out of context
-(run record of the variant A fit area, Block RAMs and multipliers). That is seven more than the
-specification's resource table allots to the fit and the coder together, and one more than the
+An EBR reads at most 36 bits per cycle, either as 512 x 36 with one read and one write port or
+as 1,024 x 18 on each of its two ports, so no arrangement of three EBRs reads more than 108 bits
+per cycle. The prediction table is therefore one read port and one write port of 108 bits with
+twelve byte enables, and a word holds four tracks of three 9-bit bytes each. Every access of the
+fit touches one word per cycle. The prediction writes a word as each group of four tracks ends,
+pass 2 reads the word of its step's four tracks, and the time fit, the final times and the picks
+of pass 2 read or write one track's lane. The coder reads one word per cycle and so takes q
+cycles per cluster in pass 3 (Stage sequence and cycles).
+
+The stage takes 9 EBRs per quadrant, 5 in the fit and 4 in the coder, as packed out of context
+(run record of the variant A fit area, Prediction table in three EBRs). That is four more than the
+specification's resource table allots to the fit and the coder together, and two fewer than the
 budgets chapter plans (8 and 3). The window store of variant A takes three EBRs more per quadrant
 in the window stage (vote engine chapter, Track windows). The fit also keeps three structures in
 distributed RAM. The sums of pass 1 (143 bits per track, reused by the time fit in track 0's word)

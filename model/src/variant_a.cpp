@@ -38,6 +38,8 @@ AStageCycles a_stage_cycles(const AStats &stats, bool forward_unassigned) {
     const int n = stats.clusters;
     const int t = stats.tracks;
     const int b = t > 8 ? 2 : 1;
+    // pass 3 reads the prediction table once per four tracks
+    const int q = t > 12 ? 4 : t > 8 ? 3 : t > 4 ? 2 : 1;
     const int length_block = stats.lengths_sent ? 409 : 0;
 
     // more than 16 peaks, no fit and every cluster raw
@@ -56,8 +58,8 @@ AStageCycles a_stage_cycles(const AStats &stats, bool forward_unassigned) {
         c.fit_reads = n;
     }
 
-    // pass 3 reads every cluster once and codes an assigned cluster in seven cycles
-    int pass3 = std::max(b * n, 7 * stats.coded) + 13;
+    // pass 3 reads every cluster once, in q cycles, and codes an assigned cluster in seven cycles
+    int pass3 = std::max(q * n, 7 * stats.coded) + 13;
     c.coder_table = 6 * t + 5 + length_block + pass3 + 9;
     c.coder_reads = n;
     if (stats.raw_reason != 0) {
@@ -68,7 +70,7 @@ AStageCycles a_stage_cycles(const AStats &stats, bool forward_unassigned) {
         int stream_words = int(stats.words) - 4 - (forward_unassigned ? 2 * stats.unassigned : 0);
         c.coder_rest = std::max(0, stream_words) + 8;
         if (forward_unassigned) {
-            c.coder_table += c.coder_rest + b * n + 2 * stats.unassigned;
+            c.coder_table += c.coder_rest + q * n + 2 * stats.unassigned;
             c.coder_reads += n;
             c.coder_rest = 0;
         }

@@ -341,7 +341,9 @@ void stage_cycles() {
     check(nominal.coder_table == 6 * 4 + 5 + 7 * 94 + 13 + 9, "coder up to its last table read");
     AStageCycles full = a_stage_cycles(1024, 16, 200, true);
     check(full.fit_late > 4 * 1024 && full.select == 2 * 1024 + 19, "16 tracks read each cluster twice in passes 1 and 2");
-    check(full.coder_table == 6 * 16 + 5 + 409 + 2 * 1024 + 13 + 9, "pass 3 at 16 tracks is read-limited");
+    check(full.coder_table == 6 * 16 + 5 + 409 + 4 * 1024 + 13 + 9, "pass 3 at 16 tracks is read-limited");
+    AStageCycles eight = a_stage_cycles(375, 8, 94, false);
+    check(eight.coder_table == 6 * 8 + 5 + 2 * 375 + 13 + 9, "pass 3 at 8 tracks reads each cluster twice");
     int rebuild = 0;
     for (int c = 0; c < kClassCount; ++c) rebuild += rebuild_cycles(kClassSize[c]);
     int per_event = broken("rebuild") ? 100 : 1024;

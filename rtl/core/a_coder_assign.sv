@@ -21,9 +21,9 @@ module a_coder_assign #(
   input  logic [63:0]      data_word,
 
   output logic [5:0]       predict_row,
-  output logic             predict_half,
-  input  logic [7:0][11:0] predict_pad,
-  input  logic [7:0][13:0] predict_time,
+  output logic [1:0]       predict_group,
+  input  logic [3:0][11:0] predict_pad,
+  input  logic [3:0][13:0] predict_time,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -41,7 +41,7 @@ module a_coder_assign #(
   // outside the largest pad window, so the order among such keys never matters
   typedef struct packed {
     logic [5:0]  key;
-    logic [2:0]  lane;
+    logic [1:0]  lane;
   } entry_t;
 
   typedef struct packed {
@@ -129,11 +129,11 @@ module a_coder_assign #(
   logic [10:0] total;
   logic [10:0] issued;
   logic [15:0] track_enabled;
-  logic        two_beats;
+  logic [1:0]  last_beat;
   logic [5:0]  pad_limit;
   logic [6:0]  time_limit;
   logic [4:0]  credits;
-  logic        accepted;
+  logic [1:0]  gap;
   logic        popped;
 
   assign busy = active;
@@ -161,41 +161,43 @@ module a_coder_assign #(
       total <= count;
       for (int k = 0; k < 16; k++)
         track_enabled[k] <= !raw && !not_greater(12'(tracks), 12'(k));
-      two_beats <= !raw && tracks > 5'd8;
+      last_beat <= raw ? 2'd0 : tracks > 5'd12 ? 2'd3 : tracks > 5'd8 ? 2'd2 : tracks > 5'd4 ? 2'd1 : 2'd0;
       pad_limit <= pad_window > 6'd62 ? 6'd62 : pad_window;
       time_limit <= time_window > 7'd125 ? 7'd125 : time_window;
     end
   end
 
   // a credit per cluster from its read until it leaves, so the record store never overflows
-  assign read_valid = active && issued != total && credits != 5'(DEPTH) && !(two_beats && accepted);
+  // a cluster takes one table read per four tracks, and the gap holds the next read off until
+  // those beats are done
+  assign read_valid = active && issued != total && credits != 5'(DEPTH) && gap == 2'd0;
   assign read_address = base + issued;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       credits <= '0;
-      accepted <= 1'b0;
+      gap <= '0;
     end else begin
-      accepted <= read_valid && read_ready;
+      gap <= read_valid && read_ready ? last_beat : gap == 2'd0 ? 2'd0 : gap - 2'd1;
       credits <= credits + 5'(read_valid && read_ready) - 5'(popped);
     end
   end
 
-  // row of the arriving cluster, held while its second half is read
+  // row of the arriving cluster, held while its later groups of tracks are read
   logic [5:0] data_row;
   logic [5:0] held_row;
   logic       s1_valid;
-  logic       s1_half;
+  logic [1:0] s1_beat;
 
   assign data_row = 6'(data_word[63:56] - 8'(FIRST_ROW));
   assign predict_row = data_valid ? data_row : held_row;
-  assign predict_half = data_valid ? 1'b0 : s1_valid && !s1_half;
+  assign predict_group = data_valid ? 2'd0 : s1_beat + 2'd1;
 
   always_ff @(posedge clk) begin
     held_row <= predict_row;
   end
 
-  // stage 1: pad residuals of eight tracks
+  // stage 1: pad residuals of four tracks
   logic [63:30] s1_word;  // the word's bits 29:0 are not used here
   logic        s1_point;
   logic [7:0]  s1_local;
@@ -210,12 +212,12 @@ module a_coder_assign #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s1_valid <= 1'b0;
-      s1_half <= 1'b0;
+      s1_beat <= '0;
     end else if (data_valid) begin
       s1_valid <= 1'b1;
-      s1_half <= 1'b0;
-    end else if (s1_valid && two_beats && !s1_half) begin
-      s1_half <= 1'b1;
+      s1_beat <= '0;
+    end else if (s1_valid && s1_beat != last_beat) begin
+      s1_beat <= s1_beat + 2'd1;
     end else begin
       s1_valid <= 1'b0;
     end
@@ -228,11 +230,11 @@ module a_coder_assign #(
 
   // the pad window is applied after the choice, because the two nearest inside it are the
   // two nearest overall with the farther ones dropped
-  entry_t [7:0]      s2_entry;
-  payload_t [7:0]    s2_payload;
+  entry_t [3:0]      s2_entry;
+  payload_t [3:0]    s2_payload;
   logic [13:0]       s2_time;
   logic              s2_valid;
-  logic              s2_half;
+  logic [1:0]        s2_beat;
   logic              s2_last;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -243,41 +245,40 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    s2_half <= s1_half;
-    s2_last <= !two_beats || s1_half;
+    s2_beat <= s1_beat;
+    s2_last <= s1_beat == last_beat;
     s2_time <= s1_word[43:30];
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 4; j++) begin
       automatic logic [12:0] residual = 13'(s1_pad) - 13'(predict_pad[j]);
       automatic logic far = residual[12] ? residual[12:6] != '1 || residual[5:0] == '0 : residual[12:6] != '0;
       automatic logic [5:0] magnitude = residual[12] ? 6'(negate(8'(residual[5:0]))) : residual[5:0];
-      s2_entry[j].key <= far || !(s1_point && track_enabled[{s1_half, 3'(j)}]) ? 6'd63 : magnitude;
-      s2_entry[j].lane <= 3'(j);
+      s2_entry[j].key <= far || !(s1_point && track_enabled[{s1_beat, 2'(j)}]) ? 6'd63 : magnitude;
+      s2_entry[j].lane <= 2'(j);
       s2_payload[j].negative <= residual[12];
       s2_payload[j].predicted <= predict_time[j];
     end
   end
 
-  // stage 2: the two nearest of eight, one merge level per cycle
-  entry_t [1:0] pair [4];
-  entry_t [1:0] eight;
+  // stage 2: the two nearest of four, one merge level per cycle
+  entry_t [1:0] pair [2];
 
   always_comb
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 2; p++)
       pair[p] = better(s2_entry[2 * p].key, s2_entry[2 * p + 1].key) ? {s2_entry[2 * p + 1], s2_entry[2 * p]}
                                                                 : {s2_entry[2 * p], s2_entry[2 * p + 1]};
 
   logic             pair_valid;
-  logic             pair_half;
+  logic [1:0]       pair_beat;
   logic             pair_last;
   logic [13:0]      pair_time;
-  payload_t [7:0]   pair_payload;
-  entry_t [1:0]     pair_best [4];
+  payload_t [3:0]   pair_payload;
+  entry_t [1:0]     pair_best [2];
   logic             quad_valid;
-  logic             quad_half;
+  logic [1:0]       quad_beat;
   logic             quad_last;
   logic [13:0]      quad_time;
-  payload_t [7:0]   quad_payload;
-  entry_t [1:0]     quad_best [2];
+  payload_t [3:0]   quad_payload;
+  entry_t [1:0]     quad_best;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -290,29 +291,28 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    pair_half <= s2_half;
+    pair_beat <= s2_beat;
     pair_last <= s2_last;
     pair_time <= s2_time;
     pair_payload <= s2_payload;
     pair_best <= pair;
-    quad_half <= pair_half;
+    quad_beat <= pair_beat;
     quad_last <= pair_last;
     quad_time <= pair_time;
     quad_payload <= pair_payload;
-    quad_best[0] <= merge_entries(pair_best[0], pair_best[1]);
-    quad_best[1] <= merge_entries(pair_best[2], pair_best[3]);
+    quad_best <= merge_entries(pair_best[0], pair_best[1]);
   end
 
-  assign eight = merge_entries(quad_best[0], quad_best[1]);
-
   logic             s3_valid;
-  logic             s3_half;
+  logic [1:0]       s3_beat;
   logic             s3_last;
   logic [13:0]      s3_time;
   entry_t [1:0]     s3_entry;
-  payload_t [7:0]   s3_payload;
+  payload_t [3:0]   s3_payload;
   candidate_t [1:0] s3_best;
   candidate_t [1:0] s3_held;
+  candidate_t [1:0] s3_merged;
+  candidate_t [1:0] s3_earlier;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -322,25 +322,22 @@ module a_coder_assign #(
   end
 
   always_ff @(posedge clk) begin
-    s3_half <= quad_half;
+    s3_beat <= quad_beat;
     s3_last <= quad_last;
     s3_time <= quad_time;
-    s3_entry <= eight;
+    s3_entry <= quad_best;
     s3_payload <= quad_payload;
     if (s3_valid && !s3_last)
-      s3_held <= s3_best;
+      s3_held <= s3_beat == 2'd0 ? s3_best : s3_merged;
   end
 
-  // stage 3: sign and predicted time of the two nearest only, then both halves together
-  // the held pair counts as out of the window in the first half
-  candidate_t [1:0] s3_merged;
-  candidate_t [1:0] s3_earlier;
-
+  // stage 3: sign and predicted time of the two nearest only, then merged with the earlier groups
+  // the held pair counts as out of the window in the first group
   always_comb
     for (int c = 0; c < 2; c++) begin
-      s3_best[c] = {s3_entry[c].key, s3_half, s3_entry[c].lane, s3_payload[s3_entry[c].lane]};
+      s3_best[c] = {s3_entry[c].key, s3_beat, s3_entry[c].lane, s3_payload[s3_entry[c].lane]};
       s3_earlier[c] = s3_held[c];
-      if (!s3_half)
+      if (s3_beat == 2'd0)
         s3_earlier[c].key = '1;
     end
 

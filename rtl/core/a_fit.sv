@@ -37,9 +37,9 @@ module a_fit #(
   output logic [82:0]       record_data,
   input  logic              table_free,
   input  logic [5:0]        predict_row,
-  input  logic              predict_half,
-  output logic [7:0][11:0]  predict_pad,
-  output logic [7:0][13:0]  predict_time
+  input  logic [1:0]        predict_group,
+  output logic [3:0][11:0]  predict_pad,
+  output logic [3:0][13:0]  predict_time
 );
 
   localparam int ROWS = 38;
@@ -616,17 +616,19 @@ module a_fit #(
 
   // prediction table and its read port
 
-  logic [23:0]  table_write;
-  logic [7:0]   table_write_address;
-  logic [215:0] table_write_data;
-  logic [7:0]   table_read_address;
-  logic [215:0] table_read_data;
+  logic [11:0]  table_write;
+  logic [8:0]   table_write_address;
+  logic [107:0] table_write_data;
+  logic [8:0]   table_read_address;
+  logic [107:0] table_read_data;
 
   // a lane holds three 9-bit bytes (pad 8:0, then pad 11:9 with time 5:0, then time 13:6), so the
   // final times rewrite the last two bytes and need only pad 11:9
+  // a word holds four tracks, because an EBR reads at most 36 bits a cycle in any mode, and three
+  // of them in 512 x 36 then give four lanes of 27 bits
   // no read meets a write of the same word, so the read-first bypass is left out
   (* ram_style = "block", no_rw_check *)
-  logic [215:0] table_memory [256];
+  logic [107:0] table_memory [512];
 
   // the prediction's row constants sit in words whose row field (48..63) no row of the quadrant uses
   typedef logic [52:0] row_constants_t [ROWS];
@@ -637,8 +639,8 @@ module a_fit #(
                             a_tables::pad_scale(FIRST_ROW + row), a_tables::inverse_a(FIRST_ROW + row)};
   endfunction
 
-  function automatic logic [7:0] constants_address(input logic [5:0] row);
-    return {row[5], 2'b11, row[3:0], row[4]};
+  function automatic logic [8:0] constants_address(input logic [5:0] row);
+    return {row[5], 2'b11, row[3:0], row[4], 1'b0};
   endfunction
 
   // the table functions go through a parameter because yosys evaluates them to zero in an initial block
@@ -646,18 +648,18 @@ module a_fit #(
 
   initial begin
     for (int row = 0; row < ROWS; row++)
-      table_memory[constants_address(6'(row))] = 216'(ROW_CONSTANTS[row]);
+      table_memory[constants_address(6'(row))] = 108'(ROW_CONSTANTS[row]);
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 24; b++)
+    for (int b = 0; b < 12; b++)
       if (table_write[b])
         table_memory[table_write_address][9 * b +: 9] <= table_write_data[9 * b +: 9];
     table_read_data <= table_memory[table_read_address];
   end
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 4; j++) begin
       predict_pad[j] = table_read_data[27 * j +: 12];
       predict_time[j] = table_read_data[27 * j + 12 +: 14];
     end
@@ -767,13 +769,14 @@ module a_fit #(
     q_length <= 18'(19'(signed'({1'b0, q_radius[14]})) + 19'(mul_p[8] >>> 16) - LENGTH_CENTER);
   end
 
-  // eight tracks make one table word, the arc lengths go to the picks memory one by one
-  logic [7:0][11:0] pad_lanes;
+  // four tracks make one table word, the arc lengths go to the picks memory one by one
+  logic [3:0][11:0] pad_lanes;
   logic             group_end;
   logic             group_write;
-  logic [6:0]       group_address;
+  logic [7:0]       group_address;
 
-  assign group_end = q_valid[15] && (q_track[15][2:0] == 3'd7 || 5'(q_track[15]) == predict_tracks - 5'd1);
+  // groups may end in consecutive cycles (tracks 3 and 4 of five), which the registered write allows
+  assign group_end = q_valid[15] && (q_track[15][1:0] == 2'd3 || 5'(q_track[15]) == predict_tracks - 5'd1);
 
   // the pad word goes out one cycle after the group ends
   always_ff @(posedge clk or posedge rst) begin
@@ -784,11 +787,11 @@ module a_fit #(
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++)
-      if (q_valid[15] && q_track[15][2:0] == 3'(j))
+    for (int j = 0; j < 4; j++)
+      if (q_valid[15] && q_track[15][1:0] == 2'(j))
         pad_lanes[j] <= q_pad;
     if (group_end)
-      group_address <= {q_row[15], q_track[15][3]};
+      group_address <= {q_row[15], q_track[15][3:2]};
   end
 
   // pass 2, nearest tracks and picks
@@ -813,7 +816,7 @@ module a_fit #(
       picks_step <= picks_step == picks_last_step ? 2'd0 : picks_step + 2'd1;
   end
 
-  // a step reads table word {row, half} (step bit 1) and compares the lanes of its quarter (step bit 0)
+  // a step reads the table word of its four tracks, {row, step}, and compares their lanes
   logic        k_valid;
   logic [1:0]  k_step;
   logic        k_last;
@@ -853,7 +856,7 @@ module a_fit #(
   endfunction
 
   // the table output is registered once more, its block RAM has no output register here
-  logic [215:0] table_data;
+  logic [107:0] table_data;
   logic         d_valid;
   logic [1:0]   d_step;
   logic         d_last;
@@ -908,7 +911,7 @@ module a_fit #(
       logic [3:0]         track;
       logic               near;
       track = {d_step, 2'(j)};
-      distance = 13'(signed'({1'b0, d_pad})) - 13'(signed'({1'b0, table_data[27 * {d_step[0], 2'(j)} +: 12]}));
+      distance = 13'(signed'({1'b0, d_pad})) - 13'(signed'({1'b0, table_data[27 * j +: 12]}));
       short_distance = distance[6:0];
       magnitude = short_distance < 0 ? 7'(-short_distance) : 7'(short_distance);
       near = d_point && 5'(track) < tracks && distance[12:6] == {7{distance[6]}} && !magnitude[6];
@@ -1142,16 +1145,16 @@ module a_fit #(
       w_valid <= {w_valid[4:1], sweep_issue};
   end
 
-  // pick times are read from table word {1, row, half} a cycle ahead of the picks memory, so the
+  // pick times are read from table word {1, row, group} a cycle ahead of the picks memory, so the
   // track's lane is registered
   always_ff @(posedge clk)
-    sweep_time <= table_read_data[27 * sweep_track[2:0] + 12 +: 14];
+    sweep_time <= table_read_data[27 * sweep_track[1:0] + 12 +: 14];
 
 `ifndef SYNTHESIS
-  logic [7:0] ahead_address;
+  logic [8:0] ahead_address;
 
   always @(posedge clk) begin
-    if (sweep_issue && ahead_address != {1'b1, sweep_row, sweep_track[3]})
+    if (sweep_issue && ahead_address != {1'b1, sweep_row, sweep_track[3:2]})
       $error("a_fit: pick time of word %0h read ahead for row %0d", ahead_address, sweep_row);
     ahead_address <= table_read_address;
   end
@@ -1258,16 +1261,16 @@ module a_fit #(
   logic [3:0]         x_track;
   logic [5:0]         x_row;
   logic               e_valid;
-  logic [2:0]         e_lane;
-  logic [6:0]         e_address;
+  logic [1:0]         e_lane;
+  logic [7:0]         e_address;
   logic [2:0]         e_pad_high;
   logic               f_valid;
-  logic [2:0]         f_lane;
-  logic [6:0]         f_address;
+  logic [1:0]         f_lane;
+  logic [7:0]         f_address;
   logic [2:0]         f_pad_high;
   logic               g_valid;
-  logic [2:0]         g_lane;
-  logic [6:0]         g_address;
+  logic [1:0]         g_lane;
+  logic [7:0]         g_address;
   logic [2:0]         g_pad_high;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1287,8 +1290,8 @@ module a_fit #(
   always_ff @(posedge clk) begin
     x_track <= sweep_track[3:0];
     x_row <= sweep_row;
-    e_lane <= x_track[2:0];
-    e_address <= {x_row, x_track[3]};
+    e_lane <= x_track[1:0];
+    e_address <= {x_row, x_track[3:2]};
     e_pad_high <= picks_read_data[29:27];
     f_lane <= e_lane;
     f_address <= e_address;
@@ -1302,7 +1305,7 @@ module a_fit #(
   // table ports and multipliers by phase
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 4; j++) begin
       table_write_data[27 * j +: 9] = pad_lanes[j][8:0];
       table_write_data[27 * j + 9 +: 3] = phase == TIMES ? g_pad_high : pad_lanes[j][11:9];
       table_write_data[27 * j + 12 +: 6] = phase == PICKS ? m_time[5:0] : time_expected[5:0];
@@ -1313,25 +1316,25 @@ module a_fit #(
     table_write = '0;
     table_write_address = {1'b0, g_address};
     if (phase == PREDICT && group_write) begin
-      table_write = {8{3'b011}};
+      table_write = {4{3'b011}};
       table_write_address = {1'b0, group_address};
     end else if (phase == TIMES && g_valid) begin
       table_write[3 * g_lane +: 3] = 3'b110;
     end else if (phase == PICKS && m_valid && m_nearer) begin
       // time of a nearer pick
-      table_write[3 * m_address[8:6] +: 3] = 3'b110;
-      table_write_address = {1'b1, m_address[5:0], m_address[9]};
+      table_write[3 * m_address[7:6] +: 3] = 3'b110;
+      table_write_address = {1'b1, m_address[5:0], m_address[9:8]};
     end
   end
 
   always_comb begin
     case (phase)
-      PICKS:    table_read_address = picks_take ? {1'b0, word_local, 1'b0} : {1'b0, k_local, picks_step[1]};
-      SOLVE:    table_read_address = table_free ? constants_address(6'd0) : {1'b0, predict_row, predict_half};
+      PICKS:    table_read_address = picks_take ? {1'b0, word_local, 2'd0} : {1'b0, k_local, picks_step};
+      SOLVE:    table_read_address = table_free ? constants_address(6'd0) : {1'b0, predict_row, predict_group};
       PREDICT:  table_read_address = constants_address(predict_row_end ? predict_row_next :
                                                                          predict_issue_row);
-      TIME_FIT: table_read_address = {1'b1, sweep_active ? sweep_row_next : 6'd0, sweep_track[3]};
-      default:  table_read_address = {1'b0, predict_row, predict_half};
+      TIME_FIT: table_read_address = {1'b1, sweep_active ? sweep_row_next : 6'd0, sweep_track[3:2]};
+      default:  table_read_address = {1'b0, predict_row, predict_group};
     endcase
   end
 

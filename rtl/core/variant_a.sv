@@ -195,9 +195,9 @@ module variant_a #(
   end
 
   logic [5:0]        predict_row;
-  logic              predict_half;
-  logic [7:0][11:0]  predict_pad;
-  logic [7:0][13:0]  predict_time;
+  logic [1:0]        predict_group;
+  logic [3:0][11:0]  predict_pad;
+  logic [3:0][13:0]  predict_time;
 
   a_fit #(
     .QUADRANT (QUADRANT)
@@ -233,7 +233,7 @@ module variant_a #(
     .record_data    (record_data),
     .table_free     (table_free),
     .predict_row    (predict_row),
-    .predict_half   (predict_half),
+    .predict_group  (predict_group),
     .predict_pad    (predict_pad),
     .predict_time   (predict_time)
   );
@@ -264,7 +264,7 @@ module variant_a #(
     .record_data        (coder_record_data),
     .table_done         (coder_table_done),
     .predict_row        (predict_row),
-    .predict_half       (predict_half),
+    .predict_group      (predict_group),
     .predict_pad        (predict_pad),
     .predict_time       (predict_time),
     .read_valid         (coder_read_valid),

@@ -7,8 +7,8 @@ import sys
 import tempfile
 
 ROWS = 38
-WORDS = 256
-WIDTH = 216
+WORDS = 512
+WIDTH = 108
 
 
 def fail(message):
@@ -30,7 +30,7 @@ def case_table(path, name):
 
 
 def constants_address(row):
-    return (row >> 5 & 1) << 7 | 0b11 << 5 | (row & 15) << 1 | (row >> 4 & 1)
+    return (row >> 5 & 1) << 8 | 0b11 << 6 | (row & 15) << 2 | (row >> 4 & 1) << 1
 
 
 def memory_init(sources, quadrant):

@@ -37,9 +37,9 @@ module windows_fit (
   input  logic [3:0]        record_track,
   output logic [82:0]       record_data,
   input  logic [5:0]        predict_row,
-  input  logic              predict_half,
-  output logic [7:0][11:0]  predict_pad,
-  output logic [7:0][13:0]  predict_time
+  input  logic [1:0]        predict_group,
+  output logic [3:0][11:0]  predict_pad,
+  output logic [3:0][13:0]  predict_time
 );
 
   // windows and fit of one variant A quadrant, wired as in the quadrant pipeline
@@ -111,7 +111,7 @@ module windows_fit (
     .record_track,
     .record_data,
     .predict_row,
-    .predict_half,
+    .predict_group,
     .predict_pad,
     .predict_time
   );

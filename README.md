@@ -60,7 +60,8 @@ Other targets, outside CI:
 
 The figures below come from the commits named with them or from the sources of a change named
 with them. The design sources changed after commit 098743b with the relock marker, the jumbo MTU,
-the overlap of variant A's fit and coder, the link framer's quiet limit and header check, the busy term of the hit list's queue, the block RAM and multiplier reduction of variant A
+the overlap of variant A's fit and coder, the link framer's quiet limit and header check, the busy term of the hit list's queue, the block RAM and multiplier reduction of variant A,
+variant A's prediction table in three EBRs
 and the timing changes described under Open.
 
 Met:
@@ -146,11 +147,16 @@ Met:
   72 % and 31 % (commit 098743b, `runs/pnr/`). With the jumbo MTU's larger transmit buffer they
   pack at 201 and 150 EBRs (sources of this change, `runs/ooc_mac/`). Variant A's core fits the floorplan's core region
   in logic cells with a tenth to spare (50,878 + a tenth against 56,424 on the sources of the block RAM and multiplier
-  reduction, 49,516 before, `runs/floorplan/`).
-- Out of context every core unit but variant A's fit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: vote
+  reduction, 49,516 before, `runs/floorplan/`). The overlap and timing changes took it to 52,352 on commit 75af798,
+  which failed with the tenth. With the prediction table in three EBRs it fits in every resource with its tenth:
+  50,702 logic cells, 160 EBRs (176 with the tenth, exactly the region's 176) and 120 multipliers. The whole of
+  variant A then packs at 65,141 logic cells (77 %), 181 EBRs and 120 multipliers, against 66,869, 193 and 120
+  on commit 75af798 (`make pack-A`, `runs/ooc_variant_a/area.md`).
+- Out of context every core unit meets 120 MHz, a third above `clk_core`, on seeds 1 and 2: variant A's fit 121.9
+  and 122.1 MHz (sources of the prediction table change, a margin within the scatter of placement), vote
   engine 155.7 and 156.4 MHz, peak finder 145.2 and 148.3, hit list 162.4 and 163.4 (sources of the
   timing change), track windows
-  141.8 and 142.1, its coder 127.8 and 124.3 (sources of the block RAM and multiplier reduction), variant B 175.0 and 181.9. So do, on the sources of the timing
+  141.8 and 142.1, its coder 131.2 and 133.1 (sources of the prediction table change), variant B 175.0 and 181.9. So do, on the sources of the timing
   change, the link receiver (155.3 and 160.5 MHz against 133; 144.8 and 155.7 on the sources of the framer
   change), the Ethernet shell (clk_mem 181.3 and
   188.5, clk_rx 184.0 and 183.3 against 166; with the jumbo MTU on its own sources 190.5 and 185.5, 173.2
@@ -230,7 +236,8 @@ Open (known issues):
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)
   reaches 116.5 and 112.2 MHz out of context against 120 on the sources of the block RAM and
   multiplier reduction, on the window store's output through the LUT of the centre's bit 13 into
-  the window test. On commit 457238a (and fb6eb32) it reached 106.9 and 115.3 MHz, with seed 1's
+  the window test, and 116.7 and 114.9 MHz on the same path with the prediction table in three
+  EBRs. On commit 457238a (and fb6eb32) it reached 106.9 and 115.3 MHz, with seed 1's
   path inside the fit (`m_address` into the picks memory). Before the second fit reduction it
   reached 113.5 and 113.8 MHz, on the block RAM window read (seed 1) and the fit's sums memory
   (seed 2), and on the sources before the window store change 116.1 and 100.2 MHz, on fit paths. On the sources of the
@@ -263,16 +270,21 @@ Open (known issues):
   clusters in several windows. B raises busy only twice at link 3 on the nominal mix (0.1 us), and
   on the worst sequences its output fills the Ethernet line while the ring takes the excess
   (`runs/top_full/`, listed in `tests/known_misses.tsv`).
-- Variant A's fit misses 120 MHz out of context on seed 1 (116.9 MHz, the solve sequencing into
-  the sweep counter) and meets it on seed 2 (121.3 MHz) on the sources of the block RAM and
-  multiplier reduction. The sources of commit fb6eb32 give 112.6 and 114.5 MHz with the present
-  tools, so the earlier 123.3 and 123.1 MHz were not reproduced (`runs/ooc_variant_a/area.md`).
-- Resource plans are exceeded. Variant A's core needs 172 EBRs and 120 multipliers on the sources
-  of the block RAM and multiplier reduction (180 and 132 before), against the core region's 176 and
-  140. With a tenth that is 190 EBRs, so the floorplan check fails for A on block RAMs, and 132
-  multipliers, which pass. B's core passes (`runs/floorplan/`). A quadrant of A takes 43 EBRs
-  against the 37 that the budgets chapter plans, and the fit 18 multipliers against 12. The
-  whole-device runs use placement regions per quadrant and link receiver, not the chapter's region.
+- Variant A's fit missed 120 MHz out of context on seed 1 (116.9 MHz, the solve sequencing into
+  the sweep counter) and met it on seed 2 (121.3 MHz) on the sources of the block RAM and
+  multiplier reduction. With the prediction table in three EBRs it meets both (121.9 and 122.1 MHz,
+  the sums memory's read-modify-write), but by 1.6 %, within the scatter of placement, and seeds 3
+  and 4 were not run on these sources. The sources of commit fb6eb32 give 112.6 and 114.5 MHz with
+  the present tools, so the earlier 123.3 and 123.1 MHz were not reproduced
+  (`runs/ooc_variant_a/area.md`).
+- Resource plans are exceeded. Variant A's core needs 160 EBRs and 120 multipliers with the
+  prediction table in three EBRs (172 and 120 before), against the core region's 176 and 140. With
+  a tenth that is 176 EBRs and 132 multipliers, so the floorplan check passes for A with no EBR to
+  spare, and B's core passes (`runs/floorplan/`). A quadrant of A takes 40 EBRs against the 37 that
+  the budgets chapter plans, and the fit 18 multipliers against 12. The table's words of four
+  tracks cost pass 3 one read per four tracks, so events of 5 to 8 tracks take up to 0.25 N more
+  cycles and events of 16 tracks and 1,024 clusters start 769 cycles (6 %) further apart (variant
+  A chapter).
 - The hit list's queue asserts busy from 6 of its 16 entries, and variant A reaches 5 on the
   nominal mix in the occupancy model (8,000 events per quadrant, no busy added), so a denser burst
   of triggers raises busy there. A queue of

@@ -170,6 +170,48 @@ reach 160. The trade was 1,362 logic cells for 8 block RAMs and 12 multipliers, 
 leave 416 of the 51,294 that pass with a tenth. Variant B builds its own window store and none
 of variant A's units, and its core moved by 37 logic cells, within the scatter of synthesis.
 
+## Prediction table in three EBRs
+
+Variant A's core was packed from the sources of the prediction table change (variant A chapter,
+Memories and multipliers) and, for the "before" column, from an export of commit 75af798, on
+which that change is based. Both runs used the flow's own targets, which now read the packed core
+by themselves:
+
+    make -f flow/flow.mk core-pack floorplan-check VARIANT=A
+
+Synthesis and packing took 9 min 27 s on the sources of the change. On them the check ends with
+`14 passed, 0 failed`:
+
+    Info:         TRELLIS_COMB:   49414/  83640    59%
+    Info:         TRELLIS_RAMW:     644/  10455     6%
+    floorplan: core logic cells                56424 sites, need 50702 + a tenth = 55773  PASS
+    floorplan: core flip-flops                 56424 sites, need 46955 + a tenth = 51651  PASS
+    floorplan: core RAM write ports             7053 sites, need 644 + a tenth = 709  PASS
+    floorplan: core DP16KD                       176 sites, need 160 + a tenth = 176  PASS
+    floorplan: core MULT18X18D                   140 sites, need 120 + a tenth = 132  PASS
+
+On commit 75af798 it ends with `12 passed, 2 failed`:
+
+    floorplan: core logic cells                56424 sites, need 52352 + a tenth = 57588  FAIL
+    floorplan: core DP16KD                       176 sites, need 172 + a tenth = 190  FAIL
+
+| Core figure of A | 75af798 | This change | Region |
+|---|---|---|---|
+| `TRELLIS_COMB` | 51,064 | 49,414 | |
+| logic cells | 52,352 | 50,702 | 56,424 |
+| with a tenth | 57,588, FAIL | 55,773, PASS | |
+| flip-flops | 48,543, PASS | 46,955, PASS | 56,424 |
+| DP16KD | 172, FAIL | 160, PASS | 176 |
+| MULT18X18D | 120, PASS | 120, PASS | 140 |
+
+The commit before the change failed in logic cells as well. The overlap of the fit and the coder
+and the timing changes had brought A's core from the 50,878 logic cells of the last section to
+52,352, which no earlier record had packed. The change takes 1,650 logic cells and 1,588
+flip-flops out of the core, mostly in the coder, which compares four tracks per beat instead of
+eight and carries four predicted times through its pair and merge stages instead of eight. With
+the tenth A's core now needs exactly the region's 176 EBRs, so no EBR is left to spare, and 651
+logic cells.
+
 ## Region
 
 The first region ended the core band at row 82 and gave the bottom strip rows 83 to 93. Variant B's
@@ -208,4 +250,5 @@ beside the core region, are open. The strips' needs are out-of-context figures p
 (registers 1,200, half of 900 per side), and the shell's boundary registers are counted in no
 strip. Variant A's core fits the region's logic cells and, on the sources of the block RAM and
 multiplier reduction, its multipliers, but needs 14 more block RAMs than the region holds with its
-tenth.
+tenth. With the prediction table in three EBRs it fits every resource with its tenth, the EBRs with
+none to spare.

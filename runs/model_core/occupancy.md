@@ -146,3 +146,23 @@ entries.
 Not modelled: markers, which take entries as events do, and the RTL's one-cycle low of the free
 space when an entry is freed and taken again, which the earlier rule let through to the front end
 in the hit-list testbench.
+
+## Prediction table of four-track words
+
+Pass 3 now reads a cluster's predictions once per four tracks (variant A chapter, Memories and
+multipliers), and `a_stage_cycles` counts it with q = ceil(T / 4) instead of b. The run was
+repeated on the sources of that change and on an export of commit 75af798, the commit before it,
+with the same command (`build/model/bin/occupancy`, 15 s). Only these lines differ:
+
+| Case | Busy before | Busy after | Hit-list peak before and after | Free before and after |
+|---|---|---|---|---|
+| nominal q1 | 0.63 % | 0.66 % | 1,868 and 1,868 | 692 and 692 |
+| nominal q2 | 0.23 % | 0.29 % | 1,798 and 1,798 | 762 and 762 |
+| nominal q3 | 0.08 % | 0.09 % | 1,678 and 1,692 | 882 and 868 |
+| 1,024, 1, 100, T = 8, f = 0.25 | 20.1 % | 22.0 % | 1,823 and 1,851 | 737 and 709 |
+| 1,024, 1, 100, T = 16, f = 0.25 | 76.0 % | 78.4 % | 2,048 and 2,048 | 410 and 410 |
+| 480 repeated, T = 16, f = 0.25 | 94.6 % | 94.6 % | 1,920 and 1,920 | 640 and 640 |
+| 1,024 repeated, T = 16, f = 0.25 | 68.9 % | 70.6 % | 2,048 and 2,048 | 512 and 512 |
+
+No case loses a cluster, and the cases at 4 tracks and nominal q0 are unchanged. The latency of
+the nominal quadrants rises by 81 to 679 cycles and that of the 16-track cases by up to 4,096.

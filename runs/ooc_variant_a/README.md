@@ -61,8 +61,8 @@ the tables (`runs/ooc_variant_a/check_init.py`, from the top of the checkout).
 
 | Memory | Blocks | Contents |
 |---|---|---|
-| prediction table | 6 EBRs, 256 x 216 | word {0, row, h}: pad (11:0) and time (25:12) of tracks 8h..8h+7 on a row |
-| row constants | in the prediction table | word {r5, 11, r3..r0, r4} for row r: `inverse_a` 15:0, `pad_scale` 28:16, `radius_q4` 44:29, `pad_count` 52:45 |
+| prediction table | 3 EBRs, 512 x 108 | word {0, row, g}: pad (11:0) and time (25:12) of tracks 4g..4g+3 on a row, lane j at bit 27 j, word {1, row, g}: pick times |
+| row constants | in the prediction table | word {r5, 11, r3..r0, r4, 0} for row r: `inverse_a` 15:0, `pad_scale` 28:16, `radius_q4` 44:29, `pad_count` 52:45 |
 | picks | 3 EBRs, 1,024 x 54 | count 21:20, distance 19:14, time 13:0, arc length 44:27, pad bits 11:9 at 47:45, address track x 64 + row |
 | spare picks words | in the picks memory | row field 48 to 63, word {i7..i4, 11, i3..i0} for index i: fallback slope by angle (0 to 63), pad count 36:29, gain 28:16 and scale 15:0 of pass 1 by local row (64 to 101), fallback offset by curvature (128 to 255) |
 | sums | 36 distributed RAMs of 16 x 4 | one 143-bit entry per track, word 0 also the time fit's sums |
@@ -71,8 +71,8 @@ the tables (`runs/ooc_variant_a/check_init.py`, from the top of the checkout).
 
 ## Coder interface
 
-The table is read eight tracks at a time, so the coder's port has a half select. A table with
-all sixteen tracks in one word would take twelve EBRs.
+The table is read four tracks at a time, so the coder's port has a group select. An EBR reads at
+most 36 bits per cycle, so eight tracks per read would take six EBRs and all sixteen twelve.
 
 | Signal | Direction | Meaning |
 |---|---|---|
@@ -81,8 +81,8 @@ all sixteen tracks in one word would take twelve EBRs.
 | `track_count[4:0]` | fit to coder | T, the peaks kept |
 | `record_track[3:0]` | coder to fit | track whose record is read |
 | `record_data[82:0]` | fit to coder | record of the track addressed in the cycle before: peak 82:70, C1 69:52, K 51:34, B 33:16, Z 15:0 |
-| `predict_row[5:0]`, `predict_half` | coder to fit | local row and tracks 8 x half .. 8 x half + 7 |
-| `predict_pad[7:0][11:0]`, `predict_time[7:0][13:0]` | fit to coder | block RAM output, one cycle after the address |
+| `predict_row[5:0]`, `predict_group[1:0]` | coder to fit | local row and tracks 4 x group .. 4 x group + 3 |
+| `predict_pad[3:0][11:0]`, `predict_time[3:0][13:0]` | fit to coder | block RAM output, one cycle after the address |
 
 Lanes of tracks at or above T hold stale values and must be ignored. For an event with more
 than 16 peaks or without peaks the fit sets `tracks_valid` at once and leaves the records and

@@ -636,3 +636,154 @@ counts of the previous event stayed in place. The variant A testbench failed 7 o
 
 Not run: the place and route of the whole design, a gate-level simulation, and the coder's
 baseline placement.
+
+## Prediction table in three EBRs
+
+Variant A's core needed 172 EBRs, 43 per quadrant, and the floorplan check passes at most 160 so
+that the core region's 176 hold them with a tenth. The fit's prediction table took 6 of them as
+256 words of 216 bits, of which it used 256 of 512 words, because the coder reads the pads and
+times of eight tracks (208 bits) of one {row, half} word in one cycle.
+
+### Read width of an EBR
+
+A `DP16KD` reads at most 36 bits per cycle. In true dual-port mode each of its two ports is at
+most 18 bits wide (1,024 x 18), and the 36-bit width exists only with one read and one write port
+(512 x 36). The memory library of yosys states the same widths (`$__DP16KD_` with 1 to 18 bits per
+port, `$__PDPW16KD_` with 36 on its read port only), so three EBRs read at most 108 bits per cycle
+however the word is split over their ports, and a read of 208 bits needs six. Four small memories
+were synthesized alone with `synth_ecp5` to confirm how yosys maps them (sources kept in the
+build area, not committed):
+
+| Memory | Ports | DP16KD |
+|---|---|---|
+| 256 x 216, 24 byte enables | one write, two reads of 216 bits | 12 |
+| 512 x 108, 12 byte enables | one write, two reads of 108 bits | 6 |
+| 512 x 108, 12 byte enables | one write, one read of 108 bits | 3 |
+| 256 x 216, without `no_rw_check` | two ports that each read and write | none, 55,728 flip-flops and 248,951 `LUT4` |
+
+The coder's read can therefore not come from three EBRs in one cycle, and no mapping of the
+table's readers onto two ports of three EBRs keeps every cycle count.
+
+### Change
+
+The table is now 512 words of 108 bits in three `DP16KD` of 512 x 36 (one read and one write
+port, twelve byte enables). Word {0, row, g} holds the pads and times of tracks 4g to 4g + 3,
+word {1, row, g} their pick times, and the row constants sit at row fields 48 to 63 as before.
+A lane keeps its three bytes of 27 bits. Every reader and writer maps as follows:
+
+| Access | Phase | Port | Word before | Word now | Cycles |
+|---|---|---|---|---|---|
+| row constants | SOLVE with `table_free`, PREDICT | read | constants word, one per cycle | the same, new address | unchanged |
+| predicted pads (bytes 0 and 1 of each lane) | PREDICT | write | {0, row, h} as each group of 8 tracks ends | {0, row, g} as each group of 4 ends | unchanged |
+| pads of pass 2 | PICKS | read | {0, row, step bit 1} in every step, 4 lanes used | {0, row, step} in every step | unchanged |
+| time of a nearer pick (bytes 1 and 2 of one lane) | PICKS | write | {1, row, h} | {1, row, g} | unchanged |
+| pick time of the track, a row ahead | TIME_FIT | read | {1, row, h} | {1, row, g} | unchanged |
+| final time and pad bits 11:9 (bytes 1 and 2 of one lane) | TIMES | write | {0, row, h} | {0, row, g} | unchanged |
+| assignment of the coder (pass 3, the raw repeat and the forwarding pass) | SOLVE before `table_free`, IDLE, SELECT, READY | read | {0, row, h}, b words per cluster | {0, row, g}, q = ceil(T / 4) words per cluster | q - b more per cluster |
+
+The write port serves the prediction, pass 2 and the final times, which never write in the same
+cycle, and the read port serves one reader per phase, as before. Two group writes of the
+prediction can now fall in consecutive cycles (tracks 3 and 4 of five), which the registered
+write allows. The coder compares four tracks per beat, holds the best two of the earlier beats
+and merges them with each later beat, and a gap counter keeps the next cluster read behind the
+q beats of the one before. Its pair and merge stages keep their registers, so a cluster's
+latency through the coder is as before.
+
+The cost is the coder's reads. Up to 4 tracks nothing changes. From 5 to 8 tracks pass 3 takes
+2N cycles of reads where it took N, so at f = 0.25 (1.75 N cycles of coding) it becomes limited
+by its reads. Above 8 tracks it takes 3N or 4N instead of 2N. The variant A chapter (Stage
+sequence and cycles) derives the effect on the event period, at most 0.25 N from 5 to 8 tracks
+and 769 cycles at 16 tracks and 1,024 clusters. The stage model of the reference model
+(`a_stage_cycles`) now counts pass 3 with q, and its unit test checks 2N at 8 tracks and 4N at
+16.
+
+### Results
+
+The fit out of context (`make -f flow/ooc/ooc.mk ooc UNIT=a_fit OOC_SEEDS="1 2"`, 120 MHz,
+`--placer static`). The "before" row is the final row of the last section.
+
+| Sources | `TRELLIS_COMB` | FF | EBR | Mult | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| before (run 52) | 4,571 | 4,355 | 8 | 18 | 116.89 MHz, missed | 121.33 MHz, met |
+| this change | 4,488 | 4,261 | 5 | 18 | 121.92 MHz, met | 122.13 MHz, met |
+
+```
+seed 1: sums_address_TRELLIS_FF_Q_2.Q -> sums.0.26$DPRAM_COMB1.WD   8.20 ns (2.35 logic, 5.85 routing)
+seed 2: sums_address_TRELLIS_FF_Q_1.Q -> sums.0.25$DPRAM_COMB3.WD   8.19 ns (2.46 logic, 5.73 routing)
+```
+
+Both worst paths are the read-modify-write of the sums memory, which this change does not touch.
+The fit now meets 120 MHz on seed 1 as well, but the margin of 1.6 % lies within the scatter of
+placement that the earlier sections found, so it is not a timing fix.
+
+The coder out of context (`make -f flow/ooc/ooc.mk ooc UNIT=a_coder OOC_SEEDS="1 2"`), on an
+export of commit 75af798 and on the sources of this change:
+
+| Sources | `TRELLIS_COMB` | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| 75af798 | 3,249 | 1,883 | 4 | 129.70 MHz, met | 128.52 MHz, met |
+| this change | 2,977 | 1,581 | 4 | 131.16 MHz, met | 133.07 MHz, met |
+
+```
+seed 1: assign_pass.read_pointer -> read_valid register     7.62 ns (2.23 logic, 5.40 routing)
+seed 2: rebuild.count_index -> rebuild.top_codes WD         7.51 ns (2.57 logic, 4.95 routing)
+```
+
+The coder loses 272 cells and 302 flip-flops per quadrant, because it compares and carries four
+tracks per beat instead of eight.
+
+`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit OOC_SEEDS="1 2"` (the track windows and the fit of
+one quadrant) needed its wrapper's port changed to `predict_group`. It packs into 5,109
+`TRELLIS_COMB`, 5,154 flip-flops and 9 EBRs (5,179, 5,249 and 12 on the sources of the last
+section) and still misses 120 MHz on the known path, the window store's output through bit 13 of
+the centre into the window test:
+
+```
+seed 1: windows.store.g_half_row.memory.0.0.DOB7  -> fit.window_hits_TRELLIS_FF_Q_8.DI    8.57 ns, 116.71 MHz
+seed 2: windows.store.g_half_row.memory.0.1.DOA14 -> fit.window_hits_TRELLIS_FF_Q_10.DI   8.70 ns, 114.89 MHz
+``` A's core packed alone (`make -f flow/flow.mk core-pack
+floorplan-check VARIANT=A`) needs 160 EBRs and 50,702 logic cells against 172 and 52,352 on
+commit 75af798 and passes the floorplan check (floorplan run record). The whole of variant A
+(`make pack-A`, synthesis and packing of `tmc_top`) packs as follows:
+
+| Whole design, variant A | `TRELLIS_COMB` | FF | `TRELLIS_RAMW` | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| 75af798 | 66,869 (79 %) | 61,831 | 682 | 193 (92 %) | 120 |
+| this change | 65,141 (77 %) | 60,243 | 682 | 181 (87 %) | 120 |
+
+### Verification
+
+`make variant-a-test` passes 25 of 25 on the sources of this change, its planted runs included,
+and `make -f tb/unit/variant_a/variant_a.mk variant-a-long` passes 2 of 2. The same targets were
+run on an export of commit 75af798 with the same vectors. Every fragment dump of the seven cases
+and of the 600-event run holds the same fragments on both sources (2,401 in the long run). The
+dumps list the fragments as they finish, so they were compared with their lines sorted, because
+the order of the quadrants' fragments moves with the cycles. The stage cycles that the testbench
+prints (its own pacing, not full pace) move as follows:
+
+| Case | Stage cycles, 75af798 | Stage cycles, this change | Interval, 75af798 | Interval, this change |
+|---|---|---|---|---|
+| nominal | 4,225 and 8,449 | 4,256 and 8,540 | 2,974 and 7,138 | 2,986 and 6,345 |
+| switch | 4,209 and 10,493 | 4,245 and 10,645 | 3,067 and 9,454 | 3,085 and 9,626 |
+| peaks | 6,765 and 10,175 | 7,047 and 10,456 | 4,433 and 4,560 | 4,434 and 4,514 |
+| limits | 12,749 and 127,129 | 12,831 and 127,129 | 8,290 and 72,751 | 8,325 and 71,458 |
+| 600 events | 4,262 and 12,884 | 4,304 and 12,580 | 3,045 and 11,846 | 3,062 and 11,389 |
+
+The full-pace runs of the variant A chapter were repeated on both sources and are given there. The
+simulation check of the pick times read ahead now compares the 9-bit word address and reported
+nothing. With the time fit's read given only track bit 3 as its group (a copy of `a_fit.sv`) it
+reported 4,446 `a_fit: pick time of word ... read ahead for row ...` in the nominal case, whose
+fragments then failed (`variant_a_tb: 10 passed, 1 failed`). `check_init.py` now reads the table
+as 512 words of 108 bits and passes (152 rows). With the constants address taking row bit 4 one
+place lower in a copy of `a_fit.sv` it reported `64 of 152 rows wrong` and failed. The stage
+model's unit test passes 34 of 34, and compiled against the model library of commit 75af798 it
+fails its two checks of pass 3 (`pass 3 at 16 tracks is read-limited`, `pass 3 at 8 tracks reads
+each cluster twice`). `make model-test` passes 7 of 7 and `make tables-check` 6 of 6.
+`make -f flow/flow.mk lint` is clean for both variants, `make -f tb/top/top.mk top-smoke` passes
+3 of 3 (A and B smoke, and the planted comparison fails as it must), and `make pack-A` passes.
+
+Not run on these sources: the top-level `top-long` cases, `make test` as a whole, the place and
+route of the whole design, seeds other than 1 and 2 of the fit and the coder, and a gate-level
+simulation. The table's initial contents are checked after yosys reads them, not in a netlist.
+With the tenth, A's core now needs exactly the region's 176 EBRs, so any further EBR in the core
+fails the floorplan check.

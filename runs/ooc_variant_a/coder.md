@@ -39,7 +39,7 @@ A counter is written back two cycles after its read. The symbols of one class ar
 | `tracks_valid` | starts the coder; it must also be raised for an event with more than 16 peaks, which is sent raw without a fit |
 | `tracks_release` | pulsed with `done` once the fragment has left, and never for a marker |
 | `track_count`, `track_records` | held from `tracks_valid` until `tracks_release`; the coder selects one record at a time |
-| `predict_row`, `predict_half` | table read, data one cycle later, eight tracks per read |
+| `predict_row`, `predict_group` | table read, data one cycle later, four tracks per read |
 | `win_found`, `win_overflow` | sampled in the first cycle that shows `event_valid` and `win_valid` together, because the fit may release the windows early |
 | `done` | one cycle, after the last fragment word has been accepted; the hit list must see it as `event_done` in the same cycle |
 
@@ -47,7 +47,7 @@ The coder holds off one cycle after `done` before it looks at the next event.
 
 ## Differences from the specification's cycle figures
 
-The variant A chapter of the specification (Stage sequence and cycles) counts pass 3 as C + 8 cycles with one cluster per cycle. The coder here reads all N clusters again, at one cycle per cluster up to eight tracks and two above, and codes one symbol per cycle, so pass 3 takes about max(N ceil(T/8), 7A) cycles with A assigned clusters, plus about 20 cycles to fill and drain the pipelines (counted from the stages above, not measured). Coding a whole cluster in one cycle needs seven code reads and seven counter updates per cycle, which three block RAMs cannot serve. A fragment that goes raw after coding (buffer or size) runs the pass once more to take its symbols out of the histogram. Forwarded clusters cost a further pass.
+The variant A chapter of the specification (Stage sequence and cycles) counts pass 3 as C + 8 cycles with one cluster per cycle. The coder here reads all N clusters again, at one cycle per cluster up to four tracks and one more per further four, and codes one symbol per cycle, so pass 3 takes about max(N ceil(T/4), 7A) cycles with A assigned clusters, plus about 20 cycles to fill and drain the pipelines (counted from the stages above, not measured). Coding a whole cluster in one cycle needs seven code reads and seven counter updates per cycle, which three block RAMs cannot serve. A fragment that goes raw after coding (buffer or size) runs the pass once more to take its symbols out of the histogram. Forwarded clusters cost a further pass.
 
 The rebuild after a reset loads the reset tables in 2,504 cycles, and both histogram banks are cleared at the same time. The rebuild of one window ran for 199,865 cycles in the smoke run of quadrant 0, of which 50,093 held the histogram ports, because the smoke testbench keeps the coder busy for most cycles. The registered reads add about 14 n cycles for the depths and one cycle per node and depth level to the hand-out of lengths, which keeps the specification's estimate of about 100 n cycles beyond the merge scan.
 

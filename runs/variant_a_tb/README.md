@@ -187,3 +187,26 @@ reports it 42,702 times with 48,252 fragment failures, a drain failure and 3 tim
 Not covered: the RTL hit list is not in the loop (its take and free apart are tested in the hit
 list's `held` test and in the top-level smoke test of A), and no per-step monitor was run on these
 sources.
+
+## Prediction table in three EBRs
+
+With the prediction table as 512 words of 108 bits, four tracks per word, pass 3 reads a cluster
+in ceil(T / 4) cycles (variant A chapter, Memories and multipliers). On the sources of that change
+`make variant-a-test` passes 25 of 25 and `make -f tb/unit/variant_a/variant_a.mk
+variant-a-long` 2 of 2. The same runs on an export of commit 75af798, the commit before it, give
+the same fragments in every case once the dump lines are sorted, because fragments of different
+quadrants now finish in another order. The full-pace runs above, repeated on both sources:
+
+| Case | Events | Stage cycles, 75af798 | Stage cycles, this change | Interval, this change | Read port waits, this change |
+|---|---|---|---|---|---|
+| nominal | 120 | 3,926 and 8,126 | 3,943 and 8,149 | 2,884 and 6,831 | 51,799 |
+| switch | 520 | 4,101 and 10,415 | 4,138 and 10,426 | 3,055 and 9,462 | 236,709 |
+| peaks | 12 | 6,748 and 10,138 | 7,016 and 10,378 | 4,447 and 4,517 | 0 |
+| limits | 348 | 3,753 and 24,056 | 3,841 and 24,057 | 3,184 and 21,986 | 28,663 |
+
+Commit 75af798 reproduced the figures of the section above exactly. The coder asks for the read
+port less often above four tracks, so the waits fell. The gap that holds the coder's next read off
+has no check of its own. A gap one cycle too long would only cost cycles, by the sequence of the
+beats (not run). With it one cycle too short (a copy of `a_coder_assign.sv`) the nominal case
+stalls (`timeout` and `drain` failures, `9 passed, 2 failed`) and the peaks case also fails its
+fragments (`8 passed, 3 failed`).
