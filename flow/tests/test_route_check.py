@@ -69,6 +69,8 @@ def route(case, core_mhz, netlist, regions="", target="pnr"):
             handle.write(regions)
     command = ["make", "--no-print-directory", "-f", "flow/flow.mk", target, f"BUILD={build}", "VARIANT=B",
                "SEED=1", "THREADS=1", f"LPF={lpf}", f"PLACE_REGIONS={region_file}", "PLACER=heap",
+               # the parallel refinement of the whole-design default does not end on one thread
+               "PLACE_OPTIONS=",
                "ROUTER=router1", "ROUTE_TIMEOUT=120",
                "-o", os.path.join(top, "tmc_top.json"), "-o", lpf]
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
