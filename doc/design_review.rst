@@ -98,12 +98,12 @@ only when it fails.
        ``core_traffic_reset`` sweeps the core, reset in mid-vote. ``pll_core_loss`` resets the core
        domain and ``pll_mem_loss`` the memory and control domains by a loss of lock in traffic.
      - The Ethernet shell testbench passes 18 of 18, ``release_rx`` included, in CI.
-       ``domain_resets`` fails one check of 482 in both variants (listed): no memory read starts in
-       the first cycle after the memory release, the earliest 2 cycles after it, because no access
-       of the command lasts the 12 cycles needed (test plan, Limits). The SDRAM pins stay legal
+       ``domain_resets`` passes in both variants. The register master watches the memory reset
+       itself, not an area copy, because with the copy no access of a command could start in the
+       first cycle after the memory release. The SDRAM pins stay legal
        through every memory reset, which is synchronous to ``clk_mem`` and skips the power-up wait
-       after the first initialization. A read in the first cycle after the receive, link 2 and core
-       releases completes with status 1, every read follows the release rule, and the retry after
+       after the first initialization. A read in the first cycle after the receive, link 2, memory
+       and core releases completes with status 1, every read follows the release rule, and the retry after
        the control reset is executed and answered with boot counter 2.
        ``traffic_resets`` passes in both variants (287 and 299 checks). Every link reset landed inside
        a frame with a read in the first cycle after the release. A command whose frame ended before a

@@ -186,8 +186,8 @@ link_right     the same for links 2 and 3                      columns 105 to   
                                                                57                 (4 EBRs)
 bottom         event builder, core-to-memory crossing, ring    rows 86 to 93,     row 82, columns
                writer and reader, SDRAM controller, memory     and columns 87 to  87 to 104
-               configuration copy, register target and reset  124 of rows 82 to  (8 EBRs)
-               synchronizer                                    85
+               configuration copy, register target and         124 of rows 82 to  (8 EBRs)
+               reset synchronizer                              85
 quadrant0..3   one quadrant pipeline each                      see below          see below
 =============  ==============================================  =================  ================
 

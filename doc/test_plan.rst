@@ -294,6 +294,23 @@ For the control domain no access can start in the first cycle after its reset en
 access comes from a command frame that the reset drops or that the register master must first
 read. ``traffic_resets`` records the earliest access after each release instead.
 
+The register master sees a domain's release through its two-stage synchronizer. For the memory
+domain it watches the memory reset itself, which leads the area copies by one ``clk_mem`` cycle,
+so a memory read can start in the first ``clk_ctrl`` cycle after the release as the master sees
+it. ``clk_mem`` is locked to ``clk_ctrl``, so the release falls 11 ``clk_ctrl`` cycles after the
+start of the access that follows the RESET_CONTROL write, and a padding read of 11 cycles places
+the first memory read there. The receive domain's clock is not locked to ``clk_ctrl``, so in the
+device a receive read can take 12 cycles when its acknowledge meets a ``clk_ctrl`` edge. The
+testbench's clocks have no setup window, and that read took 11 cycles in every run.
+
+Full-length runs
+----------------
+
+``make -f tb/top/top.mk top-full`` runs the ``full`` case of both variants on four sequences, each
+offered at 7.5 M clusters/s in the busiest quadrant. The testbench hands every event to the four
+front ends at its trigger time, and the front ends honour busy as the link chapter states.
+
+=========  ===================================================================================
 Sequence   Events
 =========  ===================================================================================
 nominal    1,000 events of the nominal mix under random triggers, at the rate that gives the
@@ -314,43 +331,7 @@ record with the model's. A run fails when busy is asserted at any pin, a datagra
 differs, a link drops a cluster, the bytes at the pins differ from the model's datagrams, or, for
 the nominal mix, the rate at the pins reaches the specification's 800 Mb/s. The runs are outside
 CI, and their results are in ``runs/top_full/``.
-=======
-For the memory domain no command of the testbench places an access in the first cycle after its
-reset ends, so ``domain_resets`` fails that one check in both variants and lists it as a miss. The
-register master sees the release 12 ``clk_ctrl`` cycles after the start of the access that follows
-the RESET_CONTROL write, because the release comes after the fixed stretch, the synchronizer on
-``clk_mem`` and the MAC's copy of the reset, and ``clk_mem`` is locked to ``clk_ctrl``. A read lands
-in the first cycle only if the accesses from the one after the write up to that read last exactly 12
-cycles. In the testbench an access takes these numbers of ``clk_ctrl`` cycles, from its start to the
-start of the next:
 
-===============================================  ======
-Access                                           Cycles
-===============================================  ======
-to a domain in reset                             7
-control register                                 9
-receive register                                 11
-memory register, by the phase of ``clk_mem``     11 or 12
-core register, by the phase of ``clk_core``      14 or 15
-link register                                    15
-===============================================  ======
-
-Only a memory register takes 12 cycles, and after the write the memory domain is in reset, where its
-accesses take 7. The earliest memory read after the release therefore starts 2 cycles after it. The
-receive domain's clock is not locked to ``clk_ctrl``, so in the device a receive read can take 12
-cycles when its acknowledge meets a ``clk_ctrl`` edge. The testbench's clocks have no setup window,
-and that read took 11 cycles in every run. The first-cycle status comes from the register master's
-synchronizer, which is the same for every domain and is checked in the first cycle after the
-receive, link and core releases.
-
-Full-length runs
-----------------
-
-``make -f tb/top/top.mk top-full`` runs the ``full`` case of both variants on four sequences, each
-offered at 7.5 M clusters/s in the busiest quadrant. The testbench hands every event to the four
-front ends at its trigger time, and the front ends honour busy as the link chapter states.
-
-=========  ============================================================================
 Release runs
 ------------
 

@@ -11,6 +11,7 @@ module mac_fabric (
   // memory domain
   input  logic             clk_mem,
   input  logic             mem_reset,
+  input  logic             mem_domain_reset,
   output logic [7:0]       tx_data,
   output logic             tx_valid,
   output logic             tx_error,
@@ -259,7 +260,7 @@ module mac_fabric (
     .control_done(control_done),
     .control_read_data(control_read_data),
     .control_status(control_status),
-    .domain_reset({rx_reset, mem_reset, core_reset, link_reset}),
+    .domain_reset({rx_reset, mem_domain_reset, core_reset, link_reset}),
     .target_request(all_requests),
     .target_write(target_write),
     .target_address(target_address),

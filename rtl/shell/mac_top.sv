@@ -18,6 +18,7 @@ module mac_top #(
   // memory domain
   input  logic             clk_mem,
   input  logic             mem_reset,
+  input  logic             mem_domain_reset,
   input  logic [47:0]      transmit_own_mac,
   input  logic [31:0]      transmit_own_ip,
   input  logic [47:0]      destination_mac,

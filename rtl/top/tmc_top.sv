@@ -762,6 +762,9 @@ module tmc_top #(
     .receive_own_ip(rx_own_ip),
     .clk_mem,
     .mem_reset(reset_mem_mac),
+    // the register master watches the reset itself, which leads every copy by one clk_mem cycle
+    // and reaches the master through two clk_ctrl stages, so the targets are out of reset first
+    .mem_domain_reset(reset_mem),
     .transmit_own_mac(mem_own_mac),
     .transmit_own_ip(mem_own_ip),
     .destination_mac(mem_destination_mac),

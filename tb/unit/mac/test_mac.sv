@@ -94,7 +94,7 @@ module test_mac;
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .clk_rx(clk_rx), .rx_reset(rx_reset), .receive_own_mac(OWN_MAC), .receive_own_ip(OWN_IP),
-    .clk_mem(clk_mem), .mem_reset(mem_reset), .transmit_own_mac(OWN_MAC), .transmit_own_ip(OWN_IP),
+    .clk_mem(clk_mem), .mem_reset(mem_reset), .mem_domain_reset(mem_reset), .transmit_own_mac(OWN_MAC), .transmit_own_ip(OWN_IP),
     .destination_mac(destination_mac), .destination_ip(destination_ip), .destination_port(destination_port),
     .mtu(mtu), .stream_enable(stream_enable),
     .record_valid(record_valid), .record_ready(record_ready), .record_data(record_data),

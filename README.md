@@ -223,14 +223,13 @@ Open (known issues):
   placed or routed with these sources, so the routed figures above are those of the earlier
   commit (`runs/pnr/`, `runs/ooc_builder/`, `runs/ooc_link_rx/`, `runs/ooc_mac/`,
   `runs/ooc_peak_finder/`, `runs/ooc_variant_b/`).
-- With the memory reset copies, no command in the testbench can place a memory register read in
-  the first `clk_ctrl` cycle after a memory reset ends, so the top-level case `domain_resets` fails
-  that one check on both variants (`runs/top_tb/`, `tests/known_misses.tsv`). The register master
-  sees the release 12 cycles after the start of the access that follows the RESET_CONTROL write,
-  and only a memory register access takes 12 cycles, while the domain is in reset and its
-  accesses take 7. The earliest read starts 2 cycles after the release (test plan, Limits). The
-  release rule held on every read, and the first cycle is reached after the receive, link and core
-  releases.
+- The register master watches the memory reset itself rather than the MAC's copy, which lags it by
+  one `clk_mem` cycle, so a memory read can again start in the first `clk_ctrl` cycle after the
+  release. With the copies alone no command could place one there (the release came 12 cycles
+  after the access that follows the reset write, and no access in reset lasts 12). After the change
+  `domain_resets` passes 249 of 249 checks in both variants, with a memory read in the first cycle
+  after the release completing with status 1, and `pll_mem_loss` passes 64 of 64 for A
+  (`runs/top_tb/`).
 - The hit list's vote entry register costs 146 logic cells and 56 flip-flops per quadrant, 584
   logic cells in variant A, which has the least room.
 - The track windows and fit wrapper of variant A (`make -f flow/ooc/ooc.mk ooc UNIT=windows_fit`)

@@ -674,3 +674,27 @@ planted runs included, both jumbo runs pass 42 of 42, and no log has a simulator
 busy still rises inside event 513 of 1,024 clusters. No top-level case sends a run of small events
 that reaches 6 entries, and none loses a link more than once behind a held event, so the entry
 term is checked at this level only for not disturbing the existing cases.
+
+## Memory release seen by the register master
+
+The register master now takes the memory domain's reset from the memory reset synchronizer
+itself, not from the MAC's area copy, which releases one `clk_mem` cycle later. The targets of the
+memory domain leave reset with their copies, one `clk_mem` cycle (8 ns) after the synchronizer,
+and the master sees the release only after its own two `clk_ctrl` stages (40 ns), so no access
+reaches a target in reset. The release now falls 11 `clk_ctrl` cycles after the start of the
+access that follows the reset write, and the receive register's 11-cycle read as padding places
+the first memory read there:
+
+    memory reset, padding '{'h4002}: reset write starts in cycle 645312, release 11 cycles after the start of the access that follows it
+    memory reset, padding '{'h4002}: first read after the release starts 0 cycles after it, status 1, 11 cycles after the one before
+
+    make -f tb/top/top.mk top-long TOP_LONG_RUNS="A-domain_resets B-domain_resets A-pll_mem_loss"
+
+| Run | Before (area copy) | After |
+|---|---|---|
+| A-domain_resets | 481 passed, 1 failed | 249 passed, 0 failed |
+| B-domain_resets | 481 passed, 1 failed | 249 passed, 0 failed |
+| A-pll_mem_loss | 64 passed, 0 failed | 64 passed, 0 failed |
+
+The sweep stops at the first padding that reaches the first cycle, so the passing runs make fewer
+checks. The listed miss of `domain_resets` is removed.
