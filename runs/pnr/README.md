@@ -22,6 +22,43 @@ design sources equal those of commit 6c3e8df (A0's but for one unused register b
 coder, narrowed later for lint), and placed and routed with the same nextpnr commands as `place`
 and `route`.
 
+## Runs on the design sources of this round (B8)
+
+Run B8 placed and routed variant B on commit 8e91577, the design sources of this round before the
+prediction-table and memory-reset changes (which do not touch B's logic but for one reset net),
+with the flow of that commit: the static placer, the quadrant quarter regions of its
+`constraints/place_regions.txt` and router2. Seeds 1 and 2 ran side by side from a clean work tree:
+
+    make -f flow/flow.mk pnr VARIANT=B SEED=1      (and SEED=2; commit 8e91577)
+
+Placement and routing together took about 30 minutes per seed on a machine with a load of 4 to 12.
+Both routing logs are complete and hold no hold-violation line (`flow/check_timing.py` of commit
+532d4d3 on `report.json` and `route.log` fails on the missed clocks only).
+
+| Clock | Plan | B6 seed 1 (098743b) | B6 seed 2 | B8 seed 1 (8e91577) | B8 seed 2 |
+|---|---|---|---|---|---|
+| clk_core | 90 | met | 89.45 | 94.30 | 83.77 |
+| clk_mem | 125 | 131.2 | 135.3 | 120.93 | 139.39 |
+| clk_link[0] | 100 | 115 | | 109.91 | 112.52 |
+| clk_link[1] | 100 | 98.22 | | 100.77 | 92.23 |
+| clk_link[2] | 100 | | | 114.47 | 99.73 |
+| clk_link[3] | 100 | | | 95.62 | 116.12 |
+| rgmii_rxc | 125 | 152.9 | 144.1 | 139.35 | 129.35 |
+| clk_ctrl | 50 | 85.0 | 82.5 | 72.35 | 68.78 |
+
+Every missed path is new in this round, and each is mostly routing:
+
+| Run | Clock | Path | Total, routing | Cause |
+|---|---|---|---|---|
+| B8 seed 1 | clk_link[3] | `fabric.up` to `framer.fifo_data` | 10.46 ns, 8.14 ns, 23 steps | the relock marker and the header check select the FIFO write word from the link state in the write cycle |
+| B8 seed 2 | clk_link[1], [2] | the same, 10.84 and 10.03 ns | | the same |
+| B8 seed 1 | clk_mem | `reply_fifo.write_pointer_sync` to `reply_fifo.memory` CEB | 8.27 ns, 6.72 ns | the reply FIFO's read enable decided from the synchronized pointer in one cycle |
+| B8 seed 2 | clk_core | `hits.clusters.address_b` to `hits.buffer_word[0]` CE | 11.94 ns, 10.10 ns | the hit list's read address into the buffer word enables |
+| B8 seed 1 | clk_core (met, 94.3) | `pipeline.marker_head` to `g_port[2].word_skid` CE | 10.60 ns, 8.27 ns | the marker kind queue into the fragment output |
+
+The paths cut after B6 (the hit list's vote entry, the gearbox's comma position, B's window row)
+no longer appear. The picture of seed 1's placement is `placement_b_8e91577.png`.
+
 ## Runs with the floorplan's strips (B7 and A6)
 
 Runs B7 and A6 place both variants with the shell strips and quadrant column strips of the
