@@ -203,3 +203,34 @@ run without host regions. The 800 Mb/s check uses the pins' time base, which inc
 event's latency. Why busy stays asserted for 17.0 us after the stream is switched on was not traced.
 The runs were made once, on the sources of this change only, and the RTL of variant A's
 restructured stage has not been run.
+
+## Rerun on the overlapped stage (commit 8e91577)
+
+The eight runs were repeated on commit 8e91577, whose variant A overlaps the fit of one event with
+the coder of the event before and whose hit list asserts busy from 6 queue entries, with the same
+vectors and command (`make -f tb/top/top.mk top-full TOP_FULL_PARALLEL=8`, 61 minutes of wall time
+on a machine with a load of 5 to 14). Three runs pass and five fail on busy, as before. Every
+datagram of every run equals the model's (12,365 compared), no cluster is lost, and the bytes at
+the pins equal the model's.
+
+| Run | Pins / model (Mb/s) | Ring peak | Hit-list peak q0 to q3 | Busy q0 to q3 (%) | Busy rises | Before (fb6eb32), busy % |
+|---|---|---|---|---|---|---|
+| A-nominal | 257.1 / 258.8 | 1,205 | 1,782, 1,629, 1,798, 1,648 | 1.83, 0.57, 0.47, 0.11 | 90, 36, 20, 13 | 16.49, 5.95, 3.94, 2.71 |
+| B-nominal | 771.3 / 775.6 | 7,030 | 1,023, 1,380, 1,291, 1,469 | below 0.005 at q3 | 0, 0, 0, 1 | link 3, 0.1 us |
+| A-cycle | 239.1 / 287.2 | 3,327 | 2,048 in all | 70.42, 72.21, 66.76, 67.85 | 150 to 159 | 67.1 to 72.2 |
+| B-cycle | 968.8 / 983.8 | 6,469 | 1,024 in all | 0 | 0 | 0 |
+| A-tracks | 694.6 / 1,487.4 | 4,095 | 1,732, 2,014, 1,711, 1,958 | 74.77, 76.20, 73.23, 75.43 | 280 to 305 | 79.5 to 81.0 |
+| B-tracks | 995.0 / 1,795.6 | 357,813 | 666, 666, 667, 658 | 0 | 0 | 0 |
+| A-shared | 496.8 / 737.7 | 1,112 | 1,746, 1,707, 1,695, 1,699 | 84.13, 74.16, 64.28, 63.55 | 119 to 136 | 74.7 to 87.7 |
+| B-shared | 988.9 / 1,801.4 | 91,908 | 400, 403, 401, 406 | 0 | 0 | 0 |
+
+On the nominal mix the overlap takes A's busy from 2.7 to 16.5 % of the run to 0.1 to 1.8 %, and
+the nominal mix leaves the pins at 257.1 Mb/s for A and 771.3 Mb/s for B, under the
+specification's 800 Mb/s. A still raises busy there, when large events come close together, and
+far more on the worst sequences, whose events carry 8 to 16 peaks: above 8 tracks passes 1 and 3
+read each cluster twice and pass 2 takes four cycles a cluster, and the latency of one
+1,024-cluster event, not the spacing of events, sets the busy of the 1,024, 1 and 100 sequence
+(stages chapter). B's one busy rise on the nominal mix came at link 3 when quadrant 3's hit list
+held 1,469 clusters. These runs did not include the prediction table in three EBRs (commit 446e8a2),
+which makes pass 3 read a cluster once per four tracks above 4 tracks and so lengthens A's stage
+on the worst sequences, nor the change of the register master's memory reset (e3cee0a).
