@@ -59,7 +59,7 @@ bottom         2 to 124     86 to 93  event builder, ring writer and reader, SDR
 The top strip lies under the RGMII pins (banks 0 and 1, columns 54 to 85) and beside the upper
 left PLL, which makes ``clk_core``. It ends above row 10 because the core needs all three
 multiplier rows, so it has no EBR row. The MAC's buffers were planned for row 82 with the bottom
-strip, or for distributed RAM. The placement puts its five block RAMs in row 22 instead (see
+strip, or for distributed RAM. The placement puts its six block RAMs in row 22 instead (see
 Placement regions).
 
 The side strips span rows 23 to 57. These rows hold the link pins (rows 35 to 44), the edge clocks
@@ -178,7 +178,7 @@ top            MAC, control registers, reset sequencer,        columns 2 to 124,
                receive-clock configuration copy, monitor and   rows 2 to 9
                reset synchronizer
 mac_buffers    the MAC's block RAMs                            none               row 22, columns
-                                                                                  58 to 69 (5 EBRs)
+                                                                                  58 to 71 (6 EBRs)
 link_left      link receivers, clock monitors and link         columns 2 to 21,   row 46, columns
                register targets 0 and 1                        rows 23 to 57      2 to 12 (4 EBRs)
 link_right     the same for links 2 and 3                      columns 105 to     row 46, columns
@@ -214,7 +214,7 @@ Quadrant   Slice columns               Logic cells  Multipliers             EBRs
            23 to 57)                                                        the left strip's row 46
                                                                             = 48
 1          37 to 62                    14,352       13, 9, 13 = 35          11, 9, 13, 13 = 46
-2          63 to 87 (to 86 in rows     13,776       13, 9, 13 = 35          10, 9, 13, 14 = 46
+2          63 to 87 (to 86 in rows     13,776       13, 9, 13 = 35          9, 9, 13, 14 = 45
            82 to 85)
 3          88 to 124 (88 to 104 in     14,256       13, 9, 13 = 35          13, 9, 13, and 4 of the
            rows 23 to 57, rows 10 to                                        right strip's row 46 and
@@ -224,18 +224,18 @@ Quadrant   Slice columns               Logic cells  Multipliers             EBRs
 
 The multipliers of each DSP row are split into four runs of neighbouring sites, 13 of the 52 in
 rows 10 and 58 and 9 of the 36 that row 34 keeps between the side strips. The EBR rows are split
-the same way, less the MAC's five sites in row 22. The slice columns then give each quadrant
+the same way, less the MAC's six sites in row 22. The slice columns then give each quadrant
 between 13,776 and 14,352 logic cells. The outer quadrants are wider because the side strips take
 20 columns of rows 23 to 57. A quadrant's block sites of a row lie at most 13 columns beyond its
 slices (quadrant 1's EBRs of row 82, columns 24 to 51).
 
-The MAC's five block RAMs sit in row 22 at columns 58 to 69, under the RGMII pins and 13 to 20
+The MAC's six block RAMs (five before the jumbo transmit buffer) sit in row 22 at columns 58 to 71, under the RGMII pins and 13 to 20
 rows below the MAC's slices. The planned place in row 82 lies more than 70 rows from the MAC, and a
 block RAM read alone takes 4.77 ns of the 8 ns of ``clk_mem`` (run B1 in the place and route
 record), which leaves too little for a route across the device.
 
-Variant A's quadrants need 45 EBRs each, 180 in all, and the core region holds 171 after the
-MAC's five. The outer quadrants therefore also take the EBR sites that the shell leaves: the left
+Variant A's quadrants needed 45 EBRs each, 180 in all, and the core region holds 170 after the
+MAC's six. With the prediction table in three EBRs they need 40 each. The outer quadrants therefore also take the EBR sites that the shell leaves: the left
 and right strips' link FIFOs use 4 of the 8 sites of row 46 in each strip, and the event builder 7
 of the bottom strip's 16 in row 82. At the planned 40 EBRs per quadrant the core region's sites
 suffice if quadrant 3 takes five of quadrant 2's row-82 sites instead.
