@@ -155,11 +155,13 @@ module hit_list (
   // written, so the register always equals vote_queue[vote_entry] while the entry is present.
   logic [4:0]  vote_entry_next;
   logic [50:0] vote_head;
+  logic [50:0] vote_head_next;
   logic        vote_advance;
+  logic        vote_pointer_at_end;
 
   assign vote_present = vote_entry != queue_head;
   assign {vote_is_marker, vote_header, vote_end_pointer} = vote_head;
-  assign vote_at_end = vote_present && vote_pointer == vote_end_pointer;
+  assign vote_at_end = vote_present && vote_pointer_at_end;
 
   assign vote_fetch = !(vote_present && (vote_is_marker || vote_at_end)) &&
                       vote_pointer != write_pointer && 2'(buffer_count + 2'(vote_in_flight)) < 2'd2;
@@ -190,15 +192,49 @@ module hit_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [50:0] vote_queue_next;
+  logic        pushed_next;
+  logic        pushed_current;
+
+  assign vote_queue_next = vote_queue[vote_entry_next[3:0]];
+  assign pushed_next = push && queue_head == vote_entry_next;
+  assign pushed_current = push && queue_head == vote_entry;
+
+  always_comb begin
+    vote_head_next = vote_head;
     if (vote_advance) begin
-      if (push && queue_head == vote_entry_next)
-        vote_head <= pushed_entry;
+      if (pushed_next)
+        vote_head_next = pushed_entry;
       else
-        vote_head <= vote_queue[vote_entry_next[3:0]];
-    end else if (push && queue_head == vote_entry) begin
-      vote_head <= pushed_entry;
+        vote_head_next = vote_queue_next;
+    end else if (pushed_current) begin
+      vote_head_next = pushed_entry;
     end
+  end
+
+  // The end compare is a register loaded from the next pointer and the next
+  // head, so the buffer enables start at a register. Every candidate end
+  // pointer is compared with both pointer values and only the results are
+  // selected, so the compares do not wait for the head select or the fetch.
+  // The flag has no reset because vote_fetch is low while rst holds both
+  // pointers at zero.
+  logic [11:0] vote_pointer_step;
+  logic [2:0]  at_end_now;
+  logic [2:0]  at_end_stepped;
+  logic [1:0]  end_source;
+
+  assign vote_pointer_step = vote_pointer + 12'd1;
+  assign at_end_now = {vote_pointer == write_pointer,
+                       vote_pointer == vote_queue_next[11:0],
+                       vote_pointer == vote_end_pointer};
+  assign at_end_stepped = {vote_pointer_step == write_pointer,
+                           vote_pointer_step == vote_queue_next[11:0],
+                           vote_pointer_step == vote_end_pointer};
+  assign end_source = vote_advance ? (pushed_next ? 2'd2 : 2'd1) : (pushed_current ? 2'd2 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    vote_head <= vote_head_next;
+    vote_pointer_at_end <= vote_fetch ? at_end_stepped[end_source] : at_end_now[end_source];
   end
 
   assign buffer_pop = vote_valid && vote_ready;
@@ -312,6 +348,8 @@ module hit_list (
       $error("hit_list: event done with no event taken");
     if (vote_present && vote_head != vote_queue[vote_entry[3:0]])
       $error("hit_list: vote entry register differs from the queue");
+    if (vote_present && vote_pointer_at_end != (vote_pointer == vote_end_pointer))
+      $error("hit_list: registered end compare differs from the pointers");
   end
 `endif
 

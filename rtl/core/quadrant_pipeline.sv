@@ -68,21 +68,27 @@ module quadrant_pipeline #(
   logic [MARKER_DEPTH_LOG2:0] marker_tail;
   logic                       marker_kinds [1 << MARKER_DEPTH_LOG2];
   logic                       marker_full;
+  logic [MARKER_DEPTH_LOG2:0] marker_head_next;
+  logic [MARKER_DEPTH_LOG2:0] marker_tail_next;
 
+  // full is registered from the next pointers, so the fill compare stays
+  // out of the hit list's input valid
   assign marker_word = word_data[71:70] == 2'b11;
-  assign marker_full = marker_tail - marker_head == (MARKER_DEPTH_LOG2 + 1)'(1 << MARKER_DEPTH_LOG2);
   assign marker_blocked = marker_word && marker_full;
   assign list_valid_in = word_valid && !marker_blocked;
+  assign marker_tail_next = marker_tail + (MARKER_DEPTH_LOG2 + 1)'(marker_taken);
+  assign marker_head_next = marker_head +
+                            (MARKER_DEPTH_LOG2 + 1)'(fragment_valid && fragment_ready && fragment_marker);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       marker_head <= '0;
       marker_tail <= '0;
+      marker_full <= 1'b0;
     end else begin
-      if (marker_taken)
-        marker_tail <= marker_tail + 1'b1;
-      if (fragment_valid && fragment_ready && fragment_marker)
-        marker_head <= marker_head + 1'b1;
+      marker_tail <= marker_tail_next;
+      marker_head <= marker_head_next;
+      marker_full <= marker_tail_next - marker_head_next == (MARKER_DEPTH_LOG2 + 1)'(1 << MARKER_DEPTH_LOG2);
     end
 
   always_ff @(posedge clk)
@@ -97,6 +103,8 @@ module quadrant_pipeline #(
   always @(posedge clk)
     if (stage_valid && stage_marker && marker_head == marker_tail)
       $error("quadrant_pipeline: marker leaves the stage without a kind");
+    else if (marker_full != (marker_tail - marker_head == (MARKER_DEPTH_LOG2 + 1)'(1 << MARKER_DEPTH_LOG2)))
+      $error("quadrant_pipeline: registered full flag differs from the pointers");
     else if (word_valid && marker_blocked)
       $error("quadrant_pipeline: marker held by a full kind queue");
 `endif

@@ -2,7 +2,8 @@ module async_fifo #(
   parameter int WIDTH = 72,
   parameter int DEPTH_LOG2 = 9,
   parameter bit REGISTERED_WRITE_LEVEL = 1'b0,
-  parameter bit REGISTERED_READ_LEVEL = 1'b0
+  parameter bit REGISTERED_READ_LEVEL = 1'b0,
+  parameter bit REGISTERED_FETCH = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -128,33 +129,86 @@ module async_fifo #(
   end
 
   assign empty = read_pointer_gray == write_pointer_gray_seen;
-  assign fetch = !empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 1'b1;
   assign read_level = write_pointer_decoded - shown_pointer;
-
-  // shown_pointer is read_pointer less read_valid, the address of the word
-  // on the output, so the level needs one subtraction only
-  always_ff @(posedge read_clk or posedge read_side_reset)
-    if (read_side_reset)
-      shown_pointer <= '0;
-    else if (fetch || read_ready)
-      shown_pointer <= read_pointer;
 
   always_ff @(posedge read_clk or posedge read_side_reset)
     if (read_side_reset) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
-      read_valid <= 1'b0;
     end else if (fetch) begin
       read_pointer <= read_pointer_next;
       read_pointer_gray <= to_gray(read_pointer_next);
-      read_valid <= 1'b1;
-    end else if (read_ready) begin
-      read_valid <= 1'b0;
     end
+
+  logic [WIDTH-1:0] memory_word;
 
   always_ff @(posedge read_clk)
     if (fetch)
-      read_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+      memory_word <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+  // The memory read enable depends on registers only, so the reader's ready
+  // does not reach the block RAM. The memory output and a spare register
+  // stand behind read_data, which keeps the full read rate and adds one
+  // cycle from write to read_valid.
+  if (REGISTERED_FETCH) begin : fetch_register
+    logic             word_valid;
+    logic             spare_valid;
+    logic [WIDTH-1:0] spare;
+    logic             pop;
+    logic             output_free;
+    logic             spare_to_output;
+    logic             word_to_output;
+    logic             word_to_spare;
+
+    assign fetch = !empty && !(read_valid && spare_valid && word_valid);
+    assign pop = read_valid && read_ready;
+    assign output_free = !read_valid || pop;
+    assign spare_to_output = output_free && spare_valid;
+    assign word_to_output = output_free && !spare_valid && word_valid;
+    assign word_to_spare = word_valid && !word_to_output && (!spare_valid || spare_to_output);
+
+    always_ff @(posedge read_clk or posedge read_side_reset)
+      if (read_side_reset) begin
+        shown_pointer <= '0;
+        word_valid <= 1'b0;
+        spare_valid <= 1'b0;
+        read_valid <= 1'b0;
+      end else begin
+        if (pop)
+          shown_pointer <= shown_pointer + 1'b1;
+        word_valid <= fetch || (word_valid && !word_to_output && !word_to_spare);
+        spare_valid <= word_to_spare || (spare_valid && !spare_to_output);
+        read_valid <= (read_valid && !pop) || spare_to_output || word_to_output;
+      end
+
+    always_ff @(posedge read_clk) begin
+      if (word_to_spare)
+        spare <= memory_word;
+      if (spare_to_output)
+        read_data <= spare;
+      else if (word_to_output)
+        read_data <= memory_word;
+    end
+  end else begin : fetch_direct
+    assign fetch = !empty && (!read_valid || read_ready);
+    assign read_data = memory_word;
+
+    // shown_pointer is read_pointer less read_valid, the address of the word
+    // on the output, so the level needs one subtraction only
+    always_ff @(posedge read_clk or posedge read_side_reset)
+      if (read_side_reset)
+        shown_pointer <= '0;
+      else if (fetch || read_ready)
+        shown_pointer <= read_pointer;
+
+    always_ff @(posedge read_clk or posedge read_side_reset)
+      if (read_side_reset)
+        read_valid <= 1'b0;
+      else if (fetch)
+        read_valid <= 1'b1;
+      else if (read_ready)
+        read_valid <= 1'b0;
+  end
 
 endmodule

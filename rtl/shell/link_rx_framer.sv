@@ -128,7 +128,6 @@ module link_rx_framer #(
     quiet_time = '0;
     stray_pairs = '0;
     stray_held = 1'b0;
-    fifo_data = '0;
     crc_error = 1'b0;
     cluster_dropped = 1'b0;
     frame_written = 1'b0;
@@ -246,18 +245,46 @@ module link_rx_framer #(
       write_kind = WRITE_HEADER;
   end
 
+  // Every candidate word is registered each cycle and only the two type
+  // bits follow the write decision. The select after the register keeps the
+  // write priority out of the 72 data inputs, and the words and their order
+  // are those of a select before the register.
+  logic [1:0]  out_type;
+  logic [63:0] out_held;
+  logic [69:0] out_trailer;
+  logic [69:0] out_marker;
+
+  initial begin
+    out_type = 2'b11;
+    out_held = '0;
+    out_trailer = '0;
+    out_marker = '0;
+  end
+
   always_ff @(posedge clk) begin
     write_pending <= write_kind != WRITE_NONE;
     case (write_kind)
-      WRITE_HEADER:  fifo_data <= {2'b01, 6'b0, held};
-      WRITE_CLUSTER: fifo_data <= {2'b00, 6'b0, held};
-      WRITE_TRAILER: fifo_data <= {2'b10, trailer_flags, 16'(kept),
-                                   trailer_copies_front_end ? held[47:32] : 16'h0,
-                                   9'b0, full_drop, trailer_flags, trailer_dropped};
-      WRITE_RELOCK:  fifo_data <= {2'b11, 6'b0, 57'b0, 1'b1, 6'b0};
-      default:       fifo_data <= {2'b11, 6'b0, 59'b0, fresh, loss_cause, loss_cause == 3'b000};
+      WRITE_HEADER:  out_type <= 2'b01;
+      WRITE_CLUSTER: out_type <= 2'b00;
+      WRITE_TRAILER: out_type <= 2'b10;
+      default:       out_type <= 2'b11;
     endcase
+
+    out_held <= held;
+    out_trailer <= {trailer_flags, 16'(kept), trailer_copies_front_end ? held[47:32] : 16'h0,
+                    9'b0, full_drop, trailer_flags, trailer_dropped};
+    if (link_up)
+      out_marker <= {6'b0, 57'b0, 1'b1, 6'b0};
+    else
+      out_marker <= {6'b0, 59'b0, fresh, loss_cause, loss_cause == 3'b000};
   end
+
+  always_comb
+    case (out_type)
+      2'b10:   fifo_data = {out_type, out_trailer};
+      2'b11:   fifo_data = {out_type, out_marker};
+      default: fifo_data = {out_type, 6'b0, out_held};
+    endcase
 
   // counter increments
   always_ff @(posedge clk) begin

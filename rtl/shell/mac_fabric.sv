@@ -279,7 +279,8 @@ module mac_fabric (
   logic [9:0]  reply_level;
 
   // The registered read level can only read low, which holds a reply back by one cycle at most.
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .REGISTERED_READ_LEVEL(1'b1)) reply_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .REGISTERED_READ_LEVEL(1'b1), .REGISTERED_FETCH(1'b1))
+    reply_fifo (
     .write_clk(clk_ctrl),
     .write_reset(ctrl_reset),
     .write_enable(reply_write),

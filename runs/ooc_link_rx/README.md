@@ -305,3 +305,49 @@ through the lane buffer's distributed RAM and the pair decode into a clock enabl
 `pair_valid`. The report names the register only by its netlist chain, so it is not known whether
 the new framer logic lies on it. The 60 added TRELLIS_COMB are the quiet counter, the stray-word
 count and the wider write conditions.
+
+## Write decision ahead of the FIFO data
+
+In the placed variant B the worst `clk_link` paths ran from the receiver's `up` register, or from
+the framer's `link_reported_up`, through the relock and marker conditions, the quiet limit, the
+header check and the room flags into the D inputs of the 72-bit `fifo_data` register (10.0 to
+10.8 ns, about 8 ns of it routing). Out of context the same path failed on seed 1 of the starting
+commit (7.55 ns, 2.41 ns logic and 5.15 ns routing):
+
+    ERROR: Max frequency for clock 'clk_link': 132.36 MHz (FAIL at 133.01 MHz)
+
+The cause is that every data bit was a case on the write kind, so the whole write priority fanned
+out into 72 multiplexers. The framer now registers each candidate word in every cycle (the held
+word, the trailer and the marker or relock word) without looking at the write decision, and only
+the two type bits follow the decision. The FIFO write data is selected by those two bits after the
+register. A word is therefore written with the same contents and in the same cycle as before, and
+the write priority ends at a few single flip-flops (`write_pending`, the type bits, the event
+flags and the frame state).
+The added select lies between a register and the block RAM's data inputs.
+
+The figures are from `SEED=1 runs/ooc_link_rx/run.sh` and `SEED=2 runs/ooc_link_rx/run.sh`, both
+of which exit with status 0, on the sources of this change. The before column is seed 1 on commit
+e3cee0a. Seed 2 was not run on that commit.
+
+| Figure | Before, seed 1 | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `clk_link` Fmax | 132.36 MHz, fail | 165.04 MHz | 139.57 MHz |
+| `clk_core` Fmax | 149.75 MHz | 150.44 MHz | 148.77 MHz |
+| `clk_ctrl` Fmax | 356.38 MHz | 331.46 MHz | 343.64 MHz |
+| LUT4 and CCU2C after synthesis | 1,027 and 164 | 964 and 164 | 964 and 164 |
+| TRELLIS_COMB after packing | 1,469 | 1,406 | 1,406 |
+| TRELLIS_FF | 1,274 | 1,323 | 1,323 |
+
+The worst `clk_link` path of both seeds now runs from the pair decode (`pair_valid` on seed 2, `up`
+on seed 1) through `word_done`, the room flags and the write priority into `frame_written` and the
+type bits (7.16 ns on seed 2, 2.02 ns logic and 5.15 ns routing). Seed 2 keeps only 5 % above
+133 MHz, so the write priority itself is still the longest logic of the receiver, and a further
+cut would have to decide the header and cluster writes from the word count a cycle ahead.
+
+`make link-rx-test` ended with `31 passed, 0 failed`, the clock-stop cases at 50, 90 and 95 ns
+included, and `make link-rx-plant` with `1 passed, 0 failed`. The planted fault of the header type
+moved with the line to the type register and is still caught (`python3 flow/mutate.py run --table
+tests/cases/planted_faults.tsv --only M2` gave `M2: caught`). On the same sources, which also
+carry the hit list and reply FIFO changes, `make -f flow/flow.mk lint` passed for both variants and
+`make -f tb/top/top.mk top-smoke` ended with `3 passed, 0 failed`. The whole device was not placed
+and routed again for this change.

@@ -494,3 +494,43 @@ The floorplan's top strip must now hold 4,363 + 1,200 = 5,563 logic cells
 (`constraints/floorplan.txt` and the floorplan chapter). `python3 flow/floorplan.py` gives `shell
 top logic cells 7872 sites, need 5563 PASS` and `11 passed, 0 failed`, and `make floorplan-test`
 gives `14 passed, 0 failed`.
+
+## Reply FIFO read enable from registers
+
+The placed variant B missed `clk_mem` on seed 1 (120.9 MHz) on a path from the reply FIFO's write
+pointer synchronizer through the empty compare, the transmitter's `load` and the FIFO's `fetch`
+into the read clock enable of its block RAM (8.27 ns, 6.72 ns of it routing). The read enable
+waited for the reader's ready, which the transmitter decodes from its own state.
+
+The library FIFO has a new parameter, `REGISTERED_FETCH`, which the reply FIFO sets. The block
+RAM's output then stands behind an output register and a spare register, and a word is fetched
+whenever the FIFO is not empty and not all three hold a word. The read enable depends on the
+pointers and the three valid flags only, and the reader's ready reaches fabric registers alone.
+The FIFO keeps its read rate of one word a cycle, and a written word reaches `read_valid` one
+`clk_mem` cycle later than before. `read_level` still counts every word not yet taken, so it
+includes the two registers. Every other user of the FIFO keeps the direct read, whose logic is
+unchanged.
+
+| Figure | Before, seed 1 | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `clk_mem` Fmax | 190.59 MHz | 173.25 MHz | 180.64 MHz |
+| `clk_rx` Fmax | 162.44 MHz, fail | 157.23 MHz, fail | 157.31 MHz, fail |
+| `clk_ctrl` Fmax | 110.14 MHz | 114.52 MHz | 113.65 MHz |
+| TRELLIS_COMB | 4,350 | 4,407 | 4,407 |
+| TRELLIS_FF | 2,858 | 2,926 | 2,926 |
+| DP16KD | 6 | 6 | 6 |
+
+The figures are from `SEEDS=1 runs/ooc_mac/run.sh` and `SEEDS=2 runs/ooc_mac/run.sh` on the
+sources of this change, and the before column from the same command on a copy of commit e3cee0a
+in the build area. The script exits with status 1 on all three runs because `clk_rx` fails at
+166 MHz, already on the starting commit, on a path from the receiver's `mac_is_own` register.
+This change does not touch `clk_rx`, and the miss stays open. The placed path does not appear out
+of context. The worst `clk_mem` path is now the block RAM's output through the output register's
+select (5.77 ns on seed 1, 4.26 ns of it the block RAM's clock to output), which is why `clk_mem`
+is lower than before and still above 166 MHz.
+
+`make mac-test` ended with `18 passed, 0 failed` on the sources of this change. `make
+link-rx-test` (`31 passed, 0 failed`) and `make builder-test` (`22 passed, 0 failed`, the planted
+faults included) cover the direct read of the other FIFOs. No test drives the
+reply FIFO with the reader's ready held low for long stretches beyond what the MAC cases do, so the
+spare register's full case is exercised only as far as those cases reach it.

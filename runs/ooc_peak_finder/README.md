@@ -196,3 +196,50 @@ The register and its multiplexer cost 146 logic cells and 56 flip-flops per quad
 in each variant. `make -f tb/unit/core_units/core_units.mk core-units-test` ended with `40 passed,
 0 failed`, the planted faults included. The whole-device build was not run again, so whether
 `clk_core` of variant B now meets 90 MHz there is not known.
+
+## Registered end compare and kind queue flag
+
+The placed variant B missed `clk_core` on two paths of quadrant 2. On seed 2 the path ran from the
+vote pointer through the end compare, `vote_close` and `buffer_push` into the clock enables of the
+64-bit buffer word (11.9 ns, 10.1 ns of it routing, most of it in the last two nets to the
+enables). On seed 1 it ran from `marker_head` of the quadrant pipeline through the subtraction of
+the kind queue's full flag into the hit list's input valid, the header push and the core port's
+skid buffer (10.6 ns).
+
+The end compare is now a register, `vote_pointer_at_end`. It is loaded in every cycle with the
+compare of the next vote pointer and the end pointer of the next head. Each of the three possible
+end pointers (the entry being pushed, the queue entry after the current one and the current head)
+is compared with the pointer and with the pointer plus one, and the head select and `vote_fetch`
+only pick one of the six results. `vote_close` and the buffer enables then start at registers.
+The kind queue's `marker_full` is likewise a register, computed from the next head and tail.
+Both flags hold the same values as the compares they replace in every cycle, so no cycle of the
+hit list or the pipeline moved. The simulation-only blocks report an error in any cycle in which
+a flag differs from the compare of the pointers (`hit_list: registered end compare differs from
+the pointers`, `quadrant_pipeline: registered full flag differs from the pointers`).
+
+A first version compared the next pointer with the selected next head. It gave 145.94 MHz on seed
+1 out of context, with the worst path from `queue_head` through the push bypass compare and the
+head select into the new register (6.85 ns), so the compares were moved in front of the select.
+
+| Hit list | TRELLIS_COMB | TRELLIS_FF | DP16KD | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| commit e3cee0a | 692 | 373 | 8 | 164.83 MHz | 161.66 MHz |
+| sources of this change | 732 | 374 | 8 | 162.89 MHz | 161.26 MHz |
+
+Both rows come from `make -f flow/ooc/ooc.mk ooc UNIT=hit_list OOC_SEEDS="1 2"`, the first on a
+copy of commit e3cee0a in the build area. The worst path out of context is still the cluster block
+RAM's output into the buffer word (6.14 and 6.20 ns, 4.62 ns of it the block RAM's clock to
+output), so the run neither shows the placed path nor its removal. Whether `clk_core` of variant B
+now meets 90 MHz is known only after the whole device is placed and routed again. The quadrant
+pipeline has no out-of-context run of its own, and the full flag was not timed alone. The six
+compares cost 40 logic cells per quadrant.
+
+`make -f tb/unit/core_units/core_units.mk core-units-test` ended with `48 passed, 0 failed`, the
+planted faults included. Both new checks were seen to fail on a bad flag in a copy of the tree in
+the build area. With the end compare always taken at the unchanged pointer, `verilator-hit_list-stream`
+stopped at 117 us with `hit_list: registered end compare differs from the pointers`. The kind
+queue never fills in the committed cases (17 markers at most against 32 places), so the full flag
+was checked with the queue cut to 16 places. There, a full flag computed from the old tail gave
+`quadrant_pipeline: registered full flag differs from the pointers` in `verilator-marker_kinds-held`,
+and the correct flag gave only the expected `marker held by a full kind queue`. The variant A and B
+testbenches were not run, because they contain neither the hit list nor the quadrant pipeline.
