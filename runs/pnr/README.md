@@ -59,6 +59,39 @@ Every missed path is new in this round, and each is mostly routing:
 The paths cut after B6 (the hit list's vote entry, the gearbox's comma position, B's window row)
 no longer appear. The picture of seed 1's placement is `placement_b_8e91577.png`.
 
+## Variant A on this round's sources (A7) and with the strips (A8, A9)
+
+Run A7 placed variant A on commit 8e91577 with the flow and region file of that commit (static
+placer, the overlapping quadrant regions of `constraints/place_regions_a.txt`, router2 with its
+alternative weights). The placement took about 35 minutes. Its estimate, from `place.log`:
+
+| Clock | Plan | A5 estimate (098743b) | A5 routed | A7 estimate (8e91577) |
+|---|---|---|---|---|
+| clk_core | 90 | 61.64 | 77.26 | 68.95 |
+| clk_mem | 125 | 112.65 | 104.59 | 115.89 |
+| clk_link[0] to [3] | 100 | 119.30, 125.28, 123.26, 128.83 | 111.6 to 120.7 | 100.29, 122.65, 97.62, 125.49 |
+| rgmii_rxc | 125 | 149.21 | 139.7 | 157.95 |
+| clk_ctrl | 50 | 79.80 | 79.7 | 84.83 |
+
+The router had run about 330 iterations, with about 1,850 overused wires and falling by a few a
+iteration, when this record was closed, so A7 has no routed figure. A5 needed 1,680 iterations.
+The placement report holds no critical paths, so the estimate's worst paths are not named here.
+The picture of the placement is `placement_a_8e91577.png`.
+
+Runs A8 and A9 tried variant A on commit e3cee0a (the prediction table in three EBRs) with the
+flow of that commit. With the strips and the heap placer (seed 5) the region script stopped,
+because the jumbo transmit buffer gives the MAC six block RAMs and its region had five sites; the
+region now has six (commit edfd98b). Without any region and with the heap placer (seed 6) the
+placer stopped in its first legalisation, so the heap placer's failure on A is not caused by the
+regions alone:
+
+    ERROR: Unable to find legal placement for cell 'core.g_quadrant[0].pipeline.windows.window_mask_TRELLIS_FF_Q_9' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+A run with the strips and the static placer (seed 7, `PLACER=static PLACE_OPTIONS=`) was still in
+the static placer's solver when this record was closed. The region script's counts on A's netlist
+of e3cee0a: quadrants at 87 to 90 % of their logic cells, 80 to 83 % of their flip-flops, 40 of 45
+to 48 EBRs and 30 of 35 multipliers each.
+
 ## Runs with the floorplan's strips (B7 and A6)
 
 Runs B7 and A6 place both variants with the shell strips and quadrant column strips of the
