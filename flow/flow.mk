@@ -3,11 +3,12 @@ SEED ?= 1
 THREADS ?= 2
 # the heap placer keeps region-constrained cells inside their regions while it solves; the static
 # placer moves them there only when it legalises, and with the strip regions its refinement
-# stopped making progress, so placement uses the heap placer and the parallel refinement
-PLACER ?= heap
+# stopped making progress on B. The heap placer does not legalise variant A even without regions,
+# so A keeps the static placer, which placed it in every earlier run.
+PLACER ?= $(if $(filter A,$(VARIANT)),static,heap)
 ROUTER ?= router2
 ROUTE_TIMEOUT ?= 14400
-PLACE_OPTIONS ?= --parallel-refine
+PLACE_OPTIONS ?= $(if $(filter heap,$(PLACER)),--parallel-refine)
 # shell strips and quadrant column strips of the floorplan chapter, the same for both variants;
 # PLACE_REGIONS= places without them
 PLACE_REGIONS ?= constraints/place_regions.txt
