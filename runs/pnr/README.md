@@ -59,6 +59,40 @@ Every missed path is new in this round, and each is mostly routing:
 The paths cut after B6 (the hit list's vote entry, the gearbox's comma position, B's window row)
 no longer appear. The picture of seed 1's placement is `placement_b_8e91577.png`.
 
+## Variant B after the cuts of B8's paths (B9)
+
+Run B9 placed and routed variant B with the design sources of commit be84043, which cut B8's
+missed paths, and the flow and region files of commit 8e91577, so that it differs from B8 in the
+design only:
+
+    git checkout 8e91577 && git checkout be84043 -- rtl flow/sources.f
+    make -f flow/flow.mk pnr VARIANT=B SEED=1      (and SEED=2)
+
+| Clock | Plan | B8 seed 1 | B8 seed 2 | B9 seed 1 | B9 seed 2 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 94.30 | 83.77 | 85.96 | 91.97 |
+| clk_mem | 125 | 120.93 | 139.39 | 114.25 | 123.99 |
+| clk_link[0] | 100 | 109.91 | 112.52 | 123.67 | 120.02 |
+| clk_link[1] | 100 | 100.77 | 92.23 | 100.05 | 117.66 |
+| clk_link[2] | 100 | 114.47 | 99.73 | 95.06 | 106.55 |
+| clk_link[3] | 100 | 95.62 | 116.12 | 107.37 | 123.53 |
+| rgmii_rxc | 125 | 139.35 | 129.35 | 154.99 | 141.50 |
+| clk_ctrl | 50 | 72.35 | 68.78 | 76.21 | 77.32 |
+
+Seed 2 misses only clk_mem, by 0.8 %. The framer's write word and the reply FIFO no longer appear.
+Both routing logs are complete and hold no hold-violation line. The misses:
+
+| Run | Clock | Path | Total, routing |
+|---|---|---|---|
+| B9 seed 1 | clk_core | `hits.queue_head` to `hits.buffer_word[0]` data | 11.63 ns, 9.98 ns |
+| B9 seed 1 | clk_link[2] | the lane's `gearbox.symbol_next` to the decode `entry` register | 10.52 ns, 8.12 ns, 25 steps |
+| B9 seed 1 | clk_mem | the UDP transmitter's `position` to `header_lower` | 8.75 ns, 7.64 ns |
+| B9 seed 2 | clk_mem | the transmitter's `record_data` to the ring reader's `fifo_fetch` enable | 8.06 ns, 6.95 ns |
+
+Each is routing more than logic. The hit list's buffer words are still fed from its queue and
+free pointers in one cycle, and the lane's registered decode still has 25 steps from the symbol
+register. Neither was cut in this round. The picture of seed 2 is `placement_b_be84043.png`.
+
 ## Variant A on this round's sources (A7) and with the strips (A8, A9)
 
 Run A7 placed variant A on commit 8e91577 with the flow and region file of that commit (static
