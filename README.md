@@ -125,14 +125,28 @@ machine.
 
 ### Open (known issues)
 
-- **No routed run meets every clock.** PNR_SUMMARY
+- **No routed run meets every clock.** Variant B with the design sources of commit be84043 and the
+  quadrant regions and flow of commit 8e91577 (run B9) misses only clk_mem on seed 2 (123.99 MHz
+  against 125), and clk_core (85.96), clk_link[2] (95.06) and clk_mem (114.25) on seed 1. The
+  paths are the hit list's queue pointers into its buffer words, the lane's decode register and the
+  UDP transmitter's header and record words, each mostly routing. The earlier run on commit
+  8e91577 (B8) missed five clocks over its two seeds on the framer's write word, the reply FIFO's
+  read enable and the hit list's read address, which commit be84043 cut. Variant A's placement on
+  commit 8e91577 (A7) estimates clk_core at 68.95 MHz and clk_mem at 115.89, and its route had not
+  converged when this status was written (about 1,600 overused wires after 480 iterations). The
+  last routed A (A5, commit 098743b) missed clk_core (77.26) and clk_mem (104.59). Every routing
+  log of these runs is complete and holds no hold violation (`runs/pnr/`). Only two seeds per
+  variant were run, and none with the strips.
 - **The floorplan's strips are not yet placed.** `constraints/place_regions.txt` puts the shell in
   its strips and each quadrant in a column strip of the core region with 35 multipliers on its
   own DSP rows (floorplan chapter, Placement regions), but no placement with it has finished. The
   static placer's refinement stalled with these regions for a cause not found, B's heap placement
   took 44 minutes and its refinement did not end, and A did not legalise in the heap placer
   (`runs/pnr/`, runs B7 and A6 on the sources of fb6eb32). The routed runs above used the quadrant
-  regions of commit 8e91577. A_STRIPS
+  regions of commit 8e91577. The heap placer did not legalise
+  variant A with or without regions (A8, A9, commit e3cee0a), so A now places with the static
+  placer by default. A static placement of A with the strips (seed 7) was still in the solver, its
+  penalty rising, when this status was written.
 - **Variant A raises busy at 7.5 M clusters/s**, without loss, and R6 asks for none. The fit and
   the coder now overlap on consecutive events, and the model charges each event its own tracks:
   busy 0.1 to 1.4 % of the time on the nominal mix (4.2 to 5.5 % before) and 6.6 % on the 1,024, 1

@@ -107,7 +107,7 @@ alternative weights). The placement took about 35 minutes. Its estimate, from `p
 | rgmii_rxc | 125 | 149.21 | 139.7 | 157.95 |
 | clk_ctrl | 50 | 79.80 | 79.7 | 84.83 |
 
-The router had run about 330 iterations, with about 1,850 overused wires and falling by a few a
+The router had run about 480 iterations, with about 1,600 overused wires and falling by a few a
 iteration, when this record was closed, so A7 has no routed figure. A5 needed 1,680 iterations.
 The placement report holds no critical paths, so the estimate's worst paths are not named here.
 The picture of the placement is `placement_a_8e91577.png`.
