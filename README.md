@@ -60,7 +60,7 @@ Other targets, outside CI:
 
 Each figure below names the commit or run it comes from. The design sources last changed in
 commit be84043. `make test` passed from a clean clone with an empty HOME (`.ci/run`) on
-commit be84043 with `test: 4,247 passed, 0 failed` and no listed miss, in about 15 minutes on a shared
+commit be84043 with `test: 4247 passed, 0 failed` and no listed miss, in about 15 minutes on a shared
 machine.
 
 ### Met
@@ -94,7 +94,9 @@ machine.
     `core_traffic_reset`). No access can start that early after a control reset, because every
     access comes from a command frame (test plan, Limits);
   - a 9,000-byte MTU set by the host, with B's records split into jumbo datagrams (`jumbo`).
-  Each new kind of check has a planted run that fails (`runs/top_tb/`).
+  Each new kind of check has a planted run. `top-long` on commit 86c07bf passes 55 of 56 runs in
+  19 minutes: every case passes and every planted run fails but `A-busy_held-timer` (listed under
+  Open) (`runs/top_tb/`).
 - **Full-length runs** (`make -f tb/top/top.mk top-full`, commit 8e91577): 1,000 events of the
   nominal mix per quadrant at 7.5 M clusters/s and the three worst sequences, both variants. All
   12,365 datagrams equal the model's, no cluster is lost, and the nominal mix leaves the RGMII pins
@@ -164,6 +166,10 @@ machine.
   is specified for an MTU of 9,000, where B sends 772.4 Mb/s and needs a network that carries
   9,018-byte frames. Three attempts on the selection and one on the framing have been made; the kept
   clusters alone take 744.7 Mb/s (`doc/rates.rst`).
+- The planted run `A-busy_held-timer` no longer fails. It forces the merge's view of busy low, but
+  since the quiet-link rule the fragment timer also stops while the held quadrant has an event in
+  its pipeline, which it always has in `busy_held`, so the run cannot show that busy holds the
+  timer. A case with the quadrant silent while held is needed (`tests/known_misses.tsv`).
 - The hit list's queue asserts busy from 6 of its 16 entries, and A reaches 5 on the nominal mix in
   the occupancy model, so a denser burst of triggers raises busy there. A queue of 32 entries was
   not built.

@@ -698,3 +698,15 @@ the first memory read there:
 
 The sweep stops at the first padding that reaches the first cycle, so the passing runs make fewer
 checks. The listed miss of `domain_resets` is removed.
+
+## Every run on one commit
+
+`make -f tb/top/top.mk top-long TOP_PARALLEL=10 TOP_JOBS=4` on commit 86c07bf, the design sources
+of be84043, ran all 56 runs in 18 min 50 s and ended with `55 passed, 1 failed`. Every case
+passed in both variants with the counts of the sections above (`domain_resets` 249 of 249), and
+every planted run failed but one: `A-busy_held-timer: top_busy_held: 53 passed, 0 failed`. That
+plant forces `merge.held` low so that the merge would not see busy. It was written before the
+quiet-link rule of the fragment timeout was merged, and under that rule the timer also stops
+while the held quadrant has an event in its pipeline, which in `busy_held` it always has. The run
+therefore no longer shows that busy holds the timer, and it is listed in `tests/known_misses.tsv`
+until a case holds a silent quadrant busy.
