@@ -229,8 +229,10 @@ only when it fails.
        a quadrant held busy past twice the timeout is not declared missing. ``busy_held`` passes in
        both variants. Busy rose at link 0 only, and the merge waited 20,440 cycles in A and 9,109 in
        B for quadrant 0 against a timeout of 7,000, of which 14,546 and 3,195 with link 0 held,
-       without declaring it missing. The planted run that hides busy from the merge declares
-       quadrant 0 missing. In ``busy_time`` busy reached the pins at most 77.8 ns after a quadrant
+       without declaring it missing. The planted run that hides busy from the merge declared
+       quadrant 0 missing before the quiet-link rule was merged. On commit 86c07bf it passes,
+       because the timer also stops while quadrant 0 has an event in its pipeline, so busy's own
+       hold of the timer is no longer shown (listed miss). In ``busy_time`` busy reached the pins at most 77.8 ns after a quadrant
        threshold and 72.0 ns after the ring threshold, against the 1 us allowed, and a planted delay
        of 1.2 us fails the run.
    * - R15
