@@ -135,7 +135,7 @@ machine.
   8e91577 (B8) missed five clocks over its two seeds on the framer's write word, the reply FIFO's
   read enable and the hit list's read address, which commit be84043 cut. Variant A's placement on
   commit 8e91577 (A7) estimates clk_core at 68.95 MHz and clk_mem at 115.89, and its route had not
-  converged when this status was written (about 1,600 overused wires after 480 iterations). The
+  converged when this status was written (overuse between 1,600 and 1,950 wires from iteration 480 to 650). The
   last routed A (A5, commit 098743b) missed clk_core (77.26) and clk_mem (104.59). Every routing
   log of these runs is complete and holds no hold violation (`runs/pnr/`). Only two seeds per
   variant were run, and none with the strips.
@@ -148,7 +148,9 @@ machine.
   regions of commit 8e91577. The heap placer did not legalise
   variant A with or without regions (A8, A9, commit e3cee0a), so A now places with the static
   placer by default. A static placement of A with the strips (seed 7) was still in the solver, its
-  penalty rising, when this status was written.
+  penalty rising, when it was stopped. B's heap placement with the strips on commit e3cee0a
+  legalised after 2,848 s (2,519 s of strict legalisation) and was in its first refinement
+  iteration when this status was written.
 - **Variant A raises busy at 7.5 M clusters/s**, without loss, and R6 asks for none. The fit and
   the coder now overlap on consecutive events, and the model charges each event its own tracks:
   busy 0.1 to 1.4 % of the time on the nominal mix (4.2 to 5.5 % before) and 6.6 % on the 1,024, 1

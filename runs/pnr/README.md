@@ -107,8 +107,8 @@ alternative weights). The placement took about 35 minutes. Its estimate, from `p
 | rgmii_rxc | 125 | 149.21 | 139.7 | 157.95 |
 | clk_ctrl | 50 | 79.80 | 79.7 | 84.83 |
 
-The router had run about 480 iterations, with about 1,600 overused wires and falling by a few a
-iteration, when this record was closed, so A7 has no routed figure. A5 needed 1,680 iterations.
+The router had run about 650 iterations when this record was closed, its overuse falling to
+about 1,600 wires by iteration 480 and back at about 1,950 by iteration 650, so A7 has no routed figure. A5 needed 1,680 iterations.
 The placement report holds no critical paths, so the estimate's worst paths are not named here.
 The picture of the placement is `placement_a_8e91577.png`.
 
@@ -122,7 +122,10 @@ regions alone:
     ERROR: Unable to find legal placement for cell 'core.g_quadrant[0].pipeline.windows.window_mask_TRELLIS_FF_Q_9' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
 
 A run with the strips and the static placer (seed 7, `PLACER=static PLACE_OPTIONS=`) was still in
-the static placer's solver when this record was closed. The region script's counts on A's netlist
+the static placer's solver after about 40 minutes, its penalty rising, and was stopped. Variant B
+with the strips and the heap placer on commit e3cee0a (run B10, seed 3, after the MAC region's
+sixth site) legalised after 2,848 s, 2,519 s of them in strict legalisation, and was in its first
+parallel refinement iteration (wirelength 709,683) when this record was closed. The region script's counts on A's netlist
 of e3cee0a: quadrants at 87 to 90 % of their logic cells, 80 to 83 % of their flip-flops, 40 of 45
 to 48 EBRs and 30 of 35 multipliers each.
 
