@@ -60,8 +60,8 @@ Other targets, outside CI:
 
 Each figure below names the commit or run it comes from. The design sources last changed in
 commit be84043. `make test` passed from a clean clone with an empty HOME (`.ci/run`) on
-commit be84043 with `test: 4247 passed, 0 failed` and no listed miss, in about 15 minutes on a shared
-machine.
+commits be84043 and c3175f2 with `test: 4247 passed, 0 failed` and no listed miss, in about 15
+minutes each on a shared machine.
 
 ### Met
 
