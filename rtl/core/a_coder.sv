@@ -109,6 +109,8 @@ module a_coder #(
   logic [10:0] clusters;
   logic [4:0]  tracks;
   logic        forward;
+  logic [5:0]  event_pad_window;
+  logic [6:0]  event_time_window;
 
   // table state
   logic [7:0]  generation;
@@ -289,8 +291,8 @@ module a_coder #(
     .first           (event_first),
     .count           (clusters),
     .tracks          (tracks),
-    .pad_window      (pad_window),
-    .time_window     (time_window),
+    .pad_window      (event_pad_window),
+    .time_window     (event_time_window),
     .busy            (pass_busy),
     .read_valid      (read_valid),
     .read_ready      (read_ready),
@@ -954,6 +956,8 @@ module a_coder #(
       clusters <= event_count;
       tracks <= track_count;
       forward <= forward_unassigned;
+      event_pad_window <= pad_window;
+      event_time_window <= time_window;
     end
   end
 
