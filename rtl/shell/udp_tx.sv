@@ -225,6 +225,9 @@ module udp_tx #(
   logic [47:0] frame_destination_mac;
   logic [31:0] frame_destination_ip;
   logic [15:0] frame_destination_port;
+  logic [47:0] record_destination_mac;
+  logic [31:0] record_destination_ip;
+  logic [15:0] record_destination_port;
   logic [47:0] frame_source_mac;
   logic [31:0] frame_source_ip;
   logic [15:0] payload_bytes;
@@ -443,12 +446,12 @@ module udp_tx #(
           frame_source_mac <= own_mac;
         if (idle_copy[1]) begin
           frame_source_ip <= own_ip;
-          frame_destination_port <= destination_port;
+          frame_destination_port <= record_open ? record_destination_port : destination_port;
         end
         if (idle_copy[2])
-          frame_destination_mac <= arp_pending ? arp_mac : destination_mac;
+          frame_destination_mac <= arp_pending ? arp_mac : record_open ? record_destination_mac : destination_mac;
         if (idle_copy[3]) begin
-          frame_destination_ip <= arp_pending ? arp_ip : destination_ip;
+          frame_destination_ip <= arp_pending ? arp_ip : record_open ? record_destination_ip : destination_ip;
           payload_bytes <= arp_pending ? '0 : 16'(DATAGRAM_HEADER_BYTES) + {2'h0, event_words, 2'b00};
         end
         if (idle_copy[4]) begin
@@ -473,6 +476,14 @@ module udp_tx #(
 
       PREPARE: begin
         header_last <= kind == KIND_EVENT ? 6'(HEADER_BYTES + DATAGRAM_HEADER_BYTES - 1) : 6'(HEADER_BYTES - 1);
+
+        // continuations go where the record's first datagram went, even after a destination write
+        if (kind == KIND_EVENT && !record_open) begin
+          record_destination_mac <= frame_destination_mac;
+          record_destination_ip <= frame_destination_ip;
+          record_destination_port <= frame_destination_port;
+        end
+
         case (step)
           3'd0: begin
             ip_length <= payload_bytes + 16'd28;
