@@ -11,3 +11,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/reg_cmd.sv" -match "*access_word*"
 // the boot counter and the ring writer's abort sample a reset as data on purpose
 lint_off -rule SYNCASYNCNET -file "*rtl/lib/sync_bit.sv" -match "*reset_sync.stable*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/tmc_top.sv" -match "*tmc_top.reset_ctrl*"
+// a link's clock_absent sets its reset synchronizer and enters the reader's synchronizer as data
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/link_clock_monitor.sv" -match "*monitor__clock_absent*"

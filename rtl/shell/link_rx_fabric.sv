@@ -35,11 +35,13 @@ module link_rx_fabric #(
   // link domain reset
   // The link reset restarts lane search, deskew and the link state only. The
   // framer has no reset, so it can close the open frame while the link reset
-  // is asserted.
+  // is asserted. A request asserts the reset on a clk_link edge, because the
+  // framer takes up and the pair signals that it clears. Only the monitor's
+  // clock_absent, which rises after clk_link has stopped, asserts it at once.
   logic link_reset_active;
 
   sync_bit #(.RESET_VALUE(1'b1)) link_reset_sync (
-    .clk(clk_link), .reset(reset_link), .d(1'b0), .q(link_reset_active)
+    .clk(clk_link), .reset(clock_absent), .d(reset_link), .q(link_reset_active)
   );
 
   // clock presence toggle for the control domain

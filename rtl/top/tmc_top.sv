@@ -147,13 +147,16 @@ module tmc_top #(
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  // domain resets, asserted asynchronously and released on the domain's own clock
+  // domain resets
+  // A request from the control domain asserts a domain reset on the domain's own clock edge, so
+  // registers without that reset never see its registers change part way through a cycle. Only
+  // the loss of the domain's clock (PLL lock, clock presence) asserts it asynchronously.
   logic reset_mem;
   logic reset_rx;
   logic reset_core;
 
   sync_bit #(.RESET_VALUE(1'b1)) mem_reset_sync (
-    .clk(clk_mem), .reset(!pll_mem_locked || hold_mem), .d(1'b0), .q(reset_mem)
+    .clk(clk_mem), .reset(!pll_mem_locked), .d(hold_mem), .q(reset_mem)
   );
 
   // memory reset per area
@@ -209,7 +212,7 @@ module tmc_top #(
   end
 
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_sync (
-    .clk(clk_rx), .reset(hold_rx || !rx_present), .d(1'b0), .q(reset_rx)
+    .clk(clk_rx), .reset(!rx_present), .d(hold_rx), .q(reset_rx)
   );
 
   // A loss of pll_core lock holds the core reset for 16 clk_core cycles after
@@ -226,7 +229,7 @@ module tmc_top #(
       core_lock_count <= core_lock_count + 5'd1;
 
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
-    .clk(clk_core), .reset(!core_lock_count[4] || hold_core), .d(1'b0), .q(reset_core)
+    .clk(clk_core), .reset(!pll_core_locked), .d(!core_lock_count[4] || hold_core), .q(reset_core)
   );
 
   // configuration
