@@ -81,7 +81,7 @@ From                To                  Signal                                  
 ``clk_rx``          ``clk_ctrl``        clock monitor toggle, ``clk_rx`` / 16          two-stage synchronizer                20.0 ns
 ``clk_ctrl``        ``clk_core``        forwarded clock absent, per link               two-stage synchronizer                11.1 ns
 ``clk_link[q]``     ``clk_core``        frame in progress, link activity               two-stage synchronizer                11.1 ns
-``clk_ctrl``        ``clk_link[q]``     link reset from the clock monitor              reset synchronizer                    10.0 ns
+``clk_ctrl``        ``clk_link[q]``     link reset request, forwarded clock absent     reset synchronizer                    10.0 ns
 ``clk_ctrl``        ECLKSYNCB, CLKDIVF  edge clock STOP and divider RST                clock stopped while they change       none
 ``clk_core``        ``clk_link[q]``     core ready, pages cleared                      two-stage synchronizer                10.0 ns
 ``clk_core``        ``clk_link[q]``     frame closed by the read side                  two-stage synchronizer, set while     10.0 ns
@@ -117,12 +117,21 @@ them has been synchronized, so the data needs no bound of its own.
 Resets
 ------
 
-Every domain has its own reset. It is asserted asynchronously and released synchronously through
-two flip-flops on the domain's own clock. A reset is held while the domain's PLL is unlocked or
-its clock is absent, and while the reset sequencer holds it. The SDRAM controller and its pin
-registers are the exception. They take the memory reset through two more flip-flops on
-``clk_mem``, which assert it synchronously as well, so the pins never change on the SDRAM's clock
-edge (event builder chapter).
+Every domain has its own reset, made by flip-flops on the domain's own clock. A request from the
+reset sequencer or from a link's clock monitor enters their data input, so the reset is asserted
+and released on the domain's clock edges, and a register of the domain that the reset does not clear
+never sees the registers that it clears change part way through a cycle. The link framer relies on
+this, because it has no reset and takes the link state and the deskew output, which the link reset
+clears. A request takes effect on the second edge of the domain's clock. Only the loss of the
+domain's own clock asserts the reset at once: ``pll_core`` unlocked for the core, ``pll_mem``
+unlocked for the memory and control domains, the receive clock absent for the receive domain, and
+the monitor's clock-absent flag of a link, which rises after the forwarded clock has stopped. A PLL
+output can still toggle while the PLL is out of lock, so such a reset can fall between two edges,
+and registers without reset can then take a mix of old and new values at one edge. The domain stays
+in reset until its clock is back, and nothing is assured of a domain while its clock is outside the
+clock plan. The SDRAM controller and its pin registers take the memory reset through two more
+flip-flops on ``clk_mem``, so the pins never change on the SDRAM's clock edge (event builder
+chapter).
 
 ==================  ========================================================  ===========================================================
 Domain              Asserted by                                               Released

@@ -119,7 +119,9 @@ only, and their meaning is given in the variant A chapter. The core's configurat
 one window margin, A_MARGIN in variant A and WINDOW_MARGIN in variant B, and the track window stage
 of each quadrant takes it at its event boundary. WINDOW_MARGIN can therefore be written and read in
 variant A but has no effect there. A write outside a stated range completes with status 5. Writes
-to registers 0x0020 to 0x0023 complete with status 6 while bit 0 of STREAM_CONTROL is set.
+to registers 0x0020 to 0x0023 complete with status 6 while bit 0 of STREAM_CONTROL is set. Every
+datagram of a record goes to the destination of its first datagram, so a destination written after
+the stream is switched off applies from the next record on.
 
 Link domains
 ^^^^^^^^^^^^
@@ -288,16 +290,14 @@ to FRAGMENT_TIMEOUT (0x0010 to 0x0019) while     boundary. The peak stage takes 
 events flow                                      the window stage takes WINDOW_MARGIN (A_MARGIN in variant A) when it
                                                  offers an event's windows. The fit takes A_PAD_WINDOW, A_PICK_WINDOW,
                                                  A_TIME_TRIM and A_TIME_TRIM_FINE when it starts an event. The coder takes
-                                                 A_CONTROL when it starts an event, and A_PAD_WINDOW and A_TIME_WINDOW at
-                                                 the start of every pass over it (assignment, the pass that takes the
-                                                 symbols of a fragment going raw out of the histogram, and forwarding). The
-                                                 merge takes FRAGMENT_TIMEOUT when it opens a record. Each quadrant
-                                                 switches at its own boundary, so two quadrants can switch at different
-                                                 events, and an event in flight can use the old A_PAD_WINDOW in pass 2 and
-                                                 the new one in pass 3. A write to A_PAD_WINDOW or A_TIME_WINDOW between
-                                                 two coder passes of one event makes them select different clusters, so
-                                                 these two must be written only while no events flow. A host that needs a
-                                                 known event changes the others while busy is asserted or no events flow.
+                                                 A_CONTROL, A_PAD_WINDOW and A_TIME_WINDOW when it starts an event and uses
+                                                 them for every pass over it. The merge takes FRAGMENT_TIMEOUT when it
+                                                 opens a record. Each quadrant switches at its own boundary, so two
+                                                 quadrants can switch at different events, and an event between the fit
+                                                 and the coder can be fitted with the old A_PAD_WINDOW and coded with the
+                                                 new one. Every cluster still reaches the host once, coded or forwarded. A
+                                                 host that needs a known event changes these registers while busy is
+                                                 asserted or no events flow.
 host write to STREAM_CONTROL while a record is   The record is sent to its end, and a switch off holds back only later
 being sent                                       records (event builder chapter, Datagrams).
 host write to BUSY_SPACE or BUSY_RING            Applied as soon as the copy arrives, within a few cycles of the reply. Busy
@@ -306,7 +306,10 @@ host write to MTU, OWN_MAC or OWN_IP while a     The datagram in progress is fin
 datagram is being sent                           applies from the next frame. A reply to the command that changed OWN_IP
                                                  is sent from the new address.
 host write to the destination while streaming    Refused with status 6. The destination changes only while streaming is
-                                                 off.
+                                                 off. A record whose first datagram left before the stream was switched off
+                                                 is sent to its end at the destination of that first datagram, even when
+                                                 the destination is written meanwhile. Later records go to the destination
+                                                 held when their first datagram starts.
 two commits                                      The second one, written while the first is pending, is refused with status
                                                  6 and sets bit 2 of COMMIT_STATUS. The first continues.
 commit naming an event that has started in any   Refused with status 6 and flagged in bit 1. Nothing swaps.

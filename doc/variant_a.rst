@@ -296,10 +296,12 @@ alphabet, so no escape code exists. The defaults were chosen on the nominal mix 
 variant A).
 
 The fit takes the pad window, the pick window and both trims when it starts an event, and uses the
-pad window in pass 2. The coder takes the forward bit when it starts an event, and the pad and time
-windows at the start of each of its passes over the event, the first of which is pass 3. An event
-in flight when the pad window is written can therefore use the old value in pass 2 and the new one
-in pass 3. The interface chapter gives the rule for writes while events flow.
+pad window in pass 2. The coder takes the forward bit and the pad and time windows when it starts an
+event, and every one of its passes over the event (assignment, undo, forwarding and raw) uses those
+values, so the assigned clusters and the forwarded ones are exact complements. An event that is
+between the fit and the coder when the pad window is written is fitted with the old value in pass 2
+and coded with the new one from pass 3 on. The decoder needs neither value, so every cluster still
+reaches the host once. The interface chapter gives the rule for writes while events flow.
 
 Quantization
 ------------
