@@ -284,7 +284,19 @@ module udp_tx #(
   // present the next word, and its slow output ends at that register.
   assign load = take && (payload_phase ? lane == 2'd3 && more_words : header_end && has_payload);
   assign buffer_pop = load && kind == KIND_EVENT;
-  assign reply_ready = (load && kind == KIND_REPLY) || (state == DESCRIPTOR && step != 3'd4) || stray_pop;
+
+  // A reply word is popped in the cycle after its load, from a register, because the MAC's ready
+  // reaches the reply FIFO's output registers too late otherwise. The next word still reaches
+  // reply_word two cycles before the next load.
+  logic reply_load_pop;
+
+  always_ff @(posedge clk_mem or posedge reset)
+    if (reset)
+      reply_load_pop <= 1'b0;
+    else
+      reply_load_pop <= load && kind == KIND_REPLY;
+
+  assign reply_ready = reply_load_pop || (state == DESCRIPTOR && step != 3'd4) || stray_pop;
 
   // a word without a first mark is the tail of a reply cut by a reset
   assign stray_pop = state == IDLE && reply_stray && !arp_pending && !reply_go && !event_skip && !event_go;
