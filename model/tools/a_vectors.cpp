@@ -74,6 +74,14 @@ public:
                      config.time_trim, config.time_trim_fine, config.forward_unassigned ? 1 : 0);
     }
 
+    // pad and time windows written once the quadrant's coder has run the assignment pass of the event
+    // and before its forwarding pass, with no wait for idle stages; later events take the new values
+    void write_windows(int quadrant, uint32_t number, int pad_window, int time_window) {
+        std::fprintf(file_, "window_write %d %u %d %d\n", quadrant, number, pad_window, time_window);
+        config.pad_window = pad_window;
+        config.time_window = time_window;
+    }
+
     // the stand-ins of the hit list and window store are reset with the stage, or go on offering
     void reset(bool offering) {
         line(offering ? "reset_on offering" : "reset_on quiet");
@@ -414,6 +422,116 @@ void reset_case(const std::string &dir, const char *name, int trials, bool offer
     script.summary(name);
 }
 
+// clusters that the coder's assignment takes with the given windows on the fit's predictions
+std::vector<bool> assigned_with(const QuadrantEvent &event, const AFragment &fragment, int pad_window,
+                                int time_window) {
+    std::vector<bool> assigned(event.clusters.size(), false);
+    int tracks = int(fragment.predictions.size());
+    for (size_t i = 0; i < event.clusters.size(); ++i) {
+        const Cluster &cluster = event.clusters[i];
+        ConformalPoint point = conformal_point(cluster, event.quadrant);
+        if (!point.valid) continue;
+        int candidate[2] = {-1, -1};
+        int32_t nearest[2] = {0, 0};
+        for (int k = 0; k < tracks; ++k) {
+            int32_t distance = std::abs(int32_t(cluster.pad) - fragment.predictions[k][point.local].pad);
+            if (distance > pad_window) continue;
+            if (candidate[0] < 0 || distance < nearest[0]) {
+                candidate[1] = candidate[0];
+                nearest[1] = nearest[0];
+                candidate[0] = k;
+                nearest[0] = distance;
+            } else if (candidate[1] < 0 || distance < nearest[1]) {
+                candidate[1] = k;
+                nearest[1] = distance;
+            }
+        }
+        for (int c = 0; c < 2 && candidate[c] >= 0 && !assigned[i]; ++c) {
+            int32_t residual = int32_t(cluster.time) - fragment.predictions[candidate[c]][point.local].time;
+            assigned[i] = std::abs(residual) <= time_window;
+        }
+    }
+    return assigned;
+}
+
+// window registers written while events flow, with forwarding on. Each trial offers one event of a
+// quadrant and writes the windows between its assignment and forwarding passes, so its fragment keeps
+// the old values, then offers an event that must take the new ones.
+void window_case(const std::string &dir) {
+    struct Change {
+        int pad_before, time_before, pad_after, time_after;
+    };
+    const Change changes[] = {{40, 96, 6, 96}, {40, 96, 40, 16}, {40, 96, 6, 16}, {62, 16, 40, 125}};
+
+    Script script(dir + "/window_write.txt", 26);
+    MixParams params = mix();
+    uint32_t search = 0;
+    int moved = 0;
+    for (int trial = 0; trial < 8; ++trial) {
+        int q = trial % kQuadrants;
+        const Change &change = changes[(trial + trial / kQuadrants) % 4];
+        if (trial == 0) script.pace_all(2, 8, 90, 90, 0);
+
+        // the second round has a slow sink, which stretches the stream between the two passes
+        if (trial == kQuadrants) script.pace_all(0, 4, 100, 40, 10);
+
+        AConfig before = script.config;
+        before.pad_window = change.pad_before;
+        before.time_window = change.time_before;
+        before.forward_unassigned = true;
+        script.configure(before);
+        AConfig after = before;
+        after.pad_window = change.pad_after;
+        after.time_window = change.time_after;
+
+        // an event whose forwarded list changes when the coder's windows change after the fit,
+        // then one whose fragment differs between the two settings
+        Item straddled, following;
+        bool found = false;
+        for (int attempt = 0; attempt < 200 && !found; ++attempt, ++search) {
+            Item item = model_item(generate_event(params, params.seed + 13, search).quadrant[q]);
+            item.event.event_number = 2 * uint32_t(trial);
+            AState scratch = script.state[q];
+            RowWindows windows = row_windows(q, item.peaks.peaks, before.margin);
+            AFragment fragment = a_fragment(scratch, item.event, item.peaks, windows, before);
+            if (fragment.stats.raw_reason != 0 || fragment.stats.unassigned == 0) continue;
+            std::vector<bool> kept = assigned_with(item.event, fragment, before.pad_window, before.time_window);
+            for (size_t i = 0; i < kept.size(); ++i)
+                if (kept[i] != (fragment.track[i] >= 0)) {
+                    std::fprintf(stderr, "a_vectors: window_write: assignment of q%d event %u cluster %zu differs "
+                                         "from the model's\n", q, item.event.event_number, i);
+                    std::exit(1);
+                }
+            std::vector<bool> changed = assigned_with(item.event, fragment, after.pad_window, after.time_window);
+            if (changed == kept) continue;
+
+            Item next = model_item(generate_event(params, params.seed + 14, search).quadrant[q]);
+            next.event.event_number = item.event.event_number + 1;
+            AState old_state = scratch;
+            AState new_state = scratch;
+            RowWindows next_windows = row_windows(q, next.peaks.peaks, before.margin);
+            if (a_fragment(old_state, next.event, next.peaks, next_windows, before).words ==
+                a_fragment(new_state, next.event, next.peaks, next_windows, after).words)
+                continue;
+            for (size_t i = 0; i < kept.size(); ++i) moved += kept[i] != changed[i];
+            straddled = item;
+            following = next;
+            found = true;
+        }
+        if (!found) {
+            std::fprintf(stderr, "a_vectors: window_write: no event of q%d changes with the windows\n", q);
+            std::exit(1);
+        }
+
+        script.offer(straddled);
+        script.write_windows(q, straddled.event.event_number, after.pad_window, after.time_window);
+        script.offer(following);
+    }
+    script.line("sync_done");
+    script.summary("window_write");
+    std::printf("window_write: %d clusters change their selection between the passes\n", moved);
+}
+
 // host side: the model's decoder on the fragments that the RTL sent
 struct Offered {
     int quadrant;
@@ -617,5 +735,6 @@ int main(int argc, char **argv) {
     peaks_case(dir);
     reset_case(dir, "reset", 3, false);
     reset_case(dir, "offering", 2, true);
+    window_case(dir);
     return 0;
 }
