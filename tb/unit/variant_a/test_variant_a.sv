@@ -9,7 +9,8 @@ module test_variant_a;
 
   `include "stage_common.svh"
 
-  // configuration registers, changed only while every stage is idle
+  // configuration registers, changed while every stage is idle, except the pad and time windows
+  // of the window_write keyword
   logic [5:0]  pad_window = 6'd40;
   logic [6:0]  time_window = 7'd96;
   logic [5:0]  pick_window = 6'd20;
@@ -44,6 +45,17 @@ module test_variant_a;
   longint interval_longest = 0;
   int     intervals = 0;
 
+  // passes of the coder's event, to place a window write between the assignment and forwarding
+  // passes and to check afterwards that it landed there
+  int          coder_passes [4];
+  bit          first_raw [4];
+  longint      assignment_end [4] = '{-1, -1, -1, -1};
+  longint      forwarding_start [4] = '{-1, -1, -1, -1};
+  logic [31:0] coder_number [4];
+  bit          write_pending [4];
+  longint      write_cycle [4];
+  int          write_number [4];
+
   // fragments as sent, for the host decoder
   int dump = 0;
 
@@ -64,6 +76,11 @@ module test_variant_a;
       after_reset[q] = 1'b1;
       last_generation[q] = -1;
       since_lengths[q] = 0;
+      coder_passes[q] = 0;
+      first_raw[q] = 1'b0;
+      assignment_end[q] = -1;
+      forwarding_start[q] = -1;
+      write_pending[q] = 1'b0;
     end
     if (dump != 0)
       $fdisplay(dump, "reset");
@@ -245,6 +262,45 @@ module test_variant_a;
       win_valid[q] <= windows_on[q];
     end
 
+    // the first pass of a coded event is its assignment pass, over at the first cycle with no pass
+    // busy, and a second pass that is neither an undo nor a raw pass is the forwarding pass
+    always @(posedge clk) begin : coder_watch
+      if (rst) begin
+        coder_passes[q] = 0;
+        first_raw[q] = 1'b0;
+        assignment_end[q] = -1;
+        forwarding_start[q] = -1;
+      end else if (stage.coder.done) begin
+        if (write_pending[q]) begin
+          if (write_number[q] != int'(coder_number[q]) || assignment_end[q] < 0 ||
+              assignment_end[q] > write_cycle[q] || forwarding_start[q] <= write_cycle[q])
+            report("window", {$sformatf("q%0d window write at cycle %0d for event %08h, ", q, write_cycle[q],
+                                        write_number[q]),
+                              $sformatf("coder event %08h ended its assignment pass at %0d, forwarding began at %0d",
+                                        coder_number[q], assignment_end[q], forwarding_start[q])});
+          else
+            note("window writes between passes");
+          write_pending[q] = 1'b0;
+        end
+        coder_passes[q] = 0;
+        first_raw[q] = 1'b0;
+        assignment_end[q] = -1;
+        forwarding_start[q] = -1;
+      end else begin
+        coder_number[q] = stage.coder.event_number;
+        if (stage.coder.pass_start) begin
+          coder_passes[q]++;
+          if (coder_passes[q] == 1 && !stage.coder.pass_assigned)
+            first_raw[q] = 1'b1;
+          if (coder_passes[q] == 2 && !first_raw[q] && !stage.coder.pass_assigned && !stage.coder.pass_raw)
+            forwarding_start[q] = cycle;
+        end else if (coder_passes[q] == 1 && !first_raw[q] && assignment_end[q] < 0 &&
+                     !stage.coder.pass_start_delay && !stage.coder.pass_busy) begin
+          assignment_end[q] = cycle;
+        end
+      end
+    end
+
     `include "stage_quadrant.svh"
   end
 
@@ -315,7 +371,8 @@ module test_variant_a;
   end
 
   // waits, each bounded
-  task automatic wait_for(input int kind, input int quadrant, input int reads, input string what);
+  task automatic wait_for(input int kind, input int quadrant, input int reads, input string what,
+                          input int number = 0);
     longint waited;
     last_progress = cycle;
     forever begin
@@ -323,6 +380,9 @@ module test_variant_a;
       case (kind)
         1: if (all_done()) return;
         3: if (held_valid[quadrant]) return;
+        4: if (int'(coder_number[quadrant]) == number && assignment_end[quadrant] >= 0 &&
+               forwarding_start[quadrant] < 0) return;
+        5: if (int'(coder_number[quadrant]) == number && forwarding_start[quadrant] >= 0) return;
         default: if (presenting[quadrant] && slot_passes[quadrant][taken[quadrant]] >= 1 &&
                      slot_position[quadrant][taken[quadrant]] >= reads) return;
       endcase
@@ -392,6 +452,20 @@ module test_variant_a;
       end else if (keyword == "held") begin
         fields = $fscanf(vectors, " %d", quadrant);
         wait_for(3, quadrant, 0, $sformatf("held output of quadrant %0d", quadrant));
+      end else if (keyword == "window_write") begin
+        // the planted run writes after the forwarding pass has started, which the coder watch must report
+        fields = $fscanf(vectors, " %d %d %d %d", quadrant, values[0], values[1], values[2]);
+        fields = fields == 4 ? 1 : 0;
+        if (fields == 1) begin
+          wait_for(planted("window") ? 5 : 4, quadrant, 0,
+                   $sformatf("assignment pass of event %08h in quadrant %0d", values[0], quadrant), values[0]);
+          pad_window <= 6'(values[1]);
+          time_window <= 7'(values[2]);
+          write_pending[quadrant] = 1'b1;
+          write_cycle[quadrant] = cycle;
+          write_number[quadrant] = values[0];
+          note("window writes");
+        end
       end else if (keyword == "reset_on") begin
         fields = $fscanf(vectors, " %s", keyword);
         offer_in_reset = keyword == "offering";
@@ -443,6 +517,9 @@ module test_variant_a;
       outstanding = 0;
       for (int q = 0; q < 4; q++)
         outstanding += expect_queue[q].size() + offer_queue[q].size() + window_queue[q].size();
+      for (int q = 0; q < 4; q++)
+        if (write_pending[q])
+          report("window", $sformatf("q%0d window write for event %08h never checked", q, write_number[q]));
       if (planted("drain"))
         outstanding++;
       if (outstanding != 0)
@@ -463,10 +540,11 @@ module test_variant_a;
     foreach (errors[name])
       $display("%s: %0d failures", name, errors[name]);
 
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 11; i++) begin
       string name;
       name = i == 0 ? "fragment" : i == 1 ? "marker" : i == 2 ? "hold" : i == 3 ? "read" : i == 4 ? "done" :
-                i == 5 ? "repeat" : i == 6 ? "reset" : i == 7 ? "drain" : i == 8 ? "timeout" : "vectors";
+                i == 5 ? "repeat" : i == 6 ? "reset" : i == 7 ? "drain" : i == 8 ? "timeout" :
+                i == 9 ? "window" : "vectors";
       check(!errors.exists(name), $sformatf("%s: %0d failures", name, errors.exists(name) ? errors[name] : 0));
     end
     check(transfers.exists("fragments"), "fragment: no fragment compared");

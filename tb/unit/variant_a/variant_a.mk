@@ -15,11 +15,11 @@ VARIANT_A_RUN_FLAGS := +verilator+error+limit+1000000
 
 # runs are a case, or plant_<checker>-<case>, which must fail on that checker;
 # every case but a plant is also decoded by the host decoder (decode-<case>)
-VARIANT_A_RUNS := nominal registers switch limits peaks reset offering
+VARIANT_A_RUNS := nominal registers switch limits peaks reset offering window_write
 VARIANT_A_LONG_RUNS := long
 VARIANT_A_PLANTS := plant_fragment-nominal plant_marker-nominal plant_hold-nominal plant_read-nominal \
                     plant_done-nominal plant_repeat-nominal plant_reset-reset plant_drain-nominal \
-                    plant_timeout-nominal plant_vectors-nominal
+                    plant_timeout-nominal plant_vectors-nominal plant_window-window_write
 VARIANT_A_DECODE_CASE := nominal
 
 variant_a_case = $(lastword $(subst -, ,$(1)))
