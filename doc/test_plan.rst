@@ -79,8 +79,10 @@ Each unit testbench is written from the specification and drives the unit with t
   offers one event, holds the events the stage has taken until they are done, and checks that
   every read falls inside a held event in whole passes. A check in the fit fails when the
   prediction table is used while the coder may still read it. At full pace the testbench prints
-  the stage time of every event and the interval between events.
-  input and fill-column tests must equal the tests in every cycle.
+  the stage time of every event and the interval between events. The ``window_write`` case writes
+  A_PAD_WINDOW and A_TIME_WINDOW, with forwarding on, between the assignment and forwarding passes
+  of an event, whose fragment must keep the old values while the next event takes the new ones. A
+  write that lands outside those passes fails the run, as the planted run ``plant_window`` shows.
 
 In the event builder, link receiver and Ethernet shell testbenches, the flags that each side of an
 asynchronous FIFO shows its own logic (full, blocked, level, valid) may change only on that side's
