@@ -51,6 +51,18 @@ CONFIGURATION_RESETS = ["startup_reset"]
 # clock returns; the registers it sets carry it as a reset of that link domain.
 ASYNC_CONTROLS = [(f"g_link[{q}].receiver.fabric.reader.closing", f"link {q}") for q in range(4)]
 
+# clock-loss sources: signals that may assert a domain reset between that domain's clock edges,
+# because they rise only while its clock is stopped or out of lock. Any other request must enter
+# the reset synchronizer's data input. The asynchronous controls above are taken the same way.
+CLOCK_LOSS = [
+    ("pll_core_locked", "core", "clk_core is unusable while pll_core is out of lock"),
+    ("pll_mem_locked", "memory", "clk_mem is unusable while pll_mem is out of lock"),
+    ("pll_mem_locked", "control", "clk_ctrl comes from pll_mem as well"),
+    ("rx_present", "receive", "falls only when the receive monitor's timeout finds clk_rx stopped"),
+    *[(f"clock_absent[{q}]", f"link {q}", f"set only when the link monitor's timeout finds clk_link[{q}] stopped")
+      for q in range(4)],
+]
+
 # flip-flop cells: data-side ports and asynchronous ports
 FLIP_FLOPS = {
     "$dff": ([], []),
@@ -345,12 +357,14 @@ def combinational(cell):
 
 
 class Plan:
-    def __init__(self, clocks=None, domains=None, resets=None, configuration=None, controls=None):
+    def __init__(self, clocks=None, domains=None, resets=None, configuration=None, controls=None,
+                 clock_loss=None):
         self.clocks = CLOCKS if clocks is None else clocks
         self.domains = DOMAINS if domains is None else domains
         self.resets = RESETS if resets is None else resets
         self.configuration = CONFIGURATION_RESETS if configuration is None else configuration
         self.controls = ASYNC_CONTROLS if controls is None else controls
+        self.clock_loss = CLOCK_LOSS if clock_loss is None else clock_loss
 
 
 class Check:
@@ -468,6 +482,7 @@ class Check:
         self.seeds = collections.defaultdict(set)
         self.reset_names = {}
         self.release_of = collections.defaultdict(set)
+        self.release_sets = {}
         for net, domain, clock in self.plan.resets:
             bit = self.net_bit(net)
             if domain not in self.plan.domains:
@@ -496,6 +511,7 @@ class Check:
                     if source not in registers and source.asynchronous and source.clock == register.clock:
                         registers.add(source)
                         pending.append(source)
+            self.release_sets[net] = registers
             for register in registers:
                 released = self.clock_of.get(register)
                 if released is not None and released != clock:
@@ -562,27 +578,41 @@ class Check:
         """Domain resets carried by every bit: a reset net itself, or the output of a register whose
         asynchronous set or clear is driven by a bit that carries one, through any logic."""
         netlist = self.netlist
-        fanout = collections.defaultdict(list)
+        self.fanout = collections.defaultdict(list)
         for bit, driver in netlist.driver.items():
             if driver[0] == "comb":
                 for source in driver[1]:
-                    fanout[source].append(bit)
+                    self.fanout[source].append(bit)
         for register in netlist.registers:
             for source in register.asynchronous:
-                fanout[source].extend(register.outputs)
+                self.fanout[source].extend(register.outputs)
+        self.carried = self.spread(self.seeds)
 
-        self.carried = collections.defaultdict(frozenset)
+    def spread(self, seeds):
+        carried = collections.defaultdict(frozenset)
         pending = collections.deque()
-        for bit, domains in self.seeds.items():
-            self.carried[bit] = frozenset(domains)
+        for bit, keys in seeds.items():
+            carried[bit] = frozenset(keys)
             pending.append(bit)
         while pending:
             bit = pending.popleft()
-            value = self.carried[bit]
-            for target in fanout.get(bit, ()):
-                if not value <= self.carried[target]:
-                    self.carried[target] = self.carried[target] | value
+            value = carried[bit]
+            for target in self.fanout.get(bit, ()):
+                if not value <= carried[target]:
+                    carried[target] = carried[target] | value
                     pending.append(target)
+        return carried
+
+    def source_name(self, bit):
+        netlist = self.netlist
+        driver = netlist.driver.get(bit)
+        if bit in netlist.ports:
+            return f"input {netlist.ports[bit]}"
+        if driver and driver[0] == "register":
+            return f"register {netlist.register_label(driver[1], bit)}"
+        if driver and driver[0] in ("source", "clock"):
+            return driver[1]
+        return f"net {netlist.describe(bit) or bit}"
 
     def classify_resets(self):
         """Every asynchronous input of a register that releases no domain reset must come from
@@ -600,18 +630,80 @@ class Check:
                     continue
                 if driver and driver[0] == "register" and driver[1] in static:
                     continue
-                if bit in netlist.ports:
-                    what = f"input {netlist.ports[bit]}"
-                elif driver and driver[0] == "register":
-                    what = f"register {netlist.register_label(driver[1], bit)}"
-                elif driver and driver[0] in ("source", "clock"):
-                    what = driver[1]
-                else:
-                    what = f"net {netlist.describe(bit) or bit}"
-                unclassified[what].append(register)
+                unclassified[self.source_name(bit)].append(register)
         for what, registers in sorted(unclassified.items()):
             self.error(f"unclassified reset source {what} at the asynchronous inputs of {len(registers)} "
                        f"registers: {self.listed(registers)}")
+
+    def assertion_sources(self):
+        """Sources that can assert each domain reset between its clock edges: the asynchronous inputs
+        of its release registers, traced back to clock-loss sources, asynchronous controls,
+        configuration resets and the release registers themselves. Any other source is a request
+        from another domain, and the reset is then recorded in self.foreign."""
+        self.loss_bits = collections.defaultdict(set)
+        for net, domain, _ in self.plan.clock_loss:
+            bit = self.net_bit(net)
+            if domain not in self.plan.domains:
+                self.error(f"clock-loss source {net}: no domain {domain}")
+            elif bit is None:
+                self.error(f"clock-loss source {net} of domain {domain} not found as one bit")
+            else:
+                self.loss_bits[bit].add(domain)
+
+        stop = set(self.loss_bits) | self.configuration_bits | set(self.control_bits)
+        used = set()
+        self.foreign = {}
+        for net, domain, _ in self.plan.resets:
+            registers = self.release_sets.get(net)
+            if registers is None:
+                continue
+            sources = []
+            for bit in self.comb_sources([bit for register in registers for bit in register.asynchronous], stop):
+                driver = self.netlist.driver.get(bit)
+                if domain in self.loss_bits.get(bit, ()):
+                    used.add((bit, domain))
+                elif bit in self.configuration_bits:
+                    pass
+                elif bit in self.control_bits and self.control_bits[bit][1] == domain:
+                    pass
+                elif driver and driver[0] == "register" and driver[1] in registers:
+                    pass
+                else:
+                    sources.append(self.source_name(bit))
+            if sources:
+                self.foreign[net] = (domain, sorted(set(sources)))
+
+        for net, domain, _ in self.plan.clock_loss:
+            bit = self.net_bit(net)
+            if bit is not None and domain in self.loss_bits[bit] and (bit, domain) not in used:
+                self.error(f"clock-loss source {net} asserts no reset of domain {domain}")
+
+    def own_domain_violations(self, exempt):
+        """Registers on the clocks of a reset asserted from another domain that do not take that reset
+        but sample, through their data-side inputs, a bit that carries it."""
+        seeds = collections.defaultdict(set)
+        for net in self.foreign:
+            seeds[self.net_bit(net)].add(net)
+        self.own_seeds = seeds
+        self.own_carried = self.spread(seeds)
+        if not seeds:
+            return []
+
+        found = []
+        for register in self.netlist.registers:
+            clock = self.clock_of.get(register)
+            if register in exempt or clock is None:
+                continue
+            own = frozenset().union(*(self.own_carried[bit] for bit in register.asynchronous))
+            by_reset = collections.defaultdict(list)
+            for label, data in register.groups:
+                carried = frozenset().union(*(self.own_carried[bit] for bit in data if isinstance(bit, int)))
+                for net in carried - own:
+                    if clock in self.plan.domains[self.foreign[net][0]]:
+                        by_reset[net].append((label, data))
+            for net, groups in sorted(by_reset.items()):
+                found.append((register, clock, net, groups))
+        return found
 
     def first_stages(self):
         """First stages of two-stage synchronizers: flip-flops on async_reg nets whose outputs feed only
@@ -646,19 +738,21 @@ class Check:
         driver = self.netlist.driver.get(bit)
         return driver[1] if driver and driver[0] == "register" else None
 
-    def path(self, bits, domain):
-        """One chain of named signals from the reset of domain to one of bits."""
+    def path(self, bits, key, own=False):
+        """One chain of named signals from a reset to one of bits. The key is a domain, or with own
+        the name of a reset asserted from another domain."""
         netlist = self.netlist
+        carried, seeds = (self.own_carried, self.own_seeds) if own else (self.carried, self.seeds)
         parent = {}
         queue = collections.deque()
         for bit in bits:
-            if isinstance(bit, int) and domain in self.carried[bit] and bit not in parent:
+            if isinstance(bit, int) and key in carried[bit] and bit not in parent:
                 parent[bit] = None
                 queue.append(bit)
         start = None
         while queue:
             bit = queue.popleft()
-            if domain in self.seeds.get(bit, ()):
+            if key in seeds.get(bit, ()):
                 start = bit
                 break
             driver = netlist.driver.get(bit)
@@ -666,15 +760,17 @@ class Check:
                 continue
             previous = driver[1] if driver[0] == "comb" else driver[1].asynchronous if driver[0] == "register" else []
             for source in previous:
-                if domain in self.carried[source] and source not in parent:
+                if key in carried[source] and source not in parent:
                     parent[source] = bit
                     queue.append(source)
         chain = []
         bit = start
         while bit is not None:
             driver = netlist.driver.get(bit)
-            if (bit, domain) in self.reset_names:
-                name = self.reset_names[(bit, domain)]
+            if own and bit == start:
+                name = key
+            elif not own and (bit, key) in self.reset_names:
+                name = self.reset_names[(bit, key)]
             elif driver and driver[0] == "register":
                 name = netlist.register_label(driver[1], bit)
             else:
@@ -706,10 +802,11 @@ class Check:
         self.seed_resets()
         self.propagate()
         self.classify_resets()
+        self.assertion_sources()
         exempt = self.first_stages()
         if not exempt:
             self.error("no first stage of a two-stage synchronizer found (async_reg flip-flops)")
-        return exempt, self.violations(exempt)
+        return exempt, self.violations(exempt), self.own_domain_violations(exempt)
 
 
 def bit_range(labels):
@@ -745,7 +842,7 @@ def check(path, top="tmc_top", plan=None, out=sys.stdout):
     try:
         netlist = Netlist(path, top)
         checker = Check(netlist, plan)
-        exempt, found = checker.run()
+        exempt, found, own_found = checker.run()
     except NetlistError as error:
         say(f"reset_check: FAIL: {error}")
         return 1
@@ -764,6 +861,8 @@ def check(path, top="tmc_top", plan=None, out=sys.stdout):
         say(f"domain  {domain:16} clocks {', '.join(clocks)}; resets {', '.join(nets)}")
     for net in plan.configuration:
         say(f"configuration reset {net}")
+    for net, domain, reason in plan.clock_loss:
+        say(f"clock-loss source {net} of {domain}: {reason}")
 
     crossings = collections.Counter()
     crossing_bits = collections.Counter()
@@ -777,13 +876,31 @@ def check(path, top="tmc_top", plan=None, out=sys.stdout):
     for (domain, clock), count in sorted(crossings.items()):
         say(f"crossing {domain} reset into {clock}: {count} registers, {crossing_bits[(domain, clock)]} bits")
 
+    for net, (domain, sources) in sorted(checker.foreign.items()):
+        say(f"reset {net} of {domain} is asserted between clock edges by {', '.join(sources)}")
+    within = collections.Counter()
+    within_bits = collections.Counter()
+    for register, clock, net, groups in own_found:
+        labels = [netlist.register_label(register, label) for label, _ in groups]
+        chain = checker.path([bit for _, data in groups[:1] for bit in data], net, own=True)
+        share = f" ({len(groups)} of {len(register.groups)} bits)" if register.outputs else ""
+        say(f"VIOLATION {bit_range(labels)}{share} clock {clock} own reset {net}: {' -> '.join(chain)}")
+        within[(checker.foreign[net][0], net, clock)] += 1
+        within_bits[(checker.foreign[net][0], net, clock)] += len(groups)
+    for (domain, net, clock), count in sorted(within.items()):
+        say(f"within {domain}: reset {net} into {clock}: {count} registers, {within_bits[(domain, net, clock)]} bits")
+
     for message in checker.errors:
         say(f"reset_check: FAIL: {message}")
     if found:
         registers = len({id(register) for register, _, _, _ in found})
         say(f"reset_check: FAIL: {registers} registers sample a reset of another domain that they do not take "
             f"({sum(crossing_bits.values())} bits)")
-    if checker.errors or found:
+    if own_found:
+        registers = len({id(register) for register, _, _, _ in own_found})
+        say(f"reset_check: FAIL: {registers} registers sample their own domain's reset, asserted from another "
+            f"domain between clock edges, without taking it ({sum(within_bits.values())} bits)")
+    if checker.errors or found or own_found:
         return 1
     say("reset_check: PASS")
     return 0

@@ -6,15 +6,35 @@ module reset_probe #(
   input  logic request_a,
   input  logic request_b,
   input  logic data,
-  output logic result
+  output logic result,
+  output logic framed
 );
+
+  // reset request for alpha from clk_b
+  logic hold_a;
+  logic reset_a_request;
+  logic reset_a_data;
+
+  always_ff @(posedge clk_b)
+    hold_a <= data;
+
+  if (CASE == "own_async") begin : g_hold_async
+    assign reset_a_request = request_a || hold_a;
+    assign reset_a_data = 1'b0;
+  end else if (CASE == "own_sync") begin : g_hold_sync
+    assign reset_a_request = request_a;
+    assign reset_a_data = hold_a;
+  end else begin : g_no_hold
+    assign reset_a_request = request_a;
+    assign reset_a_data = 1'b0;
+  end
 
   // domain resets
   logic reset_a;
   logic reset_b;
 
   sync_bit #(.RESET_VALUE(1'b1)) reset_a_sync (
-    .clk(clk_a), .reset(request_a), .d(1'b0), .q(reset_a)
+    .clk(clk_a), .reset(reset_a_request), .d(reset_a_data), .q(reset_a)
   );
 
   sync_bit #(.RESET_VALUE(1'b1)) reset_b_sync (
@@ -29,6 +49,10 @@ module reset_probe #(
       level <= 1'b0;
     else
       level <= data;
+
+  // framer-like register without reset
+  always_ff @(posedge clk_a)
+    framed <= level;
 
   // level on clk_b
   logic level_seen;

@@ -20,6 +20,7 @@ PLAN = reset_check.Plan(
     resets=[("reset_a", "alpha", "clk_a"), ("reset_b", "beta", "clk_b")],
     configuration=[],
     controls=[],
+    clock_loss=[("request_a", "alpha", "request pin"), ("request_b", "beta", "request pin")],
 )
 
 # case, expected exit code, a line of the output that must start with this text
@@ -31,6 +32,8 @@ CASES = [
     ("clock", 1, "reset_check: FAIL: unclassified clock of 1 registers (output of register g_clock.half): sampled"),
     ("reset_source", 1, "reset_check: FAIL: unclassified reset source input data at the asynchronous inputs of 1 "
                         "registers: sampled"),
+    ("own_async", 1, "VIOLATION framed (1 of 1 bits) clock clk_a own reset reset_a: reset_a -> level"),
+    ("own_sync", 0, "reset_check: PASS"),
 ]
 
 results = []
@@ -79,6 +82,21 @@ def main():
         found = next((line for line in lines if line.startswith(expected)), None)
         record(case, code == expected_code and found is not None,
                f"exit {code}, " + (found or "expected line missing, last: " + (lines[-1] if lines else "")))
+
+    # clock-loss sources that are missing or assert no reset of their domain
+    own_sync = os.path.join(WORK, "own_sync.json")
+    if os.path.exists(own_sync):
+        for name, extra, expected in [
+            ("clock_loss_missing", ("lost_c", "alpha", "absent"),
+             "reset_check: FAIL: clock-loss source lost_c of domain alpha not found as one bit"),
+            ("clock_loss_idle", ("request_b", "alpha", "the other domain's request"),
+             "reset_check: FAIL: clock-loss source request_b asserts no reset of domain alpha"),
+        ]:
+            plan = reset_check.Plan(PLAN.clocks, PLAN.domains, PLAN.resets, PLAN.configuration, PLAN.controls,
+                                    PLAN.clock_loss + [extra])
+            code, lines = run(own_sync, plan, name)
+            found = next((line for line in lines if line.startswith(expected)), None)
+            record(name, code == 1 and found is not None, found or "expected line missing")
 
     # the whole design's plan on the small design, and a netlist cut short
     clean = os.path.join(WORK, "clean.json")
