@@ -425,20 +425,35 @@ and so does a reset net that is missing or released on another clock. The check 
 violating register with its clock, the far reset and one chain of named signals from that reset to
 the register, and a count per pair of reset and clock.
 
+Within a domain, a reset may be asserted between clock edges only by the loss of that domain's
+clock. The asynchronous inputs of each reset's release registers are traced back to their sources,
+and a source other than the clock-loss sources that the check's table names for the domain (PLL
+lock, clock monitor absence flag), the start-up reset, a declared asynchronous control or a release
+register makes the reset one asserted from another domain. Every register on that domain's clocks
+that samples a signal carrying such a reset without taking the reset itself, as the framer samples
+the link's ``up``, is then reported as an own-reset violation, and a clock-loss source that is
+missing from the netlist or asserts no reset of its domain fails the check.
+
 The self-test builds the small design ``flow/tests/reset_probe.sv`` through the same netlist
 script. A plain synchronizer, and a far reset that the sampling register also takes as its own,
 must pass. A far reset seen through an asynchronous set, as at an asynchronous FIFO, two plain
 flip-flops in place of the synchronizer, a clock made by a flip-flop and an asynchronous reset from
 an input pin must each fail with the expected finding, as must the whole design's clock and reset
-table on the small design and a netlist cut short.
+table on the small design and a netlist cut short. A register without reset behind one that its
+domain's reset clears must fail when a request from the other clock enters that reset's
+synchronizer on its asynchronous input and pass when it enters the data input, and a clock-loss
+source that is missing or asserts no reset of its domain must fail.
 
 The check has these limits:
 
-* A register that samples a signal cleared by its own domain's reset, without taking that reset
-  itself, is not reported, although the assertion is asynchronous there too.
-* It knows nothing of stopped clocks. That the ``closing`` flag rises only while the link clock is
-  stopped, and that the divider reset changes only while the clock monitor holds the edge clock
-  stopped (so it is counted as the link's own reset), are taken from the RTL.
+* It knows nothing of stopped clocks. That the clock-loss sources and the ``closing`` flag act only
+  while their clock is stopped or out of lock, and that the divider reset changes only while the
+  clock monitor holds the edge clock stopped (so it is counted as the link's own reset), are taken
+  from the RTL.
+* A register counts as taking a reset only when that reset reaches its asynchronous input. A
+  register cleared by the SDRAM reset, which is asserted on ``clk_mem`` from the memory reset, is
+  reported when it samples a register that the memory reset clears and the memory reset is
+  asserted from another domain.
 * The start-up reset is taken as asserted only at configuration. The check confirms only that its
   register has no asynchronous input.
 * Coarse cells other than bitwise logic, multiplexers and adders are modelled with every output bit

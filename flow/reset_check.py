@@ -52,8 +52,8 @@ CONFIGURATION_RESETS = ["startup_reset"]
 ASYNC_CONTROLS = [(f"g_link[{q}].receiver.fabric.reader.closing", f"link {q}") for q in range(4)]
 
 # clock-loss sources: signals that may assert a domain reset between that domain's clock edges,
-# because they rise only while its clock is stopped or out of lock. Any other request must enter
-# the reset synchronizer's data input. The asynchronous controls above are taken the same way.
+# because they assert it only while its clock is stopped or out of lock. Any other request must
+# enter the reset synchronizer's data input. The asynchronous controls above are taken the same way.
 CLOCK_LOSS = [
     ("pll_core_locked", "core", "clk_core is unusable while pll_core is out of lock"),
     ("pll_mem_locked", "memory", "clk_mem is unusable while pll_mem is out of lock"),

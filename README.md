@@ -52,7 +52,7 @@ Other targets, outside CI:
 | `make -f flow/flow.mk pnr VARIANT=A SEED=1` | the same for variant A, with the static placer and router2's alternative weights; `ROUTE_TIMEOUT` (seconds) bounds the router |
 | `make -f flow/flow.mk pnr VARIANT=B SEED=3 PLACER=static PLACE_OPTIONS= PLACE_SCRIPT=flow/place_regions_rect.py PLACE_REGIONS=constraints/place_regions_rect.txt` | the same with one rectangle per region (quadrant quarters, link strips and the SDRAM write data corners), as the routed runs of this round used; A takes `constraints/place_regions_rect_a.txt` |
 | `make route-check` | the release route and its timing check on a small design (also in `make test`) |
-| `make -f flow/flow.mk reset-check VARIANT=A` | the reset-crossing check of one variant on its generic netlist, report in `build/top/A/reset_check/report.txt` (`make reset-check` runs both variants and the self-test, also in `make test`) |
+| `make -f flow/flow.mk reset-check VARIANT=A` | the reset-crossing check of one variant on its generic netlist, between domains and within a domain whose reset is asserted from another domain, report in `build/top/A/reset_check/report.txt` (`make reset-check` runs both variants and the self-test, also in `make test`) |
 | `make io-check` | the shell's I/O modules alone on their pins, routed and checked by `flow/check_io_paths.py`, with planted faults the check must catch (also in `make test`) |
 | `make -f flow/flow.mk core-pack floorplan-check VARIANT=A` | the core alone, packed and checked against the floorplan region |
 | `make -f flow/ooc/ooc.mk ooc UNIT=vote_engine` | one core unit out of context (also `peak_finder`, `hit_list`, `track_windows`, `a_fit`, `a_coder`, `variant_b`, `windows_fit`, variant A's track windows and fit together, and `windows_check`, variant B's track windows and check stage together) |
@@ -133,8 +133,9 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   signal that changes on that domain's clock: each asynchronous FIFO side holds a flush request
   from its own reset until the far side's synchronized copy answers, and data that another domain
   samples has no reset (clocks and resets chapter, Resets seen by other domains, R39). The
-  reset-crossing check of both variants' netlists (`make reset-check`, in CI) finds no violation;
-  on the RTL of commit b0d444a it finds 155 registers (1,682 bits) in each variant. The new edge
+  reset-crossing check of both variants' netlists (`make reset-check`, in CI) finds no violation
+  between domains; on the RTL of commit b0d444a it finds 155 registers (1,682 bits) in each
+  variant. Within a domain it fails (Open, below). The new edge
   checks of the FIFO flags in the event builder, link receiver and Ethernet shell testbenches fail
   on the old RTL and pass (`runs/reset_check/`, `runs/reset_crossings/`).
 - **I/O cells and delays.** The byte masks leave from I/O registers, and the lanes and RGMII
@@ -154,6 +155,13 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
 
 ### Open (known issues)
 
+- **Domain resets are asserted from the control domain between clock edges.** The reset sequencer's
+  holds and the link monitors' resets enter the core, memory, receive and link reset synchronizers
+  on their asynchronous inputs, so registers that a domain reset clears change part way through a
+  cycle of their own clock, and registers of that domain without the reset can take the old value
+  while their neighbours take the new one (each link's framer behind `up`). The reset-crossing
+  check finds 2,243 such registers in A and 1,651 in B on commit be0fe35 (`runs/reset_check/`).
+  Both runs are listed in `tests/known_misses.tsv`.
 - **No routed run meets every clock and every SDRAM write bound at once.** Variant B on the design
   sources of commit 06b2750 (run B11, nine seeds, static placer, the rectangle regions of
   `constraints/place_regions_rect.txt`): seed 3, placed without the SDRAM write data corners,
@@ -218,11 +226,9 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
 - Left by the reset crossing change: a side's own reset clears its pointers at once, so for one
   cycle the far side can see the jump before the flush request, with wrong flags, and a read side
   can show a word never written (only the record FIFO is exposed, and the crossing drops such a
-  word). The framer, which has no reset, reads the link's `up`, which the link's own reset clears
-  between clock edges; the reset-crossing check does not look inside one domain. The core side of
-  the record FIFO now accepts words for two `clk_core` edges after a memory reset is asserted,
-  which the flush then discards, and commands that end 10 to 40 ns before the control reset is
-  released are dropped and counted. The ARP answer's recovery from a short memory reset was worked
+  word). The core side of the record FIFO now accepts words for two `clk_core` edges after a
+  memory reset is asserted, which the flush then discards, and commands that end 10 to 40 ns
+  before the control reset is released are dropped and counted. The ARP answer's recovery from a short memory reset was worked
   through on the RTL, not simulated.
 - A core reset flushes the crossing to the memory domain, so a record whose start word had not
   reached the ring writer is lost without a record or an abort (event builder chapter, Core

@@ -75,3 +75,62 @@ No RTL was changed in this run, so there is no result after a fix. The netlist i
 of the check, not the `synth_ecp5` netlist used for place and route. A register that samples a
 signal cleared by its own domain's reset without taking it is outside the rule and was not looked
 for.
+
+# Resets asserted from another domain, commit be0fe35
+
+The check was extended with the rule within one domain (test plan, Reset crossings) and run on the
+design sources of be0fe35 from an empty build folder (`make reset-check`). The self-test ended with
+`reset_check_test: 12 passed, 0 failed`, and both variants fail, so the suite ends with
+`reset-check: 1 passed, 2 failed`. The whole target took 87 s on the shared machine with a peak of
+0.57 GB. Between domains both variants still find no violation.
+
+## Results
+
+Every domain reset except the control reset has a source on `clk_ctrl` at its synchronizer's
+asynchronous input:
+
+    reset reset_core of core is asserted between clock edges by register sequencer.hold_core
+    reset reset_mem of memory is asserted between clock edges by register sequencer.hold_mem
+    reset reset_rx of receive is asserted between clock edges by register sequencer.hold_rx
+    reset g_link[0].receiver.fabric.link_reset_active of link 0 is asserted between clock edges by register g_monitor[0].monitor.link_reset, register sequencer.hold_link[0]
+
+The registers of each such domain that sample a register cleared by the reset without taking the
+reset are counted below. The link counts are those of each link.
+
+| Domain | Reset | Registers A | Bits A | Registers B | Bits B |
+|---|---|---|---|---|---|
+| core | `reset_core` | 1,986 | 23,725 | 1,394 | 16,584 |
+| memory | `reset_mem` | 80 | 1,544 | 80 | 1,544 |
+| receive | `reset_rx` | 21 | 466 | 21 | 466 |
+| link q, each | `link_reset_active` | 39 | 452 | 39 | 452 |
+| total | | 2,243 | 27,543 | 1,651 | 20,402 |
+
+Lines of variant A's report:
+
+    VIOLATION g_link[0].receiver.fabric.framer.frame_open (1 of 1 bits) clock clk_link[0] own reset g_link[0].receiver.fabric.link_reset_active: g_link[0].receiver.fabric.link_reset_active -> g_link[0].receiver.fabric.up -> g_link[0].receiver.fabric.framer.link_open
+    VIOLATION g_link[0].receiver.fabric.framer.write_pending (1 of 1 bits) clock clk_link[0] own reset g_link[0].receiver.fabric.link_reset_active: g_link[0].receiver.fabric.link_reset_active -> g_link[0].receiver.fabric.up -> g_link[0].receiver.fabric.framer.write_kind[0]
+    VIOLATION controller.state[3:0] (4 of 4 bits) clock clk_mem own reset reset_mem: reset_mem -> reset_mem_ring -> writer.job_requested -> controller.arbitrate
+    VIOLATION sdram_reset_meta (1 of 1 bits) clock clk_mem own reset reset_mem: reset_mem
+    VIOLATION mac.fabric.command_stage.copy_ip[31:0] (32 of 32 bits) clock clk_rx own reset reset_rx: reset_rx -> mac.fabric.receiver.field_ip[0]
+    VIOLATION core.event_numbers[31:0] (32 of 32 bits) clock clk_core own reset reset_core: reset_core -> core.quadrant_rst[0] -> core.g_quadrant[0].pipeline.vote_event[0]
+    reset_check: FAIL: clock-loss source clock_absent[0] asserts no reset of domain link 0
+    reset_check: FAIL: 2243 registers sample their own domain's reset, asserted from another domain between clock edges, without taking it (27543 bits)
+
+Every link's framer is listed, among them `out_type`, `write_pending`, `out_marker`,
+`link_reported_up`, `fresh`, `frame_active`, `frame_open` and `start_seen`, which take `up`
+directly or through `link_open` or `write_kind`. The clock-loss source of each link, the monitor's
+`clock_absent[q]`, reaches no link reset today, which the check reports as well.
+
+## Cause
+
+The sequencer's holds and the link monitor's reset are registers on `clk_ctrl`, and they set the
+reset synchronizers of the other domains asynchronously, so a requested reset clears the registers
+of its domain at an arbitrary point of that domain's clock cycle. Registers of the same domain
+without the reset (data paths, the framer, the SDRAM controller behind the ring writer and reader,
+the SDRAM reset synchronizer) sample them in that cycle. The mend is to enter each request on the
+synchronizer's data input and to keep only the clock's own loss on its asynchronous input.
+
+## Not checked
+
+The RTL is unchanged, so the runs are listed in `tests/known_misses.tsv`. That the clock-loss
+sources rise only while their clock is stopped or out of lock is taken from the RTL, not checked.
