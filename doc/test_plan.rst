@@ -416,7 +416,9 @@ one, a constant, the start-up reset of the clock monitors (asserted only from co
 first release), or a flip-flop that settles after configuration (a synchronizer with its reset
 tied off). The registers that release a domain reset take the reset requests instead and are
 exempt from this rule, and so is a hold counter on the same clock that drives their asynchronous
-inputs (the 16-cycle hold of the core reset after ``pll_core`` locks). A register of one domain
+inputs (the 16-cycle hold of the core reset after ``pll_core`` locks). A register that a clock-loss source of its own domain clears, such as a hold counter that
+enters the reset synchronizer's data input, is accepted and carries that domain's reset, and one
+on another domain's clock fails the check. A register of one domain
 that sets a register of another domain asynchronously is accepted only where the check's table
 names it with the domain it acts in, and the registers it sets then carry it as a reset of that
 domain. The table holds one such control, each link reader's ``closing`` flag, which rises only
@@ -441,7 +443,8 @@ flip-flops in place of the synchronizer, a clock made by a flip-flop and an asyn
 an input pin must each fail with the expected finding, as must the whole design's clock and reset
 table on the small design and a netlist cut short. A register without reset behind one that its
 domain's reset clears must fail when a request from the other clock enters that reset's
-synchronizer on its asynchronous input and pass when it enters the data input, and a clock-loss
+synchronizer on its asynchronous input and pass when it enters the data input. A flag that the
+clock-loss source clears must pass on its domain's clock and fail on the other, and a clock-loss
 source that is missing or asserts no reset of its domain must fail.
 
 The check has these limits:

@@ -543,6 +543,30 @@ class Check:
                 for output in register.outputs:
                     self.seeds[output].add(domain)
 
+        # registers outside the release chains that a clock-loss source clears carry their own
+        # domain's reset, as the registers set by an asynchronous control do
+        self.loss_bits = collections.defaultdict(set)
+        for net, domain, _ in self.plan.clock_loss:
+            bit = self.net_bit(net)
+            if domain not in self.plan.domains:
+                self.error(f"clock-loss source {net}: no domain {domain}")
+            elif bit is None:
+                self.error(f"clock-loss source {net} of domain {domain} not found as one bit")
+            else:
+                self.loss_bits[bit].add(domain)
+        if self.loss_bits:
+            for register in self.netlist.registers:
+                if register in self.release_of:
+                    continue
+                for bit in self.comb_sources(register.asynchronous) & self.loss_bits.keys():
+                    clock = self.clock_of.get(register)
+                    domains = [domain for domain in self.loss_bits[bit] if clock in self.plan.domains[domain]]
+                    if not domains:
+                        self.error(f"clock-loss source {self.netlist.describe(bit)} clears {self.label(register)} "
+                                   f"on {clock}, outside domain {', '.join(sorted(self.loss_bits[bit]))}")
+                    for output in register.outputs:
+                        self.seeds[output].update(domains)
+
         self.configuration_bits = set()
         for net in self.plan.configuration:
             bit = self.net_bit(net)
@@ -619,7 +643,7 @@ class Check:
         domain resets, registers that carry one, configuration resets or constants."""
         netlist = self.netlist
         static = self.static_registers()
-        stop = set(self.seeds) | self.configuration_bits | set(self.control_bits)
+        stop = set(self.seeds) | self.configuration_bits | set(self.control_bits) | set(self.loss_bits)
         unclassified = collections.defaultdict(list)
         for register in netlist.registers:
             if register in self.release_of or not register.asynchronous:
@@ -639,17 +663,7 @@ class Check:
         """Sources that can assert each domain reset between its clock edges: the asynchronous inputs
         of its release registers, traced back to clock-loss sources, asynchronous controls,
         configuration resets and the release registers themselves. Any other source is a request
-        from another domain, and the reset is then recorded in self.foreign."""
-        self.loss_bits = collections.defaultdict(set)
-        for net, domain, _ in self.plan.clock_loss:
-            bit = self.net_bit(net)
-            if domain not in self.plan.domains:
-                self.error(f"clock-loss source {net}: no domain {domain}")
-            elif bit is None:
-                self.error(f"clock-loss source {net} of domain {domain} not found as one bit")
-            else:
-                self.loss_bits[bit].add(domain)
-
+        from another domain."""
         stop = set(self.loss_bits) | self.configuration_bits | set(self.control_bits)
         used = set()
         self.foreign = {}

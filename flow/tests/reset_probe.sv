@@ -10,6 +10,25 @@ module reset_probe #(
   output logic framed
 );
 
+  // lock flag cleared by the clock loss of alpha, as the hold counter behind a PLL lock
+  logic lock_seen;
+
+  if (CASE == "loss_count") begin : g_loss_count
+    always_ff @(posedge clk_a or posedge request_a)
+      if (request_a)
+        lock_seen <= 1'b0;
+      else
+        lock_seen <= 1'b1;
+  end else if (CASE == "loss_foreign") begin : g_loss_foreign
+    always_ff @(posedge clk_b or posedge request_a)
+      if (request_a)
+        lock_seen <= 1'b0;
+      else
+        lock_seen <= 1'b1;
+  end else begin : g_no_loss
+    assign lock_seen = 1'b1;
+  end
+
   // reset request for alpha from clk_b
   logic hold_a;
   logic reset_a_request;
@@ -20,13 +39,13 @@ module reset_probe #(
 
   if (CASE == "own_async") begin : g_hold_async
     assign reset_a_request = request_a || hold_a;
-    assign reset_a_data = 1'b0;
+    assign reset_a_data = !lock_seen;
   end else if (CASE == "own_sync") begin : g_hold_sync
     assign reset_a_request = request_a;
-    assign reset_a_data = hold_a;
+    assign reset_a_data = hold_a || !lock_seen;
   end else begin : g_no_hold
     assign reset_a_request = request_a;
-    assign reset_a_data = 1'b0;
+    assign reset_a_data = !lock_seen;
   end
 
   // domain resets

@@ -34,6 +34,8 @@ CASES = [
                         "registers: sampled"),
     ("own_async", 1, "VIOLATION framed (1 of 1 bits) clock clk_a own reset reset_a: reset_a -> level"),
     ("own_sync", 0, "reset_check: PASS"),
+    ("loss_count", 0, "reset_check: PASS"),
+    ("loss_foreign", 1, "reset_check: FAIL: clock-loss source request_a clears lock_seen on clk_b, outside domain alpha"),
 ]
 
 results = []
