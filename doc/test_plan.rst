@@ -315,6 +315,18 @@ as passed only when it fails.
        reply leaves ahead of the next event datagram. The restart flag must be set on the first
        record start after each pause and on no continuation. The planted runs write 1 instead of 0
        (stay) or lose the first datagram of the second paused record before the host parser (drop).
+   * - ``dest_switch``
+     - A, B
+     - ``top-smoke``
+     - Six events of 1,024 clusters at an MTU of 692 (648 record bytes a datagram). Once the
+       datagrams at offsets 0 and 648 of a record of six or more datagrams, not the first record,
+       have reached the host, one command writes STREAM_CONTROL 0 and then DEST_PORT 7300, and both
+       writes must complete with status 0. At least one datagram of that record must leave after the
+       reply. The stream is switched on 60 us later. The host listens on ports 7200 and 7300 with one parser
+       each, and a datagram to any other destination fails the case. The record in flight must arrive
+       whole at 7200 and every later record whole at 7300, the first of them with the restart flag.
+       Every datagram must equal the model's apart from that flag, and the two parsers together must
+       obtain every record of the model.
 
 Busy monitors
 ^^^^^^^^^^^^^

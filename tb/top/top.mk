@@ -27,7 +27,7 @@ TOP_RUN := +verilator+error+limit+1000000
 top_bin = $(TOP_OUT)/verilator_$(1)/top_tb
 
 # a run is variant-test or variant-test-plant; plant runs must report a failure
-TOP_SMOKE_RUNS := A-smoke B-smoke A-smoke-compare
+TOP_SMOKE_RUNS := A-smoke B-smoke A-smoke-compare A-dest_switch B-dest_switch
 TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-core_reset A-link_loss B-link_loss \
                  A-sessions B-sessions A-control_reset B-control_reset \
                  A-vote_reset B-vote_reset A-vote_reset-late A-rare_residual A-rare_residual-switch \
@@ -178,6 +178,14 @@ $(TOP_OUT)/vectors/%/stream_pause/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
 	@mkdir -p $(dir $@)
 	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 0-13 --mtu 1292 --out $(dir $@) \
 	  > $(dir $@)model.txt
+	@touch $@
+
+# events of 1,024 clusters at an MTU of 692 (648 record bytes a datagram), so that variant A's records
+# too take six or more datagrams
+$(TOP_OUT)/vectors/%/dest_switch/stamp: $(TOP_VECTOR_TOOL) $(TOP_NOMINAL_MIX)
+	@mkdir -p $(dir $@)
+	$(TOP_VECTOR_TOOL) --variant $* --mix $(TOP_NOMINAL_MIX) --numbers 0-5 --sizes 1024,1024,1024,1024,1024,1024 \
+	  --mtu 692 --out $(dir $@) > $(dir $@)model.txt
 	@touch $@
 
 $(TOP_OUT)/vectors/%/sessions/stamp: $(TOP_OUT)/vectors/%/smoke/stamp

@@ -197,6 +197,12 @@ module top_tb #(
   bit          got_host [$];
   int          drop_event = -1;
 
+  // A case that moves the stream sets a second event port, whose datagrams go to a parser of their
+  // own. Every other port stays a wrong destination.
+  logic [15:0] second_port = '0;
+  HostParser   second_host = new();
+  logic [15:0] got_port [$];
+
   // frame number at the PHY of every datagram and reply, in the order of the line
   int          got_frame [$];
   int          reply_frame [$];
@@ -209,12 +215,14 @@ module top_tb #(
         frame.push_back(phy.dut_frame_byte(frames_taken, i));
       frames_taken++;
       udp.parse(frame);
-      if (udp.kind == 1 && udp.destination_port == EVENT_PORT && udp.destination_mac == 48'h0 &&
-          udp.destination_ip == 32'h0) begin
+      if (udp.kind == 1 && (udp.destination_port == EVENT_PORT ||
+                            second_port != '0 && udp.destination_port == second_port) &&
+          udp.destination_mac == 48'h0 && udp.destination_ip == 32'h0) begin
         if (capture_datagrams) begin
           got_first.push_back(got_bytes.size());
           got_length.push_back(udp.payload.size());
           got_frame.push_back(frames_taken - 1);
+          got_port.push_back(udp.destination_port);
           foreach (udp.payload[i])
             got_bytes.push_back(udp.payload[i]);
 
@@ -226,7 +234,10 @@ module top_tb #(
             got_host.push_back(0);
           end else begin
             got_host.push_back(1);
-            host.feed(udp.payload);
+            if (udp.destination_port == EVENT_PORT)
+              host.feed(udp.payload);
+            else
+              second_host.feed(udp.payload);
           end
         end
       end else if (udp.kind == 2 && (udp.destination_port == HOST_PORT || udp.destination_port == HOST_PORT + 1) &&
@@ -517,19 +528,20 @@ module top_tb #(
     $display("datagrams compared byte for byte: %0d, differing %0d", compared, differing);
   endtask
 
-  // record r of the host parser against record e of the model, word for word
-  function automatic bit same_record(input int r, input int e, input bit report);
-    if (host.record_length[r] != expect_record_length[e]) begin
+  // record r of a host parser (the event port's unless named) against record e of the model, word for word
+  function automatic bit same_record(input int r, input int e, input bit report, input HostParser parser = null);
+    HostParser source = parser == null ? host : parser;
+    if (source.record_length[r] != expect_record_length[e]) begin
       if (report)
-        $display("record of event %0d: %0d words, model %0d", host.record_number[r], host.record_length[r],
+        $display("record of event %0d: %0d words, model %0d", source.record_number[r], source.record_length[r],
                  expect_record_length[e]);
       return 0;
     end
-    for (int k = 0; k < host.record_length[r]; k++)
-      if (host.words[host.record_first[r] + k] != expect_words[expect_record_first[e] + k]) begin
+    for (int k = 0; k < source.record_length[r]; k++)
+      if (source.words[source.record_first[r] + k] != expect_words[expect_record_first[e] + k]) begin
         if (report)
-          $display("record of event %0d: word %0d is %h, model %h", host.record_number[r], k,
-                   host.words[host.record_first[r] + k], expect_words[expect_record_first[e] + k]);
+          $display("record of event %0d: word %0d is %h, model %h", source.record_number[r], k,
+                   source.words[source.record_first[r] + k], expect_words[expect_record_first[e] + k]);
         return 0;
       end
     return 1;

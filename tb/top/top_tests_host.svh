@@ -270,11 +270,169 @@ task automatic test_stream_pause();
            host.discarded, host.lost);
 endtask
 
+localparam logic [15:0] DEST_PORT = 16'h0023;
+localparam logic [15:0] MOVED_PORT = 16'd7300;
+localparam int SWITCH_MTU = 692;
+localparam int SWITCH_RECORD_BYTES = 648;
+localparam int SWITCH_DATAGRAMS = 6;
+
+// Destination written in the command that switches the stream off (interface chapter, Host
+// interface, and event builder chapter, Datagrams). Once the datagrams at offsets 0 and 648 of a
+// record of six or more datagrams have reached the host, one command writes STREAM_CONTROL 0 and
+// then DEST_PORT 7300. Both complete with status 0, because the stream bit is clear when the second
+// write executes. The host switches the stream on 60 us later. The record in flight must reach
+// the host whole at port 7200 and every later record whole at 7300, the first of them with the
+// restart flag. The first record of the run is passed over, so that one whole record precedes the
+// switch.
+task automatic test_dest_switch();
+  words_t  accesses;
+  int      reply;
+  int      record_datagrams [$];
+  int      moved = -1;
+  int      inspected = 0;
+  int      switch_frame = -1;
+  int      on_frame;
+  int      after_reply = 0;
+  int      differing = 0;
+  int      split_records = 0;
+  int      misplaced_records = 0;
+  int      unexpected_restarts = 0;
+  int      restarted = -1;
+  int      largest = 0;
+  realtime deadline;
+  load_vectors();
+
+  // model datagrams per record, records in the order of the stream
+  foreach (expect_first[j]) begin
+    if ((expect_bytes[expect_first[j] + 1] & 8'(RECORD_START)) != 0)
+      record_datagrams.push_back(0);
+    if (record_datagrams.size() > 0)
+      record_datagrams[record_datagrams.size() - 1]++;
+    if (expect_length[j] > largest)
+      largest = expect_length[j];
+  end
+  check(largest == 16 + SWITCH_RECORD_BYTES && record_datagrams.size() == expect_record_first.size(),
+        $sformatf("model datagrams of up to %0d record bytes (%0d expected), %0d record starts for %0d records",
+                  largest - 16, SWITCH_RECORD_BYTES, record_datagrams.size(), expect_record_first.size()));
+  if (record_datagrams.size() != expect_record_first.size())
+    return;
+
+  enable_stream();
+  accesses = '{{16'h8000, MTU}, 32'(SWITCH_MTU), {16'h0, MTU}, 32'h0};
+  registers(accesses, reply, "MTU");
+  if (reply >= 0)
+    check(read_register(reply, 1) == 32'(SWITCH_MTU), $sformatf("MTU reads %0d", read_register(reply, 1)));
+  second_port = MOVED_PORT;
+  for (int e = 0; e < number_of_events(); e++)
+    send_round(e);
+
+  // the second datagram of a long record, seen at the host
+  deadline = $realtime + 1000.0 * timeout_us;
+  while (moved < 0 && $realtime < deadline) begin
+    #100;
+    for (; inspected < got_first.size() && moved < 0; inspected++)
+      if (get_datagram_word(inspected, 3) == 32'(SWITCH_RECORD_BYTES))
+        for (int r = 1; r < expect_record_number.size() && r < record_datagrams.size(); r++)
+          if (expect_record_number[r] == get_datagram_word(inspected, 2) && record_datagrams[r] >= SWITCH_DATAGRAMS)
+            moved = r;
+  end
+  check(moved > 0 && moved + 1 < expect_record_first.size(),
+        $sformatf("datagram at offset %0d of a record of %0d or more datagrams, not the last, within %0d us",
+                  SWITCH_RECORD_BYTES, SWITCH_DATAGRAMS, timeout_us));
+  if (moved < 0 || moved + 1 >= expect_record_first.size())
+    return;
+  $display("%t: record %0d (event %0d, %0d datagrams) at offset %0d, datagram %0d", $realtime, moved,
+           expect_record_number[moved], record_datagrams[moved], SWITCH_RECORD_BYTES, inspected - 1);
+
+  accesses = '{{16'h8000, STREAM_CONTROL}, 32'h0, {16'h8000, DEST_PORT}, 32'(MOVED_PORT)};
+  registers(accesses, reply, "stream off and destination port");
+  if (reply >= 0)
+    switch_frame = reply_frame[reply];
+  #60000;
+  on_frame = phy.dut_frame_count() + (phy.in_frame ? 1 : 0);
+  write_register(STREAM_CONTROL, 32'h1, "stream on");
+
+  wait_datagrams(expect_first.size(), "destination switch");
+  wait_events_sent("destination switch");
+  final_checks();
+
+  // every datagram equals the model's apart from the restart flag
+  check(got_first.size() == expect_first.size(),
+        $sformatf("%0d datagrams from the device, %0d from the model", got_first.size(), expect_first.size()));
+  for (int i = 0; i < got_first.size() && i < expect_first.size(); i++)
+    if (!same_but_restart(i, i, differing < 5))
+      differing++;
+  check(differing == 0, $sformatf("%0d datagrams differ from the model in more than the restart flag", differing));
+
+  // each record whole at one port, the old one up to the record in flight
+  foreach (expect_record_number[r]) begin
+    logic [15:0] port = r <= moved ? EVENT_PORT : MOVED_PORT;
+    int          count = 0;
+    int          at_port = 0;
+    int          first = -1;
+    foreach (got_first[i])
+      if (get_datagram_word(i, 2) == expect_record_number[r]) begin
+        count++;
+        if (got_port[i] == port)
+          at_port++;
+        if (first < 0)
+          first = i;
+        if (r == moved && switch_frame >= 0 && got_frame[i] > switch_frame)
+          after_reply++;
+      end
+    if (count != record_datagrams[r])
+      split_records++;
+    if (at_port != count)
+      misplaced_records++;
+    if (count != record_datagrams[r] || at_port != count || r == moved)
+      $display("record %0d (event %0d): %0d of %0d datagrams, %0d of them at port %0d, first at frame %0d", r,
+               expect_record_number[r], count, record_datagrams[r], at_port, port, first >= 0 ? got_frame[first] : -1);
+    if (r == moved + 1)
+      restarted = first;
+  end
+  $display("reply to the off command at frame %0d, %0d datagrams of record %0d after it, on command before frame %0d",
+           switch_frame, after_reply, moved, on_frame);
+  check(after_reply > 0, $sformatf("record %0d in flight: %0d of its datagrams follow the reply at frame %0d",
+                                   moved, after_reply, switch_frame));
+  check(split_records == 0, $sformatf("%0d records with datagrams missing or to spare", split_records));
+  check(misplaced_records == 0, $sformatf("%0d records not whole at their port", misplaced_records));
+
+  // the restart flag on the first record start after the switch, and elsewhere only on the first datagram
+  check(restarted >= 0 && got_frame[restarted] >= on_frame && datagram_flag(restarted, RECORD_START) &&
+        datagram_flag(restarted, RESTART),
+        $sformatf("record %0d, the first after the stream is on again, starts at frame %0d, on command before %0d",
+                  moved + 1, restarted >= 0 ? got_frame[restarted] : -1, on_frame));
+  check(got_first.size() > 0 && datagram_flag(0, RESTART), "first datagram of the run carries the restart flag");
+  foreach (got_first[i])
+    if (datagram_flag(i, RESTART) && i != 0 && i != restarted)
+      unexpected_restarts++;
+  check(unexpected_restarts == 0, $sformatf("%0d other datagrams carry the restart flag", unexpected_restarts));
+
+  // one parser per port, which together obtain every record of the model
+  check(host.records() == moved + 1 && second_host.records() == expect_record_first.size() - moved - 1,
+        $sformatf("%0d records parsed at port %0d and %0d at port %0d, %0d and %0d expected", host.records(),
+                  EVENT_PORT, second_host.records(), MOVED_PORT, moved + 1, expect_record_first.size() - moved - 1));
+  differing = 0;
+  for (int r = 0; r < host.records() && r <= moved; r++)
+    if (!same_record(r, r, differing < 5))
+      differing++;
+  for (int r = 0; r < second_host.records() && moved + 1 + r < expect_record_first.size(); r++)
+    if (!same_record(r, moved + 1 + r, differing < 5, second_host))
+      differing++;
+  check(differing == 0, $sformatf("%0d parsed records differ from the model", differing));
+  check(second_host.malformed == 0, $sformatf("%0d malformed datagrams at port %0d (%s)", second_host.malformed,
+                                              MOVED_PORT, second_host.last_error));
+  check(host.discarded + second_host.discarded + host.lost + second_host.lost == 0,
+        $sformatf("%0d and %0d partial records discarded, %0d and %0d datagrams lost at ports %0d and %0d",
+                  host.discarded, second_host.discarded, host.lost, second_host.lost, EVENT_PORT, MOVED_PORT));
+endtask
+
 task automatic run_host_test(output bit found);
   found = 1;
   case (test_name)
     "a_margin", "window_margin": test_a_margin();
     "stream_pause": test_stream_pause();
+    "dest_switch": test_dest_switch();
     default: found = 0;
   endcase
 endtask

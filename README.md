@@ -25,18 +25,18 @@ review table is `doc/design_review.rst` and the test plan `doc/test_plan.rst`.
 
 ## Build and test
 
-The test command is `make test`, which `.ci/run` calls. It builds the reference model and runs,
-four at a time: synthesis and packing of both variants, the top-level smoke test of both
-variants, lint of the whole design, the model's unit tests, the generated-table checks, the
-independent check of B's selection over 1.5 million clusters, the pin plan check, the floorplan
-check's self-test, the route check and the I/O path check on small designs, the reset-crossing
-check of the whole design of both variants with its self-test on a small design, the self-tests
-of the simulation models, the unit testbenches (link receiver, vote engine, hit list, peak finder
-and windows, event builder, variant A, variant B, Ethernet shell) and the planted-fault run. It
-prints one line per suite and a closing line. A suite whose failures are all listed in
-`tests/known_misses.tsv` is reported with those misses and does not fail the run; any other
-failure does. It needs yosys, nextpnr-ecp5, Verilator 5, Icarus Verilog 13, g++ and Python 3,
-which the machine image provides.
+The test command is `make test`, which `.ci/run` calls. It builds the reference model and runs, four
+at a time: synthesis and packing of both variants, the top-level smoke test and destination switch
+case of both variants, lint of the whole design, the model's unit tests, the generated-table checks,
+the independent check of B's selection over 1.5 million clusters, the pin plan check, the floorplan
+check's self-test, the route check and the I/O path check on small designs, the reset-crossing check
+of the whole design of both variants with its self-test on a small design, the self-tests of the
+simulation models, the unit testbenches (link receiver, vote engine, hit list, peak finder and
+windows, event builder, variant A, variant B, Ethernet shell) and the planted-fault run. It prints
+one line per suite and a closing line. A suite whose failures are all listed in
+`tests/known_misses.tsv` is reported with those misses and does not fail the run; any other failure
+does. It needs yosys, nextpnr-ecp5, Verilator 5, Icarus Verilog 13, g++ and Python 3, which the
+machine image provides.
 
 Other targets, outside CI:
 
@@ -89,8 +89,9 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   24, variant A 25, variant B 17, Ethernet shell 18 (MTUs of 576 to 9,000). The variant A and B
   testbenches share their vector reader and stand-ins (`tb/unit/stage_common.svh`).
 - **Top level.** The testbench drives `tmc_top` through four bit-level links on drifting clocks and
-  compares every datagram with the model. The smoke case runs in CI. Outside CI `top-long` holds
-  the cases of the review table, among them:
+  compares every datagram with the model. The smoke case and `dest_switch` (destination moved in the
+  command that switches the stream off) run in CI. Outside CI `top-long` holds the cases of the
+  review table, among them:
   - link loss and relock by a stopped clock that comes back with another phase, by corrupted
     symbols on one lane and by a skew step, and a front end that stops inside a frame, each in both
     variants: the link status flags and counts the loss, the link relocks without a host action,
