@@ -316,8 +316,8 @@ as passed only when it fails.
        record start after each pause and on no continuation. The planted runs write 1 instead of 0
        (stay) or lose the first datagram of the second paused record before the host parser (drop).
    * - ``dest_switch``
-     - A, B
-     - ``top-smoke``
+     - A, B, planted ``A-dest_switch-port``
+     - ``top-smoke``, planted run ``top-long``
      - Six events of 1,024 clusters at an MTU of 692 (648 record bytes a datagram). Once the
        datagrams at offsets 0 and 648 of a record of six or more datagrams, not the first record,
        have reached the host, one command writes STREAM_CONTROL 0 and then DEST_PORT 7300, and both
@@ -326,7 +326,7 @@ as passed only when it fails.
        each, and a datagram to any other destination fails the case. The record in flight must arrive
        whole at 7200 and every later record whole at 7300, the first of them with the restart flag.
        Every datagram must equal the model's apart from that flag, and the two parsers together must
-       obtain every record of the model.
+       obtain every record of the model. The planted run listens at 7301 instead of 7300.
 
 Busy monitors
 ^^^^^^^^^^^^^

@@ -42,7 +42,8 @@ TOP_LONG_RUNS := A-nominal B-nominal A-mismatched B-mismatched A-core_reset B-co
                  A-traffic_resets B-traffic_resets A-traffic_resets-idle A-core_traffic_reset B-core_traffic_reset \
                  A-core_traffic_reset-long \
                  A-a_margin A-window_margin A-a_margin-swap \
-                 A-stream_pause B-stream_pause B-stream_pause-stay B-stream_pause-drop
+                 A-stream_pause B-stream_pause B-stream_pause-stay B-stream_pause-drop \
+                 A-dest_switch-port
 
 top_variant = $(word 1,$(subst -, ,$(1)))
 top_test = $(word 2,$(subst -, ,$(1)))

@@ -322,7 +322,8 @@ task automatic test_dest_switch();
   registers(accesses, reply, "MTU");
   if (reply >= 0)
     check(read_register(reply, 1) == 32'(SWITCH_MTU), $sformatf("MTU reads %0d", read_register(reply, 1)));
-  second_port = MOVED_PORT;
+  // the planted run listens at the next port, so the moved datagrams reach a wrong destination
+  second_port = plant == "port" ? MOVED_PORT + 16'd1 : MOVED_PORT;
   for (int e = 0; e < number_of_events(); e++)
     send_round(e);
 
