@@ -13,7 +13,8 @@ check of variant A's packed core. Findings R29 to R37 came from a review of this
 (the overlap of variant A's stage, the relock marker, jumbo datagrams and the placement regions),
 which worked concrete cases through the chapters and was then checked against the RTL. Findings
 R39 to R43 came from a reading of the RTL, the constraints and the budgets against the clocks,
-interface, event builder and budgets chapters. Each finding
+interface, event builder and budgets chapters, and R44 to R46 from concrete cases worked through the
+RTL of those fixes. Each finding
 is covered by the test or run named in the fifth column, and the last column gives what that test or
 run showed, as its record in ``runs/`` states.
 
@@ -580,3 +581,42 @@ only when it fails.
        their banks, and the budgets chapter bounds each fabric path, which every routed run checks.
      - ``make io-check`` (in CI) and the I/O check of every routed run.
      - Met on the small design. The whole-design runs are in ``runs/pnr/``.
+   * - R44
+     - serious
+     - Variant A with forwarding on. A_PAD_WINDOW is written while an event is in the coder, between
+       its assignment pass and its forwarding pass. The forwarding pass took the new window, so one
+       cluster was both coded and forwarded and another was lost, in a fragment that kept its
+       length and decoded.
+     - The coder takes A_CONTROL, A_PAD_WINDOW and A_TIME_WINDOW when it starts an event and uses
+       them in every pass over it (variant A chapter, Registers; interface chapter, When requests
+       meet).
+     - Variant A testbench case ``window_write`` (in CI), eight writes between the two passes of an
+       event, with a watch that fails a write landing elsewhere and a planted run that writes late.
+     - Fails on the RTL before the fix (9 passed, 3 failed, and the host decoder finds a forwarded
+       cluster that is no offered one) and passes after it. The planted run fails.
+   * - R45
+     - serious
+     - The host switches the stream off inside a record and writes DEST_PORT in the same command.
+       The rest of the record in flight went to the new port, so neither destination received it
+       whole.
+     - Every continuation of a record goes to the destination of its first datagram, and later
+       records go to the destination held when their first datagram starts (interface chapter,
+       host interface).
+     - Top-level case ``dest_switch`` in both variants (in CI), with a planted run that listens at a
+       wrong port.
+     - Both variants fail before the fix (three datagrams of the record at the old port, the rest
+       at the new one) and pass after it. The planted run fails.
+   * - R46
+     - serious
+     - A link reset written while frames arrive. The link reset's synchronizer was set
+       asynchronously from the control domain, so ``up`` and the deskew outputs fell part way
+       through a ``clk_link`` cycle, and the framer, which has no reset, could take the old value in
+       some registers and the new one in others. Every other domain reset was asserted the same way.
+     - A request from another domain enters the data input of the domain's reset synchronizer, so
+       every domain reset is asserted on its own clock edge, and only the loss of the domain's clock
+       asserts it at once (clocks and resets chapter, Resets).
+     - Reset-crossing check (``make reset-check``, in CI), extended to registers of one domain that
+       a reset asserted from another domain reaches without clearing them. The top-level reset, PLL
+       loss and link cases.
+     - The check fails on the RTL before the fix (2,243 registers in A and 1,651 in B, each link's
+       framer among them) and passes after it. The top-level cases pass.
