@@ -130,7 +130,22 @@ without the reset (data paths, the framer, the SDRAM controller behind the ring 
 the SDRAM reset synchronizer) sample them in that cycle. The mend is to enter each request on the
 synchronizer's data input and to keep only the clock's own loss on its asynchronous input.
 
+## After the fix, commit 9825231
+
+Commit 2e0c427 enters every request on the data input of the domain's reset synchronizer and keeps
+only the clock-loss sources on its asynchronous input. `make reset-check` inside `make test` on the
+design sources of 19de766 (commit 9825231) ends with the self-test's 14 cases and both variants
+passing (`reset-check: 3 passed, 0 failed`), 6,344 registers and memory ports in B with 113
+synchronizer first stages exempt. Every clock-loss source of the table asserts its domain's reset:
+
+    clock-loss source pll_core_locked of core: clk_core is unusable while pll_core is out of lock
+    clock-loss source clock_absent[0] of link 0: set only when the link monitor's timeout finds clk_link[0] stopped
+    reset_check: PASS
+
 ## Not checked
 
-The RTL is unchanged, so the runs are listed in `tests/known_misses.tsv`. That the clock-loss
-sources rise only while their clock is stopped or out of lock is taken from the RTL, not checked.
+That the clock-loss sources rise only while their clock is stopped or out of lock is taken from the
+RTL, not checked. A PLL output can still toggle for some cycles after the lock is lost, so the
+registers without reset of that domain can take mixed values at one edge then (clocks and resets
+chapter, Resets). The check runs on the generic netlist of `flow/reset_netlist.tcl`, not on the
+netlist that is placed and routed.
