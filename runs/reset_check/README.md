@@ -130,11 +130,11 @@ without the reset (data paths, the framer, the SDRAM controller behind the ring 
 the SDRAM reset synchronizer) sample them in that cycle. The mend is to enter each request on the
 synchronizer's data input and to keep only the clock's own loss on its asynchronous input.
 
-## After the fix, commit 9825231
+## After the fix, commit 837c7d4
 
 Commit 2e0c427 enters every request on the data input of the domain's reset synchronizer and keeps
 only the clock-loss sources on its asynchronous input. `make reset-check` inside `make test` on the
-design sources of 19de766 (commit 9825231) ends with the self-test's 14 cases and both variants
+design sources of 19de766 (commit 837c7d4) ends with the self-test's 14 cases and both variants
 passing (`reset-check: 3 passed, 0 failed`), 6,344 registers and memory ports in B with 113
 synchronizer first stages exempt. Every clock-loss source of the table asserts its domain's reset:
 
