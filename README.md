@@ -86,11 +86,14 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   fails (`runs/protocol_models/`).
 - **Unit testbenches**, written from the specification and compared with the model, all pass in
   CI: link receiver 31 of 31, vote engine 18, hit list, peak finder and windows 48, event builder
-  24, variant A 25, variant B 17, Ethernet shell 18 (MTUs of 576 to 9,000). The variant A and B
-  testbenches share their vector reader and stand-ins (`tb/unit/stage_common.svh`).
+  24, variant A 28, variant B 17, Ethernet shell 18 (MTUs of 576 to 9,000). The variant A and B
+  testbenches share their vector reader and stand-ins (`tb/unit/stage_common.svh`). Variant A's
+  `window_write` writes A_PAD_WINDOW and A_TIME_WINDOW between the assignment and forwarding passes
+  of an event and fails on the RTL before the coder took them once per event (R44).
 - **Top level.** The testbench drives `tmc_top` through four bit-level links on drifting clocks and
   compares every datagram with the model. The smoke case and `dest_switch` (destination moved in the
-  command that switches the stream off) run in CI. Outside CI `top-long` holds the cases of the
+  command that switches the stream off, which failed in both variants before a record's
+  continuations kept its first datagram's destination, R45) run in CI. Outside CI `top-long` holds the cases of the
   review table, among them:
   - link loss and relock by a stopped clock that comes back with another phase, by corrupted
     symbols on one lane and by a skew step, and a front end that stops inside a frame, each in both
@@ -136,7 +139,11 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   samples has no reset (clocks and resets chapter, Resets seen by other domains, R39). The
   reset-crossing check of both variants' netlists (`make reset-check`, in CI) finds no violation
   between domains; on the RTL of commit b0d444a it finds 155 registers (1,682 bits) in each
-  variant. Within a domain it fails (Open, below). The new edge
+  variant. Every domain reset requested from another domain is asserted on its own clock edge, so
+  no register that a reset does not clear sees it change part way through a cycle (R46). The check
+  also looks for that inside each domain: it passes on commit 837c7d4, and on be0fe35, whose
+  requests set the reset synchronizers asynchronously, it finds 2,243 registers in A and 1,651 in
+  B, each link's framer among them. The new edge
   checks of the FIFO flags in the event builder, link receiver and Ethernet shell testbenches fail
   on the old RTL and pass (`runs/reset_check/`, `runs/reset_crossings/`).
 - **I/O cells and delays.** The byte masks leave from I/O registers, and the lanes and RGMII
@@ -156,13 +163,12 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
 
 ### Open (known issues)
 
-- **Domain resets are asserted from the control domain between clock edges.** The reset sequencer's
-  holds and the link monitors' resets enter the core, memory, receive and link reset synchronizers
-  on their asynchronous inputs, so registers that a domain reset clears change part way through a
-  cycle of their own clock, and registers of that domain without the reset can take the old value
-  while their neighbours take the new one (each link's framer behind `up`). The reset-crossing
-  check finds 2,243 such registers in A and 1,651 in B on commit be0fe35 (`runs/reset_check/`).
-  Both runs are listed in `tests/known_misses.tsv`.
+- **A clock loss asserts a domain reset between clock edges.** Requests from the control domain
+  now assert every domain reset on its own clock edge, but a loss of `pll_core` or `pll_mem` lock
+  asserts the core, memory and control resets at once. A PLL output can still toggle for a while
+  after the lock is lost, so registers without reset in that domain can take mixed values at one
+  edge. That the receive and link clock-loss flags rise only while their clocks are stopped is
+  taken from the RTL, not checked (clocks and resets chapter, Resets; `runs/reset_check/`).
 - **No routed run meets every clock and every SDRAM write bound at once.** Variant B on the design
   sources of commit 06b2750 (run B11, nine seeds, static placer, the rectangle regions of
   `constraints/place_regions_rect.txt`): seed 3, placed without the SDRAM write data corners,
@@ -235,9 +241,12 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   reached the ring writer is lost without a record or an abort (event builder chapter, Core
   reset), and no test checks the records before a core reset. The Murphi model keeps the older
   rule and does not cover the case.
-- Variant A's coder takes A_PAD_WINDOW and A_TIME_WINDOW at the start of every pass over an event,
-  so the interface chapter forbids writing them while events flow; latching them once per event in
-  the coder would lift that rule. No test sends a command datagram shorter than eight bytes.
+- A write of A_PAD_WINDOW while an event is between the fit and the coder fits the event with the
+  old value and codes it with the new one. The model builds a fragment with one value, so no test
+  covers that case. The `window_write` case writes only between the assignment and forwarding
+  passes, not around the undo or raw passes. The `dest_switch` case moves only the UDP port, at one
+  point of the record, not the MAC or IP. No test sends a command datagram shorter than eight
+  bytes.
 - The stream pause case rests its bound on late record starts on the register copy reaching the
   memory domain within the reply's frame, which no probe measures. No pause falls inside a
   record's last datagram, in the cycle in which a record's first datagram is chosen, or while a
