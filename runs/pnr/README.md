@@ -22,6 +22,57 @@ design sources equal those of commit 6c3e8df (A0's but for one unused register b
 coder, narrowed later for lint), and placed and routed with the same nextpnr commands as `place`
 and `route`.
 
+## Runs on the design sources of commit 19de766 (B12, A11)
+
+These runs place and route the design sources of commit 19de766: the coder's windows taken once per
+event, the destination kept for a record's continuations, every domain reset asserted on its own
+clock edge by a request, and the reply pop from a register. The flow and region files are those of
+B11 and A10, run from a work tree of 19de766 with its own build folder, seeds side by side:
+
+    make -f flow/flow.mk pnr VARIANT=B SEED=3 PLACER=static PLACE_OPTIONS= \
+      PLACE_SCRIPT=flow/place_regions_rect.py PLACE_REGIONS=constraints/place_regions_rect.txt
+
+### Variant B (B12)
+
+A first round on commit 2e0c427 (seeds 3 to 6, the same command) missed clk_mem on every seed
+(116.60 to 123.02 MHz), always on the MAC's ready through the transmitter's load into the reply
+FIFO's fetch logic and output registers, 8.13 to 8.58 ns with 6.53 to 7.28 ns of routing:
+
+    | posedge $glbnet$clk_mem | posedge $glbnet$clk_mem | 8.58 | 1.30 | 7.28 | 13 | `mac.fabric.transmitter.kind_..._TRELLIS_FF_DI.Q` | `mac.fabric.reply_fifo.read_data_TRELLIS_FF_Q_30.DI` |
+
+Commit 19de766 pops a reply payload word from a register in the cycle after its load. On its
+sources, with the SDRAM write data corners of `constraints/place_regions_rect.txt`:
+
+| Clock | Plan | seed 3 | seed 4 | seed 5 | seed 6 | seed 7 |
+|---|---|---|---|---|---|---|
+| clk_core | 90 | 99.01 | 100.04 | 92.34 | **84.22** | 91.02 |
+| clk_mem | 125 | 127.37 | 138.35 | 128.11 | 132.19 | 142.17 |
+| clk_link[0] | 100 | 112.52 | 119.19 | 114.55 | 111.35 | 121.26 |
+| clk_link[1] | 100 | 113.53 | 127.44 | 129.33 | 117.11 | 117.98 |
+| clk_link[2] | 100 | 119.50 | 125.61 | 133.87 | 112.42 | 132.10 |
+| clk_link[3] | 100 | 118.04 | 139.92 | 118.93 | 115.34 | 121.91 |
+| rgmii_rxc | 125 | 143.20 | **124.19** | 134.48 | 142.15 | 133.80 |
+| clk_ctrl | 50 | 84.88 | 83.45 | 78.86 | 86.49 | 82.97 |
+| SDRAM write bounds | | met | not run | met | not run | met |
+
+Seeds 3, 5 and 7 meet every clock of the clock plan, pass `flow/check_timing.py` on their report
+and routing log (no hold line) and pass the I/O path check:
+
+    clock $glbnet$clk_mem: 127.37 MHz against 125.00 MHz (constraint 125.00), met
+    check_timing: PASS: build/top/B/seed3/report.json
+    sdram_dq[0]      R6    data    1.87 ns, bound  2.60, slack  0.73, met (sdram_io.dq_out_low_TRELLIS_FF_Q clock to output 0.40, route 1.48)
+    check_io_paths: PASS: 25 pins from their I/O cells, 32 data and enable paths within 2.60 and 10.20 ns, 13 input delays
+
+The target stops at a missed clock, so the write bounds of seeds 4 and 6 were not checked. Their
+misses are each one path, mostly routing: seed 4's rgmii_rxc on the receiver's broadcast compare
+into a field enable (8.05 ns, 6.38 ns routing, 17 steps), seed 6's clk_core from variant B's stage
+reset of quadrant 2 to the boundary skid (11.87 ns, 8.90 ns routing, 29 steps), the path seed 2 of
+B11 missed on as well. The worst routed path between two clocks is 5.41 ns (rgmii_rxc to clk_ctrl,
+seed 3), within each pair's bound of the clocks and resets chapter, read off the reports by hand.
+Each seed took 25 to 27 minutes (router2 260 to 311 s). B uses 54,500 logic cells, 48,768
+flip-flops, 150 EBRs and 48 multipliers. The picture of seed 3's placement is
+`placement_b_b12_seed3.png`.
+
 ## Runs on the design sources of commit 06b2750 (B11, A10)
 
 These runs place and route the design sources of commit 06b2750, which hold the reset crossing
