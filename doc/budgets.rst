@@ -227,8 +227,9 @@ on ``clk_mem_shift``, and every data and tristate path keeps within its bound. E
 from the router's delay of each arc, written after routing by ``flow/io_paths.py``, the fabric
 register's clock to output from the run's timing report and the LUT delays of the table above. The
 small design of ``make io-check`` (the shell's I/O modules alone on their pins, run P2 of the I/O
-timing record) routes its data paths in 1.11 to 1.74 ns and its tristate paths in 1.84 to 7.52 ns. The
-whole-design routes B11 and A10 ran this check; their figures are in the place-and-route record.
+timing record) routes its data paths in 1.11 to 1.74 ns and its tristate paths in 1.84 to 7.52 ns. Every
+whole-design route from runs B11 and A10 on runs this check, and the place-and-route record keeps
+their figures.
 
 SDRAM reads
 ^^^^^^^^^^^

@@ -150,6 +150,15 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   inputs use the DELAYG modes centered on their clocks (11 and 39 taps as nextpnr-ecp5 0.11 writes
   them), which `flow/check_io_paths.py` confirms in the configuration of every routed run and of
   the small design of `make io-check` (in CI) (R42, R43, `runs/io_timing/`).
+- **Variant B meets every clock, hold and every SDRAM write bound** on the design sources of
+  commit 19de766 (run B12, static placer, the rectangle regions with the SDRAM write data corners
+  of `constraints/place_regions_rect.txt`) on seeds 3, 5 and 7 of five: on seed 3 clk_core 99.01
+  MHz against 90, clk_mem 127.37 against 125, the link clocks 112.52 to 119.50 against 100,
+  rgmii_rxc 143.20 against 125 and clk_ctrl 84.88 against 50, no hold line in the routing log, and
+  the write data paths within 2.60 ns and their tristate paths within 10.20 ns. Seed 4 misses
+  rgmii_rxc (124.19 MHz) and seed 6 clk_core (84.22), each on one path that is mostly routing. The
+  worst routed path between two clocks is 5.41 ns, within every pair's bound, read off the reports
+  by hand (`runs/pnr/`, picture `placement_b_b12_seed3.png`).
 - **Hold and the release route.** nextpnr-ecp5 0.11.1 analyses hold after routing and prints a
   violation only when there is one, so `flow/check_timing.py` reads the routing log, fails on any
   hold line and refuses a log whose closing timing report is missing or cut short. `make -f
@@ -169,21 +178,6 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   after the lock is lost, so registers without reset in that domain can take mixed values at one
   edge. That the receive and link clock-loss flags rise only while their clocks are stopped is
   taken from the RTL, not checked (clocks and resets chapter, Resets; `runs/reset_check/`).
-- **No routed run meets every clock and every SDRAM write bound at once.** Variant B on the design
-  sources of commit 06b2750 (run B11, nine seeds, static placer, the rectangle regions of
-  `constraints/place_regions_rect.txt`): seed 3, placed without the SDRAM write data corners,
-  meets every clock of the clock plan (clk_core 90.29, clk_mem 129.97 MHz) and passes
-  `flow/check_timing.py` with no hold line, but its 32 write data paths take 2.93 to 3.83 ns
-  against the bound of 2.60. With the corners (seeds 4 to 9) every write path is within its bound
-  (0.96 to 2.08 ns) and every link clock, rgmii_rxc and clk_ctrl meet the plan, but clk_mem misses
-  on every seed (109.19 to 123.73 MHz, four of them on the UDP transmitter's pop of the reply FIFO
-  into the FIFO's output registers) and seed 4 also misses clk_core (86.93). Seeds 1 and 2 without
-  corners miss clk_mem (114.74) and clk_core (87.97). Variant A on the same sources (run A10, seed
-  2, the overlapping rectangles of `constraints/place_regions_rect_a.txt`) routed in 7,292 s and
-  misses clk_core (82.53 MHz, quadrant 1's fit multiplier far from its logic), clk_link[0] (94.06)
-  and clk_link[2] (99.93), and meets clk_mem (126.98) and every SDRAM write bound. Only one seed of
-  A was run. Every routing log is complete
-  and holds no hold violation (`runs/pnr/`).
 - **The floorplan's strips are not yet placed.** `constraints/place_regions.txt` puts the shell in
   its strips and each quadrant in a column strip of the core region with 35 multipliers on its
   own DSP rows (floorplan chapter, Placement regions), but no placement with it has finished
@@ -269,14 +263,6 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   side of the bit's center and RGMII 0.6 ns of setup and only 0.1 ns of hold (budgets chapter,
   RGMII and Links). The transfer of the read capture from `clk_mem_shift` into `clk_mem` is
   reported by nextpnr but not bounded by any check.
-- **The SDRAM write paths meet their bounds only with the write data corners, which cost
-  clk_mem.** The write data and their tristate control leave from fabric registers (an I/O cell has
-  one clock, which the read capture takes), and `make -f flow/flow.mk pnr` bounds each path at
-  2.6 ns (data) and 10.2 ns (tristate) and fails when a command, address or byte mask register is
-  not in its I/O cell. In run B11 the six seeds with the corner regions meet every bound (data 0.96
-  to 2.08 ns, tristate up to 7.53 ns) and miss clk_mem, and the seed that meets every clock has
-  data paths of 2.93 to 3.83 ns (`runs/pnr/`, `runs/io_timing/`). Variant A's run A10 meets every
-  bound (data 0.98 to 1.99 ns) and misses three clocks.
 - Not built or not run: the routed SDRAM read budget, a bitstream, the locked shell
   placement, the gate-level smoke test, coverage, the four-state run of the whole design, a
   full-length run with host rectangles, and a top-level run that loses a link inside a frame (the
