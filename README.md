@@ -63,15 +63,14 @@ Other targets, outside CI:
 ## Status
 
 Each figure below names the commit or run it comes from. The design logic last changed in
-commit 06b2750 (the stream switch at record boundaries). This round also changed the reset
-crossings between domains (365b022 to bd943ca), the margin of variant A's windows (0b23da5), the
-input delay modes and the SDRAM byte masks (80f6d01, 24ae668). The full-length runs and the
-earlier routed runs below are older than these changes, as each names. `make test` passed from a
-clean clone with an empty HOME (`.ci/run`) on commits 1a828cb and 3a2abf9 with `test: 4267
-passed, 0 failed` and no listed miss, in 12 and 13 minutes. The commits after 3a2abf9 change
-documents, run records, one monitor of the event builder testbench and the reset-check script,
-and `make test` passed on dbb8924 in a used build folder with the same count. The routed runs B11 and A10 below are on the design sources of
-06b2750.
+commit 19de766. This round took variant A's coder windows once per event (9824168), kept a record's
+destination for its continuations (df2f486), asserted every requested domain reset on its own
+clock edge (2e0c427) and popped reply words from a register (19de766). `make test` passed from a
+clean clone with an empty HOME (`.ci/run`) on commit b8decb3 with `test: 4272 passed, 0 failed`
+and no listed miss, in 13 minutes; the commits after it change documents and run records only.
+`top-long` on commit 9825231 (design sources of 19de766) passed 63 of 64 runs, the one left being
+the listed planted run `A-busy_held-timer`. The routed runs B12 and A11 below are on the design
+sources of 19de766. The full-length runs are older, as they name.
 
 ### Met
 
@@ -111,11 +110,10 @@ and `make test` passed on dbb8924 in a used build folder with the same count. Th
   - variant A's windows set by A_MARGIN with WINDOW_MARGIN far from it (`a_margin`,
     `window_margin`, R40), and the stream switched off and on inside records in both variants,
     with every record reaching the host parser whole (`stream_pause`, R41).
-  Each new kind of check has a planted run. `top-long` on commit dec90b3 (design sources of
-  06b2750) passed 61 of 63 runs in 16 minutes: every planted run fails but `A-busy_held-timer`
-  (listed under Open), and `A-stream_pause` failed a check that asked a paused record's
-  continuation to leave before the stream was on again, which the chapter does not promise. With
-  that check corrected (1a828cb) the margin and pause runs passed 6 of 6 (`runs/top_tb/`).
+  Each new kind of check has a planted run. `top-long` on commit 9825231 (design sources of
+  19de766) passed 63 of 64 runs: every planted run fails but `A-busy_held-timer` (listed under
+  Open), and the domain reset, PLL loss and link cases pass with the requested resets asserted on
+  their own clock edge (`runs/top_tb/`).
 - **Full-length runs** (`make -f tb/top/top.mk top-full`, commit 8e91577): 1,000 events of the
   nominal mix per quadrant at 7.5 M clusters/s and the three worst sequences, both variants. All
   12,365 datagrams equal the model's, no cluster is lost, and the nominal mix leaves the RGMII pins

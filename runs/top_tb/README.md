@@ -813,3 +813,32 @@ off write, and prints the frame of the continuation. The six runs were then run 
 `tests/known_misses.tsv` are removed. The pause that falls on the first datagram chosen in the
 cycle of the off write, and a memory or control reset while the stream is off and a record is
 half sent, are not run.
+
+## Destination switch, coder windows and domain resets, commit 9825231
+
+`make -f tb/top/top.mk BUILD=build top-long TOP_PARALLEL=5 TOP_JOBS=3` on commit 9825231 (design
+sources of 19de766: the coder takes its windows once per event, a record's continuations keep its
+destination, requested domain resets are asserted on their own clock edge, reply words are popped
+from a register) ran 64 runs and ended with `63 passed, 1 failed`. The one left is the listed
+planted run `A-busy_held-timer`, which passes for the reason given in `tests/known_misses.tsv`.
+Every other planted run fails as it must, among them the new `A-dest_switch-port`, which listens at
+a wrong port:
+
+    A-dest_switch-port: top_dest_switch: 42 passed, 6 failed
+    planted: FAIL: 24 unexpected frames from the device
+
+The domain reset, PLL loss, link clock and traffic reset cases pass with the resets asserted two
+edges after their request, among them:
+
+    A-domain_resets: top_domain_resets: 249 passed, 0 failed
+    B-domain_resets: top_domain_resets: 249 passed, 0 failed
+    A-pll_core_loss: top_pll_core_loss: 58 passed, 0 failed
+    B-pll_core_loss: top_pll_core_loss: 62 passed, 0 failed
+    A-link_clock: top_link_clock: 68 passed, 0 failed
+    A-traffic_resets: top_traffic_resets: 290 passed, 0 failed
+    B-traffic_resets: top_traffic_resets: 302 passed, 0 failed
+
+An earlier run on commit 2e0c427, before the reply pop change and the new case, ended the same way
+(`62 passed, 1 failed`, the same listed run). `dest_switch` itself runs in `make test`: both
+variants failed on be0fe35 (three datagrams of the record in flight at port 7200, the rest at 7300)
+and pass on 837c7d4 (48 passed, 0 failed each).
