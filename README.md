@@ -176,6 +176,15 @@ sources of 19de766. The full-length runs are older, as they name.
   after the lock is lost, so registers without reset in that domain can take mixed values at one
   edge. That the receive and link clock-loss flags rise only while their clocks are stopped is
   taken from the RTL, not checked (clocks and resets chapter, Resets; `runs/reset_check/`).
+- **Variant A misses clk_core.** Run A11 on the design sources of 19de766 (seed 2, static placer,
+  the overlapping rectangles of `constraints/place_regions_rect_a.txt`) meets every other clock,
+  has no hold line and keeps every SDRAM write path within its bound (data 1.01 to 1.99 ns), but
+  reaches 75.80 MHz on clk_core against 90, inside quadrant 0's fit, from the address of its sums
+  to the distributed RAM's write data through the adder (13.19 ns, 9.82 ns of routing). The fit
+  meets 120 MHz out of context, so the loss is placement at 78 % of the logic cells; A10 missed in
+  another quadrant's fit the same way. Seed 3 did not legalise, and seeds 4 and 5 had not finished
+  when this was written, so A has one routed seed on these sources (`runs/pnr/`, picture
+  `placement_a_a11_seed2.png`).
 - **The floorplan's strips are not yet placed.** `constraints/place_regions.txt` puts the shell in
   its strips and each quadrant in a column strip of the core region with 35 multipliers on its
   own DSP rows (floorplan chapter, Placement regions), but no placement with it has finished
@@ -219,9 +228,10 @@ sources of 19de766. The full-length runs are older, as they name.
   wired three times, in the out-of-context harness, the unit testbench and the top level, because
   its instance names are matched by the placement regions and probed by the top-level testbench.
 - The routed-delay bounds of the clock-domain crossings (clocks and resets chapter) are read off
-  nextpnr's worst path of each pair of clocks by hand, not by a check. In every seed of run B11
-  that path is at most 5.14 ns, within each pair's bound (8.0 ns or more, 5.5 ns for the SDRAM read
-  data, whose path is about 1.5 ns), and 4.72 ns in A's run A10 (`runs/pnr/`).
+  nextpnr's worst path of each pair of clocks by hand, not by a check. In the seeds of run B12
+  that meet every clock that path is at most 5.41 ns, within each pair's bound (8.0 ns or more, 5.5
+  ns for the SDRAM read data, whose path is about 1.5 ns), and 4.44 ns in A's run A11
+  (`runs/pnr/`).
 - Left by the reset crossing change: a side's own reset clears its pointers at once, so for one
   cycle the far side can see the jump before the flush request, with wrong flags, and a read side
   can show a word never written (only the record FIFO is exposed, and the crossing drops such a
