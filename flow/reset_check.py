@@ -703,21 +703,8 @@ class Check:
         if not seeds:
             return []
 
-        found = []
-        for register in self.netlist.registers:
-            clock = self.clock_of.get(register)
-            if register in exempt or clock is None:
-                continue
-            own = frozenset().union(*(self.own_carried[bit] for bit in register.asynchronous))
-            by_reset = collections.defaultdict(list)
-            for label, data in register.groups:
-                carried = frozenset().union(*(self.own_carried[bit] for bit in data if isinstance(bit, int)))
-                for net in carried - own:
-                    if clock in self.plan.domains[self.foreign[net][0]]:
-                        by_reset[net].append((label, data))
-            for net, groups in sorted(by_reset.items()):
-                found.append((register, clock, net, groups))
-        return found
+        return self.sampled(exempt, self.own_carried,
+                            lambda net, clock: clock in self.plan.domains[self.foreign[net][0]])
 
     def first_stages(self):
         """First stages of two-stage synchronizers: flip-flops on async_reg nets whose outputs feed only
@@ -795,20 +782,25 @@ class Check:
         return chain
 
     def violations(self, exempt):
+        return self.sampled(exempt, self.carried, lambda domain, clock: clock not in self.plan.domains[domain])
+
+    def sampled(self, exempt, carried, counts):
+        """Registers whose data-side inputs take a reset key that their asynchronous inputs do not,
+        where counts(key, clock) holds, each with the bit groups that take it."""
         found = []
         for register in self.netlist.registers:
             clock = self.clock_of.get(register)
             if register in exempt or clock is None:
                 continue
-            own = frozenset().union(*(self.carried[bit] for bit in register.asynchronous))
-            by_domain = collections.defaultdict(list)
+            own = frozenset().union(*(carried[bit] for bit in register.asynchronous))
+            by_key = collections.defaultdict(list)
             for label, data in register.groups:
-                carried = frozenset().union(*(self.carried[bit] for bit in data if isinstance(bit, int)))
-                for domain in carried - own:
-                    if clock not in self.plan.domains[domain]:
-                        by_domain[domain].append((label, data))
-            for domain, groups in sorted(by_domain.items()):
-                found.append((register, clock, domain, groups))
+                taken = frozenset().union(*(carried[bit] for bit in data if isinstance(bit, int)))
+                for key in taken - own:
+                    if counts(key, clock):
+                        by_key[key].append((label, data))
+            for key, groups in sorted(by_key.items()):
+                found.append((register, clock, key, groups))
         return found
 
     def run(self):
