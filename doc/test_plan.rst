@@ -421,23 +421,22 @@ core        ``clk_core``                      ``reset_core``
 link q      ``clk_link[q]``, edge clock       the receiver's ``link_reset_active``, ``divider_reset[q]``
 ==========  ================================  ==========================================================
 
-Each register's clock is traced back through wires and clock buffers to a PLL output, clock
-divider, edge clock buffer or input pin, and named after the net of the clock plan that has the
-same source. Each asynchronous set or clear must come from a domain reset, a register that carries
-one, a constant, the start-up reset of the clock monitors (asserted only from configuration to its
-first release), or a flip-flop that settles after configuration (a synchronizer with its reset
-tied off). The registers that release a domain reset take the reset requests instead and are
-exempt from this rule, and so is a hold counter on the same clock that drives their asynchronous
-inputs (the 16-cycle hold of the core reset after ``pll_core`` locks). A register that a clock-loss source of its own domain clears, such as a hold counter that
-enters the reset synchronizer's data input, is accepted and carries that domain's reset, and one
-on another domain's clock fails the check. A register of one domain
-that sets a register of another domain asynchronously is accepted only where the check's table
-names it with the domain it acts in, and the registers it sets then carry it as a reset of that
-domain. The table holds one such control, each link reader's ``closing`` flag, which rises only
-after the clock monitor has found the link clock stopped. A register whose clock or reset source is not classified fails the check,
-and so does a reset net that is missing or released on another clock. The check prints every
-violating register with its clock, the far reset and one chain of named signals from that reset to
-the register, and a count per pair of reset and clock.
+Each register's clock is traced back through wires and clock buffers to a PLL output, clock divider,
+edge clock buffer or input pin, and named after the net of the clock plan that has the same source.
+Each asynchronous set or clear must come from a domain reset, a register that carries one, a
+constant, the start-up reset of the clock monitors (asserted only from configuration to its first
+release), or a flip-flop that settles after configuration (a synchronizer with its reset tied off).
+The registers that release a domain reset take its clock-loss source instead and are exempt from
+this rule. A register that a clock-loss source of its own domain clears, such as a hold counter that
+enters the reset synchronizer's data input, is accepted and carries that domain's reset, and one on
+another domain's clock fails the check. A register of one domain that sets a register of another
+domain asynchronously is accepted only where the check's table names it with the domain it acts in,
+and the registers it sets then carry it as a reset of that domain. The table holds one such control,
+each link reader's ``closing`` flag, which rises only after the clock monitor has found the link
+clock stopped. A register whose clock or reset source is not classified fails the check, and so does
+a reset net that is missing or released on another clock. The check prints every violating register
+with its clock, the far reset and one chain of named signals from that reset to the register, and a
+count per pair of reset and clock.
 
 Within a domain, a reset may be asserted between clock edges only by the loss of that domain's
 clock. The asynchronous inputs of each reset's release registers are traced back to their sources,

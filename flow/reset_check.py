@@ -478,7 +478,7 @@ class Check:
 
     def seed_resets(self):
         """Mark the domain reset nets and find the registers that release them, whose asynchronous
-        inputs are the reset requests (PLL lock, clock presence, sequencer holds)."""
+        inputs are the clock-loss sources (PLL lock, clock presence)."""
         self.seeds = collections.defaultdict(set)
         self.reset_names = {}
         self.release_of = collections.defaultdict(set)
