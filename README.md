@@ -66,8 +66,9 @@ Each figure below names the commit or run it comes from. The design logic last c
 commit 19de766. This round took variant A's coder windows once per event (9824168), kept a record's
 destination for its continuations (df2f486), asserted every requested domain reset on its own
 clock edge (2e0c427) and popped reply words from a register (19de766). `make test` passed from a
-clean clone with an empty HOME (`.ci/run`) on commit b8decb3 with `test: 4272 passed, 0 failed`
-and no listed miss, in 13 minutes; the commits after it change documents and run records only.
+clean clone with an empty HOME (`.ci/run`) on commits b8decb3 and 4f3cc61 with `test: 4272
+passed, 0 failed` and no listed miss, in 13 minutes each; the commits after 4f3cc61 change the
+README and run records only.
 `top-long` on commit 9825231 (design sources of 19de766) passed 63 of 64 runs, the one left being
 the listed planted run `A-busy_held-timer`. The routed runs B12 and A11 below are on the design
 sources of 19de766. The full-length runs are older, as they name.
