@@ -183,8 +183,10 @@ sources of 19de766. The full-length runs are older, as they name.
   reaches 75.80 MHz on clk_core against 90, inside quadrant 0's fit, from the address of its sums
   to the distributed RAM's write data through the adder (13.19 ns, 9.82 ns of routing). The fit
   meets 120 MHz out of context, so the loss is placement at 78 % of the logic cells; A10 missed in
-  another quadrant's fit the same way. Seed 3 did not legalise, and seeds 4 and 5 had not finished
-  when this was written, so A has one routed seed on these sources (`runs/pnr/`, picture
+  another quadrant's fit the same way. Seed 4 misses clk_core (73.55 MHz, quadrant 0's fit divider),
+  clk_link[0] (94.81, the framer) and rgmii_rxc (113.66), each on one path that is mostly routing,
+  and meets the write bounds. Seed 3 did not legalise and seed 5 was stopped in strict
+  legalisation, so no seed of A meets the clock plan (`runs/pnr/`, picture
   `placement_a_a11_seed2.png`).
 - **The floorplan's strips are not yet placed.** `constraints/place_regions.txt` puts the shell in
   its strips and each quadrant in a column strip of the core region with 35 multipliers on its

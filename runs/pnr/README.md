@@ -83,19 +83,27 @@ then seeds 4 and 5:
       PLACE_SCRIPT=flow/place_regions_rect.py PLACE_REGIONS=constraints/place_regions_rect_a.txt
 
 Seed 3 did not legalise (`ERROR: Unable to find legal placement for all cells, design is probably
-at utilisation limit.`). Seed 2 routed in 1,884 s of router2 with its alternative weights and meets
-every clock but clk_core:
+at utilisation limit.`), and seed 5 was stopped after 52 minutes in strict legalisation. Seed 2
+routed in 1,884 s of router2 with its alternative weights and meets every clock but clk_core; seed
+4 routed in 2,055 s and misses three:
 
-| Clock | Plan | A11 seed 2 | A10 (06b2750) |
-|---|---|---|---|
-| clk_core | 90 | **75.80** | **82.53** |
-| clk_mem | 125 | 132.07 | 126.98 |
-| clk_link[0] | 100 | 113.12 | **94.06** |
-| clk_link[1] | 100 | 123.78 | 113.33 |
-| clk_link[2] | 100 | 127.65 | **99.93** |
-| clk_link[3] | 100 | 130.87 | 114.92 |
-| rgmii_rxc | 125 | 158.98 | 146.80 |
-| clk_ctrl | 50 | 78.28 | 75.27 |
+| Clock | Plan | A11 seed 2 | seed 4 | A10 (06b2750) |
+|---|---|---|---|---|
+| clk_core | 90 | **75.80** | **73.55** | **82.53** |
+| clk_mem | 125 | 132.07 | 131.87 | 126.98 |
+| clk_link[0] | 100 | 113.12 | **94.81** | **94.06** |
+| clk_link[1] | 100 | 123.78 | 124.84 | 113.33 |
+| clk_link[2] | 100 | 127.65 | 114.22 | **99.93** |
+| clk_link[3] | 100 | 130.87 | 116.58 | 114.92 |
+| rgmii_rxc | 125 | 158.98 | **113.66** | 146.80 |
+| clk_ctrl | 50 | 78.28 | 78.02 | 75.27 |
+
+Seed 4's misses are each one path, mostly routing: clk_core in quadrant 0's fit divider,
+`solver.divide.low_bits` to `solver.offset` (13.60 ns, 10.09 ns routing, 53 steps), clk_link[0]
+from the framer's `link_reported_up` to the clock enable of `fresh` (10.55 ns, 8.35 ns routing, as
+A10's clk_link[2]), and rgmii_rxc from the command FIFO's read pointer synchronizer to its decoded
+pointer (8.80 ns, 6.78 ns routing). Its routing log holds no hold line, and `flow/check_io_paths.py`
+on its `report.missed.json` passes as well.
 
 The clk_core miss is inside quadrant 0's fit, from the address register of its sums to the write
 data of the distributed RAM that holds them, through the adder's carry chain:
