@@ -63,6 +63,13 @@ module test_variant_a;
   // may keep them offering instead, to show that the stage takes nothing while rst is high
   bit offer_in_reset = 1'b0;
 
+  function automatic void clear_passes(input int q);
+    coder_passes[q] = 0;
+    first_raw[q] = 1'b0;
+    assignment_end[q] = -1;
+    forwarding_start[q] = -1;
+  endfunction
+
   function automatic void flush();
     for (int q = 0; q < 4; q++) begin
       flush_quadrant(q);
@@ -76,10 +83,7 @@ module test_variant_a;
       after_reset[q] = 1'b1;
       last_generation[q] = -1;
       since_lengths[q] = 0;
-      coder_passes[q] = 0;
-      first_raw[q] = 1'b0;
-      assignment_end[q] = -1;
-      forwarding_start[q] = -1;
+      clear_passes(q);
       write_pending[q] = 1'b0;
     end
     if (dump != 0)
@@ -266,10 +270,7 @@ module test_variant_a;
     // busy, and a second pass that is neither an undo nor a raw pass is the forwarding pass
     always @(posedge clk) begin : coder_watch
       if (rst) begin
-        coder_passes[q] = 0;
-        first_raw[q] = 1'b0;
-        assignment_end[q] = -1;
-        forwarding_start[q] = -1;
+        clear_passes(q);
       end else if (stage.coder.done) begin
         if (write_pending[q]) begin
           if (write_number[q] != int'(coder_number[q]) || assignment_end[q] < 0 ||
@@ -282,10 +283,7 @@ module test_variant_a;
             note("window writes between passes");
           write_pending[q] = 1'b0;
         end
-        coder_passes[q] = 0;
-        first_raw[q] = 1'b0;
-        assignment_end[q] = -1;
-        forwarding_start[q] = -1;
+        clear_passes(q);
       end else begin
         coder_number[q] = stage.coder.event_number;
         if (stage.coder.pass_start) begin
