@@ -68,7 +68,8 @@ destination for its continuations (df2f486), asserted every requested domain res
 clock edge (2e0c427) and popped reply words from a register (19de766). `make test` passed from a
 clean clone with an empty HOME (`.ci/run`) on commits b8decb3 and 4f3cc61 with `test: 4272
 passed, 0 failed` and no listed miss, in 13 minutes each; the commits after 4f3cc61 change the
-README and run records only.
+README, run records and the variant A testbench's pass watch, after which the variant A suite
+passed again with the same counts (28 passed, 0 failed).
 `top-long` on commit 9825231 (design sources of 19de766) passed 63 of 64 runs, the one left being
 the listed planted run `A-busy_held-timer`. The routed runs B12 and A11 below are on the design
 sources of 19de766. The full-length runs are older, as they name.
